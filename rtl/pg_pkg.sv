@@ -13,7 +13,7 @@ package pg_pkg;
   localparam int COLOR_W = 64;
 
   // slice pipeline depths, counted in enabled section edges
-  localparam int RECIP_DEPTH       = 4;
+  localparam int RECIP_DEPTH       = 6;
   localparam int SWEEP_DEPTH       = 18;
   localparam int SLICE_FRONT_DEPTH = 30;
   localparam int SLICE_BACK_DEPTH  = 3;
