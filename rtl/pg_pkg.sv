@@ -15,8 +15,9 @@ package pg_pkg;
   // slice pipeline depths, counted in enabled section edges
   localparam int RECIP_DEPTH       = 6;
   localparam int SWEEP_DEPTH       = 18;
-  localparam int SLICE_FRONT_DEPTH = 30;
-  localparam int SLICE_BACK_DEPTH  = 3;
+  localparam int PERSPECTIVE_DEPTH = RECIP_DEPTH + 4;
+  localparam int SLICE_FRONT_DEPTH = PERSPECTIVE_DEPTH + SWEEP_DEPTH + 2;
+  localparam int SLICE_BACK_DEPTH  = 2;
 
   // fraction FIFO in each slice
   localparam int FRAC_FIFO_DEPTH = 16;

@@ -1,0 +1,237 @@
+// ---------------------------------------------------------------------------
+// slice_perspective.sv
+// Perspective divide and saturation to s7.16
+// ---------------------------------------------------------------------------
+module slice_perspective
+  import pg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic        in_ctx,
+  // U and V below 2^-16 are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [39:0] in_u,
+  input  logic [39:0] in_v,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [39:0] in_w,
+  input  logic        ctx0_projective,
+  input  logic        ctx1_projective,
+  output logic        out_valid,
+  output logic        out_void,
+  output logic        out_ctx,
+  output logic [23:0] out_u,
+  output logic [23:0] out_v
+);
+
+  // ---------------------------------------------------------------------------
+  // Divisor select
+  // ---------------------------------------------------------------------------
+  // A divisor that is not positive is replaced by 1, because the reciprocal
+  // needs an operand of at least 1. The pixel is marked void instead.
+  logic projective;
+  logic w_positive;
+
+  assign projective = in_ctx ? ctx1_projective : ctx0_projective;
+  assign w_positive = ~in_w[39] & (|in_w[38:0]);
+
+  logic        valid_1;
+  logic        ctx_1;
+  logic        projective_1;
+  logic        void_1;
+  logic [39:0] divisor_1;
+  logic [31:0] u_1;
+  logic [31:0] v_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_1        <= in_ctx;
+    projective_1 <= projective;
+    void_1       <= projective & ~w_positive;
+    divisor_1    <= w_positive ? in_w : 40'd1;
+    u_1          <= in_u[39:8];
+    v_1          <= in_v[39:8];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reciprocal and matching delay
+  // ---------------------------------------------------------------------------
+  logic [5:0]  recip_p;
+  logic [24:0] recip_y;
+
+  slice_recip #(
+    .IN_W (40)
+  ) u_recip (
+    .clk   (clk),
+    .in_n  (divisor_1),
+    .out_p (recip_p),
+    .out_y (recip_y)
+  );
+
+  logic        valid_delay      [RECIP_DEPTH];
+  logic        ctx_delay        [RECIP_DEPTH];
+  logic        projective_delay [RECIP_DEPTH];
+  logic        void_delay       [RECIP_DEPTH];
+  logic [31:0] u_delay          [RECIP_DEPTH];
+  logic [31:0] v_delay          [RECIP_DEPTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RECIP_DEPTH; i++) begin
+        valid_delay[i] <= 1'b0;
+      end
+    end else begin
+      valid_delay[0] <= valid_1;
+      for (int i = 1; i < RECIP_DEPTH; i++) begin
+        valid_delay[i] <= valid_delay[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_delay[0]        <= ctx_1;
+    projective_delay[0] <= projective_1;
+    void_delay[0]       <= void_1;
+    u_delay[0]          <= u_1;
+    v_delay[0]          <= v_1;
+    for (int i = 1; i < RECIP_DEPTH; i++) begin
+      ctx_delay[i]        <= ctx_delay[i-1];
+      projective_delay[i] <= projective_delay[i-1];
+      void_delay[i]       <= void_delay[i-1];
+      u_delay[i]          <= u_delay[i-1];
+      v_delay[i]          <= v_delay[i-1];
+    end
+  end
+
+  logic        valid_r;
+  logic        ctx_r;
+  logic        projective_r;
+  logic        void_r;
+  logic [31:0] u_r;
+  logic [31:0] v_r;
+
+  assign valid_r      = valid_delay[RECIP_DEPTH-1];
+  assign ctx_r        = ctx_delay[RECIP_DEPTH-1];
+  assign projective_r = projective_delay[RECIP_DEPTH-1];
+  assign void_r       = void_delay[RECIP_DEPTH-1];
+  assign u_r          = u_delay[RECIP_DEPTH-1];
+  assign v_r          = v_delay[RECIP_DEPTH-1];
+
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+  // The 32 x 25 products are split at bit 13 of the reciprocal.
+  logic               valid_2;
+  logic               ctx_2;
+  logic               projective_2;
+  logic               void_2;
+  logic [5:0]         shift_2;
+  logic signed [31:0] u_2;
+  logic signed [31:0] v_2;
+  logic signed [45:0] u_low_2;
+  logic signed [44:0] u_high_2;
+  logic signed [45:0] v_low_2;
+  logic signed [44:0] v_high_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_r;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_2        <= ctx_r;
+    projective_2 <= projective_r;
+    void_2       <= void_r;
+    shift_2      <= projective_r ? recip_p : 6'd0;
+    u_2          <= u_r;
+    v_2          <= v_r;
+    u_low_2      <= $signed(u_r) * $signed({1'b0, recip_y[12:0]});
+    u_high_2     <= $signed(u_r) * $signed({1'b0, recip_y[24:13]});
+    v_low_2      <= $signed(v_r) * $signed({1'b0, recip_y[12:0]});
+    v_high_2     <= $signed(v_r) * $signed({1'b0, recip_y[24:13]});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Product sum
+  // ---------------------------------------------------------------------------
+  // Affine pixels take U >> 8 itself with a shift of 0, and void pixels take
+  // 0, so every pixel leaves with the same latency.
+  logic signed [56:0] u_product;
+  logic signed [56:0] v_product;
+
+  assign u_product = 57'(u_high_2 <<< 13) + 57'(u_low_2);
+  assign v_product = 57'(v_high_2 <<< 13) + 57'(v_low_2);
+
+  logic               valid_3;
+  logic               ctx_3;
+  logic               void_3;
+  logic [5:0]         shift_3;
+  logic signed [56:0] u_3;
+  logic signed [56:0] v_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_3   <= ctx_2;
+    void_3  <= void_2;
+    shift_3 <= shift_2;
+    if (void_2) begin
+      u_3 <= '0;
+      v_3 <= '0;
+    end else if (projective_2) begin
+      u_3 <= u_product;
+      v_3 <= v_product;
+    end else begin
+      u_3 <= 57'(u_2);
+      v_3 <= 57'(v_2);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shift and saturate
+  // ---------------------------------------------------------------------------
+  logic signed [56:0] u_shifted;
+  logic signed [56:0] v_shifted;
+
+  assign u_shifted = u_3 >>> shift_3;
+  assign v_shifted = v_3 >>> shift_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_ctx  <= ctx_3;
+    out_void <= void_3;
+    out_u    <= saturate(u_shifted);
+    out_v    <= saturate(v_shifted);
+  end
+
+  function automatic logic [23:0] saturate(input logic [56:0] value);
+    if (&value[56:23] || ~|value[56:23]) begin
+      return value[23:0];
+    end
+    return value[56] ? 24'h80_0000 : 24'h7f_ffff;
+  endfunction
+
+endmodule
