@@ -1,0 +1,57 @@
+// ---------------------------------------------------------------------------
+// gen_ramp_queue.sv
+// Request queue and request register of one slice
+// ---------------------------------------------------------------------------
+module gen_ramp_queue #(
+  parameter  int STORE_DEPTH = 7,
+  parameter  int ENTRY_W     = 10,
+  localparam int POINTER_W   = $clog2(STORE_DEPTH)
+) (
+  input  logic                 paint_clk,
+  input  logic                 in_valid,
+  input  logic [ENTRY_W-1:0]   in_entry0,
+  input  logic [ENTRY_W-1:0]   in_entry1,
+  input  logic                 store_write,
+  input  logic [POINTER_W-1:0] write_pointer,
+  input  logic [POINTER_W-1:0] read_pointer,
+  input  logic                 head_load,
+  input  logic                 head_from_store,
+  output logic                 head_valid,
+  output logic [ENTRY_W-1:0]   head_entry0,
+  output logic [ENTRY_W-1:0]   head_entry1
+);
+
+  logic               store_valid  [STORE_DEPTH];
+  logic [ENTRY_W-1:0] store_entry0 [STORE_DEPTH];
+  logic [ENTRY_W-1:0] store_entry1 [STORE_DEPTH];
+
+  // ---------------------------------------------------------------------------
+  // Store
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge paint_clk) begin
+    if (store_write) begin
+      store_valid[write_pointer]  <= in_valid;
+      store_entry0[write_pointer] <= in_entry0;
+      store_entry1[write_pointer] <= in_entry1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request register
+  // ---------------------------------------------------------------------------
+  // The lane valid bit is payload here. The shared head_full flag qualifies it.
+  always_ff @(posedge paint_clk) begin
+    if (head_load) begin
+      if (head_from_store) begin
+        head_valid  <= store_valid[read_pointer];
+        head_entry0 <= store_entry0[read_pointer];
+        head_entry1 <= store_entry1[read_pointer];
+      end else begin
+        head_valid  <= in_valid;
+        head_entry0 <= in_entry0;
+        head_entry1 <= in_entry1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,246 @@
+// ---------------------------------------------------------------------------
+// gen_ramp_xbar.sv
+// Ramp crossbar: queues, banks, return path and section enables
+// ---------------------------------------------------------------------------
+module gen_ramp_xbar #(
+  parameter int RAMP_BANKS = 16
+) (
+  input  logic             paint_clk,
+  input  logic             rst_n,
+  input  logic             sram_block,
+  input  logic             scan_en,
+  input  logic [3:0]       slice_req_valid,
+  input  logic [3:0][9:0]  slice_req_entry0,
+  input  logic [3:0][9:0]  slice_req_entry1,
+  input  logic             acc_valid,
+  input  logic             acc_write,
+  input  logic [9:0]       acc_entry,
+  input  logic [63:0]      acc_wdata,
+  input  logic             deal_valid,
+  input  logic             out_stop,
+  output logic [3:0]       slice_rsp_valid,
+  output logic [3:0][63:0] slice_rsp_data0,
+  output logic [3:0][63:0] slice_rsp_data1,
+  output logic             acc_done,
+  output logic [63:0]      acc_rdata,
+  output logic [3:0]       front_enable,
+  output logic [3:0]       back_enable,
+  output logic             beat_served,
+  output logic             xbar_idle
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  // Entry e of ramp r sits in bank e mod RAMP_BANKS at word
+  // (256 / RAMP_BANKS) * r + e / RAMP_BANKS, so the low entry bits name the bank
+  // and the next six bits the word. With 8 banks the top ramp bit is unused.
+  localparam int BANK_W      = $clog2(RAMP_BANKS);
+  localparam int KEEP_W      = BANK_W + 6;
+  localparam int QUEUE_BEATS = 8;
+  localparam int STORE_DEPTH = QUEUE_BEATS - 1;
+  localparam int POINTER_W   = $clog2(STORE_DEPTH);
+  localparam int COUNT_W     = $clog2(STORE_DEPTH + 2);
+
+  logic                          front_taken;
+  logic                          back_now;
+  logic                          back_next;
+  logic                          back_plan;
+  logic                          beat_push;
+  logic                          store_write;
+  logic [POINTER_W-1:0]          write_pointer;
+  logic [POINTER_W-1:0]          read_pointer;
+  logic                          head_load;
+  logic                          head_from_store;
+  logic                          head_full;
+  logic [COUNT_W-1:0]            beat_count;
+  logic [3:0]                    head_valid;
+  logic [3:0][KEEP_W-1:0]        head_entry0;
+  logic [3:0][KEEP_W-1:0]        head_entry1;
+  logic [7:0][BANK_W-1:0]        req_bank;
+  logic [7:0][5:0]               req_word;
+  logic [7:0]                    read_first;
+  logic [7:0]                    served;
+  logic                          pop;
+  logic                          rsp_pending;
+  logic                          beat_capture;
+  logic                          acc_take;
+  logic [BANK_W-1:0]             acc_bank;
+  logic [5:0]                    acc_word;
+  logic [RAMP_BANKS-1:0][63:0]   bank_data;
+
+  // ---------------------------------------------------------------------------
+  // Request queues
+  // ---------------------------------------------------------------------------
+  // A slice request is taken in the cycle after an edge with front_enable high.
+  assign beat_push = front_taken & |slice_req_valid;
+
+  gen_ramp_queue_ctrl #(
+    .STORE_DEPTH (STORE_DEPTH)
+  ) u_queue_ctrl (
+    .paint_clk       (paint_clk),
+    .rst_n           (rst_n),
+    .push            (beat_push),
+    .pop             (pop),
+    .store_write     (store_write),
+    .write_pointer   (write_pointer),
+    .read_pointer    (read_pointer),
+    .head_load       (head_load),
+    .head_from_store (head_from_store),
+    .head_full       (head_full),
+    .beat_count      (beat_count)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    gen_ramp_queue #(
+      .STORE_DEPTH (STORE_DEPTH),
+      .ENTRY_W     (KEEP_W)
+    ) u_queue (
+      .paint_clk       (paint_clk),
+      .in_valid        (slice_req_valid[k]),
+      .in_entry0       (slice_req_entry0[k][KEEP_W-1:0]),
+      .in_entry1       (slice_req_entry1[k][KEEP_W-1:0]),
+      .store_write     (store_write),
+      .write_pointer   (write_pointer),
+      .read_pointer    (read_pointer),
+      .head_load       (head_load),
+      .head_from_store (head_from_store),
+      .head_valid      (head_valid[k]),
+      .head_entry0     (head_entry0[k]),
+      .head_entry1     (head_entry1[k])
+    );
+
+    assign req_bank[2*k]     = head_entry0[k][BANK_W-1:0];
+    assign req_bank[2*k+1]   = head_entry1[k][BANK_W-1:0];
+    assign req_word[2*k]     = head_entry0[k][KEEP_W-1:BANK_W];
+    assign req_word[2*k+1]   = head_entry1[k][KEEP_W-1:BANK_W];
+
+    gen_ramp_return #(
+      .BANK_W (BANK_W)
+    ) u_return (
+      .paint_clk   (paint_clk),
+      .rst_n       (rst_n),
+      .served      (served[2*k+1:2*k]),
+      .served_bank (req_bank[2*k+1:2*k]),
+      .bank_data   (bank_data),
+      .rsp_data0   (slice_rsp_data0[k]),
+      .rsp_data1   (slice_rsp_data1[k])
+    );
+
+    // both entries of a lane in one ramp
+    always_ff @(posedge paint_clk) begin
+      if (rst_n && front_taken && slice_req_valid[k]) begin
+        assert (slice_req_entry0[k][9:8] == slice_req_entry1[k][9:8]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Arbitration and return credit
+  // ---------------------------------------------------------------------------
+  gen_ramp_arbiter #(
+    .BANK_W (BANK_W)
+  ) u_arbiter (
+    .paint_clk       (paint_clk),
+    .rst_n           (rst_n),
+    .sram_block      (sram_block),
+    .head_full       (head_full),
+    .head_load       (head_load),
+    .head_valid      (head_valid),
+    .req_bank        (req_bank),
+    .req_word        (req_word),
+    .acc_take        (acc_take),
+    .acc_bank        (acc_bank),
+    .back_now        (back_now),
+    .back_next       (back_next),
+    .back_plan       (back_plan),
+    .read_first      (read_first),
+    .served          (served),
+    .pop             (pop),
+    .slice_rsp_valid (slice_rsp_valid),
+    .rsp_pending     (rsp_pending),
+    .beat_capture    (beat_capture),
+    .beat_served     (beat_served)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+  for (genvar b = 0; b < RAMP_BANKS; b++) begin : g_bank
+    gen_ramp_bank #(
+      .BANK   (b),
+      .BANK_W (BANK_W)
+    ) u_bank (
+      .paint_clk  (paint_clk),
+      .rst_n      (rst_n),
+      .sram_block (sram_block),
+      .scan_en    (scan_en),
+      .read_first (read_first),
+      .req_bank   (req_bank),
+      .req_word   (req_word),
+      .acc_take   (acc_take),
+      .acc_write  (acc_write),
+      .acc_bank   (acc_bank),
+      .acc_word   (acc_word),
+      .acc_wdata  (acc_wdata),
+      .bank_data  (bank_data[b])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bus access
+  // ---------------------------------------------------------------------------
+  gen_ramp_access #(
+    .BANK_W (BANK_W)
+  ) u_access (
+    .paint_clk  (paint_clk),
+    .rst_n      (rst_n),
+    .sram_block (sram_block),
+    .acc_valid  (acc_valid),
+    .acc_write  (acc_write),
+    .acc_entry  (acc_entry[KEEP_W-1:0]),
+    .bank_data  (bank_data),
+    .acc_take   (acc_take),
+    .acc_bank   (acc_bank),
+    .acc_word   (acc_word),
+    .acc_done   (acc_done),
+    .acc_rdata  (acc_rdata)
+  );
+
+  // access outside the resident ramps
+  if (KEEP_W < 10) begin : g_ramp_check
+    always_ff @(posedge paint_clk) begin
+      if (rst_n && acc_valid) begin
+        assert (acc_entry[9:KEEP_W] == '0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Section enables
+  // ---------------------------------------------------------------------------
+  gen_flow_ctrl #(
+    .FRONT_DEPTH (pg_pkg::SLICE_FRONT_DEPTH),
+    .BACK_DEPTH  (pg_pkg::SLICE_BACK_DEPTH),
+    .QUEUE_BEATS (QUEUE_BEATS),
+    .FRAC_DEPTH  (pg_pkg::FRAC_FIFO_DEPTH),
+    .COUNT_W     (COUNT_W)
+  ) u_flow_ctrl (
+    .paint_clk    (paint_clk),
+    .rst_n        (rst_n),
+    .deal_valid   (deal_valid),
+    .out_stop     (out_stop),
+    .beat_count   (beat_count),
+    .beat_push    (beat_push),
+    .beat_capture (beat_capture),
+    .rsp_pending  (rsp_pending),
+    .front_enable (front_enable),
+    .back_enable  (back_enable),
+    .front_taken  (front_taken),
+    .back_now     (back_now),
+    .back_next    (back_next),
+    .back_plan    (back_plan),
+    .xbar_idle    (xbar_idle)
+  );
+
+endmodule
