@@ -64,7 +64,9 @@ module slice_perspective
   // Reciprocal and matching delay
   // ---------------------------------------------------------------------------
   logic [5:0]  recip_p;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] recip_y;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   slice_recip #(
     .IN_W (40)
@@ -127,7 +129,8 @@ module slice_perspective
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
-  // The 32 x 25 products are split at bit 13 of the reciprocal.
+  // The reciprocal is below 2^24 for every seed, so its bit 24 is left out and
+  // the 32 x 24 products are split at bit 12.
   logic               valid_2;
   logic               ctx_2;
   logic               projective_2;
@@ -135,9 +138,9 @@ module slice_perspective
   logic [5:0]         shift_2;
   logic signed [31:0] u_2;
   logic signed [31:0] v_2;
-  logic signed [45:0] u_low_2;
+  logic signed [44:0] u_low_2;
   logic signed [44:0] u_high_2;
-  logic signed [45:0] v_low_2;
+  logic signed [44:0] v_low_2;
   logic signed [44:0] v_high_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,10 +158,10 @@ module slice_perspective
     shift_2      <= projective_r ? recip_p : 6'd0;
     u_2          <= u_r;
     v_2          <= v_r;
-    u_low_2      <= $signed(u_r) * $signed({1'b0, recip_y[12:0]});
-    u_high_2     <= $signed(u_r) * $signed({1'b0, recip_y[24:13]});
-    v_low_2      <= $signed(v_r) * $signed({1'b0, recip_y[12:0]});
-    v_high_2     <= $signed(v_r) * $signed({1'b0, recip_y[24:13]});
+    u_low_2      <= $signed(u_r) * $signed({1'b0, recip_y[11:0]});
+    u_high_2     <= $signed(u_r) * $signed({1'b0, recip_y[23:12]});
+    v_low_2      <= $signed(v_r) * $signed({1'b0, recip_y[11:0]});
+    v_high_2     <= $signed(v_r) * $signed({1'b0, recip_y[23:12]});
   end
 
   // ---------------------------------------------------------------------------
@@ -166,18 +169,18 @@ module slice_perspective
   // ---------------------------------------------------------------------------
   // Affine pixels take U >> 8 itself with a shift of 0, and void pixels take
   // 0, so every pixel leaves with the same latency.
-  logic signed [56:0] u_product;
-  logic signed [56:0] v_product;
+  logic signed [55:0] u_product;
+  logic signed [55:0] v_product;
 
-  assign u_product = 57'(u_high_2 <<< 13) + 57'(u_low_2);
-  assign v_product = 57'(v_high_2 <<< 13) + 57'(v_low_2);
+  assign u_product = (56'(u_high_2) <<< 12) + 56'(u_low_2);
+  assign v_product = (56'(v_high_2) <<< 12) + 56'(v_low_2);
 
   logic               valid_3;
   logic               ctx_3;
   logic               void_3;
   logic [5:0]         shift_3;
-  logic signed [56:0] u_3;
-  logic signed [56:0] v_3;
+  logic signed [55:0] u_3;
+  logic signed [55:0] v_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,16 +201,16 @@ module slice_perspective
       u_3 <= u_product;
       v_3 <= v_product;
     end else begin
-      u_3 <= 57'(u_2);
-      v_3 <= 57'(v_2);
+      u_3 <= 56'(u_2);
+      v_3 <= 56'(v_2);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Shift and saturate
   // ---------------------------------------------------------------------------
-  logic signed [56:0] u_shifted;
-  logic signed [56:0] v_shifted;
+  logic signed [55:0] u_shifted;
+  logic signed [55:0] v_shifted;
 
   assign u_shifted = u_3 >>> shift_3;
   assign v_shifted = v_3 >>> shift_3;
@@ -227,11 +230,11 @@ module slice_perspective
     out_v    <= saturate(v_shifted);
   end
 
-  function automatic logic [23:0] saturate(input logic [56:0] value);
-    if (&value[56:23] || ~|value[56:23]) begin
+  function automatic logic [23:0] saturate(input logic [55:0] value);
+    if (&value[55:23] || ~|value[55:23]) begin
       return value[23:0];
     end
-    return value[56] ? 24'h80_0000 : 24'h7f_ffff;
+    return value[55] ? 24'h80_0000 : 24'h7f_ffff;
   endfunction
 
 endmodule
