@@ -1,0 +1,1015 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst
+   Paint generator specification
+   ---------------------------------------------------------------------------
+
+=============================
+Paint Generator Specification
+=============================
+
+========
+1 Design
+========
+
+The paint generator computes the paint color of the pixels that the
+rasterizer of a 2D vector graphics GPU covers. It returns four pixels per
+cycle at 135 MHz to the compositor. The rasterizer sends span commands, each
+naming a start pixel, a length and a paint. The generator reads the paint
+record, loads the paint into four identical slices and deals the span's
+pixels to them in turn, one pixel per slice per cycle.
+
+Each slice maps its pixel through the paint's 3x3 transform, divides by w for
+projective paints, and computes the sweep parameter of a linear, two-point
+radial or conical gradient. It applies the spread mode, requests two adjacent
+ramp entries and interpolates them into a premultiplied RGBA16 color. The top
+level serves the eight ramp reads of each cycle from 16 ramp banks, broadcasts
+an entry that several slices request, and assembles four colors into one
+256-bit color beat. Paint records and ramps are loaded over a 32-bit AHB-Lite
+port.
+
+The design is implemented in IHP SG13G2 with the kit's standard cells and
+single-port SRAMs, on OpenROAD-flow-scripts with the project's hook scripts.
+The slice partition is hardened once and placed four times. The top level
+holds the shared logic and all 18 SRAMs.
+
+The port-level behaviour (ports, handshakes, address map, registers and the
+outcome of colliding requests) is given in the Paint Generator Interface
+document. This document gives the function, the formats, the pipeline and the
+physical plan.
+
+===================
+2 Levels and Names
+===================
+
+2.1 Levels
+==========
+
+The design has two levels, listed in the following table. Each level has its
+sign-off configuration in signoff/NAME.toml, which includes the
+specification's limits in signoff/NAME.limits.toml.
+
+=======  ===========  ======================  =============  ==========================================
+Level    Module       Instances               Planned cells  Macros
+=======  ===========  ======================  =============  ==========================================
+Slice    paint_slice  u_slice0 to u_slice3    17,000         none
+Top      paint_gen    one                     13,000 own     16 RM_IHPSG13_1P_64x64_c2_bm_bist,
+                                                             2 RM_IHPSG13_1P_256x64_c2_bm_bist,
+                                                             4 paint_slice
+=======  ===========  ======================  =============  ==========================================
+
+Slice u_slice\ *k* computes lane *k* of every beat. The top parameter
+RAMP_BANKS sets the number of ramp banks. It is 16 by default and may be set
+to 8 after the first synthesis (section 19). Only 8 and 16 are supported, so
+that the bank number is a bit field of the entry index. With 8 banks two ramps
+are resident and the throughput requirement is 3.2 pixels per cycle instead
+of 3.5.
+
+2.2 Clocks, Modes and Resets
+============================
+
+Clocks, resets and test inputs carry the names below in the RTL, the
+constraints, the design descriptions and the limits.
+
+============  ==========================================  ====================  ==============
+Name          Kind                                        Mode func             Mode shift
+============  ==========================================  ====================  ==============
+paint_clk     clock                                       7.407 ns (135 MHz)    40 ns (25 MHz)
+fabric_clk    clock, AHB-Lite HCLK, asynchronous          10.0 ns (100 MHz)     40 ns
+paint_rst_n   reset, active low, asynchronous input       both edges synchron.  held inactive
+fabric_rst_n  reset, active low, AHB-Lite HRESETn         timed, 50% of period  held inactive
+scan_en       shift enable                                0                     1
+scan_mode     test mode                                   0                     1
+============  ==========================================  ====================  ==============
+
+paint_clk is twice the panel's 67.5 MHz pixel clock. fabric_clk is
+asynchronous to paint_clk. Setup uncertainty is 3% of each period (0.223 ns on
+paint_clk, 0.300 ns on fabric_clk, 1.2 ns in shift) and hold uncertainty is
+50 ps. Setup is met at slow_1p08V_125C and hold at slow_1p08V_125C and
+fast_1p32V_m40C, both with 5% OCV. Port delays count from the real clocks at
+their mean register arrival, so no virtual clock is used.
+
+==============
+3 Span Command
+==============
+
+A span command is one 64-bit word on span_data, transferred on a paint_clk
+edge at which span_valid and span_ready are both high. Its fields are given in
+the following table.
+
+=======  =================  ===============================================
+Bits     Field              Meaning
+=======  =================  ===============================================
+11:0     x                  start pixel column
+23:12    y                  row
+35:24    length minus one   span length L is 1 to 4096 pixels
+41:36    paint ID           record 0 to 63
+63:42    reserved           ignored
+=======  =================  ===============================================
+
+Every span starts in lane 0 of its first beat, whatever the value of x.
+
+============
+4 Color Beat
+============
+
+A span of L pixels gives nb = floor((L + 3) / 4) color beats. Lane k
+(k = 0 to 3) of beat j carries pixel x + 4j + k. Lane k is
+color_data[64k+63:64k], and its channels are placed as in the following table.
+
+=======  =======  ==============================================
+Bits     Channel  Format
+=======  =======  ==============================================
+15:0     R        16-bit unsigned, premultiplied by A
+31:16    G        16-bit unsigned, premultiplied by A
+47:32    B        16-bit unsigned, premultiplied by A
+63:48    A        16-bit unsigned
+=======  =======  ==============================================
+
+color_mask is 4'b1111 on every beat but the last of a span. On the last beat,
+bit k is set for each lane with 4(nb - 1) + k < L. A masked lane carries 0 in
+color_data. Beats leave in span order. The handshake is given in the Paint
+Generator Interface document, section 3.
+
+==============
+5 Paint Record
+==============
+
+The generator holds 64 paint records. A record is eight 64-bit words, read as
+16 fields of 32 bits. Field f(2i) is bits 31:0 of word i, and field f(2i+1) is
+bits 63:32. The fields are listed below.
+
+=========  ===================  ==============================================
+Field      Name                 Format
+=========  ===================  ==============================================
+f0 to f2   m00, m01, m02        s7.24, 32 bits
+f3 to f5   m10, m11, m12        s7.24, 32 bits
+f6 to f8   m20, m21, m22        s7.24, 32 bits
+f9 to f14  k0 to k5             gradient constants, bits 23:0 used as a
+                                signed 24-bit value, bits 31:24 ignored
+f15        control              bit fields in the next table
+=========  ===================  ==============================================
+
+The transform maps the pixel centre (X, Y, 1) to (U, V, W) with the rows
+(m00, m01, m02), (m10, m11, m12) and (m20, m21, m22). The control field holds
+the bits given in the following table. Bits not listed are ignored.
+
+=======  ==========  ========================================================
+Bits     Name        Values
+=======  ==========  ========================================================
+1:0      sweep       0 linear, 1 radial, 2 conical, 3 treated as linear
+3:2      spread      0 pad, 1 repeat, 2 reflect, 3 treated as pad
+5:4      ramp        ramp number; with 8 banks bit 5 is ignored
+6        projective  1 divides U and V by W
+7        focal       1 selects the focal form of the radial sweep
+11:8     beat cost   crossbar cycles per beat that software guarantees,
+                     0 means unknown and counts as 4
+=======  ==========  ========================================================
+
+Words 0 to 3 of each record are held in paint store 0, and words 4 to 7 in
+paint store 1. Word i of record p is at address 4p + (i mod 4) of its store.
+
+=================
+6 Ramps and Banks
+=================
+
+A ramp has 256 entries of 64 bits, each an RGBA16 color placed as a color
+lane (section 4). With B = RAMP_BANKS ramp banks, entry e of ramp r is held in
+
+::
+
+   bank = e mod B
+   word = (256 / B) * r + (e div B)
+
+Each bank has 64 words, so the number of resident ramps follows from B, as
+given below.
+
+==========  ===============  ====================  ====================
+RAMP_BANKS  Resident ramps   Bank of entry e       Word of entry e
+==========  ===============  ====================  ====================
+16          4 (0 to 3)       e[3:0]                16r + e[7:4]
+8           2 (0 and 1)      e[2:0]                32r + e[7:3]
+==========  ===============  ====================  ====================
+
+The two entries of one lane (e and its neighbour e1, section 7.7) lie in two
+adjacent banks, or in one word when e1 equals e. Both always name the same
+ramp.
+
+=====================
+7 Per-Pixel Function
+=====================
+
+The function below is bit-exact. The reference model and the RTL both
+implement it, and the testbench compares every color bit for bit.
+
+7.1 Notation
+============
+
+All arithmetic is on unbounded signed integers. The operator ``>>`` is an
+arithmetic shift toward minus infinity, and ``&`` is a bitwise AND on the
+two's-complement value. ``wrap(x, n)`` wraps x to an n-bit two's-complement
+value and ``clamp(x, lo, hi)`` saturates. A format sI.F is signed with I
+integer bits (sign not counted) and F fraction bits, and uI.F is unsigned.
+A 32-bit record field is taken as a signed value, and a gradient constant
+k0 to k5 as the signed value of its bits 23:0.
+
+7.2 Coordinates
+===============
+
+Pixel centres are taken in half-pixel units. For lane k of a span at (x, y),
+X2 = 2(x + k) + 1 and Y2 = 2y + 1. The start value of each of U, V and W uses
+its transform row (a, b, c), with (m00, m01, m02) for U, (m10, m11, m12) for V
+and (m20, m21, m22) for W:
+
+::
+
+   start = wrap(((a * X2 + b * Y2) >> 1) + c, 40)        # s15.24
+
+The n-th pixel of the lane (n = 0, 1, ...) has U = wrap(start_U + n * (4 * m00), 40),
+and likewise V with m10 and W with m20. The top computes the start of lane 0
+and adds k * m00 for lane k, which gives the same values.
+
+7.3 Perspective
+===============
+
+The slice reduces (U, V, W) to (u, v) in s7.16, 24 bits, with
+sat24(z) = clamp(z, -2^23, 2^23 - 1).
+
+::
+
+   affine (projective = 0):
+     u = sat24(U >> 8)
+     v = sat24(V >> 8)
+
+   projective (projective = 1):
+     if W <= 0: the pixel is void, u = v = 0
+     else:
+       (p, y1) = recip(W)
+       u = sat24(((U >> 8) * y1) >> p)
+       v = sat24(((V >> 8) * y1) >> p)
+
+p can take any value from 0 to 39, so the last step is a variable right shift
+of a 57-bit signed product.
+
+7.4 Reciprocal
+==============
+
+recip(N) takes an integer N >= 1 and returns a shift p and a mantissa y1 of
+about 18 correct bits, with N * y1 close to 2^(24 + p). It normalizes N,
+takes a 16-bit seed from a table and refines it by one Newton step:
+
+::
+
+   p   = N.bit_length() - 1
+   n24 = (N << (23 - p)) if p <= 23 else (N >> (p - 23))   # u1.23 in [2^23, 2^24)
+   i   = (n24 >> 16) & 127
+   y0  = SEED[i]
+   t   = (n24 * y0) >> 15
+   e   = 2^25 - t
+   y1  = (y0 * e) >> 16
+   return (p, y1)
+
+The seed table has 128 entries of 16 bits, computed in integers as
+
+::
+
+   SEED[i] = (2^25 + (257 + 2i)) // (2 * (257 + 2i))      # SEED[0] = 65281
+
+which is round(2^24 / (257 + 2i)), the reciprocal at the centre of each
+interval. The RTL table is generated from this rule by a committed script.
+recip is used three times: on W for perspective, on s in the focal radial
+sweep, and on the larger offset in the conical sweep. A caller whose operand
+is not positive passes N = 1 and marks the pixel void itself.
+
+7.5 Sweep
+=========
+
+The sweep maps (u, v) in s7.16 to the gradient parameter t in s15.16, wrapped
+to 32 bits. The constants of each sweep are given in the following table.
+
+=======  ===========================  =================  ================
+Sweep    Constant                     Field              Format
+=======  ===========================  =================  ================
+linear   gradient vector x            k0                 s3.20
+linear   gradient vector y            k1                 s3.20
+linear   offset                       k2                 s7.16
+radial   centre offset x (cdx)        k0                 s3.20
+radial   centre offset y (cdy)        k1                 s3.20
+radial   r0 * dr                      k2                 s7.16
+radial   r0 squared                   k3                 u7.16, read as signed 24
+radial   a                            k4                 s3.20
+radial   1 / a                        k5                 s7.16
+conical  start angle in turns         k0                 u0.16 in a signed 24-bit field
+conical  turns scale                  k1                 s7.16
+=======  ===========================  =================  ================
+
+Linear (sweep 0):
+
+::
+
+   t = wrap(((k0 * u + k1 * v) >> 20) + k2, 32)
+
+Two-point radial (sweep 1) solves a t^2 - 2 b t + c = 0 for its larger root:
+
+::
+
+   b = ((k0 * u + k1 * v) >> 20) + k2            # units 2^-16
+   c = ((u * u + v * v) >> 16) - k3              # units 2^-16
+   D = b * b - ((k4 * c) >> 4)                   # units 2^-32
+   if D < 0: void
+   r = isqrt(D)                                  # floor(sqrt(D)), units 2^-16
+   s = b + r
+   focal = 0:  t = wrap((s * k5) >> 16, 32)
+   focal = 1:  if s <= 0: void
+               else: (p, y1) = recip(s)
+                     t = wrap((c * y1) >> (p + 8), 32)
+
+The focal form computes c / (b + sqrt(D)), which equals (b + sqrt(D)) / a and
+stays finite as a goes to zero, where it gives the single root c / (2b).
+Software sets focal when the magnitude of a is below 1/64, and must set it when a = 0.
+
+Conical (sweep 2) takes the angle of (u, v) in turns:
+
+::
+
+   ax = |u|, ay = |v|
+   if ax == 0 and ay == 0: ang = 0
+   else:
+     mn = min(ax, ay)
+     mx = max(ax, ay)
+     (p, y1) = recip(mx)
+     q   = min((mn * y1) >> (p + 8), 65536)      # mn / mx in u0.16
+     i   = q >> 10
+     f   = q & 1023
+     val = ATAN[i] if i == 64 else ATAN[i] + (((ATAN[i+1] - ATAN[i]) * f) >> 10)
+     a1  = 16384 - val if ay > ax else val
+     a2  = 32768 - a1  if u < 0   else a1
+     a3  = 65536 - a2  if v < 0   else a2
+     ang = a3 & 0xFFFF
+   t = wrap(((ang - k0) * k1) >> 16, 32)
+
+The arctangent table has 65 entries, ATAN[i] = round(atan(i / 64) / (2 pi) * 65536)
+for i = 0 to 64, with ATAN[64] = 8192. Like the seed table it is generated by a
+committed script.
+
+7.6 Void Pixels
+===============
+
+A pixel is void when its W is not positive under a projective paint, when the
+radial discriminant D is negative, or when s is not positive in the focal form.
+A void pixel has t = 0, carries a void flag down the pipeline, requests
+entries 0 and 1 of its paint's ramp with f = 0, and leaves as color 0 in all
+four channels.
+
+7.7 Spread and Entry Pair
+=========================
+
+The spread mode maps t (s15.16) to a ramp position tc in u0.16, which gives the
+entry pair and the interpolation fraction:
+
+::
+
+   pad:     tc = clamp(t, 0, 65535)
+   repeat:  tc = t & 0xFFFF
+   reflect: m = t & 0x1FFFF
+            tc = m if m < 65536 else 131071 - m
+   e  = tc >> 8
+   f  = tc & 255
+   e1 = (e + 1) & 255   under repeat
+   e1 = min(e + 1, 255) under pad and reflect
+
+The slice requests entry0 = {ramp, e} and entry1 = {ramp, e1}, 10 bits each
+(ramp in bits 9:8, entry in bits 7:0). Both name the paint's ramp under every
+spread mode, and the top asserts that they do.
+
+7.8 Interpolation
+=================
+
+With c0 read from entry0 and c1 from entry1, each 16-bit channel is
+
+::
+
+   out = c0 + (((c1 - c0) * f) >> 8)
+
+where c1 - c0 is a signed 17-bit value. The result lies in 0 to 65535. A void
+pixel gives 0 in all four channels.
+
+=====================================
+8 Pipeline and Latency Budget
+=====================================
+
+8.1 Paint Record and Setup
+==========================
+
+The top reads a record in four cycles, one word from each paint store per
+cycle. It keeps the paint ID of the paint loaded in the slices and skips the
+record read when the next span uses the same paint and no AHB write has
+touched that record since its last read started. For each span the top
+computes the start of lane 0 (section 7.2) and sends each lane's start to its
+slice over the setup bus, where it waits in a two-entry start queue.
+
+Each slice holds two paint contexts, each a full set of the constants that its
+stages use. The setup bus writes a free context, and each pixel carries its
+context number down the pipeline, so that every stage reads the constants of
+its own pixel's paint. A context is freed when the crossbar has served the
+last beat of the last span of its paint. A new paint waits while no context
+is free, so only a shape shorter than the front section costs a bubble.
+
+8.2 Slice
+=========
+
+A slice accepts one pixel per cycle and has a fixed depth for every paint type.
+Its units, in pipeline order, are the following:
+
+1. Coordinate stepper (slice_stepper), which holds the start queue and adds
+   four times the first transform column for each pixel of the lane.
+2. Perspective (slice_perspective), which forms recip(W) and the products
+   u and v. Affine pixels pass with the same latency.
+3. Sweep (slice_sweep), with the linear dot product, the radial discriminant
+   and square root (slice_isqrt) with the focal reciprocal, and the conical
+   angle (slice_atan). The three share multipliers where the sweep type makes
+   them exclusive.
+4. Spread (slice_spread), which gives the entry pair and the fraction.
+5. Ramp port (slice_ramp_port), which holds the request register and an
+   in-order fraction FIFO of 16 entries. The FIFO is pushed when a valid
+   request is loaded and popped when the response arrives, because the ramp
+   latency grows with queueing, bank conflicts and AHB accesses.
+6. Interpolator (slice_interp), which blends the two entries.
+
+Units 1 to 5 form the front section and unit 6 the back section. Wide
+multiplies (more than about 16 by 16 bits) take two stages, with partial
+products registered, because the kit has no adder cell and a 3:2 compressor
+level costs about 0.55 ns at the slow corner. Each stage holds about 5.5 ns of
+logic at the slow corner.
+
+8.3 Ramp Read Path
+==================
+
+The ramp read path of every slice has the registers given below, counted from
+the slice's request register.
+
+====  =============================================================
+Edge  Register
+====  =============================================================
+0     slice request register
+1     request register in the top, beside that slice
+2     SRAM address, after arbitration in the pair channel
+3     bank data register beside the SRAM data pins
+4     port register beside the slice, after the one-hot return select
+5     slice response register
+====  =============================================================
+
+The read takes 5 cycles for every slice against the specification's bound of
+7. One repeater stage may be added for all slices alike, which still leaves a
+cycle. The bank data register sits at the SRAM pins with no logic before it,
+because the SRAM's clock-to-output is 5.15 to 5.25 ns of the 7.407 ns period
+at the slow corner.
+
+8.4 Latency Budget
+==================
+
+Latency is the number of paint_clk cycles from the edge that accepts a span to
+the edge that transfers its first color beat, with color_ready high. The
+specification's bound is 56 cycles, the depth of the compositor's coverage
+FIFO, and it holds in every case in which the records' beat costs are
+truthful. The plan's budget for a span that meets no wait at the crossbar is
+given in the following table. The measured depths are given in section 19.
+
+=================================================================  ======
+Segment                                                            Cycles
+=================================================================  ======
+Acceptance to first deal, record read and lane start included      8
+Deal to coordinate step                                            1
+Reciprocal and perspective products                                8
+Sweep, radial case with square root and focal reciprocal           18
+Spread, entry pair and request                                     2
+Ramp read                                                          5
+Interpolation                                                      3
+Slice to the color port                                            3
+Total without wait (L0)                                            48
+=================================================================  ======
+
+The front section therefore spans 29 cycles from the deal to the request
+register and the back section 3 cycles. The first beat's SRAM reads take place
+at edge 39 after acceptance, and 9 cycles follow them (3 on the read path, 3
+of interpolation and 3 to the port). The 56 - 48 = 8 remaining cycles are the
+largest wait that the first beat of a span may meet at the crossbar. They are
+shared between stages that timing closure adds and the admission limit of
+section 10, so that each added stage lowers ADMIT_LIMIT by one.
+
+=======================================
+9 Flow Control and Section Enables
+=======================================
+
+The four slices work in lock step on beats of four pixels. No combinational
+path crosses the slice boundary. Every slice output comes from a register, and
+every slice input goes to a register or a clock gate.
+
+Each slice section is stopped by its own clock gate near the slice's clock
+root. The gate enables (front_enable and back_enable) are registered in the
+top, one copy per slice with equal values. The front section stops when the
+top's request queue for that slice (about eight beats) is nearly full, or when
+the fraction FIFO could overflow. The back section stops when the output FIFO
+is nearly full. A stopped section keeps every register. The top counts an
+output of a section once, in the cycle after an edge at which that section's
+enable was 1, and holds each input until an edge with the enable at 1.
+
+The top keeps a copy of each section's occupancy, so the enables also run a
+section until it has drained when no new beat follows, and stop both sections
+of an idle slice. No SRAM read is issued whose data could not be captured and
+held, and the number of requests outstanding per slice stays at most 16 less
+the enable latency margin. The output register completes its handshake on the
+raw color_ready, which has 3.5 ns of the period. Only registered copies of
+color_ready drive the enables, to keep the port input path short.
+
+The crossbar serves the eight requests of a beat in one cycle when they need
+at most one word of each bank. It reads each bank's distinct word once and
+broadcasts it to every request for that word. When requests need different
+words of one bank, the beat takes further cycles, one per extra word in the
+busiest bank. Because e and e1 of one lane lie in different banks, a bank sees
+at most four distinct words per beat, and a beat takes at most four cycles.
+
+=================
+10 Span Admission
+=================
+
+10.1 Rule
+=========
+
+A record's beat cost c (control bits 11:8, 0 counting as 4) is the number of
+crossbar cycles per beat that software guarantees for every span of that
+record, from the steepest ramp slope that the record can produce. For the
+beats that have been accepted but not yet served by the crossbar, the top
+keeps two counts:
+
+- the owed cycles O, which grows by nb * c when a span is accepted and falls by
+  the span's c when one of its beats has been read from the banks;
+- the owed beats N, which grows by nb and falls by 1 in the same events.
+
+The excess X = O - N is the number of owed crossbar cycles beyond one per
+beat. Let q be the number of beats waiting in the crossbar's request queues
+behind the beat being read. A span of cost c is accepted at an edge only when
+all of the following hold:
+
+1. the paint domain is out of reset;
+2. the span's first beat can be dealt within 8 cycles;
+3. X + q + (c - 1) + 1 <= ADMIT_LIMIT, with ADMIT_LIMIT = 56 - L0.
+
+With the budget of section 8.4, L0 = 48 and ADMIT_LIMIT = 8. While any beat is
+owed, the paint side of the clock crossing passes at most one AHB ramp access
+to the crossbar in any 48 cycles, and the AHB transfer waits meanwhile. The
+term 1 in condition 3 is this access. With no beat owed, ramp accesses are
+passed at once.
+
+10.2 Derivation
+===============
+
+The first beat of a new span, called x here, must have all its reads by edge
+56 - 9 = 47, which leaves it 8 cycles of wait beyond the no-wait path of
+section 8.4. The crossbar serves beats in order, at most one new beat per
+cycle reaches it, and a beat of cost c holds it for at most c cycles. A beat
+ahead of x that arrives just before x delays x by its cycles beyond one,
+because x would have used its own arrival cycle anyway. In the worst case,
+all beats still owed arrive one per cycle just before x, and x then waits
+their excess X. Beats that are already late, waiting in the request queue
+while the front section moves at one beat per cycle, stay late by q cycles
+even when they cost one cycle each, which adds q. The first beat's own reads
+end c - 1 cycles after they start, and one AHB access may take a cycle from it.
+A stopped front section adds no further wait, because it stops only while the
+crossbar is busy with beats already counted.
+
+A limit on O alone cannot hold the bound without losing throughput. For
+example, a span P of 20 beats of cost 2 accepted into an idle generator
+reaches the crossbar 38 cycles later and holds it for 40 cycles. A span
+accepted 20 cycles after P, with O = 40, has its first beat arrive while P is
+still being read and waits 20 cycles, giving a latency of 68. A limit on O
+that is safe in every such case is about 9 (beats of cost 4 arriving together
+wait three quarters of O), and it would also stall spans of cost 1 at every
+span boundary and halve the throughput.
+
+Beat costs above the truth lose throughput but never break the bound. A cost
+below the truth can break it, and the RTL does not check it.
+
+=========================================================
+11 Throughput and the Sustained Mixed-Gradient Workload
+=========================================================
+
+Peak throughput is one beat of four pixels per cycle. Throughput is the number
+of pixels out divided by the cycles from the first span accepted to the last
+color beat, with color_ready high. The specification's limit is 3.5 pixels per
+cycle with 16 banks and 3.2 with 8, on the sustained mixed-gradient workload,
+whose parameters are given in the following table.
+
+=================================  ===========================================
+Parameter                          Value
+=================================  ===========================================
+Shapes                             fixed, seeded list, one paint per shape
+Spans per shape                    8 to 64, on consecutive lines
+Span length                        uniform, 8 to 256 pixels
+Sweep mix                          40% linear, 35% radial, 25% conical
+Projective transform               10% of the shapes
+Spread modes                       equal shares of pad, repeat and reflect
+Gradient length                    crosses its ramp in 32 to 1024 pixels
+AHB traffic                        none
+Pixels                             at least 40,000
+=================================  ===========================================
+
+The loss sources and their estimates are the following:
+
+- Partial last beats. The mean span has 132 pixels and wastes 1.5 lanes of its
+  last beat on average, which costs 1.1%.
+- Paint changes. The record read (4 cycles) and the setup of the next paint
+  overlap the previous shape through the second context, so a change costs a
+  bubble only when the shape is shorter than the front section.
+- Bank conflicts. Four adjacent pixels spanning s entries each need 3s + 2
+  consecutive entries. They fall into distinct banks or shared words while
+  3s + 1 < 16, so a linear gradient costs one cycle per beat up to about
+  5 entries per pixel, which is a ramp length of about 51 pixels. Steeper
+  gradients cost two cycles. With the plan's crossbar this gives about 3.9
+  pixels per cycle over the workload with 16 banks.
+- Admission. A span of cost 1 behind spans of cost 1 is taken as soon as its
+  first beat can be dealt, with no loss. Behind a span of cost c > 1 the next
+  span is taken once X has fallen to 7 or less, so that about 7 / (c - 1)
+  beats of the earlier span remain. Its first beat reaches the crossbar about
+  38 cycles after acceptance, and the crossbar idles for about 24 cycles
+  (c = 2) to 36 cycles (c = 4, with the cost declared but not met).
+
+Taking a mean of 33.9 cycles per span at 3.9 pixels per cycle, a gap of about
+25 cycles after a fraction g of the spans keeps the workload at or above
+3.5 pixels per cycle while 132 / (33.9 + 25 g) >= 3.5, that is g <= 0.15.
+The workload must therefore declare a cost above 1 on at most about 15% of its
+spans. A conical paint whose centre lies inside the shape is steep near the
+centre, and software keeps its cost low on the other spans as described in the
+Paint Generator Integration Notes, section 5. The measured figure comes from
+the testbench's workload run (section 18).
+
+=================================
+12 Reset of One Clock Domain
+=================================
+
+12.1 Paint Domain
+=================
+
+paint_rst_n is an asynchronous input. A two-flop synchronizer passes both its
+assertion and its release, and scan_mode bypasses it. When the synchronized
+request is asserted, it first holds every SRAM enable inactive for one cycle,
+and then the synchronized reset clears the paint-domain control registers.
+The registers that drive SRAM pins, hold crossing payload or hold read data
+have no reset, so an SRAM access never starts or changes while the reset is
+arriving, and the SRAM contents are kept. paint_clk must run during the reset,
+which is asserted for at least 4 cycles.
+
+While the paint domain is in reset, span_ready and color_valid are low, spans
+and beats in flight are dropped, STATUS bit 1 reads 1, and AHB accesses that
+need the paint domain receive an ERROR response. Low-half writes and register
+reads are still served. After the release, span_ready rises a few cycles later,
+once the synchronized reset has ended and the top has cleared its state.
+
+12.2 Fabric Domain
+==================
+
+fabric_rst_n is the AHB-Lite HRESETn, which the system releases synchronously
+to fabric_clk. It resets the AHB-Lite slave directly and is timed as a
+synchronous input with 50% of the fabric_clk period, so a transfer in the
+first cycle after its release is taken. Only its copy into the paint domain
+passes a synchronizer.
+
+With fabric_rst_n asserted alone, spans continue. An AHB access whose command
+has reached the paint-side synchronizer completes whole, and an earlier one is
+dropped whole. The staging register is cleared.
+
+12.3 Clock Crossing
+===================
+
+The crossing between fabric_clk and paint_clk is a request and acknowledge
+handshake with two-flop synchronizers and a payload held stable while it
+crosses. Each side holds its half of the handshake idle while the other
+side's reset, synchronized, is asserted. The paths of the crossing are bounded
+by set_max_delay of one paint_clk period (7.407 ns).
+
+=========================
+13 Idle Behaviour
+=========================
+
+The generator is idle when no span has been accepted that has not been
+delivered and nothing is queued. STATUS bit 0 then reads 1. In an idle slice
+both root clock gates are off. The top's crossbar and output registers sit
+behind enabled clock gates. Only the clock tree up to the gates, the control
+registers and leakage remain.
+
+Idle standard-cell power, with both clocks running and no spans, must stay at
+or below 15% of the power at full load on the sustained workload. The estimate
+is 3 to 5%. It is measured from the busy and idle windows of the workload run.
+
+===========
+14 Memories
+===========
+
+The memories are listed in the following table. Each is behind a wrapper
+module that ties the BIST inputs inactive, A_DLY high and the bit mask to all
+ones.
+
+===========  ===============================  =====  =========================  =========================================
+Memory       Macro                            Count  Wrapper                    Contents
+===========  ===============================  =====  =========================  =========================================
+Ramp bank    RM_IHPSG13_1P_64x64_c2_bm_bist   16     pg_ramp_bank_ram           4 ramps of 256 entries, by entry
+Paint store  RM_IHPSG13_1P_256x64_c2_bm_bist  2      pg_paint_store_ram         64 records, words 0 to 3 and 4 to 7
+===========  ===============================  =====  =========================  =========================================
+
+Both macros read in one cycle, with 5.15 to 5.25 ns of clock-to-output at the
+slow corner. Their inputs need 0.9 to 1.4 ns of hold at the slow corner and
+0.4 to 0.6 ns at the fast corner, which the early SRAM clock (section 16.2)
+mostly covers. Every write is a whole 64-bit word. The AHB slave stages the
+low half of a word and writes the word with its high half, so no reader sees
+a half-written word.
+
+=============
+15 Floorplan
+=============
+
+15.1 Regions
+============
+
+The floorplan follows the data flow. Spans, AHB-Lite, clocks, resets and scan
+enter on the north edge, the colors leave on the south edge, and the ramp
+banks sit in a central column between the west and east pairs of slices. The
+regions are given in the following table, in micrometres from the top's lower
+left corner.
+
+=====================  ===============  ===============  ==============================================
+Region                 x                y                Contents
+=====================  ===============  ===============  ==============================================
+u_slice0               20 to 776        1115 to 2185     lane 0, R0
+u_slice1               20 to 776        20 to 1090       lane 1, R0
+u_slice2               2084 to 2840     1115 to 2185     lane 2, MY
+u_slice3               2084 to 2840     20 to 1090       lane 3, MY
+West channel           776 to 1026      20 to 2195       request queues, return select, port and
+                                                         boundary registers of lanes 0 and 1
+SRAM column            1036 to 1820.5   180 to 2033      8 ramp bank pairs from the south, then the
+                                                         paint store pair
+East channel           1830 to 2084     20 to 2195       the same for lanes 2 and 3
+South band             776 to 2084      20 to 170        color collector and output FIFO
+North band             776 to 2084      2043 to 2195     span intake, paint fetch, lane start,
+                                                         AHB-Lite slave, crossing, synchronizers
+=====================  ===============  ===============  ==============================================
+
+The die is 2860 by 2215 um. The plain channels between the slices of a pair
+are 25 um, the specification's maximum. The floorplan is re-derived from the
+first synthesis, and global route of the top is the test of the channel
+widths.
+
+15.2 Slice Size
+===============
+
+A slice is 756.00 by 1069.74 um (1:1.42). Its width is 1575 sites of 0.48 um
+and its height 283 rows of 3.78 um. Its area of 808,700 um2 holds 469,100 um2
+of cells at the starting utilization of 58%. The content is estimated as
+follows:
+
+=============================================  ======  =========  ===========
+Content                                        Cells   um2 each   um2
+=============================================  ======  =========  ===========
+Scan flip-flops, a quarter of 17,000           4,250   63.5       269,900
+Logic cells                                    12,750  11.0       140,300
+Two paint contexts and the fraction FIFO       704     63.5       44,700
+Total                                                             454,900
+=============================================  ======  =========  ===========
+
+The two contexts hold 2 x 272 bits (steps, k0 to k5 and control) and the FIFO
+16 x 10 bits (fraction, void and context). The total is 56.2% of the slice,
+which leaves about 14,000 um2 (3%) below the 58% start.
+
+All signal pins of the slice lie on its east edge on Metal3: setup and deal to
+the north, the ramp groups in the middle, the pixel group to the south, the
+clock pin at mid-edge and the test pins at the south end. The slice has 356
+pins against 2,547 Metal3 tracks along the 1069.74 um edge (14%).
+Mirroring about the vertical axis keeps the north-to-south order, so one pin
+plan serves the R0 copies on the west and the MY copies on the east.
+
+15.3 SRAM Column
+================
+
+Each ramp bank pair faces a 60 um channel, with the upper macro at R0 and the
+lower at MX, so that both data edges face the channel's bank logic (bank data
+registers, arbitration, write staging). Pairs stand back to back 5 um apart.
+The column height follows from the macro sizes (784.48 by 64.36 um for a ramp
+bank, 784.48 by 118.78 um for a paint store):
+
+::
+
+   bank pair     64.36 + 60 + 64.36              = 188.72 um
+   8 bank pairs  8 * 188.72 + 7 * 5              = 1544.76 um
+   store pair    118.78 + 60 + 118.78            = 297.56 um
+   column        1544.76 + 5 + 297.56            = 1847.32 um
+
+The column thus spans y = 180 to 2027.3, inside the 1853 um between the bands.
+The macros block Metal1 to Metal4 and Metal5 runs horizontally, so every
+vertical signal of the column runs in the side channels.
+
+About 680 SRAM pins and 280 horizontal wires meet in each pair channel. The
+channel has 143 Metal3 tracks (60 um at 0.42 um), and about 449 Metal5 tracks
+run over the pair (188.72 um at 0.42 um) less the supply straps, so the wires
+take under half of the horizontal tracks. The channel's cells (128 bank data
+flip-flops, arbitration and hold buffers) would fill a 40 um channel to 48 to
+61% before clock tree and repair. At 60 um (47,070 um2) they fill 32 to 41%, and
+less once the early SRAM clock removes most hold buffers.
+
+15.4 Side Channels and Bands
+============================
+
+At mid-height the busier side channel carries about 600 vertical wires: 256
+return bits, 44 request bits, about 150 setup and deal bits to the far slice,
+64 pixel bits, the AHB ramp path, scan, enables and resets. A 250 um channel
+has 520 tracks on each of Metal2 and Metal4 (0.48 um pitch), 1040 in all.
+The wires take 58% of them, or 77% when half of Metal2 serves the channel's
+own cells. If global route still overflows in the column, the pair channels
+grow to 80 um, or RAMP_BANKS is set to 8 at the sizing decision.
+
+The bands are sized from their cell area at 58%, as derived below.
+
+=====  ==========  ==========  ==================  ============  ===========
+Band   Size (um)   Area (um2)  Cells at 58% (um2)  Needed (um2)  Spare (um2)
+=====  ==========  ==========  ==================  ============  ===========
+North  1308 x 152  198,800     115,300             104,000       11,300
+South  1308 x 150  196,200     113,800             107,000       6,800
+=====  ==========  ==========  ==================  ============  ===========
+
+The north band holds the lane start multipliers, the transform path, the
+AHB-Lite slave and the crossing. The south band holds the output FIFO of at
+least 5 beats and the color collector.
+
+=================================
+16 Clocking and Power
+=================================
+
+16.1 Clock Trees
+================
+
+paint_clk enters on the north edge above the column. The top's tree runs down
+the column to the top's registers, the 18 SRAM clocks and the four slice
+clock pins. Each slice clock pin is driven early by the slice's insertion
+delay, so that the boundary registers on both sides see nearly equal arrival.
+fabric_clk serves only the north band.
+
+Every clock gate is sg13g2_slgcp_1 with its test enable (SCE) on scan_en. The
+root gates of each slice are placed near its clock pin behind the wrapper
+pg_clock_gate. The fine gates that synthesis infers for enabled registers are
+also sg13g2_slgcp_1, and a query script connects each SCE to scan_en before
+scan insertion, because synthesis ties it low. A gate with a tied SCE would
+hold its registers during shift and corrupt every chain through them.
+
+16.2 Early SRAM Clocks
+======================
+
+The SRAM clocks are placed about 0.7 ns early. The data-out path gains the
+0.7 ns: with 5.25 ns of clock-to-output and 0.223 ns of uncertainty in the
+7.407 ns period, its slack at the slow corner with OCV rises from about 1.2 ns
+to about 1.9 ns. The address, data-in and enable paths lose 0.7 ns, which they
+can afford because the SRAM's setup times are negative and their source
+registers stand in the pair channel. The hold requirement of 0.9 to 1.4 ns on
+the SRAM inputs falls to 0.2 to 0.7 ns of padding at the slow corner, which
+removes most hold buffers from the pair channels.
+
+16.3 Power Grid and IR Drop
+===========================
+
+The top routes signals on Metal1 to Metal5 and its grid on TopMetal1
+(vertical) and TopMetal2 (horizontal), whose straps are its supply pins.
+Metal5 straps cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY! and VSS!)
+and join TopMetal1. The slice routes signals on Metal1 to Metal4, and its grid
+uses the Metal1 rails with Metal4 and Metal5 straps. Its supply pins are on
+Metal5, where the top's TopMetal1 straps join them.
+
+The drops of the two levels add, so the specification's 3% of static drop per
+rail is shared out: 1.5% (18 mV at 1.20 V) in the top from its TopMetal2 pins,
+and 1.5% in the slice, fed at the points where the top's straps cross its
+pins. Each level's limits hold its 1.5%.
+
+=======
+17 Scan
+=======
+
+Scan is full, with the kit's scan flip-flops, and shifts at 25 MHz. The slice
+has four chains. The top has four paint_clk chains and one fabric_clk chain of
+its own, and passes the slice chains to its ports. The chains map onto the top
+ports as in the following table.
+
+==============  ==========================================
+scan_in/out     Chain
+==============  ==========================================
+4s + c          chain c (0 to 3) of u_slice\ *s* (s = 0 to 3)
+16 to 19        the top's paint_clk chains
+20              the top's fabric_clk chain
+==============  ==========================================
+
+No chain crosses a clock domain or ends on a synchronizer's first stage. In
+scan_mode the reset synchronizers are bypassed, and both resets are held
+inactive in shift. The RTL declares scan_en, scan_mode, scan_in and scan_out,
+with scan_out tied to 0. The flow replaces the flip-flops and stitches the
+chains.
+
+================================
+18 Sign-Off and Verification
+================================
+
+18.1 Verification
+=================
+
+The specification and a bit-exact reference model in Python (model/) come
+first. A generator writes test inputs and expected color streams into
+tests/cases/. The self-checking top-level testbench (tb/paint_gen_tb.sv) is
+written from the specification by a different engineer than the RTL. It
+compares every color bit for bit with the model, checks both handshakes and
+the AHB-Lite responses, and tests the slice where it stands, through the top.
+It has at most 12 runs, which take at most 40 s together on the RTL. The runs
+cover the following:
+
+- the sustained workload, followed by an idle window with clocks running, which
+  prints FIGURE pixels_per_cycle and gives the activity for power;
+- latency, with back-to-back projective radial spans with paint changes and a
+  gradient that conflicts in every beat, which prints FIGURE
+  span_latency_cycles, the largest over its spans;
+- bank conflicts, AHB loads, readback and error responses, and ramp writes that
+  stall their bank;
+- each reset alone in mid-traffic, and an access in the first cycle after each
+  reset ends;
+- random color_ready;
+- each finding of the design review, as named in the Paint Generator Design
+  Review.
+
+18.2 Sign-Off
+=============
+
+Sign-off is the installed command ``signoff``, configured in signoff/ for each
+level. The slice is run first, then the top:
+
+::
+
+   signoff run signoff/paint_slice.toml
+   signoff run signoff/paint_gen.toml
+
+It checks the testbench on the RTL and the netlists, coverage and mutants,
+equivalence, clock-domain crossings, setup and hold in func and shift at the
+slow and fast corners with extracted parasitics and 5% OCV, port budgets and
+clock arrival at the port registers, slew, capacitance and fanout, placement,
+routing, antennas, the power grid, static IR drop, DRC and LVS. The goals
+bench_pixels_per_cycle (at least 3.5) and bench_max_span_latency_cycles (at
+most 56) come from the testbench's FIGURE lines. CI runs
+``signoff run --only lock,design,bench`` and ``signoff run --early`` at both
+levels on every landing.
+
+The project's own short scripts cover what the command does not measure:
+
+- a scan shift simulation through every chain;
+- a four-state simulation in Icarus in which no control output is unknown
+  after reset;
+- flat timing of the assembled generator in OpenSTA, with each slice copy's
+  parasitics, at both corners in both modes, giving the worst slack per
+  instance;
+- the ramp read latency, at most 7 cycles and equal for all four slices;
+- the idle power ratio, from the busy and idle windows of the workload run;
+- the floorplan and scan targets in CI: utilization, keep-outs, pin sides,
+  macro orientation, chains, routing layers and no clock gate with a tied SCE.
+
+Each of these scripts is seen to fail once on a bad input.
+
+18.3 Slice Constraint Set
+=========================
+
+One slice constraint set holds the clock, the port budgets and the clock
+latency at the ports, and must meet in all four placed contexts. The budgets
+start at an even split of each boundary path. After the first flat timing run
+they are revised once. The budgets before and after are recorded with the worst
+slack of each instance, and the set stays unchanged from then on.
+
+=========================
+19 Implementation Figures
+=========================
+
+This section holds the first synthesis cell counts and the bank-count
+decision. The planned cell counts are given in the following table. Logic
+cells are counted apart from the buffers that synthesis inserts.
+
+=====================  ==============
+Level                  Planned cells
+=====================  ==============
+Slice (paint_slice)    17,000
+Top (paint_gen, own)   13,000
+Unique                 30,000
+=====================  ==============
+
+RAMP_BANKS is planned at 16. After the first synthesis it is set to 8 or 16,
+whichever brings the top nearer its planned size.
+
+The planned pipeline figures, which the measured depths replace, are given
+below.
+
+==============================================  ========
+Figure                                          Planned
+==============================================  ========
+Front section, deal to request register         29
+Back section, response to pixel register        3
+Ramp read, request to response register         5
+Latency without wait (L0)                       48
+ADMIT_LIMIT (56 - L0)                           8
+==============================================  ========
