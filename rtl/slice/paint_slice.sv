@@ -159,28 +159,30 @@ module paint_slice
   logic        step_ctx;
   logic [39:0] step_u;
   logic [39:0] step_v;
-  logic [39:0] step_w;
+  logic [39:0] step_divisor;
+  logic        step_w_positive;
 
   slice_stepper u_stepper (
-    .paint_clk   (paint_clk),
-    .clk_front   (clk_front),
-    .rst_n       (paint_rst_n),
-    .start_push  (start_push),
-    .start_ctx   (setup_ctx_q),
-    .start_data  (setup_data_q),
-    .deal_valid  (deal_valid),
-    .deal_first  (deal_first),
-    .ctx0_step_u (ctx0_step_u),
-    .ctx0_step_v (ctx0_step_v),
-    .ctx0_step_w (ctx0_step_w),
-    .ctx1_step_u (ctx1_step_u),
-    .ctx1_step_v (ctx1_step_v),
-    .ctx1_step_w (ctx1_step_w),
-    .out_valid   (step_valid),
-    .out_ctx     (step_ctx),
-    .out_u       (step_u),
-    .out_v       (step_v),
-    .out_w       (step_w)
+    .paint_clk      (paint_clk),
+    .clk_front      (clk_front),
+    .rst_n          (paint_rst_n),
+    .start_push     (start_push),
+    .start_ctx      (setup_ctx_q),
+    .start_data     (setup_data_q),
+    .deal_valid     (deal_valid),
+    .deal_first     (deal_first),
+    .ctx0_step_u    (ctx0_step_u),
+    .ctx0_step_v    (ctx0_step_v),
+    .ctx0_step_w    (ctx0_step_w),
+    .ctx1_step_u    (ctx1_step_u),
+    .ctx1_step_v    (ctx1_step_v),
+    .ctx1_step_w    (ctx1_step_w),
+    .out_valid      (step_valid),
+    .out_ctx        (step_ctx),
+    .out_u          (step_u),
+    .out_v          (step_v),
+    .out_divisor    (step_divisor),
+    .out_w_positive (step_w_positive)
   );
 
   logic        coord_valid;
@@ -196,7 +198,8 @@ module paint_slice
     .in_ctx          (step_ctx),
     .in_u            (step_u),
     .in_v            (step_v),
-    .in_w            (step_w),
+    .in_divisor      (step_divisor),
+    .in_w_positive   (step_w_positive),
     .ctx0_projective (ctx0_control[6]),
     .ctx1_projective (ctx1_control[6]),
     .out_valid       (coord_valid),

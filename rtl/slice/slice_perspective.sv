@@ -14,7 +14,8 @@ module slice_perspective
   input  logic [39:0] in_u,
   input  logic [39:0] in_v,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [39:0] in_w,
+  input  logic [39:0] in_divisor,
+  input  logic        in_w_positive,
   input  logic        ctx0_projective,
   input  logic        ctx1_projective,
   output logic        out_valid,
@@ -23,42 +24,6 @@ module slice_perspective
   output logic [23:0] out_u,
   output logic [23:0] out_v
 );
-
-  // ---------------------------------------------------------------------------
-  // Divisor select
-  // ---------------------------------------------------------------------------
-  // A divisor that is not positive is replaced by 1, because the reciprocal
-  // needs an operand of at least 1. The pixel is marked void instead.
-  logic projective;
-  logic w_positive;
-
-  assign projective = in_ctx ? ctx1_projective : ctx0_projective;
-  assign w_positive = ~in_w[39] & (|in_w[38:0]);
-
-  logic        valid_1;
-  logic        ctx_1;
-  logic        projective_1;
-  logic        void_1;
-  logic [39:0] divisor_1;
-  logic [31:0] u_1;
-  logic [31:0] v_1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_1 <= 1'b0;
-    end else begin
-      valid_1 <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ctx_1        <= in_ctx;
-    projective_1 <= projective;
-    void_1       <= projective & ~w_positive;
-    divisor_1    <= w_positive ? in_w : 40'd1;
-    u_1          <= in_u[39:8];
-    v_1          <= in_v[39:8];
-  end
 
   // ---------------------------------------------------------------------------
   // Reciprocal and matching delay
@@ -72,10 +37,14 @@ module slice_perspective
     .IN_W (40)
   ) u_recip (
     .clk   (clk),
-    .in_n  (divisor_1),
+    .in_n  (in_divisor),
     .out_p (recip_p),
     .out_y (recip_y)
   );
+
+  logic projective;
+
+  assign projective = in_ctx ? ctx1_projective : ctx0_projective;
 
   logic        valid_delay      [RECIP_DEPTH];
   logic        ctx_delay        [RECIP_DEPTH];
@@ -90,7 +59,7 @@ module slice_perspective
         valid_delay[i] <= 1'b0;
       end
     end else begin
-      valid_delay[0] <= valid_1;
+      valid_delay[0] <= in_valid;
       for (int i = 1; i < RECIP_DEPTH; i++) begin
         valid_delay[i] <= valid_delay[i-1];
       end
@@ -98,11 +67,11 @@ module slice_perspective
   end
 
   always_ff @(posedge clk) begin
-    ctx_delay[0]        <= ctx_1;
-    projective_delay[0] <= projective_1;
-    void_delay[0]       <= void_1;
-    u_delay[0]          <= u_1;
-    v_delay[0]          <= v_1;
+    ctx_delay[0]        <= in_ctx;
+    projective_delay[0] <= projective;
+    void_delay[0]       <= projective & ~in_w_positive;
+    u_delay[0]          <= in_u[39:8];
+    v_delay[0]          <= in_v[39:8];
     for (int i = 1; i < RECIP_DEPTH; i++) begin
       ctx_delay[i]        <= ctx_delay[i-1];
       projective_delay[i] <= projective_delay[i-1];

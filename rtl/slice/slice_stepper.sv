@@ -21,7 +21,8 @@ module slice_stepper (
   output logic         out_ctx,
   output logic [39:0]  out_u,
   output logic [39:0]  out_v,
-  output logic [39:0]  out_w
+  output logic [39:0]  out_divisor,
+  output logic         out_w_positive
 );
 
   // ---------------------------------------------------------------------------
@@ -88,16 +89,31 @@ module slice_stepper (
   assign step_v = out_ctx ? ctx1_step_v : ctx0_step_v;
   assign step_w = out_ctx ? ctx1_step_w : ctx0_step_w;
 
+  logic [39:0] w;
+  logic [39:0] w_next;
+  logic        w_next_positive;
+
+  assign w_next          = start_pop ? start_entry[pop_ptr][119:80] : w + step_w;
+  assign w_next_positive = ~w_next[39] & (|w_next[38:0]);
+
   always_ff @(posedge clk_front) begin
     if (start_pop) begin
       out_ctx <= start_entry_ctx[pop_ptr];
       out_u   <= start_entry[pop_ptr][39:0];
       out_v   <= start_entry[pop_ptr][79:40];
-      out_w   <= start_entry[pop_ptr][119:80];
     end else if (deal_valid_q) begin
       out_u <= out_u + step_u;
       out_v <= out_v + step_v;
-      out_w <= out_w + step_w;
+    end
+  end
+
+  // W is kept whole for stepping, and a divisor of at least 1 is formed here
+  // for the reciprocal. A pixel with W not positive is voided downstream.
+  always_ff @(posedge clk_front) begin
+    if (deal_valid_q) begin
+      w              <= w_next;
+      out_divisor    <= w_next_positive ? w_next : 40'd1;
+      out_w_positive <= w_next_positive;
     end
   end
 
