@@ -536,9 +536,11 @@ at most four distinct words per beat, and a beat takes at most four cycles.
 10.1 Rule
 =========
 
-A record's beat cost c (control bits 11:8, 0 counting as 4) is the number of
-crossbar cycles per beat that software guarantees for every span of that
-record, from the steepest ramp slope that the record can produce. For the
+A record's beat cost c (control bits 11:8) is the number of crossbar cycles
+per beat that software guarantees for every span of that record, from the
+steepest ramp slope that the record can produce. The value 0 means unknown and
+counts as 4, and values above 4 count as 4, the most that a beat can take. For
+the
 beats that have been accepted but not yet served by the crossbar, the top
 keeps two counts:
 
@@ -548,18 +550,23 @@ keeps two counts:
 
 The excess X = O - N is the number of owed crossbar cycles beyond one per
 beat. Let q be the number of beats waiting in the crossbar's request queues
-behind the beat being read. A span of cost c is accepted at an edge only when
-all of the following hold:
+behind the beat being read. span_ready is set for the next span only when all
+of the following hold:
 
 1. the paint domain is out of reset;
-2. the span's first beat can be dealt within 8 cycles;
-3. X + q + (c - 1) + 1 <= ADMIT_LIMIT, with ADMIT_LIMIT = 56 - L0.
+2. the next span's first beat can be dealt within 8 cycles, counting a record
+   read;
+3. X + q + 4 <= ADMIT_LIMIT, with ADMIT_LIMIT = 56 - L0.
 
-With the budget of section 8.4, L0 = 48 and ADMIT_LIMIT = 8. While any beat is
-owed, the paint side of the clock crossing passes at most one AHB ramp access
-to the crossbar in any 48 cycles, and the AHB transfer waits meanwhile. The
-term 1 in condition 3 is this access. With no beat owed, ramp accesses are
-passed at once.
+With the budget of section 8.4, L0 = 48 and ADMIT_LIMIT = 8, so condition 3 is
+X + q <= 4. The term 4 is the next span's own excess at the largest cost (3)
+and one AHB access. span_ready is a register, set before the next span and its
+record are known, so the span is counted at the largest cost. Once accepted,
+the span adds its own cost to the counts.
+
+While any beat is owed, the paint side of the clock crossing passes at most
+one AHB ramp access to the crossbar in any 48 cycles, and the AHB transfer
+waits meanwhile. With no beat owed, ramp accesses are passed at once.
 
 10.2 Derivation
 ===============
@@ -583,9 +590,9 @@ example, a span P of 20 beats of cost 2 accepted into an idle generator
 reaches the crossbar 38 cycles later and holds it for 40 cycles. A span
 accepted 20 cycles after P, with O = 40, has its first beat arrive while P is
 still being read and waits 20 cycles, giving a latency of 68. A limit on O
-that is safe in every such case is about 9 (beats of cost 4 arriving together
-wait three quarters of O), and it would also stall spans of cost 1 at every
-span boundary and halve the throughput.
+that is safe in every such case is about 5, because beats of cost 4 arriving
+together wait three quarters of O. Such a limit would also stall spans of cost
+1 at every span boundary and halve the throughput.
 
 Beat costs above the truth lose throughput but never break the bound. A cost
 below the truth can break it, and the RTL does not check it.
@@ -627,17 +634,17 @@ The loss sources and their estimates are the following:
   5 entries per pixel, which is a ramp length of about 51 pixels. Steeper
   gradients cost two cycles. With the plan's crossbar this gives about 3.9
   pixels per cycle over the workload with 16 banks.
-- Admission. A span of cost 1 behind spans of cost 1 is taken as soon as its
-  first beat can be dealt, with no loss. Behind a span of cost c > 1 the next
-  span is taken once X has fallen to 7 or less, so that about 7 / (c - 1)
-  beats of the earlier span remain. Its first beat reaches the crossbar about
-  38 cycles after acceptance, and the crossbar idles for about 24 cycles
-  (c = 2) to 36 cycles (c = 4, with the cost declared but not met).
+- Admission. A span behind spans of cost 1 is taken as soon as its first beat
+  can be dealt, with no loss. Behind a span of cost c > 1 the next span is
+  taken once X has fallen to 4 or less, so that about 4 / (c - 1) beats of the
+  earlier span remain. Its first beat reaches the crossbar about 38 cycles
+  after acceptance, and the crossbar idles for about 30 cycles (c = 2) to 37
+  cycles (c = 4, with the cost declared but not met).
 
 Taking a mean of 33.9 cycles per span at 3.9 pixels per cycle, a gap of about
-25 cycles after a fraction g of the spans keeps the workload at or above
-3.5 pixels per cycle while 132 / (33.9 + 25 g) >= 3.5, that is g <= 0.15.
-The workload must therefore declare a cost above 1 on at most about 15% of its
+32 cycles after a fraction g of the spans keeps the workload at or above
+3.5 pixels per cycle while 132 / (33.9 + 32 g) >= 3.5, that is g <= 0.12.
+The workload must therefore declare a cost above 1 on at most about 12% of its
 spans. A conical paint whose centre lies inside the shape is steep near the
 centre, and software keeps its cost low on the other spans as described in the
 Paint Generator Integration Notes, section 5. The measured figure comes from

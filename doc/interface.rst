@@ -1,0 +1,466 @@
+..
+   ---------------------------------------------------------------------------
+   interface.rst
+   Paint generator ports, registers and access rules
+   ---------------------------------------------------------------------------
+
+=============================
+Paint Generator Interface
+=============================
+
+============
+1 Interfaces
+============
+
+The paint generator (paint_gen) takes span commands from the rasterizer and
+returns color beats to the compositor, both on paint_clk. A 32-bit AHB-Lite
+slave on fabric_clk loads the paint records and ramps and reports the
+configuration and status. Every signal is active high except the two resets.
+The field layouts of the span command, the color beat, the paint record and
+the ramp entries are given in the Paint Generator Specification, sections 3 to
+6.
+
+===================
+2 Top-Level Ports
+===================
+
+2.1 Span Input
+==============
+
+The span port faces the rasterizer, which is adjacent. Its ports are given in
+the following table. The budget is the input or output delay against
+paint_clk in functional mode.
+
+===============  =====  =====  ======  ============================================
+Port             Dir    Width  Budget  Description
+===============  =====  =====  ======  ============================================
+span_valid       in     1      3.0 ns  a span command is offered
+span_data        in     64     3.0 ns  span command
+span_ready       out    1      3.0 ns  the generator takes the offered command
+===============  =====  =====  ======  ============================================
+
+2.2 Color Output
+================
+
+The color port faces the compositor across the GPU. Its ports are given in the
+following table.
+
+===============  =====  =====  ======  ============================================
+Port             Dir    Width  Budget  Description
+===============  =====  =====  ======  ============================================
+color_valid      out    1      3.7 ns  a color beat is offered
+color_mask       out    4      3.7 ns  bit k marks lane k as a pixel of the span
+color_data       out    256    3.7 ns  four RGBA16 colors, lane k in bits 64k+63:64k
+color_ready      in     1      3.7 ns  the compositor takes the offered beat
+===============  =====  =====  ======  ============================================
+
+2.3 AHB-Lite Slave
+==================
+
+The AHB-Lite slave runs on fabric_clk. Its ports carry the usual AHB-Lite
+signal names with the prefix ``ahb_``, as given in the following table.
+
+===============  =====  =====  ======  ============================================
+Port             Dir    Width  Budget  Description
+===============  =====  =====  ======  ============================================
+ahb_hsel         in     1      4.5 ns  slave select
+ahb_haddr        in     16     4.5 ns  byte address
+ahb_htrans       in     2      4.5 ns  IDLE, BUSY, NONSEQ, SEQ
+ahb_hwrite       in     1      4.5 ns  1 for a write
+ahb_hsize        in     3      4.5 ns  transfer size, only 2 (32 bits) is supported
+ahb_hburst       in     3      4.5 ns  ignored, every beat is a single transfer
+ahb_hprot        in     4      4.5 ns  ignored
+ahb_hwdata       in     32     4.5 ns  write data, in the data phase
+ahb_hready       in     1      4.5 ns  the previous transfer has completed
+ahb_hreadyout    out    1      4.5 ns  low for a wait state
+ahb_hresp        out    1      4.5 ns  0 OKAY, 1 ERROR
+ahb_hrdata       out    32     4.5 ns  read data
+===============  =====  =====  ======  ============================================
+
+2.4 Clocks and Resets
+=====================
+
+The clock and reset ports are given in the following table.
+
+===============  =====  =====  =============  ====================================
+Port             Dir    Width  Timing         Description
+===============  =====  =====  =============  ====================================
+paint_clk        in     1      7.407 ns       span, color, slices, banks, stores
+fabric_clk       in     1      10.0 ns        AHB-Lite HCLK, asynchronous
+paint_rst_n      in     1      asynchronous   paint domain reset, active low
+fabric_rst_n     in     1      50% of period  AHB-Lite HRESETn, active low
+===============  =====  =====  =============  ====================================
+
+paint_rst_n may change at any time. Both its edges pass a two-flop
+synchronizer. It must be held low for at least 4 paint_clk cycles, with
+paint_clk running. fabric_rst_n is released synchronously to fabric_clk by
+the system.
+
+2.5 Test
+========
+
+The test ports are given in the following table. In shift mode (scan_mode and
+scan_en high, 25 MHz) every port has 10 ns of input and output delay against
+the 40 ns clock.
+
+===============  =====  =====  ===============================================
+Port             Dir    Width  Description
+===============  =====  =====  ===============================================
+scan_en          in     1      shift enable, also the test enable of every
+                               clock gate
+scan_mode        in     1      test mode, bypasses the reset synchronizers
+scan_in          in     21     chain inputs
+scan_out         out    21     chain outputs
+===============  =====  =====  ===============================================
+
+Bit 4s + c of scan_in and scan_out is chain c of u_slice\ *s* (s and c are 0
+to 3). Bits 16 to 19 are the top's paint_clk chains and bit 20 its fabric_clk
+chain. In functional mode scan_en and scan_mode are 0.
+
+===========================
+3 Span and Color Handshakes
+===========================
+
+3.1 Span Command
+================
+
+A span command transfers on a paint_clk edge at which span_valid and
+span_ready are both high. span_ready is a register output and does not depend
+on span_valid or span_data in the same cycle. The rasterizer holds span_valid
+and span_data from the cycle it raises span_valid until the transfer.
+span_ready may be high while span_valid is low.
+
+span_ready is high only when the paint domain is out of reset and the span
+admission rule (Paint Generator Specification, section 10) allows one more
+span. It is low while the paint domain is in reset and rises a few cycles
+after the reset ends. A span transferred at an edge is the accepted span from
+which its latency is counted.
+
+3.2 Color Beat
+==============
+
+A color beat transfers on a paint_clk edge at which color_valid and
+color_ready are both high. While color_ready is low, color_valid, color_mask
+and color_data hold. color_ready may change in any cycle, and the compositor
+may hold it low for any number of cycles. Each beat is delivered once, in span
+order, and the beats of one span follow each other with no beat of another
+span between them. color_valid is low while the paint domain is in reset.
+
+With color_ready high, the first beat of a span transfers at most 56 cycles
+after the edge that accepted the span, provided that the beat costs of the
+records in use are truthful. While color_ready is low, the generator fills its
+buffers and then holds span_ready low.
+
+=========================
+4 AHB-Lite Address Map
+=========================
+
+4.1 Regions
+===========
+
+The slave decodes a 16-bit byte address into the regions given in the
+following table. Records and ramps are stored as 64-bit words, each seen as a
+low half (bits 31:0) at offset 0 and a high half (bits 63:32) at offset 4.
+
+=================  ==================================================  ===========
+Address            Contents                                            Access
+=================  ==================================================  ===========
+0x0000 to 0x0FFF   record p, word i at 0x0000 + 64p + 8i               read, write
+0x1000 to 0x1FFF   unmapped                                            ERROR
+0x2000 to 0x3FFF   ramp r, entry e at 0x2000 + 2048r + 8e              read, write
+0x4000             CONFIG                                              read only
+0x4004             STATUS                                              read only
+0x4008 to 0xFFFF   unmapped                                            ERROR
+=================  ==================================================  ===========
+
+The low half of a ramp entry holds R (bits 15:0) and G (bits 31:16), and the
+high half B (bits 15:0) and A (bits 31:16). With RAMP_BANKS = 8, only ramps 0
+and 1 exist and 0x3000 to 0x3FFF is unmapped.
+
+4.2 CONFIG Register
+===================
+
+CONFIG (0x4000) is read only and reports the build. Its fields are given in
+the following table.
+
+=======  ==============  ======================================================
+Bits     Field           Value
+=======  ==============  ======================================================
+4:0      ramp_banks      RAMP_BANKS, 16 or 8
+7:5      reserved        0
+10:8     ramp_count      resident ramps, 4 with 16 banks, 2 with 8 banks
+15:11    reserved        0
+21:16    record_last     number of records less one, 63
+31:22    reserved        0
+=======  ==============  ======================================================
+
+CONFIG reads 0x003F0410 with 16 banks and 0x003F0208 with 8 banks.
+
+4.3 STATUS Register
+===================
+
+STATUS (0x4004) is read only. Its fields are given in the following table.
+
+=======  ==============  ======================================================
+Bits     Field           Meaning when 1
+=======  ==============  ======================================================
+0        idle            no accepted span is undelivered and nothing is queued
+1        paint_reset     the paint domain is in reset
+2        staged          a low half is staged
+31:3     reserved        0
+=======  ==============  ======================================================
+
+Bits 0 and 1 come from the paint domain through a two-flop synchronizer, so
+they show a change in the paint domain 2 to 3 fabric_clk cycles late. Bit 0
+reads 1 while the paint domain is in reset. Bit 2 is cleared by fabric_rst_n.
+
+========================
+5 AHB-Lite Transfers
+========================
+
+5.1 Supported Transfers
+=======================
+
+A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are high at a
+fabric_clk edge. Only single 32-bit transfers (ahb_hsize = 2) at word-aligned
+addresses are supported. Bursts are taken as a sequence of single transfers.
+The response to each kind of transfer is given in the following table. An
+ERROR response takes two cycles, with ahb_hreadyout low in the first, and has
+no side effect.
+
+===========================================  ===========  ========  ===========================================
+Transfer                                     Wait states  Response  Effect
+===========================================  ===========  ========  ===========================================
+IDLE or BUSY, or ahb_hsel low                0            OKAY      none
+read of CONFIG or STATUS                     0            OKAY      register value
+write to CONFIG or STATUS                    1            ERROR     none
+ahb_hsize other than 2, or address not       1            ERROR     none
+word-aligned
+unmapped address                             1            ERROR     none
+write of a low half (offset 0)               0            OKAY      stages the data and the word address
+write of a high half that completes a word   crossing     OKAY      writes the 64-bit word, clears staging
+write of a high half that does not match     1            ERROR     memory and staging unchanged
+read of a record or ramp half                crossing     OKAY      the addressed half of the stored word
+access that needs the paint domain while     1            ERROR     memory and staging unchanged
+it is in reset
+===========================================  ===========  ========  ===========================================
+
+A crossing access waits while its command crosses to paint_clk, is served,
+and its acknowledge returns. A ramp access may also wait for the pacing of
+section 6.3. Every crossing access ends, with OKAY, or with ERROR if the paint
+domain enters reset meanwhile. ahb_hrdata is defined only in the last cycle of
+an OKAY read.
+
+5.2 Write Staging
+=================
+
+The memories are written in whole 64-bit words, low half first. The rules are
+the following:
+
+- A write to a low half stores the data and the word address in the staging
+  register and marks it valid, with OKAY and no wait state.
+- A later low-half write, to the same or any other word, replaces the staged
+  data and address. The memory is unchanged.
+- A write to a high half whose word address equals the staged one, while the
+  staging is valid, writes the whole word in one SRAM write, clears the valid
+  mark and returns OKAY once the write is done.
+- A write to a high half with no valid staging, or with a low half of another
+  word staged, returns ERROR. The memory is unchanged, and the staging keeps
+  its data, address and valid mark, so that the staged word can still be
+  completed.
+- A read does not use the staging register. A read of a word whose low half is
+  staged returns the stored word.
+- fabric_rst_n clears the valid mark. paint_rst_n leaves the staging
+  unchanged.
+
+To change part of a word, software writes both halves.
+
+5.3 Reads
+=========
+
+A read of a record word or ramp entry reads the 64-bit word from its SRAM and
+returns the addressed half. It returns the word as it stands after every
+write that completed before the read's address phase.
+
+===========================================
+6 Requests That Meet on One Resource
+===========================================
+
+6.1 Ramp Banks
+==============
+
+The outcomes when requests meet on a ramp bank are given in the following
+table. A beat is the eight ramp requests (two per lane) of one cycle.
+
+=====================================  ====================================================
+Requests                               Outcome
+=====================================  ====================================================
+several requests for one word of a     one read, whose data goes to every request for it
+bank in one beat                       (broadcast)
+requests for different words of one    the beat takes one more cycle per extra word in the
+bank in one beat                       busiest bank, in an order that is free; the colors
+                                       are the same for every order
+AHB ramp access and a beat that needs  the AHB access takes the bank one cycle ahead, and the
+the same bank in the same cycle        beat waits one cycle (stall)
+AHB ramp write and a pixel that reads  the pixel sees the whole old or the whole new 64-bit
+the written entry about the same time  entry, each of its two entries independently
+AHB ramp read and span reads of the    the AHB read takes the bank one cycle ahead; both
+same entry                             return the whole stored entry
+=====================================  ====================================================
+
+A span accepted after the OKAY of a ramp write uses the new entry.
+
+6.2 Paint Stores and the Paint Cache
+====================================
+
+The outcomes when requests meet on a paint record are given in the following
+table.
+
+=====================================  ====================================================
+Requests                               Outcome
+=====================================  ====================================================
+AHB access to a paint store and a      the AHB access takes place before or after the
+record read for a span                 four-cycle record read, never between its cycles;
+                                       the order is free
+AHB write to the record that the top   the cache is invalidated, and the next span with
+holds as its cached paint              that paint reads the record again
+AHB write to a record while spans      each span uses the record as read at the start of
+that use it are in flight              its record read, or as held in the cache
+span accepted after the OKAY of a      uses the new word
+record write
+=====================================  ====================================================
+
+Software must not rely on more than these rules when it rewrites a record or
+ramp in use. A span accepted before the OKAY may use the old or the new word.
+
+6.3 AHB Ramp Access Pacing
+==========================
+
+While the crossbar owes any beat, the paint side passes at most one AHB ramp
+access to the crossbar in any 48 paint_clk cycles, and the AHB transfer waits
+meanwhile. With no beat owed, ramp accesses are passed at once. This bounds
+the stall that AHB accesses add to a span's first beat to one cycle.
+
+=====================
+7 Resets at the Ports
+=====================
+
+The behaviour of the ports during and just after each reset is given in the
+following table.
+
+==========================  ======================================  ============================================
+Condition                   Span and color ports                    AHB-Lite slave
+==========================  ======================================  ============================================
+paint_rst_n asserted        span_ready and color_valid low, spans   record and ramp reads and completing high
+                            and beats in flight dropped, SRAM       halves get ERROR; low-half writes and
+                            contents kept                           register reads are served; STATUS bit 1 is 1
+first cycles after          span_ready rises a few cycles after     while STATUS bit 1 still reads 1, accesses
+paint_rst_n rises           the synchronized release; the first     that need the paint domain get ERROR; from
+                            span offered is taken once span_ready   the first cycle in which it reads 0, every
+                            is high                                 access is served normally
+fabric_rst_n asserted       spans and beats continue                ahb_hreadyout high, ahb_hresp OKAY, no
+                                                                    transfer taken, staging cleared; a command
+                                                                    that reached the paint-side synchronizer
+                                                                    completes whole, an earlier one is dropped
+                                                                    whole
+first cycle after           no effect                               a transfer in the first cycle is taken and
+fabric_rst_n rises                                                  served normally
+==========================  ======================================  ============================================
+
+STATUS bit 1 falls within 3 paint_clk cycles and 3 fabric_clk cycles of the
+rise of paint_rst_n. A crossing access in flight when paint_rst_n is asserted
+ends with OKAY or ERROR. After either response, the addressed word holds its
+whole old or whole new value.
+
+===============================
+8 Slice Partition Interface
+===============================
+
+8.1 Ports
+=========
+
+The slice (paint_slice) is hardened once and placed four times. One pin plan
+serves all four copies, on the east edge on Metal3 for the R0 copies and
+mirrored for the MY copies. Its ports are given in the following table, all on
+paint_clk.
+
+=================  =====  =====  ============================================================
+Port               Dir    Width  Description
+=================  =====  =====  ============================================================
+paint_clk          in     1      clock, gated inside into clk_front and clk_back
+paint_rst_n        in     1      synchronized reset from the top, clears control flip-flops
+setup_valid        in     1      one setup word this cycle, on the ungated clock
+setup_ctx          in     1      context written (constants) or named (lane start)
+setup_addr         in     2      kind of setup word, see section 8.2
+setup_data         in     120    setup word
+deal_valid         in     1      a beat is dealt, captured at an edge with front_enable 1
+deal_first         in     1      first beat of a span, pops the start queue
+deal_last          in     1      last beat of a span
+front_enable       in     1      enable of the front root clock gate
+back_enable        in     1      enable of the back root clock gate
+ramp_req_valid     out    1      a ramp request, from the front section's last register
+ramp_req_entry0    out    10     {ramp, e}
+ramp_req_entry1    out    10     {ramp, e1}
+ramp_rsp_valid     in     1      a ramp response, captured at an edge with back_enable 1
+ramp_rsp_data0     in     64     entry0
+ramp_rsp_data1     in     64     entry1
+pix_valid          out    1      a color, from the back section's last register
+pix_data           out    64     RGBA16 color
+scan_en            in     1      shift enable
+scan_mode          in     1      test mode
+scan_in            in     4      chain inputs
+scan_out           out    4      chain outputs, tied to 0 in the RTL
+=================  =====  =====  ============================================================
+
+8.2 Setup Words
+===============
+
+The setup bus carries four kinds of word, given in the following table. The
+steps are four times the first transform column, sign-extended to s15.24.
+
+==========  ====================================================  ================================
+setup_addr  setup_data                                            Use
+==========  ====================================================  ================================
+0           {step_w[39:0], step_v[39:0], step_u[39:0]}            steps 4*m20, 4*m10, 4*m00
+1           {k4, k3, k2, k1, k0}, 24 bits each                    gradient constants
+2           {88'b0, control[7:0], k5[23:0]}                       k5 and control bits 7:0
+3           {W[39:0], V[39:0], U[39:0]}                           lane start, pushed into the
+                                                                  start queue with setup_ctx
+==========  ====================================================  ================================
+
+Words 0 to 2 write the context that setup_ctx names. The top writes only a
+free context. A lane start waits in the two-entry start queue until a beat
+with deal_first pops it, and the pixels of that span then use the context
+that the start names.
+
+8.3 Boundary Rules
+==================
+
+The rules at the slice boundary are the following:
+
+- No combinational path crosses the boundary. Every output comes from a
+  register, and every input goes to a register or a clock gate.
+- The slice never checks for overflow. The top keeps the start queue (2
+  entries) and the fraction FIFO (16 entries) from overflowing.
+- The top holds deal and response inputs until an edge with the matching
+  enable at 1.
+- All four copies share one constraint set: the clock, the port budgets and
+  the clock latency at the ports.
+
+8.4 Section Enable Contract
+===========================
+
+The top's copy of the slice occupancy relies on two fixed depths, kept in the
+package pg_pkg:
+
+- SLICE_FRONT_DEPTH is the number of enabled front edges from the edge that
+  captures deal_valid to the edge that loads ramp_req_valid for that pixel.
+  It is the same for every paint type.
+- SLICE_BACK_DEPTH is the number of enabled back edges from the edge that
+  captures ramp_rsp_valid to the edge that loads pix_valid for that pixel.
+
+The top counts an output once. It takes ramp_req_* in the cycle after an edge
+at which front_enable was 1, and pix_* in the cycle after an edge at which
+back_enable was 1. The fraction FIFO is pushed when the request register loads
+a valid pixel and popped when the response register loads a valid response,
+in order.
