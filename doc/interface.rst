@@ -4,9 +4,9 @@
    Paint generator ports, registers and access rules
    ---------------------------------------------------------------------------
 
-=============================
+#########################
 Paint Generator Interface
-=============================
+#########################
 
 ============
 1 Interfaces

@@ -4,9 +4,9 @@
    Paint generator specification
    ---------------------------------------------------------------------------
 
-=============================
+#############################
 Paint Generator Specification
-=============================
+#############################
 
 ========
 1 Design
@@ -71,16 +71,16 @@ of 3.5.
 Clocks, resets and test inputs carry the names below in the RTL, the
 constraints, the design descriptions and the limits.
 
-============  ==========================================  ====================  ==============
-Name          Kind                                        Mode func             Mode shift
-============  ==========================================  ====================  ==============
-paint_clk     clock                                       7.407 ns (135 MHz)    40 ns (25 MHz)
-fabric_clk    clock, AHB-Lite HCLK, asynchronous          10.0 ns (100 MHz)     40 ns
-paint_rst_n   reset, active low, asynchronous input       both edges synchron.  held inactive
-fabric_rst_n  reset, active low, AHB-Lite HRESETn         timed, 50% of period  held inactive
-scan_en       shift enable                                0                     1
-scan_mode     test mode                                   0                     1
-============  ==========================================  ====================  ==============
+============  ======================================  ========================  ==============
+Name          Kind                                    Mode func                 Mode shift
+============  ======================================  ========================  ==============
+paint_clk     clock                                   7.407 ns (135 MHz)        40 ns (25 MHz)
+fabric_clk    clock, AHB-Lite HCLK, asynchronous      10.0 ns (100 MHz)         40 ns
+paint_rst_n   reset, active low, asynchronous input   both edges synchronized   held inactive
+fabric_rst_n  reset, active low, AHB-Lite HRESETn     timed, 50% of the period  held inactive
+scan_en       shift enable                            0                         1
+scan_mode     test mode                               0                         1
+============  ======================================  ========================  ==============
 
 paint_clk is twice the panel's 67.5 MHz pixel clock. fabric_clk is
 asynchronous to paint_clk. Setup uncertainty is 3% of each period (0.223 ns on
@@ -159,11 +159,11 @@ Bits     Name        Values
 =======  ==========  ========================================================
 1:0      sweep       0 linear, 1 radial, 2 conical, 3 treated as linear
 3:2      spread      0 pad, 1 repeat, 2 reflect, 3 treated as pad
-5:4      ramp        ramp number; with 8 banks bit 5 is ignored
+5:4      ramp        ramp number, bit 5 ignored with 8 banks
 6        projective  1 divides U and V by W
 7        focal       1 selects the focal form of the radial sweep
-11:8     beat cost   crossbar cycles per beat that software guarantees,
-                     0 means unknown and counts as 4
+11:8     beat cost   crossbar cycles per beat that software guarantees
+                     (section 10), 0 for unknown
 =======  ==========  ========================================================
 
 Words 0 to 3 of each record are held in paint store 0, and words 4 to 7 in
@@ -309,7 +309,7 @@ Linear (sweep 0):
 
    t = wrap(((k0 * u + k1 * v) >> 20) + k2, 32)
 
-Two-point radial (sweep 1) solves a t^2 - 2 b t + c = 0 for its larger root:
+Two-point radial (sweep 1) solves a t^2 - 2 b t + c = 0, with a in k4:
 
 ::
 
@@ -324,9 +324,11 @@ Two-point radial (sweep 1) solves a t^2 - 2 b t + c = 0 for its larger root:
                else: (p, y1) = recip(s)
                      t = wrap((c * y1) >> (p + 8), 32)
 
-The focal form computes c / (b + sqrt(D)), which equals (b + sqrt(D)) / a and
-stays finite as a goes to zero, where it gives the single root c / (2b).
-Software sets focal when the magnitude of a is below 1/64, and must set it when a = 0.
+The ordinary form gives the root (b + sqrt(D)) / a. The focal form computes
+c / (b + sqrt(D)), which is the other root (b - sqrt(D)) / a. It stays finite
+as a goes to zero and gives c / (2b) at a = 0, where the ordinary form has no
+value. Software sets focal when the magnitude of a is below 1/64, and must set
+it when a = 0.
 
 Conical (sweep 2) takes the angle of (u, v) in turns:
 
@@ -425,10 +427,10 @@ Its units, in pipeline order, are the following:
    four times the first transform column for each pixel of the lane.
 2. Perspective (slice_perspective), which forms recip(W) and the products
    u and v. Affine pixels pass with the same latency.
-3. Sweep (slice_sweep), with the linear dot product, the radial discriminant
-   and square root (slice_isqrt) with the focal reciprocal, and the conical
-   angle (slice_atan). The three share multipliers where the sweep type makes
-   them exclusive.
+3. Sweep (slice_sweep). It holds the linear dot product, the radial
+   discriminant, its square root (slice_isqrt) and the focal reciprocal, and
+   the conical angle (slice_atan). The three share multipliers where the sweep
+   type makes them exclusive.
 4. Spread (slice_spread), which gives the entry pair and the fraction.
 5. Ramp port (slice_ramp_port), which holds the request register and an
    in-order fraction FIFO of 16 entries. The FIFO is pushed when a valid
@@ -539,10 +541,9 @@ at most four distinct words per beat, and a beat takes at most four cycles.
 A record's beat cost c (control bits 11:8) is the number of crossbar cycles
 per beat that software guarantees for every span of that record, from the
 steepest ramp slope that the record can produce. The value 0 means unknown and
-counts as 4, and values above 4 count as 4, the most that a beat can take. For
-the
-beats that have been accepted but not yet served by the crossbar, the top
-keeps two counts:
+counts as 4, and values above 4 count as 4, the most that a beat can take.
+For the beats that have been accepted but not yet served by the crossbar, the
+top keeps two counts:
 
 - the owed cycles O, which grows by nb * c when a span is accepted and falls by
   the span's c when one of its beats has been read from the banks;
@@ -632,7 +633,8 @@ The loss sources and their estimates are the following:
   consecutive entries. They fall into distinct banks or shared words while
   3s + 1 < 16, so a linear gradient costs one cycle per beat up to about
   5 entries per pixel, which is a ramp length of about 51 pixels. Steeper
-  gradients cost two cycles. With the plan's crossbar this gives about 3.9
+  linear gradients of the workload (up to 8 entries per pixel) cost two
+  cycles. With the plan's crossbar this gives about 3.9
   pixels per cycle over the workload with 16 banks.
 - Admission. A span behind spans of cost 1 is taken as soon as its first beat
   can be dealt, with no loss. Behind a span of cost c > 1 the next span is
@@ -698,8 +700,8 @@ by set_max_delay of one paint_clk period (7.407 ns).
 13 Idle Behaviour
 =========================
 
-The generator is idle when no span has been accepted that has not been
-delivered and nothing is queued. STATUS bit 0 then reads 1. In an idle slice
+The generator is idle when every accepted span has been delivered and nothing
+is queued. STATUS bit 0 then reads 1. In an idle slice
 both root clock gates are off. The top's crossbar and output registers sit
 behind enabled clock gates. Only the clock tree up to the gates, the control
 registers and leakage remain.
@@ -978,7 +980,7 @@ The project's own short scripts cover what the command does not measure:
 - the floorplan and scan targets in CI: utilization, keep-outs, pin sides,
   macro orientation, chains, routing layers and no clock gate with a tied SCE.
 
-Each of these scripts is seen to fail once on a bad input.
+Each of these scripts must be shown to fail on a bad input.
 
 18.3 Slice Constraint Set
 =========================
