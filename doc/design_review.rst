@@ -1,0 +1,187 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst
+   Design review findings, fixes and covering tests
+   ---------------------------------------------------------------------------
+
+#############################
+Paint Generator Design Review
+#############################
+
+========
+1 Scope
+========
+
+The plan was reviewed before design work against the requirements, by
+engineers who had no part in it. They worked concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock, reset and power plans, and the design's own hazards. Only
+faults shown by a failing case were reported. Findings R1 to R12 come from the
+first review of the plan. Findings S1 to S4 come from a second review of the
+revised plan, and their fixes are in the specification.
+
+Testbench runs are named as the signoff command names them, after their
+plusargs (test=NAME). Physical findings are covered by the flow runs recorded
+in runs/.
+
+===========
+2 Findings
+===========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - A linear repeat gradient that crosses its ramp in 32 pixels needs two
+       crossbar cycles per beat. A fixed delay line for the fraction then
+       blends each beat's entries with a later beat's fraction.
+     - In-order fraction FIFO of 16 entries in the slice, pushed at the
+       request and popped at the response (specification 8.2).
+     - test=conflict, test=ready
+   * - R2
+     - high
+     - With two crossbar cycles per beat, a span queued behind about 33 beats
+       gives its first color 81 to 83 cycles after acceptance (150 with 8
+       banks), against the bound of 56.
+     - Span admission on beat costs, and the latency budget recounted with
+       two-stage wide multiplies to 48 cycles (specification 8.4, 10).
+     - test=latency (FIGURE span_latency_cycles, at most 56)
+   * - R3
+     - high
+     - fabric_rst_n released through a synchronizer leaves the slave's
+       address-phase registers cleared at the edge of the master's first
+       NONSEQ, which then completes OKAY and is lost.
+     - fabric_rst_n resets the slave directly as a timed input. Only its
+       paint-domain copy is synchronized (specification 12.2).
+     - test=reset_fabric, test=reset_paint
+   * - R4
+     - high
+     - A 40 um pair channel holds 680 pins, 128 bank data flip-flops and the
+       hold buffers of 274 SRAM inputs at 48 to 61% before repair. The side
+       channels need about 600 vertical wires, more than 208 um can carry.
+     - 60 um pair channels, 250 um side channels and early SRAM clocks
+       (specification 15.3, 15.4, 16.2). Fallback: 80 um pair channels or 8
+       banks.
+     - Global route of the top floorplan with no overflow in the column,
+       congestion map and hold buffer count in runs/
+   * - R5
+     - medium
+     - A clock gate inferred with its test enable tied low holds its
+       registers on some shift cycles and corrupts every chain through them.
+     - Every gate is sg13g2_slgcp_1 with SCE on scan_en, connected by a query
+       script before scan insertion (specification 16.1).
+     - Scan shift simulation through every chain. The floorplan and scan
+       check fails on a tied SCE.
+   * - R6
+     - medium
+     - paint_rst_n asserted just before an edge that writes a ramp entry
+       clears the SRAM enable, write enable and address registers inside the
+       SRAM's setup window and corrupts a word of a ramp in use.
+     - No reset on registers that drive SRAM pins or hold crossing payload or
+       read data. A command that reached the paint-side synchronizer
+       completes whole (specification 12).
+     - test=reset_paint, test=reset_fabric, each with readback of every word
+   * - R7
+     - medium
+     - For paints P, Q and R on consecutive short shapes, R's constants
+       arrive before Q's first pixel reaches the spread stage, and Q is drawn
+       with R's spread and ramp.
+     - Two paint contexts per slice, a context number with every pixel, and a
+       context freed after its last beat is served (specification 8.1).
+     - test=shapes
+   * - R8
+     - medium
+     - A ramp entry written as two halves about 7 cycles apart is read half
+       new, for example (FFFF, 0, 0, 0). A record rewritten in use is read
+       part new or stays cached.
+     - 64-bit staging with one SRAM write per word, cache invalidation, and
+       rules for rewriting records and ramps in use (interface 5.2, 6).
+     - test=rewrite, test=ahb
+   * - R9
+     - medium
+     - Bands of 90 um hold 62,600 um2 of cells at 58%, while the north band
+       needs about 104,000 um2 and the south band about 107,000 um2.
+     - Bands of about 150 um, sized from their cell area (specification
+       15.4).
+     - First placement of the top, band utilization from the floorplan and
+       scan check
+   * - R10
+     - medium
+     - A 660 by 920 um slice at 58% allows 20.7 um2 per cell, which holds only
+       up to 18.5% flip-flops. At 25% the slice starts at 67%.
+     - Slice of 756 by 1069.74 um for a quarter of scan flip-flops plus the
+       contexts and FIFO (specification 15.2).
+     - First synthesis area report with scan flip-flops, slice placement at
+       58%
+   * - R11
+     - low
+     - Under pad at t >= 1, entry1 = {r, 255} + 1 = {r + 1, 0}, an entry of the
+       next ramp, beyond the bank for r = 3.
+     - entry1 stays in its ramp under every spread mode, and the top asserts
+       it (specification 7.7).
+     - test=ramp_ends
+   * - R12
+     - low
+     - If the output register advances only on a registered color_ready, a
+       beat is delivered twice after each rise of color_ready.
+     - The output register handshakes on the raw color_ready. Registered
+       copies drive only the enables (specification 9).
+     - test=ready
+   * - S1
+     - high
+     - The crossbar has served one beat per cycle when span B (24 beats)
+       starts a gradient that conflicts in every beat. Span C is accepted on
+       the past rate, B holds the crossbar for 48 cycles, and C's first color
+       leaves after 72 cycles.
+     - Admission on the beat cost that each record declares, counting the
+       excess of owed beats, the queue backlog and one paced AHB access
+       (specification 10).
+     - test=latency, test=conflict
+   * - S2
+     - high
+     - A radial gradient with its focus on the end circle has a = 0, so 1/a
+       does not exist. The correct t = c/(2b) needs a division per pixel,
+       and a model with the same method agrees with the wrong colors.
+     - Focal form t = c / (b + sqrt(D)) with a per-pixel reciprocal, chosen
+       by software when the magnitude of a is below 1/64 (specification 7.5).
+     - test=gradients, and the model's check against floating-point geometry
+   * - S3
+     - medium
+     - paint_rst_n falling just before an edge, while an AHB ramp write is
+       being issued, lets the SRAM pin registers capture a mix of old and new
+       enable and address, so a wrong word is written.
+     - Assertion synchronized as well as release. The synchronized request
+       blocks every SRAM enable one cycle before the reset clears the
+       control registers (specification 12.1).
+     - test=reset_paint, with the reset swept over the data phase of ramp and
+       record writes and readback of every word
+   * - S4
+     - medium
+     - A single 32-bit write to the high half of one ramp entry is paired with
+       a low half staged for another entry, which writes the wrong red and
+       green, or stays staged and pairs with a later write.
+     - Low half first, then high half of the same word. A high half without
+       its staged low half gets ERROR and changes nothing (interface 5.2).
+     - test=ahb
+
+=======================
+3 Checked Without Fault
+=======================
+
+The first review also worked through the following and found no fault: the
+5-cycle ramp read for the farthest slice, the bank data register at the SRAM
+outputs (about 1.2 ns of slack at the slow corner with OCV), the bank mapping
+for 16 and 8 banks, the throughput estimate of about 3.9 pixels per cycle with
+16 banks, the boundary paths of the single slice constraint set in all four
+placements, the IR drop split of 1.5% and 1.5%, the idle power estimate of 3
+to 5% of full load, the span of length 1, and the resets held inactive in
+shift.
