@@ -124,9 +124,9 @@ when a is 0. The focal form computes t = c / (b + sqrt(D)) with a per-pixel
 reciprocal and does not use k5. Without the focal bit, t = (b + sqrt(D)) * k5
 with k5 = 1/a.
 
-===================================
+====================================
 6 Rewriting Records and Ramps in Use
-===================================
+====================================
 
 Each 64-bit record word or ramp entry changes in one SRAM write, when its high
 half is written after its low half. A pixel sees the whole old or the whole
