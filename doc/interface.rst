@@ -228,22 +228,54 @@ The response to each kind of transfer is given in the following table. An
 ERROR response takes two cycles, with ahb_hreadyout low in the first, and has
 no side effect.
 
-===========================================  ===========  ========  ===========================================
-Transfer                                     Wait states  Response  Effect
-===========================================  ===========  ========  ===========================================
-IDLE or BUSY, or ahb_hsel low                0            OKAY      none
-read of CONFIG or STATUS                     0            OKAY      register value
-write to CONFIG or STATUS                    1            ERROR     none
-ahb_hsize other than 2, or address not       1            ERROR     none
-word-aligned
-unmapped address                             1            ERROR     none
-write of a low half (offset 0)               0            OKAY      stages the data and the word address
-write of a high half that completes a word   crossing     OKAY      writes the 64-bit word, clears staging
-write of a high half that does not match     1            ERROR     memory and staging unchanged
-read of a record or ramp half                crossing     OKAY      the addressed half of the stored word
-access that needs the paint domain while     1            ERROR     memory and staging unchanged
-it is in reset
-===========================================  ===========  ========  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 9 34
+
+   * - Transfer
+     - Wait states
+     - Response
+     - Effect
+   * - IDLE or BUSY, or ahb_hsel low
+     - 0
+     - OKAY
+     - none
+   * - read of CONFIG or STATUS
+     - 0
+     - OKAY
+     - register value
+   * - write to CONFIG or STATUS
+     - 1
+     - ERROR
+     - none
+   * - ahb_hsize other than 2, or an address that is not word-aligned
+     - 1
+     - ERROR
+     - none
+   * - unmapped address
+     - 1
+     - ERROR
+     - none
+   * - write of a low half (offset 0)
+     - 0
+     - OKAY
+     - stages the data and the word address
+   * - write of a high half that completes a word
+     - crossing
+     - OKAY
+     - writes the 64-bit word, clears the staging
+   * - write of a high half that does not match
+     - 1
+     - ERROR
+     - memory and staging unchanged
+   * - read of a record or ramp half
+     - crossing
+     - OKAY
+     - the addressed half of the stored word
+   * - access that needs the paint domain while it is in reset
+     - 1
+     - ERROR
+     - memory and staging unchanged
 
 A crossing access waits while its command crosses to paint_clk, is served,
 and its acknowledge returns. A ramp access may also wait for the pacing of
@@ -292,21 +324,22 @@ write that completed before the read's address phase.
 The outcomes when requests meet on a ramp bank are given in the following
 table. A beat is the eight ramp requests (two per lane) of one cycle.
 
-=====================================  ====================================================
-Requests                               Outcome
-=====================================  ====================================================
-several requests for one word of a     one read, whose data goes to every request for it
-bank in one beat                       (broadcast)
-requests for different words of one    the beat takes one more cycle per extra word in the
-bank in one beat                       busiest bank, in an order that is free; the colors
-                                       are the same for every order
-AHB ramp access and a beat that needs  the AHB access takes the bank one cycle ahead, and the
-the same bank in the same cycle        beat waits one cycle (stall)
-AHB ramp write and a pixel that reads  the pixel sees the whole old or the whole new 64-bit
-the written entry about the same time  entry, each of its two entries independently
-AHB ramp read and span reads of the    the AHB read takes the bank one cycle ahead; both
-same entry                             return the whole stored entry
-=====================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - several requests for one word of a bank in one beat
+     - one read, whose data goes to every request for that word (broadcast)
+   * - requests for different words of one bank in one beat
+     - the beat takes one more cycle per extra word in the busiest bank, in an order that is free, and the colors are the same for every order
+   * - an AHB ramp access and a beat that needs the same bank in the same cycle
+     - the AHB access takes the bank one cycle ahead, and the beat waits one cycle (stall)
+   * - an AHB ramp write and a pixel that reads the written entry at about the same time
+     - the pixel sees the whole old or the whole new 64-bit entry, each of its two entries independently
+   * - an AHB ramp read and span reads of the same entry
+     - the AHB read takes the bank one cycle ahead, and both return the whole stored entry
 
 A span accepted after the OKAY of a ramp write uses the new entry.
 
@@ -316,19 +349,20 @@ A span accepted after the OKAY of a ramp write uses the new entry.
 The outcomes when requests meet on a paint record are given in the following
 table.
 
-=====================================  ====================================================
-Requests                               Outcome
-=====================================  ====================================================
-AHB access to a paint store and a      the AHB access takes place before or after the
-record read for a span                 four-cycle record read, never between its cycles;
-                                       the order is free
-AHB write to the record that the top   the cache is invalidated, and the next span with
-holds as its cached paint              that paint reads the record again
-AHB write to a record while spans      each span uses the record as read at the start of
-that use it are in flight              its record read, or as held in the cache
-span accepted after the OKAY of a      uses the new word
-record write
-=====================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - an AHB access to a paint store and a record read for a span
+     - the AHB access takes place before or after the four-cycle record read, never between its cycles, and the order is free
+   * - an AHB write to the record that the top holds as its cached paint
+     - the cache is invalidated, and the next span with that paint reads the record again
+   * - an AHB write to a record while spans that use it are in flight
+     - each span uses the record as read at the start of its record read, or as held in the cache
+   * - a span accepted after the OKAY of a record write
+     - the span uses the new word
 
 Software must not rely on more than these rules when it rewrites a record or
 ramp in use. A span accepted before the OKAY may use the old or the new word.
@@ -348,24 +382,25 @@ the stall that AHB accesses add to a span's first beat to one cycle.
 The behaviour of the ports during and just after each reset is given in the
 following table.
 
-==========================  ======================================  ============================================
-Condition                   Span and color ports                    AHB-Lite slave
-==========================  ======================================  ============================================
-paint_rst_n asserted        span_ready and color_valid low, spans   record and ramp reads and completing high
-                            and beats in flight dropped, SRAM       halves get ERROR; low-half writes and
-                            contents kept                           register reads are served; STATUS bit 1 is 1
-first cycles after          span_ready rises a few cycles after     while STATUS bit 1 still reads 1, accesses
-paint_rst_n rises           the synchronized release; the first     that need the paint domain get ERROR; from
-                            span offered is taken once span_ready   the first cycle in which it reads 0, every
-                            is high                                 access is served normally
-fabric_rst_n asserted       spans and beats continue                ahb_hreadyout high, ahb_hresp OKAY, no
-                                                                    transfer taken, staging cleared; a command
-                                                                    that reached the paint-side synchronizer
-                                                                    completes whole, an earlier one is dropped
-                                                                    whole
-first cycle after           no effect                               a transfer in the first cycle is taken and
-fabric_rst_n rises                                                  served normally
-==========================  ======================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Condition
+     - Span and color ports
+     - AHB-Lite slave
+   * - paint_rst_n asserted
+     - span_ready and color_valid low, spans and beats in flight dropped, SRAM contents kept
+     - record and ramp reads and completing high halves get ERROR, low-half writes and register reads are served, STATUS bit 1 reads 1
+   * - the first cycles after paint_rst_n rises
+     - span_ready rises a few cycles after the synchronized release, and the first span offered is taken once span_ready is high
+     - while STATUS bit 1 still reads 1, accesses that need the paint domain get ERROR; from the first cycle in which it reads 0, every access is served normally
+   * - fabric_rst_n asserted
+     - spans and beats continue
+     - ahb_hreadyout high, ahb_hresp OKAY, no transfer taken, staging cleared; a command that reached the paint-side synchronizer completes whole, and an earlier one is dropped whole
+   * - the first cycle after fabric_rst_n rises
+     - no effect
+     - a transfer in the first cycle is taken and served normally
 
 STATUS bit 1 falls within 3 paint_clk cycles and 3 fabric_clk cycles of the
 rise of paint_rst_n. A crossing access in flight when paint_rst_n is asserted
