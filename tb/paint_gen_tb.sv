@@ -1,0 +1,981 @@
+// ---------------------------------------------------------------------------
+// paint_gen_tb.sv
+// Self-checking top-level testbench of the paint generator
+// ---------------------------------------------------------------------------
+module paint_gen_tb;
+
+  // ===========================================================================
+  // Case file formats
+  // ===========================================================================
+
+  localparam int AHB_MAX  = 8192;
+  localparam int SPAN_MAX = 2048;
+  localparam int BEAT_MAX = 16384;
+
+  // run.hex words
+  localparam int P_AHB_COUNT     = 0;
+  localparam int P_SPAN_COUNT    = 1;
+  localparam int P_BEAT_COUNT    = 2;
+  localparam int P_BANKS         = 3;
+  localparam int P_READY_MODE    = 4;
+  localparam int P_READY_PERCENT = 5;
+  localparam int P_SEED          = 6;
+  localparam int P_FLAGS         = 7;
+  localparam int P_IDLE_CYCLES   = 8;
+  localparam int P_WATCHDOG      = 9;
+  localparam int P_STALL         = 10;
+
+  localparam int FLAG_LATENCY  = 1;
+  localparam int FLAG_WORKLOAD = 2;
+
+  // ahb.hex operations
+  localparam logic [7:0] OP_WRITE        = 8'h01;
+  localparam logic [7:0] OP_READ         = 8'h02;
+  localparam logic [7:0] OP_IDLE         = 8'h03;
+  localparam logic [7:0] OP_BUSY         = 8'h04;
+  localparam logic [7:0] OP_WAIT         = 8'h05;
+  localparam logic [7:0] OP_SYNC         = 8'h06;
+  localparam logic [7:0] OP_WAIT_BEATS   = 8'h07;
+  localparam logic [7:0] OP_FABRIC_RESET = 8'h08;
+  localparam logic [7:0] OP_PAINT_RESET  = 8'h09;
+  localparam logic [7:0] OP_POLL         = 8'h0A;
+  localparam logic [7:0] OP_FILL         = 8'h0B;
+  localparam logic [7:0] OP_CHECK_FILL   = 8'h0C;
+  localparam logic [7:0] OP_END          = 8'h0F;
+
+  localparam logic [7:0] RESP_OKAY   = 8'd0;
+  localparam logic [7:0] RESP_ERROR  = 8'd1;
+  localparam logic [7:0] RESP_EITHER = 8'd2;
+
+  localparam logic [7:0] MODE_CHECK        = 8'h01;
+  localparam logic [7:0] MODE_ALT          = 8'h02;
+  localparam logic [7:0] MODE_BY_TAG       = 8'h04;
+  localparam logic [7:0] MODE_SET_TAG      = 8'h08;
+  localparam logic [7:0] MODE_FABRIC_RESET = 8'h10;
+  localparam logic [7:0] MODE_PAINT_RESET  = 8'h20;
+
+  // spans.hex operations
+  localparam logic [3:0] SPAN_SEND = 4'd0;
+  localparam logic [3:0] SPAN_SYNC = 4'd1;
+  localparam logic [3:0] SPAN_END  = 4'd3;
+
+  // beats.hex flags
+  localparam int BEAT_LAST        = 1;
+  localparam int BEAT_CONSISTENT  = 2;
+  localparam int BEAT_ALTERNATIVE = 4;
+  localparam int BEAT_MARKER      = 8;
+
+  // reset holds of writes that carry a reset, in fabric_clk cycles
+  localparam int FABRIC_RESET_HOLD = 4;
+  localparam int PAINT_RESET_HOLD  = 8;
+
+  // AHB-Lite
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  localparam int AHB_WAIT_LIMIT = 4000;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic         paint_clk;
+  logic         fabric_clk;
+  logic         paint_rst_n;
+  logic         fabric_rst_n;
+  logic         span_valid;
+  logic [63:0]  span_data;
+  logic         span_ready;
+  logic         color_valid;
+  logic [3:0]   color_mask;
+  logic [255:0] color_data;
+  logic         color_ready;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [20:0]  scan_in;
+  logic [20:0]  scan_out;
+
+  paint_gen dut (
+    .paint_clk     (paint_clk),
+    .fabric_clk    (fabric_clk),
+    .paint_rst_n   (paint_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .span_valid    (span_valid),
+    .span_data     (span_data),
+    .span_ready    (span_ready),
+    .color_valid   (color_valid),
+    .color_mask    (color_mask),
+    .color_data    (color_data),
+    .color_ready   (color_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  assign scan_en   = 1'b0;
+  assign scan_mode = 1'b0;
+  assign scan_in   = '0;
+
+  // ===========================================================================
+  // Run setup
+  // ===========================================================================
+
+  string        test_name;
+  real          paint_period;
+  logic [31:0]  params    [0:15];
+  logic [127:0] ahb_ops   [0:AHB_MAX-1];
+  logic [79:0]  span_ops  [0:SPAN_MAX-1];
+  logic [263:0] beat_lines[0:BEAT_MAX-1];
+  int           ahb_count;
+  int           span_count;
+  int           beat_count;
+
+  bit           started;
+  bit           failed;
+  int           error_count;
+
+  task automatic fail(input string message);
+    error_count++;
+    failed = 1'b1;
+    if (error_count <= 12) $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (failed) $display("BENCH FAIL %0s: %0d errors", test_name, error_count);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic bit file_exists(input string name);
+    int fd;
+    fd = $fopen(name, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string dir;
+    string names[4];
+    dir = {"tests/cases/", test_name, "/"};
+    names = '{"run.hex", "ahb.hex", "spans.hex", "beats.hex"};
+    foreach (names[i]) begin
+      if (!file_exists({dir, names[i]})) begin
+        $display("BENCH FAIL missing case file %0s%0s", dir, names[i]);
+        $finish;
+      end
+    end
+    for (int i = 0; i < 16; i++) params[i] = '0;
+    $readmemh({dir, "run.hex"}, params);
+    $readmemh({dir, "ahb.hex"}, ahb_ops);
+    $readmemh({dir, "spans.hex"}, span_ops);
+    $readmemh({dir, "beats.hex"}, beat_lines);
+    ahb_count  = params[P_AHB_COUNT];
+    span_count = params[P_SPAN_COUNT];
+    beat_count = params[P_BEAT_COUNT];
+    if (ahb_count < 1 || ahb_count > AHB_MAX || span_count < 1 || span_count > SPAN_MAX ||
+        beat_count > BEAT_MAX) begin
+      $display("BENCH FAIL case %0s: counts %0d %0d %0d out of range", test_name, ahb_count,
+               span_count, beat_count);
+      $finish;
+    end
+    if ($isunknown(ahb_ops[ahb_count-1]) || ahb_ops[ahb_count-1][127:120] != OP_END ||
+        $isunknown(span_ops[span_count-1]) || span_ops[span_count-1][79:76] != SPAN_END ||
+        (beat_count > 0 && $isunknown(beat_lines[beat_count-1]))) begin
+      $display("BENCH FAIL case %0s: files do not match run.hex", test_name);
+      $finish;
+    end
+  endtask
+
+  // ===========================================================================
+  // Clocks and boot
+  // ===========================================================================
+
+  initial begin
+    paint_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", paint_period)) paint_period = 7.407;
+    forever #(paint_period / 2.0) paint_clk = ~paint_clk;
+  end
+
+  // fabric_clk is offset so that its edges drift against paint_clk
+  initial begin
+    fabric_clk = 1'b0;
+    #1.3;
+    forever #5.0 fabric_clk = ~fabric_clk;
+  end
+
+  longint paint_cycle;
+  longint fabric_cycle;
+
+  initial paint_cycle = 0;
+  always @(posedge paint_clk) paint_cycle <= paint_cycle + 1;
+
+  initial fabric_cycle = 0;
+  always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
+
+  // paint reset requests from the control stream
+  bit  paint_reset_go;
+  bit  paint_release_go;
+  real paint_reset_delay;
+
+  always @(posedge paint_reset_go) begin
+    #(paint_reset_delay);
+    paint_rst_n = 1'b0;
+  end
+
+  always @(posedge paint_release_go) paint_rst_n = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
+    end
+    load_case();
+    void'($urandom(params[P_SEED]));
+    $display("run %0s: %0d AHB operations, %0d span lines, %0d beat lines, paint_clk %0.3f ns",
+             test_name, ahb_count, span_count, beat_count, paint_period);
+
+    paint_rst_n  = 1'b0;
+    fabric_rst_n <= 1'b0;
+    repeat (12) @(posedge paint_clk);
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b1;
+    #(paint_period * 0.37);
+    paint_rst_n = 1'b1;
+
+    // span_ready rises some cycles after the paint reset ends
+    for (int i = 0; i < 200 && span_ready !== 1'b1; i++) @(posedge paint_clk);
+    if (span_ready !== 1'b1) begin
+      $display("BENCH FAIL span_ready did not rise after reset");
+      $finish;
+    end
+    @(posedge fabric_clk);
+    started = 1'b1;
+  end
+
+  // ===========================================================================
+  // AHB-Lite master and control stream (fabric_clk)
+  // ===========================================================================
+
+  typedef struct {
+    bit          valid;
+    logic [1:0]  trans;
+    bit          sel;
+    bit          write;
+    logic [2:0]  size;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] alt;
+    logic [7:0]  resp;
+    logic [7:0]  mode;
+    logic [7:0]  tag;
+    logic [7:0]  op;
+    int          index;
+  } transfer_t;
+
+  transfer_t   addr_phase;
+  transfer_t   data_phase;
+
+  int          pc;
+  int          sub;
+  int          op_count_left;
+  logic [63:0] fill_state;
+  logic [63:0] fill_word;
+  bit          ctrl_done;
+  int          ctrl_sync;
+  int          span_sync;
+  int          wait_count;
+  int          data_wait;
+  bit          hold_issue;
+  int          reset_hold;
+  bit          fabric_reset_active;
+  bit          paint_reset_pending;
+  int          paint_hold;
+  bit          error_first;
+  int          poll_tries;
+  bit          poll_waiting;
+  int          transfers_done;
+  logic [1:0]  tag_state [0:255];
+
+  // shared with the checker
+  int          phase;
+  int          phase_beats;
+
+  function automatic logic [63:0] xorshift64(input logic [63:0] state);
+    logic [63:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    return x;
+  endfunction
+
+  function automatic logic [7:0]  op_code(input int index);   return ahb_ops[index][127:120]; endfunction
+  function automatic logic [7:0]  op_resp(input int index);   return ahb_ops[index][119:112]; endfunction
+  function automatic logic [15:0] op_aux(input int index);    return ahb_ops[index][111:96];  endfunction
+  function automatic logic [15:0] op_addr(input int index);   return ahb_ops[index][95:80];   endfunction
+  function automatic logic [7:0]  op_tag(input int index);    return ahb_ops[index][79:72];   endfunction
+  function automatic logic [7:0]  op_mode(input int index);   return ahb_ops[index][71:64];   endfunction
+  function automatic logic [31:0] op_data(input int index);   return ahb_ops[index][63:32];   endfunction
+  function automatic logic [31:0] op_alt(input int index);    return ahb_ops[index][31:0];    endfunction
+
+  function automatic bit is_transfer_op(input logic [7:0] code);
+    return code == OP_WRITE || code == OP_READ || code == OP_IDLE || code == OP_BUSY ||
+           code == OP_POLL || code == OP_FILL || code == OP_CHECK_FILL;
+  endfunction
+
+  // number of address phases an operation issues (a poll issues one at a time)
+  function automatic int transfer_total(input int index);
+    case (op_code(index))
+      OP_IDLE, OP_BUSY:        return int'(op_aux(index));
+      OP_FILL, OP_CHECK_FILL:  return 2 * int'(op_aux(index));
+      default:                 return 1;
+    endcase
+  endfunction
+
+  task automatic make_transfer(input int index, input int part, output transfer_t t);
+    logic [7:0] code;
+    code = op_code(index);
+    t.valid = 1'b1;
+    t.trans = HTRANS_NONSEQ;
+    t.sel   = 1'b1;
+    t.write = 1'b0;
+    t.size  = 3'd2;
+    t.addr  = op_addr(index);
+    t.data  = op_data(index);
+    t.alt   = op_alt(index);
+    t.resp  = op_resp(index);
+    t.mode  = op_mode(index);
+    t.tag   = op_tag(index);
+    t.op    = code;
+    t.index = index;
+    case (code)
+      OP_WRITE: begin
+        t.write = 1'b1;
+        t.size  = op_aux(index)[2:0];
+      end
+      OP_READ: t.size = op_aux(index)[2:0];
+      OP_IDLE: t.trans = HTRANS_IDLE;
+      OP_BUSY: t.trans = HTRANS_BUSY;
+      OP_POLL: begin
+        t.resp = RESP_OKAY;
+        t.mode = 8'h00;
+      end
+      OP_FILL, OP_CHECK_FILL: begin
+        if (part == 0) fill_state = {op_data(index), op_alt(index)};
+        if (part % 2 == 0) begin
+          fill_state = xorshift64(fill_state);
+          fill_word  = fill_state;
+        end
+        t.write = (code == OP_FILL);
+        t.addr  = op_addr(index) + 16'(8 * (part / 2) + 4 * (part % 2));
+        t.data  = (part % 2 == 0) ? fill_word[31:0] : fill_word[63:32];
+        t.resp  = RESP_OKAY;
+        t.mode  = (code == OP_CHECK_FILL) ? MODE_CHECK : 8'h00;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // a data phase ends: check its response and data
+  task automatic complete_transfer(input transfer_t t, input logic resp, input logic [31:0] rdata);
+    bit   okay;
+    bit   read_ok;
+    logic [1:0] tag_value;
+    okay = (resp == 1'b0);
+    transfers_done++;
+    if (t.trans != HTRANS_NONSEQ) begin
+      if (resp !== 1'b0) fail($sformatf("AHB op %0d: ERROR on an IDLE or BUSY transfer", t.index));
+      return;
+    end
+    if (t.resp == RESP_OKAY && !okay)
+      fail($sformatf("AHB op %0d: %0s 0x%04h got ERROR, expected OKAY", t.index,
+                     t.write ? "write" : "read", t.addr));
+    if (t.resp == RESP_ERROR && okay)
+      fail($sformatf("AHB op %0d: %0s 0x%04h got OKAY, expected ERROR", t.index,
+                     t.write ? "write" : "read", t.addr));
+    if (t.write && (t.mode & MODE_SET_TAG) != 0) tag_state[t.tag] = okay ? 2'd1 : 2'd0;
+    if (t.op == OP_POLL) begin
+      poll_waiting = 1'b0;
+      if (!okay) fail($sformatf("AHB op %0d: poll read got ERROR", t.index));
+      else if ((rdata & t.data) == t.alt) poll_tries = -1;
+      return;
+    end
+    if (t.write || !okay || (t.mode & MODE_CHECK) == 0) return;
+    if ($isunknown(rdata)) begin
+      fail($sformatf("AHB op %0d: read 0x%04h returned unknown data %h", t.index, t.addr, rdata));
+      return;
+    end
+    if ((t.mode & MODE_BY_TAG) != 0) begin
+      tag_value = tag_state[t.tag];
+      if (tag_value == 2'd1) read_ok = (rdata == t.data);
+      else if (tag_value == 2'd0) read_ok = (rdata == t.alt);
+      else read_ok = (rdata == t.data) || (rdata == t.alt);
+    end else begin
+      read_ok = (rdata == t.data) || ((t.mode & MODE_ALT) != 0 && rdata == t.alt);
+    end
+    if (!read_ok)
+      fail($sformatf("AHB op %0d: read 0x%04h got %08h, expected %08h%0s", t.index, t.addr, rdata,
+                     t.data, ((t.mode & (MODE_ALT | MODE_BY_TAG)) != 0) ?
+                     $sformatf(" or %08h", t.alt) : ""));
+  endtask
+
+  task automatic drive_address(input transfer_t t);
+    ahb_hsel   <= t.sel;
+    ahb_htrans <= t.trans;
+    ahb_haddr  <= t.addr;
+    ahb_hwrite <= t.write;
+    ahb_hsize  <= t.size;
+  endtask
+
+  task automatic drive_idle();
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize  <= 3'd2;
+  endtask
+
+  initial begin
+    ahb_hsel     = 1'b0;
+    ahb_htrans   = HTRANS_IDLE;
+    ahb_haddr    = '0;
+    ahb_hwrite   = 1'b0;
+    ahb_hsize    = 3'd2;
+    ahb_hburst   = 3'd0;
+    ahb_hprot    = 4'b0011;
+    ahb_hwdata   = '0;
+    addr_phase.valid = 1'b0;
+    data_phase.valid = 1'b0;
+    for (int i = 0; i < 256; i++) tag_state[i] = 2'd2;
+  end
+
+  always @(posedge fabric_clk) begin
+    transfer_t next;
+    bit        accepted;
+    logic [7:0] code;
+
+    if (started && !ctrl_done) begin
+      accepted = 1'b0;
+
+      // -------------------------------------------------------------------
+      // bus phases
+      // -------------------------------------------------------------------
+      if (fabric_reset_active) begin
+        // the slave is in reset and the master stays idle
+      end else begin
+        if (error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+          fail("AHB ERROR response not two cycles long");
+        error_first = data_phase.valid && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+        if (data_phase.valid && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 &&
+            data_phase.trans != HTRANS_NONSEQ)
+          fail($sformatf("AHB op %0d: wait state on an IDLE or BUSY transfer", data_phase.index));
+        if (data_phase.valid && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 &&
+            !data_phase.write && data_phase.addr[15:12] == 4'h4 && data_phase.size == 3'd2 &&
+            data_phase.addr[1:0] == 2'b00 && data_phase.addr[11:0] < 12'h008)
+          fail($sformatf("AHB op %0d: wait state on a register read", data_phase.index));
+
+        if (ahb_hreadyout === 1'b1) begin
+          if (data_phase.valid) begin
+            complete_transfer(data_phase, ahb_hresp, ahb_hrdata);
+            data_phase.valid = 1'b0;
+          end
+          data_wait = 0;
+          if (addr_phase.valid) begin
+            data_phase = addr_phase;
+            addr_phase.valid = 1'b0;
+            accepted = 1'b1;
+            if (data_phase.write) ahb_hwdata <= data_phase.data;
+            if ((data_phase.mode & MODE_FABRIC_RESET) != 0 && data_phase.write) begin
+              // cut in its data phase: the outcome is unknown, memory holds old or new
+              fabric_rst_n        <= 1'b0;
+              fabric_reset_active = 1'b1;
+              reset_hold          = FABRIC_RESET_HOLD;
+              if ((data_phase.mode & MODE_SET_TAG) != 0) tag_state[data_phase.tag] = 2'd2;
+              data_phase.valid    = 1'b0;
+              error_first         = 1'b0;
+            end
+            if ((data_phase.mode & MODE_PAINT_RESET) != 0 && data_phase.write) begin
+              paint_reset_delay   = real'(op_aux(data_phase.index) >> 8);
+              paint_reset_go      <= 1'b1;
+              paint_reset_pending = 1'b1;
+              paint_hold          = PAINT_RESET_HOLD;
+            end
+          end
+        end else if (data_phase.valid) begin
+          data_wait++;
+          if (data_wait > AHB_WAIT_LIMIT) begin
+            fail($sformatf("AHB op %0d: no response to 0x%04h within %0d cycles", data_phase.index,
+                           data_phase.addr, AHB_WAIT_LIMIT));
+            finish_run();
+          end
+        end
+      end
+
+      // -------------------------------------------------------------------
+      // reset holds
+      // -------------------------------------------------------------------
+      if (fabric_reset_active) begin
+        if (reset_hold > 0) reset_hold--;
+        else begin
+          fabric_rst_n        <= 1'b1;
+          fabric_reset_active = 1'b0;
+          hold_issue          = 1'b0;
+        end
+      end
+
+      if (paint_reset_pending) begin
+        if (paint_rst_n === 1'b0) begin
+          paint_reset_go <= 1'b0;
+          if (paint_hold > 0) paint_hold--;
+          else if (!data_phase.valid && !addr_phase.valid) begin
+            paint_release_go    <= 1'b1;
+            paint_reset_pending = 1'b0;
+            hold_issue          = 1'b0;
+          end
+        end
+      end else begin
+        paint_release_go <= 1'b0;
+      end
+
+      // -------------------------------------------------------------------
+      // next operation
+      // -------------------------------------------------------------------
+      if (!fabric_reset_active && !hold_issue && pc < ahb_count) begin
+        code = op_code(pc);
+        if (is_transfer_op(code)) begin
+          if (!addr_phase.valid && (accepted || !data_phase.valid || ahb_hreadyout === 1'b1)) begin
+            if (code == OP_POLL) begin
+              if (poll_tries < 0) begin
+                poll_tries = 0;
+                pc++;
+              end else if (!poll_waiting && !data_phase.valid) begin
+                if (poll_tries >= int'(op_aux(pc))) begin
+                  fail($sformatf("AHB op %0d: poll of 0x%04h timed out", pc, op_addr(pc)));
+                  finish_run();
+                end
+                poll_tries++;
+                poll_waiting = 1'b1;
+                make_transfer(pc, 0, next);
+                addr_phase = next;
+              end
+            end else begin
+              make_transfer(pc, sub, next);
+              addr_phase = next;
+              if ((next.mode & (MODE_FABRIC_RESET | MODE_PAINT_RESET)) != 0 && next.write)
+                hold_issue = 1'b1;
+              sub++;
+              if (sub >= transfer_total(pc)) begin
+                sub = 0;
+                pc++;
+              end
+            end
+          end
+        end else if (!addr_phase.valid && !data_phase.valid) begin
+          case (code)
+            OP_WAIT: begin
+              if (wait_count >= int'(op_aux(pc))) begin
+                wait_count = 0;
+                pc++;
+              end else wait_count++;
+            end
+            OP_SYNC: begin
+              ctrl_sync = int'(op_aux(pc));
+              if (span_sync >= ctrl_sync) pc++;
+            end
+            OP_WAIT_BEATS: begin
+              if (phase > int'(op_addr(pc)) || (phase == int'(op_addr(pc)) &&
+                                                 phase_beats >= int'(op_aux(pc))))
+                pc++;
+            end
+            OP_FABRIC_RESET: begin
+              fabric_rst_n        <= 1'b0;
+              fabric_reset_active = 1'b1;
+              reset_hold          = int'(op_aux(pc)) - 1;
+              pc++;
+            end
+            OP_PAINT_RESET: begin
+              paint_reset_delay   = 0.0;
+              paint_reset_go      <= 1'b1;
+              paint_reset_pending = 1'b1;
+              paint_hold          = int'(op_aux(pc));
+              hold_issue          = 1'b1;
+              pc++;
+            end
+            OP_END: ctrl_done = 1'b1;
+            default: begin
+              fail($sformatf("AHB op %0d: unknown operation %02h", pc, code));
+              finish_run();
+            end
+          endcase
+        end
+      end
+
+      if (addr_phase.valid && !accepted && !(ahb_hreadyout === 1'b1) && data_phase.valid) begin
+        // address phase held through wait states
+      end else if (addr_phase.valid) begin
+        drive_address(addr_phase);
+      end else begin
+        drive_idle();
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Span driver (paint_clk)
+  // ===========================================================================
+
+  typedef enum logic [2:0] {S_FETCH, S_GAP, S_PRESENT, S_SYNC, S_DONE} span_state_t;
+
+  span_state_t span_state;
+  int          spc;
+  int          gap_left;
+  bit          span_reset_seen;
+  longint      accept_cycles[$];
+  longint      first_accept_cycle;
+  realtime     first_accept_time;
+  int          spans_accepted;
+
+  function automatic logic [3:0]  span_op(input int index);   return span_ops[index][79:76]; endfunction
+  function automatic logic [11:0] span_gap(input int index);  return span_ops[index][75:64]; endfunction
+  function automatic logic [63:0] span_word(input int index); return span_ops[index][63:0];  endfunction
+
+  initial begin
+    span_valid = 1'b0;
+    span_data  = '0;
+    span_state = S_FETCH;
+    first_accept_cycle = -1;
+  end
+
+  always @(posedge paint_clk) begin
+    if (started) begin
+      if (span_valid && span_ready === 1'b1) begin
+        accept_cycles.push_back(paint_cycle);
+        spans_accepted++;
+        if (first_accept_cycle < 0) begin
+          first_accept_cycle = paint_cycle;
+          first_accept_time  = $realtime;
+        end
+        spc++;
+        if (span_op(spc) == SPAN_SEND && span_gap(spc) == 0) begin
+          span_data  <= span_word(spc);
+        end else begin
+          span_valid <= 1'b0;
+          span_state = S_FETCH;
+        end
+      end
+
+      if (paint_rst_n !== 1'b1) begin
+        // spans of this phase are dropped with the reset
+        if (!span_reset_seen) begin
+          while (spc < span_count - 1 && span_op(spc) == SPAN_SEND) spc++;
+          span_reset_seen = 1'b1;
+        end
+        span_valid <= 1'b0;
+        if (span_state != S_DONE) span_state = S_FETCH;
+      end else begin
+        span_reset_seen = 1'b0;
+        case (span_state)
+          S_FETCH: begin
+            case (span_op(spc))
+              SPAN_SEND: begin
+                if (span_gap(spc) != 0) begin
+                  gap_left   = int'(span_gap(spc)) - 1;
+                  span_state = S_GAP;
+                end else begin
+                  span_valid <= 1'b1;
+                  span_data  <= span_word(spc);
+                  span_state = S_PRESENT;
+                end
+              end
+              SPAN_SYNC: begin
+                span_sync  = int'(span_gap(spc));
+                span_state = S_SYNC;
+              end
+              SPAN_END: span_state = S_DONE;
+              default: begin
+                fail($sformatf("span line %0d: unknown operation", spc));
+                finish_run();
+              end
+            endcase
+          end
+          S_GAP: begin
+            if (gap_left > 0) gap_left--;
+            else begin
+              span_valid <= 1'b1;
+              span_data  <= span_word(spc);
+              span_state = S_PRESENT;
+            end
+          end
+          S_SYNC: begin
+            if (ctrl_sync >= span_sync) begin
+              spc++;
+              span_state = S_FETCH;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Color ready
+  // ===========================================================================
+
+  int ready_burst;
+  bit ready_level;
+
+  initial color_ready = 1'b0;
+
+  always @(posedge paint_clk) begin
+    if (!started) color_ready <= 1'b1;
+    else begin
+      case (params[P_READY_MODE])
+        1: color_ready <= ($urandom_range(99) < params[P_READY_PERCENT]);
+        2: begin
+          if (ready_burst == 0) begin
+            ready_level = ($urandom_range(99) < params[P_READY_PERCENT]);
+            ready_burst = $urandom_range(24, 1);
+          end
+          ready_burst--;
+          color_ready <= ready_level;
+        end
+        default: color_ready <= 1'b1;
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Color checker
+  // ===========================================================================
+
+  int          bpc;
+  bit          span_first;
+  logic [3:0]  span_alts;
+  int          beats_received;
+  longint      pixels_received;
+  int          spans_completed;
+  longint      last_beat_cycle;
+  realtime     last_beat_time;
+  int          latency_max;
+  int          latency_spans;
+  bit          prev_valid;
+  bit          prev_ready;
+  logic [3:0]  prev_mask;
+  logic [255:0] prev_data;
+  int          reset_low_cycles;
+  int          reset_recent;
+  bit          flush_armed;
+  int          flush_phase;
+  longint      progress_cycle;
+
+  function automatic logic [3:0] line_flags(input int index); return beat_lines[index][263:260]; endfunction
+  function automatic logic [3:0] line_mask(input int index);  return beat_lines[index][259:256]; endfunction
+
+  initial begin
+    span_first = 1'b1;
+    span_alts  = 4'hF;
+  end
+
+  task automatic skip_markers();
+    while (bpc < beat_count && (line_flags(bpc) & BEAT_MARKER) != 0) begin
+      phase       = int'(beat_lines[bpc][31:0]);
+      phase_beats = 0;
+      span_first  = 1'b1;
+      span_alts   = 4'hF;
+      bpc++;
+    end
+  endtask
+
+  task automatic check_beat();
+    int         alternatives;
+    logic [3:0] flags;
+    logic [3:0] lane_set;
+    logic [63:0] got;
+    logic [63:0] want;
+    longint     latency;
+
+    skip_markers();
+    if (bpc >= beat_count) begin
+      fail($sformatf("unexpected beat %0d: mask %b data %h", beats_received, color_mask, color_data));
+      return;
+    end
+    flags = line_flags(bpc);
+    alternatives = 0;
+    while (bpc + alternatives + 1 < beat_count &&
+           (line_flags(bpc + alternatives + 1) & BEAT_ALTERNATIVE) != 0)
+      alternatives++;
+
+    if (span_first && accept_cycles.size() > 0) begin
+      latency = paint_cycle - accept_cycles.pop_front();
+      latency_spans++;
+      if (int'(latency) > latency_max) latency_max = int'(latency);
+    end
+
+    if ($isunknown(color_mask) || color_mask != line_mask(bpc))
+      fail($sformatf("beat %0d (phase %0d beat %0d): mask %b, expected %b", beats_received, phase,
+                     phase_beats, color_mask, line_mask(bpc)));
+    for (int lane = 0; lane < 4; lane++) begin
+      got = color_data[64*lane +: 64];
+      lane_set = '0;
+      for (int a = 0; a <= alternatives && a < 4; a++)
+        if (!$isunknown(got) && got == beat_lines[bpc + a][64*lane +: 64]) lane_set[a] = 1'b1;
+      if ((flags & BEAT_CONSISTENT) != 0) span_alts = span_alts & lane_set;
+      want = beat_lines[bpc][64*lane +: 64];
+      if (lane_set == 0)
+        fail($sformatf("beat %0d (phase %0d beat %0d) lane %0d: expected %h%0s, got %h",
+                       beats_received, phase, phase_beats, lane, want,
+                       alternatives > 0 ? $sformatf(" or %0d alternatives", alternatives) : "", got));
+      else if ((flags & BEAT_CONSISTENT) != 0 && span_alts == 0)
+        fail($sformatf("beat %0d (phase %0d beat %0d) lane %0d: %h mixes record versions within a span",
+                       beats_received, phase, phase_beats, lane, got));
+    end
+
+    beats_received++;
+    phase_beats++;
+    pixels_received += $countones(color_mask);
+    last_beat_cycle = paint_cycle;
+    last_beat_time  = $realtime;
+    bpc += alternatives + 1;
+    span_first = (flags & BEAT_LAST) != 0;
+    if (span_first) begin
+      spans_completed++;
+      span_alts = 4'hF;
+    end
+  endtask
+
+  always @(posedge paint_clk) begin
+    if (started) begin
+      // paint reset window
+      if (paint_rst_n !== 1'b1) begin
+        reset_low_cycles++;
+        reset_recent = 4;
+        if (!flush_armed) begin
+          flush_armed = 1'b1;
+          flush_phase = phase;
+        end
+        if (reset_low_cycles > 4 && color_valid !== 1'b0)
+          fail("color_valid high while the paint domain is in reset");
+        if (reset_low_cycles > 4 && span_ready !== 1'b0)
+          fail("span_ready high while the paint domain is in reset");
+      end else begin
+        reset_low_cycles = 0;
+        if (flush_armed) begin
+          // beats in flight were dropped: go on with the next phase
+          flush_armed = 1'b0;
+          skip_markers();
+          if (phase == flush_phase) begin
+            while (bpc < beat_count && (line_flags(bpc) & BEAT_MARKER) == 0) bpc++;
+          end
+          accept_cycles.delete();
+          span_first = 1'b1;
+          span_alts  = 4'hF;
+        end
+      end
+
+      // valid/ready handshake
+      if (prev_valid && !prev_ready && reset_recent == 0 && paint_rst_n === 1'b1) begin
+        if (color_valid !== 1'b1) fail($sformatf("color_valid fell while beat %0d was stalled", beats_received));
+        else if (color_mask !== prev_mask || color_data !== prev_data)
+          fail($sformatf("beat %0d changed while stalled", beats_received));
+      end
+      if (paint_rst_n === 1'b1 && reset_low_cycles == 0 && reset_recent > 0) reset_recent--;
+      if ($isunknown(color_valid)) fail("color_valid unknown after reset");
+
+      if (color_valid === 1'b1 && color_ready) begin
+        check_beat();
+        progress_cycle = paint_cycle;
+      end
+      prev_valid = (color_valid === 1'b1);
+      prev_ready = color_ready;
+      prev_mask  = color_mask;
+      prev_data  = color_data;
+    end
+  end
+
+  // ===========================================================================
+  // Watchdog and end of run
+  // ===========================================================================
+
+  int last_transfers;
+  int last_spans;
+
+  always @(posedge paint_clk) begin
+    if (started) begin
+      if (transfers_done != last_transfers || spans_accepted != last_spans) begin
+        last_transfers = transfers_done;
+        last_spans     = spans_accepted;
+        progress_cycle = paint_cycle;
+      end
+      if (paint_cycle > longint'(params[P_WATCHDOG]) ||
+          paint_cycle - progress_cycle > longint'(params[P_STALL])) begin
+        fail($sformatf("watchdog: AHB op %0d of %0d (code %02h), span line %0d of %0d, beat line %0d of %0d, phase %0d",
+                       pc, ahb_count, op_code(pc < ahb_count ? pc : 0), spc, span_count, bpc,
+                       beat_count, phase));
+        finish_run();
+      end
+      if (error_count > 12) finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    wait (ctrl_done && span_state == S_DONE);
+    @(posedge paint_clk);
+    skip_markers();
+    while (bpc < beat_count) begin
+      @(posedge paint_clk);
+      skip_markers();
+    end
+    repeat (64) @(posedge paint_clk);
+
+    $display("run %0s: %0d spans accepted, %0d beats, %0d pixels, %0d AHB transfers", test_name,
+             spans_accepted, beats_received, pixels_received, transfers_done);
+    if (latency_spans > 0)
+      $display("largest span latency %0d cycles over %0d spans", latency_max, latency_spans);
+    if ((params[P_FLAGS] & FLAG_LATENCY) != 0) $display("FIGURE span_latency_cycles %0d", latency_max);
+    if ((params[P_FLAGS] & FLAG_WORKLOAD) != 0) begin
+      realtime idle_start;
+      $display("FIGURE pixels_per_cycle %0.3f",
+               real'(pixels_received) / real'(last_beat_cycle - first_accept_cycle));
+      $display("FIGURE busy_start_ns %0d", longint'(first_accept_time));
+      $display("FIGURE busy_end_ns %0d", longint'(last_beat_time));
+      repeat (200) @(posedge paint_clk);
+      idle_start = $realtime;
+      repeat (params[P_IDLE_CYCLES]) @(posedge paint_clk);
+      $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    end
+    finish_run();
+  end
+
+endmodule
