@@ -524,8 +524,15 @@ def run_latency(banks):
     for i in range(12):
         length = rng.choice([1, 3, 8, 20])
         plan.append((560 + 200 * (i % 4), 320 + i, length, radial[(i * 3) % 4]))
+
+    # from idle: a conflicting span, then radial spans right behind it
+    bursts = []
+    for i, length in enumerate((80, 120, 256, 48)):
+        bursts.append([(60, 720 + i, length, 8 + i % 2),
+                       (600 + 200 * (i % 4) - 16, 330 + i, 32, radial[i % 4]),
+                       (600 + 200 * ((i + 1) % 4) - 8, 340 + i, 16, radial[(i + 1) % 4])])
     uses = {}
-    for x, y, length, paint in plan:
+    for x, y, length, paint in plan + [span for burst in bursts for span in burst]:
         uses.setdefault(paint, []).append((x, y, length))
     assign_costs(case, uses)
 
@@ -536,6 +543,12 @@ def run_latency(banks):
         case.span(x, y, length, paint)
     case.finish_phase()
     case.poll_idle()
+    for burst in bursts:
+        case.sync()
+        for x, y, length, paint in burst:
+            case.span(x, y, length, paint)
+        case.finish_phase()
+        case.poll_idle()
     case.params[PARAM_FLAGS] = FLAG_LATENCY
     return case
 
