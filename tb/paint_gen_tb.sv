@@ -322,6 +322,7 @@ module paint_gen_tb;
   int          paint_hold;
   bit          error_first;
   int          poll_tries;
+  logic [31:0] poll_last;
   bit          poll_waiting;
   int          transfers_done;
   logic [1:0]  tag_state [0:255];
@@ -428,6 +429,7 @@ module paint_gen_tb;
       poll_waiting = 1'b0;
       if (!okay) fail($sformatf("AHB op %0d: poll read got ERROR", t.index));
       else if ((rdata & t.data) == t.alt) poll_tries = -1;
+      poll_last = rdata;
       return;
     end
     if (t.write || !okay || (t.mode & MODE_CHECK) == 0) return;
@@ -579,7 +581,8 @@ module paint_gen_tb;
                 pc++;
               end else if (!poll_waiting && !data_phase.valid) begin
                 if (poll_tries >= int'(op_aux(pc))) begin
-                  fail($sformatf("AHB op %0d: poll of 0x%04h timed out", pc, op_addr(pc)));
+                  fail($sformatf("AHB op %0d: 0x%04h read %08h, bits %08h should be %08h after %0d reads",
+                                 pc, op_addr(pc), poll_last, op_data(pc), op_alt(pc), poll_tries));
                   finish_run();
                 end
                 poll_tries++;
@@ -639,13 +642,8 @@ module paint_gen_tb;
         end
       end
 
-      if (addr_phase.valid && !accepted && !(ahb_hreadyout === 1'b1) && data_phase.valid) begin
-        // address phase held through wait states
-      end else if (addr_phase.valid) begin
-        drive_address(addr_phase);
-      end else begin
-        drive_idle();
-      end
+      if (addr_phase.valid) drive_address(addr_phase);
+      else drive_idle();
     end
   end
 
