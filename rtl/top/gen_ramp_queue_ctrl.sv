@@ -24,6 +24,7 @@ module gen_ramp_queue_ctrl #(
   logic               store_empty;
   logic               store_read;
   logic [COUNT_W-1:0] store_count;
+  logic [COUNT_W-1:0] store_count_next;
 
   // ---------------------------------------------------------------------------
   // Head and store moves
@@ -31,23 +32,26 @@ module gen_ramp_queue_ctrl #(
   // A beat goes straight into the head (request) register when the store is
   // empty, so an uncontended request spends a single edge in the queue.
   assign head_free       = ~head_full | pop;
-  assign store_empty     = (store_count == '0);
   assign head_load       = head_free & (push | ~store_empty);
   assign head_from_store = ~store_empty;
   assign store_read      = head_free & ~store_empty;
   assign store_write     = push & ~(head_free & store_empty);
   assign beat_count      = store_count + COUNT_W'(head_full);
 
+  assign store_count_next = store_count + COUNT_W'(store_write) - COUNT_W'(store_read);
+
   // ---------------------------------------------------------------------------
   // Pointers and counts
   // ---------------------------------------------------------------------------
   // Cleared synchronously like every crossbar control flop, because head_full
-  // reaches the SRAM enables.
+  // reaches the SRAM enables. store_empty is kept as a flop of its own since
+  // it selects the source of every request register bit.
   always_ff @(posedge paint_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       store_count   <= '0;
+      store_empty   <= 1'b1;
       head_full     <= 1'b0;
     end else begin
       if (store_write) begin
@@ -56,7 +60,8 @@ module gen_ramp_queue_ctrl #(
       if (store_read) begin
         read_pointer <= (read_pointer == POINTER_W'(STORE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      store_count <= store_count + COUNT_W'(store_write) - COUNT_W'(store_read);
+      store_count <= store_count_next;
+      store_empty <= (store_count_next == '0);
       head_full   <= head_load | (head_full & ~pop);
     end
   end
