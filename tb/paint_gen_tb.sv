@@ -155,13 +155,13 @@ module paint_gen_tb;
   logic [127:0] ahb_ops   [0:AHB_MAX-1];
   logic [79:0]  span_ops  [0:SPAN_MAX-1];
   logic [263:0] beat_lines[0:BEAT_MAX-1];
-  int           ahb_count;
-  int           span_count;
-  int           beat_count;
+  int           ahb_count = 0;
+  int           span_count = 0;
+  int           beat_count = 0;
 
-  bit           started;
-  bit           failed;
-  int           error_count;
+  bit           started = 0;
+  bit           failed = 0;
+  int           error_count = 0;
 
   task automatic fail(input string message);
     error_count++;
@@ -233,8 +233,8 @@ module paint_gen_tb;
     forever #5.0 fabric_clk = ~fabric_clk;
   end
 
-  longint paint_cycle;
-  longint fabric_cycle;
+  longint paint_cycle = 0;
+  longint fabric_cycle = 0;
 
   initial paint_cycle = 0;
   always @(posedge paint_clk) paint_cycle <= paint_cycle + 1;
@@ -243,9 +243,9 @@ module paint_gen_tb;
   always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
 
   // paint reset requests from the control stream
-  bit  paint_reset_go;
-  bit  paint_release_go;
-  real paint_reset_delay;
+  bit  paint_reset_go = 0;
+  bit  paint_release_go = 0;
+  real paint_reset_delay = 0.0;
 
   always @(posedge paint_reset_go) begin
     #(paint_reset_delay);
@@ -305,31 +305,30 @@ module paint_gen_tb;
   transfer_t   addr_phase;
   transfer_t   data_phase;
 
-  int          pc;
-  int          sub;
-  int          op_count_left;
-  logic [63:0] fill_state;
-  logic [63:0] fill_word;
-  bit          ctrl_done;
-  int          ctrl_sync;
-  int          span_sync;
-  int          wait_count;
-  int          data_wait;
-  bit          hold_issue;
-  int          reset_hold;
-  bit          fabric_reset_active;
-  bit          paint_reset_pending;
-  int          paint_hold;
-  bit          error_first;
-  int          poll_tries;
-  logic [31:0] poll_last;
-  bit          poll_waiting;
-  int          transfers_done;
+  int          pc = 0;
+  int          sub = 0;
+  logic [63:0] fill_state = '0;
+  logic [63:0] fill_word = '0;
+  bit          ctrl_done = 0;
+  int          ctrl_sync = 0;
+  int          span_sync = 0;
+  int          wait_count = 0;
+  int          data_wait = 0;
+  bit          hold_issue = 0;
+  int          reset_hold = 0;
+  bit          fabric_reset_active = 0;
+  bit          paint_reset_pending = 0;
+  int          paint_hold = 0;
+  bit          error_first = 0;
+  int          poll_tries = 0;
+  logic [31:0] poll_last = '0;
+  bit          poll_waiting = 0;
+  int          transfers_done = 0;
   logic [1:0]  tag_state [0:255];
 
   // shared with the checker
-  int          phase;
-  int          phase_beats;
+  int          phase = 0;
+  int          phase_beats = 0;
 
   function automatic logic [63:0] xorshift64(input logic [63:0] state);
     logic [63:0] x;
@@ -654,13 +653,13 @@ module paint_gen_tb;
   typedef enum logic [2:0] {S_FETCH, S_GAP, S_PRESENT, S_SYNC, S_DONE} span_state_t;
 
   span_state_t span_state;
-  int          spc;
-  int          gap_left;
-  bit          span_reset_seen;
+  int          spc = 0;
+  int          gap_left = 0;
+  bit          span_reset_seen = 0;
   longint      accept_cycles[$];
-  longint      first_accept_cycle;
-  realtime     first_accept_time;
-  int          spans_accepted;
+  longint      first_accept_cycle = -1;
+  realtime     first_accept_time = 0.0;
+  int          spans_accepted = 0;
 
   function automatic logic [3:0]  span_op(input int index);   return span_ops[index][79:76]; endfunction
   function automatic logic [11:0] span_gap(input int index);  return span_ops[index][75:64]; endfunction
@@ -749,8 +748,8 @@ module paint_gen_tb;
   // Color ready
   // ===========================================================================
 
-  int ready_burst;
-  bit ready_level;
+  int ready_burst = 0;
+  bit ready_level = 0;
 
   initial color_ready = 1'b0;
 
@@ -776,25 +775,25 @@ module paint_gen_tb;
   // Color checker
   // ===========================================================================
 
-  int          bpc;
-  bit          span_first;
-  logic [3:0]  span_alts;
-  int          beats_received;
-  longint      pixels_received;
-  int          spans_completed;
-  longint      last_beat_cycle;
-  realtime     last_beat_time;
-  int          latency_max;
-  int          latency_spans;
-  bit          prev_valid;
-  bit          prev_ready;
-  logic [3:0]  prev_mask;
-  logic [255:0] prev_data;
-  int          reset_low_cycles;
-  int          reset_recent;
-  bit          flush_armed;
-  int          flush_phase;
-  longint      progress_cycle;
+  int          bpc = 0;
+  bit          span_first = 1;
+  logic [3:0]  span_alts = 4'hF;
+  int          beats_received = 0;
+  longint      pixels_received = 0;
+  int          spans_completed = 0;
+  longint      last_beat_cycle = 0;
+  realtime     last_beat_time = 0.0;
+  int          latency_max = 0;
+  int          latency_spans = 0;
+  bit          prev_valid = 0;
+  bit          prev_ready = 0;
+  logic [3:0]  prev_mask = '0;
+  logic [255:0] prev_data = '0;
+  int          reset_low_cycles = 0;
+  int          reset_recent = 0;
+  bit          flush_armed = 0;
+  int          flush_phase = 0;
+  longint      progress_cycle = 0;
 
   function automatic logic [3:0] line_flags(input int index); return beat_lines[index][263:260]; endfunction
   function automatic logic [3:0] line_mask(input int index);  return beat_lines[index][259:256]; endfunction
@@ -924,8 +923,8 @@ module paint_gen_tb;
   // Watchdog and end of run
   // ===========================================================================
 
-  int last_transfers;
-  int last_spans;
+  int last_transfers = 0;
+  int last_spans = 0;
 
   always @(posedge paint_clk) begin
     if (started) begin
@@ -956,8 +955,8 @@ module paint_gen_tb;
     end
     repeat (64) @(posedge paint_clk);
 
-    $display("run %0s: %0d spans accepted, %0d beats, %0d pixels, %0d AHB transfers", test_name,
-             spans_accepted, beats_received, pixels_received, transfers_done);
+    $display("run %0s: %0d spans accepted, %0d completed, %0d beats, %0d pixels, %0d AHB transfers",
+             test_name, spans_accepted, spans_completed, beats_received, pixels_received, transfers_done);
     if (latency_spans > 0)
       $display("largest span latency %0d cycles over %0d spans", latency_max, latency_spans);
     if ((params[P_FLAGS] & FLAG_LATENCY) != 0) $display("FIGURE span_latency_cycles %0d", latency_max);
