@@ -1,0 +1,77 @@
+// ---------------------------------------------------------------------------
+// slice_atan.sv
+// Conical angle from ratio and octant, less start
+// ---------------------------------------------------------------------------
+module slice_atan (
+  input  logic               clk,
+  input  logic [16:0]        in_ratio,
+  input  logic               in_swap,
+  input  logic               in_u_negative,
+  input  logic               in_v_negative,
+  input  logic signed [23:0] in_start,
+  output logic signed [24:0] out_offset
+);
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: table and octant
+  // ---------------------------------------------------------------------------
+  logic [13:0] base;
+  logic [7:0]  step;
+
+  slice_atan_table u_table (
+    .index (in_ratio[16:10]),
+    .base  (base),
+    .step  (step)
+  );
+
+  // Angle is turn + val or turn - val, taken modulo one turn. The only case that
+  // reaches a full turn (val = 0 in the last octant) folds to angle 0.
+  logic [16:0] turn;
+  logic        subtract;
+  logic        full_turn;
+
+  always_comb begin
+    case ({in_v_negative, in_u_negative, in_swap})
+      3'b000  : turn = 17'd0;
+      3'b001  : turn = 17'd16384;
+      3'b010  : turn = 17'd32768;
+      3'b011  : turn = 17'd16384;
+      3'b100  : turn = 17'd65536;
+      3'b101  : turn = 17'd49152;
+      3'b110  : turn = 17'd32768;
+      default : turn = 17'd49152;
+    endcase
+  end
+
+  assign subtract  = in_swap ^ in_u_negative ^ in_v_negative;
+  assign full_turn = in_v_negative & ~in_u_negative & ~in_swap & (in_ratio < 17'd7);
+
+  logic [13:0]        base_1;
+  logic [7:0]         step_1;
+  logic [9:0]         fraction_1;
+  logic               subtract_1;
+  logic signed [24:0] turn_offset_1;
+
+  always_ff @(posedge clk) begin
+    base_1        <= base;
+    step_1        <= step;
+    fraction_1    <= in_ratio[9:0];
+    subtract_1    <= subtract;
+    turn_offset_1 <= $signed({8'b0, full_turn ? 17'd0 : turn}) - 25'(in_start);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: interpolation and offset
+  // ---------------------------------------------------------------------------
+  logic [17:0] slope;
+  logic [13:0] angle;
+
+  assign slope = step_1 * fraction_1;
+  assign angle = base_1 + 14'(slope >> 10);
+
+  always_ff @(posedge clk) begin
+    out_offset <= subtract_1 ? turn_offset_1 - $signed({11'b0, angle})
+                             : turn_offset_1 + $signed({11'b0, angle});
+  end
+
+endmodule

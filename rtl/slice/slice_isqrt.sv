@@ -1,0 +1,107 @@
+// ---------------------------------------------------------------------------
+// slice_isqrt.sv
+// Pipelined integer square root plus addend
+// ---------------------------------------------------------------------------
+module slice_isqrt #(
+  parameter int                   RAD_W = 56,
+  parameter int                   ADD_W = 29,
+  // bit j-1 set: a register follows result bit j (the top bit is the output register)
+  parameter logic [RAD_W/2-1:0]   CUT   = 28'b1010_1010_1001_0010_0100_1000_1000
+) (
+  input  logic                    clk,
+  input  logic [RAD_W-1:0]        in_radicand,
+  input  logic signed [ADD_W-1:0] in_addend,
+  output logic signed [ADD_W:0]   out_sum
+);
+
+  localparam int ROOT_W = RAD_W / 2;
+
+  // first result bit of the output stage
+  function automatic int last_start();
+    int start;
+    start = 1;
+    for (int bit_index = 0; bit_index < ROOT_W - 1; bit_index++) begin
+      if (CUT[bit_index]) begin
+        start = bit_index + 2;
+      end
+    end
+    return start;
+  endfunction
+
+  localparam int LAST_FIRST = last_start();
+  localparam int LAST_STEPS = ROOT_W - LAST_FIRST + 1;
+
+  // ---------------------------------------------------------------------------
+  // Digit recurrence, one result bit per step
+  // ---------------------------------------------------------------------------
+  // Node n holds the state after n result bits. The root carries a constant zero
+  // on top, so every step has the same shape.
+  for (genvar step = 0; step < ROOT_W; step++) begin : node
+    logic [step:0]               root;
+    logic [step:0]               rem;
+    logic [RAD_W-2*step-1:0]     rad;
+    logic signed [ADD_W-1:0]     addend;
+
+    if (step == 0) begin : start
+      assign root   = '0;
+      assign rem    = '0;
+      assign rad    = in_radicand;
+      assign addend = in_addend;
+    end else begin : recur
+      logic [step+1:0] shifted;
+      logic [step+1:0] trial;
+      logic [step:0]   root_next;
+      logic [step:0]   rem_next;
+
+      assign shifted   = {node[step-1].rem, node[step-1].rad[RAD_W-2*step+1 -: 2]};
+      assign trial     = shifted - {node[step-1].root, 2'b01};
+      assign root_next = {node[step-1].root, ~trial[step+1]};
+      assign rem_next  = trial[step+1] ? shifted[step:0] : trial[step:0];
+
+      if (CUT[step-1]) begin : stage
+        always_ff @(posedge clk) begin
+          root   <= root_next;
+          rem    <= rem_next;
+          rad    <= node[step-1].rad[RAD_W-2*step-1:0];
+          addend <= node[step-1].addend;
+        end
+      end else begin : chain
+        assign root   = root_next;
+        assign rem    = rem_next;
+        assign rad    = node[step-1].rad[RAD_W-2*step-1:0];
+        assign addend = node[step-1].addend;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output stage: root plus addend, chosen from precomputed candidates
+  // ---------------------------------------------------------------------------
+  logic [ROOT_W+1:0]          last_shifted;
+  logic [ROOT_W+1:0]          last_trial;
+  logic [LAST_STEPS-1:0]      low_bits;
+  logic [ROOT_W-1:0]          partial_root;
+  logic signed [ADD_W:0]      candidate [2**LAST_STEPS];
+
+  assign last_shifted = {node[ROOT_W-1].rem, node[ROOT_W-1].rad};
+  assign last_trial   = last_shifted - {node[ROOT_W-1].root, 2'b01};
+
+  if (LAST_STEPS == 1) begin : one_low
+    assign low_bits = ~last_trial[ROOT_W+1];
+  end else begin : more_low
+    assign low_bits = {node[ROOT_W-1].root[LAST_STEPS-2:0], ~last_trial[ROOT_W+1]};
+  end
+
+  assign partial_root = ROOT_W'(node[LAST_FIRST-1].root) << LAST_STEPS;
+
+  for (genvar low = 0; low < 2**LAST_STEPS; low++) begin : sum
+    assign candidate[low] = $signed({node[ROOT_W-1].addend[ADD_W-1], node[ROOT_W-1].addend})
+                          + $signed({{(ADD_W + 1 - ROOT_W){1'b0}}, partial_root})
+                          + $signed((ADD_W + 1)'(low));
+  end
+
+  always_ff @(posedge clk) begin
+    out_sum <= candidate[low_bits];
+  end
+
+endmodule
