@@ -1,0 +1,255 @@
+// ---------------------------------------------------------------------------
+// gen_lane_start.sv
+// Record registers, lane start and slice setup bus
+// ---------------------------------------------------------------------------
+module gen_lane_start #(
+  parameter int RAMP_BANKS = 16
+) (
+  input  logic                paint_clk,
+  input  logic                rst_n,
+
+  // record words from the paint stores
+  input  logic                fetch_word_valid,
+  input  logic [1:0]          fetch_word_index,
+  input  logic [1:0][63:0]    store_rdata,
+
+  // sequence from the span control
+  input  logic [11:0]         span_x,
+  input  logic [11:0]         span_y,
+  input  logic                row_u,
+  input  logic                row_w,
+  input  logic                row_v,
+  input  logic                setup_control,
+  input  logic                setup_steps,
+  input  logic                setup_gradient,
+  input  logic                setup_start,
+  input  logic                setup_ctx,
+
+  // setup bus, one copy per slice
+  output logic [3:0]          setup_valid,
+  output logic [3:0]          setup_ctx_out,
+  output logic [3:0][1:0]     setup_addr,
+  output logic [3:0][119:0]   setup_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Record registers
+  // ---------------------------------------------------------------------------
+  // Loaded straight from the SRAM outputs. Read k of a fetch returns store 0
+  // word {0,1,3,2}[k] and store 1 word {7,4,5,6}[k].
+  logic [63:0] word0;
+  logic [63:0] word1;
+  logic [63:0] word2;
+  logic [63:0] word3;
+  logic [31:0] m22;
+  logic [23:0] k0;
+  logic [23:0] k1;
+  logic [23:0] k2;
+  logic [23:0] k3;
+  logic [23:0] k4;
+  logic [23:0] k5;
+  logic [7:0]  control;
+
+  always_ff @(posedge paint_clk) begin
+    if (fetch_word_valid) begin
+      case (fetch_word_index)
+        2'd0: begin
+          word0   <= store_rdata[0];
+          k5      <= store_rdata[1][23:0];
+          control <= store_rdata[1][39:32];
+        end
+        2'd1: begin
+          word1 <= store_rdata[0];
+          m22   <= store_rdata[1][31:0];
+          k0    <= store_rdata[1][55:32];
+        end
+        2'd2: begin
+          word3 <= store_rdata[0];
+          k1    <= store_rdata[1][23:0];
+          k2    <= store_rdata[1][55:32];
+        end
+        default: begin
+          word2 <= store_rdata[0];
+          k3    <= store_rdata[1][23:0];
+          k4    <= store_rdata[1][55:32];
+        end
+      endcase
+    end
+  end
+
+  logic [31:0] m00;
+  logic [31:0] m01;
+  logic [31:0] m02;
+  logic [31:0] m10;
+  logic [31:0] m11;
+  logic [31:0] m12;
+  logic [31:0] m20;
+  logic [31:0] m21;
+
+  assign m00 = word0[31:0];
+  assign m01 = word0[63:32];
+  assign m02 = word1[31:0];
+  assign m10 = word1[63:32];
+  assign m11 = word2[31:0];
+  assign m12 = word2[63:32];
+  assign m20 = word3[31:0];
+  assign m21 = word3[63:32];
+
+  // ---------------------------------------------------------------------------
+  // Row products, stage 1
+  // ---------------------------------------------------------------------------
+  // Lane k of a row (a, b, c) starts at ((a*X2 + b*Y2) >> 1) + c + k*a with
+  // X2 = 2x + 1 and Y2 = 2y + 1. The sum is kept modulo 2^41, whose bits
+  // 40:1 are the 40-bit start. Rows go U, W, V on consecutive cycles.
+  localparam int SUM_W = 41;
+
+  logic [31:0]      row_a;
+  logic [31:0]      row_b;
+  logic [31:0]      row_c;
+  logic [12:0]      x2;
+  logic [12:0]      y2;
+  logic [SUM_W-1:0] a_ext;
+  logic [SUM_W-1:0] c_ext;
+
+  always_comb begin
+    if (row_w) begin
+      row_a = m20;
+      row_b = m21;
+      row_c = m22;
+    end else if (row_v) begin
+      row_a = m10;
+      row_b = m11;
+      row_c = m12;
+    end else begin
+      row_a = m00;
+      row_b = m01;
+      row_c = m02;
+    end
+  end
+
+  assign x2    = {span_x, 1'b1};
+  assign y2    = {span_y, 1'b1};
+  assign a_ext = SUM_W'(signed'(row_a));
+  assign c_ext = SUM_W'(signed'(row_c));
+
+  logic [SUM_W-1:0]      a_low;
+  logic [SUM_W-1:0]      a_high;
+  logic [SUM_W-1:0]      b_low;
+  logic [SUM_W-1:0]      b_high;
+  logic [3:0][SUM_W-1:0] offset;
+  logic                  stage1_u;
+  logic                  stage1_w;
+
+  always_ff @(posedge paint_clk) begin
+    if (row_u || row_w || row_v) begin
+      a_low  <= SUM_W'(signed'(row_a) * signed'({1'b0, x2[6:0]}));
+      a_high <= SUM_W'(signed'(row_a) * signed'({1'b0, x2[12:7]})) << 7;
+      b_low  <= SUM_W'(signed'(row_b) * signed'({1'b0, y2[6:0]}));
+      b_high <= SUM_W'(signed'(row_b) * signed'({1'b0, y2[12:7]})) << 7;
+      for (int k = 0; k < 4; k++) begin
+        offset[k] <= (c_ext << 1) + SUM_W'(a_ext * SUM_W'(2 * k));
+      end
+    end
+  end
+
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_u <= 1'b0;
+      stage1_w <= 1'b0;
+    end else begin
+      stage1_u <= row_u;
+      stage1_w <= row_w;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row sums, stage 2
+  // ---------------------------------------------------------------------------
+  // The four partial products are reduced once in carry-save form and shared
+  // by the four lanes, each of which adds its offset and resolves the carry.
+  function automatic logic [2*SUM_W-1:0] carry_save(
+    input logic [SUM_W-1:0] x,
+    input logic [SUM_W-1:0] y,
+    input logic [SUM_W-1:0] z
+  );
+    logic [SUM_W-1:0] sum;
+    logic [SUM_W-1:0] carry;
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [2*SUM_W-1:0]    level1;
+  logic [2*SUM_W-1:0]    level2;
+  logic [3:0][39:0]      lane_sum;
+
+  assign level1 = carry_save(a_high, a_low, b_high);
+  assign level2 = carry_save(level1[SUM_W-1:0], level1[2*SUM_W-1:SUM_W], b_low);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [2*SUM_W-1:0] level3;
+      logic [SUM_W-1:0]   total;
+      level3      = carry_save(level2[SUM_W-1:0], level2[2*SUM_W-1:SUM_W], offset[k]);
+      total       = level3[SUM_W-1:0] + level3[2*SUM_W-1:SUM_W];
+      lane_sum[k] = 40'(total >> 1);
+    end
+  end
+
+  logic [3:0][39:0] lane_u;
+  logic [3:0][39:0] lane_w;
+
+  always_ff @(posedge paint_clk) begin
+    if (stage1_u) begin
+      lane_u <= lane_sum;
+    end
+    if (stage1_w) begin
+      lane_w <= lane_sum;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup bus
+  // ---------------------------------------------------------------------------
+  // With 8 banks only ramps 0 and 1 exist, and control bit 5 is cleared so
+  // that the ramp number is control bit 4.
+  logic [7:0]   control_out;
+  logic [119:0] steps_word;
+  logic [119:0] gradient_word;
+  logic [119:0] control_word;
+
+  assign control_out   = (RAMP_BANKS == 8) ? (control & 8'hDF) : control;
+  assign steps_word    = {40'(signed'({m20, 2'b00})),
+                          40'(signed'({m10, 2'b00})),
+                          40'(signed'({m00, 2'b00}))};
+  assign gradient_word = {k4, k3, k2, k1, k0};
+  assign control_word  = {88'd0, control_out, k5};
+
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_valid <= '0;
+    end else begin
+      setup_valid <= {4{setup_control | setup_steps | setup_gradient | setup_start}};
+    end
+  end
+
+  always_ff @(posedge paint_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (setup_start) begin
+        setup_addr[s] <= 2'd3;
+        setup_data[s] <= {lane_w[s], lane_sum[s], lane_u[s]};
+      end else if (setup_gradient) begin
+        setup_addr[s] <= 2'd1;
+        setup_data[s] <= gradient_word;
+      end else if (setup_steps) begin
+        setup_addr[s] <= 2'd0;
+        setup_data[s] <= steps_word;
+      end else if (setup_control) begin
+        setup_addr[s] <= 2'd2;
+        setup_data[s] <= control_word;
+      end
+      setup_ctx_out[s] <= setup_ctx;
+    end
+  end
+
+endmodule
