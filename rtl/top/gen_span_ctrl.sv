@@ -3,7 +3,8 @@
 // Span intake, admission, paint contexts and beat deal
 // ---------------------------------------------------------------------------
 module gen_span_ctrl #(
-  parameter int ADMIT_LIMIT = 8
+  parameter int ADMIT_BUDGET = 9,
+  parameter int QUEUE_STEADY = 2
 ) (
   input  logic        paint_clk,
   input  logic        rst_n,
@@ -59,40 +60,90 @@ module gen_span_ctrl #(
   localparam int FLIGHT_W = 7;
   localparam int QUEUE_W  = 6;
 
-  // beats still to be dealt ahead of a new span, so that its first beat is
-  // dealt within 8 cycles of its acceptance
+  // Beats still to be dealt ahead of a new span, so that its first beat is
+  // dealt within 8 cycles of its transfer.
   localparam int AHEAD_LIMIT = 7;
 
+  // Cycles from the transfer to the first deal. A span examined ahead of its
+  // transfer starts one cycle earlier than one taken on an open span_ready.
+  localparam int DEAL_MISS      = 7;
+  localparam int DEAL_HIT       = 4;
+  localparam int DEAL_OPEN_MISS = 8;
+
   localparam logic [1:0] ENGINE_IDLE = 2'd0;
-  localparam logic [1:0] ENGINE_WAIT = 2'd1;
-  localparam logic [1:0] ENGINE_RUN  = 2'd2;
+  localparam logic [1:0] ENGINE_RUN  = 2'd1;
 
   // ---------------------------------------------------------------------------
-  // Span fields and record costs
+  // Span port
   // ---------------------------------------------------------------------------
-  logic [11:0]        in_x;
-  logic [11:0]        in_y;
-  logic [11:0]        in_length;
-  logic [5:0]         in_record;
-  logic [BEATS_W-1:0] in_beats;
-  logic [3:0]         in_cost;
-  logic [3:0]         cost_table [64];
+  // The rasterizer holds a span from span_valid until its transfer. A waiting
+  // span is registered (peek) and committed at the edge that raises
+  // span_ready, one cycle ahead of its transfer. With no span waiting,
+  // span_ready may be left open, and a span then starts at its transfer.
+  logic        peek_valid;
+  logic [41:0] peek;
+  logic        ready_commit;
+  logic        open_transfer;
+  logic        peek_commit;
+  logic        open_next;
+  logic        commit;
+  logic        commit_q;
+  logic [41:0] start_span;
 
-  assign in_x      = span_data[11:0];
-  assign in_y      = span_data[23:12];
-  assign in_length = span_data[35:24];
-  assign in_record = span_data[41:36];
-  assign in_beats  = BEATS_W'(in_length[11:2]) + BEATS_W'(1);
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peek_valid <= 1'b0;
+    end else begin
+      peek_valid <= span_valid & ~span_ready;
+    end
+  end
 
+  always_ff @(posedge paint_clk) begin
+    peek <= span_data;
+  end
+
+  assign open_transfer = span_valid & span_ready & ~ready_commit;
+  assign commit        = peek_commit | open_transfer;
+  assign start_span    = open_transfer ? span_data : peek;
+
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_ready   <= 1'b0;
+      ready_commit <= 1'b0;
+      commit_q     <= 1'b0;
+    end else begin
+      span_ready   <= peek_commit | (open_next & ~span_valid);
+      ready_commit <= peek_commit;
+      commit_q     <= commit;
+    end
+  end
+
+  // a committed span is the one transferred
+  always_ff @(posedge paint_clk) begin
+    if (span_valid && span_ready && ready_commit) begin
+      assert (span_data == peek);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record costs
+  // ---------------------------------------------------------------------------
   // Copy of the beat cost of every record, kept from the bus writes of word 7
-  // so that admission knows the cost before the record is read.
+  // so that admission knows a cost before its record is read.
+  logic [3:0]         cost_table [64];
+  logic [3:0]         peek_cost;
+  logic [5:0]         peek_record;
+  logic [BEATS_W-1:0] peek_beats;
+
   always_ff @(posedge paint_clk) begin
     if (cost_write) begin
       cost_table[record_id] <= cost_value;
     end
   end
 
-  assign in_cost = (cost_table[in_record] == 4'd0) ? 4'd4 : cost_table[in_record];
+  assign peek_record = peek[41:36];
+  assign peek_beats  = BEATS_W'(peek[35:26]) + BEATS_W'(1);
+  assign peek_cost   = (cost_table[peek_record] == 4'd0) ? 4'd4 : cost_table[peek_record];
 
   // ---------------------------------------------------------------------------
   // Paint cache and contexts
@@ -107,7 +158,8 @@ module gen_span_ctrl #(
   logic [1:0]               ctx_free;
   logic                     any_free;
   logic                     pick_ctx;
-  logic                     in_hit;
+  logic                     start_hit;
+  logic                     peek_hit;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -115,43 +167,34 @@ module gen_span_ctrl #(
     end
   end
 
-  assign any_free = |ctx_free;
-  assign pick_ctx = cache_valid ? (ctx_free[~cache_ctx] ? ~cache_ctx : cache_ctx)
-                                : ~ctx_free[0];
-  assign in_hit   = cache_valid & (in_record == cache_record) & ~touched;
+  assign any_free  = |ctx_free;
+  assign pick_ctx  = cache_valid ? (ctx_free[~cache_ctx] ? ~cache_ctx : cache_ctx)
+                                 : ~ctx_free[0];
+  assign start_hit = cache_valid & (start_span[41:36] == cache_record) & ~touched;
+  assign peek_hit  = cache_valid & (peek_record == cache_record) & ~touched;
 
   // ---------------------------------------------------------------------------
   // Intake engine
   // ---------------------------------------------------------------------------
-  // A miss reads the record from the acceptance edge: the control word is
-  // sent at phase 2, the steps at 4, the gradient constants at 5 and the lane
-  // start at 6. A hit enters at phase 3 and sends only the lane start.
+  // A miss reads the record from the commit edge: the control word is sent
+  // at phase 2, the steps at 4, the gradient constants at 5 and the lane start
+  // at 6. A hit enters at phase 3 and sends only the lane start.
   logic [1:0]         engine;
   logic [2:0]         phase;
   logic               miss;
   logic               engine_ctx;
   logic [BEATS_W-1:0] span_beats;
   logic [1:0]         span_lanes;
-  logic [5:0]         span_record;
-  logic [3:0]         span_cost;
-  logic               accept;
-  logic               start_wait;
-  logic               start_miss;
-  logic               start_hit;
   logic               push;
   logic               push_room;
   logic [1:0]         start_count;
   logic               start_pop;
 
-  assign accept      = span_valid & span_ready;
-  assign start_hit   = accept & in_hit;
-  assign start_miss  = (accept & ~in_hit & any_free) | start_wait;
-  assign start_wait  = (engine == ENGINE_WAIT) & any_free;
-  assign push_room   = (start_count != 2'd2) | start_pop;
-  assign push        = (engine == ENGINE_RUN) & (phase == 3'd6) & push_room;
+  assign push_room = (start_count != 2'd2) | start_pop;
+  assign push      = (engine == ENGINE_RUN) & (phase == 3'd6) & push_room;
 
-  assign fetch_start  = start_miss;
-  assign fetch_record = accept ? in_record : span_record;
+  assign fetch_start  = commit & ~start_hit;
+  assign fetch_record = start_span[41:36];
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,25 +205,18 @@ module gen_span_ctrl #(
       cache_valid <= 1'b0;
       touched     <= 1'b0;
     end else begin
-      if (start_hit) begin
+      if (commit) begin
         engine     <= ENGINE_RUN;
-        phase      <= 3'd3;
-        miss       <= 1'b0;
-        engine_ctx <= cache_ctx;
-      end else if (start_miss) begin
-        engine     <= ENGINE_RUN;
-        phase      <= 3'd0;
-        miss       <= 1'b1;
-        engine_ctx <= pick_ctx;
-      end else if (accept) begin
-        engine <= ENGINE_WAIT;
+        phase      <= start_hit ? 3'd3 : 3'd0;
+        miss       <= ~start_hit;
+        engine_ctx <= start_hit ? cache_ctx : pick_ctx;
       end else if (push) begin
         engine <= ENGINE_IDLE;
       end else if ((engine == ENGINE_RUN) && (phase != 3'd6)) begin
         phase <= phase + 3'd1;
       end
 
-      if (start_miss) begin
+      if (fetch_start) begin
         cache_valid <= 1'b1;
         touched     <= 1'b0;
       end else if (record_write && (record_id == cache_record)) begin
@@ -190,16 +226,14 @@ module gen_span_ctrl #(
   end
 
   always_ff @(posedge paint_clk) begin
-    if (accept) begin
-      span_x      <= in_x;
-      span_y      <= in_y;
-      span_beats  <= in_beats;
-      span_lanes  <= in_length[1:0];
-      span_record <= in_record;
-      span_cost   <= in_cost;
+    if (commit) begin
+      span_x     <= start_span[11:0];
+      span_y     <= start_span[23:12];
+      span_beats <= BEATS_W'(start_span[35:26]) + BEATS_W'(1);
+      span_lanes <= start_span[25:24];
     end
-    if (start_miss) begin
-      cache_record <= fetch_record;
+    if (fetch_start) begin
+      cache_record <= start_span[41:36];
       cache_ctx    <= pick_ctx;
     end
   end
@@ -223,27 +257,30 @@ module gen_span_ctrl #(
   logic [1:0]              queue_ctx;
   logic [1:0]              queue_count;
   logic                    queue_head;
-  logic                    queue_pop;
+  logic                    queue_tail;
+
+  assign queue_tail = queue_head ^ queue_count[0];
 
   // ---------------------------------------------------------------------------
   // Deal register
   // ---------------------------------------------------------------------------
+  // Holds a beat until an edge with front_enable high, at which the slices
+  // take it.
   logic               capture;
   logic               load_slot;
-  logic               next_beat;
   logic [BEATS_W-1:0] left;
   logic [1:0]         current_lanes;
   logic               current_ctx;
   logic               deal_ctx;
   logic               load_current;
   logic               load_queue;
+  logic               next_beat;
 
   assign capture      = deal_valid & front_enable;
   assign load_slot    = ~deal_valid | front_enable;
   assign load_current = load_slot & lanes_room & (left != '0);
   assign load_queue   = load_slot & lanes_room & (left == '0) & (queue_count != 2'd0);
   assign next_beat    = load_current | load_queue;
-  assign queue_pop    = load_queue;
   assign start_pop    = capture & deal_first;
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
@@ -256,8 +293,8 @@ module gen_span_ctrl #(
       deal_last   <= 1'b0;
       left        <= '0;
     end else begin
-      queue_count <= queue_count + 2'(push) - 2'(queue_pop);
-      if (queue_pop) begin
+      queue_count <= queue_count + 2'(push) - 2'(load_queue);
+      if (load_queue) begin
         queue_head <= ~queue_head;
       end
       start_count <= start_count + 2'(push) - 2'(start_pop);
@@ -280,9 +317,9 @@ module gen_span_ctrl #(
 
   always_ff @(posedge paint_clk) begin
     if (push) begin
-      queue_beats[queue_head ^ queue_count[0]] <= span_beats;
-      queue_lanes[queue_head ^ queue_count[0]] <= span_lanes;
-      queue_ctx[queue_head ^ queue_count[0]]   <= engine_ctx;
+      queue_beats[queue_tail] <= span_beats;
+      queue_lanes[queue_tail] <= span_lanes;
+      queue_ctx[queue_tail]   <= engine_ctx;
     end
     if (load_queue) begin
       current_lanes <= queue_lanes[queue_head];
@@ -300,18 +337,16 @@ module gen_span_ctrl #(
   // ---------------------------------------------------------------------------
   // Beats in flight and context release
   // ---------------------------------------------------------------------------
-  // distance[c] counts the beats dealt to the slices and not yet served, up to
+  // distance[c] counts the beats taken by the slices and not yet served, up to
   // and including the last beat of context c. Beats are served in deal order,
-  // so a context is released when its distance reaches 0 and no span of it is
-  // left to deal, and the served beat belongs to the context with the smaller
-  // nonzero distance.
+  // so a context is released when its distance is 0 and no span of it is left
+  // to deal, and a served beat belongs to the context with the smaller nonzero
+  // distance.
   logic [FLIGHT_W-1:0] in_flight;
   logic [FLIGHT_W-1:0] in_flight_next;
   logic                served_ctx;
-  logic                engine_ctx_next;
 
   assign in_flight_next = in_flight + FLIGHT_W'(capture) - FLIGHT_W'(beat_served);
-  assign engine_ctx_next = start_hit ? cache_ctx : pick_ctx;
   assign served_ctx     = ~((distance[0] != '0) & ((distance[1] == '0) | (distance[0] < distance[1])));
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
@@ -328,24 +363,26 @@ module gen_span_ctrl #(
           distance[c] <= distance[c] - FLIGHT_W'(1);
         end
         pending[c] <= pending[c]
-                    + 3'((start_hit | start_miss) && (engine_ctx_next == c[0]))
+                    + 3'(commit_q && (engine_ctx == c[0]))
                     - 3'(capture && deal_last && (deal_ctx == c[0]));
       end
     end
   end
 
+  // the span's cost is booked from the peek register in the cycle after its
+  // commit, which holds the committed span in both cases
   always_ff @(posedge paint_clk) begin
-    if (start_miss) begin
-      ctx_cost[pick_ctx] <= accept ? in_cost : span_cost;
+    if (commit_q && miss) begin
+      ctx_cost[engine_ctx] <= peek_cost;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Admission counts
   // ---------------------------------------------------------------------------
-  // owed beats N and excess X = owed crossbar cycles beyond one per beat, both
-  // counted from acceptance to the beat leaving the crossbar, and q = beats in
-  // the crossbar's request queues
+  // owed beats N and excess X (owed crossbar cycles beyond one per beat),
+  // both from commit to the beat leaving the crossbar, and the beats in the
+  // crossbar's request queues
   logic [UNDEAL_W-1:0] undealt;
   logic [UNDEAL_W-1:0] undealt_next;
   logic [OWED_W-1:0]   owed;
@@ -355,10 +392,10 @@ module gen_span_ctrl #(
   logic [QUEUE_W-1:0]  queued_next;
   logic                front_taken;
   logic [3:0]          served_cost;
-  logic [14:0]         in_excess;
+  logic [14:0]         peek_excess;
 
   assign served_cost  = ctx_cost[served_ctx];
-  assign in_excess    = 15'(in_beats) * 15'(in_cost - 4'd1);
+  assign peek_excess  = 15'(peek_beats) * 15'(peek_cost - 4'd1);
   assign undealt_next = undealt - UNDEAL_W'(next_beat);
   assign excess_next  = excess - (beat_served ? EXCESS_W'(served_cost - 4'd1) : '0);
   assign queued_next  = queued + QUEUE_W'(front_taken & req_any) - QUEUE_W'(beat_served);
@@ -371,9 +408,9 @@ module gen_span_ctrl #(
       queued      <= '0;
       front_taken <= 1'b0;
     end else begin
-      undealt     <= undealt_next + (accept ? UNDEAL_W'(in_beats) : '0);
-      owed        <= owed + (accept ? OWED_W'(in_beats) : '0) - OWED_W'(beat_served);
-      excess      <= excess_next + (accept ? EXCESS_W'(in_excess) : '0);
+      undealt     <= undealt_next + (commit_q ? UNDEAL_W'(peek_beats) : '0);
+      owed        <= owed + (commit_q ? OWED_W'(peek_beats) : '0) - OWED_W'(beat_served);
+      excess      <= excess_next + (commit_q ? EXCESS_W'(peek_excess) : '0);
       queued      <= queued_next;
       front_taken <= front_enable;
     end
@@ -382,37 +419,51 @@ module gen_span_ctrl #(
   assign beats_owed = (owed != '0);
 
   // ---------------------------------------------------------------------------
-  // Span ready
+  // Admission
   // ---------------------------------------------------------------------------
-  // span_ready is a register, so the span waiting at the port is examined one
-  // cycle ahead: its paint decides whether it needs a free context and its
-  // record's cost enters the limit X + q + (c - 1) + 1 <= ADMIT_LIMIT.
-  logic       engine_free_next;
-  logic [1:0] start_count_next;
-  logic       committed_ok;
-  logic       admit_ok;
-  logic       ready_next;
+  // The first beat is dealt D cycles after the transfer, D = max(DEAL_*,
+  // beats still to be dealt), and with no wait at the crossbar transfers its
+  // color 56 - ADMIT_BUDGET + D cycles after the transfer. A span is committed
+  // when X + q + (c - 1) + 1 + D <= ADMIT_BUDGET, q counting the beats in the
+  // request queues beyond those of steady flow and c at most 4, the most a
+  // beat can take. An idle generator takes any span, so that a budget that is
+  // too small for a costly span never blocks the port. An open span_ready
+  // assumes a cost of 1 and allows for q to grow until the transfer.
+  logic [1:0]          start_count_next;
+  logic [QUEUE_W-1:0]  queue_wait;
+  logic [QUEUE_W-1:0]  queue_wait_open;
+  logic [UNDEAL_W-1:0] deal_base;
+  logic [UNDEAL_W-1:0] deal_delay;
+  logic [UNDEAL_W-1:0] open_delay;
+  logic [3:0]          first_cost;
+  logic                room;
+  logic                idle_all;
+  logic                peek_ok;
+  logic                open_ok;
 
   assign start_count_next = start_count + 2'(push) - 2'(start_pop);
-  assign engine_free_next = (engine == ENGINE_IDLE)
-                          | ((engine == ENGINE_RUN) & (phase == 3'd5))
-                          | push;
-  assign committed_ok     = (32'(start_count_next)
-                             + 32'((engine != ENGINE_IDLE) && !push)) <= 1;
-  assign admit_ok         = (32'(excess_next) + 32'(queued_next) + 32'(in_cost)) <= ADMIT_LIMIT;
-  assign ready_next       = span_valid & ~accept & ~sram_block
-                          & engine_free_next & committed_ok
-                          & (undealt_next <= UNDEAL_W'(AHEAD_LIMIT))
-                          & admit_ok & (in_hit | any_free);
+  assign queue_wait       = (queued_next > QUEUE_W'(QUEUE_STEADY)) ? queued_next - QUEUE_W'(QUEUE_STEADY) : '0;
+  assign queue_wait_open  = (queued_next >= QUEUE_W'(QUEUE_STEADY)) ? queued_next + QUEUE_W'(1) - QUEUE_W'(QUEUE_STEADY) : '0;
+  assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
+  assign deal_delay       = (undealt_next > deal_base) ? undealt_next : deal_base;
+  assign open_delay       = (undealt_next > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt_next : UNDEAL_W'(DEAL_OPEN_MISS);
+  assign first_cost       = (peek_cost > 4'd4) ? 4'd4 : peek_cost;
 
-  always_ff @(posedge paint_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      span_ready <= 1'b0;
-    end else begin
-      span_ready <= ready_next;
-    end
-  end
+  assign room     = ~sram_block
+                  & (start_count_next <= 2'd1)
+                  & (undealt_next <= UNDEAL_W'(AHEAD_LIMIT));
+  assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & (owed == '0) & (queued == '0) & (undealt == '0);
+  assign peek_ok  = idle_all
+                  | ((32'(excess_next) + 32'(queue_wait) + 32'(first_cost) + 32'(deal_delay)) <= ADMIT_BUDGET);
+  assign open_ok  = idle_all
+                  | ((32'(excess_next) + 32'(queue_wait_open) + 32'd1 + 32'(open_delay)) <= ADMIT_BUDGET);
 
-  assign ctrl_idle = (engine == ENGINE_IDLE) & (undealt == '0) & ~deal_valid;
+  assign peek_commit = peek_valid & ~span_ready & room
+                     & ((engine == ENGINE_IDLE) | push) & ~commit_q
+                     & peek_ok & (peek_hit | any_free);
+  assign open_next   = room & ((engine == ENGINE_IDLE) | push) & ~commit & ~commit_q
+                     & open_ok & any_free;
+
+  assign ctrl_idle = (engine == ENGINE_IDLE) & ~commit_q & (undealt == '0) & ~deal_valid;
 
 endmodule

@@ -52,14 +52,15 @@ module paint_gen #(
   // ---------------------------------------------------------------------------
   // Latency and admission
   // ---------------------------------------------------------------------------
-  // No-wait latency: 8 cycles to the deal register, one to the stepper, the
-  // front section, 5 of ramp read, the back section and 2 to the color port.
-  localparam int DEAL_CYCLES = 8;
-  localparam int RAMP_READ   = 5;
-  localparam int PORT_CYCLES = 2;
-  localparam int LATENCY_L0  = DEAL_CYCLES + 1 + pg_pkg::SLICE_FRONT_DEPTH + RAMP_READ
-                             + pg_pkg::SLICE_BACK_DEPTH + PORT_CYCLES;
-  localparam int ADMIT_LIMIT = 56 - LATENCY_L0;
+  // Cycles from the deal register to the transfer of the first color beat
+  // with no wait at the crossbar: one to the stepper, the front section, the
+  // ramp read, the back section and two to the color port. The span control
+  // adds the deal delay and the waits to this and holds the sum to 56.
+  localparam int RAMP_READ    = 5;
+  localparam int PORT_CYCLES  = 2;
+  localparam int DEAL_TO_PORT = 1 + pg_pkg::SLICE_FRONT_DEPTH + RAMP_READ
+                              + pg_pkg::SLICE_BACK_DEPTH + PORT_CYCLES;
+  localparam int ADMIT_BUDGET = 56 - DEAL_TO_PORT;
 
   // Top chains are stitched after synthesis.
   assign scan_out[20:16] = 5'd0;
@@ -196,7 +197,7 @@ module paint_gen #(
   logic        ctrl_idle;
 
   gen_span_ctrl #(
-    .ADMIT_LIMIT (ADMIT_LIMIT)
+    .ADMIT_BUDGET (ADMIT_BUDGET)
   ) u_span_ctrl (
     .paint_clk      (paint_clk),
     .rst_n          (rst_n),
