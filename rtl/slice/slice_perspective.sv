@@ -98,19 +98,29 @@ module slice_perspective
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
-  // The reciprocal is below 2^24 for every seed, so its bit 24 is left out and
-  // the 32 x 24 products are split at bit 12.
+  // The reciprocal is below 2^24 for every seed, so its bit 24 is left out.
+  // Each 32 x 24 product is split into four 16 x 12 parts, indexed by
+  // {coordinate half, reciprocal half}, to keep one reduction per stage.
   logic               valid_2;
   logic               ctx_2;
   logic               projective_2;
   logic               void_2;
   logic [5:0]         shift_2;
-  logic signed [31:0] u_2;
-  logic signed [31:0] v_2;
-  logic signed [44:0] u_low_2;
-  logic signed [44:0] u_high_2;
-  logic signed [44:0] v_low_2;
-  logic signed [44:0] v_high_2;
+  logic [23:0]        u_affine_2;
+  logic [23:0]        v_affine_2;
+  logic signed [28:0] u_part_2 [4];
+  logic signed [28:0] v_part_2 [4];
+
+  logic signed [16:0] u_half [2];
+  logic signed [16:0] v_half [2];
+  logic signed [12:0] y_half [2];
+
+  assign u_half[0] = $signed({1'b0, u_r[15:0]});
+  assign u_half[1] = $signed({u_r[31], u_r[31:16]});
+  assign v_half[0] = $signed({1'b0, v_r[15:0]});
+  assign v_half[1] = $signed({v_r[31], v_r[31:16]});
+  assign y_half[0] = $signed({1'b0, recip_y[11:0]});
+  assign y_half[1] = $signed({1'b0, recip_y[23:12]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,30 +134,31 @@ module slice_perspective
     ctx_2        <= ctx_r;
     projective_2 <= projective_r;
     void_2       <= void_r;
-    shift_2      <= projective_r ? recip_p : 6'd0;
-    u_2          <= u_r;
-    v_2          <= v_r;
-    u_low_2      <= $signed(u_r) * $signed({1'b0, recip_y[11:0]});
-    u_high_2     <= $signed(u_r) * $signed({1'b0, recip_y[23:12]});
-    v_low_2      <= $signed(v_r) * $signed({1'b0, recip_y[11:0]});
-    v_high_2     <= $signed(v_r) * $signed({1'b0, recip_y[23:12]});
+    shift_2      <= recip_p;
+    u_affine_2   <= saturate(56'($signed(u_r)));
+    v_affine_2   <= saturate(56'($signed(v_r)));
+    for (int i = 0; i < 4; i++) begin
+      u_part_2[i] <= u_half[i/2] * y_half[i%2];
+      v_part_2[i] <= v_half[i/2] * y_half[i%2];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Product sum
   // ---------------------------------------------------------------------------
-  // Affine pixels take U >> 8 itself with a shift of 0, and void pixels take
-  // 0, so every pixel leaves with the same latency.
   logic signed [55:0] u_product;
   logic signed [55:0] v_product;
 
-  assign u_product = (56'(u_high_2) <<< 12) + 56'(u_low_2);
-  assign v_product = (56'(v_high_2) <<< 12) + 56'(v_low_2);
+  assign u_product = sum_parts(u_part_2);
+  assign v_product = sum_parts(v_part_2);
 
   logic               valid_3;
   logic               ctx_3;
+  logic               projective_3;
   logic               void_3;
   logic [5:0]         shift_3;
+  logic [23:0]        u_affine_3;
+  logic [23:0]        v_affine_3;
   logic signed [55:0] u_3;
   logic signed [55:0] v_3;
 
@@ -160,24 +171,21 @@ module slice_perspective
   end
 
   always_ff @(posedge clk) begin
-    ctx_3   <= ctx_2;
-    void_3  <= void_2;
-    shift_3 <= shift_2;
-    if (void_2) begin
-      u_3 <= '0;
-      v_3 <= '0;
-    end else if (projective_2) begin
-      u_3 <= u_product;
-      v_3 <= v_product;
-    end else begin
-      u_3 <= 56'(u_2);
-      v_3 <= 56'(v_2);
-    end
+    ctx_3        <= ctx_2;
+    projective_3 <= projective_2;
+    void_3       <= void_2;
+    shift_3      <= shift_2;
+    u_affine_3   <= u_affine_2;
+    v_affine_3   <= v_affine_2;
+    u_3          <= u_product;
+    v_3          <= v_product;
   end
 
   // ---------------------------------------------------------------------------
   // Shift and saturate
   // ---------------------------------------------------------------------------
+  // Affine pixels pass through the product stages unused and take their
+  // saturated U >> 8 here, so every pixel leaves with the same latency.
   logic signed [55:0] u_shifted;
   logic signed [55:0] v_shifted;
 
@@ -195,9 +203,21 @@ module slice_perspective
   always_ff @(posedge clk) begin
     out_ctx  <= ctx_3;
     out_void <= void_3;
-    out_u    <= saturate(u_shifted);
-    out_v    <= saturate(v_shifted);
+    if (void_3) begin
+      out_u <= '0;
+      out_v <= '0;
+    end else if (projective_3) begin
+      out_u <= saturate(u_shifted);
+      out_v <= saturate(v_shifted);
+    end else begin
+      out_u <= u_affine_3;
+      out_v <= v_affine_3;
+    end
   end
+
+  function automatic logic signed [55:0] sum_parts(input logic signed [28:0] part [4]);
+    return (56'(part[3]) <<< 28) + (56'(part[2]) <<< 16) + (56'(part[1]) <<< 12) + 56'(part[0]);
+  endfunction
 
   function automatic logic [23:0] saturate(input logic [55:0] value);
     if (&value[55:23] || ~|value[55:23]) begin
