@@ -149,8 +149,14 @@ module slice_perspective
   logic signed [55:0] u_product;
   logic signed [55:0] v_product;
 
-  assign u_product = sum_parts(u_part_2);
-  assign v_product = sum_parts(v_part_2);
+  assign u_product = (56'(u_part_2[3]) <<< 28)
+                   + (56'(u_part_2[2]) <<< 16)
+                   + (56'(u_part_2[1]) <<< 12)
+                   + 56'(u_part_2[0]);
+  assign v_product = (56'(v_part_2[3]) <<< 28)
+                   + (56'(v_part_2[2]) <<< 16)
+                   + (56'(v_part_2[1]) <<< 12)
+                   + 56'(v_part_2[0]);
 
   logic               valid_3;
   logic               ctx_3;
@@ -214,10 +220,6 @@ module slice_perspective
       out_v <= v_affine_3;
     end
   end
-
-  function automatic logic signed [55:0] sum_parts(input logic signed [28:0] part [4]);
-    return (56'(part[3]) <<< 28) + (56'(part[2]) <<< 16) + (56'(part[1]) <<< 12) + 56'(part[0]);
-  endfunction
 
   function automatic logic [23:0] saturate(input logic [55:0] value);
     if (&value[55:23] || ~|value[55:23]) begin
