@@ -3,32 +3,28 @@
 // Bus access to the ramp banks
 // ---------------------------------------------------------------------------
 module gen_ramp_access #(
-  parameter  int BANK_W = 4,
-  localparam int BANKS  = 1 << BANK_W
+  parameter int BANK_W = 4
 ) (
-  input  logic                   paint_clk,
-  input  logic                   rst_n,
-  input  logic                   sram_block,
-  input  logic                   acc_valid,
-  input  logic                   acc_write,
-  input  logic [BANK_W+5:0]      acc_entry,
-  input  logic [BANKS-1:0][63:0] bank_data,
-  output logic                   acc_take,
-  output logic [BANK_W-1:0]      acc_bank,
-  output logic [5:0]             acc_word,
-  output logic                   acc_done,
-  output logic [63:0]            acc_rdata
+  input  logic              paint_clk,
+  input  logic              rst_n,
+  input  logic              sram_block,
+  input  logic              acc_valid,
+  input  logic              acc_write,
+  input  logic [BANK_W+5:0] acc_entry,
+  input  logic [63:0]       lent_data,
+  output logic              acc_take,
+  output logic              read_take,
+  output logic [BANK_W-1:0] acc_bank,
+  output logic [5:0]        acc_word,
+  output logic              acc_done,
+  output logic [63:0]       acc_rdata
 );
 
-  logic              acc_busy;
-  logic              read_take;
-  logic              read_issue;
-  logic              done_issue;
-  logic              read_data;
-  logic              done_data;
-  logic [BANK_W-1:0] bank_issue;
-  logic [BANKS-1:0]  select_data;
-  logic [63:0]       selected;
+  logic acc_busy;
+  logic read_issue;
+  logic done_issue;
+  logic read_data;
+  logic done_data;
 
   // ---------------------------------------------------------------------------
   // Issue
@@ -61,30 +57,13 @@ module gen_ramp_access #(
     end
   end
 
-  always_ff @(posedge paint_clk) begin
-    if (read_take) begin
-      bank_issue <= acc_bank;
-    end
-    if (read_issue) begin
-      for (int b = 0; b < BANKS; b++) begin
-        select_data[b] <= (bank_issue == BANK_W'(b));
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
-  always_comb begin
-    selected = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      selected = selected | (bank_data[b] & {64{select_data[b]}});
-    end
-  end
-
+  // The bank data comes through the borrowed lane 0 return select.
   always_ff @(posedge paint_clk) begin
     if (read_data) begin
-      acc_rdata <= selected;
+      acc_rdata <= lent_data;
     end
   end
 

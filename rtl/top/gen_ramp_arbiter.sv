@@ -15,6 +15,7 @@ module gen_ramp_arbiter #(
   input  logic [REQUESTS-1:0][BANK_W-1:0]  req_bank,
   input  logic [REQUESTS-1:0][5:0]         req_word,
   input  logic                             acc_take,
+  input  logic                             acc_read,
   input  logic [BANK_W-1:0]                acc_bank,
   input  logic                             back_now,
   input  logic                             back_next,
@@ -80,6 +81,7 @@ module gen_ramp_arbiter #(
     for (int i = 0; i < REQUESTS; i++) begin
       acc_blocked[i] = acc_take & (acc_bank == req_bank[i]);
     end
+    acc_blocked[0] = acc_blocked[0] | acc_read;
   end
 
   // ---------------------------------------------------------------------------

@@ -10,14 +10,19 @@ module gen_ramp_return #(
   input  logic                   rst_n,
   input  logic [1:0]             served,
   input  logic [1:0][BANK_W-1:0] served_bank,
+  input  logic                   lend,
+  input  logic [BANK_W-1:0]      lend_bank,
   input  logic [BANKS-1:0][63:0] bank_data,
   output logic [63:0]            rsp_data0,
-  output logic [63:0]            rsp_data1
+  output logic [63:0]            rsp_data1,
+  output logic [63:0]            lent_data
 );
 
   logic [1:0]             load_issue;
   logic [1:0][BANK_W-1:0] bank_issue;
   logic [1:0]             load_port;
+  logic                   lend_issue;
+  logic                   lend_port;
   logic [1:0][BANKS-1:0]  select_port;
   logic [1:0][63:0]       selected;
 
@@ -25,26 +30,38 @@ module gen_ramp_return #(
   // Select pipeline
   // ---------------------------------------------------------------------------
   // The bank number is decoded one cycle early, so the select is one-hot and
-  // registered when the bank data arrives.
+  // registered when the bank data arrives. A bus read borrows the entry 0
+  // select in a cycle where the arbiter serves no entry 0 request, and reads
+  // its bank through it, to avoid a select of its own.
   always_ff @(posedge paint_clk) begin
     if (!rst_n) begin
       load_issue <= '0;
       load_port  <= '0;
+      lend_issue <= 1'b0;
+      lend_port  <= 1'b0;
     end else begin
       load_issue <= served;
       load_port  <= load_issue;
+      lend_issue <= lend;
+      lend_port  <= lend_issue;
     end
   end
 
   always_ff @(posedge paint_clk) begin
-    for (int j = 0; j < 2; j++) begin
-      if (served[j]) begin
-        bank_issue[j] <= served_bank[j];
+    if (lend) begin
+      bank_issue[0] <= lend_bank;
+    end else if (served[0]) begin
+      bank_issue[0] <= served_bank[0];
+    end
+    if (served[1]) begin
+      bank_issue[1] <= served_bank[1];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (load_issue[0] | lend_issue) begin
+        select_port[0][b] <= (bank_issue[0] == BANK_W'(b));
       end
-      if (load_issue[j]) begin
-        for (int b = 0; b < BANKS; b++) begin
-          select_port[j][b] <= (bank_issue[j] == BANK_W'(b));
-        end
+      if (load_issue[1]) begin
+        select_port[1][b] <= (bank_issue[1] == BANK_W'(b));
       end
     end
   end
@@ -60,6 +77,8 @@ module gen_ramp_return #(
       end
     end
   end
+
+  assign lent_data = selected[0] & {64{lend_port}};
 
   // ---------------------------------------------------------------------------
   // Port registers

@@ -65,6 +65,8 @@ module gen_ramp_xbar #(
   logic                          rsp_pending;
   logic                          beat_capture;
   logic                          acc_take;
+  logic                          acc_read;
+  logic [3:0][63:0]              lent_data;
   logic [BANK_W-1:0]             acc_bank;
   logic [5:0]                    acc_word;
   logic [RAMP_BANKS-1:0][63:0]   bank_data;
@@ -122,9 +124,12 @@ module gen_ramp_xbar #(
       .rst_n       (rst_n),
       .served      (served[2*k+1:2*k]),
       .served_bank (req_bank[2*k+1:2*k]),
+      .lend        (k == 0 ? acc_read : 1'b0),
+      .lend_bank   (acc_bank),
       .bank_data   (bank_data),
       .rsp_data0   (slice_rsp_data0[k]),
-      .rsp_data1   (slice_rsp_data1[k])
+      .rsp_data1   (slice_rsp_data1[k]),
+      .lent_data   (lent_data[k])
     );
 
     // both entries of a lane in one ramp
@@ -150,6 +155,7 @@ module gen_ramp_xbar #(
     .req_bank        (req_bank),
     .req_word        (req_word),
     .acc_take        (acc_take),
+    .acc_read        (acc_read),
     .acc_bank        (acc_bank),
     .back_now        (back_now),
     .back_next       (back_next),
@@ -199,8 +205,9 @@ module gen_ramp_xbar #(
     .acc_valid  (acc_valid),
     .acc_write  (acc_write),
     .acc_entry  (acc_entry[KEEP_W-1:0]),
-    .bank_data  (bank_data),
+    .lent_data  (lent_data[0] | lent_data[1] | lent_data[2] | lent_data[3]),
     .acc_take   (acc_take),
+    .read_take  (acc_read),
     .acc_bank   (acc_bank),
     .acc_word   (acc_word),
     .acc_done   (acc_done),
