@@ -5,6 +5,7 @@
 module gen_ahb_target (
   input  logic        paint_clk,
   input  logic        rst_n,
+  input  logic        sram_block,
 
   // crossing, paint half (request and payload from the fabric domain)
   input  logic        cmd_req,
@@ -81,20 +82,26 @@ module gen_ahb_target (
   logic       pace_ok;
   logic       take;
   logic       complete;
+  logic       ramp_write_taken;
 
   assign pace_ok  = (pace == 6'd0) | ~beats_owed;
   assign take     = req_sync & ~cmd_ack & armed & (exec_state == EXEC_IDLE)
                   & ~fabric_reset_sync & (~cmd_ramp | pace_ok);
+  // A ramp write takes effect at the edge where the crossbar takes it, which
+  // is the first cycle of acc_valid outside the SRAM block, and completes
+  // there, so that a paint reset arriving before acc_done cannot turn a write
+  // that took effect into an ERROR.
+  assign ramp_write_taken = (exec_state == EXEC_RAMP) & acc_write & acc_valid & ~sram_block;
   assign complete = ((exec_state == EXEC_STORE) & bus_grant & bus_write)
                   | ((exec_state == EXEC_READ) & ~read_wait)
-                  | ((exec_state == EXEC_RAMP) & acc_done);
+                  | ramp_write_taken
+                  | ((exec_state == EXEC_RAMP) & ~acc_write & acc_done);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       paint_in_reset <= 1'b1;
       armed          <= 1'b0;
       dropped        <= 1'b0;
-      cmd_ack        <= 1'b0;
       exec_state     <= EXEC_IDLE;
       read_wait      <= 1'b0;
       acc_valid      <= 1'b0;
@@ -110,12 +117,6 @@ module gen_ahb_target (
         dropped <= 1'b0;
       end else if (!req_sync) begin
         dropped <= 1'b1;
-      end
-
-      if (!req_sync || fabric_reset_sync) begin
-        cmd_ack <= 1'b0;
-      end else if (complete) begin
-        cmd_ack <= ~dropped;
       end
 
       if (take && cmd_ramp) begin
@@ -141,6 +142,8 @@ module gen_ahb_target (
           if (acc_done) begin
             exec_state <= EXEC_IDLE;
             acc_valid  <= 1'b0;
+          end else if (ramp_write_taken) begin
+            acc_valid <= 1'b0;
           end
         end
         default: begin
@@ -150,6 +153,17 @@ module gen_ahb_target (
           end
         end
       endcase
+    end
+  end
+
+  // The acknowledge has no reset: one given for a command that completed
+  // just before a paint reset still reaches the fabric side, which then
+  // reports OKAY for an access that took effect. It clears with the request.
+  always_ff @(posedge paint_clk) begin
+    if (!req_sync || fabric_reset_sync) begin
+      cmd_ack <= 1'b0;
+    end else if (complete) begin
+      cmd_ack <= ~dropped;
     end
   end
 

@@ -140,6 +140,7 @@ module paint_gen #(
   gen_ahb_target u_ahb_target (
     .paint_clk      (paint_clk),
     .rst_n          (rst_n),
+    .sram_block     (sram_block),
     .cmd_req        (cmd_req),
     .cmd_ramp       (cmd_ramp),
     .cmd_write      (cmd_write),
