@@ -23,18 +23,24 @@ module gen_ramp_queue #(
 
   logic               store_valid  [STORE_DEPTH];
   logic [ENTRY_W-1:0] store_entry0 [STORE_DEPTH];
-  logic [ENTRY_W-1:0] store_entry1 [STORE_DEPTH];
+  logic               store_step   [STORE_DEPTH];
+  logic [ENTRY_W-1:0] store_entry1;
 
   // ---------------------------------------------------------------------------
   // Store
   // ---------------------------------------------------------------------------
+  // entry1 is either entry0 or the next entry of the same ramp (wrapping at
+  // 255 under repeat), so the store keeps a single step bit for it.
   always_ff @(posedge paint_clk) begin
     if (store_write) begin
       store_valid[write_pointer]  <= in_valid;
       store_entry0[write_pointer] <= in_entry0;
-      store_entry1[write_pointer] <= in_entry1;
+      store_step[write_pointer]   <= (in_entry1[7:0] != in_entry0[7:0]);
     end
   end
+
+  assign store_entry1 = {store_entry0[read_pointer][ENTRY_W-1:8],
+                         store_entry0[read_pointer][7:0] + 8'(store_step[read_pointer])};
 
   // ---------------------------------------------------------------------------
   // Request register
@@ -45,7 +51,7 @@ module gen_ramp_queue #(
       if (head_from_store) begin
         head_valid  <= store_valid[read_pointer];
         head_entry0 <= store_entry0[read_pointer];
-        head_entry1 <= store_entry1[read_pointer];
+        head_entry1 <= store_entry1;
       end else begin
         head_valid  <= in_valid;
         head_entry0 <= in_entry0;

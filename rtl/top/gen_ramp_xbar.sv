@@ -132,10 +132,12 @@ module gen_ramp_xbar #(
       .lent_data   (lent_data[k])
     );
 
-    // both entries of a lane in one ramp
+    // both entries of a lane in one ramp, entry1 equal or next
     always_ff @(posedge paint_clk) begin
       if (rst_n && front_taken && slice_req_valid[k]) begin
         assert (slice_req_entry0[k][9:8] == slice_req_entry1[k][9:8]);
+        assert (slice_req_entry1[k][7:0] == slice_req_entry0[k][7:0]
+                || slice_req_entry1[k][7:0] == slice_req_entry0[k][7:0] + 8'd1);
       end
     end
   end
