@@ -25,8 +25,7 @@ module paint_gen_tb;
   localparam int P_WATCHDOG      = 9;
   localparam int P_STALL         = 10;
 
-  localparam int FLAG_LATENCY  = 1;
-  localparam int FLAG_WORKLOAD = 2;
+  localparam int FLAG_WORKLOAD = 1;
 
   // ahb.hex operations
   localparam logic [7:0] OP_WRITE        = 8'h01;
@@ -325,6 +324,7 @@ module paint_gen_tb;
   bit          poll_waiting = 0;
   int          transfers_done = 0;
   logic [1:0]  tag_state [0:255];
+  int          tagged_writes [0:2] = '{0, 0, 0};
 
   // shared with the checker
   int          phase = 0;
@@ -423,7 +423,10 @@ module paint_gen_tb;
     if (t.resp == RESP_ERROR && okay)
       fail($sformatf("AHB op %0d: %0s 0x%04h got OKAY, expected ERROR", t.index,
                      t.write ? "write" : "read", t.addr));
-    if (t.write && (t.mode & MODE_SET_TAG) != 0) tag_state[t.tag] = okay ? 2'd1 : 2'd0;
+    if (t.write && (t.mode & MODE_SET_TAG) != 0) begin
+      tag_state[t.tag] = okay ? 2'd1 : 2'd0;
+      tagged_writes[okay ? 1 : 0]++;
+    end
     if (t.op == OP_POLL) begin
       poll_waiting = 1'b0;
       if (!okay) fail($sformatf("AHB op %0d: poll read got ERROR", t.index));
@@ -521,6 +524,7 @@ module paint_gen_tb;
               fabric_reset_active = 1'b1;
               reset_hold          = FABRIC_RESET_HOLD;
               if ((data_phase.mode & MODE_SET_TAG) != 0) tag_state[data_phase.tag] = 2'd2;
+              tagged_writes[2]++;
               data_phase.valid    = 1'b0;
               error_first         = 1'b0;
             end
@@ -657,6 +661,7 @@ module paint_gen_tb;
   int          gap_left = 0;
   bit          span_reset_seen = 0;
   longint      accept_cycles[$];
+  logic [63:0] accept_spans[$];
   longint      first_accept_cycle = -1;
   realtime     first_accept_time = 0.0;
   int          spans_accepted = 0;
@@ -676,6 +681,7 @@ module paint_gen_tb;
     if (started) begin
       if (span_valid && span_ready === 1'b1) begin
         accept_cycles.push_back(paint_cycle);
+        accept_spans.push_back(span_data);
         spans_accepted++;
         if (first_accept_cycle < 0) begin
           first_accept_cycle = paint_cycle;
@@ -784,6 +790,8 @@ module paint_gen_tb;
   longint      last_beat_cycle = 0;
   realtime     last_beat_time = 0.0;
   int          latency_max = 0;
+  logic [63:0] latency_span = '0;
+  int          latency_at = 0;
   int          latency_spans = 0;
   bit          prev_valid = 0;
   bit          prev_ready = 0;
@@ -794,6 +802,11 @@ module paint_gen_tb;
   bit          flush_armed = 0;
   int          flush_phase = 0;
   longint      progress_cycle = 0;
+  int          alternative_lanes = 0;
+  int          consistent_spans [0:1] = '{0, 0};
+  int          flushes = 0;
+  int          flushes_in_flight = 0;
+  int          beats_dropped = 0;
 
   function automatic logic [3:0] line_flags(input int index); return beat_lines[index][263:260]; endfunction
   function automatic logic [3:0] line_mask(input int index);  return beat_lines[index][259:256]; endfunction
@@ -833,9 +846,15 @@ module paint_gen_tb;
       alternatives++;
 
     if (span_first && accept_cycles.size() > 0) begin
+      logic [63:0] span_word_in;
       latency = paint_cycle - accept_cycles.pop_front();
+      span_word_in = accept_spans.pop_front();
       latency_spans++;
-      if (int'(latency) > latency_max) latency_max = int'(latency);
+      if (int'(latency) > latency_max) begin
+        latency_max  = int'(latency);
+        latency_span = span_word_in;
+        latency_at   = spans_completed;
+      end
     end
 
     if ($isunknown(color_mask) || color_mask != line_mask(bpc))
@@ -847,6 +866,7 @@ module paint_gen_tb;
       for (int a = 0; a <= alternatives && a < 4; a++)
         if (!$isunknown(got) && got == beat_lines[bpc + a][64*lane +: 64]) lane_set[a] = 1'b1;
       if ((flags & BEAT_CONSISTENT) != 0) span_alts = span_alts & lane_set;
+      if (lane_set != 0 && !lane_set[0]) alternative_lanes++;
       want = beat_lines[bpc][64*lane +: 64];
       if (lane_set == 0)
         fail($sformatf("beat %0d (phase %0d beat %0d) lane %0d: expected %h%0s, got %h",
@@ -866,6 +886,7 @@ module paint_gen_tb;
     span_first = (flags & BEAT_LAST) != 0;
     if (span_first) begin
       spans_completed++;
+      if ((flags & BEAT_CONSISTENT) != 0) consistent_spans[span_alts[0] ? 0 : 1]++;
       span_alts = 4'hF;
     end
   endtask
@@ -890,10 +911,16 @@ module paint_gen_tb;
           // beats in flight were dropped: go on with the next phase
           flush_armed = 1'b0;
           skip_markers();
-          if (phase == flush_phase) begin
-            while (bpc < beat_count && (line_flags(bpc) & BEAT_MARKER) == 0) bpc++;
+          flushes++;
+          if (phase == flush_phase && bpc < beat_count && (line_flags(bpc) & BEAT_MARKER) == 0) begin
+            flushes_in_flight++;
+            while (bpc < beat_count && (line_flags(bpc) & BEAT_MARKER) == 0) begin
+              if ((line_flags(bpc) & BEAT_ALTERNATIVE) == 0) beats_dropped++;
+              bpc++;
+            end
           end
           accept_cycles.delete();
+          accept_spans.delete();
           span_first = 1'b1;
           span_alts  = 4'hF;
         end
@@ -958,8 +985,21 @@ module paint_gen_tb;
     $display("run %0s: %0d spans accepted, %0d completed, %0d beats, %0d pixels, %0d AHB transfers",
              test_name, spans_accepted, spans_completed, beats_received, pixels_received, transfers_done);
     if (latency_spans > 0)
-      $display("largest span latency %0d cycles over %0d spans", latency_max, latency_spans);
-    if ((params[P_FLAGS] & FLAG_LATENCY) != 0) $display("FIGURE span_latency_cycles %0d", latency_max);
+      $display("largest span latency %0d cycles over %0d spans, at span %0d (x %0d y %0d length %0d paint %0d)",
+               latency_max, latency_spans, latency_at, latency_span[11:0], latency_span[23:12],
+               latency_span[35:24] + 1, latency_span[41:36]);
+    if (alternative_lanes > 0 || consistent_spans[0] + consistent_spans[1] > 0)
+      $display("rewrites: %0d lanes saw a rewritten entry, %0d spans the old record, %0d the new one",
+               alternative_lanes, consistent_spans[0], consistent_spans[1]);
+    if (tagged_writes[0] + tagged_writes[1] + tagged_writes[2] > 0)
+      $display("writes under reset: %0d OKAY, %0d ERROR, %0d cut", tagged_writes[1], tagged_writes[0],
+               tagged_writes[2]);
+    if (flushes > 0)
+      $display("paint resets: %0d, %0d with beats in flight, %0d expected beats dropped", flushes,
+               flushes_in_flight, beats_dropped);
+    // the bound holds with color_ready high, so only such runs give the figure
+    if (params[P_READY_MODE] == 0 && latency_spans > 0)
+      $display("FIGURE span_latency_cycles %0d", latency_max);
     if ((params[P_FLAGS] & FLAG_WORKLOAD) != 0) begin
       realtime idle_start;
       $display("FIGURE pixels_per_cycle %0.3f",

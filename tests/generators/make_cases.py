@@ -40,14 +40,13 @@ PARAM_BANKS = 3
 PARAM_READY_MODE = 4        # 0 always high, 1 random each cycle, 2 random bursts
 PARAM_READY_PERCENT = 5
 PARAM_SEED = 6
-PARAM_FLAGS = 7             # bit 0 latency figure, bit 1 workload figures
+PARAM_FLAGS = 7             # bit 0 workload figures
 PARAM_IDLE_CYCLES = 8
 PARAM_WATCHDOG_CYCLES = 9
 PARAM_STALL_CYCLES = 10
 PARAM_WORDS = 11
 
-FLAG_LATENCY = 1
-FLAG_WORKLOAD = 2
+FLAG_WORKLOAD = 1
 
 # ahb.hex: {op[7:0], resp[7:0], aux[15:0], addr[15:0], tag[7:0], mode[7:0], data[31:0], alt[31:0]}
 OP_WRITE = 0x01             # aux[2:0] HSIZE
@@ -549,7 +548,6 @@ def run_latency(banks):
             case.span(x, y, length, paint)
         case.finish_phase()
         case.poll_idle()
-    case.params[PARAM_FLAGS] = FLAG_LATENCY
     return case
 
 
