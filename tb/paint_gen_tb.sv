@@ -40,6 +40,7 @@ module paint_gen_tb;
   localparam logic [7:0] OP_POLL         = 8'h0A;
   localparam logic [7:0] OP_FILL         = 8'h0B;
   localparam logic [7:0] OP_CHECK_FILL   = 8'h0C;
+  localparam logic [7:0] OP_PAINT_RELEASE = 8'h0D;
   localparam logic [7:0] OP_END          = 8'h0F;
 
   localparam logic [7:0] RESP_OKAY   = 8'd0;
@@ -317,6 +318,7 @@ module paint_gen_tb;
   int          reset_hold = 0;
   bit          fabric_reset_active = 0;
   bit          paint_reset_pending = 0;
+  bit          paint_reset_open = 0;
   int          paint_hold = 0;
   bit          error_first = 0;
   int          poll_tries = 0;
@@ -570,6 +572,19 @@ module paint_gen_tb;
       end else begin
         paint_release_go <= 1'b0;
       end
+      if (paint_reset_open && paint_rst_n === 1'b0) paint_reset_go <= 1'b0;
+
+      // an open paint reset ends here, and the next transfer starts in the same cycle
+      if (!fabric_reset_active && !hold_issue && pc < ahb_count && op_code(pc) == OP_PAINT_RELEASE &&
+          !addr_phase.valid && !data_phase.valid) begin
+        if (paint_rst_n !== 1'b0) begin
+          fail($sformatf("AHB op %0d: paint reset release without an open reset", pc));
+          finish_run();
+        end
+        paint_release_go <= 1'b1;
+        paint_reset_open = 1'b0;
+        pc++;
+      end
 
       // -------------------------------------------------------------------
       // next operation
@@ -629,11 +644,15 @@ module paint_gen_tb;
               pc++;
             end
             OP_PAINT_RESET: begin
+              // aux 0 leaves the reset open until a release operation
               paint_reset_delay   = 0.0;
               paint_reset_go      <= 1'b1;
-              paint_reset_pending = 1'b1;
-              paint_hold          = int'(op_aux(pc));
-              hold_issue          = 1'b1;
+              if (op_aux(pc) == 0) paint_reset_open = 1'b1;
+              else begin
+                paint_reset_pending = 1'b1;
+                paint_hold          = int'(op_aux(pc));
+                hold_issue          = 1'b1;
+              end
               pc++;
             end
             OP_END: ctrl_done = 1'b1;

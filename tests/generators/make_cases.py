@@ -57,10 +57,11 @@ OP_WAIT = 0x05              # aux fabric cycles, HSEL low
 OP_SYNC = 0x06              # barrier aux with the span driver
 OP_WAIT_BEATS = 0x07        # until phase addr has aux beats (or is over)
 OP_FABRIC_RESET = 0x08      # fabric_rst_n low for aux cycles, released at a fabric_clk edge
-OP_PAINT_RESET = 0x09       # paint_rst_n low for aux fabric cycles
+OP_PAINT_RESET = 0x09       # paint_rst_n low for aux fabric cycles, or until a release if aux is 0
 OP_POLL = 0x0A              # read addr until (rdata & data) == alt, aux = timeout in reads
 OP_FILL = 0x0B              # write aux 64-bit words from addr with the xorshift stream seeded {data, alt}
 OP_CHECK_FILL = 0x0C        # read them back and compare
+OP_PAINT_RELEASE = 0x0D     # release an open paint reset; the next transfer starts in the same cycle
 OP_END = 0x0F
 
 RESP_OKAY = 0
@@ -898,6 +899,33 @@ def run_reset_paint(banks):
     case.wait_beats(25)
     case.op(OP_PAINT_RESET, aux=PAINT_RESET_CYCLES)
     case.read32(pm.ADDR_CONFIG, pm.config_value(banks))
+
+    # accesses while the paint domain is held in reset, with spans in flight
+    case.sync()
+    for x, y, length, paint in plan[cursor:cursor + 12]:
+        case.span(x, y, length, paint)
+    cursor += 12
+    case.wait_beats(20)
+    case.op(OP_PAINT_RESET, aux=0)
+    case.op(OP_POLL, pm.ADDR_STATUS, data=0x2, alt=0x2, aux=20)
+    case.read_masked(pm.ADDR_STATUS, 0x1, 0x1)
+    case.read32(pm.record_address(60, 1, 0), resp=RESP_ERROR, mode=0)
+    case.read32(pm.ramp_address(target_ramp, 9, 1), resp=RESP_ERROR, mode=0)
+    value = rng.getrandbits(64)
+    address = pm.ramp_address(target_ramp, 11, 0)
+    old = case.ramps[target_ramp][11]
+    case.write32(address, value & 0xFFFFFFFF)
+    case.read_masked(pm.ADDR_STATUS, 0x6, 0x6)
+    case.write32(address + 4, value >> 32, RESP_ERROR)
+    case.read32(pm.ADDR_CONFIG, pm.config_value(banks))
+    case.wait(20)
+    case.op(OP_PAINT_RELEASE)
+    case.read32(pm.record_address(60, 1, 1), case.records[60].fields[3], RESP_EITHER)
+    case.op(OP_POLL, pm.ADDR_STATUS, data=0x2, alt=0x0, aux=200)
+    case.read32(address, old & 0xFFFFFFFF)
+    case.write32(address + 4, value >> 32)
+    case.ramps[target_ramp][11] = value
+    case.read_ramp_entry(target_ramp, 11)
 
     # the paint domain comes back and draws whole spans
     case.sync()
