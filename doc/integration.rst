@@ -109,20 +109,23 @@ consecutive entries, and a bank holds at most one of every 16 of them. With
 
 - A cost below the truth can break the latency bound and overflow the
   compositor's coverage FIFO. The hardware does not check it.
-- A cost above the truth keeps the bound but costs about 30 to 37 cycles of
+- A cost above the truth keeps the bound but costs up to about 36 cycles of
   throughput after each span that declares it. The sustained throughput of
-  3.5 pixels per cycle holds while at most about 12% of spans declare a cost
-  above 1.
+  3.5 pixels per cycle holds while at most about 15% of spans declare a cost
+  above 1 (Paint Generator Specification, section 11).
 - Where a paint is steep only in a small region, such as the centre of a
   conical gradient or the focus of a radial one, software loads the paint
   into two records that differ only in the beat cost, and points only the
   spans that cross the steep region at the costlier record.
 
-For a two-point radial gradient (sweep 1), software sets the focal bit
-(control bit 7) when the magnitude of a (k4) is below 1/64, and must set it
-when a is 0. The focal form computes t = c / (b + sqrt(D)) with a per-pixel
-reciprocal and does not use k5. Without the focal bit, t = (b + sqrt(D)) * k5
-with k5 = 1/a.
+For a two-point radial gradient (sweep 1), software places the start centre
+at the origin of gradient space and writes k0 = cdx, k1 = cdy, k2 = r0 * dr,
+k3 = r0^2, k4 = a = cdx^2 + cdy^2 - dr^2 and k5 = 1/a. It sets the focal bit
+(control bit 7) when the magnitude of a is below 1/64, and must set it when a
+is 0. The focal form computes t = c / (b + sqrt(D)) with a per-pixel
+reciprocal and does not use k5. For a < 0 without the focal bit, software
+negates k0, k1, k2 and k5 so that t is the larger root. For 0 < a < 1/64 the
+focal form gives the smaller root, while a canvas takes the larger.
 
 ====================================
 6 Rewriting Records and Ramps in Use

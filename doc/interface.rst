@@ -131,10 +131,13 @@ and span_data from the cycle it raises span_valid until the transfer.
 span_ready may be high while span_valid is low.
 
 span_ready is high only when the paint domain is out of reset and the span
-admission rule (Paint Generator Specification, section 10) allows one more
-span. It is low while the paint domain is in reset and rises a few cycles
-after the reset ends. A span transferred at an edge is the accepted span from
-which its latency is counted.
+admission rule (Paint Generator Specification, section 10) allows the span.
+The generator registers a waiting span and checks it, so a span is normally
+taken one cycle after span_valid rises, with span_ready high for that one
+cycle. When span_ready is already open, a span is taken in the cycle it is
+offered. span_ready is low while the paint domain is in reset and rises a few
+cycles after the reset ends. The edge at which a span transfers is the one
+from which its latency is counted.
 
 3.2 Color Beat
 ==============

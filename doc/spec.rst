@@ -324,11 +324,16 @@ Two-point radial (sweep 1) solves a t^2 - 2 b t + c = 0, with a in k4:
                else: (p, y1) = recip(s)
                      t = wrap((c * y1) >> (p + 8), 32)
 
-The ordinary form gives the root (b + sqrt(D)) / a. The focal form computes
-c / (b + sqrt(D)), which is the other root (b - sqrt(D)) / a. It stays finite
-as a goes to zero and gives c / (2b) at a = 0, where the ordinary form has no
-value. Software sets focal when the magnitude of a is below 1/64, and must set
-it when a = 0.
+Gradient space has the centre of the start circle (radius r0) at its origin,
+and the end circle has centre (cdx, cdy) and radius r0 + dr, so that
+a = cdx^2 + cdy^2 - dr^2. The ordinary form gives the root (b + sqrt(D)) / a,
+which is the larger root for a > 0. For a < 0 software negates k0, k1, k2 and
+k5, and the same form then gives the larger root (b - sqrt(D)) / a. The focal
+form computes c / (b + sqrt(D)), which is the root (b - sqrt(D)) / a. It stays
+finite as a goes to zero and gives c / (2b) at a = 0, where the ordinary form
+has no value. It is the larger root for a < 0 but the smaller one for
+0 < a < 1/64. Software sets focal when the magnitude of a is below 1/64, and
+must set it when a = 0.
 
 Conical (sweep 2) takes the angle of (u, v) in turns:
 
@@ -494,10 +499,11 @@ Total without wait (L0)                                            48
 The front section therefore spans 29 cycles from the deal to the request
 register and the back section 3 cycles. The first beat's SRAM reads take place
 at edge 39 after acceptance, and 9 cycles follow them (3 on the read path, 3
-of interpolation and 3 to the port). The 56 - 48 = 8 remaining cycles are the
-largest wait that the first beat of a span may meet at the crossbar. They are
-shared between stages that timing closure adds and the admission limit of
-section 10, so that each added stage lowers ADMIT_LIMIT by one.
+of interpolation and 3 to the port). From the first deal to the color
+transfer the budget counts T = 40 cycles. The 56 - 48 = 8 remaining cycles are
+the largest wait that the first beat of a span may meet at the crossbar. They
+are shared between stages that timing closure adds and the admission budget of
+section 10, so that each added stage lowers ADMIT_BUDGET by one.
 
 =======================================
 9 Flow Control and Section Enables
@@ -541,7 +547,10 @@ at most four distinct words per beat, and a beat takes at most four cycles.
 A record's beat cost c (control bits 11:8) is the number of crossbar cycles
 per beat that software guarantees for every span of that record, from the
 steepest ramp slope that the record can produce. The value 0 means unknown and
-counts as 4, and values above 4 count as 4, the most that a beat can take.
+counts as 4, and values above 4 count as 4, the most that a beat can take. The
+top keeps a copy of the beat cost of every record, taken from the AHB writes
+of word 7, so that it knows a span's cost before the record is read.
+
 For the beats that have been accepted but not yet served by the crossbar, the
 top keeps two counts:
 
@@ -550,20 +559,30 @@ top keeps two counts:
 - the owed beats N, which grows by nb and falls by 1 in the same events.
 
 The excess X = O - N is the number of owed crossbar cycles beyond one per
-beat. Let q be the number of beats waiting in the crossbar's request queues
-behind the beat being read. span_ready is set for the next span only when all
-of the following hold:
+beat. The quantities of the rule are the following:
+
+- q, the number of beats in the crossbar's request queues beyond the two of
+  steady flow;
+- D, the number of cycles from the span's transfer to its first deal: 4 when
+  its paint is cached, 7 when its record must be read, or the number of beats
+  still to be dealt ahead of it if that is larger;
+- T, the number of cycles from the first deal to the color transfer without
+  wait, which is 40 in the plan's budget (section 8.4);
+- ADMIT_BUDGET = 56 - T, which is 16 in the plan's budget.
+
+A span of cost c is accepted only when all of the following hold:
 
 1. the paint domain is out of reset;
-2. the next span's first beat can be dealt within 8 cycles, counting a record
-   read;
-3. X + q + 4 <= ADMIT_LIMIT, with ADMIT_LIMIT = 56 - L0.
+2. at most 7 beats are still to be dealt ahead of it, the start queues have
+   room, and its paint is cached or a paint context is free;
+3. X + q + c + D <= ADMIT_BUDGET.
 
-With the budget of section 8.4, L0 = 48 and ADMIT_LIMIT = 8, so condition 3 is
-X + q <= 4. The term 4 is the next span's own excess at the largest cost (3)
-and one AHB access. span_ready is a register, set before the next span and its
-record are known, so the span is counted at the largest cost. Once accepted,
-the span adds its own cost to the counts.
+At the port, a waiting span (span_valid high, span_ready low) is registered
+and checked against the rule. When it is accepted, span_ready rises for one
+cycle and the span, which the rasterizer holds, transfers at that edge. With
+no span waiting, span_ready may be left open when condition 3 holds for a span
+of cost 4 with D = 8, and a span that arrives then transfers at once. An idle
+generator (nothing owed, queued or to be dealt) accepts any span.
 
 While any beat is owed, the paint side of the clock crossing passes at most
 one AHB ramp access to the crossbar in any 48 cycles, and the AHB transfer
@@ -572,19 +591,22 @@ waits meanwhile. With no beat owed, ramp accesses are passed at once.
 10.2 Derivation
 ===============
 
-The first beat of a new span, called x here, must have all its reads by edge
-56 - 9 = 47, which leaves it 8 cycles of wait beyond the no-wait path of
-section 8.4. The crossbar serves beats in order, at most one new beat per
-cycle reaches it, and a beat of cost c holds it for at most c cycles. A beat
-ahead of x that arrives just before x delays x by its cycles beyond one,
-because x would have used its own arrival cycle anyway. In the worst case,
-all beats still owed arrive one per cycle just before x, and x then waits
-their excess X. Beats that are already late, waiting in the request queue
-while the front section moves at one beat per cycle, stay late by q cycles
-even when they cost one cycle each, which adds q. The first beat's own reads
-end c - 1 cycles after they start, and one AHB access may take a cycle from it.
-A stopped front section adds no further wait, because it stops only while the
-crossbar is busy with beats already counted.
+The first beat of a new span, called x here, is dealt D cycles after the
+span's transfer and, without wait, transfers its color T cycles later. It may
+therefore wait 56 - T - D cycles at the crossbar. The crossbar serves beats
+in order, at most one new beat per cycle reaches it, and a beat of cost c
+holds it for at most c cycles. A beat ahead of x that arrives just before x
+delays x by its cycles beyond one, because x would have used its own arrival
+cycle anyway. In the worst case, all beats still owed arrive one per cycle
+just before x, and x then waits their excess X. Beats that are already late,
+waiting in the request queue beyond steady flow, stay late by q cycles even
+when they cost one cycle each, which adds q. The first beat's own reads end
+c - 1 cycles after they start, and one paced AHB access may take a cycle from
+it, which together add c. A stopped front section adds no further wait,
+because it stops only while the crossbar is busy with beats already counted.
+
+An idle generator has nothing ahead, so a span accepted there transfers its
+first color after at most 8 + T + 3 cycles, within the bound while T <= 45.
 
 A limit on O alone cannot hold the bound without losing throughput. For
 example, a span P of 20 beats of cost 2 accepted into an idle generator
@@ -638,16 +660,19 @@ The loss sources and their estimates are the following:
   pixels per cycle over the workload with 16 banks.
 - Admission. A span behind spans of cost 1 is taken as soon as its first beat
   can be dealt, with no loss. Behind a span of cost c > 1 the next span is
-  taken once X has fallen to 4 or less, so that about 4 / (c - 1) beats of the
-  earlier span remain. Its first beat reaches the crossbar about 38 cycles
-  after acceptance, and the crossbar idles for about 30 cycles (c = 2) to 37
-  cycles (c = 4, with the cost declared but not met).
+  taken once X has fallen to ADMIT_BUDGET - q - c - D or less (8 for a span of
+  cost 1 whose record must be read, in the plan's budget), so that about
+  8 / (c - 1) beats of the earlier span remain. The new span's first beat
+  reaches the crossbar about 38 cycles after acceptance, and the crossbar
+  idles for about 15 to 36 cycles, depending on c, on whether the paint is
+  cached and on how far the declared cost is met.
 
 Taking a mean of 33.9 cycles per span at 3.9 pixels per cycle, a gap of about
-32 cycles after a fraction g of the spans keeps the workload at or above
-3.5 pixels per cycle while 132 / (33.9 + 32 g) >= 3.5, that is g <= 0.12.
-The workload must therefore declare a cost above 1 on at most about 12% of its
-spans. A conical paint whose centre lies inside the shape is steep near the
+25 cycles after a fraction g of the spans keeps the workload at or above
+3.5 pixels per cycle while 132 / (33.9 + 25 g) >= 3.5, that is g <= 0.15.
+The workload must therefore declare a cost above 1 on at most about 15% of its
+spans. Each cycle by which T exceeds 40 lowers ADMIT_BUDGET and lengthens
+every such gap by a cycle. A conical paint whose centre lies inside the shape is steep near the
 centre, and software keeps its cost low on the other spans as described in the
 Paint Generator Integration Notes, section 5. The measured figure comes from
 the testbench's workload run (section 18).
@@ -1020,5 +1045,6 @@ Front section, deal to request register         29
 Back section, response to pixel register        3
 Ramp read, request to response register         5
 Latency without wait (L0)                       48
-ADMIT_LIMIT (56 - L0)                           8
+T, first deal to color transfer                 40
+ADMIT_BUDGET (56 - T)                           16
 ==============================================  ========
