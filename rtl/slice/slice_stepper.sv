@@ -28,18 +28,22 @@ module slice_stepper (
   // ---------------------------------------------------------------------------
   // Start queue
   // ---------------------------------------------------------------------------
-  // Written on paint_clk by the setup bus and read on clk_front. Each side
-  // keeps its own pointer, and the top never pushes into a full queue.
-  logic         push_ptr;
-  logic         pop_ptr;
-  logic [119:0] start_entry [2];
-  logic         start_entry_ctx [2];
+  // The top counts two entries and frees one at the edge that captures
+  // deal_first, but the accumulators load it only at the next front edge,
+  // which a stopped section can delay. A third entry keeps a new lane start
+  // from overwriting it in that gap.
+  localparam int START_ENTRIES = 3;
+
+  logic [1:0]   push_ptr;
+  logic [1:0]   pop_ptr;
+  logic [119:0] start_entry [START_ENTRIES];
+  logic         start_entry_ctx [START_ENTRIES];
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_ptr <= 1'b0;
+      push_ptr <= 2'd0;
     end else if (start_push) begin
-      push_ptr <= ~push_ptr;
+      push_ptr <= (push_ptr == 2'(START_ENTRIES - 1)) ? 2'd0 : push_ptr + 2'd1;
     end
   end
 
@@ -72,9 +76,9 @@ module slice_stepper (
 
   always_ff @(posedge clk_front or negedge rst_n) begin
     if (!rst_n) begin
-      pop_ptr <= 1'b0;
+      pop_ptr <= 2'd0;
     end else if (start_pop) begin
-      pop_ptr <= ~pop_ptr;
+      pop_ptr <= (pop_ptr == 2'(START_ENTRIES - 1)) ? 2'd0 : pop_ptr + 2'd1;
     end
   end
 
