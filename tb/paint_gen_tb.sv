@@ -51,7 +51,7 @@ module paint_gen_tb;
   localparam logic [7:0] MODE_ALT          = 8'h02;
   localparam logic [7:0] MODE_BY_TAG       = 8'h04;
   localparam logic [7:0] MODE_SET_TAG      = 8'h08;
-  localparam logic [7:0] MODE_FABRIC_RESET = 8'h10;
+  localparam logic [7:0] MODE_FABRIC_RESET = 8'h10;  // aux[15:8] cycles into the data phase
   localparam logic [7:0] MODE_PAINT_RESET  = 8'h20;
 
   // spans.hex operations
@@ -319,6 +319,8 @@ module paint_gen_tb;
   bit          fabric_reset_active = 0;
   bit          paint_reset_pending = 0;
   bit          paint_reset_open = 0;
+  bit          fabric_reset_armed = 0;
+  int          fabric_reset_delay = 0;
   int          paint_hold = 0;
   bit          error_first = 0;
   int          poll_tries = 0;
@@ -521,14 +523,8 @@ module paint_gen_tb;
             accepted = 1'b1;
             if (data_phase.write) ahb_hwdata <= data_phase.data;
             if ((data_phase.mode & MODE_FABRIC_RESET) != 0 && data_phase.write) begin
-              // cut in its data phase: the outcome is unknown, memory holds old or new
-              fabric_rst_n        <= 1'b0;
-              fabric_reset_active = 1'b1;
-              reset_hold          = FABRIC_RESET_HOLD;
-              if ((data_phase.mode & MODE_SET_TAG) != 0) tag_state[data_phase.tag] = 2'd2;
-              tagged_writes[2]++;
-              data_phase.valid    = 1'b0;
-              error_first         = 1'b0;
+              fabric_reset_armed = 1'b1;
+              fabric_reset_delay = int'(op_aux(data_phase.index) >> 8);
             end
             if ((data_phase.mode & MODE_PAINT_RESET) != 0 && data_phase.write) begin
               paint_reset_delay   = real'(op_aux(data_phase.index) >> 8);
@@ -543,6 +539,24 @@ module paint_gen_tb;
             fail($sformatf("AHB op %0d: no response to 0x%04h within %0d cycles", data_phase.index,
                            data_phase.addr, AHB_WAIT_LIMIT));
             finish_run();
+          end
+        end
+      end
+
+      // a write that carries fabric_rst_n is cut this many cycles into its data phase
+      if (fabric_reset_armed) begin
+        if (fabric_reset_delay > 0) fabric_reset_delay--;
+        else begin
+          fabric_reset_armed  = 1'b0;
+          fabric_rst_n        <= 1'b0;
+          fabric_reset_active = 1'b1;
+          reset_hold          = FABRIC_RESET_HOLD;
+          error_first         = 1'b0;
+          if (data_phase.valid) begin
+            // the outcome of a cut write is unknown: memory holds the old or the new word
+            if ((data_phase.mode & MODE_SET_TAG) != 0) tag_state[data_phase.tag] = 2'd2;
+            tagged_writes[2]++;
+            data_phase.valid = 1'b0;
           end
         end
       end

@@ -72,7 +72,7 @@ MODE_CHECK = 0x01           # compare read data with data
 MODE_ALT = 0x02             # read data may also be alt
 MODE_BY_TAG = 0x04          # data if the tagged write was OKAY, alt if ERROR, either if cut by reset
 MODE_SET_TAG = 0x08         # a write records its outcome in tag
-MODE_FABRIC_RESET = 0x10    # assert fabric_rst_n in this write's data phase
+MODE_FABRIC_RESET = 0x10    # assert fabric_rst_n aux[15:8] cycles into this write's data phase
 MODE_PAINT_RESET = 0x20     # assert paint_rst_n aux[15:8] ns after the data phase starts
 
 # spans.hex: {op[3:0], gap[11:0], data[63:0]}
@@ -766,17 +766,26 @@ def run_reset_fabric(banks):
         case.span(x, y, length, paint)
     case.wait_beats(20)
 
-    # ramp write cut by the reset in its data phase, then an access in the first cycle after
-    entry = 200
-    old = case.ramps[target_ramp][entry]
-    new = rng.getrandbits(64)
-    case.write32(pm.ramp_address(target_ramp, entry, 0), new & 0xFFFFFFFF)
-    case.write32(pm.ramp_address(target_ramp, entry, 1), new >> 32, RESP_EITHER,
-                 mode=MODE_FABRIC_RESET)
-    case.ramps[target_ramp][entry] = new
-    case.read32(pm.ramp_address(target_ramp, entry, 0), new & 0xFFFFFFFF, alt=old & 0xFFFFFFFF)
-    case.read32(pm.ramp_address(target_ramp, entry, 1), new >> 32, alt=old >> 32)
-    either[("ramp", target_ramp, entry)] = old
+    # ramp and record writes cut by the reset at swept points of their data phase
+    for delay in range(10):
+        if delay % 3 == 2:
+            paint, word = 48 + delay, delay % 8
+            address = pm.record_address(paint, word)
+            key = ("record", paint, word)
+        else:
+            entry = 200 + 5 * delay
+            address = pm.ramp_address(target_ramp, entry)
+            key = ("ramp", target_ramp, entry)
+        old = case.word_at(address)
+        new = rng.getrandbits(64)
+        tag = case.new_tag()
+        case.write32(address, new & 0xFFFFFFFF)
+        case.write32(address + 4, new >> 32, RESP_EITHER, mode=MODE_FABRIC_RESET | MODE_SET_TAG,
+                     tag=tag, delay=delay)
+        case.set_word(address, new)
+        case.read32(address, new & 0xFFFFFFFF, alt=old & 0xFFFFFFFF, mode=MODE_CHECK | MODE_BY_TAG, tag=tag)
+        case.read32(address + 4, new >> 32, alt=old >> 32, mode=MODE_CHECK | MODE_BY_TAG, tag=tag)
+        either[key] = old
 
     # first cycle after the release: a write, then a read
     case.op(OP_FABRIC_RESET, aux=FABRIC_RESET_CYCLES)
@@ -802,11 +811,12 @@ def run_reset_fabric(banks):
     for x, y, length, paint in plan[30:]:
         case.span(x, y, length, paint)
     case.wait_beats(30)
-    paint, word = 50, 6
+    paint, word = 40, 6
     old = case.records[paint].words()[word]
     new = rng.getrandbits(64)
     case.write32(pm.record_address(paint, word, 0), new & 0xFFFFFFFF)
-    case.write32(pm.record_address(paint, word, 1), new >> 32, RESP_EITHER, mode=MODE_FABRIC_RESET)
+    case.write32(pm.record_address(paint, word, 1), new >> 32, RESP_EITHER, mode=MODE_FABRIC_RESET,
+                 delay=1)
     case.records[paint].fields[2 * word] = new & 0xFFFFFFFF
     case.records[paint].fields[2 * word + 1] = new >> 32
     either[("record", paint, word)] = old
