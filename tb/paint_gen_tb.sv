@@ -615,12 +615,16 @@ module paint_gen_tb;
                 if (poll_tries >= int'(op_aux(pc))) begin
                   fail($sformatf("AHB op %0d: 0x%04h read %08h, bits %08h should be %08h after %0d reads",
                                  pc, op_addr(pc), poll_last, op_data(pc), op_alt(pc), poll_tries));
-                  finish_run();
+                  // a single masked read goes on; a poll that never matches ends the run
+                  if (poll_tries > 1) finish_run();
+                  poll_tries = 0;
+                  pc++;
+                end else begin
+                  poll_tries++;
+                  poll_waiting = 1'b1;
+                  make_transfer(pc, 0, next);
+                  addr_phase = next;
                 end
-                poll_tries++;
-                poll_waiting = 1'b1;
-                make_transfer(pc, 0, next);
-                addr_phase = next;
               end
             end else begin
               make_transfer(pc, sub, next);
