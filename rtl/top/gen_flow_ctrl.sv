@@ -67,7 +67,7 @@ module gen_flow_ctrl #(
                   & ~rsp_pending
                   & ~|back_occupancy;
 
-  always_ff @(posedge paint_clk) begin
+  always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_now       <= 1'b0;
       front_enable    <= '0;

@@ -10,7 +10,7 @@ module gen_ramp_access #(
   input  logic              sram_block,
   input  logic              acc_valid,
   input  logic              acc_write,
-  input  logic [BANK_W+5:0] acc_entry,
+  input  logic [9:0]        acc_entry,
   input  logic [63:0]       lent_data,
   output logic              acc_take,
   output logic              read_take,
@@ -39,7 +39,7 @@ module gen_ramp_access #(
   // ---------------------------------------------------------------------------
   // Completion
   // ---------------------------------------------------------------------------
-  always_ff @(posedge paint_clk) begin
+  always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_busy   <= 1'b0;
       done_issue <= 1'b0;
@@ -54,6 +54,9 @@ module gen_ramp_access #(
       done_data  <= done_issue;
       read_data  <= read_issue;
       acc_done   <= done_data;
+
+      // only resident ramps are mapped
+      assert (!acc_take || 32'(acc_entry) < (1 << (BANK_W + 6)));
     end
   end
 

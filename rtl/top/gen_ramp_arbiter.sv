@@ -102,7 +102,7 @@ module gen_ramp_arbiter #(
   // ---------------------------------------------------------------------------
   // Beat state
   // ---------------------------------------------------------------------------
-  always_ff @(posedge paint_clk) begin
+  always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_mask       <= '0;
       issued          <= 1'b0;
@@ -128,18 +128,14 @@ module gen_ramp_arbiter #(
         rsp_full        <= 1'b0;
         slice_rsp_valid <= '0;
       end
+
+      // port register overrun
+      assert (!(landing && rsp_full && !back_now));
     end
   end
 
   assign beat_capture = rsp_full & back_now;
   assign rsp_pending  = rsp_full | issued | landing;
   assign beat_served  = issued;
-
-  // port register overrun
-  always_ff @(posedge paint_clk) begin
-    if (rst_n) begin
-      assert (!(landing && rsp_full && !back_now));
-    end
-  end
 
 endmodule

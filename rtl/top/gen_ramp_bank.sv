@@ -52,8 +52,9 @@ module gen_ramp_bank #(
   // ---------------------------------------------------------------------------
   // SRAM enables
   // ---------------------------------------------------------------------------
-  // Held low ahead of the paint reset and during scan shift, so that neither
-  // can cut a write short or write shifted garbage into a ramp.
+  // Forced low during scan shift and by sram_block, which rises a cycle ahead
+  // of the paint reset and falls at its release. The asynchronous clear of the
+  // control state behind these enables therefore never reaches a pin.
   assign blocked      = sram_block | scan_en;
   assign mem_enable   = (acc_here | beat_read) & ~blocked;
   assign write_enable = acc_here & acc_write & ~blocked;
@@ -74,7 +75,7 @@ module gen_ramp_bank #(
   // ---------------------------------------------------------------------------
   // Loaded straight from the macro pins with no logic in between, because the
   // macro's clock-to-output leaves little of the period.
-  always_ff @(posedge paint_clk) begin
+  always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
     end else begin

@@ -9,8 +9,8 @@ module gen_ramp_queue #(
 ) (
   input  logic                 paint_clk,
   input  logic                 in_valid,
-  input  logic [ENTRY_W-1:0]   in_entry0,
-  input  logic [ENTRY_W-1:0]   in_entry1,
+  input  logic [9:0]           in_entry0,
+  input  logic [9:0]           in_entry1,
   input  logic                 store_write,
   input  logic [POINTER_W-1:0] write_pointer,
   input  logic [POINTER_W-1:0] read_pointer,
@@ -34,8 +34,16 @@ module gen_ramp_queue #(
   always_ff @(posedge paint_clk) begin
     if (store_write) begin
       store_valid[write_pointer]  <= in_valid;
-      store_entry0[write_pointer] <= in_entry0;
+      store_entry0[write_pointer] <= in_entry0[ENTRY_W-1:0];
       store_step[write_pointer]   <= (in_entry1[7:0] != in_entry0[7:0]);
+    end
+  end
+
+  // both entries of a lane in one ramp, entry1 equal or next
+  always_ff @(posedge paint_clk) begin
+    if (in_valid && (store_write || (head_load && !head_from_store))) begin
+      assert (in_entry1[9:8] == in_entry0[9:8]);
+      assert (in_entry1[7:0] == in_entry0[7:0] || in_entry1[7:0] == in_entry0[7:0] + 8'd1);
     end
   end
 
@@ -54,8 +62,8 @@ module gen_ramp_queue #(
         head_entry1 <= store_entry1;
       end else begin
         head_valid  <= in_valid;
-        head_entry0 <= in_entry0;
-        head_entry1 <= in_entry1;
+        head_entry0 <= in_entry0[ENTRY_W-1:0];
+        head_entry1 <= in_entry1[ENTRY_W-1:0];
       end
     end
   end

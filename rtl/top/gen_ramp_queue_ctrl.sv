@@ -43,10 +43,9 @@ module gen_ramp_queue_ctrl #(
   // ---------------------------------------------------------------------------
   // Pointers and counts
   // ---------------------------------------------------------------------------
-  // Cleared synchronously like every crossbar control flop, because head_full
-  // reaches the SRAM enables. store_empty is kept as a flop of its own since
-  // it selects the source of every request register bit.
-  always_ff @(posedge paint_clk) begin
+  // store_empty is kept as a flop of its own because it selects the source of
+  // every request register bit.
+  always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -63,12 +62,8 @@ module gen_ramp_queue_ctrl #(
       store_count <= store_count_next;
       store_empty <= (store_count_next == '0);
       head_full   <= head_load | (head_full & ~pop);
-    end
-  end
 
-  // store overflow
-  always_ff @(posedge paint_clk) begin
-    if (rst_n) begin
+      // store overflow
       assert (!(store_write && !store_read && store_count == COUNT_W'(STORE_DEPTH)));
     end
   end

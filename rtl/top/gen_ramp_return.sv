@@ -33,7 +33,7 @@ module gen_ramp_return #(
   // registered when the bank data arrives. A bus read borrows the entry 0
   // select in a cycle where the arbiter serves no entry 0 request, and reads
   // its bank through it, to avoid a select of its own.
-  always_ff @(posedge paint_clk) begin
+  always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_issue <= '0;
       load_port  <= '0;

@@ -100,8 +100,8 @@ module gen_ramp_xbar #(
     ) u_queue (
       .paint_clk       (paint_clk),
       .in_valid        (slice_req_valid[k]),
-      .in_entry0       (slice_req_entry0[k][KEEP_W-1:0]),
-      .in_entry1       (slice_req_entry1[k][KEEP_W-1:0]),
+      .in_entry0       (slice_req_entry0[k]),
+      .in_entry1       (slice_req_entry1[k]),
       .store_write     (store_write),
       .write_pointer   (write_pointer),
       .read_pointer    (read_pointer),
@@ -131,15 +131,6 @@ module gen_ramp_xbar #(
       .rsp_data1   (slice_rsp_data1[k]),
       .lent_data   (lent_data[k])
     );
-
-    // both entries of a lane in one ramp, entry1 equal or next
-    always_ff @(posedge paint_clk) begin
-      if (rst_n && front_taken && slice_req_valid[k]) begin
-        assert (slice_req_entry0[k][9:8] == slice_req_entry1[k][9:8]);
-        assert (slice_req_entry1[k][7:0] == slice_req_entry0[k][7:0]
-                || slice_req_entry1[k][7:0] == slice_req_entry0[k][7:0] + 8'd1);
-      end
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -206,7 +197,7 @@ module gen_ramp_xbar #(
     .sram_block (sram_block),
     .acc_valid  (acc_valid),
     .acc_write  (acc_write),
-    .acc_entry  (acc_entry[KEEP_W-1:0]),
+    .acc_entry  (acc_entry),
     .lent_data  (lent_data[0] | lent_data[1] | lent_data[2] | lent_data[3]),
     .acc_take   (acc_take),
     .read_take  (acc_read),
@@ -215,15 +206,6 @@ module gen_ramp_xbar #(
     .acc_done   (acc_done),
     .acc_rdata  (acc_rdata)
   );
-
-  // access outside the resident ramps
-  if (KEEP_W < 10) begin : g_ramp_check
-    always_ff @(posedge paint_clk) begin
-      if (rst_n && acc_valid) begin
-        assert (acc_entry[9:KEEP_W] == '0);
-      end
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Section enables
