@@ -60,6 +60,8 @@ module paint_slice
   // ---------------------------------------------------------------------------
   // Setup bus
   // ---------------------------------------------------------------------------
+  // Every setup word is registered at the port and written one edge later, so
+  // a lane start must arrive at least one cycle ahead of its deal_first.
   localparam logic [1:0] SETUP_LANE_START = 2'd3;
 
   logic         setup_valid_q;
