@@ -41,6 +41,7 @@ module paint_gen_tb;
   localparam logic [7:0] OP_FILL         = 8'h0B;
   localparam logic [7:0] OP_CHECK_FILL   = 8'h0C;
   localparam logic [7:0] OP_PAINT_RELEASE = 8'h0D;
+  localparam logic [7:0] OP_FOREIGN      = 8'h0E;
   localparam logic [7:0] OP_END          = 8'h0F;
 
   localparam logic [7:0] RESP_OKAY   = 8'd0;
@@ -53,6 +54,8 @@ module paint_gen_tb;
   localparam logic [7:0] MODE_SET_TAG      = 8'h08;
   localparam logic [7:0] MODE_FABRIC_RESET = 8'h10;  // aux[15:8] cycles into the data phase
   localparam logic [7:0] MODE_PAINT_RESET  = 8'h20;
+  localparam logic [7:0] MODE_SEQ          = 8'h40;
+  localparam logic [7:0] MODE_HSEL_LOW     = 8'h80;
 
   // spans.hex operations
   localparam logic [3:0] SPAN_SEND = 4'd0;
@@ -73,6 +76,7 @@ module paint_gen_tb;
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
   localparam logic [1:0] HTRANS_BUSY   = 2'b01;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
   localparam int AHB_WAIT_LIMIT = 4000;
 
@@ -138,8 +142,11 @@ module paint_gen_tb;
     .scan_out      (scan_out)
   );
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // another slave answers the data phase of a foreign transfer
+  bit foreign_phase = 0;
+  bit foreign_ready = 1;
+
+  assign ahb_hready = foreign_phase ? foreign_ready : ahb_hreadyout;
 
   assign scan_en   = 1'b0;
   assign scan_mode = 1'b0;
@@ -300,6 +307,7 @@ module paint_gen_tb;
     logic [7:0]  tag;
     logic [7:0]  op;
     int          index;
+    bit          foreign;
   } transfer_t;
 
   transfer_t   addr_phase;
@@ -321,6 +329,7 @@ module paint_gen_tb;
   bit          paint_reset_open = 0;
   bit          fabric_reset_armed = 0;
   int          fabric_reset_delay = 0;
+  int          foreign_wait = 0;
   int          paint_hold = 0;
   bit          error_first = 0;
   int          poll_tries = 0;
@@ -354,7 +363,7 @@ module paint_gen_tb;
 
   function automatic bit is_transfer_op(input logic [7:0] code);
     return code == OP_WRITE || code == OP_READ || code == OP_IDLE || code == OP_BUSY ||
-           code == OP_POLL || code == OP_FILL || code == OP_CHECK_FILL;
+           code == OP_POLL || code == OP_FILL || code == OP_CHECK_FILL || code == OP_FOREIGN;
   endfunction
 
   // number of address phases an operation issues (a poll issues one at a time)
@@ -382,12 +391,20 @@ module paint_gen_tb;
     t.tag   = op_tag(index);
     t.op    = code;
     t.index = index;
+    t.foreign = 1'b0;
+    if ((t.mode & MODE_SEQ) != 0) t.trans = HTRANS_SEQ;
+    if ((t.mode & MODE_HSEL_LOW) != 0) t.sel = 1'b0;
     case (code)
       OP_WRITE: begin
         t.write = 1'b1;
         t.size  = op_aux(index)[2:0];
       end
       OP_READ: t.size = op_aux(index)[2:0];
+      OP_FOREIGN: begin
+        t.sel     = 1'b0;
+        t.foreign = 1'b1;
+        t.write   = (t.mode & MODE_SET_TAG) == 0;
+      end
       OP_IDLE: t.trans = HTRANS_IDLE;
       OP_BUSY: t.trans = HTRANS_BUSY;
       OP_POLL: begin
@@ -417,8 +434,8 @@ module paint_gen_tb;
     logic [1:0] tag_value;
     okay = (resp == 1'b0);
     transfers_done++;
-    if (t.trans != HTRANS_NONSEQ) begin
-      if (resp !== 1'b0) fail($sformatf("AHB op %0d: ERROR on an IDLE or BUSY transfer", t.index));
+    if (!t.sel || !t.trans[1]) begin
+      if (resp !== 1'b0) fail($sformatf("AHB op %0d: ERROR on an unselected, IDLE or BUSY transfer", t.index));
       return;
     end
     if (t.resp == RESP_OKAY && !okay)
@@ -458,6 +475,7 @@ module paint_gen_tb;
   endtask
 
   task automatic drive_address(input transfer_t t);
+    ahb_hburst <= (t.trans == HTRANS_SEQ) ? 3'b001 : 3'b000;
     ahb_hsel   <= t.sel;
     ahb_htrans <= t.trans;
     ahb_haddr  <= t.addr;
@@ -500,27 +518,45 @@ module paint_gen_tb;
       if (fabric_reset_active) begin
         // the slave is in reset and the master stays idle
       end else begin
-        if (error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
-          fail("AHB ERROR response not two cycles long");
-        error_first = data_phase.valid && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
-        if (data_phase.valid && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 &&
-            data_phase.trans != HTRANS_NONSEQ)
-          fail($sformatf("AHB op %0d: wait state on an IDLE or BUSY transfer", data_phase.index));
-        if (data_phase.valid && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 &&
-            !data_phase.write && data_phase.addr[15:12] == 4'h4 && data_phase.size == 3'd2 &&
-            data_phase.addr[1:0] == 2'b00 && data_phase.addr[11:0] < 12'h008)
-          fail($sformatf("AHB op %0d: wait state on a register read", data_phase.index));
+        if (foreign_phase) begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail($sformatf("AHB op %0d: unselected slave drives a wait state or ERROR", data_phase.index));
+        end else begin
+          if (error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+            fail("AHB ERROR response not two cycles long");
+          error_first = data_phase.valid && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+          if (data_phase.valid && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 &&
+              (!data_phase.sel || !data_phase.trans[1]))
+            fail($sformatf("AHB op %0d: wait state on an unselected, IDLE or BUSY transfer", data_phase.index));
+          if (data_phase.valid && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 && data_phase.sel &&
+              !data_phase.write && data_phase.addr[15:12] == 4'h4 && data_phase.size == 3'd2 &&
+              data_phase.addr[1:0] == 2'b00 && data_phase.addr[11:0] < 12'h008)
+            fail($sformatf("AHB op %0d: wait state on a register read", data_phase.index));
+        end
 
-        if (ahb_hreadyout === 1'b1) begin
+        // the foreign slave counts down its wait states
+        if (foreign_phase && !foreign_ready) begin
+          if (foreign_wait > 1) foreign_wait--;
+          else foreign_ready <= 1'b1;
+        end
+
+        if (ahb_hready === 1'b1) begin
           if (data_phase.valid) begin
-            complete_transfer(data_phase, ahb_hresp, ahb_hrdata);
+            if (data_phase.foreign) transfers_done++;
+            else complete_transfer(data_phase, ahb_hresp, ahb_hrdata);
             data_phase.valid = 1'b0;
           end
+          foreign_phase <= 1'b0;
           data_wait = 0;
           if (addr_phase.valid) begin
             data_phase = addr_phase;
             addr_phase.valid = 1'b0;
             accepted = 1'b1;
+            if (data_phase.foreign) begin
+              foreign_phase <= 1'b1;
+              foreign_ready <= (op_aux(data_phase.index) == 0);
+              foreign_wait  = int'(op_aux(data_phase.index));
+            end
             if (data_phase.write) ahb_hwdata <= data_phase.data;
             if ((data_phase.mode & MODE_FABRIC_RESET) != 0 && data_phase.write) begin
               fabric_reset_armed = 1'b1;
@@ -606,7 +642,7 @@ module paint_gen_tb;
       if (!fabric_reset_active && !hold_issue && pc < ahb_count) begin
         code = op_code(pc);
         if (is_transfer_op(code)) begin
-          if (!addr_phase.valid && (accepted || !data_phase.valid || ahb_hreadyout === 1'b1)) begin
+          if (!addr_phase.valid && (accepted || !data_phase.valid || ahb_hready === 1'b1)) begin
             if (code == OP_POLL) begin
               if (poll_tries < 0) begin
                 poll_tries = 0;

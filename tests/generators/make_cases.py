@@ -62,6 +62,7 @@ OP_POLL = 0x0A              # read addr until (rdata & data) == alt, aux = timeo
 OP_FILL = 0x0B              # write aux 64-bit words from addr with the xorshift stream seeded {data, alt}
 OP_CHECK_FILL = 0x0C        # read them back and compare
 OP_PAINT_RELEASE = 0x0D     # release an open paint reset; the next transfer starts in the same cycle
+OP_FOREIGN = 0x0E           # transfer to another slave with aux wait states (a read if MODE_SET_TAG)
 OP_END = 0x0F
 
 RESP_OKAY = 0
@@ -74,6 +75,8 @@ MODE_BY_TAG = 0x04          # data if the tagged write was OKAY, alt if ERROR, e
 MODE_SET_TAG = 0x08         # a write records its outcome in tag
 MODE_FABRIC_RESET = 0x10    # assert fabric_rst_n aux[15:8] cycles into this write's data phase
 MODE_PAINT_RESET = 0x20     # assert paint_rst_n aux[15:8] ns after the data phase starts
+MODE_SEQ = 0x40             # HTRANS SEQ in an INCR burst
+MODE_HSEL_LOW = 0x80        # HSEL low: the slave must ignore the transfer
 
 # spans.hex: {op[3:0], gap[11:0], data[63:0]}
 SPAN_SEND = 0
@@ -625,6 +628,38 @@ def run_ahb(banks):
     for ramp in range(ramps):
         for entry in rng.sample(range(256), 24) + [0, 255]:
             case.read_ramp_entry(ramp, entry)
+
+    # transfers behind another slave's wait states, bursts and unselected transfers
+    for waits in (0, 1, 3):
+        value = rng.getrandbits(64)
+        entry = 40 + waits
+        case.op(OP_FOREIGN, 0x2000 + 8 * entry, data=0xFFFFFFFF, aux=waits)
+        case.write32(pm.ramp_address(0, entry, 0), value & 0xFFFFFFFF)
+        case.op(OP_FOREIGN, 0x2004 + 8 * entry, data=0xFFFFFFFF, aux=waits, mode=MODE_SET_TAG)
+        case.write32(pm.ramp_address(0, entry, 1), value >> 32)
+        case.ramps[0][entry] = value
+        case.op(OP_FOREIGN, pm.ADDR_STATUS, aux=waits + 1, mode=MODE_SET_TAG)
+        case.read32(pm.ADDR_CONFIG, pm.config_value(banks))
+        case.op(OP_FOREIGN, 0x0000, aux=waits)
+        case.read_ramp_entry(0, entry)
+    burst = [rng.getrandbits(64) for _ in range(4)]
+    for i, value in enumerate(burst):
+        for half in range(2):
+            mode = 0 if i == 0 and half == 0 else MODE_SEQ
+            case.write32(pm.ramp_address(1, 60 + i, half), (value >> (32 * half)) & 0xFFFFFFFF, mode=mode)
+            if i == 2 and half == 0:
+                case.op(OP_BUSY, aux=2)
+        case.ramps[1][60 + i] = value
+    for i in range(4):
+        for half in range(2):
+            mode = MODE_CHECK | (0 if i == 0 and half == 0 else MODE_SEQ)
+            case.read32(pm.ramp_address(1, 60 + i, half), (burst[i] >> (32 * half)) & 0xFFFFFFFF, mode=mode)
+    case.write32(pm.record_address(9, 1, 0), 0x13572468, mode=MODE_HSEL_LOW)
+    case.write32(pm.record_address(9, 1, 1), 0x24681357, mode=MODE_HSEL_LOW)
+    case.write32(pm.ADDR_CONFIG, 0x0, mode=MODE_HSEL_LOW)
+    case.read32(pm.record_address(9, 1, 0), mode=MODE_HSEL_LOW)
+    case.read_record_word(9, 1)
+    case.read32(pm.ADDR_STATUS, 0x1)
 
     # unmapped, misaligned and wrong size
     unmapped = [0x1000, 0x1FFC, 0x4008, 0x400C, 0x5000, 0x8000, 0xFFFC]
