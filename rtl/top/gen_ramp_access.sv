@@ -13,7 +13,7 @@ module gen_ramp_access #(
   input  logic [9:0]        acc_entry,
   input  logic [63:0]       lent_data,
   output logic              acc_take,
-  output logic              read_take,
+  output logic              acc_read,
   output logic [BANK_W-1:0] acc_bank,
   output logic [5:0]        acc_word,
   output logic              acc_done,
@@ -29,12 +29,12 @@ module gen_ramp_access #(
   // ---------------------------------------------------------------------------
   // Issue
   // ---------------------------------------------------------------------------
-  // acc_valid stays high until acc_done, so the busy flag keeps the access
-  // from being issued twice.
+  // acc_valid may stay high until acc_done, so the busy flag keeps an access
+  // from being taken twice.
   assign acc_bank = acc_entry[BANK_W-1:0];
   assign acc_word = acc_entry[BANK_W+5:BANK_W];
   assign acc_take = acc_valid & ~acc_busy & ~sram_block;
-  assign read_take = acc_take & ~acc_write;
+  assign acc_read = acc_take & ~acc_write;
 
   // ---------------------------------------------------------------------------
   // Completion
@@ -50,7 +50,7 @@ module gen_ramp_access #(
     end else begin
       acc_busy   <= acc_take | (acc_busy & ~acc_done);
       done_issue <= acc_take;
-      read_issue <= read_take;
+      read_issue <= acc_read;
       done_data  <= done_issue;
       read_data  <= read_issue;
       acc_done   <= done_data;

@@ -112,11 +112,12 @@ module gen_ramp_xbar #(
       .head_entry1     (head_entry1[k])
     );
 
-    assign req_bank[2*k]     = head_entry0[k][BANK_W-1:0];
-    assign req_bank[2*k+1]   = head_entry1[k][BANK_W-1:0];
-    assign req_word[2*k]     = head_entry0[k][KEEP_W-1:BANK_W];
-    assign req_word[2*k+1]   = head_entry1[k][KEEP_W-1:BANK_W];
+    assign req_bank[2*k]   = head_entry0[k][BANK_W-1:0];
+    assign req_bank[2*k+1] = head_entry1[k][BANK_W-1:0];
+    assign req_word[2*k]   = head_entry0[k][KEEP_W-1:BANK_W];
+    assign req_word[2*k+1] = head_entry1[k][KEEP_W-1:BANK_W];
 
+    // bus reads borrow the lane 0 select
     gen_ramp_return #(
       .BANK_W (BANK_W)
     ) u_return (
@@ -200,7 +201,7 @@ module gen_ramp_xbar #(
     .acc_entry  (acc_entry),
     .lent_data  (lent_data[0] | lent_data[1] | lent_data[2] | lent_data[3]),
     .acc_take   (acc_take),
-    .read_take  (acc_read),
+    .acc_read   (acc_read),
     .acc_bank   (acc_bank),
     .acc_word   (acc_word),
     .acc_done   (acc_done),
