@@ -1,0 +1,100 @@
+# ---------------------------------------------------------------------------
+# func.sdc
+# paint_gen constraints, functional mode
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name paint_clk  -period 7.407 [get_ports paint_clk]
+create_clock -name fabric_clk -period 10.0  [get_ports fabric_clk]
+
+set_clock_uncertainty -setup 0.223 [get_clocks paint_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks paint_clk]
+set_clock_uncertainty -setup 0.300 [get_clocks fabric_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks fabric_clk]
+
+# ---------------------------------------------------------------------------
+# Test controls
+# ---------------------------------------------------------------------------
+# Scan shift and the reset bypass are off in functional use. The flow leaves
+# both free (TOP_SCAN_FREE) so that repair also sees the shift paths.
+if {![info exists ::env(TOP_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# ---------------------------------------------------------------------------
+# Drivers and loads
+# ---------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports color_*]
+
+source /opt/signoff/sdc.tcl
+set paint_edge  [at_mean_arrival paint_clk]
+set fabric_edge [at_mean_arrival fabric_clk]
+
+# ---------------------------------------------------------------------------
+# paint_clk: span input
+# ---------------------------------------------------------------------------
+set span_inputs [get_ports {span_valid span_data[*]}]
+set_input_delay  {*}$paint_edge -max 3.0 $span_inputs
+set_input_delay  {*}$paint_edge -min 0.0 $span_inputs
+set_output_delay {*}$paint_edge -max 3.0 [get_ports span_ready]
+set_output_delay {*}$paint_edge -min 0.0 [get_ports span_ready]
+
+# ---------------------------------------------------------------------------
+# paint_clk: color output
+# ---------------------------------------------------------------------------
+set color_outputs [get_ports {color_valid color_mask[*] color_data[*]}]
+set_output_delay {*}$paint_edge -max 3.7 $color_outputs
+set_output_delay {*}$paint_edge -min 0.0 $color_outputs
+set_input_delay  {*}$paint_edge -max 3.7 [get_ports color_ready]
+set_input_delay  {*}$paint_edge -min 0.0 [get_ports color_ready]
+
+# ---------------------------------------------------------------------------
+# paint_clk: scan ports of the slices and the top's paint chains
+# ---------------------------------------------------------------------------
+# Chains 0 to 19 run on paint_clk, chain 20 on fabric_clk.
+set paint_scan_inputs  {scan_en scan_mode}
+set paint_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend paint_scan_inputs  "scan_in\[$chain\]"
+  lappend paint_scan_outputs "scan_out\[$chain\]"
+}
+set paint_scan_inputs  [get_ports $paint_scan_inputs]
+set paint_scan_outputs [get_ports $paint_scan_outputs]
+set_input_delay  {*}$paint_edge -max 3.704 $paint_scan_inputs
+set_input_delay  {*}$paint_edge -min 0.0   $paint_scan_inputs
+set_output_delay {*}$paint_edge -max 3.704 $paint_scan_outputs
+set_output_delay {*}$paint_edge -min 0.0   $paint_scan_outputs
+
+# ---------------------------------------------------------------------------
+# fabric_clk: AHB-Lite and its reset
+# ---------------------------------------------------------------------------
+# HRESETn is released synchronously by the system, so it is a timed input.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+                           ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay  {*}$fabric_edge -max 4.5 $ahb_inputs
+set_input_delay  {*}$fabric_edge -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric_edge -max 4.5 $ahb_outputs
+set_output_delay {*}$fabric_edge -min 0.0 $ahb_outputs
+set_input_delay  {*}$fabric_edge -max 5.0 [get_ports fabric_rst_n]
+set_input_delay  {*}$fabric_edge -min 0.0 [get_ports fabric_rst_n]
+
+# top fabric_clk scan chain
+set_input_delay  {*}$fabric_edge -max 5.0 [get_ports {scan_in[20]}]
+set_input_delay  {*}$fabric_edge -min 0.0 [get_ports {scan_in[20]}]
+set_output_delay {*}$fabric_edge -max 5.0 [get_ports {scan_out[20]}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[20]}]
+
+# ---------------------------------------------------------------------------
+# Asynchronous paint reset
+# ---------------------------------------------------------------------------
+# paint_rst_n reaches only its two-flop synchronizer (and the scan bypass), so
+# it is bounded by one paint_clk period instead of a port budget.
+set_max_delay 7.407 -ignore_clock_latency -from [get_ports paint_rst_n]
+# no hold check on an asynchronous input, its synchronizer takes any arrival
+set_false_path -hold -from [get_ports paint_rst_n]

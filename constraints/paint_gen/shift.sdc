@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# shift.sdc
+# paint_gen constraints, scan shift mode
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name paint_clk  -period 40.0 [get_ports paint_clk]
+create_clock -name fabric_clk -period 40.0 [get_ports fabric_clk]
+
+set_clock_uncertainty -setup 1.2   [get_clocks {paint_clk fabric_clk}]
+set_clock_uncertainty -hold  0.050 [get_clocks {paint_clk fabric_clk}]
+
+# ---------------------------------------------------------------------------
+# Test controls
+# ---------------------------------------------------------------------------
+# Shift holds scan_en and scan_mode high, which also bypasses the reset
+# synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Both resets are held inactive while the chains shift.
+set_case_analysis 1 [get_ports paint_rst_n]
+set_case_analysis 1 [get_ports fabric_rst_n]
+
+# ---------------------------------------------------------------------------
+# Drivers and loads
+# ---------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports color_*]
+
+source /opt/signoff/sdc.tcl
+set paint_edge  [at_mean_arrival paint_clk]
+set fabric_edge [at_mean_arrival fabric_clk]
+
+# ---------------------------------------------------------------------------
+# paint_clk ports
+# ---------------------------------------------------------------------------
+# Chains 0 to 19 run on paint_clk, chain 20 on fabric_clk.
+set paint_inputs  {span_valid span_data[*] color_ready scan_en scan_mode paint_rst_n}
+set paint_outputs {span_ready color_valid color_mask[*] color_data[*]}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend paint_inputs  "scan_in\[$chain\]"
+  lappend paint_outputs "scan_out\[$chain\]"
+}
+set_input_delay  {*}$paint_edge -max 10.0 [get_ports $paint_inputs]
+set_input_delay  {*}$paint_edge -min 0.0  [get_ports $paint_inputs]
+set_output_delay {*}$paint_edge -max 10.0 [get_ports $paint_outputs]
+set_output_delay {*}$paint_edge -min 0.0  [get_ports $paint_outputs]
+
+# ---------------------------------------------------------------------------
+# fabric_clk ports
+# ---------------------------------------------------------------------------
+set fabric_inputs  {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
+                    ahb_hprot[*] ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[20]}
+set fabric_outputs {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[20]}
+set_input_delay  {*}$fabric_edge -max 10.0 [get_ports $fabric_inputs]
+set_input_delay  {*}$fabric_edge -min 0.0  [get_ports $fabric_inputs]
+set_output_delay {*}$fabric_edge -max 10.0 [get_ports $fabric_outputs]
+set_output_delay {*}$fabric_edge -min 0.0  [get_ports $fabric_outputs]

@@ -1,0 +1,116 @@
+# ---------------------------------------------------------------------------
+# config.mk
+# Flow settings of the paint_gen top level
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = paint_gen
+export DESIGN_NICKNAME = paint_gen
+export PLATFORM        = ihp-sg13g2
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+KIT_DIR       = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# ---------------------------------------------------------------------------
+# Views of the macros
+# ---------------------------------------------------------------------------
+RAMP_SRAM   = RM_IHPSG13_1P_64x64_c2_bm_bist
+PAINT_SRAM  = RM_IHPSG13_1P_256x64_c2_bm_bist
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/paint_slice/views
+SRAM_VIEWS   = $(WORK_HOME)/views
+
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(RAMP_SRAM).lef \
+                         $(KIT_DIR)/lef/$(PAINT_SRAM).lef \
+                         $(SLICE_VIEWS)/paint_slice.lef
+export ADDITIONAL_GDS  = $(KIT_DIR)/gds/$(RAMP_SRAM).gds \
+                         $(KIT_DIR)/gds/$(PAINT_SRAM).gds \
+                         $(wildcard $(SLICE_VIEWS)/paint_slice.gds)
+
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/$(RAMP_SRAM)_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/$(PAINT_SRAM)_slow_1p08V_125C.lib \
+                        $(SLICE_VIEWS)/paint_slice_slow.lib
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/$(RAMP_SRAM)_fast_1p32V_m55C.lib \
+                        $(SRAM_VIEWS)/$(PAINT_SRAM)_fast_1p32V_m55C.lib \
+                        $(SLICE_VIEWS)/paint_slice_fast.lib
+export TYP_LIB_FILES  = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_VIEWS)/$(RAMP_SRAM)_typ_1p20V_25C.lib \
+                        $(SRAM_VIEWS)/$(PAINT_SRAM)_typ_1p20V_25C.lib \
+                        $(SLICE_VIEWS)/paint_slice_typ.lib
+export CORNERS        = slow fast
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# The file list is the one in the design description, slice sources included,
+# so that the black box gets its ports from the slice RTL.
+TOP_DESIGN_JSON ?= $(PROJECT_DIR)/designs/paint_gen.json
+VERILOG_FILES   ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN_JSON)))
+export VERILOG_FILES
+
+export SDC_FILE            = $(PROJECT_DIR)/constraints/paint_gen/func.sdc
+export TOP_SDC             = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_BLACKBOXES    = paint_slice
+export SYNTH_HIERARCHICAL  = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA            = 1
+export REMOVE_ABC_BUFFERS  = 1
+
+# Scan controls stay free in the flow, so shift paths get hold repair too.
+export TOP_SCAN_FREE = 1
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Channel widths in um. The die follows from them and the macro sizes.
+export TOP_MARGIN       = 20
+export TOP_SLICE_GAP    = 25
+export TOP_SIDE_CHANNEL = 260
+export TOP_PAIR_CHANNEL = 60
+export TOP_PAIR_GAP     = 5
+export TOP_BAND_MIN     = 150
+export TOP_RAMP_PAIRS   = 8
+export TOP_MACRO_HALO   = 2
+export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
+export TOP_SLICE_HALO   = 10
+
+TOP_OUTLINE := $(shell tclsh $(TOP_FLOW_DIR)/die_area.tcl \
+  $(SLICE_VIEWS)/paint_slice.lef $(KIT_DIR)/lef/$(RAMP_SRAM).lef $(KIT_DIR)/lef/$(PAINT_SRAM).lef)
+export DIE_AREA  = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+
+export MAKE_TRACKS         = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(TOP_FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export IO_PLACER_V         = Metal4
+export IO_PLACER_H         = Metal3
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY                = 0.55
+export GPL_ROUTABILITY_DRIVEN       = 1
+export GPL_TIMING_DRIVEN            = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.0
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_DISTANCE       = 100
+export CTS_CLUSTER_SIZE       = 8
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/congestion.tcl

@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# top.mk
+# Make targets of the paint_gen top level
+# ---------------------------------------------------------------------------
+
+FLOW_HOME   ?= /opt/orfs/flow
+TOP_WORK    ?= $(CURDIR)/build/paint_gen
+TOP_CORES   ?= 6
+TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/base
+TOP_REPORTS  = $(TOP_WORK)/reports/ihp-sg13g2/paint_gen/base
+TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
+
+TOP_SRAMS    = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
+                  $(TOP_WORK)/views/$(sram)_$(corner).lib))
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-check
+
+# ---------------------------------------------------------------------------
+# Run-time SRAM views
+# ---------------------------------------------------------------------------
+# The kit states the data outputs' max_capacitance in farads (6.4e-14) in a
+# library whose unit is the picofarad, which stops repair. The copy states it
+# in picofarads, the last load of the SRAM's own delay tables.
+$(TOP_WORK)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# ---------------------------------------------------------------------------
+# Flow stages
+# ---------------------------------------------------------------------------
+top-synth: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) synth
+
+top-floorplan: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) floorplan
+
+top-place: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) place
+
+top-cts: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) cts
+
+top-grt: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) grt
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+top-check: top-place
+	TOP_CHECK_DB=$(TOP_RESULTS)/3_place.odb TOP_CHECK_CONFIG=flow/top/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan_top.tcl
