@@ -148,9 +148,8 @@ module paint_gen_tb;
 
   assign ahb_hready = foreign_phase ? foreign_ready : ahb_hreadyout;
 
-  assign scan_en   = 1'b0;
-  assign scan_mode = 1'b0;
-  assign scan_in   = '0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
 
   // ===========================================================================
   // Run setup
@@ -271,8 +270,12 @@ module paint_gen_tb;
     $display("run %0s: %0d AHB operations, %0d span lines, %0d beat lines, paint_clk %0.3f ns",
              test_name, ahb_count, span_count, beat_count, paint_period);
 
+    // the reset is applied first through the scan-mode bypass, then through the synchronizer
     paint_rst_n  = 1'b0;
     fabric_rst_n <= 1'b0;
+    scan_mode    = 1'b1;
+    repeat (6) @(posedge paint_clk);
+    scan_mode    = 1'b0;
     repeat (12) @(posedge paint_clk);
     @(posedge fabric_clk);
     fabric_rst_n <= 1'b1;

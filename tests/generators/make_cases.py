@@ -1223,6 +1223,36 @@ def run_gradients(banks):
     for paint in paints:
         for row in range(3):
             plan.append((rng.randint(0, 60), 340 + 20 * row + rng.randint(0, 10), 256, paint))
+
+    # W of one LSB at pixel 200: u and v saturate both ways, then the pixels turn void
+    tiny = [[1.0 / 128, 0.0, -1.25], [0.0, 1.0 / 128, -3.125], [-1.0 / 64, 0.0, 200.5 / 64 + 2.0 ** -22]]
+    case.records[len(paints)] = pm.make_linear(tiny, (0.0, 0.0), (1.0, 0.5), pm.SPREAD_REFLECT,
+                                               ramp_of(case, 2), 1)
+    for row in (300, 400, 500):
+        plan.append((150, row, 100, len(paints)))
+    paints.append(len(paints))
+    case.records[len(paints)] = pm.make_radial(tiny, (0.0, 0.0), 0.1, (0.3, 0.0), 1.0, pm.SPREAD_PAD,
+                                               ramp_of(case, 1), 1)
+    for row in (300, 500):
+        plan.append((180, row, 40, len(paints)))
+    paints.append(len(paints))
+
+    # affine coordinates beyond the s7.16 range
+    wide = [[0.5, 0.0, -20.0], [0.0, -0.5, 100.0], [0.0, 0.0, 1.0]]
+    case.records[len(paints)] = pm.make_conical(wide, (0.0, 0.0), 0.3, 1.0, pm.SPREAD_REPEAT,
+                                                ramp_of(case, 3))
+    plan.append((0, 100, 640, len(paints)))
+    plan.append((0, 700, 640, len(paints)))
+    paints.append(len(paints))
+
+    # u equal to v: the angle table's last entry (mn/mx rounds up to one)
+    for sign in (1.0, -1.0):
+        start = sign * 4209700 / 65536.0
+        diagonal = [[sign * 2.0 ** -16, 0.0, start], [sign * 2.0 ** -16, 0.0, start], [0.0, 0.0, 1.0]]
+        record = pm.make_conical(diagonal, (0.0, 0.0), 0.05, 1.0, pm.SPREAD_PAD, ramp_of(case, 0))
+        case.records[len(paints)] = record
+        plan.append((0, 10, 512, len(paints)))
+        paints.append(len(paints))
     load_paints(case, plan)
     case.sync()
     for x, y, length, paint in plan:
