@@ -60,16 +60,16 @@ module gen_ramp_arbiter #(
   always_comb begin
     for (int i = 0; i < REQUESTS; i++) begin
       first[i] = pending[i];
-      for (int j = 0; j < i; j++) begin
-        if (pending[j] && req_bank[j] == req_bank[i]) begin
+      for (int j = 0; j < REQUESTS; j++) begin
+        if (j < i && pending[j] && req_bank[j] == req_bank[i]) begin
           first[i] = 1'b0;
         end
       end
     end
     for (int i = 0; i < REQUESTS; i++) begin
       hit[i] = pending[i];
-      for (int j = 0; j < i; j++) begin
-        if (first[j] && req_bank[j] == req_bank[i] && req_word[j] != req_word[i]) begin
+      for (int j = 0; j < REQUESTS; j++) begin
+        if (j < i && first[j] && req_bank[j] == req_bank[i] && req_word[j] != req_word[i]) begin
           hit[i] = 1'b0;
         end
       end
@@ -79,9 +79,8 @@ module gen_ramp_arbiter #(
   // access takes its bank ahead of the beat
   always_comb begin
     for (int i = 0; i < REQUESTS; i++) begin
-      acc_blocked[i] = acc_take & (acc_bank == req_bank[i]);
+      acc_blocked[i] = (acc_take & (acc_bank == req_bank[i])) | (acc_read & (i == 0));
     end
-    acc_blocked[0] = acc_blocked[0] | acc_read;
   end
 
   // ---------------------------------------------------------------------------

@@ -24,7 +24,8 @@ module gen_ramp_return #(
   logic                   lend_issue;
   logic                   lend_port;
   logic [1:0][BANKS-1:0]  select_port;
-  logic [1:0][63:0]       selected;
+  logic [63:0]            selected0;
+  logic [63:0]            selected1;
 
   // ---------------------------------------------------------------------------
   // Select pipeline
@@ -70,15 +71,19 @@ module gen_ramp_return #(
   // Return select
   // ---------------------------------------------------------------------------
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      selected[j] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        selected[j] = selected[j] | (bank_data[b] & {64{select_port[j][b]}});
+    selected0 = '0;
+    selected1 = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (select_port[0][b]) begin
+        selected0 = selected0 | bank_data[b];
+      end
+      if (select_port[1][b]) begin
+        selected1 = selected1 | bank_data[b];
       end
     end
   end
 
-  assign lent_data = selected[0] & {64{lend_port}};
+  assign lent_data = selected0 & {64{lend_port}};
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -87,10 +92,10 @@ module gen_ramp_return #(
   // entries over several cycles, and the credit keeps the previous beat safe.
   always_ff @(posedge paint_clk) begin
     if (load_port[0]) begin
-      rsp_data0 <= selected[0];
+      rsp_data0 <= selected0;
     end
     if (load_port[1]) begin
-      rsp_data1 <= selected[1];
+      rsp_data1 <= selected1;
     end
   end
 

@@ -66,6 +66,7 @@ module gen_ramp_xbar #(
   logic                          beat_capture;
   logic                          acc_take;
   logic                          acc_read;
+  logic [3:0]                    lend;
   logic [3:0][63:0]              lent_data;
   logic [BANK_W-1:0]             acc_bank;
   logic [5:0]                    acc_word;
@@ -76,6 +77,9 @@ module gen_ramp_xbar #(
   // ---------------------------------------------------------------------------
   // A slice request is taken in the cycle after an edge with front_enable high.
   assign beat_push = front_taken & |slice_req_valid;
+
+  // bus reads borrow the lane 0 select
+  assign lend = {3'b000, acc_read};
 
   gen_ramp_queue_ctrl #(
     .STORE_DEPTH (STORE_DEPTH)
@@ -117,7 +121,6 @@ module gen_ramp_xbar #(
     assign req_word[2*k]   = head_entry0[k][KEEP_W-1:BANK_W];
     assign req_word[2*k+1] = head_entry1[k][KEEP_W-1:BANK_W];
 
-    // bus reads borrow the lane 0 select
     gen_ramp_return #(
       .BANK_W (BANK_W)
     ) u_return (
@@ -125,7 +128,7 @@ module gen_ramp_xbar #(
       .rst_n       (rst_n),
       .served      (served[2*k+1:2*k]),
       .served_bank (req_bank[2*k+1:2*k]),
-      .lend        (k == 0 ? acc_read : 1'b0),
+      .lend        (lend[k]),
       .lend_bank   (acc_bank),
       .bank_data   (bank_data),
       .rsp_data0   (slice_rsp_data0[k]),
