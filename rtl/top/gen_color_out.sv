@@ -34,7 +34,7 @@ module gen_color_out (
   // enable two edges ahead), so it rises three entries before the FIFO is full.
   localparam int LANES_DEPTH = 64;
   localparam int LANES_W     = $clog2(LANES_DEPTH);
-  localparam int FIFO_DEPTH  = 6;
+  localparam int FIFO_DEPTH  = 5;
   localparam int FIFO_W      = 3;
   localparam int STOP_LEVEL  = FIFO_DEPTH - 3;
 

@@ -422,17 +422,21 @@ module gen_span_ctrl #(
   // Admission
   // ---------------------------------------------------------------------------
   // The first beat is dealt D cycles after the transfer, D = max(DEAL_*,
-  // beats still to be dealt), and with no wait at the crossbar transfers its
-  // color 56 - ADMIT_BUDGET + D cycles after the transfer. A span is committed
+  // beats still to be dealt), plus one when the front section has drained and
+  // its enable must be raised again. With no wait at the crossbar, its color
+  // transfers 56 - ADMIT_BUDGET + D cycles after the span. A span is committed
   // when X + q + (c - 1) + 1 + D <= ADMIT_BUDGET, q counting the beats in the
   // request queues beyond those of steady flow and c at most 4, the most a
   // beat can take. An idle generator takes any span, so that a budget that is
   // too small for a costly span never blocks the port. An open span_ready
-  // assumes a cost of 1 and allows for q to grow until the transfer.
+  // assumes a cost of 1 and allows for q to grow until the transfer. X is
+  // taken before this cycle's served beat, which keeps the sum off the path
+  // through the context compare.
   logic [1:0]          start_count_next;
   logic [QUEUE_W-1:0]  queue_wait;
   logic [QUEUE_W-1:0]  queue_wait_open;
   logic [UNDEAL_W-1:0] deal_base;
+  logic                front_wake;
   logic [UNDEAL_W-1:0] deal_delay;
   logic [UNDEAL_W-1:0] open_delay;
   logic [3:0]          first_cost;
@@ -445,8 +449,10 @@ module gen_span_ctrl #(
   assign queue_wait       = (queued_next > QUEUE_W'(QUEUE_STEADY)) ? queued_next - QUEUE_W'(QUEUE_STEADY) : '0;
   assign queue_wait_open  = (queued_next >= QUEUE_W'(QUEUE_STEADY)) ? queued_next + QUEUE_W'(1) - QUEUE_W'(QUEUE_STEADY) : '0;
   assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
-  assign deal_delay       = (undealt_next > deal_base) ? undealt_next : deal_base;
-  assign open_delay       = (undealt_next > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt_next : UNDEAL_W'(DEAL_OPEN_MISS);
+  assign front_wake       = (in_flight == '0) & ~deal_valid & (undealt_next == '0);
+  assign deal_delay       = ((undealt_next > deal_base) ? undealt_next : deal_base) + UNDEAL_W'(front_wake);
+  assign open_delay       = ((undealt_next > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt_next : UNDEAL_W'(DEAL_OPEN_MISS))
+                          + UNDEAL_W'(front_wake);
   assign first_cost       = (peek_cost > 4'd4) ? 4'd4 : peek_cost;
 
   assign room     = ~sram_block
@@ -454,9 +460,9 @@ module gen_span_ctrl #(
                   & (undealt_next <= UNDEAL_W'(AHEAD_LIMIT));
   assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & (owed == '0) & (queued == '0) & (undealt == '0);
   assign peek_ok  = idle_all
-                  | ((32'(excess_next) + 32'(queue_wait) + 32'(first_cost) + 32'(deal_delay)) <= ADMIT_BUDGET);
+                  | ((32'(excess) + 32'(queue_wait) + 32'(first_cost) + 32'(deal_delay)) <= ADMIT_BUDGET);
   assign open_ok  = idle_all
-                  | ((32'(excess_next) + 32'(queue_wait_open) + 32'd1 + 32'(open_delay)) <= ADMIT_BUDGET);
+                  | ((32'(excess) + 32'(queue_wait_open) + 32'd1 + 32'(open_delay)) <= ADMIT_BUDGET);
 
   assign peek_commit = peek_valid & ~span_ready & room
                      & ((engine == ENGINE_IDLE) | push) & ~commit_q

@@ -496,7 +496,7 @@ module paint_gen #(
   // Registered, since it crosses to the fabric domain.
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      paint_idle <= 1'b0;
+      paint_idle <= 1'b1;
     end else begin
       paint_idle <= ctrl_idle & out_idle & xbar_idle;
     end
