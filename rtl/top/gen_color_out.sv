@@ -31,11 +31,12 @@ module gen_color_out (
   // ---------------------------------------------------------------------------
   // LANES_DEPTH covers every beat between the deal and the color port. After
   // out_stop rises, up to three more beats arrive (the crossbar plans the back
-  // enable two edges ahead), so it rises three entries before the FIFO is full.
+  // enable two edges ahead), so it rises while three entries are still free.
   localparam int LANES_DEPTH = 64;
   localparam int LANES_W     = $clog2(LANES_DEPTH);
-  localparam int FIFO_DEPTH  = 5;
-  localparam int FIFO_W      = 3;
+  localparam int FIFO_DEPTH  = 4;
+  localparam int FIFO_W      = $clog2(FIFO_DEPTH + 1);
+  localparam int POINTER_W   = $clog2(FIFO_DEPTH);
   localparam int STOP_LEVEL  = FIFO_DEPTH - 3;
 
   // ---------------------------------------------------------------------------
@@ -94,19 +95,23 @@ module gen_color_out (
   // ---------------------------------------------------------------------------
   // Output FIFO and color register
   // ---------------------------------------------------------------------------
-  logic [259:0]      fifo_store [FIFO_DEPTH];
-  logic [FIFO_W-1:0] fifo_write;
-  logic [FIFO_W-1:0] fifo_read;
-  logic [FIFO_W-1:0] fifo_count;
-  logic              out_free;
-  logic              fifo_pop;
-  logic              bypass;
-  logic              fifo_push;
+  logic [259:0]         fifo_store [FIFO_DEPTH];
+  logic [POINTER_W-1:0] fifo_write;
+  logic [POINTER_W-1:0] fifo_read;
+  logic [FIFO_W-1:0]    fifo_count;
+  logic [FIFO_W-1:0]    fifo_count_next;
+  logic                 out_free;
+  logic                 fifo_pop;
+  logic                 bypass;
+  logic                 fifo_push;
 
   assign out_free  = ~color_valid | color_ready;
   assign fifo_pop  = out_free & (fifo_count != '0);
   assign bypass    = out_free & (fifo_count == '0) & take;
   assign fifo_push = take & ~bypass;
+
+  // out_stop is the registered copy of color_ready that reaches the enables
+  assign fifo_count_next = fifo_count + FIFO_W'(fifo_push) - FIFO_W'(fifo_pop);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,17 +122,16 @@ module gen_color_out (
       out_stop    <= 1'b0;
     end else begin
       if (fifo_push) begin
-        fifo_write <= (fifo_write == FIFO_W'(FIFO_DEPTH - 1)) ? '0 : fifo_write + FIFO_W'(1);
+        fifo_write <= (fifo_write == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : fifo_write + POINTER_W'(1);
       end
       if (fifo_pop) begin
-        fifo_read <= (fifo_read == FIFO_W'(FIFO_DEPTH - 1)) ? '0 : fifo_read + FIFO_W'(1);
+        fifo_read <= (fifo_read == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : fifo_read + POINTER_W'(1);
       end
-      fifo_count <= fifo_count + FIFO_W'(fifo_push) - FIFO_W'(fifo_pop);
+      fifo_count <= fifo_count_next;
       if (out_free) begin
         color_valid <= fifo_pop | bypass;
       end
-      // from registers only, ignoring this cycle's pop
-      out_stop <= (32'(fifo_count) + 32'(take)) >= STOP_LEVEL;
+      out_stop <= (32'(fifo_count_next) >= STOP_LEVEL);
 
       // lock step of the slices, and the FIFO never overflows
       if (back_enable_d) begin
