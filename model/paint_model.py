@@ -430,11 +430,13 @@ def beat_cycles(entries, banks=16):
     return max([1] + [len(w) for w in words.values()])
 
 
-def span_beat_cycles(span, records, ramps, banks=16):
+def span_beat_cycles(span, records, ramps, banks=16, masked="bound"):
     """Worst crossbar cycles over the beats of a span.
 
-    Lanes past the span's end are counted with the entries they would compute and with the
-    void entries, so the result bounds any treatment of masked lanes.
+    With masked = "bound", lanes past the span's end are counted with the entries they would
+    compute and with the void entries, so the result bounds any treatment of masked lanes.
+    With "computed" they ask for the entries of the pixel they step to, with "void" for the
+    void entries, and with "none" for nothing.
     """
     record = records[span["paint"]]
     ramp = record.ramp(banks)
@@ -444,9 +446,12 @@ def span_beat_cycles(span, records, ramps, banks=16):
         entries = set()
         for lane in range(4):
             n = 4 * j + lane
-            detail = pixel(record, ramps, span["x"] + n, span["y"], banks)
-            entries.update((detail["entry0"], detail["entry1"]))
-            if n >= length:
+            if n >= length and masked == "none":
+                continue
+            if n < length or masked in ("bound", "computed"):
+                detail = pixel(record, ramps, span["x"] + n, span["y"], banks)
+                entries.update((detail["entry0"], detail["entry1"]))
+            if n >= length and masked in ("bound", "void"):
                 entries.update(((ramp << 8) | 0, (ramp << 8) | 1))
         worst = max(worst, beat_cycles(entries, banks))
     return worst

@@ -192,7 +192,8 @@ module paint_gen_tb;
   task automatic load_case();
     string dir;
     string names[4];
-    dir = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
+    dir = {dir, "/", test_name, "/"};
     names = '{"run.hex", "ahb.hex", "spans.hex", "beats.hex"};
     foreach (names[i]) begin
       if (!file_exists({dir, names[i]})) begin

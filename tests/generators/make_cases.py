@@ -28,6 +28,9 @@ import paint_model as pm  # noqa: E402
 
 GENERATOR = "tests/generators/make_cases.py"
 
+# how beat costs count the lanes past a span's end (see paint_model.span_beat_cycles)
+MASKED_LANES = "bound"
+
 # ---------------------------------------------------------------------------
 # File formats
 # ---------------------------------------------------------------------------
@@ -436,7 +439,7 @@ def assign_costs(case, uses, versions=None):
         for records in sets:
             for x, y, length in spans:
                 span = {"x": x, "y": y, "length": length, "paint": paint}
-                worst = max(worst, pm.span_beat_cycles(span, records, case.ramps, case.banks))
+                worst = max(worst, pm.span_beat_cycles(span, records, case.ramps, case.banks, MASKED_LANES))
         for records in sets:
             pm.set_cost(records[paint], worst)
 
@@ -451,21 +454,34 @@ def ramp_of(case, ramp):
 
 
 def run_workload(banks):
-    """Sustained mixed-gradient workload: seeded shapes of 8 to 64 spans, 8 to 256 pixels."""
+    """Sustained mixed-gradient workload: seeded shapes of 8 to 64 spans, 8 to 256 pixels.
+
+    Each shape's paint is loaded once for every beat cost that its spans need, and each span
+    names the record with its own worst cost, as software keeps steep regions apart.
+    """
     case = Case("workload", banks, 4242)
     rng = case.rng
     ramp_total = case.ramp_count()
     for ramp in range(ramp_total):
         case.ramps[ramp] = smooth_ramp(rng)
 
+    # the mix holds in every prefix of the shape list: weighted round robin over the sweeps
+    weights = {pm.SWEEP_LINEAR: 40, pm.SWEEP_RADIAL: 35, pm.SWEEP_CONICAL: 25}
+    credit = {sweep: 0 for sweep in weights}
+    spreads = [pm.SPREAD_PAD, pm.SPREAD_REPEAT, pm.SPREAD_REFLECT]
+    rng.shuffle(spreads)
+
     shapes = []
     pixels = 0
     while pixels < 40000:
-        sweep = rng.choices([pm.SWEEP_LINEAR, pm.SWEEP_RADIAL, pm.SWEEP_CONICAL], [40, 35, 25])[0]
-        projective = 1 if rng.random() < 0.10 else 0
-        spread = rng.choice([pm.SPREAD_PAD, pm.SPREAD_REPEAT, pm.SPREAD_REFLECT])
+        for kind in weights:
+            credit[kind] += weights[kind]
+        sweep = max(weights, key=lambda kind: credit[kind])
+        credit[sweep] -= 100
+        projective = 1 if len(shapes) % 10 == 4 else 0
+        spread = spreads[len(shapes) % 3]
         ramp = rng.randrange(ramp_total)
-        crossing = math.exp(rng.uniform(math.log(32), math.log(1024)))
+        crossing = rng.uniform(32, 1024)
         lines = rng.randint(8, 64)
         y0 = rng.randint(0, 4095 - lines)
         cx = rng.randint(300, 3800)
@@ -475,20 +491,30 @@ def run_workload(banks):
             x = min(max(0, cx - length // 2 + rng.randint(-24, 24)), 4096 - length)
             spans.append((x, y0 + line, length))
             pixels += length
-        paint = len(shapes)
         centre = (cx + rng.uniform(-40, 40), y0 + lines / 2.0 + rng.uniform(-8, 8))
-        case.records[paint] = random_paint(rng, sweep, spread, ramp, centre, crossing, projective)
-        shapes.append((paint, spans))
-    assign_costs(case, dict(shapes))
+        shapes.append((random_paint(rng, sweep, spread, ramp, centre, crossing, projective), spans))
+
+    plan = []
+    used = 0
+    for record, spans in shapes:
+        paints = {}
+        for x, y, length in spans:
+            span = {"x": x, "y": y, "length": length, "paint": 0}
+            cost = pm.span_beat_cycles(span, [record], case.ramps, case.banks, MASKED_LANES)
+            if cost not in paints:
+                paints[cost] = used
+                case.records[used] = record.copy()
+                pm.set_cost(case.records[used], cost)
+                used += 1
+            plan.append((x, y, length, paints[cost]))
 
     for ramp in range(ramp_total):
         case.load_ramp(ramp, case.ramps[ramp])
-    for paint, _ in shapes:
+    for paint in range(used):
         case.load_record(paint, case.records[paint])
     case.sync()
-    for paint, spans in shapes:
-        for x, y, length in spans:
-            case.span(x, y, length, paint)
+    for x, y, length, paint in plan:
+        case.span(x, y, length, paint)
     case.finish_phase()
     case.params[PARAM_FLAGS] = FLAG_WORKLOAD
     case.params[PARAM_IDLE_CYCLES] = 3000
@@ -1281,8 +1307,12 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Write the testbench case files")
     parser.add_argument("--banks", type=int, choices=[8, 16], default=16)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--masked-lanes", choices=["bound", "computed", "void", "none"], default="bound",
+                        help="what lanes past a span's end ask of the crossbar, for beat costs")
     parser.add_argument("runs", nargs="*", choices=sorted(RUNS) + [[]], default=[])
     args = parser.parse_args(argv)
+    global MASKED_LANES
+    MASKED_LANES = args.masked_lanes
     for name in args.runs or sorted(RUNS):
         case = RUNS[name](args.banks)
         ahb, spans, beats, pixels = case.write(args.out)
