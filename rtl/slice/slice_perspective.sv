@@ -106,6 +106,7 @@ module slice_perspective
   logic               projective_2;
   logic               void_2;
   logic [5:0]         shift_2;
+  logic [31:0]        fit_mask_2;
   logic [23:0]        u_affine_2;
   logic [23:0]        v_affine_2;
   logic signed [28:0] u_part_2 [4];
@@ -135,6 +136,9 @@ module slice_perspective
     projective_2 <= projective_r;
     void_2       <= void_r;
     shift_2      <= recip_p;
+    for (int i = 0; i < 32; i++) begin
+      fit_mask_2[i] <= (6'(i) >= recip_p);
+    end
     u_affine_2   <= saturate(56'($signed(u_r)));
     v_affine_2   <= saturate(56'($signed(v_r)));
     for (int i = 0; i < 4; i++) begin
@@ -144,8 +148,12 @@ module slice_perspective
   end
 
   // ---------------------------------------------------------------------------
-  // Product sum
+  // Sum, shift and saturate
   // ---------------------------------------------------------------------------
+  // The product fits s7.16 after the shift when its bits from 23 + p upward
+  // are all equal. That test uses a thermometer mask of p formed a stage
+  // early, so it runs beside the shifter instead of after it. Affine pixels
+  // pass the product stages unused and take their saturated U >> 8 here.
   logic signed [55:0] u_product;
   logic signed [55:0] v_product;
 
@@ -158,66 +166,36 @@ module slice_perspective
                    + (56'(v_part_2[1]) <<< 12)
                    + 56'(v_part_2[0]);
 
-  logic               valid_3;
-  logic               ctx_3;
-  logic               projective_3;
-  logic               void_3;
-  logic [5:0]         shift_3;
-  logic [23:0]        u_affine_3;
-  logic [23:0]        v_affine_3;
-  logic signed [55:0] u_3;
-  logic signed [55:0] v_3;
+  logic [23:0] u_shifted;
+  logic [23:0] v_shifted;
+  logic        u_fits;
+  logic        v_fits;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_3 <= 1'b0;
-    end else begin
-      valid_3 <= valid_2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ctx_3        <= ctx_2;
-    projective_3 <= projective_2;
-    void_3       <= void_2;
-    shift_3      <= shift_2;
-    u_affine_3   <= u_affine_2;
-    v_affine_3   <= v_affine_2;
-    u_3          <= u_product;
-    v_3          <= v_product;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Shift and saturate
-  // ---------------------------------------------------------------------------
-  // Affine pixels pass through the product stages unused and take their
-  // saturated U >> 8 here, so every pixel leaves with the same latency.
-  logic signed [55:0] u_shifted;
-  logic signed [55:0] v_shifted;
-
-  assign u_shifted = u_3 >>> shift_3;
-  assign v_shifted = v_3 >>> shift_3;
+  assign u_shifted = 24'(u_product >>> shift_2);
+  assign v_shifted = 24'(v_product >>> shift_2);
+  assign u_fits    = ~|((u_product[54:23] ^ u_product[55:24]) & fit_mask_2);
+  assign v_fits    = ~|((v_product[54:23] ^ v_product[55:24]) & fit_mask_2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_3;
+      out_valid <= valid_2;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_ctx  <= ctx_3;
-    out_void <= void_3;
-    if (void_3) begin
+    out_ctx  <= ctx_2;
+    out_void <= void_2;
+    if (void_2) begin
       out_u <= '0;
       out_v <= '0;
-    end else if (projective_3) begin
-      out_u <= saturate(u_shifted);
-      out_v <= saturate(v_shifted);
+    end else if (!projective_2) begin
+      out_u <= u_affine_2;
+      out_v <= v_affine_2;
     end else begin
-      out_u <= u_affine_3;
-      out_v <= v_affine_3;
+      out_u <= u_fits ? u_shifted : (u_product[55] ? 24'h80_0000 : 24'h7f_ffff);
+      out_v <= v_fits ? v_shifted : (v_product[55] ? 24'h80_0000 : 24'h7f_ffff);
     end
   end
 
