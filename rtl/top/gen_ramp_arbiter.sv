@@ -116,10 +116,14 @@ module gen_ramp_arbiter #(
       end else begin
         done_mask <= done_mask | served;
       end
-      issued        <= pop;
-      issued_lanes  <= head_valid;
-      landing       <= issued;
-      landing_lanes <= issued_lanes;
+      issued  <= pop;
+      landing <= issued;
+      if (pop) begin
+        issued_lanes <= head_valid;
+      end
+      if (issued) begin
+        landing_lanes <= issued_lanes;
+      end
       if (landing) begin
         rsp_full        <= 1'b1;
         slice_rsp_valid <= landing_lanes;
