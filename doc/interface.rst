@@ -215,7 +215,7 @@ Bits     Field           Meaning when 1
 
 Bits 0 and 1 come from the paint domain through a two-flop synchronizer, so
 they show a change in the paint domain 2 to 3 fabric_clk cycles late. Bit 0
-reads 0 while the paint domain is in reset. Bit 2 is cleared by fabric_rst_n.
+reads 1 while the paint domain is in reset. Bit 2 is cleared by fabric_rst_n.
 
 ========================
 5 AHB-Lite Transfers
