@@ -109,6 +109,7 @@ module gen_lane_start #(
   logic [12:0]      x2;
   logic [12:0]      y2;
   logic [SUM_W-1:0] a_ext;
+  logic [SUM_W-1:0] b_ext;
   logic [SUM_W-1:0] c_ext;
 
   always_comb begin
@@ -130,25 +131,86 @@ module gen_lane_start #(
   assign x2    = {span_x, 1'b1};
   assign y2    = {span_y, 1'b1};
   assign a_ext = SUM_W'(signed'(row_a));
+  assign b_ext = SUM_W'(signed'(row_b));
   assign c_ext = SUM_W'(signed'(row_c));
 
-  logic [SUM_W-1:0]      a_low;
-  logic [SUM_W-1:0]      a_high;
-  logic [SUM_W-1:0]      b_low;
-  logic [SUM_W-1:0]      b_high;
-  logic [3:0][SUM_W-1:0] offset;
+  // Stage 1 reduces the 13 partial product rows of a*X2, the 13 of b*Y2 and
+  // the row 2c to a sum and a carry vector (seven 3:2 levels, no carry
+  // propagation). The lane offsets 2a, 4a and 6a are added in stage 2.
+  function automatic logic [SUM_W-1:0] csa_sum(
+    input logic [SUM_W-1:0] x,
+    input logic [SUM_W-1:0] y,
+    input logic [SUM_W-1:0] z
+  );
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [SUM_W-1:0] csa_carry(
+    input logic [SUM_W-1:0] x,
+    input logic [SUM_W-1:0] y,
+    input logic [SUM_W-1:0] z
+  );
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  logic [26:0][SUM_W-1:0] rows0;
+  logic [17:0][SUM_W-1:0] rows1;
+  logic [11:0][SUM_W-1:0] rows2;
+  logic [7:0][SUM_W-1:0]  rows3;
+  logic [5:0][SUM_W-1:0]  rows4;
+  logic [3:0][SUM_W-1:0]  rows5;
+  logic [2:0][SUM_W-1:0]  rows6;
+
+  for (genvar i = 0; i < 13; i++) begin : g_partial
+    assign rows0[i]      = x2[i] ? (a_ext << i) : '0;
+    assign rows0[13 + i] = y2[i] ? (b_ext << i) : '0;
+  end
+  assign rows0[26] = c_ext << 1;
+
+  for (genvar g = 0; g < 9; g++) begin : g_level1
+    assign rows1[2*g]     = csa_sum(rows0[3*g], rows0[3*g+1], rows0[3*g+2]);
+    assign rows1[2*g + 1] = csa_carry(rows0[3*g], rows0[3*g+1], rows0[3*g+2]);
+  end
+
+  for (genvar g = 0; g < 6; g++) begin : g_level2
+    assign rows2[2*g]     = csa_sum(rows1[3*g], rows1[3*g+1], rows1[3*g+2]);
+    assign rows2[2*g + 1] = csa_carry(rows1[3*g], rows1[3*g+1], rows1[3*g+2]);
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_level3
+    assign rows3[2*g]     = csa_sum(rows2[3*g], rows2[3*g+1], rows2[3*g+2]);
+    assign rows3[2*g + 1] = csa_carry(rows2[3*g], rows2[3*g+1], rows2[3*g+2]);
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_level4
+    assign rows4[2*g]     = csa_sum(rows3[3*g], rows3[3*g+1], rows3[3*g+2]);
+    assign rows4[2*g + 1] = csa_carry(rows3[3*g], rows3[3*g+1], rows3[3*g+2]);
+  end
+  assign rows4[4] = rows3[6];
+  assign rows4[5] = rows3[7];
+
+  for (genvar g = 0; g < 2; g++) begin : g_level5
+    assign rows5[2*g]     = csa_sum(rows4[3*g], rows4[3*g+1], rows4[3*g+2]);
+    assign rows5[2*g + 1] = csa_carry(rows4[3*g], rows4[3*g+1], rows4[3*g+2]);
+  end
+
+  assign rows6[0] = csa_sum(rows5[0], rows5[1], rows5[2]);
+  assign rows6[1] = csa_carry(rows5[0], rows5[1], rows5[2]);
+  assign rows6[2] = rows5[3];
+
+  logic [SUM_W-1:0]      row_sum;
+  logic [SUM_W-1:0]      row_carry;
+  logic [3:1][SUM_W-1:0] offset;
   logic                  stage1_u;
   logic                  stage1_w;
 
   always_ff @(posedge paint_clk) begin
     if (row_u || row_w || row_v) begin
-      a_low  <= SUM_W'(signed'(row_a) * signed'({1'b0, x2[6:0]}));
-      a_high <= SUM_W'(signed'(row_a) * signed'({1'b0, x2[12:7]})) << 7;
-      b_low  <= SUM_W'(signed'(row_b) * signed'({1'b0, y2[6:0]}));
-      b_high <= SUM_W'(signed'(row_b) * signed'({1'b0, y2[12:7]})) << 7;
-      for (int k = 0; k < 4; k++) begin
-        offset[k] <= (c_ext << 1) + SUM_W'(a_ext * SUM_W'(2 * k));
-      end
+      row_sum   <= csa_sum(rows6[0], rows6[1], rows6[2]);
+      row_carry <= csa_carry(rows6[0], rows6[1], rows6[2]);
+      offset[1] <= a_ext << 1;
+      offset[2] <= a_ext << 2;
+      offset[3] <= (a_ext << 1) + (a_ext << 2);
     end
   end
 
@@ -165,35 +227,19 @@ module gen_lane_start #(
   // ---------------------------------------------------------------------------
   // Row sums, stage 2
   // ---------------------------------------------------------------------------
-  // The four partial products are reduced once in carry-save form and shared
-  // by the four lanes, each of which adds its offset and resolves the carry.
-  function automatic logic [2*SUM_W-1:0] carry_save(
-    input logic [SUM_W-1:0] x,
-    input logic [SUM_W-1:0] y,
-    input logic [SUM_W-1:0] z
-  );
-    logic [SUM_W-1:0] sum;
-    logic [SUM_W-1:0] carry;
-    sum   = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
-    return {carry, sum};
-  endfunction
-
-  logic [2*SUM_W-1:0]    level1;
-  logic [2*SUM_W-1:0]    level2;
+  // Lane 0 resolves the carry, lanes 1 to 3 first add their offset k*2a in
+  // one 3:2 level.
+  logic [3:0][SUM_W-1:0] total;
   logic [3:0][39:0]      lane_sum;
 
-  assign level1 = carry_save(a_high, a_low, b_high);
-  assign level2 = carry_save(level1[SUM_W-1:0], level1[2*SUM_W-1:SUM_W], b_low);
+  assign total[0] = row_sum + row_carry;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [2*SUM_W-1:0] level3;
-      logic [SUM_W-1:0]   total;
-      level3      = carry_save(level2[SUM_W-1:0], level2[2*SUM_W-1:SUM_W], offset[k]);
-      total       = level3[SUM_W-1:0] + level3[2*SUM_W-1:SUM_W];
-      lane_sum[k] = 40'(total >> 1);
-    end
+  for (genvar k = 1; k < 4; k++) begin : g_lane
+    assign total[k] = csa_sum(row_sum, row_carry, offset[k]) + csa_carry(row_sum, row_carry, offset[k]);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_start
+    assign lane_sum[k] = total[k][SUM_W-1:1];
   end
 
   logic [3:0][39:0] lane_u;
