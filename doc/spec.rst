@@ -565,7 +565,8 @@ beat. The quantities of the rule are the following:
   steady flow;
 - D, the number of cycles from the span's transfer to its first deal: 4 when
   its paint is cached, 7 when its record must be read, or the number of beats
-  still to be dealt ahead of it if that is larger;
+  still to be dealt ahead of it if that is larger, and one more when the front
+  sections have drained and must wake up;
 - T, the number of cycles from the first deal to the color transfer without
   wait, which is 40 in the plan's budget (section 8.4);
 - ADMIT_BUDGET = 56 - T, which is 16 in the plan's budget.
@@ -869,8 +870,8 @@ South  1308 x 150  196,200     113,800             107,000       6,800
 =====  ==========  ==========  ==================  ============  ===========
 
 The north band holds the lane start multipliers, the transform path, the
-AHB-Lite slave and the crossing. The south band holds the output FIFO of at
-least 5 beats and the color collector.
+AHB-Lite slave and the crossing. The south band holds the color collector and
+the output FIFO. Its estimate assumes a FIFO of 5 beats, and the RTL has 4.
 
 =================================
 16 Clocking and Power
