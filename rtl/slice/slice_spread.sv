@@ -35,6 +35,7 @@ module slice_spread (
       SPREAD_REFLECT: begin
         position = in_t[16] ? ~in_t[15:0] : in_t[15:0];
       end
+      // pad, and mode 3 taken as pad
       default: begin
         if (in_t[31]) begin
           position = 16'h0000;
