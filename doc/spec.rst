@@ -641,6 +641,8 @@ Sweep mix                          40% linear, 35% radial, 25% conical
 Projective transform               10% of the shapes
 Spread modes                       equal shares of pad, repeat and reflect
 Gradient length                    crosses its ramp in 32 to 1024 pixels
+Beat cost                          each span names a copy of its shape's
+                                   paint that declares the span's own cost
 AHB traffic                        none
 Pixels                             at least 40,000
 =================================  ===========================================
