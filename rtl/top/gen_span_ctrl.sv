@@ -393,6 +393,8 @@ module gen_span_ctrl #(
   logic                front_taken;
   logic [3:0]          served_cost;
   logic [14:0]         peek_excess;
+  logic [14:0]         book_excess;
+  logic                commit_q2;
 
   assign served_cost  = ctx_cost[served_ctx];
   assign peek_excess  = 15'(peek_beats) * 15'(peek_cost - 4'd1);
@@ -407,13 +409,21 @@ module gen_span_ctrl #(
       excess      <= '0;
       queued      <= '0;
       front_taken <= 1'b0;
+      commit_q2   <= 1'b0;
     end else begin
       undealt     <= undealt_next + (commit_q ? UNDEAL_W'(peek_beats) : '0);
       owed        <= owed + (commit_q ? OWED_W'(peek_beats) : '0) - OWED_W'(beat_served);
-      excess      <= excess_next + (commit_q ? EXCESS_W'(peek_excess) : '0);
+      excess      <= excess_next + (commit_q2 ? EXCESS_W'(book_excess) : '0);
+      commit_q2   <= commit_q;
       queued      <= queued_next;
       front_taken <= front_enable;
     end
+  end
+
+  // The excess is booked one cycle later still, from a register, to keep the
+  // cost table read and the product off one path. No commit can follow before.
+  always_ff @(posedge paint_clk) begin
+    book_excess <= peek_excess;
   end
 
   assign beats_owed = (owed != '0);
@@ -428,13 +438,15 @@ module gen_span_ctrl #(
   // when X + q + (c - 1) + 1 + D <= ADMIT_BUDGET, q counting the beats in the
   // request queues beyond those of steady flow and c at most 4, the most a
   // beat can take. An idle generator takes any span, so that a budget that is
-  // too small for a costly span never blocks the port. An open span_ready
-  // assumes a cost of 1 and allows for q to grow until the transfer. X is
-  // taken before this cycle's served beat, which keeps the sum off the path
-  // through the context compare.
+  // too small for a costly span never blocks the port.
+  //
+  // The sum is registered (peek_ok_q) and used one cycle later, to keep the
+  // cost table read and the sum off the commit path, so each term is taken
+  // for the state one edge ahead: X before this cycle's served beat, q one
+  // higher, and the front counted as drained when at most one beat is left in
+  // flight. An open span_ready assumes a cost of 1.
   logic [1:0]          start_count_next;
   logic [QUEUE_W-1:0]  queue_wait;
-  logic [QUEUE_W-1:0]  queue_wait_open;
   logic [UNDEAL_W-1:0] deal_base;
   logic                front_wake;
   logic [UNDEAL_W-1:0] deal_delay;
@@ -443,13 +455,14 @@ module gen_span_ctrl #(
   logic                room;
   logic                idle_all;
   logic                peek_ok;
+  logic                peek_ok_q;
+  logic                peek_held;
   logic                open_ok;
 
   assign start_count_next = start_count + 2'(push) - 2'(start_pop);
-  assign queue_wait       = (queued_next > QUEUE_W'(QUEUE_STEADY)) ? queued_next - QUEUE_W'(QUEUE_STEADY) : '0;
-  assign queue_wait_open  = (queued_next >= QUEUE_W'(QUEUE_STEADY)) ? queued_next + QUEUE_W'(1) - QUEUE_W'(QUEUE_STEADY) : '0;
+  assign queue_wait       = (queued_next >= QUEUE_W'(QUEUE_STEADY)) ? queued_next + QUEUE_W'(1) - QUEUE_W'(QUEUE_STEADY) : '0;
   assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
-  assign front_wake       = (in_flight == '0) & ~deal_valid & (undealt_next == '0);
+  assign front_wake       = (in_flight_next <= FLIGHT_W'(1)) & (undealt_next == '0);
   assign deal_delay       = ((undealt_next > deal_base) ? undealt_next : deal_base) + UNDEAL_W'(front_wake);
   assign open_delay       = ((undealt_next > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt_next : UNDEAL_W'(DEAL_OPEN_MISS))
                           + UNDEAL_W'(front_wake);
@@ -458,15 +471,26 @@ module gen_span_ctrl #(
   assign room     = ~sram_block
                   & (start_count_next <= 2'd1)
                   & (undealt_next <= UNDEAL_W'(AHEAD_LIMIT));
-  assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & (owed == '0) & (queued == '0) & (undealt == '0);
+  assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & ~commit_q2
+                  & (owed == '0) & (queued == '0) & (undealt == '0);
   assign peek_ok  = idle_all
                   | ((32'(excess) + 32'(queue_wait) + 32'(first_cost) + 32'(deal_delay)) <= ADMIT_BUDGET);
   assign open_ok  = idle_all
-                  | ((32'(excess) + 32'(queue_wait_open) + 32'd1 + 32'(open_delay)) <= ADMIT_BUDGET);
+                  | ((32'(excess) + 32'(queue_wait) + 32'd1 + 32'(open_delay)) <= ADMIT_BUDGET);
 
-  assign peek_commit = peek_valid & ~span_ready & room
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peek_ok_q <= 1'b0;
+      peek_held <= 1'b0;
+    end else begin
+      peek_ok_q <= peek_ok;
+      peek_held <= peek_valid;
+    end
+  end
+
+  assign peek_commit = peek_valid & peek_held & peek_ok_q & ~span_ready & room
                      & ((engine == ENGINE_IDLE) | push) & ~commit_q
-                     & peek_ok & (peek_hit | any_free);
+                     & (peek_hit | any_free);
   assign open_next   = room & ((engine == ENGINE_IDLE) | push) & ~commit & ~commit_q
                      & open_ok & any_free;
 
