@@ -137,7 +137,9 @@ module gen_color_out (
       if (back_enable_d) begin
         assert (pix_valid == {4{pix_valid[0]}});
       end
-      assert (!(fifo_push && (fifo_count == FIFO_W'(FIFO_DEPTH))));
+      if (fifo_push) begin
+        assert (fifo_count != FIFO_W'(FIFO_DEPTH));
+      end
     end
   end
 
