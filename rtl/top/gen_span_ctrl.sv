@@ -431,20 +431,18 @@ module gen_span_ctrl #(
   // ---------------------------------------------------------------------------
   // Admission
   // ---------------------------------------------------------------------------
-  // The first beat is dealt D cycles after the transfer, D = max(DEAL_*,
-  // beats still to be dealt), plus one when the front section has drained and
-  // its enable must be raised again. With no wait at the crossbar, its color
-  // transfers 56 - ADMIT_BUDGET + D cycles after the span. A span is committed
-  // when X + q + (c - 1) + 1 + D <= ADMIT_BUDGET, q counting the beats in the
-  // request queues beyond those of steady flow and c at most 4, the most a
-  // beat can take. An idle generator takes any span, so that a budget that is
-  // too small for a costly span never blocks the port.
+  // The first beat is dealt D cycles after the transfer: D = max(DEAL_*,
+  // beats still to be dealt), plus one when the front section has drained.
+  // With no wait at the crossbar its color leaves 56 - ADMIT_BUDGET + D
+  // cycles after the transfer, so a span is committed while
+  // X + q + (c - 1) + 1 + D <= ADMIT_BUDGET. q counts the queued beats beyond
+  // the two of steady flow, and c is capped at 4, the most a beat can take.
+  // An idle generator takes any span, so that the port never locks up.
   //
-  // The sum is registered (peek_ok_q) and used one cycle later, to keep the
-  // cost table read and the sum off the commit path, so each term is taken
-  // for the state one edge ahead: X before this cycle's served beat, q one
-  // higher, and the front counted as drained when at most one beat is left in
-  // flight. An open span_ready assumes a cost of 1.
+  // The sum is registered and used a cycle later, so each term is taken for
+  // the state one edge ahead: X before this cycle's served beat, q plus one,
+  // and the front counted as drained with one beat left in flight. An open
+  // span_ready assumes a cost of 1.
   logic [1:0]          start_count_next;
   logic [QUEUE_W-1:0]  queue_wait;
   logic [UNDEAL_W-1:0] deal_base;
