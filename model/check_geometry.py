@@ -3,19 +3,6 @@
 # check_geometry.py
 # Model sweep parameter against floating-point geometry
 # ---------------------------------------------------------------------------
-"""Compare the model's sweep parameter t with floating-point gradient geometry.
-
-For every case a grid of pixels is mapped through the record's own (quantized) matrix in
-floating point, and t is solved from the gradient's geometry: the larger root with a
-non-negative radius for two-point radial gradients, c/(2b) when a = 0, the angle in turns
-for conical sweeps and the projection for linear ones. A pixel passes when
-
-    |t_model - t_float| <= 2^-10 + 2^-12 |t_float| + 4 * (local spread of t over 2^-14)
-
-The last term excuses pixels where t is ill-conditioned (near a focal point or the conical
-seam). The void flag must agree wherever the geometry is not within 2^-12 of its boundary.
-Exit status 1 on any failure. --break NAME spoils one case on purpose and must fail.
-"""
 
 import argparse
 import math
@@ -25,6 +12,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import paint_model as pm  # noqa: E402
 
+# A pixel passes when |t_model - t_float| <= ABS_TOL + REL_TOL |t_float| + 4 (spread of t over DELTA).
+# The last term excuses pixels where t is ill-conditioned, near a focal point or the conical seam.
+# Void flags must agree wherever the geometry is not within VOID_MARGIN of its boundary.
 ABS_TOL = 2.0 ** -10
 REL_TOL = 2.0 ** -12
 DELTA = 2.0 ** -14

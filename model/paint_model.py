@@ -3,18 +3,6 @@
 # paint_model.py
 # Bit-exact reference model of the paint generator
 # ---------------------------------------------------------------------------
-"""Bit-exact reference model of the paint generator.
-
-Every function works on Python integers and follows the specification's
-per-pixel computation exactly. Command line use prints unit vectors, for
-example:
-
-    python3 model/paint_model.py recip 1 2 3 40000
-    python3 model/paint_model.py seed
-    python3 model/paint_model.py atan
-    python3 model/paint_model.py sweep --kind radial --focal 1 --k 1048576 0 0 0 0 0 --uv 32768 16384
-    python3 model/paint_model.py selftest
-"""
 
 import argparse
 import math

@@ -3,17 +3,6 @@
 # make_cases.py
 # Testbench case files from the reference model
 # ---------------------------------------------------------------------------
-"""Write the testbench's case files under tests/cases/<run>/.
-
-Every run directory holds four $readmemh files:
-
-  run.hex    parameter words (see PARAM_* below)
-  ahb.hex    control and AHB-Lite operations, 128 bits each
-  spans.hex  span driver operations, 80 bits each
-  beats.hex  expected color beats, 264 bits each
-
-Usage: python3 tests/generators/make_cases.py [--banks 16|8] [--out tests/cases] [run ...]
-"""
 
 import argparse
 import math
