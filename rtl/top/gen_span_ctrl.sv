@@ -454,6 +454,7 @@ module gen_span_ctrl #(
   logic                idle_all;
   logic                peek_ok;
   logic                peek_ok_q;
+  logic                peek_hit_q;
   logic                peek_held;
   logic                open_ok;
 
@@ -478,17 +479,20 @@ module gen_span_ctrl #(
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      peek_ok_q <= 1'b0;
-      peek_held <= 1'b0;
+      peek_ok_q  <= 1'b0;
+      peek_hit_q <= 1'b0;
+      peek_held  <= 1'b0;
     end else begin
-      peek_ok_q <= peek_ok;
-      peek_held <= peek_valid;
+      peek_ok_q  <= peek_ok;
+      peek_hit_q <= peek_hit;
+      peek_held  <= peek_valid;
     end
   end
 
+  // a hit turned into a miss by a record write waits for the sum of a miss
   assign peek_commit = peek_valid & peek_held & peek_ok_q & ~span_ready & room
                      & ((engine == ENGINE_IDLE) | push) & ~commit_q
-                     & (peek_hit | any_free);
+                     & (peek_hit | (any_free & ~peek_hit_q));
   assign open_next   = room & ((engine == ENGINE_IDLE) | push) & ~commit & ~commit_q
                      & open_ok & any_free;
 
