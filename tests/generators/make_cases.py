@@ -804,7 +804,7 @@ def run_reset_fabric(banks):
     case = Case("reset_fabric", banks, 8181)
     rng = case.rng
     fill_everything(case)
-    busy = [ramp_of(case, 0), ramp_of(case, 1)]
+    busy = [0, 1] if banks == 16 else [0]
     target_ramp = ramp_of(case, 3) if banks == 16 else 1
     paints = traffic_paints(case, 1, busy)
     plan = traffic(case, paints, 60, 1200)
@@ -889,7 +889,7 @@ def run_reset_paint(banks):
     case = Case("reset_paint", banks, 9191)
     rng = case.rng
     fill_everything(case)
-    busy = [ramp_of(case, 0), ramp_of(case, 1)]
+    busy = [0, 1] if banks == 16 else [0]
     target_ramp = ramp_of(case, 3) if banks == 16 else 1
     paints = traffic_paints(case, 1, busy)
     plan = traffic(case, paints, 160, 1300)
