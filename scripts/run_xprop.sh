@@ -6,6 +6,7 @@
 # usage: scripts/run_xprop.sh [--drop-reset paint|fabric] [--out DIR]
 #   --drop-reset leaves that reset input high, which must make the check fail
 set -u -o pipefail
+cd "$(dirname "$0")/.." || exit 1
 
 out=build/checks/xprop
 drop=""
@@ -31,49 +32,19 @@ case "$drop" in
 esac
 
 # ---------------------------------------------------------------------------
-# Tools and kit models
-# ---------------------------------------------------------------------------
-for tool in iverilog vvp python3; do
-  command -v "$tool" >/dev/null || fail "$tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-for file in "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-            "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"; do
-  [ -f "$file" ] || fail "missing $file"
-done
-
-mkdir -p "$out" || fail "cannot create $out"
-
-# The kit's clock gate alone, since Icarus rejects other cells of the library.
-{
-  echo '`timescale 1ns/1ps'
-  awk '/^`celldefine/ { text = ""; keep = 1 }
-       keep           { text = text $0 "\n" }
-       /^module sg13g2_slgcp_1 / { found = 1 }
-       /^endmodule/   { if (found) { printf "%s`endcelldefine\n", text; exit } keep = 0 }' \
-      "$cells/sg13g2_stdcell.v"
-} > "$out/sg13g2_slgcp_1.v"
-grep -q '^module sg13g2_slgcp_1 ' "$out/sg13g2_slgcp_1.v" || fail "sg13g2_slgcp_1 not found in the kit models"
-
-# ---------------------------------------------------------------------------
 # Build and run
 # ---------------------------------------------------------------------------
-iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s xprop_tb -o "$out/xprop.vvp" \
-  tests/xprop_tb.sv rtl/pg_pkg.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv \
-  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$out/sg13g2_slgcp_1.v" "$cells/sg13g2_udp.v" \
-  > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "iverilog build failed"; }
+command -v python3 >/dev/null || fail "python3 not found"
+scripts/build_icarus.sh xprop_tb tests/xprop_tb.sv "$out" "${defines[@]}" || fail "build failed"
 
-timeout 600 vvp -n "$out/xprop.vvp" +cases=tests/cases/checks > "$out/run.log" 2>&1
+timeout 600 vvp -n "$out/xprop_tb.vvp" +cases=tests/cases/checks > "$out/run.log" 2>&1
 status=$?
 [ $status -eq 0 ] || fail "simulation ended with status $status (log $out/run.log)"
 
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
-python3 - "$out/run.log" <<'EOF'
+python3 - "$out/run.log" <<'PY'
 import re
 import sys
 
@@ -105,6 +76,6 @@ for when, text in late[:10]:
     print(f"XPROP FAIL assertion {text} at {when} ps")
 if late or verdicts[-1] != "XPROP PASS" or len(verdicts) != 1:
     sys.exit(1)
-EOF
+PY
 [ $? -eq 0 ] || fail "unknown control output, assertion or unparsed log (log $out/run.log)"
 echo "check-xprop: PASS"
