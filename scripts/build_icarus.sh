@@ -26,6 +26,11 @@ fail() {
 for tool in iverilog vvp; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
+# Icarus 12 builds paint_gen but the span run never delivers a beat.
+version=$(iverilog -V 2>/dev/null | sed -n '1s/^Icarus Verilog version \([0-9]*\)\..*/\1/p')
+[ -n "$version" ] && [ "$version" -ge 13 ] || fail "Icarus Verilog 13 or later needed, found '${version:-none}'"
+runtime=$(vvp -V 2>&1 | head -1)
+[[ "$runtime" == "Icarus Verilog runtime version $version."* ]] || fail "vvp does not match iverilog $version"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
 [ -f "$bench" ] || fail "missing $bench"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
