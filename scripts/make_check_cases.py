@@ -49,8 +49,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     generator = "scripts/make_check_cases.py"
 
-    # Slope of 1/1024 turn of the ramp per half pixel, so that the four lanes
-    # of a beat name at most three neighbouring entries in distinct banks.
+    # One ramp entry per four pixels keeps the lanes of a beat on at most
+    # three neighbouring entries, each in its own bank, so reads never wait.
     paint = 5
     write_hex(out / "record.hex", generator, [paint] + record_words(1 << 10, 1))
     write_hex(out / "ramp.hex", generator, ramp_entries())

@@ -4,7 +4,7 @@
 # Ramp read latency per slice, measured on paint_gen
 # ---------------------------------------------------------------------------
 # usage: scripts/run_ramp_latency.sh [--bound CYCLES] [--out DIR]
-#   the bound is 7 cycles; --bound 4 must make the check fail
+#   the bound is 7 cycles, and --bound 4 must make the check fail
 set -u -o pipefail
 cd "$(dirname "$0")/.." || exit 1
 

@@ -11,9 +11,8 @@ module xprop_tb;
   localparam int  RESET_CYCLES  = 8;
   localparam int  WATCHDOG_NS   = 400000;
 
-  // Edges after the reset input falls before its outputs are judged: two
-  // synchronizer stages and the reset register on the paint side, the
-  // asynchronous clear on the fabric side.
+  // The paint reset needs two synchronizer stages and the reset register
+  // before it clears anything, the fabric reset acts at once.
   localparam int PAINT_ACT_EDGES  = 4;
   localparam int FABRIC_ACT_EDGES = 1;
 
@@ -125,7 +124,7 @@ module xprop_tb;
     end
   end
 
-  // Assertions inside the design count from here on; all of them are in the
+  // Assertions inside the design count from here on. All of them are in the
   // paint domain.
   initial begin
     wait (paint_judged);
@@ -211,8 +210,8 @@ module xprop_tb;
       $finish;
     end
 
-    // reset with both clocks running; the paint release is asynchronous, the
-    // fabric release follows its clock as HRESETn does
+    // Both resets with the clocks running. The paint reset is released
+    // asynchronously, the fabric reset on its clock as HRESETn is.
     repeat (3) @(posedge paint_clk);
     paint_reset_applied = 1'b1;
 `ifndef DROP_PAINT_RESET
