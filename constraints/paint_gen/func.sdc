@@ -17,11 +17,16 @@ set_clock_uncertainty -hold  0.050 [get_clocks fabric_clk]
 # ---------------------------------------------------------------------------
 # Test controls
 # ---------------------------------------------------------------------------
-# Scan shift and the reset bypass are off in functional use. The flow leaves
-# both free (TOP_SCAN_FREE) so that repair also sees the shift paths.
+# Scan shift and the reset bypass are off in functional use.
+set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(TOP_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # The flow (TOP_SCAN_FREE) leaves scan_en free so that hold repair also
+  # sees the shift paths. Shift runs at 40 ns, so the enable's own setup gets
+  # five paint_clk cycles, with its hold check left on the launch edge.
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold  -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------
@@ -98,3 +103,16 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[20]}]
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports paint_rst_n]
 # no hold check on an asynchronous input, its synchronizer takes any arrival
 set_false_path -hold -from [get_ports paint_rst_n]
+
+# ---------------------------------------------------------------------------
+# Bus crossing between fabric_clk and paint_clk
+# ---------------------------------------------------------------------------
+# The request, the acknowledge, the status bits and the copy of fabric_rst_n
+# pass two-flop synchronizers, and the command payload and read data are held
+# stable from launch to acknowledge. Every path between the two clocks is
+# therefore bounded by one paint_clk period, with no hold check.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks paint_clk]
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks paint_clk] -to [get_clocks fabric_clk]
+# hold between asynchronous clocks has no meaning, the handshake orders the data
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks paint_clk]
+set_false_path -hold -from [get_clocks paint_clk] -to [get_clocks fabric_clk]

@@ -60,3 +60,14 @@ set_input_delay  {*}$fabric_edge -max 10.0 [get_ports $fabric_inputs]
 set_input_delay  {*}$fabric_edge -min 0.0  [get_ports $fabric_inputs]
 set_output_delay {*}$fabric_edge -max 10.0 [get_ports $fabric_outputs]
 set_output_delay {*}$fabric_edge -min 0.0  [get_ports $fabric_outputs]
+
+# ---------------------------------------------------------------------------
+# Bus crossing between fabric_clk and paint_clk
+# ---------------------------------------------------------------------------
+# The clocks stay asynchronous in shift. The handshake's synchronizers and
+# held payload bound every path between them by one paint_clk period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks paint_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks paint_clk] -to [get_clocks fabric_clk]
+# hold between asynchronous clocks has no meaning, the handshake orders the data
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks paint_clk]
+set_false_path -hold -from [get_clocks paint_clk] -to [get_clocks fabric_clk]

@@ -44,21 +44,21 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-# The file list is the one in the design description, slice sources included,
-# so that the black box gets its ports from the slice RTL.
+# The file list is the design description's without the slice sources: the
+# slice is the black box that its Liberty view declares.
 TOP_DESIGN_JSON ?= $(PROJECT_DIR)/designs/paint_gen.json
-VERILOG_FILES   ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+VERILOG_FILES   ?= $(filter-out rtl/slice/%,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN_JSON)))
-export VERILOG_FILES
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(VERILOG_FILES))
 
-export SDC_FILE            = $(PROJECT_DIR)/constraints/paint_gen/func.sdc
-export TOP_SDC             = $(SDC_FILE)
-export SYNTH_HDL_FRONTEND  = slang
-export SYNTH_BLACKBOXES    = paint_slice
-export SYNTH_HIERARCHICAL  = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 2000
-export ABC_AREA            = 1
-export REMOVE_ABC_BUFFERS  = 1
+export SDC_FILE               = $(PROJECT_DIR)/constraints/paint_gen/func.sdc
+export TOP_SDC                = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/slice/synth.tcl
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export REMOVE_ABC_BUFFERS     = 1
 
 # Scan controls stay free in the flow, so shift paths get hold repair too.
 export TOP_SCAN_FREE = 1
@@ -83,6 +83,7 @@ TOP_OUTLINE := $(shell tclsh $(TOP_FLOW_DIR)/die_area.tcl \
 export DIE_AREA  = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MAKE_TRACKS         = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(TOP_FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
@@ -95,6 +96,7 @@ export IO_PLACER_H         = Metal3
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY                = 0.55
 export GPL_ROUTABILITY_DRIVEN       = 1
 export GPL_TIMING_DRIVEN            = 1

@@ -17,7 +17,7 @@ TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
                   $(TOP_WORK)/views/$(sram)_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-check top-timing
 
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
@@ -47,6 +47,12 @@ top-cts: $(TOP_SRAM_LIBS)
 
 top-grt: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) grt
+
+# Slack and worst paths of a stage (TOP_STAGE = 3_place or 5_1_grt)
+TOP_STAGE ?= 3_place
+top-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report.tcl TOP_STAGE=$(TOP_STAGE) \
+	  RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing
 
 # ---------------------------------------------------------------------------
 # Checks
