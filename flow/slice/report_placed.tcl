@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# report_placed.tcl
+# Slow-corner setup timing of the placed slice
+# ---------------------------------------------------------------------------
+# Timed with the sign-off functional constraints, ideal clocks and placement
+# parasitics. Reports go to the flow's reports folder.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc constraints/paint_slice/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/3_placed_timing.rpt
+set paths $::env(REPORTS_DIR)/3_placed_paths.rpt
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+set wns [worst_slack -max -corner slow]
+set tns [total_negative_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+set channel [open $report w]
+puts $channel [format "%-28s %10.3f ns" "setup WNS, slow" $wns]
+puts $channel [format "%-28s %10.3f ns" "setup TNS, slow" $tns]
+puts $channel [format "%-28s %10.3f ns" "hold WNS, fast" $hold]
+puts $channel [format "%-28s %10d" "setup endpoints failing" [sta::endpoint_violation_count max]]
+puts $channel [format "%-28s %10d" "max slew violations" [sta::max_slew_violation_count]]
+close $channel
+
+# ---------------------------------------------------------------------------
+# Worst paths
+# ---------------------------------------------------------------------------
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -sort_by_slack -fields {fanout cap slew} -digits 3 > $paths
+
+puts [exec cat $report]
