@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD       := build
-SLICE_WORK  := $(CURDIR)/$(BUILD)/slice
+SLICE_WORK  ?= $(CURDIR)/$(BUILD)/paint_slice
 SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
                WORK_HOME=$(SLICE_WORK) $(SLICE_ARGS)

@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------
+# paint_slice.toml
+# Sign-off configuration of the paint slice partition
+# ----------------------------------------------------------------------
+
+include = "signoff/paint_slice.limits.toml"
+design  = "designs/paint_slice.json"
+
+[files]
+synth = "build/paint_slice/results/ihp-sg13g2/paint_slice/base/1_2_yosys.v"
+odb   = "build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb"
+gds   = "build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/paint_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/paint_slice/shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets, functional mode
+# ----------------------------------------------------------------------
+# Half of the 7.407 ns period on each side of every register path between
+# the top and the slice, counted from the mean clock arrival at the slice
+# registers. These are the budgets before the one rebudget.
+[[timing.port]]
+name      = "setup_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.70]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "deal_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.70]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ramp_rsp_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.70]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ramp_req_*"
+modes     = ["func"]
+output_ns = [0.0, 3.70]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "pix_*"
+modes     = ["func"]
+output_ns = [0.0, 3.70]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# clock, reset, section enables and test ports
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 3.70]
+output_ns = [0.0, 3.70]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Port budgets, scan shift
+# ----------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop, moves the clock gates' test enables onto scan_en and stitches four chains after placement"
