@@ -119,6 +119,7 @@ module gen_color_out (
       fifo_read   <= '0;
       fifo_count  <= '0;
       color_valid <= 1'b0;
+      color_mask  <= 4'b0000;
       out_stop    <= 1'b0;
     end else begin
       if (fifo_push) begin
@@ -130,6 +131,11 @@ module gen_color_out (
       fifo_count <= fifo_count_next;
       if (out_free) begin
         color_valid <= fifo_pop | bypass;
+      end
+      if (fifo_pop) begin
+        color_mask <= fifo_store[fifo_read][259:256];
+      end else if (bypass) begin
+        color_mask <= take_mask;
       end
       out_stop <= (32'(fifo_count_next) >= STOP_LEVEL);
 
@@ -148,9 +154,9 @@ module gen_color_out (
       fifo_store[fifo_write] <= {take_mask, take_data};
     end
     if (fifo_pop) begin
-      {color_mask, color_data} <= fifo_store[fifo_read];
+      color_data <= fifo_store[fifo_read][255:0];
     end else if (bypass) begin
-      {color_mask, color_data} <= {take_mask, take_data};
+      color_data <= take_data;
     end
   end
 

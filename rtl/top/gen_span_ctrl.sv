@@ -442,7 +442,7 @@ module gen_span_ctrl #(
   // The sum is registered and used a cycle later, so each term is taken for
   // the state one edge ahead: X before this cycle's served beat, q plus one,
   // and the front counted as drained with one beat left in flight. An open
-  // span_ready assumes a cost of 1.
+  // span_ready assumes the largest cost, 4.
   logic [1:0]          start_count_next;
   logic [QUEUE_W-1:0]  queue_wait;
   logic [UNDEAL_W-1:0] deal_base;
@@ -475,7 +475,7 @@ module gen_span_ctrl #(
   assign peek_ok  = idle_all
                   | ((32'(excess) + 32'(queue_wait) + 32'(first_cost) + 32'(deal_delay)) <= ADMIT_BUDGET);
   assign open_ok  = idle_all
-                  | ((32'(excess) + 32'(queue_wait) + 32'd1 + 32'(open_delay)) <= ADMIT_BUDGET);
+                  | ((32'(excess) + 32'(queue_wait) + 32'd4 + 32'(open_delay)) <= ADMIT_BUDGET);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
