@@ -20,7 +20,7 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/pg_pkg.sv \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/paint_slice/flow.sdc
-export SYNTH_SCRIPT       = $(SLICE_FLOW)/synth.tcl
+export SYNTH_SCRIPT       = $(PROJECT_ROOT)/flow/scripts/synth.tcl
 
 export SYNTH_HIERARCHICAL     = 1
 export ABC_AREA               = 1

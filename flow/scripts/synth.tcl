@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # synth.tcl
-# Slice synthesis with inferred scan clock gates
+# Synthesis with inferred scan clock gates
 # ---------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
