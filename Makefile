@@ -13,7 +13,7 @@ SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/base
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-check \
-        slice-clean ci
+        slice-views slice-clean ci
 
 all: slice-place
 
@@ -34,6 +34,17 @@ slice-timing: slice-place
 
 slice-check: slice-place
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+# Abstract and timing views for the top, from SLICE_VIEW_SOURCE (the placed
+# database until the slice is routed)
+SLICE_VIEWS       ?= $(CURDIR)/$(BUILD)/paint_slice/views
+SLICE_VIEW_SOURCE ?= 3_place
+slice-views: slice-place
+	for corner in slow fast typ; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl VIEW_CORNER=$$corner \
+	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
+	    || exit 1; \
+	done
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
