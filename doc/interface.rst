@@ -467,9 +467,13 @@ setup_addr  setup_data                                            Use
 ==========  ====================================================  ================================
 
 Words 0 to 2 write the context that setup_ctx names. The top writes only a
-free context. A lane start waits in the two-entry start queue until a beat
-with deal_first pops it, and the pixels of that span then use the context
-that the start names.
+free context. A lane start waits in the start queue until a beat with
+deal_first pops it, and the pixels of that span then use the context that the
+start names. A setup word captured at an edge is written at the next edge, so
+a lane start must be captured at an edge before the one that captures the
+deal_first of its span. The top keeps at most two lane starts waiting. The
+slice holds three, so that a start pushed in the cycle that pops another is
+kept while the front section is stopped.
 
 8.3 Boundary Rules
 ==================
@@ -478,8 +482,8 @@ The rules at the slice boundary are the following:
 
 - No combinational path crosses the boundary. Every output comes from a
   register, and every input goes to a register or a clock gate.
-- The slice never checks for overflow. The top keeps the start queue (2
-  entries) and the fraction FIFO (16 entries) from overflowing.
+- The slice never checks for overflow. The top keeps at most two lane starts
+  waiting and keeps the fraction FIFO (16 entries) from overflowing.
 - The top holds deal and response inputs until an edge with the matching
   enable at 1.
 - All four copies share one constraint set: the clock, the port budgets and
