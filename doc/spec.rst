@@ -413,7 +413,7 @@ cycle. It keeps the paint ID of the paint loaded in the slices and skips the
 record read when the next span uses the same paint and no AHB write has
 touched that record since its last read started. For each span the top
 computes the start of lane 0 (section 7.2) and sends each lane's start to its
-slice over the setup bus, where it waits in a two-entry start queue.
+slice over the setup bus, where it waits in a start queue.
 
 Each slice holds two paint contexts, each a full set of the constants that its
 stages use. The setup bus writes a free context, and each pixel carries its
