@@ -134,9 +134,10 @@ module gen_lane_start #(
   assign b_ext = SUM_W'(signed'(row_b));
   assign c_ext = SUM_W'(signed'(row_c));
 
-  // Stage 1 reduces the 13 partial product rows of a*X2, the 13 of b*Y2 and
-  // the row 2c to a sum and a carry vector (seven 3:2 levels, no carry
-  // propagation). The lane offsets 2a, 4a and 6a are added in stage 2.
+  // Stage 1 reduces the products a*X2 and b*Y2, taken as radix-4 Booth digits
+  // (seven rows each, with their negation bits in one row per product), and
+  // the row 2c to a sum and a carry vector: six 3:2 levels, no carry
+  // propagation. The lane offsets 2a, 4a and 6a are added in stage 2.
   function automatic logic [SUM_W-1:0] csa_sum(
     input logic [SUM_W-1:0] x,
     input logic [SUM_W-1:0] y,
@@ -153,50 +154,86 @@ module gen_lane_start #(
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  logic [26:0][SUM_W-1:0] rows0;
-  logic [17:0][SUM_W-1:0] rows1;
-  logic [11:0][SUM_W-1:0] rows2;
-  logic [7:0][SUM_W-1:0]  rows3;
-  logic [5:0][SUM_W-1:0]  rows4;
-  logic [3:0][SUM_W-1:0]  rows5;
-  logic [2:0][SUM_W-1:0]  rows6;
+  // digit j of X2 from bits 2j+1, 2j and 2j-1, shifted by 2j; the row holds
+  // the multiple inverted when negative, and the +1 goes to the negation row
+  function automatic logic [SUM_W-1:0] booth_row(
+    input logic [SUM_W-1:0] multiplicand,
+    input logic [2:0]       bits,
+    input int               shift
+  );
+    logic             one;
+    logic             two;
+    logic             negative;
+    logic [SUM_W-1:0] multiple;
+    one      = bits[1] ^ bits[0];
+    two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    negative = bits[2] & ~(bits[1] & bits[0]);
+    multiple = one ? multiplicand : (two ? (multiplicand << 1) : '0);
+    return (negative ? ~multiple : multiple) << shift;
+  endfunction
 
-  for (genvar i = 0; i < 13; i++) begin : g_partial
-    assign rows0[i]      = x2[i] ? (a_ext << i) : '0;
-    assign rows0[13 + i] = y2[i] ? (b_ext << i) : '0;
+  function automatic logic booth_negative(input logic [2:0] bits);
+    return bits[2] & ~(bits[1] & bits[0]);
+  endfunction
+
+  logic [14:0]            x2_bits;
+  logic [14:0]            y2_bits;
+  logic [SUM_W-1:0]       x2_negative;
+  logic [SUM_W-1:0]       y2_negative;
+  logic [16:0][SUM_W-1:0] rows0;
+  logic [11:0][SUM_W-1:0] rows1;
+  logic [7:0][SUM_W-1:0]  rows2;
+  logic [5:0][SUM_W-1:0]  rows3;
+  logic [3:0][SUM_W-1:0]  rows4;
+  logic [2:0][SUM_W-1:0]  rows5;
+
+  assign x2_bits = {1'b0, x2, 1'b0};
+  assign y2_bits = {1'b0, y2, 1'b0};
+
+  always_comb begin
+    x2_negative = '0;
+    y2_negative = '0;
+    for (int j = 0; j < 7; j++) begin
+      x2_negative[2*j] = booth_negative(x2_bits[2*j +: 3]);
+      y2_negative[2*j] = booth_negative(y2_bits[2*j +: 3]);
+    end
   end
-  assign rows0[26] = c_ext << 1;
 
-  for (genvar g = 0; g < 9; g++) begin : g_level1
+  for (genvar j = 0; j < 7; j++) begin : g_booth
+    assign rows0[j]     = booth_row(a_ext, x2_bits[2*j +: 3], 2 * j);
+    assign rows0[7 + j] = booth_row(b_ext, y2_bits[2*j +: 3], 2 * j);
+  end
+  assign rows0[14] = x2_negative;
+  assign rows0[15] = y2_negative;
+  assign rows0[16] = c_ext << 1;
+
+  for (genvar g = 0; g < 5; g++) begin : g_level1
     assign rows1[2*g]     = csa_sum(rows0[3*g], rows0[3*g+1], rows0[3*g+2]);
     assign rows1[2*g + 1] = csa_carry(rows0[3*g], rows0[3*g+1], rows0[3*g+2]);
   end
+  assign rows1[10] = rows0[15];
+  assign rows1[11] = rows0[16];
 
-  for (genvar g = 0; g < 6; g++) begin : g_level2
+  for (genvar g = 0; g < 4; g++) begin : g_level2
     assign rows2[2*g]     = csa_sum(rows1[3*g], rows1[3*g+1], rows1[3*g+2]);
     assign rows2[2*g + 1] = csa_carry(rows1[3*g], rows1[3*g+1], rows1[3*g+2]);
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_level3
+  for (genvar g = 0; g < 2; g++) begin : g_level3
     assign rows3[2*g]     = csa_sum(rows2[3*g], rows2[3*g+1], rows2[3*g+2]);
     assign rows3[2*g + 1] = csa_carry(rows2[3*g], rows2[3*g+1], rows2[3*g+2]);
   end
+  assign rows3[4] = rows2[6];
+  assign rows3[5] = rows2[7];
 
   for (genvar g = 0; g < 2; g++) begin : g_level4
     assign rows4[2*g]     = csa_sum(rows3[3*g], rows3[3*g+1], rows3[3*g+2]);
     assign rows4[2*g + 1] = csa_carry(rows3[3*g], rows3[3*g+1], rows3[3*g+2]);
   end
-  assign rows4[4] = rows3[6];
-  assign rows4[5] = rows3[7];
 
-  for (genvar g = 0; g < 2; g++) begin : g_level5
-    assign rows5[2*g]     = csa_sum(rows4[3*g], rows4[3*g+1], rows4[3*g+2]);
-    assign rows5[2*g + 1] = csa_carry(rows4[3*g], rows4[3*g+1], rows4[3*g+2]);
-  end
-
-  assign rows6[0] = csa_sum(rows5[0], rows5[1], rows5[2]);
-  assign rows6[1] = csa_carry(rows5[0], rows5[1], rows5[2]);
-  assign rows6[2] = rows5[3];
+  assign rows5[0] = csa_sum(rows4[0], rows4[1], rows4[2]);
+  assign rows5[1] = csa_carry(rows4[0], rows4[1], rows4[2]);
+  assign rows5[2] = rows4[3];
 
   logic [SUM_W-1:0]      row_sum;
   logic [SUM_W-1:0]      row_carry;
@@ -206,8 +243,8 @@ module gen_lane_start #(
 
   always_ff @(posedge paint_clk) begin
     if (row_u || row_w || row_v) begin
-      row_sum   <= csa_sum(rows6[0], rows6[1], rows6[2]);
-      row_carry <= csa_carry(rows6[0], rows6[1], rows6[2]);
+      row_sum   <= csa_sum(rows5[0], rows5[1], rows5[2]);
+      row_carry <= csa_carry(rows5[0], rows5[1], rows5[2]);
       offset[1] <= a_ext << 1;
       offset[2] <= a_ext << 2;
       offset[3] <= (a_ext << 1) + (a_ext << 2);
