@@ -770,30 +770,34 @@ a half-written word.
 The floorplan follows the data flow. Spans, AHB-Lite, clocks, resets and scan
 enter on the north edge, the colors leave on the south edge, and the ramp
 banks sit in a central column between the west and east pairs of slices. The
-regions are given in the following table, in micrometres from the top's lower
-left corner.
+flow derives the die from the macro sizes and the channel widths, and places
+the slices and SRAMs by query. The regions are given in the following table,
+in micrometres from the die's lower left corner.
 
-=====================  ===============  ===============  ==============================================
-Region                 x                y                Contents
-=====================  ===============  ===============  ==============================================
-u_slice0               20 to 776        1115 to 2185     lane 0, R0
-u_slice1               20 to 776        20 to 1090       lane 1, R0
-u_slice2               2084 to 2840     1115 to 2185     lane 2, MY
-u_slice3               2084 to 2840     20 to 1090       lane 3, MY
-West channel           776 to 1026      20 to 2195       request queues, return select, port and
-                                                         boundary registers of lanes 0 and 1
-SRAM column            1036 to 1820.5   180 to 2033      8 ramp bank pairs from the south, then the
-                                                         paint store pair
-East channel           1830 to 2084     20 to 2195       the same for lanes 2 and 3
-South band             776 to 2084      20 to 170        color collector and output FIFO
-North band             776 to 2084      2043 to 2195     span intake, paint fetch, lane start,
-                                                         AHB-Lite slave, crossing, synchronizers
-=====================  ===============  ===============  ==============================================
+=====================  ===================  ===================  ========================================
+Region                 x                    y                    Contents
+=====================  ===================  ===================  ========================================
+u_slice0               20.16 to 776.16      1117.42 to 2187.16   lane 0, R0
+u_slice1               20.16 to 776.16      22.68 to 1092.42     lane 1, R0
+u_slice2               2080.80 to 2836.80   1117.42 to 2187.16   lane 2, MY
+u_slice3               2080.80 to 2836.80   22.68 to 1092.42     lane 3, MY
+West channel           776.16 to 1036.16    22.68 to 2188.62     request queues, return select, port and
+                                                                 boundary registers of lanes 0 and 1
+SRAM column            1036.16 to 1820.64   181.44 to 2028.76    8 ramp bank pairs from the south, then
+                                                                 the paint store pair
+East channel           1820.64 to 2080.80   22.68 to 2188.62     the same for lanes 2 and 3
+South band             776.16 to 2080.80    22.68 to 181.44      color collector and output FIFO
+North band             776.16 to 2080.80    2028.76 to 2188.62   span intake, paint fetch, lane start,
+                                                                 AHB-Lite slave, crossing, synchronizers
+=====================  ===================  ===================  ========================================
 
-The die is 2860 by 2215 um. The plain channels between the slices of a pair
-are 25 um, the specification's maximum. The floorplan is re-derived from the
-first synthesis, and global route of the top is the test of the channel
-widths.
+The die is 2856.96 by 2211.30 um, with the core 20.16 um and 22.68 um inside
+its edges (a whole number of sites and rows). The core height is set by the two
+slices and the 25 um plain channel between them (2164.48 um, rounded up to 573
+rows), which leaves the column 159 um of band above and below. The plain
+channels between the slices of a pair are 25 um, the specification's maximum.
+The floorplan is re-derived from the first synthesis, and global route of the
+top is the test of the channel widths.
 
 15.2 Slice Size
 ===============
@@ -839,7 +843,7 @@ bank, 784.48 by 118.78 um for a paint store):
    store pair    118.78 + 60 + 118.78            = 297.56 um
    column        1544.76 + 5 + 297.56            = 1847.32 um
 
-The column thus spans y = 180 to 2027.3, inside the 1853 um between the bands.
+The column is centred in the core on the row grid, from y = 181.44 to 2028.76.
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so every
 vertical signal of the column runs in the side channels.
 
@@ -856,20 +860,21 @@ less once the early SRAM clock removes most hold buffers.
 
 At mid-height the busier side channel carries about 600 vertical wires: 256
 return bits, 44 request bits, about 150 setup and deal bits to the far slice,
-64 pixel bits, the AHB ramp path, scan, enables and resets. A 250 um channel
-has 520 tracks on each of Metal2 and Metal4 (0.48 um pitch), 1040 in all.
-The wires take 58% of them, or 77% when half of Metal2 serves the channel's
-own cells. If global route still overflows in the column, the pair channels
+64 pixel bits, the AHB ramp path, scan, enables and resets. The side channels
+are 260 um, 10 um more than the 250 um that the wires need. A 260 um channel has 541 tracks on each of Metal2 and Metal4 (0.48 um
+pitch), 1082 in all. The wires take 55% of them, or 74% when half of Metal2
+serves the channel's own cells. If global route still overflows in the column, the pair channels
 grow to 80 um, or RAMP_BANKS is set to 8 at the sizing decision.
 
-The bands are sized from their cell area at 58%, as derived below.
+The bands need about 150 um for their cell area at 58%, and the slice height
+gives them about 159 um, as derived below.
 
-=====  ==========  ==========  ==================  ============  ===========
-Band   Size (um)   Area (um2)  Cells at 58% (um2)  Needed (um2)  Spare (um2)
-=====  ==========  ==========  ==================  ============  ===========
-North  1308 x 152  198,800     115,300             104,000       11,300
-South  1308 x 150  196,200     113,800             107,000       6,800
-=====  ==========  ==========  ==================  ============  ===========
+=====  ==================  ==========  ==================  ============  ===========
+Band   Size (um)           Area (um2)  Cells at 58% (um2)  Needed (um2)  Spare (um2)
+=====  ==================  ==========  ==================  ============  ===========
+North  1304.64 x 159.86    208,600     121,000             104,000       17,000
+South  1304.64 x 158.76    207,100     120,100             107,000       13,100
+=====  ==================  ==========  ==================  ============  ===========
 
 The north band holds the lane start multipliers, the transform path, the
 AHB-Lite slave and the crossing. The south band holds the color collector and
