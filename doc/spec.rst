@@ -823,7 +823,9 @@ which leaves about 14,000 um2 (3%) below the 58% start.
 All signal pins of the slice lie on its east edge on Metal3: setup and deal to
 the north, the ramp groups in the middle, the pixel group to the south, the
 clock pin at mid-edge and the test pins at the south end. The slice has 356
-pins against 2,547 Metal3 tracks along the 1069.74 um edge (14%).
+pins against 2,547 Metal3 tracks along the 1069.74 um edge. Placed four
+tracks (1.68 um) apart, to leave room for each pin to turn toward its first
+register, they take about 600 um of the edge.
 Mirroring about the vertical axis keeps the north-to-south order, so one pin
 plan serves the R0 copies on the west and the MY copies on the east.
 
