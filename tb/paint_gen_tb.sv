@@ -80,6 +80,12 @@ module paint_gen_tb;
 
   localparam int AHB_WAIT_LIMIT = 4000;
 
+  // Crossing accesses: the request and acknowledge synchronizers and the SRAM take about a dozen
+  // fabric_clk cycles. With beats owed, a ramp access may also wait one pacing interval of 48
+  // paint_clk cycles.
+  localparam int CROSSING_WAIT_LIMIT = 20;
+  localparam int PACING_CYCLES       = 48;
+
   // ===========================================================================
   // Design under test
   // ===========================================================================
@@ -334,6 +340,9 @@ module paint_gen_tb;
   bit          fabric_reset_armed = 0;
   int          fabric_reset_delay = 0;
   int          foreign_wait = 0;
+  bit          data_busy = 0;
+  bit          data_reset = 0;
+  int          wait_max [0:1][0:1] = '{'{0, 0}, '{0, 0}};
   int          paint_hold = 0;
   bit          error_first = 0;
   int          poll_tries = 0;
@@ -544,12 +553,29 @@ module paint_gen_tb;
           else foreign_ready <= 1'b1;
         end
 
+        if (data_phase.valid && traffic_busy) data_busy = 1'b1;
+        if (data_phase.valid && paint_rst_n !== 1'b1) data_reset = 1'b1;
         if (ahb_hready === 1'b1) begin
           if (data_phase.valid) begin
             if (data_phase.foreign) transfers_done++;
-            else complete_transfer(data_phase, ahb_hresp, ahb_hrdata);
+            else begin
+              complete_transfer(data_phase, ahb_hresp, ahb_hrdata);
+              if (ahb_hresp === 1'b0 && data_phase.sel && data_phase.trans[1] &&
+                  data_phase.addr < 16'h4000) begin
+                int region;
+                region = (data_phase.addr < 16'h1000) ? 0 : 1;
+                if (data_wait > wait_max[region][data_busy]) wait_max[region][data_busy] = data_wait;
+                if (!data_reset && data_wait > CROSSING_WAIT_LIMIT +
+                    (data_busy ? int'(PACING_CYCLES * paint_period / 10.0) : 0))
+                  fail($sformatf("AHB op %0d: %0s 0x%04h took %0d wait states%0s", data_phase.index,
+                                 data_phase.write ? "write" : "read", data_phase.addr, data_wait,
+                                 data_busy ? " with spans in flight" : " with no span in flight"));
+              end
+            end
             data_phase.valid = 1'b0;
           end
+          data_busy = traffic_busy;
+          data_reset = (paint_rst_n !== 1'b1);
           foreign_phase <= 1'b0;
           data_wait = 0;
           if (addr_phase.valid) begin
@@ -742,6 +768,8 @@ module paint_gen_tb;
   longint      first_accept_cycle = -1;
   realtime     first_accept_time = 0.0;
   int          spans_accepted = 0;
+  int          open_spans = 0;
+  wire         traffic_busy = span_valid || open_spans > 0;
 
   function automatic logic [3:0]  span_op(input int index);   return span_ops[index][79:76]; endfunction
   function automatic logic [11:0] span_gap(input int index);  return span_ops[index][75:64]; endfunction
@@ -759,6 +787,7 @@ module paint_gen_tb;
       if (span_valid && span_ready === 1'b1) begin
         accept_cycles.push_back(paint_cycle);
         accept_spans.push_back(span_data);
+        open_spans++;
         spans_accepted++;
         if (first_accept_cycle < 0) begin
           first_accept_cycle = paint_cycle;
@@ -963,6 +992,7 @@ module paint_gen_tb;
     span_first = (flags & BEAT_LAST) != 0;
     if (span_first) begin
       spans_completed++;
+      open_spans--;
       if ((flags & BEAT_CONSISTENT) != 0) consistent_spans[span_alts[0] ? 0 : 1]++;
       span_alts = 4'hF;
     end
@@ -998,6 +1028,7 @@ module paint_gen_tb;
           end
           accept_cycles.delete();
           accept_spans.delete();
+          open_spans = 0;
           span_first = 1'b1;
           span_alts  = 4'hF;
         end
@@ -1071,6 +1102,8 @@ module paint_gen_tb;
     if (tagged_writes[0] + tagged_writes[1] + tagged_writes[2] > 0)
       $display("writes under reset: %0d OKAY, %0d ERROR, %0d cut", tagged_writes[1], tagged_writes[0],
                tagged_writes[2]);
+    $display("AHB wait states, largest: record %0d idle, %0d with spans; ramp %0d idle, %0d with spans",
+             wait_max[0][0], wait_max[0][1], wait_max[1][0], wait_max[1][1]);
     if (flushes > 0)
       $display("paint resets: %0d, %0d with beats in flight, %0d expected beats dropped", flushes,
                flushes_in_flight, beats_dropped);

@@ -588,9 +588,13 @@ def run_conflict(banks):
     case.records[5] = conflict_paint(ramp_of(case, 2), 40)
     case.records[6] = conflict_paint(ramp_of(case, 0), 41, pm.SPREAD_REFLECT)
     case.records[7] = random_paint(rng, pm.SWEEP_RADIAL, pm.SPREAD_PAD, ramp_of(case, 1), (300, 60), 90, 0)
+
+    # 16 and 21 pixels per ramp: every lane in one bank, so beats take three and four cycles
+    case.records[8] = conflict_paint(ramp_of(case, 0), 42, pm.SPREAD_REPEAT, 16)
+    case.records[9] = conflict_paint(ramp_of(case, 2), 43, pm.SPREAD_REFLECT, 21)
     plan = []
-    for i in range(28):
-        paint = (5, 6, 7)[i % 3]
+    for i in range(34):
+        paint = (5, 6, 7, 8, 5, 9)[i % 6]
         plan.append((rng.randint(0, 400), 40 + i, rng.choice([32, 77, 128, 200, 256]), paint))
     uses = {}
     for x, y, length, paint in plan:
@@ -602,8 +606,10 @@ def run_conflict(banks):
     for x, y, length, paint in plan:
         case.span(x, y, length, paint, gap=rng.choice([0, 0, 0, 3]))
 
-    # rewrite the ramps in use with their own values, and read them back, while spans run
+    # rewrite the ramps in use with their own values, write new values to the idle ramp in the
+    # same banks, and read back, while spans run
     case.wait_beats(10)
+    idle_entries = []
     for i in range(120):
         ramp = ramp_of(case, (2, 0, 1)[i % 3])
         entry = rng.randrange(256)
@@ -612,8 +618,14 @@ def run_conflict(banks):
             case.read_ramp_entry(ramp, rng.randrange(256))
         if i % 10 == 0:
             case.read_record_word(5, rng.randrange(8))
+        if i % 3 == 1 and banks == 16:
+            entry = (entry + 16 * rng.randrange(1, 16)) % 256
+            case.write_ramp_entry(3, entry, rng.getrandbits(64))
+            idle_entries.append(entry)
     case.finish_phase()
     case.poll_idle()
+    for entry in idle_entries:
+        case.read_ramp_entry(3, entry)
     case.params[PARAM_READY_MODE] = 2
     case.params[PARAM_READY_PERCENT] = 70
     return case
@@ -754,6 +766,7 @@ def run_ahb(banks):
     for x, y, length, paint in plan:
         case.span(x, y, length, paint)
     case.wait_beats(4)
+    case.read_masked(pm.ADDR_STATUS, 0x1, 0x0)
     ramp = ramp_of(case, 1)
     for i in range(150):
         entry = (i * 17 + (i // 16)) % 256
@@ -1259,6 +1272,16 @@ def run_gradients(banks):
     plan.append((0, 100, 640, len(paints)))
     plan.append((0, 700, 640, len(paints)))
     paints.append(len(paints))
+
+    # pixels on and just below the u axis, and on the v axis
+    axes = [([[1.0 / 64, 0.0, -3.0], [0.0, 0.0, 0.0], [0.0, 0.0, 1.0]], 0.0),
+            ([[1.0 / 64, 0.0, -3.0], [0.0, 0.0, -2.0 ** -24], [0.0, 0.0, 1.0]], 0.75),
+            ([[0.0, 0.0, 0.0], [1.0 / 64, 0.0, -3.0], [0.0, 0.0, 1.0]], 0.5)]
+    for matrix, start in axes:
+        case.records[len(paints)] = pm.make_conical(matrix, (0.0, 0.0), start, 1.0, pm.SPREAD_REPEAT,
+                                                    ramp_of(case, 2))
+        plan.append((100, 7, 256, len(paints)))
+        paints.append(len(paints))
 
     # u equal to v: the angle table's last entry (mn/mx rounds up to one)
     for sign in (1.0, -1.0):
