@@ -247,13 +247,8 @@ module paint_gen_tb;
   end
 
   longint paint_cycle = 0;
-  longint fabric_cycle = 0;
 
-  initial paint_cycle = 0;
   always @(posedge paint_clk) paint_cycle <= paint_cycle + 1;
-
-  initial fabric_cycle = 0;
-  always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
 
   // paint reset requests from the control stream
   bit  paint_reset_go = 0;
