@@ -17,8 +17,8 @@ import paint_model as pm  # noqa: E402
 
 GENERATOR = "tests/generators/make_cases.py"
 
-# how beat costs count the lanes past a span's end (see paint_model.span_beat_cycles)
-MASKED_LANES = "bound"
+# lanes past a span's end step on and request the entries of their own pixels
+MASKED_LANES = "computed"
 
 # ---------------------------------------------------------------------------
 # File formats
@@ -1319,7 +1319,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Write the testbench case files")
     parser.add_argument("--banks", type=int, choices=[8, 16], default=16)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--masked-lanes", choices=["bound", "computed", "void", "none"], default="bound",
+    parser.add_argument("--masked-lanes", choices=["bound", "computed", "void", "none"], default="computed",
                         help="what lanes past a span's end ask of the crossbar, for beat costs")
     parser.add_argument("runs", nargs="*", choices=sorted(RUNS) + [[]], default=[])
     args = parser.parse_args(argv)
