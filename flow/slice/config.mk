@@ -38,10 +38,13 @@ export HOLD_SLACK_MARGIN = 0.03
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# 756.00 x 1069.74 um: 1575 sites and 283 rows, with one row and ten sites
-# kept clear inside the edges.
-export DIE_AREA  = 0 0 756.00 1069.74
-export CORE_AREA = 4.80 3.78 751.20 1065.96
+# Sized from the first synthesis: 1,065,000 um2 of cells without the ABC
+# buffers, plus 81,000 um2 for 5,583 scan flops (63.50 against 48.99 um2),
+# is 1,146,000 um2, which fills a core of 1188.00 x 1663.20 um (2475 sites,
+# 440 rows, 1:1.40) to 58%. One row and ten sites stay clear inside the die
+# edges, so the die is 1197.60 x 1670.76 um.
+export DIE_AREA  = 0 0 1197.60 1670.76
+export CORE_AREA = 4.80 3.78 1192.80 1666.98
 
 export REMOVE_ABC_BUFFERS   = 1
 export MAKE_TRACKS          = $(SLICE_FLOW)/tracks.tcl
