@@ -58,15 +58,18 @@ module gen_ahb_target (
   // Synchronizers
   // ---------------------------------------------------------------------------
   logic req_sync;
+  logic fabric_run_sync;
   logic fabric_reset_sync;
 
   pg_sync2 #(
     .WIDTH (2)
   ) u_sync (
     .clk (paint_clk),
-    .d   ({cmd_req, ~fabric_rst_n}),
-    .q   ({req_sync, fabric_reset_sync})
+    .d   ({cmd_req, fabric_rst_n}),
+    .q   ({req_sync, fabric_run_sync})
   );
+
+  assign fabric_reset_sync = ~fabric_run_sync;
 
   // ---------------------------------------------------------------------------
   // Handshake
