@@ -4,7 +4,7 @@
 // ---------------------------------------------------------------------------
 module gen_span_ctrl #(
   parameter int ADMIT_BUDGET = 9,
-  parameter int QUEUE_STEADY = 2
+  parameter int QUEUE_STEADY = 1
 ) (
   input  logic        paint_clk,
   input  logic        rst_n,
@@ -382,7 +382,10 @@ module gen_span_ctrl #(
   // ---------------------------------------------------------------------------
   // owed beats N and excess X (owed crossbar cycles beyond one per beat),
   // both from commit to the beat leaving the crossbar, and the beats in the
-  // crossbar's request queues
+  // crossbar's request queues. A beat entering the queues is counted a cycle
+  // late, to keep the slices' request outputs off long paths. The count is
+  // then 1 in steady flow (QUEUE_STEADY), and count - 1 is never below the
+  // backlog.
   logic [UNDEAL_W-1:0] undealt;
   logic [UNDEAL_W-1:0] undealt_next;
   logic [OWED_W-1:0]   owed;
@@ -391,6 +394,7 @@ module gen_span_ctrl #(
   logic [QUEUE_W-1:0]  queued;
   logic [QUEUE_W-1:0]  queued_next;
   logic                front_taken;
+  logic                req_taken;
   logic [3:0]          served_cost;
   logic [14:0]         peek_excess;
   logic [14:0]         book_excess;
@@ -400,7 +404,7 @@ module gen_span_ctrl #(
   assign peek_excess  = 15'(peek_beats) * 15'(peek_cost - 4'd1);
   assign undealt_next = undealt - UNDEAL_W'(next_beat);
   assign excess_next  = excess - (beat_served ? EXCESS_W'(served_cost - 4'd1) : '0);
-  assign queued_next  = queued + QUEUE_W'(front_taken & req_any) - QUEUE_W'(beat_served);
+  assign queued_next  = queued + QUEUE_W'(req_taken) - QUEUE_W'(beat_served);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,6 +413,7 @@ module gen_span_ctrl #(
       excess      <= '0;
       queued      <= '0;
       front_taken <= 1'b0;
+      req_taken   <= 1'b0;
       commit_q2   <= 1'b0;
     end else begin
       undealt     <= undealt_next + (commit_q ? UNDEAL_W'(peek_beats) : '0);
@@ -417,6 +422,7 @@ module gen_span_ctrl #(
       commit_q2   <= commit_q;
       queued      <= queued_next;
       front_taken <= front_enable;
+      req_taken   <= front_taken & req_any;
     end
   end
 
@@ -436,7 +442,7 @@ module gen_span_ctrl #(
   // With no wait at the crossbar its color leaves 56 - ADMIT_BUDGET + D
   // cycles after the transfer, so a span is committed while
   // X + q + (c - 1) + 1 + D <= ADMIT_BUDGET. q counts the queued beats beyond
-  // the two of steady flow, and c is capped at 4, the most a beat can take.
+  // those of steady flow, and c is capped at 4, the most a beat can take.
   // An idle generator takes any span, so that the port never locks up.
   //
   // The sum is registered and used a cycle later, so each term is taken for
