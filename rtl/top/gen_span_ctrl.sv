@@ -265,8 +265,12 @@ module gen_span_ctrl #(
   // Deal register
   // ---------------------------------------------------------------------------
   // Holds a beat until an edge with front_enable high, at which the slices
-  // take it.
+  // take it. A span whose lane start goes out while nothing is in flight is
+  // loaded at that same edge (load_early): the front section is then empty, so
+  // its enable is low for the next edge, and the cycle the crossbar needs to
+  // raise it overlaps the cycle the slices need to take the lane start.
   logic               capture;
+  logic               load_early;
   logic               load_slot;
   logic [BEATS_W-1:0] left;
   logic [1:0]         current_lanes;
@@ -280,7 +284,7 @@ module gen_span_ctrl #(
   assign load_slot    = ~deal_valid | front_enable;
   assign load_current = load_slot & lanes_room & (left != '0);
   assign load_queue   = load_slot & lanes_room & (left == '0) & (queue_count != 2'd0);
-  assign next_beat    = load_current | load_queue;
+  assign next_beat    = load_current | load_queue | load_early;
   assign start_pop    = capture & deal_first;
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
@@ -293,7 +297,7 @@ module gen_span_ctrl #(
       deal_last   <= 1'b0;
       left        <= '0;
     end else begin
-      queue_count <= queue_count + 2'(push) - 2'(load_queue);
+      queue_count <= queue_count + 2'(push && !load_early) - 2'(load_queue);
       if (load_queue) begin
         queue_head <= ~queue_head;
       end
@@ -309,6 +313,11 @@ module gen_span_ctrl #(
         deal_first <= 1'b1;
         deal_last  <= (queue_beats[queue_head] == BEATS_W'(1));
         left       <= queue_beats[queue_head] - BEATS_W'(1);
+      end else if (load_early) begin
+        deal_valid <= 1'b1;
+        deal_first <= 1'b1;
+        deal_last  <= (span_beats == BEATS_W'(1));
+        left       <= span_beats - BEATS_W'(1);
       end else if (load_slot) begin
         deal_valid <= 1'b0;
       end
@@ -316,7 +325,7 @@ module gen_span_ctrl #(
   end
 
   always_ff @(posedge paint_clk) begin
-    if (push) begin
+    if (push && !load_early) begin
       queue_beats[queue_tail] <= span_beats;
       queue_lanes[queue_tail] <= span_lanes;
       queue_ctx[queue_tail]   <= engine_ctx;
@@ -329,10 +338,30 @@ module gen_span_ctrl #(
     end else if (load_current) begin
       deal_ctx   <= current_ctx;
       lanes_code <= (left == BEATS_W'(1)) ? current_lanes : 2'd3;
+    end else if (load_early) begin
+      current_lanes <= span_lanes;
+      current_ctx   <= engine_ctx;
+      deal_ctx      <= engine_ctx;
+      lanes_code    <= (span_beats == BEATS_W'(1)) ? span_lanes : 2'd3;
     end
   end
 
   assign lanes_push = capture;
+
+  // the slices take a lane start at least one edge before its deal_first:
+  // at a deal_first edge, a lane start older than the last edge's is queued
+  logic push_q;
+
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+      if (capture && deal_first) begin
+        assert ((32'(start_count) - 32'(push_q)) >= 1);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Beats in flight and context release
@@ -347,6 +376,8 @@ module gen_span_ctrl #(
   logic                served_ctx;
 
   assign in_flight_next = in_flight + FLIGHT_W'(capture) - FLIGHT_W'(beat_served);
+  assign load_early     = push & ~deal_valid & (left == '0) & (queue_count == 2'd0)
+                        & (in_flight == '0) & lanes_room;
   assign served_ctx     = ~((distance[0] != '0) & ((distance[1] == '0) | (distance[0] < distance[1])));
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
@@ -438,7 +469,8 @@ module gen_span_ctrl #(
   // Admission
   // ---------------------------------------------------------------------------
   // The first beat is dealt D cycles after the transfer: D = max(DEAL_*,
-  // beats still to be dealt), plus one when the front section has drained.
+  // beats still to be dealt), plus one when the front section may drain
+  // before it (with nothing in flight the early load hides that cycle).
   // With no wait at the crossbar its color leaves 56 - ADMIT_BUDGET + D
   // cycles after the transfer, so a span is committed while
   // X + q + (c - 1) + 1 + D <= ADMIT_BUDGET. q counts the queued beats beyond
@@ -467,7 +499,7 @@ module gen_span_ctrl #(
   assign start_count_next = start_count + 2'(push) - 2'(start_pop);
   assign queue_wait       = (queued_next >= QUEUE_W'(QUEUE_STEADY)) ? queued_next + QUEUE_W'(1) - QUEUE_W'(QUEUE_STEADY) : '0;
   assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
-  assign front_wake       = (in_flight_next <= FLIGHT_W'(1)) & (undealt_next == '0);
+  assign front_wake       = (in_flight_next == FLIGHT_W'(1)) & (undealt_next == '0);
   assign deal_delay       = ((undealt_next > deal_base) ? undealt_next : deal_base) + UNDEAL_W'(front_wake);
   assign open_delay       = ((undealt_next > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt_next : UNDEAL_W'(DEAL_OPEN_MISS))
                           + UNDEAL_W'(front_wake);
