@@ -84,6 +84,17 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 # ----------------------------------------------------------------------
+# Macros of the top's bench
+# ----------------------------------------------------------------------
+# The slice holds no macro. The top's SRAMs are named for the bench that
+# tests the slice where it stands.
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]
