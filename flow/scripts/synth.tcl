@@ -11,7 +11,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # ---------------------------------------------------------------------------
 # The generic ABC pass inside synth is skipped: the mapping below is the one
 # that counts, and without it adders are not left as slow ripple chains.
-set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set synth_args [list -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 synth -run :fine
 keep_hierarchy
