@@ -9,8 +9,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # ---------------------------------------------------------------------------
 # Coarse synthesis, module hierarchy kept
 # ---------------------------------------------------------------------------
-# The generic ABC pass inside synth is skipped: the mapping below is the one
-# that counts, and without it adders are not left as slow ripple chains.
+# synth's own generic ABC pass is skipped, so that the adders keep their
+# Kogge-Stone structure until the library mapping below. Multipliers are
+# Booth encoded, which saves about 7% of the slice.
 set synth_args [list -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 synth -run :fine
