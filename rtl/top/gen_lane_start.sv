@@ -137,7 +137,7 @@ module gen_lane_start #(
   // Stage 1 reduces the products a*X2 and b*Y2, taken as radix-4 Booth digits
   // (seven rows each, with their negation bits in one row per product), and
   // the row 2c to a sum and a carry vector: six 3:2 levels, no carry
-  // propagation. The lane offsets 2a, 4a and 6a are added in stage 2.
+  // propagation.
   function automatic logic [SUM_W-1:0] csa_sum(
     input logic [SUM_W-1:0] x,
     input logic [SUM_W-1:0] y,
@@ -235,19 +235,37 @@ module gen_lane_start #(
   assign rows5[1] = csa_carry(rows4[0], rows4[1], rows4[2]);
   assign rows5[2] = rows4[3];
 
-  logic [SUM_W-1:0]      row_sum;
-  logic [SUM_W-1:0]      row_carry;
-  logic [3:1][SUM_W-1:0] offset;
+  // Lane k adds k*2a: one more 3:2 level for lanes 1 and 2, two for lane 3
+  // (6a as 2a + 4a), so that stage 2 holds only the carry propagation.
+  logic [SUM_W-1:0]      tree_sum;
+  logic [SUM_W-1:0]      tree_carry;
+  logic [SUM_W-1:0]      twice_a;
+  logic [SUM_W-1:0]      four_a;
+  logic [3:0][SUM_W-1:0] save_sum;
+  logic [3:0][SUM_W-1:0] save_carry;
+  logic [3:0][SUM_W-1:0] lane_sum_q;
+  logic [3:0][SUM_W-1:0] lane_carry_q;
   logic                  stage1_u;
   logic                  stage1_w;
 
+  assign tree_sum   = csa_sum(rows5[0], rows5[1], rows5[2]);
+  assign tree_carry = csa_carry(rows5[0], rows5[1], rows5[2]);
+  assign twice_a    = a_ext << 1;
+  assign four_a     = a_ext << 2;
+
+  assign save_sum[0]   = tree_sum;
+  assign save_carry[0] = tree_carry;
+  assign save_sum[1]   = csa_sum(tree_sum, tree_carry, twice_a);
+  assign save_carry[1] = csa_carry(tree_sum, tree_carry, twice_a);
+  assign save_sum[2]   = csa_sum(tree_sum, tree_carry, four_a);
+  assign save_carry[2] = csa_carry(tree_sum, tree_carry, four_a);
+  assign save_sum[3]   = csa_sum(save_sum[1], save_carry[1], four_a);
+  assign save_carry[3] = csa_carry(save_sum[1], save_carry[1], four_a);
+
   always_ff @(posedge paint_clk) begin
     if (row_u || row_w || row_v) begin
-      row_sum   <= csa_sum(rows5[0], rows5[1], rows5[2]);
-      row_carry <= csa_carry(rows5[0], rows5[1], rows5[2]);
-      offset[1] <= a_ext << 1;
-      offset[2] <= a_ext << 2;
-      offset[3] <= (a_ext << 1) + (a_ext << 2);
+      lane_sum_q   <= save_sum;
+      lane_carry_q <= save_carry;
     end
   end
 
@@ -264,18 +282,11 @@ module gen_lane_start #(
   // ---------------------------------------------------------------------------
   // Row sums, stage 2
   // ---------------------------------------------------------------------------
-  // Lane 0 resolves the carry, lanes 1 to 3 first add their offset k*2a in
-  // one 3:2 level.
   logic [3:0][SUM_W-1:0] total;
   logic [3:0][39:0]      lane_sum;
 
-  assign total[0] = row_sum + row_carry;
-
-  for (genvar k = 1; k < 4; k++) begin : g_lane
-    assign total[k] = csa_sum(row_sum, row_carry, offset[k]) + csa_carry(row_sum, row_carry, offset[k]);
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_start
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    assign total[k]    = lane_sum_q[k] + lane_carry_q[k];
     assign lane_sum[k] = total[k][SUM_W-1:1];
   end
 

@@ -478,9 +478,10 @@ module gen_span_ctrl #(
   // An idle generator takes any span, so that the port never locks up.
   //
   // The sum is registered and used a cycle later, so each term is taken for
-  // the state one edge ahead: X before this cycle's served beat, q plus one,
-  // and the front counted as drained with one beat left in flight. An open
-  // span_ready assumes the largest cost, 4.
+  // the state one edge ahead: X before this cycle's served beat, the beats to
+  // deal before this cycle's load, q plus one, and the front counted as
+  // drained with one beat left in flight. An open span_ready assumes the
+  // largest cost, 4.
   logic [1:0]          start_count_next;
   logic [QUEUE_W-1:0]  queue_wait;
   logic [UNDEAL_W-1:0] deal_base;
@@ -499,15 +500,16 @@ module gen_span_ctrl #(
   assign start_count_next = start_count + 2'(push) - 2'(start_pop);
   assign queue_wait       = (queued_next >= QUEUE_W'(QUEUE_STEADY)) ? queued_next + QUEUE_W'(1) - QUEUE_W'(QUEUE_STEADY) : '0;
   assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
-  assign front_wake       = (in_flight_next == FLIGHT_W'(1)) & (undealt_next == '0);
-  assign deal_delay       = ((undealt_next > deal_base) ? undealt_next : deal_base) + UNDEAL_W'(front_wake);
-  assign open_delay       = ((undealt_next > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt_next : UNDEAL_W'(DEAL_OPEN_MISS))
+  assign front_wake       = (in_flight_next == FLIGHT_W'(1)) & (undealt == '0);
+  assign deal_delay       = ((undealt > deal_base) ? undealt : deal_base) + UNDEAL_W'(front_wake);
+  assign open_delay       = ((undealt > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt : UNDEAL_W'(DEAL_OPEN_MISS))
                           + UNDEAL_W'(front_wake);
   assign first_cost       = (peek_cost > 4'd4) ? 4'd4 : peek_cost;
 
   assign room     = ~sram_block
                   & (start_count_next <= 2'd1)
-                  & (undealt_next <= UNDEAL_W'(AHEAD_LIMIT));
+                  & ((undealt <= UNDEAL_W'(AHEAD_LIMIT))
+                     | ((undealt == UNDEAL_W'(AHEAD_LIMIT + 1)) & next_beat));
   assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & ~commit_q2
                   & (owed == '0) & (queued == '0) & (undealt == '0);
   assign peek_ok  = idle_all
