@@ -12,12 +12,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import paint_model as pm  # noqa: E402
 
-# A pixel passes when |t_model - t_float| <= ABS_TOL + REL_TOL |t_float| + 4 (spread of t over DELTA).
-# The last term excuses pixels where t is ill-conditioned, near a focal point or the conical seam.
+# A pixel passes when |t_model - t_float| * 256 <= ENTRY_TOL + 4 * 256 * (spread of t over DELTA),
+# in ramp entries. The second term excuses pixels where t is ill-conditioned, near a focal point,
+# a tangent of the circles or the conical centre. t_float comes from the user's geometry and
+# matrix, so the record builder's rotation, scaling and rounding are checked as well. DELTA is the
+# coordinate resolution that the radial squares and the projective division keep. A pixel counts as
+# well conditioned when its second term is below one entry.
 # Void flags must agree wherever the geometry is not within VOID_MARGIN of its boundary.
-ABS_TOL = 2.0 ** -10
-REL_TOL = 2.0 ** -12
-DELTA = 2.0 ** -14
+ENTRY_TOL = 0.25
+DELTA = 2.0 ** -12
 VOID_MARGIN = 2.0 ** -12
 
 # The larger root lies on a circle of negative radius. A canvas leaves such a pixel unpainted,
@@ -31,10 +34,12 @@ NEGATIVE_RADIUS = "negative radius"
 
 
 def radial_t(u, v, geometry):
-    (cdx, cdy), r0, dr = geometry
+    (c0, r0, c1, r1) = geometry
+    cdx, cdy, dr = c1[0] - c0[0], c1[1] - c0[1], r1 - r0
+    pu, pv = u - c0[0], v - c0[1]
     a = cdx * cdx + cdy * cdy - dr * dr
-    b = u * cdx + v * cdy + r0 * dr
-    c = u * u + v * v - r0 * r0
+    b = pu * cdx + pv * cdy + r0 * dr
+    c = pu * pu + pv * pv - r0 * r0
     if abs(a) < 1e-12:
         if b == 0:
             return None, 0.0
@@ -48,14 +53,15 @@ def radial_t(u, v, geometry):
 
 
 def conical_t(u, v, geometry):
-    start, scale = geometry
-    angle = (math.atan2(v, u) / (2 * math.pi)) % 1.0
+    centre, start, scale = geometry
+    angle = (math.atan2(v - centre[1], u - centre[0]) / (2 * math.pi)) % 1.0
     return (angle - start) * scale, 1.0
 
 
 def linear_t(u, v, geometry):
-    (k0, k1, k2) = geometry
-    return k0 * u + k1 * v + k2, 1.0
+    p0, p1 = geometry
+    dx, dy = p1[0] - p0[0], p1[1] - p0[1]
+    return ((u - p0[0]) * dx + (v - p0[1]) * dy) / (dx * dx + dy * dy), 1.0
 
 
 # ---------------------------------------------------------------------------
@@ -68,41 +74,57 @@ def cases(broken):
     affine = [[scale, 0.0, 0.0], [0.0, scale, 0.0], [0.0, 0.0, 1.0]]
     tilted = [[scale * 0.8, scale * 0.3, -0.2], [-scale * 0.25, scale * 0.9, 0.1], [0.0, 0.0, 1.0]]
     projective = [[scale, 0.0, 0.0], [0.0, scale, 0.0], [0.0015, 0.0005, 0.8]]
+    origin = (0, 0)
     out = []
 
     p0, p1 = (0.2, 0.3), (1.6, 1.1)
-    dx, dy = p1[0] - p0[0], p1[1] - p0[1]
-    norm = dx * dx + dy * dy
-    lin = (dx / norm, dy / norm, -(p0[0] * dx + p0[1] * dy) / norm)
-    out.append(("linear", pm.make_linear(tilted, p0, p1, pm.SPREAD_PAD, 0), linear_t, lin))
+    linear = pm.make_linear(tilted, p0, p1, pm.SPREAD_PAD, 0)
+    if broken == "linear":
+        linear.fields[11] = (linear.fields[11] + 256) & 0xFFFFFF
+    out.append(("linear", linear, tilted, origin, linear_t, (p0, p1)))
+    out.append(("linear scaled", pm.make_linear(affine, p0, p1, pm.SPREAD_PAD, 0, scale=2.5),
+                affine, origin, linear_t, (p0, p1)))
     out.append(("linear projective", pm.make_linear(projective, p0, p1, pm.SPREAD_PAD, 0, 1),
-                linear_t, lin))
+                projective, origin, linear_t, (p0, p1)))
 
-    c0, r0, c1, r1 = (0.8, 0.9), 0.1, (1.4, 1.2), 0.35
-    out.append(("radial a>0", pm.make_radial(affine, c0, r0, c1, r1, pm.SPREAD_PAD, 0),
-                radial_t, ((c1[0] - c0[0], c1[1] - c0[1]), r0, r1 - r0)))
+    # gradient 32 pixels long around pixel (3000, 3000): the origin constant is split with k2
+    far = [[1.0 / 32, 0.0, -3000.0 / 32], [0.0, 1.0 / 32, -3000.0 / 32], [0.0, 0.0, 1.0]]
+    d = (math.sqrt(0.5), math.sqrt(0.5))
+    p0, p1 = (-0.5 * d[0], -0.5 * d[1]), (0.5 * d[0], 0.5 * d[1])
+    out.append(("linear far", pm.make_linear(far, p0, p1, pm.SPREAD_PAD, 0), far, (2872, 2872),
+                linear_t, (p0, p1)))
 
-    c0, r0, c1, r1 = (1.0, 1.0), 0.05, (1.1, 0.95), 0.9
-    out.append(("radial a<0", pm.make_radial(tilted, c0, r0, c1, r1, pm.SPREAD_PAD, 0),
-                radial_t, ((c1[0] - c0[0], c1[1] - c0[1]), r0, r1 - r0)))
-    out.append(("radial a<0 projective",
-                pm.make_radial(projective, c0, r0, c1, r1, pm.SPREAD_PAD, 0, 1),
-                radial_t, ((c1[0] - c0[0], c1[1] - c0[1]), r0, r1 - r0)))
+    geometry = ((0.8, 0.9), 0.1, (1.4, 1.2), 0.35)
+    out.append(("radial a>0", pm.make_radial(affine, *geometry, pm.SPREAD_PAD, 0),
+                affine, origin, radial_t, geometry))
+
+    geometry = ((1.0, 1.0), 0.05, (1.1, 0.95), 0.9)
+    radial = pm.make_radial(tilted, *geometry, pm.SPREAD_PAD, 0)
+    if broken == "sign":
+        radial.fields[13] ^= pm.RADIAL_NEGATIVE
+    out.append(("radial a<0", radial, tilted, origin, radial_t, geometry))
+    out.append(("radial a<0 projective", pm.make_radial(projective, *geometry, pm.SPREAD_PAD, 0, 1),
+                projective, origin, radial_t, geometry))
 
     # start circle (0,0) r 0, end circle (100,0) r 100 in pixels, gradient space = pixels / 100
     focal_matrix = [[0.01, 0.0, -0.6], [0.0, 0.01, -1.2], [0.0, 0.0, 1.0]]
-    focal = pm.make_radial(focal_matrix, (0.0, 0.0), 0.0, (1.0, 0.0), 1.0, pm.SPREAD_PAD, 0)
+    geometry = ((0.0, 0.0), 0.0, (1.0, 0.0), 1.0)
+    focal = pm.make_radial(focal_matrix, *geometry, pm.SPREAD_PAD, 0)
     if broken == "focal":
         focal.fields[15] &= ~(1 << 7)
-    out.append(("radial a=0 focal", focal, radial_t, ((1.0, 0.0), 0.0, 1.0)))
+    out.append(("radial a=0 focal", focal, focal_matrix, origin, radial_t, geometry))
+    focal_projective = [[0.01, 0.0, -0.6], [0.0, 0.01, -1.2], [0.0004, 0.0002, 0.9]]
+    focal = pm.make_radial(focal_projective, *geometry, pm.SPREAD_PAD, 0, 1)
+    out.append(("radial a=0 projective", focal, focal_projective, origin, radial_t, geometry))
 
-    conical = pm.make_conical(tilted, (0.9, 1.0), 0.125, 1.0, pm.SPREAD_PAD, 0)
+    geometry = ((0.9, 1.0), 0.125, 1.0)
+    conical = pm.make_conical(tilted, *geometry, pm.SPREAD_PAD, 0)
     if broken == "conical":
-        conical.fields[9] = (conical.fields[9] + 4096) & 0xFFFFFF
-    out.append(("conical", conical, conical_t, (0.125, 1.0)))
-    out.append(("conical projective",
-                pm.make_conical(projective, (0.9, 1.0), 0.6, 2.0, pm.SPREAD_PAD, 0, 1),
-                conical_t, (0.6, 2.0)))
+        conical.fields[9] = (conical.fields[9] + 4096) & 0xFFFF
+    out.append(("conical", conical, tilted, origin, conical_t, geometry))
+    geometry = ((0.9, 1.0), 0.6, 2.0)
+    out.append(("conical projective", pm.make_conical(projective, *geometry, pm.SPREAD_PAD, 0, 1),
+                projective, origin, conical_t, geometry))
     return out
 
 
@@ -111,22 +133,20 @@ def cases(broken):
 # ---------------------------------------------------------------------------
 
 
-def float_uv(matrix, column, row):
+def float_uvw(matrix, column, row):
     x, y = column + 0.5, row + 0.5
-    big = [matrix[r][0] * x + matrix[r][1] * y + matrix[r][2] for r in range(3)]
-    return big
+    return [matrix[r][0] * x + matrix[r][1] * y + matrix[r][2] for r in range(3)]
 
 
-def check_case(name, record, geometry_t, geometry, grid, stride):
-    matrix = pm.matrix_of_record(record)
+def check_case(name, record, matrix, origin, geometry_t, geometry, grid, stride):
     ramps = [[0] * 256 for _ in range(4)]
     compared = excluded = failures = 0
-    worst = 0.0
+    worst = worst_ratio = worst_plain = 0.0
     first = None
-    for row in range(0, grid, stride):
-        for column in range(0, grid, stride):
+    for row in range(origin[1], origin[1] + grid, stride):
+        for column in range(origin[0], origin[0] + grid, stride):
             detail = pm.pixel(record, ramps, column, row)
-            big_u, big_v, big_w = float_uv(matrix, column, row)
+            big_u, big_v, big_w = float_uvw(matrix, column, row)
             if record.projective:
                 if big_w <= VOID_MARGIN:
                     excluded += 1
@@ -150,20 +170,24 @@ def check_case(name, record, geometry_t, geometry, grid, stride):
                 excluded += 1
                 continue
             spread = max(abs(t - t_float) for t in around)
-            tolerance = ABS_TOL + REL_TOL * abs(t_float) + 4 * spread
+            tolerance = ENTRY_TOL + 4 * 256 * spread
             compared += 1
             t_model = detail["t"] / 65536.0
-            error = abs(t_model - t_float)
+            error = abs(t_model - t_float) * 256
             if detail["void"] or error > tolerance:
                 failures += 1
                 if first is None:
                     first = (column, row, "t %.6f float %.6f" % (t_model, t_float),
                              "void %d" % detail["void"])
                 continue
-            worst = max(worst, error / tolerance)
+            worst = max(worst, error)
+            if tolerance < ENTRY_TOL + 1:
+                worst_plain = max(worst_plain, error)
+            worst_ratio = max(worst_ratio, error / tolerance)
     status = "PASS" if failures == 0 and compared > 0 else "FAIL"
-    print("%-24s %s compared %5d excluded %4d failures %4d worst error/tolerance %.3f"
-          % (name, status, compared, excluded, failures, worst))
+    print("%-24s %s compared %5d excluded %4d failures %4d" % (name, status, compared, excluded, failures))
+    print("  worst error %.3f entries (%.3f where well conditioned), %.3f of tolerance"
+          % (worst, worst_plain, worst_ratio))
     if first is not None:
         print("  first failure at pixel (%d, %d): %s %s" % first)
     return status == "PASS"
@@ -171,15 +195,15 @@ def check_case(name, record, geometry_t, geometry, grid, stride):
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Compare model t with floating-point geometry")
-    parser.add_argument("--break", dest="broken", choices=["focal", "conical"],
+    parser.add_argument("--break", dest="broken", choices=["linear", "sign", "focal", "conical"],
                         help="spoil one case on purpose; the check must then fail")
     parser.add_argument("--grid", type=int, default=256, help="pixels per side")
     parser.add_argument("--stride", type=int, default=3)
     args = parser.parse_args(argv)
     ok = True
-    for name, record, geometry_t, geometry in cases(args.broken):
-        ok &= check_case(name, record, geometry_t, geometry, args.grid, args.stride)
-    print("GEOMETRY %s" % ("PASS" if ok else "FAIL"))
+    for name, record, matrix, origin, geometry_t, geometry in cases(args.broken):
+        ok &= check_case(name, record, matrix, origin, geometry_t, geometry, args.grid, args.stride)
+    print("GEOMETRY %s, tolerance %.2f ramp entries plus conditioning" % ("PASS" if ok else "FAIL", ENTRY_TOL))
     return 0 if ok else 1
 
 

@@ -6,7 +6,9 @@
 
 import argparse
 import math
+import random
 import sys
+import zlib
 
 # ---------------------------------------------------------------------------
 # Integer helpers
@@ -45,7 +47,7 @@ def to_fixed(value, frac_bits, total_bits):
 # Tables
 # ---------------------------------------------------------------------------
 
-SEED = [(2 ** 25 + (257 + 2 * i)) // (2 * (257 + 2 * i)) for i in range(128)]
+SEED = [(2 ** 18 + (129 + 2 * i)) // (2 * (129 + 2 * i)) for i in range(64)]
 
 ATAN = [int(math.floor(math.atan(i / 64.0) / (2.0 * math.pi) * 65536.0 + 0.5)) for i in range(65)]
 
@@ -67,17 +69,15 @@ SPREAD_NAMES = {"pad": SPREAD_PAD, "repeat": SPREAD_REPEAT, "reflect": SPREAD_RE
 
 
 def recip(n):
-    """Return (p, y1) with y1 about 2^(24+p)/n, for an integer n >= 1."""
+    """Return (p, y) with 1/n about y * 2^-(p + 16), for an integer n >= 1."""
     if n < 1:
         raise ValueError("recip needs n >= 1, got %d" % n)
     p = n.bit_length() - 1
-    n24 = (n << (23 - p)) if p <= 23 else (n >> (p - 23))
-    index = (n24 >> 16) & 127
-    y0 = SEED[index]
-    t = (n24 * y0) >> 15
-    e = (1 << 25) - t
-    y1 = (y0 * e) >> 16
-    return p, y1
+    n16 = (n << (15 - p)) if p <= 15 else (n >> (p - 15))
+    y0 = SEED[(n16 >> 9) & 63]
+    t = (n16 * y0) >> 9
+    e = (1 << 17) - t
+    return p, (y0 * e) >> 10
 
 
 # ---------------------------------------------------------------------------
@@ -191,6 +191,11 @@ def set_cost(record, cost):
 # Record construction from geometry
 # ---------------------------------------------------------------------------
 
+K0_ONE = 1 << 12
+RADIAL_NEGATIVE = 1 << 23
+FOCAL_LIMIT = 1.0 / 64
+FIELD_LIMIT = 127.0
+
 
 def compose_translate(matrix, du, dv):
     """Matrix rows (U, V, W) followed by the translation (u, v) -> (u - du, v - dv)."""
@@ -198,6 +203,23 @@ def compose_translate(matrix, du, dv):
     rows[0] = [rows[0][i] - du * rows[2][i] for i in range(3)]
     rows[1] = [rows[1][i] - dv * rows[2][i] for i in range(3)]
     return rows
+
+
+def compose_rotate(matrix, cos_a, sin_a, gain):
+    """Matrix rows followed by (u, v) -> gain * (u cos + v sin, -u sin + v cos)."""
+    u_row, v_row, w_row = matrix
+    return [[gain * (cos_a * u_row[i] + sin_a * v_row[i]) for i in range(3)],
+            [gain * (cos_a * v_row[i] - sin_a * u_row[i]) for i in range(3)],
+            list(w_row)]
+
+
+def row_shift(row, w_row):
+    """Multiple of W to take off a row whose constant does not fit s7.24 (half of it, or 0)."""
+    if abs(row[2]) <= FIELD_LIMIT:
+        return 0.0
+    if w_row[2] == 0:
+        raise ValueError("row constant %r does not fit s7.24 and W is 0 at the origin" % row[2])
+    return row[2] / (2.0 * w_row[2])
 
 
 def matrix_fields(matrix):
@@ -208,42 +230,66 @@ def matrix_of_record(record):
     return [[record.m(r, c) / float(1 << 24) for c in range(3)] for r in range(3)]
 
 
-def k_field(value, frac_bits):
-    return to_fixed(value, frac_bits, 24) & 0xFFFFFF
+def k_field(value, frac_bits, bits=24):
+    return to_fixed(value, frac_bits, bits) & ((1 << bits) - 1)
 
 
-def make_linear(matrix, p0, p1, spread, ramp, projective=0):
-    """Linear gradient from p0 (t = 0) to p1 (t = 1) in gradient space."""
+def make_linear(matrix, p0, p1, spread, ramp, projective=0, scale=1.0):
+    """Linear gradient from p0 (t = 0) to p1 (t = 1) in gradient space.
+
+    The direction is turned onto +u and the length folded into the matrix, so that t = u
+    (u = t / scale with k0 = scale). An origin constant beyond s7.24 is split with k2.
+    """
     dx, dy = p1[0] - p0[0], p1[1] - p0[1]
     norm = dx * dx + dy * dy
-    ks = [k_field(dx / norm, 20), k_field(dy / norm, 20),
-          k_field(-(p0[0] * dx + p0[1] * dy) / norm, 16), 0, 0, 0]
+    if norm == 0:
+        raise ValueError("linear gradient with p0 == p1")
+    k0 = to_fixed(scale, 12, 16)
+    gain = K0_ONE / float(k0)
+    length = math.sqrt(norm)
+    rows = compose_rotate(compose_translate(matrix, p0[0], p0[1]), dx / length, dy / length,
+                          gain / length)
+
+    k2 = to_fixed(row_shift(rows[0], rows[2]) / gain, 16, 24)
+    rows[0] = [rows[0][i] - k2 / 65536.0 * gain * rows[2][i] for i in range(3)]
+    rows[1] = [rows[1][i] - row_shift(rows[1], rows[2]) * rows[2][i] for i in range(3)]
+    ks = [k0 & 0xFFFF, 0, k2 & 0xFFFFFF, 0, 0, 0]
     control = make_control(SWEEP_LINEAR, spread, ramp, projective)
-    return Record(matrix_fields(matrix) + ks + [control])
+    return Record(matrix_fields(rows) + ks + [control])
 
 
 def make_radial(matrix, c0, r0, c1, r1, spread, ramp, projective=0):
     """Two-point radial gradient, start circle (c0, r0) at t = 0, end circle (c1, r1) at t = 1.
 
-    Gradient space is moved so that c0 is its origin. A focal record is made when |a| < 1/64.
-    For a < 0 the larger root is (b - sqrt(D))/a, which the normal form gives with b and 1/a negated.
+    c0 is moved to the origin and c1 onto +u. The space is then scaled so that |a| = 1, or,
+    for a focal record (|a| < 1/64), so that the centre offset is 1. For a < 0 k0 and k2 are
+    negated and k4 bit 23 is set, so that b + sqrt(D) is the larger root.
     """
     cdx, cdy = c1[0] - c0[0], c1[1] - c0[1]
     dr = r1 - r0
-    a = cdx * cdx + cdy * cdy - dr * dr
-    focal = 1 if abs(a) < 1.0 / 64 else 0
+    offset = math.hypot(cdx, cdy)
+    a = offset * offset - dr * dr
+    focal = 1 if abs(a) < FOCAL_LIMIT else 0
+    if focal:
+        if offset == 0 and dr == 0:
+            raise ValueError("radial gradient with equal circles")
+        gain = 1.0 / max(offset, abs(dr))
+    else:
+        gain = 1.0 / math.sqrt(abs(a))
+    cos_a, sin_a = (cdx / offset, cdy / offset) if offset else (1.0, 0.0)
+    rows = compose_rotate(compose_translate(matrix, c0[0], c0[1]), cos_a, sin_a, gain)
+
     sign = -1.0 if (a < 0 and not focal) else 1.0
-    k5 = 0 if focal else k_field(sign / a, 16)
-    ks = [k_field(sign * cdx, 20), k_field(sign * cdy, 20), k_field(sign * r0 * dr, 16),
-          k_field(r0 * r0, 16), k_field(a, 20), k5]
+    ks = [k_field(sign * gain * offset, 12, 16), 0, k_field(sign * gain * gain * r0 * dr, 16),
+          k_field(gain * gain * r0 * r0, 16), RADIAL_NEGATIVE if sign < 0 else 0, 0]
     control = make_control(SWEEP_RADIAL, spread, ramp, projective, focal)
-    return Record(matrix_fields(compose_translate(matrix, c0[0], c0[1])) + ks + [control])
+    return Record(matrix_fields(rows) + ks + [control])
 
 
 def make_conical(matrix, centre, start_turns, turns_scale, spread, ramp, projective=0):
     """Conical sweep around centre, t = (angle - start) * scale with angles in turns."""
-    start = int(math.floor((start_turns % 1.0) * 65536 + 0.5)) & 0xFFFFFF
-    ks = [start, k_field(turns_scale, 16), 0, 0, 0, 0]
+    start = int(math.floor((start_turns % 1.0) * 65536 + 0.5)) & 0xFFFF
+    ks = [start, k_field(turns_scale, 8, 16), 0, 0, 0, 0]
     control = make_control(SWEEP_CONICAL, spread, ramp, projective)
     return Record(matrix_fields(compose_translate(matrix, centre[0], centre[1])) + ks + [control])
 
@@ -277,39 +323,52 @@ def pixel_coordinates(record, column, y):
     return lane_start(record, column, y, 0)
 
 
+def shift_right(value, shift):
+    return value >> shift if shift >= 0 else value << -shift
+
+
 def perspective(big_u, big_v, big_w, projective):
     """Returns (u, v, void) with u, v s7.16."""
     if not projective:
         return sat24(big_u >> 8), sat24(big_v >> 8), 0
     if big_w <= 0:
         return 0, 0, 1
-    p, y1 = recip(big_w)
-    return sat24(((big_u >> 8) * y1) >> p), sat24(((big_v >> 8) * y1) >> p), 0
+    p, y = recip(big_w)
+    shift = p - 12
+    return sat24(shift_right((big_u >> 12) * y, shift)), sat24(shift_right((big_v >> 12) * y, shift)), 0
 
 
 def sweep(kind, focal, ks, u, v):
-    """Returns (t, void); t is s15.16 wrapped to 32 bits, ks are six signed 24-bit constants."""
+    """Returns (t, void); t is s15.16 wrapped to 32 bits, ks are the six k fields."""
     if kind == 3:
         kind = SWEEP_LINEAR
-    k0, k1, k2, k3, k4, k5 = [signed(k & 0xFFFFFF, 24) for k in ks]
+    if kind == SWEEP_CONICAL:
+        start = ks[0] & 0xFFFF
+        scale = signed(ks[1] & 0xFFFF, 16)
+        return wrap(((conical_angle(u, v) - start) * scale) >> 8, 32), 0
+
+    b = ((signed(ks[0] & 0xFFFF, 16) * u) >> 12) + signed(ks[2] & 0xFFFFFF, 24)
     if kind == SWEEP_LINEAR:
-        return wrap(((k0 * u + k1 * v) >> 20) + k2, 32), 0
+        return wrap(b, 32), 0
 
-    if kind == SWEEP_RADIAL:
-        b = ((k0 * u + k1 * v) >> 20) + k2
-        c = ((u * u + v * v) >> 16) - k3
-        disc = b * b - ((k4 * c) >> 4)
-        if disc < 0:
-            return 0, 1
-        s = b + math.isqrt(disc)
-        if not focal:
-            return wrap((s * k5) >> 16, 32), 0
-        if s <= 0:
-            return 0, 1
-        p, y1 = recip(s)
-        return wrap((c * y1) >> (p + 8), 32), 0
-
-    return wrap(((conical_angle(u, v) - k0) * k1) >> 16, 32), 0
+    # radial
+    us, vs = u >> 4, v >> 4
+    c = ((us * us + vs * vs) >> 8) - signed(ks[3] & 0xFFFFFF, 24)
+    if focal:
+        disc = b * b
+    elif (ks[4] >> 23) & 1:
+        disc = b * b + (c << 16)
+    else:
+        disc = b * b - (c << 16)
+    if disc < 0:
+        return 0, 1
+    s = b + math.isqrt(disc)
+    if not focal:
+        return wrap(s, 32), 0
+    if s <= 0:
+        return 0, 1
+    p, y = recip(s)
+    return wrap((clamp(c, -(1 << 27), (1 << 27) - 1) * y) >> p, 32), 0
 
 
 def conical_angle(u, v):
@@ -318,8 +377,8 @@ def conical_angle(u, v):
     if ax == 0 and ay == 0:
         return 0
     small, large = min(ax, ay), max(ax, ay)
-    p, y1 = recip(large)
-    q = min((small * y1) >> (p + 8), 65536)
+    p, y = recip(large)
+    q = min((small * y) >> p, 65536)
     index, frac = q >> 10, q & 1023
     if index == 64:
         val = ATAN[64]
@@ -475,20 +534,89 @@ def paint_store_location(paint, word):
 # ---------------------------------------------------------------------------
 
 
+def golden_lines(name):
+    """Results of one primitive over fixed vectors, one line each, for the regression digests."""
+    rng = random.Random(2)
+    lines = []
+    for index in range(3000):
+        if name == "recip":
+            n = index + 1 if index < 1000 else rng.getrandbits(40) >> rng.getrandbits(5) | 1
+            lines.append("%d %d %d" % ((n,) + recip(n)))
+            continue
+        if name == "perspective":
+            uvw = [wrap(rng.getrandbits(40), 40) >> rng.getrandbits(5) for _ in range(3)]
+            lines.append("%d %d %d" % perspective(*uvw, 1))
+            continue
+        ks = [rng.getrandbits(24) for _ in range(6)]
+        ks[3] >>= rng.getrandbits(2) * 4
+        u, v = [wrap(rng.getrandbits(24), 24) >> rng.getrandbits(4) for _ in range(2)]
+        kind = SWEEP_NAMES[name.split()[0]]
+        lines.append("%d %d" % sweep(kind, name.endswith("focal"), ks, u, v))
+    return lines
+
+
+GOLDEN = {
+    "recip":        0x4ecfc007,
+    "perspective":  0xdce1ffe4,
+    "linear":       0x8eed5a73,
+    "radial":       0x3bf0bab5,
+    "radial focal": 0x274db725,
+    "conical":      0xf1c90087,
+}
+
+
 def selftest():
     checks = 0
-    assert SEED[0] == 65281 and len(SEED) == 128
+    assert SEED[0] == 1016 and SEED[63] == 514 and len(SEED) == 64
     assert ATAN[0] == 0 and ATAN[64] == 8192 and len(ATAN) == 65
-    for n in list(range(1, 5000)) + [(1 << k) + d for k in range(12, 40) for d in (-1, 0, 1, 12345)]:
-        if n < 1:
-            continue
-        p, y1 = recip(n)
-        exact = (1 << (24 + p)) / n
-        n24 = (n << (23 - p)) if p <= 23 else (n >> (p - 23))
-        exact24 = (1 << 47) / n24
-        assert abs(y1 - exact24) / exact24 < 2.0 ** -15, (n, y1, exact24)
-        if p <= 23:
-            assert abs(y1 - exact) / exact < 2.0 ** -15
+
+    # reciprocal
+    large = [(1 << k) + d for k in range(16, 40) for d in (-1, 0, 1, 12345)]
+    for n in list(range(1, 70000, 3)) + large:
+        p, y = recip(n)
+        exact = 2.0 ** (p + 16) / n
+        assert abs(y - exact) / exact < 2.0 ** -13, (n, p, y, exact)
+        checks += 1
+
+    # perspective against U / W
+    rng = random.Random(7)
+    for _ in range(4000):
+        big_w = max(1, rng.randint(1, (1 << 39) - 1) >> rng.randint(0, 38))
+        big_u = rng.randint(-(1 << 39), (1 << 39) - 1) >> rng.randint(0, 38)
+        u, v, void = perspective(big_u, 0, big_w, 1)
+        exact = big_u * 65536.0 / big_w
+        bound = abs(exact) * 2.0 ** -13 + 16.0 * 2 ** 24 / big_w + 2
+        saturated = abs(exact) >= 2 ** 23 and u == sat24(int(exact))
+        assert not void and (abs(u - exact) <= bound or saturated), (big_u, big_w, u, exact)
+        checks += 1
+    assert perspective(5 << 24, 3 << 24, 0, 1) == (0, 0, 1)
+
+    # sweeps against their canonical formulas
+    for _ in range(4000):
+        u, v = rng.randint(-(1 << 21), 1 << 21), rng.randint(-(1 << 21), 1 << 21)
+        k0, k2 = rng.randint(-32768, 32767), rng.randint(-(1 << 22), 1 << 22)
+        k3 = rng.randint(0, 1 << 22)
+        uf, vf, b = u / 65536.0, v / 65536.0, k0 / 4096.0 * u / 65536.0 + k2 / 65536.0
+        t, void = sweep(SWEEP_LINEAR, 0, [k0, 0, k2, 0, 0, 0], u, v)
+        assert abs(t / 65536.0 - b) <= 2.0 ** -16 and not void
+        c = uf * uf + vf * vf - k3 / 65536.0
+        for negative in (0, 1):
+            disc = b * b + c if negative else b * b - c
+            t, void = sweep(SWEEP_RADIAL, 0, [k0, 0, k2, k3, negative << 23, 0], u, v)
+            if abs(disc) > 2.0 ** -6:
+                assert void == (disc < 0)
+                if not void:
+                    exact = b + math.sqrt(disc)
+                    bound = 2.0 ** -10 * (1 + abs(uf) + abs(vf))
+                    assert abs(t / 65536.0 - exact) < bound, (u, v, t, exact)
+            checks += 1
+        t, void = sweep(SWEEP_RADIAL, 1, [k0, 0, k2, k3, 0, 0], u, v)
+        if b > 2.0 ** -4:
+            exact = c / (2 * b)
+            bound = abs(exact) * 2.0 ** -12 + 2.0 ** -10 * (1 + abs(uf) + abs(vf)) / b
+            assert not void and abs(t / 65536.0 - exact) < bound, (u, v, t, exact)
+        elif b <= 0:
+            assert void
         checks += 1
     for t in range(-70000, 200000, 997):
         for mode in range(4):
@@ -502,6 +630,14 @@ def selftest():
         want = (math.atan2(v, u) / (2 * math.pi)) % 1.0
         diff = abs(got - want)
         assert min(diff, 1 - diff) < 2.0 ** -12, (u, v, got, want)
+        t, void = sweep(SWEEP_CONICAL, 0, [0x2000, 384, 0, 0, 0, 0], u, v)
+        assert t == ((conical_angle(u, v) - 0x2000) * 384) >> 8 and not void
+        checks += 1
+
+    # regression digests of this revision
+    for name, digest in GOLDEN.items():
+        got = zlib.crc32("\n".join(golden_lines(name)).encode())
+        assert got == digest, "%s digest 0x%08x, expected 0x%08x" % (name, got, digest)
         checks += 1
     print("selftest: %d checks passed" % checks)
 
@@ -509,28 +645,31 @@ def selftest():
 def main(argv):
     parser = argparse.ArgumentParser(description="Paint generator reference model")
     sub = parser.add_subparsers(dest="command", required=True)
-    p_recip = sub.add_parser("recip", help="print p and y1 of recip(N)")
+    p_recip = sub.add_parser("recip", help="print p and y of recip(N)")
     p_recip.add_argument("n", nargs="+", type=lambda s: int(s, 0))
     sub.add_parser("seed", help="print the SEED table")
     sub.add_parser("atan", help="print the ATAN table")
     p_sweep = sub.add_parser("sweep", help="print t and void of one sweep")
     p_sweep.add_argument("--kind", choices=sorted(SWEEP_NAMES), required=True)
     p_sweep.add_argument("--focal", type=int, default=0)
-    p_sweep.add_argument("--k", nargs=6, type=lambda s: int(s, 0), required=True)
-    p_sweep.add_argument("--uv", nargs=2, type=lambda s: int(s, 0), required=True)
+    p_sweep.add_argument("--k", nargs=6, type=lambda s: int(s, 0), required=True,
+                         help="fields f9 to f14")
+    p_sweep.add_argument("--uv", nargs=2, type=lambda s: wrap(int(s, 0), 24), required=True,
+                         help="u and v, 24-bit two's complement or signed")
     p_spread = sub.add_parser("spread", help="print e, e1 and f of one t")
     p_spread.add_argument("--mode", choices=sorted(SPREAD_NAMES), required=True)
     p_spread.add_argument("t", type=lambda s: int(s, 0))
     p_persp = sub.add_parser("perspective", help="print u, v and void of (U, V, W)")
     p_persp.add_argument("--projective", type=int, default=1)
-    p_persp.add_argument("uvw", nargs=3, type=lambda s: int(s, 0))
+    p_persp.add_argument("uvw", nargs=3, type=lambda s: wrap(int(s, 0), 40),
+                         help="U, V and W, 40-bit two's complement or signed")
     sub.add_parser("selftest", help="check the tables and primitives")
     args = parser.parse_args(argv)
 
     if args.command == "recip":
         for n in args.n:
-            p, y1 = recip(n)
-            print("%d %d %d" % (n, p, y1))
+            p, y = recip(n)
+            print("%d %d %d" % (n, p, y))
     elif args.command == "seed":
         for i, value in enumerate(SEED):
             print("%3d %5d 0x%04x" % (i, value, value))
