@@ -857,6 +857,8 @@ module paint_gen_tb;
 
   int ready_burst = 0;
   bit ready_level = 0;
+  int ready_segment = 0;
+  int ready_style = 0;
 
   initial color_ready = 1'b0;
 
@@ -872,6 +874,26 @@ module paint_gen_tb;
           end
           ready_burst--;
           color_ready <= ready_level;
+        end
+        3: begin
+          // segments of 256 cycles: random each cycle, random bursts, or long stalls that fill
+          // every buffer up to the span port
+          if (ready_segment == 0) begin
+            ready_style   = $urandom_range(2);
+            ready_segment = 256;
+            ready_burst   = 0;
+          end
+          ready_segment--;
+          if (ready_style == 0) color_ready <= ($urandom_range(99) < params[P_READY_PERCENT]);
+          else begin
+            if (ready_burst == 0) begin
+              ready_level = ready_style == 1 ? ($urandom_range(99) < params[P_READY_PERCENT]) : !ready_level;
+              ready_burst = ready_style == 1 ? $urandom_range(24, 1) :
+                            ready_level ? $urandom_range(12, 1) : $urandom_range(200, 60);
+            end
+            ready_burst--;
+            color_ready <= ready_level;
+          end
         end
         default: color_ready <= 1'b1;
       endcase

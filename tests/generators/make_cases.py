@@ -29,7 +29,7 @@ PARAM_AHB_COUNT = 0
 PARAM_SPAN_COUNT = 1
 PARAM_BEAT_COUNT = 2
 PARAM_BANKS = 3
-PARAM_READY_MODE = 4        # 0 always high, 1 random each cycle, 2 random bursts
+PARAM_READY_MODE = 4        # 0 always high, 1 random each cycle, 2 random bursts, 3 mixed with long stalls
 PARAM_READY_PERCENT = 5
 PARAM_SEED = 6
 PARAM_FLAGS = 7             # bit 0 workload figures
@@ -1020,10 +1020,12 @@ def run_shapes(banks):
         record = random_paint(rng, sweeps[paint % 3], paint % 3, ramp_of(case, paint % 4),
                               (500 + 30 * paint, 2000 + 4 * paint), rng.uniform(40, 300), paint % 5 == 4)
         case.records[paint] = record
-    # unused field bits, sweep 3 and spread 3, unknown cost
+    # unused fields and bits, sweep 3 and spread 3, unknown cost
     odd = random_paint(rng, pm.SWEEP_LINEAR, pm.SPREAD_PAD, ramp_of(case, 2), (700, 2100), 60, 0)
-    for index in range(9, 15):
-        odd.fields[index] |= rng.getrandbits(8) << 24
+    odd.fields[9] |= rng.getrandbits(16) << 16
+    odd.fields[11] |= rng.getrandbits(8) << 24
+    for index in (10, 12, 13, 14):
+        odd.fields[index] = rng.getrandbits(32)
     odd.fields[15] |= 3 | (3 << 2) | (0xFFFFF << 12)
     case.records[20] = odd
 
@@ -1176,7 +1178,7 @@ def run_ramp_ends(banks):
 
 
 def run_ready(banks):
-    """Random color_ready each cycle, every beat delivered once."""
+    """Random color_ready, long stalls among them, every beat delivered once."""
     case = Case("ready", banks, 4545)
     rng = case.rng
     load_small(case)
@@ -1195,7 +1197,7 @@ def run_ready(banks):
         case.span(x, y, length, paint, gap=rng.choice([0, 0, 1, 7]))
     case.finish_phase()
     case.poll_idle()
-    case.params[PARAM_READY_MODE] = 1
+    case.params[PARAM_READY_MODE] = 3
     case.params[PARAM_READY_PERCENT] = 50
     return case
 
@@ -1284,8 +1286,9 @@ def run_gradients(banks):
         paints.append(len(paints))
 
     # u equal to v: the angle table's last entry (mn/mx rounds up to one)
+    first = next(u for u in range(1 << 22, 1 << 23) if pm.conical_angle(u, u) == pm.ATAN[64])
     for sign in (1.0, -1.0):
-        start = sign * 4209700 / 65536.0
+        start = sign * (first - 64) / 65536.0
         diagonal = [[sign * 2.0 ** -16, 0.0, start], [sign * 2.0 ** -16, 0.0, start], [0.0, 0.0, 1.0]]
         record = pm.make_conical(diagonal, (0.0, 0.0), 0.05, 1.0, pm.SPREAD_PAD, ramp_of(case, 0))
         case.records[len(paints)] = record
