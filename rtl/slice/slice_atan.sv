@@ -8,8 +8,8 @@ module slice_atan (
   input  logic               in_swap,
   input  logic               in_u_negative,
   input  logic               in_v_negative,
-  input  logic signed [23:0] in_start,
-  output logic signed [24:0] out_offset
+  input  logic [15:0]        in_start,
+  output logic signed [17:0] out_offset
 );
 
   // ---------------------------------------------------------------------------
@@ -50,28 +50,39 @@ module slice_atan (
   logic [7:0]         step_1;
   logic [9:0]         fraction_1;
   logic               subtract_1;
-  logic signed [24:0] turn_offset_1;
+  logic signed [17:0] turn_offset_1;
 
   always_ff @(posedge clk) begin
     base_1        <= base;
     step_1        <= step;
     fraction_1    <= in_ratio[9:0];
     subtract_1    <= subtract;
-    turn_offset_1 <= $signed({8'b0, full_turn ? 17'd0 : turn}) - 25'(in_start);
+    turn_offset_1 <= $signed({1'b0, full_turn ? 17'd0 : turn}) - $signed({2'b0, in_start});
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: interpolation and offset
+  // Stage 2: interpolation
   // ---------------------------------------------------------------------------
   logic [17:0] slope;
-  logic [13:0] angle;
 
   assign slope = step_1 * fraction_1;
-  assign angle = base_1 + 14'(slope >> 10);
+
+  logic [13:0]        angle_2;
+  logic               subtract_2;
+  logic signed [17:0] turn_offset_2;
 
   always_ff @(posedge clk) begin
-    out_offset <= subtract_1 ? turn_offset_1 - $signed({11'b0, angle})
-                             : turn_offset_1 + $signed({11'b0, angle});
+    angle_2       <= base_1 + 14'(slope >> 10);
+    subtract_2    <= subtract_1;
+    turn_offset_2 <= turn_offset_1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: offset from the start angle
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    out_offset <= subtract_2 ? turn_offset_2 - $signed({4'b0, angle_2})
+                             : turn_offset_2 + $signed({4'b0, angle_2});
   end
 
 endmodule

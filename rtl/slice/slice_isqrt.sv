@@ -3,18 +3,35 @@
 // Pipelined integer square root plus addend
 // ---------------------------------------------------------------------------
 module slice_isqrt #(
-  parameter int                   RAD_W = 56,
-  parameter int                   ADD_W = 29,
+  parameter int                 RAD_W        = 54,
+  parameter int                 ADD_W        = 32,
   // bit j-1 set: a register follows result bit j (the top bit is the output register)
-  parameter logic [RAD_W/2-1:0]   CUT   = 28'b1010_1010_1001_0010_0100_1000_1000
+  parameter logic [RAD_W/2-1:0] CUT          = 27'b010_1010_1010_1010_1010_0100_1000,
+  // register stages whose addend can be replaced from a load port
+  parameter int                 LOAD_A_STAGE = 4,
+  parameter int                 LOAD_B_STAGE = 8
 ) (
-  input  logic                    clk,
-  input  logic [RAD_W-1:0]        in_radicand,
-  input  logic signed [ADD_W-1:0] in_addend,
-  output logic signed [ADD_W:0]   out_sum
+  input  logic             clk,
+  input  logic [RAD_W-1:0] in_radicand,
+  input  logic [ADD_W-1:0] in_addend,
+  input  logic             in_load_a,
+  input  logic [ADD_W-1:0] in_load_a_value,
+  input  logic             in_load_b,
+  input  logic [ADD_W-1:0] in_load_b_value,
+  output logic [ADD_W-1:0] out_sum
 );
 
   localparam int ROOT_W = RAD_W / 2;
+
+  // register stage that follows result bit j
+  function automatic int stage_of(input int result_bit);
+    int stage;
+    stage = 0;
+    for (int bit_index = 0; bit_index < result_bit; bit_index++) begin
+      stage += int'(CUT[bit_index]);
+    end
+    return stage;
+  endfunction
 
   // first result bit of the output stage
   function automatic int last_start();
@@ -37,10 +54,10 @@ module slice_isqrt #(
   // Node n holds the state after n result bits. The root carries a constant zero
   // on top, so every step has the same shape.
   for (genvar step = 0; step < ROOT_W; step++) begin : node
-    logic [step:0]               root;
-    logic [step:0]               rem;
-    logic [RAD_W-2*step-1:0]     rad;
-    logic signed [ADD_W-1:0]     addend;
+    logic [step:0]           root;
+    logic [step:0]           rem;
+    logic [RAD_W-2*step-1:0] rad;
+    logic [ADD_W-1:0]        addend;
 
     if (step == 0) begin : start
       assign root   = '0;
@@ -59,11 +76,21 @@ module slice_isqrt #(
       assign rem_next  = trial[step+1] ? shifted[step:0] : trial[step:0];
 
       if (CUT[step-1]) begin : stage
+        logic [ADD_W-1:0] addend_next;
+
+        if (stage_of(step) == LOAD_A_STAGE) begin : load_a
+          assign addend_next = in_load_a ? in_load_a_value : node[step-1].addend;
+        end else if (stage_of(step) == LOAD_B_STAGE) begin : load_b
+          assign addend_next = in_load_b ? in_load_b_value : node[step-1].addend;
+        end else begin : carry
+          assign addend_next = node[step-1].addend;
+        end
+
         always_ff @(posedge clk) begin
           root   <= root_next;
           rem    <= rem_next;
           rad    <= node[step-1].rad[RAD_W-2*step-1:0];
-          addend <= node[step-1].addend;
+          addend <= addend_next;
         end
       end else begin : chain
         assign root   = root_next;
@@ -77,11 +104,11 @@ module slice_isqrt #(
   // ---------------------------------------------------------------------------
   // Output stage: root plus addend, chosen from precomputed candidates
   // ---------------------------------------------------------------------------
-  logic [ROOT_W+1:0]          last_shifted;
-  logic [ROOT_W+1:0]          last_trial;
-  logic [LAST_STEPS-1:0]      low_bits;
-  logic [ROOT_W-1:0]          partial_root;
-  logic signed [ADD_W:0]      candidate [2**LAST_STEPS];
+  logic [ROOT_W+1:0]     last_shifted;
+  logic [ROOT_W+1:0]     last_trial;
+  logic [LAST_STEPS-1:0] low_bits;
+  logic [ROOT_W-1:0]     partial_root;
+  logic [ADD_W-1:0]      candidate [2**LAST_STEPS];
 
   assign last_shifted = {node[ROOT_W-1].rem, node[ROOT_W-1].rad};
   assign last_trial   = last_shifted - {node[ROOT_W-1].root, 2'b01};
@@ -95,9 +122,7 @@ module slice_isqrt #(
   assign partial_root = ROOT_W'(node[LAST_FIRST-1].root) << LAST_STEPS;
 
   for (genvar low = 0; low < 2**LAST_STEPS; low++) begin : sum
-    assign candidate[low] = $signed({node[ROOT_W-1].addend[ADD_W-1], node[ROOT_W-1].addend})
-                          + $signed({{(ADD_W + 1 - ROOT_W){1'b0}}, partial_root})
-                          + $signed((ADD_W + 1)'(low));
+    assign candidate[low] = node[ROOT_W-1].addend + ADD_W'(partial_root) + ADD_W'(low);
   end
 
   always_ff @(posedge clk) begin

@@ -30,7 +30,7 @@ module slice_perspective
   // ---------------------------------------------------------------------------
   logic [5:0]  recip_p;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [24:0] recip_y;
+  logic [16:0] recip_y;
   /* verilator lint_on UNUSEDSIGNAL */
 
   slice_recip #(
@@ -96,11 +96,14 @@ module slice_perspective
   assign v_r          = v_delay[RECIP_DEPTH-1];
 
   // ---------------------------------------------------------------------------
-  // Partial products
+  // Products
   // ---------------------------------------------------------------------------
-  // The reciprocal is below 2^24 for every seed, so its bit 24 is left out.
-  // Each 32 x 24 product is split into four 16 x 12 parts, indexed by
-  // {coordinate half, reciprocal half}, to keep one reduction per stage.
+  // The reciprocal lies in [2^15, 2^16), so its two top bits are constants.
+  // The products are U >> 12 and V >> 12 times y, below 2^43 in magnitude.
+  logic signed [16:0] factor;
+
+  assign factor = $signed({2'b01, recip_y[14:0]});
+
   logic               valid_2;
   logic               ctx_2;
   logic               projective_2;
@@ -109,19 +112,8 @@ module slice_perspective
   logic [31:0]        fit_mask_2;
   logic [23:0]        u_affine_2;
   logic [23:0]        v_affine_2;
-  logic signed [28:0] u_part_2 [4];
-  logic signed [28:0] v_part_2 [4];
-
-  logic signed [16:0] u_half [2];
-  logic signed [16:0] v_half [2];
-  logic signed [12:0] y_half [2];
-
-  assign u_half[0] = $signed({1'b0, u_r[15:0]});
-  assign u_half[1] = $signed({u_r[31], u_r[31:16]});
-  assign v_half[0] = $signed({1'b0, v_r[15:0]});
-  assign v_half[1] = $signed({v_r[31], v_r[31:16]});
-  assign y_half[0] = $signed({1'b0, recip_y[11:0]});
-  assign y_half[1] = $signed({1'b0, recip_y[23:12]});
+  logic signed [43:0] u_product_2;
+  logic signed [43:0] v_product_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,42 +131,31 @@ module slice_perspective
     for (int i = 0; i < 32; i++) begin
       fit_mask_2[i] <= (6'(i) >= recip_p);
     end
-    u_affine_2   <= saturate(56'($signed(u_r)));
-    v_affine_2   <= saturate(56'($signed(v_r)));
-    for (int i = 0; i < 4; i++) begin
-      u_part_2[i] <= u_half[i/2] * y_half[i%2];
-      v_part_2[i] <= v_half[i/2] * y_half[i%2];
-    end
+    u_affine_2   <= saturate(44'($signed(u_r)));
+    v_affine_2   <= saturate(44'($signed(v_r)));
+    u_product_2  <= $signed(u_r[31:4]) * factor;
+    v_product_2  <= $signed(v_r[31:4]) * factor;
   end
 
   // ---------------------------------------------------------------------------
-  // Sum, shift and saturate
+  // Shift and saturate
   // ---------------------------------------------------------------------------
-  // The product fits s7.16 after the shift when its bits from 23 + p upward
-  // are all equal. That test uses a thermometer mask of p formed a stage
-  // early, so it runs beside the shifter instead of after it. Affine pixels
-  // pass the product stages unused and take their saturated U >> 8 here.
-  logic signed [55:0] u_product;
-  logic signed [55:0] v_product;
+  // The result is the product times 2^12 shifted right by p. It fits s7.16
+  // when the product bits from 11 + p upward are all equal, which a
+  // thermometer mask of p, formed a stage early, tests beside the shifter.
+  logic signed [55:0] u_scaled;
+  logic signed [55:0] v_scaled;
+  logic [23:0]        u_shifted;
+  logic [23:0]        v_shifted;
+  logic               u_fits;
+  logic               v_fits;
 
-  assign u_product = (56'(u_part_2[3]) <<< 28)
-                   + (56'(u_part_2[2]) <<< 16)
-                   + (56'(u_part_2[1]) <<< 12)
-                   + 56'(u_part_2[0]);
-  assign v_product = (56'(v_part_2[3]) <<< 28)
-                   + (56'(v_part_2[2]) <<< 16)
-                   + (56'(v_part_2[1]) <<< 12)
-                   + 56'(v_part_2[0]);
-
-  logic [23:0] u_shifted;
-  logic [23:0] v_shifted;
-  logic        u_fits;
-  logic        v_fits;
-
-  assign u_shifted = 24'(u_product >>> shift_2);
-  assign v_shifted = 24'(v_product >>> shift_2);
-  assign u_fits    = ~|((u_product[54:23] ^ u_product[55:24]) & fit_mask_2);
-  assign v_fits    = ~|((v_product[54:23] ^ v_product[55:24]) & fit_mask_2);
+  assign u_scaled  = {u_product_2, 12'b0};
+  assign v_scaled  = {v_product_2, 12'b0};
+  assign u_shifted = 24'(u_scaled >>> shift_2);
+  assign v_shifted = 24'(v_scaled >>> shift_2);
+  assign u_fits    = ~|((u_product_2[42:11] ^ u_product_2[43:12]) & fit_mask_2);
+  assign v_fits    = ~|((v_product_2[42:11] ^ v_product_2[43:12]) & fit_mask_2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,16 +175,16 @@ module slice_perspective
       out_u <= u_affine_2;
       out_v <= v_affine_2;
     end else begin
-      out_u <= u_fits ? u_shifted : (u_product[55] ? 24'h80_0000 : 24'h7f_ffff);
-      out_v <= v_fits ? v_shifted : (v_product[55] ? 24'h80_0000 : 24'h7f_ffff);
+      out_u <= u_fits ? u_shifted : (u_product_2[43] ? 24'h80_0000 : 24'h7f_ffff);
+      out_v <= v_fits ? v_shifted : (v_product_2[43] ? 24'h80_0000 : 24'h7f_ffff);
     end
   end
 
-  function automatic logic [23:0] saturate(input logic [55:0] value);
-    if (&value[55:23] || ~|value[55:23]) begin
+  function automatic logic [23:0] saturate(input logic [43:0] value);
+    if (&value[43:23] || ~|value[43:23]) begin
       return value[23:0];
     end
-    return value[55] ? 24'h80_0000 : 24'h7f_ffff;
+    return value[43] ? 24'h80_0000 : 24'h7f_ffff;
   endfunction
 
 endmodule
