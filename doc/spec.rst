@@ -21,7 +21,9 @@ pixels to them in turn, one pixel per slice per cycle.
 
 Each slice maps its pixel through the paint's 3x3 transform, divides by w for
 projective paints, and computes the sweep parameter of a linear, two-point
-radial or conical gradient. It applies the spread mode, requests two adjacent
+radial or conical gradient. Software folds the gradient's position, direction
+and scale into the transform, so the sweep works in a canonical space with
+narrow constants. The slice applies the spread mode, requests two adjacent
 ramp entries and interpolates them into a premultiplied RGBA16 color. The top
 level serves the eight ramp reads of each cycle from 16 ramp banks, broadcasts
 an entry that several slices request, and assembles four colors into one
@@ -145,8 +147,8 @@ Field      Name                 Format
 f0 to f2   m00, m01, m02        s7.24, 32 bits
 f3 to f5   m10, m11, m12        s7.24, 32 bits
 f6 to f8   m20, m21, m22        s7.24, 32 bits
-f9 to f14  k0 to k5             gradient constants, bits 23:0 used as a
-                                signed 24-bit value, bits 31:24 ignored
+f9 to f14  k0 to k5             gradient constants, bits and formats per
+                                sweep (section 7.5), other bits ignored
 f15        control              bit fields in the next table
 =========  ===================  ==============================================
 
@@ -207,11 +209,13 @@ implement it, and the testbench compares every color bit for bit.
 
 All arithmetic is on unbounded signed integers. The operator ``>>`` is an
 arithmetic shift toward minus infinity, and ``&`` is a bitwise AND on the
-two's-complement value. ``wrap(x, n)`` wraps x to an n-bit two's-complement
-value and ``clamp(x, lo, hi)`` saturates. A format sI.F is signed with I
-integer bits (sign not counted) and F fraction bits, and uI.F is unsigned.
-A 32-bit record field is taken as a signed value, and a gradient constant
-k0 to k5 as the signed value of its bits 23:0.
+two's-complement value. ``shr(z, s)`` is z >> s for s >= 0 and z << -s for
+s < 0. ``wrap(x, n)`` wraps x to an n-bit two's-complement value and
+``clamp(x, lo, hi)`` saturates. A format sI.F is signed with I integer bits
+(sign not counted) and F fraction bits, and uI.F is unsigned. A 32-bit record
+field is taken as a signed value. A gradient constant k0 to k5 is taken from
+the bits that section 7.5 gives it, sign-extended from the top one of them
+when its format is signed.
 
 7.2 Coordinates
 ===============
@@ -244,39 +248,47 @@ sat24(z) = clamp(z, -2^23, 2^23 - 1).
    projective (projective = 1):
      if W <= 0: the pixel is void, u = v = 0
      else:
-       (p, y1) = recip(W)
-       u = sat24(((U >> 8) * y1) >> p)
-       v = sat24(((V >> 8) * y1) >> p)
+       (p, y) = recip(W)
+       Us = U >> 12                                  # s15.12, 28 bits
+       Vs = V >> 12
+       u  = sat24(shr(Us * y, p - 12))
+       v  = sat24(shr(Vs * y, p - 12))
 
-p can take any value from 0 to 39, so the last step is a variable right shift
-of a 57-bit signed product.
+1/W is about y * 2^-(p + 16) and Us keeps 12 fraction bits of U, so the shift
+by p - 12 leaves the quotient in units of 2^-16. p takes any value from 0 to
+39, so the shift runs from 12 bits left to 27 bits right. A projective paint
+therefore resolves u and v to 2^-12.
 
 7.4 Reciprocal
 ==============
 
-recip(N) takes an integer N >= 1 and returns a shift p and a mantissa y1 of
-about 18 correct bits, with N * y1 close to 2^(24 + p). It normalizes N,
-takes a 16-bit seed from a table and refines it by one Newton step:
+recip(N) takes an integer N >= 1 and returns a shift p and a 16-bit mantissa
+y, with 1/N close to y * 2^-(p + 16). It normalizes N to 16 significant bits,
+takes a 10-bit seed from a table of 64 entries and refines it by one Newton
+step:
 
 ::
 
    p   = N.bit_length() - 1
-   n24 = (N << (23 - p)) if p <= 23 else (N >> (p - 23))   # u1.23 in [2^23, 2^24)
-   i   = (n24 >> 16) & 127
+   n16 = (N << (15 - p)) if p <= 15 else (N >> (p - 15))   # u1.15 in [2^15, 2^16)
+   i   = (n16 >> 9) & 63                                   # 6 bits below the leading one
    y0  = SEED[i]
-   t   = (n24 * y0) >> 15
-   e   = 2^25 - t
-   y1  = (y0 * e) >> 16
-   return (p, y1)
+   t   = (n16 * y0) >> 9
+   e   = 2^17 - t
+   y   = (y0 * e) >> 10
+   return (p, y)
 
-The seed table has 128 entries of 16 bits, computed in integers as
+The seed table is computed in integers as
 
 ::
 
-   SEED[i] = (2^25 + (257 + 2i)) // (2 * (257 + 2i))      # SEED[0] = 65281
+   SEED[i] = (2^18 + (129 + 2i)) // (2 * (129 + 2i))      # SEED[0] = 1016, SEED[63] = 514
 
-which is round(2^24 / (257 + 2i)), the reciprocal at the centre of each
+which is round(2^17 / (129 + 2i)), the reciprocal at the centre of each
 interval. The RTL table is generated from this rule by a committed script.
+For N below 2^16, y lies between 5 units below and 1 unit above
+2^(p + 16) / N. A power of two gives y = 65532, so y always fits 16 bits.
+
 recip is used three times: on W for perspective, on s in the focal radial
 sweep, and on the larger offset in the conical sweep. A caller whose operand
 is not positive passes N = 1 and marks the pixel void itself.
@@ -285,67 +297,88 @@ is not positive passes N = 1 and marks the pixel void itself.
 =========
 
 The sweep maps (u, v) in s7.16 to the gradient parameter t in s15.16, wrapped
-to 32 bits. The constants of each sweep are given in the following table.
+to 32 bits. It works in a canonical gradient space, which software sets up
+by folding a translation, a rotation and a scale into the transform. No sweep
+then needs a general dot product or a multiply by a or 1/a. The canonical
+spaces are the following:
 
-=======  ===========================  =================  ================
-Sweep    Constant                     Field              Format
-=======  ===========================  =================  ================
-linear   gradient vector x            k0                 s3.20
-linear   gradient vector y            k1                 s3.20
-linear   offset                       k2                 s7.16
-radial   centre offset x (cdx)        k0                 s3.20
-radial   centre offset y (cdy)        k1                 s3.20
-radial   r0 * dr                      k2                 s7.16
-radial   r0 squared                   k3                 u7.16, read as signed 24
-radial   a                            k4                 s3.20
-radial   1 / a                        k5                 s7.16
-conical  start angle in turns         k0                 u0.16 in a signed 24-bit field
-conical  turns scale                  k1                 s7.16
-=======  ===========================  =================  ================
+- linear: the gradient runs along +u, and t is a multiple of u plus an
+  offset;
+- radial: the start centre is at the origin, the end centre lies on +u, and
+  the space is scaled so that a = \|c1 - c0\|^2 - (r1 - r0)^2 is +1 or -1,
+  except in the focal form, whose scale is free;
+- conical: the centre is at the origin.
 
-Linear (sweep 0):
+The rules that build a record from the user's geometry are given in the Paint
+Generator Integration Notes, section 5. The constants of each sweep are given
+in the following table. Every bit of f9 to f14 that the table does not name
+is ignored.
+
+=======  =====  =====  ======  =================================================
+Sweep    Field  Bits   Format  Constant
+=======  =====  =====  ======  =================================================
+linear   k0     15:0   s3.12   scale of u
+linear   k2     23:0   s7.16   offset
+radial   k0     15:0   s3.12   scaled centre offset, negated for a = -1
+radial   k2     23:0   s7.16   scaled r0 * (r1 - r0), negated for a = -1
+radial   k3     23:0   s7.16   scaled r0 squared
+radial   k4     23     flag    1 for a = -1, 0 for a = +1 and for the focal form
+conical  k0     15:0   u0.16   start angle in turns
+conical  k1     15:0   s7.8    turns scale
+=======  =====  =====  ======  =================================================
+
+Linear and radial sweeps begin with the same product:
 
 ::
 
-   t = wrap(((k0 * u + k1 * v) >> 20) + k2, 32)
+   b = ((k0 * u) >> 12) + k2                     # units 2^-16, 28 bits
 
-Two-point radial (sweep 1) solves a t^2 - 2 b t + c = 0, with a in k4:
+Linear (sweep 0, and sweep 3) takes it as the result:
 
 ::
 
-   b = ((k0 * u + k1 * v) >> 20) + k2            # units 2^-16
-   c = ((u * u + v * v) >> 16) - k3              # units 2^-16
-   D = b * b - ((k4 * c) >> 4)                   # units 2^-32
+   t = wrap(b, 32)
+
+Two-point radial (sweep 1) solves a t^2 - 2 b t + c = 0 for its larger root,
+or takes the focal form when control bit 7 is set:
+
+::
+
+   us = u >> 4
+   vs = v >> 4                                   # s7.12, 20 bits
+   c  = ((us * us + vs * vs) >> 8) - k3          # units 2^-16, 33 bits
+   if focal:          D = b * b
+   elif k4[23] == 0:  D = b * b - (c << 16)      # a = +1, units 2^-32
+   else:              D = b * b + (c << 16)      # a = -1
    if D < 0: void
    r = isqrt(D)                                  # floor(sqrt(D)), units 2^-16
    s = b + r
-   focal = 0:  t = wrap((s * k5) >> 16, 32)
+   focal = 0:  t = wrap(s, 32)
    focal = 1:  if s <= 0: void
-               else: (p, y1) = recip(s)
-                     t = wrap((c * y1) >> (p + 8), 32)
+               else: cs = clamp(c, -2^27, 2^27 - 1)
+                     (p, y) = recip(s)
+                     t = wrap((cs * y) >> p, 32)
 
-Gradient space has the centre of the start circle (radius r0) at its origin,
-and the end circle has centre (cdx, cdy) and radius r0 + dr, so that
-a = cdx^2 + cdy^2 - dr^2. The ordinary form gives the root (b + sqrt(D)) / a,
-which is the larger root for a > 0. For a < 0 software negates k0, k1, k2 and
-k5, and the same form then gives the larger root (b - sqrt(D)) / a. The focal
-form computes c / (b + sqrt(D)), which is the root (b - sqrt(D)) / a. It stays
-finite as a goes to zero and gives c / (2b) at a = 0, where the ordinary form
-has no value. It is the larger root for a < 0 but the smaller one for
-0 < a < 1/64. Software sets focal when the magnitude of a is below 1/64, and
-must set it when a = 0.
+With a = +1 the larger root is b + sqrt(b^2 - c). With a = -1 the roots are
+-b plus or minus sqrt(b^2 + c), so software negates k0 and k2, and with the
+negated b the same sum b + r is the larger root. The focal form computes
+c / (b + sqrt(b^2)), which is c / (2b), the only root when a = 0 (the focus on
+the end circle). It is void wherever b <= 0. c is clamped to 28 bits there,
+so that the quotient and the conical ratio share one 28 by 17 bit multiplier.
+Software sets the focal bit when the magnitude of a, before scaling, is below
+1/64, and must set it when a is 0.
 
-Conical (sweep 2) takes the angle of (u, v) in turns:
+Conical (sweep 2) takes the angle of (u, v) in turns, from +u toward +v:
 
 ::
 
    ax = |u|, ay = |v|
    if ax == 0 and ay == 0: ang = 0
    else:
-     mn = min(ax, ay)
-     mx = max(ax, ay)
-     (p, y1) = recip(mx)
-     q   = min((mn * y1) >> (p + 8), 65536)      # mn / mx in u0.16
+     mn  = min(ax, ay)
+     mx  = max(ax, ay)
+     (p, y) = recip(mx)
+     q   = min((mn * y) >> p, 65536)             # mn / mx in u0.16
      i   = q >> 10
      f   = q & 1023
      val = ATAN[i] if i == 64 else ATAN[i] + (((ATAN[i+1] - ATAN[i]) * f) >> 10)
@@ -353,20 +386,22 @@ Conical (sweep 2) takes the angle of (u, v) in turns:
      a2  = 32768 - a1  if u < 0   else a1
      a3  = 65536 - a2  if v < 0   else a2
      ang = a3 & 0xFFFF
-   t = wrap(((ang - k0) * k1) >> 16, 32)
+   t = wrap(((ang - k0) * k1) >> 8, 32)
 
 The arctangent table has 65 entries, ATAN[i] = round(atan(i / 64) / (2 pi) * 65536)
 for i = 0 to 64, with ATAN[64] = 8192. Like the seed table it is generated by a
-committed script.
+committed script. The difference ang - k0 is not reduced to one turn, so t
+steps on the +u axis whatever the start angle.
 
 7.6 Void Pixels
 ===============
 
 A pixel is void when its W is not positive under a projective paint, when the
 radial discriminant D is negative, or when s is not positive in the focal form.
-A void pixel has t = 0, carries a void flag down the pipeline, requests
-entries 0 and 1 of its paint's ramp with f = 0, and leaves as color 0 in all
-four channels.
+A pixel made void by the perspective stays void through the sweep. A void
+pixel has t = 0, carries a void flag down the pipeline, requests entries 0
+and 1 of its paint's ramp with f = 0, and leaves as color 0 in all four
+channels.
 
 7.7 Spread and Entry Pair
 =========================
@@ -401,6 +436,65 @@ With c0 read from entry0 and c1 from entry1, each 16-bit channel is
 where c1 - c0 is a signed 17-bit value. The result lies in 0 to 65535. A void
 pixel gives 0 in all four channels.
 
+7.9 Limits of the Record Format
+===============================
+
+The canonical space and the narrow fields limit the gradients that a record
+can hold exactly. The limits are the following:
+
+- Every transform entry is s7.24, so each row constant must lie within
+  plus or minus 128 after software has folded the canonical space into the
+  transform. A rotation mixes the U and V rows and can raise a constant to
+  sqrt(2) times the larger of the two. A linear record moves the excess into
+  k2. A radial record has no free term, so a radial paint with a row constant
+  beyond plus or minus 128 after rotation and scaling cannot be encoded, and
+  software treats it as an error.
+- The ordinary radial form needs \|c1 - c0\| < 8 sqrt(\|a\|), in the gradient
+  space before scaling, so that the scaled centre offset fits k0 (s3.12).
+  r0^2 / \|a\| and \|r0 (r1 - r0)\| / \|a\| must be below 128 to fit k3 and k2.
+  A gradient that fails these has no exact record.
+- The focal form is exact only for a = 0. A near-focal gradient,
+  0 < \|a\| < 1/64, drawn in the focal form gets c / (2b) in place of its own
+  root, and the region behind the focal point (b <= 0) is void, where a 2D
+  canvas paints it with the colors of large t.
+- In the focal form c saturates at 28 bits, so t is exact only where
+  \|u^2 + v^2 - k3\| < 2048, about 45 units of the scaled space around the
+  origin. Beyond it the magnitude of t comes out too small.
+- The radial squares take u and v at 2^-12, as does the projective division
+  (section 7.3). At unit scale, where t = u, this is one sixteenth of a ramp
+  entry.
+
+7.10 Multipliers
+================
+
+Every multiply is as narrow as a ramp of 256 entries with an 8-bit fraction
+allows. The kit has no adder cell, so a multiplier costs about 7 to 10 cells
+per partial-product bit, and a first slice with full-width products and a
+general radial sweep synthesized far above the specification's size limit.
+The products of one slice are given in the following table with their
+partial-product (PP) bits. The sweep shares a product between sweep types
+where the type makes them exclusive.
+
+=================================  ===========  =====  ============  =============================
+Product                            Operands     Count  PP bits       Use
+=================================  ===========  =====  ============  =============================
+Us * y, Vs * y                     28 x 17      2      952           perspective quotient
+n16 * y0, y0 * e                   16 x 10,     2      660           reciprocal, one in the
+                                   10 x 17                           perspective, one in the sweep
+k0 * u                             16 x 24      1      384           b, linear and radial
+us * us, vs * vs                   20 x 20      2      800           radial c
+b * b                              28 x 28      1      784           radial discriminant
+cs * y or mn * y                   28 x 17      1      476           focal quotient or conical
+                                                                     ratio
+(ATAN[i+1] - ATAN[i]) * f          8 x 10       1      80            conical table interpolation
+(ang - k0) * k1                    17 x 16      1      272           conical turns scale
+(c1 - c0) * f                      17 x 8       4      544           interpolation, per channel
+Total                                                  4,952
+=================================  ===========  =====  ============  =============================
+
+The square root, of 28 result bits, is formed digit by digit and holds no
+multiplier.
+
 =====================================
 8 Pipeline and Latency Budget
 =====================================
@@ -432,10 +526,11 @@ Its units, in pipeline order, are the following:
    four times the first transform column for each pixel of the lane.
 2. Perspective (slice_perspective), which forms recip(W) and the products
    u and v. Affine pixels pass with the same latency.
-3. Sweep (slice_sweep). It holds the linear dot product, the radial
-   discriminant, its square root (slice_isqrt) and the focal reciprocal, and
-   the conical angle (slice_atan). The three share multipliers where the sweep
-   type makes them exclusive.
+3. Sweep (slice_sweep). It holds the product b shared by linear and radial
+   paints, the radial squares and discriminant, its square root (slice_isqrt),
+   a reciprocal shared by the focal quotient and the conical ratio, and the
+   conical angle (slice_atan). The sweep types share multipliers where they
+   are exclusive (section 7.10).
 4. Spread (slice_spread), which gives the entry pair and the fraction.
 5. Ramp port (slice_ramp_port), which holds the request register and an
    in-order fraction FIFO of 16 entries. The FIFO is pushed when a valid
@@ -677,7 +772,7 @@ The workload must therefore declare a cost above 1 on at most about 15% of its
 spans. Each cycle by which T exceeds 40 lowers ADMIT_BUDGET and lengthens
 every such gap by a cycle. A conical paint whose centre lies inside the shape is steep near the
 centre, and software keeps its cost low on the other spans as described in the
-Paint Generator Integration Notes, section 5. The measured figure comes from
+Paint Generator Integration Notes, section 6. The measured figure comes from
 the testbench's workload run (section 18).
 
 =================================
