@@ -88,9 +88,173 @@ drop per rail that the specification gives it, 1.5% in the top and 1.5% in
 the slice, counted from those pins. The drop of the chip grid adds to it and
 is budgeted by the chip.
 
-=============================================
-5 Software Rules for Beat Cost and Focal Mode
-=============================================
+=========================
+5 Building Paint Records
+=========================
+
+5.1 Transform and Gradient Space
+================================
+
+A paint is given by its transform M and its gradient geometry. M maps the
+pixel centre (x + 0.5, y + 0.5, 1) to (U, V, W), and the pixel's point in the
+gradient space of the geometry is (U / W, V / W). An affine paint has the third
+row (0, 0, 1) and the projective bit clear. The sweep works in a canonical
+gradient space (Paint Generator Specification, section 7.5), so the driver
+composes M with a translation by (du, dv), a rotation by the angle theta and a
+uniform scale g, and writes the result as m00 to m22. Row by row, coefficient
+by coefficient, the composition is
+
+::
+
+   U1 = U - du * W
+   V1 = V - dv * W
+   U2 = g * ( cos(theta) * U1 + sin(theta) * V1)       # rows m00 to m02
+   V2 = g * (-sin(theta) * U1 + cos(theta) * V1)       # rows m10 to m12
+   W2 = W                                              # rows m20 to m22
+
+Each coefficient is rounded to s7.24 and must lie within plus or minus 128.
+The slice saturates u and v at plus or minus 128, so the paint's pixels must
+map within that range of the canonical space. A value that does not fit its
+field is an error for the driver to report, never to wrap. The limits that
+follow from the format are listed in the Paint Generator Specification,
+section 7.9.
+
+5.2 Linear Gradient
+===================
+
+A linear gradient runs from p0 (t = 0) to p1 (t = 1). With d = p1 - p0 and
+L = \|d\|, the driver builds the record as follows:
+
+- write k0 = round(4096 * s) in f9 bits 15:0 (s3.12, 4096 for s = 1), and
+  take s = k0 / 4096 from then on;
+- translate by p0, rotate by theta with (cos(theta), sin(theta)) = d / L, and
+  scale by g = 1 / (L * s), so that t = s * u;
+- write k2 = 0 in f11 bits 23:0, unless the U row's constant is out of range;
+- write sweep 0 in the control field.
+
+The scale s is 1 unless the paint needs another. A scale above 1 extends t
+beyond the plus or minus 128 of u, and a scale below 1 gives finer steps of t
+in a projective paint, whose u has steps of 2^-12.
+
+When the constant c_U of the U row lies beyond plus or minus 127 after
+rotation and scale, the driver takes a multiple h of the W row off the U row
+and adds it back through k2. The reference model takes half of the constant:
+
+::
+
+   h  = c_U / (2 * c_W)                 # c_W, the W row's constant, must not be 0
+   k2 = round(65536 * h * s)            # s7.16
+   U row = U row - (k2 / (65536 * s)) * W row
+
+The rounded k2 is used in the last step, so t is unchanged. The V row is not
+used by the linear sweep. Its constant may be reduced in the same way, with no
+constant added, or the row may be written as zero.
+
+5.3 Two-Point Radial Gradient
+=============================
+
+A two-point radial gradient runs from the start circle (c0, r0) at t = 0 to
+the end circle (c1, r1) at t = 1. With cd = c1 - c0, L = \|cd\|, dr = r1 - r0
+and a = L^2 - dr^2, all in the gradient space of the geometry, the driver
+chooses the form, the scale g and the sign sigma as given in the following
+table.
+
+==========  ========================  ===================  =====  ==========  =========
+Form        Condition                 Scale g              sigma  k4          Focal bit
+==========  ========================  ===================  =====  ==========  =========
+a = +1      a >= 1/64                 1 / sqrt(a)          +1     0           0
+a = -1      a <= -1/64                1 / sqrt(-a)         -1     0x800000    0
+focal       \|a\| < 1/64              1 / max(L, \|dr\|)   +1     0           1
+==========  ========================  ===================  =====  ==========  =========
+
+a is compared with 1/64 in the units of the geometry. Small circles, such as
+concentric circles with \|dr\| below 1/8, have a small a without being
+near-focal, and the focal form draws them wrong. The driver therefore scales
+the geometry first, together with M, so that the larger of L and \|dr\| is 1.
+The record is the same apart from rounding, and only the choice of the focal
+form changes.
+
+The driver translates by c0, rotates by theta with (cos(theta), sin(theta)) = cd / L
+(no rotation when L = 0), scales by g, and writes the fields below:
+
+::
+
+   k0 = round(4096 * sigma * g * L)              # f9 bits 15:0, s3.12
+   k2 = round(65536 * sigma * g^2 * r0 * dr)     # f11 bits 23:0, s7.16
+   k3 = round(65536 * g^2 * r0^2)                # f12 bits 23:0, s7.16
+   k4 = 0x800000 for sigma = -1, else 0          # f13 bits 23:0
+
+The control field holds sweep 1 and, for the focal form, bit 7. Negating k0
+and k2 for a < 0 makes the sweep's b + sqrt(D) the larger root in both
+ordinary forms.
+
+The driver rejects the following cases, for which no exact record exists:
+
+- two equal circles (L = 0 and dr = 0);
+- an ordinary form with L >= 8 sqrt(\|a\|), for which k0 does not fit s3.12;
+- k2 or k3 out of s7.16;
+- a row constant beyond plus or minus 128 after rotation and scale, since the
+  radial sweep has no free term to take the excess.
+
+For 0 < \|a\| < 1/64 the focal form gives c / (2b) and leaves the region
+behind the focal point void, where a 2D canvas paints it with the colors of
+large t (Paint Generator Specification, section 7.9).
+
+5.4 Conical Gradient
+====================
+
+A conical gradient around a centre, with a start angle theta0 and a turns
+scale S, both in turns, has t = (angle - theta0) * S. The angle counts from +u
+toward +v in [0, 1). The driver builds the record as follows:
+
+- translate by the centre;
+- write k0 = round(65536 * (theta0 mod 1)) mod 65536 in f9 bits 15:0 (u0.16);
+- write k1 = round(256 * S) in f10 bits 15:0 (s7.8);
+- write sweep 2 in the control field.
+
+The angle is not reduced after the start angle is taken off, so t steps on
+the +u axis. To place the step at the start angle, the driver also rotates by
+theta0 and writes k0 = 0. A uniform scale may be added to keep the paint's
+pixels within plus or minus 128 of the centre, because the angle does not
+depend on it.
+
+5.5 Field Positions and Control
+===============================
+
+Field n of record p lies at the AHB address 64p + 4n, in the low half of word
+floor(n / 2) for even n and in its high half for odd n. Each word is written low half
+first (section 7). The gradient fields are placed as given in the following
+table. Bits that the table does not name are ignored, and the reference model
+writes them as 0.
+
+=====  =======  =================  =================  ==================
+Field  Offset   Linear             Radial             Conical
+=====  =======  =================  =================  ==================
+f9     0x24     k0, 15:0           k0, 15:0           start angle, 15:0
+f10    0x28     not used           not used           turns scale, 15:0
+f11    0x2C     k2, 23:0           k2, 23:0           not used
+f12    0x30     not used           k3, 23:0           not used
+f13    0x34     not used           a < 0, bit 23      not used
+f14    0x38     not used           not used           not used
+f15    0x3C     control            control            control
+=====  =======  =================  =================  ==================
+
+The control field (f15) holds the bits given in the following table.
+
+=======  ==========  =========================================================
+Bits     Name        Value written
+=======  ==========  =========================================================
+1:0      sweep       0 linear, 1 radial, 2 conical
+3:2      spread      0 pad, 1 repeat, 2 reflect
+5:4      ramp        ramp number, 0 or 1 with 8 banks
+6        projective  1 when the third transform row is not (0, 0, 1)
+7        focal       1 for the focal radial form
+11:8     beat cost   section 6
+=======  ==========  =========================================================
+
+==============
+6 Beat Cost
+==============
 
 Each record declares a beat cost c in control bits 11:8, the number of
 crossbar cycles that any beat of a span using the record can take. The top
@@ -118,17 +282,8 @@ consecutive entries, and a bank holds at most one of every 16 of them. With
   into two records that differ only in the beat cost, and points only the
   spans that cross the steep region at the costlier record.
 
-For a two-point radial gradient (sweep 1), software places the start centre
-at the origin of gradient space and writes k0 = cdx, k1 = cdy, k2 = r0 * dr,
-k3 = r0^2, k4 = a = cdx^2 + cdy^2 - dr^2 and k5 = 1/a. It sets the focal bit
-(control bit 7) when the magnitude of a is below 1/64, and must set it when a
-is 0. The focal form computes t = c / (b + sqrt(D)) with a per-pixel
-reciprocal and does not use k5. For a < 0 without the focal bit, software
-negates k0, k1, k2 and k5 so that t is the larger root. For 0 < a < 1/64 the
-focal form gives the smaller root, while a canvas takes the larger.
-
 ====================================
-6 Rewriting Records and Ramps in Use
+7 Rewriting Records and Ramps in Use
 ====================================
 
 Each 64-bit record word or ramp entry changes in one SRAM write, when its high
