@@ -151,8 +151,9 @@ The findings are listed in the following table.
      - A radial gradient with its focus on the end circle has a = 0, so 1/a
        does not exist. The correct t = c/(2b) needs a division per pixel,
        and a model with the same method agrees with the wrong colors.
-     - Focal form t = c / (b + sqrt(D)) with a per-pixel reciprocal, chosen
-       by software when the magnitude of a is below 1/64 (specification 7.5).
+     - Focal form t = c / (b + sqrt(b^2)), which is c / (2b), with a
+       per-pixel reciprocal, chosen by software when the magnitude of a is
+       below 1/64 (specification 7.5, 7.9).
      - test=gradients, and the model's check against floating-point geometry
    * - S3
      - medium
