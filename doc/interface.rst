@@ -18,7 +18,7 @@ slave on fabric_clk loads the paint records and ramps and reports the
 configuration and status. Every signal is active high except the two resets.
 The field layouts of the span command, the color beat, the paint record and
 the ramp entries are given in the Paint Generator Specification, sections 3 to
-6.
+6, and the formats of the gradient constants in its section 7.5.
 
 ===================
 2 Top-Level Ports
