@@ -256,8 +256,7 @@ sat24(z) = clamp(z, -2^23, 2^23 - 1).
 
 1/W is about y * 2^-(p + 16) and Us keeps 12 fraction bits of U, so the shift
 by p - 12 leaves the quotient in units of 2^-16. p takes any value from 0 to
-39, so the shift runs from 12 bits left to 27 bits right. A projective paint
-therefore resolves u and v to 2^-12.
+39, so the shift runs from 12 bits left to 27 bits right.
 
 7.4 Reciprocal
 ==============
@@ -322,7 +321,7 @@ linear   k2     23:0   s7.16   offset
 radial   k0     15:0   s3.12   scaled centre offset, negated for a = -1
 radial   k2     23:0   s7.16   scaled r0 * (r1 - r0), negated for a = -1
 radial   k3     23:0   s7.16   scaled r0 squared
-radial   k4     23     flag    1 for a = -1, 0 for a = +1 and for the focal form
+radial   k4     23     flag    1 for a = -1, 0 for a = +1, ignored when focal
 conical  k0     15:0   u0.16   start angle in turns
 conical  k1     15:0   s7.8    turns scale
 =======  =====  =====  ======  =================================================
@@ -444,7 +443,7 @@ can hold exactly. The limits are the following:
 
 - Every transform entry is s7.24, so each row constant must lie within
   plus or minus 128 after software has folded the canonical space into the
-  transform. A rotation mixes the U and V rows and can raise a constant to
+  transform. A rotation mixes the U and V rows and can raise a constant up to
   sqrt(2) times the larger of the two. A linear record moves the excess into
   k2. A radial record has no free term, so a radial paint with a row constant
   beyond plus or minus 128 after rotation and scaling cannot be encoded, and
@@ -469,10 +468,10 @@ can hold exactly. The limits are the following:
 
 Every multiply is as narrow as a ramp of 256 entries with an 8-bit fraction
 allows. The kit has no adder cell, so a multiplier costs about 7 to 10 cells
-per partial-product bit, and a first slice with full-width products and a
-general radial sweep synthesized far above the specification's size limit.
-The products of one slice are given in the following table with their
-partial-product (PP) bits. The sweep shares a product between sweep types
+per partial-product bit. The first slice, with full-width products and a
+general radial sweep, synthesized far above the specification's size limit.
+The products of one slice are given in the following table, with the
+partial-product (PP) bits of all copies. The sweep shares a product between sweep types
 where the type makes them exclusive.
 
 =================================  ===========  =====  ============  =============================
