@@ -38,8 +38,6 @@ module gen_ahb_target (
   // record writes seen by the span control
   output logic        record_write,
   output logic [5:0]  record_id,
-  output logic        cost_write,
-  output logic [3:0]  cost_value,
 
   // ramp access pacing
   input  logic        beats_owed
@@ -202,21 +200,17 @@ module gen_ahb_target (
   // ---------------------------------------------------------------------------
   // Registered, to keep the store grant off the span control's paths. The bus
   // sees the write's acknowledge two cycles later at the earliest, so no span
-  // sent after it can miss the notice. Word 7 holds the control field, whose
-  // bits 11:8 are the beat cost.
+  // sent after it can miss the notice.
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_write <= 1'b0;
-      cost_write   <= 1'b0;
     end else begin
       record_write <= bus_req & bus_grant & bus_write;
-      cost_write   <= bus_req & bus_grant & bus_write & (addr_q[2:0] == 3'd7);
     end
   end
 
   always_ff @(posedge paint_clk) begin
-    record_id  <= addr_q[8:3];
-    cost_value <= bus_wdata[43:40];
+    record_id <= addr_q[8:3];
   end
 
 endmodule

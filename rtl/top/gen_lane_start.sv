@@ -24,6 +24,7 @@ module gen_lane_start #(
   input  logic                setup_gradient,
   input  logic                setup_start,
   input  logic                setup_ctx,
+  output logic [3:0]          record_cost,
 
   // setup bus, one copy per slice
   output logic [3:0]          setup_valid,
@@ -49,6 +50,7 @@ module gen_lane_start #(
   logic [23:0] k4;
   logic [23:0] k5;
   logic [7:0]  control;
+  logic [3:0]  cost;
 
   always_ff @(posedge paint_clk) begin
     if (fetch_word_valid) begin
@@ -57,6 +59,7 @@ module gen_lane_start #(
           word0   <= store_rdata[0];
           k5      <= store_rdata[1][23:0];
           control <= store_rdata[1][39:32];
+          cost    <= store_rdata[1][43:40];
         end
         2'd1: begin
           word1 <= store_rdata[0];
@@ -76,6 +79,8 @@ module gen_lane_start #(
       endcase
     end
   end
+
+  assign record_cost = cost;
 
   logic [31:0] m00;
   logic [31:0] m01;

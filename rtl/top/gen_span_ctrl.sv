@@ -15,11 +15,10 @@ module gen_span_ctrl #(
   input  logic [41:0] span_data,
   output logic        span_ready,
 
-  // record writes from the bus
+  // record writes from the bus, and the cost field of the record just read
   input  logic        record_write,
   input  logic [5:0]  record_id,
-  input  logic        cost_write,
-  input  logic [3:0]  cost_value,
+  input  logic [3:0]  record_cost,
 
   // record fetch
   output logic        fetch_start,
@@ -125,25 +124,11 @@ module gen_span_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Record costs
-  // ---------------------------------------------------------------------------
-  // Copy of the beat cost of every record, kept from the bus writes of word 7
-  // so that admission knows a cost before its record is read.
-  logic [3:0]         cost_table [64];
-  logic [3:0]         peek_cost;
   logic [5:0]         peek_record;
   logic [BEATS_W-1:0] peek_beats;
 
-  always_ff @(posedge paint_clk) begin
-    if (cost_write) begin
-      cost_table[record_id] <= cost_value;
-    end
-  end
-
   assign peek_record = peek[41:36];
   assign peek_beats  = BEATS_W'(peek[35:26]) + BEATS_W'(1);
-  assign peek_cost   = (cost_table[peek_record] == 4'd0) ? 4'd4 : cost_table[peek_record];
 
   // ---------------------------------------------------------------------------
   // Paint cache and contexts
@@ -400,11 +385,19 @@ module gen_span_ctrl #(
     end
   end
 
-  // the span's cost is booked from the peek register in the cycle after its
-  // commit, which holds the committed span in both cases
+  // A miss books its cost in phase 2, when the control word has been read,
+  // a hit in the cycle after its commit from its context. Admission of the
+  // next span comes later in both cases. A cost of 0 counts as 4.
+  logic       book;
+  logic [3:0] book_cost;
+
+  assign book      = ((engine == ENGINE_RUN) & miss & (phase == 3'd2)) | (commit_q & ~miss);
+  assign book_cost = ~miss ? ctx_cost[engine_ctx]
+                   : (record_cost == 4'd0) ? 4'd4 : record_cost;
+
   always_ff @(posedge paint_clk) begin
-    if (commit_q && miss) begin
-      ctx_cost[engine_ctx] <= peek_cost;
+    if (book && miss) begin
+      ctx_cost[engine_ctx] <= book_cost;
     end
   end
 
@@ -427,12 +420,10 @@ module gen_span_ctrl #(
   logic                front_taken;
   logic                req_taken;
   logic [3:0]          served_cost;
-  logic [14:0]         peek_excess;
   logic [14:0]         book_excess;
-  logic                commit_q2;
 
   assign served_cost  = ctx_cost[served_ctx];
-  assign peek_excess  = 15'(peek_beats) * 15'(peek_cost - 4'd1);
+  assign book_excess  = 15'(span_beats) * 15'(book_cost - 4'd1);
   assign undealt_next = undealt - UNDEAL_W'(next_beat);
   assign excess_next  = excess - (beat_served ? EXCESS_W'(served_cost - 4'd1) : '0);
   assign queued_next  = queued + QUEUE_W'(req_taken) - QUEUE_W'(beat_served);
@@ -445,22 +436,14 @@ module gen_span_ctrl #(
       queued      <= '0;
       front_taken <= 1'b0;
       req_taken   <= 1'b0;
-      commit_q2   <= 1'b0;
     end else begin
       undealt     <= undealt_next + (commit_q ? UNDEAL_W'(peek_beats) : '0);
       owed        <= owed + (commit_q ? OWED_W'(peek_beats) : '0) - OWED_W'(beat_served);
-      excess      <= excess_next + (commit_q2 ? EXCESS_W'(book_excess) : '0);
-      commit_q2   <= commit_q;
+      excess      <= excess_next + (book ? EXCESS_W'(book_excess) : '0);
       queued      <= queued_next;
       front_taken <= front_enable;
       req_taken   <= front_taken & req_any;
     end
-  end
-
-  // The excess is booked one cycle later still, from a register, to keep the
-  // cost table read and the product off one path. No commit can follow before.
-  always_ff @(posedge paint_clk) begin
-    book_excess <= peek_excess;
   end
 
   assign beats_owed = (owed != '0);
@@ -474,21 +457,20 @@ module gen_span_ctrl #(
   // With no wait at the crossbar its color leaves 56 - ADMIT_BUDGET + D
   // cycles after the transfer, so a span is committed while
   // X + q + (c - 1) + 1 + D <= ADMIT_BUDGET. q counts the queued beats beyond
-  // those of steady flow, and c is capped at 4, the most a beat can take.
-  // An idle generator takes any span, so that the port never locks up.
+  // those of steady flow. c is taken as 4, the most a beat can take, since a
+  // span's cost is known only once its record has been read. An idle
+  // generator takes any span, so that the port never locks up.
   //
   // The sum is registered and used a cycle later, so each term is taken for
   // the state one edge ahead: X before this cycle's served beat, the beats to
   // deal before this cycle's load, q plus one, and the front counted as
-  // drained with one beat left in flight. An open span_ready assumes the
-  // largest cost, 4.
+  // drained with one beat left in flight.
   logic [1:0]          start_count_next;
   logic [QUEUE_W-1:0]  queue_wait;
   logic [UNDEAL_W-1:0] deal_base;
   logic                front_wake;
   logic [UNDEAL_W-1:0] deal_delay;
   logic [UNDEAL_W-1:0] open_delay;
-  logic [3:0]          first_cost;
   logic                room;
   logic                idle_all;
   logic                peek_ok;
@@ -504,16 +486,15 @@ module gen_span_ctrl #(
   assign deal_delay       = ((undealt > deal_base) ? undealt : deal_base) + UNDEAL_W'(front_wake);
   assign open_delay       = ((undealt > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt : UNDEAL_W'(DEAL_OPEN_MISS))
                           + UNDEAL_W'(front_wake);
-  assign first_cost       = (peek_cost > 4'd4) ? 4'd4 : peek_cost;
 
   assign room     = ~sram_block
                   & (start_count_next <= 2'd1)
                   & ((undealt <= UNDEAL_W'(AHEAD_LIMIT))
                      | ((undealt == UNDEAL_W'(AHEAD_LIMIT + 1)) & next_beat));
-  assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & ~commit_q2
+  assign idle_all = (engine == ENGINE_IDLE) & ~commit_q
                   & (owed == '0) & (queued == '0) & (undealt == '0);
   assign peek_ok  = idle_all
-                  | ((32'(excess) + 32'(queue_wait) + 32'(first_cost) + 32'(deal_delay)) <= ADMIT_BUDGET);
+                  | ((32'(excess) + 32'(queue_wait) + 32'd4 + 32'(deal_delay)) <= ADMIT_BUDGET);
   assign open_ok  = idle_all
                   | ((32'(excess) + 32'(queue_wait) + 32'd4 + 32'(open_delay)) <= ADMIT_BUDGET);
 

@@ -133,8 +133,7 @@ module paint_gen #(
   logic [63:0]      acc_rdata;
   logic             record_write;
   logic [5:0]       record_id;
-  logic             cost_write;
-  logic [3:0]       cost_value;
+  logic [3:0]       record_cost;
   logic             beats_owed;
 
   gen_ahb_target u_ahb_target (
@@ -165,8 +164,6 @@ module paint_gen #(
     .acc_rdata      (acc_rdata),
     .record_write   (record_write),
     .record_id      (record_id),
-    .cost_write     (cost_write),
-    .cost_value     (cost_value),
     .beats_owed     (beats_owed)
   );
 
@@ -208,8 +205,7 @@ module paint_gen #(
     .span_ready     (span_ready),
     .record_write   (record_write),
     .record_id      (record_id),
-    .cost_write     (cost_write),
-    .cost_value     (cost_value),
+    .record_cost    (record_cost),
     .fetch_start    (fetch_start),
     .fetch_record   (fetch_record),
     .span_x         (span_x),
@@ -314,6 +310,7 @@ module paint_gen #(
     .setup_gradient   (setup_gradient),
     .setup_start      (setup_start),
     .setup_ctx        (setup_ctx),
+    .record_cost      (record_cost),
     .setup_valid      (setup_valid),
     .setup_ctx_out    (setup_ctx_slice),
     .setup_addr       (setup_addr),
