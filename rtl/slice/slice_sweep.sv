@@ -106,6 +106,14 @@ module slice_sweep
   assign u_coarse = in_u[23:4];
   assign v_coarse = in_v[23:4];
 
+  // A square is formed from the one's complement magnitude m = x ^ sign as
+  // m^2 + sign (2m + 1), so no negation runs ahead of the partial products.
+  logic [18:0] u_ones;
+  logic [18:0] v_ones;
+
+  assign u_ones = u_coarse[18:0] ^ {19{u_coarse[19]}};
+  assign v_ones = v_coarse[18:0] ^ {19{v_coarse[19]}};
+
   logic signed [27:0] scaled_u_1;
   logic [38:0]        u_square_1;
   logic [38:0]        v_square_1;
@@ -116,8 +124,8 @@ module slice_sweep
 
   always_ff @(posedge clk) begin
     scaled_u_1    <= scaled_u[39:12];
-    u_square_1    <= 39'(u_coarse * u_coarse);
-    v_square_1    <= 39'(v_coarse * v_coarse);
+    u_square_1    <= 39'(square(27'(u_ones)) + (u_coarse[19] ? 54'({u_ones, 1'b1}) : '0));
+    v_square_1    <= 39'(square(27'(v_ones)) + (v_coarse[19] ? 54'({v_ones, 1'b1}) : '0));
     u_magnitude_1 <= in_u[23] ? 24'(-in_u) : in_u;
     v_magnitude_1 <= in_v[23] ? 24'(-in_v) : in_v;
   end
@@ -155,13 +163,19 @@ module slice_sweep
   // ---------------------------------------------------------------------------
   // Stage 3: discriminant, shared operand
   // ---------------------------------------------------------------------------
-  logic signed [53:0] b_square;
-  logic signed [53:0] c_term;
+  // D = b^2 + c 2^16 for a = -1, b^2 + (~c + 1) 2^16 for a = +1
+  logic [26:0]        b_ones;
+  logic signed [32:0] c_signed;
+  logic [53:0]        discriminant;
   logic               negative_a;
 
-  assign negative_a = pick(ctx_q[2], ctx0_k4, ctx1_k4) < 0;
-  assign b_square   = b_2 * b_2;
-  assign c_term     = 54'(c_2) <<< 16;
+  assign negative_a   = pick(ctx_q[2], ctx0_k4, ctx1_k4) < 0;
+  assign b_ones       = b_2[26:0] ^ {27{b_2[27]}};
+  assign c_signed     = negative_a ? c_2 : ~c_2;
+  assign discriminant = square(b_ones)
+                      + (b_2[27] ? 54'({b_ones, 1'b1}) : '0)
+                      + (54'(c_signed) << 16)
+                      + (negative_a ? '0 : 54'(1) << 16);
 
   logic signed [53:0] discriminant_3;
   logic signed [27:0] b_3;
@@ -170,7 +184,7 @@ module slice_sweep
   always_ff @(posedge clk) begin
     b_3 <= b_2;
     if (is_radial(ctx_q[2]) & ~is_focal(ctx_q[2])) begin
-      discriminant_3 <= negative_a ? b_square + c_term : b_square - c_term;
+      discriminant_3 <= discriminant;
     end else begin
       discriminant_3 <= '0;
     end
@@ -320,6 +334,17 @@ module slice_sweep
   assign out_valid = valid_q[DEPTH];
   assign out_void  = void_q[DEPTH];
   assign out_ctx   = ctx_q[DEPTH];
+
+  // m^2 as a sum of partial-product rows, each pair product taken once
+  function automatic logic [53:0] square(input logic [26:0] magnitude);
+    logic [53:0] sum;
+    sum = '0;
+    for (int i = 0; i < 27; i++) begin
+      sum = sum + ((54'(magnitude[i]) << (2 * i))
+                   | (magnitude[i] ? 54'(magnitude >> (i + 1)) << (2 * i + 2) : '0));
+    end
+    return sum;
+  endfunction
 
   function automatic logic signed [27:0] clamp_c(input logic signed [32:0] value);
     if (value > 33'sd134217727) begin
