@@ -421,6 +421,8 @@ module gen_span_ctrl #(
   logic                req_taken;
   logic [3:0]          served_cost;
   logic [14:0]         book_excess;
+  logic [14:0]         book_excess_q;
+  logic                book_q;
 
   assign served_cost  = ctx_cost[served_ctx];
   assign book_excess  = 15'(span_beats) * 15'(book_cost - 4'd1);
@@ -436,14 +438,21 @@ module gen_span_ctrl #(
       queued      <= '0;
       front_taken <= 1'b0;
       req_taken   <= 1'b0;
+      book_q      <= 1'b0;
     end else begin
       undealt     <= undealt_next + (commit_q ? UNDEAL_W'(peek_beats) : '0);
       owed        <= owed + (commit_q ? OWED_W'(peek_beats) : '0) - OWED_W'(beat_served);
-      excess      <= excess_next + (book ? EXCESS_W'(book_excess) : '0);
+      excess      <= excess_next + (book_q ? EXCESS_W'(book_excess_q) : '0);
+      book_q      <= book;
       queued      <= queued_next;
       front_taken <= front_enable;
       req_taken   <= front_taken & req_any;
     end
+  end
+
+  // the product is added a cycle later, still before the engine is free
+  always_ff @(posedge paint_clk) begin
+    book_excess_q <= book_excess;
   end
 
   assign beats_owed = (owed != '0);
