@@ -3,7 +3,7 @@
 // Paint generator top level
 // ---------------------------------------------------------------------------
 module paint_gen #(
-  parameter int RAMP_BANKS = 16
+  parameter int RAMP_BANKS = 8
 ) (
   // clocks and resets
   input  logic         paint_clk,
