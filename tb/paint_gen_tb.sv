@@ -80,6 +80,9 @@ module paint_gen_tb;
 
   localparam int AHB_WAIT_LIMIT = 4000;
 
+  // acceptance to first color beat with color_ready high, for truthful beat costs
+  localparam int LATENCY_BOUND = 56;
+
   // Crossing accesses: the request and acknowledge synchronizers and the SRAM take about a dozen
   // fabric_clk cycles. With beats owed, a ramp access may also wait one pacing interval of 48
   // paint_clk cycles.
@@ -973,6 +976,10 @@ module paint_gen_tb;
       latency = paint_cycle - accept_cycles.pop_front();
       span_word_in = accept_spans.pop_front();
       latency_spans++;
+      if (params[P_READY_MODE] == 0 && latency > LATENCY_BOUND)
+        fail($sformatf("span %0d (x %0d y %0d length %0d paint %0d): first beat %0d cycles after acceptance, bound %0d",
+                       spans_completed, span_word_in[11:0], span_word_in[23:12], span_word_in[35:24] + 1,
+                       span_word_in[41:36], latency, LATENCY_BOUND));
       if (int'(latency) > latency_max) begin
         latency_max  = int'(latency);
         latency_span = span_word_in;

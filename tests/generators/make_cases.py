@@ -8,6 +8,7 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -585,13 +586,17 @@ def run_conflict(banks):
     case = Case("conflict", banks, 6161)
     rng = case.rng
     load_small(case)
-    case.records[5] = conflict_paint(ramp_of(case, 2), 40)
-    case.records[6] = conflict_paint(ramp_of(case, 0), 41, pm.SPREAD_REFLECT)
-    case.records[7] = random_paint(rng, pm.SWEEP_RADIAL, pm.SPREAD_PAD, ramp_of(case, 1), (300, 60), 90, 0)
+
+    # the last ramp stays idle: it shares every bank with the busy ones
+    idle = case.ramp_count() - 1
+    busy = [ramp for ramp in range(case.ramp_count()) if ramp != idle]
+    case.records[5] = conflict_paint(busy[-1], 40)
+    case.records[6] = conflict_paint(busy[0], 41, pm.SPREAD_REFLECT)
+    case.records[7] = random_paint(rng, pm.SWEEP_RADIAL, pm.SPREAD_PAD, busy[1 % len(busy)], (300, 60), 90, 0)
 
     # 16 and 21 pixels per ramp: every lane in one bank, so beats take three and four cycles
-    case.records[8] = conflict_paint(ramp_of(case, 0), 42, pm.SPREAD_REPEAT, 16)
-    case.records[9] = conflict_paint(ramp_of(case, 2), 43, pm.SPREAD_REFLECT, 21)
+    case.records[8] = conflict_paint(busy[0], 42, pm.SPREAD_REPEAT, 16)
+    case.records[9] = conflict_paint(busy[-1], 43, pm.SPREAD_REFLECT, 21)
     plan = []
     for i in range(34):
         paint = (5, 6, 7, 8, 5, 9)[i % 6]
@@ -611,21 +616,21 @@ def run_conflict(banks):
     case.wait_beats(10)
     idle_entries = []
     for i in range(120):
-        ramp = ramp_of(case, (2, 0, 1)[i % 3])
+        ramp = busy[i % len(busy)]
         entry = rng.randrange(256)
         case.write_ramp_entry(ramp, entry, case.ramps[ramp][entry])
         if i % 4 == 0:
             case.read_ramp_entry(ramp, rng.randrange(256))
         if i % 10 == 0:
             case.read_record_word(5, rng.randrange(8))
-        if i % 3 == 1 and banks == 16:
-            entry = (entry + 16 * rng.randrange(1, 16)) % 256
-            case.write_ramp_entry(3, entry, rng.getrandbits(64))
+        if i % 3 == 1:
+            entry = (entry + banks * rng.randrange(1, 256 // banks)) % 256
+            case.write_ramp_entry(idle, entry, rng.getrandbits(64))
             idle_entries.append(entry)
     case.finish_phase()
     case.poll_idle()
     for entry in idle_entries:
-        case.read_ramp_entry(3, entry)
+        case.read_ramp_entry(idle, entry)
     case.params[PARAM_READY_MODE] = 2
     case.params[PARAM_READY_PERCENT] = 70
     return case
@@ -1318,9 +1323,20 @@ RUNS = {
 }
 
 
+def design_banks():
+    """RAMP_BANKS as the top's parameter default states it."""
+    path = os.path.join(ROOT, "rtl", "top", "paint_gen.sv")
+    with open(path) as f:
+        found = re.search(r"parameter\s+int\s+RAMP_BANKS\s*=\s*(\d+)", f.read())
+    if not found:
+        raise SystemExit("RAMP_BANKS default not found in %s" % path)
+    return int(found.group(1))
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description="Write the testbench case files")
-    parser.add_argument("--banks", type=int, choices=[8, 16], default=16)
+    parser.add_argument("--banks", type=int, choices=[8, 16],
+                        help="ramp banks (default: the top's RAMP_BANKS)")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--masked-lanes", choices=["bound", "computed", "void", "none"], default="computed",
                         help="what lanes past a span's end ask of the crossbar, for beat costs")
@@ -1328,6 +1344,8 @@ def main(argv):
     args = parser.parse_args(argv)
     global MASKED_LANES
     MASKED_LANES = args.masked_lanes
+    if args.banks is None:
+        args.banks = design_banks()
     for name in args.runs or sorted(RUNS):
         case = RUNS[name](args.banks)
         ahb, spans, beats, pixels = case.write(args.out)
