@@ -43,10 +43,11 @@ module slice_sweep
   // ---------------------------------------------------------------------------
   // Pipeline positions
   // ---------------------------------------------------------------------------
-  // Register n holds a pixel n edges after it was presented. The square root
-  // starts from the discriminant register and ends at the output register.
-  // Focal and conical results take the root's addend at their own stage,
-  // with a zero radicand.
+  // Register n holds a pixel n edges after it was presented. Every product is
+  // registered in carry-save form and resolved by the next stage. The square
+  // root starts from the discriminant register and ends at the output
+  // register. Focal and conical results take the root's addend at their own
+  // stage, with a zero radicand.
   localparam logic [26:0] SQRT_CUT = 27'b010_1010_1010_1010_1010_0100_1000;
 
   function automatic int count_cuts();
@@ -58,13 +59,18 @@ module slice_sweep
     return count;
   endfunction
 
-  localparam int ROOT_START   = 3;
+  localparam int ROOT_START   = 4;
   localparam int RECIP_DONE   = 2 + RECIP_DEPTH;
   localparam int PRODUCT      = RECIP_DONE + 1;
   localparam int FOCAL_DONE   = PRODUCT + 1;
-  localparam int ANGLE_DONE   = PRODUCT + 3;
-  localparam int CONICAL_DONE = ANGLE_DONE + 1;
+  localparam int ANGLE_DONE   = FOCAL_DONE + 3;
+  localparam int TURNS        = ANGLE_DONE + 1;
+  localparam int CONICAL_DONE = TURNS + 1;
   localparam int DEPTH        = ROOT_START + count_cuts() + 1;
+
+  // partial-product rows
+  localparam int WIDTH = 56;
+  localparam int ROWS  = 24;
 
   // ---------------------------------------------------------------------------
   // Context decode
@@ -92,40 +98,54 @@ module slice_sweep
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Stage 1: scaled u, squares, magnitudes
+  // Stage 1: k0 u and the squares in carry-save form, magnitudes
   // ---------------------------------------------------------------------------
-  logic signed [15:0] scale;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [39:0] scaled_u;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [19:0] u_coarse;
-  logic signed [19:0] v_coarse;
-
-  assign scale    = 16'(pick(in_ctx, ctx0_k0, ctx1_k0));
-  assign scaled_u = scale * in_u;
-  assign u_coarse = in_u[23:4];
-  assign v_coarse = in_v[23:4];
-
   // A square is formed from the one's complement magnitude m = x ^ sign as
   // m^2 + sign (2m + 1), so no negation runs ahead of the partial products.
-  logic [18:0] u_ones;
-  logic [18:0] v_ones;
+  logic signed [15:0]         scale;
+  logic signed [19:0]         u_coarse;
+  logic signed [19:0]         v_coarse;
+  logic [18:0]                u_ones;
+  logic [18:0]                v_ones;
+  logic [ROWS-1:0][WIDTH-1:0] scale_rows;
+  logic [ROWS-1:0][WIDTH-1:0] square_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][WIDTH-1:0]      scaled_pair;
+  logic [1:0][WIDTH-1:0]      square_pair;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign u_ones = u_coarse[18:0] ^ {19{u_coarse[19]}};
-  assign v_ones = v_coarse[18:0] ^ {19{v_coarse[19]}};
+  assign scale    = 16'(pick(in_ctx, ctx0_k0, ctx1_k0));
+  assign u_coarse = in_u[23:4];
+  assign v_coarse = in_v[23:4];
+  assign u_ones   = u_coarse[18:0] ^ {19{u_coarse[19]}};
+  assign v_ones   = v_coarse[18:0] ^ {19{v_coarse[19]}};
 
-  logic signed [27:0] scaled_u_1;
-  logic [38:0]        u_square_1;
-  logic [38:0]        v_square_1;
-  logic [23:0]        u_magnitude_1;
-  logic [23:0]        v_magnitude_1;
-  logic               u_negative_q [1:PRODUCT];
-  logic               v_negative_q [1:PRODUCT];
+  always_comb begin
+    logic [ROWS-1:0][WIDTH-1:0] u_rows;
+    logic [ROWS-1:0][WIDTH-1:0] v_rows;
+
+    scale_rows = booth_rows(WIDTH'(in_u), 18'(scale), 24, 16);
+    u_rows     = square_rows_of(27'(u_ones), u_coarse[19], 19);
+    v_rows     = square_rows_of(27'(v_ones), v_coarse[19], 19);
+    square_rows = '0;
+    for (int row = 0; row < 11; row++) begin
+      square_rows[row]      = u_rows[row];
+      square_rows[row + 11] = v_rows[row];
+    end
+    scaled_pair = compress(scale_rows, 10);
+    square_pair = compress(square_rows, 22);
+  end
+
+  logic [1:0][39:0] scaled_1;
+  logic [1:0][39:0] square_1;
+  logic [23:0]      u_magnitude_1;
+  logic [23:0]      v_magnitude_1;
+  logic             u_negative_q [1:FOCAL_DONE];
+  logic             v_negative_q [1:FOCAL_DONE];
 
   always_ff @(posedge clk) begin
-    scaled_u_1    <= scaled_u[39:12];
-    u_square_1    <= 39'(square(27'(u_ones)) + (u_coarse[19] ? 54'({u_ones, 1'b1}) : '0));
-    v_square_1    <= 39'(square(27'(v_ones)) + (v_coarse[19] ? 54'({v_ones, 1'b1}) : '0));
+    scaled_1      <= {scaled_pair[1][39:0], scaled_pair[0][39:0]};
+    square_1      <= {square_pair[1][39:0], square_pair[0][39:0]};
     u_magnitude_1 <= in_u[23] ? 24'(-in_u) : in_u;
     v_magnitude_1 <= in_v[23] ? 24'(-in_v) : in_v;
   end
@@ -133,58 +153,68 @@ module slice_sweep
   // ---------------------------------------------------------------------------
   // Stage 2: b and c, conical minor and major
   // ---------------------------------------------------------------------------
-  logic signed [27:0] b;
-  logic signed [32:0] c;
+  // b = (k0 u + k2 2^12) >> 12 and c = (u^2 + v^2 - k3 2^8) >> 8, each one
+  // carry propagation from three rows.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [39:0]        square_sum;
+  logic [39:0]        b_full;
+  logic [40:0]        c_full;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [27:0] b;
   logic               swap;
 
-  assign b          = scaled_u_1 + 28'(pick(ctx_q[1], ctx0_k2, ctx1_k2));
-  assign square_sum = u_square_1 + v_square_1;
-  assign c          = $signed({1'b0, square_sum[39:8]}) - 33'(pick(ctx_q[1], ctx0_k3, ctx1_k3));
-  assign swap       = v_magnitude_1 > u_magnitude_1;
+  assign b_full = scaled_1[0] + scaled_1[1] + {28'(pick(ctx_q[1], ctx0_k2, ctx1_k2)), 12'b0};
+  assign c_full = 41'(square_1[0]) + 41'(square_1[1])
+                - {33'(pick(ctx_q[1], ctx0_k3, ctx1_k3)), 8'b0};
+  assign b      = b_full[39:12];
+  assign swap   = v_magnitude_1 > u_magnitude_1;
 
   logic signed [27:0] b_2;
   logic signed [32:0] c_2;
   logic [23:0]        minor_2;
   logic [26:0]        divisor_2;
-  logic               swap_q [2:PRODUCT];
+  logic               swap_q [2:FOCAL_DONE];
 
   // The reciprocal takes the major value for conical and b for focal pixels.
   // The focal s = b + |b| is 2b, whose reciprocal is b's with p one higher.
   always_ff @(posedge clk) begin
     b_2       <= b;
-    c_2       <= c;
+    c_2       <= c_full[40:8];
     minor_2   <= swap ? u_magnitude_1 : v_magnitude_1;
     divisor_2 <= is_conical(ctx_q[1]) ? 27'(swap ? v_magnitude_1 : u_magnitude_1) : b[26:0];
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: discriminant, shared operand
+  // Stage 3: discriminant in carry-save form, shared operand
   // ---------------------------------------------------------------------------
-  // D = b^2 + c 2^16 for a = -1, b^2 + (~c + 1) 2^16 for a = +1
-  logic [26:0]        b_ones;
-  logic signed [32:0] c_signed;
-  logic [53:0]        discriminant;
-  logic               negative_a;
+  // D = b^2 + c 2^16 for a = -1 and b^2 + (~c + 1) 2^16 for a = +1. The c row
+  // carries its sign inverted, and the constant row takes back the offset.
+  logic [26:0]                b_ones;
+  logic signed [32:0]         c_signed;
+  logic                       negative_a;
+  logic [ROWS-1:0][WIDTH-1:0] discriminant_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][WIDTH-1:0]      discriminant_pair;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign negative_a   = pick(ctx_q[2], ctx0_k4, ctx1_k4) < 0;
-  assign b_ones       = b_2[26:0] ^ {27{b_2[27]}};
-  assign c_signed     = negative_a ? c_2 : ~c_2;
-  assign discriminant = square(b_ones)
-                      + (b_2[27] ? 54'({b_ones, 1'b1}) : '0)
-                      + (54'(c_signed) << 16)
-                      + (negative_a ? '0 : 54'(1) << 16);
+  assign negative_a = pick(ctx_q[2], ctx0_k4, ctx1_k4) < 0;
+  assign b_ones     = b_2[26:0] ^ {27{b_2[27]}};
+  assign c_signed   = negative_a ? c_2 : ~c_2;
 
-  logic signed [53:0] discriminant_3;
+  always_comb begin
+    discriminant_rows     = square_rows_of(b_ones, b_2[27], 27);
+    discriminant_rows[15] = WIDTH'({~c_signed[32], c_signed[31:0]}) << 16;
+    discriminant_rows[16] = (WIDTH'(1) << 54) - (WIDTH'(1) << 48) + (negative_a ? '0 : WIDTH'(1) << 16);
+    discriminant_pair     = compress(discriminant_rows, 17);
+  end
+
+  logic [1:0][53:0]   discriminant_3;
   logic signed [27:0] b_3;
   logic signed [27:0] operand_q [3:RECIP_DONE];
 
   always_ff @(posedge clk) begin
     b_3 <= b_2;
     if (is_radial(ctx_q[2]) & ~is_focal(ctx_q[2])) begin
-      discriminant_3 <= discriminant;
+      discriminant_3 <= {discriminant_pair[1][53:0], discriminant_pair[0][53:0]};
     end else begin
       discriminant_3 <= '0;
     end
@@ -196,6 +226,17 @@ module slice_sweep
     for (int stage = 4; stage <= RECIP_DONE; stage++) begin
       operand_q[stage] <= operand_q[stage-1];
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: discriminant
+  // ---------------------------------------------------------------------------
+  logic signed [53:0] discriminant_4;
+  logic signed [27:0] b_4;
+
+  always_ff @(posedge clk) begin
+    discriminant_4 <= discriminant_3[0] + discriminant_3[1];
+    b_4            <= b_3;
   end
 
   // ---------------------------------------------------------------------------
@@ -216,47 +257,80 @@ module slice_sweep
   );
 
   // The reciprocal lies in [2^15, 2^16), so its two top bits are constants.
-  logic signed [16:0] factor;
+  logic [ROWS-1:0][WIDTH-1:0] product_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][WIDTH-1:0]      product_pair;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign factor = $signed({2'b01, recip_y[14:0]});
+  always_comb begin
+    product_rows = booth_rows(WIDTH'(operand_q[RECIP_DONE]), {3'b001, recip_y[14:0]}, 28, 18);
+    product_pair = compress(product_rows, 11);
+  end
 
-  logic signed [43:0] product_6;
-  logic [4:0]         shift_6;
+  logic [1:0][43:0] product_6;
+  logic [4:0]       shift_6;
 
   always_ff @(posedge clk) begin
-    product_6 <= operand_q[RECIP_DONE] * factor;
+    product_6 <= {product_pair[1][43:0], product_pair[0][43:0]};
     shift_6   <= 5'(recip_p) + 5'(is_focal(ctx_q[RECIP_DONE]));
   end
 
   // ---------------------------------------------------------------------------
-  // Focal result, conical ratio and angle
+  // Focal result and conical ratio
   // ---------------------------------------------------------------------------
+  logic signed [43:0] product;
   logic signed [31:0] quotient;
-  logic [16:0]        ratio;
+
+  assign product  = product_6[0] + product_6[1];
+  assign quotient = 32'(product >>> shift_6);
+
+  logic [16:0] ratio_7;
+
+  always_ff @(posedge clk) begin
+    ratio_7 <= quotient[16] ? 17'd65536 : {1'b0, quotient[15:0]};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Conical angle and turns scale
+  // ---------------------------------------------------------------------------
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0]        start;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] offset;
 
-  assign quotient = 32'(product_6 >>> shift_6);
-  assign ratio    = quotient[16] ? 17'd65536 : {1'b0, quotient[15:0]};
-  assign start    = pick(ctx_q[PRODUCT], ctx0_k0, ctx1_k0);
+  assign start = pick(ctx_q[FOCAL_DONE], ctx0_k0, ctx1_k0);
 
   slice_atan u_atan (
     .clk           (clk),
-    .in_ratio      (ratio),
-    .in_swap       (swap_q[PRODUCT]),
-    .in_u_negative (u_negative_q[PRODUCT]),
-    .in_v_negative (v_negative_q[PRODUCT]),
+    .in_ratio      (ratio_7),
+    .in_swap       (swap_q[FOCAL_DONE]),
+    .in_u_negative (u_negative_q[FOCAL_DONE]),
+    .in_v_negative (v_negative_q[FOCAL_DONE]),
     .in_start      (start[15:0]),
     .out_offset    (offset)
   );
 
-  logic signed [15:0] turns_scale;
-  logic signed [33:0] turns;
+  logic signed [15:0]         turns_scale;
+  logic [ROWS-1:0][WIDTH-1:0] turns_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][WIDTH-1:0]      turns_pair;
+  logic [33:0]                turns;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign turns_scale = 16'(pick(ctx_q[ANGLE_DONE], ctx0_k1, ctx1_k1));
-  assign turns       = offset * turns_scale;
+
+  always_comb begin
+    turns_rows = booth_rows(WIDTH'(offset), 18'(turns_scale), 18, 16);
+    turns_pair = compress(turns_rows, 10);
+  end
+
+  logic [1:0][33:0] turns_11;
+
+  always_ff @(posedge clk) begin
+    turns_11 <= {turns_pair[1][33:0], turns_pair[0][33:0]};
+  end
+
+  assign turns = turns_11[0] + turns_11[1];
 
   // ---------------------------------------------------------------------------
   // Square root of the discriminant, plus b or a late result
@@ -268,11 +342,11 @@ module slice_sweep
   logic        load_focal;
   logic        load_conical;
 
-  assign entry_void   = void_q[ROOT_START] | discriminant_3[53];
-  assign radicand     = entry_void ? '0 : discriminant_3;
-  assign addend       = entry_void ? '0 : 32'(b_3);
+  assign entry_void   = void_q[ROOT_START] | discriminant_4[53];
+  assign radicand     = entry_void ? '0 : discriminant_4;
+  assign addend       = entry_void ? '0 : 32'(b_4);
   assign load_focal   = is_focal(ctx_q[PRODUCT]) & ~void_q[PRODUCT];
-  assign load_conical = is_conical(ctx_q[ANGLE_DONE]) & ~void_q[ANGLE_DONE];
+  assign load_conical = is_conical(ctx_q[TURNS]) & ~void_q[TURNS];
 
   slice_isqrt #(
     .RAD_W        (54),
@@ -287,7 +361,7 @@ module slice_sweep
     .in_load_a       (load_focal),
     .in_load_a_value (quotient),
     .in_load_b       (load_conical),
-    .in_load_b_value (32'(turns >>> 8)),
+    .in_load_b_value (32'($signed(turns[33:8]))),
     .out_sum         (out_t)
   );
 
@@ -307,21 +381,21 @@ module slice_sweep
   assign focal_miss = is_focal(ctx_q[2]) & (b_2[27] | (b_2 == '0));
 
   always_ff @(posedge clk) begin
-    ctx_q <= {ctx_q[DEPTH-1:1], in_ctx};
+    ctx_q           <= {ctx_q[DEPTH-1:1], in_ctx};
     u_negative_q[1] <= in_u[23];
     v_negative_q[1] <= in_v[23];
     swap_q[2]       <= swap;
-    for (int stage = 2; stage <= PRODUCT; stage++) begin
+    for (int stage = 2; stage <= FOCAL_DONE; stage++) begin
       u_negative_q[stage] <= u_negative_q[stage-1];
       v_negative_q[stage] <= v_negative_q[stage-1];
     end
-    for (int stage = 3; stage <= PRODUCT; stage++) begin
+    for (int stage = 3; stage <= FOCAL_DONE; stage++) begin
       swap_q[stage] <= swap_q[stage-1];
     end
     for (int stage = 1; stage <= DEPTH; stage++) begin
       if (stage == 1) begin
         void_q[stage] <= in_void;
-      end else if (stage == ROOT_START) begin
+      end else if (stage == 3) begin
         void_q[stage] <= void_q[stage-1] | focal_miss;
       end else if (stage == ROOT_START + 1) begin
         void_q[stage] <= entry_void;
@@ -335,15 +409,83 @@ module slice_sweep
   assign out_void  = void_q[DEPTH];
   assign out_ctx   = ctx_q[DEPTH];
 
-  // m^2 as a sum of partial-product rows, each pair product taken once
-  function automatic logic [53:0] square(input logic [26:0] magnitude);
-    logic [53:0] sum;
-    sum = '0;
-    for (int i = 0; i < 27; i++) begin
-      sum = sum + ((54'(magnitude[i]) << (2 * i))
-                   | (magnitude[i] ? 54'(magnitude >> (i + 1)) << (2 * i + 2) : '0));
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+  // Radix-4 Booth rows of a product, multiplicand of a_width and multiplier of
+  // b_width bits (even). Row k is d a 4^k with the digit d in -2..2, a negative row being the
+  // inverted multiple with a one in the negatives row. Every row keeps
+  // a_width + 2 bits with its sign bit inverted, and the last row takes the
+  // offsets back, so no row is sign extended.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] booth_rows(input logic [WIDTH-1:0] multiplicand,
+                                                            input logic [17:0]      multiplier,
+                                                            input int               a_width,
+                                                            input int               b_width);
+    logic [18:0]      digits;
+    logic [WIDTH-1:0] multiple;
+    logic [WIDTH-1:0] negatives;
+    logic [WIDTH-1:0] offsets;
+    logic [WIDTH-1:0] keep;
+    logic             negative;
+    logic             single;
+    logic             double;
+
+    booth_rows = '0;
+    digits     = {multiplier, 1'b0};
+    negatives  = '0;
+    offsets    = '0;
+    keep       = (WIDTH'(1) << (a_width + 2)) - WIDTH'(1);
+    for (int k = 0; k < b_width / 2; k++) begin
+      negative = digits[2*k+2];
+      single   = digits[2*k+1] ^ digits[2*k];
+      double   = (digits[2*k+2] & ~digits[2*k+1] & ~digits[2*k])
+               | (~digits[2*k+2] & digits[2*k+1] & digits[2*k]);
+      multiple = single ? multiplicand : (double ? multiplicand << 1 : '0);
+      multiple = ((negative ? ~multiple : multiple) & keep) ^ (WIDTH'(1) << (a_width + 1));
+      booth_rows[k]      = multiple << (2 * k);
+      negatives[2 * k]   = negative;
+      offsets            = offsets - (WIDTH'(1) << (a_width + 1 + 2 * k));
     end
-    return sum;
+    booth_rows[b_width/2]     = negatives;
+    booth_rows[b_width/2 + 1] = offsets;
+  endfunction
+
+  // Rows of (x)^2 from the one's complement magnitude m of width m_width:
+  // pair products m_i m_j (i < j) once, two triangle rows folded into each
+  // row, then the diagonal and the sign (2m + 1) correction.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] square_rows_of(input logic [26:0] magnitude,
+                                                                input logic        negative,
+                                                                input int          m_width);
+    int half;
+
+    square_rows_of = '0;
+    half           = m_width / 2;
+    for (int i = 0; i < half; i++) begin
+      square_rows_of[i] = (magnitude[i] ? (WIDTH'(magnitude) >> (i + 1)) << (2 * i + 2) : '0)
+                        | (magnitude[i + half] ? (WIDTH'(magnitude) >> (i + half + 1))
+                                                 << (2 * (i + half) + 2) : '0);
+    end
+    for (int i = 0; i < m_width; i++) begin
+      square_rows_of[half][2 * i] = magnitude[i];
+    end
+    square_rows_of[half + 1] = negative ? WIDTH'({magnitude, 1'b1}) : '0;
+  endfunction
+
+  // 3:2 reduction of the first count rows to a sum and a carry row, taken
+  // three at a time in order, so the tree fills level by level.
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows,
+                                                     input int                         count);
+    logic [3*ROWS-1:0][WIDTH-1:0] queue;
+
+    queue            = '0;
+    queue[ROWS-1:0]  = rows;
+    for (int j = 0; j < count - 2; j++) begin
+      queue[count + 2 * j]     = queue[3 * j] ^ queue[3 * j + 1] ^ queue[3 * j + 2];
+      queue[count + 2 * j + 1] = ((queue[3 * j] & queue[3 * j + 1])
+                                | (queue[3 * j] & queue[3 * j + 2])
+                                | (queue[3 * j + 1] & queue[3 * j + 2])) << 1;
+    end
+    return {queue[3 * count - 5], queue[3 * count - 6]};
   endfunction
 
   function automatic logic signed [27:0] clamp_c(input logic signed [32:0] value);
