@@ -28,21 +28,21 @@ module paint_gen_tb;
   localparam int FLAG_WORKLOAD = 1;
 
   // ahb.hex operations
-  localparam logic [7:0] OP_WRITE        = 8'h01;
-  localparam logic [7:0] OP_READ         = 8'h02;
-  localparam logic [7:0] OP_IDLE         = 8'h03;
-  localparam logic [7:0] OP_BUSY         = 8'h04;
-  localparam logic [7:0] OP_WAIT         = 8'h05;
-  localparam logic [7:0] OP_SYNC         = 8'h06;
-  localparam logic [7:0] OP_WAIT_BEATS   = 8'h07;
-  localparam logic [7:0] OP_FABRIC_RESET = 8'h08;
-  localparam logic [7:0] OP_PAINT_RESET  = 8'h09;
-  localparam logic [7:0] OP_POLL         = 8'h0A;
-  localparam logic [7:0] OP_FILL         = 8'h0B;
-  localparam logic [7:0] OP_CHECK_FILL   = 8'h0C;
+  localparam logic [7:0] OP_WRITE         = 8'h01;
+  localparam logic [7:0] OP_READ          = 8'h02;
+  localparam logic [7:0] OP_IDLE          = 8'h03;
+  localparam logic [7:0] OP_BUSY          = 8'h04;
+  localparam logic [7:0] OP_WAIT          = 8'h05;
+  localparam logic [7:0] OP_SYNC          = 8'h06;
+  localparam logic [7:0] OP_WAIT_BEATS    = 8'h07;
+  localparam logic [7:0] OP_FABRIC_RESET  = 8'h08;
+  localparam logic [7:0] OP_PAINT_RESET   = 8'h09;
+  localparam logic [7:0] OP_POLL          = 8'h0A;
+  localparam logic [7:0] OP_FILL          = 8'h0B;
+  localparam logic [7:0] OP_CHECK_FILL    = 8'h0C;
   localparam logic [7:0] OP_PAINT_RELEASE = 8'h0D;
-  localparam logic [7:0] OP_FOREIGN      = 8'h0E;
-  localparam logic [7:0] OP_END          = 8'h0F;
+  localparam logic [7:0] OP_FOREIGN       = 8'h0E;
+  localparam logic [7:0] OP_END           = 8'h0F;
 
   localparam logic [7:0] RESP_OKAY   = 8'd0;
   localparam logic [7:0] RESP_ERROR  = 8'd1;
@@ -53,7 +53,7 @@ module paint_gen_tb;
   localparam logic [7:0] MODE_BY_TAG       = 8'h04;
   localparam logic [7:0] MODE_SET_TAG      = 8'h08;
   localparam logic [7:0] MODE_FABRIC_RESET = 8'h10;  // aux[15:8] cycles into the data phase
-  localparam logic [7:0] MODE_PAINT_RESET  = 8'h20;
+  localparam logic [7:0] MODE_PAINT_RESET  = 8'h20;  // aux[15:8] ns into the data phase
   localparam logic [7:0] MODE_SEQ          = 8'h40;
   localparam logic [7:0] MODE_HSEL_LOW     = 8'h80;
 
