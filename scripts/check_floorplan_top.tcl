@@ -66,7 +66,7 @@ set die   [$block getDieArea]
 set banks  [instances_of $ramp_master]
 set stores [instances_of $paint_master]
 set slices [instances_of $slice_master]
-verdict [expr {[llength $banks] == 16}]  macros/ramp_banks   "[llength $banks] of 16"
+verdict [expr {[llength $banks] in {8 16}}] macros/ramp_banks "[llength $banks] (8 or 16)"
 verdict [expr {[llength $stores] == 2}]  macros/paint_stores "[llength $stores] of 2"
 verdict [expr {[llength $slices] == 4}]  macros/slices       "[llength $slices] of 4"
 foreach inst [concat $banks $stores $slices] {

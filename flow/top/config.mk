@@ -54,7 +54,7 @@ export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(VERILOG_FILES))
 export SDC_FILE               = $(PROJECT_DIR)/constraints/paint_gen/func.sdc
 export TOP_SDC                = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/slice/synth.tcl
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export SYNTH_HIERARCHICAL     = 1
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7407
@@ -73,30 +73,36 @@ export TOP_SIDE_CHANNEL = 260
 export TOP_PAIR_CHANNEL = 60
 export TOP_PAIR_GAP     = 5
 export TOP_BAND_MIN     = 150
-export TOP_RAMP_PAIRS   = 8
 export TOP_MACRO_HALO   = 2
-export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
 export TOP_SLICE_HALO   = 10
+export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
+
+# Ramp bank pairs in the column, from the RTL's RAMP_BANKS default
+TOP_RAMP_BANKS := $(shell sed -n 's/^ *parameter int RAMP_BANKS *= *\([0-9]*\).*/\1/p' \
+  $(PROJECT_DIR)/rtl/top/paint_gen.sv)
+export TOP_RAMP_PAIRS = $(shell expr $(TOP_RAMP_BANKS) / 2)
 
 TOP_OUTLINE := $(shell tclsh $(TOP_FLOW_DIR)/die_area.tcl \
   $(SLICE_VIEWS)/paint_slice.lef $(KIT_DIR)/lef/$(RAMP_SRAM).lef $(KIT_DIR)/lef/$(PAINT_SRAM).lef)
 export DIE_AREA  = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 
-export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
-export MAKE_TRACKS         = $(TOP_FLOW_DIR)/tracks.tcl
-export FASTROUTE_TCL       = $(TOP_FLOW_DIR)/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MAKE_TRACKS          = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
-export TAPCELL_TCL         = $(TOP_FLOW_DIR)/rows.tcl
-export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
-export IO_PLACER_V         = Metal4
-export IO_PLACER_H         = Metal3
+export TAPCELL_TCL          = $(TOP_FLOW_DIR)/rows.tcl
+export POST_TAPCELL_TCL     = $(TOP_FLOW_DIR)/fences.tcl
+export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+export IO_PLACER_V          = Metal4
+export IO_PLACER_H          = Metal3
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/fences_release.tcl
 export PLACE_DENSITY                = 0.55
 export GPL_ROUTABILITY_DRIVEN       = 1
 export GPL_TIMING_DRIVEN            = 1
@@ -107,12 +113,19 @@ export GPL_TIMING_DRIVEN            = 1
 export HOLD_SLACK_MARGIN      = 0.03
 export SETUP_SLACK_MARGIN     = 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_SRAM_EARLY         = 0.7
 export CTS_BUF_DISTANCE       = 100
 export CTS_CLUSTER_SIZE       = 8
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-export MIN_ROUTING_LAYER     = Metal2
-export MAX_ROUTING_LAYER     = Metal5
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/congestion.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/congestion.tcl
+
+# Setup repair waits for RTL that meets the period at placement; until then
+# global route only routes.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -5,8 +5,10 @@
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 is kept free near the cell pins, which shortens detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# The column's wires run vertically in the side channels on Metal2 and
+# Metal4 and horizontally in the pair channels on Metal3 and Metal5, so the
+# lower layers keep more of their capacity than in a cell-dense block.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

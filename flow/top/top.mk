@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= python3
 TOP_WORK    ?= $(CURDIR)/build/paint_gen
 TOP_CORES   ?= 6
 TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/base
@@ -45,8 +46,13 @@ top-place: $(TOP_SRAM_LIBS)
 top-cts: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) cts
 
+# The router's congestion map exists only in a session with the GUI's heat
+# maps, so global route runs offscreen with -gui and writes it as a table.
 top-grt: $(TOP_SRAM_LIBS)
-	$(TOP_ORFS) grt
+	$(TOP_ORFS) cts
+	$(TOP_ORFS) grt OR_ARGS=-gui
+	$(PYTHON_EXE) flow/top/picture.py congestion $(TOP_REPORTS)/congestion_map.csv \
+	  $(TOP_REPORTS)/congestion_map.png
 
 # Slack and worst paths of a stage (TOP_STAGE = 3_place or 5_1_grt)
 TOP_STAGE ?= 3_place
