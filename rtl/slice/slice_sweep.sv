@@ -146,8 +146,8 @@ module slice_sweep
   always_ff @(posedge clk) begin
     scaled_1      <= {scaled_pair[1][39:0], scaled_pair[0][39:0]};
     square_1      <= {square_pair[1][39:0], square_pair[0][39:0]};
-    u_magnitude_1 <= in_u[23] ? 24'(-in_u) : in_u;
-    v_magnitude_1 <= in_v[23] ? 24'(-in_v) : in_v;
+    u_magnitude_1 <= 24'(add(WIDTH'(in_u ^ {24{in_u[23]}}), '0, in_u[23], 24));
+    v_magnitude_1 <= 24'(add(WIDTH'(in_v ^ {24{in_v[23]}}), '0, in_v[23], 24));
   end
 
   // ---------------------------------------------------------------------------
@@ -156,17 +156,34 @@ module slice_sweep
   // b = (k0 u + k2 2^12) >> 12 and c = (u^2 + v^2 - k3 2^8) >> 8, each one
   // carry propagation from three rows.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [39:0]        b_full;
-  logic [40:0]        c_full;
+  logic [1:0][WIDTH-1:0] b_pair;
+  logic [1:0][WIDTH-1:0] c_pair;
+  logic [WIDTH-1:0]      b_full;
+  logic [WIDTH-1:0]      c_full;
+  logic [WIDTH-1:0]      major_less;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [27:0] b;
-  logic               swap;
+  logic signed [27:0]    b;
+  logic                  swap;
 
-  assign b_full = scaled_1[0] + scaled_1[1] + {28'(pick(ctx_q[1], ctx0_k2, ctx1_k2)), 12'b0};
-  assign c_full = 41'(square_1[0]) + 41'(square_1[1])
-                - {33'(pick(ctx_q[1], ctx0_k3, ctx1_k3)), 8'b0};
-  assign b      = b_full[39:12];
-  assign swap   = v_magnitude_1 > u_magnitude_1;
+  always_comb begin
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+
+    rows    = '0;
+    rows[0] = WIDTH'(scaled_1[0]);
+    rows[1] = WIDTH'(scaled_1[1]);
+    rows[2] = WIDTH'({28'(pick(ctx_q[1], ctx0_k2, ctx1_k2)), 12'b0});
+    b_pair  = compress(rows, 3);
+    rows[0] = WIDTH'(square_1[0]);
+    rows[1] = WIDTH'(square_1[1]);
+    rows[2] = WIDTH'(~{33'(pick(ctx_q[1], ctx0_k3, ctx1_k3)), 8'b0});
+    c_pair  = compress(rows, 3);
+  end
+
+  assign b_full     = add(b_pair[0], b_pair[1], 1'b0, 40);
+  assign c_full     = add(c_pair[0], c_pair[1], 1'b1, 41);
+  assign major_less = add(WIDTH'(u_magnitude_1), WIDTH'({~v_magnitude_1}), 1'b1, 24);
+  assign b          = b_full[39:12];
+  assign swap       = ~major_less[24];
 
   logic signed [27:0] b_2;
   logic signed [32:0] c_2;
@@ -235,7 +252,7 @@ module slice_sweep
   logic signed [27:0] b_4;
 
   always_ff @(posedge clk) begin
-    discriminant_4 <= discriminant_3[0] + discriminant_3[1];
+    discriminant_4 <= 54'(add(WIDTH'(discriminant_3[0]), WIDTH'(discriminant_3[1]), 1'b0, 54));
     b_4            <= b_3;
   end
 
@@ -281,7 +298,7 @@ module slice_sweep
   logic signed [43:0] product;
   logic signed [31:0] quotient;
 
-  assign product  = product_6[0] + product_6[1];
+  assign product  = 44'(add(WIDTH'(product_6[0]), WIDTH'(product_6[1]), 1'b0, 44));
   assign quotient = 32'(product >>> shift_6);
 
   logic [16:0] ratio_7;
@@ -330,7 +347,7 @@ module slice_sweep
     turns_11 <= {turns_pair[1][33:0], turns_pair[0][33:0]};
   end
 
-  assign turns = turns_11[0] + turns_11[1];
+  assign turns = 34'(add(WIDTH'(turns_11[0]), WIDTH'(turns_11[1]), 1'b0, 34));
 
   // ---------------------------------------------------------------------------
   // Square root of the discriminant, plus b or a late result
@@ -486,6 +503,44 @@ module slice_sweep
                                 | (queue[3 * j + 1] & queue[3 * j + 2])) << 1;
     end
     return {queue[3 * count - 5], queue[3 * count - 6]};
+  endfunction
+
+  // Brent-Kung sum of the low width bits of two rows and a carry, the carry
+  // out landing at bit width. Stages with slack use it, since it takes about
+  // half the cells of the default adder.
+  function automatic logic [WIDTH-1:0] add(input logic [WIDTH-1:0] left,
+                                           input logic [WIDTH-1:0] right,
+                                           input logic             carry,
+                                           input int               width);
+    logic [WIDTH-1:0] generated;
+    logic [WIDTH-1:0] propagated;
+    logic [WIDTH-1:0] half_sum;
+    int               top;
+
+    half_sum      = left ^ right;
+    propagated    = half_sum;
+    generated     = left & right;
+    generated[0]  = generated[0] | (propagated[0] & carry);
+    top           = 1;
+    for (int distance = 1; distance < width; distance = distance * 2) begin
+      top = distance;
+      for (int i = 2 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    for (int distance = top; distance >= 1; distance = distance / 2) begin
+      for (int i = 3 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    add        = '0;
+    add[0]     = half_sum[0] ^ carry;
+    for (int i = 1; i < width; i++) begin
+      add[i] = half_sum[i] ^ generated[i - 1];
+    end
+    add[width] = generated[width - 1];
   endfunction
 
   function automatic logic signed [27:0] clamp_c(input logic signed [32:0] value);
