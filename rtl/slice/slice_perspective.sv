@@ -99,10 +99,20 @@ module slice_perspective
   // Products
   // ---------------------------------------------------------------------------
   // The reciprocal lies in [2^15, 2^16), so its two top bits are constants.
-  // The products are U >> 12 and V >> 12 times y, below 2^43 in magnitude.
-  logic signed [16:0] factor;
+  // The products are U >> 12 and V >> 12 times y, below 2^43 in magnitude,
+  // registered in carry-save form.
+  localparam int WIDTH = 56;
+  localparam int ROWS  = 12;
 
-  assign factor = $signed({2'b01, recip_y[14:0]});
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][WIDTH-1:0] u_pair;
+  logic [1:0][WIDTH-1:0] v_pair;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    u_pair = compress(booth_rows(WIDTH'($signed(u_r[31:4])), {3'b001, recip_y[14:0]}, 28, 18), 11);
+    v_pair = compress(booth_rows(WIDTH'($signed(v_r[31:4])), {3'b001, recip_y[14:0]}, 28, 18), 11);
+  end
 
   logic               valid_2;
   logic               ctx_2;
@@ -112,8 +122,8 @@ module slice_perspective
   logic [31:0]        fit_mask_2;
   logic [23:0]        u_affine_2;
   logic [23:0]        v_affine_2;
-  logic signed [43:0] u_product_2;
-  logic signed [43:0] v_product_2;
+  logic [1:0][43:0]   u_product_2;
+  logic [1:0][43:0]   v_product_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,8 +143,8 @@ module slice_perspective
     end
     u_affine_2   <= saturate(44'($signed(u_r)));
     v_affine_2   <= saturate(44'($signed(v_r)));
-    u_product_2  <= $signed(u_r[31:4]) * factor;
-    v_product_2  <= $signed(v_r[31:4]) * factor;
+    u_product_2  <= {u_pair[1][43:0], u_pair[0][43:0]};
+    v_product_2  <= {v_pair[1][43:0], v_pair[0][43:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -143,6 +153,8 @@ module slice_perspective
   // The result is the product times 2^12 shifted right by p. It fits s7.16
   // when the product bits from 11 + p upward are all equal, which a
   // thermometer mask of p, formed a stage early, tests beside the shifter.
+  logic signed [43:0] u_product;
+  logic signed [43:0] v_product;
   logic signed [55:0] u_scaled;
   logic signed [55:0] v_scaled;
   logic [23:0]        u_shifted;
@@ -150,12 +162,14 @@ module slice_perspective
   logic               u_fits;
   logic               v_fits;
 
-  assign u_scaled  = {u_product_2, 12'b0};
-  assign v_scaled  = {v_product_2, 12'b0};
+  assign u_product = 44'(add(WIDTH'(u_product_2[0]), WIDTH'(u_product_2[1]), 1'b0, 44));
+  assign v_product = 44'(add(WIDTH'(v_product_2[0]), WIDTH'(v_product_2[1]), 1'b0, 44));
+  assign u_scaled  = {u_product, 12'b0};
+  assign v_scaled  = {v_product, 12'b0};
   assign u_shifted = 24'(u_scaled >>> shift_2);
   assign v_shifted = 24'(v_scaled >>> shift_2);
-  assign u_fits    = ~|((u_product_2[42:11] ^ u_product_2[43:12]) & fit_mask_2);
-  assign v_fits    = ~|((v_product_2[42:11] ^ v_product_2[43:12]) & fit_mask_2);
+  assign u_fits    = ~|((u_product[42:11] ^ u_product[43:12]) & fit_mask_2);
+  assign v_fits    = ~|((v_product[42:11] ^ v_product[43:12]) & fit_mask_2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,10 +189,106 @@ module slice_perspective
       out_u <= u_affine_2;
       out_v <= v_affine_2;
     end else begin
-      out_u <= u_fits ? u_shifted : (u_product_2[43] ? 24'h80_0000 : 24'h7f_ffff);
-      out_v <= v_fits ? v_shifted : (v_product_2[43] ? 24'h80_0000 : 24'h7f_ffff);
+      out_u <= u_fits ? u_shifted : (u_product[43] ? 24'h80_0000 : 24'h7f_ffff);
+      out_v <= v_fits ? v_shifted : (v_product[43] ? 24'h80_0000 : 24'h7f_ffff);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+  // Radix-4 Booth rows of a product, multiplicand of a_width and multiplier
+  // of b_width bits (even). Row k is d a 4^k with the digit d in -2..2, a
+  // negative row being the inverted multiple with a one in the negatives
+  // row. Every row keeps a_width + 2 bits with its sign bit inverted, and the
+  // last row takes the offsets back, so no row is sign extended.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] booth_rows(input logic [WIDTH-1:0] multiplicand,
+                                                            input logic [17:0]      multiplier,
+                                                            input int               a_width,
+                                                            input int               b_width);
+    logic [18:0]      digits;
+    logic [WIDTH-1:0] multiple;
+    logic [WIDTH-1:0] negatives;
+    logic [WIDTH-1:0] offsets;
+    logic [WIDTH-1:0] keep;
+    logic             negative;
+    logic             single;
+    logic             double;
+
+    booth_rows = '0;
+    digits     = {multiplier, 1'b0};
+    negatives  = '0;
+    offsets    = '0;
+    keep       = (WIDTH'(1) << (a_width + 2)) - WIDTH'(1);
+    for (int k = 0; k < b_width / 2; k++) begin
+      negative = digits[2*k+2];
+      single   = digits[2*k+1] ^ digits[2*k];
+      double   = (digits[2*k+2] & ~digits[2*k+1] & ~digits[2*k])
+               | (~digits[2*k+2] & digits[2*k+1] & digits[2*k]);
+      multiple = single ? multiplicand : (double ? multiplicand << 1 : '0);
+      multiple = ((negative ? ~multiple : multiple) & keep) ^ (WIDTH'(1) << (a_width + 1));
+      booth_rows[k]      = multiple << (2 * k);
+      negatives[2 * k]   = negative;
+      offsets            = offsets - (WIDTH'(1) << (a_width + 1 + 2 * k));
+    end
+    booth_rows[b_width/2]     = negatives;
+    booth_rows[b_width/2 + 1] = offsets;
+  endfunction
+
+  // 3:2 reduction of the first count rows to a sum and a carry row, taken
+  // three at a time in order, so the tree fills level by level.
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows,
+                                                     input int                         count);
+    logic [3*ROWS-1:0][WIDTH-1:0] queue;
+
+    queue            = '0;
+    queue[ROWS-1:0]  = rows;
+    for (int j = 0; j < count - 2; j++) begin
+      queue[count + 2 * j]     = queue[3 * j] ^ queue[3 * j + 1] ^ queue[3 * j + 2];
+      queue[count + 2 * j + 1] = ((queue[3 * j] & queue[3 * j + 1])
+                                | (queue[3 * j] & queue[3 * j + 2])
+                                | (queue[3 * j + 1] & queue[3 * j + 2])) << 1;
+    end
+    return {queue[3 * count - 5], queue[3 * count - 6]};
+  endfunction
+
+  // Brent-Kung sum of the low width bits of two rows and a carry, the carry
+  // out landing at bit width. Stages with slack use it, since it takes about
+  // half the cells of the default adder.
+  function automatic logic [WIDTH-1:0] add(input logic [WIDTH-1:0] left,
+                                           input logic [WIDTH-1:0] right,
+                                           input logic             carry,
+                                           input int               width);
+    logic [WIDTH-1:0] generated;
+    logic [WIDTH-1:0] propagated;
+    logic [WIDTH-1:0] half_sum;
+    int               top;
+
+    half_sum      = left ^ right;
+    propagated    = half_sum;
+    generated     = left & right;
+    generated[0]  = generated[0] | (propagated[0] & carry);
+    top           = 1;
+    for (int distance = 1; distance < width; distance = distance * 2) begin
+      top = distance;
+      for (int i = 2 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    for (int distance = top; distance >= 1; distance = distance / 2) begin
+      for (int i = 3 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    add        = '0;
+    add[0]     = half_sum[0] ^ carry;
+    for (int i = 1; i < width; i++) begin
+      add[i] = half_sum[i] ^ generated[i - 1];
+    end
+    add[width] = generated[width - 1];
+  endfunction
 
   function automatic logic [23:0] saturate(input logic [43:0] value);
     if (&value[43:23] || ~|value[43:23]) begin

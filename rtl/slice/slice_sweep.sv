@@ -429,11 +429,11 @@ module slice_sweep
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
-  // Radix-4 Booth rows of a product, multiplicand of a_width and multiplier of
-  // b_width bits (even). Row k is d a 4^k with the digit d in -2..2, a negative row being the
-  // inverted multiple with a one in the negatives row. Every row keeps
-  // a_width + 2 bits with its sign bit inverted, and the last row takes the
-  // offsets back, so no row is sign extended.
+  // Radix-4 Booth rows of a product, multiplicand of a_width and multiplier
+  // of b_width bits (even). Row k is d a 4^k with the digit d in -2..2, a
+  // negative row being the inverted multiple with a one in the negatives
+  // row. Every row keeps a_width + 2 bits with its sign bit inverted, and the
+  // last row takes the offsets back, so no row is sign extended.
   function automatic logic [ROWS-1:0][WIDTH-1:0] booth_rows(input logic [WIDTH-1:0] multiplicand,
                                                             input logic [17:0]      multiplier,
                                                             input int               a_width,
