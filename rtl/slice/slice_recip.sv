@@ -20,21 +20,34 @@ module slice_recip #(
   // An input of 0 gives a determinate but meaningless result, which every
   // caller discards.
   logic [NORM_W-1:0] padded;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [NORM_W-1:0] normal;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LEVELS-1:0] zeros;
   logic [9:0]        seed;
 
   assign padded = NORM_W'(in_n) << (NORM_W - IN_W);
 
+  // Leading zeros by a tree of block counts, so the shifter sees its whole
+  // distance at once. Block b of a level covers 2^level bits, the highest
+  // block first.
   always_comb begin
-    normal = padded;
-    zeros  = '0;
-    for (int level = LEVELS - 1; level >= 0; level--) begin
-      if ((normal >> (NORM_W - (2 ** level))) == '0) begin
-        normal       = normal << (2 ** level);
-        zeros[level] = 1'b1;
+    logic [NORM_W-1:0]             block_zero;
+    logic [NORM_W-1:0][LEVELS-1:0] block_count;
+
+    for (int b = 0; b < NORM_W; b++) begin
+      block_zero[b]  = ~padded[NORM_W - 1 - b];
+      block_count[b] = '0;
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int b = 0; b < (NORM_W >> (level + 1)); b++) begin
+        block_count[b] = block_zero[2 * b] ? block_count[2 * b + 1] | (LEVELS'(1) << level)
+                                            : block_count[2 * b];
+        block_zero[b]  = block_zero[2 * b] & block_zero[2 * b + 1];
       end
     end
+    zeros  = block_count[0];
+    normal = padded << zeros;
   end
 
   slice_recip_seed u_seed (
@@ -57,11 +70,18 @@ module slice_recip #(
   // ---------------------------------------------------------------------------
   // t = n * y0 >> 9 lies within 2^16 +- 528 for every seed, so its low 11
   // bits, read as signed, are t - 2^16 exactly.
+  localparam int WIDTH = 32;
+  localparam int ROWS  = 10;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] ny;
+  logic [1:0][WIDTH-1:0] ny_pair;
+  logic [WIDTH-1:0]      ny;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign ny = {1'b1, mantissa_1} * seed_1;
+  always_comb begin
+    ny_pair = compress(booth_rows(WIDTH'({1'b1, mantissa_1}), 18'(seed_1), 17, 12), 8);
+    ny      = add(ny_pair[0], ny_pair[1], 1'b0, 20);
+  end
 
   logic [5:0]  p_2;
   logic [9:0]  seed_2;
@@ -79,16 +99,122 @@ module slice_recip #(
   // 2^17 - t = 2^16 + ~offset + 1, so the Newton step is one product and two
   // shifted copies of y0. The result lies in [2^15, 2^16).
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] refined;
+  logic [1:0][WIDTH-1:0] refined_pair;
+  logic [WIDTH-1:0]      refined;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign refined = 26'($signed({1'b0, seed_2}) * $signed(~t_offset_2))
-                 + {seed_2, 16'b0}
-                 + 26'(seed_2);
+  always_comb begin
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+
+    rows         = booth_rows(WIDTH'({1'b0, seed_2}), 18'($signed(~t_offset_2)), 11, 12);
+    rows[8]      = WIDTH'({seed_2, 16'b0});
+    rows[9]      = WIDTH'(seed_2);
+    refined_pair = compress(rows, 10);
+    refined      = add(refined_pair[0], refined_pair[1], 1'b0, 26);
+  end
 
   always_ff @(posedge clk) begin
     out_p <= p_2;
     out_y <= {1'b0, refined[25:10]};
   end
+
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+  // Radix-4 Booth rows of a product, multiplicand of a_width and multiplier
+  // of b_width bits (even). Row k is d a 4^k with the digit d in -2..2, a
+  // negative row being the inverted multiple with a one in the negatives
+  // row. Every row keeps a_width + 2 bits with its sign bit inverted, and the
+  // last row takes the offsets back, so no row is sign extended.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] booth_rows(input logic [WIDTH-1:0] multiplicand,
+                                                            input logic [17:0]      multiplier,
+                                                            input int               a_width,
+                                                            input int               b_width);
+    logic [18:0]      digits;
+    logic [WIDTH-1:0] multiple;
+    logic [WIDTH-1:0] negatives;
+    logic [WIDTH-1:0] offsets;
+    logic [WIDTH-1:0] keep;
+    logic             negative;
+    logic             single;
+    logic             double;
+
+    booth_rows = '0;
+    digits     = {multiplier, 1'b0};
+    negatives  = '0;
+    offsets    = '0;
+    keep       = (WIDTH'(1) << (a_width + 2)) - WIDTH'(1);
+    for (int k = 0; k < b_width / 2; k++) begin
+      negative = digits[2*k+2];
+      single   = digits[2*k+1] ^ digits[2*k];
+      double   = (digits[2*k+2] & ~digits[2*k+1] & ~digits[2*k])
+               | (~digits[2*k+2] & digits[2*k+1] & digits[2*k]);
+      multiple = single ? multiplicand : (double ? multiplicand << 1 : '0);
+      multiple = ((negative ? ~multiple : multiple) & keep) ^ (WIDTH'(1) << (a_width + 1));
+      booth_rows[k]      = multiple << (2 * k);
+      negatives[2 * k]   = negative;
+      offsets            = offsets - (WIDTH'(1) << (a_width + 1 + 2 * k));
+    end
+    booth_rows[b_width/2]     = negatives;
+    booth_rows[b_width/2 + 1] = offsets;
+  endfunction
+
+  // 3:2 reduction of the first count rows to a sum and a carry row, taken
+  // three at a time in order, so the tree fills level by level.
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows,
+                                                     input int                         count);
+    logic [3*ROWS-1:0][WIDTH-1:0] queue;
+
+    queue            = '0;
+    queue[ROWS-1:0]  = rows;
+    for (int j = 0; j < count - 2; j++) begin
+      queue[count + 2 * j]     = queue[3 * j] ^ queue[3 * j + 1] ^ queue[3 * j + 2];
+      queue[count + 2 * j + 1] = ((queue[3 * j] & queue[3 * j + 1])
+                                | (queue[3 * j] & queue[3 * j + 2])
+                                | (queue[3 * j + 1] & queue[3 * j + 2])) << 1;
+    end
+    return {queue[3 * count - 5], queue[3 * count - 6]};
+  endfunction
+
+  // Brent-Kung sum of the low width bits of two rows and a carry, the carry
+  // out landing at bit width. Stages with slack use it, since it takes about
+  // half the cells of the default adder.
+  function automatic logic [WIDTH-1:0] add(input logic [WIDTH-1:0] left,
+                                           input logic [WIDTH-1:0] right,
+                                           input logic             carry,
+                                           input int               width);
+    logic [WIDTH-1:0] generated;
+    logic [WIDTH-1:0] propagated;
+    logic [WIDTH-1:0] half_sum;
+    int               top;
+
+    half_sum      = left ^ right;
+    propagated    = half_sum;
+    generated     = left & right;
+    generated[0]  = generated[0] | (propagated[0] & carry);
+    top           = 1;
+    for (int distance = 1; distance < width; distance = distance * 2) begin
+      top = distance;
+      for (int i = 2 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    for (int distance = top; distance >= 1; distance = distance / 2) begin
+      for (int i = 3 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    add        = '0;
+    add[0]     = half_sum[0] ^ carry;
+    for (int i = 1; i < width; i++) begin
+      add[i] = half_sum[i] ^ generated[i - 1];
+    end
+    add[width] = generated[width - 1];
+  endfunction
 
 endmodule
