@@ -14,7 +14,7 @@ package pg_pkg;
 
   // slice pipeline depths, counted in enabled section edges
   localparam int RECIP_DEPTH       = 3;
-  localparam int SWEEP_DEPTH       = 16;
+  localparam int SWEEP_DEPTH       = 15;
   localparam int PERSPECTIVE_DEPTH = RECIP_DEPTH + 2;
   localparam int SLICE_FRONT_DEPTH = PERSPECTIVE_DEPTH + SWEEP_DEPTH + 2;
   localparam int SLICE_BACK_DEPTH  = 2;

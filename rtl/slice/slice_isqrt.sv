@@ -6,7 +6,7 @@ module slice_isqrt #(
   parameter int                 RAD_W        = 54,
   parameter int                 ADD_W        = 32,
   // bit j-1 set: a register follows result bit j (the top bit is the output register)
-  parameter logic [RAD_W/2-1:0] CUT          = 27'b010_1010_1010_1010_1010_0100_1000,
+  parameter logic [RAD_W/2-1:0] CUT          = 27'b010_1010_1010_1010_1001_0010_0010,
   // register stages whose addend can be replaced from a load port
   parameter int                 LOAD_A_STAGE = 4,
   parameter int                 LOAD_B_STAGE = 8
@@ -14,6 +14,8 @@ module slice_isqrt #(
   input  logic             clk,
   input  logic [RAD_W-1:0] in_radicand,
   input  logic [ADD_W-1:0] in_addend,
+  // zero result, taken at the first register
+  input  logic             in_clear,
   input  logic             in_load_a,
   input  logic [ADD_W-1:0] in_load_a_value,
   input  logic             in_load_b,
@@ -58,12 +60,14 @@ module slice_isqrt #(
     logic [step:0]           rem;
     logic [RAD_W-2*step-1:0] rad;
     logic [ADD_W-1:0]        addend;
+    logic                    clear;
 
     if (step == 0) begin : start
       assign root   = '0;
       assign rem    = '0;
       assign rad    = in_radicand;
       assign addend = in_addend;
+      assign clear  = in_clear;
     end else begin : recur
       logic [step+1:0] shifted;
       logic [step+1:0] trial;
@@ -91,24 +95,27 @@ module slice_isqrt #(
           rem    <= rem_next;
           rad    <= node[step-1].rad[RAD_W-2*step-1:0];
           addend <= addend_next;
+          clear  <= node[step-1].clear;
         end
       end else begin : chain
         assign root   = root_next;
         assign rem    = rem_next;
         assign rad    = node[step-1].rad[RAD_W-2*step-1:0];
         assign addend = node[step-1].addend;
+        assign clear  = node[step-1].clear;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Output stage: root plus addend, chosen from precomputed candidates
+  // Output stage: root plus addend
   // ---------------------------------------------------------------------------
+  // The last result bits enter the sum at its low end, where the adder's
+  // carry network takes them last.
   logic [ROOT_W+1:0]     last_shifted;
   logic [ROOT_W+1:0]     last_trial;
   logic [LAST_STEPS-1:0] low_bits;
-  logic [ROOT_W-1:0]     partial_root;
-  logic [ADD_W-1:0]      candidate [2**LAST_STEPS];
+  logic [ROOT_W-1:0]     last_root;
 
   assign last_shifted = {node[ROOT_W-1].rem, node[ROOT_W-1].rad};
   assign last_trial   = last_shifted - {node[ROOT_W-1].root, 2'b01};
@@ -119,14 +126,10 @@ module slice_isqrt #(
     assign low_bits = {node[ROOT_W-1].root[LAST_STEPS-2:0], ~last_trial[ROOT_W+1]};
   end
 
-  assign partial_root = ROOT_W'(node[LAST_FIRST-1].root) << LAST_STEPS;
-
-  for (genvar low = 0; low < 2**LAST_STEPS; low++) begin : sum
-    assign candidate[low] = node[ROOT_W-1].addend + ADD_W'(partial_root) + ADD_W'(low);
-  end
+  assign last_root = (ROOT_W'(node[LAST_FIRST-1].root) << LAST_STEPS) | ROOT_W'(low_bits);
 
   always_ff @(posedge clk) begin
-    out_sum <= candidate[low_bits];
+    out_sum <= node[ROOT_W-1].clear ? '0 : node[ROOT_W-1].addend + ADD_W'(last_root);
   end
 
 endmodule

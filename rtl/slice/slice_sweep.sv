@@ -48,7 +48,7 @@ module slice_sweep
   // root starts from the discriminant register and ends at the output
   // register. Focal and conical results take the root's addend at their own
   // stage, with a zero radicand.
-  localparam logic [26:0] SQRT_CUT = 27'b010_1010_1010_1010_1010_0100_1000;
+  localparam logic [26:0] SQRT_CUT = 27'b010_1010_1010_1010_1001_0010_0010;
 
   function automatic int count_cuts();
     int count;
@@ -59,7 +59,7 @@ module slice_sweep
     return count;
   endfunction
 
-  localparam int ROOT_START   = 4;
+  localparam int ROOT_START   = 3;
   localparam int RECIP_DONE   = 2 + RECIP_DEPTH;
   localparam int PRODUCT      = RECIP_DONE + 1;
   localparam int FOCAL_DONE   = PRODUCT + 1;
@@ -246,17 +246,6 @@ module slice_sweep
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: discriminant
-  // ---------------------------------------------------------------------------
-  logic signed [53:0] discriminant_4;
-  logic signed [27:0] b_4;
-
-  always_ff @(posedge clk) begin
-    discriminant_4 <= 54'(add(WIDTH'(discriminant_3[0]), WIDTH'(discriminant_3[1]), 1'b0, 54));
-    b_4            <= b_3;
-  end
-
-  // ---------------------------------------------------------------------------
   // Shared reciprocal and product
   // ---------------------------------------------------------------------------
   /* verilator lint_off UNUSEDSIGNAL */
@@ -352,16 +341,17 @@ module slice_sweep
   // ---------------------------------------------------------------------------
   // Square root of the discriminant, plus b or a late result
   // ---------------------------------------------------------------------------
-  // Void pixels enter with a zero radicand and a zero addend, so the sum is 0.
-  logic        entry_void;
-  logic [53:0] radicand;
-  logic [31:0] addend;
-  logic        load_focal;
-  logic        load_conical;
+  // The root's first stage resolves the discriminant. A void pixel takes the
+  // root's clear, so its sum is 0.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0] discriminant;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             entry_void;
+  logic             load_focal;
+  logic             load_conical;
 
-  assign entry_void   = void_q[ROOT_START] | discriminant_4[53];
-  assign radicand     = entry_void ? '0 : discriminant_4;
-  assign addend       = entry_void ? '0 : 32'(b_4);
+  assign discriminant = add(WIDTH'(discriminant_3[0]), WIDTH'(discriminant_3[1]), 1'b0, 54);
+  assign entry_void   = void_q[ROOT_START] | discriminant[53];
   assign load_focal   = is_focal(ctx_q[PRODUCT]) & ~void_q[PRODUCT];
   assign load_conical = is_conical(ctx_q[TURNS]) & ~void_q[TURNS];
 
@@ -373,8 +363,9 @@ module slice_sweep
     .LOAD_B_STAGE (CONICAL_DONE - ROOT_START)
   ) u_isqrt (
     .clk             (clk),
-    .in_radicand     (radicand),
-    .in_addend       (addend),
+    .in_radicand     (discriminant[53:0]),
+    .in_addend       (32'(b_3)),
+    .in_clear        (entry_void),
     .in_load_a       (load_focal),
     .in_load_a_value (quotient),
     .in_load_b       (load_conical),
