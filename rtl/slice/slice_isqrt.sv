@@ -6,7 +6,7 @@ module slice_isqrt #(
   parameter int                 RAD_W        = 54,
   parameter int                 ADD_W        = 32,
   // bit j-1 set: a register follows result bit j (the top bit is the output register)
-  parameter logic [RAD_W/2-1:0] CUT          = 27'b010_1010_1010_1010_1001_0010_0010,
+  parameter logic [RAD_W/2-1:0] CUT          = 27'b010_1010_1010_1010_1010_0100_0100,
   // register stages whose addend can be replaced from a load port
   parameter int                 LOAD_A_STAGE = 4,
   parameter int                 LOAD_B_STAGE = 8
@@ -24,6 +24,7 @@ module slice_isqrt #(
 );
 
   localparam int ROOT_W = RAD_W / 2;
+  localparam int WIDTH  = 32;
 
   // register stage that follows result bit j
   function automatic int stage_of(input int result_bit);
@@ -75,7 +76,8 @@ module slice_isqrt #(
       logic [step:0]   rem_next;
 
       assign shifted   = {node[step-1].rem, node[step-1].rad[RAD_W-2*step+1 -: 2]};
-      assign trial     = shifted - {node[step-1].root, 2'b01};
+      assign trial     = (step + 2)'(add(WIDTH'(shifted), WIDTH'({~node[step-1].root, 2'b10}),
+                                     1'b1, step + 2));
       assign root_next = {node[step-1].root, ~trial[step+1]};
       assign rem_next  = trial[step+1] ? shifted[step:0] : trial[step:0];
 
@@ -131,5 +133,43 @@ module slice_isqrt #(
   always_ff @(posedge clk) begin
     out_sum <= node[ROOT_W-1].clear ? '0 : node[ROOT_W-1].addend + ADD_W'(last_root);
   end
+
+  // Brent-Kung sum of the low width bits of two values and a carry, the carry
+  // out landing at bit width. The trial subtractions use it, since it takes
+  // about half the cells of the default adder for a few more levels.
+  function automatic logic [WIDTH-1:0] add(input logic [WIDTH-1:0] left,
+                                           input logic [WIDTH-1:0] right,
+                                           input logic             carry,
+                                           input int               width);
+    logic [WIDTH-1:0] generated;
+    logic [WIDTH-1:0] propagated;
+    logic [WIDTH-1:0] half_sum;
+    int               top;
+
+    half_sum      = left ^ right;
+    propagated    = half_sum;
+    generated     = left & right;
+    generated[0]  = generated[0] | (propagated[0] & carry);
+    top           = 1;
+    for (int distance = 1; distance < width; distance = distance * 2) begin
+      top = distance;
+      for (int i = 2 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    for (int distance = top; distance >= 1; distance = distance / 2) begin
+      for (int i = 3 * distance - 1; i < width; i = i + 2 * distance) begin
+        generated[i]  = generated[i] | (propagated[i] & generated[i - distance]);
+        propagated[i] = propagated[i] & propagated[i - distance];
+      end
+    end
+    add        = '0;
+    add[0]     = half_sum[0] ^ carry;
+    for (int i = 1; i < width; i++) begin
+      add[i] = half_sum[i] ^ generated[i - 1];
+    end
+    add[width] = generated[width - 1];
+  endfunction
 
 endmodule

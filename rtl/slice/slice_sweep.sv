@@ -48,7 +48,7 @@ module slice_sweep
   // root starts from the discriminant register and ends at the output
   // register. Focal and conical results take the root's addend at their own
   // stage, with a zero radicand.
-  localparam logic [26:0] SQRT_CUT = 27'b010_1010_1010_1010_1001_0010_0010;
+  localparam logic [26:0] SQRT_CUT = 27'b010_1010_1010_1010_1010_0100_0100;
 
   function automatic int count_cuts();
     int count;
