@@ -80,9 +80,9 @@ module slice_atan (
   // ---------------------------------------------------------------------------
   // Stage 3: offset from the start angle
   // ---------------------------------------------------------------------------
+  // One adder for both signs: x - a = x + ~a + 1
   always_ff @(posedge clk) begin
-    out_offset <= subtract_2 ? turn_offset_2 - $signed({4'b0, angle_2})
-                             : turn_offset_2 + $signed({4'b0, angle_2});
+    out_offset <= turn_offset_2 + ($signed({4'b0, angle_2}) ^ {18{subtract_2}}) + 18'(subtract_2);
   end
 
 endmodule

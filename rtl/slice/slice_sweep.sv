@@ -534,14 +534,12 @@ module slice_sweep
     add[width] = generated[width - 1];
   endfunction
 
+  // c saturated to 28 bits, out of range when its top six bits differ
   function automatic logic signed [27:0] clamp_c(input logic signed [32:0] value);
-    if (value > 33'sd134217727) begin
-      return 28'sd134217727;
+    if (value[32:27] != {6{value[32]}}) begin
+      return {value[32], {27{~value[32]}}};
     end
-    if (value < -33'sd134217728) begin
-      return -28'sd134217728;
-    end
-    return 28'(value);
+    return value[27:0];
   endfunction
 
 endmodule
