@@ -45,7 +45,7 @@ module slice_sweep
   // ---------------------------------------------------------------------------
   // Register n holds a pixel n edges after it was presented. Every product is
   // registered in carry-save form and resolved by the next stage. The square
-  // root starts from the discriminant register and ends at the output
+  // root resolves the discriminant in its first stage and ends at the output
   // register. Focal and conical results take the root's addend at their own
   // stage, with a zero radicand.
   localparam logic [26:0] SQRT_CUT = 27'b010_1010_1010_1010_1010_0100_0100;
@@ -124,9 +124,9 @@ module slice_sweep
     logic [ROWS-1:0][WIDTH-1:0] u_rows;
     logic [ROWS-1:0][WIDTH-1:0] v_rows;
 
-    scale_rows = booth_rows(WIDTH'(in_u), 18'(scale), 24, 16);
-    u_rows     = square_rows_of(27'(u_ones), u_coarse[19], 19);
-    v_rows     = square_rows_of(27'(v_ones), v_coarse[19], 19);
+    scale_rows  = booth_rows(WIDTH'(in_u), 18'(scale), 24, 16);
+    u_rows      = square_rows_of(27'(u_ones), u_coarse[19], 19);
+    v_rows      = square_rows_of(27'(v_ones), v_coarse[19], 19);
     square_rows = '0;
     for (int row = 0; row < 11; row++) begin
       square_rows[row]      = u_rows[row];
@@ -220,7 +220,8 @@ module slice_sweep
   always_comb begin
     discriminant_rows     = square_rows_of(b_ones, b_2[27], 27);
     discriminant_rows[15] = WIDTH'({~c_signed[32], c_signed[31:0]}) << 16;
-    discriminant_rows[16] = (WIDTH'(1) << 54) - (WIDTH'(1) << 48) + (negative_a ? '0 : WIDTH'(1) << 16);
+    discriminant_rows[16] = (WIDTH'(1) << 54) - (WIDTH'(1) << 48)
+                          + (negative_a ? '0 : WIDTH'(1) << 16);
     discriminant_pair     = compress(discriminant_rows, 17);
   end
 
