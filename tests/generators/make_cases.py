@@ -911,7 +911,9 @@ def run_reset_paint(banks):
     target_ramp = ramp_of(case, 3) if banks == 16 else 1
     paints = traffic_paints(case, 1, busy)
     plan = traffic(case, paints, 160, 1300)
-    load_paints(case, plan)
+    flips = [[(300 + 7 * i, 1500 + i, rng.choice([1, 3, 4, 6]), paints[i % len(paints)]) for i in range(30)]
+             for _ in range(4)]
+    load_paints(case, plan + [span for flip in flips for span in flip])
     either = {}
     cursor = 0
 
@@ -977,6 +979,14 @@ def run_reset_paint(banks):
     case.wait_beats(25)
     case.op(OP_PAINT_RESET, aux=PAINT_RESET_CYCLES)
     case.read32(pm.ADDR_CONFIG, pm.config_value(banks))
+
+    # resets while paints change every few pixels, so that setup words are in flight
+    for wait, flip in zip((2, 5, 9, 14), flips):
+        case.sync()
+        for x, y, length, paint in flip:
+            case.span(x, y, length, paint)
+        case.wait_beats(wait)
+        case.op(OP_PAINT_RESET, aux=PAINT_RESET_CYCLES)
 
     # accesses while the paint domain is held in reset, with spans in flight
     case.sync()
