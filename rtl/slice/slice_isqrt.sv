@@ -24,7 +24,7 @@ module slice_isqrt #(
 );
 
   localparam int ROOT_W = RAD_W / 2;
-  localparam int WIDTH  = 32;
+  localparam int WIDTH  = ROOT_W + 3;
 
   // register stage that follows result bit j
   function automatic int stage_of(input int result_bit);
