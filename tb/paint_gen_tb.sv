@@ -275,10 +275,15 @@ module paint_gen_tb;
     $display("run %0s: %0d AHB operations, %0d span lines, %0d beat lines, paint_clk %0.3f ns",
              test_name, ahb_count, span_count, beat_count, paint_period);
 
-    // the reset is applied first through the scan-mode bypass, then through the synchronizer
+    // Both resets fall after time 0 so that every asynchronous clear sees an edge, also in
+    // sections whose clocks are gated off. The paint reset passes the synchronizer's scan-mode
+    // bypass first, then the synchronizer itself.
+    paint_rst_n  = 1'b1;
+    fabric_rst_n <= 1'b1;
+    scan_mode    = 1'b1;
+    #1.0;
     paint_rst_n  = 1'b0;
     fabric_rst_n <= 1'b0;
-    scan_mode    = 1'b1;
     repeat (6) @(posedge paint_clk);
     scan_mode    = 1'b0;
     repeat (12) @(posedge paint_clk);
