@@ -44,9 +44,9 @@ module paint_gen_tb;
   localparam logic [7:0] OP_FOREIGN       = 8'h0E;
   localparam logic [7:0] OP_END           = 8'h0F;
 
-  localparam logic [7:0] RESP_OKAY   = 8'd0;
-  localparam logic [7:0] RESP_ERROR  = 8'd1;
-  localparam logic [7:0] RESP_EITHER = 8'd2;
+  // expected responses: 0 OKAY, 1 ERROR, 2 either
+  localparam logic [7:0] RESP_OKAY  = 8'd0;
+  localparam logic [7:0] RESP_ERROR = 8'd1;
 
   localparam logic [7:0] MODE_CHECK        = 8'h01;
   localparam logic [7:0] MODE_ALT          = 8'h02;
@@ -272,8 +272,8 @@ module paint_gen_tb;
     end
     load_case();
     void'($urandom(params[P_SEED]));
-    $display("run %0s: %0d AHB operations, %0d span lines, %0d beat lines, paint_clk %0.3f ns",
-             test_name, ahb_count, span_count, beat_count, paint_period);
+    $display("run %0s: %0d AHB operations, %0d span lines, %0d beat lines, %0d ramp banks, paint_clk %0.3f ns",
+             test_name, ahb_count, span_count, beat_count, params[P_BANKS], paint_period);
 
     // Both resets fall after time 0 so that every asynchronous clear sees an edge, also in
     // sections whose clocks are gated off. The paint reset passes the synchronizer's scan-mode

@@ -364,9 +364,6 @@ class Case:
                         self.beats.append((flags | BEAT_ALTERNATIVE, stream[j][0], stream[j][1]))
         self.pixels += length
 
-    def beat_total(self):
-        return sum(1 for b in self.beats if not b[0] & (BEAT_ALTERNATIVE | BEAT_MARKER))
-
     def phase_beats(self):
         count = 0
         for flags, _, _ in reversed(self.beats):
