@@ -29,6 +29,32 @@ puts $channel [format "%-28s %10d" "max slew violations" [sta::max_slew_violatio
 close $channel
 
 # ---------------------------------------------------------------------------
+# Failing endpoints by unit
+# ---------------------------------------------------------------------------
+sta::redirect_string_begin
+report_checks -path_delay max -corner slow -format end -slack_max 0 \
+  -group_path_count 100000 -endpoint_path_count 1 -digits 3
+set endpoints [sta::redirect_string_end]
+
+set units {}
+foreach line [split $endpoints "\n"] {
+  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
+    continue
+  }
+  set unit [expr {[string first / $pin] > 0 ? [lindex [split $pin /] 0] : "(slice)"}]
+  dict incr count $unit
+  if {![dict exists $units $unit] || $slack < [dict get $units $unit]} {
+    dict set units $unit $slack
+  }
+}
+set channel [open $report a]
+puts $channel "\nfailing endpoints by unit"
+foreach unit [lsort [dict keys $units]] {
+  puts $channel [format "  %-24s %6d  worst %8.3f ns" $unit [dict get $count $unit] [dict get $units $unit]]
+}
+close $channel
+
+# ---------------------------------------------------------------------------
 # Worst paths
 # ---------------------------------------------------------------------------
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
