@@ -7,10 +7,17 @@ include  = "signoff/paint_gen.limits.toml"
 design   = "designs/paint_gen.json"
 patience = 4
 
+# A placed or routed database stands in for the final one with, for example,
+# -D results=build/F2/real8/results/ihp-sg13g2/paint_gen/base -D final=3_place
+[vars]
+results = "build/paint_gen/results/ihp-sg13g2/paint_gen/base"
+final   = "6_final"
+slice   = "build/paint_slice/views"
+
 [files]
-synth = "build/paint_gen/results/ihp-sg13g2/paint_gen/base/1_2_yosys.v"
-odb   = "build/paint_gen/results/ihp-sg13g2/paint_gen/base/6_final.odb"
-gds   = "build/paint_gen/results/ihp-sg13g2/paint_gen/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -34,9 +41,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "paint_slice"
-lef  = "build/paint_slice/views/paint_slice.lef"
-gds  = "build/paint_slice/views/paint_slice.gds"
-lib  = { slow = "build/paint_slice/views/paint_slice_slow.lib", typical = "build/paint_slice/views/paint_slice_typ.lib", fast = "build/paint_slice/views/paint_slice_fast.lib" }
+lef  = "$slice/paint_slice.lef"
+gds  = "$slice/paint_slice.gds"
+lib  = { slow = "$slice/paint_slice_slow.lib", typical = "$slice/paint_slice_typ.lib", fast = "$slice/paint_slice_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Scan
@@ -46,3 +53,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps the top's flip-flops for scan flip-flops and stitches its five chains after placement"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["paint_rst_n"]
+to     = ["u_paint_reset.u_sync.meta"]
+modes  = ["func"]
+reason = "paint_rst_n is asynchronous and passes a two-flop synchronizer for assertion and release; scan_mode bypasses it only in test"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_ahb_target.u_sync.meta"]
+modes  = ["func"]
+reason = "the paint side sees HRESETn only through its own two-flop synchronizer; the AHB-Lite slave takes it directly as a timed input"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.cmd_req", "u_ahb_target.cmd_ack", "u_ahb_target.paint_in_reset", "paint_idle"]
+reason = "bus crossing handshake: the request into the paint domain, its acknowledge and the two status bits back into the fabric domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.cmd_ramp", "u_ahb_slave.cmd_write", "u_ahb_slave.cmd_addr", "u_ahb_slave.cmd_wdata"]
+reason = "command payload, loaded only at launch and held until the acknowledge; the paint side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_target.cmd_rdata"]
+reason = "read data, held by the paint side from completion until the next request; the fabric side takes it on the synchronized acknowledge"

@@ -104,6 +104,7 @@ export IO_PLACER_H          = Metal3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/fences_release.tcl
 export PLACE_DENSITY                = 0.55
+export SKIP_REPORT_METRICS          = 1
 export GPL_ROUTABILITY_DRIVEN       = 1
 export GPL_TIMING_DRIVEN            = 1
 
@@ -116,6 +117,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SRAM_EARLY         = 0.7
+export TOP_SLICE_EARLY       ?= 0.0
 export CTS_BUF_DISTANCE       = 100
 export CTS_CLUSTER_SIZE       = 8
 

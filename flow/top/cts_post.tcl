@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # cts_post.tcl
-# Early SRAM clocks, constraints on the built tree, hold repair
+# Early clock taps, constraints on the built tree, hold repair
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -16,7 +16,7 @@ estimate_parasitics -placement
 report_wns
 
 # ---------------------------------------------------------------------------
-# Mean register clock arrival and the SRAM target
+# Mean register clock arrival
 # ---------------------------------------------------------------------------
 set total 0.0
 set count 0
@@ -24,16 +24,16 @@ foreach pin [all_registers -clock paint_clk -clock_pins] {
   set total [expr {$total + [rise_arrival [get_full_name $pin]]}]
   incr count
 }
-set mean   [expr {$total / $count}]
-set target [expr {$mean - $::env(TOP_SRAM_EARLY)}]
-utl::info FLW 941 [format "paint_clk registers: %d, mean arrival %.3f ns, SRAM target %.3f ns" \
-  $count $mean $target]
+set mean [expr {$total / $count}]
+utl::info FLW 941 [format "paint_clk registers: %d, mean arrival %.3f ns" $count $mean]
 
 # ---------------------------------------------------------------------------
-# One clock buffer for each SRAM pair
+# Early taps
 # ---------------------------------------------------------------------------
-# The buffer sits at the west end of the pair channel and takes the tree net
-# whose arrival, plus the buffer's own delay, comes nearest the target.
+# SRAMs facing one pair channel share a buffer at the channel's west end; a
+# slice gets its own beside its clock pin. Each buffer takes the tree net
+# whose arrival, plus the buffer's own delay, comes nearest its target, with
+# a small weight on the distance.
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf*" [$inst getName]]} continue
@@ -43,21 +43,35 @@ foreach inst [$block getInsts] {
   lappend taps [list [$output getNet] [rise_arrival "[$inst getName]/X"] $x $y]
 }
 
-set pairs [dict create]
-foreach name $::top_sram_clocks {
+set groups [dict create]
+foreach entry $::top_early_pins {
+  lassign $entry name pin early
   set inst [$block findInst $name]
   set box  [$inst getBBox]
-  set middle [expr {[$inst getOrient] eq "MX" ? [$box yMax] + 30 * $dbu : [$box yMin] - 30 * $dbu}]
-  dict lappend pairs [expr {round($middle / (10.0 * $dbu))}] $inst
+  if {$pin eq "A_CLK"} {
+    set middle [expr {[$inst getOrient] eq "MX" ? [$box yMax] + 30 * $dbu : [$box yMin] - 30 * $dbu}]
+    set key "channel_[expr {round($middle / (10.0 * $dbu))}]"
+    set x [expr {[$box xMin] + 10 * $dbu}]
+    set y $middle
+  } else {
+    set key $name
+    lassign [[$inst findITerm $pin] getAvgXY] ok x y
+    set x [expr {$x < [$box xMax] / 2 + [$box xMin] / 2 ? $x - 20 * $dbu : $x + 20 * $dbu}]
+  }
+  set pins {}
+  if {[dict exists $groups $key pins]} {
+    set pins [dict get $groups $key pins]
+  }
+  dict set groups $key place [list $x $y]
+  dict set groups $key early $early
+  dict set groups $key pins [linsert $pins end [$inst findITerm $pin]]
 }
 
 set buffer_delay 0.15
 set index 0
-dict for {key members} $pairs {
-  set lower [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $members] 0]
-  set box [$lower getBBox]
-  set x [expr {[$box xMin] + 10 * $dbu}]
-  set y [expr {[$box yMax] + 30 * $dbu}]
+dict for {key group} $groups {
+  lassign [dict get $group place] x y
+  set target [expr {$mean - [dict get $group early]}]
   set best ""
   set best_cost 1e9
   foreach tap $taps {
@@ -68,15 +82,15 @@ dict for {key members} $pairs {
       set best $net
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "sram_clkbuf_$index"]
-  $buffer setLocation $x $y
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "early_clkbuf_$index"]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
-  set net [odb::dbNet_create $block "sram_clk_$index"]
+  set net [odb::dbNet_create $block "early_clk_$index"]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
-  foreach inst $members {
-    [$inst findITerm A_CLK] connect $net
+  foreach pin [dict get $group pins] {
+    $pin connect $net
   }
   incr index
 }
@@ -84,8 +98,10 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-foreach name $::top_sram_clocks {
-  utl::info FLW 942 [format "%s clock arrival %.3f ns" $name [rise_arrival "$name/A_CLK"]]
+foreach entry $::top_early_pins {
+  lassign $entry name pin early
+  utl::info FLW 942 [format "%s/%s arrival %.3f ns, target %.3f ns" $name $pin \
+    [rise_arrival "$name/$pin"] [expr {$mean - $early}]]
 }
 
 # ---------------------------------------------------------------------------
