@@ -84,6 +84,14 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["deal_last", "scan_mode"]
+reason = "the slice keeps the interface's full port list: deal_last serves only the top's context accounting, and the slice has no reset bypass or test multiplexer for scan_mode to drive"
+
+# ----------------------------------------------------------------------
 # Macros of the top's bench
 # ----------------------------------------------------------------------
 # The slice holds no macro. The top's SRAMs are named for the bench that
