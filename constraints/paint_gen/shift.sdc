@@ -25,6 +25,12 @@ set_case_analysis 1 [get_ports paint_rst_n]
 set_case_analysis 1 [get_ports fabric_rst_n]
 
 # ---------------------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ---------------------------------------------------------------------------
 # Drivers and loads
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
