@@ -79,17 +79,16 @@ module slice_sweep
   logic [DEPTH:1] void_q;
   logic [DEPTH:1] ctx_q;
 
-  function automatic logic is_radial(input logic ctx);
-    return (ctx ? ctx1_sweep : ctx0_sweep) == 2'd1;
-  endfunction
+  // Indexed by the context bit. Plain signals rather than functions of the
+  // context ports, since some simulators miss a port change read inside a
+  // function.
+  logic [1:0] radial;
+  logic [1:0] conical;
+  logic [1:0] focal;
 
-  function automatic logic is_conical(input logic ctx);
-    return (ctx ? ctx1_sweep : ctx0_sweep) == 2'd2;
-  endfunction
-
-  function automatic logic is_focal(input logic ctx);
-    return is_radial(ctx) & (ctx ? ctx1_focal : ctx0_focal);
-  endfunction
+  assign radial  = {ctx1_sweep == 2'd1, ctx0_sweep == 2'd1};
+  assign conical = {ctx1_sweep == 2'd2, ctx0_sweep == 2'd2};
+  assign focal   = radial & {ctx1_focal, ctx0_focal};
 
   function automatic logic signed [23:0] pick(input logic ctx,
                                               input logic signed [23:0] value0,
@@ -197,7 +196,7 @@ module slice_sweep
     b_2       <= b;
     c_2       <= c_full[40:8];
     minor_2   <= swap ? u_magnitude_1 : v_magnitude_1;
-    divisor_2 <= is_conical(ctx_q[1]) ? 27'(swap ? v_magnitude_1 : u_magnitude_1) : b[26:0];
+    divisor_2 <= conical[ctx_q[1]] ? 27'(swap ? v_magnitude_1 : u_magnitude_1) : b[26:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -231,12 +230,12 @@ module slice_sweep
 
   always_ff @(posedge clk) begin
     b_3 <= b_2;
-    if (is_radial(ctx_q[2]) & ~is_focal(ctx_q[2])) begin
+    if (radial[ctx_q[2]] & ~focal[ctx_q[2]]) begin
       discriminant_3 <= {discriminant_pair[1][53:0], discriminant_pair[0][53:0]};
     end else begin
       discriminant_3 <= '0;
     end
-    if (is_focal(ctx_q[2])) begin
+    if (focal[ctx_q[2]]) begin
       operand_q[3] <= clamp_c(c_2);
     end else begin
       operand_q[3] <= $signed({4'b0, minor_2});
@@ -279,7 +278,7 @@ module slice_sweep
 
   always_ff @(posedge clk) begin
     product_6 <= {product_pair[1][43:0], product_pair[0][43:0]};
-    shift_6   <= 5'(recip_p) + 5'(is_focal(ctx_q[RECIP_DONE]));
+    shift_6   <= 5'(recip_p) + 5'(focal[ctx_q[RECIP_DONE]]);
   end
 
   // ---------------------------------------------------------------------------
@@ -353,8 +352,8 @@ module slice_sweep
 
   assign discriminant = add(WIDTH'(discriminant_3[0]), WIDTH'(discriminant_3[1]), 1'b0, 54);
   assign entry_void   = void_q[ROOT_START] | discriminant[53];
-  assign load_focal   = is_focal(ctx_q[PRODUCT]) & ~void_q[PRODUCT];
-  assign load_conical = is_conical(ctx_q[TURNS]) & ~void_q[TURNS];
+  assign load_focal   = focal[ctx_q[PRODUCT]] & ~void_q[PRODUCT];
+  assign load_conical = conical[ctx_q[TURNS]] & ~void_q[TURNS];
 
   slice_isqrt #(
     .RAD_W        (54),
@@ -387,7 +386,7 @@ module slice_sweep
 
   logic focal_miss;
 
-  assign focal_miss = is_focal(ctx_q[2]) & (b_2[27] | (b_2 == '0));
+  assign focal_miss = focal[ctx_q[2]] & (b_2[27] | (b_2 == '0));
 
   always_ff @(posedge clk) begin
     ctx_q           <= {ctx_q[DEPTH-1:1], in_ctx};
@@ -465,9 +464,11 @@ module slice_sweep
   function automatic logic [ROWS-1:0][WIDTH-1:0] square_rows_of(input logic [26:0] magnitude,
                                                                 input logic        negative,
                                                                 input int          m_width);
-    int half;
+    logic [WIDTH-1:0] diagonal;
+    int               half;
 
     square_rows_of = '0;
+    diagonal       = '0;
     half           = m_width / 2;
     for (int i = 0; i < half; i++) begin
       square_rows_of[i] = (magnitude[i] ? (WIDTH'(magnitude) >> (i + 1)) << (2 * i + 2) : '0)
@@ -475,8 +476,9 @@ module slice_sweep
                                                  << (2 * (i + half) + 2) : '0);
     end
     for (int i = 0; i < m_width; i++) begin
-      square_rows_of[half][2 * i] = magnitude[i];
+      diagonal[2 * i] = magnitude[i];
     end
+    square_rows_of[half]     = diagonal;
     square_rows_of[half + 1] = negative ? WIDTH'({magnitude, 1'b1}) : '0;
   endfunction
 
