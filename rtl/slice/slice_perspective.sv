@@ -110,8 +110,10 @@ module slice_perspective
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    u_pair = compress(booth_rows(WIDTH'($signed(u_r[31:4])), {3'b001, recip_y[14:0]}, 28, 18), 11);
-    v_pair = compress(booth_rows(WIDTH'($signed(v_r[31:4])), {3'b001, recip_y[14:0]}, 28, 18), 11);
+    u_pair = compress(booth_rows(WIDTH'($signed(u_r[31:4])), {3'b001, recip_y[14:0]}, 28, 18),
+                      11);
+    v_pair = compress(booth_rows(WIDTH'($signed(v_r[31:4])), {3'b001, recip_y[14:0]}, 28, 18),
+                      11);
   end
 
   logic               valid_2;
