@@ -71,6 +71,15 @@ module slice_sweep
   // partial-product rows
   localparam int WIDTH = 56;
   localparam int ROWS  = 24;
+  localparam int PLAN_W = 4 * ROWS * WIDTH;
+
+  localparam logic [PLAN_W-1:0] SCALE_PLAN        = plan(booth_present(24, 16), 10);
+  localparam logic [PLAN_W-1:0] SQUARE_PLAN       = plan(square_present(19, 2), 22);
+  localparam logic [PLAN_W-1:0] B_PLAN            = plan({ROWS{WIDTH'(40'hff_ffff_ffff)}}, 3);
+  localparam logic [PLAN_W-1:0] C_PLAN            = plan({ROWS{WIDTH'(41'h1ff_ffff_ffff)}}, 3);
+  localparam logic [PLAN_W-1:0] DISCRIMINANT_PLAN = plan(discriminant_present(), 17);
+  localparam logic [PLAN_W-1:0] PRODUCT_PLAN      = plan(booth_present(28, 18), 11);
+  localparam logic [PLAN_W-1:0] TURNS_PLAN        = plan(booth_present(18, 16), 10);
 
   // ---------------------------------------------------------------------------
   // Context decode
@@ -131,8 +140,8 @@ module slice_sweep
       square_rows[row]      = u_rows[row];
       square_rows[row + 11] = v_rows[row];
     end
-    scaled_pair = compress(scale_rows, 10);
-    square_pair = compress(square_rows, 22);
+    scaled_pair = compress(scale_rows, SCALE_PLAN, 10);
+    square_pair = compress(square_rows, SQUARE_PLAN, 22);
   end
 
   logic [1:0][39:0] scaled_1;
@@ -171,11 +180,11 @@ module slice_sweep
     rows[0] = WIDTH'(scaled_1[0]);
     rows[1] = WIDTH'(scaled_1[1]);
     rows[2] = WIDTH'({28'(pick(ctx_q[1], ctx0_k2, ctx1_k2)), 12'b0});
-    b_pair  = compress(rows, 3);
+    b_pair  = compress(rows, B_PLAN, 3);
     rows[0] = WIDTH'(square_1[0]);
     rows[1] = WIDTH'(square_1[1]);
     rows[2] = WIDTH'(~{33'(pick(ctx_q[1], ctx0_k3, ctx1_k3)), 8'b0});
-    c_pair  = compress(rows, 3);
+    c_pair  = compress(rows, C_PLAN, 3);
   end
 
   assign b_full     = add(b_pair[0], b_pair[1], 1'b0, 40);
@@ -221,7 +230,7 @@ module slice_sweep
     discriminant_rows[15] = WIDTH'({~c_signed[32], c_signed[31:0]}) << 16;
     discriminant_rows[16] = (WIDTH'(1) << 54) - (WIDTH'(1) << 48)
                           + (negative_a ? '0 : WIDTH'(1) << 16);
-    discriminant_pair     = compress(discriminant_rows, 17);
+    discriminant_pair     = compress(discriminant_rows, DISCRIMINANT_PLAN, 17);
   end
 
   logic [1:0][53:0]   discriminant_3;
@@ -270,7 +279,7 @@ module slice_sweep
 
   always_comb begin
     product_rows = booth_rows(WIDTH'(operand_q[RECIP_DONE]), {3'b001, recip_y[14:0]}, 28, 18);
-    product_pair = compress(product_rows, 11);
+    product_pair = compress(product_rows, PRODUCT_PLAN, 11);
   end
 
   logic [1:0][43:0] product_6;
@@ -327,7 +336,7 @@ module slice_sweep
 
   always_comb begin
     turns_rows = booth_rows(WIDTH'(offset), 18'(turns_scale), 18, 16);
-    turns_pair = compress(turns_rows, 10);
+    turns_pair = compress(turns_rows, TURNS_PLAN, 10);
   end
 
   logic [1:0][33:0] turns_11;
@@ -482,19 +491,127 @@ module slice_sweep
     square_rows_of[half + 1] = negative ? WIDTH'({magnitude, 1'b1}) : '0;
   endfunction
 
-  // 3:2 reduction of the first count rows to a sum and a carry row, taken
-  // three at a time in order, so the tree fills level by level.
-  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows,
-                                                     input int                         count);
-    logic [3*ROWS-1:0][WIDTH-1:0] queue;
+  // Presence of each row bit of booth_rows: the multiple of row k spans
+  // a_width + 2 bits from 2k, the negatives sit at even bits, and the last
+  // row is the constant itself.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] booth_present(input int a_width,
+                                                               input int b_width);
+    logic [WIDTH-1:0] negatives;
+    logic [WIDTH-1:0] offsets;
 
-    queue            = '0;
-    queue[ROWS-1:0]  = rows;
+    booth_present = '0;
+    negatives     = '0;
+    offsets       = '0;
+    for (int k = 0; k < b_width / 2; k++) begin
+      booth_present[k] = ((WIDTH'(1) << (a_width + 2)) - WIDTH'(1)) << (2 * k);
+      negatives[2 * k] = 1'b1;
+      offsets          = offsets - (WIDTH'(1) << (a_width + 1 + 2 * k));
+    end
+    booth_present[b_width/2]     = negatives;
+    booth_present[b_width/2 + 1] = offsets;
+  endfunction
+
+  // Presence of each row bit of square_rows_of, repeated at row offset
+  function automatic logic [ROWS-1:0][WIDTH-1:0] square_present(input int m_width,
+                                                                input int copies);
+    logic [WIDTH-1:0] row;
+    int               half;
+
+    square_present = '0;
+    half           = m_width / 2;
+    for (int copy = 0; copy < copies; copy++) begin
+      for (int i = 0; i < half; i++) begin
+        row = '0;
+        for (int j = i + 1; j < m_width; j++) begin
+          row[i + j + 1] = 1'b1;
+        end
+        for (int j = i + half + 1; j < m_width; j++) begin
+          row[i + half + j + 1] = 1'b1;
+        end
+        square_present[copy * (half + 2) + i] = row;
+      end
+      row = '0;
+      for (int i = 0; i < m_width; i++) begin
+        row[2 * i] = 1'b1;
+      end
+      square_present[copy * (half + 2) + half]     = row;
+      square_present[copy * (half + 2) + half + 1] = (WIDTH'(1) << (m_width + 1)) - WIDTH'(1);
+    end
+  endfunction
+
+  // Presence of the discriminant rows: the square of b, the c row and the
+  // constant row with its one variable bit
+  function automatic logic [ROWS-1:0][WIDTH-1:0] discriminant_present();
+    discriminant_present     = square_present(27, 1);
+    discriminant_present[15] = ((WIDTH'(1) << 49) - WIDTH'(1)) & ~((WIDTH'(1) << 16) - WIDTH'(1));
+    discriminant_present[16] = (WIDTH'(1) << 54) - (WIDTH'(1) << 48) + (WIDTH'(1) << 16);
+  endfunction
+
+  // Plan of a 3:2 reduction of the first count rows, taken three at a time in
+  // order so the tree fills level by level. From the constant presence of
+  // every bit it marks, per group of three rows, the full adder columns, the
+  // columns whose two bits pass on unchanged because the carry row has room
+  // there, and the presence of the first and third row. Columns with two bits
+  // and no room take a half adder.
+  function automatic logic [PLAN_W-1:0] plan(input logic [ROWS-1:0][WIDTH-1:0] present,
+                                              input int                         count);
+    logic [3*ROWS-1:0][WIDTH-1:0] mask;
+    logic [2:0][WIDTH-1:0]        group;
+    logic [WIDTH-1:0]             adders;
+    logic [WIDTH-1:0]             passes;
+    logic                         carry_in;
+    int                           bits;
+
+    plan           = '0;
+    mask           = '0;
+    mask[ROWS-1:0] = present;
     for (int j = 0; j < count - 2; j++) begin
-      queue[count + 2 * j]     = queue[3 * j] ^ queue[3 * j + 1] ^ queue[3 * j + 2];
-      queue[count + 2 * j + 1] = ((queue[3 * j] & queue[3 * j + 1])
-                                | (queue[3 * j] & queue[3 * j + 2])
-                                | (queue[3 * j + 1] & queue[3 * j + 2])) << 1;
+      group    = {mask[3 * j + 2], mask[3 * j + 1], mask[3 * j]};
+      adders   = '0;
+      passes   = '0;
+      carry_in = 1'b0;
+      for (int column = 0; column < WIDTH; column++) begin
+        bits           = int'(group[0][column]) + int'(group[1][column]) + int'(group[2][column]);
+        adders[column] = (bits == 3) | ((bits == 2) & carry_in);
+        passes[column] = (bits == 2) & ~carry_in;
+        carry_in       = adders[column];
+      end
+      plan[4 * j * WIDTH +: WIDTH]       = adders;
+      plan[(4 * j + 1) * WIDTH +: WIDTH] = passes;
+      plan[(4 * j + 2) * WIDTH +: WIDTH] = group[0];
+      plan[(4 * j + 3) * WIDTH +: WIDTH] = group[2];
+      mask[count + 2 * j]     = group[0] | group[1] | group[2];
+      mask[count + 2 * j + 1] = (adders << 1) | passes;
+    end
+  endfunction
+
+  // 3:2 reduction of the first count rows to a sum and a carry row after a
+  // plan. A passed column keeps the first present bit in the sum row and the
+  // other in the carry row.
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0]   rows,
+                                                     input logic [PLAN_W-1:0]            steps,
+                                                     input int                           count);
+    logic [3*ROWS-1:0][WIDTH-1:0] queue;
+    logic [WIDTH-1:0]             adders;
+    logic [WIDTH-1:0]             passes;
+    logic [WIDTH-1:0]             first;
+    logic [WIDTH-1:0]             second;
+
+    queue           = '0;
+    queue[ROWS-1:0] = rows;
+    for (int j = 0; j < count - 2; j++) begin
+      adders = steps[4 * j * WIDTH +: WIDTH];
+      passes = steps[(4 * j + 1) * WIDTH +: WIDTH];
+      first  = (queue[3 * j] & steps[(4 * j + 2) * WIDTH +: WIDTH])
+             | (queue[3 * j + 1] & ~steps[(4 * j + 2) * WIDTH +: WIDTH]);
+      second = (queue[3 * j + 2] & steps[(4 * j + 3) * WIDTH +: WIDTH])
+             | (queue[3 * j + 1] & ~steps[(4 * j + 3) * WIDTH +: WIDTH]);
+      queue[count + 2 * j]     = ((queue[3 * j] ^ queue[3 * j + 1] ^ queue[3 * j + 2]) & ~passes)
+                               | (first & passes);
+      queue[count + 2 * j + 1] = ((((queue[3 * j] & queue[3 * j + 1])
+                                  | (queue[3 * j] & queue[3 * j + 2])
+                                  | (queue[3 * j + 1] & queue[3 * j + 2])) & adders) << 1)
+                               | (second & passes);
     end
     return {queue[3 * count - 5], queue[3 * count - 6]};
   endfunction
