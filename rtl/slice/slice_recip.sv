@@ -70,8 +70,12 @@ module slice_recip #(
   // ---------------------------------------------------------------------------
   // t = n * y0 >> 9 lies within 2^16 +- 528 for every seed, so its low 11
   // bits, read as signed, are t - 2^16 exactly.
-  localparam int WIDTH = 32;
-  localparam int ROWS  = 10;
+  localparam int WIDTH  = 32;
+  localparam int ROWS   = 10;
+  localparam int PLAN_W = 4 * ROWS * WIDTH;
+
+  localparam logic [PLAN_W-1:0] NY_PLAN      = plan(booth_present(17, 12), 8);
+  localparam logic [PLAN_W-1:0] REFINED_PLAN = plan(refined_present(), 10);
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][WIDTH-1:0] ny_pair;
@@ -79,7 +83,7 @@ module slice_recip #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    ny_pair = compress(booth_rows(WIDTH'({1'b1, mantissa_1}), 18'(seed_1), 17, 12), 8);
+    ny_pair = compress(booth_rows(WIDTH'({1'b1, mantissa_1}), 18'(seed_1), 17, 12), NY_PLAN, 8);
     ny      = add(ny_pair[0], ny_pair[1], 1'b0, 20);
   end
 
@@ -109,7 +113,7 @@ module slice_recip #(
     rows         = booth_rows(WIDTH'({1'b0, seed_2}), 18'($signed(~t_offset_2)), 11, 12);
     rows[8]      = WIDTH'({seed_2, 16'b0});
     rows[9]      = WIDTH'(seed_2);
-    refined_pair = compress(rows, 10);
+    refined_pair = compress(rows, REFINED_PLAN, 10);
     refined      = add(refined_pair[0], refined_pair[1], 1'b0, 26);
   end
 
@@ -162,19 +166,98 @@ module slice_recip #(
     booth_rows[b_width/2 + 1] = offsets;
   endfunction
 
-  // 3:2 reduction of the first count rows to a sum and a carry row, taken
-  // three at a time in order, so the tree fills level by level.
-  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows,
-                                                     input int                         count);
-    logic [3*ROWS-1:0][WIDTH-1:0] queue;
+  // Presence of each row bit of booth_rows: the multiple of row k spans
+  // a_width + 2 bits from 2k, the negatives sit at even bits, and the last
+  // row is the constant itself.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] booth_present(input int a_width,
+                                                               input int b_width);
+    logic [WIDTH-1:0] negatives;
+    logic [WIDTH-1:0] offsets;
 
-    queue            = '0;
-    queue[ROWS-1:0]  = rows;
+    booth_present = '0;
+    negatives     = '0;
+    offsets       = '0;
+    for (int k = 0; k < b_width / 2; k++) begin
+      booth_present[k] = ((WIDTH'(1) << (a_width + 2)) - WIDTH'(1)) << (2 * k);
+      negatives[2 * k] = 1'b1;
+      offsets          = offsets - (WIDTH'(1) << (a_width + 1 + 2 * k));
+    end
+    booth_present[b_width/2]     = negatives;
+    booth_present[b_width/2 + 1] = offsets;
+  endfunction
+
+  // Presence of the Newton step rows: the product rows, y0 2^16 and y0
+  function automatic logic [ROWS-1:0][WIDTH-1:0] refined_present();
+    refined_present    = booth_present(11, 12);
+    refined_present[8] = ((WIDTH'(1) << 26) - WIDTH'(1)) & ~((WIDTH'(1) << 16) - WIDTH'(1));
+    refined_present[9] = (WIDTH'(1) << 10) - WIDTH'(1);
+  endfunction
+
+  // Plan of a 3:2 reduction of the first count rows, taken three at a time in
+  // order so the tree fills level by level. From the constant presence of
+  // every bit it marks, per group of three rows, the full adder columns, the
+  // columns whose two bits pass on unchanged because the carry row has room
+  // there, and the presence of the first and third row. Columns with two bits
+  // and no room take a half adder.
+  function automatic logic [PLAN_W-1:0] plan(input logic [ROWS-1:0][WIDTH-1:0] present,
+                                              input int                         count);
+    logic [3*ROWS-1:0][WIDTH-1:0] mask;
+    logic [2:0][WIDTH-1:0]        group;
+    logic [WIDTH-1:0]             adders;
+    logic [WIDTH-1:0]             passes;
+    logic                         carry_in;
+    int                           bits;
+
+    plan           = '0;
+    mask           = '0;
+    mask[ROWS-1:0] = present;
     for (int j = 0; j < count - 2; j++) begin
-      queue[count + 2 * j]     = queue[3 * j] ^ queue[3 * j + 1] ^ queue[3 * j + 2];
-      queue[count + 2 * j + 1] = ((queue[3 * j] & queue[3 * j + 1])
-                                | (queue[3 * j] & queue[3 * j + 2])
-                                | (queue[3 * j + 1] & queue[3 * j + 2])) << 1;
+      group    = {mask[3 * j + 2], mask[3 * j + 1], mask[3 * j]};
+      adders   = '0;
+      passes   = '0;
+      carry_in = 1'b0;
+      for (int column = 0; column < WIDTH; column++) begin
+        bits           = int'(group[0][column]) + int'(group[1][column]) + int'(group[2][column]);
+        adders[column] = (bits == 3) | ((bits == 2) & carry_in);
+        passes[column] = (bits == 2) & ~carry_in;
+        carry_in       = adders[column];
+      end
+      plan[4 * j * WIDTH +: WIDTH]       = adders;
+      plan[(4 * j + 1) * WIDTH +: WIDTH] = passes;
+      plan[(4 * j + 2) * WIDTH +: WIDTH] = group[0];
+      plan[(4 * j + 3) * WIDTH +: WIDTH] = group[2];
+      mask[count + 2 * j]     = group[0] | group[1] | group[2];
+      mask[count + 2 * j + 1] = (adders << 1) | passes;
+    end
+  endfunction
+
+  // 3:2 reduction of the first count rows to a sum and a carry row after a
+  // plan. A passed column keeps the first present bit in the sum row and the
+  // other in the carry row.
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0]   rows,
+                                                     input logic [PLAN_W-1:0]            steps,
+                                                     input int                           count);
+    logic [3*ROWS-1:0][WIDTH-1:0] queue;
+    logic [WIDTH-1:0]             adders;
+    logic [WIDTH-1:0]             passes;
+    logic [WIDTH-1:0]             first;
+    logic [WIDTH-1:0]             second;
+
+    queue           = '0;
+    queue[ROWS-1:0] = rows;
+    for (int j = 0; j < count - 2; j++) begin
+      adders = steps[4 * j * WIDTH +: WIDTH];
+      passes = steps[(4 * j + 1) * WIDTH +: WIDTH];
+      first  = (queue[3 * j] & steps[(4 * j + 2) * WIDTH +: WIDTH])
+             | (queue[3 * j + 1] & ~steps[(4 * j + 2) * WIDTH +: WIDTH]);
+      second = (queue[3 * j + 2] & steps[(4 * j + 3) * WIDTH +: WIDTH])
+             | (queue[3 * j + 1] & ~steps[(4 * j + 3) * WIDTH +: WIDTH]);
+      queue[count + 2 * j]     = ((queue[3 * j] ^ queue[3 * j + 1] ^ queue[3 * j + 2]) & ~passes)
+                               | (first & passes);
+      queue[count + 2 * j + 1] = ((((queue[3 * j] & queue[3 * j + 1])
+                                  | (queue[3 * j] & queue[3 * j + 2])
+                                  | (queue[3 * j + 1] & queue[3 * j + 2])) & adders) << 1)
+                               | (second & passes);
     end
     return {queue[3 * count - 5], queue[3 * count - 6]};
   endfunction
