@@ -3,8 +3,7 @@
 // Span intake, admission, paint contexts and beat deal
 // ---------------------------------------------------------------------------
 module gen_span_ctrl #(
-  parameter int ADMIT_BUDGET = 9,
-  parameter int QUEUE_STEADY = 1
+  parameter int ADMIT_BUDGET = 9
 ) (
   input  logic        paint_clk,
   input  logic        rst_n,
@@ -57,7 +56,6 @@ module gen_span_ctrl #(
   localparam int OWED_W   = 13;
   localparam int EXCESS_W = 16;
   localparam int FLIGHT_W = 7;
-  localparam int QUEUE_W  = 6;
 
   // Beats still to be dealt ahead of a new span, so that its first beat is
   // dealt within 8 cycles of its transfer.
@@ -68,6 +66,20 @@ module gen_span_ctrl #(
   localparam int DEAL_MISS      = 7;
   localparam int DEAL_HIT       = 4;
   localparam int DEAL_OPEN_MISS = 8;
+
+  // Edges from the start of the decision cycle to the earliest capture of
+  // the first beat by the slices, less one (hit 8, miss 11).
+  localparam int LEAD_HIT  = 7;
+  localparam int LEAD_MISS = 10;
+
+  // The last read of a first beat may be issued at most READ_LIMIT edges
+  // after the transfer: the color leaves 56 - ADMIT_BUDGET edges after the
+  // deal register, of which 1 + FRONT + 2 come before the issue.
+  localparam int READ_LIMIT = ADMIT_BUDGET + pg_pkg::SLICE_FRONT_DEPTH + 3;
+
+  // Paced bus ramp accesses that fit in the 52 cycles from the decision to
+  // the last read of the first beat.
+  localparam int BUS_ALLOWANCE = 2;
 
   localparam logic [1:0] ENGINE_IDLE = 2'd0;
   localparam logic [1:0] ENGINE_RUN  = 2'd1;
@@ -355,28 +367,45 @@ module gen_span_ctrl #(
   // and including the last beat of context c. Beats are served in deal order,
   // so a context is released when its distance is 0 and no span of it is left
   // to deal, and a served beat belongs to the context with the smaller nonzero
-  // distance.
-  logic [FLIGHT_W-1:0] in_flight;
-  logic [FLIGHT_W-1:0] in_flight_next;
-  logic                served_ctx;
+  // distance. front_distance[c] does the same for beats that have not yet
+  // reached the crossbar's request queues.
+  logic                     req_taken;
+  logic [FLIGHT_W-1:0]      in_flight;
+  logic [FLIGHT_W-1:0]      in_flight_next;
+  logic                     served_ctx;
+  logic [FLIGHT_W-1:0]      in_front;
+  logic [FLIGHT_W-1:0]      in_front_next;
+  logic [1:0][FLIGHT_W-1:0] front_distance;
+  logic                     arrived_ctx;
 
   assign in_flight_next = in_flight + FLIGHT_W'(capture) - FLIGHT_W'(beat_served);
+  assign in_front_next  = in_front + FLIGHT_W'(capture) - FLIGHT_W'(req_taken);
   assign load_early     = push & ~deal_valid & (left == '0) & (queue_count == 2'd0)
                         & (in_flight == '0) & lanes_room;
   assign served_ctx     = ~((distance[0] != '0) & ((distance[1] == '0) | (distance[0] < distance[1])));
+  assign arrived_ctx    = ~((front_distance[0] != '0)
+                            & ((front_distance[1] == '0) | (front_distance[0] < front_distance[1])));
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_flight <= '0;
-      distance  <= '0;
-      pending   <= '0;
+      in_flight      <= '0;
+      distance       <= '0;
+      pending        <= '0;
+      in_front       <= '0;
+      front_distance <= '0;
     end else begin
       in_flight <= in_flight_next;
+      in_front  <= in_front_next;
       for (int c = 0; c < 2; c++) begin
         if (capture && (deal_ctx == c[0])) begin
           distance[c] <= in_flight_next;
         end else if (beat_served && (distance[c] != '0)) begin
           distance[c] <= distance[c] - FLIGHT_W'(1);
+        end
+        if (capture && (deal_ctx == c[0])) begin
+          front_distance[c] <= in_front_next;
+        end else if (req_taken && (front_distance[c] != '0)) begin
+          front_distance[c] <= front_distance[c] - FLIGHT_W'(1);
         end
         pending[c] <= pending[c]
                     + 3'(commit_q && (engine_ctx == c[0]))
@@ -405,37 +434,37 @@ module gen_span_ctrl #(
   // Admission counts
   // ---------------------------------------------------------------------------
   // owed beats N and excess X (owed crossbar cycles beyond one per beat),
-  // both from commit to the beat leaving the crossbar, and the beats in the
-  // crossbar's request queues. A beat entering the queues is counted a cycle
-  // late, to keep the slices' request outputs off long paths. The count is
-  // then 1 in steady flow (QUEUE_STEADY), and count - 1 is never below the
-  // backlog.
+  // both from commit to the beat leaving the crossbar, and the excess of the
+  // owed beats that have not yet reached the request queues (late). A beat
+  // entering the queues is counted a cycle late, to keep the slices' request
+  // outputs off long paths, so late never falls short.
   logic [UNDEAL_W-1:0] undealt;
   logic [UNDEAL_W-1:0] undealt_next;
   logic [OWED_W-1:0]   owed;
   logic [EXCESS_W-1:0] excess;
   logic [EXCESS_W-1:0] excess_next;
-  logic [QUEUE_W-1:0]  queued;
-  logic [QUEUE_W-1:0]  queued_next;
+  logic [EXCESS_W-1:0] late;
+  logic [EXCESS_W-1:0] late_next;
   logic                front_taken;
-  logic                req_taken;
   logic [3:0]          served_cost;
+  logic [3:0]          arrived_cost;
   logic [14:0]         book_excess;
   logic [14:0]         book_excess_q;
   logic                book_q;
 
   assign served_cost  = ctx_cost[served_ctx];
+  assign arrived_cost = ctx_cost[arrived_ctx];
   assign book_excess  = 15'(span_beats) * 15'(book_cost - 4'd1);
   assign undealt_next = undealt - UNDEAL_W'(next_beat);
   assign excess_next  = excess - (beat_served ? EXCESS_W'(served_cost - 4'd1) : '0);
-  assign queued_next  = queued + QUEUE_W'(req_taken) - QUEUE_W'(beat_served);
+  assign late_next    = late - (req_taken ? EXCESS_W'(arrived_cost - 4'd1) : '0);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
       undealt     <= '0;
       owed        <= '0;
       excess      <= '0;
-      queued      <= '0;
+      late        <= '0;
       front_taken <= 1'b0;
       req_taken   <= 1'b0;
       book_q      <= 1'b0;
@@ -443,8 +472,8 @@ module gen_span_ctrl #(
       undealt     <= undealt_next + (commit_q ? UNDEAL_W'(peek_beats) : '0);
       owed        <= owed + (commit_q ? OWED_W'(peek_beats) : '0) - OWED_W'(beat_served);
       excess      <= excess_next + (book_q ? EXCESS_W'(book_excess_q) : '0);
+      late        <= late_next + (book_q ? EXCESS_W'(book_excess_q) : '0);
       book_q      <= book;
-      queued      <= queued_next;
       front_taken <= front_enable;
       req_taken   <= front_taken & req_any;
     end
@@ -464,22 +493,34 @@ module gen_span_ctrl #(
   // beats still to be dealt), plus one when the front section may drain
   // before it (with nothing in flight the early load hides that cycle).
   // With no wait at the crossbar its color leaves 56 - ADMIT_BUDGET + D
-  // cycles after the transfer, so a span is committed while
-  // X + q + (c - 1) + 1 + D <= ADMIT_BUDGET. q counts the queued beats beyond
-  // those of steady flow. c is taken as 4, the most a beat can take, since a
-  // span's cost is known only once its record has been read. An idle
-  // generator takes any span, so that the port never locks up.
+  // cycles after the transfer. c is taken as 4, the most a beat can take,
+  // since a span's cost is known only once its record has been read.
+  //
+  // The crossbar serves in order, so the first beat waits only for the owed
+  // beats. Those already queued are served within their owed cycles N + X,
+  // counted from the decision, which bounds the end of the first beat's
+  // reads (READ_LIMIT). Those still to come arrive one per cycle ahead of
+  // it and delay it by their excess (late), less the cycles by which its own
+  // capture trails the last of them when none is left to deal (LEAD_*).
+  // A span is committed while both bounds hold. An idle generator takes any
+  // span, so that the port never locks up.
   //
   // The sum is registered and used a cycle later, so each term is taken for
-  // the state one edge ahead: X before this cycle's served beat, the beats to
-  // deal before this cycle's load, q plus one, and the front counted as
-  // drained with one beat left in flight.
+  // the state one edge ahead: the counts before this cycle's served and
+  // queued beats, the beats to deal before this cycle's load, and the front
+  // counted as drained with one beat left in flight.
   logic [1:0]          start_count_next;
-  logic [QUEUE_W-1:0]  queue_wait;
   logic [UNDEAL_W-1:0] deal_base;
   logic                front_wake;
   logic [UNDEAL_W-1:0] deal_delay;
   logic [UNDEAL_W-1:0] open_delay;
+  logic                dealt_all;
+  logic [EXCESS_W-1:0] lead_peek;
+  logic [EXCESS_W-1:0] late_peek;
+  logic [EXCESS_W-1:0] late_open;
+  logic [31:0]         owed_cycles;
+  logic                queued_peek;
+  logic                queued_open;
   logic                room;
   logic                idle_all;
   logic                peek_ok;
@@ -489,23 +530,35 @@ module gen_span_ctrl #(
   logic                open_ok;
 
   assign start_count_next = start_count + 2'(push) - 2'(start_pop);
-  assign queue_wait       = (queued_next >= QUEUE_W'(QUEUE_STEADY)) ? queued_next + QUEUE_W'(1) - QUEUE_W'(QUEUE_STEADY) : '0;
   assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
   assign front_wake       = (in_flight_next == FLIGHT_W'(1)) & (undealt == '0);
   assign deal_delay       = ((undealt > deal_base) ? undealt : deal_base) + UNDEAL_W'(front_wake);
   assign open_delay       = ((undealt > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt : UNDEAL_W'(DEAL_OPEN_MISS))
                           + UNDEAL_W'(front_wake);
 
+  // late excess, less the lead of the new span's capture
+  assign dealt_all = (undealt == '0) & ~deal_valid;
+  assign lead_peek = peek_hit ? EXCESS_W'(LEAD_HIT) : EXCESS_W'(LEAD_MISS);
+  assign late_peek = ~dealt_all ? late : (late > lead_peek) ? late - lead_peek : '0;
+  assign late_open = ~dealt_all ? late : (late > EXCESS_W'(LEAD_HIT)) ? late - EXCESS_W'(LEAD_HIT) : '0;
+
+  // A span taken from the peek register transfers two edges after the
+  // decision cycle, one on an open span_ready a single edge after it.
+  assign owed_cycles = 32'(owed) + 32'(excess);
+  assign queued_peek = (owed_cycles + 32'd4 + BUS_ALLOWANCE) <= READ_LIMIT + 3;
+  assign queued_open = (owed_cycles + 32'd4 + BUS_ALLOWANCE) <= READ_LIMIT + 2;
+
   assign room     = ~sram_block
                   & (start_count_next <= 2'd1)
                   & ((undealt <= UNDEAL_W'(AHEAD_LIMIT))
                      | ((undealt == UNDEAL_W'(AHEAD_LIMIT + 1)) & next_beat));
-  assign idle_all = (engine == ENGINE_IDLE) & ~commit_q
-                  & (owed == '0) & (queued == '0) & (undealt == '0);
+  assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & (owed == '0) & (undealt == '0);
   assign peek_ok  = idle_all
-                  | ((32'(excess) + 32'(queue_wait) + 32'd4 + 32'(deal_delay)) <= ADMIT_BUDGET);
+                  | (queued_peek
+                     & ((32'(late_peek) + 32'd3 + BUS_ALLOWANCE + 32'(deal_delay)) <= ADMIT_BUDGET));
   assign open_ok  = idle_all
-                  | ((32'(excess) + 32'(queue_wait) + 32'd4 + 32'(open_delay)) <= ADMIT_BUDGET);
+                  | (queued_open
+                     & ((32'(late_open) + 32'd3 + BUS_ALLOWANCE + 32'(open_delay)) <= ADMIT_BUDGET));
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
