@@ -13,7 +13,7 @@ SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/base
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-check \
-        slice-views slice-clean ci
+        slice-views slice-picture slice-clean ci
 
 all: slice-place
 
@@ -29,22 +29,31 @@ slice-floorplan:
 slice-place:
 	$(SLICE_FLOW) place
 
-slice-timing: slice-place
+slice-timing:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_placed.tcl
 
-slice-check: slice-place
+slice-check:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+# Reports, checks, views and pictures read the database as it stands, so
+# that they never start a new flow run behind a changed source.
 
 # Abstract and timing views for the top, from SLICE_VIEW_SOURCE (the placed
 # database until the slice is routed)
 SLICE_VIEWS       ?= $(CURDIR)/$(BUILD)/paint_slice/views
 SLICE_VIEW_SOURCE ?= 3_place
-slice-views: slice-place
+slice-views:
 	for corner in slow fast typ; do \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl VIEW_CORNER=$$corner \
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
 	    || exit 1; \
 	done
+
+# Placed slice, cells coloured by unit
+SLICE_PICTURE ?= $(SLICE_WORK)/paint_slice_placed.png
+slice-picture:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/picture.py PICTURE_SOURCE=3_place \
+	  PICTURE=$(SLICE_PICTURE) RUN_LOG_NAME_STEM=picture
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
