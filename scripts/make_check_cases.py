@@ -52,7 +52,7 @@ def main():
     # One ramp entry per four pixels keeps the lanes of a beat on at most
     # three neighbouring entries, each in its own bank, so reads never wait.
     paint = 5
-    write_hex(out / "record.hex", generator, [paint] + record_words(1 << 10, 1))
+    write_hex(out / "record.hex", generator, [paint] + record_words(1 << 2, 1))
     write_hex(out / "ramp.hex", generator, ramp_entries())
 
     xprop_spans = [span(3, 7, 10, paint), span(40, 8, 33, paint)]
