@@ -12,7 +12,7 @@ SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                WORK_HOME=$(SLICE_WORK) $(SLICE_ARGS)
 SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/base
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-check \
+.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-timing slice-check \
         slice-views slice-picture slice-clean ci
 
 all: slice-place
@@ -28,6 +28,12 @@ slice-floorplan:
 
 slice-place:
 	$(SLICE_FLOW) place
+
+slice-cts:
+	$(SLICE_FLOW) cts
+
+slice-grt:
+	$(SLICE_FLOW) grt
 
 slice-timing:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_placed.tcl

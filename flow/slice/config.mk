@@ -33,18 +33,20 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Corners
 # ---------------------------------------------------------------------------
 export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export HOLD_SLACK_MARGIN = 0.03
 
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Sized from the first synthesis: 1,065,000 um2 of cells without the ABC
-# buffers, plus 81,000 um2 for 5,583 scan flops (63.50 against 48.99 um2),
-# is 1,146,000 um2, which fills a core of 1188.00 x 1663.20 um (2475 sites,
-# 440 rows, 1:1.40) to 58%. One row and ten sites stay clear inside the die
-# edges, so the die is 1197.60 x 1670.76 um.
-export DIE_AREA  = 0 0 1197.60 1670.76
-export CORE_AREA = 4.80 3.78 1192.80 1666.98
+# Sized from the first synthesis of the complete RTL: 45,044 logic cells and
+# 580,000 um2 without the ABC buffers, 664,900 um2 once the 4,323 flops are
+# scan flops and the ties are placed. At 58% that needs 1,146,300 um2 of core,
+# 904.80 x 1266.30 um at 1:1.40 (1885 sites, 335 rows). One row and ten
+# sites stay clear inside the die edges: the die is 914.40 x 1273.86 um.
+export DIE_AREA  = 0 0 914.40 1273.86
+export CORE_AREA = 4.80 3.78 909.60 1270.08
 
 export REMOVE_ABC_BUFFERS   = 1
 export MAKE_TRACKS          = $(SLICE_FLOW)/tracks.tcl
@@ -64,6 +66,17 @@ export PLACE_DENSITY      = 0.65
 export GPL_TIMING_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree too. Timing repair waits for the
+# hook, which first reads the port budgets against the built tree.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC              = $(PROJECT_ROOT)/constraints/paint_slice/flow.sdc
+export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
 
 # ---------------------------------------------------------------------------
 # Global route
