@@ -81,6 +81,10 @@ module gen_span_ctrl #(
   // the last read of the first beat.
   localparam int BUS_ALLOWANCE = 2;
 
+  // Room for D and the late excess: the first beat's own c - 1 = 3 and the
+  // bus accesses come off the budget.
+  localparam int LATE_ROOM = ADMIT_BUDGET - 3 - BUS_ALLOWANCE;
+
   localparam logic [1:0] ENGINE_IDLE = 2'd0;
   localparam logic [1:0] ENGINE_RUN  = 2'd1;
 
@@ -515,9 +519,10 @@ module gen_span_ctrl #(
   logic [UNDEAL_W-1:0] deal_delay;
   logic [UNDEAL_W-1:0] open_delay;
   logic                dealt_all;
-  logic [EXCESS_W-1:0] lead_peek;
-  logic [EXCESS_W-1:0] late_peek;
-  logic [EXCESS_W-1:0] late_open;
+  logic [31:0]         lead_peek;
+  logic [31:0]         lead_open;
+  logic                late_peek;
+  logic                late_open;
   logic [31:0]         owed_cycles;
   logic                queued_peek;
   logic                queued_open;
@@ -536,11 +541,14 @@ module gen_span_ctrl #(
   assign open_delay       = ((undealt > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt : UNDEAL_W'(DEAL_OPEN_MISS))
                           + UNDEAL_W'(front_wake);
 
-  // late excess, less the lead of the new span's capture
+  // max(late - lead, 0) + D <= LATE_ROOM, written without the subtraction
   assign dealt_all = (undealt == '0) & ~deal_valid;
-  assign lead_peek = peek_hit ? EXCESS_W'(LEAD_HIT) : EXCESS_W'(LEAD_MISS);
-  assign late_peek = ~dealt_all ? late : (late > lead_peek) ? late - lead_peek : '0;
-  assign late_open = ~dealt_all ? late : (late > EXCESS_W'(LEAD_HIT)) ? late - EXCESS_W'(LEAD_HIT) : '0;
+  assign lead_peek = ~dealt_all ? 32'd0 : peek_hit ? LEAD_HIT : LEAD_MISS;
+  assign lead_open = ~dealt_all ? 32'd0 : LEAD_HIT;
+  assign late_peek = ((32'(late) + 32'(deal_delay)) <= LATE_ROOM + lead_peek)
+                   & (32'(deal_delay) <= LATE_ROOM);
+  assign late_open = ((32'(late) + 32'(open_delay)) <= LATE_ROOM + lead_open)
+                   & (32'(open_delay) <= LATE_ROOM);
 
   // A span taken from the peek register transfers two edges after the
   // decision cycle, one on an open span_ready a single edge after it.
@@ -553,12 +561,8 @@ module gen_span_ctrl #(
                   & ((undealt <= UNDEAL_W'(AHEAD_LIMIT))
                      | ((undealt == UNDEAL_W'(AHEAD_LIMIT + 1)) & next_beat));
   assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & (owed == '0) & (undealt == '0);
-  assign peek_ok  = idle_all
-                  | (queued_peek
-                     & ((32'(late_peek) + 32'd3 + BUS_ALLOWANCE + 32'(deal_delay)) <= ADMIT_BUDGET));
-  assign open_ok  = idle_all
-                  | (queued_open
-                     & ((32'(late_open) + 32'd3 + BUS_ALLOWANCE + 32'(open_delay)) <= ADMIT_BUDGET));
+  assign peek_ok  = idle_all | (queued_peek & late_peek);
+  assign open_ok  = idle_all | (queued_open & late_open);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
