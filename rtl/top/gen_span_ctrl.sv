@@ -550,8 +550,8 @@ module gen_span_ctrl #(
   assign late_open = ((32'(late) + 32'(open_delay)) <= LATE_ROOM + lead_open)
                    & (32'(open_delay) <= LATE_ROOM);
 
-  // A span taken from the peek register transfers two edges after the
-  // decision cycle, one on an open span_ready a single edge after it.
+  // counted from the start of the decision cycle, three edges before a
+  // transfer from the peek register and two before one on an open span_ready
   assign owed_cycles = 32'(owed) + 32'(excess);
   assign queued_peek = (owed_cycles + 32'd4 + BUS_ALLOWANCE) <= READ_LIMIT + 3;
   assign queued_open = (owed_cycles + 32'd4 + BUS_ALLOWANCE) <= READ_LIMIT + 2;
