@@ -25,7 +25,7 @@ radial or conical gradient. Software folds the gradient's position, direction
 and scale into the transform, so the sweep works in a canonical space with
 narrow constants. The slice applies the spread mode, requests two adjacent
 ramp entries and interpolates them into a premultiplied RGBA16 color. The top
-level serves the eight ramp reads of each cycle from 16 ramp banks, broadcasts
+level serves the eight ramp reads of each cycle from 8 ramp banks, broadcasts
 an entry that several slices request, and assembles four colors into one
 256-bit color beat. Paint records and ramps are loaded over a 32-bit AHB-Lite
 port.
@@ -33,7 +33,7 @@ port.
 The design is implemented in IHP SG13G2 with the kit's standard cells and
 single-port SRAMs, on OpenROAD-flow-scripts with the project's hook scripts.
 The slice partition is hardened once and placed four times. The top level
-holds the shared logic and all 18 SRAMs.
+holds the shared logic and all 10 SRAMs.
 
 The port-level behaviour (ports, handshakes, address map, registers and the
 outcome of colliding requests) is given in the Paint Generator Interface
@@ -49,23 +49,24 @@ physical plan.
 
 The design has two levels, listed in the following table. Each level has its
 sign-off configuration in signoff/NAME.toml, which includes the
-specification's limits in signoff/NAME.limits.toml.
+specification's limits in signoff/NAME.limits.toml. The planned cells are the
+sizes as corrected after the first synthesis (section 19).
 
 =======  ===========  ======================  =============  ==========================================
 Level    Module       Instances               Planned cells  Macros
 =======  ===========  ======================  =============  ==========================================
-Slice    paint_slice  u_slice0 to u_slice3    17,000         none
-Top      paint_gen    one                     13,000 own     16 RM_IHPSG13_1P_64x64_c2_bm_bist,
+Slice    paint_slice  u_slice0 to u_slice3    43,000         none
+Top      paint_gen    one                     31,000 own     8 RM_IHPSG13_1P_64x64_c2_bm_bist,
                                                              2 RM_IHPSG13_1P_256x64_c2_bm_bist,
                                                              4 paint_slice
 =======  ===========  ======================  =============  ==========================================
 
 Slice u_slice\ *k* computes lane *k* of every beat. The top parameter
-RAMP_BANKS sets the number of ramp banks. It is 16 by default and may be set
-to 8 after the first synthesis (section 19). Only 8 and 16 are supported, so
-that the bank number is a bit field of the entry index. With 8 banks two ramps
-are resident and the throughput requirement is 3.2 pixels per cycle instead
-of 3.5.
+RAMP_BANKS sets the number of ramp banks. Only 8 and 16 are supported, so
+that the bank number is a bit field of the entry index. It was planned at 16
+and is 8 by default since the first synthesis (section 19). With 8 banks two
+ramps are resident and the throughput requirement is 3.2 pixels per cycle
+instead of 3.5.
 
 2.2 Clocks, Modes and Resets
 ============================
@@ -561,8 +562,9 @@ Edge  Register
 ====  =============================================================
 
 The read takes 5 cycles for every slice against the specification's bound of
-7. One repeater stage may be added for all slices alike, which still leaves a
-cycle. The bank data register sits at the SRAM pins with no logic before it,
+7, and the project's ramp latency check measures exactly 5 on each of the four
+slices. One repeater stage may be added for all slices alike, which still
+leaves a cycle. The bank data register sits at the SRAM pins with no logic before it,
 because the SRAM's clock-to-output is 5.15 to 5.25 ns of the 7.407 ns period
 at the slow corner.
 
@@ -573,31 +575,44 @@ Latency is the number of paint_clk cycles from the edge that accepts a span to
 the edge that transfers its first color beat, with color_ready high. The
 specification's bound is 56 cycles, the depth of the compositor's coverage
 FIFO, and it holds in every case in which the records' beat costs are
-truthful. The plan's budget for a span that meets no wait at the crossbar is
-given in the following table. The measured depths are given in section 19.
+truthful. The path of a span that meets no wait at the crossbar is given in
+the following table, with the depths of the RTL (rtl/pg_pkg.sv and the top's
+constants).
 
-=================================================================  ======
-Segment                                                            Cycles
-=================================================================  ======
-Acceptance to first deal, record read and lane start included      8
-Deal to coordinate step                                            1
-Reciprocal and perspective products                                8
-Sweep, radial case with square root and focal reciprocal           18
-Spread, entry pair and request                                     2
-Ramp read                                                          5
-Interpolation                                                      3
-Slice to the color port                                            3
-Total without wait (L0)                                            48
-=================================================================  ======
+===============================================================  ======
+Segment                                                          Cycles
+===============================================================  ======
+Transfer to the deal register, record read                       7
+Transfer to the deal register, paint cached                      4
+Deal register to capture in the slice                            1
+Front section, SLICE_FRONT_DEPTH                                 22
+Ramp read, request register to response register                 5
+Back section, SLICE_BACK_DEPTH                                   2
+Collector into the color register, and its transfer              2
+===============================================================  ======
 
-The front section therefore spans 29 cycles from the deal to the request
-register and the back section 3 cycles. The first beat's SRAM reads take place
-at edge 39 after acceptance, and 9 cycles follow them (3 on the read path, 3
-of interpolation and 3 to the port). From the first deal to the color
-transfer the budget counts T = 40 cycles. The 56 - 48 = 8 remaining cycles are
-the largest wait that the first beat of a span may meet at the crossbar. They
-are shared between stages that timing closure adds and the admission budget of
-section 10, so that each added stage lowers ADMIT_BUDGET by one.
+A span taken on an open span_ready (section 10.1) reaches the deal register
+one cycle later, after 8 or 5 cycles. The front section holds the perspective
+(PERSPECTIVE_DEPTH = 5, of which the reciprocal takes RECIP_DEPTH = 3), the
+sweep (SWEEP_DEPTH = 15) and two edges for the stepper and the request
+register. From the deal register to the color transfer the path counts
+
+::
+
+   T = 1 + 22 + 5 + 2 + 2 = 32 cycles
+
+so a span whose record must be read has a latency of 7 + 32 = 39 cycles
+without wait, and 40 on an open span_ready. The remaining 56 - 32 = 24 cycles
+are ADMIT_BUDGET. Section 10 shares them between the deal delay, the wait for
+earlier beats at the crossbar, the first beat's own extra crossbar cycles and
+paced AHB accesses. The top derives ADMIT_BUDGET from the package depths, so
+each stage that timing closure adds lowers it by one.
+
+The testbench fails a run in which a first beat transfers more than 56 cycles
+after its span, with color_ready high. In the sign-off bench run of the
+current RTL every run passes, and the largest latency is 52 cycles (the
+rewrite and reset_fabric runs). The latency run, built to stress the bound,
+gives 42.
 
 =======================================
 9 Flow Control and Section Enables
@@ -640,77 +655,119 @@ at most four distinct words per beat, and a beat takes at most four cycles.
 
 A record's beat cost c (control bits 11:8) is the number of crossbar cycles
 per beat that software guarantees for every span of that record, from the
-steepest ramp slope that the record can produce. The value 0 means unknown and
-counts as 4, and values above 4 count as 4, the most that a beat can take. The
-top keeps a copy of the beat cost of every record, taken from the AHB writes
-of word 7, so that it knows a span's cost before the record is read.
+steepest ramp slope that the record can produce. The value 0 means unknown
+and counts as 4. The cost is known only once the record has been read, which
+is after the span has been accepted, so the decision takes the new span's
+first beat at cost 4, the most that a beat can take. The span's own cost is
+booked afterwards, from the record's control word during the record read, or
+from the paint context when the paint is cached. Costs above 4 are booked as
+they stand, which is more than a beat can take and never too little.
 
-For the beats that have been accepted but not yet served by the crossbar, the
-top keeps two counts:
+For the beats that have been accepted but not yet read by the crossbar, the
+top keeps the counts given in the following table. A beat is served when the
+crossbar has issued its last read.
 
-- the owed cycles O, which grows by nb * c when a span is accepted and falls by
-  the span's c when one of its beats has been read from the banks;
-- the owed beats N, which grows by nb and falls by 1 in the same events.
+=======  ========================  ===========================  ==================================
+Count    Grows                     Falls                        Meaning
+=======  ========================  ===========================  ==================================
+N        by nb at acceptance       by 1 per beat served         owed beats
+X        by nb (c - 1) at booking  by c - 1 per beat served     owed crossbar cycles beyond one
+                                                                per beat
+late     by nb (c - 1) at booking  by c - 1 per beat entering   excess of the owed beats that are
+                                   the request queues, counted  not yet in the request queues
+                                   one cycle after the push
+u        by nb at acceptance       by 1 per beat captured       beats ahead that the slices have
+                                   by the slices                not captured yet
+=======  ========================  ===========================  ==================================
 
-The excess X = O - N is the number of owed crossbar cycles beyond one per
-beat. The quantities of the rule are the following:
+late is never below its true value, because a beat is taken off a cycle after
+it entered the queues. The constants and delays of the rule are given in the
+following table.
 
-- q, the number of beats in the crossbar's request queues beyond the two of
-  steady flow;
-- D, the number of cycles from the span's transfer to its first deal: 4 when
-  its paint is cached, 7 when its record must be read, or the number of beats
-  still to be dealt ahead of it if that is larger, and one more when the front
-  sections have drained and must wake up;
-- T, the number of cycles from the first deal to the color transfer without
-  wait, which is 40 in the plan's budget (section 8.4);
-- ADMIT_BUDGET = 56 - T, which is 16 in the plan's budget.
+=============  ======  ==============================================================
+Name           Value   Meaning
+=============  ======  ==============================================================
+T              32      deal register to color transfer without wait (section 8.4)
+ADMIT_BUDGET   24      56 - T
+READ_LIMIT     49      ADMIT_BUDGET + SLICE_FRONT_DEPTH + 3, the last edge after the
+                       transfer at which the first beat's last read may be issued
+D              4 to    transfer to first deal: 4 when the paint is cached, 7 when
+               larger  its record must be read (8 on an open span_ready), or the
+                       beats still to be dealt if more, and 1 more when exactly one
+                       beat is in flight and none is left to deal, because the front
+                       section may drain and must wake up
+LEAD           7, 10   lead of the first beat's capture over every earlier beat when
+                       u = 0, one less than the deal lag of 8 (cached) or 11 (record
+                       read) edges from the start of the decision cycle
+a              2       AHB ramp accesses allowed for in the window
+=============  ======  ==============================================================
 
-A span of cost c is accepted only when all of the following hold:
+A span is committed only when all of the following hold:
 
 1. the paint domain is out of reset;
 2. at most 7 beats are still to be dealt ahead of it, the start queues have
    room, and its paint is cached or a paint context is free;
-3. X + q + c + D <= ADMIT_BUDGET.
+3. N + X + 4 + a <= READ_LIMIT + 3, that is N + X <= 46;
+4. late' + D <= ADMIT_BUDGET - 3 - a, that is late' + D <= 19, where late' is
+   late less LEAD (never below 0) when u = 0, and late otherwise.
 
-At the port, a waiting span (span_valid high, span_ready low) is registered
-and checked against the rule. When it is accepted, span_ready rises for one
-cycle and the span, which the rasterizer holds, transfers at that edge. With
-no span waiting, span_ready may be left open when condition 3 holds for a span
-of cost 4 with D = 8, and a span that arrives then transfers at once. An idle
-generator (nothing owed, queued or to be dealt) accepts any span.
+The decision is made on the state one edge ahead and registered, so it starts
+three edges before the transfer. At the port, a waiting span (span_valid high,
+span_ready low) is registered and checked. When it is committed, span_ready
+rises for one cycle and the span, which the rasterizer holds, transfers at
+that edge. With no span waiting, span_ready may be left open when the rule
+holds for a span of cost 4 with D = 8 and the lead of a cached paint. A span
+that arrives then transfers at once, two edges after the decision, so
+condition 3 becomes N + X <= 45. An idle generator (nothing owed, nothing to
+deal and no record read running) accepts any span.
 
 While any beat is owed, the paint side of the clock crossing passes at most
-one AHB ramp access to the crossbar in any 48 cycles, and the AHB transfer
-waits meanwhile. With no beat owed, ramp accesses are passed at once.
+one AHB ramp access to the crossbar in any 48 cycles, counted from the last
+access, and the AHB transfer waits meanwhile. With no beat owed, ramp accesses
+are passed at once.
 
 10.2 Derivation
 ===============
 
-The first beat of a new span, called x here, is dealt D cycles after the
-span's transfer and, without wait, transfers its color T cycles later. It may
-therefore wait 56 - T - D cycles at the crossbar. The crossbar serves beats
-in order, at most one new beat per cycle reaches it, and a beat of cost c
-holds it for at most c cycles. A beat ahead of x that arrives just before x
-delays x by its cycles beyond one, because x would have used its own arrival
-cycle anyway. In the worst case, all beats still owed arrive one per cycle
-just before x, and x then waits their excess X. Beats that are already late,
-waiting in the request queue beyond steady flow, stay late by q cycles even
-when they cost one cycle each, which adds q. The first beat's own reads end
-c - 1 cycles after they start, and one paced AHB access may take a cycle from
-it, which together add c. A stopped front section adds no further wait,
-because it stops only while the crossbar is busy with beats already counted.
+Let x be the first beat of the new span, t0 the start of its decision cycle
+and E0 its transfer edge, t0 + 3 for a span waiting at the port and t0 + 2 on
+an open span_ready. The last read of x is issued at an edge I, and its color
+transfers 7 edges later (bank data, port and response registers, back section
+and color port), so the bound holds when I <= E0 + READ_LIMIT.
 
-An idle generator has nothing ahead, so a span accepted there transfers its
-first color after at most 8 + T + 3 cycles, within the bound while T <= 45.
+The crossbar reads beats in order, and at most one new beat reaches its
+request queues per cycle. With color_ready high it is busy whenever a beat is
+queued, except for one cycle per paced AHB access. A front section stops only
+while six or more beats are queued, so a stop never idles the crossbar. The
+beats ahead of x are either in the queues at t0 or still to arrive. The queued
+ones are read within N + X cycles of t0 (a beat read in the cycle before t0
+is still counted, so the count is high by one beat at most). x then needs its
+own 4 cycles and a bus accesses, which gives condition 3. A beat still to
+arrive reaches the head of the queues at least as many cycles before x as
+there are beats between them, so these beats delay x by no more than their
+excess, late. When u = 0 every earlier beat was captured by t0 and x is
+captured 8 or 11 edges after t0, and the fixed front depth keeps that lead up
+to the crossbar, which takes LEAD off late. x reaches the head at most
+D + 24 edges after E0 (24 = 1 + SLICE_FRONT_DEPTH + 1), and
+late' + D + 24 + 4 + a <= READ_LIMIT gives condition 4.
 
-A limit on O alone cannot hold the bound without losing throughput. For
-example, a span P of 20 beats of cost 2 accepted into an idle generator
-reaches the crossbar 38 cycles later and holds it for 40 cycles. A span
-accepted 20 cycles after P, with O = 40, has its first beat arrive while P is
-still being read and waits 20 cycles, giving a latency of 68. A limit on O
-that is safe in every such case is about 5, because beats of cost 4 arriving
-together wait three quarters of O. Such a limit would also stall spans of cost
-1 at every span boundary and halve the throughput.
+The window from t0 to I is at most 52 cycles. Two paced ramp accesses taken
+while beats are owed are at least 48 cycles apart, so at most two fall within
+it, and a = 2. An idle generator has nothing ahead, so a span accepted there
+transfers its first color after at most 8 + T + 3 = 43 cycles.
+
+Steep linear paints whose beats take close to their declared cost of 2 to 4,
+mixed with paints of cost 1 and with AHB ramp traffic, reach 55 cycles in
+stress cases run outside the testbench. The same cases reach 57 when both
+bounds are made three cycles more generous, so the bound is nearly reached.
+
+A limit on the owed cycles alone cannot hold the bound without losing
+throughput. For example, a span P of 20 beats of cost 2 accepted into an idle
+generator holds the crossbar for 40 cycles once its first beat arrives. A
+span accepted 20 cycles after P, with 40 cycles owed, has its first beat
+arrive while P is still being read and waits about 20 cycles. A limit that is
+safe in every such case would also stall spans of cost 1 at every span
+boundary.
 
 Beat costs above the truth lose throughput but never break the bound. A cost
 below the truth can break it, and the RTL does not check it.
@@ -750,29 +807,39 @@ The loss sources and their estimates are the following:
   bubble only when the shape is shorter than the front section.
 - Bank conflicts. Four adjacent pixels spanning s entries each need 3s + 2
   consecutive entries. They fall into distinct banks or shared words while
-  3s + 1 < 16, so a linear gradient costs one cycle per beat up to about
-  5 entries per pixel, which is a ramp length of about 51 pixels. Steeper
-  linear gradients of the workload (up to 8 entries per pixel) cost two
-  cycles. With the plan's crossbar this gives about 3.9
-  pixels per cycle over the workload with 16 banks.
+  3s + 1 < B, so with 8 banks a linear gradient costs one cycle per beat up
+  to 2 entries per pixel, a ramp length of about 128 pixels, and with 16
+  banks up to about 5 entries per pixel. Steeper gradients cost two cycles or
+  more per beat.
 - Admission. A span behind spans of cost 1 is taken as soon as its first beat
-  can be dealt, with no loss. Behind a span of cost c > 1 the next span is
-  taken once X has fallen to ADMIT_BUDGET - q - c - D or less (8 for a span of
-  cost 1 whose record must be read, in the plan's budget), so that about
-  8 / (c - 1) beats of the earlier span remain. The new span's first beat
-  reaches the crossbar about 38 cycles after acceptance, and the crossbar
-  idles for about 15 to 36 cycles, depending on c, on whether the paint is
-  cached and on how far the declared cost is met.
+  can be dealt, with no loss. Behind a span of cost c > 1 the rule must assume
+  the declared cost for every owed beat, while most beats of such a span take
+  one crossbar cycle. The next span is then taken later than the true work
+  allows, and the crossbar idles for the difference before its first beat
+  arrives.
 
-Taking a mean of 33.9 cycles per span at 3.9 pixels per cycle, a gap of about
-25 cycles after a fraction g of the spans keeps the workload at or above
-3.5 pixels per cycle while 132 / (33.9 + 25 g) >= 3.5, that is g <= 0.15.
-The workload must therefore declare a cost above 1 on at most about 15% of its
-spans. Each cycle by which T exceeds 40 lowers ADMIT_BUDGET and lengthens
-every such gap by a cycle. A conical paint whose centre lies inside the shape is steep near the
-centre, and software keeps its cost low on the other spans as described in the
-Paint Generator Integration Notes, section 6. The measured figure comes from
-the testbench's workload run (section 18).
+The workload run gives 3.616 pixels per cycle at RAMP_BANKS = 8, in the
+sign-off bench run of the current RTL, against the requirement of 3.2 with
+8 banks. With the same RTL and the workload generated for 16 banks it gives
+3.863, in a run outside the sign-off configuration. The crossbar's cycles
+over the 8-bank workload run, from the first acceptance to the last beat, are
+given in the following table.
+
+==================================================  ========
+Crossbar cycles                                     Count
+==================================================  ========
+Window, first acceptance to last beat               11,807
+Beats, one cycle each                               10,798
+Extra cycles of conflicting beats (cost 2 to 4)     353
+Idle                                                656
+==================================================  ========
+
+About 570 of the idle cycles are admission waits after spans whose declared
+cost exceeds the true cost of most of their beats, in stretches of 5 to 25
+cycles (about 13 on average). The rest is intake, short spans whose record
+must be read. A conical paint whose centre lies inside the shape is steep
+near the centre, and software keeps its cost low on the other spans as
+described in the Paint Generator Integration Notes, section 6.
 
 =================================
 12 Reset of One Clock Domain
