@@ -910,7 +910,7 @@ ones.
 ===========  ===============================  =====  =========================  =========================================
 Memory       Macro                            Count  Wrapper                    Contents
 ===========  ===============================  =====  =========================  =========================================
-Ramp bank    RM_IHPSG13_1P_64x64_c2_bm_bist   16     pg_ramp_bank_ram           4 ramps of 256 entries, by entry
+Ramp bank    RM_IHPSG13_1P_64x64_c2_bm_bist   8      pg_ramp_bank_ram           2 ramps of 256 entries, by entry
 Paint store  RM_IHPSG13_1P_256x64_c2_bm_bist  2      pg_paint_store_ram         64 records, words 0 to 3 and 4 to 7
 ===========  ===============================  =====  =========================  =========================================
 
@@ -932,61 +932,73 @@ The floorplan follows the data flow. Spans, AHB-Lite, clocks, resets and scan
 enter on the north edge, the colors leave on the south edge, and the ramp
 banks sit in a central column between the west and east pairs of slices. The
 flow derives the die from the macro sizes and the channel widths, and places
-the slices and SRAMs by query. The regions are given in the following table,
-in micrometres from the die's lower left corner.
+the slices and SRAMs by query. The regions of the top's floorplan at
+RAMP_BANKS = 8, with the slice of section 15.2, are given in the following
+table, in micrometres from the die's lower left corner.
 
 =====================  ===================  ===================  ========================================
 Region                 x                    y                    Contents
 =====================  ===================  ===================  ========================================
-u_slice0               20.16 to 776.16      1117.42 to 2187.16   lane 0, R0
-u_slice1               20.16 to 776.16      22.68 to 1092.42     lane 1, R0
-u_slice2               2080.80 to 2836.80   1117.42 to 2187.16   lane 2, MY
-u_slice3               2080.80 to 2836.80   22.68 to 1092.42     lane 3, MY
-West channel           776.16 to 1036.16    22.68 to 2188.62     request queues, return select, port and
+u_slice0               20.16 to 934.56      1321.54 to 2595.40   lane 0, R0
+u_slice1               20.16 to 934.56      22.68 to 1296.54     lane 1, R0
+u_slice2               2239.20 to 3153.60   1321.54 to 2595.40   lane 2, MY
+u_slice3               2239.20 to 3153.60   22.68 to 1296.54     lane 3, MY
+West channel           934.56 to 1194.56    22.68 to 2596.86     request queues, return select, port and
                                                                  boundary registers of lanes 0 and 1
-SRAM column            1036.16 to 1820.64   181.44 to 2028.76    8 ramp bank pairs from the south, then
+SRAM column            1194.56 to 1979.04   774.90 to 1847.34    4 ramp bank pairs from the south, then
                                                                  the paint store pair
-East channel           1820.64 to 2080.80   22.68 to 2188.62     the same for lanes 2 and 3
-South band             776.16 to 2080.80    22.68 to 181.44      color collector and output FIFO
-North band             776.16 to 2080.80    2028.76 to 2188.62   span intake, paint fetch, lane start,
+East channel           1979.04 to 2239.20   22.68 to 2596.86     the same for lanes 2 and 3
+South band             934.56 to 2239.20    22.68 to 774.90      color collector and output FIFO
+North band             934.56 to 2239.20    1847.34 to 2596.86   span intake, paint fetch, lane start,
                                                                  AHB-Lite slave, crossing, synchronizers
 =====================  ===================  ===================  ========================================
 
-The die is 2856.96 by 2211.30 um, with the core 20.16 um and 22.68 um inside
-its edges (a whole number of sites and rows). The core height is set by the two
-slices and the 25 um plain channel between them (2164.48 um, rounded up to 573
-rows), which leaves the column 159 um of band above and below. The plain
+The core is derived from two slices and a side channel on each side of the
+column, and from two slices and the 25 um plain channel between them, each
+rounded up to the site and row grid:
+
+::
+
+   core width    2 * 914.40 + 2 * 260 + 784.48  = 3133.28 -> 3133.44 um (6528 sites)
+   core height   2 * 1273.86 + 25               = 2572.72 -> 2574.18 um (681 rows)
+   die           3133.44 + 2 * 20.16            = 3173.76 um
+                 2574.18 + 2 * 22.68            = 2619.54 um
+
+The die is 3173.76 by 2619.54 um (8.3 mm2), with the core 20.16 um and
+22.68 um inside its edges (a whole number of sites and rows). The slices set
+the core height. The column needs only 1072.44 um and two bands of at least
+150 um, so it leaves bands of about 750 um above and below it. The plain
 channels between the slices of a pair are 25 um, the specification's maximum.
-The floorplan is re-derived from the first synthesis, and global route of the
-top is the test of the channel widths.
+The plan's die of 2856.96 by 2211.30 um held slices of 756 by 1069.74 um and
+16 ramp banks. The top's placement record gives the first placement on this
+floorplan, and global route of the top is the test of the channel widths.
 
 15.2 Slice Size
 ===============
 
-A slice is 756.00 by 1069.74 um (1:1.42). Its width is 1575 sites of 0.48 um
-and its height 283 rows of 3.78 um. Its area of 808,700 um2 holds 469,100 um2
-of cells at the starting utilization of 58%. The content is estimated as
-follows:
+The slice is sized from its revision 2 synthesis in the project flow (section
+19), whose cells take 664,900 um2 once the flip-flops are replaced by scan
+flip-flops and ties are added. At the starting utilization of 58% and an
+aspect of 1:1.40 the size is derived as follows:
 
-=============================================  ======  =========  ===========
-Content                                        Cells   um2 each   um2
-=============================================  ======  =========  ===========
-Scan flip-flops, a quarter of 17,000           4,250   63.5       269,900
-Logic cells                                    12,750  11.0       140,300
-Two paint contexts and the fraction FIFO       704     63.5       44,700
-Total                                                             454,900
-=============================================  ======  =========  ===========
+::
 
-The two contexts hold 2 x 272 bits (steps, k0 to k5 and control) and the FIFO
-16 x 10 bits (fraction, void and context). The total is 56.2% of the slice,
-which leaves about 14,000 um2 (3%) below the 58% start.
+   core area   664,900 / 0.58                       = 1,146,300 um2
+   core        904.80 x 1266.30 um                  (1885 sites of 0.48 um, 335 rows of 3.78 um)
+   die         904.80 + 2 * 4.80, 1266.30 + 2 * 3.78 = 914.40 x 1273.86 um
+
+One row and ten sites are kept clear at each edge, so the slice is 914.40 by
+1273.86 um (1905 sites and 337 rows). The synthesis for the slice's first
+placement gives 644,400 um2 of cells after scan replacement, 56% of that core.
+Against the plan's 756 by 1069.74 um the slice is 21% wider and 19% taller.
 
 All signal pins of the slice lie on its east edge on Metal3: setup and deal to
 the north, the ramp groups in the middle, the pixel group to the south, the
-clock pin at mid-edge and the test pins at the south end. The slice has 356
-pins against 2,547 Metal3 tracks along the 1069.74 um edge. Placed four
-tracks (1.68 um) apart, to leave room for each pin to turn toward its first
-register, they take about 600 um of the edge.
+clock pin at mid-edge and the test pins at the south end. The groups keep
+fixed track offsets from the top, the middle and the bottom of the edge, which
+has about 3,030 Metal3 tracks over its 1273.86 um. Placed four tracks
+(1.68 um) apart, to leave room for each pin to turn toward its first
+register, the pins take about 600 um of the edge.
 Mirroring about the vertical axis keeps the north-to-south order, so one pin
 plan serves the R0 copies on the west and the MY copies on the east.
 
@@ -1002,11 +1014,11 @@ bank, 784.48 by 118.78 um for a paint store):
 ::
 
    bank pair     64.36 + 60 + 64.36              = 188.72 um
-   8 bank pairs  8 * 188.72 + 7 * 5              = 1544.76 um
+   4 bank pairs  4 * 188.72 + 3 * 5              = 769.88 um
    store pair    118.78 + 60 + 118.78            = 297.56 um
-   column        1544.76 + 5 + 297.56            = 1847.32 um
+   column        769.88 + 5 + 297.56             = 1072.44 um
 
-The column is centred in the core on the row grid, from y = 181.44 to 2028.76.
+The column is centred in the core on the row grid, from y = 774.90 to 1847.34.
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so every
 vertical signal of the column runs in the side channels.
 
@@ -1024,24 +1036,28 @@ less once the early SRAM clock removes most hold buffers.
 At mid-height the busier side channel carries about 600 vertical wires: 256
 return bits, 44 request bits, about 150 setup and deal bits to the far slice,
 64 pixel bits, the AHB ramp path, scan, enables and resets. The side channels
-are 260 um, 10 um more than the 250 um that the wires need. A 260 um channel has 541 tracks on each of Metal2 and Metal4 (0.48 um
-pitch), 1082 in all. The wires take 55% of them, or 74% when half of Metal2
-serves the channel's own cells. If global route still overflows in the column, the pair channels
-grow to 80 um, or RAMP_BANKS is set to 8 at the sizing decision.
+are 260 um, 10 um more than the 250 um that the wires need. A 260 um channel
+has 541 tracks on each of Metal2 and Metal4 (0.48 um pitch), 1082 in all. The
+wires take 55% of them, or 74% when half of Metal2 serves the channel's own
+cells. If global route overflows in the column, the pair channels grow to
+80 um.
 
-The bands need about 150 um for their cell area at 58%, and the slice height
-gives them about 159 um, as derived below.
+The bands were planned at about 150 um for their cell area at 58%, which the
+top's floorplan check keeps as its minimum. With the taller slices they are
+about five times that. The band sizes and the cell area that the floorplan
+check finds in each band after global placement of the top at 8 banks are
+given in the following table.
 
-=====  ==================  ==========  ==================  ============  ===========
-Band   Size (um)           Area (um2)  Cells at 58% (um2)  Needed (um2)  Spare (um2)
-=====  ==================  ==========  ==================  ============  ===========
-North  1304.64 x 159.86    208,600     121,000             104,000       17,000
-South  1304.64 x 158.76    207,100     120,100             107,000       13,100
-=====  ==================  ==========  ==================  ============  ===========
+=====  ==================  ==========  ===============  ===========
+Band   Size (um)           Area (um2)  Cells (um2)      Utilization
+=====  ==================  ==========  ===============  ===========
+North  1304.64 x 749.52    977,900     171,500          17.5%
+South  1304.64 x 752.22    981,400     136,800          13.9%
+=====  ==================  ==========  ===============  ===========
 
 The north band holds the lane start multipliers, the transform path, the
 AHB-Lite slave and the crossing. The south band holds the color collector and
-the output FIFO. Its estimate assumes a FIFO of 5 beats, and the RTL has 4.
+the output FIFO.
 
 =================================
 16 Clocking and Power
@@ -1051,7 +1067,7 @@ the output FIFO. Its estimate assumes a FIFO of 5 beats, and the RTL has 4.
 ================
 
 paint_clk enters on the north edge above the column. The top's tree runs down
-the column to the top's registers, the 18 SRAM clocks and the four slice
+the column to the top's registers, the 10 SRAM clocks and the four slice
 clock pins. Each slice clock pin is driven early by the slice's insertion
 delay, so that the boundary registers on both sides see nearly equal arrival.
 fabric_clk serves only the north band.
@@ -1191,31 +1207,70 @@ slack of each instance, and the set stays unchanged from then on.
 19 Implementation Figures
 =========================
 
-This section holds the first synthesis cell counts and the bank-count
-decision. The planned cell counts are given in the following table. Logic
-cells are counted apart from the buffers that synthesis inserts.
+This section holds the first synthesis cell counts and the decisions taken
+on them. Logic cells are counted apart from the buffers and ties that
+synthesis inserts. The project flow is the flow's synthesis with the
+project's script (Booth multipliers, area mapping at the slow corner,
+inferred clock gates), and a quick run is plain yosys with the slices and
+SRAMs as black boxes. The sign-off size check allows 1.5 times the cells of
+the limits files, 51,000 logic cells for the slice and 39,000 for the top's
+own logic. The syntheses and their outcomes are given in the following table.
 
-=====================  ==============
-Level                  Planned cells
-=====================  ==============
-Slice (paint_slice)    17,000
-Top (paint_gen, own)   13,000
-Unique                 30,000
-=====================  ==============
+==========================================  ===========  ======  ==========================================
+Synthesis                                   Logic cells  Flops   Decision
+==========================================  ===========  ======  ==========================================
+Slice, first RTL (definition revision 1),   90,375       5,583   over the bar of 51,000, so the arithmetic
+project flow (97,564 without Booth                               is narrowed to revision 2 (section 7.10)
+mapping)
+Slice, revision 2, project flow             42,622       4,263   under the bar, planned size 43,000
+Top's own logic, 16 banks, project flow     about        6,467   over the bar of 39,000
+                                            42,000
+Crossbar, quick run, 16 banks               10,700               RAMP_BANKS = 8
+Crossbar, quick run, 8 banks                6,650
+Top's own logic, 8 banks, project flow      31,132       5,359   under the bar, planned size 31,000
+==========================================  ===========  ======  ==========================================
 
-RAMP_BANKS is planned at 16. After the first synthesis it is set to 8 or 16,
-whichever brings the top nearer its planned size.
+The revision 2 slice is divided among its units as given below.
 
-The planned pipeline figures, which the measured depths replace, are given
+=======================================  ===========  ======
+Unit                                     Logic cells  Flops
+=======================================  ===========  ======
+Sweep, own logic                         13,862       767
+Sweep, square root (slice_isqrt)         5,061        1,000
+Sweep, reciprocal and seed table         2,068        80
+Sweep, conical angle and table           1,352        102
+Sweep, total                             22,343       1,949
+Perspective, own logic                   6,479        516
+Perspective, reciprocal and seed table   2,230        80
+Perspective, total                       8,709        596
+Whole slice                              42,622       4,263
+=======================================  ===========  ======
+
+RAMP_BANKS was planned at 16 and is set to 8, since that count brings the top
+nearer its planned 13,000 cells. Two ramps are then resident, and the
+throughput requirement is 3.2 pixels per cycle. The design gives 3.616
+(section 11).
+
+The planned sizes are corrected to about 43,000 cells for the slice and about
+31,000 for the top's own logic. The plan's 17,000 and 13,000 could not hold
+the function in this kit. A multiplier costs about 7 to 10 cells per
+partial-product bit because the kit has no adder cell, and the slice alone
+holds 4,952 partial-product bits. The synthesis bars of 51,000 and 39,000
+still hold, and both levels are under them.
+
+The planned pipeline figures and those of the RTL (section 8.4) are given
 below.
 
-==============================================  ========
-Figure                                          Planned
-==============================================  ========
-Front section, deal to request register         29
-Back section, response to pixel register        3
-Ramp read, request to response register         5
-Latency without wait (L0)                       48
-T, first deal to color transfer                 40
-ADMIT_BUDGET (56 - T)                           16
-==============================================  ========
+==============================================  ========  ========
+Figure                                          Planned   RTL
+==============================================  ========  ========
+Deal register to request register               29        23
+Back section, response to pixel register        3         2
+Ramp read, request to response register         5         5
+T, deal register to color transfer              40        32
+ADMIT_BUDGET (56 - T)                           16        24
+Latency without wait, record read               48        39
+==============================================  ========  ========
+
+The RTL's 23 cycles from the deal register to the request register are the
+slice capture and SLICE_FRONT_DEPTH = 22.
