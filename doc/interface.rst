@@ -170,15 +170,17 @@ Address            Contents                                            Access
 =================  ==================================================  ===========
 0x0000 to 0x0FFF   record p, word i at 0x0000 + 64p + 8i               read, write
 0x1000 to 0x1FFF   unmapped                                            ERROR
-0x2000 to 0x3FFF   ramp r, entry e at 0x2000 + 2048r + 8e              read, write
+0x2000 to 0x2FFF   ramp r (0 or 1), entry e at 0x2000 + 2048r + 8e     read, write
+0x3000 to 0x3FFF   unmapped with 8 banks, ramps 2 and 3 with 16        ERROR
 0x4000             CONFIG                                              read only
 0x4004             STATUS                                              read only
 0x4008 to 0xFFFF   unmapped                                            ERROR
 =================  ==================================================  ===========
 
 The low half of a ramp entry holds R (bits 15:0) and G (bits 31:16), and the
-high half B (bits 15:0) and A (bits 31:16). With RAMP_BANKS = 8, only ramps 0
-and 1 exist and 0x3000 to 0x3FFF is unmapped.
+high half B (bits 15:0) and A (bits 31:16). The generator is built with
+RAMP_BANKS = 8, so only ramps 0 and 1 exist. A build with 16 banks maps ramps 2
+and 3 at 0x3000 to 0x3FFF in the same way.
 
 4.2 CONFIG Register
 ===================
@@ -197,7 +199,7 @@ Bits     Field           Value
 31:22    reserved        0
 =======  ==============  ======================================================
 
-CONFIG reads 0x003F0410 with 16 banks and 0x003F0208 with 8 banks.
+CONFIG reads 0x003F0208 with the 8 banks of this build (0x003F0410 with 16).
 
 4.3 STATUS Register
 ===================
@@ -375,8 +377,9 @@ ramp in use. A span accepted before the OKAY may use the old or the new word.
 
 While the crossbar owes any beat, the paint side passes at most one AHB ramp
 access to the crossbar in any 48 paint_clk cycles, and the AHB transfer waits
-meanwhile. With no beat owed, ramp accesses are passed at once. This bounds
-the stall that AHB accesses add to a span's first beat to one cycle.
+meanwhile. With no beat owed, ramp accesses are passed at once. At most two
+accesses then fall between a span's admission and the last read of its first
+beat, and the admission rule allows for both.
 
 =====================
 7 Resets at the Ports
