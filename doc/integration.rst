@@ -13,7 +13,7 @@ Paint Generator Integration Notes
 ========
 
 The paint generator (paint_gen) is delivered as a hardened top level that
-contains four placed copies of the hardened slice (paint_slice) and 18 SRAMs.
+contains four placed copies of the hardened slice (paint_slice) and 10 SRAMs.
 It sits between the rasterizer, which sends span commands, and the
 compositor, which takes color beats. Both are on paint_clk. Paint records and
 ramps are loaded by software over a 32-bit AHB-Lite slave on fabric_clk. The
@@ -261,26 +261,36 @@ crossbar cycles that any beat of a span using the record can take. The top
 uses it to hold the 56-cycle latency bound, which is the depth of the
 compositor's coverage FIFO. Let s be the steepest ramp slope, in entries per
 pixel along x, over all pixels of the spans that use the record (256 times
-the largest change of t from one pixel to the next). With 16 ramp banks,
+the largest change of t from one pixel to the next). With the 8 ramp banks of
+this build,
 
 ::
 
-   c = min(4, ceil((3 * ceil(s) + 2) / 16))
+   c = min(4, ceil((3 * ceil(s) + 2) / 8))
 
 because the two entries of four adjacent pixels lie within 3s + 2
-consecutive entries, and a bank holds at most one of every 16 of them. With
-8 banks the divisor is 8. A value of 0 means unknown and counts as 4.
+consecutive entries, and a bank holds at most one of every 8 of them. With
+16 banks the divisor is 16. A value of 0 means unknown and counts as 4. The
+lanes of a partial last beat compute the pixels that continue the span, so
+the slope is taken over those pixels too.
 
 - A cost below the truth can break the latency bound and overflow the
   compositor's coverage FIFO. The hardware does not check it.
-- A cost above the truth keeps the bound but costs up to about 36 cycles of
-  throughput after each span that declares it. The sustained throughput of
-  3.5 pixels per cycle holds while at most about 15% of spans declare a cost
-  above 1 (Paint Generator Specification, section 11).
+- A cost above the truth keeps the bound but lets the crossbar idle before
+  the next span, for the declared cycles beyond the true ones of the beats
+  still owed. In the workload run this gap is about 13 cycles on average, and
+  the generator sustains 3.616 pixels per cycle against the 3.2 required with
+  8 banks (Paint Generator Specification, section 11).
 - Where a paint is steep only in a small region, such as the centre of a
   conical gradient or the focus of a radial one, software loads the paint
   into two records that differ only in the beat cost, and points only the
   spans that cross the steep region at the costlier record.
+
+With truthful costs the first color of a span follows its acceptance within
+39 cycles when nothing waits at the crossbar and its record must be read (40
+when span_ready was already open), and
+the largest latency seen over the testbench runs is 52 cycles (Paint
+Generator Specification, section 8.4).
 
 ====================================
 7 Rewriting Records and Ramps in Use
