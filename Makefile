@@ -35,8 +35,11 @@ slice-cts:
 slice-grt:
 	$(SLICE_FLOW) grt
 
+# Slow-corner setup report of a stage (SLICE_STAGE = 3_place or 4_cts)
+SLICE_STAGE ?= 3_place
 slice-timing:
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_placed.tcl
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_timing.tcl SLICE_STAGE=$(SLICE_STAGE) \
+	  RUN_LOG_NAME_STEM=$(SLICE_STAGE)_timing
 
 slice-check:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl

@@ -1,18 +1,23 @@
 # ---------------------------------------------------------------------------
-# report_placed.tcl
-# Slow-corner setup timing of the placed slice
+# report_timing.tcl
+# Slow-corner setup timing of a slice stage
 # ---------------------------------------------------------------------------
-# Timed with the sign-off functional constraints, ideal clocks and placement
-# parasitics. Reports go to the flow's reports folder.
+# Timed with the sign-off functional constraints and placement parasitics,
+# on ideal clocks before the tree and propagated ones after it. Reports go to
+# the flow's reports folder.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(SLICE_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/paint_slice/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/3_placed_timing.rpt
-set paths $::env(REPORTS_DIR)/3_placed_paths.rpt
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
+set paths $::env(REPORTS_DIR)/${stage}_paths.rpt
 
 # ---------------------------------------------------------------------------
 # Summary
