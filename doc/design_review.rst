@@ -20,9 +20,9 @@ faults shown by a failing case were reported. Findings R1 to R12 come from the
 first review of the plan. Findings S1 to S4 come from a second review of the
 revised plan, and their fixes are in the specification.
 
-Testbench runs are named as the signoff command names them, after their
-plusargs (test=NAME). Physical findings are covered by the flow runs recorded
-in runs/.
+Testbench runs (tb/paint_gen_tb.sv) are named as the signoff command names
+them, after their plusargs (test=NAME). Physical findings are covered by the
+flow runs recorded in runs/ and by the project's floorplan checks.
 
 ===========
 2 Findings
@@ -46,15 +46,17 @@ The findings are listed in the following table.
        blends each beat's entries with a later beat's fraction.
      - In-order fraction FIFO of 16 entries in the slice, pushed at the
        request and popped at the response (specification 8.2).
-     - test=conflict, test=ready
+     - test=conflict (beats of up to four crossbar cycles under random
+       color_ready), test=latency (the repeat gradient of this case)
    * - R2
      - high
      - With two crossbar cycles per beat, a span queued behind about 33 beats
        gives its first color 81 to 83 cycles after acceptance (150 with 8
        banks), against the bound of 56.
-     - Span admission on beat costs, and the latency budget recounted with
-       two-stage wide multiplies to 48 cycles (specification 8.4, 10).
-     - test=latency (FIGURE span_latency_cycles, at most 56)
+     - Span admission on beat costs, and the latency budget recounted from
+       the measured depths to 39 cycles without wait (specification 8.4, 10).
+     - test=latency (FIGURE span_latency_cycles). Every run with color_ready
+       high fails on a first beat later than 56 cycles, and the largest is 52.
    * - R3
      - high
      - fabric_rst_n released through a synchronizer leaves the slave's
@@ -62,25 +64,28 @@ The findings are listed in the following table.
        NONSEQ, which then completes OKAY and is lost.
      - fabric_rst_n resets the slave directly as a timed input. Only its
        paint-domain copy is synchronized (specification 12.2).
-     - test=reset_fabric, test=reset_paint
+     - test=reset_fabric (an access in the first cycle after the release),
+       test=reset_paint
    * - R4
      - high
      - A 40 um pair channel holds 680 pins, 128 bank data flip-flops and the
        hold buffers of 274 SRAM inputs at 48 to 61% before repair. The side
        channels need about 600 vertical wires, more than 208 um can carry.
-     - 60 um pair channels, 250 um side channels and early SRAM clocks
-       (specification 15.3, 15.4, 16.2). Fallback: 80 um pair channels or 8
-       banks.
-     - Global route of the top floorplan with no overflow in the column,
-       congestion map and hold buffer count in runs/
+     - 60 um pair channels, 260 um side channels and early SRAM clocks
+       (specification 15.3, 15.4, 16.2), and 8 ramp banks since the first
+       synthesis (specification 19). Fallback: 80 um pair channels.
+     - Top placement record (runs/top_place_1.rst). The top floorplan check
+       (scripts/check_floorplan_top.tcl) holds the pair and side channel
+       widths and the keep-outs.
    * - R5
      - medium
      - A clock gate inferred with its test enable tied low holds its
        registers on some shift cycles and corrupts every chain through them.
      - Every gate is sg13g2_slgcp_1 with SCE on scan_en, connected by a query
        script before scan insertion (specification 16.1).
-     - Scan shift simulation through every chain. The floorplan and scan
-       check fails on a tied SCE.
+     - The slice floorplan and scan check (scripts/check_floorplan.tcl)
+       fails on a clock gate whose SCE is not on scan_en and checks the four
+       stitched chains.
    * - R6
      - medium
      - paint_rst_n asserted just before an edge that writes a ramp entry
@@ -89,7 +94,8 @@ The findings are listed in the following table.
      - No reset on registers that drive SRAM pins or hold crossing payload or
        read data. A command that reached the paint-side synchronizer
        completes whole (specification 12).
-     - test=reset_paint, test=reset_fabric, each with readback of every word
+     - test=reset_paint, test=reset_fabric, each with ramp and record writes
+       cut at swept points and readback of every word
    * - R7
      - medium
      - For paints P, Q and R on consecutive short shapes, R's constants
@@ -110,42 +116,48 @@ The findings are listed in the following table.
      - medium
      - Bands of 90 um hold 62,600 um2 of cells at 58%, while the north band
        needs about 104,000 um2 and the south band about 107,000 um2.
-     - Bands of about 150 um, sized from their cell area (specification
-       15.4).
-     - First placement of the top, band utilization from the floorplan and
-       scan check
+     - Bands of at least 150 um, sized from their cell area (specification
+       15.4). With the slices of 1273.86 um the bands are about 750 um.
+     - Top placement record (runs/top_place_1.rst). The top floorplan check
+       (scripts/check_floorplan_top.tcl) fails on a band below 150 um and
+       gives each band's utilization.
    * - R10
      - medium
      - A 660 by 920 um slice at 58% allows 20.7 um2 per cell, which holds only
        up to 18.5% flip-flops. At 25% the slice starts at 67%.
-     - Slice of 756 by 1069.74 um for a quarter of scan flip-flops plus the
-       contexts and FIFO (specification 15.2).
-     - First synthesis area report with scan flip-flops, slice placement at
-       58%
+     - Slice sized from its synthesized cell area with scan flip-flops at
+       58%, 914.40 by 1273.86 um (specification 15.2).
+     - Slice synthesis and placement records (runs/slice_synth_1.rst,
+       runs/slice_place_1.rst). The slice floorplan check
+       (scripts/check_floorplan.tcl) fails above 70% utilization.
    * - R11
      - low
      - Under pad at t >= 1, entry1 = {r, 255} + 1 = {r + 1, 0}, an entry of the
        next ramp, beyond the bank for r = 3.
      - entry1 stays in its ramp under every spread mode, and the top asserts
        it (specification 7.7).
-     - test=ramp_ends
+     - test=ramp_ends (the last resident ramp, ramp 1 with 8 banks, with its
+       neighbour unloaded)
    * - R12
      - low
      - If the output register advances only on a registered color_ready, a
        beat is delivered twice after each rise of color_ready.
      - The output register handshakes on the raw color_ready. Registered
        copies drive only the enables (specification 9).
-     - test=ready
+     - test=ready (random color_ready with long stalls, every beat delivered
+       once)
    * - S1
      - high
      - The crossbar has served one beat per cycle when span B (24 beats)
        starts a gradient that conflicts in every beat. Span C is accepted on
        the past rate, B holds the crossbar for 48 cycles, and C's first color
        leaves after 72 cycles.
-     - Admission on the beat cost that each record declares, counting the
-       excess of owed beats, the queue backlog and one paced AHB access
+     - Admission on the beat cost that each record declares, bounding the
+       owed cycles of queued beats and the excess of beats still to arrive,
+       with the first beat at cost 4 and two paced AHB accesses
        (specification 10).
-     - test=latency, test=conflict
+     - test=latency (bursts from idle that start with the conflicting
+       gradient), test=conflict
    * - S2
      - high
      - A radial gradient with its focus on the end circle has a = 0, so 1/a
@@ -154,7 +166,8 @@ The findings are listed in the following table.
      - Focal form t = c / (b + sqrt(b^2)), which is c / (2b), with a
        per-pixel reciprocal, chosen by software when the magnitude of a is
        below 1/64 (specification 7.5, 7.9).
-     - test=gradients, and the model's check against floating-point geometry
+     - test=gradients (a = 0 focal and every sweep), and the model's check
+       against floating-point geometry (model/check_geometry.py)
    * - S3
      - medium
      - paint_rst_n falling just before an edge, while an AHB ramp write is
@@ -172,17 +185,18 @@ The findings are listed in the following table.
        green, or stays staged and pairs with a later write.
      - Low half first, then high half of the same word. A high half without
        its staged low half gets ERROR and changes nothing (interface 5.2).
-     - test=ahb
+     - test=ahb (a high half without its low half, and a mismatched one)
 
 =======================
 3 Checked Without Fault
 =======================
 
 The first review also worked through the following and found no fault: the
-5-cycle ramp read for the farthest slice, the bank data register at the SRAM
-outputs (about 1.2 ns of slack at the slow corner with OCV), the bank mapping
-for 16 and 8 banks, the throughput estimate of about 3.9 pixels per cycle with
-16 banks, the boundary paths of the single slice constraint set in all four
+5-cycle ramp read for the farthest slice (measured at 5 cycles on every slice
+by scripts/run_ramp_latency.sh), the bank data register at the SRAM outputs
+(about 1.2 ns of slack at the slow corner with OCV), the bank mapping for 16
+and 8 banks, the throughput estimate of about 3.9 pixels per cycle with 16
+banks (the workload run gives 3.863 with 16 banks and 3.616 with 8), the boundary paths of the single slice constraint set in all four
 placements, the IR drop split of 1.5% and 1.5%, the idle power estimate of 3
 to 5% of full load, the span of length 1, and the resets held inactive in
 shift.
