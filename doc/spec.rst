@@ -691,11 +691,11 @@ T              32      deal register to color transfer without wait (section 8.4
 ADMIT_BUDGET   24      56 - T
 READ_LIMIT     49      ADMIT_BUDGET + SLICE_FRONT_DEPTH + 3, the last edge after the
                        transfer at which the first beat's last read may be issued
-D              4 to    transfer to first deal: 4 when the paint is cached, 7 when
-               larger  its record must be read (8 on an open span_ready), or the
-                       beats still to be dealt if more, and 1 more when exactly one
-                       beat is in flight and none is left to deal, because the front
-                       section may drain and must wake up
+D              4 to    cycles from the transfer to the first deal, 4 when the paint
+               larger  is cached, 7 when its record must be read (8 on an open
+                       span_ready), or the beats still to be dealt if more, and 1
+                       more when exactly one beat is in flight and none is left to
+                       deal, because the front section may drain and must wake up
 LEAD           7, 10   lead of the first beat's capture over every earlier beat when
                        u = 0, one less than the deal lag of 8 (cached) or 11 (record
                        read) edges from the start of the decision cycle
