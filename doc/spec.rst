@@ -932,9 +932,10 @@ The floorplan follows the data flow. Spans, AHB-Lite, clocks, resets and scan
 enter on the north edge, the colors leave on the south edge, and the ramp
 banks sit in a central column between the west and east pairs of slices. The
 flow derives the die from the macro sizes and the channel widths, and places
-the slices and SRAMs by query. The regions of the top's floorplan at
-RAMP_BANKS = 8, with the slice of section 15.2, are given in the following
-table, in micrometres from the die's lower left corner.
+the slices and SRAMs by query. The regions of the floorplan that the top's
+placement run at RAMP_BANKS = 8 uses, with the slice of section 15.2, are
+given in the following table, in micrometres from the die's lower left
+corner.
 
 =====================  ===================  ===================  ========================================
 Region                 x                    y                    Contents
