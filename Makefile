@@ -10,7 +10,6 @@ SLICE_WORK  ?= $(CURDIR)/$(BUILD)/paint_slice
 SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
                WORK_HOME=$(SLICE_WORK) $(SLICE_ARGS)
-SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/base
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-timing slice-check \
         slice-views slice-picture slice-clean ci
@@ -35,6 +34,9 @@ slice-cts:
 slice-grt:
 	$(SLICE_FLOW) grt
 
+# Reports, checks, views and pictures read the database as it stands, so
+# that they never start a new flow run behind a changed source.
+
 # Slow-corner setup report of a stage (SLICE_STAGE = 3_place or 4_cts)
 SLICE_STAGE ?= 3_place
 slice-timing:
@@ -44,12 +46,9 @@ slice-timing:
 slice-check:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
-# Reports, checks, views and pictures read the database as it stands, so
-# that they never start a new flow run behind a changed source.
-
 # Abstract and timing views for the top, from SLICE_VIEW_SOURCE (the placed
 # database until the slice is routed)
-SLICE_VIEWS       ?= $(CURDIR)/$(BUILD)/paint_slice/views
+SLICE_VIEWS       ?= $(SLICE_WORK)/views
 SLICE_VIEW_SOURCE ?= 3_place
 slice-views:
 	for corner in slow fast typ; do \
