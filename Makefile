@@ -11,7 +11,7 @@ SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
                WORK_HOME=$(SLICE_WORK) $(SLICE_ARGS)
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-timing slice-check \
+.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-timing slice-check \
         slice-views slice-picture slice-clean ci
 
 all: slice-place
@@ -33,6 +33,12 @@ slice-cts:
 
 slice-grt:
 	$(SLICE_FLOW) grt
+
+slice-route:
+	$(SLICE_FLOW) route
+
+slice-final:
+	$(SLICE_FLOW) finish
 
 # Reports, checks, views and pictures read the database as it stands, so
 # that they never start a new flow run behind a changed source.
