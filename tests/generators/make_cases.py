@@ -1214,8 +1214,47 @@ def run_ready(banks):
     return case
 
 
+VOID_EDGE = 200
+
+# V slope, start angle in 2^-16 turns and turns scale of the void edge paint, by bank count
+VOID_EDGE_SHAPE = {8: (0.0014, 18, 64.0), 16: (0.00228, 10, 96.0)}
+
+
+def void_edge_paint(ramp, banks):
+    """Projective conical paint whose pixels turn void at column VOID_EDGE of every row.
+
+    The angle of (U, V) does not depend on W, so t keeps a nearly even step of about half the
+    bank count in entries per pixel up to the edge, and every beat takes two crossbar cycles.
+    In the beat on the edge the other lanes already read two words of bank 2, and the void lane
+    asks for entries 0 and 1. A train of two-beat spans ending there keeps the crossbar busy,
+    so a void pixel that asked for another word of bank 2 would add a cycle to every span and
+    break the latency bound.
+    """
+    slope, start, scale = VOID_EDGE_SHAPE[banks]
+    matrix = [[0.0, 0.0, 1.0], [slope, 0.0, 0.0], [-0.125, 0.0, (VOID_EDGE + 0.5) / 8.0]]
+    return pm.make_conical(matrix, (0.0, 0.0), start / 65536.0, scale, pm.SPREAD_REPEAT, ramp, 1)
+
+
+def check_void_edge(case, train):
+    """Every beat of the train takes exactly two cycles, and lit lanes of the edge beat read two
+    words of bank 2."""
+    for x, y, length, paint in train:
+        record = case.records[paint]
+        beats = [[pm.pixel(record, case.ramps, x + n, y, case.banks) for n in range(j, j + 4)]
+                 for j in range(0, length, 4)]
+        cycles = [pm.beat_cycles({d[key] for d in beat for key in ("entry0", "entry1")}, case.banks)
+                  for beat in beats]
+        words = {pm.ramp_location(d[key], case.banks)[1] for d in beats[-1] if not d["void"]
+                 for key in ("entry0", "entry1")
+                 if pm.ramp_location(d[key], case.banks)[0] == 2}
+        if cycles != [2] * len(beats) or len(words) != 2 or not beats[-1][-1]["void"]:
+            raise SystemExit("void edge span at (%d, %d): beat cycles %s, %d words of bank 2 on the edge"
+                             % (x, y, cycles, len(words)))
+
+
 def run_gradients(banks):
-    """Every sweep against geometry: a = 0 focal, both radial signs, conical, void pixels."""
+    """Every sweep against geometry: a = 0 focal, both radial signs, conical, void pixels, then a
+    train of spans ending on a void edge."""
     case = Case("gradients", banks, 5656)
     rng = case.rng
     load_small(case)
@@ -1306,9 +1345,20 @@ def run_gradients(banks):
         case.records[len(paints)] = record
         plan.append((0, 10, 512, len(paints)))
         paints.append(len(paints))
-    load_paints(case, plan)
+
+    # void edge train, sent from idle after the rest
+    edge = len(paints)
+    case.records[edge] = void_edge_paint(ramp_of(case, 1), banks)
+    train = [(VOID_EDGE - 7, 600 + i, 8, edge) for i in range(96)]
+    load_paints(case, plan + train)
+    check_void_edge(case, train)
     case.sync()
     for x, y, length, paint in plan:
+        case.span(x, y, length, paint)
+    case.finish_phase()
+    case.poll_idle()
+    case.sync()
+    for x, y, length, paint in train:
         case.span(x, y, length, paint)
     case.finish_phase()
     case.poll_idle()
