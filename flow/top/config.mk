@@ -128,6 +128,10 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/congestion.tcl
 
+# Global route keeps its database and map when overflow remains, so that the
+# congestion can be seen; top.mk reports the overflow and fails on it.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose -allow_congestion
+
 # Setup repair waits for RTL that meets the period at placement; until then
 # global route only routes.
 export SKIP_INCREMENTAL_REPAIR = 1

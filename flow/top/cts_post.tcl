@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # cts_post.tcl
-# Early clock taps, constraints on the built tree, hold repair
+# Early clock taps, constraints on the built tree, timing repair
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -105,12 +105,12 @@ foreach entry $::top_early_pins {
 }
 
 # ---------------------------------------------------------------------------
-# Constraints on the built tree, hold repair
+# Constraints on the built tree, timing repair
 # ---------------------------------------------------------------------------
 # Port budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -53,6 +53,8 @@ top-grt: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) grt OR_ARGS=-gui
 	$(PYTHON_EXE) flow/top/picture.py congestion $(TOP_REPORTS)/congestion_map.csv \
 	  $(TOP_REPORTS)/congestion_map.png
+	cat $(TOP_REPORTS)/congestion_summary.txt
+	! grep -q "^over capacity.* [1-9][0-9]*$$" $(TOP_REPORTS)/congestion_summary.txt
 
 # Slack and worst paths of a stage (TOP_STAGE = 3_place or 5_1_grt)
 TOP_STAGE ?= 3_place
