@@ -13,7 +13,7 @@ package pg_pkg;
   localparam int COLOR_W = 64;
 
   // slice pipeline depths, counted in enabled section edges
-  localparam int RECIP_DEPTH       = 3;
+  localparam int RECIP_DEPTH       = 4;
   localparam int SWEEP_DEPTH       = 15;
   localparam int PERSPECTIVE_DEPTH = RECIP_DEPTH + 2;
   localparam int SLICE_FRONT_DEPTH = PERSPECTIVE_DEPTH + SWEEP_DEPTH + 2;

@@ -15,16 +15,12 @@ module slice_recip #(
   localparam int LEVELS = $clog2(NORM_W);
 
   // ---------------------------------------------------------------------------
-  // Stage 1: normalize and seed
+  // Stage 1: leading zeros
   // ---------------------------------------------------------------------------
   // An input of 0 gives a determinate but meaningless result, which every
   // caller discards.
   logic [NORM_W-1:0] padded;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [NORM_W-1:0] normal;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [LEVELS-1:0] zeros;
-  logic [9:0]        seed;
 
   assign padded = NORM_W'(in_n) << (NORM_W - IN_W);
 
@@ -46,27 +42,47 @@ module slice_recip #(
         block_zero[b]  = block_zero[2 * b] & block_zero[2 * b + 1];
       end
     end
-    zeros  = block_count[0];
-    normal = padded << zeros;
+    zeros = block_count[0];
   end
+
+  // The count is registered ahead of the shifter and the seed table. The
+  // perspective's divisor comes from the stepper on a long, heavily loaded
+  // net, which leaves too little of the cycle for all three.
+  logic [IN_W-1:0]   number_1;
+  logic [LEVELS-1:0] zeros_1;
+
+  always_ff @(posedge clk) begin
+    number_1 <= in_n;
+    zeros_1  <= zeros;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: normalize and seed
+  // ---------------------------------------------------------------------------
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NORM_W-1:0] normal;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]        seed;
+
+  assign normal = (NORM_W'(number_1) << (NORM_W - IN_W)) << zeros_1;
 
   slice_recip_seed u_seed (
     .index (normal[NORM_W-2 -: 6]),
     .seed  (seed)
   );
 
-  logic [5:0]  p_1;
-  logic [14:0] mantissa_1;
-  logic [9:0]  seed_1;
+  logic [5:0]  p_2;
+  logic [14:0] mantissa_2;
+  logic [9:0]  seed_2;
 
   always_ff @(posedge clk) begin
-    p_1        <= 6'(IN_W - 1) - 6'(zeros);
-    mantissa_1 <= normal[NORM_W-2 -: 15];
-    seed_1     <= seed;
+    p_2        <= 6'(IN_W - 1) - 6'(zeros_1);
+    mantissa_2 <= normal[NORM_W-2 -: 15];
+    seed_2     <= seed;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: n * y0
+  // Stage 3: n * y0
   // ---------------------------------------------------------------------------
   // t = n * y0 >> 9 lies within 2^16 +- 528 for every seed, so its low 11
   // bits, read as signed, are t - 2^16 exactly.
@@ -83,22 +99,22 @@ module slice_recip #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    ny_pair = compress(booth_rows(WIDTH'({1'b1, mantissa_1}), 18'(seed_1), 17, 12), NY_PLAN, 8);
+    ny_pair = compress(booth_rows(WIDTH'({1'b1, mantissa_2}), 18'(seed_2), 17, 12), NY_PLAN, 8);
     ny      = add(ny_pair[0], ny_pair[1], 1'b0, 20);
   end
 
-  logic [5:0]  p_2;
-  logic [9:0]  seed_2;
-  logic [10:0] t_offset_2;
+  logic [5:0]  p_3;
+  logic [9:0]  seed_3;
+  logic [10:0] t_offset_3;
 
   always_ff @(posedge clk) begin
-    p_2        <= p_1;
-    seed_2     <= seed_1;
-    t_offset_2 <= ny[19:9];
+    p_3        <= p_2;
+    seed_3     <= seed_2;
+    t_offset_3 <= ny[19:9];
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: y = y0 * (2^17 - t) >> 10
+  // Stage 4: y = y0 * (2^17 - t) >> 10
   // ---------------------------------------------------------------------------
   // 2^17 - t = 2^16 + ~offset + 1, so the Newton step is one product and two
   // shifted copies of y0. The result lies in [2^15, 2^16).
@@ -110,21 +126,18 @@ module slice_recip #(
   always_comb begin
     logic [ROWS-1:0][WIDTH-1:0] rows;
 
-    rows         = booth_rows(WIDTH'({1'b0, seed_2}), 18'($signed(~t_offset_2)), 11, 12);
-    rows[8]      = WIDTH'({seed_2, 16'b0});
-    rows[9]      = WIDTH'(seed_2);
+    rows         = booth_rows(WIDTH'({1'b0, seed_3}), 18'($signed(~t_offset_3)), 11, 12);
+    rows[8]      = WIDTH'({seed_3, 16'b0});
+    rows[9]      = WIDTH'(seed_3);
     refined_pair = compress(rows, REFINED_PLAN, 10);
     refined      = add(refined_pair[0], refined_pair[1], 1'b0, 26);
   end
 
   always_ff @(posedge clk) begin
-    out_p <= p_2;
+    out_p <= p_3;
     out_y <= {1'b0, refined[25:10]};
   end
 
-  // ---------------------------------------------------------------------------
-  // Partial products
-  // ---------------------------------------------------------------------------
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------

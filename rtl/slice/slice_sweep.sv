@@ -282,12 +282,12 @@ module slice_sweep
     product_pair = compress(product_rows, PRODUCT_PLAN, 11);
   end
 
-  logic [1:0][43:0] product_6;
-  logic [4:0]       shift_6;
+  logic [1:0][43:0] product_7;
+  logic [4:0]       shift_7;
 
   always_ff @(posedge clk) begin
-    product_6 <= {product_pair[1][43:0], product_pair[0][43:0]};
-    shift_6   <= 5'(recip_p) + 5'(focal[ctx_q[RECIP_DONE]]);
+    product_7 <= {product_pair[1][43:0], product_pair[0][43:0]};
+    shift_7   <= 5'(recip_p) + 5'(focal[ctx_q[RECIP_DONE]]);
   end
 
   // ---------------------------------------------------------------------------
@@ -296,13 +296,13 @@ module slice_sweep
   logic signed [43:0] product;
   logic signed [31:0] quotient;
 
-  assign product  = 44'(add(WIDTH'(product_6[0]), WIDTH'(product_6[1]), 1'b0, 44));
-  assign quotient = 32'(product >>> shift_6);
+  assign product  = 44'(add(WIDTH'(product_7[0]), WIDTH'(product_7[1]), 1'b0, 44));
+  assign quotient = 32'(product >>> shift_7);
 
-  logic [16:0] ratio_7;
+  logic [16:0] ratio_8;
 
   always_ff @(posedge clk) begin
-    ratio_7 <= quotient[16] ? 17'd65536 : {1'b0, quotient[15:0]};
+    ratio_8 <= quotient[16] ? 17'd65536 : {1'b0, quotient[15:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -317,7 +317,7 @@ module slice_sweep
 
   slice_atan u_atan (
     .clk           (clk),
-    .in_ratio      (ratio_7),
+    .in_ratio      (ratio_8),
     .in_swap       (swap_q[FOCAL_DONE]),
     .in_u_negative (u_negative_q[FOCAL_DONE]),
     .in_v_negative (v_negative_q[FOCAL_DONE]),
@@ -339,13 +339,13 @@ module slice_sweep
     turns_pair = compress(turns_rows, TURNS_PLAN, 10);
   end
 
-  logic [1:0][33:0] turns_11;
+  logic [1:0][33:0] turns_12;
 
   always_ff @(posedge clk) begin
-    turns_11 <= {turns_pair[1][33:0], turns_pair[0][33:0]};
+    turns_12 <= {turns_pair[1][33:0], turns_pair[0][33:0]};
   end
 
-  assign turns = 34'(add(WIDTH'(turns_11[0]), WIDTH'(turns_11[1]), 1'b0, 34));
+  assign turns = 34'(add(WIDTH'(turns_12[0]), WIDTH'(turns_12[1]), 1'b0, 34));
 
   // ---------------------------------------------------------------------------
   // Square root of the discriminant, plus b or a late result
