@@ -128,6 +128,7 @@ verdict "supply pins" [expr {$supply_layers eq "Metal5"}] "on $supply_layers"
 # Routing layers
 # ---------------------------------------------------------------------------
 set high {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -136,9 +137,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [level $top_layer]} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" &&
+        [$layer getRoutingLevel] > [level $top_layer]} {
       lappend high [$net getName]
       break
     }

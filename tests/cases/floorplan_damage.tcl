@@ -2,9 +2,10 @@
 # floorplan_damage.tcl
 # Damaged copy of the placed slice for the floorplan check
 # ---------------------------------------------------------------------------
-# Writes CHECK_ODB from the placed slice with two faults that the check must
-# find: pix_valid moved to the north edge on Metal2, and the first clock
-# gate's SCE tied low by a new sg13g2_tielo.
+# Writes CHECK_ODB from the placed slice with three faults that the check
+# must find: pix_valid moved to the north edge on Metal2, the first clock
+# gate's SCE tied low by a new sg13g2_tielo, and a wire of pix_data[0] on
+# Metal5.
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -29,5 +30,15 @@ set net [odb::dbNet_create $block damage_tie_low]
 [$tie findITerm L_LO] connect $net
 [$gate findITerm SCE] disconnect
 [$gate findITerm SCE] connect $net
+
+# signal wire above Metal4
+set net [[$block findBTerm {pix_data[0]}] getNet]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $metal5 ROUTED
+$encoder addPoint 100000 100800
+$encoder addPoint 120000 100800
+$encoder end
 
 write_db $::env(CHECK_ODB)
