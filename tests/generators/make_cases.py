@@ -1216,45 +1216,53 @@ def run_ready(banks):
 
 VOID_EDGE = 200
 
-# V slope, start angle in 2^-16 turns and turns scale of the void edge paint, by bank count
-VOID_EDGE_SHAPE = {8: (0.0014, 18, 64.0), 16: (0.00228, 10, 96.0)}
+# V slope, turns scale and start angle (2^-16 turns) for void columns left and right of the
+# edge; found for 8 banks only
+VOID_EDGE_SHAPE = {8: (0.004, 64.0, {"left": 30, "right": 12})}
 
 
-def void_edge_paint(ramp, banks):
-    """Projective conical paint whose pixels turn void at column VOID_EDGE of every row.
+def void_edge_paint(ramp, banks, side):
+    """Projective conical paint whose pixels are void left of column VOID_EDGE, or from it on.
 
-    The angle of (U, V) does not depend on W, so t keeps a nearly even step of about half the
-    bank count in entries per pixel up to the edge, and every beat takes two crossbar cycles.
-    In the beat on the edge the other lanes already read two words of bank 2, and the void lane
-    asks for entries 0 and 1. A train of two-beat spans ending there keeps the crossbar busy,
-    so a void pixel that asked for another word of bank 2 would add a cycle to every span and
-    break the latency bound.
+    The angle of (U, V) does not depend on W, so t keeps a nearly even step of about seven
+    entries per pixel up to the edge, and every beat takes two crossbar cycles. In the beat on
+    the edge two lit lanes read two words of bank 2, and the two void lanes ask for entries 0
+    and 1. A train of two-beat spans on the edge keeps the crossbar busy, so a void pixel that
+    asked for another word of bank 2 would add a cycle to every span and break the latency
+    bound. The left train has void pixels in lanes 0 and 1, the right one in lanes 2 and 3.
     """
-    slope, start, scale = VOID_EDGE_SHAPE[banks]
-    matrix = [[0.0, 0.0, 1.0], [slope, 0.0, 0.0], [-0.125, 0.0, (VOID_EDGE + 0.5) / 8.0]]
-    return pm.make_conical(matrix, (0.0, 0.0), start / 65536.0, scale, pm.SPREAD_REPEAT, ramp, 1)
+    slope, scale, starts = VOID_EDGE_SHAPE[banks]
+    if side == "left":
+        w_row = [0.125, 0.0, -(VOID_EDGE - 0.5) / 8.0]
+    else:
+        w_row = [-0.125, 0.0, (VOID_EDGE + 0.5) / 8.0]
+    matrix = [[0.0, 0.0, 1.0], [slope, 0.0, 0.0], w_row]
+    return pm.make_conical(matrix, (0.0, 0.0), starts[side] / 65536.0, scale, pm.SPREAD_REPEAT, ramp, 1)
 
 
 def check_void_edge(case, train):
-    """Every beat of the train takes exactly two cycles, and lit lanes of the edge beat read two
-    words of bank 2."""
+    """Every beat of a train span takes exactly two cycles, and in its one beat with void
+    pixels the lit lanes read two words of bank 2."""
     for x, y, length, paint in train:
         record = case.records[paint]
         beats = [[pm.pixel(record, case.ramps, x + n, y, case.banks) for n in range(j, j + 4)]
                  for j in range(0, length, 4)]
         cycles = [pm.beat_cycles({d[key] for d in beat for key in ("entry0", "entry1")}, case.banks)
                   for beat in beats]
-        words = {pm.ramp_location(d[key], case.banks)[1] for d in beats[-1] if not d["void"]
-                 for key in ("entry0", "entry1")
-                 if pm.ramp_location(d[key], case.banks)[0] == 2}
-        if cycles != [2] * len(beats) or len(words) != 2 or not beats[-1][-1]["void"]:
-            raise SystemExit("void edge span at (%d, %d): beat cycles %s, %d words of bank 2 on the edge"
-                             % (x, y, cycles, len(words)))
+        edge = [beat for beat in beats if any(d["void"] for d in beat)]
+        words = set()
+        if len(edge) == 1:
+            words = {pm.ramp_location(d[key], case.banks)[1] for d in edge[0] if not d["void"]
+                     for key in ("entry0", "entry1")
+                     if pm.ramp_location(d[key], case.banks)[0] == 2}
+        if cycles != [2] * len(beats) or len(edge) != 1 or len(words) != 2:
+            raise SystemExit("void edge span at (%d, %d): beat cycles %s, %d beats with void pixels, "
+                             "%d words of bank 2 on the edge" % (x, y, cycles, len(edge), len(words)))
 
 
 def run_gradients(banks):
-    """Every sweep against geometry: a = 0 focal, both radial signs, conical, void pixels, then a
-    train of spans ending on a void edge."""
+    """Every sweep against geometry: a = 0 focal, both radial signs, conical, void pixels, then
+    trains of spans on a void edge."""
     case = Case("gradients", banks, 5656)
     rng = case.rng
     load_small(case)
@@ -1346,22 +1354,33 @@ def run_gradients(banks):
         plan.append((0, 10, 512, len(paints)))
         paints.append(len(paints))
 
-    # void edge train, sent from idle after the rest
-    edge = len(paints)
-    case.records[edge] = void_edge_paint(ramp_of(case, 1), banks)
-    train = [(VOID_EDGE - 7, 600 + i, 8, edge) for i in range(96)]
-    load_paints(case, plan + train)
-    check_void_edge(case, train)
+    # void edge trains, each sent from idle after the rest
+    trains = []
+    if banks in VOID_EDGE_SHAPE:
+        for side, first in (("left", VOID_EDGE - 2), ("right", VOID_EDGE - 6)):
+            case.records[len(paints)] = void_edge_paint(ramp_of(case, 1), banks, side)
+            trains.append([(first, 600 + i, 8, len(paints)) for i in range(160)])
+            paints.append(len(paints))
+    else:
+        print("gradients: no void edge trains at %d banks" % banks)
+    load_paints(case, plan + [span for train in trains for span in train])
     case.sync()
     for x, y, length, paint in plan:
         case.span(x, y, length, paint)
     case.finish_phase()
     case.poll_idle()
-    case.sync()
-    for x, y, length, paint in train:
-        case.span(x, y, length, paint)
-    case.finish_phase()
-    case.poll_idle()
+    for train in trains:
+        check_void_edge(case, train)
+        case.sync()
+        for x, y, length, paint in train:
+            case.span(x, y, length, paint)
+
+        # paced ramp reads take crossbar cycles of their own while the train runs
+        case.wait_beats(20)
+        for i in range(20):
+            case.read_ramp_entry(ramp_of(case, 0), (37 * i) % 256)
+        case.finish_phase()
+        case.poll_idle()
     return case
 
 
