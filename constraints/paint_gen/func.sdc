@@ -27,6 +27,9 @@ if {![info exists ::env(TOP_SCAN_FREE)]} {
   # five paint_clk cycles, with its hold check left on the launch edge.
   set_multicycle_path 5 -setup -from [get_ports scan_en]
   set_multicycle_path 4 -hold  -from [get_ports scan_en]
+  # The crossing bound below would hold scan_en to one paint_clk period at
+  # the fabric_clk registers; shift.sdc times that path at 40 ns instead.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks fabric_clk]
 }
 
 # ---------------------------------------------------------------------------
