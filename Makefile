@@ -43,7 +43,7 @@ slice-final:
 # Reports, checks, views and pictures read the database as it stands, so
 # that they never start a new flow run behind a changed source.
 
-# Slow-corner setup report of a stage (SLICE_STAGE = 3_place or 4_cts)
+# Slow-corner setup report of a stage (SLICE_STAGE = 3_place, 4_cts, 5_1_grt or 6_final)
 SLICE_STAGE ?= 3_place
 slice-timing:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_timing.tcl SLICE_STAGE=$(SLICE_STAGE) \

@@ -35,7 +35,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired with 0.10 ns in hand: with 0.03 the routed slice missed by
+# up to 0.05 ns at the fast corner on the scan inputs of the ungated setup
+# registers, whose branch of the tree comes 0.27 ns after the gated ones.
+export HOLD_SLACK_MARGIN = 0.10
 
 # ---------------------------------------------------------------------------
 # Floorplan

@@ -2,8 +2,9 @@
 # report_timing.tcl
 # Slow-corner setup timing of a slice stage
 # ---------------------------------------------------------------------------
-# Timed with the sign-off functional constraints and placement parasitics,
-# on ideal clocks before the tree and propagated ones after it. Reports go to
+# Timed with the sign-off functional constraints, on ideal clocks before the
+# tree and propagated ones after it, with the stage's extracted parasitics
+# where the flow wrote them and placement estimates elsewhere. Reports go to
 # the flow's reports folder.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,7 +15,13 @@ if {[string index $stage 0] >= 4} {
 }
 read_sdc constraints/paint_slice/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 set paths $::env(REPORTS_DIR)/${stage}_paths.rpt
