@@ -7,11 +7,12 @@ FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= python3
 TOP_WORK    ?= $(CURDIR)/build/paint_gen
 TOP_CORES   ?= 6
+SLICE_VIEWS ?= $(CURDIR)/build/paint_slice/views
 TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/base
 TOP_REPORTS  = $(TOP_WORK)/reports/ihp-sg13g2/paint_gen/base
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
+               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) SLICE_VIEWS=$(SLICE_VIEWS)
 
 TOP_SRAMS    = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
