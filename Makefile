@@ -38,7 +38,7 @@ slice-route:
 	$(SLICE_FLOW) route
 
 slice-final:
-	$(SLICE_FLOW) finish
+	$(SLICE_FLOW) finish gds
 
 # Reports, checks, views and pictures read the database as it stands, so
 # that they never start a new flow run behind a changed source.
@@ -53,7 +53,7 @@ slice-check:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
 # Abstract and timing views for the top, from SLICE_VIEW_SOURCE (the placed
-# database until the slice is routed)
+# database until the slice is routed), and the GDS of the routed slice
 SLICE_VIEWS       ?= $(SLICE_WORK)/views
 SLICE_VIEW_SOURCE ?= 3_place
 slice-views:
@@ -62,6 +62,9 @@ slice-views:
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
 	    || exit 1; \
 	done
+	if [ $(SLICE_VIEW_SOURCE) = 6_final ]; then \
+	  cp $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/base/6_final.gds $(SLICE_VIEWS)/paint_slice.gds; \
+	fi
 
 # Placed slice, cells coloured by unit
 SLICE_PICTURE ?= $(SLICE_WORK)/paint_slice_placed.png
