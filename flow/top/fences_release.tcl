@@ -15,6 +15,76 @@ if {$boxes eq "NULL" || $cells eq "NULL"} {
   utl::error FLW 955 "no pair channel properties: fences.tcl has not run"
 }
 
+# ---------------------------------------------------------------------------
+# One buffer per channel on nets that reach several channels
+# ---------------------------------------------------------------------------
+# No wire can cross an SRAM vertically, and the global router does not find
+# the detour through a side channel for a net whose pins all lie within the
+# column's width (the request and control broadcast to every bank). Each such
+# net gets a buffer at the end of every pair channel that it reaches, on the
+# driver's side, which takes that channel's loads: the net then runs down the
+# side channel, and each channel's part runs along the channel.
+set boxes_list [split [$boxes getValue] "\n"]
+set column_x0 [lindex [lindex $boxes_list 0] 0]
+set column_x1 [lindex [lindex $boxes_list 0] 2]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set buffers 0
+set nets_split 0
+set made {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 3} continue
+  set driver ""
+  set loads [dict create]
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK GATE}} {
+      set clocked 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set index 0
+    foreach channel $boxes_list {
+      lassign $channel x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        dict lappend loads $index $iterm
+        break
+      }
+      incr index
+    }
+  }
+  if {$clocked || $driver eq "" || [dict size $loads] < 2 || [llength [$net getBTerms]]} continue
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set west [expr {$driver_x < ($column_x0 + $column_x1) / 2}]
+  dict for {index members} $loads {
+    lassign [lindex $boxes_list $index] x0 y0 x1 y1
+    set buffer [odb::dbInst_create $block $buffer_master "channel_buffer_$buffers"]
+    set x [expr {$west ? $x0 - 6 * $dbu - [$buffer_master getWidth] : $x1 + 6 * $dbu}]
+    $buffer setLocation $x [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    set part [odb::dbNet_create $block "channel_net_$buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $part
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $part
+    }
+    lappend made $buffer
+    incr buffers
+  }
+  incr nets_split
+}
+# Repair keeps them (they are what routes the broadcast), once their supply
+# pins are on the grid's nets.
+global_connect
+foreach buffer $made {
+  $buffer setDoNotTouch 1
+}
+utl::info FLW 957 "nets split at the pair channels: $nets_split, channel buffers: $buffers"
+
 set released 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
