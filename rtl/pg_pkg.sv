@@ -19,6 +19,9 @@ package pg_pkg;
   localparam int SLICE_FRONT_DEPTH = PERSPECTIVE_DEPTH + SWEEP_DEPTH + 2;
   localparam int SLICE_BACK_DEPTH  = 2;
 
+  // ramp read, slice request register to slice response register
+  localparam int RAMP_READ_DEPTH = 6;
+
   // fraction FIFO in each slice
   localparam int FRAC_FIFO_DEPTH = 16;
 

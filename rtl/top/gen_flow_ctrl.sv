@@ -19,6 +19,7 @@ module gen_flow_ctrl #(
   input  logic               rsp_pending,
   output logic [3:0]         front_enable,
   output logic [3:0]         back_enable,
+  output logic               front_now,
   output logic               front_taken,
   output logic               back_now,
   output logic               back_next,
@@ -31,7 +32,6 @@ module gen_flow_ctrl #(
   logic [FRONT_DEPTH-1:0] front_occupancy;
   logic [BACK_DEPTH-1:0]  back_occupancy;
   logic [FRAC_W-1:0]      frac_count;
-  logic                   front_now;
   logic                   front_busy;
   logic                   queue_room;
   logic                   frac_room;

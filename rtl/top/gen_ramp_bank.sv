@@ -1,64 +1,53 @@
 // ---------------------------------------------------------------------------
 // gen_ramp_bank.sv
-// One ramp bank: address select, SRAM and data register
+// One ramp bank: SRAM enables, SRAM and data register
 // ---------------------------------------------------------------------------
-module gen_ramp_bank #(
-  parameter  int BANK     = 0,
-  parameter  int BANK_W   = 4,
-  localparam int REQUESTS = 8
-) (
-  input  logic                            paint_clk,
-  input  logic                            rst_n,
-  input  logic                            sram_block,
-  input  logic                            scan_en,
-  input  logic [REQUESTS-1:0]             read_first,
-  input  logic [REQUESTS-1:0][BANK_W-1:0] req_bank,
-  input  logic [REQUESTS-1:0][5:0]        req_word,
-  input  logic                            acc_take,
-  input  logic                            acc_write,
-  input  logic [BANK_W-1:0]               acc_bank,
-  input  logic [5:0]                      acc_word,
-  input  logic [63:0]                     acc_wdata,
-  output logic [63:0]                     bank_data
+module gen_ramp_bank (
+  input  logic        paint_clk,
+  input  logic        rst_n,
+  input  logic        sram_block,
+  input  logic        scan_en,
+  input  logic        go,
+  input  logic        beat_mem,
+  input  logic [5:0]  beat_address,
+  input  logic        acc_here,
+  input  logic        acc_write,
+  input  logic [5:0]  acc_word,
+  input  logic [63:0] acc_wdata,
+  output logic [63:0] bank_data
 );
 
-  logic [REQUESTS-1:0] read_select;
-  logic                acc_here;
-  logic                beat_read;
-  logic [5:0]          read_word;
-  logic                blocked;
-  logic                mem_enable;
-  logic                write_enable;
-  logic                read_enable;
-  logic [5:0]          address;
-  logic [63:0]         read_data;
-  logic                read_done;
-
-  // ---------------------------------------------------------------------------
-  // Address select
-  // ---------------------------------------------------------------------------
-  always_comb begin
-    read_word = '0;
-    for (int i = 0; i < REQUESTS; i++) begin
-      read_select[i] = read_first[i] & (req_bank[i] == BANK_W'(BANK));
-      read_word      = read_word | (req_word[i] & {6{read_select[i]}});
-    end
-  end
-
-  assign acc_here  = acc_take & (acc_bank == BANK_W'(BANK));
-  assign beat_read = |read_select & ~acc_here;
-  assign address   = acc_here ? acc_word : read_word;
+  logic        beat_enable;
+  logic        acc_enable;
+  logic        mem_enable;
+  logic        write_enable;
+  logic        read_enable;
+  logic [5:0]  address;
+  logic [63:0] read_data;
+  logic        read_done;
 
   // ---------------------------------------------------------------------------
   // SRAM enables
   // ---------------------------------------------------------------------------
-  // Forced low during scan shift and by sram_block, which rises a cycle ahead
-  // of the paint reset and falls at its release. The asynchronous clear of the
-  // control state behind these enables therefore never reaches a pin.
-  assign blocked      = sram_block | scan_en;
-  assign mem_enable   = (acc_here | beat_read) & ~blocked;
-  assign write_enable = acc_here & acc_write & ~blocked;
-  assign read_enable  = (beat_read | (acc_here & ~acc_write)) & ~blocked;
+  // Forced low during scan shift. Beat reads are also forced low by
+  // sram_block, which rises a cycle ahead of the paint reset and falls at its
+  // release, so the asynchronous clear behind go never reaches a pin. A bus
+  // access was checked against sram_block at its take and comes from
+  // repeaters without reset, so one taken just before sram_block rises still
+  // reaches the SRAM.
+  assign beat_enable  = beat_mem & go & ~(sram_block | scan_en);
+  assign acc_enable   = acc_here & ~scan_en;
+  assign mem_enable   = beat_enable | acc_enable;
+  assign write_enable = acc_enable & acc_write;
+  assign read_enable  = mem_enable & ~write_enable;
+  assign address      = acc_here ? acc_word : beat_address;
+
+  // bus access and beat never meet in one bank
+  always_ff @(posedge paint_clk) begin
+    if (!scan_en) begin
+      assert (!(acc_here && beat_enable));
+    end
+  end
 
   pg_ramp_bank_ram u_ram (
     .paint_clk    (paint_clk),

@@ -1,9 +1,9 @@
 // ---------------------------------------------------------------------------
 // gen_ramp_queue.sv
-// Request queue and request register of one slice
+// Request queue and head slots of one slice
 // ---------------------------------------------------------------------------
 module gen_ramp_queue #(
-  parameter  int STORE_DEPTH = 7,
+  parameter  int STORE_DEPTH = 6,
   parameter  int ENTRY_W     = 10,
   localparam int POINTER_W   = $clog2(STORE_DEPTH)
 ) (
@@ -14,8 +14,9 @@ module gen_ramp_queue #(
   input  logic                 store_write,
   input  logic [POINTER_W-1:0] write_pointer,
   input  logic [POINTER_W-1:0] read_pointer,
-  input  logic                 head_load,
-  input  logic                 head_from_store,
+  input  logic [1:0]           slot_load,
+  input  logic                 slot_from_store,
+  input  logic                 head_slot,
   output logic                 head_valid,
   output logic [ENTRY_W-1:0]   head_entry0,
   output logic [ENTRY_W-1:0]   head_entry1
@@ -25,6 +26,9 @@ module gen_ramp_queue #(
   logic [ENTRY_W-1:0] store_entry0 [STORE_DEPTH];
   logic               store_step   [STORE_DEPTH];
   logic [ENTRY_W-1:0] store_entry1;
+  logic               slot_valid   [2];
+  logic [ENTRY_W-1:0] slot_entry0  [2];
+  logic [ENTRY_W-1:0] slot_entry1  [2];
 
   // ---------------------------------------------------------------------------
   // Store
@@ -41,7 +45,7 @@ module gen_ramp_queue #(
 
   // both entries of a lane in one ramp, entry1 equal or next
   always_ff @(posedge paint_clk) begin
-    if (in_valid && (store_write || (head_load && !head_from_store))) begin
+    if (in_valid && (store_write || (|slot_load && !slot_from_store))) begin
       assert (in_entry1[9:8] == in_entry0[9:8]);
       assert (in_entry1[7:0] == in_entry0[7:0] || in_entry1[7:0] == in_entry0[7:0] + 8'd1);
     end
@@ -51,21 +55,27 @@ module gen_ramp_queue #(
                          store_entry0[read_pointer][7:0] + 8'(store_step[read_pointer])};
 
   // ---------------------------------------------------------------------------
-  // Request register
+  // Head slots
   // ---------------------------------------------------------------------------
-  // The lane valid bit is payload here. The shared head_full flag qualifies it.
-  always_ff @(posedge paint_clk) begin
-    if (head_load) begin
-      if (head_from_store) begin
-        head_valid  <= store_valid[read_pointer];
-        head_entry0 <= store_entry0[read_pointer];
-        head_entry1 <= store_entry1;
-      end else begin
-        head_valid  <= in_valid;
-        head_entry0 <= in_entry0[ENTRY_W-1:0];
-        head_entry1 <= in_entry1[ENTRY_W-1:0];
+  // The lane valid bit is payload here. The side's head_full qualifies it.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    always_ff @(posedge paint_clk) begin
+      if (slot_load[s]) begin
+        if (slot_from_store) begin
+          slot_valid[s]  <= store_valid[read_pointer];
+          slot_entry0[s] <= store_entry0[read_pointer];
+          slot_entry1[s] <= store_entry1;
+        end else begin
+          slot_valid[s]  <= in_valid;
+          slot_entry0[s] <= in_entry0[ENTRY_W-1:0];
+          slot_entry1[s] <= in_entry1[ENTRY_W-1:0];
+        end
       end
     end
   end
+
+  assign head_valid  = slot_valid[head_slot];
+  assign head_entry0 = slot_entry0[head_slot];
+  assign head_entry1 = slot_entry1[head_slot];
 
 endmodule

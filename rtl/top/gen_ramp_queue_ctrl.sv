@@ -1,58 +1,71 @@
 // ---------------------------------------------------------------------------
 // gen_ramp_queue_ctrl.sv
-// Shared pointers and head control of the request queues
+// Queue pointers and head slots of one side
 // ---------------------------------------------------------------------------
 module gen_ramp_queue_ctrl #(
-  parameter  int STORE_DEPTH = 7,
+  parameter  int STORE_DEPTH = 6,
   localparam int POINTER_W   = $clog2(STORE_DEPTH),
-  localparam int COUNT_W     = $clog2(STORE_DEPTH + 2)
+  localparam int COUNT_W     = $clog2(STORE_DEPTH + 3)
 ) (
   input  logic                 paint_clk,
   input  logic                 rst_n,
-  input  logic                 push,
+  input  logic                 front_now,
+  input  logic                 in_valid,
   input  logic                 pop,
   output logic                 store_write,
   output logic [POINTER_W-1:0] write_pointer,
   output logic [POINTER_W-1:0] read_pointer,
-  output logic                 head_load,
-  output logic                 head_from_store,
+  output logic [1:0]           slot_load,
+  output logic                 slot_from_store,
+  output logic                 head_slot,
   output logic                 head_full,
   output logic [COUNT_W-1:0]   beat_count
 );
 
-  logic               head_free;
+  logic               front_taken;
+  logic               push;
+  logic               load;
+  logic               fill_slot;
+  logic [1:0]         slot_count;
   logic               store_empty;
   logic               store_read;
   logic [COUNT_W-1:0] store_count;
   logic [COUNT_W-1:0] store_count_next;
 
   // ---------------------------------------------------------------------------
-  // Head and store moves
+  // Slot and store moves
   // ---------------------------------------------------------------------------
-  // A beat goes straight into the head (request) register when the store is
-  // empty, so an uncontended request spends a single edge in the queue.
-  assign head_free       = ~head_full | pop;
-  assign head_load       = head_free & (push | ~store_empty);
-  assign head_from_store = ~store_empty;
-  assign store_read      = head_free & ~store_empty;
-  assign store_write     = push & ~(head_free & store_empty);
-  assign beat_count      = store_count + COUNT_W'(head_full);
+  // Two head slots per lane: the arbiter works on one while the next beat is
+  // loaded into the other. A slot loads only on registered state and on the
+  // request of this side's own slices, so the load enables never wait for
+  // the arbitration. A freed slot is refilled one cycle after the pop, which
+  // still keeps one beat per cycle.
+  assign push            = front_taken & in_valid;
+  assign load            = (slot_count != 2'd2) & (push | ~store_empty);
+  assign slot_from_store = ~store_empty;
+  assign slot_load       = {load & fill_slot, load & ~fill_slot};
+  assign store_read      = load & ~store_empty;
+  assign store_write     = push & ~(load & store_empty);
+  assign head_full       = (slot_count != 2'd0);
+  assign beat_count      = store_count + COUNT_W'(slot_count);
 
   assign store_count_next = store_count + COUNT_W'(store_write) - COUNT_W'(store_read);
 
   // ---------------------------------------------------------------------------
   // Pointers and counts
   // ---------------------------------------------------------------------------
-  // store_empty is kept as a flop of its own because it selects the source of
-  // every request register bit.
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
+      front_taken   <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
       store_count   <= '0;
       store_empty   <= 1'b1;
-      head_full     <= 1'b0;
+      slot_count    <= 2'd0;
+      fill_slot     <= 1'b0;
+      head_slot     <= 1'b0;
     end else begin
+      front_taken <= front_now;
       if (store_write) begin
         write_pointer <= (write_pointer == POINTER_W'(STORE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
@@ -61,10 +74,13 @@ module gen_ramp_queue_ctrl #(
       end
       store_count <= store_count_next;
       store_empty <= (store_count_next == '0);
-      head_full   <= head_load | (head_full & ~pop);
+      slot_count  <= slot_count + 2'(load) - 2'(pop);
+      fill_slot   <= fill_slot ^ load;
+      head_slot   <= head_slot ^ pop;
 
-      // store overflow
+      // store overflow, pop of an empty head
       assert (!(store_write && !store_read && store_count == COUNT_W'(STORE_DEPTH)));
+      assert (!(pop && slot_count == 2'd0));
     end
   end
 

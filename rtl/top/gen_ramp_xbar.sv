@@ -36,37 +36,44 @@ module gen_ramp_xbar #(
   // (256 / RAMP_BANKS) * r + e / RAMP_BANKS, so the low entry bits name the bank
   // and the next six bits the word. With 8 banks the top ramp bit is unused.
   localparam int BANK_W      = $clog2(RAMP_BANKS);
+  localparam int PAIRS       = RAMP_BANKS / 2;
   localparam int KEEP_W      = BANK_W + 6;
   localparam int QUEUE_BEATS = 8;
-  localparam int STORE_DEPTH = QUEUE_BEATS - 1;
+  localparam int STORE_DEPTH = QUEUE_BEATS - 2;
   localparam int POINTER_W   = $clog2(STORE_DEPTH);
-  localparam int COUNT_W     = $clog2(STORE_DEPTH + 2);
+  localparam int COUNT_W     = $clog2(STORE_DEPTH + 3);
 
+  logic                          front_now;
   logic                          front_taken;
   logic                          back_now;
   logic                          back_next;
   logic                          back_plan;
   logic                          beat_push;
-  logic                          store_write;
-  logic [POINTER_W-1:0]          write_pointer;
-  logic [POINTER_W-1:0]          read_pointer;
-  logic                          head_load;
-  logic                          head_from_store;
-  logic                          head_full;
-  logic [COUNT_W-1:0]            beat_count;
+  logic [1:0]                    store_write;
+  logic [1:0][POINTER_W-1:0]     write_pointer;
+  logic [1:0][POINTER_W-1:0]     read_pointer;
+  logic [1:0][1:0]               slot_load;
+  logic [1:0]                    slot_from_store;
+  logic [1:0]                    head_slot;
+  logic [1:0]                    head_full;
+  logic [1:0][COUNT_W-1:0]       beat_count;
   logic [3:0]                    head_valid;
   logic [3:0][KEEP_W-1:0]        head_entry0;
   logic [3:0][KEEP_W-1:0]        head_entry1;
   logic [7:0][BANK_W-1:0]        req_bank;
   logic [7:0][5:0]               req_word;
-  logic [7:0]                    read_first;
-  logic [7:0]                    served;
   logic                          pop;
+  logic [RAMP_BANKS-1:0]         cmd_mem;
+  logic [RAMP_BANKS-1:0][5:0]    cmd_address;
+  logic                          go;
+  logic [7:0]                    served;
+  logic [7:0][BANK_W-1:0]        served_bank;
+  logic                          lend;
+  logic [BANK_W-1:0]             lend_bank;
   logic                          rsp_pending;
   logic                          beat_capture;
   logic                          acc_take;
   logic                          acc_read;
-  logic [3:0]                    lend;
   logic [3:0][63:0]              lent_data;
   logic [BANK_W-1:0]             acc_bank;
   logic [5:0]                    acc_word;
@@ -76,26 +83,39 @@ module gen_ramp_xbar #(
   // Request queues
   // ---------------------------------------------------------------------------
   // A slice request is taken in the cycle after an edge with front_enable high.
+  // Each side channel keeps its own copy of the queue control, fed by its own
+  // slices' valid bits: the slices run in lock step, so every lane of a beat
+  // is valid.
   assign beat_push = front_taken & |slice_req_valid;
 
-  // bus reads borrow the lane 0 select
-  assign lend = {3'b000, acc_read};
+  // lock step of the slices and of the two queue controls
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!beat_push || &slice_req_valid);
+      assert (head_full[1] == head_full[0] && beat_count[1] == beat_count[0]);
+    end
+  end
 
-  gen_ramp_queue_ctrl #(
-    .STORE_DEPTH (STORE_DEPTH)
-  ) u_queue_ctrl (
-    .paint_clk       (paint_clk),
-    .rst_n           (rst_n),
-    .push            (beat_push),
-    .pop             (pop),
-    .store_write     (store_write),
-    .write_pointer   (write_pointer),
-    .read_pointer    (read_pointer),
-    .head_load       (head_load),
-    .head_from_store (head_from_store),
-    .head_full       (head_full),
-    .beat_count      (beat_count)
-  );
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    gen_ramp_queue_ctrl #(
+      .STORE_DEPTH (STORE_DEPTH)
+    ) u_queue_ctrl (
+      .paint_clk       (paint_clk),
+      .rst_n           (rst_n),
+      .front_now       (front_now),
+      .in_valid        (slice_req_valid[2*s]),
+      .pop             (pop),
+      .store_write     (store_write[s]),
+      .write_pointer   (write_pointer[s]),
+      .read_pointer    (read_pointer[s]),
+      .slot_load       (slot_load[s]),
+      .slot_from_store (slot_from_store[s]),
+      .head_slot       (head_slot[s]),
+      .head_full       (head_full[s]),
+      .beat_count      (beat_count[s])
+    );
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     gen_ramp_queue #(
@@ -106,11 +126,12 @@ module gen_ramp_xbar #(
       .in_valid        (slice_req_valid[k]),
       .in_entry0       (slice_req_entry0[k]),
       .in_entry1       (slice_req_entry1[k]),
-      .store_write     (store_write),
-      .write_pointer   (write_pointer),
-      .read_pointer    (read_pointer),
-      .head_load       (head_load),
-      .head_from_store (head_from_store),
+      .store_write     (store_write[k/2]),
+      .write_pointer   (write_pointer[k/2]),
+      .read_pointer    (read_pointer[k/2]),
+      .slot_load       (slot_load[k/2]),
+      .slot_from_store (slot_from_store[k/2]),
+      .head_slot       (head_slot[k/2]),
       .head_valid      (head_valid[k]),
       .head_entry0     (head_entry0[k]),
       .head_entry1     (head_entry1[k])
@@ -121,15 +142,16 @@ module gen_ramp_xbar #(
     assign req_word[2*k]   = head_entry0[k][KEEP_W-1:BANK_W];
     assign req_word[2*k+1] = head_entry1[k][KEEP_W-1:BANK_W];
 
+    // bus reads borrow the lane 0 select
     gen_ramp_return #(
       .BANK_W (BANK_W)
     ) u_return (
       .paint_clk   (paint_clk),
       .rst_n       (rst_n),
       .served      (served[2*k+1:2*k]),
-      .served_bank (req_bank[2*k+1:2*k]),
-      .lend        (lend[k]),
-      .lend_bank   (acc_bank),
+      .served_bank (served_bank[2*k+1:2*k]),
+      .lend        ((k == 0) & lend),
+      .lend_bank   (lend_bank),
       .bank_data   (bank_data),
       .rsp_data0   (slice_rsp_data0[k]),
       .rsp_data1   (slice_rsp_data1[k]),
@@ -146,8 +168,7 @@ module gen_ramp_xbar #(
     .paint_clk       (paint_clk),
     .rst_n           (rst_n),
     .sram_block      (sram_block),
-    .head_full       (head_full),
-    .head_load       (head_load),
+    .head_full       (head_full[0]),
     .head_valid      (head_valid),
     .req_bank        (req_bank),
     .req_word        (req_word),
@@ -157,9 +178,12 @@ module gen_ramp_xbar #(
     .back_now        (back_now),
     .back_next       (back_next),
     .back_plan       (back_plan),
-    .read_first      (read_first),
-    .served          (served),
     .pop             (pop),
+    .cmd_mem         (cmd_mem),
+    .cmd_address     (cmd_address),
+    .go              (go),
+    .served          (served),
+    .served_bank     (served_bank),
     .slice_rsp_valid (slice_rsp_valid),
     .rsp_pending     (rsp_pending),
     .beat_capture    (beat_capture),
@@ -167,26 +191,28 @@ module gen_ramp_xbar #(
   );
 
   // ---------------------------------------------------------------------------
-  // Banks
+  // Pair channels
   // ---------------------------------------------------------------------------
-  for (genvar b = 0; b < RAMP_BANKS; b++) begin : g_bank
-    gen_ramp_bank #(
-      .BANK   (b),
+  // Pair k holds banks 2k and 2k+1, with its own repeaters for their beat
+  // commands and for the bus access.
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    gen_ramp_pair #(
+      .PAIR   (k),
       .BANK_W (BANK_W)
-    ) u_bank (
-      .paint_clk  (paint_clk),
-      .rst_n      (rst_n),
-      .sram_block (sram_block),
-      .scan_en    (scan_en),
-      .read_first (read_first),
-      .req_bank   (req_bank),
-      .req_word   (req_word),
-      .acc_take   (acc_take),
-      .acc_write  (acc_write),
-      .acc_bank   (acc_bank),
-      .acc_word   (acc_word),
-      .acc_wdata  (acc_wdata),
-      .bank_data  (bank_data[b])
+    ) u_pair (
+      .paint_clk   (paint_clk),
+      .rst_n       (rst_n),
+      .sram_block  (sram_block),
+      .scan_en     (scan_en),
+      .go          (go),
+      .cmd_mem     (cmd_mem[2*k+1:2*k]),
+      .cmd_address (cmd_address[2*k+1:2*k]),
+      .acc_take    (acc_take),
+      .acc_write   (acc_write),
+      .acc_bank    (acc_bank),
+      .acc_word    (acc_word),
+      .acc_wdata   (acc_wdata),
+      .bank_data   (bank_data[2*k+1:2*k])
     );
   end
 
@@ -207,6 +233,8 @@ module gen_ramp_xbar #(
     .acc_read   (acc_read),
     .acc_bank   (acc_bank),
     .acc_word   (acc_word),
+    .lend       (lend),
+    .lend_bank  (lend_bank),
     .acc_done   (acc_done),
     .acc_rdata  (acc_rdata)
   );
@@ -225,12 +253,13 @@ module gen_ramp_xbar #(
     .rst_n        (rst_n),
     .deal_valid   (deal_valid),
     .out_stop     (out_stop),
-    .beat_count   (beat_count),
+    .beat_count   (beat_count[0]),
     .beat_push    (beat_push),
     .beat_capture (beat_capture),
     .rsp_pending  (rsp_pending),
     .front_enable (front_enable),
     .back_enable  (back_enable),
+    .front_now    (front_now),
     .front_taken  (front_taken),
     .back_now     (back_now),
     .back_next    (back_next),

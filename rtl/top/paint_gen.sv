@@ -56,9 +56,8 @@ module paint_gen #(
   // with no wait at the crossbar: one to the stepper, the front section, the
   // ramp read, the back section and two to the color port. The span control
   // adds the deal delay and the waits to this and holds the sum to 56.
-  localparam int RAMP_READ    = 5;
   localparam int PORT_CYCLES  = 2;
-  localparam int DEAL_TO_PORT = 1 + pg_pkg::SLICE_FRONT_DEPTH + RAMP_READ
+  localparam int DEAL_TO_PORT = 1 + pg_pkg::SLICE_FRONT_DEPTH + pg_pkg::RAMP_READ_DEPTH
                               + pg_pkg::SLICE_BACK_DEPTH + PORT_CYCLES;
   localparam int ADMIT_BUDGET = 56 - DEAL_TO_PORT;
 
