@@ -45,6 +45,7 @@
       "rtl/top/gen_ramp_access.sv",
       "rtl/top/gen_ramp_arbiter.sv",
       "rtl/top/gen_ramp_bank.sv",
+      "rtl/top/gen_ramp_pair.sv",
       "rtl/top/gen_ramp_queue.sv",
       "rtl/top/gen_ramp_queue_ctrl.sv",
       "rtl/top/gen_ramp_return.sv",
