@@ -1,13 +1,12 @@
 // ---------------------------------------------------------------------------
 // gen_ramp_pair.sv
-// Repeaters and banks of one pair channel
+// Repeaters, SRAM enables and banks of one pair channel
 // ---------------------------------------------------------------------------
 module gen_ramp_pair #(
   parameter int PAIR   = 0,
   parameter int BANK_W = 3
 ) (
   input  logic              paint_clk,
-  input  logic              rst_n,
   input  logic              sram_block,
   input  logic              scan_en,
   input  logic              go,
@@ -27,6 +26,12 @@ module gen_ramp_pair #(
   logic            repeat_write;
   logic [5:0]      repeat_word;
   logic [63:0]     repeat_wdata;
+  logic [1:0]      beat_enable;
+  logic [1:0]      acc_enable;
+  logic [1:0]      mem_enable;
+  logic [1:0]      write_enable;
+  logic [1:0]      read_enable;
+  logic [1:0][5:0] address;
 
   // ---------------------------------------------------------------------------
   // Repeaters at the channel mouth
@@ -45,21 +50,43 @@ module gen_ramp_pair #(
   end
 
   // ---------------------------------------------------------------------------
+  // SRAM enables
+  // ---------------------------------------------------------------------------
+  // Forced low during scan shift. Beat reads are also forced low by
+  // sram_block, which rises a cycle ahead of the paint reset and falls at its
+  // release, so the asynchronous clear behind go never reaches a pin. A bus
+  // access was checked against sram_block at its take and comes from
+  // repeaters without reset, so one taken just before sram_block rises still
+  // reaches the SRAM.
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      beat_enable[j]  = repeat_mem[j] & go & ~(sram_block | scan_en);
+      acc_enable[j]   = repeat_acc[j] & ~scan_en;
+      mem_enable[j]   = beat_enable[j] | acc_enable[j];
+      write_enable[j] = acc_enable[j] & repeat_write;
+      read_enable[j]  = mem_enable[j] & ~write_enable[j];
+      address[j]      = repeat_acc[j] ? repeat_word : repeat_address[j];
+    end
+  end
+
+  // bus access and beat never meet in one bank
+  always_ff @(posedge paint_clk) begin
+    if (!scan_en) begin
+      assert (!(|(repeat_acc & beat_enable)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
   for (genvar j = 0; j < 2; j++) begin : g_bank
     gen_ramp_bank u_bank (
       .paint_clk    (paint_clk),
-      .rst_n        (rst_n),
-      .sram_block   (sram_block),
-      .scan_en      (scan_en),
-      .go           (go),
-      .beat_mem     (repeat_mem[j]),
-      .beat_address (repeat_address[j]),
-      .acc_here     (repeat_acc[j]),
-      .acc_write    (repeat_write),
-      .acc_word     (repeat_word),
-      .acc_wdata    (repeat_wdata),
+      .mem_enable   (mem_enable[j]),
+      .write_enable (write_enable[j]),
+      .read_enable  (read_enable[j]),
+      .address      (address[j]),
+      .write_data   (repeat_wdata),
       .bank_data    (bank_data[j])
     );
   end

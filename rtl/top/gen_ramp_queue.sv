@@ -11,17 +11,22 @@ module gen_ramp_queue #(
   input  logic                 in_valid,
   input  logic [9:0]           in_entry0,
   input  logic [9:0]           in_entry1,
-  input  logic                 store_write,
+  input  logic                 front_taken,
+  input  logic                 slot_room,
+  input  logic                 store_empty,
+  input  logic                 fill_slot,
   input  logic [POINTER_W-1:0] write_pointer,
   input  logic [POINTER_W-1:0] read_pointer,
-  input  logic [1:0]           slot_load,
-  input  logic                 slot_from_store,
   input  logic                 head_slot,
   output logic                 head_valid,
   output logic [ENTRY_W-1:0]   head_entry0,
   output logic [ENTRY_W-1:0]   head_entry1
 );
 
+  logic               push;
+  logic               load;
+  logic [1:0]         slot_load;
+  logic               store_write;
   logic               store_valid  [STORE_DEPTH];
   logic [ENTRY_W-1:0] store_entry0 [STORE_DEPTH];
   logic               store_step   [STORE_DEPTH];
@@ -29,6 +34,16 @@ module gen_ramp_queue #(
   logic               slot_valid   [2];
   logic [ENTRY_W-1:0] slot_entry0  [2];
   logic [ENTRY_W-1:0] slot_entry1  [2];
+
+  // ---------------------------------------------------------------------------
+  // Moves
+  // ---------------------------------------------------------------------------
+  // The side's queue control makes the same moves from its own slice's valid
+  // bit. The slices run in lock step, so the two agree.
+  assign push        = front_taken & in_valid;
+  assign load        = slot_room & (push | ~store_empty);
+  assign slot_load   = {load & fill_slot, load & ~fill_slot};
+  assign store_write = push & ~(load & store_empty);
 
   // ---------------------------------------------------------------------------
   // Store
@@ -45,7 +60,7 @@ module gen_ramp_queue #(
 
   // both entries of a lane in one ramp, entry1 equal or next
   always_ff @(posedge paint_clk) begin
-    if (in_valid && (store_write || (|slot_load && !slot_from_store))) begin
+    if (push) begin
       assert (in_entry1[9:8] == in_entry0[9:8]);
       assert (in_entry1[7:0] == in_entry0[7:0] || in_entry1[7:0] == in_entry0[7:0] + 8'd1);
     end
@@ -61,7 +76,7 @@ module gen_ramp_queue #(
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge paint_clk) begin
       if (slot_load[s]) begin
-        if (slot_from_store) begin
+        if (!store_empty) begin
           slot_valid[s]  <= store_valid[read_pointer];
           slot_entry0[s] <= store_entry0[read_pointer];
           slot_entry1[s] <= store_entry1;

@@ -12,23 +12,22 @@ module gen_ramp_queue_ctrl #(
   input  logic                 front_now,
   input  logic                 in_valid,
   input  logic                 pop,
-  output logic                 store_write,
+  output logic                 front_taken,
+  output logic                 slot_room,
+  output logic                 store_empty,
+  output logic                 fill_slot,
   output logic [POINTER_W-1:0] write_pointer,
   output logic [POINTER_W-1:0] read_pointer,
-  output logic [1:0]           slot_load,
-  output logic                 slot_from_store,
   output logic                 head_slot,
   output logic                 head_full,
   output logic [COUNT_W-1:0]   beat_count
 );
 
-  logic               front_taken;
   logic               push;
   logic               load;
-  logic               fill_slot;
-  logic [1:0]         slot_count;
-  logic               store_empty;
+  logic               store_write;
   logic               store_read;
+  logic [1:0]         slot_count;
   logic [COUNT_W-1:0] store_count;
   logic [COUNT_W-1:0] store_count_next;
 
@@ -36,14 +35,14 @@ module gen_ramp_queue_ctrl #(
   // Slot and store moves
   // ---------------------------------------------------------------------------
   // Two head slots per lane: the arbiter works on one while the next beat is
-  // loaded into the other. A slot loads only on registered state and on the
-  // request of this side's own slices, so the load enables never wait for
-  // the arbitration. A freed slot is refilled one cycle after the pop, which
-  // still keeps one beat per cycle.
+  // loaded into the other. A slot loads only on registered state and on a
+  // slice's request, so the load enables never wait for the arbitration. A
+  // freed slot is refilled one cycle after the pop, which still keeps one
+  // beat per cycle. Each lane's queue forms the same moves from its own
+  // slice's valid bit, so these are the side's counts of them.
   assign push            = front_taken & in_valid;
-  assign load            = (slot_count != 2'd2) & (push | ~store_empty);
-  assign slot_from_store = ~store_empty;
-  assign slot_load       = {load & fill_slot, load & ~fill_slot};
+  assign slot_room       = (slot_count != 2'd2);
+  assign load            = slot_room & (push | ~store_empty);
   assign store_read      = load & ~store_empty;
   assign store_write     = push & ~(load & store_empty);
   assign head_full       = (slot_count != 2'd0);

@@ -49,11 +49,12 @@ module gen_ramp_xbar #(
   logic                          back_next;
   logic                          back_plan;
   logic                          beat_push;
-  logic [1:0]                    store_write;
+  logic [1:0]                    side_taken;
+  logic [1:0]                    slot_room;
+  logic [1:0]                    store_empty;
+  logic [1:0]                    fill_slot;
   logic [1:0][POINTER_W-1:0]     write_pointer;
   logic [1:0][POINTER_W-1:0]     read_pointer;
-  logic [1:0][1:0]               slot_load;
-  logic [1:0]                    slot_from_store;
   logic [1:0]                    head_slot;
   logic [1:0]                    head_full;
   logic [1:0][COUNT_W-1:0]       beat_count;
@@ -83,9 +84,9 @@ module gen_ramp_xbar #(
   // Request queues
   // ---------------------------------------------------------------------------
   // A slice request is taken in the cycle after an edge with front_enable high.
-  // Each side channel keeps its own copy of the queue control, fed by its own
-  // slices' valid bits: the slices run in lock step, so every lane of a beat
-  // is valid.
+  // Each side channel keeps its own copy of the queue control, and each lane
+  // forms its queue moves from its own slice's valid bit: the slices run in
+  // lock step, so every lane of a beat is valid.
   assign beat_push = front_taken & |slice_req_valid;
 
   // lock step of the slices and of the two queue controls
@@ -106,11 +107,12 @@ module gen_ramp_xbar #(
       .front_now       (front_now),
       .in_valid        (slice_req_valid[2*s]),
       .pop             (pop),
-      .store_write     (store_write[s]),
+      .front_taken     (side_taken[s]),
+      .slot_room       (slot_room[s]),
+      .store_empty     (store_empty[s]),
+      .fill_slot       (fill_slot[s]),
       .write_pointer   (write_pointer[s]),
       .read_pointer    (read_pointer[s]),
-      .slot_load       (slot_load[s]),
-      .slot_from_store (slot_from_store[s]),
       .head_slot       (head_slot[s]),
       .head_full       (head_full[s]),
       .beat_count      (beat_count[s])
@@ -126,11 +128,12 @@ module gen_ramp_xbar #(
       .in_valid        (slice_req_valid[k]),
       .in_entry0       (slice_req_entry0[k]),
       .in_entry1       (slice_req_entry1[k]),
-      .store_write     (store_write[k/2]),
+      .front_taken     (side_taken[k/2]),
+      .slot_room       (slot_room[k/2]),
+      .store_empty     (store_empty[k/2]),
+      .fill_slot       (fill_slot[k/2]),
       .write_pointer   (write_pointer[k/2]),
       .read_pointer    (read_pointer[k/2]),
-      .slot_load       (slot_load[k/2]),
-      .slot_from_store (slot_from_store[k/2]),
       .head_slot       (head_slot[k/2]),
       .head_valid      (head_valid[k]),
       .head_entry0     (head_entry0[k]),
@@ -201,7 +204,6 @@ module gen_ramp_xbar #(
       .BANK_W (BANK_W)
     ) u_pair (
       .paint_clk   (paint_clk),
-      .rst_n       (rst_n),
       .sram_block  (sram_block),
       .scan_en     (scan_en),
       .go          (go),

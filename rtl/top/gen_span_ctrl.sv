@@ -72,13 +72,15 @@ module gen_span_ctrl #(
   localparam int LEAD_HIT  = 7;
   localparam int LEAD_MISS = 10;
 
-  // The last read of a first beat may be issued at most READ_LIMIT edges
-  // after the transfer: the color leaves 56 - ADMIT_BUDGET edges after the
-  // deal register, of which 1 + FRONT + 2 come before the issue.
+  // The last read command of a first beat may be taken by the crossbar at
+  // most READ_LIMIT edges after the transfer: the color leaves
+  // 56 - ADMIT_BUDGET edges after the deal register, of which 1 + FRONT + 2
+  // come before that edge (48 with a ramp read of 6 cycles).
   localparam int READ_LIMIT = ADMIT_BUDGET + pg_pkg::SLICE_FRONT_DEPTH + 3;
 
-  // Paced bus ramp accesses that fit in the 52 cycles from the decision to
-  // the last read of the first beat.
+  // Paced bus ramp accesses that fit in the READ_LIMIT + 3 cycles from the
+  // decision to the last read of the first beat, which is less than two
+  // pacing intervals of 48.
   localparam int BUS_ALLOWANCE = 2;
 
   // Room for D and the late excess: the first beat's own c - 1 = 3 and the
