@@ -31,7 +31,6 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set buffers 0
 set nets_split 0
-set made {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 3} continue
   set driver ""
@@ -72,17 +71,11 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $part
     }
-    lappend made $buffer
     incr buffers
   }
   incr nets_split
 }
-# Repair keeps them (they are what routes the broadcast), once their supply
-# pins are on the grid's nets.
 global_connect
-foreach buffer $made {
-  $buffer setDoNotTouch 1
-}
 utl::info FLW 957 "nets split at the pair channels: $nets_split, channel buffers: $buffers"
 
 set released 0
