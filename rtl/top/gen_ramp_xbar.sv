@@ -70,6 +70,7 @@ module gen_ramp_xbar #(
   logic [7:0]                    served;
   logic [7:0][BANK_W-1:0]        served_bank;
   logic                          lend;
+  logic [3:0]                    lane_lend;
   logic [BANK_W-1:0]             lend_bank;
   logic                          rsp_pending;
   logic                          beat_capture;
@@ -119,6 +120,9 @@ module gen_ramp_xbar #(
     );
   end
 
+  // bus reads borrow the lane 0 select
+  assign lane_lend = {3'b000, lend};
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     gen_ramp_queue #(
       .STORE_DEPTH (STORE_DEPTH),
@@ -145,7 +149,6 @@ module gen_ramp_xbar #(
     assign req_word[2*k]   = head_entry0[k][KEEP_W-1:BANK_W];
     assign req_word[2*k+1] = head_entry1[k][KEEP_W-1:BANK_W];
 
-    // bus reads borrow the lane 0 select
     gen_ramp_return #(
       .BANK_W (BANK_W)
     ) u_return (
@@ -153,7 +156,7 @@ module gen_ramp_xbar #(
       .rst_n       (rst_n),
       .served      (served[2*k+1:2*k]),
       .served_bank (served_bank[2*k+1:2*k]),
-      .lend        ((k == 0) & lend),
+      .lend        (lane_lend[k]),
       .lend_bank   (lend_bank),
       .bank_data   (bank_data),
       .rsp_data0   (slice_rsp_data0[k]),
