@@ -64,7 +64,9 @@ module gen_ramp_access #(
       acc_done   <= done_data;
 
       // only resident ramps are mapped
-      assert (!acc_take || 32'(acc_entry) < (1 << (BANK_W + 6)));
+      if (acc_take) begin
+        assert (32'(acc_entry) < (1 << (BANK_W + 6)));
+      end
     end
   end
 

@@ -221,7 +221,9 @@ module gen_ramp_arbiter #(
       end
 
       // port register overrun
-      assert (!(landing && rsp_full && !back_now));
+      if (landing && rsp_full) begin
+        assert (back_now);
+      end
     end
   end
 

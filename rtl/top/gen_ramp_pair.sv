@@ -71,7 +71,7 @@ module gen_ramp_pair #(
 
   // bus access and beat never meet in one bank
   always_ff @(posedge paint_clk) begin
-    if (!scan_en) begin
+    if (|beat_enable) begin
       assert (!(|(repeat_acc & beat_enable)));
     end
   end

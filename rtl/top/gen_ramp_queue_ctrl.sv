@@ -78,8 +78,12 @@ module gen_ramp_queue_ctrl #(
       head_slot   <= head_slot ^ pop;
 
       // store overflow, pop of an empty head
-      assert (!(store_write && !store_read && store_count == COUNT_W'(STORE_DEPTH)));
-      assert (!(pop && slot_count == 2'd0));
+      if (store_write && !store_read) begin
+        assert (store_count != COUNT_W'(STORE_DEPTH));
+      end
+      if (pop) begin
+        assert (slot_count != 2'd0);
+      end
     end
   end
 

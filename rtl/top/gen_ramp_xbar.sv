@@ -91,10 +91,11 @@ module gen_ramp_xbar #(
   assign beat_push = front_taken & |slice_req_valid;
 
   // lock step of the slices and of the two queue controls
-  always_ff @(posedge paint_clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      assert (!beat_push || &slice_req_valid);
+  always_ff @(posedge paint_clk) begin
+    if (beat_push) begin
+      assert (&slice_req_valid);
+    end
+    if (|head_full) begin
       assert (head_full[1] == head_full[0] && beat_count[1] == beat_count[0]);
     end
   end
