@@ -117,12 +117,36 @@ module gen_lane_start #(
   logic [SUM_W-1:0] b_ext;
   logic [SUM_W-1:0] c_ext;
 
+  // The row select is taken from local flops, because the span control
+  // decodes row_w and row_v from its phase count and that decode, fanned out
+  // over 96 select bits, was the worst placed path. W always follows U and V
+  // follows W, so each select is the previous cycle's row flag.
+  logic select_w;
+  logic select_v;
+
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_w <= 1'b0;
+      select_v <= 1'b0;
+    end else begin
+      select_w <= row_u;
+      select_v <= select_w;
+
+      if (select_w || row_w) begin
+        assert (select_w == row_w);
+      end
+      if (select_v || row_v) begin
+        assert (select_v == row_v);
+      end
+    end
+  end
+
   always_comb begin
-    if (row_w) begin
+    if (select_w) begin
       row_a = m20;
       row_b = m21;
       row_c = m22;
-    end else if (row_v) begin
+    end else if (select_v) begin
       row_a = m10;
       row_b = m11;
       row_c = m12;
@@ -268,7 +292,7 @@ module gen_lane_start #(
   assign save_carry[3] = csa_carry(save_sum[1], save_carry[1], four_a);
 
   always_ff @(posedge paint_clk) begin
-    if (row_u || row_w || row_v) begin
+    if (row_u || select_w || select_v) begin
       lane_sum_q   <= save_sum;
       lane_carry_q <= save_carry;
     end
@@ -280,7 +304,7 @@ module gen_lane_start #(
       stage1_w <= 1'b0;
     end else begin
       stage1_u <= row_u;
-      stage1_w <= row_w;
+      stage1_w <= select_w;
     end
   end
 
