@@ -31,13 +31,15 @@ module gen_color_out (
   // ---------------------------------------------------------------------------
   // LANES_DEPTH covers every beat between the deal and the color port. After
   // out_stop rises, up to three more beats arrive (the crossbar plans the back
-  // enable two edges ahead), so it rises while three entries are still free.
+  // enable two edges ahead), so it rises while three slots are still free.
+  // The output FIFO keeps the beat on the port in its slot until it transfers,
+  // so it holds one beat more than the four queued behind the port.
   localparam int LANES_DEPTH = 64;
   localparam int LANES_W     = $clog2(LANES_DEPTH);
-  localparam int FIFO_DEPTH  = 4;
-  localparam int FIFO_W      = $clog2(FIFO_DEPTH + 1);
-  localparam int POINTER_W   = $clog2(FIFO_DEPTH);
-  localparam int STOP_LEVEL  = FIFO_DEPTH - 3;
+  localparam int SLOTS       = 5;
+  localparam int SLOT_W      = $clog2(SLOTS);
+  localparam int COUNT_W     = $clog2(SLOTS + 1);
+  localparam int STOP_LEVEL  = SLOTS - 3;
 
   // ---------------------------------------------------------------------------
   // Lane count FIFO
@@ -93,73 +95,113 @@ module gen_color_out (
   end
 
   // ---------------------------------------------------------------------------
-  // Output FIFO and color register
+  // Output FIFO
   // ---------------------------------------------------------------------------
-  logic [259:0]         fifo_store [FIFO_DEPTH];
-  logic [POINTER_W-1:0] fifo_write;
-  logic [POINTER_W-1:0] fifo_read;
-  logic [FIFO_W-1:0]    fifo_count;
-  logic [FIFO_W-1:0]    fifo_count_next;
-  logic                 out_free;
-  logic                 fifo_pop;
-  logic                 bypass;
-  logic                 fifo_push;
+  // A beat is written into the slot at beat_write when it is taken, and stays
+  // there while it is on the color port. Every clock gate enable below comes
+  // straight from a flop: the slot at beat_write is written on every edge after
+  // a back enable, taken or not, which is harmless while that slot is free.
+  logic [259:0]         slot_store [SLOTS];
+  logic [SLOT_W-1:0]    beat_write;
+  logic [SLOT_W-1:0]    beat_read;
+  logic [SLOT_W-1:0]    beat_write_next;
+  logic [SLOT_W-1:0]    beat_read_after;
+  logic [COUNT_W-1:0]   beat_count;
+  logic [COUNT_W-1:0]   beat_count_next;
+  logic [SLOTS-1:0]     slot_enable;
+  logic [SLOTS-1:0]     slot_enable_next;
+  logic                 color_enable;
+  logic                 transfer;
 
-  assign out_free  = ~color_valid | color_ready;
-  assign fifo_pop  = out_free & (fifo_count != '0);
-  assign bypass    = out_free & (fifo_count == '0) & take;
-  assign fifo_push = take & ~bypass;
+  assign transfer        = color_valid & color_ready;
+  assign beat_count_next = beat_count + COUNT_W'(take) - COUNT_W'(transfer);
+  assign beat_read_after = (beat_read == SLOT_W'(SLOTS - 1)) ? '0 : beat_read + SLOT_W'(1);
+  assign beat_write_next = !take ? beat_write
+                         : (beat_write == SLOT_W'(SLOTS - 1)) ? '0 : beat_write + SLOT_W'(1);
 
-  // out_stop is the registered copy of color_ready that reaches the enables
-  assign fifo_count_next = fifo_count + FIFO_W'(fifo_push) - FIFO_W'(fifo_pop);
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_enable_next[i] = back_enable & (beat_write_next == SLOT_W'(i))
+                          & (beat_count_next != COUNT_W'(SLOTS));
+    end
+  end
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write  <= '0;
-      fifo_read   <= '0;
-      fifo_count  <= '0;
-      color_valid <= 1'b0;
-      color_mask  <= 4'b0000;
-      out_stop    <= 1'b0;
+      beat_write   <= '0;
+      beat_read    <= '0;
+      beat_count   <= '0;
+      slot_enable  <= '0;
+      color_enable <= 1'b0;
+      out_stop     <= 1'b0;
     end else begin
-      if (fifo_push) begin
-        fifo_write <= (fifo_write == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : fifo_write + POINTER_W'(1);
+      beat_write   <= beat_write_next;
+      beat_count   <= beat_count_next;
+      slot_enable  <= slot_enable_next;
+      color_enable <= (beat_count_next != '0) | back_enable;
+      out_stop     <= (32'(beat_count_next) >= STOP_LEVEL);
+      if (transfer) begin
+        beat_read <= beat_read_after;
       end
-      if (fifo_pop) begin
-        fifo_read <= (fifo_read == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : fifo_read + POINTER_W'(1);
-      end
-      fifo_count <= fifo_count_next;
-      if (out_free) begin
-        color_valid <= fifo_pop | bypass;
-      end
-      if (fifo_pop) begin
-        color_mask <= fifo_store[fifo_read][259:256];
-      end else if (bypass) begin
-        color_mask <= take_mask;
-      end
-      out_stop <= (32'(fifo_count_next) >= STOP_LEVEL);
 
       // lock step of the slices, and the FIFO never overflows
       if (back_enable_d) begin
         assert (pix_valid == {4{pix_valid[0]}});
       end
-      if (fifo_push) begin
-        assert (fifo_count != FIFO_W'(FIFO_DEPTH));
+      if (take) begin
+        assert (beat_count != COUNT_W'(SLOTS));
+        assert (slot_enable[beat_write]);
+      end
+      if (color_enable || back_enable_d || beat_count != '0) begin
+        assert (color_enable == ((beat_count != '0) | back_enable_d));
       end
     end
   end
 
   always_ff @(posedge paint_clk) begin
-    if (fifo_push) begin
-      fifo_store[fifo_write] <= {take_mask, take_data};
-    end
-    if (fifo_pop) begin
-      color_data <= fifo_store[fifo_read][255:0];
-    end else if (bypass) begin
-      color_data <= take_data;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_enable[i]) begin
+        slot_store[i] <= {take_mask, take_data};
+      end
     end
   end
 
-  assign out_idle = (lanes_count == '0) & (fifo_count == '0) & ~color_valid;
+  // ---------------------------------------------------------------------------
+  // Color register
+  // ---------------------------------------------------------------------------
+  // A copy of the slot at beat_read, or of the beat being taken when the FIFO
+  // holds nothing else. It reloads its own beat from the slot while color_ready
+  // is low, so that color_ready reaches only data inputs.
+  logic [259:0] color_next;
+
+  always_comb begin
+    if (transfer && beat_count > COUNT_W'(1)) begin
+      color_next = slot_store[beat_read_after];
+    end else if (!transfer && beat_count != '0) begin
+      color_next = slot_store[beat_read];
+    end else begin
+      color_next = {take_mask, take_data};
+    end
+  end
+
+  always_ff @(posedge paint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      color_valid <= 1'b0;
+      color_mask  <= 4'b0000;
+    end else begin
+      color_valid <= (beat_count_next != '0);
+      if (color_enable) begin
+        color_mask <= (beat_count_next != '0) ? color_next[259:256] : 4'b0000;
+      end
+    end
+  end
+
+  always_ff @(posedge paint_clk) begin
+    if (color_enable) begin
+      color_data <= color_next[255:0];
+    end
+  end
+
+  assign out_idle = (lanes_count == '0) & (beat_count == '0);
 
 endmodule
