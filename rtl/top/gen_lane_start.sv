@@ -274,8 +274,6 @@ module gen_lane_start #(
   logic [3:0][SUM_W-1:0] save_carry;
   logic [3:0][SUM_W-1:0] lane_sum_q;
   logic [3:0][SUM_W-1:0] lane_carry_q;
-  logic                  stage1_u;
-  logic                  stage1_w;
 
   assign tree_sum   = csa_sum(rows5[0], rows5[1], rows5[2]);
   assign tree_carry = csa_carry(rows5[0], rows5[1], rows5[2]);
@@ -298,16 +296,6 @@ module gen_lane_start #(
     end
   end
 
-  always_ff @(posedge paint_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_u <= 1'b0;
-      stage1_w <= 1'b0;
-    end else begin
-      stage1_u <= row_u;
-      stage1_w <= select_w;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Row sums, stage 2
   // ---------------------------------------------------------------------------
@@ -322,11 +310,12 @@ module gen_lane_start #(
   logic [3:0][39:0] lane_u;
   logic [3:0][39:0] lane_w;
 
+  // stage 2 holds U while W is selected, and W while V is selected
   always_ff @(posedge paint_clk) begin
-    if (stage1_u) begin
+    if (select_w) begin
       lane_u <= lane_sum;
     end
-    if (stage1_w) begin
+    if (select_v) begin
       lane_w <= lane_sum;
     end
   end
