@@ -84,6 +84,7 @@ module gen_color_out (
   logic [1:0]   take_lanes;
   logic [3:0]   take_mask;
   logic [255:0] take_data;
+  logic [259:0] take_beat;
 
   assign take_lanes = lanes_store[lanes_read];
 
@@ -93,6 +94,8 @@ module gen_color_out (
       take_data[64*k +: 64]    = pix_data[k] & {64{take_mask[k]}};
     end
   end
+
+  assign take_beat = {take_mask, take_data};
 
   // ---------------------------------------------------------------------------
   // Output FIFO
@@ -161,7 +164,7 @@ module gen_color_out (
   always_ff @(posedge paint_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_enable[i]) begin
-        slot_store[i] <= {take_mask, take_data};
+        slot_store[i] <= take_beat;
       end
     end
   end
@@ -171,18 +174,15 @@ module gen_color_out (
   // ---------------------------------------------------------------------------
   // A copy of the slot at beat_read, or of the beat being taken when the FIFO
   // holds nothing else. It reloads its own beat from the slot while color_ready
-  // is low, so that color_ready reaches only data inputs.
+  // is low. color_ready selects between two values that do not depend on it,
+  // so it reaches only the last mux ahead of the data inputs.
+  logic [259:0] hold_beat;
+  logic [259:0] next_beat;
   logic [259:0] color_next;
 
-  always_comb begin
-    if (transfer && beat_count > COUNT_W'(1)) begin
-      color_next = slot_store[beat_read_after];
-    end else if (!transfer && beat_count != '0) begin
-      color_next = slot_store[beat_read];
-    end else begin
-      color_next = {take_mask, take_data};
-    end
-  end
+  assign hold_beat  = (beat_count != '0) ? slot_store[beat_read] : take_beat;
+  assign next_beat  = (beat_count > COUNT_W'(1)) ? slot_store[beat_read_after] : take_beat;
+  assign color_next = color_ready ? next_beat : hold_beat;
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
