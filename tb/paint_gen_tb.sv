@@ -83,6 +83,10 @@ module paint_gen_tb;
   // acceptance to first color beat with color_ready high, for truthful beat costs
   localparam int LATENCY_BOUND = 56;
 
+  // workload throughput limits in pixels per cycle, by ramp banks
+  localparam real THROUGHPUT_16_BANKS = 3.5;
+  localparam real THROUGHPUT_8_BANKS  = 3.2;
+
   // Crossing accesses: the request and acknowledge synchronizers and the SRAM take about a dozen
   // fabric_clk cycles. With beats owed, a ramp access may also wait one pacing interval of 48
   // paint_clk cycles.
@@ -1141,8 +1145,27 @@ module paint_gen_tb;
       $display("FIGURE span_latency_cycles %0d", latency_max);
     if ((params[P_FLAGS] & FLAG_WORKLOAD) != 0) begin
       realtime idle_start;
-      $display("FIGURE pixels_per_cycle %0.3f",
-               real'(pixels_received) / real'(last_beat_cycle - first_accept_cycle));
+      real     throughput;
+      real     throughput_limit;
+
+      // throughput over the whole workload, first acceptance to last beat
+      throughput_limit = (params[P_BANKS] == 16) ? THROUGHPUT_16_BANKS :
+                         (params[P_BANKS] == 8)  ? THROUGHPUT_8_BANKS : 0.0;
+      if (params[P_READY_MODE] != 0)
+        fail("workload run without color_ready held high gives no throughput");
+      if (throughput_limit == 0.0)
+        fail($sformatf("no throughput limit for %0d ramp banks", params[P_BANKS]));
+      if (first_accept_cycle < 0 || last_beat_cycle <= first_accept_cycle) begin
+        fail("workload run delivered no beat after its first acceptance");
+        throughput = 0.0;
+      end else begin
+        throughput = real'(pixels_received) / real'(last_beat_cycle - first_accept_cycle);
+      end
+      if (throughput_limit > 0.0 && throughput < throughput_limit)
+        fail($sformatf("workload throughput %0.3f pixels per cycle (%0d pixels in %0d cycles), limit %0.1f with %0d ramp banks",
+                       throughput, pixels_received, last_beat_cycle - first_accept_cycle,
+                       throughput_limit, params[P_BANKS]));
+      $display("FIGURE pixels_per_cycle %0.3f", throughput);
       $display("FIGURE busy_start_ns %0d", longint'(first_accept_time));
       $display("FIGURE busy_end_ns %0d", longint'(last_beat_time));
       repeat (200) @(posedge paint_clk);
