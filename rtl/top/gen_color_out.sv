@@ -32,12 +32,11 @@ module gen_color_out (
   // LANES_DEPTH covers every beat between the deal and the color port. After
   // out_stop rises, up to three more beats arrive (the crossbar plans the back
   // enable two edges ahead), so it rises while three slots are still free.
-  // The output FIFO keeps the beat on the port in its slot until it transfers,
-  // so it holds one beat more than the four queued behind the port.
+  // SLOTS counts every beat held after the collector, the two port registers
+  // included.
   localparam int LANES_DEPTH = 64;
   localparam int LANES_W     = $clog2(LANES_DEPTH);
   localparam int SLOTS       = 5;
-  localparam int SLOT_W      = $clog2(SLOTS);
   localparam int COUNT_W     = $clog2(SLOTS + 1);
   localparam int STOP_LEVEL  = SLOTS - 3;
 
@@ -100,51 +99,72 @@ module gen_color_out (
   // ---------------------------------------------------------------------------
   // Output FIFO
   // ---------------------------------------------------------------------------
-  // A beat is written into the slot at beat_write when it is taken, and stays
-  // there while it is on the color port. Every clock gate enable below comes
-  // straight from a flop: the slot at beat_write is written on every edge after
-  // a back enable, taken or not, which is harmless while that slot is free.
-  logic [259:0]         slot_store [SLOTS];
-  logic [SLOT_W-1:0]    beat_write;
-  logic [SLOT_W-1:0]    beat_read;
-  logic [SLOT_W-1:0]    beat_write_next;
-  logic [SLOT_W-1:0]    beat_read_after;
-  logic [COUNT_W-1:0]   beat_count;
-  logic [COUNT_W-1:0]   beat_count_next;
-  logic [SLOTS-1:0]     slot_enable;
-  logic [SLOTS-1:0]     slot_enable_next;
-  logic                 color_enable;
-  logic                 transfer;
+  // Three slots queue the beats behind the two port registers, so five beats
+  // are held in all. The slot at queue_write is written on every edge after a
+  // back enable, pushed or not, which is harmless while that slot is free or
+  // popped on the same edge. This keeps every clock gate enable on a flop.
+  localparam int QUEUE_SLOTS = SLOTS - 2;
+  localparam int QUEUE_W     = $clog2(QUEUE_SLOTS);
+  localparam int QCOUNT_W    = $clog2(QUEUE_SLOTS + 1);
 
-  assign transfer        = color_valid & color_ready;
-  assign beat_count_next = beat_count + COUNT_W'(take) - COUNT_W'(transfer);
-  assign beat_read_after = (beat_read == SLOT_W'(SLOTS - 1)) ? '0 : beat_read + SLOT_W'(1);
-  assign beat_write_next = !take ? beat_write
-                         : (beat_write == SLOT_W'(SLOTS - 1)) ? '0 : beat_write + SLOT_W'(1);
+  logic [259:0]           slot_store [QUEUE_SLOTS];
+  logic [QUEUE_W-1:0]     queue_write;
+  logic [QUEUE_W-1:0]     queue_read;
+  logic [QUEUE_W-1:0]     queue_write_next;
+  logic [QCOUNT_W-1:0]    queue_count;
+  logic [QCOUNT_W-1:0]    queue_count_next;
+  logic [COUNT_W-1:0]     beat_count;
+  logic [COUNT_W-1:0]     beat_count_next;
+  logic [QUEUE_SLOTS-1:0] slot_enable;
+  logic [QUEUE_SLOTS-1:0] slot_enable_next;
+  logic                   push;
+  logic                   pop;
+  logic                   load;
+  logic                   transfer;
+
+  // port register state
+  logic [1:0]             port_count;
+  logic [1:0]             port_count_next;
+  logic                   port_select;
+  logic                   load_select;
+  logic                   load_select_next;
+  logic [1:0]             port_enable;
+
+  assign transfer = color_valid & color_ready;
+  assign load     = (port_count != 2'd2) & ((queue_count != '0) | take);
+  assign pop      = load & (queue_count != '0);
+  assign push     = take & !(load & (queue_count == '0));
+
+  assign queue_count_next = queue_count + QCOUNT_W'(push) - QCOUNT_W'(pop);
+  assign queue_write_next = !push ? queue_write
+                          : (queue_write == QUEUE_W'(QUEUE_SLOTS - 1)) ? '0 : queue_write + QUEUE_W'(1);
+  assign beat_count_next  = beat_count + COUNT_W'(take) - COUNT_W'(transfer);
+  assign port_count_next  = port_count + 2'(load) - 2'(transfer);
+  assign load_select_next = load_select ^ load;
 
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_enable_next[i] = back_enable & (beat_write_next == SLOT_W'(i))
+    for (int i = 0; i < QUEUE_SLOTS; i++) begin
+      slot_enable_next[i] = back_enable & (queue_write_next == QUEUE_W'(i))
                           & (beat_count_next != COUNT_W'(SLOTS));
     end
   end
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_write   <= '0;
-      beat_read    <= '0;
-      beat_count   <= '0;
-      slot_enable  <= '0;
-      color_enable <= 1'b0;
-      out_stop     <= 1'b0;
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+      beat_count  <= '0;
+      slot_enable <= '0;
+      out_stop    <= 1'b0;
     end else begin
-      beat_write   <= beat_write_next;
-      beat_count   <= beat_count_next;
-      slot_enable  <= slot_enable_next;
-      color_enable <= (beat_count_next != '0) | back_enable;
-      out_stop     <= (32'(beat_count_next) >= STOP_LEVEL);
-      if (transfer) begin
-        beat_read <= beat_read_after;
+      queue_write <= queue_write_next;
+      queue_count <= queue_count_next;
+      beat_count  <= beat_count_next;
+      slot_enable <= slot_enable_next;
+      out_stop    <= (32'(beat_count_next) >= STOP_LEVEL);
+      if (pop) begin
+        queue_read <= (queue_read == QUEUE_W'(QUEUE_SLOTS - 1)) ? '0 : queue_read + QUEUE_W'(1);
       end
 
       // lock step of the slices, and the FIFO never overflows
@@ -153,16 +173,16 @@ module gen_color_out (
       end
       if (take) begin
         assert (beat_count != COUNT_W'(SLOTS));
-        assert (slot_enable[beat_write]);
       end
-      if (color_enable || back_enable_d || beat_count != '0) begin
-        assert (color_enable == ((beat_count != '0) | back_enable_d));
+      if (push) begin
+        assert (slot_enable[queue_write]);
       end
+      assert (beat_count == COUNT_W'(queue_count) + COUNT_W'(port_count));
     end
   end
 
   always_ff @(posedge paint_clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
+    for (int i = 0; i < QUEUE_SLOTS; i++) begin
       if (slot_enable[i]) begin
         slot_store[i] <= take_beat;
       end
@@ -170,37 +190,58 @@ module gen_color_out (
   end
 
   // ---------------------------------------------------------------------------
-  // Color register
+  // Port registers
   // ---------------------------------------------------------------------------
-  // A copy of the slot at beat_read, or of the beat being taken when the FIFO
-  // holds nothing else. It reloads its own beat from the slot while color_ready
-  // is low. color_ready selects between two values that do not depend on it,
-  // so it reaches only the last mux ahead of the data inputs.
-  logic [259:0] hold_beat;
-  logic [259:0] next_beat;
-  logic [259:0] color_next;
+  // Two registers take turns on the color port. port_select names the one on
+  // the port and load_select the next one to load. A register loads only while
+  // it is free, and its clock gate enable is a flop set a cycle ahead, so the
+  // raw color_ready reaches only the few flops of the port state and never the
+  // data enables. A free register that finds no beat loads a stale value and
+  // stays free.
+  logic [259:0] port_beat [2];
+  logic [259:0] load_beat;
+  logic [259:0] shown_beat;
 
-  assign hold_beat  = (beat_count != '0) ? slot_store[beat_read] : take_beat;
-  assign next_beat  = (beat_count > COUNT_W'(1)) ? slot_store[beat_read_after] : take_beat;
-  assign color_next = color_ready ? next_beat : hold_beat;
+  assign load_beat = (queue_count != '0) ? slot_store[queue_read] : take_beat;
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_count  <= '0;
+      port_select <= 1'b0;
+      load_select <= 1'b0;
+      port_enable <= '0;
       color_valid <= 1'b0;
-      color_mask  <= 4'b0000;
     end else begin
-      color_valid <= (beat_count_next != '0);
-      if (color_enable) begin
-        color_mask <= (beat_count_next != '0) ? color_next[259:256] : 4'b0000;
+      port_count  <= port_count_next;
+      port_select <= port_select ^ transfer;
+      load_select <= load_select_next;
+      color_valid <= (port_count_next != '0);
+      for (int i = 0; i < 2; i++) begin
+        port_enable[i] <= (port_count_next != 2'd2) & (load_select_next == 1'(i))
+                        & ((queue_count_next != '0) | back_enable);
+      end
+
+      if (load) begin
+        assert (port_enable[load_select]);
+      end
+      if (port_count != '0) begin
+        assert (!port_enable[port_select]);
       end
     end
   end
 
   always_ff @(posedge paint_clk) begin
-    if (color_enable) begin
-      color_data <= color_next[255:0];
+    for (int i = 0; i < 2; i++) begin
+      if (port_enable[i]) begin
+        port_beat[i] <= load_beat;
+      end
     end
   end
+
+  // The select mux sits after the registers, in the output budget.
+  assign shown_beat = port_beat[port_select];
+  assign color_data = shown_beat[255:0];
+  assign color_mask = shown_beat[259:256] & {4{color_valid}};
 
   assign out_idle = (lanes_count == '0) & (beat_count == '0);
 
