@@ -299,11 +299,46 @@ module gen_lane_start #(
   // ---------------------------------------------------------------------------
   // Row sums, stage 2
   // ---------------------------------------------------------------------------
-  logic [3:0][SUM_W-1:0] total;
-  logic [3:0][39:0]      lane_sum;
+  // Each sum is a Kogge-Stone tree. The area script turns a plain sum, or
+  // the same tree without the keep, into a ripple chain that misses the cycle
+  // once placed, so every prefix level is kept as a net.
+  localparam int LEVELS = $clog2(SUM_W);
+
+  (* keep *) logic [3:0][LEVELS:0][SUM_W-1:0] carry_generate;
+  (* keep *) logic [3:0][LEVELS:0][SUM_W-1:0] carry_propagate;
+  logic [3:0][SUM_W-1:0]                      half_sum;
+  logic [3:0][SUM_W-1:0]                      total;
+  logic [3:0][39:0]                           lane_sum;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    assign total[k]    = lane_sum_q[k] + lane_carry_q[k];
+    assign half_sum[k]           = lane_sum_q[k] ^ lane_carry_q[k];
+    assign carry_generate[k][0]  = lane_sum_q[k] & lane_carry_q[k];
+    assign carry_propagate[k][0] = half_sum[k];
+
+    // prefix levels, span 2^level
+    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+      localparam int DISTANCE = 1 << (level - 1);
+
+      for (genvar i = 0; i < SUM_W; i++) begin : g_bit
+        if (i >= DISTANCE) begin : g_merge
+          assign carry_generate[k][level][i] = carry_generate[k][level-1][i]
+                                             | (carry_propagate[k][level-1][i]
+                                                & carry_generate[k][level-1][i-DISTANCE]);
+        end else begin : g_pass
+          assign carry_generate[k][level][i] = carry_generate[k][level-1][i];
+        end
+
+        // only bits at 2*DISTANCE and above are read by the next level
+        if (i >= 2 * DISTANCE) begin : g_span
+          assign carry_propagate[k][level][i] = carry_propagate[k][level-1][i]
+                                              & carry_propagate[k][level-1][i-DISTANCE];
+        end else begin : g_hold
+          assign carry_propagate[k][level][i] = carry_propagate[k][level-1][i];
+        end
+      end
+    end
+
+    assign total[k]    = half_sum[k] ^ {carry_generate[k][LEVELS][SUM_W-2:0], 1'b0};
     assign lane_sum[k] = total[k][SUM_W-1:1];
   end
 
