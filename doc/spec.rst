@@ -131,7 +131,8 @@ Bits     Channel  Format
 
 color_mask is 4'b1111 on every beat but the last of a span. On the last beat,
 bit k is set for each lane with 4(nb - 1) + k < L. A masked lane carries 0 in
-color_data. Beats leave in span order. The handshake is given in the Paint
+color_data. color_mask is 0 while color_valid is low, and color_data is then
+not defined. Beats leave in span order. The handshake is given in the Paint
 Generator Interface document, section 3.
 
 ==============
@@ -509,6 +510,17 @@ touched that record since its last read started. For each span the top
 computes the start of lane 0 (section 7.2) and sends each lane's start to its
 slice over the setup bus, where it waits in a start queue.
 
+The lane start forms the rows U, W and V on three consecutive cycles, each in
+two stages. Stage 1 reduces the row's products and the lane offsets to a sum
+and a carry word per lane in carry-save form, and stage 2 adds the two words
+of each lane in a Kogge-Stone prefix tree. The area mapping turns a plain sum
+of 41 bits into a ripple chain that misses the cycle once placed, so every
+prefix level is kept as a net. The stage-1 row select comes from two local
+flip-flops, the W select loaded from the U row flag and the V select from the
+W select, because the span control always forms W in the cycle after U and V
+in the cycle after W. Two assertions check that the local selects agree with
+the span control's row flags.
+
 Each slice holds two paint contexts, each a full set of the constants that its
 stages use. The setup bus writes a free context, and each pixel carries its
 context number down the pipeline, so that every stage reads the constants of
@@ -550,23 +562,44 @@ logic at the slow corner.
 The ramp read path of every slice has the registers given below, counted from
 the slice's request register.
 
-====  =============================================================
+====  ==================================================================
 Edge  Register
-====  =============================================================
+====  ==================================================================
 0     slice request register
-1     request register in the top, beside that slice
-2     SRAM address, after arbitration in the pair channel
-3     bank data register beside the SRAM data pins
-4     port register beside the slice, after the one-hot return select
-5     slice response register
-====  =============================================================
+1     head slot of the request queue in the top, beside that slice
+2     repeater at the pair channel's mouth, after arbitration in the side
+      channel
+3     SRAM, address and enables at its pins
+4     bank data register beside the SRAM data pins
+5     port register beside the slice, after the one-hot return select
+6     slice response register
+====  ==================================================================
 
-The read takes 5 cycles for every slice against the specification's bound of
-7, and the project's ramp latency check measures exactly 5 on each of the four
-slices. One repeater stage may be added for all slices alike, which still
-leaves a cycle. The bank data register sits at the SRAM pins with no logic before it,
-because the SRAM's clock-to-output is 5.15 to 5.25 ns of the 7.407 ns period
-at the slow corner.
+The read takes 6 cycles (RAMP_READ_DEPTH) for every slice against the
+specification's bound of 7, and the project's ramp latency check measures 6 on
+each of the four slices. The repeater stage keeps the wires from the
+arbitration to the SRAMs short. Every pair channel has its own repeaters for
+the bank commands, the AHB access and its write data, followed by the SRAM
+enable gating and the address select. A held command is sent again from the
+arbiter's command register, so the repeaters have no enable. The bank data
+register sits at the SRAM pins with no logic before it, because the SRAM's
+clock-to-output is 5.15 to 5.25 ns of the 7.407 ns period at the slow corner.
+
+Each side channel holds its own copy of the request queue control, with its
+own store pointers, counts and head-slot state, and pushes on the valid bit of
+one of its own slices. The slices run in lock step, and an assertion checks
+that the two copies agree. Each lane's queue holds a store of 6 beats and two
+head slots, 8 beats in all. The arbiter works on one head slot while the next
+beat loads into the other, and every slot load enable comes from registers.
+
+An AHB ramp access is taken when no other access is in progress and the SRAM
+enables are not blocked for reset, without waiting for the slices' return
+credit. It reaches its bank one edge after the take through the pair
+channel's repeaters. A beat command taken at the same edge leaves that bank
+out, and a held command that needs the bank waits one more cycle. The access
+completes (acc_done) 4 edges after the take, and read data is valid in that
+cycle. A write taken in the cycle before the reset blocks the SRAM enables
+still reaches the SRAM, because its repeater has no reset.
 
 8.4 Latency Budget
 ==================
@@ -585,34 +618,34 @@ Segment                                                          Cycles
 Transfer to the deal register, record read                       7
 Transfer to the deal register, paint cached                      4
 Deal register to capture in the slice                            1
-Front section, SLICE_FRONT_DEPTH                                 22
-Ramp read, request register to response register                 5
+Front section, SLICE_FRONT_DEPTH                                 23
+Ramp read, RAMP_READ_DEPTH                                       6
 Back section, SLICE_BACK_DEPTH                                   2
-Collector into the color register, and its transfer              2
+Collector into a port register, and its transfer                 2
 ===============================================================  ======
 
 A span taken on an open span_ready (section 10.1) reaches the deal register
 one cycle later, after 8 or 5 cycles. The front section holds the perspective
-(PERSPECTIVE_DEPTH = 5, of which the reciprocal takes RECIP_DEPTH = 3), the
+(PERSPECTIVE_DEPTH = 6, of which the reciprocal takes RECIP_DEPTH = 4), the
 sweep (SWEEP_DEPTH = 15) and two edges for the stepper and the request
 register. From the deal register to the color transfer the path counts
 
 ::
 
-   T = 1 + 22 + 5 + 2 + 2 = 32 cycles
+   T = 1 + 23 + 6 + 2 + 2 = 34 cycles
 
-so a span whose record must be read has a latency of 7 + 32 = 39 cycles
-without wait, and 40 on an open span_ready. The remaining 56 - 32 = 24 cycles
+so a span whose record must be read has a latency of 7 + 34 = 41 cycles
+without wait, and 42 on an open span_ready. The remaining 56 - 34 = 22 cycles
 are ADMIT_BUDGET. Section 10 shares them between the deal delay, the wait for
 earlier beats at the crossbar, the first beat's own extra crossbar cycles and
 paced AHB accesses. The top derives ADMIT_BUDGET from the package depths, so
 each stage that timing closure adds lowers it by one.
 
 The testbench fails a run in which a first beat transfers more than 56 cycles
-after its span, with color_ready high. In the sign-off bench run of the
-current RTL every run passes, and the largest latency is 52 cycles (the
-rewrite and reset_fabric runs). The latency run, built to stress the bound,
-gives 42.
+after its span, with color_ready high. In the sign-off bench run of the RTL at
+commit b31d64b (design and bench groups) every run passes, and the largest
+latency is 53 cycles (the reset_paint run). The latency run, built to stress
+the bound, gives 51, and the workload run 44.
 
 =======================================
 9 Flow Control and Section Enables
@@ -635,9 +668,23 @@ The top keeps a copy of each section's occupancy, so the enables also run a
 section until it has drained when no new beat follows, and stop both sections
 of an idle slice. No SRAM read is issued whose data could not be captured and
 held, and the number of requests outstanding per slice stays at most 16 less
-the enable latency margin. The output register completes its handshake on the
-raw color_ready, which has 3.5 ns of the period. Only registered copies of
-color_ready drive the enables, to keep the port input path short.
+the enable latency margin.
+
+The color output holds five beats: two port registers and a FIFO of three
+slots behind them. The port registers take turns on the color port behind a
+2:1 select, whose select flip-flop toggles on every transfer, so color_mask
+and color_data leave through one multiplexer. A port register loads only
+while it is free, from the FIFO head, or from the beat leaving the back
+section when the FIFO is empty. The crossbar stop (out_stop) is registered
+from two or more beats held, the port registers included, and at most three
+more beats arrive after it rises.
+
+color_ready has the specification's input budget of 3.7 ns. It reaches only
+control flip-flops (the port select, the beat counts, color_valid, out_stop
+and the enable flip-flops) and never a data input or a clock gate. Every
+clock-gate enable of the color output comes from a flip-flop set one cycle
+ahead. color_valid is a flip-flop, and color_mask is the selected mask gated
+by color_valid.
 
 The crossbar serves the eight requests of a beat in one cycle when they need
 at most one word of each bank. It reads each bank's distinct word once and
@@ -665,7 +712,9 @@ they stand, which is more than a beat can take and never too little.
 
 For the beats that have been accepted but not yet read by the crossbar, the
 top keeps the counts given in the following table. A beat is served when the
-crossbar has issued its last read.
+crossbar has taken its last read command into the pair channels' repeaters,
+and the served pulse is registered in the cycle after that command's SRAM
+edge.
 
 =======  ========================  ===========================  ==================================
 Count    Grows                     Falls                        Meaning
@@ -687,10 +736,11 @@ following table.
 =============  ======  ==============================================================
 Name           Value   Meaning
 =============  ======  ==============================================================
-T              32      deal register to color transfer without wait (section 8.4)
-ADMIT_BUDGET   24      56 - T
-READ_LIMIT     49      ADMIT_BUDGET + SLICE_FRONT_DEPTH + 3, the last edge after the
-                       transfer at which the first beat's last read may be issued
+T              34      deal register to color transfer without wait (section 8.4)
+ADMIT_BUDGET   22      56 - T
+READ_LIMIT     48      ADMIT_BUDGET + SLICE_FRONT_DEPTH + 3, the last edge after the
+                       transfer at which the crossbar may take the first beat's
+                       last read command
 D              4 to    cycles from the transfer to the first deal, 4 when the paint
                larger  is cached, 7 when its record must be read (8 on an open
                        span_ready), or the beats still to be dealt if more, and 1
@@ -707,8 +757,8 @@ A span is committed only when all of the following hold:
 1. the paint domain is out of reset;
 2. at most 7 beats are still to be dealt ahead of it, the start queues have
    room, and its paint is cached or a paint context is free;
-3. N + X + 4 + a <= READ_LIMIT + 3, that is N + X <= 46;
-4. late' + D <= ADMIT_BUDGET - 3 - a, that is late' + D <= 19, where late' is
+3. N + X + 4 + a <= READ_LIMIT + 3, that is N + X <= 45;
+4. late' + D <= ADMIT_BUDGET - 3 - a, that is late' + D <= 17, where late' is
    late less LEAD (never below 0) when u = 0, and late otherwise.
 
 The decision is made on the state one edge ahead and registered, so it starts
@@ -718,7 +768,7 @@ rises for one cycle and the span, which the rasterizer holds, transfers at
 that edge. With no span waiting, span_ready may be left open when the rule
 holds for a span of cost 4 with D = 8 and the lead of a cached paint. A span
 that arrives then transfers at once, two edges after the decision, so
-condition 3 becomes N + X <= 45. An idle generator (nothing owed, nothing to
+condition 3 becomes N + X <= 44. An idle generator (nothing owed, nothing to
 deal and no record read running) accepts any span.
 
 While any beat is owed, the paint side of the clock crossing passes at most
@@ -731,35 +781,38 @@ are passed at once.
 
 Let x be the first beat of the new span, t0 the start of its decision cycle
 and E0 its transfer edge, t0 + 3 for a span waiting at the port and t0 + 2 on
-an open span_ready. The last read of x is issued at an edge I, and its color
-transfers 7 edges later (bank data, port and response registers, back section
-and color port), so the bound holds when I <= E0 + READ_LIMIT.
+an open span_ready. The crossbar takes the last read command of x into the
+repeaters at an edge I, and its color transfers 8 edges later (SRAM, bank
+data, port and response registers, back section and color port), so the bound
+holds when I <= E0 + READ_LIMIT.
 
 The crossbar reads beats in order, and at most one new beat reaches its
 request queues per cycle. With color_ready high it is busy whenever a beat is
 queued, except for one cycle per paced AHB access. A front section stops only
 while six or more beats are queued, so a stop never idles the crossbar. The
 beats ahead of x are either in the queues at t0 or still to arrive. The queued
-ones are read within N + X cycles of t0 (a beat read in the cycle before t0
-is still counted, so the count is high by one beat at most). x then needs its
+ones are read within N + X cycles of t0 (a beat is counted as served a cycle
+after the SRAM edge of its last reads, so the count is high by two beats at
+most). x then needs its
 own 4 cycles and a bus accesses, which gives condition 3. A beat still to
 arrive reaches the head of the queues at least as many cycles before x as
 there are beats between them, so these beats delay x by no more than their
 excess, late. When u = 0 every earlier beat was captured by t0 and x is
 captured 8 or 11 edges after t0, and the fixed front depth keeps that lead up
 to the crossbar, which takes LEAD off late. x reaches the head at most
-D + 24 edges after E0 (24 = 1 + SLICE_FRONT_DEPTH + 1), and
-late' + D + 24 + 4 + a <= READ_LIMIT gives condition 4.
+D + 25 edges after E0 (25 = 1 + SLICE_FRONT_DEPTH + 1), and
+late' + D + 25 + 4 + a <= READ_LIMIT gives condition 4.
 
-The window from t0 to I is at most 52 cycles. Two paced ramp accesses taken
+The window from t0 to I is at most 51 cycles. Two paced ramp accesses taken
 while beats are owed are at least 48 cycles apart, so at most two fall within
 it, and a = 2. An idle generator has nothing ahead, so a span accepted there
-transfers its first color after at most 8 + T + 3 = 43 cycles.
+transfers its first color after at most 8 + T + 3 = 45 cycles.
 
 Steep linear paints whose beats take close to their declared cost of 2 to 4,
-mixed with paints of cost 1 and with AHB ramp traffic, reach 55 cycles in
-stress cases run outside the testbench. The same cases reach 57 when both
-bounds are made three cycles more generous, so the bound is nearly reached.
+mixed with paints of cost 1 and with AHB ramp traffic, reached 55 cycles in
+stress cases run outside the testbench on an earlier RTL, and 57 when both
+bounds were made three cycles more generous, so the bound is nearly reached.
+These cases have not been repeated on the current RTL.
 
 A limit on the owed cycles alone cannot hold the bound without losing
 throughput. For example, a span P of 20 beats of cost 2 accepted into an idle
@@ -818,26 +871,32 @@ The loss sources and their estimates are the following:
   allows, and the crossbar idles for the difference before its first beat
   arrives.
 
-The workload run gives 3.616 pixels per cycle at RAMP_BANKS = 8, in the
-sign-off bench run of the current RTL, against the requirement of 3.2 with
-8 banks. With the same RTL and the workload generated for 16 banks it gives
-3.863, in a run outside the sign-off configuration. The crossbar's cycles
-over the 8-bank workload run, from the first acceptance to the last beat, are
-given in the following table.
+The workload run gives 3.589 pixels per cycle at RAMP_BANKS = 8 in the
+sign-off bench run of the RTL at commit b31d64b (design and bench groups),
+against the requirement of 3.2 with 8 banks. The run fails below the
+specification's throughput for the bank count of its case (3.2 pixels per
+cycle with 8 banks, 3.5 with 16), and fails if color_ready is not held high.
+The figures of that run are given in the following table.
 
 ==================================================  ========
-Crossbar cycles                                     Count
+Workload run                                        Count
 ==================================================  ========
-Window, first acceptance to last beat               11,807
-Beats, one cycle each                               10,798
-Extra cycles of conflicting beats (cost 2 to 4)     353
-Idle                                                656
+Spans accepted and completed                        326
+Beats                                               10,798
+Pixels                                              42,711
+Busy window, cycles of 7.408 ns                     11,900
+Window cycles beyond one per beat                   1,102
 ==================================================  ========
 
-About 570 of the idle cycles are admission waits after spans whose declared
-cost exceeds the true cost of most of their beats, in stretches of 5 to 25
-cycles (about 13 on average). The rest is intake, short spans whose record
-must be read. A conical paint whose centre lies inside the shape is steep
+The cycles beyond one per beat are the extra cycles of conflicting beats,
+admission waits, the intake of short spans whose record must be read, and
+the pipeline fill at the start. The run does not split them. On an earlier
+RTL with a 5-cycle ramp read and a front section of 22, the split gave 353 conflict cycles and 656
+idle cycles, of which about 570 were admission waits after spans whose
+declared cost exceeds the true cost of most of their beats, in stretches of
+5 to 25 cycles (about 13 on average). The same earlier RTL gave 3.863 pixels
+per cycle with the workload generated for 16 banks, in a run outside the
+sign-off configuration, which has not been repeated on the current RTL. A conical paint whose centre lies inside the shape is steep
 near the centre, and software keeps its cost low on the other spans as
 described in the Paint Generator Integration Notes, section 6.
 
@@ -892,7 +951,8 @@ by set_max_delay of one paint_clk period (7.407 ns).
 The generator is idle when every accepted span has been delivered and nothing
 is queued. STATUS bit 0 then reads 1. In an idle slice
 both root clock gates are off. The top's crossbar and output registers sit
-behind enabled clock gates. Only the clock tree up to the gates, the control
+behind enabled clock gates, except the pair channels' repeaters, which have no
+enable and hold constant inputs while idle. Only the clock tree up to the gates, the control
 registers and leakage remain.
 
 Idle standard-cell power, with both clocks running and no spans, must stay at
@@ -1007,8 +1067,8 @@ plan serves the R0 copies on the west and the MY copies on the east.
 ================
 
 Each ramp bank pair faces a 60 um channel, with the upper macro at R0 and the
-lower at MX, so that both data edges face the channel's bank logic (bank data
-registers, arbitration, write staging). Pairs stand back to back 5 um apart.
+lower at MX, so that both data edges face the channel's bank logic. Pairs
+stand back to back 5 um apart.
 The column height follows from the macro sizes (784.48 by 64.36 um for a ramp
 bank, 784.48 by 118.78 um for a paint store):
 
@@ -1023,13 +1083,44 @@ The column is centred in the core on the row grid, from y = 774.90 to 1847.34.
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so every
 vertical signal of the column runs in the side channels.
 
+Each pair channel k (banks 2k and 2k + 1, counted from the south) is one
+instance of the crossbar, so that it can be fenced. Its cells and the
+crossbar instances of the side channels are given in the following table,
+with the instance names under u_ramp_xbar.
+
+==========================  ===================================  ==========================================
+Region                      Instances                            Contents
+==========================  ===================================  ==========================================
+Mouth of pair channel k,    g_pair[k].u_pair, cells outside      repeaters for the two banks' commands, the
+beside the west side        g_bank                               AHB access and its write data (87
+channel                                                          flip-flops, 64 of them write data), SRAM
+                                                                 enable gates, address select
+Pair channel k, at the      g_pair[k].u_pair/g_bank[j].u_bank    read_done and 64 bank data flip-flops per
+SRAM data pins                                                   bank, the SRAM (u_ram)
+West side channel           g_side[0].u_queue_ctrl,              queue control, request queues and return
+                            g_lane[0] and g_lane[1]              selects of lanes 0 and 1
+West side channel, near     u_arbiter, u_access, u_flow_ctrl     arbitration and command register, AHB
+mid-height                                                       access, section enables
+East side channel           g_side[1].u_queue_ctrl,              the same for lanes 2 and 3
+                            g_lane[2] and g_lane[3]
+==========================  ===================================  ==========================================
+
+The arbiter's command register drives each pair's own bank commands, and the
+AHB access, the issue enable, the SRAM block and scan_en run down the west side
+channel to the four mouths only. From each mouth the enables, address and
+write data run horizontally to the two banks, and each bank's 64 data bits
+run horizontally to the return selects in both side channels. No reset net
+enters a pair channel, because read_done has no reset. The macro order by
+name is kept, since g_pair[k].u_pair/g_bank[j] sorts as bank 2k + j.
+
 About 680 SRAM pins and 280 horizontal wires meet in each pair channel. The
 channel has 143 Metal3 tracks (60 um at 0.42 um), and about 449 Metal5 tracks
 run over the pair (188.72 um at 0.42 um) less the supply straps, so the wires
-take under half of the horizontal tracks. The channel's cells (128 bank data
-flip-flops, arbitration and hold buffers) would fill a 40 um channel to 48 to
-61% before clock tree and repair. At 60 um (47,070 um2) they fill 32 to 41%, and
-less once the early SRAM clock removes most hold buffers.
+take under half of the horizontal tracks. The planned channel cells (128 bank
+data flip-flops, arbitration and hold buffers) were estimated to fill a 40 um
+channel to 48 to 61% before clock tree and repair, and a 60 um channel
+(47,070 um2) to 32 to 41%. The arbitration now stands in the west side
+channel, and the repeaters take its place at the mouth.
 
 15.4 Side Channels and Bands
 ============================
@@ -1147,7 +1238,9 @@ It has at most 12 runs, which take at most 40 s together on the RTL. The runs
 cover the following:
 
 - the sustained workload, followed by an idle window with clocks running, which
-  prints FIGURE pixels_per_cycle and gives the activity for power;
+  prints FIGURE pixels_per_cycle and gives the activity for power, and which
+  fails below the specification's throughput for its bank count or when
+  color_ready is not held high;
 - latency, with back-to-back projective radial spans with paint changes and a
   gradient that conflicts in every beat, which prints FIGURE
   span_latency_cycles, the largest over its spans;
@@ -1249,7 +1342,7 @@ Whole slice                              42,622       4,263
 
 RAMP_BANKS was planned at 16 and is set to 8, since that count brings the top
 nearer its planned 13,000 cells. Two ramps are then resident, and the
-throughput requirement is 3.2 pixels per cycle. The design gives 3.616
+throughput requirement is 3.2 pixels per cycle. The design gives 3.589
 (section 11).
 
 The planned sizes are corrected to about 43,000 cells for the slice and about
@@ -1265,13 +1358,15 @@ below.
 ==============================================  ========  ========
 Figure                                          Planned   RTL
 ==============================================  ========  ========
-Deal register to request register               29        23
+Deal register to request register               29        24
 Back section, response to pixel register        3         2
-Ramp read, request to response register         5         5
-T, deal register to color transfer              40        32
-ADMIT_BUDGET (56 - T)                           16        24
-Latency without wait, record read               48        39
+Ramp read, request to response register         5         6
+T, deal register to color transfer              40        34
+ADMIT_BUDGET (56 - T)                           16        22
+Latency without wait, record read               48        41
 ==============================================  ========  ========
 
-The RTL's 23 cycles from the deal register to the request register are the
-slice capture and SLICE_FRONT_DEPTH = 22.
+The RTL's 24 cycles from the deal register to the request register are the
+slice capture and SLICE_FRONT_DEPTH = 23. The ramp read is one cycle longer
+than planned because of the repeater stage at each pair channel's mouth
+(section 8.3).
