@@ -278,19 +278,18 @@ the slope is taken over those pixels too.
   compositor's coverage FIFO. The hardware does not check it.
 - A cost above the truth keeps the bound but lets the crossbar idle before
   the next span, for the declared cycles beyond the true ones of the beats
-  still owed. In the workload run this gap is about 13 cycles on average, and
-  the generator sustains 3.616 pixels per cycle against the 3.2 required with
-  8 banks (Paint Generator Specification, section 11).
+  still owed. The generator sustains 3.589 pixels per cycle on the workload
+  run against the 3.2 required with 8 banks (Paint Generator Specification,
+  section 11).
 - Where a paint is steep only in a small region, such as the centre of a
   conical gradient or the focus of a radial one, software loads the paint
   into two records that differ only in the beat cost, and points only the
   spans that cross the steep region at the costlier record.
 
 With truthful costs the first color of a span follows its acceptance within
-39 cycles when nothing waits at the crossbar and its record must be read (40
-when span_ready was already open), and
-the largest latency seen over the testbench runs is 52 cycles (Paint
-Generator Specification, section 8.4).
+41 cycles when nothing waits at the crossbar and its record must be read (42
+when span_ready was already open). The largest latency seen over the
+testbench runs is 53 cycles (Paint Generator Specification, section 8.4).
 
 ====================================
 7 Rewriting Records and Ramps in Use

@@ -148,6 +148,7 @@ and color_data hold. color_ready may change in any cycle, and the compositor
 may hold it low for any number of cycles. Each beat is delivered once, in span
 order, and the beats of one span follow each other with no beat of another
 span between them. color_valid is low while the paint domain is in reset.
+color_mask is 0 while color_valid is low, and color_data is then not defined.
 
 With color_ready high, the first beat of a span transfers at most 56 cycles
 after the edge that accepted the span, provided that the beat costs of the
