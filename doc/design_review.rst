@@ -22,7 +22,7 @@ revised plan, and their fixes are in the specification.
 
 Testbench runs (tb/paint_gen_tb.sv) are named as the signoff command names
 them, after their plusargs (test=NAME). Physical findings are covered by the
-flow runs recorded in runs/ and by the project's floorplan checks.
+recorded flow runs and by the project's floorplan checks.
 
 ===========
 2 Findings
@@ -45,18 +45,26 @@ The findings are listed in the following table.
        crossbar cycles per beat. A fixed delay line for the fraction then
        blends each beat's entries with a later beat's fraction.
      - In-order fraction FIFO of 16 entries in the slice, pushed at the
-       request and popped at the response (specification 8.2).
+       request and popped at the response (specification 8.2). It covers
+       the 6-cycle ramp read with the repeaters at the pair channels'
+       mouths and the queueing ahead of it (specification 8.3).
      - test=conflict (beats of up to four crossbar cycles under random
-       color_ready), test=latency (the repeat gradient of this case)
+       color_ready), test=latency (the repeat gradient of this case). The
+       ramp latency check (scripts/run_ramp_latency.sh) measures 6 cycles
+       on every slice.
    * - R2
      - high
      - With two crossbar cycles per beat, a span queued behind about 33 beats
        gives its first color 81 to 83 cycles after acceptance (150 with 8
        banks), against the bound of 56.
      - Span admission on beat costs, and the latency budget recounted from
-       the measured depths to 39 cycles without wait (specification 8.4, 10).
-     - test=latency (FIGURE span_latency_cycles). Every run with color_ready
-       high fails on a first beat later than 56 cycles, and the largest is 52.
+       the measured depths to 41 cycles without wait, with a front section
+       of 23 cycles and a ramp read of 6 (specification 8.4, 10).
+     - test=latency (FIGURE span_latency_cycles, 51). Every run with
+       color_ready high fails on a first beat later than 56 cycles, and the
+       largest is 53 (test=reset_paint). test=workload fails below the
+       specification's throughput, which catches an admission that holds
+       spans back.
    * - R3
      - high
      - fabric_rst_n released through a synchronizer leaves the slave's
@@ -73,10 +81,16 @@ The findings are listed in the following table.
        channels need about 600 vertical wires, more than 208 um can carry.
      - 60 um pair channels, 260 um side channels and early SRAM clocks
        (specification 15.3, 15.4, 16.2), and 8 ramp banks since the first
-       synthesis (specification 19). Fallback: 80 um pair channels.
-     - Top placement record (runs/top_place_1.rst). The top floorplan check
-       (scripts/check_floorplan_top.tcl) holds the pair and side channel
-       widths and the keep-outs.
+       synthesis (specification 19). The arbitration stands in the west
+       side channel, and each pair channel is its own instance with
+       repeaters at its mouth, so that the bank commands run down the side
+       channel rather than over the SRAMs and the channel holds only the
+       repeaters, enable gates, address select and bank data registers
+       (specification 8.3, 15.3). Fallback: 80 um pair channels.
+     - The top floorplan check (scripts/check_floorplan_top.tcl) holds the
+       pair and side channel widths and the keep-outs. Top Synthesis: First
+       RTL and Bank Count gives the bank count. No placement of the top with
+       the pair channel repeaters is recorded at this revision.
    * - R5
      - medium
      - A clock gate inferred with its test enable tied low holds its
@@ -118,17 +132,17 @@ The findings are listed in the following table.
        needs about 104,000 um2 and the south band about 107,000 um2.
      - Bands of at least 150 um, sized from their cell area (specification
        15.4). With the slices of 1273.86 um the bands are about 750 um.
-     - Top placement record (runs/top_place_1.rst). The top floorplan check
-       (scripts/check_floorplan_top.tcl) fails on a band below 150 um and
-       gives each band's utilization.
+     - The top floorplan check (scripts/check_floorplan_top.tcl) fails on a
+       band below 150 um and gives each band's utilization (specification
+       15.4).
    * - R10
      - medium
      - A 660 by 920 um slice at 58% allows 20.7 um2 per cell, which holds only
        up to 18.5% flip-flops. At 25% the slice starts at 67%.
      - Slice sized from its synthesized cell area with scan flip-flops at
        58%, 914.40 by 1273.86 um (specification 15.2).
-     - Slice synthesis and placement records (runs/slice_synth_1.rst,
-       runs/slice_place_1.rst). The slice floorplan check
+     - Slice Synthesis: First RTL and Lean, and Slice Placement:
+       Reciprocal's First Stage. The slice floorplan check
        (scripts/check_floorplan.tcl) fails above 70% utilization.
    * - R11
      - low
@@ -142,8 +156,11 @@ The findings are listed in the following table.
      - low
      - If the output register advances only on a registered color_ready, a
        beat is delivered twice after each rise of color_ready.
-     - The output register handshakes on the raw color_ready. Registered
-       copies drive only the enables (specification 9).
+     - Two port registers take turns on the color port behind a 2:1 select,
+       with a FIFO of three slots behind them. The raw color_ready reaches
+       only control flip-flops (port select, beat counts, color_valid,
+       out_stop and the enable flip-flops), and every clock-gate enable of
+       the color output comes from a flip-flop (specification 9).
      - test=ready (random color_ready with long stalls, every beat delivered
        once)
    * - S1
@@ -192,11 +209,12 @@ The findings are listed in the following table.
 =======================
 
 The first review also worked through the following and found no fault: the
-5-cycle ramp read for the farthest slice (measured at 5 cycles on every slice
-by scripts/run_ramp_latency.sh), the bank data register at the SRAM outputs
-(about 1.2 ns of slack at the slow corner with OCV), the bank mapping for 16
-and 8 banks, the throughput estimate of about 3.9 pixels per cycle with 16
-banks (the workload run gives 3.863 with 16 banks and 3.616 with 8), the boundary paths of the single slice constraint set in all four
-placements, the IR drop split of 1.5% and 1.5%, the idle power estimate of 3
+5-cycle ramp read for the farthest slice (6 cycles on every slice since the
+pair channel repeaters, against the bound of 7), the bank data register at
+the SRAM outputs (about 1.2 ns of slack at the slow corner with OCV), the bank
+mapping for 16 and 8 banks, the throughput estimate of about 3.9 pixels per
+cycle with 16 banks (the workload run gives 3.589 with 8 banks on the current
+RTL, and gave 3.863 with 16 banks on an earlier one), the boundary paths of
+the single slice constraint set in all four placements, the IR drop split of 1.5% and 1.5%, the idle power estimate of 3
 to 5% of full load, the span of length 1, and the resets held inactive in
 shift.
