@@ -889,16 +889,19 @@ Window cycles beyond one per beat                   1,102
 ==================================================  ========
 
 The cycles beyond one per beat are the extra cycles of conflicting beats,
-admission waits, the intake of short spans whose record must be read, and
-the pipeline fill at the start. The run does not split them. On an earlier
-RTL with a 5-cycle ramp read and a front section of 22, the split gave 353 conflict cycles and 656
-idle cycles, of which about 570 were admission waits after spans whose
-declared cost exceeds the true cost of most of their beats, in stretches of
-5 to 25 cycles (about 13 on average). The same earlier RTL gave 3.863 pixels
-per cycle with the workload generated for 16 banks, in a run outside the
-sign-off configuration, which has not been repeated on the current RTL. A conical paint whose centre lies inside the shape is steep
-near the centre, and software keeps its cost low on the other spans as
-described in the Paint Generator Integration Notes, section 6.
+admission waits, the intake of short spans whose record must be read, and the
+pipeline fill at the start. The run does not split them. On an earlier RTL
+with a 5-cycle ramp read and a front section of 22, the split gave 353
+conflict cycles and 656 idle cycles, of which about 570 were admission waits
+after spans whose declared cost exceeds the true cost of most of their beats,
+in stretches of 5 to 25 cycles (about 13 on average). The same earlier RTL
+gave 3.863 pixels per cycle with the workload generated for 16 banks, in a run
+outside the sign-off configuration, which has not been repeated on the current
+RTL.
+
+A conical paint whose centre lies inside the shape is steep near the centre,
+and software keeps its cost low on the other spans as described in the Paint
+Generator Integration Notes, section 6.
 
 =================================
 12 Reset of One Clock Domain
@@ -949,10 +952,10 @@ by set_max_delay of one paint_clk period (7.407 ns).
 =========================
 
 The generator is idle when every accepted span has been delivered and nothing
-is queued. STATUS bit 0 then reads 1. In an idle slice
-both root clock gates are off. The top's crossbar and output registers sit
-behind enabled clock gates, except the pair channels' repeaters, which have no
-enable and hold constant inputs while idle. Only the clock tree up to the gates, the control
+is queued. STATUS bit 0 then reads 1. In an idle slice both root clock gates
+are off. The top's crossbar and output registers sit behind enabled clock
+gates, except the pair channels' repeaters, which have no enable and hold
+constant inputs while idle. Only the clock tree up to the gates, the control
 registers and leakage remain.
 
 Idle standard-cell power, with both clocks running and no spans, must stay at
@@ -1083,10 +1086,10 @@ The column is centred in the core on the row grid, from y = 774.90 to 1847.34.
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so every
 vertical signal of the column runs in the side channels.
 
-Each pair channel k (banks 2k and 2k + 1, counted from the south) is one
-instance of the crossbar, so that it can be fenced. Its cells and the
-crossbar instances of the side channels are given in the following table,
-with the instance names under u_ramp_xbar.
+Each pair channel k (banks 2k and 2k + 1, counted from the south) is its own
+instance within the crossbar, so that it can be fenced. Its cells and the
+crossbar instances of the side channels are given in the following table, with
+the instance names under u_ramp_xbar.
 
 ==========================  ===================================  ==========================================
 Region                      Instances                            Contents
@@ -1106,7 +1109,7 @@ East side channel           g_side[1].u_queue_ctrl,              the same for la
 ==========================  ===================================  ==========================================
 
 The arbiter's command register drives each pair's own bank commands, and the
-AHB access, the issue enable, the SRAM block and scan_en run down the west side
+AHB access, the command enable, the SRAM block and scan_en run down the west side
 channel to the four mouths only. From each mouth the enables, address and
 write data run horizontally to the two banks, and each bank's 64 data bits
 run horizontally to the return selects in both side channels. No reset net
