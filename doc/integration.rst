@@ -78,7 +78,7 @@ Liberty view for each corner (slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C), each written in a session of its own. One slice constraint
 set (clock, port budgets and clock latency at the ports) serves all four
 copies. It is revised once, after the first flat timing run, and then stays
-unchanged. The budgets before and after are recorded in runs/.
+unchanged. The budgets before and after are recorded with the flow runs.
 
 The Makefile builds the hand-off views of both levels from a clean checkout:
 GDS, LEF, Liberty, the final netlist, SPEF and SDC. The top's views contain
