@@ -98,11 +98,17 @@ export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 export IO_PLACER_V          = Metal4
 export IO_PLACER_H          = Metal3
 
+# Synchronizers held beside the north pins through global placement, and
+# modules kept in the north band after it
+export TOP_SYNCHRONIZERS = u_paint_reset u_ahb_slave/u_sync u_ahb_target/u_sync
+export TOP_NORTH_MODULES = u_paint_reset u_ahb_slave u_ahb_target u_span_ctrl
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/fences_release.tcl
+export POST_DETAIL_PLACE_TCL        = $(TOP_FLOW_DIR)/channels_clear.tcl
 export PLACE_DENSITY                = 0.55
 export SKIP_REPORT_METRICS          = 1
 export GPL_ROUTABILITY_DRIVEN       = 1

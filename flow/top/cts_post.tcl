@@ -5,6 +5,7 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set ::top_flow_dir [file dirname [info script]]
 set dbu   [$block getDbUnitsPerMicron]
 
 proc rise_arrival {pin} {
@@ -95,7 +96,7 @@ dict for {key group} $groups {
   incr index
 }
 global_connect
-detailed_placement
+source [file join $::top_flow_dir channels_clear.tcl]
 estimate_parasitics -placement
 
 foreach entry $::top_early_pins {
@@ -112,5 +113,5 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+source [file join $::top_flow_dir channels_clear.tcl]
 check_placement -verbose

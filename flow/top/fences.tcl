@@ -25,17 +25,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The logic of an SRAM is its wrapper's parent instance (the wrapper alone
-# where that is the top), found from the macro's own name.
-proc sram_logic {sram} {
-  set wrapper [file dirname [$sram getName]]
-  set owner   [file dirname $wrapper]
-  set prefix  [expr {$owner eq "." ? "$wrapper/" : "$owner/"}]
+# The logic of a pair channel is the hierarchy that its two SRAMs share (the
+# pair instance with its repeaters and both banks), or each SRAM's wrapper
+# where they share none.
+proc channel_prefixes {lower upper} {
+  set lower_path [split [$lower getName] /]
+  set upper_path [split [$upper getName] /]
+  set shared {}
+  foreach a $lower_path b $upper_path {
+    if {$a ne $b} break
+    lappend shared $a
+  }
+  if {[llength $shared]} {
+    set prefixes [list "[join $shared /]/"]
+  } else {
+    set prefixes [lmap sram [list $lower $upper] {string cat [file dirname [$sram getName]] /}]
+  }
+  return $prefixes
+}
+
+proc channel_logic {prefixes} {
   set found {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
-    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
-      lappend found $inst
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+        lappend found $inst
+        break
+      }
     }
   }
   return $found
@@ -71,6 +88,7 @@ foreach sram $srams {
 
 set ::top_channel_cells {}
 set ::top_channel_boxes {}
+set ::top_channel_logic {}
 foreach bottom [lsort -integer [dict keys $lowers]] {
   set lower [dict get $lowers $bottom]
   set top ""
@@ -93,20 +111,20 @@ foreach bottom [lsort -integer [dict keys $lowers]] {
   # Starting places: beside the SRAM pins, then beside placed neighbours
   # -------------------------------------------------------------------------
   set place [dict create]
-  set members {}
-  foreach sram [list $lower $upper] {
-    set y [expr {$sram eq $lower ? $y0 + ($y1 - $y0) / 4 : $y1 - ($y1 - $y0) / 4}]
-    foreach inst [sram_logic $sram] {
-      lappend members $inst
-      set xs {}
-      foreach {other iterm} [neighbours $inst] {
-        if {$other eq $lower || $other eq $upper} {
-          lappend xs [lindex [$iterm getAvgXY] 1]
-        }
+  set prefixes [channel_prefixes $lower $upper]
+  set members [channel_logic $prefixes]
+  foreach inst $members {
+    set xs {}
+    set ys {}
+    foreach {other iterm} [neighbours $inst] {
+      if {$other eq $lower || $other eq $upper} {
+        lappend xs [lindex [$iterm getAvgXY] 1]
+        lappend ys [expr {$other eq $lower ? $y0 + ($y1 - $y0) / 4 : $y1 - ($y1 - $y0) / 4}]
       }
-      if {[llength $xs]} {
-        dict set place $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y]
-      }
+    }
+    if {[llength $xs]} {
+      dict set place $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     }
   }
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -152,7 +170,7 @@ foreach bottom [lsort -integer [dict keys $lowers]] {
     if {[dict exists $place $inst]} {
       lassign [dict get $place $inst] x y
     } else {
-      set x [expr {($x0 + $x1) / 2}]
+      set x $x0
       set y $middle
     }
     lappend wanted [list $inst $x $y]
@@ -191,9 +209,53 @@ foreach bottom [lsort -integer [dict keys $lowers]] {
 
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
   lappend ::top_channel_boxes [list $x0 $y0 $x1 $y1]
+  lappend ::top_channel_logic [list $x0 $y0 $x1 $y1 {*}$prefixes]
 }
 utl::info FLW 951 "pair channels held: [llength $::top_channel_boxes], cells set in them: [llength $::top_channel_cells]"
 
-# The release step finds both lists in the database's properties.
+# ---------------------------------------------------------------------------
+# Synchronizers beside the clock and reset pins
+# ---------------------------------------------------------------------------
+# The clock and reset pins sit on the north edge above the column's centre
+# (pins.tcl). The synchronizers (TOP_SYNCHRONIZERS) are set in the top row
+# there and kept FIRM through global placement, so that the reset tree and
+# the crossings start in the north band, whatever pulls their loads.
+set column_x0 [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]]
+set column_x1 [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+set top_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $column_x0 && [$box xMax] > $column_x1
+      && ($top_row eq "" || [$box yMin] > [[$top_row getBBox] yMin])} {
+    set top_row $row
+  }
+}
+set site [[$top_row getSite] getWidth]
+set row_x0 [[$top_row getBBox] xMin]
+set synchronizers {}
+foreach inst [$block getInsts] {
+  foreach prefix $::env(TOP_SYNCHRONIZERS) {
+    if {[string equal -length [string length "$prefix/"] "$prefix/" [$inst getName]]} {
+      lappend synchronizers $inst
+    }
+  }
+}
+set width [tcl::mathop::+ 0 {*}[lmap inst $synchronizers {[$inst getMaster] getWidth}]]
+set x [expr {($column_x0 + $column_x1 - $width) / 2}]
+set x [expr {$row_x0 + ($x - $row_x0) / $site * $site}]
+set ::top_north_cells {}
+foreach inst $synchronizers {
+  $inst setOrient [$top_row getOrient]
+  $inst setLocation $x [[$top_row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  lappend ::top_north_cells [$inst getName]
+}
+utl::info FLW 954 "synchronizer cells set beside the north pins: [llength $::top_north_cells]"
+
+# The release step finds the lists in the database's properties, and
+# channels_clear.tcl each channel's box and logic.
 odb::dbStringProperty_create $block top_channel_cells [join $::top_channel_cells "\n"]
 odb::dbStringProperty_create $block top_channel_boxes [join $::top_channel_boxes "\n"]
+odb::dbStringProperty_create $block top_north_cells [join $::top_north_cells "\n"]
+odb::dbStringProperty_create $block top_channel_logic [join $::top_channel_logic "\n"]

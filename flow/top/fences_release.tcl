@@ -3,10 +3,10 @@
 # Pair channels opened again after global placement
 # ---------------------------------------------------------------------------
 
-# The bank logic keeps the places that global placement left around it, and
-# the legalizer, repair and clock tree may use the channels from here on
-# (hold buffers on the SRAM inputs belong there). fences.tcl left the channel
-# boxes and the held cells in two properties of the block.
+# The bank logic keeps the places that global placement left around it. The
+# channels stay open to repair buffers on the pair's own nets, and
+# channels_clear.tcl moves any other cell out after each repair. fences.tcl
+# left the channel boxes and the held cells in properties of the block.
 set block [ord::get_db_block]
 
 set boxes [odb::dbStringProperty_find $block top_channel_boxes]
@@ -81,7 +81,7 @@ utl::info FLW 957 "nets split at the pair channels: $nets_split, channel buffers
 set released 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in [split [$boxes getValue] "\n"]} {
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes_list} {
     odb::dbBlockage_destroy $blockage
     incr released
   }
@@ -95,3 +95,62 @@ foreach name [split [$cells getValue] "\n"] {
 odb::dbProperty_destroy $boxes
 odb::dbProperty_destroy $cells
 utl::info FLW 956 "pair channels opened: $released"
+
+# ---------------------------------------------------------------------------
+# North band logic
+# ---------------------------------------------------------------------------
+# The span intake, the bus slave and target and the synchronizers
+# (TOP_NORTH_MODULES) belong in the band above the column, beside their pins.
+# Cells of theirs that global placement left below the band are moved to its
+# lower edge at their own x, and legalization places them there. No region
+# serves: global placement counts every macro of the die against a region's
+# area (GPL-0302), and the legalizer did not finish in ten minutes with the
+# band as an inclusive region.
+set north [odb::dbStringProperty_find $block top_north_cells]
+if {$north eq "NULL"} {
+  utl::error FLW 958 "no north cells property: fences.tcl has not run"
+}
+foreach name [split [$north getValue] "\n"] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+odb::dbProperty_destroy $north
+
+set core [$block getCoreArea]
+set column_top 0
+foreach inst [$block getInsts] {
+  if {[string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
+    set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+  }
+}
+set band_x0 [$core xMin]
+set band_x1 [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "paint_slice"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] == [$core xMin]} {
+    set band_x0 [expr {max($band_x0, [$box xMax] + round($::env(TOP_SLICE_HALO) * $dbu))}]
+  } else {
+    set band_x1 [expr {min($band_x1, [$box xMin] - round($::env(TOP_SLICE_HALO) * $dbu))}]
+  }
+}
+set band_y [expr {$column_top + round(($::env(TOP_MACRO_HALO) + 4) * $dbu)}]
+set members 0
+set moved 0
+foreach inst [$block getInsts] {
+  foreach prefix $::env(TOP_NORTH_MODULES) {
+    if {[string equal -length [string length "$prefix/"] "$prefix/" [$inst getName]]} {
+      incr members
+      lassign [$inst getLocation] x y
+      if {$y < $band_y} {
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {max($band_x0, min($x, $band_x1 - $width))}] $band_y
+        incr moved
+      }
+      break
+    }
+  }
+}
+utl::info FLW 959 "north band logic: $members cells, $moved moved up from below the band"

@@ -1,0 +1,102 @@
+# ---------------------------------------------------------------------------
+# channels_clear.tcl
+# Legalization that keeps foreign cells out of the column
+# ---------------------------------------------------------------------------
+
+# A wire can leave a pair channel only along it (the SRAMs block Metal2 to
+# Metal4 above and below), so a cell in the column that serves other logic
+# puts its wires over the SRAMs: color and status buffers of repair, clock
+# buffers of the tree, cells that global placement left over an SRAM and the
+# legalizer dropped into the nearest channel, and cells that the placement
+# improver swapped into a channel's free rows. This step therefore follows
+# the flow's own legalization and improvement (POST_DETAIL_PLACE_TCL) and
+# each legalization in cts_post.tcl. Every cell in the column outside the
+# channels' own hierarchies (fences.tcl stored each channel's box with its
+# prefixes) is moved just beyond the nearer side of the column, at its own
+# height. Buffers that repair puts on a pair's own nets carry the pair's
+# prefix and stay.
+#
+# A first legalization puts every cell on a legal site, and cells that sat
+# over an SRAM then show up in a channel. After the move the channels are
+# closed (a blockage over each, their own cells LOCKED) for a second one,
+# which would otherwise fill their free rows from the crowded side channels,
+# and opened again at the end.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set logic [odb::dbStringProperty_find $block top_channel_logic]
+if {$logic eq "NULL"} {
+  utl::error FLW 965 "no pair channel property: fences.tcl has not run"
+}
+set channels [split [$logic getValue] "\n"]
+set step [expr {round(($::env(TOP_MACRO_HALO) + 2) * $dbu)}]
+detailed_placement
+
+set column_x0 ""
+foreach inst [$block getInsts] {
+  if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {$column_x0 eq ""} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] column_x0 column_y0 column_x1 column_y1
+  }
+  set column_x0 [expr {min($column_x0, [$box xMin])}]
+  set column_y0 [expr {min($column_y0, [$box yMin])}]
+  set column_x1 [expr {max($column_x1, [$box xMax])}]
+  set column_y1 [expr {max($column_y1, [$box yMax])}]
+}
+
+set moved 0
+set locked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $column_x0 || $x > $column_x1 || $y < $column_y0 || $y > $column_y1} continue
+  set own 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    foreach prefix [lrange $channel 4 end] {
+      if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+        set own 1
+      }
+    }
+  }
+  if {$own} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  } else {
+    if {$x - $column_x0 < $column_x1 - $x} {
+      set new_x [expr {$column_x0 - $step - [$box getDX]}]
+    } else {
+      set new_x [expr {$column_x1 + $step}]
+    }
+    $inst setLocation $new_x [$box yMin]
+    incr moved
+  }
+}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+utl::info FLW 966 "cells moved out of the column: $moved, channel cells locked: $locked"
+
+detailed_placement
+
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach channel $channels {
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [lrange $channel 0 3]} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 968 "pair channels opened again: $opened"
