@@ -123,9 +123,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SRAM_EARLY         = 0.7
-export TOP_SLICE_EARLY       ?= 0.0
 export CTS_BUF_DISTANCE       = 100
 export CTS_CLUSTER_SIZE       = 8
+
+# The slice's clock pin is tapped earlier than the mean register arrival by
+# the slice's own insertion delay, read from the max_clock_tree_path of its
+# slow view. cts_post.tcl picks the taps from slow-corner arrivals, so the
+# slow figure applies; the fast one scales with the top's tree.
+TOP_SLICE_EARLY ?= $(shell awk '/pin\("paint_clk"\)/ {pin = 1} pin && /max_clock_tree_path/ {tree = 1} \
+  tree && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(SLICE_VIEWS)/paint_slice_slow.lib)
+export TOP_SLICE_EARLY
+
+# The tree gets no non-default rules: global route would otherwise drop them
+# one clock net at a time over the SRAMs and repeat its iterations for each
+# (GRT-0273). CTS_ARGS replaces the two settings above, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 
 # ---------------------------------------------------------------------------
 # Routing
