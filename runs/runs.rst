@@ -12,7 +12,8 @@ Each run is listed with the commit it ran on and the stage it reached. Setup
 slack is at slow_1p08V_125C and hold slack at fast_1p32V_m40C, with the
 sign-off functional constraints (5% OCV, 3% setup uncertainty, 50 ps hold
 uncertainty). Placement figures use placement parasitics and an ideal clock;
-later figures use propagated clocks. Overflow is the global router's total.
+later figures use propagated clocks. Overflow is the global router's total after two FastRoute iterations on the
+placed (place rows) or clock-tree (clock tree rows) database.
 A dash marks a figure that the run did not produce.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
@@ -27,4 +28,8 @@ slice_cts_1a        d09d159  slice  clock tree       +0.199 ns  0         +0.030
 slice_grt_1a        d09d159  slice  global route     +0.002 ns  0         -          0         -      -                     slice_place_1.rst
 slice_place_1b      6f25fbe  slice  placement        +0.054 ns  0         +0.019 ns  -         -      675,900 um2, 59.0%    slice_place_1.rst
 slice_final_1       a3d580d  slice  GDS, sign-off    +0.383 ns  0         +0.017 ns  0         0      740,600 um2, 64.6%    slice_signoff_1.rst
+top_place_1a        a1f76ea  top    placement        -0.975 ns  -31.8 ns  -          4,269     -      32,053 logic cells    top_place_1.rst
+top_cts_1a          a1f76ea  top    clock tree       -3.049 ns  -33.1 ns  -0.022 ns  4,558     -      895,000 um2           top_place_1.rst
+top_place_1b        8304e05  top    placement        -0.943 ns  -27.9 ns  -          3,607     -      33,474 logic cells    top_place_1.rst
+top_cts_1b          8304e05  top    clock tree       -1.076 ns  -95.6 ns  -0.402 ns  10,309    -      910,200 um2           top_place_1.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -74,4 +74,6 @@ did not check density. Power leaves out glitch power.
 ===========
 
 The port buffer miss stands in signoff/pending; its cause in the flow is not
-diagnosed yet. The record was started by a second whole run with --record.
+diagnosed yet. A second whole run on the same database with --record wrote
+18 figures to runs/signoff.csv and repeated the verdict: 26 checks passed and
+electrical failed on the same three ports.
