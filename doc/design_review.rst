@@ -89,8 +89,10 @@ The findings are listed in the following table.
        (specification 8.3, 15.3). Fallback: 80 um pair channels.
      - The top floorplan check (scripts/check_floorplan_top.tcl) holds the
        pair and side channel widths and the keep-outs. Top Synthesis: First
-       RTL and Bank Count gives the bank count. No placement of the top with
-       the pair channel repeaters is recorded at this revision.
+       RTL and Bank Count gives the bank count. The run record Top Placement:
+       Cells and Wires in the Column gives the global route of the top: 3,607
+       overflow at placement and 10,309 after the clock tree, mostly over the
+       SRAMs, so this finding is not yet met.
    * - R5
      - medium
      - A clock gate inferred with its test enable tied low holds its
@@ -134,7 +136,9 @@ The findings are listed in the following table.
        15.4). With the slices of 1273.86 um the bands are about 750 um.
      - The top floorplan check (scripts/check_floorplan_top.tcl) fails on a
        band below 150 um and gives each band's utilization (specification
-       15.4).
+       15.4). In the placement of Top Placement: Cells and Wires in the
+       Column the north band holds 284,200 um2 of cells (29.1%) and the south
+       band 192,100 um2 (19.6%).
    * - R10
      - medium
      - A 660 by 920 um slice at 58% allows 20.7 um2 per cell, which holds only
