@@ -8,7 +8,7 @@ design   = "designs/paint_gen.json"
 patience = 4
 
 # A placed or routed database stands in for the final one with, for example,
-# -D results=build/F2/real8/results/ihp-sg13g2/paint_gen/base -D final=3_place
+# -D results=build/paint_gen_trial/results/ihp-sg13g2/paint_gen/base -D final=3_place
 [vars]
 results = "build/paint_gen/results/ihp-sg13g2/paint_gen/base"
 final   = "6_final"
