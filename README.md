@@ -14,16 +14,16 @@ bank SRAMs and 2 paint store SRAMs.
 
 <img src="runs/slice_placed.png" width="220" alt="placed paint_slice, cells coloured by unit">
 
-The picture is the placed slice of runs/slice_placed_1 (cells coloured by
-unit: sweep, square root, perspective, interpolator, stepper; pins on the east
-edge).
+The picture is the placed slice of the run recorded in runs/slice_place_1.rst
+(commit 6f25fbe; cells coloured by unit, signal pins on the east edge).
 
 ## Status
 
 Bench figures come from commit b31d64b (RTL of 8304e05, unchanged since). The slice's layout figures come
 from its flow and sign-off run on commit a3d580d, whose slice RTL is the same. The top's figures come from
 the run that the table names.
-The design is not signed off: no level has had a whole `signoff run` yet.
+The design is not signed off. The slice's whole `signoff run` passed 26 checks and has one open item; the
+top has had no whole run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -33,14 +33,14 @@ The design is not signed off: no level has had a whole `signoff run` yet.
 | Span accepted to first color | at most 56 cycles | 53 worst over all runs, 44 in the workload | bench, every run |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh |
 | Slice size | about 17,000 cells planned; synthesis bar 51,000 | 42,754 logic cells | slice sign-off size check |
-| Top size, own logic | about 13,000 planned; synthesis bar 39,000 | about 34,000 (8 banks) | runs/top_synth_1.rst, later RTL counted by the top flow |
+| Top size, own logic | about 13,000 planned; synthesis bar 39,000 | 33,474 logic cells (8 banks) | runs/top_place_1.rst, counted at the floorplan |
 | Slice routing, DRC, LVS, antennas | clean | clean | slice sign-off |
 | Static IR drop | 3% per rail, 1.5% in each level | slice 0.09% from its own pins; top not measured | slice sign-off |
 | Idle power | at most 15% of full load | not measured | none |
 | Global route of the top column | no overflow | 3,607 on the placed database, 10,309 after the clock tree (two iterations) | runs/top_place_1.rst |
 | One slice constraint set in all four contexts | flat timing with parasitics | not run (top not routed) | none |
 | Mutants | 26 of 30, 14 of 20 in control | slice pass; top 27 of 30, 14 of 20 | sign-off mutants at both levels |
-| Coverage | 90% of lines and branches | slice pass | slice sign-off |
+| Coverage | 90% of lines and branches | pass through the top's bench | slice sign-off run; the top's own coverage check was not rerun on this RTL |
 
 ## Closed and open
 
