@@ -116,7 +116,7 @@ Foreign cells in the column, placed / tree       275 / 838           0 / 0
 Nets across the column within its width, tree    378                 171
 Overflow, 2 iterations, placed database          4,269               3,607
 Overflow, 2 iterations, tree database            4,558               10,309
-Flow's global route stage                        no end              see 6
+Flow's global route, 30 iterations               no end              5,200
 ===============================================  ==================  ==================
 
 The earlier run's tree figures are those of its database read with the slice
@@ -151,7 +151,9 @@ fed from a tree net up to 2 mm away by an unbuffered wire.
 The floorplan check passed on the placed database (515 passed, 0 failed). The
 bands hold 284,200 um2 of cells in the north (29.1% of 1305 x 750 um) and
 192,100 um2 in the south (19.6%). Pictures: top_placed.png (placed database),
-top_congestion.png (router's usage).
+top_congestion.png (router's usage after two iterations on the tree database
+of a second run of the same commits, which gave the same tap and repair
+figures).
 
 5 Global Route
 ==============
@@ -168,7 +170,19 @@ At placement the fix lowered the overflow from 4,269 to 3,607 (Metal4 3,434 to
    Metal5          798708        135817           17.00%             8 /  1 / 1547
    Total          2679932        721623           26.93%            17 /  9 / 10309
 
-In the column it is 5,398 vertical and 4,607 horizontal overflow (the router's
+The flow's own stage now ends. Its 30 iterations took 24 minutes, without
+GRT-0273, and left 5,200 overflow (Metal2 1,605, Metal3 1,478, Metal4 1,659,
+Metal5 458), 3,247 of it vertical and 1,945 horizontal in the column (322
+nets). The stage then fails in the flow's power recovery, whose incremental
+route does not allow congestion:
+
+.. code-block:: text
+
+   [INFO GRT-0303] Global routing runtime = 00:23:53
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+After two iterations, in the column it is 5,398 vertical and 4,607 horizontal overflow (the router's
 report, 7.2 um gcells), against 4,447 and 42 before. Counted by layer as
 routing guides over SRAM interiors, where Metal2 to Metal4 have no capacity,
 the earlier run had 375 gcells on Metal2 and 3,207 on Metal4 (202 nets); the
@@ -192,11 +206,11 @@ channel's width instead of one strip.
 6 Not Run or Failed
 ===================
 
-* The flow's global route stage (make top-grt) ran on the later run's tree
-  database without GRT-0273 and was still in its 30 extra iterations when this
-  record was written.
+* The flow's global route stage (make top-grt) routed with 5,200 overflow and
+  then failed (GRT-0116 in the power recovery's incremental route), so there
+  is no 5_1_grt database, congestion map or timing at global route.
 * Setup and hold are not met after the tree (-1.076 ns, hold -0.402 ns), and
   the early clock taps miss their targets by 0.5 to 1.4 ns.
-* Global-route overflow on the tree database is higher than before (10,309
-  against 4,558). The column requirement is not met.
+* Global-route overflow on the tree database is higher than before after two
+  iterations (10,309 against 4,558). The column requirement is not met.
 * No detailed route was run.
