@@ -32,4 +32,5 @@ top_place_1a        a1f76ea  top    placement        -0.975 ns  -31.8 ns  -     
 top_cts_1a          a1f76ea  top    clock tree       -3.049 ns  -33.1 ns  -0.022 ns  4,558     -      895,000 um2           top_place_1.rst
 top_place_1b        8304e05  top    placement        -0.943 ns  -27.9 ns  -          3,607     -      33,474 logic cells    top_place_1.rst
 top_cts_1b          8304e05  top    clock tree       -1.076 ns  -95.6 ns  -0.402 ns  10,309    -      910,200 um2           top_place_1.rst
+top_grt_1b          8304e05  top    global route     -          -         -          5,200     -      -                     top_place_1.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

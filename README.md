@@ -37,7 +37,7 @@ top has had no whole run.
 | Slice routing, DRC, LVS, antennas | clean | clean | slice sign-off |
 | Static IR drop | 3% per rail, 1.5% in each level | slice 0.09% from its own pins; top not measured | slice sign-off |
 | Idle power | at most 15% of full load | not measured | none |
-| Global route of the top column | no overflow | 3,607 on the placed database, 10,309 after the clock tree (two iterations) | runs/top_place_1.rst |
+| Global route of the top column | no overflow | 3,607 on the placed database and 10,309 on the tree database (two iterations); 5,200 after the flow's 30 iterations | runs/top_place_1.rst |
 | One slice constraint set in all four contexts | flat timing with parasitics | not run (top not routed) | none |
 | Mutants | 26 of 30, 14 of 20 in control | slice pass; top 27 of 30, 14 of 20 | sign-off mutants at both levels |
 | Coverage | 90% of lines and branches | pass through the top's bench | slice sign-off run; the top's own coverage check was not rerun on this RTL |
