@@ -30,6 +30,21 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
+# Places a sg13g2_buf_1 at a port's pin, inside the core. The ports' own
+# buffers come from buffer_ports ahead of global placement, when scan_in is
+# still unread and scan_out tied low, so the chains get theirs here.
+proc port_buffer {block bterm name} {
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set inst [odb::dbInst_create $block $master $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Removes tie cells and buffers whose output no longer reaches a load, such
 # as the ties that held scan_out low in the RTL and their port buffers.
 proc remove_idle_drivers {block} {
@@ -108,11 +123,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  set buffer [port_buffer $block $scan_in "scan_input$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_chain${chain}_0"]
+  [$buffer findITerm X] connect $previous
+
   set index 0
   foreach item $ordered {
     set inst [lindex $item 1]
@@ -125,7 +145,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$scan_out getNet] ne "NULL"} {
     $scan_out disconnect
   }
-  $scan_out connect $previous
+  set buffer [port_buffer $block $scan_out "scan_output$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_chain${chain}_out"]
+  [$buffer findITerm X] connect $port_net
+  $scan_out connect $port_net
   utl::info FLW 912 "scan chain $chain: [llength $ordered] flops"
 }
 
