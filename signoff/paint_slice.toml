@@ -6,10 +6,14 @@
 include = "signoff/paint_slice.limits.toml"
 design  = "designs/paint_slice.json"
 
+# Flow work folder of the slice under judgement (SLICE_WORK of the Makefile)
+[vars]
+slice = "build/paint_slice"
+
 [files]
-synth = "build/paint_slice/results/ihp-sg13g2/paint_slice/base/1_2_yosys.v"
-odb   = "build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb"
-gds   = "build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.gds"
+synth = "$slice/results/ihp-sg13g2/paint_slice/base/1_2_yosys.v"
+odb   = "$slice/results/ihp-sg13g2/paint_slice/base/6_final.odb"
+gds   = "$slice/results/ihp-sg13g2/paint_slice/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
