@@ -3,6 +3,7 @@
   "files": [
     "rtl/pg_pkg.sv",
     "rtl/common/pg_clock_gate.sv",
+    "rtl/common/pg_copy_reg.sv",
     "rtl/common/pg_paint_store_ram.sv",
     "rtl/common/pg_ramp_bank_ram.sv",
     "rtl/common/pg_reset_sync.sv",

@@ -141,20 +141,38 @@ module gen_lane_start #(
     end
   end
 
-  always_comb begin
-    if (select_w) begin
-      row_a = m20;
-      row_b = m21;
-      row_c = m22;
-    end else if (select_v) begin
-      row_a = m10;
-      row_b = m11;
-      row_c = m12;
-    end else begin
-      row_a = m00;
-      row_b = m01;
-      row_c = m02;
+  // One-hot copies of the select, one per four bits of each row. A single
+  // select flop with its buffer tree took 1.5 ns of the stage-1 path.
+  localparam int COPIES = 8;
+
+  logic [COPIES-1:0] pick_u_copy;
+  logic [COPIES-1:0] pick_w_copy;
+  logic [COPIES-1:0] pick_v_copy;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_pick
+    pg_copy_reg #(.RESET_VALUE(1'b1)) u_pick_u (
+      .clk (paint_clk), .rst_n (rst_n), .d (~row_u & ~select_w), .q (pick_u_copy[c])
+    );
+    pg_copy_reg u_pick_w (
+      .clk (paint_clk), .rst_n (rst_n), .d (row_u), .q (pick_w_copy[c])
+    );
+    pg_copy_reg u_pick_v (
+      .clk (paint_clk), .rst_n (rst_n), .d (select_w), .q (pick_v_copy[c])
+    );
+  end
+
+  always_ff @(posedge paint_clk) begin
+    if (rst_n) begin
+      assert (pick_w_copy[0] == select_w && pick_v_copy[0] == select_v);
     end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_row
+    localparam int C = i / (32 / COPIES);
+
+    assign row_a[i] = (m20[i] & pick_w_copy[C]) | (m10[i] & pick_v_copy[C]) | (m00[i] & pick_u_copy[C]);
+    assign row_b[i] = (m21[i] & pick_w_copy[C]) | (m11[i] & pick_v_copy[C]) | (m01[i] & pick_u_copy[C]);
+    assign row_c[i] = (m22[i] & pick_w_copy[C]) | (m12[i] & pick_v_copy[C]) | (m02[i] & pick_u_copy[C]);
   end
 
   assign x2    = {span_x, 1'b1};
@@ -264,12 +282,17 @@ module gen_lane_start #(
   assign rows5[1] = csa_carry(rows4[0], rows4[1], rows4[2]);
   assign rows5[2] = rows4[3];
 
-  // Lane k adds k*2a: one more 3:2 level for lanes 1 and 2, two for lane 3
-  // (6a as 2a + 4a), so that stage 2 holds only the carry propagation.
+  // Lane k adds k*2a: one more 3:2 level for lanes 1 and 2, so that stage 2
+  // holds only the carry propagation. Lane 3 adds 6a as 2a + 4a, merged with
+  // the last row of level 4, which keeps it at the depth of lanes 1 and 2.
   logic [SUM_W-1:0]      tree_sum;
   logic [SUM_W-1:0]      tree_carry;
   logic [SUM_W-1:0]      twice_a;
   logic [SUM_W-1:0]      four_a;
+  logic [SUM_W-1:0]      six_sum;
+  logic [SUM_W-1:0]      six_carry;
+  logic [SUM_W-1:0]      lane3_sum;
+  logic [SUM_W-1:0]      lane3_carry;
   logic [3:0][SUM_W-1:0] save_sum;
   logic [3:0][SUM_W-1:0] save_carry;
   logic [3:0][SUM_W-1:0] lane_sum_q;
@@ -280,14 +303,19 @@ module gen_lane_start #(
   assign twice_a    = a_ext << 1;
   assign four_a     = a_ext << 2;
 
+  assign six_sum     = csa_sum(rows4[3], twice_a, four_a);
+  assign six_carry   = csa_carry(rows4[3], twice_a, four_a);
+  assign lane3_sum   = csa_sum(rows5[0], rows5[1], six_sum);
+  assign lane3_carry = csa_carry(rows5[0], rows5[1], six_sum);
+
   assign save_sum[0]   = tree_sum;
   assign save_carry[0] = tree_carry;
   assign save_sum[1]   = csa_sum(tree_sum, tree_carry, twice_a);
   assign save_carry[1] = csa_carry(tree_sum, tree_carry, twice_a);
   assign save_sum[2]   = csa_sum(tree_sum, tree_carry, four_a);
   assign save_carry[2] = csa_carry(tree_sum, tree_carry, four_a);
-  assign save_sum[3]   = csa_sum(save_sum[1], save_carry[1], four_a);
-  assign save_carry[3] = csa_carry(save_sum[1], save_carry[1], four_a);
+  assign save_sum[3]   = csa_sum(lane3_sum, lane3_carry, six_carry);
+  assign save_carry[3] = csa_carry(lane3_sum, lane3_carry, six_carry);
 
   always_ff @(posedge paint_clk) begin
     if (row_u || select_w || select_v) begin

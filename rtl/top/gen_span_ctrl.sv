@@ -21,6 +21,7 @@ module gen_span_ctrl #(
 
   // record fetch
   output logic        fetch_start,
+  output logic        fetch_claim,
   output logic [5:0]  fetch_record,
 
   // lane start and setup sequence
@@ -197,6 +198,7 @@ module gen_span_ctrl #(
   assign push      = (engine == ENGINE_RUN) & (phase == 3'd6) & push_room;
 
   assign fetch_start  = commit & ~start_hit;
+  assign fetch_claim  = commit;
   assign fetch_record = start_span[41:36];
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
@@ -582,7 +584,9 @@ module gen_span_ctrl #(
   assign peek_commit = peek_valid & peek_held & peek_ok_q & ~span_ready & room
                      & ((engine == ENGINE_IDLE) | push) & ~commit_q
                      & (peek_hit | (any_free & ~peek_hit_q));
-  assign open_next   = room & ((engine == ENGINE_IDLE) | push) & ~commit & ~commit_q
+  // Only read with span_valid low, when commit equals peek_commit, which
+  // keeps the span input off the span_ready path.
+  assign open_next   = room & ((engine == ENGINE_IDLE) | push) & ~peek_commit & ~commit_q
                      & open_ok & any_free;
 
   assign ctrl_idle = (engine == ENGINE_IDLE) & ~commit_q & (undealt == '0) & ~deal_valid;

@@ -10,6 +10,7 @@ module gen_store_port (
 
   // record fetch
   input  logic             fetch_start,
+  input  logic             fetch_claim,
   input  logic [5:0]       fetch_record,
   output logic             fetch_word_valid,
   output logic [1:0]       fetch_word_index,
@@ -50,7 +51,9 @@ module gen_store_port (
   assign fetch_index = fetch_start ? 2'd0 : fetch_count;
   assign fetch_id    = fetch_start ? fetch_record : record_q;
   assign blocked     = sram_block | scan_en;
-  assign bus_grant   = bus_req & ~fetch_issue & ~blocked;
+  // The bus yields in every commit cycle, hit or miss, so that the grant
+  // does not wait for the span control's record compare.
+  assign bus_grant   = bus_req & ~fetch_claim & ~fetch_active & ~blocked;
 
   always_comb begin
     case (fetch_index)
@@ -59,6 +62,12 @@ module gen_store_port (
       2'd2:    begin word0 = 2'd3; word1 = 2'd1; end
       default: begin word0 = 2'd2; word1 = 2'd2; end
     endcase
+  end
+
+  always_ff @(posedge paint_clk) begin
+    if (fetch_start) begin
+      assert (fetch_claim);
+    end
   end
 
   always_ff @(posedge paint_clk or negedge rst_n) begin

@@ -170,6 +170,7 @@ module paint_gen #(
   // Span control
   // ---------------------------------------------------------------------------
   logic        fetch_start;
+  logic        fetch_claim;
   logic [5:0]  fetch_record;
   logic [11:0] span_x;
   logic [11:0] span_y;
@@ -206,6 +207,7 @@ module paint_gen #(
     .record_id      (record_id),
     .record_cost    (record_cost),
     .fetch_start    (fetch_start),
+    .fetch_claim    (fetch_claim),
     .fetch_record   (fetch_record),
     .span_x         (span_x),
     .span_y         (span_y),
@@ -247,6 +249,7 @@ module paint_gen #(
     .sram_block       (sram_block),
     .scan_en          (scan_en),
     .fetch_start      (fetch_start),
+    .fetch_claim      (fetch_claim),
     .fetch_record     (fetch_record),
     .fetch_word_valid (fetch_word_valid),
     .fetch_word_index (fetch_word_index),
