@@ -189,7 +189,12 @@ foreach bottom [lsort -integer [dict keys $lowers]] {
       lassign $row row_y row_x0 row_x1 site
       set start [expr {max(round($x), [dict get $fill $row_y])}]
       set start [expr {$row_x0 + int(ceil(($start - $row_x0) / double($site))) * $site}]
-      if {$start + $width > $row_x1} continue
+
+      # a wide cell wanted at the east end goes to the last site that holds it
+      if {$start + $width > $row_x1} {
+        set start [expr {$row_x0 + int(floor(($row_x1 - $width - $row_x0) / double($site))) * $site}]
+        if {$start < [dict get $fill $row_y]} continue
+      }
       set cost [expr {abs($start - $x) + 4 * abs($row_y - $y)}]
       if {$cost < $best_cost} {
         set best_cost $cost
