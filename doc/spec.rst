@@ -504,7 +504,9 @@ multiplier.
 ==========================
 
 The top reads a record in four cycles, one word from each paint store per
-cycle. It keeps the paint ID of the paint loaded in the slices and skips the
+cycle. An AHB access to a paint store is granted in a cycle with no record read
+and no span commit, hit or miss, so that the grant does not wait for the
+paint ID compare. It keeps the paint ID of the paint loaded in the slices and skips the
 record read when the next span uses the same paint and no AHB write has
 touched that record since its last read started. For each span the top
 computes the start of lane 0 (section 7.2) and sends each lane's start to its
@@ -515,11 +517,15 @@ two stages. Stage 1 reduces the row's products and the lane offsets to a sum
 and a carry word per lane in carry-save form, and stage 2 adds the two words
 of each lane in a Kogge-Stone prefix tree. The area mapping turns a plain sum
 of 41 bits into a ripple chain that misses the cycle once placed, so every
-prefix level is kept as a net. The stage-1 row select comes from two local
+prefix level is kept as a net. The stage-1 row select comes from local
 flip-flops, the W select loaded from the U row flag and the V select from the
 W select, because the span control always forms W in the cycle after U and V
-in the cycle after W. Two assertions check that the local selects agree with
-the span control's row flags.
+in the cycle after W. The select is held one-hot in eight copies, each of
+which drives four bits of every row, since one select flip-flop and its buffer
+tree took 1.5 ns of the placed stage-1 path. Lane 3 adds its offset 6a as 2a
+and 4a beside the last row of the fourth 3:2 level, so that it is no deeper
+than lanes 1 and 2. Assertions check that the local selects agree with the
+span control's row flags.
 
 Each slice holds two paint contexts, each a full set of the constants that its
 stages use. The setup bus writes a free context, and each pixel carries its
