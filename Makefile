@@ -7,12 +7,13 @@ export FLOW_HOME
 
 BUILD       := build
 SLICE_WORK  ?= $(CURDIR)/$(BUILD)/paint_slice
+TOP_WORK    ?= $(CURDIR)/$(BUILD)/paint_gen
 SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
                WORK_HOME=$(SLICE_WORK) $(SLICE_ARGS)
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-timing slice-check \
-        slice-views slice-picture slice-clean ci
+        slice-views slice-picture slice-clean top-views signoff signoff-slice signoff-top ci
 
 all: slice-place
 
@@ -74,6 +75,70 @@ slice-picture:
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+# Abstract and timing views of the top from TOP_VIEW_SOURCE, and its GDS once
+# routed. The flow targets come from flow/top/top.mk.
+TOP_VIEWS       ?= $(TOP_WORK)/handoff
+TOP_VIEW_SOURCE ?= 6_final
+top-views:
+	for corner in slow fast typ; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl VIEW_CORNER=$$corner \
+	    VIEW_SOURCE=$(TOP_VIEW_SOURCE) TOP_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
+	    || exit 1; \
+	done
+	if [ $(TOP_VIEW_SOURCE) = 6_final ]; then \
+	  cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/paint_gen.gds; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------------
+include scripts/checks.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Both levels from their sources to GDS, the sign-off runs and the project's
+# own checks. Every step runs even after a failure, so that one run lists
+# every miss. The table of results closes the run, and each step's log is in
+# build/signoff/steps.
+SIGNOFF_WORK  ?= $(BUILD)/signoff
+SIGNOFF_STEPS ?= slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+                 slice-views top-final top-views signoff-slice signoff-top \
+                 check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing
+
+signoff-slice:
+	signoff run signoff/paint_slice.toml --out $(SIGNOFF_WORK)/paint_slice
+
+signoff-top:
+	signoff run signoff/paint_gen.toml --out $(SIGNOFF_WORK)/paint_gen
+
+# The work folders are removed first, since the flow would otherwise keep
+# stages older than the sources. The steps' make is named through a simple
+# variable so that 'make -n signoff' prints them instead of running them.
+SIGNOFF_MAKE := $(MAKE) --no-print-directory
+signoff:
+	rm -rf $(SLICE_WORK) $(TOP_WORK) $(SIGNOFF_WORK)/steps
+	mkdir -p $(SIGNOFF_WORK)/steps
+	@passed=0; failed=0; table=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(SIGNOFF_MAKE) $$step SLICE_VIEW_SOURCE=6_final TOP_VIEW_SOURCE=6_final \
+	       >$(SIGNOFF_WORK)/steps/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  line=$$(printf '%-5s %-20s %6d s' $$result $$step $$(( $$(date +%s) - start ))); \
+	  echo "$$line"; \
+	  table="$$table$$line\n"; \
+	done; \
+	echo; printf "$$table"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
 # Continuous integration

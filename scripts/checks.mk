@@ -1,15 +1,24 @@
 # ---------------------------------------------------------------------------
 # checks.mk
-# Four-state and ramp latency checks of paint_gen
+# Simulation, power and flat timing checks of paint_gen
 # ---------------------------------------------------------------------------
 CHECKS_WORK        ?= build/checks
 XPROP_ARGS         ?=
 RAMP_LATENCY_ARGS  ?=
 
-.PHONY: check-xprop check-ramp-latency
+.PHONY: check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing
 
 check-xprop:
 	bash scripts/run_xprop.sh --out $(CHECKS_WORK)/xprop $(XPROP_ARGS)
 
 check-ramp-latency:
 	bash scripts/run_ramp_latency.sh --out $(CHECKS_WORK)/ramp_latency $(RAMP_LATENCY_ARGS)
+
+check-scan-shift:
+	bash scripts/run_scan_shift.sh --out $(CHECKS_WORK)/scan_shift
+
+check-idle-power:
+	bash scripts/run_idle_power.sh --out $(CHECKS_WORK)/idle_power
+
+check-flat-timing:
+	bash scripts/run_flat_timing.sh --out $(CHECKS_WORK)/flat_timing
