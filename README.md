@@ -92,8 +92,11 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make slice-place`, `make slice-final` | slice through placement, or to GDS, in build/paint_slice |
 | `make slice-views SLICE_VIEW_SOURCE=6_final` | slice abstract, Liberty per corner and GDS for the top |
 | `make top-place`, `make top-grt` | top through placement or global route, in build/paint_gen |
-| `make -f scripts/checks.mk check-xprop check-ramp-latency` | the project's simulation checks |
+| `make top-views` | top abstract, Liberty per corner and GDS from its 6_final database, in build/paint_gen/handoff |
+| `make check-xprop`, `make check-ramp-latency` | four-state and ramp latency simulations, in build/checks |
+| `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing` | scan shift through every chain, idle power and flat timing of the assembled generator, in build/checks |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
+| `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed, then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. |
 
 build/ is a link to a folder under /var/cache on the development machine and
 is never committed; a fresh checkout builds into a plain folder.
