@@ -2,6 +2,7 @@
   "top": "paint_gen",
   "files": [
     "rtl/pg_pkg.sv",
+    "rtl/common/pg_add3.sv",
     "rtl/common/pg_clock_gate.sv",
     "rtl/common/pg_copy_reg.sv",
     "rtl/common/pg_paint_store_ram.sv",

@@ -726,17 +726,19 @@ edge.
 Count    Grows                     Falls                        Meaning
 =======  ========================  ===========================  ==================================
 N        by nb at acceptance       by 1 per beat served         owed beats
-X        by nb (c - 1) at booking  by c - 1 per beat served     owed crossbar cycles beyond one
-                                                                per beat
+X        by nb (c - 1) at booking  by c - 1 per beat served,    owed crossbar cycles beyond one
+                                   one cycle after the serve    per beat
 late     by nb (c - 1) at booking  by c - 1 per beat entering   excess of the owed beats that are
                                    the request queues, counted  not yet in the request queues
-                                   one cycle after the push
+                                   two cycles after the push
 u        by nb at acceptance       by 1 per beat captured       beats ahead that the slices have
                                    by the slices                not captured yet
 =======  ========================  ===========================  ==================================
 
-late is never below its true value, because a beat is taken off a cycle after
-it entered the queues. The constants and delays of the rule are given in the
+X and late are never below their true values, because a beat's excess is taken
+off after the beat has left the crossbar or entered the queues. The delay keeps
+the context compare and the cost select off the counts' adders, and it can
+only hold a span back for a cycle. The constants and delays of the rule are given in the
 following table.
 
 =============  ======  ==============================================================

@@ -56,6 +56,7 @@ module gen_span_ctrl #(
   localparam int UNDEAL_W = 12;
   localparam int OWED_W   = 13;
   localparam int EXCESS_W = 16;
+  localparam int MARGIN_W = EXCESS_W + 2;
   localparam int FLIGHT_W = 7;
 
   // Beats still to be dealt ahead of a new span, so that its first beat is
@@ -447,12 +448,15 @@ module gen_span_ctrl #(
   // entering the queues is counted a cycle late, to keep the slices' request
   // outputs off long paths, so late never falls short.
   logic [UNDEAL_W-1:0] undealt;
-  logic [UNDEAL_W-1:0] undealt_next;
+  logic [UNDEAL_W-1:0] undealt_step;
+  logic [OWED_W-1:0]   owed_step;
   logic [OWED_W-1:0]   owed;
   logic [EXCESS_W-1:0] excess;
-  logic [EXCESS_W-1:0] excess_next;
+  logic [EXCESS_W-1:0] excess_step;
   logic [EXCESS_W-1:0] late;
-  logic [EXCESS_W-1:0] late_next;
+  logic [EXCESS_W-1:0] late_step;
+  logic [3:0]          excess_drop_q;
+  logic [3:0]          late_drop_q;
   logic                front_taken;
   logic [3:0]          served_cost;
   logic [3:0]          arrived_cost;
@@ -462,10 +466,44 @@ module gen_span_ctrl #(
 
   assign served_cost  = ctx_cost[served_ctx];
   assign arrived_cost = ctx_cost[arrived_ctx];
-  assign book_excess  = 15'(span_beats) * 15'(book_cost - 4'd1);
-  assign undealt_next = undealt - UNDEAL_W'(next_beat);
-  assign excess_next  = excess - (beat_served ? EXCESS_W'(served_cost - 4'd1) : '0);
-  assign late_next    = late - (req_taken ? EXCESS_W'(arrived_cost - 4'd1) : '0);
+  // span_beats * (c - 1) as four shifted rows
+  logic [3:0]       cost_less;
+  logic [3:0][14:0] cost_rows;
+  logic [14:0]      rows_sum;
+  logic [14:0]      rows_carry;
+
+  assign cost_less = book_cost - 4'd1;
+  for (genvar j = 0; j < 4; j++) begin : g_cost_row
+    assign cost_rows[j] = cost_less[j] ? (15'(span_beats) << j) : '0;
+  end
+  assign rows_sum   = cost_rows[0] ^ cost_rows[1] ^ cost_rows[2];
+  assign rows_carry = ((cost_rows[0] & cost_rows[1]) | (cost_rows[0] & cost_rows[2])
+                       | (cost_rows[1] & cost_rows[2])) << 1;
+
+  pg_add3 #(.WIDTH (15)) u_book_excess (
+    .a (rows_sum), .b (rows_carry), .c (cost_rows[3]), .carry_in (1'b0), .sum (book_excess)
+  );
+
+  // The served and queued beats' excess leaves excess and late a cycle after
+  // the beat, so that the context compare and cost select stay off the
+  // adders. The counts then stand one beat's excess high for a cycle, which
+  // only delays an admission.
+  pg_add3 #(.WIDTH (UNDEAL_W)) u_undealt (
+    .a (undealt), .b ({UNDEAL_W{next_beat}}), .c (commit_q ? UNDEAL_W'(peek_beats) : '0),
+    .carry_in (1'b0), .sum (undealt_step)
+  );
+  pg_add3 #(.WIDTH (OWED_W)) u_owed (
+    .a (owed), .b ({OWED_W{beat_served}}), .c (commit_q ? OWED_W'(peek_beats) : '0),
+    .carry_in (1'b0), .sum (owed_step)
+  );
+  pg_add3 #(.WIDTH (EXCESS_W)) u_excess (
+    .a (excess), .b (~EXCESS_W'(excess_drop_q)), .c (book_q ? EXCESS_W'(book_excess_q) : '0),
+    .carry_in (1'b1), .sum (excess_step)
+  );
+  pg_add3 #(.WIDTH (EXCESS_W)) u_late (
+    .a (late), .b (~EXCESS_W'(late_drop_q)), .c (book_q ? EXCESS_W'(book_excess_q) : '0),
+    .carry_in (1'b1), .sum (late_step)
+  );
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -473,14 +511,18 @@ module gen_span_ctrl #(
       owed        <= '0;
       excess      <= '0;
       late        <= '0;
+      excess_drop_q <= '0;
+      late_drop_q   <= '0;
       front_taken <= 1'b0;
       req_taken   <= 1'b0;
       book_q      <= 1'b0;
     end else begin
-      undealt     <= undealt_next + (commit_q ? UNDEAL_W'(peek_beats) : '0);
-      owed        <= owed + (commit_q ? OWED_W'(peek_beats) : '0) - OWED_W'(beat_served);
-      excess      <= excess_next + (book_q ? EXCESS_W'(book_excess_q) : '0);
-      late        <= late_next + (book_q ? EXCESS_W'(book_excess_q) : '0);
+      undealt     <= undealt_step;
+      owed        <= owed_step;
+      excess      <= excess_step;
+      late        <= late_step;
+      excess_drop_q <= beat_served ? served_cost - 4'd1 : 4'd0;
+      late_drop_q   <= req_taken ? arrived_cost - 4'd1 : 4'd0;
       book_q      <= book;
       front_taken <= front_enable;
       req_taken   <= front_taken & req_any;
@@ -523,11 +565,15 @@ module gen_span_ctrl #(
   logic [UNDEAL_W-1:0] deal_delay;
   logic [UNDEAL_W-1:0] open_delay;
   logic                dealt_all;
-  logic [31:0]         lead_peek;
-  logic [31:0]         lead_open;
+  logic [UNDEAL_W-1:0] deal_pick;
+  logic [UNDEAL_W-1:0] open_pick;
+  logic [MARGIN_W-1:0] peek_bound;
+  logic [MARGIN_W-1:0] open_bound;
+  logic [MARGIN_W-1:0] peek_margin;
+  logic [MARGIN_W-1:0] open_margin;
+  logic [MARGIN_W-1:0] queued_margin;
   logic                late_peek;
   logic                late_open;
-  logic [31:0]         owed_cycles;
   logic                queued_peek;
   logic                queued_open;
   logic                room;
@@ -541,24 +587,45 @@ module gen_span_ctrl #(
   assign start_count_next = start_count + 2'(push) - 2'(start_pop);
   assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
   assign front_wake       = (in_flight_next == FLIGHT_W'(1)) & (undealt == '0);
-  assign deal_delay       = ((undealt > deal_base) ? undealt : deal_base) + UNDEAL_W'(front_wake);
-  assign open_delay       = ((undealt > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt : UNDEAL_W'(DEAL_OPEN_MISS))
-                          + UNDEAL_W'(front_wake);
+  assign deal_pick        = (undealt > deal_base) ? undealt : deal_base;
+  assign open_pick        = (undealt > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt : UNDEAL_W'(DEAL_OPEN_MISS);
+  assign deal_delay       = deal_pick + UNDEAL_W'(front_wake);
+  assign open_delay       = open_pick + UNDEAL_W'(front_wake);
 
   // max(late - lead, 0) + D <= LATE_ROOM, written without the subtraction
-  assign dealt_all = (undealt == '0) & ~deal_valid;
-  assign lead_peek = ~dealt_all ? 32'd0 : peek_hit ? LEAD_HIT : LEAD_MISS;
-  assign lead_open = ~dealt_all ? 32'd0 : LEAD_HIT;
-  assign late_peek = ((32'(late) + 32'(deal_delay)) <= LATE_ROOM + lead_peek)
-                   & (32'(deal_delay) <= LATE_ROOM);
-  assign late_open = ((32'(late) + 32'(open_delay)) <= LATE_ROOM + lead_open)
-                   & (32'(open_delay) <= LATE_ROOM);
+  // as late + D - (LATE_ROOM + lead + 1) < 0, with D's wake cycle as the
+  // carry in
+  assign dealt_all  = (undealt == '0) & ~deal_valid;
+  assign peek_bound = ~dealt_all ? MARGIN_W'(-(LATE_ROOM + 1))
+                    : peek_hit   ? MARGIN_W'(-(LATE_ROOM + LEAD_HIT + 1))
+                                 : MARGIN_W'(-(LATE_ROOM + LEAD_MISS + 1));
+  assign open_bound = ~dealt_all ? MARGIN_W'(-(LATE_ROOM + 1))
+                                 : MARGIN_W'(-(LATE_ROOM + LEAD_HIT + 1));
+
+  pg_add3 #(.WIDTH (MARGIN_W)) u_peek_margin (
+    .a (MARGIN_W'(late)), .b (MARGIN_W'(deal_pick)), .c (peek_bound),
+    .carry_in (front_wake), .sum (peek_margin)
+  );
+  pg_add3 #(.WIDTH (MARGIN_W)) u_open_margin (
+    .a (MARGIN_W'(late)), .b (MARGIN_W'(open_pick)), .c (open_bound),
+    .carry_in (front_wake), .sum (open_margin)
+  );
+
+  assign late_peek = peek_margin[MARGIN_W-1] & (deal_delay <= UNDEAL_W'(LATE_ROOM));
+  assign late_open = open_margin[MARGIN_W-1] & (open_delay <= UNDEAL_W'(LATE_ROOM));
 
   // counted from the start of the decision cycle, three edges before a
-  // transfer from the peek register and two before one on an open span_ready
-  assign owed_cycles = 32'(owed) + 32'(excess);
-  assign queued_peek = (owed_cycles + 32'd4 + BUS_ALLOWANCE) <= READ_LIMIT + 3;
-  assign queued_open = (owed_cycles + 32'd4 + BUS_ALLOWANCE) <= READ_LIMIT + 2;
+  // transfer from the peek register and two before one on an open span_ready:
+  // N + X + 4 + BUS_ALLOWANCE <= READ_LIMIT + 3 (peek) or + 2 (open), as a
+  // margin that is at most 0 (peek) or below 0 (open)
+  pg_add3 #(.WIDTH (MARGIN_W)) u_queued_margin (
+    .a (MARGIN_W'(owed)), .b (MARGIN_W'(excess)),
+    .c (MARGIN_W'(-(READ_LIMIT + 3 - 4 - BUS_ALLOWANCE))),
+    .carry_in (1'b0), .sum (queued_margin)
+  );
+
+  assign queued_open = queued_margin[MARGIN_W-1];
+  assign queued_peek = queued_margin[MARGIN_W-1] | (queued_margin == '0);
 
   assign room     = ~sram_block
                   & (start_count_next <= 2'd1)
