@@ -35,6 +35,7 @@
     "rtl/top/gen_ramp_queue_ctrl.sv",
     "rtl/top/gen_ramp_return.sv",
     "rtl/top/gen_ramp_xbar.sv",
+    "rtl/top/gen_scan_stage.sv",
     "rtl/top/gen_span_ctrl.sv",
     "rtl/top/gen_store_port.sv",
     "rtl/top/paint_gen.sv"

@@ -34,7 +34,8 @@ utl::info FLW 910 "clock gates moved onto scan_en: $moved"
 # ---------------------------------------------------------------------------
 # Each flip-flop is replaced by its scan twin of the same name, with SCE on
 # scan_en (swapMaster needs equal pin lists). Synchronizer stages (the u_sync
-# instances) stay plain, so that no chain passes through them.
+# instances) stay plain, so that no chain passes through them, and so do the
+# slice chain stages (u_scan_stage*), which are links of the slice chains.
 set twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -46,7 +47,7 @@ set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $twins $master_name]} continue
-  if {[string match "*u_sync/*" [$inst getName]]} {
+  if {[string match "*u_sync/*" [$inst getName]] || [string match "u_scan_stage*/*" [$inst getName]]} {
     incr kept
     continue
   }

@@ -330,6 +330,44 @@ module paint_gen #(
   logic [3:0]       pix_valid;
   logic [3:0][63:0] pix_data;
 
+  // ---------------------------------------------------------------------------
+  // Slice scan chain stages
+  // ---------------------------------------------------------------------------
+  logic [3:0][3:0] slice_scan_in;
+  logic [3:0][3:0] slice_scan_out;
+
+  gen_scan_stage u_scan_stage0 (
+    .paint_clk      (paint_clk),
+    .port_scan_in   (scan_in[3:0]),
+    .slice_scan_in  (slice_scan_in[0]),
+    .slice_scan_out (slice_scan_out[0]),
+    .port_scan_out  (scan_out[3:0])
+  );
+
+  gen_scan_stage u_scan_stage1 (
+    .paint_clk      (paint_clk),
+    .port_scan_in   (scan_in[7:4]),
+    .slice_scan_in  (slice_scan_in[1]),
+    .slice_scan_out (slice_scan_out[1]),
+    .port_scan_out  (scan_out[7:4])
+  );
+
+  gen_scan_stage u_scan_stage2 (
+    .paint_clk      (paint_clk),
+    .port_scan_in   (scan_in[11:8]),
+    .slice_scan_in  (slice_scan_in[2]),
+    .slice_scan_out (slice_scan_out[2]),
+    .port_scan_out  (scan_out[11:8])
+  );
+
+  gen_scan_stage u_scan_stage3 (
+    .paint_clk      (paint_clk),
+    .port_scan_in   (scan_in[15:12]),
+    .slice_scan_in  (slice_scan_in[3]),
+    .slice_scan_out (slice_scan_out[3]),
+    .port_scan_out  (scan_out[15:12])
+  );
+
   paint_slice u_slice0 (
     .paint_clk       (paint_clk),
     .paint_rst_n     (rst_n),
@@ -352,8 +390,8 @@ module paint_gen #(
     .pix_data        (pix_data[0]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[3:0]),
-    .scan_out        (scan_out[3:0])
+    .scan_in         (slice_scan_in[0]),
+    .scan_out        (slice_scan_out[0])
   );
 
   paint_slice u_slice1 (
@@ -378,8 +416,8 @@ module paint_gen #(
     .pix_data        (pix_data[1]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4])
+    .scan_in         (slice_scan_in[1]),
+    .scan_out        (slice_scan_out[1])
   );
 
   paint_slice u_slice2 (
@@ -404,8 +442,8 @@ module paint_gen #(
     .pix_data        (pix_data[2]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8])
+    .scan_in         (slice_scan_in[2]),
+    .scan_out        (slice_scan_out[2])
   );
 
   paint_slice u_slice3 (
@@ -430,8 +468,8 @@ module paint_gen #(
     .pix_data        (pix_data[3]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12])
+    .scan_in         (slice_scan_in[3]),
+    .scan_out        (slice_scan_out[3])
   );
 
   // ---------------------------------------------------------------------------
