@@ -48,10 +48,13 @@ module gen_color_out (
   logic [LANES_W-1:0] lanes_write;
   logic [LANES_W-1:0] lanes_read;
   logic [LANES_W:0]   lanes_count;
+  logic [LANES_W:0]   lanes_count_next;
   logic               take;
   logic               back_enable_d;
 
   assign take = back_enable_d & pix_valid[0];
+
+  assign lanes_count_next = lanes_count + (LANES_W+1)'(lanes_push) - (LANES_W+1)'(take);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,11 +62,13 @@ module gen_color_out (
       lanes_write   <= '0;
       lanes_read    <= '0;
       lanes_count   <= '0;
+      lanes_room    <= 1'b1;
     end else begin
       back_enable_d <= back_enable;
       lanes_write   <= lanes_write + LANES_W'(lanes_push);
       lanes_read    <= lanes_read + LANES_W'(take);
-      lanes_count   <= lanes_count + (LANES_W+1)'(lanes_push) - (LANES_W+1)'(take);
+      lanes_count   <= lanes_count_next;
+      lanes_room    <= (lanes_count_next < (LANES_W+1)'(LANES_DEPTH - 2));
     end
   end
 
@@ -73,7 +78,13 @@ module gen_color_out (
     end
   end
 
-  assign lanes_room = (lanes_count < (LANES_W+1)'(LANES_DEPTH - 2));
+  // lanes_room is a flip-flop, since it crosses the die to the span control
+  // and feeds the deal and the admission counts there
+  always_ff @(posedge paint_clk) begin
+    if (rst_n) begin
+      assert (lanes_room == (lanes_count < (LANES_W+1)'(LANES_DEPTH - 2)));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Collector
