@@ -1,0 +1,215 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of paint_gen with its four slices
+# ---------------------------------------------------------------------------
+
+# usage: FLAT_LIBERTY="..." FLAT_SDC=... FLAT_TOP_NETLIST=... FLAT_TOP_SPEF=...
+#        FLAT_SLICE_NETLIST=... FLAT_SLICE_SPEF=... FLAT_ROOT=... FLAT_RESULTS=...
+#        sta -no_init -exit flat_timing.tcl
+# An empty FLAT_TOP_SPEF times the top without parasitics (development only).
+
+set slices  {u_slice0 u_slice1 u_slice2 u_slice3}
+set results [open $::env(FLAT_RESULTS) w]
+
+proc emit {args} {
+  puts $::results [join $args \t]
+  flush $::results
+}
+proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }
+proc owner {name} {
+  if {[regexp {^(u_slice[0-3])/} $name -> slice]} { return $slice }
+  return top
+}
+
+if {[catch {
+
+# ---------------------------------------------------------------------------
+# Libraries and netlists
+# ---------------------------------------------------------------------------
+foreach library $::env(FLAT_LIBERTY) { read_liberty $library }
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design paint_gen
+
+foreach slice $slices {
+  set cell [get_cells -quiet $slice]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "paint_slice"
+      || ![get_property $cell is_hierarchical]} {
+    error "$slice is not linked to the slice netlist"
+  }
+}
+set leaves 0
+foreach instance [sta::network_leaf_instances] {
+  incr leaves
+  if {[$instance liberty_cell] eq "NULL"} {
+    error "[get_full_name $instance] ([[$instance cell] name]) has no Liberty view"
+  }
+}
+emit cells $leaves
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+if {$::env(FLAT_TOP_SPEF) ne ""} { read_spef $::env(FLAT_TOP_SPEF) }
+foreach slice $slices { read_spef -path $slice $::env(FLAT_SLICE_SPEF) }
+
+# A driver whose net has no load (the tree's dummy loads) needs no parasitics.
+proc loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "report_parasitic_annotation names an unknown pin $name"
+  }
+  if {[llength $net] != 1 || $net eq "NULL"} { return 0 }
+  expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $text]
+    || ![regexp {Found \d+ partially unannotated drivers} $text]} {
+  error "cannot read report_parasitic_annotation"
+}
+set report [open parasitics.rpt w]
+puts $report $text
+close $report
+foreach owner [concat $slices top] {
+  set missing($owner) 0
+  set partial($owner) 0
+}
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^Found \d+ unannotated} $line]} { set section whole; continue }
+  if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
+  if {[string trim $line] eq ""} continue
+  set name [string trim $line]
+  if {$section eq "whole" && [loaded $name]} { incr missing([owner $name]) }
+  if {$section eq "partial" && [string match "  *" $line]} { incr partial([owner $name]) }
+}
+foreach owner [concat $slices top] { emit parasitics $owner $missing($owner) $partial($owner) }
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(FLAT_ROOT)
+source $::env(FLAT_SDC)
+cd $here
+foreach key [lsort [array names ::clock_arrival::chosen]] { emit reference {*}[split $key ,] }
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
+sta::redirect_string_begin
+check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
+set text [sta::redirect_string_end]
+set report [open check_setup.rpt w]
+puts $report $text
+close $report
+foreach line [split $text \n] { if {[string match "Warning:*" $line]} { emit setup [string trim $line] } }
+
+# ---------------------------------------------------------------------------
+# Worst path of every endpoint
+# ---------------------------------------------------------------------------
+# Each endpoint counts under the owners of its own worst path. Paths across
+# the slice boundary are searched on their own below, since an endpoint's
+# worst path can hide a boundary path with less margin than the rest.
+# The next search frees the path ends of the last one, so each search keeps
+# its worst paths as text.
+proc keep {check instance class end} {
+  upvar candidates candidates
+  set key $check,$instance,$class
+  if {![info exists candidates($key)] || [$end slack] < [$candidates($key) slack]} {
+    set candidates($key) $end
+  }
+}
+
+proc settle {} {
+  upvar candidates candidates
+  foreach key [array names candidates] {
+    set end $candidates($key)
+    set slack [$end slack]
+    if {[info exists ::worst($key)] && [lindex $::worst($key) 0] <= $slack} continue
+    sta::redirect_string_begin
+    sta::report_path_ends [list $end]
+    set ::worst($key) [list $slack [get_full_name [get_property $end startpoint]] \
+                         [get_full_name [$end pin]] [sta::redirect_string_end]]
+  }
+}
+
+foreach {check side} {setup max hold min} {
+  array unset candidates
+  set ends [find_timing_paths -path_delay $side -group_path_count 100000000]
+  emit endpoints $check [llength $ends]
+  foreach end $ends {
+    set start [owner [get_full_name [get_property $end startpoint]]]
+    set stop  [owner [get_full_name [$end pin]]]
+    if {$start eq $stop} {
+      keep $check $stop within $end
+    } else {
+      if {$start ne "top"} { keep $check $start out $end }
+      if {$stop ne "top"} { keep $check $stop in $end }
+    }
+  }
+  settle
+}
+
+# ---------------------------------------------------------------------------
+# Paths across each slice boundary
+# ---------------------------------------------------------------------------
+foreach slice $slices {
+  set pins(in)  {}
+  set pins(out) {}
+  foreach pin [get_pins $slice/*] {
+    set direction [get_property $pin direction]
+    if {[get_full_name $pin] eq "$slice/paint_clk"} continue
+    if {$direction eq "input"} { lappend pins(in) $pin }
+    if {$direction eq "output"} { lappend pins(out) $pin }
+  }
+  foreach class {in out} {
+    if {![llength $pins($class)]} { error "$slice has no $class pins" }
+    foreach {check side} {setup max hold min} {
+      array unset candidates
+      foreach end [find_timing_paths -path_delay $side -through $pins($class) -group_path_count 1] {
+        keep $check $slice $class $end
+      }
+      settle
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+foreach check {setup hold} {
+  set report [open $check.rpt w]
+  foreach instance [concat $slices top] {
+    foreach class {within in out} {
+      if {$instance eq "top" && $class ne "within"} continue
+      if {![info exists worst($check,$instance,$class)]} {
+        emit path $check $instance $class none
+        continue
+      }
+      lassign $worst($check,$instance,$class) slack start stop text
+      emit path $check $instance $class [ns $slack] $start $stop
+      puts $report "# $instance $class"
+      puts $report $text
+    }
+  }
+  close $report
+}
+
+} error]} {
+  puts "Error: $error"
+  close $results
+  exit 1
+}
+emit end
+close $results
