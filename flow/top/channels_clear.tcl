@@ -44,6 +44,29 @@ foreach inst [$block getInsts] {
   set column_y1 [expr {max($column_y1, [$box yMax])}]
 }
 
+# A clock buffer whose loads all lie in one channel stays there: moved out,
+# it left up to 800 um of unbuffered leaf wire along the channel, and the
+# bank registers' clock arrived up to 2.5 ns after the mean.
+proc clock_leaf_in {inst x0 y0 x1 y1} {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set moved 0
 set locked 0
 foreach inst [$block getInsts] {
@@ -61,15 +84,21 @@ foreach inst [$block getInsts] {
         set own 1
       }
     }
+    if {!$own && [clock_leaf_in $inst $x0 $y0 $x1 $y1]} {
+      set own 1
+    }
   }
   if {$own} {
     $inst setPlacementStatus LOCKED
     incr locked
   } else {
+    # spread over eight steps of 6 um, since one strip at the column's edge
+    # overflowed horizontally where the pair channels' wires leave
+    set spread [expr {($moved % 8) * 6 * $dbu}]
     if {$x - $column_x0 < $column_x1 - $x} {
-      set new_x [expr {$column_x0 - $step - [$box getDX]}]
+      set new_x [expr {$column_x0 - $step - $spread - [$box getDX]}]
     } else {
-      set new_x [expr {$column_x1 + $step}]
+      set new_x [expr {$column_x1 + $step + $spread}]
     }
     $inst setLocation $new_x [$box yMin]
     incr moved

@@ -69,7 +69,7 @@ export TOP_SCAN_FREE = 1
 # Channel widths in um. The die follows from them and the macro sizes.
 export TOP_MARGIN       = 20
 export TOP_SLICE_GAP    = 25
-export TOP_SIDE_CHANNEL = 260
+export TOP_SIDE_CHANNEL = 400
 export TOP_PAIR_CHANNEL = 60
 export TOP_PAIR_GAP     = 5
 export TOP_BAND_MIN     = 150
@@ -109,7 +109,7 @@ export TOP_NORTH_MODULES = u_paint_reset u_ahb_slave u_ahb_target u_span_ctrl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/fences_release.tcl
 export POST_DETAIL_PLACE_TCL        = $(TOP_FLOW_DIR)/channels_clear.tcl
-export PLACE_DENSITY                = 0.55
+export PLACE_DENSITY                = 0.45
 export SKIP_REPORT_METRICS          = 1
 export GPL_ROUTABILITY_DRIVEN       = 1
 export GPL_TIMING_DRIVEN            = 1
@@ -123,6 +123,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SRAM_EARLY         = 0.7
+export TOP_TRUNK_STEP         = 200
+export TOP_TRUNK_CELL         = sg13g2_buf_8
+export TOP_TRUNK_STAGE        = 0.17
 export CTS_BUF_DISTANCE       = 100
 export CTS_CLUSTER_SIZE       = 8
 

@@ -19,31 +19,25 @@ report_wns
 # ---------------------------------------------------------------------------
 # Mean register clock arrival
 # ---------------------------------------------------------------------------
-set total 0.0
-set count 0
-foreach pin [all_registers -clock paint_clk -clock_pins] {
-  set total [expr {$total + [rise_arrival [get_full_name $pin]]}]
-  incr count
+proc mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock paint_clk -clock_pins] {
+    set total [expr {$total + [rise_arrival [get_full_name $pin]]}]
+    incr count
+  }
+  return [expr {$total / $count}]
 }
-set mean [expr {$total / $count}]
-utl::info FLW 941 [format "paint_clk registers: %d, mean arrival %.3f ns" $count $mean]
+
+set mean [mean_arrival]
+utl::info FLW 941 [format "paint_clk registers: %d, mean arrival %.3f ns" \
+  [llength [all_registers -clock paint_clk -clock_pins]] $mean]
 
 # ---------------------------------------------------------------------------
 # Early taps
 # ---------------------------------------------------------------------------
-# SRAMs facing one pair channel share a buffer at the channel's west end; a
-# slice gets its own beside its clock pin. Each buffer takes the tree net
-# whose arrival, plus the buffer's own delay, comes nearest its target, with
-# a small weight on the distance.
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match "clkbuf*" [$inst getName]]} continue
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  lappend taps [list [$output getNet] [rise_arrival "[$inst getName]/X"] $x $y]
-}
-
+# The two SRAMs facing one pair channel share a trunk that ends at the
+# channel's west end, and each slice has its own, ending beside its pin.
 set groups [dict create]
 foreach entry $::top_early_pins {
   lassign $entry name pin early
@@ -54,50 +48,259 @@ foreach entry $::top_early_pins {
     set key "channel_[expr {round($middle / (10.0 * $dbu))}]"
     set x [expr {[$box xMin] + 10 * $dbu}]
     set y $middle
+    set side [expr {[$box xMin] - 30 * $dbu}]
   } else {
     set key $name
     lassign [[$inst findITerm $pin] getAvgXY] ok x y
     set x [expr {$x < [$box xMax] / 2 + [$box xMin] / 2 ? $x - 20 * $dbu : $x + 20 * $dbu}]
+    set side $x
   }
   set pins {}
   if {[dict exists $groups $key pins]} {
     set pins [dict get $groups $key pins]
   }
   dict set groups $key place [list $x $y]
+  dict set groups $key side $side
+  dict set groups $key kind [expr {$pin eq "A_CLK" ? "sram" : "slice"}]
   dict set groups $key early $early
   dict set groups $key pins [linsert $pins end [$inst findITerm $pin]]
 }
 
-set buffer_delay 0.15
-set index 0
+# ---------------------------------------------------------------------------
+# Root delay
+# ---------------------------------------------------------------------------
+# A slice pin's target is the mean register arrival less the slice's own
+# insertion delay. A buffered trunk from the clock port covers TOP_TRUNK_STEP
+# in about TOP_TRUNK_STAGE, so the southern slices cannot be reached by then
+# on a tree as short as the flow builds it. The register tree is made later
+# by a chain of buffers between the port and its root, by as much as the
+# farthest slice lacks, and the trunks start ahead of that chain.
+set port [$block findBTerm paint_clk]
+set port_box [$port getBBox]
+set port_x [$port_box xMin]
+set port_y [$port_box yMin]
+set trunk_step [expr {round($::env(TOP_TRUNK_STEP) * $dbu)}]
+set stage_delay $::env(TOP_TRUNK_STAGE)
+
+set lack 0.0
 dict for {key group} $groups {
+  if {[dict get $group kind] ne "slice"} continue
   lassign [dict get $group place] x y
-  set target [expr {$mean - [dict get $group early]}]
+  set side [dict get $group side]
+  set length [expr {abs($side - $port_x) + abs($y - $port_y) + abs($x - $side)}]
+  set stages [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
+  set lack [expr {max($lack, $stages * $stage_delay - ($mean - [dict get $group early]))}]
+}
+
+set root_buffers {}
+set port_net [$port getNet]
+if {$lack > 0} {
+  set target_mean [expr {$mean + $lack + 0.1}]
+  set root_loads [lmap iterm [$port_net getITerms] {expr {$iterm}}]
+  set chain_net $port_net
+  for {set round 0} {$round < 4 && [mean_arrival] < $target_mean - 0.05} {incr round} {
+    set measured [expr {[llength $root_buffers] ? ([mean_arrival] - $mean) / [llength $root_buffers] : 0.08}]
+    set count [expr {max(1, int(ceil(($target_mean - [mean_arrival]) / $measured)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set index [llength $root_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster $::env(TOP_TRUNK_CELL)] "root_delay_$index"]
+      $buffer setLocation $port_x [expr {$port_y - (20 + 6 * $index) * $dbu}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "root_delay_net_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $chain_net
+      [$buffer findITerm X] connect $net
+      foreach iterm $root_loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set chain_net $net
+      lappend root_buffers $buffer
+    }
+    estimate_parasitics -placement
+  }
+  set mean [mean_arrival]
+  utl::info FLW 944 [format "root delay: %d buffers, mean register arrival now %.3f ns (%.3f ns lacking)" \
+    [llength $root_buffers] $mean $lack]
+}
+
+# ---------------------------------------------------------------------------
+# Early trunks
+# ---------------------------------------------------------------------------
+# Only nets of the paint_clk tree ahead of every clock gate serve as taps:
+# behind a gate the slice or SRAM would stop with the gated registers, and
+# the tree holds fabric_clk nets too.
+proc free_paint_clock {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "paint_clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf*" [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {![free_paint_clock [$output getNet]]} continue
+  lassign [$inst getLocation] x y
+  lappend taps [list [$output getNet] [rise_arrival "[$inst getName]/X"] $x $y]
+}
+
+utl::info FLW 945 "tree nets that can serve as taps: [llength $taps]"
+
+# the clock port's own net and the root delay's nets, at the port
+lappend taps [list $port_net 0.0 $port_x $port_y]
+foreach buffer $root_buffers {
+  lassign [$buffer getLocation] x y
+  lappend taps [list [[$buffer findITerm X] getNet] [rise_arrival "[$buffer getName]/X"] $x $y]
+}
+
+# Each tap is a chain of buffers from the chosen tree net to the pins, one
+# every TOP_TRUNK_STEP along a path that runs across the band first and then
+# along the side channel, since a single buffer at the pin left up to 2 mm of
+# unbuffered wire and missed its target by up to 1.4 ns. The chains are built
+# with an estimated stage delay, measured, and built once more from a better
+# tree net where they miss by more than 0.1 ns.
+set ::trunk_master [$db findMaster $::env(TOP_TRUNK_CELL)]
+set ::trunk_index 0
+
+proc chain_points {corners step} {
+  set points {}
+  set length 0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set spacing [expr {double($length) / $count}]
+  set walked 0.0
+  set next $spacing
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $walked + $leg + 1} {
+      set f [expr {$leg > 0 ? ($next - $walked) / $leg : 1.0}]
+      lappend points [list [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]]
+      set next [expr {$next + $spacing}]
+    }
+    set walked [expr {$walked + $leg}]
+  }
+  return $points
+}
+
+# tap, across to the side channel, along it, then across to the pins
+proc chain_corners {tap group} {
+  lassign $tap source arrival tap_x tap_y
+  lassign [dict get $group place] x y
+  set side [dict get $group side]
+  return [list $tap_x $tap_y $side $tap_y $side $y $x $y]
+}
+
+proc chain_length {tap group} {
+  set length 0
+  set corners [chain_corners $tap $group]
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc build_chain {tap group step} {
+  set source [lindex $tap 0]
+  set made {}
+  set driver_net $source
+  foreach point [chain_points [chain_corners $tap $group] $step] {
+    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master "early_clkbuf_$::trunk_index"]
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driver_net
+    set net [odb::dbNet_create [ord::get_db_block] "early_clk_$::trunk_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend made $buffer $net
+    set driver_net $net
+    incr ::trunk_index
+  }
+  foreach pin [dict get $group pins] {
+    $pin connect $driver_net
+  }
+  return $made
+}
+
+proc remove_chain {made group} {
+  foreach pin [dict get $group pins] {
+    $pin disconnect
+  }
+  foreach {buffer net} $made {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# offset: the delay that a chain adds beyond its stages, as measured
+proc pick_tap {taps group stage_delay step offset} {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    set cost [expr {abs($arrival + $buffer_delay - $target) + (abs($tap_x - $x) + abs($tap_y - $y)) / (2000.0 * $dbu)}]
+    set arrival [lindex $tap 1]
+    set length [chain_length $tap $group]
+    set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+    set cost [expr {abs($arrival + $stages * $stage_delay + $offset - [dict get $group target])}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best $net
+      set best $tap
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "early_clkbuf_$index"]
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  set net [odb::dbNet_create $block "early_clk_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  foreach pin [dict get $group pins] {
-    $pin connect $net
-  }
-  incr index
+  return $best
 }
+
+dict for {key group} $groups {
+  dict set groups $key target [expr {$mean - [dict get $group early]}]
+}
+set chains [dict create]
+dict for {key group} $groups {
+  set tap [pick_tap $taps $group $stage_delay $trunk_step 0.0]
+  dict set chains $key [list $tap [build_chain $tap $group $trunk_step]]
+}
+
+# measured once legalized, since the legalization moves the chain ends out
+# of the column (channels_clear.tcl runs in this scope and sets its own step)
 global_connect
 source [file join $::top_flow_dir channels_clear.tcl]
 estimate_parasitics -placement
+
+set rebuilt 0
+dict for {key group} $groups {
+  lassign [dict get $chains $key] tap made
+  set pin [lindex [dict get $group pins] 0]
+  set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  set arrival [rise_arrival $pin_name]
+  set error [expr {$arrival - [dict get $group target]}]
+  if {abs($error) <= 0.1} continue
+  set offset [expr {$arrival - [lindex $tap 1] - [llength $made] / 2 * $stage_delay}]
+  remove_chain $made $group
+  set tap [pick_tap $taps $group $stage_delay $trunk_step $offset]
+  dict set chains $key [list $tap [build_chain $tap $group $trunk_step]]
+  utl::info FLW 943 [format "%s: %.3f ns off its target, built again allowing %.3f ns beyond its stages" \
+    $key $error $offset]
+  incr rebuilt
+}
+if {$rebuilt} {
+  global_connect
+  source [file join $::top_flow_dir channels_clear.tcl]
+  estimate_parasitics -placement
+}
 
 foreach entry $::top_early_pins {
   lassign $entry name pin early
