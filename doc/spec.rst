@@ -1013,15 +1013,15 @@ Region                 x                    y                    Contents
 =====================  ===================  ===================  ========================================
 u_slice0               20.16 to 934.56      1321.54 to 2595.40   lane 0, R0
 u_slice1               20.16 to 934.56      22.68 to 1296.54     lane 1, R0
-u_slice2               2239.20 to 3153.60   1321.54 to 2595.40   lane 2, MY
-u_slice3               2239.20 to 3153.60   22.68 to 1296.54     lane 3, MY
-West channel           934.56 to 1194.56    22.68 to 2596.86     request queues, return select, port and
+u_slice2               2519.04 to 3433.44   1321.54 to 2595.40   lane 2, MY
+u_slice3               2519.04 to 3433.44   22.68 to 1296.54     lane 3, MY
+West channel           934.56 to 1334.56    22.68 to 2596.86     request queues, return select, port and
                                                                  boundary registers of lanes 0 and 1
-SRAM column            1194.56 to 1979.04   774.90 to 1847.34    4 ramp bank pairs from the south, then
+SRAM column            1334.56 to 2119.04   774.90 to 1847.34    4 ramp bank pairs from the south, then
                                                                  the paint store pair
-East channel           1979.04 to 2239.20   22.68 to 2596.86     the same for lanes 2 and 3
-South band             934.56 to 2239.20    22.68 to 774.90      color collector and output FIFO
-North band             934.56 to 2239.20    1847.34 to 2596.86   span intake, paint fetch, lane start,
+East channel           2119.04 to 2519.04   22.68 to 2596.86     the same for lanes 2 and 3
+South band             934.56 to 2519.04    22.68 to 774.90      color collector and output FIFO
+North band             934.56 to 2519.04    1847.34 to 2596.86   span intake, paint fetch, lane start,
                                                                  AHB-Lite slave, crossing, synchronizers
 =====================  ===================  ===================  ========================================
 
@@ -1031,19 +1031,21 @@ rounded up to the site and row grid:
 
 ::
 
-   core width    2 * 914.40 + 2 * 260 + 784.48  = 3133.28 -> 3133.44 um (6528 sites)
+   core width    2 * 914.40 + 2 * 400 + 784.48  = 3413.28 um (7111 sites)
    core height   2 * 1273.86 + 25               = 2572.72 -> 2574.18 um (681 rows)
-   die           3133.44 + 2 * 20.16            = 3173.76 um
+   die           3413.28 + 2 * 20.16            = 3453.60 um
                  2574.18 + 2 * 22.68            = 2619.54 um
 
-The die is 3173.76 by 2619.54 um (8.3 mm2), with the core 20.16 um and
+The die is 3453.60 by 2619.54 um (9.0 mm2), with the core 20.16 um and
 22.68 um inside its edges (a whole number of sites and rows). The slices set
 the core height. The column needs only 1072.44 um and two bands of at least
 150 um, so it leaves bands of about 750 um above and below it. The plain
 channels between the slices of a pair are 25 um, the specification's maximum.
 The plan's die of 2856.96 by 2211.30 um held slices of 756 by 1069.74 um and
-16 ramp banks. The top's placement record gives the first placement on this
-floorplan, and global route of the top is the test of the channel widths.
+16 ramp banks. The side channels were first 260 um (die 3173.76 um wide);
+global route of the first top placements overflowed in them, and they were
+widened to 400 um (section 15.4). The top's placement records give the runs
+on both floorplans.
 
 15.2 Slice Size
 ===============
@@ -1138,12 +1140,13 @@ channel, and the repeaters take its place at the mouth.
 
 At mid-height the busier side channel carries about 600 vertical wires: 256
 return bits, 44 request bits, about 150 setup and deal bits to the far slice,
-64 pixel bits, the AHB ramp path, scan, enables and resets. The side channels
-are 260 um, 10 um more than the 250 um that the wires need. A 260 um channel
-has 541 tracks on each of Metal2 and Metal4 (0.48 um pitch), 1082 in all. The
-wires take 55% of them, or 74% when half of Metal2 serves the channel's own
-cells. If global route overflows in the column, the pair channels grow to
-80 um.
+64 pixel bits, the AHB ramp path, scan, enables and resets. With 8 banks the
+return selects take all 512 bank data bits on each side, and the top's own
+logic (33,000 cells against the 13,000 planned) fills the side channels with
+cells as well. The side channels are 400 um. A 400 um channel has 833 tracks
+on each of Metal2 and Metal4 (0.48 um pitch), 1666 in all. At 260 um (1082
+tracks) global route of the placed top overflowed by 3,600 to 5,200 over the
+column.
 
 The bands were planned at about 150 um for their cell area at 58%, which the
 top's floorplan check keeps as its minimum. With the taller slices they are
@@ -1174,6 +1177,16 @@ the column to the top's registers, the 10 SRAM clocks and the four slice
 clock pins. Each slice clock pin is driven early by the slice's insertion
 delay, so that the boundary registers on both sides see nearly equal arrival.
 fabric_clk serves only the north band.
+
+The early pins are driven by trunks of their own: a chain of buffers every
+200 um from a net of the register tree ahead of every clock gate, through
+the side channel to the pin. A stage takes about 0.17 ns at the slow corner,
+so a southern slice's pin, 2.8 mm from the clock pin, cannot be reached
+before about 2.4 ns. The slice target is the mean register arrival less the
+slice's insertion delay (2.39 ns), so the register tree must have a mean
+arrival of at least about 4.8 ns. A chain of buffers between the clock port
+and the register tree's root adds what the tree lacks, and the trunks start
+ahead of it. The flow reports every early pin's arrival against its target.
 
 Every clock gate is sg13g2_slgcp_1 with its test enable (SCE) on scan_en. The
 root gates of each slice are placed near its clock pin behind the wrapper
@@ -1229,8 +1242,16 @@ scan_in/out     Chain
 No chain crosses a clock domain or ends on a synchronizer's first stage. In
 scan_mode the reset synchronizers are bypassed, and both resets are held
 inactive in shift. The RTL declares scan_en, scan_mode, scan_in and scan_out,
-with scan_out tied to 0. The flow replaces the flip-flops and stitches the
-chains.
+with the top's own scan_out bits tied to 0. The flow replaces the flip-flops
+and stitches the chains.
+
+Each slice chain passes a plain flip-flop of the top at each end
+(gen_scan_stage, placed between the slice and the north pins), so a slice
+chain is two bits longer at the top's ports than in the slice. In functional
+mode the scan ports keep half the period outside the die, and a slice pin
+lies up to 2.7 mm from the north edge, which left too little for the wire and
+the slice's own path without the stage. The stages belong to no chain of the
+top.
 
 ================================
 18 Sign-Off and Verification

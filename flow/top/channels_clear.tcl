@@ -67,6 +67,30 @@ proc clock_leaf_in {inst x0 y0 x1 y1} {
   return 1
 }
 
+# centre of the other pins on the cell's nets
+proc pull_of {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] ok x y
+      if {!$ok} continue
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return {"" ""}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 set moved 0
 set locked 0
 foreach inst [$block getInsts] {
@@ -92,15 +116,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     incr locked
   } else {
-    # spread over eight steps of 6 um, since one strip at the column's edge
-    # overflowed horizontally where the pair channels' wires leave
-    set spread [expr {($moved % 8) * 6 * $dbu}]
-    if {$x - $column_x0 < $column_x1 - $x} {
-      set new_x [expr {$column_x0 - $step - $spread - [$box getDX]}]
+    # A cell whose pins pull it outside the column goes there; the others go
+    # just beyond the nearer side, spread over eight steps of 6 um, since one
+    # strip at the column's edge overflowed where the pair channels' wires
+    # leave. Clock buffers moved to the side at their own height had left
+    # long wires to registers below the column.
+    lassign [pull_of $inst] pull_x pull_y
+    if {$pull_x ne "" && ($pull_x < $column_x0 || $pull_x > $column_x1
+                          || $pull_y < $column_y0 || $pull_y > $column_y1)} {
+      $inst setLocation [expr {round($pull_x)}] [expr {round($pull_y)}]
     } else {
-      set new_x [expr {$column_x1 + $step + $spread}]
+      set spread [expr {($moved % 8) * 6 * $dbu}]
+      if {$x - $column_x0 < $column_x1 - $x} {
+        set new_x [expr {$column_x0 - $step - $spread - [$box getDX]}]
+      } else {
+        set new_x [expr {$column_x1 + $step + $spread}]
+      }
+      $inst setLocation $new_x [$box yMin]
     }
-    $inst setLocation $new_x [$box yMin]
     incr moved
   }
 }

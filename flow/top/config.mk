@@ -51,7 +51,8 @@ VERILOG_FILES   ?= $(filter-out rtl/slice/%,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN_JSON)))
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(VERILOG_FILES))
 
-export SDC_FILE               = $(PROJECT_DIR)/constraints/paint_gen/func.sdc
+export SDC_FILE               = $(PROJECT_DIR)/constraints/paint_gen/flow.sdc
+export TOP_FUNC_SDC           = $(PROJECT_DIR)/constraints/paint_gen/func.sdc
 export TOP_SDC                = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/scripts/synth.tcl
@@ -149,6 +150,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ---------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/antennas.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/congestion.tcl
 
 # Global route keeps its database and map when overflow remains, so that the

@@ -12,6 +12,10 @@ proc rise_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+# the planned latencies of flow.sdc give way to the built tree
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+                       -filter "name == A_CLK"]
+unset_clock_latency [get_pins u_slice*/paint_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_wns
@@ -32,6 +36,85 @@ proc mean_arrival {} {
 set mean [mean_arrival]
 utl::info FLW 941 [format "paint_clk registers: %d, mean arrival %.3f ns" \
   [llength [all_registers -clock paint_clk -clock_pins]] $mean]
+
+# ---------------------------------------------------------------------------
+# Late gated branches
+# ---------------------------------------------------------------------------
+# The tree builder balances each clock gate's branch against the register
+# tree with delay buffers, and some branches came out up to 1.6 ns after the
+# mean (the arbiter's, whose registers then missed hold by 0.86 ns). Where a
+# gate's registers arrive more than 0.15 ns after the mean on average, delay
+# buffers that feed that gate alone are taken out, nearest the gate first,
+# until the excess is gone.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc gate_of {clock_pin} {
+  set net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "sg13g2_slgcp_*" $master]} {
+      return $driver
+    }
+    if {![string match "sg13g2_buf_*" $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set gate_sums [dict create]
+foreach pin [all_registers -clock paint_clk -clock_pins] {
+  set gate [gate_of $pin]
+  if {$gate eq ""} continue
+  dict lappend gate_sums $gate [rise_arrival [get_full_name $pin]]
+}
+
+set trimmed 0
+dict for {gate arrivals} $gate_sums {
+  set excess [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  if {$excess <= 0.15} continue
+  set removed 0.0
+  set net [[$gate findITerm CLK] getNet]
+  while {$removed < $excess - 0.05} {
+    set buffer [clock_driver $net]
+    if {$buffer eq "" || ![string match "*delaybuf*" [$buffer getName]]} break
+    if {[llength [$net getITerms]] != 2} break
+    set input [[$buffer findITerm A] getNet]
+    set delay [expr {[rise_arrival "[$buffer getName]/X"] - [rise_arrival "[$buffer getName]/A"]}]
+    set load [$gate findITerm CLK]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load $iterm
+      }
+    }
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+    set removed [expr {$removed + $delay}]
+    incr trimmed
+  }
+  utl::info FLW 946 [format "%s: registers %.3f ns after the mean, %.3f ns of delay buffers taken out" \
+    [$gate getName] $excess $removed]
+}
+if {$trimmed} {
+  estimate_parasitics -placement
+  set mean [mean_arrival]
+  utl::info FLW 947 [format "delay buffers taken out: %d, mean arrival now %.3f ns" $trimmed $mean]
+}
 
 # ---------------------------------------------------------------------------
 # Early taps
@@ -186,10 +269,10 @@ proc chain_points {corners step} {
   set count [expr {max(1, int(ceil(double($length) / $step)))}]
   set spacing [expr {double($length) / $count}]
   set walked 0.0
-  set next $spacing
+  set next 0.0
   foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
     set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    while {$next <= $walked + $leg + 1} {
+    while {$next <= $walked + $leg + 1 && [llength $points] < $count} {
       set f [expr {$leg > 0 ? ($next - $walked) / $leg : 1.0}]
       lappend points [list [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]]
       set next [expr {$next + $spacing}]
@@ -275,10 +358,15 @@ dict for {key group} $groups {
 }
 
 # measured once legalized, since the legalization moves the chain ends out
-# of the column (channels_clear.tcl runs in this scope and sets its own step)
+# of the column (channels_clear.tcl runs in this scope and sets its own step),
+# and against the mean as the trunks' loads on the tree leave it
 global_connect
 source [file join $::top_flow_dir channels_clear.tcl]
 estimate_parasitics -placement
+set mean [mean_arrival]
+dict for {key group} $groups {
+  dict set groups $key target [expr {$mean - [dict get $group early]}]
+}
 
 set rebuilt 0
 dict for {key group} $groups {
@@ -300,7 +388,9 @@ if {$rebuilt} {
   global_connect
   source [file join $::top_flow_dir channels_clear.tcl]
   estimate_parasitics -placement
+  set mean [mean_arrival]
 }
+utl::info FLW 949 [format "mean register arrival with the trunks %.3f ns" $mean]
 
 foreach entry $::top_early_pins {
   lassign $entry name pin early
@@ -318,3 +408,7 @@ estimate_parasitics -placement
 repair_timing_helper
 source [file join $::top_flow_dir channels_clear.tcl]
 check_placement -verbose
+
+estimate_parasitics -placement
+utl::info FLW 948 [format "mean register arrival after repair %.3f ns, early pins %s" [mean_arrival] \
+  [join [lmap entry $::top_early_pins {format %.3f [rise_arrival "[lindex $entry 0]/[lindex $entry 1]"]}] " "]]

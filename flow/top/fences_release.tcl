@@ -75,8 +75,101 @@ foreach net [$block getNets] {
   }
   incr nets_split
 }
+
+# ---------------------------------------------------------------------------
+# One buffer at the channel's end on nets that leave it above or below
+# ---------------------------------------------------------------------------
+# A net between one channel and logic straight above or below the column
+# (the paint stores' read data to the lane start, for example) was routed
+# over the SRAMs, where no vertical track exists. The channel's side of such
+# a net is cut off at a buffer at the channel's end nearer that logic, so
+# that the rest runs up or down a side channel. The channel's pins include
+# the SRAM pins on its edges.
+set column_y0 1e18
+set column_y1 0
+foreach inst [$block getInsts] {
+  if {[string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
+    set column_y0 [expr {min($column_y0, [[$inst getBBox] yMin])}]
+    set column_y1 [expr {max($column_y1, [[$inst getBBox] yMax])}]
+  }
+}
+set edge [expr {round(($::env(TOP_MACRO_HALO) + 1) * $dbu)}]
+set ends 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+  if {[llength [$net getITerms]] < 2 || [llength [$net getITerms]] > 200} continue
+  set driver ""
+  set inside {}
+  set across {}
+  set channel ""
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK GATE}} {
+      set clocked 1
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set where ""
+    set index 0
+    foreach box $boxes_list {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 - $edge && $y <= $y1 + $edge} {
+        set where $index
+        break
+      }
+      incr index
+    }
+    if {$where ne ""} {
+      if {$channel ne "" && $channel ne $where} {
+        set channel "many"
+      } elseif {$channel eq ""} {
+        set channel $where
+      }
+    }
+    set straight [expr {$where eq "" && $x > $column_x0 && $x < $column_x1
+                        && ($y < $column_y0 || $y > $column_y1)}]
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $where $straight]
+    } elseif {$where ne ""} {
+      lappend inside $iterm
+    } elseif {$straight} {
+      lappend across $iterm
+    }
+  }
+  if {$clocked || $driver eq "" || $channel eq "" || $channel eq "many"} continue
+  lassign $driver driver_iterm driver_where driver_straight
+  lassign [lindex $boxes_list $channel] x0 y0 x1 y1
+
+  # the pins that the buffer takes over, and where the far side lies
+  if {$driver_where ne "" && [llength $across]} {
+    set moved_pins $across
+  } elseif {$driver_straight && [llength $inside]} {
+    set moved_pins $inside
+  } else {
+    continue
+  }
+  set far_x 0.0
+  set far [expr {$driver_where ne "" ? $across : [list $driver_iterm]}]
+  foreach iterm $far {
+    set far_x [expr {$far_x + [lindex [$iterm getAvgXY] 1]}]
+  }
+  set west [expr {$far_x / [llength $far] < ($column_x0 + $column_x1) / 2}]
+
+  set buffer [odb::dbInst_create $block $buffer_master "channel_end_buffer_$ends"]
+  set x [expr {$west ? $x0 - 6 * $dbu - [$buffer_master getWidth] : $x1 + 6 * $dbu}]
+  $buffer setLocation $x [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  set part [odb::dbNet_create $block "channel_end_net_$ends"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $part
+  foreach iterm $moved_pins {
+    $iterm disconnect
+    $iterm connect $part
+  }
+  incr ends
+}
+
 global_connect
-utl::info FLW 957 "nets split at the pair channels: $nets_split, channel buffers: $buffers"
+utl::info FLW 957 "nets split at the pair channels: $nets_split, channel buffers: $buffers, channel end buffers: $ends"
 
 set released 0
 foreach blockage [$block getBlockages] {
@@ -101,8 +194,10 @@ utl::info FLW 956 "pair channels opened: $released"
 # ---------------------------------------------------------------------------
 # The span intake, the bus slave and target and the synchronizers
 # (TOP_NORTH_MODULES) belong in the band above the column, beside their pins.
-# Cells of theirs that global placement left below the band are moved to its
-# lower edge at their own x, and legalization places them there. No region
+# Cells of theirs that global placement left below the band are reflected
+# about its lower edge at their own x, which keeps their spread: moved onto
+# the edge itself, 1,900 span control cells made one strip there that
+# overflowed global route by 1,000 in a 100 um square. No region
 # serves: global placement counts every macro of the die against a region's
 # area (GPL-0302), and the legalizer did not finish in ten minutes with the
 # band as an inclusive region.
@@ -146,7 +241,8 @@ foreach inst [$block getInsts] {
       lassign [$inst getLocation] x y
       if {$y < $band_y} {
         set width [[$inst getMaster] getWidth]
-        $inst setLocation [expr {max($band_x0, min($x, $band_x1 - $width))}] $band_y
+        set new_y [expr {min(2 * $band_y - $y, [$core yMax] - 4 * [[$inst getMaster] getHeight])}]
+        $inst setLocation [expr {max($band_x0, min($x, $band_x1 - $width))}] $new_y
         incr moved
       }
       break

@@ -19,7 +19,7 @@ TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
                   $(TOP_WORK)/views/$(sram)_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-check top-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing
 
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
@@ -56,6 +56,12 @@ top-grt: $(TOP_SRAM_LIBS)
 	  $(TOP_REPORTS)/congestion_map.png
 	cat $(TOP_REPORTS)/congestion_summary.txt
 	! grep -q "^over capacity.* [1-9][0-9]*$$" $(TOP_REPORTS)/congestion_summary.txt
+
+top-route: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) route
+
+top-final: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) finish
 
 # Slack and worst paths of a stage (TOP_STAGE = 3_place or 5_1_grt)
 TOP_STAGE ?= 3_place
