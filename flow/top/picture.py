@@ -5,7 +5,9 @@
 """Usage:
   picture.py layout DEF PNG LAYER_PROPERTIES LEF...
   picture.py congestion CSV PNG
-The first needs the klayout module ($PYTHON_EXE); the second only Python.
+  picture.py units CELLS PNG
+The first needs the klayout module ($PYTHON_EXE); the others only Python.
+CELLS is the table that cells.tcl writes.
 """
 import csv
 import struct
@@ -101,10 +103,63 @@ def congestion(csv_path, png_path):
     print(f"{len(cells)} gcells, worst {worst:.1f}%")
 
 
+# ---------------------------------------------------------------------------
+# Cells by unit
+# ---------------------------------------------------------------------------
+# Standard cells are coloured by the top-level unit they belong to; the
+# slices and SRAMs are grey, and other cells dark grey.
+UNITS = [
+    ("u_lane_start", (230, 25, 75)),
+    ("u_span_ctrl", (60, 180, 75)),
+    ("u_color_out", (255, 200, 25)),
+    ("u_ahb", (0, 130, 200)),
+    ("u_store_port", (0, 128, 128)),
+    ("g_lane[0].u_return", (245, 130, 48)),
+    ("g_lane[1].u_return", (145, 30, 180)),
+    ("g_lane[2].u_return", (70, 200, 240)),
+    ("g_lane[3].u_return", (240, 50, 230)),
+    ("u_queue", (128, 128, 0)),
+    ("u_arbiter", (0, 0, 0)),
+    ("u_access", (0, 0, 128)),
+    ("u_flow_ctrl", (128, 0, 0)),
+    ("g_pair", (150, 150, 150)),
+    ("early_clk", (255, 0, 0)),
+]
+
+
+def units(cells_path, png_path):
+    cells = [line.split() for line in open(cells_path) if line.strip()]
+    if not cells:
+        raise SystemExit(f"{cells_path}: no cells")
+    right = max(int(c[4]) for c in cells)
+    top = max(int(c[5]) for c in cells)
+    width = 900
+    scale = width / right
+    height = int(top * scale) + 1
+    grid = [[(255, 255, 255)] * width for _ in range(height)]
+    for name, master, x0, y0, x1, y1 in cells:
+        block = master.startswith("RM_") or master == "paint_slice"
+        rgb = (215, 215, 215) if block else (90, 90, 90)
+        for key, unit_rgb in UNITS:
+            if not block and key in name:
+                rgb = unit_rgb
+                break
+        for y in range(int(int(y0) * scale), min(height, max(int(int(y0) * scale) + 1, int(int(y1) * scale)))):
+            line = grid[height - 1 - y]
+            for x in range(int(int(x0) * scale), min(width, max(int(int(x0) * scale) + 1, int(int(x1) * scale)))):
+                if block and line[x] != (255, 255, 255):
+                    continue
+                line[x] = rgb
+    write_png(png_path, width, height, grid)
+    print(f"{len(cells)} cells")
+
+
 if __name__ == "__main__":
     if len(sys.argv) >= 6 and sys.argv[1] == "layout":
         layout(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
     elif len(sys.argv) == 4 and sys.argv[1] == "congestion":
         congestion(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 4 and sys.argv[1] == "units":
+        units(sys.argv[2], sys.argv[3])
     else:
         raise SystemExit(__doc__)

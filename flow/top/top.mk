@@ -19,7 +19,7 @@ TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
                   $(TOP_WORK)/views/$(sram)_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing top-picture
 
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
@@ -62,6 +62,13 @@ top-route: $(TOP_SRAM_LIBS)
 
 top-final: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) finish
+
+# Cells coloured by unit (TOP_STAGE = 3_place, 4_cts, ...)
+top-picture:
+	CELLS_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb CELLS_OUT=$(TOP_WORK)/$(TOP_STAGE)_cells.txt \
+	  openroad -exit -no_init flow/top/cells.tcl
+	$(PYTHON_EXE) flow/top/picture.py units $(TOP_WORK)/$(TOP_STAGE)_cells.txt \
+	  $(TOP_WORK)/$(TOP_STAGE)_units.png
 
 # Slack and worst paths of a stage (TOP_STAGE = 3_place or 5_1_grt)
 TOP_STAGE ?= 3_place
