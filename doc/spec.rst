@@ -1402,3 +1402,13 @@ The RTL's 24 cycles from the deal register to the request register are the
 slice capture and SLICE_FRONT_DEPTH = 23. The ramp read is one cycle longer
 than planned because of the repeater stage at each pair channel's mouth
 (section 8.3).
+
+19.1 RTL Freeze
+===============
+
+The RTL is frozen at commit f846b24. The changes that the placement and clock
+tree runs of the top called for came before it: the lane start's one-hot
+select copies, the span control's admission counts on prefix adders, the
+registered room flag of the color output and the slice chain stages at the
+top. From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and coverage of both levels runs in CI.
