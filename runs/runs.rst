@@ -13,7 +13,8 @@ slack is at slow_1p08V_125C and hold slack at fast_1p32V_m40C, with the
 sign-off functional constraints (5% OCV, 3% setup uncertainty, 50 ps hold
 uncertainty). Placement figures use placement parasitics and an ideal clock;
 later figures use propagated clocks. Overflow is the global router's total after two FastRoute iterations on the
-placed (place rows) or clock-tree (clock tree rows) database.
+placed (place rows) or clock-tree (clock tree rows) database, and after the flow's 30 iterations in global route rows.
+The top_place_2d row was read with the flow's constraints, which add the planned early clocks of the SRAMs and slices.
 A dash marks a figure that the run did not produce.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
@@ -33,4 +34,14 @@ top_cts_1a          a1f76ea  top    clock tree       -3.049 ns  -33.1 ns  -0.022
 top_place_1b        8304e05  top    placement        -0.943 ns  -27.9 ns  -          3,607     -      33,474 logic cells    top_place_1.rst
 top_cts_1b          8304e05  top    clock tree       -1.076 ns  -95.6 ns  -0.402 ns  10,309    -      910,200 um2           top_place_1.rst
 top_grt_1b          8304e05  top    global route     -          -         -          5,200     -      -                     top_place_1.rst
+slice_final_2       30148f2  slice  GDS, sign-off    +0.301 ns  0         +0.023 ns  0         0      741,500 um2, 64.7%    slice_signoff_2.rst
+top_place_2a        af94c48  top    placement        -3.098 ns  -134 ns   -          -         -      -                     top_place_2.rst
+top_cts_2a          af94c48  top    clock tree       -1.956 ns  -93.6 ns  -1.021 ns  17,611    -      -                     top_place_2.rst
+top_place_2b        f846b24  top    placement        -0.228 ns  -0.62 ns  -          -         -      -                     top_place_2.rst
+top_cts_2b          f846b24  top    clock tree       -0.558 ns  -3.21 ns  -0.865 ns  13,342    -      -                     top_place_2.rst
+top_place_2c        f846b24  top    placement        -0.392 ns  -0.95 ns  -          -         -      -                     top_place_2.rst
+top_cts_2c          f846b24  top    clock tree       -          -         -          5,880     -      -                     top_place_2.rst
+top_place_2d        f846b24  top    placement        -0.363 ns  -2.73 ns  -          -         -      776,200 um2           top_place_2.rst
+top_cts_2d          f846b24  top    clock tree       -0.736 ns  -2.62 ns  -0.261 ns  2,598     -      928,600 um2           top_place_2.rst
+top_grt_2d          f846b24  top    global route     -          -         -          97        -      -                     top_place_2.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -1,19 +1,19 @@
 name,figure,value
-paint_slice,bench_busy_end_ns,144467
+paint_slice,bench_busy_end_ns,144778
 paint_slice,bench_busy_start_ns,56312
-paint_slice,bench_idle_end_ns,168669
-paint_slice,bench_idle_start_ns,146445
-paint_slice,bench_pixels_per_cycle,3.589
+paint_slice,bench_idle_end_ns,168980
+paint_slice,bench_idle_start_ns,146756
+paint_slice,bench_pixels_per_cycle,3.577
 paint_slice,bench_span_latency_cycles,44
-paint_slice,cell_area_um2,740633
+paint_slice,cell_area_um2,741520
 paint_slice,core_area_um2,1.14575e+06
 paint_slice,die_area_um2,1.16482e+06
 paint_slice,excepted_endpoints,0
 paint_slice,exceptions,5
-paint_slice,hold_slack_ns,0.016828
+paint_slice,hold_slack_ns,0.022991
 paint_slice,period_ns,7.407
-paint_slice,power_mw,27.4525
-paint_slice,setup_slack_ns,0.382905
+paint_slice,power_mw,27.4281
+paint_slice,setup_slack_ns,0.300783
 paint_slice,synth_cells,44874
 paint_slice,timed_endpoints,17503
-paint_slice,wire_length_um,1.62908e+06
+paint_slice,wire_length_um,1.6354e+06
