@@ -119,8 +119,31 @@ move the register tree's mean by 0.3 ns after the targets are set, and the
 repair's legalization by another 0.08 ns, so the pins are built once more
 against the moved mean.
 
+The flow's own global route of G8 (make top-grt, eight threads, 30
+iterations in 6 min 45 s) ended with 97 overflow, against 5,200 on the first
+record's run:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          683636        226645           33.15%             0 /  2 /  5
+   Metal3          809607        284405           35.13%             2 /  0 / 33
+   Metal4          835608        158415           18.96%             0 /  1 /  4
+   Metal5          993892        156561           15.75%             3 /  0 / 55
+   Total          3322743        826026           24.86%             5 /  3 / 97
+
+All 97 lie in the column: 88 horizontal in the mouths of the pair channels,
+the first 20 um inside the column's edges, where every wire of a channel
+leaves it, and 9 vertical. The stage then stopped in the flow's power
+recovery (GRT-0116), whose incremental route allows no congestion. The
+specification's remedy for overflow in the column, pair channels of 80 um
+instead of 60 um, is the next run.
+
 4 Not Met or Not Run
 ====================
+
+* Review finding R4 is not met on G8: 97 overflow in the pair channels'
+  mouths after the flow's global route.
 
 * The functional read of G8's tree database misses by -0.736 ns (a reset
   path into pair 3 that hold repair lengthened with two delay cells) and
