@@ -86,13 +86,19 @@ The findings are listed in the following table.
        repeaters at its mouth, so that the bank commands run down the side
        channel rather than over the SRAMs and the channel holds only the
        repeaters, enable gates, address select and bank data registers
-       (specification 8.3, 15.3). Fallback: 80 um pair channels.
+       (specification 8.3, 15.3). The side channels became 400 um and the
+       pair channels 80 um, the planned fallback, after the top's global
+       route overflowed on the narrower ones.
      - The top floorplan check (scripts/check_floorplan_top.tcl) holds the
        pair and side channel widths and the keep-outs. Top Synthesis: First
        RTL and Bank Count gives the bank count. The run record Top Placement:
-       Cells and Wires in the Column gives the global route of the top: 3,607
-       overflow at placement and 10,309 after the clock tree, mostly over the
-       SRAMs, so this finding is not yet met.
+       Cells and Wires in the Column gives the first global route of the top
+       (5,200 overflow over the SRAMs on 260 um side channels). The record Top
+       Placement: Wider Channels and Clock Trunks gives the runs that followed:
+       400 um side channels, channel-end buffers on nets that leave a channel
+       above or below the column, and then the fallback of 80 um pair
+       channels. The flow's global route of run G9 ends with no overflow, in
+       the column or elsewhere.
    * - R5
      - medium
      - A clock gate inferred with its test enable tied low holds its

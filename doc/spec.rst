@@ -1017,11 +1017,11 @@ u_slice2               2519.04 to 3433.44   1321.54 to 2595.40   lane 2, MY
 u_slice3               2519.04 to 3433.44   22.68 to 1296.54     lane 3, MY
 West channel           934.56 to 1334.56    22.68 to 2596.86     request queues, return select, port and
                                                                  boundary registers of lanes 0 and 1
-SRAM column            1334.56 to 2119.04   774.90 to 1847.34    4 ramp bank pairs from the south, then
+SRAM column            1334.56 to 2119.04   721.98 to 1894.42    4 ramp bank pairs from the south, then
                                                                  the paint store pair
 East channel           2119.04 to 2519.04   22.68 to 2596.86     the same for lanes 2 and 3
-South band             934.56 to 2519.04    22.68 to 774.90      color collector and output FIFO
-North band             934.56 to 2519.04    1847.34 to 2596.86   span intake, paint fetch, lane start,
+South band             934.56 to 2519.04    22.68 to 721.98      color collector and output FIFO
+North band             934.56 to 2519.04    1894.42 to 2596.86   span intake, paint fetch, lane start,
                                                                  AHB-Lite slave, crossing, synchronizers
 =====================  ===================  ===================  ========================================
 
@@ -1079,20 +1079,22 @@ plan serves the R0 copies on the west and the MY copies on the east.
 15.3 SRAM Column
 ================
 
-Each ramp bank pair faces a 60 um channel, with the upper macro at R0 and the
-lower at MX, so that both data edges face the channel's bank logic. Pairs
-stand back to back 5 um apart.
+Each ramp bank pair faces an 80 um channel, with the upper macro at R0 and
+the lower at MX, so that both data edges face the channel's bank logic. Pairs
+stand back to back 5 um apart. The channels were first 60 um; global route of
+the top then left 97 overflow in their mouths, where every wire of a channel
+leaves it, and at 80 um it leaves none.
 The column height follows from the macro sizes (784.48 by 64.36 um for a ramp
 bank, 784.48 by 118.78 um for a paint store):
 
 ::
 
-   bank pair     64.36 + 60 + 64.36              = 188.72 um
-   4 bank pairs  4 * 188.72 + 3 * 5              = 769.88 um
-   store pair    118.78 + 60 + 118.78            = 297.56 um
-   column        769.88 + 5 + 297.56             = 1072.44 um
+   bank pair     64.36 + 80 + 64.36              = 208.72 um
+   4 bank pairs  4 * 208.72 + 3 * 5              = 849.88 um
+   store pair    118.78 + 80 + 118.78            = 317.56 um
+   column        849.88 + 5 + 317.56             = 1172.44 um
 
-The column is centred in the core on the row grid, from y = 774.90 to 1847.34.
+The column is centred in the core on the row grid, from y = 721.98 to 1894.42.
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so every
 vertical signal of the column runs in the side channels.
 
@@ -1127,9 +1129,11 @@ enters a pair channel, because read_done has no reset. The macro order by
 name is kept, since g_pair[k].u_pair/g_bank[j] sorts as bank 2k + j.
 
 About 680 SRAM pins and 280 horizontal wires meet in each pair channel. The
-channel has 143 Metal3 tracks (60 um at 0.42 um), and about 449 Metal5 tracks
-run over the pair (188.72 um at 0.42 um) less the supply straps, so the wires
-take under half of the horizontal tracks. The planned channel cells (128 bank
+channel has 190 Metal3 tracks (80 um at 0.42 um), and about 497 Metal5 tracks
+run over the pair (208.72 um at 0.42 um) less the supply straps. At the
+channel's mouths the wires of the channel meet those of the channel buffers
+that the flow adds for nets leaving it, and at 60 um these gcells were the
+last to overflow. The planned channel cells (128 bank
 data flip-flops, arbitration and hold buffers) were estimated to fill a 40 um
 channel to 48 to 61% before clock tree and repair, and a 60 um channel
 (47,070 um2) to 32 to 41%. The arbitration now stands in the west side
@@ -1151,14 +1155,14 @@ column.
 The bands were planned at about 150 um for their cell area at 58%, which the
 top's floorplan check keeps as its minimum. With the taller slices they are
 about five times that. The band sizes and the cell area that the floorplan
-check finds in each band after global placement of the top at 8 banks are
-given in the following table.
+check finds in each band of the placed top (run G9 of the second top
+placement record) are given in the following table.
 
 =====  ==================  ==========  ===============  ===========
 Band   Size (um)           Area (um2)  Cells (um2)      Utilization
 =====  ==================  ==========  ===============  ===========
-North  1304.64 x 749.52    977,900     171,500          17.5%
-South  1304.64 x 752.22    981,400     136,800          13.9%
+North  1584.48 x 702.44    1,113,000   293,700          26.4%
+South  1584.48 x 699.30    1,108,000   131,500          11.9%
 =====  ==================  ==========  ===============  ===========
 
 The north band holds the lane start multipliers, the transform path, the
