@@ -160,3 +160,9 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose -allow_conges
 # Setup repair waits for RTL that meets the period at placement; until then
 # global route only routes.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Margins of the timing repair on the routed database (eco.tcl), which reads
+# nominal extracted parasitics while sign-off adds 12% capacitance at the
+# slow corner
+export TOP_ECO_SETUP_MARGIN   = 0.10
+export TOP_ECO_HOLD_MARGIN    = 0.05

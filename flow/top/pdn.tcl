@@ -36,6 +36,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name sram -macro -voltage_domains CORE -grid_over_boundary \
   -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 30.0 -offset 6.0
+
+# A ramp bank has VDDARRAY! only from 45.5 um up, which no pair crosses in
+# an R0 macro, so one more VDD strap runs at 50 um in every macro.
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 200.0 -offset 50.0 -nets VDD
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

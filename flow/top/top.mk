@@ -19,7 +19,7 @@ TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
                   $(TOP_WORK)/views/$(sram)_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-timing top-picture
 
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
@@ -62,6 +62,18 @@ top-route: $(TOP_SRAM_LIBS)
 
 top-final: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) finish
+
+# Timing repair on the routed top, as a flow variant of its own (eco) that
+# starts from the routed and filled database, then its report and GDS
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/eco
+top-eco: $(TOP_SRAM_LIBS)
+	test -f $(TOP_RESULTS)/6_1_fill.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # Cells coloured by unit (TOP_STAGE = 3_place, 4_cts, ...)
 top-picture:

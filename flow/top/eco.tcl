@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed top
+# ---------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 2
+
+# ---------------------------------------------------------------------------
+# Net signatures before the repair
+# ---------------------------------------------------------------------------
+# A net whose pins change or whose cells move loses its wires, and the
+# router routes it again. Every other net keeps its wires.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y,[[$iterm getInst] getMaster]"
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Only new and resized cells move in legalization.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 980 "nets routed again after the repair: $touched"
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Detailed route of the touched nets, fill
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
