@@ -79,18 +79,19 @@ slice-clean:
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-# Abstract and timing views of the top from TOP_VIEW_SOURCE, and its GDS once
-# routed. The flow targets come from flow/top/top.mk.
+# Abstract and timing views of the top from TOP_VIEW_SOURCE of the repaired
+# routed database (flow variant eco), and its GDS. The flow targets come from
+# flow/top/top.mk.
 TOP_VIEWS       ?= $(TOP_WORK)/handoff
 TOP_VIEW_SOURCE ?= 6_final
 top-views:
 	for corner in slow fast typ; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl VIEW_CORNER=$$corner \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl VIEW_CORNER=$$corner \
 	    VIEW_SOURCE=$(TOP_VIEW_SOURCE) TOP_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
 	    || exit 1; \
 	done
 	if [ $(TOP_VIEW_SOURCE) = 6_final ]; then \
-	  cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/paint_gen.gds; \
+	  cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/paint_gen.gds; \
 	fi
 
 # ---------------------------------------------------------------------------
@@ -107,8 +108,9 @@ include scripts/checks.mk
 # build/signoff/steps.
 SIGNOFF_WORK  ?= $(BUILD)/signoff
 SIGNOFF_STEPS ?= slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
-                 slice-views top-final top-views signoff-slice signoff-top \
-                 check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing
+                 slice-views top-final top-eco top-views signoff-slice signoff-top \
+                 check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing \
+                 check-ir-split
 
 signoff-slice:
 	signoff run signoff/paint_slice.toml --out $(SIGNOFF_WORK)/paint_slice

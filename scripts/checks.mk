@@ -6,7 +6,7 @@ CHECKS_WORK        ?= build/checks
 XPROP_ARGS         ?=
 RAMP_LATENCY_ARGS  ?=
 
-.PHONY: check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing
+.PHONY: check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing check-ir-split
 
 check-xprop:
 	bash scripts/run_xprop.sh --out $(CHECKS_WORK)/xprop $(XPROP_ARGS)
@@ -22,3 +22,6 @@ check-idle-power:
 
 check-flat-timing:
 	bash scripts/run_flat_timing.sh --out $(CHECKS_WORK)/flat_timing
+
+check-ir-split:
+	bash scripts/run_ir_split.sh --out $(CHECKS_WORK)/ir_split

@@ -26,8 +26,8 @@ absolute() {
 }
 
 out=$root/build/flat_timing
-top_netlist=$root/build/paint_gen/results/ihp-sg13g2/paint_gen/base/6_final.odb
-top_spef=$root/build/paint_gen/results/ihp-sg13g2/paint_gen/base/6_final.spef
+top_netlist=$root/build/paint_gen/results/ihp-sg13g2/paint_gen/eco/6_final.odb
+top_spef=$root/build/paint_gen/results/ihp-sg13g2/paint_gen/eco/6_final.spef
 slice_netlist=$root/build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb
 slice_spef=$root/build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.spef
 jobs=2

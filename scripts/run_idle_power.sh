@@ -68,7 +68,7 @@ done
 
 # The top is read at its most advanced stage until it is routed.
 if [ -z "$top_db" ]; then
-  top_results=build/paint_gen/results/ihp-sg13g2/paint_gen/base
+  top_results=build/paint_gen/results/ihp-sg13g2/paint_gen/eco
   for stage in 6_final 5_route 5_1_grt 4_cts 3_place; do
     if [ -f "$top_results/$stage.odb" ]; then
       top_db=$top_results/$stage.odb

@@ -14,7 +14,7 @@ root=$(pwd)
 
 out=build/checks/ir_split
 slice_db=build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb
-top_db=build/paint_gen/results/ihp-sg13g2/paint_gen/base/6_final.odb
+top_db=build/paint_gen/results/ihp-sg13g2/paint_gen/eco/6_final.odb
 top_views=""
 slice_lib=build/paint_slice/views/paint_slice_typ.lib
 activity=0.2

@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.." || exit 1
 out=build/checks/scan_shift
 level=all
 slice_netlist=build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.v
-top_netlist=build/paint_gen/results/ihp-sg13g2/paint_gen/base
+top_netlist=build/paint_gen/results/ihp-sg13g2/paint_gen/eco
 damage=""
 full=0
 usage="usage: scripts/run_scan_shift.sh [--out DIR] [--level slice|top|all] [--slice-netlist FILE] [--top-netlist FILE|DIR] [--damage scd|sce] [--full]"

@@ -10,7 +10,7 @@ patience = 4
 # A placed or routed database stands in for the final one with, for example,
 # -D results=build/paint_gen_trial/results/ihp-sg13g2/paint_gen/base -D final=3_place
 [vars]
-results = "build/paint_gen/results/ihp-sg13g2/paint_gen/base"
+results = "build/paint_gen/results/ihp-sg13g2/paint_gen/eco"
 final   = "6_final"
 slice   = "build/paint_slice/views"
 
