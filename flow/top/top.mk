@@ -57,10 +57,14 @@ top-grt: $(TOP_SRAM_LIBS)
 	cat $(TOP_REPORTS)/congestion_summary.txt
 	! grep -q "^over capacity.* [1-9][0-9]*$$" $(TOP_REPORTS)/congestion_summary.txt
 
+# Global route writes its congestion map only with the GUI's heat maps, so
+# it runs first with -gui here too.
 top-route: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) grt OR_ARGS=-gui
 	$(TOP_ORFS) route
 
 top-final: $(TOP_SRAM_LIBS)
+	$(TOP_ORFS) grt OR_ARGS=-gui
 	$(TOP_ORFS) finish
 
 # Timing repair on the routed top, as a flow variant of its own (eco) that
