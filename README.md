@@ -19,40 +19,47 @@ The picture is the placed slice of the run recorded in runs/slice_place_1.rst
 
 ## Status
 
-Bench figures come from commit b31d64b (RTL of 8304e05, unchanged since). The slice's layout figures come
-from its flow and sign-off run on commit a3d580d, whose slice RTL is the same. The top's figures come from
-the run that the table names.
-The design is not signed off. The slice's whole `signoff run` passed 26 checks and has one open item; the
-top has had no whole run.
+The RTL is frozen at commit f846b24 (specification, section 19.1). The slice's
+layout figures come from its flow and sign-off run on commit 30148f2
+(runs/slice_signoff_2.rst), whose slice sources are unchanged since. The top's
+figures come from the runs that the table names; the top has no routed
+database yet.
+
+Signed off: **paint_slice** (SIGNOFF PASS, 27 checks, runs/slice_signoff_2.rst).
+Not signed off: **paint_gen**, which has been placed, given its clock tree and
+globally routed, but not routed in detail (signoff/pending, row top_signoff).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at both corners, 5% OCV | placed +0.054 ns; routed setup +0.383 ns, hold +0.017 ns, func and shift | runs/slice_place_1.rst, runs/slice_signoff_1.rst |
-| Paint clock, top | placed WNS no worse than -0.37 ns (5% of the period) at this stage | placed -0.943 ns; -1.076 ns setup and -0.402 ns hold after the clock tree | runs/top_place_1.rst (RTL 8304e05, flow f28fec3) |
-| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks (3.5 with 16) | 3.589 at 8 banks | bench workload run |
-| Span accepted to first color | at most 56 cycles | 53 worst over all runs, 44 in the workload | bench, every run |
+| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns | runs/slice_signoff_2.rst (30148f2) |
+| Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | not routed; the flow's repair after the clock tree left -0.139 ns on 3 endpoints and hold +0.030 ns (flow constraints, rebuild on f2a0ba2) | build log only, not recorded as a run |
+| Global route of the top column (review finding R4) | no overflow | 0 after the flow's global route (G9, 80 um pair channels) | runs/top_place_2.rst and runs/top_congestion_g9.png (97f0858) |
+| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | see the bench run in CI (3.589 recorded at b31d64b, specification section 8) | bench workload run |
+| Span accepted to first color | at most 56 cycles | 53 worst over all runs, 44 in the workload, at b31d64b | bench, every run |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh |
-| Slice size | about 17,000 cells planned; synthesis bar 51,000 | 42,754 logic cells | slice sign-off size check |
-| Top size, own logic | about 13,000 planned; synthesis bar 39,000 | 33,474 logic cells (8 banks) | runs/top_place_1.rst, counted at the floorplan |
-| Slice routing, DRC, LVS, antennas | clean | clean | slice sign-off |
-| Static IR drop | 3% per rail, 1.5% in each level | slice 0.09% from its own pins; top not measured | slice sign-off |
-| Idle power | at most 15% of full load | not measured | none |
-| Global route of the top column | no overflow | 3,607 on the placed database and 10,309 on the tree database (two iterations); 5,200 after the flow's 30 iterations | runs/top_place_1.rst |
-| One slice constraint set in all four contexts | flat timing with parasitics | not run (top not routed) | none |
-| Mutants | 26 of 30, 14 of 20 in control | slice pass; top 27 of 30, 14 of 20 | sign-off mutants at both levels |
-| Coverage | 90% of lines and branches | pass through the top's bench | slice sign-off run; the top's own coverage check was not rerun on this RTL |
+| Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/slice_signoff_2.rst |
+| Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.181% (VDD) and 0.201% (VSS) on a copy of the placed top G7; not run on a routed top | scripts/run_ir_split.sh, commit a681200 |
+| Idle power | at most 15% of full load | 12.1%, an estimate on the placed top (F3); not measured on a routed top | scripts/run_idle_power.sh |
+| Scan shift through every chain | every chain shifts a pattern | passes on the slice's routed netlist and the placed top (G7); routed top not run | scripts/run_scan_shift.sh |
+| One slice constraint set in all four placements | flat timing with parasitics, one rebudget | not run: needs the routed top | scripts/run_flat_timing.sh |
+| Coverage | 90% of lines and branches | top 99.93% lines, 99.68% branches; slice 99.87%, 99.65% (f846b24) | .ci/run |
 
 ## Closed and open
 
 Closed:
-- Specification, interface, integration notes and the design review table, with the lean arithmetic (revision 2 of the per-pixel function) and RAMP_BANKS = 8 after the first synthesis.
-- RTL of both levels and the bit-exact reference model; the self-checking bench passes all eleven runs at both levels, with mutants at both levels in CI.
-- The slice from RTL to GDS with the committed flow: its first whole sign-off run passed 26 checks (timing in both modes at every corner, DRC, LVS, IR, equivalence, gate simulation, coverage, mutants).
+- Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
+- RTL of both levels, frozen at f846b24, and the bit-exact reference model; the self-checking bench and mutants at both levels, and coverage at both levels, in CI.
+- The slice from RTL to GDS with the committed flow, and its whole sign-off run: SIGNOFF PASS.
+- The top's placement within 5% of the period, and its global route with no overflow in the column (R4).
+- `make signoff`, which rebuilds both levels from a clean checkout and runs both sign-off runs and the project's checks.
 
-Open (each in signoff/pending or below):
-- The slice's electrical check: three scan ports without a port buffer.
-- The top: placed, clock tree built and globally routed only. Placed setup misses by 0.94 ns (lane start stage 1 in the north band), and global route overflows over the SRAM column, so review finding R4 is not met. runs/top_place_1.rst names the next steps.
-- Not yet done: RTL freeze, the scan shift simulation, flat timing of the assembled generator and the one rebudget, the idle power ratio, the IR split between the levels, hand-off views in the Makefile, and `make signoff`.
+Open (each in signoff/pending):
+- The top's detailed route, GDS, timing repair on the routed database (make top-eco, written but never run) and its whole sign-off run.
+- The SRAMs' data-out pins, whose kit limit of max_capacitance no net can meet, are not yet listed for sign-off.
+- Flat timing of the assembled generator and the one rebudget of the slice constraint set: both need the routed top.
+- Scan shift, idle power and the IR drop split on the routed top; so far they ran on placed top databases only.
+- The ramp banks' VDDARRAY! pins were not crossed by the top's Metal5 straps on the runs up to G9; the extra strap of commit 9bb1337 fixes the grid script but has not been checked on a routed top.
 
 ## Layout of the repository
 
@@ -91,10 +98,11 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 |---|---|
 | `make slice-place`, `make slice-final` | slice through placement, or to GDS, in build/paint_slice |
 | `make slice-views SLICE_VIEW_SOURCE=6_final` | slice abstract, Liberty per corner and GDS for the top |
-| `make top-place`, `make top-grt` | top through placement or global route, in build/paint_gen |
-| `make top-views` | top abstract, Liberty per corner and GDS from its 6_final database, in build/paint_gen/handoff |
+| `make top-place`, `make top-grt`, `make top-final` | top through placement, global route or GDS, in build/paint_gen |
+| `make top-eco` | timing repair on the routed top as the flow variant eco, with its report and GDS (the top's final database) |
+| `make top-views` | top abstract, Liberty per corner and GDS from the eco variant's 6_final database, in build/paint_gen/handoff |
 | `make check-xprop`, `make check-ramp-latency` | four-state and ramp latency simulations, in build/checks |
-| `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing` | scan shift through every chain, idle power and flat timing of the assembled generator, in build/checks |
+| `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing`, `make check-ir-split` | scan shift through every chain, idle power, flat timing of the assembled generator and the static IR drop split, in build/checks |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
 | `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed, then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. |
 
