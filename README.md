@@ -33,10 +33,10 @@ globally routed, but not routed in detail (signoff/pending, row top_signoff).
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns | runs/slice_signoff_2.rst (30148f2) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | not routed; the flow's repair after the clock tree left -0.139 ns on 3 endpoints and hold +0.030 ns (flow constraints, rebuild on f2a0ba2) | build log only, not recorded as a run |
-| Global route of the top column (review finding R4) | no overflow | 0 after the flow's global route (G9, 80 um pair channels) | runs/top_place_2.rst and runs/top_congestion_g9.png (97f0858) |
-| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | see the bench run in CI (3.589 recorded at b31d64b, specification section 8) | bench workload run |
-| Span accepted to first color | at most 56 cycles | 53 worst over all runs, 44 in the workload, at b31d64b | bench, every run |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | not routed; the flow's repair after the clock tree left -0.139 ns on 3 endpoints and hold +0.030 ns (flow constraints) | runs/top_route_3.rst (f2a0ba2) |
+| Global route of the top column (review finding R4) | no overflow | 0 after the flow's global route (G9, 80 um pair channels), and 0 again in the rebuild with the extra SRAM strap | runs/top_place_2.rst, runs/top_congestion_g9.png (97f0858); runs/top_route_3.rst (f2a0ba2) |
+| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | `signoff run --only lock,design,bench` on the RTL of f846b24, this session (bench figure bench_pixels_per_cycle) |
+| Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles); 53 worst over all runs was recorded at b31d64b, before the freeze | same bench run |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/slice_signoff_2.rst |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.181% (VDD) and 0.201% (VSS) on a copy of the placed top G7; not run on a routed top | scripts/run_ir_split.sh, commit a681200 |
