@@ -44,7 +44,7 @@ top_cts_2c          f846b24  top    clock tree       -          -         -     
 top_place_2d        f846b24  top    placement        -0.363 ns  -2.73 ns  -          -         -      776,200 um2           top_place_2.rst
 top_cts_2d          f846b24  top    clock tree       -0.736 ns  -2.62 ns  -0.261 ns  2,598     -      928,600 um2           top_place_2.rst
 top_grt_2d          f846b24  top    global route     -          -         -          97        -      -                     top_place_2.rst
-slice_final_3       f2a0ba2  slice  GDS, sign-off    -          -         -          0         -      -                     top_route_3.rst
+slice_final_3       f2a0ba2  slice  GDS, sign-off    +0.301 ns  0         +0.023 ns  0         0      741,500 um2, 64.7%     top_route_3.rst
 top_cts_3           f2a0ba2  top    clock tree       -0.139 ns  -         +0.030 ns  -         -      -                     top_route_3.rst
 top_grt_3           f2a0ba2  top    global route     -          -         -          0         -      -                     top_route_3.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

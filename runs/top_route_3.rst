@@ -36,6 +36,12 @@ VDDARRAY! pins (45.5 um up in an R0 macro) crossed by no strap.
 3 Figures
 =========
 
+The rebuilt slice was judged by 'signoff run signoff/paint_slice.toml -j 3'
+(4,607 s): SIGNOFF PASS, 28 checks passed (frozen, macros, rebuilt, levels,
+goals and faults not applicable), setup +0.301 ns, hold +0.023 ns, cell area
+741,520 um2, the same slack as slice_signoff_2.rst.
+
+
 =================================================  =====================================
 Figure                                             Value
 =================================================  =====================================

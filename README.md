@@ -25,7 +25,7 @@ layout figures come from its flow and sign-off run on commit 30148f2
 figures come from the runs that the table names; the top has no routed
 database yet.
 
-Signed off: **paint_slice** (SIGNOFF PASS, 27 checks, runs/slice_signoff_2.rst).
+Signed off: **paint_slice** (SIGNOFF PASS, 27 checks, runs/slice_signoff_2.rst; rebuilt from scratch on f2a0ba2 and passed again with 28 checks, runs/top_route_3.rst).
 Not signed off: **paint_gen**, which has been placed, given its clock tree and
 globally routed, but not routed in detail (signoff/pending, row top_signoff).
 
