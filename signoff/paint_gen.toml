@@ -46,6 +46,13 @@ gds  = "$slice/paint_slice.gds"
 lib  = { slow = "$slice/paint_slice_slow.lib", typical = "$slice/paint_slice_typ.lib", fast = "$slice/paint_slice_fast.lib" }
 
 # ----------------------------------------------------------------------
+# Macro pins
+# ----------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["*u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty states the data outputs' max_capacitance as 6.4e-14 in a library whose capacitance unit is the picofarad, a limit of 64 zF that no net meets; the SRAM's own delay tables reach 0.064 pF, the load that the flow's run-time copy of the view holds the pins to"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]
