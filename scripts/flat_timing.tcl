@@ -186,6 +186,79 @@ foreach slice $slices {
 }
 
 # ---------------------------------------------------------------------------
+# Slack at each slice pin, and clock arrivals
+# ---------------------------------------------------------------------------
+# For the rebudget of the slice constraint set (scripts/rebudget.py): the
+# worst setup and hold slack of the paths through each slice pin, read at the
+# leaf pins beyond it (the slice's loads of an input, the top's loads of an
+# output), since a hierarchical pin has no slack of its own. Then the mean
+# late and early paint_clk arrival at the flip-flops of each instance and of
+# the top (the SRAMs, clocked early on purpose, are left out).
+proc leaf_slack {pins property} {
+  set worst INF
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+set pinfile [open pins.tsv w]
+foreach slice $slices {
+  foreach pin [get_pins $slice/*] {
+    set name [get_full_name $pin]
+    set port [string range $name [string length $slice/] end]
+    if {$port eq "paint_clk"} continue
+    set direction [get_property $pin direction]
+    set loads {}
+    if {$direction eq "input"} {
+      set inner [get_nets -quiet $slice/$port]
+      if {[llength $inner] != 1 || [get_full_name $inner] ne $name} {
+        error "no net inside $slice for its pin $port"
+      }
+      foreach load [get_pins -quiet -of_objects $inner] {
+        if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+        if {[string match $slice/* [get_full_name $load]]} { lappend loads $load }
+      }
+    } elseif {$direction eq "output"} {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach load [get_pins -quiet -of_objects $net] {
+          if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+          if {![string match $slice/* [get_full_name $load]]} { lappend loads $load }
+        }
+      }
+    } else {
+      error "$name is neither an input nor an output"
+    }
+    puts $pinfile [join [list pin $slice $port $direction [llength $loads] \
+      [leaf_slack $loads slack_max] [leaf_slack $loads slack_min]] \t]
+  }
+}
+foreach owner [concat $slices top] {
+  set sum($owner,max) 0.0
+  set sum($owner,min) 0.0
+  set count($owner) 0
+}
+foreach pin [all_registers -clock_pins -clock [get_clocks paint_clk]] {
+  if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set owner [owner [get_full_name $pin]]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "INF" || $early eq "INF" || $late eq "" || $early eq ""} continue
+  set sum($owner,max) [expr {$sum($owner,max) + $late}]
+  set sum($owner,min) [expr {$sum($owner,min) + $early}]
+  incr count($owner)
+}
+foreach owner [concat $slices top] {
+  if {!$count($owner)} { error "no clocked register of $owner" }
+  puts $pinfile [join [list latency $owner $count($owner) \
+    [format %.4f [expr {$sum($owner,max) / $count($owner)}]] \
+    [format %.4f [expr {$sum($owner,min) / $count($owner)}]]] \t]
+}
+puts $pinfile end
+close $pinfile
+
+# ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
 foreach check {setup hold} {

@@ -6,7 +6,8 @@
 # usage: scripts/run_flat_timing.sh [--out DIR] [--top-netlist V|ODB] [--top-spef SPEF]
 #          [--slice-netlist V|ODB] [--slice-spef SPEF] [--jobs N] [--no-top-spef]
 #   a database is written out as Verilog with its antenna diodes; {corner} in
-#   a SPEF path stands for the corner's name (sign-off's parasitics/CORNER.spef);
+#   a SPEF path stands for the corner's name; by default both levels' SPEFs are
+#   the parasitics that the sign-off runs of 'make signoff' extracted, per corner;
 #   --no-top-spef times the top without parasitics, which is never a valid result
 set -u -o pipefail
 caller=$(pwd)
@@ -27,9 +28,9 @@ absolute() {
 
 out=$root/build/flat_timing
 top_netlist=$root/build/paint_gen/results/ihp-sg13g2/paint_gen/eco/6_final.odb
-top_spef=$root/build/paint_gen/results/ihp-sg13g2/paint_gen/eco/6_final.spef
+top_spef=$root/build/signoff/paint_gen/parasitics/{corner}.spef
 slice_netlist=$root/build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb
-slice_spef=$root/build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.spef
+slice_spef=$root/build/signoff/paint_slice/parasitics/{corner}.spef
 jobs=2
 no_top_spef=0
 while [ $# -gt 0 ]; do
@@ -287,6 +288,15 @@ for mode in modes:
                 failures.append(f"{label}: unparsed line: {line}")
         if lines and not ended:
             failures.append(f"{label}: results.tsv ends early")
+
+        # slack at the slice pins and clock arrivals, for the rebudget
+        try:
+            pins = open(os.path.join(folder, "pins.tsv")).read().splitlines()
+        except OSError:
+            pins = []
+            failures.append(f"{label}: no pins.tsv")
+        if pins and pins[-1] != "end":
+            failures.append(f"{label}: pins.tsv ends early")
         if ended:
             notes.append(f"{label}: {counts.get('cells', '?')} leaf cells, {counts.get('setup', '?')} setup "
                          f"and {counts.get('hold', '?')} hold endpoints timed")
