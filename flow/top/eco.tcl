@@ -53,6 +53,37 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+
+# repair_timing can leave hold endpoints behind (RSZ-0064): the arbiter's
+# gated clock branch arrives about 1.2 ns after the lane queues that feed its
+# scan inputs. Each such endpoint gets a delay cell at its own pin, one a
+# round, while its setup slack keeps a nanosecond for the cell.
+set hold_cell  sg13g2_dlygate4sd3_1
+set hold_added 0
+for {set round 0} {$round < 8} {incr round} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(TOP_ECO_HOLD_MARGIN) \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [$end pin]]
+    if {[llength [get_ports -quiet $pin]] || [lsearch -exact $pins $pin] >= 0} continue
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup eq "INF" || $setup > 1.0} {
+      lappend pins $pin
+    } else {
+      utl::warn FLW 982 "hold at $pin left for setup slack $setup ns"
+    }
+  }
+  if {![llength $pins]} break
+  foreach pin $pins {
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+      -buffer_name eco_hold_$hold_added -net_name eco_hold_net_$hold_added
+    incr hold_added
+  }
+  utl::info FLW 981 "hold round $round: delay cells at [llength $pins] endpoints"
+}
+utl::info FLW 983 "delay cells added for hold: $hold_added"
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
