@@ -53,6 +53,18 @@ name   = ["*u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty states the data outputs' max_capacitance as 6.4e-14 in a library whose capacitance unit is the picofarad, a limit of 64 zF that no net meets; the SRAM's own delay tables reach 0.064 pF, the load that the flow's run-time copy of the view holds the pins to"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]", "span_data[42]", "span_data[43]", "span_data[44]",
+          "span_data[45]", "span_data[46]", "span_data[47]", "span_data[48]", "span_data[49]", "span_data[50]",
+          "span_data[51]", "span_data[52]", "span_data[53]", "span_data[54]", "span_data[55]", "span_data[56]",
+          "span_data[57]", "span_data[58]", "span_data[59]", "span_data[60]", "span_data[61]", "span_data[62]",
+          "span_data[63]"]
+reason = "specified as ignored (interface, AHB-Lite port table; specification, section 3): every AHB beat is a single transfer taken on HTRANS[1] alone, so HBURST, HPROT and the NONSEQ/SEQ bit carry nothing the slave uses, and span command bits 63:42 are reserved"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]

@@ -37,6 +37,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports color_*]
 
+# The cell library's default_max_capacitance, stated for the design so that
+# the SRAM data outputs, whose kit limit is mis-scaled (sign-off
+# configuration, timing.macro_pin), are held to it too; the flow holds them
+# to their delay tables' last load, 0.064 pF
+set_max_capacitance 0.300 [current_design]
+
 source /opt/signoff/sdc.tcl
 set paint_edge  [at_mean_arrival paint_clk]
 set fabric_edge [at_mean_arrival fabric_clk]

@@ -5,6 +5,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The routing layers and capacity adjustments of the flow's global route
+source $::env(FASTROUTE_TCL)
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -13,7 +17,12 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ---------------------------------------------------------------------------
+# Nets that the repair changes are estimated from placement; every other net
+# keeps the extracted parasitics, which reach the timer only through a SPEF.
+estimate_parasitics -placement
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_before.spef
+read_spef $::env(RESULTS_DIR)/6_eco_before.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 2
@@ -50,6 +59,41 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Clock gates far from their trees
+# ---------------------------------------------------------------------------
+# A clock gate whose first tree buffer stands at the centroid of registers
+# spread over the column drives a long wire from its weak output (the
+# arbiter's: 889 um, 315 fF, 1.6 ns of gate delay and 2 ns of slew at
+# slow_1p08V_125C in the first routed top). A strong buffer beside each gate
+# whose output net spans more than 150 um drives that wire instead.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= 150} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu) + 4}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_gclk_$gate_buffers -net_name eco_gclk_net_$gate_buffers
+  utl::info FLW 984 [format "%s: output net spans %.0f um, buffered" [$inst getName] $span]
+  incr gate_buffers
+}
+utl::info FLW 985 "clock gates buffered: $gate_buffers"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
@@ -91,26 +135,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The detailed router cannot read back some of its own wires at the SRAM
+# and slice pins and at the top's ports (DRT-1010, "unsupported
+# non-orthogonal wire": 12 nets at block pins in the first ECO run, 3 at
+# ports in the second). Every net on a block pin or a port is therefore
+# routed again too, from its guides.
+proc on_block {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set touched 0
+set at_blocks 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    if {![on_block $net]} continue
+    incr at_blocks
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr touched
 }
-utl::info FLW 980 "nets routed again after the repair: $touched"
+utl::info FLW 980 "nets routed again after the repair: $touched, of which $at_blocks only for their block pins or ports"
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
 # Detailed route of the touched nets, fill
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
