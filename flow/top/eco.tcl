@@ -135,46 +135,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The detailed router cannot read back some of its own wires at the SRAM
-# and slice pins and at the top's ports (DRT-1010, "unsupported
-# non-orthogonal wire": 12 nets at block pins in the first ECO run, 3 at
-# ports in the second). Every net on a block pin or a port is therefore
-# routed again too, from its guides.
-proc on_block {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Every net is routed again in detail, from its global-route guides (the
+# flow's, or the incremental global route's where the repair changed the
+# net). The detailed router routes every net that has a guide, so wires
+# kept from the first route ended up doubled (793,206 violations in the
+# first pass of such a run), and it cannot read back some of its own wires
+# at the SRAM and slice pins and at the ports (DRT-1010, "unsupported
+# non-orthogonal wire").
 set touched 0
-set at_blocks 0
+set wired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-    if {![on_block $net]} continue
-    incr at_blocks
+  if {!([dict exists $before $name] && [dict get $before $name] eq [net_signature $net])} {
+    incr touched
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr wired
   }
-  incr touched
 }
-utl::info FLW 980 "nets routed again after the repair: $touched, of which $at_blocks only for their block pins or ports"
+utl::info FLW 980 "nets changed by the repair: $touched; wires taken out for a new detailed route: $wired"
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
-# Detailed route of the touched nets, fill
+# Detailed route, antenna repair as in the flow's route stage, fill
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
