@@ -128,6 +128,38 @@ for {set round 0} {$round < 8} {incr round} {
 utl::info FLW 983 "delay cells added for hold: $hold_added"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
+
+# ---------------------------------------------------------------------------
+# Cells beside the SRAMs' side edges
+# ---------------------------------------------------------------------------
+# A cell 2.08 um from an SRAM's side edge left less than the 1.8 um of PWell
+# that rule NW.b1 wants between its NWell and the SRAM's (sign-off DRC of the
+# first routed top). Strips of 2.6 um along both side edges of every SRAM
+# are blocked, and the cells in them move out in legalization.
+set strip [expr {round(2.6 * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach {x1 x2} [list [expr {[$box xMin] - $strip}] [$box xMin] [$box xMax] [expr {[$box xMax] + $strip}]] {
+    odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+    lappend strips [list $x1 [$box yMin] $x2 [$box yMax]]
+  }
+}
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  set box [$inst getBBox]
+  foreach area $strips {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      $inst setPlacementStatus PLACED
+      incr freed
+      break
+    }
+  }
+}
+utl::info FLW 986 "cells moved out of the strips beside the SRAMs: $freed"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
