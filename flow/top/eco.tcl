@@ -174,6 +174,11 @@ foreach inst [$block getInsts] {
 # first pass of such a run), and it cannot read back some of its own wires
 # at the SRAM and slice pins and at the ports (DRT-1010, "unsupported
 # non-orthogonal wire").
+# The incremental global route first routes the nets that the repair changed;
+# taking every wire out before it would make it route all nets at once
+# (GRT-0232).
+global_route -end_incremental
+
 set touched 0
 set wired 0
 foreach net [$block getNets] {
@@ -189,7 +194,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 980 "nets changed by the repair: $touched; wires taken out for a new detailed route: $wired"
-global_route -end_incremental
 
 # ---------------------------------------------------------------------------
 # Detailed route, antenna repair as in the flow's route stage, fill
