@@ -120,7 +120,10 @@ def main():
             share = slacks[check - 1]
             if math.isinf(share):
                 continue
-            inside = min(inside, share)
+            # A port with no timed path in the assembled generator (an unread
+            # input, whose slack alone counts from a required time of zero)
+            # does not bind the budget.
+            timed = False
             for slice_ in SLICES:
                 key = (corner, slice_, port)
                 if key not in flat:
@@ -128,6 +131,9 @@ def main():
                 whole = flat[key][check]
                 if not math.isinf(whole):
                     outside = min(outside, whole - share)
+                    timed = True
+            if timed:
+                inside = min(inside, share)
         if not ports:
             fail(f"budget at line {budget['line']} matches no port")
         if math.isinf(inside) or math.isinf(outside):
