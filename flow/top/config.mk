@@ -166,3 +166,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # slow corner
 export TOP_ECO_SETUP_MARGIN   = 0.10
 export TOP_ECO_HOLD_MARGIN    = 0.05
+export TOP_ECO_ROUTE_PASSES   = 24

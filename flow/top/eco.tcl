@@ -198,7 +198,11 @@ utl::info FLW 980 "nets changed by the repair: $touched; wires taken out for a n
 # ---------------------------------------------------------------------------
 # Detailed route, antenna repair as in the flow's route stage, fill
 # ---------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# The router's last passes took up to 8 minutes each for the last 7 of its
+# violations (iterations 25 to 41 of a 64-pass run), so the passes are
+# bounded by TOP_ECO_ROUTE_PASSES.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                  -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   repair_antennas
