@@ -12,37 +12,44 @@ The design targets IHP SG13G2 at 135 MHz: one slice partition (paint_slice)
 hardened once and placed four times, and a top level (paint_gen) with 8 ramp
 bank SRAMs and 2 paint store SRAMs.
 
-<img src="runs/slice_placed.png" width="220" alt="placed paint_slice, cells coloured by unit">
+<img src="runs/slice_routed.png" width="220" alt="routed paint_slice">
 
-The picture is the placed slice of the run recorded in runs/slice_place_1.rst
-(commit 6f25fbe; cells coloured by unit, signal pins on the east edge).
+The picture is the routed slice of the rebuild recorded in
+runs/top_route_4.rst (section 2; the flow's final report image, signal pins on
+the east edge).
 
 ## Status
 
-The RTL is frozen at commit f846b24 (specification, section 19.1). The slice's
-layout figures come from its flow and sign-off run on commit 30148f2
-(runs/slice_signoff_2.rst), whose slice sources are unchanged since. The top's
-figures come from the runs that the table names; the top has no routed
-database yet.
+The RTL is frozen at commit f846b24 (specification, section 19.1). Both
+levels were rebuilt from the committed sources on this machine; the slice's
+figures come from that rebuild and its sign-off run, the top's from the runs
+that the table names (runs/top_route_4.rst).
 
-Signed off: **paint_slice** (SIGNOFF PASS, 27 checks, runs/slice_signoff_2.rst; rebuilt from scratch on f2a0ba2 and passed again with 28 checks, runs/top_route_3.rst).
-Not signed off: **paint_gen**, which has been placed, given its clock tree and
-globally routed, but not routed in detail (signoff/pending, row top_signoff).
+Signed off: **paint_slice** (SIGNOFF PASS, 28 checks, setup +0.301 ns, hold
++0.023 ns; rebuilt with the flow as of f2a0ba2 and judged again on this
+machine, runs/top_route_4.rst, section 2).
+Not signed off: **paint_gen**. The flow routes it in detail with no
+violation, and its first whole sign-off run failed 7 checks (slack, clocks,
+electrical, rtl, structure, drc, record); the repair on the routed database
+(make top-eco) and the project's configuration fixes that followed are
+recorded in runs/top_route_4.rst, and what is still unmet stands in
+signoff/pending.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns | runs/slice_signoff_2.rst (30148f2) |
+| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns | runs/top_route_4.rst, section 2 (sign-off build/signoff/slice_3 on ea74f23) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | not routed; the flow's repair after the clock tree left -0.139 ns on 3 endpoints and hold +0.030 ns (flow constraints) | runs/top_route_3.rst (f2a0ba2) |
-| Global route of the top column (review finding R4) | no overflow | 0 after the flow's global route (G9, 80 um pair channels), and 0 again in the rebuild with the extra SRAM strap | runs/top_place_2.rst, runs/top_congestion_g9.png (97f0858); runs/top_route_3.rst (f2a0ba2) |
-| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | `signoff run --only lock,design,bench` on the RTL of f846b24, this session (bench figure bench_pixels_per_cycle) |
-| Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles); 53 worst over all runs was recorded at b31d64b, before the freeze | same bench run |
-| Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh |
-| Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/slice_signoff_2.rst |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | before repair: setup -3.254 ns, hold -1.646 ns (sign-off); after repair: see runs/top_route_4.rst, section 7 | runs/top_route_4.rst (ea74f23 and later) |
+| Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/top_route_4.rst, section 3 |
+| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench of both sign-off runs of this session (bench figure bench_pixels_per_cycle) |
+| Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles) | same bench runs |
+| Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh in CI |
+| Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/top_route_4.rst, section 2 |
+| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | passed on the unrepaired routed top; DRC one NW.b1 fault | runs/top_route_4.rst, section 4 |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.181% (VDD) and 0.201% (VSS) on a copy of the placed top G7; not run on a routed top | scripts/run_ir_split.sh, commit a681200 |
 | Idle power | at most 15% of full load | 12.1%, an estimate on the placed top (F3); not measured on a routed top | scripts/run_idle_power.sh |
 | Scan shift through every chain | every chain shifts a pattern | passes on the slice's routed netlist and the placed top (G7); routed top not run | scripts/run_scan_shift.sh |
-| One slice constraint set in all four placements | flat timing with parasitics, one rebudget | not run: needs the routed top | scripts/run_flat_timing.sh |
+| One slice constraint set in all four placements | flat timing with parasitics, one rebudget | first flat run on the unrepaired routed top: slices' own setup +0.301 ns, boundary hold down to -0.282 ns; the rebudget it proposes is recorded, not applied | runs/top_route_4.rst, section 6 |
 | Coverage | 90% of lines and branches | top 99.93% lines, 99.68% branches; slice 99.87%, 99.65% (f846b24) | .ci/run |
 
 ## Closed and open
@@ -51,15 +58,14 @@ Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
 - RTL of both levels, frozen at f846b24, and the bit-exact reference model; the self-checking bench and mutants at both levels, and coverage at both levels, in CI.
 - The slice from RTL to GDS with the committed flow, and its whole sign-off run: SIGNOFF PASS.
-- The top's placement within 5% of the period, and its global route with no overflow in the column (R4).
+- The top's placement within 5% of the period, its global route with no overflow in the column (R4), and its detailed route and GDS from the committed flow.
+- Flat timing of the assembled generator (scripts/run_flat_timing.sh), run once on the routed top, and the rebudget script that splits each boundary path's slack (scripts/run_rebudget.sh, tested in CI).
 - `make signoff`, which rebuilds both levels from a clean checkout and runs both sign-off runs and the project's checks.
 
 Open (each in signoff/pending):
-- The top's detailed route, GDS, timing repair on the routed database (make top-eco, written but never run) and its whole sign-off run.
-- The SRAMs' data-out pins, whose kit limit of max_capacitance no net can meet, are not yet listed for sign-off.
-- Flat timing of the assembled generator and the one rebudget of the slice constraint set: both need the routed top.
+- The top's timing, clocks and electrical checks after the repair on the routed database, and its whole sign-off run on that database.
+- The one rebudget of the slice constraint set, which waits for a flat run on the repaired top.
 - Scan shift, idle power and the IR drop split on the routed top; so far they ran on placed top databases only.
-- The ramp banks' VDDARRAY! pins were not crossed by the top's Metal5 straps on the runs up to G9; the extra strap of commit 9bb1337 fixes the grid script but has not been checked on a routed top.
 
 ## Layout of the repository
 
