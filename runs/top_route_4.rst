@@ -177,7 +177,41 @@ rebudget.py counted the unread input deal_last (slack -6.167 ns alone,
 measured from a required time of zero) into the setup and deal group; it now
 leaves out ports with no timed path in the assembled generator.
 
-7 The Repaired Top
-==================
+7 The Repair Run That Reached Its Last Step
+===========================================
 
-(filled in below when the run ends)
+The seventh attempt (``make top-eco TOP_CORES=10``, eco.tcl with the
+incremental global route first, 2.6 um strips beside the SRAMs and at most
+24 detailed-route passes) ran 90 minutes and stopped in its last step,
+check_placement (DPL-0033), before it wrote its database: 52 cells overlap
+their neighbours. So there is still no repaired routed top.
+
+================================================  ======================================
+Figure (eco's own timer: flow constraints,        Value
+nominal extraction)
+================================================  ======================================
+Routed top, before repair                         setup -2.486 ns, hold -1.396 ns
+After buffering 9 far clock gates                 setup -1.249 ns, hold -0.507 ns
+After repair_design, setup and hold repair        setup -0.474 ns (3 clock-gate enables
+                                                  of u_lane_start), hold +0.050 ns
+repair_design                                     58 slew, 49 fanout and 109 capacitance
+                                                  misses found; 180 buffers in 214 nets
+Cells moved out of the SRAM strips                93
+Detailed route, first pass set                    7 violations after 24 passes
+Antenna rounds                                    4 (123, 9, 1 nets, then 0)
+Detailed route after the last round               26 violations
+Overlapping cells at check_placement              52
+================================================  ======================================
+
+Why cells overlap, from the list: most are in the arbiter and the wires
+that repair_design added. The script sets every placed cell LOCKED before
+the repair so that only new cells move in legalization; a cell that the
+repair resizes keeps LOCKED, so legalization cannot move it off the
+neighbours that its wider master now covers. The fix is to free every cell
+whose master the repair changed before detailed_placement (the hint of the
+ECO recipe that this script follows says so: "only new and resized cells
+then move"); it is not yet made or run.
+
+The router's slowness is the other cost of this stage: routing every net
+again takes about 30 minutes for the first 24 passes and 10 to 15 minutes
+for each antenna round on this machine at ten threads.

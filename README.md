@@ -30,16 +30,17 @@ Signed off: **paint_slice** (SIGNOFF PASS, 28 checks, setup +0.301 ns, hold
 machine, runs/top_route_4.rst, section 2).
 Not signed off: **paint_gen**. The flow routes it in detail with no
 violation, and its first whole sign-off run failed 7 checks (slack, clocks,
-electrical, rtl, structure, drc, record); the repair on the routed database
-(make top-eco) and the project's configuration fixes that followed are
-recorded in runs/top_route_4.rst, and what is still unmet stands in
-signoff/pending.
+electrical, rtl, structure, drc, record). The configuration now answers rtl
+and structure; the repair on the routed database (make top-eco) reached its
+last step but stopped at check_placement with 52 overlapping cells before it
+wrote a database, so there is no repaired top yet (runs/top_route_4.rst,
+sections 5 and 7). What is still unmet stands in signoff/pending.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns | runs/top_route_4.rst, section 2 (sign-off build/signoff/slice_3 on ea74f23) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | before repair: setup -3.254 ns, hold -1.646 ns (sign-off); after repair: see runs/top_route_4.rst, section 7 | runs/top_route_4.rst (ea74f23 and later) |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | before repair: setup -3.254 ns, hold -1.646 ns (sign-off); the repair's own timer (flow constraints, nominal extraction) reached setup -0.474 ns and hold +0.050 ns but the run wrote no database | runs/top_route_4.rst (ea74f23 and later) |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/top_route_4.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench of both sign-off runs of this session (bench figure bench_pixels_per_cycle) |
 | Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles) | same bench runs |
