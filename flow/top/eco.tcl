@@ -52,9 +52,11 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # Only new and resized cells move in legalization.
 remove_fillers
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -160,12 +162,28 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 986 "cells moved out of the strips beside the SRAMs: $freed"
+
+# A cell that the repair resized keeps LOCKED, and legalization could not
+# move it off the neighbours that its wider master covers (52 overlaps at
+# the end of an earlier run): every resized cell is freed too.
+set resized 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 987 "resized cells free to move in legalization: $resized"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+# Legal placement is checked here, before the long detailed route.
+check_placement -verbose
 
 # Every net is routed again in detail, from its global-route guides (the
 # flow's, or the incremental global route's where the repair changed the
@@ -204,7 +222,7 @@ utl::info FLW 980 "nets changed by the repair: $touched; wires taken out for a n
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
                   -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $::env(TOP_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
