@@ -207,10 +207,11 @@ Why cells overlap, from the list: most are in the arbiter and the wires
 that repair_design added. The script sets every placed cell LOCKED before
 the repair so that only new cells move in legalization; a cell that the
 repair resizes keeps LOCKED, so legalization cannot move it off the
-neighbours that its wider master now covers. The fix is to free every cell
-whose master the repair changed before detailed_placement (the hint of the
-ECO recipe that this script follows says so: "only new and resized cells
-then move"); it is not yet made or run.
+neighbours that its wider master now covers. The next commit frees every
+cell whose master the repair changed before detailed_placement (154 cells),
+checks placement before the detailed route, and bounds the antenna rounds at
+two; its run passed the placement check and was routing when this was
+written.
 
 The router's slowness is the other cost of this stage: routing every net
 again takes about 30 minutes for the first 24 passes and 10 to 15 minutes
