@@ -29,41 +29,42 @@ sdc  = ["constraints/paint_slice/shift.sdc"]
 # ----------------------------------------------------------------------
 # Port budgets, functional mode
 # ----------------------------------------------------------------------
-# Half of the 7.407 ns period on each side of every register path between
-# the top and the slice, counted from the mean clock arrival at the slice
-# registers. These are the budgets before the one rebudget.
+# The budgets of the one rebudget (constraint set, functional mode), counted
+# from the mean clock arrival at the slice registers; the first set gave each
+# side half of the 7.407 ns period. An entry's -max bound is its group's new
+# -max rounded down to 10 ps and its -min bound the group's new -min.
 [[timing.port]]
 name      = "setup_*"
 modes     = ["func"]
-input_ns  = [0.0, 3.70]
+input_ns  = [-0.020, 4.17]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 [[timing.port]]
 name      = "deal_*"
 modes     = ["func"]
-input_ns  = [0.0, 3.70]
+input_ns  = [-0.020, 4.17]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 [[timing.port]]
 name      = "ramp_rsp_*"
 modes     = ["func"]
-input_ns  = [0.0, 3.70]
+input_ns  = [-0.068, 4.04]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 [[timing.port]]
 name      = "ramp_req_*"
 modes     = ["func"]
-output_ns = [0.0, 3.70]
+output_ns = [-0.097, 5.93]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 [[timing.port]]
 name      = "pix_*"
 modes     = ["func"]
-output_ns = [0.0, 3.70]
+output_ns = [-0.188, 5.22]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
@@ -71,8 +72,8 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 3.70]
-output_ns = [0.0, 3.70]
+input_ns  = [0.273, 3.28]
+output_ns = [0.0, 4.44]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
