@@ -216,3 +216,93 @@ written.
 The router's slowness is the other cost of this stage: routing every net
 again takes about 30 minutes for the first 24 passes and 10 to 15 minutes
 for each antenna round on this machine at ten threads.
+
+8 The Repaired Top, Its Sign-off Run, Flat Timing and the Rebudget
+==================================================================
+
+The eighth attempt (commit with resized cells freed, ``make top-eco
+TOP_CORES=12``, 35 minutes) passed its placement check, routed with 0
+violations after its 24 passes and 0 antenna violations, and wrote the
+repaired top (flow variant eco) with its report and GDS. The picture is
+runs/top_routed.png (the flow's final image of that database; the pink
+blocks are the slices' abstracts).
+
+``signoff run signoff/paint_gen.toml -j 6 --out build/signoff/top_1`` on it
+(started 22:36 UTC), the checks that had ended when this was written:
+
+=======================  ==========================================================================
+Check                    Result
+=======================  ==========================================================================
+lock, design, structure, passed (structure with the 30 listed unread inputs)
+antenna, placement,
+crossings, bench,
+parasitics, corners,
+coverage, constrained,
+exceptions, sdc, grid,
+power, lvs
+slack                    setup -0.912 ns (span_data[39] port to u_span_ctrl/setup_ctx, 184 of
+                         13,744 endpoints), hold -0.014 ns (2 endpoints, a bank data register to
+                         a scan input), recovery -0.238 ns (the reset tree, 8 endpoints)
+electrical               capacitance over the design's 300 fF on 287 pins at slow (worst 640 fF;
+                         the SDC's design-wide limit, added for the SRAM data outputs, now binds
+                         strong cells below their own Liberty limits), slew over 2.507 ns on 72
+                         pins at slow
+clocks                   clock slew 224.5 ps at typical on 3 pins (limit 150 ps); port-register
+                         skew now passes
+=======================  ==========================================================================
+
+Flat timing (``scripts/run_flat_timing.sh --top-spef
+build/signoff/top_1/parasitics/{corner}.spef --slice-spef
+build/signoff/slice_3/parasitics/{corner}.spef``, 209 s): flat-timing FAIL
+with 3 misses, all inside the top (the setup and hold paths above). Worst
+slack of each instance, func (shift gives the same hold figures):
+
+=================  ========  =========  =========  ==========================
+Corner             Instance  Setup, ns  Hold, ns   Worst boundary path
+=================  ========  =========  =========  ==========================
+slow_1p08V_125C    u_slice0  +0.301     +0.291     setup out +1.723
+slow_1p08V_125C    u_slice1  +0.301     +0.291     setup out +1.651
+slow_1p08V_125C    u_slice2  +0.301     +0.291     setup out +1.133
+slow_1p08V_125C    u_slice3  +0.301     +0.291     setup in +1.279
+slow_1p08V_125C    top       -0.879     +0.048
+fast_1p32V_m40C    u_slice0  +4.575     +0.023     hold out +0.033
+fast_1p32V_m40C    u_slice1  +4.575     +0.023     hold out +0.111
+fast_1p32V_m40C    u_slice2  +4.575     +0.023     hold out +0.055
+fast_1p32V_m40C    u_slice3  +4.575     +0.023     hold out +0.183
+fast_1p32V_m40C    top       +1.545     -0.014
+=================  ========  =========  =========  ==========================
+
+The one rebudget (``scripts/run_rebudget.sh --flat build/checks/flat_timing
+--slice-spef build/signoff/slice_3/parasitics/{corner}.spef``) came from
+this run. Each budget moved by half the difference of the worst shares, and
+the constraint set and paint_slice.toml's port entries were changed to the
+new values:
+
+==============================  =============  ==========  ==========  =======  ===========
+Budget (func)                   Before, ns     Slice       Top share   Move     After, ns
+                                               share
+==============================  =============  ==========  ==========  =======  ===========
+setup, deal in, max / min       3.704 / 0      1.304/.101  0.370/.061  +.467    4.171/-0.020
+front/back enable in, max/min   3.704 / 0      0.660/.406  1.496/.269  -.418    3.286/-0.069
+ramp_req out, max / min         3.704 / 0      2.695/.126  -1.769/-.068 +2.232  5.936/-0.097
+ramp_rsp in, max / min          3.704 / 0      1.660/.096  0.981/-.040 +.340    4.044/-0.068
+pix out, max / min              3.704 / 0      2.346/.143  -0.698/-.232 +1.522  5.226/-0.188
+paint_rst_n in, max / min       3.704 / 0      1.224/.213  0.055/.759  +.585    4.289/0.273
+scan_in in, max / min           3.704 / 0      1.870/.101  1.879/.057  -.005    3.699/-0.022
+scan_out out, max / min         3.704 / 0      1.435/.460  -0.045/-.040 +.740   4.444/-0.250
+==============================  =============  ==========  ==========  =======  ===========
+
+(The move column is the -max move; each -min moved by half of its own
+difference.) The mean paint_clk arrival at the slices' flip-flops was 0.29
+ns later (u_slice0) to 0.23 ns earlier (u_slice1) than at the top's at
+slow_1p08V_125C; that clock offset is part of the top's share, so the
+rebudget adds no separate latency term. The biggest move gives the top more
+of the ramp request path (its share was -1.769 ns: the path into the span
+controller's req_taken crosses the column), and the slice keeps 0.46 ns of
+share there.
+
+The slice was rebuilt under the new set (make slice-final
+SLICE_WORK=build/paint_slice_rb, six threads) alongside the top's sign-off
+run; its result and sign-off run are in section 9 if they ended in time.
+The top's repaired database and its sign-off run above used the views of the
+slice built under the first set.
