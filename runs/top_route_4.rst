@@ -278,22 +278,20 @@ this run. Each budget moved by half the difference of the worst shares, and
 the constraint set and paint_slice.toml's port entries were changed to the
 new values:
 
-==============================  =============  ==========  ==========  =======  ===========
-Budget (func)                   Before, ns     Slice       Top share   Move     After, ns
-                                               share
-==============================  =============  ==========  ==========  =======  ===========
-setup, deal in, max / min       3.704 / 0      1.304/.101  0.370/.061  +.467    4.171/-0.020
-front/back enable in, max/min   3.704 / 0      0.660/.406  1.496/.269  -.418    3.286/-0.069
-ramp_req out, max / min         3.704 / 0      2.695/.126  -1.769/-.068 +2.232  5.936/-0.097
-ramp_rsp in, max / min          3.704 / 0      1.660/.096  0.981/-.040 +.340    4.044/-0.068
-pix out, max / min              3.704 / 0      2.346/.143  -0.698/-.232 +1.522  5.226/-0.188
-paint_rst_n in, max / min       3.704 / 0      1.224/.213  0.055/.759  +.585    4.289/0.273
-scan_in in, max / min           3.704 / 0      1.870/.101  1.879/.057  -.005    3.699/-0.022
-scan_out out, max / min         3.704 / 0      1.435/.460  -0.045/-.040 +.740   4.444/-0.250
-==============================  =============  ==========  ==========  =======  ===========
+========================  ==========  =============  ===============  ===============  ==============
+Budget (func), max / min  Before, ns  Slice share    Top share        Move             After, ns
+========================  ==========  =============  ===============  ===============  ==============
+setup, deal in            3.704 / 0   1.304 / 0.101  0.370 / 0.061    +0.467 / -0.020  4.171 / -0.020
+front/back enable in      3.704 / 0   0.660 / 0.406  1.496 / 0.269    -0.418 / -0.069  3.286 / -0.069
+ramp_req out              3.704 / 0   2.695 / 0.126  -1.769 / -0.068  +2.232 / -0.097  5.936 / -0.097
+ramp_rsp in               3.704 / 0   1.660 / 0.096  0.981 / -0.040   +0.340 / -0.068  4.044 / -0.068
+pix out                   3.704 / 0   2.346 / 0.143  -0.698 / -0.232  +1.522 / -0.188  5.226 / -0.188
+paint_rst_n in            3.704 / 0   1.224 / 0.213  0.055 / 0.759    +0.585 / +0.273  4.289 / 0.273
+scan_in in                3.704 / 0   1.870 / 0.101  1.879 / 0.057    -0.005 / -0.022  3.699 / -0.022
+scan_out out              3.704 / 0   1.435 / 0.460  -0.045 / -0.040  +0.740 / -0.250  4.444 / -0.250
+========================  ==========  =============  ===============  ===============  ==============
 
-(The move column is the -max move; each -min moved by half of its own
-difference.) The mean paint_clk arrival at the slices' flip-flops was 0.29
+The mean paint_clk arrival at the slices' flip-flops was 0.29
 ns later (u_slice0) to 0.23 ns earlier (u_slice1) than at the top's at
 slow_1p08V_125C; that clock offset is part of the top's share, so the
 rebudget adds no separate latency term. The biggest move gives the top more
