@@ -5,9 +5,9 @@
    its repair on the routed database, and the first flat timing
    ---------------------------------------------------------------------------
 
-############################################################
+##############################################################
 Routed Top, Its Repair and the First Flat Timing (RTL f846b24)
-############################################################
+##############################################################
 
 1 Why
 =====
@@ -166,10 +166,9 @@ pix out, max             3.704     +2.346         -0.868       +1.607   5.311
 pix out, min             0.000     +0.143         -0.756       -0.449   -0.449
 paint_rst_n in, max      3.704     +1.224         +0.879       +0.172   3.876
 scan_out, max            3.704     +1.435         -0.056       +0.746   4.450
-(other -min budgets)     0.000     +0.10 to 0.46  +0.01 to 0.68  -0.26 to +0.23
 =======================  ========  =============  ===========  =======  ========
 
-These moves were not applied: the top's share came from a top whose gated
+The -min budgets' moves lay between -0.26 and +0.23 ns. These moves were not applied: the top's share came from a top whose gated
 clock branches were about to change in its repair (the color collector's,
 the arbiter's and the lane start's gates were buffered), so the one rebudget
 waits for a flat run on the repaired top. Before the proposal was final,
