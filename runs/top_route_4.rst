@@ -229,26 +229,22 @@ blocks are the slices' abstracts).
 ``signoff run signoff/paint_gen.toml -j 6 --out build/signoff/top_1`` on it
 (started 22:36 UTC), the checks that had ended when this was written:
 
-=======================  ==========================================================================
-Check                    Result
-=======================  ==========================================================================
-lock, design, structure, passed (structure with the 30 listed unread inputs)
-antenna, placement,
-crossings, bench,
-parasitics, corners,
-coverage, constrained,
-exceptions, sdc, grid,
-power, lvs
-slack                    setup -0.912 ns (span_data[39] port to u_span_ctrl/setup_ctx, 184 of
-                         13,744 endpoints), hold -0.014 ns (2 endpoints, a bank data register to
-                         a scan input), recovery -0.238 ns (the reset tree, 8 endpoints)
-electrical               capacitance over the design's 300 fF on 287 pins at slow (worst 640 fF;
-                         the SDC's design-wide limit, added for the SRAM data outputs, now binds
-                         strong cells below their own Liberty limits), slew over 2.507 ns on 72
-                         pins at slow
-clocks                   clock slew 224.5 ps at typical on 3 pins (limit 150 ps); port-register
-                         skew now passes
-=======================  ==========================================================================
+=========================  ==========================================================================
+Check                      Result
+=========================  ==========================================================================
+16 others                  passed: lock, design, structure (with the 30 listed unread inputs),
+                           antenna, placement, crossings, bench, parasitics, corners, coverage,
+                           constrained, exceptions, sdc, grid, power, lvs
+slack                      setup -0.912 ns (span_data[39] port to u_span_ctrl/setup_ctx, 184 of
+                           13,744 endpoints), hold -0.014 ns (2 endpoints, a bank data register to
+                           a scan input), recovery -0.238 ns (the reset tree, 8 endpoints)
+electrical                 capacitance over the design's 300 fF on 287 pins at slow (worst 640 fF;
+                           the SDC's design-wide limit, added for the SRAM data outputs, now binds
+                           strong cells below their own Liberty limits), slew over 2.507 ns on 72
+                           pins at slow
+clocks                     clock slew 224.5 ps at typical on 3 pins (limit 150 ps); port-register
+                           skew now passes
+=========================  ==========================================================================
 
 Flat timing (``scripts/run_flat_timing.sh --top-spef
 build/signoff/top_1/parasitics/{corner}.spef --slice-spef
