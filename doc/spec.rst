@@ -1333,6 +1333,41 @@ start at an even split of each boundary path. After the first flat timing run
 they are revised once. The budgets before and after are recorded with the worst
 slack of each instance, and the set stays unchanged from then on.
 
+The rebudget was made from the flat timing run on the repaired routed top
+(flow runs, record top_route_4, section 8). Each budget moved by half the
+difference between the slice's worst share of the flat slack (the slack of
+the slice alone against its budget) and the top's (the rest), over the four
+copies at slow_1p08V_125C and fast_1p32V_m40C, so that both shares are equal.
+The clock offset between the top's and each copy's flip-flops (0.29 ns later
+to 0.23 ns earlier than the top's mean at slow_1p08V_125C) lies inside the
+top's share, so the set keeps counting from the mean arrival at the slice
+registers and adds no separate latency term.
+
+============================  ===============  ===============
+Budget (func), max / min, ns  Before           After
+============================  ===============  ===============
+setup and deal inputs         3.704 / 0.000    4.171 / -0.020
+front and back enables        3.704 / 0.000    3.286 / -0.069
+ramp request outputs          3.704 / 0.000    5.936 / -0.097
+ramp response inputs          3.704 / 0.000    4.044 / -0.068
+pixel outputs                 3.704 / 0.000    5.226 / -0.188
+paint_rst_n                   3.704 / 0.000    4.289 / 0.273
+scan chain inputs             3.704 / 0.000    3.699 / -0.022
+scan chain outputs            3.704 / 0.000    4.444 / -0.250
+============================  ===============  ===============
+
+Worst slack of each instance in that flat run, functional mode, in ns:
+
+==========  ============  ===========  ============  ===========
+Instance    Setup, slow   Hold, slow   Setup, fast   Hold, fast
+==========  ============  ===========  ============  ===========
+u_slice0    +0.301        +0.291       +4.575        +0.023
+u_slice1    +0.301        +0.291       +4.575        +0.023
+u_slice2    +0.301        +0.291       +4.575        +0.023
+u_slice3    +0.301        +0.291       +4.575        +0.023
+top         -0.879        +0.048       +1.545        -0.014
+==========  ============  ===========  ============  ===========
+
 =========================
 19 Implementation Figures
 =========================

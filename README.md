@@ -27,30 +27,32 @@ that the table names (runs/top_route_4.rst).
 
 Signed off: **paint_slice** (SIGNOFF PASS, 28 checks, setup +0.301 ns, hold
 +0.023 ns; rebuilt with the flow as of f2a0ba2 and judged again on this
-machine, runs/top_route_4.rst, section 2).
-Not signed off: **paint_gen**. The flow routes it in detail with no
-violation, and its first whole sign-off run failed 7 checks (slack, clocks,
-electrical, rtl, structure, drc, record). The configuration now answers rtl
-and structure; the repair on the routed database (make top-eco) reached its
-last step but stopped at check_placement with 52 overlapping cells before it
-wrote a database, so there is no repaired top yet (runs/top_route_4.rst,
-sections 5 and 7). What is still unmet stands in signoff/pending.
+machine, runs/top_route_4.rst, section 2), under the slice constraint set
+before its one rebudget; the slice's build and sign-off under the rebudgeted
+set are in section 9 of that record.
+Not signed off: **paint_gen**. Its repaired routed database (make top-eco,
+flow variant eco) routes with no violation; its sign-off run (build/signoff/top_1)
+still misses setup (-0.912 ns, an input-port path into the span controller),
+hold (-0.014 ns on 2 endpoints), recovery (-0.238 ns, the reset tree),
+capacitance and slew limits and the typical-corner clock slew on 3 pins
+(runs/top_route_4.rst, section 8). What is still unmet stands in
+signoff/pending.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns | runs/top_route_4.rst, section 2 (sign-off build/signoff/slice_3 on ea74f23) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | before repair: setup -3.254 ns, hold -1.646 ns (sign-off); the repair's own timer (flow constraints, nominal extraction) reached setup -0.474 ns and hold +0.050 ns but the run wrote no database | runs/top_route_4.rst (ea74f23 and later) |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | after the repair on the routed database: setup -0.912 ns, hold -0.014 ns, recovery -0.238 ns (sign-off; before the repair -3.254, -1.646 and -0.210 ns) | runs/top_route_4.rst, sections 4 and 8 |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/top_route_4.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench of both sign-off runs of this session (bench figure bench_pixels_per_cycle) |
 | Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles) | same bench runs |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh in CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/top_route_4.rst, section 2 |
-| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | passed on the unrepaired routed top; DRC one NW.b1 fault | runs/top_route_4.rst, section 4 |
+| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | LVS, antenna and grid passed on the repaired top; on the unrepaired top routing and IR passed too, and DRC found one NW.b1 fault (cells now kept 2.6 um from the SRAMs' sides) | runs/top_route_4.rst, sections 4 and 8 |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.181% (VDD) and 0.201% (VSS) on a copy of the placed top G7; not run on a routed top | scripts/run_ir_split.sh, commit a681200 |
 | Idle power | at most 15% of full load | 12.1%, an estimate on the placed top (F3); not measured on a routed top | scripts/run_idle_power.sh |
 | Scan shift through every chain | every chain shifts a pattern | passes on the slice's routed netlist and the placed top (G7); routed top not run | scripts/run_scan_shift.sh |
-| One slice constraint set in all four placements | flat timing with parasitics, one rebudget | first flat run on the unrepaired routed top: slices' own setup +0.301 ns, boundary hold down to -0.282 ns; the rebudget it proposes is recorded, not applied | runs/top_route_4.rst, section 6 |
+| One slice constraint set in all four placements | flat timing with parasitics, one rebudget | flat run on the repaired top: every slice copy setup +0.301 ns, hold +0.023 ns, boundary paths at least +1.133 ns setup and +0.033 ns hold; the top's own -0.879 ns setup and -0.014 ns hold remain. The one rebudget was made from it | runs/top_route_4.rst, sections 6 and 8 |
 | Coverage | 90% of lines and branches | top 99.93% lines, 99.68% branches; slice 99.87%, 99.65% (f846b24) | .ci/run |
 
 ## Closed and open
@@ -60,12 +62,12 @@ Closed:
 - RTL of both levels, frozen at f846b24, and the bit-exact reference model; the self-checking bench and mutants at both levels, and coverage at both levels, in CI.
 - The slice from RTL to GDS with the committed flow, and its whole sign-off run: SIGNOFF PASS.
 - The top's placement within 5% of the period, its global route with no overflow in the column (R4), and its detailed route and GDS from the committed flow.
-- Flat timing of the assembled generator (scripts/run_flat_timing.sh), run once on the routed top, and the rebudget script that splits each boundary path's slack (scripts/run_rebudget.sh, tested in CI).
+- Flat timing of the assembled generator (scripts/run_flat_timing.sh) on the repaired routed top, and the one rebudget of the slice constraint set made from it (scripts/run_rebudget.sh, tested in CI); budgets before and after in runs/top_route_4.rst, section 8, and the specification, section 18.3.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs both sign-off runs and the project's checks.
 
 Open (each in signoff/pending):
-- The top's timing, clocks and electrical checks after the repair on the routed database, and its whole sign-off run on that database.
-- The one rebudget of the slice constraint set, which waits for a flat run on the repaired top.
+- The top's setup, hold, recovery, capacitance, slew and clock-slew misses after the repair, and the checks of its sign-off run that had not ended when this was written.
+- The slice rebuilt under the rebudgeted constraint set, its sign-off run, and the top built on its views.
 - Scan shift, idle power and the IR drop split on the routed top; so far they ran on placed top databases only.
 
 ## Layout of the repository
