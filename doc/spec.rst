@@ -1334,8 +1334,8 @@ they are revised once. The budgets before and after are recorded with the worst
 slack of each instance, and the set stays unchanged from then on.
 
 The rebudget was made from the flat timing run on the repaired routed top
-(flow runs, record top_route_4, section 8). Each budget moved by half the
-difference between the slice's worst share of the flat slack (the slack of
+(flow runs, "Routed Top, Its Repair and the First Flat Timing", section 8).
+Each budget moved by half the difference between the slice's worst share of the flat slack (the slack of
 the slice alone against its budget) and the top's (the rest), over the four
 copies at slow_1p08V_125C and fast_1p32V_m40C, so that both shares are equal.
 The clock offset between the top's and each copy's flip-flops (0.29 ns later

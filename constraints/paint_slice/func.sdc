@@ -39,8 +39,9 @@ set_load 0.010 [all_outputs]
 # the difference between the slice's and the top's worst share of the flat
 # slack over the four copies at slow_1p08V_125C and fast_1p32V_m40C, so that
 # both shares are equal. The before and after values are in the flow runs'
-# record (top_route_4, section 8). Delays count from the mean clock arrival
-# at the slice registers: the top clocks each slice pin early by the slice
+# record "Routed Top, Its Repair and the First Flat Timing", section 8.
+# Delays count from the mean clock arrival at the slice registers: the top
+# clocks each slice pin early by the slice
 # insertion delay, so its boundary registers see nearly that arrival in all
 # four copies (0.29 ns later to 0.23 ns earlier than the top's mean in that
 # run); that offset is inside the top's share, so no separate latency term
