@@ -299,3 +299,13 @@ SLICE_WORK=build/paint_slice_rb, six threads) alongside the top's sign-off
 run; its result and sign-off run are in section 9 if they ended in time.
 The top's repaired database and its sign-off run above used the views of the
 slice built under the first set.
+
+The project's checks on the repaired top (same session, after its sign-off
+run's parasitics): ``make check-scan-shift`` passed every chain (4 in the
+slice, 21 at the top's ports: the 16 slice chains passed through, 4 paint_clk
+and 1 fabric_clk chain); ``make check-ir-split`` passed (top 0.375% VDD and
+0.258% VSS worst, slice 0.109% and 0.120%, summed where the top feeds the
+slice 0.181% and 0.201%, 395 s); ``make check-idle-power`` passed (idle
+35.4 mW against a busy floor of 242.8 mW, 14.59%, limit 15%; 8.89% of the
+398.6 mW busy figure; 179 s). All three read the slice built under the first
+constraint set.
