@@ -12,10 +12,13 @@ patience = 4
 [vars]
 results = "build/paint_gen/results/ihp-sg13g2/paint_gen/eco"
 final   = "6_final"
+# Synthesis writes its netlist only in the flow's base variant; the repair
+# (flow variant eco) starts from the routed database.
+synthesized = "build/paint_gen/results/ihp-sg13g2/paint_gen/base"
 slice   = "build/paint_slice/views"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesized/1_2_yosys.v"
 odb   = "$results/$final.odb"
 gds   = "$results/6_final.gds"
 
