@@ -227,7 +227,13 @@ runs/top_routed.png (the flow's final image of that database; the pink
 blocks are the slices' abstracts).
 
 ``signoff run signoff/paint_gen.toml -j 6 --out build/signoff/top_1`` on it
-(started 22:36 UTC), the checks that had ended when this was written:
+(started 22:36 UTC, 58 minutes): SIGNOFF FAIL, 24 checks passed. The
+checks in order of the table below; drc (3,222 s), routing, ir, macros, rtl
+and mutants also passed. size, equiv and gatesim could not run, because
+files.synth named the repair variant, which holds no synthesized netlist;
+with the synthesized netlist named from the base variant, ``--only
+size,equiv`` passed (build/signoff/top_equiv). record fails for want of a
+paint_gen row in runs/signoff.csv.
 
 =========================  ==========================================================================
 Check                      Result
@@ -309,3 +315,18 @@ slice 0.181% and 0.201%, 395 s); ``make check-idle-power`` passed (idle
 35.4 mW against a busy floor of 242.8 mW, 14.59%, limit 15%; 8.89% of the
 398.6 mW busy figure; 179 s). All three read the slice built under the first
 constraint set.
+
+9 The Slice Under the Rebudgeted Constraint Set
+===============================================
+
+``make slice-final SLICE_WORK=build/paint_slice_rb SLICE_ARGS=NUM_CORES=6``
+on the rebudgeted set (34 minutes beside the top's sign-off run): detailed
+route 0 violations. ``signoff run signoff/paint_slice.toml -D
+slice=build/paint_slice_rb -j 5 --out build/signoff/slice_rb``: slack fails
+on output setup at ramp_req_entry0[7], -0.022 ns (the ramp request budget
+grew from 3.704 to 5.936 ns, so the slice keeps 1.47 ns for that path), and
+on hold at fast_1p32V_m40C, -0.021 ns on 2 scan-input endpoints; electrical,
+clocks, routing, LVS and the other checks that had ended passed. Under the
+committed constraint set the slice is therefore not signed off, and the top
+has not been rebuilt on this slice's views. The mutants check of the top's
+run lists 8 survivors (signoff/pending, mutant_survivors).

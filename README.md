@@ -20,27 +20,31 @@ the east edge).
 
 ## Status
 
-The RTL is frozen at commit f846b24 (specification, section 19.1). Both
+The RTL is frozen at commit f846b24 (specification, section 19.1). The figures
+below come from the runs of commits ea74f23 to the commit that added this
+paragraph. Both
 levels were rebuilt from the committed sources on this machine; the slice's
 figures come from that rebuild and its sign-off run, the top's from the runs
 that the table names (runs/top_route_4.rst).
 
-Signed off: **paint_slice** (SIGNOFF PASS, 28 checks, setup +0.301 ns, hold
-+0.023 ns; rebuilt with the flow as of f2a0ba2 and judged again on this
-machine, runs/top_route_4.rst, section 2), under the slice constraint set
-before its one rebudget; the slice's build and sign-off under the rebudgeted
-set are in section 9 of that record.
+Signed off under the first slice constraint set: **paint_slice** (SIGNOFF
+PASS, 28 checks, setup +0.301 ns, hold +0.023 ns; runs/top_route_4.rst,
+section 2). After the one rebudget, the slice rebuilt under the new set
+routes clean but its sign-off run misses output setup by 0.022 ns and hold by
+0.021 ns (section 9), so under the committed constraint set the slice is not
+signed off.
 Not signed off: **paint_gen**. Its repaired routed database (make top-eco,
-flow variant eco) routes with no violation; its sign-off run (build/signoff/top_1)
-still misses setup (-0.912 ns, an input-port path into the span controller),
-hold (-0.014 ns on 2 endpoints), recovery (-0.238 ns, the reset tree),
-capacitance and slew limits and the typical-corner clock slew on 3 pins
-(runs/top_route_4.rst, section 8). What is still unmet stands in
-signoff/pending.
+flow variant eco) routes with no violation, and its sign-off run
+(build/signoff/top_1) passed 24 checks, DRC, LVS, routing, IR, the RTL
+comparison and mutants among them. It still misses setup (-0.912 ns, an
+input-port path into the span controller), hold (-0.014 ns on 2 endpoints),
+recovery (-0.238 ns, the reset tree), capacitance and slew limits and the
+typical-corner clock slew on 3 pins (runs/top_route_4.rst, section 8). What
+is still unmet stands in signoff/pending.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns | runs/top_route_4.rst, section 2 (sign-off build/signoff/slice_3 on ea74f23) |
+| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns under the first constraint set; under the rebudgeted set output setup -0.022 ns, hold -0.021 ns | runs/top_route_4.rst, sections 2 and 9 |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed | 7.407 ns at every corner and mode | after the repair on the routed database: setup -0.912 ns, hold -0.014 ns, recovery -0.238 ns (sign-off; before the repair -3.254, -1.646 and -0.210 ns) | runs/top_route_4.rst, sections 4 and 8 |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/top_route_4.rst, section 3 |
@@ -48,7 +52,7 @@ signoff/pending.
 | Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles) | same bench runs |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh in CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/top_route_4.rst, section 2 |
-| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | LVS, antenna and grid passed on the repaired top; on the unrepaired top routing and IR passed too, and DRC found one NW.b1 fault (cells now kept 2.6 um from the SRAMs' sides) | runs/top_route_4.rst, sections 4 and 8 |
+| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | DRC, LVS, routing, antennas, grid and IR pass on the repaired top (the unrepaired top's one NW.b1 fault is gone with the strips beside the SRAMs) | runs/top_route_4.rst, section 8 |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | on the repaired routed top: top 0.375% (VDD) and 0.258% (VSS) worst, slice 0.109% and 0.120%, summed at the feeds 0.181% and 0.201%: PASS | `make check-ir-split`, runs/top_route_4.rst, section 8 |
 | Idle power | at most 15% of full load | 14.59% of the busy floor (8.89% of busy) on the repaired routed top: PASS, with 0.41 points to spare | `make check-idle-power`, runs/top_route_4.rst, section 8 |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass on the repaired routed top | `make check-scan-shift`, runs/top_route_4.rst, section 8 |
@@ -68,7 +72,9 @@ Closed:
 
 Open (each in signoff/pending):
 - The top's setup, hold, recovery, capacitance, slew and clock-slew misses after the repair, and the checks of its sign-off run that had not ended when this was written.
-- The slice rebuilt under the rebudgeted constraint set, its sign-off run, and the top built on its views.
+- The slice under the rebudgeted constraint set (output setup -0.022 ns, hold -0.021 ns), and a top built on its views.
+- Eight mutants that survive the top's bench (listed in signoff/pending) each need a better test.
+- The top's sign-off record row (runs/signoff.csv), written by a whole run with --record once the top passes.
 
 ## Layout of the repository
 
