@@ -49,4 +49,6 @@ top_cts_3           f2a0ba2  top    clock tree       -0.139 ns  -         +0.030
 top_grt_3           f2a0ba2  top    global route     -          -         -          0         -      -                     top_route_3.rst
 slice_final_4       ea74f23  slice  GDS, sign-off    +0.301 ns  0         +0.023 ns  0         0      741,500 um2, 64.7%    top_route_4.rst
 top_final_4         ea74f23  top    GDS, sign-off    -3.254 ns  -         -1.646 ns  0         1      953,600 um2           top_route_4.rst
+top_eco_4           89ec4e2  top    ECO, sign-off    -0.912 ns  -42.7 ns  -0.014 ns  0         0      -                     top_route_4.rst
+slice_final_4b      45321b4  slice  GDS, sign-off    -0.022 ns  -         -0.021 ns  0         -      -                     top_route_4.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
