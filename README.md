@@ -21,9 +21,10 @@ the east edge).
 ## Status
 
 The RTL is frozen at commit f846b24 (specification, section 19.1). The figures
-below come from the runs of commits ea74f23 to the commit that added this
-paragraph. Both
-levels were rebuilt from the committed sources on this machine; the slice's
+below come from runs on commits ea74f23 (slice and top builds, first top
+sign-off), 89ec4e2 (the repaired top and its sign-off run) and 45321b4 (the
+slice under the rebudgeted set). Both levels were rebuilt from the committed
+sources on this machine; the slice's
 figures come from that rebuild and its sign-off run, the top's from the runs
 that the table names (runs/top_route_4.rst).
 
