@@ -232,7 +232,8 @@ checks in order of the table below; drc (3,222 s), routing, ir, macros, rtl
 and mutants also passed. size, equiv and gatesim could not run, because
 files.synth named the repair variant, which holds no synthesized netlist;
 with the synthesized netlist named from the base variant, ``--only
-size,equiv`` passed (build/signoff/top_equiv). record fails for want of a
+size,equiv`` passed (build/signoff/top_equiv) and ``--only gatesim`` passed
+22 items (build/signoff/top_gatesim). record fails for want of a
 paint_gen row in runs/signoff.csv.
 
 =========================  ==========================================================================
@@ -326,7 +327,7 @@ slice=build/paint_slice_rb -j 5 --out build/signoff/slice_rb``: slack fails
 on output setup at ramp_req_entry0[7], -0.022 ns (the ramp request budget
 grew from 3.704 to 5.936 ns, so the slice keeps 1.47 ns for that path), and
 on hold at fast_1p32V_m40C, -0.021 ns on 2 scan-input endpoints; electrical,
-clocks, routing, LVS and the other checks that had ended passed. Under the
+clocks, routing, LVS, DRC, IR, mutants and the rest passed (SIGNOFF FAIL, 26 checks passed; record failed too, since the recorded setup slack of +0.301 ns no longer holds). Under the
 committed constraint set the slice is therefore not signed off, and the top
 has not been rebuilt on this slice's views. The mutants check of the top's
 run lists 8 survivors (signoff/pending, mutant_survivors).
