@@ -12,7 +12,7 @@ SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
                WORK_HOME=$(SLICE_WORK) $(SLICE_ARGS)
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-timing slice-check \
+.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-timing slice-check \
         slice-views slice-picture slice-clean top-views signoff signoff-slice signoff-top ci
 
 all: slice-place
@@ -41,6 +41,19 @@ slice-route:
 slice-final:
 	$(SLICE_FLOW) finish gds
 
+# Timing repair on the routed slice, as a flow variant of its own (eco) that
+# starts from the routed and filled database, then its report and GDS
+SLICE_RESULTS     = $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/base
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/eco
+slice-eco:
+	test -f $(SLICE_RESULTS)/6_1_fill.odb
+	mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
+	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-gds
+
 # Reports, checks, views and pictures read the database as it stands, so
 # that they never start a new flow run behind a changed source.
 
@@ -54,17 +67,19 @@ slice-check:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
 # Abstract and timing views for the top, from SLICE_VIEW_SOURCE (the placed
-# database until the slice is routed), and the GDS of the routed slice
+# database until the slice is routed, then the repaired routed database of
+# the flow variant eco), and the GDS of the repaired routed slice
 SLICE_VIEWS       ?= $(SLICE_WORK)/views
 SLICE_VIEW_SOURCE ?= 3_place
+SLICE_VIEW_VARIANT = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),eco,base)
 slice-views:
 	for corner in slow fast typ; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl VIEW_CORNER=$$corner \
-	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
-	    || exit 1; \
+	  $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEWS=$(SLICE_VIEWS) \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	if [ $(SLICE_VIEW_SOURCE) = 6_final ]; then \
-	  cp $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/base/6_final.gds $(SLICE_VIEWS)/paint_slice.gds; \
+	  cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_VIEWS)/paint_slice.gds; \
 	fi
 
 # Placed slice, cells coloured by unit
@@ -108,7 +123,7 @@ include scripts/checks.mk
 # build/signoff/steps.
 SIGNOFF_WORK  ?= $(BUILD)/signoff
 SIGNOFF_STEPS ?= slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
-                 slice-views top-final top-eco top-views signoff-slice signoff-top \
+                 slice-eco slice-views top-final top-eco top-views signoff-slice signoff-top \
                  check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing \
                  check-ir-split
 

@@ -12,8 +12,8 @@ slice = "build/paint_slice"
 
 [files]
 synth = "$slice/results/ihp-sg13g2/paint_slice/base/1_2_yosys.v"
-odb   = "$slice/results/ihp-sg13g2/paint_slice/base/6_final.odb"
-gds   = "$slice/results/ihp-sg13g2/paint_slice/base/6_final.gds"
+odb   = "$slice/results/ihp-sg13g2/paint_slice/eco/6_final.odb"
+gds   = "$slice/results/ihp-sg13g2/paint_slice/eco/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -85,3 +85,13 @@ export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
 # Global route
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+
+# ---------------------------------------------------------------------------
+# Repair on the routed slice (flow variant eco, flow/slice/eco.tcl)
+# ---------------------------------------------------------------------------
+# Margins over the extracted parasitics of the routed wires; the sign-off run
+# extracts its own, and these cover the difference between the two.
+export SLICE_ECO_SETUP_MARGIN   = 0.05
+export SLICE_ECO_HOLD_MARGIN    = 0.05
+export SLICE_ECO_ROUTE_PASSES   = 24
+export SLICE_ECO_ANTENNA_ROUNDS = 2

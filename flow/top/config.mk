@@ -157,14 +157,19 @@ export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/congestion.tcl
 # congestion can be seen; top.mk reports the overflow and fails on it.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose -allow_congestion
 
-# Setup repair waits for RTL that meets the period at placement; until then
-# global route only routes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route, on parasitics of the routed guides. Nets that
+# cross the SRAM column or a slice detour on the lower layers, and on the
+# repaired top their routed length reached 1.4 to 3 times the placed estimate
+# (545 fF at sign-off on a net estimated at 283 fF), so the repair needs the
+# guides. The margins (percent) cover the 12% more capacitance that sign-off
+# times the slow corner with.
+export SKIP_INCREMENTAL_REPAIR = 0
+export CAP_MARGIN              = 20
+export SLEW_MARGIN             = 20
 
-# Margins of the timing repair on the routed database (eco.tcl), which reads
-# nominal extracted parasitics while sign-off adds 12% capacitance at the
-# slow corner
+# Margins of the timing repair on the routed database (eco.tcl)
 export TOP_ECO_SETUP_MARGIN   = 0.10
 export TOP_ECO_HOLD_MARGIN    = 0.05
+export TOP_ECO_CLOCK_WIRE     = 400
 export TOP_ECO_ROUTE_PASSES   = 24
 export TOP_ECO_ANTENNA_ROUNDS = 2

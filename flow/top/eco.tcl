@@ -19,10 +19,25 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 # Nets that the repair changes are estimated from placement; every other net
 # keeps the extracted parasitics, which reach the timer only through a SPEF.
+# Sign-off times the slow corner with 12% more capacitance than nominal and
+# the fast corner with 12% less, so each corner reads a copy of the SPEF with
+# its capacitance unit scaled that way.
 estimate_parasitics -placement
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco_before.spef
-read_spef $::env(RESULTS_DIR)/6_eco_before.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set nominal [open $::env(RESULTS_DIR)/6_eco_before.spef]
+  set scaled  [open $::env(RESULTS_DIR)/6_eco_before_$corner.spef w]
+  while {[gets $nominal line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set line "*C_UNIT $scale PF"
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before_$corner.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 2
@@ -93,10 +108,15 @@ foreach inst [$block getInsts] {
   incr gate_buffers
 }
 utl::info FLW 985 "clock gates buffered: $gate_buffers"
+
+# Long clock nets
+# A tree buffer of the access unit drove four registers spread over 1,090 um,
+# with 224.5 ps of clock slew at typ_1p20V_25C in sign-off (150 ps allowed).
+repair_clock_nets -max_wire_length $::env(TOP_ECO_CLOCK_WIRE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
