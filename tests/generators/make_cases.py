@@ -541,9 +541,11 @@ def run_latency(banks):
         length = rng.choice([1, 3, 8, 20])
         plan.append((560 + 200 * (i % 4), 320 + i, length, radial[(i * 3) % 4]))
 
-    # from idle: a conflicting span, then radial spans right behind it
+    # From idle: a conflicting span, then radial spans right behind it. Spans of 44 and 36
+    # pixels owe few enough cycles to pass the owed-cycle bound at once, so only the bound on
+    # the late excess holds the radial spans back.
     bursts = []
-    for i, length in enumerate((80, 120, 256, 48)):
+    for i, length in enumerate((80, 120, 256, 48, 44, 36)):
         bursts.append([(60, 720 + i, length, 8 + i % 2),
                        (600 + 200 * (i % 4) - 16, 330 + i, 32, radial[i % 4]),
                        (600 + 200 * ((i + 1) % 4) - 8, 340 + i, 16, radial[(i + 1) % 4])])
