@@ -52,16 +52,10 @@ report_tns -digits 3
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Only new and resized cells move in legalization.
+# Cells stay PLACED, since the repair also moves drivers (a locked port
+# buffer stopped it with ODB-0359), and legalization then moves only cells
+# that overlap.
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-}
-
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100
@@ -99,25 +93,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# A cell that the repair resized keeps LOCKED, and legalization could not
-# move it off the neighbours that its wider master covers: every resized cell
-# is freed.
-set resized 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED"} continue
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    incr resized
-  }
-}
-utl::info FLW 987 "resized cells free to move in legalization: $resized"
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement -verbose
 
 # The incremental global route first routes the nets that the repair changed.

@@ -65,16 +65,10 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Only new and resized cells move in legalization.
+# Cells stay PLACED, since the repair also moves drivers (on the slice a
+# locked port buffer stopped it with ODB-0359), and legalization then moves
+# only cells that overlap or stand in the strips below.
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-}
-
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
@@ -168,39 +162,26 @@ foreach inst [$block getInsts] {
     lappend strips [list $x1 [$box yMin] $x2 [$box yMax]]
   }
 }
-set freed 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED"} continue
-  set box [$inst getBBox]
-  foreach area $strips {
-    lassign $area x1 y1 x2 y2
-    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      $inst setPlacementStatus PLACED
-      incr freed
-      break
+proc cells_in_strips {block strips} {
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach area $strips {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        incr inside
+        break
+      }
     }
   }
+  return $inside
 }
-utl::info FLW 986 "cells moved out of the strips beside the SRAMs: $freed"
-
-# A cell that the repair resized keeps LOCKED, and legalization could not
-# move it off the neighbours that its wider master covers (52 overlaps at
-# the end of an earlier run): every resized cell is freed too.
-set resized 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED"} continue
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    incr resized
-  }
-}
-utl::info FLW 987 "resized cells free to move in legalization: $resized"
+utl::info FLW 986 "cells to move out of the strips beside the SRAMs: [cells_in_strips $block $strips]"
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+set left [cells_in_strips $block $strips]
+if {$left} {
+  utl::error FLW 988 "$left cells left in the strips beside the SRAMs"
 }
 # Legal placement is checked here, before the long detailed route.
 check_placement -verbose
