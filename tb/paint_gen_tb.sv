@@ -68,6 +68,9 @@ module paint_gen_tb;
   localparam int BEAT_ALTERNATIVE = 4;
   localparam int BEAT_MARKER      = 8;
 
+  // beats.hex marker data: the phase in bits 31:0, its checks above
+  localparam int MARKER_BACK_TO_BACK = 32;  // with color_ready high, each span's beats on consecutive cycles
+
   // reset holds of writes that carry a reset, in fabric_clk cycles
   localparam int FABRIC_RESET_HOLD = 4;
   localparam int PAINT_RESET_HOLD  = 8;
@@ -942,6 +945,7 @@ module paint_gen_tb;
   int          flushes = 0;
   int          flushes_in_flight = 0;
   int          beats_dropped = 0;
+  bit          back_to_back = 0;
 
   function automatic logic [3:0] line_flags(input int index); return beat_lines[index][263:260]; endfunction
   function automatic logic [3:0] line_mask(input int index);  return beat_lines[index][259:256]; endfunction
@@ -953,10 +957,11 @@ module paint_gen_tb;
 
   task automatic skip_markers();
     while (bpc < beat_count && (line_flags(bpc) & BEAT_MARKER) != 0) begin
-      phase       = int'(beat_lines[bpc][31:0]);
-      phase_beats = 0;
-      span_first  = 1'b1;
-      span_alts   = 4'hF;
+      phase        = int'(beat_lines[bpc][31:0]);
+      back_to_back = beat_lines[bpc][MARKER_BACK_TO_BACK];
+      phase_beats  = 0;
+      span_first   = 1'b1;
+      span_alts    = 4'hF;
       bpc++;
     end
   endtask
@@ -995,6 +1000,11 @@ module paint_gen_tb;
         latency_at   = spans_completed;
       end
     end
+
+    // beats of one crossbar cycle each stream out of the crossbar in order, one per cycle
+    if (back_to_back && !span_first && params[P_READY_MODE] == 0 && paint_cycle != last_beat_cycle + 1)
+      fail($sformatf("beat %0d (phase %0d beat %0d): %0d cycles after the beat before it in its span, expected 1",
+                     beats_received, phase, phase_beats, paint_cycle - last_beat_cycle));
 
     if ($isunknown(color_mask) || color_mask != line_mask(bpc))
       fail($sformatf("beat %0d (phase %0d beat %0d): mask %b, expected %b", beats_received, phase,

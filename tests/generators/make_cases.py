@@ -82,6 +82,9 @@ BEAT_CONSISTENT = 2
 BEAT_ALTERNATIVE = 4
 BEAT_MARKER = 8
 
+# marker data above the phase number
+MARKER_BACK_TO_BACK = 1 << 32   # with color_ready high, the beats of each span leave on consecutive cycles
+
 FABRIC_RESET_CYCLES = 4
 PAINT_RESET_CYCLES = 8
 
@@ -333,12 +336,12 @@ class Case:
 
     # ----- spans and beats -----
 
-    def sync(self):
+    def sync(self, back_to_back=False):
         """Barrier between the control stream and the span driver, starting a new phase."""
         self.phase += 1
         self.op(OP_SYNC, aux=self.phase)
         self.spans.append((SPAN_SYNC, self.phase, 0))
-        self.beats.append((BEAT_MARKER, 0, self.phase))
+        self.beats.append((BEAT_MARKER, 0, self.phase | (MARKER_BACK_TO_BACK if back_to_back else 0)))
 
     def span(self, x, y, length, paint, gap=0, reserved=0, streams=None, consistent=False):
         """Send a span; streams lists the beat streams that its pixels may follow."""
@@ -1222,8 +1225,11 @@ VOID_EDGE = 200
 # edge; found for 8 banks only
 VOID_EDGE_SHAPE = {8: (0.004, 64.0, {"left": 30, "right": 12})}
 
+# the same for a quarter of the turns scale, where every beat takes one crossbar cycle
+VOID_STREAM_SHAPE = {8: (0.004, 16.0, {"left": 96, "right": 48})}
 
-def void_edge_paint(ramp, banks, side):
+
+def void_edge_paint(ramp, banks, side, shape=None):
     """Projective conical paint whose pixels are void left of column VOID_EDGE, or from it on.
 
     The angle of (U, V) does not depend on W, so t keeps a nearly even step of about seven
@@ -1232,8 +1238,9 @@ def void_edge_paint(ramp, banks, side):
     and 1. A train of two-beat spans on the edge keeps the crossbar busy, so a void pixel that
     asked for another word of bank 2 would add a cycle to every span and break the latency
     bound. The left train has void pixels in lanes 0 and 1, the right one in lanes 2 and 3.
+    Under VOID_STREAM_SHAPE the step is about a quarter as long and every beat takes one cycle.
     """
-    slope, scale, starts = VOID_EDGE_SHAPE[banks]
+    slope, scale, starts = (shape or VOID_EDGE_SHAPE)[banks]
     if side == "left":
         w_row = [0.125, 0.0, -(VOID_EDGE - 0.5) / 8.0]
     else:
@@ -1262,9 +1269,31 @@ def check_void_edge(case, train):
                              "%d words of bank 2 on the edge" % (x, y, cycles, len(edge), len(words)))
 
 
+def check_void_stream(case, spans):
+    """Every beat of a stream span takes one cycle, and in its one beat with void pixels beside
+    lit ones the lit lanes read banks 2 to 5 at words of another row than entries 0 and 1, so a
+    void lane that asked for any of entries 2 to 5 would add a cycle inside the span."""
+    for x, y, length, paint in spans:
+        record = case.records[paint]
+        row = pm.ramp_location(record.ramp(case.banks) << 8, case.banks)[1]
+        beats = [[pm.pixel(record, case.ramps, x + n, y, case.banks) for n in range(j, j + 4)]
+                 for j in range(0, length, 4)]
+        cycles = [pm.beat_cycles({d[key] for d in beat for key in ("entry0", "entry1")}, case.banks)
+                  for beat in beats]
+        edge = [j for j, beat in enumerate(beats)
+                if any(d["void"] for d in beat) and not all(d["void"] for d in beat)]
+        far = set()
+        if len(edge) == 1:
+            far = {bank for d in beats[edge[0]] if not d["void"] for key in ("entry0", "entry1")
+                   for bank, word in [pm.ramp_location(d[key], case.banks)] if word != row}
+        if cycles != [1] * len(beats) or len(edge) != 1 or edge[0] == 0 or not {2, 3, 4, 5} <= far:
+            raise SystemExit("void stream span at (%d, %d): beat cycles %s, mixed beats %s, banks %s "
+                             "read at another row on the edge" % (x, y, cycles, edge, sorted(far)))
+
+
 def run_gradients(banks):
     """Every sweep against geometry: a = 0 focal, both radial signs, conical, void pixels, then
-    trains of spans on a void edge."""
+    trains of spans on a void edge and spans whose beats take one cycle across it."""
     case = Case("gradients", banks, 5656)
     rng = case.rng
     load_small(case)
@@ -1365,7 +1394,19 @@ def run_gradients(banks):
             paints.append(len(paints))
     else:
         print("gradients: no void edge trains at %d banks" % banks)
-    load_paints(case, plan + [span for train in trains for span in train])
+
+    # void and lit lanes in beats of one cycle, from idle after the trains
+    stream = []
+    if banks in VOID_STREAM_SHAPE:
+        sides = []
+        for side in ("left", "right"):
+            case.records[len(paints)] = void_edge_paint(ramp_of(case, 1), banks, side, VOID_STREAM_SHAPE)
+            sides.append(len(paints))
+            paints.append(len(paints))
+        for i in range(24):
+            x = VOID_EDGE - 2 - 4 * rng.randint(1, 6)
+            stream.append((x, 800 + i, VOID_EDGE - 2 - x + 4 * rng.randint(1, 8), sides[i % 2]))
+    load_paints(case, plan + [span for train in trains for span in train] + stream)
     case.sync()
     for x, y, length, paint in plan:
         case.span(x, y, length, paint)
@@ -1381,6 +1422,13 @@ def run_gradients(banks):
         case.wait_beats(20)
         for i in range(20):
             case.read_ramp_entry(ramp_of(case, 0), (37 * i) % 256)
+        case.finish_phase()
+        case.poll_idle()
+    if stream:
+        check_void_stream(case, stream)
+        case.sync(back_to_back=True)
+        for x, y, length, paint in stream:
+            case.span(x, y, length, paint)
         case.finish_phase()
         case.poll_idle()
     return case
