@@ -17,9 +17,23 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # arc of the model.
 create_clock -name paint_clk -period 7.407 [get_ports paint_clk]
 
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# nominal extraction and the fast corner with 12% less, and the views follow
+# it through a copy of the SPEF with its capacitance unit scaled.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  set nominal [open $::env(RESULTS_DIR)/$stage.spef]
+  set scaled  [open $::env(RESULTS_DIR)/${stage}_$corner.spef w]
+  while {[gets $nominal line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set line "*C_UNIT $scale PF"
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  read_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
