@@ -29,7 +29,7 @@ absolute() {
 out=$root/build/flat_timing
 top_netlist=$root/build/paint_gen/results/ihp-sg13g2/paint_gen/eco/6_final.odb
 top_spef=$root/build/signoff/paint_gen/parasitics/{corner}.spef
-slice_netlist=$root/build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb
+slice_netlist=$root/build/paint_slice/results/ihp-sg13g2/paint_slice/eco/6_final.odb
 slice_spef=$root/build/signoff/paint_slice/parasitics/{corner}.spef
 jobs=2
 no_top_spef=0

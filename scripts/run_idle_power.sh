@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.." || exit 1
 root=$(pwd)
 
 out=build/checks/idle_power
-slice_db=build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb
+slice_db=build/paint_slice/results/ihp-sg13g2/paint_slice/eco/6_final.odb
 slice_spef=""
 top_db=""
 slice_lib=build/paint_slice/views/paint_slice_typ.lib

@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.." || exit 1
 root=$(pwd)
 
 out=build/checks/ir_split
-slice_db=build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.odb
+slice_db=build/paint_slice/results/ihp-sg13g2/paint_slice/eco/6_final.odb
 top_db=build/paint_gen/results/ihp-sg13g2/paint_gen/eco/6_final.odb
 top_views=""
 slice_lib=build/paint_slice/views/paint_slice_typ.lib

@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.." || exit 1
 
 out=build/checks/scan_shift
 level=all
-slice_netlist=build/paint_slice/results/ihp-sg13g2/paint_slice/base/6_final.v
+slice_netlist=build/paint_slice/results/ihp-sg13g2/paint_slice/eco/6_final.v
 top_netlist=build/paint_gen/results/ihp-sg13g2/paint_gen/eco
 damage=""
 full=0
