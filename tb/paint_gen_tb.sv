@@ -68,7 +68,7 @@ module paint_gen_tb;
   localparam int BEAT_ALTERNATIVE = 4;
   localparam int BEAT_MARKER      = 8;
 
-  // beats.hex marker data: the phase in bits 31:0, its checks above
+  // beats.hex marker data: phase number in bits 31:0, phase checks from bit 32
   localparam int MARKER_BACK_TO_BACK = 32;  // with color_ready high, each span's beats on consecutive cycles
 
   // reset holds of writes that carry a reset, in fabric_clk cycles
