@@ -67,9 +67,10 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # Cells stay PLACED, since the repair also moves drivers (on the slice a
 # locked port buffer stopped it with ODB-0359), and legalization then moves
-# only cells that overlap or stand in the strips below.
+# only cells that overlap or stand in the strips below. The global route is
+# not kept open across the repair: moved drivers of routed nets stopped it
+# with GRT-0703, so the whole design is routed globally again afterwards.
 remove_fillers
-global_route -start_incremental
 
 # ---------------------------------------------------------------------------
 # Clock gates far from their trees
@@ -186,17 +187,13 @@ if {$left} {
 # Legal placement is checked here, before the long detailed route.
 check_placement -verbose
 
-# Every net is routed again in detail, from its global-route guides (the
-# flow's, or the incremental global route's where the repair changed the
-# net). The detailed router routes every net that has a guide, so wires
-# kept from the first route ended up doubled (793,206 violations in the
-# first pass of such a run), and it cannot read back some of its own wires
-# at the SRAM and slice pins and at the ports (DRT-1010, "unsupported
-# non-orthogonal wire").
-# The incremental global route first routes the nets that the repair changed;
-# taking every wire out before it would make it route all nets at once
-# (GRT-0232).
-global_route -end_incremental
+# Every net is routed again in detail, from the new global route. The
+# detailed router routes every net that has a guide, so wires kept from the
+# first route ended up doubled (793,206 violations in the first pass of such
+# a run), and it cannot read back some of its own wires at the SRAM and slice
+# pins and at the ports (DRT-1010, "unsupported non-orthogonal wire").
+pin_access
+global_route -congestion_iterations 30 -verbose
 
 set touched 0
 set wired 0
