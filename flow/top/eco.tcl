@@ -187,14 +187,12 @@ if {$left} {
 # Legal placement is checked here, before the long detailed route.
 check_placement -verbose
 
-# Every net is routed again in detail, from the new global route. The
-# detailed router routes every net that has a guide, so wires kept from the
-# first route ended up doubled (793,206 violations in the first pass of such
-# a run), and it cannot read back some of its own wires at the SRAM and slice
+# Every wire is taken out and every net is routed again, globally and in
+# detail. Global route skips nets that keep wires, and the detailed router
+# routes every net that has a guide, so wires kept from the first route ended
+# up doubled (793,206 violations in the first pass of such a run), and it
+# cannot read back some of its own wires at the SRAM and slice
 # pins and at the ports (DRT-1010, "unsupported non-orthogonal wire").
-pin_access
-global_route -congestion_iterations 30 -verbose
-
 set touched 0
 set wired 0
 foreach net [$block getNets] {
@@ -210,6 +208,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 980 "nets changed by the repair: $touched; wires taken out for a new detailed route: $wired"
+
+# A few overflows that the 30 iterations leave are left to the detailed
+# router, whose violations are the measure.
+pin_access
+global_route -congestion_iterations 30 -verbose -allow_congestion
 
 # ---------------------------------------------------------------------------
 # Detailed route, antenna repair as in the flow's route stage, fill
