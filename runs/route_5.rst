@@ -88,3 +88,60 @@ pending rows of the slice's slack and record were still listed.
 Insertion delays of the new views: 2.500 ns slow, 1.597 ns typical, 1.126 ns
 fast (2.381, 1.547 and 1.091 ns before, from nominal parasitics and the first
 constraint set).
+
+4 Top Flow
+==========
+
+``make top-final TOP_CORES=8`` on the new slice views (flow as of 1bc911d),
+then ``make top-eco TOP_CORES=12`` (repair stage as of 5ae8c02). The flow took
+78 minutes: synthesis to placement 5 minutes, clock tree 2 minutes, global
+route with its new repair 12 minutes, detailed route 52 minutes (0
+violations, 2 antenna nets left, which the repair stage routes again).
+
+The clock tree's root needed 17 delay buffers (FLW-0944: mean register
+arrival 3.67 ns before them, 5.18 ns after, 1.21 ns still lacking), because
+each slice's clock pin is tapped the slice's own insertion delay (2.500 ns at
+slow) before the mean register arrival. The whole top tree is that much
+longer, and 5% OCV on its unshared part is part of every top path's miss.
+
+The flow's repair after global route, now on the routed guides:
+
+=========================================  =================================================
+Step                                       Result
+=========================================  =================================================
+repair_design (20% cap and slew margins)   204 capacitance, 117 slew, 18 fanout violations; 337 buffers in 329 nets
+repair_timing, setup                       -0.778 ns left (u_store_port/_132_/GATE, 45 endpoints), RSZ-0062
+repair_timing, hold                        -0.140 ns left (u_color_out/port_beat), 3 hold buffers, RSZ-0064
+Global route overflow                      0 in the column, the side channels and elsewhere
+=========================================  =================================================
+
+Two attempts of the repair stage stopped early and are kept here:
+
+* With the global route held open across the repair (as on the earlier top)
+  and cells unlocked, repair_timing stopped with GRT-0703 ("No segment was
+  found in the routing that connects to the pin position") on a moved
+  driver. The stage now runs the repair with no incremental global route.
+* Re-routing globally only the 785 nets without wires ended with 4 overflows
+  (GRT-0116). The stage now takes every wire out first and routes all
+  59,599 nets globally: 0 overflow.
+
+The repair stage, on its own timer with the scaled parasitics:
+
+=========================================  ==============  ==============
+Point                                      Setup           Hold
+=========================================  ==============  ==============
+Extracted, before repair                   -1.633 ns       -0.414 ns
+After the clock gate buffers (7) and       -1.603 ns       -0.211 ns
+clock nets over 800 um (44 buffers)
+After repair_design, setup and hold        -0.716 ns       +0.050 ns
+repair (183 + 67 buffers, 153 resized,
+323 hold buffers), RSZ-0062
+=========================================  ==============  ==============
+
+121 cells moved out of the strips beside the SRAMs, and 5,231 nets changed.
+Detailed route reached 0 violations; the antenna rounds took the antenna
+nets from 441 to 33 to 6, and with TOP_ECO_ANTENNA_ROUNDS = 2 six are left.
+The first repaired top had none left, because its repair re-routed only
+the nets it changed in global route; here every net was routed globally
+again, and the flow's antenna repair after global route
+(repair_antennas before detailed route) is not in the stage yet.

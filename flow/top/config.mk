@@ -170,6 +170,5 @@ export SLEW_MARGIN             = 20
 # Margins of the timing repair on the routed database (eco.tcl)
 export TOP_ECO_SETUP_MARGIN   = 0.10
 export TOP_ECO_HOLD_MARGIN    = 0.05
-export TOP_ECO_CLOCK_WIRE     = 800
 export TOP_ECO_ROUTE_PASSES   = 24
 export TOP_ECO_ANTENNA_ROUNDS = 2

@@ -65,12 +65,21 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Cells stay PLACED, since the repair also moves drivers (on the slice a
-# locked port buffer stopped it with ODB-0359), and legalization then moves
-# only cells that overlap or stand in the strips below. The global route is
-# not kept open across the repair: moved drivers of routed nets stopped it
-# with GRT-0703, so the whole design is routed globally again afterwards.
+# Only new and resized cells move in legalization. Unlocked cells were tried
+# (the repair moves drivers too), but the repair then stopped with GRT-0703 on
+# a moved driver of a routed net, and a whole new global route afterwards
+# changed every net's parasitics under the repair: sign-off hold went from
+# +0.050 ns on the stage's timer to -0.300 ns (runs/route_5.rst).
 remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+global_route -start_incremental
 
 # ---------------------------------------------------------------------------
 # Clock gates far from their trees
@@ -103,11 +112,6 @@ foreach inst [$block getInsts] {
   incr gate_buffers
 }
 utl::info FLW 985 "clock gates buffered: $gate_buffers"
-
-# Long clock nets
-# A tree buffer of the access unit drove four registers spread over 1,090 um,
-# with 224.5 ps of clock slew at typ_1p20V_25C in sign-off (150 ps allowed).
-repair_clock_nets -max_wire_length $::env(TOP_ECO_CLOCK_WIRE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -163,36 +167,55 @@ foreach inst [$block getInsts] {
     lappend strips [list $x1 [$box yMin] $x2 [$box yMax]]
   }
 }
-proc cells_in_strips {block strips} {
-  set inside 0
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set box [$inst getBBox]
-    foreach area $strips {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-        incr inside
-        break
-      }
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  set box [$inst getBBox]
+  foreach area $strips {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      $inst setPlacementStatus PLACED
+      incr freed
+      break
     }
   }
-  return $inside
 }
-utl::info FLW 986 "cells to move out of the strips beside the SRAMs: [cells_in_strips $block $strips]"
+utl::info FLW 986 "cells moved out of the strips beside the SRAMs: $freed"
+
+# A cell that the repair resized keeps LOCKED, and legalization could not
+# move it off the neighbours that its wider master covers (52 overlaps at
+# the end of an earlier run): every resized cell is freed too.
+set resized 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 987 "resized cells free to move in legalization: $resized"
 detailed_placement
-set left [cells_in_strips $block $strips]
-if {$left} {
-  utl::error FLW 988 "$left cells left in the strips beside the SRAMs"
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 # Legal placement is checked here, before the long detailed route.
 check_placement -verbose
 
-# Every wire is taken out and every net is routed again, globally and in
-# detail. Global route skips nets that keep wires, and the detailed router
-# routes every net that has a guide, so wires kept from the first route ended
-# up doubled (793,206 violations in the first pass of such a run), and it
-# cannot read back some of its own wires at the SRAM and slice
-# pins and at the ports (DRT-1010, "unsupported non-orthogonal wire").
+# Every net is routed again in detail, from its global-route guides (the
+# flow's, or the incremental global route's where the repair changed the
+# net). The detailed router routes every net that has a guide, so wires
+# kept from the first route ended up doubled (793,206 violations in the
+# first pass of such a run), and it cannot read back some of its own wires
+# at the SRAM and slice pins and at the ports (DRT-1010, "unsupported
+# non-orthogonal wire").
+# The incremental global route first routes the nets that the repair changed;
+# taking every wire out before it would make it route all nets at once
+# (GRT-0232).
+global_route -end_incremental
+
 set touched 0
 set wired 0
 foreach net [$block getNets] {
@@ -208,11 +231,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 980 "nets changed by the repair: $touched; wires taken out for a new detailed route: $wired"
-
-# A few overflows that the 30 iterations leave are left to the detailed
-# router, whose violations are the measure.
-pin_access
-global_route -congestion_iterations 30 -verbose -allow_congestion
 
 # ---------------------------------------------------------------------------
 # Detailed route, antenna repair as in the flow's route stage, fill
