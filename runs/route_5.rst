@@ -145,3 +145,45 @@ The first repaired top had none left, because its repair re-routed only
 the nets it changed in global route; here every net was routed globally
 again, and the flow's antenna repair after global route
 (repair_antennas before detailed route) is not in the stage yet.
+
+5 Sign-off of the First Repair (eco_5a)
+=======================================
+
+``signoff run signoff/paint_gen.toml -j 10 --out build/signoff/paint_gen`` on
+the stage of 5ae8c02. It was stopped during DRC, once the timing groups had
+shown a regression, to free the machine for the next repair; DRC, LVS,
+routing, IR, rtl and mutants did not finish on this database. What had
+finished:
+
+======================  ===========================================================  ==========================================
+Check                   eco_5a                                                       Repaired top of top_route_4.rst (top_1)
+======================  ===========================================================  ==========================================
+setup, slow             -1.443 ns, span_valid to u_store_port/read_enable[1], 110    -0.912 ns, 184 endpoints
+                        endpoints
+hold                    -0.300 ns at slow, -0.214 ns at fast, 44 endpoints           -0.014 ns at fast, 2 endpoints
+                        (repeat_wdata to the bank registers and SRAM A_DIN)
+capacitance, slow       203 pins over 300 fF (worst 573.5 fF)                        287 pins (640 fF)
+slew, slow              12 pins over 2.507 ns                                        72 pins
+clock slew, typ         549.2 ps on 2 pins (repeat_wdata[39])                        224.5 ps on 3 pins
+port-register skew      0.844 ns at slow on 88 of 700 port registers (0.5 ns         passed
+                        allowed)
+antenna                 6 nets over the ratio (worst 357 against 200)                passed
+bench, gatesim, equiv,  pass                                                         pass
+crossings, grid,
+macros, power
+======================  ===========================================================  ==========================================
+
+The repair after global route and the margins cut the capacitance and slew
+misses, but the repair stage as run here made timing worse: every net was
+routed again from a new global route after the repair, so every net's
+parasitics changed under a repair that had been made on the extracted ones.
+Hold, repaired to +0.050 ns on the stage's timer, came out at -0.300 ns. The
+stage went back to the locked cells and incremental global route of the
+first repaired top, where nets the repair did not change keep their guides
+(5b4c55c), and the long clock net split was dropped with it, since it is a
+likely cause of the new clock slew and port-register skew misses and its
+benefit was not shown.
+
+The project's checks on eco_5a, run beside the sign-off: scan shift PASS
+(every chain), IR split PASS (top 0.447% VDD and 0.277% VSS worst, slice
+0.163% and 0.112%), idle power PASS (14.91% of the busy floor, limit 15%).
