@@ -187,3 +187,63 @@ benefit was not shown.
 The project's checks on eco_5a, run beside the sign-off: scan shift PASS
 (every chain), IR split PASS (top 0.447% VDD and 0.277% VSS worst, slice
 0.163% and 0.112%), idle power PASS (14.91% of the busy floor, limit 15%).
+
+6 Sign-off of the Second Repair (eco_5b)
+========================================
+
+``make top-eco TOP_CORES=12`` on the stage of 5b4c55c (locked cells,
+incremental global route, scaled parasitics, cap and slew margins) took 47
+minutes: repair to -0.825 ns setup and +0.051 ns hold on its own timer
+(RSZ-0062), 119 cells out of the strips, 161 resized cells freed, 1,455 nets
+changed, detailed route to 0 violations, antenna nets 120, then 6, then 0.
+Then ``signoff run signoff/paint_gen.toml -j 14 --out build/signoff/paint_gen``:
+
+======================  =================================================  =====================  =====================
+Check                   eco_5b                                             eco_5a                 top_1
+======================  =================================================  =====================  =====================
+setup, slow             -1.034 ns, 56 endpoints, 22.2 ns in all            -1.443 ns, 110         -0.912 ns, 184, 42.7
+hold, fast              -0.007 ns, 2 endpoints                             -0.214 ns, 44          -0.014 ns, 2
+recovery, slow          passes                                             passes                 -0.238 ns, 8
+capacitance, slow       191 pins (worst 663 fF, clkbuf_0_paint_clk)        203                    287
+slew, slow              2 pins (3.023 ns, u_lane_start/_22665_/GATE)       12                     72
+clock slew, typ         574.4 ps on 5 pins                                 549.2 ps on 2          224.5 ps on 3
+port-register skew      0.551 ns on 3 of 700 (0.5 ns allowed)              0.844 ns on 88         passes
+antenna                 passes                                             6 nets                 passes
+======================  =================================================  =====================  =====================
+
+Every other check that had ended when this was written passed (lock,
+design, size, bench, structure, antenna, placement, crossings, equiv,
+parasitics, corners, coverage, gatesim, exceptions, constrained, sdc, power,
+grid, macros, rtl, mutants, ir). The clock slew miss did not come from the
+dropped clock net split: it is larger here, without it.
+
+The worst setup path (span_valid to u_span_ctrl/setup_ctx) reads:
+
+.. code-block:: text
+
+     2   13.1314    0.2645    0.3292   11.1856 ^ u_span_ctrl/_1795_/Y (sg13g2_nor4_2)
+     1    5.8234    0.0592    0.2035   11.3891 ^ u_span_ctrl/rebuffer32054/X (sg13g2_buf_1)
+     ...   eight more sg13g2_buf_1, each with one load of 3 to 17 fF
+     2   24.7770    0.0403    0.1240   12.8479 ^ u_span_ctrl/rebuffer27973/X (sg13g2_buf_8)
+     1    4.0646    0.0606    0.2539   13.1018 v u_span_ctrl/_2170_/X (sg13g2_mux2_1)
+                                      -1.0343   slack (VIOLATED)
+
+A chain of fanout-one buffers with small loads is delay, not drive: about
+1.6 ns between the admission logic and the setup_ctx mux, built by the
+repair's buffering moves (names rebufferNNNNN, from the flow's repair after
+global route and from the repair stage). Without it the path would pass by
+about 0.5 ns. The capture register's gated branch also arrives 0.55 ns
+before the mean register arrival that the 3.0 ns input budget counts from.
+Not done yet, for want of time in this session: taking such chains out
+(remove_buffers on them, or a repair sequence without BufferMove on the span
+controller) before the repair, and a look at why it builds them.
+
+The project's checks on eco_5b: scan shift PASS (all 4 slice chains and all
+21 chains at the top's ports), IR split PASS (top 0.428% VDD and 0.277% VSS
+worst; summed at the feeds 0.235% and 0.193%), idle power PASS (14.76% of the busy floor, 9.00% of busy; limit 15%), and flat timing
+(make check-flat-timing with the slice's sign-off SPEFs of slice_eco2): the
+slices pass in every copy (setup +0.009 ns, hold +0.056 ns at fast), the
+boundary paths pass (setup at least +0.539 ns, hold at least +0.230 ns), and
+the top fails with setup -1.030 ns and hold -0.107 ns (span_data[13] to
+u_span_ctrl/span_y[1], which sign-off reads at -0.007 ns; the flat run counts
+the input budgets from one register near the mean arrival).

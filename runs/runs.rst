@@ -51,4 +51,8 @@ slice_final_4       ea74f23  slice  GDS, sign-off    +0.301 ns  0         +0.023
 top_final_4         ea74f23  top    GDS, sign-off    -3.254 ns  -         -1.646 ns  0         1      953,600 um2           top_route_4.rst
 top_eco_4           89ec4e2  top    ECO, sign-off    -0.912 ns  -42.7 ns  -0.014 ns  0         0      -                     top_route_4.rst
 slice_final_4b      45321b4  slice  GDS, sign-off    -0.022 ns  -         -0.021 ns  0         -      -                     top_route_4.rst
+slice_eco_5         050c198  slice  ECO, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_5.rst
+top_final_5         1bc911d  top    GDS              -          -         -          0         0      -                     route_5.rst
+top_eco_5a          5ae8c02  top    ECO, sign-off    -1.443 ns  -         -0.300 ns  0         0      -                     route_5.rst
+top_eco_5b          5b4c55c  top    ECO, sign-off    -1.034 ns  -22.2 ns  -0.007 ns  0         0      -                     route_5.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -21,43 +21,43 @@ the east edge).
 ## Status
 
 The RTL is frozen at commit f846b24 (specification, section 19.1). The figures
-below come from runs on commits ea74f23 (slice and top builds, first top
-sign-off), 89ec4e2 (the repaired top and its sign-off run) and 45321b4 (the
-slice under the rebudgeted set). Both levels were rebuilt from the committed
-sources on this machine; the slice's
-figures come from that rebuild and its sign-off run, the top's from the runs
-that the table names (runs/top_route_4.rst).
+below come from runs on commits 050c198 (the slice's repair stage and its
+SIGNOFF PASS), 5b4c55c (the top rebuilt on the new slice views, its repair
+and its sign-off run) and, where a row says so, earlier commits recorded in
+runs/top_route_4.rst and runs/top_place_2.rst.
 
-Signed off under the first slice constraint set: **paint_slice** (SIGNOFF
-PASS, 28 checks, setup +0.301 ns, hold +0.023 ns; runs/top_route_4.rst,
-section 2). After the one rebudget, the slice rebuilt under the new set
-routes clean but its sign-off run misses output setup by 0.022 ns and hold by
-0.021 ns (section 9), so under the committed constraint set the slice is not
-signed off.
-Not signed off: **paint_gen**. Its repaired routed database (make top-eco,
-flow variant eco) routes with no violation, and its sign-off run
-(build/signoff/top_1) passed 24 checks, DRC, LVS, routing, IR, the RTL
-comparison and mutants among them. It still misses setup (-0.912 ns, an
-input-port path into the span controller), hold (-0.014 ns on 2 endpoints),
-recovery (-0.238 ns, the reset tree), capacitance and slew limits and the
-typical-corner clock slew on 3 pins (runs/top_route_4.rst, section 8). What
-is still unmet stands in signoff/pending.
+Signed off: **paint_slice** under the committed (rebudgeted) constraint set,
+SIGNOFF PASS with 27 checks passed, setup +0.009 ns and hold +0.039 ns
+(build/signoff/slice_eco2, runs/route_5.rst, section 3), after its repair
+stage on sign-off parasitics (make slice-eco).
+Not signed off: **paint_gen**. It was rebuilt on those slice views and
+repaired on its routed database (make top-eco, flow variant eco, 5b4c55c),
+routes with no violation and no antenna fault, and its sign-off run
+(build/signoff/paint_gen) passed every check that had ended when this was
+written except slack, electrical and clocks: setup -1.034 ns on 56 endpoints
+(span inputs into the span controller, through a 1.6 ns chain of buffers
+that the repair built), hold -0.007 ns on 2 endpoints, capacitance over
+300 fF on 191 pins, slew on 2 pins, the typical-corner clock slew on 5 pins
+and the port-register skew on 3 of 700 (runs/route_5.rst, section 6).
+Recovery, which failed before, passes. DRC, LVS and routing of this run had
+not ended when this was written. What is still unmet stands in
+signoff/pending.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | routed setup +0.301 ns, hold +0.023 ns under the first constraint set; under the rebudgeted set output setup -0.022 ns, hold -0.021 ns | runs/top_route_4.rst, sections 2 and 9 |
+| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | under the rebudgeted set, after the repair stage: setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS); +0.301 and +0.023 ns under the first set | runs/route_5.rst, section 3; runs/top_route_4.rst, section 2 |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | after the repair on the routed database: setup -0.912 ns, hold -0.014 ns, recovery -0.238 ns (sign-off; before the repair -3.254, -1.646 and -0.210 ns) | runs/top_route_4.rst, sections 4 and 8 |
-| Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/top_route_4.rst, section 3 |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | after the repair on the routed database: setup -1.034 ns (56 endpoints), hold -0.007 ns, recovery met (sign-off; the earlier top had -0.912, -0.014 and -0.238 ns) | runs/route_5.rst, section 6 |
+| Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_5.rst, section 4 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench of both sign-off runs of this session (bench figure bench_pixels_per_cycle) |
 | Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles) | same bench runs |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh in CI |
-| Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/top_route_4.rst, section 2 |
-| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | DRC, LVS, routing, antennas, grid and IR pass on the repaired top (the unrepaired top's one NW.b1 fault is gone with the strips beside the SRAMs) | runs/top_route_4.rst, section 8 |
-| Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | on the repaired routed top: top 0.375% (VDD) and 0.258% (VSS) worst, slice 0.109% and 0.120%, summed at the feeds 0.181% and 0.201%: PASS | `make check-ir-split`, runs/top_route_4.rst, section 8 |
-| Idle power | at most 15% of full load | 14.59% of the busy floor (8.89% of busy) on the repaired routed top: PASS, with 0.41 points to spare | `make check-idle-power`, runs/top_route_4.rst, section 8 |
-| Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass on the repaired routed top | `make check-scan-shift`, runs/top_route_4.rst, section 8 |
-| One slice constraint set in all four placements | flat timing with parasitics, one rebudget | flat run on the repaired top: every slice copy setup +0.301 ns, hold +0.023 ns, boundary paths at least +1.133 ns setup and +0.033 ns hold; the top's own -0.879 ns setup and -0.014 ns hold remain. The one rebudget was made from it | runs/top_route_4.rst, sections 6 and 8 |
+| Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/route_5.rst, section 3 |
+| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | antennas, grid and IR pass on the repaired top of 5b4c55c; DRC, LVS and routing had not ended when this was written (they passed on the earlier repaired top, runs/top_route_4.rst, section 8) | runs/route_5.rst, section 6 |
+| Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | on the repaired routed top: top 0.428% (VDD) and 0.277% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, runs/route_5.rst, section 6 |
+| Idle power | at most 15% of full load | 14.76% of the busy floor (9.00% of busy) on the repaired routed top: PASS, with 0.24 points to spare | `make check-idle-power`, runs/route_5.rst, section 6 |
+| Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass on the repaired routed top | `make check-scan-shift`, runs/route_5.rst, section 6 |
+| One slice constraint set in all four placements | flat timing with parasitics, one rebudget | on the top built on the rebudgeted slice: every slice copy setup +0.009 ns, hold +0.056 ns, boundary paths at least +0.539 ns setup and +0.230 ns hold; the top's own -1.030 ns setup and -0.107 ns hold remain. The one rebudget was made from the earlier flat run | runs/route_5.rst, section 6; runs/top_route_4.rst, section 8 |
 | Coverage | 90% of lines and branches | top 99.93% lines, 99.68% branches; slice 99.87%, 99.65% (f846b24) | .ci/run |
 
 ## Closed and open
@@ -65,16 +65,15 @@ is still unmet stands in signoff/pending.
 Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
 - RTL of both levels, frozen at f846b24, and the bit-exact reference model; the self-checking bench and mutants at both levels, and coverage at both levels, in CI.
-- The slice from RTL to GDS with the committed flow, and its whole sign-off run: SIGNOFF PASS.
+- The slice from RTL to GDS with the committed flow and its repair stage, under the rebudgeted constraint set, and its whole sign-off run: SIGNOFF PASS, recorded in runs/signoff.csv.
 - The top's placement within 5% of the period, its global route with no overflow in the column (R4), and its detailed route and GDS from the committed flow.
 - Flat timing of the assembled generator (scripts/run_flat_timing.sh) on the repaired routed top, and the one rebudget of the slice constraint set made from it (scripts/run_rebudget.sh, tested in CI); budgets before and after in runs/top_route_4.rst, section 8, and the specification, section 18.3.
 - Scan shift, idle power and the static IR drop split on the repaired routed top: all pass.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs both sign-off runs and the project's checks.
 
 Open (each in signoff/pending):
-- The top's setup, hold, recovery, capacitance, slew and clock-slew misses after the repair, and the checks of its sign-off run that had not ended when this was written.
-- The slice under the rebudgeted constraint set (output setup -0.022 ns, hold -0.021 ns), and a top built on its views.
-- Eight mutants that survive the top's bench (listed in signoff/pending) each need a better test.
+- The top's setup, hold, capacitance, slew, clock-slew and port-skew misses after the repair, and DRC, LVS and routing of its sign-off run, which had not ended when this was written.
+- Six mutants that survive the top's bench (signoff/pending, row mutant_survivors): four are argued equivalent or to change only outputs that the interface leaves undefined, not proved; two (the arbiter's held_after_now, the AHB read data after a ramp write) change ports only where the specification states no value, and no bench check catches them. Two earlier survivors are killed by the extended latency and gradients runs.
 - The top's sign-off record row (runs/signoff.csv), written by a whole run with --record once the top passes.
 
 ## Layout of the repository
@@ -113,6 +112,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | Command | Result |
 |---|---|
 | `make slice-place`, `make slice-final` | slice through placement, or to GDS, in build/paint_slice |
+| `make slice-eco` | timing repair on the routed slice on sign-off parasitics, as the flow variant eco (the slice's final database) |
 | `make slice-views SLICE_VIEW_SOURCE=6_final` | slice abstract, Liberty per corner and GDS for the top |
 | `make top-place`, `make top-grt`, `make top-final` | top through placement, global route or GDS, in build/paint_gen |
 | `make top-eco` | timing repair on the routed top as the flow variant eco, with its report and GDS (the top's final database) |
