@@ -1368,6 +1368,21 @@ u_slice3    +0.301        +0.291       +4.575        +0.023
 top         -0.879        +0.048       +1.545        -0.014
 ==========  ============  ===========  ============  ===========
 
+Under the revised set the slice closes only with its repair on sign-off
+parasitics, with 9 ps of setup margin on the ramp request outputs, whose
+budget grew most. The flat run of the top built on that slice (flow runs,
+"Repair on Sign-off Parasitics, Slice and Top", section 6) gives, in ns:
+
+==========  ============  ===========  ============  ===========
+Instance    Setup, slow   Hold, slow   Setup, fast   Hold, fast
+==========  ============  ===========  ============  ===========
+u_slice0    +0.009        +0.222       +4.514        +0.056
+u_slice1    +0.009        +0.222       +4.448        +0.056
+u_slice2    +0.009        +0.222       +4.514        +0.056
+u_slice3    +0.009        +0.222       +4.514        +0.056
+top         -1.030        +0.012       +1.570        -0.107
+==========  ============  ===========  ============  ===========
+
 =========================
 19 Implementation Figures
 =========================
