@@ -214,7 +214,7 @@ antenna                 passes                                             6 net
 Every other check that had ended when this was written passed (lock,
 design, size, bench, structure, antenna, placement, crossings, equiv,
 parasitics, corners, coverage, gatesim, exceptions, constrained, sdc, power,
-grid, macros, rtl, mutants, ir). The clock slew miss did not come from the
+grid, macros, rtl, mutants, ir, lvs, routing); DRC had not ended. The clock slew miss did not come from the
 dropped clock net split: it is larger here, without it.
 
 The worst setup path (span_valid to u_span_ctrl/setup_ctx) reads:
