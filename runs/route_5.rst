@@ -211,10 +211,11 @@ port-register skew      0.551 ns on 3 of 700 (0.5 ns allowed)              0.844
 antenna                 passes                                             6 nets                 passes
 ======================  =================================================  =====================  =====================
 
-Every other check that had ended when this was written passed (lock,
-design, size, bench, structure, antenna, placement, crossings, equiv,
-parasitics, corners, coverage, gatesim, exceptions, constrained, sdc, power,
-grid, macros, rtl, mutants, ir, lvs, routing); DRC had not ended. The clock slew miss did not come from the
+The run ended SIGNOFF FAIL with 27 checks passed (lock, design, size, bench,
+structure, antenna, placement, crossings, equiv, parasitics, corners,
+coverage, gatesim, exceptions, constrained, sdc, power, grid, macros, rtl,
+mutants, ir, lvs, routing, drc, levels, goals); record failed, since the
+top has no row in runs/signoff.csv yet. The clock slew miss did not come from the
 dropped clock net split: it is larger here, without it.
 
 The worst setup path (span_valid to u_span_ctrl/setup_ctx) reads:

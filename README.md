@@ -33,14 +33,15 @@ stage on sign-off parasitics (make slice-eco).
 Not signed off: **paint_gen**. It was rebuilt on those slice views and
 repaired on its routed database (make top-eco, flow variant eco, 5b4c55c),
 routes with no violation and no antenna fault, and its sign-off run
-(build/signoff/paint_gen) passed every check that had ended when this was
-written except slack, electrical and clocks: setup -1.034 ns on 56 endpoints
+(build/signoff/paint_gen) ended SIGNOFF FAIL with 27 checks passed, DRC,
+LVS, routing, antennas and IR among them. Open are slack, electrical and
+clocks: setup -1.034 ns on 56 endpoints
 (span inputs into the span controller, through a 1.6 ns chain of buffers
 that the repair built), hold -0.007 ns on 2 endpoints, capacitance over
 300 fF on 191 pins, slew on 2 pins, the typical-corner clock slew on 5 pins
 and the port-register skew on 3 of 700 (runs/route_5.rst, section 6).
-Recovery, which failed before, passes, and so do LVS and routing. DRC of
-this run had not ended when this was written. What is still unmet stands in
+Recovery, which failed before, passes. The record check fails because
+runs/signoff.csv can hold the top's figures only from a passing run. What is still unmet stands in
 signoff/pending.
 
 | Target | Requirement | Measured | Run |
@@ -53,7 +54,7 @@ signoff/pending.
 | Span accepted to first color | at most 56 cycles | 44 (bench figure bench_span_latency_cycles) | same bench runs |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | scripts/run_ramp_latency.sh in CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | runs/route_5.rst, section 3 |
-| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | LVS, routing, antennas, grid and IR pass on the repaired top of 5b4c55c; its DRC had not ended when this was written (it passed on the earlier repaired top, runs/top_route_4.rst, section 8) | runs/route_5.rst, section 6 |
+| Top LVS, routing, antennas, grid, IR (sign-off checks) | clean | DRC, LVS, routing, antennas, grid and IR pass on the repaired top of 5b4c55c | runs/route_5.rst, section 6 |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | on the repaired routed top: top 0.428% (VDD) and 0.277% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, runs/route_5.rst, section 6 |
 | Idle power | at most 15% of full load | 14.76% of the busy floor (9.00% of busy) on the repaired routed top: PASS, with 0.24 points to spare | `make check-idle-power`, runs/route_5.rst, section 6 |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass on the repaired routed top | `make check-scan-shift`, runs/route_5.rst, section 6 |
@@ -72,7 +73,7 @@ Closed:
 - `make signoff`, which rebuilds both levels from a clean checkout and runs both sign-off runs and the project's checks.
 
 Open (each in signoff/pending):
-- The top's setup, hold, capacitance, slew, clock-slew and port-skew misses after the repair, and DRC of its sign-off run, which had not ended when this was written.
+- The top's setup, hold, capacitance, slew, clock-slew and port-skew misses after the repair; the next step is taking out the buffer chains that the repair built on the span inputs.
 - Six mutants that survive the top's bench (signoff/pending, row mutant_survivors): four are argued equivalent or to change only outputs that the interface leaves undefined, not proved; two (the arbiter's held_after_now, the AHB read data after a ramp write) change ports only where the specification states no value, and no bench check catches them. Two earlier survivors are killed by the extended latency and gradients runs.
 - The top's sign-off record row (runs/signoff.csv), written by a whole run with --record once the top passes.
 
