@@ -82,12 +82,17 @@ output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
-# sustained mixed-gradient workload, pixels per cycle (16 ramp banks)
+# sustained mixed-gradient workload, pixels per cycle (8 ramp banks)
 [[goal]]
 figure = "bench_pixels_per_cycle"
-min    = 3.5
+min    = 3.2
 
-# span accepted to its first color beat, without contention
+# span accepted to its first color beat, within the compositor's coverage FIFO
 [[goal]]
 figure = "bench_max_span_latency_cycles"
 max    = 56
+
+# outline at RTL freeze, 3453.60 x 2619.54 um
+[[goal]]
+figure = "die_area_um2"
+max    = 9047000

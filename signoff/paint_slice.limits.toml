@@ -30,3 +30,8 @@ name           = "paint_clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at 58% starting utilization, 914.40 x 1273.86 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 1165000
