@@ -128,16 +128,18 @@ A span command transfers on a paint_clk edge at which span_valid and
 span_ready are both high. span_ready is a register output and does not depend
 on span_valid or span_data in the same cycle. The rasterizer holds span_valid
 and span_data from the cycle it raises span_valid until the transfer.
-span_ready may be high while span_valid is low.
+span_valid and span_data land in registers before any logic of the
+generator.
 
 span_ready is high only when the paint domain is out of reset and the span
 admission rule (Paint Generator Specification, section 10) allows the span.
-The generator registers a waiting span and checks it, so a span is normally
-taken one cycle after span_valid rises, with span_ready high for that one
-cycle. When span_ready is already open, a span is taken in the cycle it is
-offered. span_ready is low while the paint domain is in reset and rises a few
-cycles after the reset ends. The edge at which a span transfers is the one
-from which its latency is counted.
+The generator registers a waiting span and checks it, and span_ready then
+rises for exactly one cycle, so that the span transfers at the next edge. A
+span transfers four edges after the edge that raised span_valid at the
+earliest.
+span_ready is never high while span_valid is low, and it is low while the
+paint domain is in reset. The edge at which a span transfers is the one from
+which its latency is counted.
 
 3.2 Color Beat
 ==============
@@ -400,7 +402,7 @@ following table.
      - span_ready and color_valid low, spans and beats in flight dropped, SRAM contents kept
      - record and ramp reads and completing high halves get ERROR, low-half writes and register reads are served, STATUS bit 1 reads 1
    * - the first cycles after paint_rst_n rises
-     - span_ready rises a few cycles after the synchronized release, and the first span offered is taken once span_ready is high
+     - span_ready stays low until a span is offered after the synchronized release, and the first span offered is then taken
      - while STATUS bit 1 still reads 1, accesses that need the paint domain get ERROR; from the first cycle in which it reads 0, every access is served normally
    * - fabric_rst_n asserted
      - spans and beats continue

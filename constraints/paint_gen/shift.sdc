@@ -37,11 +37,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports color_*]
 
-# The cell library's default_max_capacitance, stated for the design so that
-# the SRAM data outputs, whose kit limit is mis-scaled (sign-off
-# configuration, timing.macro_pin), are held to it too; the flow holds them
-# to their delay tables' last load, 0.064 pF
-set_max_capacitance 0.300 [current_design]
+# The kit states the SRAM data outputs' max_capacitance in the wrong unit
+# (sign-off configuration, timing.macro_pin), so they are held here to their
+# delay tables' last load, as in the flow. Every other pin keeps its cell's
+# own limit, since a design-wide bound held the clock and repair buffers far
+# below their drive.
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+                    -filter "direction == output"]
+set_max_capacitance 0.064 $sram_outputs
 
 source /opt/signoff/sdc.tcl
 set paint_edge  [at_mean_arrival paint_clk]

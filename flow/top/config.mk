@@ -127,6 +127,8 @@ export TOP_SRAM_EARLY         = 0.7
 export TOP_TRUNK_STEP         = 200
 export TOP_TRUNK_CELL         = sg13g2_buf_8
 export TOP_TRUNK_STAGE        = 0.17
+export TOP_PORT_EARLY         = 0.25
+export TOP_PORT_STAGE         = 0.10
 export CTS_BUF_DISTANCE       = 100
 export CTS_CLUSTER_SIZE       = 8
 
@@ -170,5 +172,6 @@ export SLEW_MARGIN             = 20
 # Margins of the timing repair on the routed database (eco.tcl)
 export TOP_ECO_SETUP_MARGIN   = 0.10
 export TOP_ECO_HOLD_MARGIN    = 0.05
+export TOP_ECO_SINK_REACH     = 150
 export TOP_ECO_ROUTE_PASSES   = 24
 export TOP_ECO_ANTENNA_ROUNDS = 2

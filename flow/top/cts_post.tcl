@@ -399,6 +399,74 @@ foreach entry $::top_early_pins {
 }
 
 # ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+# The port budgets count from the mean register arrival, and sign-off holds
+# every register on a port path to within 0.5 ns of it. The span port
+# registers sit beside the clock port, where the tree reached them 0.55 ns
+# early at the slow corner. Early port registers are moved behind a chain of
+# buffers of their own, beside them, one chain for each leaf net.
+set test_ports [concat [get_ports {scan_in* scan_out* scan_en scan_mode paint_rst_n}] \
+                  [get_ports {paint_clk fabric_clk}]]
+proc functional {ports test} {
+  lmap port $ports {expr {[lsearch -exact $test $port] < 0 ? $port : [continue]}}
+}
+set port_registers [dict create]
+foreach pin [all_fanout -from [functional [all_inputs] $test_ports] -endpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [all_fanin -to [functional [all_outputs] $test_ports] -startpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+set leaf_groups [dict create]
+set port_count 0
+foreach clock_pin [all_registers -clock paint_clk -clock_pins] {
+  set register [get_full_name [get_cells -of_objects $clock_pin]]
+  if {![dict exists $port_registers $register]} continue
+  incr port_count
+  set arrival [rise_arrival [get_full_name $clock_pin]]
+  if {$arrival >= $mean - $::env(TOP_PORT_EARLY)} continue
+  dict lappend leaf_groups [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $arrival]
+}
+utl::info FLW 950 [format "paint_clk port registers: %d, leaf nets with early ones: %d" \
+  $port_count [dict size $leaf_groups]]
+
+set port_delay 0
+dict for {leaf members} $leaf_groups {
+  set pins [lmap member $members {lindex $member 0}]
+  set arrivals [lmap member $members {lindex $member 1}]
+  set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set stages [expr {max(1, int(round($early / $::env(TOP_PORT_STAGE))))}]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $::env(TOP_TRUNK_CELL) -load_pins $pins -location $location \
+      -buffer_name port_delay_$port_delay -net_name port_delay_net_$port_delay
+    incr port_delay
+  }
+  utl::info FLW 951 [format "%s: %d port registers %.3f ns early, %d buffers" $leaf [llength $pins] $early $stages]
+}
+if {$port_delay} {
+  source [file join $::top_flow_dir channels_clear.tcl]
+  estimate_parasitics -placement
+  set mean [mean_arrival]
+  set worst 0.0
+  foreach clock_pin [all_registers -clock paint_clk -clock_pins] {
+    if {![dict exists $port_registers [get_full_name [get_cells -of_objects $clock_pin]]]} continue
+    set worst [expr {max($worst, abs([rise_arrival [get_full_name $clock_pin]] - $mean))}]
+  }
+  utl::info FLW 952 [format "port delay buffers: %d, mean arrival %.3f ns, port registers within %.3f ns" \
+    $port_delay $mean $worst]
+}
+
+# ---------------------------------------------------------------------------
 # Constraints on the built tree, timing repair
 # ---------------------------------------------------------------------------
 # Port budgets count from the mean register arrival, which exists only now.

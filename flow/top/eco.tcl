@@ -63,6 +63,64 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------------------
+# Fanout-one buffer runs
+# ---------------------------------------------------------------------------
+# Runs of buffers that each drive one buffer, longer than three, are listed
+# in a report. Those built by the timing repair (rebuffer*) add delay, not
+# drive, and are taken out.
+proc single_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc buffer_runs {} {
+  set runs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![single_buffer $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} continue
+    if {[llength [$input getITerms]] == 2} {
+      set starts 1
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [single_buffer [$iterm getInst]]} {
+          set starts 0
+        }
+      }
+      if {!$starts} continue
+    }
+    set run [list $inst]
+    while {1} {
+      set output [[[lindex $run end] findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] != 2} break
+      set next ""
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "" || ![single_buffer $next]} break
+      lappend run $next
+    }
+    if {[llength $run] > 3} {
+      lappend runs $run
+    }
+  }
+  return $runs
+}
+
+proc report_buffer_runs {file} {
+  set out [open $file w]
+  set runs [buffer_runs]
+  puts $out "fanout-one buffer runs longer than three: [llength $runs]"
+  foreach run $runs {
+    puts $out "[llength $run] [[lindex $run 0] getName] ... [[lindex $run end] getName]:\
+      [join [lsort -unique [lmap inst $run {[$inst getMaster] getName}]] { }]"
+  }
+  close $out
+  return $runs
+}
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # Only new and resized cells move in legalization. Unlocked cells were tried
@@ -115,8 +173,110 @@ utl::info FLW 985 "clock gates buffered: $gate_buffers"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# ---------------------------------------------------------------------------
+# Clock sinks far from their drivers
+# ---------------------------------------------------------------------------
+# Some registers at the pair channels' mouths stood up to 430 um from their
+# tree buffer, and their clock slew reached 574 ps at typ_1p20V_25C. Sinks
+# farther than TOP_ECO_SINK_REACH from the driver of a tree net get a buffer
+# of their own beside them.
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] ok dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $::env(TOP_ECO_SINK_REACH)} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set xs [lmap iterm $far {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $far {lindex [$iterm getAvgXY] 2}]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+  set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name eco_sink_$sink_buffers -net_name eco_sink_net_$sink_buffers
+  [$block findNet eco_sink_net_$sink_buffers] setSigType CLOCK
+  utl::info FLW 988 "[$net getName]: [llength $far] sinks beyond reach, buffered"
+  incr sink_buffers
+}
+utl::info FLW 989 "clock sinks buffered: $sink_buffers"
+
+# ---------------------------------------------------------------------------
+# Long clock-gate enables
+# ---------------------------------------------------------------------------
+# A lane start gate's enable came from a nand3_1 over 541 um, and reached
+# 3.0 ns of slew at sign-off. The repair times a net that it changed from
+# placement, and routed nets here reached 1.4 to 3 times their placed length,
+# so enable nets longer than 200 um get a strong buffer beside their gates.
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]] &&
+      ![string match "sg13g2_lgcp_*" [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GATE] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= 200} continue
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GATE"} {
+      lappend gates [get_pins "[[$iterm getInst] getName]/GATE"]
+    }
+  }
+  if {![llength $gates]} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $gates \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}]] \
+    -buffer_name eco_enable_$enable_buffers -net_name eco_enable_net_$enable_buffers
+  utl::info FLW 990 [format "%s: enable net spans %.0f um, buffered" [$net getName] $span]
+  incr enable_buffers
+}
+utl::info FLW 991 "clock-gate enables buffered: $enable_buffers"
+
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
+
+# The repair's buffering, on nets that it times from placement beside
+# neighbours that keep their extracted wires, strung up to 23 buf_1 on one
+# path in an earlier run, each one seen as a gain. The repair buffers of
+# such runs are taken out, the last buffer of each run, which drives the
+# load, aside, and the repair here only sizes, swaps and clones.
+set runs [report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs_before.txt]
+set chain_cells {}
+foreach run $runs {
+  set repair {}
+  foreach inst [lrange $run 0 end-1] {
+    if {[string match *rebuffer* [$inst getName]]} {
+      lappend repair [$inst getName]
+    }
+  }
+  if {[llength $repair] >= 3} {
+    lappend chain_cells {*}$repair
+  }
+}
+utl::info FLW 992 "fanout-one buffer runs: [llength $runs], repair buffers in them taken out: [llength $chain_cells]"
+if {[llength $chain_cells]} {
+  remove_buffers {*}$chain_cells
+}
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
 # repair_timing can leave hold endpoints behind (RSZ-0064): the arbiter's
@@ -250,5 +410,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs.txt
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -63,11 +63,9 @@ module gen_span_ctrl #(
   // dealt within 8 cycles of its transfer.
   localparam int AHEAD_LIMIT = 7;
 
-  // Cycles from the transfer to the first deal. A span examined ahead of its
-  // transfer starts one cycle earlier than one taken on an open span_ready.
-  localparam int DEAL_MISS      = 7;
-  localparam int DEAL_HIT       = 4;
-  localparam int DEAL_OPEN_MISS = 8;
+  // Cycles from the transfer to the first deal
+  localparam int DEAL_MISS = 7;
+  localparam int DEAL_HIT  = 4;
 
   // Edges from the start of the decision cycle to the earliest capture of
   // the first beat by the slices, less one (hit 8, miss 11).
@@ -95,25 +93,30 @@ module gen_span_ctrl #(
   // ---------------------------------------------------------------------------
   // Span port
   // ---------------------------------------------------------------------------
-  // The rasterizer holds a span from span_valid until its transfer. A waiting
-  // span is registered (peek) and committed at the edge that raises
-  // span_ready, one cycle ahead of its transfer. With no span waiting,
-  // span_ready may be left open, and a span then starts at its transfer.
+  // Every span input lands in a register before any logic, and span_ready is
+  // a register. The rasterizer holds a span from span_valid until its
+  // transfer, so a span offered and not taken in one cycle is offered again
+  // in the next: a waiting span is the registered one (peek) with its valid
+  // registered and span_ready low in that cycle. It is checked, and
+  // committed at the edge that raises span_ready, one edge ahead of its
+  // transfer. span_ready rises only for a span held in the port register, so
+  // no span arrives that has no place, and the port register is the port's
+  // only buffer: spans wait at the port, not inside, as the admission rule
+  // requires (section 10 of the specification).
+  logic        span_valid_q;
+  logic        ready_q;
   logic        peek_valid;
   logic [41:0] peek;
-  logic        ready_commit;
-  logic        open_transfer;
   logic        peek_commit;
-  logic        open_next;
   logic        commit;
   logic        commit_q;
   logic [41:0] start_span;
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      peek_valid <= 1'b0;
+      span_valid_q <= 1'b0;
     end else begin
-      peek_valid <= span_valid & ~span_ready;
+      span_valid_q <= span_valid;
     end
   end
 
@@ -121,26 +124,28 @@ module gen_span_ctrl #(
     peek <= span_data;
   end
 
-  assign open_transfer = span_valid & span_ready & ~ready_commit;
-  assign commit        = peek_commit | open_transfer;
-  assign start_span    = open_transfer ? span_data : peek;
+  // a span registered with span_ready low is still offered
+  assign peek_valid = span_valid_q & ~ready_q;
+  assign commit     = peek_commit;
+  assign start_span = peek;
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
-      span_ready   <= 1'b0;
-      ready_commit <= 1'b0;
-      commit_q     <= 1'b0;
+      span_ready <= 1'b0;
+      ready_q    <= 1'b0;
+      commit_q   <= 1'b0;
     end else begin
-      span_ready   <= peek_commit | (open_next & ~span_valid);
-      ready_commit <= peek_commit;
-      commit_q     <= commit;
+      span_ready <= peek_commit;
+      ready_q    <= span_ready;
+      commit_q   <= commit;
     end
   end
 
-  // a committed span is the one transferred
+  // a committed span is the one transferred, and only a committed span
+  // transfers
   always_ff @(posedge paint_clk) begin
-    if (span_valid && span_ready && ready_commit) begin
-      assert (span_data == peek);
+    if (span_valid && span_ready) begin
+      assert (span_data[41:0] == peek);
     end
   end
 
@@ -175,7 +180,7 @@ module gen_span_ctrl #(
   assign any_free  = |ctx_free;
   assign pick_ctx  = cache_valid ? (ctx_free[~cache_ctx] ? ~cache_ctx : cache_ctx)
                                  : ~ctx_free[0];
-  assign start_hit = cache_valid & (start_span[41:36] == cache_record) & ~touched;
+  assign start_hit = peek_hit;  // the committed span is the registered one
   assign peek_hit  = cache_valid & (peek_record == cache_record) & ~touched;
 
   // ---------------------------------------------------------------------------
@@ -563,34 +568,25 @@ module gen_span_ctrl #(
   logic [UNDEAL_W-1:0] deal_base;
   logic                front_wake;
   logic [UNDEAL_W-1:0] deal_delay;
-  logic [UNDEAL_W-1:0] open_delay;
   logic                dealt_all;
   logic [UNDEAL_W-1:0] deal_pick;
-  logic [UNDEAL_W-1:0] open_pick;
   logic [MARGIN_W-1:0] peek_bound;
-  logic [MARGIN_W-1:0] open_bound;
   logic [MARGIN_W-1:0] peek_margin;
-  logic [MARGIN_W-1:0] open_margin;
   logic [MARGIN_W-1:0] queued_margin;
   logic                late_peek;
-  logic                late_open;
   logic                queued_peek;
-  logic                queued_open;
   logic                room;
   logic                idle_all;
   logic                peek_ok;
   logic                peek_ok_q;
   logic                peek_hit_q;
   logic                peek_held;
-  logic                open_ok;
 
   assign start_count_next = start_count + 2'(push) - 2'(start_pop);
   assign deal_base        = peek_hit ? UNDEAL_W'(DEAL_HIT) : UNDEAL_W'(DEAL_MISS);
   assign front_wake       = (in_flight_next == FLIGHT_W'(1)) & (undealt == '0);
   assign deal_pick        = (undealt > deal_base) ? undealt : deal_base;
-  assign open_pick        = (undealt > UNDEAL_W'(DEAL_OPEN_MISS)) ? undealt : UNDEAL_W'(DEAL_OPEN_MISS);
   assign deal_delay       = deal_pick + UNDEAL_W'(front_wake);
-  assign open_delay       = open_pick + UNDEAL_W'(front_wake);
 
   // max(late - lead, 0) + D <= LATE_ROOM, written without the subtraction
   // as late + D - (LATE_ROOM + lead + 1) < 0, with D's wake cycle as the
@@ -599,32 +595,23 @@ module gen_span_ctrl #(
   assign peek_bound = ~dealt_all ? MARGIN_W'(-(LATE_ROOM + 1))
                     : peek_hit   ? MARGIN_W'(-(LATE_ROOM + LEAD_HIT + 1))
                                  : MARGIN_W'(-(LATE_ROOM + LEAD_MISS + 1));
-  assign open_bound = ~dealt_all ? MARGIN_W'(-(LATE_ROOM + 1))
-                                 : MARGIN_W'(-(LATE_ROOM + LEAD_HIT + 1));
 
   pg_add3 #(.WIDTH (MARGIN_W)) u_peek_margin (
     .a (MARGIN_W'(late)), .b (MARGIN_W'(deal_pick)), .c (peek_bound),
     .carry_in (front_wake), .sum (peek_margin)
   );
-  pg_add3 #(.WIDTH (MARGIN_W)) u_open_margin (
-    .a (MARGIN_W'(late)), .b (MARGIN_W'(open_pick)), .c (open_bound),
-    .carry_in (front_wake), .sum (open_margin)
-  );
 
   assign late_peek = peek_margin[MARGIN_W-1] & (deal_delay <= UNDEAL_W'(LATE_ROOM));
-  assign late_open = open_margin[MARGIN_W-1] & (open_delay <= UNDEAL_W'(LATE_ROOM));
 
-  // counted from the start of the decision cycle, three edges before a
-  // transfer from the peek register and two before one on an open span_ready:
-  // N + X + 4 + BUS_ALLOWANCE <= READ_LIMIT + 3 (peek) or + 2 (open), as a
-  // margin that is at most 0 (peek) or below 0 (open)
+  // counted from the start of the decision cycle, three edges before the
+  // transfer: N + X + 4 + BUS_ALLOWANCE <= READ_LIMIT + 3, as a margin that
+  // is at most 0
   pg_add3 #(.WIDTH (MARGIN_W)) u_queued_margin (
     .a (MARGIN_W'(owed)), .b (MARGIN_W'(excess)),
     .c (MARGIN_W'(-(READ_LIMIT + 3 - 4 - BUS_ALLOWANCE))),
     .carry_in (1'b0), .sum (queued_margin)
   );
 
-  assign queued_open = queued_margin[MARGIN_W-1];
   assign queued_peek = queued_margin[MARGIN_W-1] | (queued_margin == '0);
 
   assign room     = ~sram_block
@@ -633,7 +620,6 @@ module gen_span_ctrl #(
                      | ((undealt == UNDEAL_W'(AHEAD_LIMIT + 1)) & next_beat));
   assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & (owed == '0) & (undealt == '0);
   assign peek_ok  = idle_all | (queued_peek & late_peek);
-  assign open_ok  = idle_all | (queued_open & late_open);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -651,10 +637,6 @@ module gen_span_ctrl #(
   assign peek_commit = peek_valid & peek_held & peek_ok_q & ~span_ready & room
                      & ((engine == ENGINE_IDLE) | push) & ~commit_q
                      & (peek_hit | (any_free & ~peek_hit_q));
-  // Only read with span_valid low, when commit equals peek_commit, which
-  // keeps the span input off the span_ready path.
-  assign open_next   = room & ((engine == ENGINE_IDLE) | push) & ~peek_commit & ~commit_q
-                     & open_ok & any_free;
 
   assign ctrl_idle = (engine == ENGINE_IDLE) & ~commit_q & (undealt == '0) & ~deal_valid;
 
