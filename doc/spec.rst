@@ -630,8 +630,7 @@ Back section, SLICE_BACK_DEPTH                                   2
 Collector into a port register, and its transfer                 2
 ===============================================================  ======
 
-A span taken on an open span_ready (section 10.1) reaches the deal register
-one cycle later, after 8 or 5 cycles. The front section holds the perspective
+The front section holds the perspective
 (PERSPECTIVE_DEPTH = 6, of which the reciprocal takes RECIP_DEPTH = 4), the
 sweep (SWEEP_DEPTH = 15) and two edges for the stepper and the request
 register. From the deal register to the color transfer the path counts
@@ -641,7 +640,7 @@ register. From the deal register to the color transfer the path counts
    T = 1 + 23 + 6 + 2 + 2 = 34 cycles
 
 so a span whose record must be read has a latency of 7 + 34 = 41 cycles
-without wait, and 42 on an open span_ready. The remaining 56 - 34 = 22 cycles
+without wait. The remaining 56 - 34 = 22 cycles
 are ADMIT_BUDGET. Section 10 shares them between the deal delay, the wait for
 earlier beats at the crossbar, the first beat's own extra crossbar cycles and
 paced AHB accesses. The top derives ADMIT_BUDGET from the package depths, so
@@ -750,8 +749,8 @@ READ_LIMIT     48      ADMIT_BUDGET + SLICE_FRONT_DEPTH + 3, the last edge after
                        transfer at which the crossbar may take the first beat's
                        last read command
 D              4 to    cycles from the transfer to the first deal, 4 when the paint
-               larger  is cached, 7 when its record must be read (8 on an open
-                       span_ready), or the beats still to be dealt if more, and 1
+               larger  is cached, 7 when its record must be read, or the beats
+                       still to be dealt if more, and 1
                        more when exactly one beat is in flight and none is left to
                        deal, because the front section may drain and must wake up
 LEAD           7, 10   lead of the first beat's capture over every earlier beat when
@@ -770,14 +769,14 @@ A span is committed only when all of the following hold:
    late less LEAD (never below 0) when u = 0, and late otherwise.
 
 The decision is made on the state one edge ahead and registered, so it starts
-three edges before the transfer. At the port, a waiting span (span_valid high,
-span_ready low) is registered and checked. When it is committed, span_ready
-rises for one cycle and the span, which the rasterizer holds, transfers at
-that edge. With no span waiting, span_ready may be left open when the rule
-holds for a span of cost 4 with D = 8 and the lead of a cached paint. A span
-that arrives then transfers at once, two edges after the decision, so
-condition 3 becomes N + X <= 44. An idle generator (nothing owed, nothing to
-deal and no record read running) accepts any span.
+three edges before the transfer. At the port, span_valid and span_data land in
+registers before any logic. A span registered with span_ready low is still
+offered, since the rasterizer holds it, and it is checked. When it is
+committed, span_ready rises for one cycle and the span transfers at the next
+edge. span_ready rises only for a span held in the port register, so the port
+needs no buffer of its own, and every span waits at the port, not inside, as
+the rule requires. An idle generator (nothing owed, nothing to deal and no
+record read running) accepts any span.
 
 While any beat is owed, the paint side of the clock crossing passes at most
 one AHB ramp access to the crossbar in any 48 cycles, counted from the last
@@ -788,8 +787,7 @@ are passed at once.
 ===============
 
 Let x be the first beat of the new span, t0 the start of its decision cycle
-and E0 its transfer edge, t0 + 3 for a span waiting at the port and t0 + 2 on
-an open span_ready. The crossbar takes the last read command of x into the
+and E0 its transfer edge, t0 + 3. The crossbar takes the last read command of x into the
 repeaters at an edge I, and its color transfers 8 edges later (SRAM, bank
 data, port and response registers, back section and color port), so the bound
 holds when I <= E0 + READ_LIMIT.
@@ -814,7 +812,7 @@ late' + D + 25 + 4 + a <= READ_LIMIT gives condition 4.
 The window from t0 to I is at most 51 cycles. Two paced ramp accesses taken
 while beats are owed are at least 48 cycles apart, so at most two fall within
 it, and a = 2. An idle generator has nothing ahead, so a span accepted there
-transfers its first color after at most 8 + T + 3 = 45 cycles.
+transfers its first color after at most 7 + T + 3 = 44 cycles.
 
 Steep linear paints whose beats take close to their declared cost of 2 to 4,
 mixed with paints of cost 1 and with AHB ramp traffic, reached 55 cycles in
@@ -930,8 +928,8 @@ which is asserted for at least 4 cycles.
 While the paint domain is in reset, span_ready and color_valid are low, spans
 and beats in flight are dropped, STATUS bit 1 reads 1, and AHB accesses that
 need the paint domain receive an ERROR response. Low-half writes and register
-reads are still served. After the release, span_ready rises a few cycles later,
-once the synchronized reset has ended and the top has cleared its state.
+reads are still served. After the release, span_ready can rise for an offered
+span once the synchronized reset has ended and the top has cleared its state.
 
 12.2 Fabric Domain
 ==================
@@ -1466,3 +1464,19 @@ select copies, the span control's admission counts on prefix adders, the
 registered room flag of the color output and the slice chain stages at the
 top. From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and coverage of both levels runs in CI.
+
+One change followed the freeze. The sign-off run of the repaired top
+(5b4c55c) missed setup by 1.034 ns on 56 endpoints from span_valid through the
+span control's admission logic to its context register. The span port then
+took a span on an open span_ready straight from the pins, so span_valid and
+span_data passed the admission and commit logic in the cycle of their arrival
+with 3.0 ns of the period spent outside. At commit d32541c every span input
+lands in a register before any logic and span_ready rises only for a span held
+in that register (section 10.1). The open span_ready is gone. A two-entry skid
+buffer was considered and not built, because span_ready is raised only for a
+span that is already held, so no span arrives that has no place, and a buffer
+inside the port would accept spans that the admission rule has not allowed.
+The rate of spans is unchanged, one every 4 cycles with a cached paint, which
+is the intake engine's own rate. The transfer-to-deal depths of section 8.4
+and ADMIT_BUDGET are unchanged, and the latency of a span taken into an idle
+generator falls by one cycle.
