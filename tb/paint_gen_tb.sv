@@ -83,6 +83,11 @@ module paint_gen_tb;
 
   localparam int AHB_WAIT_LIMIT = 4000;
 
+  // span port timing, in paint_clk edges
+  localparam int SPAN_OFFER_EDGES = 4;  // from the edge that raises span_valid to the earliest transfer
+  localparam int RESET_EDGES      = 3;  // paint_rst_n low until the domain is in reset: two flops, SRAM block
+  localparam int RELEASE_EDGES    = 8;  // boot wait after the release, with no span offered
+
   // acceptance to first color beat with color_ready high, for truthful beat costs
   localparam int LATENCY_BOUND = 56;
 
@@ -299,12 +304,8 @@ module paint_gen_tb;
     #(paint_period * 0.37);
     paint_rst_n = 1'b1;
 
-    // span_ready rises some cycles after the paint reset ends
-    for (int i = 0; i < 200 && span_ready !== 1'b1; i++) @(posedge paint_clk);
-    if (span_ready !== 1'b1) begin
-      $display("BENCH FAIL span_ready did not rise after reset");
-      $finish;
-    end
+    // no span offered yet, so span_ready stays low
+    repeat (RELEASE_EDGES) @(posedge paint_clk);
     @(posedge fabric_clk);
     started = 1'b1;
   end
@@ -773,6 +774,7 @@ module paint_gen_tb;
   int          spc = 0;
   int          gap_left = 0;
   bit          span_reset_seen = 0;
+  int          span_hold_edges = 0;
   longint      accept_cycles[$];
   logic [63:0] accept_spans[$];
   longint      first_accept_cycle = -1;
@@ -813,14 +815,22 @@ module paint_gen_tb;
       end
 
       if (paint_rst_n !== 1'b1) begin
-        // spans of this phase are dropped with the reset
-        if (!span_reset_seen) begin
-          while (spc < span_count - 1 && span_op(spc) == SPAN_SEND) spc++;
-          span_reset_seen = 1'b1;
+        // The span on offer stays offered until the synchronized reset has reached span_ready,
+        // because span_ready may still rise for it until then. The spans of this phase are then
+        // dropped with the reset.
+        if (span_hold_edges < RESET_EDGES) span_hold_edges++;
+        if (span_hold_edges >= RESET_EDGES) begin
+          if (!span_reset_seen) begin
+            while (spc < span_count - 1 && span_op(spc) == SPAN_SEND) spc++;
+            span_reset_seen = 1'b1;
+          end
+          span_valid <= 1'b0;
+          if (span_state != S_DONE) span_state = S_FETCH;
         end
-        span_valid <= 1'b0;
-        if (span_state != S_DONE) span_state = S_FETCH;
       end else begin
+        if (span_hold_edges > 0 && !span_reset_seen)
+          fail($sformatf("paint_rst_n released after %0d edges, before the synchronized reset", span_hold_edges));
+        span_hold_edges = 0;
         span_reset_seen = 1'b0;
         case (span_state)
           S_FETCH: begin
@@ -862,6 +872,47 @@ module paint_gen_tb;
           end
           default: ;
         endcase
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Span port monitor
+  // ===========================================================================
+
+  int          offer_edges = 0;
+  int          ready_edges = 0;
+  int          span_reset_edges = 0;
+  bit          port_armed = 0;
+
+  // from the boot reset on
+  always @(posedge paint_clk) begin
+    if (paint_rst_n === 1'b0) begin
+      port_armed = 1'b1;
+      span_reset_edges++;
+    end else span_reset_edges = 0;
+
+    if (port_armed) begin
+      if (span_reset_edges > RESET_EDGES && span_ready !== 1'b0)
+        fail("span_ready high while the paint domain is in reset");
+      if (span_reset_edges == 0 && $isunknown(span_ready))
+        fail("span_ready unknown after reset");
+
+      if (span_ready === 1'b1 && span_valid !== 1'b1)
+        fail("span_ready high with span_valid low");
+
+      if (span_ready === 1'b1) ready_edges++;
+      else ready_edges = 0;
+      if (ready_edges > 1) fail($sformatf("span_ready high for %0d cycles in a row", ready_edges));
+
+      // A span that follows a transfer with span_valid kept high is raised at that transfer.
+      if (span_valid === 1'b1) offer_edges++;
+      else offer_edges = 0;
+      if (span_valid === 1'b1 && span_ready === 1'b1) begin
+        if (offer_edges < SPAN_OFFER_EDGES)
+          fail($sformatf("span %h taken %0d edges after span_valid rose, at least %0d", span_data,
+                         offer_edges, SPAN_OFFER_EDGES));
+        offer_edges = 0;
       end
     end
   end
@@ -1051,10 +1102,8 @@ module paint_gen_tb;
           flush_armed = 1'b1;
           flush_phase = phase;
         end
-        if (reset_low_cycles > 4 && color_valid !== 1'b0)
+        if (reset_low_cycles > RESET_EDGES && color_valid !== 1'b0)
           fail("color_valid high while the paint domain is in reset");
-        if (reset_low_cycles > 4 && span_ready !== 1'b0)
-          fail("span_ready high while the paint domain is in reset");
       end else begin
         reset_low_cycles = 0;
         if (flush_armed) begin
