@@ -97,6 +97,32 @@ foreach owner [concat $slices top] { emit parasitics $owner $missing($owner) $pa
 # Constraints
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
+
+# The top's port budgets count from the mean arrival at its own registers,
+# which sign-off measures with the slices as blocks. Read flat, the slices'
+# registers would join the mean and move the reference register (span_data
+# to u_span_ctrl read 0.1 ns worse on hold than at sign-off). The helper that
+# the constraints source picks the registers, so each time it is sourced its
+# pick is made to leave the slices' registers out.
+proc top_registers_only {command code result operation} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || $code != 0} return
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[owner [sta::get_full_name $pin]] eq "top"} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+  emit mean top
+}
+trace add execution source leave top_registers_only
+
 set here [pwd]
 cd $::env(FLAT_ROOT)
 source $::env(FLAT_SDC)

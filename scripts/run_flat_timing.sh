@@ -270,6 +270,8 @@ for mode in modes:
                         notes.append(text + " (boundary nets, whose top part has no SPEF)")
                     else:
                         failures.append(text)
+            elif kind == "mean" and len(fields) == 2 and fields[1] == "top":
+                counts["mean"] = "top"
             elif kind == "reference" and len(fields) == 3:
                 notes.append(f"{label}: port budgets of {fields[1]} count from {fields[2]}")
             elif kind == "setup" and len(fields) == 2:
@@ -288,6 +290,8 @@ for mode in modes:
                 failures.append(f"{label}: unparsed line: {line}")
         if lines and not ended:
             failures.append(f"{label}: results.tsv ends early")
+        if lines and counts.get("mean") != "top":
+            failures.append(f"{label}: the port budgets' mean was not taken over the top's own registers")
 
         # slack at the slice pins and clock arrivals, for the rebudget
         try:

@@ -127,8 +127,9 @@ export TOP_SRAM_EARLY         = 0.7
 export TOP_TRUNK_STEP         = 200
 export TOP_TRUNK_CELL         = sg13g2_buf_8
 export TOP_TRUNK_STAGE        = 0.17
-export TOP_PORT_EARLY         = 0.25
+export TOP_PORT_EARLY         = 0.30
 export TOP_PORT_STAGE         = 0.10
+export TOP_PORT_CELL          = sg13g2_buf_2
 export CTS_BUF_DISTANCE       = 100
 export CTS_CLUSTER_SIZE       = 8
 

@@ -412,10 +412,10 @@ proc functional {ports test} {
   lmap port $ports {expr {[lsearch -exact $test $port] < 0 ? $port : [continue]}}
 }
 set port_registers [dict create]
-foreach pin [all_fanout -from [functional [all_inputs] $test_ports] -endpoints_only -flat] {
+foreach pin [get_fanout -from [functional [all_inputs] $test_ports] -endpoints_only -flat] {
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
-foreach pin [all_fanin -to [functional [all_outputs] $test_ports] -startpoints_only -flat] {
+foreach pin [get_fanin -to [functional [all_outputs] $test_ports] -startpoints_only -flat] {
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
 set leaf_groups [dict create]
@@ -447,8 +447,9 @@ dict for {leaf members} $leaf_groups {
   set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
                      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell $::env(TOP_TRUNK_CELL) -load_pins $pins -location $location \
+    insert_buffer -buffer_cell $::env(TOP_PORT_CELL) -load_pins $pins -location $location \
       -buffer_name port_delay_$port_delay -net_name port_delay_net_$port_delay
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
     incr port_delay
   }
   utl::info FLW 951 [format "%s: %d port registers %.3f ns early, %d buffers" $leaf [llength $pins] $early $stages]

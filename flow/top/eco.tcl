@@ -207,7 +207,7 @@ foreach net [$block getNets] {
   set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
     -buffer_name eco_sink_$sink_buffers -net_name eco_sink_net_$sink_buffers
-  [$block findNet eco_sink_net_$sink_buffers] setSigType CLOCK
+  [[lindex $far 0] getNet] setSigType CLOCK
   utl::info FLW 988 "[$net getName]: [llength $far] sinks beyond reach, buffered"
   incr sink_buffers
 }
@@ -256,26 +256,10 @@ repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 
 # The repair's buffering, on nets that it times from placement beside
 # neighbours that keep their extracted wires, strung up to 23 buf_1 on one
-# path in an earlier run, each one seen as a gain. The repair buffers of
-# such runs are taken out, the last buffer of each run, which drives the
-# load, aside, and the repair here only sizes, swaps and clones.
-set runs [report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs_before.txt]
-set chain_cells {}
-foreach run $runs {
-  set repair {}
-  foreach inst [lrange $run 0 end-1] {
-    if {[string match *rebuffer* [$inst getName]]} {
-      lappend repair [$inst getName]
-    }
-  }
-  if {[llength $repair] >= 3} {
-    lappend chain_cells {*}$repair
-  }
-}
-utl::info FLW 992 "fanout-one buffer runs: [llength $runs], repair buffers in them taken out: [llength $chain_cells]"
-if {[llength $chain_cells]} {
-  remove_buffers {*}$chain_cells
-}
+# path in an earlier run, each one seen as a gain, so the repair here only
+# sizes, swaps and clones. Buffer runs from the flow stay: taking them out
+# of the routed nets stopped the incremental global route (GRT-0703).
+report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs_before.txt
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
