@@ -110,6 +110,118 @@ top-views:
 	fi
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Views of both levels for chip integration, in build/handoff/LEVEL, from the
+# final databases of the flow variant eco, or from copies that
+# HANDOFF_SLICE_RESULTS and HANDOFF_TOP_RESULTS name. The flows run in a work
+# folder whose results link to the databases, so nothing is written beside
+# them. The constraints are handed off as committed, since the working tree
+# may hold changes under way.
+HANDOFF               ?= $(CURDIR)/$(BUILD)/handoff
+HANDOFF_WORK          ?= $(HANDOFF)/work
+HANDOFF_CORES         ?= 3
+HANDOFF_SLICE_RESULTS ?= $(SLICE_WORK)/results/ihp-sg13g2/paint_slice/eco
+HANDOFF_TOP_RESULTS   ?= $(TOP_WORK)/results/ihp-sg13g2/paint_gen/eco
+HANDOFF_SLICE_VIEWS   ?= $(CURDIR)/$(BUILD)/paint_slice/views
+
+# wire capacitance scale of each corner, as sign-off times it
+HANDOFF_CORNERS = slow:1.12 typ:1.0 fast:0.88
+HANDOFF_CORNER_NAMES = $(foreach pair,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(pair))))
+
+HANDOFF_DIR          = $(abspath $(HANDOFF))
+HANDOFF_WORK_DIR     = $(abspath $(HANDOFF_WORK))
+HANDOFF_SLICE_SOURCE = $(abspath $(HANDOFF_SLICE_RESULTS))
+HANDOFF_TOP_SOURCE   = $(abspath $(HANDOFF_TOP_RESULTS))
+HANDOFF_SLICE_LINKS  = $(HANDOFF_WORK_DIR)/paint_slice/results/ihp-sg13g2/paint_slice/eco
+HANDOFF_TOP_LINKS    = $(HANDOFF_WORK_DIR)/paint_gen/results/ihp-sg13g2/paint_gen/eco
+HANDOFF_SLICE_FLOW   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(HANDOFF_WORK_DIR)/paint_slice \
+                       FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_CORES)
+HANDOFF_TOP_FLOW     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                       DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(HANDOFF_WORK_DIR)/paint_gen \
+                       FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_CORES) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS)
+
+# A database is read only once its flow has finished: its GDS and SPEF are
+# written after it, so an older GDS or SPEF marks a rebuild under way.
+HANDOFF_READY = for file in 6_final.odb 6_final.gds 6_final.spef; do \
+                  test -s $(1)/$$file || { echo "handoff: $(1)/$$file not found"; exit 1; }; \
+                done; \
+                for file in 6_final.gds 6_final.spef; do \
+                  test ! $(1)/6_final.odb -nt $(1)/$$file || \
+                    { echo "handoff: $(1)/$$file is older than 6_final.odb"; exit 1; }; \
+                done
+
+.PHONY: handoff handoff-slice handoff-top
+
+# one level after the other, so that the thread count holds
+handoff:
+	$(MAKE) --no-print-directory handoff-slice
+	$(MAKE) --no-print-directory handoff-top
+
+handoff-slice:
+	@$(call HANDOFF_READY,$(HANDOFF_SLICE_SOURCE))
+	rm -rf $(HANDOFF_DIR)/paint_slice $(HANDOFF_WORK_DIR)/paint_slice
+	mkdir -p $(HANDOFF_SLICE_LINKS)
+	for file in 6_final.odb 6_final.gds 6_final.spef; do \
+	  ln -s $(HANDOFF_SLICE_SOURCE)/$$file $(HANDOFF_SLICE_LINKS)/$$file || exit 1; \
+	done
+	python3 flow/handoff/check.py source $(HANDOFF_SLICE_SOURCE) $(HANDOFF_WORK_DIR)/paint_slice/source.txt
+	$(MAKE) --no-print-directory slice-views SLICE_WORK=$(HANDOFF_WORK_DIR)/paint_slice \
+	  SLICE_VIEW_SOURCE=6_final SLICE_VIEWS=$(HANDOFF_DIR)/paint_slice SLICE_ARGS=NUM_CORES=$(HANDOFF_CORES)
+	for pair in $(HANDOFF_CORNERS); do \
+	  mv $(HANDOFF_SLICE_LINKS)/6_final_$${pair%:*}.spef $(HANDOFF_DIR)/paint_slice/paint_slice_$${pair%:*}.spef \
+	    || exit 1; \
+	done
+	$(HANDOFF_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff/netlist.tcl HANDOFF_SOURCE=6_final \
+	  HANDOFF_VIEWS=$(HANDOFF_DIR)/paint_slice RUN_LOG_NAME_STEM=handoff_netlist
+	for mode in func shift; do \
+	  git show HEAD:constraints/paint_slice/$$mode.sdc > $(HANDOFF_DIR)/paint_slice/$$mode.sdc || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNER_NAMES); do \
+	  $(HANDOFF_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff/arrival.tcl VIEW_CORNER=$$corner HANDOFF_SOURCE=6_final \
+	    HANDOFF_VIEWS=$(HANDOFF_DIR)/paint_slice RUN_LOG_NAME_STEM=arrival_$$corner || exit 1; \
+	done
+	python3 flow/handoff/check.py views paint_slice $(HANDOFF_DIR)/paint_slice $(HANDOFF_WORK_DIR)/paint_slice/source.txt
+
+# The top's views script reads one SPEF at every corner, so each corner gets
+# a stage of its own in the work folder, with its SPEF scaled.
+handoff-top:
+	@$(call HANDOFF_READY,$(HANDOFF_TOP_SOURCE))
+	rm -rf $(HANDOFF_DIR)/paint_gen $(HANDOFF_WORK_DIR)/paint_gen
+	mkdir -p $(HANDOFF_TOP_LINKS) $(HANDOFF_DIR)/paint_gen/paint_slice
+	ln -s $(HANDOFF_TOP_SOURCE)/6_final.odb $(HANDOFF_TOP_LINKS)/6_final.odb
+	python3 flow/handoff/check.py source $(HANDOFF_TOP_SOURCE) $(HANDOFF_WORK_DIR)/paint_gen/source.txt
+	$(MAKE) --no-print-directory TOP_WORK=$(HANDOFF_WORK_DIR)/paint_gen \
+	  $(addprefix $(HANDOFF_WORK_DIR)/paint_gen/views/,$(notdir $(TOP_SRAM_LIBS)))
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%:*}; scale=$${pair#*:}; \
+	  ln -s $(HANDOFF_TOP_SOURCE)/6_final.odb $(HANDOFF_TOP_LINKS)/6_final_$$corner.odb || exit 1; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(HANDOFF_TOP_SOURCE)/6_final.spef \
+	    > $(HANDOFF_TOP_LINKS)/6_final_$$corner.spef || exit 1; \
+	  grep -qx "\*C_UNIT $$scale PF" $(HANDOFF_TOP_LINKS)/6_final_$$corner.spef || \
+	    { echo "handoff: no *C_UNIT 1 PF in $(HANDOFF_TOP_SOURCE)/6_final.spef"; exit 1; }; \
+	  $(HANDOFF_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl VIEW_CORNER=$$corner \
+	    VIEW_SOURCE=6_final_$$corner TOP_VIEWS=$(HANDOFF_DIR)/paint_gen RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  mv $(HANDOFF_TOP_LINKS)/6_final_$$corner.spef $(HANDOFF_DIR)/paint_gen/paint_gen_$$corner.spef || exit 1; \
+	done
+	$(HANDOFF_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff/netlist.tcl HANDOFF_SOURCE=6_final \
+	  HANDOFF_VIEWS=$(HANDOFF_DIR)/paint_gen RUN_LOG_NAME_STEM=handoff_netlist
+	cp $(HANDOFF_TOP_SOURCE)/6_final.gds $(HANDOFF_DIR)/paint_gen/paint_gen.gds
+	for mode in func shift; do \
+	  git show HEAD:constraints/paint_gen/$$mode.sdc > $(HANDOFF_DIR)/paint_gen/$$mode.sdc || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNER_NAMES); do \
+	  $(HANDOFF_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff/arrival.tcl VIEW_CORNER=$$corner HANDOFF_SOURCE=6_final \
+	    HANDOFF_VIEWS=$(HANDOFF_DIR)/paint_gen RUN_LOG_NAME_STEM=arrival_$$corner || exit 1; \
+	done
+	for file in paint_slice.lef paint_slice.gds paint_slice_slow.lib paint_slice_typ.lib paint_slice_fast.lib; do \
+	  cp $(HANDOFF_SLICE_VIEWS)/$$file $(HANDOFF_DIR)/paint_gen/paint_slice/ || exit 1; \
+	done
+	python3 flow/handoff/check.py views paint_gen $(HANDOFF_DIR)/paint_gen $(HANDOFF_WORK_DIR)/paint_gen/source.txt \
+	  --slice-set $(HANDOFF_DIR)/paint_slice
+
+# ---------------------------------------------------------------------------
 # Project checks
 # ---------------------------------------------------------------------------
 include scripts/checks.mk
