@@ -1,0 +1,129 @@
+..
+   ---------------------------------------------------------------------------
+   budget_record.rst
+   Slice constraint set and flat slack per instance
+   ---------------------------------------------------------------------------
+
+########################################
+Slice Budget Record (RTL f846b24)
+########################################
+
+========
+1 Design
+========
+
+The slice partition paint_slice is hardened once and placed four times in
+paint_gen, as u_slice0 to u_slice3. One constraint set serves all four
+copies: the clock, the port budgets and the clock latency at the ports. Every
+boundary path runs from a register of one level to a register of the other,
+and each budget counts from the mean clock arrival at the slice registers.
+The Paint Generator Specification (section 18.3) allows one revision of the
+budgets after the first flat timing run. This record holds the set before
+and after that revision and the worst slack of each instance in the flat
+runs.
+
+=================================
+2 Constraint Set Before and After
+=================================
+
+The first set came with the slice constraints at 965c198 and gave each side
+of every boundary path half of the 7.407 ns period. The one rebudget is
+commit 45321b4, which changed the functional constraint set and the port
+entries of the slice's sign-off configuration together. The shift mode set
+was not changed, and its budgets stay at 10.0 ns for every port. The
+rebudget came from scripts/run_rebudget.sh on the flat run of the repaired
+top (flow runs, "Routed Top, Its Repair and the First Flat Timing", section
+8). Each budget moved by half the difference between the slice's and the
+top's worst share of the flat slack over the four copies at
+slow_1p08V_125C and fast_1p32V_m40C.
+
+The functional budgets of the two sets, as -max and -min delay in ns, are
+given in the following table.
+
+==================================  ======================  ================  ===============
+Ports                               Kind                    Before (965c198)  After (45321b4)
+==================================  ======================  ================  ===============
+setup_* and deal_*                  input                   3.704 / 0.000     4.171 / -0.020
+front_enable, back_enable           input, to clock gates   3.704 / 0.000     3.286 / -0.069
+ramp_req_*                          output                  3.704 / 0.000     5.936 / -0.097
+ramp_rsp_*                          input                   3.704 / 0.000     4.044 / -0.068
+pix_*                               output                  3.704 / 0.000     5.226 / -0.188
+paint_rst_n                         input                   3.704 / 0.000     4.289 / 0.273
+scan_in*                            input                   3.704 / 0.000     3.699 / -0.022
+scan_out*                           output                  3.704 / 0.000     4.444 / -0.250
+==================================  ======================  ================  ===============
+
+The sign-off configuration checks these budgets as port entries, each -max
+rounded down to 10 ps. They are given in the following table.
+
+==========================================  ===============  ===============
+Entry (func), min / max bound, ns           Before           After
+==========================================  ===============  ===============
+setup_* and deal_*, input                   0.0 / 3.70       -0.020 / 4.17
+ramp_rsp_*, input                           0.0 / 3.70       -0.068 / 4.04
+ramp_req_*, output                          0.0 / 3.70       -0.097 / 5.93
+pix_*, output                               0.0 / 3.70       -0.188 / 5.22
+other inputs (enables, reset, scan)         0.0 / 3.70       0.273 / 3.28
+other outputs (scan)                        0.0 / 3.70       0.0 / 4.44
+==========================================  ===============  ===============
+
+No later commit changed a budget of the slice. The only later change to the
+set, 7ac04d9, rewrote a comment so that it cites the flow runs' record by
+title.
+
+===========================
+3 Flat Slack per Instance
+===========================
+
+Each flat run (scripts/run_flat_timing.sh) times the assembled generator in
+OpenSTA with each slice copy's parasitics, in func and shift at
+slow_1p08V_125C and fast_1p32V_m40C. The runs made so far are listed in the
+following table, with the databases they read.
+
+========  ====================================================  ==========================  ====================
+Run       Record                                                Top                         Slice and its set
+========  ====================================================  ==========================  ====================
+first     "Routed Top, Its Repair and the First Flat Timing",   routed, unrepaired          slice_final_4, first
+          section 6 (build/checks/flat_timing_base)             (top_final_4, ea74f23)      set
+repaired  "Routed Top, Its Repair and the First Flat Timing",   repaired (top_eco_4,        slice_final_4, first
+          section 8                                             89ec4e2)                    set
+latest    "Repair on Sign-off Parasitics, Slice and Top",       repaired on scaled          slice_eco_5,
+          section 6 (make check-flat-timing,                    parasitics (top_eco_5b,     rebudgeted set
+          build/checks/flat_timing)                             5b4c55c)
+========  ====================================================  ==========================  ====================
+
+The worst functional slack of each instance over both corners is given in
+the following table, with the corner at which it falls. Shift mode gives
+the same hold figures in the first two runs and figures within 0.001 ns of
+them in the latest. The rebudget was made from the repaired run.
+
+========  ========  ==========  ======  =========  ======
+Run       Instance  Setup, ns   Corner  Hold, ns   Corner
+========  ========  ==========  ======  =========  ======
+first     u_slice0  +0.301      slow    -0.280     fast
+first     u_slice1  +0.301      slow    -0.061     fast
+first     u_slice2  +0.301      slow    -0.282     fast
+first     u_slice3  +0.301      slow    -0.034     fast
+first     top       -3.254      slow    -1.646     slow
+repaired  u_slice0  +0.301      slow    +0.023     fast
+repaired  u_slice1  +0.301      slow    +0.023     fast
+repaired  u_slice2  +0.301      slow    +0.023     fast
+repaired  u_slice3  +0.301      slow    +0.023     fast
+repaired  top       -0.879      slow    -0.014     fast
+latest    u_slice0  +0.009      slow    +0.056     fast
+latest    u_slice1  +0.009      slow    +0.056     fast
+latest    u_slice2  +0.009      slow    +0.056     fast
+latest    u_slice3  +0.009      slow    +0.056     fast
+latest    top       -1.030      slow    -0.107     fast
+========  ========  ==========  ======  =========  ======
+
+In the first run every slice miss was a hold miss on a path out of the slice
+into the color collector, whose gated clock branches arrived late on the
+unrepaired top. In the latest run every slice copy and every boundary path
+passes (boundary setup at least +0.539 ns, hold at least +0.230 ns), and the
+misses lie inside the top. The top's hold endpoint there, span_data[13] to
+u_span_ctrl/span_y[1], reads -0.007 ns at sign-off, because the flat run
+counts the input budgets from one register near the mean arrival
+(sign-off pending list, row flat_timing).
+
+The final flat run of the top is not in this record.
