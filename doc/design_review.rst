@@ -12,13 +12,13 @@ Paint Generator Design Review
 1 Scope
 ========
 
-The plan was reviewed before design work against the requirements, by
-engineers who had no part in it. They worked concrete cases through it: area
-and pin counts against the floorplan, timing budgets across boundaries and
-corners, the clock, reset and power plans, and the design's own hazards. Only
-faults shown by a failing case were reported. Findings R1 to R12 come from the
-first review of the plan. Findings S1 to S4 come from a second review of the
-revised plan, and their fixes are in the specification.
+Before design work the plan was checked against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock, reset and power plans, and
+the design's own hazards. Only faults shown by a failing case were recorded.
+Findings R1 to R12 come from the first pass over the plan. Findings S1 to S4
+come from a second pass over the revised plan, and their fixes are in the
+specification.
 
 Testbench runs (tb/paint_gen_tb.sv) are named as the signoff command names
 them, after their plusargs (test=NAME). Physical findings are covered by the
@@ -218,7 +218,7 @@ The findings are listed in the following table.
 3 Checked Without Fault
 =======================
 
-The first review also worked through the following and found no fault: the
+The first pass also worked through the following and found no fault: the
 5-cycle ramp read for the farthest slice (6 cycles on every slice since the
 pair channel repeaters, against the bound of 7), the bank data register at
 the SRAM outputs (about 1.2 ns of slack at the slow corner with OCV), the bank
