@@ -173,6 +173,8 @@ export SLEW_MARGIN             = 20
 # Margins of the timing repair on the routed database (eco.tcl)
 export TOP_ECO_SETUP_MARGIN   = 0.10
 export TOP_ECO_HOLD_MARGIN    = 0.05
-export TOP_ECO_SINK_REACH     = 150
+export TOP_ECO_SINK_REACH     = 100
+export TOP_ECO_SINK_SLEW      = 0.12
+export TOP_ECO_ENABLE_SLEW    = 1.0
 export TOP_ECO_ROUTE_PASSES   = 24
 export TOP_ECO_ANTENNA_ROUNDS = 2

@@ -176,13 +176,21 @@ report_worst_slack -min -digits 3
 # ---------------------------------------------------------------------------
 # Clock sinks far from their drivers
 # ---------------------------------------------------------------------------
-# Some registers at the pair channels' mouths stood up to 430 um from their
-# tree buffer, and their clock slew reached 574 ps at typ_1p20V_25C. Sinks
-# farther than TOP_ECO_SINK_REACH from the driver of a tree net get a buffer
-# of their own beside them.
+# Some registers at the pair channels' mouths hang from an upper tree net, up
+# to 650 um from its buffer, and one reached 574 ps of clock slew at
+# typ_1p20V_25C against 150. Registers whose clock slew at the slow corner
+# is over TOP_ECO_SINK_SLEW get a buffer beside them, one for the far
+# registers of each net.
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(TOP_ECO_SINK_SLEW)} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} continue
+  dict lappend slow_sinks [[$iterm getNet] getName] $pin
+}
 set sink_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+dict for {name pins} $slow_sinks {
+  set net [$block findNet $name]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -192,23 +200,21 @@ foreach net [$block getNets] {
   if {$driver eq ""} continue
   lassign [$driver getAvgXY] ok dx dy
   set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    lassign [$iterm getAvgXY] ok x y
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
     if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $::env(TOP_ECO_SINK_REACH)} {
-      lappend far $iterm
+      lappend far $pin
     }
   }
   if {![llength $far]} continue
-  set xs [lmap iterm $far {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $far {lindex [$iterm getAvgXY] 2}]
+  set xs [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+  set ys [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
   set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
                      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
-  set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $location \
     -buffer_name eco_sink_$sink_buffers -net_name eco_sink_net_$sink_buffers
-  [[lindex $far 0] getNet] setSigType CLOCK
-  utl::info FLW 988 "[$net getName]: [llength $far] sinks beyond reach, buffered"
+  [[sta::sta_to_db_pin [lindex $far 0]] getNet] setSigType CLOCK
+  utl::info FLW 988 "$name: [llength $far] registers with a slow clock edge, buffered"
   incr sink_buffers
 }
 utl::info FLW 989 "clock sinks buffered: $sink_buffers"
@@ -219,7 +225,8 @@ utl::info FLW 989 "clock sinks buffered: $sink_buffers"
 # A lane start gate's enable came from a nand3_1 over 541 um, and reached
 # 3.0 ns of slew at sign-off. The repair times a net that it changed from
 # placement, and routed nets here reached 1.4 to 3 times their placed length,
-# so enable nets longer than 200 um get a strong buffer beside their gates.
+# so an enable net longer than 200 um whose slew at the slow corner is over
+# TOP_ECO_ENABLE_SLEW gets a strong buffer beside its gates.
 set enable_buffers 0
 foreach inst [$block getInsts] {
   if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]] &&
@@ -236,6 +243,7 @@ foreach inst [$block getInsts] {
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   if {$span <= 200} continue
+  if {[get_property [get_pins "[$inst getName]/GATE"] slew_max] <= $::env(TOP_ECO_ENABLE_SLEW)} continue
   set gates {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GATE"} {
