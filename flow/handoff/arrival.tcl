@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # arrival.tcl
-# Mean register clock arrival that the port budgets count from
+# Mean register clock arrival behind the port budgets
 # ---------------------------------------------------------------------------
 set corner $::env(VIEW_CORNER)
 set views $::env(HANDOFF_VIEWS)
