@@ -88,6 +88,9 @@ module paint_gen_tb;
   localparam int RESET_EDGES      = 3;  // paint_rst_n low until the domain is in reset: two flops, SRAM block
   localparam int RELEASE_EDGES    = 8;  // boot wait after the release, with no span offered
 
+  // cycles after the last beat or paint reset before the output clock gates are off
+  localparam int IDLE_SETTLE = 8;
+
   // acceptance to first color beat with color_ready high, for truthful beat costs
   localparam int LATENCY_BOUND = 56;
 
@@ -997,6 +1000,8 @@ module paint_gen_tb;
   int          flushes_in_flight = 0;
   int          beats_dropped = 0;
   bit          back_to_back = 0;
+  longint      release_cycle = 0;
+  int          idle_edges = 0;
 
   function automatic logic [3:0] line_flags(input int index); return beat_lines[index][263:260]; endfunction
   function automatic logic [3:0] line_mask(input int index);  return beat_lines[index][259:256]; endfunction
@@ -1098,6 +1103,7 @@ module paint_gen_tb;
       if (paint_rst_n !== 1'b1) begin
         reset_low_cycles++;
         reset_recent = 4;
+        release_cycle = paint_cycle;
         if (!flush_armed) begin
           flush_armed = 1'b1;
           flush_phase = phase;
@@ -1134,6 +1140,15 @@ module paint_gen_tb;
       end
       if (paint_rst_n === 1'b1 && reset_low_cycles == 0 && reset_recent > 0) reset_recent--;
       if ($isunknown(color_valid)) fail("color_valid unknown after reset");
+
+      // While the generator is idle its output registers sit behind clock gates that are off
+      // (Specification, section 13), so color_data holds even though it is not defined.
+      if (paint_rst_n === 1'b1 && open_spans == 0 && !span_valid && color_valid === 1'b0 &&
+          paint_cycle > last_beat_cycle + IDLE_SETTLE && paint_cycle > release_cycle + IDLE_SETTLE) begin
+        if (idle_edges > 0 && color_data !== prev_data)
+          fail($sformatf("color_data changed after %0d idle cycles", idle_edges));
+        idle_edges++;
+      end else idle_edges = 0;
 
       if (color_valid === 1'b1 && color_ready) begin
         check_beat();
