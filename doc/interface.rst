@@ -138,7 +138,9 @@ rises for exactly one cycle, so that the span transfers at the next edge. A
 span transfers four edges after the edge that raised span_valid at the
 earliest.
 span_ready is never high while span_valid is low, and it is low while the
-paint domain is in reset. The edge at which a span transfers is the one from
+paint domain is in reset. The rasterizer keeps holding an offered span for 3
+paint_clk edges after paint_rst_n falls, until the reset reaches the span
+port through its synchronizer. The edge at which a span transfers is the one from
 which its latency is counted.
 
 3.2 Color Beat

@@ -648,9 +648,10 @@ each stage that timing closure adds lowers it by one.
 
 The testbench fails a run in which a first beat transfers more than 56 cycles
 after its span, with color_ready high. In the sign-off bench run of the RTL at
-commit b31d64b (design and bench groups) every run passes, and the largest
-latency is 53 cycles (the reset_paint run). The latency run, built to stress
-the bound, gives 51, and the workload run 44.
+commit d32541c with the bench of commit 4f4600e (design and bench groups)
+every run passes, and the largest latency is 53 cycles (the reset_paint run,
+bench figure bench_max_span_latency_cycles). The latency run, built to stress
+the bound, gives 50, and the workload run 44.
 
 =======================================
 9 Flow Control and Section Enables
@@ -877,8 +878,9 @@ The loss sources and their estimates are the following:
   allows, and the crossbar idles for the difference before its first beat
   arrives.
 
-The workload run gives 3.589 pixels per cycle at RAMP_BANKS = 8 in the
-sign-off bench run of the RTL at commit b31d64b (design and bench groups),
+The workload run gives 3.577 pixels per cycle at RAMP_BANKS = 8 in the
+sign-off bench run of the RTL at commit d32541c with the bench of commit
+4f4600e (design and bench groups),
 against the requirement of 3.2 with 8 banks. The run fails below the
 specification's throughput for the bank count of its case (3.2 pixels per
 cycle with 8 banks, 3.5 with 16), and fails if color_ready is not held high.
@@ -1426,7 +1428,7 @@ Whole slice                              42,622       4,263
 
 RAMP_BANKS was planned at 16 and is set to 8, since that count brings the top
 nearer its planned 13,000 cells. Two ramps are then resident, and the
-throughput requirement is 3.2 pixels per cycle. The design gives 3.589
+throughput requirement is 3.2 pixels per cycle. The design gives 3.577
 (section 11).
 
 The planned sizes are corrected to about 43,000 cells for the slice and about
