@@ -68,16 +68,21 @@ top-final: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) finish
 
 # Timing repair on the routed top, as a flow variant of its own (eco) that
-# starts from the routed and filled database, then its report and GDS
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/eco
+# starts from the routed and filled database, then its report and GDS. A
+# second round starts from the first one's database with
+# TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2.
+TOP_ECO_FROM    ?= base
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_ECO_FROM)
+TOP_ECO_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_ECO_VARIANT)
 top-eco: $(TOP_SRAM_LIBS)
-	test -f $(TOP_RESULTS)/6_1_fill.odb
+	test -f $(TOP_ECO_SOURCE)/6_1_fill.odb
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(TOP_ECO_SOURCE)/6_1_fill.odb $(TOP_ECO_SOURCE)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
 
 # Cells coloured by unit (TOP_STAGE = 3_place, 4_cts, ...)
 top-picture:
