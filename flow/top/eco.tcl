@@ -38,6 +38,20 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   close $scaled
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before_$corner.spef
 }
+
+# The nets that the repair changes are timed from placement, and routed nets
+# here reached 1.4 to 3 times their placed length: the first repair of the
+# registered-port top saw -0.083 ns where sign-off then read -0.742 ns on a
+# clock-gate enable across the column. Their estimate is scaled by
+# TOP_ECO_WIRE_SCALE.
+set kit_rc [read [open $::env(PLATFORM_DIR)/setRC.tcl]]
+foreach kind {signal clock} {
+  if {![regexp "set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $kit_rc -> resistance capacitance]} {
+    error "no $kind wire RC in the platform's setRC.tcl"
+  }
+  set_wire_rc -$kind -resistance [expr {$resistance * $::env(TOP_ECO_WIRE_SCALE)}] \
+    -capacitance [expr {$capacitance * $::env(TOP_ECO_WIRE_SCALE)}]
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 2

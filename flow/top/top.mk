@@ -19,7 +19,7 @@ TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
                   $(TOP_WORK)/views/$(sram)_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-timing top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-timing top-picture top-pictures
 
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
@@ -103,3 +103,14 @@ top-timing:
 top-check: top-place
 	TOP_CHECK_DB=$(TOP_RESULTS)/3_place.odb TOP_CHECK_CONFIG=flow/top/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan_top.tcl
+
+# ---------------------------------------------------------------------------
+# Pictures of the repaired routed top for runs/
+# ---------------------------------------------------------------------------
+# The whole generator from its GDS, slices included, and the flow's final
+# routing image with the slices as abstracts, both 800 pixels wide.
+top-pictures:
+	klayout -zz -r flow/top/layout_png.py -rd gds=$(TOP_ECO_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=runs/top_layout.png -rd width=800
+	convert $(TOP_WORK)/reports/ihp-sg13g2/paint_gen/$(TOP_ECO_VARIANT)/final_routing.webp.png \
+	  -resize 800x runs/top_routed.png
