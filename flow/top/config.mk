@@ -176,6 +176,5 @@ export TOP_ECO_HOLD_MARGIN    = 0.05
 export TOP_ECO_SINK_REACH     = 100
 export TOP_ECO_SINK_SLEW      = 0.12
 export TOP_ECO_ENABLE_SLEW    = 2.2
-export TOP_ECO_WIRE_SCALE     = 1.5
 export TOP_ECO_ROUTE_PASSES   = 24
-export TOP_ECO_ANTENNA_ROUNDS = 2
+export TOP_ECO_ANTENNA_ROUNDS = 4

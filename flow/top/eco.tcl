@@ -22,21 +22,6 @@ set_propagated_clock [all_clocks]
 # Sign-off times the slow corner with 12% more capacitance than nominal and
 # the fast corner with 12% less, so each corner reads a copy of the SPEF with
 # its capacitance unit scaled that way.
-#
-# The nets that the repair changes are timed from placement, and routed nets
-# here reached 1.4 to 3 times their placed length: the first repair of the
-# registered-port top saw -0.083 ns where sign-off then read -0.742 ns on a
-# clock-gate enable across the column. Their estimate is scaled by
-# TOP_ECO_WIRE_SCALE, set ahead of the first estimate (EST-0104 after it).
-set kit_rc [read [open $::env(PLATFORM_DIR)/setRC.tcl]]
-foreach kind {signal clock} {
-  if {![regexp "set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $kit_rc -> resistance capacitance]} {
-    error "no $kind wire RC in the platform's setRC.tcl"
-  }
-  set_wire_rc -$kind -resistance [expr {$resistance * $::env(TOP_ECO_WIRE_SCALE)}] \
-    -capacitance [expr {$capacitance * $::env(TOP_ECO_WIRE_SCALE)}]
-}
-
 estimate_parasitics -placement
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco_before.spef
