@@ -181,8 +181,10 @@ report_worst_slack -min -digits 3
 # typ_1p20V_25C against 150. Registers whose clock slew at the slow corner
 # is over TOP_ECO_SINK_SLEW get a buffer beside them, one for the far
 # registers of each net.
+# Only the first round makes these structural fixes: on its own output the
+# insertion stopped with EST-0104.
 set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin [expr {$::env(TOP_ECO_FIXES) ? [all_registers -clock_pins] : {}}] {
   if {[get_property $pin slew_max] <= $::env(TOP_ECO_SINK_SLEW)} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {![string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} continue
@@ -228,7 +230,7 @@ utl::info FLW 989 "clock sinks buffered: $sink_buffers"
 # so an enable net longer than 200 um whose slew at the slow corner is over
 # TOP_ECO_ENABLE_SLEW gets a strong buffer beside its gates.
 set enable_buffers 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(TOP_ECO_FIXES) ? [$block getInsts] : {}}] {
   if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]] &&
       ![string match "sg13g2_lgcp_*" [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GATE] getNet]

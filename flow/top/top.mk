@@ -19,7 +19,7 @@ TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
                   $(TOP_WORK)/views/$(sram)_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-timing top-picture top-pictures
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-round top-check top-timing top-picture top-pictures
 
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
@@ -67,15 +67,23 @@ top-final: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) grt OR_ARGS=-gui
 	$(TOP_ORFS) finish
 
-# Timing repair on the routed top, as a flow variant of its own (eco) that
-# starts from the routed and filled database, then its report and GDS. A
-# second round starts from the first one's database with
-# TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2.
+# Timing repair on the routed top in two rounds, each a flow variant of its
+# own that starts from the last routed and filled database, with its report
+# and GDS. The first round (eco1) repairs on the flow's routed top; the
+# second (eco, the top's final database) repairs once more on the
+# parasitics extracted from the first, whose changed nets it had timed from
+# placement only.
 TOP_ECO_FROM    ?= base
 TOP_ECO_VARIANT ?= eco
+TOP_ECO_FIXES   ?= 1
+export TOP_ECO_FIXES
 TOP_ECO_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_ECO_VARIANT)
 top-eco: $(TOP_SRAM_LIBS)
+	$(MAKE) --no-print-directory top-eco-round TOP_ECO_FROM=base TOP_ECO_VARIANT=eco1 TOP_ECO_FIXES=1
+	$(MAKE) --no-print-directory top-eco-round TOP_ECO_FROM=eco1 TOP_ECO_VARIANT=eco TOP_ECO_FIXES=0
+
+top-eco-round: $(TOP_SRAM_LIBS)
 	test -f $(TOP_ECO_SOURCE)/6_1_fill.odb
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_SOURCE)/6_1_fill.odb $(TOP_ECO_SOURCE)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
