@@ -262,6 +262,62 @@ foreach inst [expr {$::env(TOP_ECO_FIXES) ? [$block getInsts] : {}}] {
 }
 utl::info FLW 991 "clock-gate enables buffered: $enable_buffers"
 
+# ---------------------------------------------------------------------------
+# Hold delay on shared nets
+# ---------------------------------------------------------------------------
+# The hold repair padded a scan input (SCD) from a net that also fed logic,
+# with its delay cells at the driver: the span controller's phase[0] lost
+# 1.43 ns on its setup paths for a scan hold that kept 0.46 ns to spare. A
+# load behind a run of hold cells that is no scan input and misses setup
+# moves in front of the run where its hold slack keeps TOP_ECO_HOLD_MARGIN.
+proc hold_cell {inst} {
+  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![hold_cell $inst]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set head [[$inst findITerm A] getNet]
+  set first $inst
+  while {1} {
+    set driver [net_driver $head]
+    if {$driver eq "" || ![hold_cell $driver] || [llength [$head getITerms]] != 2} break
+    set first $driver
+    set head [[$driver findITerm A] getNet]
+  }
+  set run_delay [expr {[get_property [sta_pin [$inst findITerm X]] arrival_min_rise]
+                       - [get_property [sta_pin [$first findITerm A]] arrival_min_rise]}]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    set pin [sta_pin $iterm]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "INF" || $setup >= 0 || $hold eq "INF"} continue
+    if {$hold - $run_delay < $::env(TOP_ECO_HOLD_MARGIN)} continue
+    $iterm disconnect
+    $iterm connect $head
+    utl::info FLW 993 [format "%s moved ahead of %.3f ns of hold cells (setup %.3f, hold %.3f ns)" \
+      [get_full_name $pin] $run_delay $setup $hold]
+    incr moved
+  }
+}
+utl::info FLW 994 "loads moved ahead of hold cells: $moved"
+
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 
 # The repair's buffering, on nets that it times from placement beside
