@@ -1,8 +1,8 @@
 name,figure,value
-paint_slice,bench_busy_end_ns,144778
-paint_slice,bench_busy_start_ns,56312
-paint_slice,bench_idle_end_ns,168980
-paint_slice,bench_idle_start_ns,146756
+paint_slice,bench_busy_end_ns,144823
+paint_slice,bench_busy_start_ns,56364
+paint_slice,bench_idle_end_ns,169017
+paint_slice,bench_idle_start_ns,146793
 paint_slice,bench_pixels_per_cycle,3.577
 paint_slice,bench_span_latency_cycles,44
 paint_slice,cell_area_um2,742701
@@ -12,7 +12,7 @@ paint_slice,excepted_endpoints,0
 paint_slice,exceptions,5
 paint_slice,hold_slack_ns,0.038679
 paint_slice,period_ns,7.407
-paint_slice,power_mw,27.4
+paint_slice,power_mw,27.3945
 paint_slice,setup_slack_ns,0.009101
 paint_slice,synth_cells,44874
 paint_slice,timed_endpoints,17503
