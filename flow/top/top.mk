@@ -67,21 +67,17 @@ top-final: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) grt OR_ARGS=-gui
 	$(TOP_ORFS) finish
 
-# Timing repair on the routed top in two rounds, each a flow variant of its
-# own that starts from the last routed and filled database, with its report
-# and GDS. The first round (eco1) repairs on the flow's routed top; the
-# second (eco, the top's final database) repairs once more on the
-# parasitics extracted from the first, whose changed nets it had timed from
-# placement only.
+# Timing repair on the routed top, as a flow variant of its own (eco) that
+# starts from the routed and filled database, then its report and GDS. A
+# second round on its output (TOP_ECO_FROM=eco, TOP_ECO_FIXES=0) stopped
+# with EST-0104 at its first netlist change, so the top has one round.
 TOP_ECO_FROM    ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_FIXES   ?= 1
 export TOP_ECO_FIXES
 TOP_ECO_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_ECO_VARIANT)
-top-eco: $(TOP_SRAM_LIBS)
-	$(MAKE) --no-print-directory top-eco-round TOP_ECO_FROM=base TOP_ECO_VARIANT=eco1 TOP_ECO_FIXES=1
-	$(MAKE) --no-print-directory top-eco-round TOP_ECO_FROM=eco1 TOP_ECO_VARIANT=eco TOP_ECO_FIXES=0
+top-eco: top-eco-round
 
 top-eco-round: $(TOP_SRAM_LIBS)
 	test -f $(TOP_ECO_SOURCE)/6_1_fill.odb
