@@ -173,6 +173,7 @@ export SLEW_MARGIN             = 20
 # Margins of the timing repair on the routed database (eco.tcl)
 export TOP_ECO_SETUP_MARGIN   = 0.10
 export TOP_ECO_HOLD_MARGIN    = 0.05
+export TOP_ECO_SLEW_MARGIN    = 60
 export TOP_ECO_SINK_REACH     = 100
 export TOP_ECO_SINK_SLEW      = 0.12
 export TOP_ECO_ENABLE_SLEW    = 2.2

@@ -318,7 +318,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 994 "loads moved ahead of hold cells: $moved"
 
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+# The worst setup paths of the first repaired top ran through buffers from
+# placement with 1.2 to 1.5 ns of slew on 230 to 243 fF, inside the limits
+# less the flow's margins, which the setup repair then timed from placement
+# once it had changed their nets. This repair sees every net extracted, so
+# it holds slew to TOP_ECO_SLEW_MARGIN percent under the limit.
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
 
 # The repair's buffering, on nets that it times from placement beside
 # neighbours that keep their extracted wires, strung up to 23 buf_1 on one
