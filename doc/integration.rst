@@ -23,10 +23,11 @@ AHB-Lite slave on fabric_clk. The ports, registers and access rules are
 given in the Paint Generator Interface document.
 
 The slice is signed off under its rebudgeted constraint set (SIGNOFF PASS,
-flow runs record "Repair on Sign-off Parasitics, Slice and Top", section 3).
-The top is not. Its sign-off run on the repaired top of 5b4c55c ended SIGNOFF
-FAIL with slack, electrical and clocks open (same record, section 6), and
-section 8 lists every item still open.
+repeated after the span port change, flow runs record "Top Closure on the
+Registered Span Port", section 4). The top is not. Its sign-off run on the
+repaired top of f1862ec (eco_6b) ended SIGNOFF OPEN with slack, electrical,
+clocks and record open (same record, section 6), and section 8 lists every
+item still open.
 
 ============================
 2 Clocks and Timing Margins
@@ -63,15 +64,15 @@ The port budgets count from the mean arrival of each clock at the registers
 of the generator. ``make handoff`` measures that arrival with the committed
 functional constraints and writes it into the hand-off sets
 (clock_arrival.txt). The arrivals after the clock pin, from ``make handoff`` on
-the repaired top of 5b4c55c and the slice of 050c198, are given in the
-following table in ns.
+the repaired top of f1862ec (eco_6b) and the slice of 050c198, are given in
+the following table in ns.
 
 ======  ==============  ===============  ================
 Corner  paint_clk, top  fabric_clk, top  paint_clk, slice
 ======  ==============  ===============  ================
-slow    5.516           1.295            2.497
-typ     3.574           0.822            1.571
-fast    2.504           0.555            1.052
+slow    5.227           1.230            2.497
+typ     3.393           0.783            1.571
+fast    2.382           0.529            1.052
 ======  ==============  ===============  ================
 
 The slice's figure is its insertion delay. The top's tree drives each slice
@@ -335,7 +336,7 @@ never sends one.
 
 All 473 signal pins of the top lie on Metal4, 0.20 by 0.72 um at a pitch of
 0.96 um, on the north and south edges between the slice columns. The pin
-groups of the abstract from ``make handoff`` on the repaired top of 5b4c55c
+groups of the abstract from ``make handoff`` on the repaired top of f1862ec
 are given in the following table, with x from the die's lower left corner.
 
 ================================================  =====  ==================  ====
@@ -365,7 +366,7 @@ all four (Paint Generator Interface, section 8.1).
 ===================================
 
 The supply pins of the top are its grid's straps, as given in the following
-table from the abstract of ``make handoff`` on the repaired top of 5b4c55c.
+table from the abstract of ``make handoff`` on the repaired top of f1862ec.
 
 =====  =========  ===========  ======  ===========  ===============  ==========================
 Net    Layer      Direction    Straps  Width, um    Pitch, um        Extent, um
@@ -395,15 +396,15 @@ Level  Share                   Counted from                          Result
 =====  ======================  ====================================  ==========================================
 top    1.5% (18 mV at 1.20 V)  its TopMetal2 pins                    sign-off ir passes on the repaired top,
                                                                      and the split check finds a worst drop of
-                                                                     0.428% on VDD and 0.277% on VSS
+                                                                     0.492% on VDD and 0.229% on VSS
 slice  1.5%                    the crossings of the top's TopMetal1  the slice's sign-off passes, and the top's
                                straps with its Metal5 pins           drop at the slice feeds and the slice's
                                                                      own sum to 0.235% on VDD and 0.193% on VSS
 =====  ======================  ====================================  ==========================================
 
 The top's figures come from ``make check-ir-split`` on the repaired top of
-5b4c55c (flow runs record "Repair on Sign-off Parasitics, Slice and Top",
-section 6), at the typical corner's power. That check fed each rail at all
+f1862ec (flow runs record "Top Closure on the Registered Span Port", section
+6), at the typical corner's power. That check fed each rail at all
 1,530 crossings of its 34 TopMetal2 and 45 TopMetal1 straps, held at the
 supply, and sign-off feeds the top at its TopMetal2 pins. The chip grid must
 therefore hold VDD and VSS at every TopMetal2 strap along its length, and the
@@ -438,8 +439,8 @@ whole 64-bit word (Paint Generator Specification, section 14).
 
 Scan is full, with the kit's scan flip-flops. The chains at the top's ports
 are given in the following table, with the flip-flops counted by
-``make check-scan-shift`` on the repaired top of 5b4c55c (flow runs record
-"Repair on Sign-off Parasitics, Slice and Top", section 6), which shifted a
+``make check-scan-shift`` on the repaired top of f1862ec (flow runs record
+"Top Closure on the Registered Span Port", section 6), which shifted a
 pattern through every chain.
 
 ===================  ======================================  ==========  ===========
@@ -447,7 +448,7 @@ scan_in, scan_out    Chain                                   Clock       Length
 ===================  ======================================  ==========  ===========
 4s (s = 0 to 3)      chain 0 of u_slice\ *s*                 paint_clk   1,078
 4s + 1 to 4s + 3     chains 1 to 3 of u_slice\ *s*           paint_clk   1,079
-16 to 19             the top's paint_clk chains              paint_clk   1,436 each
+16 to 19             the top's paint_clk chains              paint_clk   1,436, 1,435
 20                   the top's fabric_clk chain              fabric_clk  174
 ===================  ======================================  ==========  ===========
 
@@ -694,35 +695,33 @@ or after it. The rules for software are the following:
 
 The items still open at sign-off are the rows of the sign-off pending list,
 given in the following table by key. The figures of the top are those of
-the repaired top of 5b4c55c, which came before the span port change of
-d32541c (section 4.4).
+the repaired top of f1862ec (eco_6b), on the registered span port.
 
 ====================  ==========================================================================
 Row                   Open item
 ====================  ==========================================================================
-paint_gen:slack       setup -1.034 ns at slow_1p08V_125C on 56 endpoints, from span_valid
-                      through a chain of ten buffers that the repair built into the span
-                      control's context register, and hold -0.007 ns at fast_1p32V_m40C on 2
-                      endpoints (span_data[13]), with recovery passing
-paint_gen:electrical  capacitance over 300 fF on 191 pins at slow_1p08V_125C, 77 at typical and
-                      17 at fast, mostly clock tree and return-lane buffers held below their
-                      Liberty limits by a design-wide bound, and slew over 2.507 ns on 2 pins
-paint_gen:clocks      clock slew of 574.4 ps on 5 clock pins at typ_1p20V_25C (limit 150 ps),
-                      and port-register skew of 0.551 ns on 3 of 700 port registers at
-                      slow_1p08V_125C (limit 0.5 ns)
-top_signoff           the repaired top's whole sign-off run ended SIGNOFF FAIL with 27 checks
-                      passed, DRC, LVS, routing, antennas and IR among them
+paint_gen:slack       setup -0.359 ns at slow_1p08V_125C on 21 endpoints, on u_ahb_target's read
+                      data path through placement buffers with 1.5 ns of slew, and hold -0.018
+                      ns at slow_1p08V_125C on 1 endpoint (an SRAM data input) and -0.003 ns at
+                      fast_1p32V_m40C on 2 scan inputs, with recovery passing
+paint_gen:electrical  capacitance on 5 pins at slow_1p08V_125C and 2 at typical, paint store
+                      data outputs at up to 78.9 fF against 64 fF and one buffer at 311.7 fF
+paint_gen:clocks      clock slew of 206.8 ps on 4 clock pins at typ_1p20V_25C (limit 150 ps);
+                      port-register skew passes
+top_signoff           the repaired top's whole sign-off run ended SIGNOFF OPEN, with DRC, LVS,
+                      routing, antennas, IR and levels passing
 paint_gen:record      the record of sign-off figures has no row of the top, which only a passing
                       run writes
-flat_timing           the flat timing of the assembled generator fails only inside the top
-                      (setup -1.030 ns, hold -0.107 ns), and every slice copy and every boundary
+flat_timing           the flat timing of the assembled generator fails only inside the top, with
+                      the figures that sign-off reads, and every slice copy and every boundary
                       path passes
-mutant_survivors      6 mutants survive the top's bench, each argued equivalent or to change no
-                      output value that the interface defines, and none is proved
+make_signoff          no rebuild of both levels from a clean checkout has run since the span
+                      port change
+mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
+                      are proved equivalent by an equivalence check of the design with and
+                      without the mutation
 ====================  ==========================================================================
 
-Beyond those rows, the following has not been run here. The hand-off sets
-have been built only from the repaired top of 5b4c55c, so no set of the top
-with the registered span port exists yet. No LVS through a slice at the top,
+Beyond those rows, the following has not been run here. No LVS through a slice at the top,
 no timing of the top's Liberty views in a chip context and no analysis of
 the straps fed from their ends have been made (sections 4.1, 4.2 and 4.6).

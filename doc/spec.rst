@@ -1370,18 +1370,25 @@ top         -0.879        +0.048       +1.545        -0.014
 
 Under the revised set the slice closes only with its repair on sign-off
 parasitics, with 9 ps of setup margin on the ramp request outputs, whose
-budget grew most. The flat run of the top built on that slice (flow runs,
-"Repair on Sign-off Parasitics, Slice and Top", section 6) gives, in ns:
+budget grew most. The latest flat run, on the repaired top with the
+registered span port (flow runs, "Top Closure on the Registered Span Port",
+section 6), gives, in ns:
 
 ==========  ============  ===========  ============  ===========
 Instance    Setup, slow   Hold, slow   Setup, fast   Hold, fast
 ==========  ============  ===========  ============  ===========
 u_slice0    +0.009        +0.222       +4.514        +0.056
-u_slice1    +0.009        +0.222       +4.448        +0.056
+u_slice1    +0.009        +0.222       +4.514        +0.056
 u_slice2    +0.009        +0.222       +4.514        +0.056
 u_slice3    +0.009        +0.222       +4.514        +0.056
-top         -1.030        +0.012       +1.570        -0.107
+top         -0.359        -0.018       +1.694        -0.003
 ==========  ============  ===========  ============  ===========
+
+The top's port budgets count from the mean arrival at its own registers in
+this run, as at sign-off. The earlier run took that mean over the slices'
+registers too, and read the top's input hold 0.1 ns worse than sign-off.
+The record "Slice Budget Record" in runs/ holds the set before and after the
+rebudget with every flat run's figures.
 
 =========================
 19 Implementation Figures

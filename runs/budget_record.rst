@@ -87,15 +87,18 @@ first     "Routed Top, Its Repair and the First Flat Timing",   routed, unrepair
           section 6 (build/checks/flat_timing_base)             (top_final_4, ea74f23)      set
 repaired  "Routed Top, Its Repair and the First Flat Timing",   repaired (top_eco_4,        slice_final_4, first
           section 8                                             89ec4e2)                    set
-latest    "Repair on Sign-off Parasitics, Slice and Top",       repaired on scaled          slice_eco_5,
-          section 6 (make check-flat-timing,                    parasitics (top_eco_5b,     rebudgeted set
-          build/checks/flat_timing)                             5b4c55c)
+5b        "Repair on Sign-off Parasitics, Slice and Top",       repaired on scaled          slice_eco_5,
+          section 6                                             parasitics (top_eco_5b,     rebudgeted set
+                                                                5b4c55c)
+final     "Top Closure on the Registered Span Port", section    registered span port,       slice_eco_5,
+          6 (make check-flat-timing, build/checks/flat_timing)  repaired (top_eco_6b,       rebudgeted set
+                                                                f1862ec)
 ========  ====================================================  ==========================  ====================
 
 The worst functional slack of each instance over both corners is given in
 the following table, with the corner at which it falls. Shift mode gives
 the same hold figures in the first two runs and figures within 0.001 ns of
-them in the latest. The rebudget was made from the repaired run.
+them in the later ones. The rebudget was made from the repaired run.
 
 ========  ========  ==========  ======  =========  ======
 Run       Instance  Setup, ns   Corner  Hold, ns   Corner
@@ -110,20 +113,25 @@ repaired  u_slice1  +0.301      slow    +0.023     fast
 repaired  u_slice2  +0.301      slow    +0.023     fast
 repaired  u_slice3  +0.301      slow    +0.023     fast
 repaired  top       -0.879      slow    -0.014     fast
-latest    u_slice0  +0.009      slow    +0.056     fast
-latest    u_slice1  +0.009      slow    +0.056     fast
-latest    u_slice2  +0.009      slow    +0.056     fast
-latest    u_slice3  +0.009      slow    +0.056     fast
-latest    top       -1.030      slow    -0.107     fast
+5b        u_slice0  +0.009      slow    +0.056     fast
+5b        u_slice1  +0.009      slow    +0.056     fast
+5b        u_slice2  +0.009      slow    +0.056     fast
+5b        u_slice3  +0.009      slow    +0.056     fast
+5b        top       -1.030      slow    -0.107     fast
+final     u_slice0  +0.009      slow    +0.056     fast
+final     u_slice1  +0.009      slow    +0.056     fast
+final     u_slice2  +0.009      slow    +0.056     fast
+final     u_slice3  +0.009      slow    +0.056     fast
+final     top       -0.359      slow    -0.018     slow
 ========  ========  ==========  ======  =========  ======
 
 In the first run every slice miss was a hold miss on a path out of the slice
 into the color collector, whose gated clock branches arrived late on the
-unrepaired top. In the latest run every slice copy and every boundary path
-passes (boundary setup at least +0.539 ns, hold at least +0.230 ns), and the
-misses lie inside the top. The top's hold endpoint there, span_data[13] to
-u_span_ctrl/span_y[1], reads -0.007 ns at sign-off, because the flat run
-counts the input budgets from one register near the mean arrival
-(sign-off pending list, row flat_timing).
-
-The final flat run of the top is not in this record.
+unrepaired top. In the 5b and final runs every slice copy and every
+boundary path passes (boundary setup at least +0.539 and +0.186 ns), and the
+misses lie inside the top. In the 5b run the top's hold endpoint
+span_data[13] to u_span_ctrl/span_y[1] read -0.107 ns where sign-off read
+-0.007 ns, because the flat run took the mean register arrival, from which
+the port budgets count, over the slices' registers too. The final run takes
+it over the top's own registers, as sign-off does, and reads the top's
+figures as sign-off reads them.

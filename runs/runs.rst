@@ -55,4 +55,8 @@ slice_eco_5         050c198  slice  ECO, sign-off    +0.009 ns  0         +0.039
 top_final_5         1bc911d  top    GDS              -          -         -          0         0      -                     route_5.rst
 top_eco_5a          5ae8c02  top    ECO, sign-off    -1.443 ns  -         -0.300 ns  0         0      -                     route_5.rst
 top_eco_5b          5b4c55c  top    ECO, sign-off    -1.034 ns  -22.2 ns  -0.007 ns  0         0      -                     route_5.rst
+slice_signoff_6     684fca3  slice  sign-off         +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_6.rst
+top_final_6         9a87d0b  top    GDS              -          -         -          0         0      -                     route_6.rst
+top_eco_6a          42fa9ea  top    ECO, sign-off    -0.742 ns  -12.8 ns  -0.015 ns  0         0      -                     route_6.rst
+top_eco_6b          f1862ec  top    ECO, sign-off    -0.359 ns  -2.56 ns  -0.018 ns  0         0      -                     route_6.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
