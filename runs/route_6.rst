@@ -286,3 +286,54 @@ access (u_store_port/write_data[27], 207 ps at typ). The register tree is
 deep: 17 root delay buffers and 10 more from the tree builder ahead of it
 make the slice trunks' early start possible, and the mean register arrival
 is 5.3 ns at the slow corner.
+
+8 Repair with Slew Held (eco_6c, partial)
+=========================================
+
+``make top-eco-round TOP_ECO_FROM=base TOP_ECO_VARIANT=eco_6c TOP_CORES=12``
+(387c0f6, repair_design at 60% slew margin) fixed 855 slew violations by
+607 resizes and 330 buffers, repaired to +0.101 ns of setup and +0.050 ns of
+hold on its own timer, and routed with 0 violations (antennas 117, 6, 0). It
+was not ready in time for a whole sign-off run in this session. Only
+parasitics, slack, electrical and clocks were run on it
+(``signoff run ... --only parasitics,slack,electrical,clocks -D
+results=.../eco_6c --out build/signoff/top_6c_timing``); DRC, LVS, routing,
+antennas, IR and the rest were not:
+
+======================  ===========================================  ==================================
+Check                   eco_6c                                       eco_6b
+======================  ===========================================  ==================================
+setup, slow             -0.187 ns, 14 endpoints, 1.06 ns in all       -0.359 ns, 21, 2.56 ns
+                        (front_enable[0] to u_lane_start/setup_data)
+hold, slow              passes                                       -0.018 ns, 1
+hold, fast              -0.016 ns, 1 (a scan input)                  -0.003 ns, 2
+capacitance             3 pins at slow (A_DOUT[44] 80.6 fF), 1 at    5 at slow, 2 at typ
+                        typ, 1 at fast
+fanout                  1 pin, wire31372 with 9 loads against 8      passes
+clock slew, typ         204.4 ps on 4 pins                           206.8 ps on 4 pins
+port-register skew      0.565 ns on 3 of 614 (u_span_ctrl/peek[15],  passes
+                        0.56 ns early)
+======================  ===========================================  ==================================
+
+Setup and slow hold improve, but the repair's new buffers bring a fanout
+miss and the span port registers 0.56 ns early again, since the port delay
+chains are built only at the clock tree step. eco_6b stays the top's final
+database for this session; eco_6c is kept in build/paint_gen as the flow
+variant eco_6c for the next repair.
+
+9 Release Runs
+==============
+
+``signoff run signoff/paint_slice.toml --release -j 3 --out
+build/signoff/paint_slice_release`` on the slice's final database: SIGNOFF
+PASS, 29 checks passed. ``signoff run signoff/paint_gen.toml --release -j 3
+--out build/signoff/paint_gen_release_6b`` on eco_6b: SIGNOFF FAIL, 27
+checks passed, failed slack, clocks, electrical and record, the open items
+of section 6 made failures by the release bars. Both runs read the
+databases built by the step targets (make slice-final, slice-eco,
+slice-views, top-final, top-eco) on the committed scripts, not by one
+``make signoff`` from a clean checkout, which has not run since the span
+port change.
+
+CI (``env HOME=$(mktemp -d) CI=true bash .ci/run`` in a fresh clone of
+5f16b22) passed with 22 passed and 0 failed.

@@ -59,4 +59,5 @@ slice_signoff_6     684fca3  slice  sign-off         +0.009 ns  0         +0.039
 top_final_6         9a87d0b  top    GDS              -          -         -          0         0      -                     route_6.rst
 top_eco_6a          42fa9ea  top    ECO, sign-off    -0.742 ns  -12.8 ns  -0.015 ns  0         0      -                     route_6.rst
 top_eco_6b          f1862ec  top    ECO, sign-off    -0.359 ns  -2.56 ns  -0.018 ns  0         0      -                     route_6.rst
+top_eco_6c          387c0f6  top    ECO, timing      -0.187 ns  -1.06 ns  -0.016 ns  0         -      -                     route_6.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

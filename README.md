@@ -43,9 +43,18 @@ on 5 pins (paint store data outputs at up to 78.9 fF against their 64 fF),
 the typical-corner clock slew on 4 pins (206.8 ps against 150) and the
 record, which only a passing run writes. Each stands in signoff/pending. A
 further repair, which holds slew to 60% under the limit on the extracted
-nets, is committed (387c0f6) and was running when these figures were
-written. No `make signoff` run from a clean checkout has been made since the
-span port change.
+nets, is committed (387c0f6); on its database (eco_6c) only the timing and
+electrical checks ran, with setup -0.187 ns but a new fanout miss and the
+port-register skew back at 0.565 ns (runs/route_6.rst, section 8), so eco_6b
+stays the final database. No `make signoff` run from a clean checkout has
+been made since the span port change.
+
+Release 1.0 (tag v1.0) is made on these databases with the top not signed
+off. `signoff run --release` gives SIGNOFF PASS for paint_slice (29 checks)
+and SIGNOFF FAIL for paint_gen (27 checks passed; slack, clocks, electrical
+and record failed), recorded in runs/route_6.rst, section 9. The releases
+read the databases of the step targets, not of one `make signoff` run. CI
+passed (22 passed, 0 failed) from a fresh clone of 5f16b22.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
