@@ -234,16 +234,18 @@ include scripts/checks.mk
 # every miss. The table of results closes the run, and each step's log is in
 # build/signoff/steps.
 SIGNOFF_WORK  ?= $(BUILD)/signoff
+# cores of each flow step and sign-off run, pinned so that a run repeats
+SIGNOFF_CORES ?= 8
 SIGNOFF_STEPS ?= slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
-                 slice-eco slice-views top-final top-eco top-views signoff-slice signoff-top \
+                 slice-eco slice-views slice-check top-final top-check top-eco top-views signoff-slice signoff-top \
                  check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing \
                  check-ir-split
 
 signoff-slice:
-	signoff run signoff/paint_slice.toml --out $(SIGNOFF_WORK)/paint_slice
+	signoff run signoff/paint_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/paint_slice
 
 signoff-top:
-	signoff run signoff/paint_gen.toml --out $(SIGNOFF_WORK)/paint_gen
+	signoff run signoff/paint_gen.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/paint_gen
 
 # The work folders are removed first, since the flow would otherwise keep
 # stages older than the sources. The steps' make is named through a simple
@@ -256,6 +258,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(SIGNOFF_MAKE) $$step SLICE_VIEW_SOURCE=6_final TOP_VIEW_SOURCE=6_final \
+	       TOP_CORES=$(SIGNOFF_CORES) SLICE_ARGS=NUM_CORES=$(SIGNOFF_CORES) \
 	       >$(SIGNOFF_WORK)/steps/$$step.log 2>&1; then \
 	    result=PASS; passed=$$((passed + 1)); \
 	  else \
