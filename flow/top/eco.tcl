@@ -190,6 +190,11 @@ foreach pin [expr {$::env(TOP_ECO_FIXES) ? [all_registers -clock_pins] : {}}] {
   if {![string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} continue
   dict lappend slow_sinks [[$iterm getNet] getName] $pin
 }
+# The far registers of one net can lie apart from each other too: with one
+# buffer at their centroid, four registers of the ramp access stood 306 to
+# 487 um from it and reached 204 ps of clock slew at typ_1p20V_25C (eco_6c).
+# They are grouped by place, each group within TOP_ECO_SINK_CLUSTER of its
+# first register, and each group gets its own buffer.
 set sink_buffers 0
 dict for {name pins} $slow_sinks {
   set net [$block findNet $name]
@@ -201,23 +206,35 @@ dict for {name pins} $slow_sinks {
   }
   if {$driver eq ""} continue
   lassign [$driver getAvgXY] ok dx dy
-  set far {}
+  set groups {}
   foreach pin $pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $::env(TOP_ECO_SINK_REACH)} {
-      lappend far $pin
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $::env(TOP_ECO_SINK_REACH)} continue
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy members
+      if {(abs($x - $gx) + abs($y - $gy)) / double($dbu) <= $::env(TOP_ECO_SINK_CLUSTER)} {
+        lset groups $index [list $gx $gy [linsert $members end $pin]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $pin]]
     }
   }
-  if {![llength $far]} continue
-  set xs [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
-  set ys [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
-  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
-                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $location \
-    -buffer_name eco_sink_$sink_buffers -net_name eco_sink_net_$sink_buffers
-  [[sta::sta_to_db_pin [lindex $far 0]] getNet] setSigType CLOCK
-  utl::info FLW 988 "$name: [llength $far] registers with a slow clock edge, buffered"
-  incr sink_buffers
+  foreach group $groups {
+    set far [lindex $group 2]
+    set xs [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+    set ys [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+                       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $location \
+      -buffer_name eco_sink_$sink_buffers -net_name eco_sink_net_$sink_buffers
+    [[sta::sta_to_db_pin [lindex $far 0]] getNet] setSigType CLOCK
+    utl::info FLW 988 "$name: [llength $far] registers with a slow clock edge, buffered"
+    incr sink_buffers
+  }
 }
 utl::info FLW 989 "clock sinks buffered: $sink_buffers"
 
@@ -263,6 +280,48 @@ foreach inst [expr {$::env(TOP_ECO_FIXES) ? [$block getInsts] : {}}] {
 utl::info FLW 991 "clock-gate enables buffered: $enable_buffers"
 
 # ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] port_registers.tcl]
+if {$::env(TOP_ECO_FIXES)} {
+  utl::info FLW 962 "port delay buffers: [delay_early_port_registers eco_port_delay]"
+}
+
+# ---------------------------------------------------------------------------
+# SRAM outputs with long wires
+# ---------------------------------------------------------------------------
+# A paint store data output drove one buffer 275 um away and carried 80.6 fF
+# on the extracted wire at slow_1p08V_125C, against the 64 fF that the
+# constraints hold it to (eco_6c); the repair buffers no net that a macro
+# drives. Every SRAM output whose farthest load lies more than
+# TOP_ECO_SRAM_REACH from its pin gets a buffer beside the pin, which then
+# drives the wire.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] ok px py
+    set reach 0.0
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] ok x y
+      set reach [expr {max($reach, (abs($x - $px) + abs($y - $py)) / double($dbu))}]
+      lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    if {$reach <= $::env(TOP_ECO_SRAM_REACH) || ![llength $loads] || [llength [$net getBTerms]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu) - 3}]] \
+      -buffer_name eco_sram_$sram_buffers -net_name eco_sram_net_$sram_buffers
+    incr sram_buffers
+  }
+}
+utl::info FLW 963 "SRAM outputs buffered at the pin: $sram_buffers"
+
+# ---------------------------------------------------------------------------
 # Hold delay on shared nets
 # ---------------------------------------------------------------------------
 # The hold repair padded a scan input (SCD) from a net that also fed logic,
@@ -287,36 +346,39 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-set moved 0
-foreach inst [$block getInsts] {
-  if {![hold_cell $inst]} continue
-  set output [[$inst findITerm X] getNet]
-  if {$output eq "NULL"} continue
-  set head [[$inst findITerm A] getNet]
-  set first $inst
-  while {1} {
-    set driver [net_driver $head]
-    if {$driver eq "" || ![hold_cell $driver] || [llength [$head getITerms]] != 2} break
-    set first $driver
-    set head [[$driver findITerm A] getNet]
+proc move_ahead_of_hold_cells {setup_limit} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![hold_cell $inst]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set head [[$inst findITerm A] getNet]
+    set first $inst
+    while {1} {
+      set driver [net_driver $head]
+      if {$driver eq "" || ![hold_cell $driver] || [llength [$head getITerms]] != 2} break
+      set first $driver
+      set head [[$driver findITerm A] getNet]
+    }
+    set run_delay [expr {[get_property [sta_pin [$inst findITerm X]] arrival_min_rise]
+                         - [get_property [sta_pin [$first findITerm A]] arrival_min_rise]}]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+      set pin [sta_pin $iterm]
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {$setup eq "INF" || $setup >= $setup_limit || $hold eq "INF"} continue
+      if {$hold - $run_delay < $::env(TOP_ECO_HOLD_MARGIN)} continue
+      $iterm disconnect
+      $iterm connect $head
+      utl::info FLW 993 [format "%s moved ahead of %.3f ns of hold cells (setup %.3f, hold %.3f ns)" \
+        [get_full_name $pin] $run_delay $setup $hold]
+      incr moved
+    }
   }
-  set run_delay [expr {[get_property [sta_pin [$inst findITerm X]] arrival_min_rise]
-                       - [get_property [sta_pin [$first findITerm A]] arrival_min_rise]}]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-    set pin [sta_pin $iterm]
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {$setup eq "INF" || $setup >= 0 || $hold eq "INF"} continue
-    if {$hold - $run_delay < $::env(TOP_ECO_HOLD_MARGIN)} continue
-    $iterm disconnect
-    $iterm connect $head
-    utl::info FLW 993 [format "%s moved ahead of %.3f ns of hold cells (setup %.3f, hold %.3f ns)" \
-      [get_full_name $pin] $run_delay $setup $hold]
-    incr moved
-  }
+  return $moved
 }
-utl::info FLW 994 "loads moved ahead of hold cells: $moved"
+utl::info FLW 994 "loads moved ahead of hold cells: [move_ahead_of_hold_cells 0]"
 
 # The worst setup paths of the first repaired top ran through buffers from
 # placement with 1.2 to 1.5 ns of slew on 230 to 243 fF, inside the limits
@@ -332,7 +394,17 @@ repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(TOP_ECO_SLEW_MA
 # of the routed nets stopped the incremental global route (GRT-0703).
 report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs_before.txt
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+# The setup repair sizes loads up, and a weak driver ahead of them then runs
+# slow: an a22oi_1 reached 1.23 ns of slew on 94 fF at sign-off (eco_6c). The
+# design repair runs once more on the sized netlist.
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+# The hold repair shares its delay cells between a scan input and the logic
+# on the same net: in eco_6d two of them, 1.46 ns at the slow corner, sat on
+# the span controller's phase[1] ahead of its admission logic, whose setup
+# then missed by 0.443 ns at sign-off where the repair's own timer had kept
+# its margin. Loads within the setup margin move ahead of such cells too.
+utl::info FLW 995 "loads moved ahead of the hold repair's cells: [move_ahead_of_hold_cells $::env(TOP_ECO_SETUP_MARGIN)]"
 
 # repair_timing can leave hold endpoints behind (RSZ-0064): the arbiter's
 # gated clock branch arrives about 1.2 ns after the lane queues that feed its
@@ -362,6 +434,105 @@ for {set round 0} {$round < 8} {incr round} {
   utl::info FLW 981 "hold round $round: delay cells at [llength $pins] endpoints"
 }
 utl::info FLW 983 "delay cells added for hold: $hold_added"
+
+# ---------------------------------------------------------------------------
+# Antenna diodes of the slice inputs
+# ---------------------------------------------------------------------------
+# Each slice input has a diode just outside its pin (antennas.tcl). The
+# design repair, buffering such a net, moved nine of them onto the new
+# buffer's output, away from the pin (eco_6c). A diode whose net no longer
+# reaches a slice pin goes back to the net of the nearest slice input within
+# 20 um.
+set slice_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "paint_slice"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend slice_inputs [list $x $y $iterm]
+  }
+}
+set diodes_moved 0
+set diodes_left 0
+foreach inst [$block getInsts] {
+  if {![string match "slice_antenna_*" [$inst getName]]} continue
+  set anode [$inst findITerm A]
+  set net [$anode getNet]
+  set on_slice 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "paint_slice"} {
+        set on_slice 1
+      }
+    }
+  }
+  if {$on_slice} continue
+  lassign [$inst getLocation] ax ay
+  set best ""
+  set best_distance 1e12
+  foreach entry $slice_inputs {
+    lassign $entry x y iterm
+    set distance [expr {(abs($x - $ax) + abs($y - $ay)) / double($dbu)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $iterm
+    }
+  }
+  if {$best ne "" && $best_distance <= 20} {
+    $anode disconnect
+    $anode connect [$best getNet]
+    incr diodes_moved
+  } else {
+    incr diodes_left
+  }
+}
+utl::info FLW 964 "slice input diodes moved back to their pins' nets: $diodes_moved; on other nets: $diodes_left"
+
+# ---------------------------------------------------------------------------
+# Fanout
+# ---------------------------------------------------------------------------
+# The setup repair's buffer removal can hand a buffer's loads to its driver:
+# wire31372 drove 9 loads against the Liberty limit of 8 (eco_6c). The
+# repair counts antenna diodes as loads and sign-off does not, so the count
+# here is of signal inputs and output ports. A net over 8 gives the loads
+# with the most setup slack to a new buffer, 8 at most each, until it fits.
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads [signal_loads $net]
+  set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+  while {$count > 8} {
+    set ranked {}
+    foreach iterm $loads {
+      set slack [get_property [sta_pin $iterm] slack_max]
+      lappend ranked [list [expr {$slack eq "INF" ? 1e9 : $slack}] $iterm]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set moved_loads [lrange $ranked 0 [expr {min($count - 8, 7)}]]
+    set pins [lmap entry $moved_loads {sta_pin [lindex $entry 1]}]
+    set xs [lmap entry $moved_loads {lindex [[lindex $entry 1] getAvgXY] 1}]
+    set ys [lmap entry $moved_loads {lindex [[lindex $entry 1] getAvgXY] 2}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+                      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]] \
+      -buffer_name eco_fanout_$fanout_buffers -net_name eco_fanout_net_$fanout_buffers
+    utl::info FLW 965 "[$net getName]: $count loads, [llength $pins] moved to a buffer"
+    incr fanout_buffers
+    set loads [signal_loads $net]
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+  }
+}
+utl::info FLW 966 "buffers for fanout: $fanout_buffers"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
