@@ -241,11 +241,19 @@ SIGNOFF_STEPS ?= slice-synth slice-floorplan slice-place slice-cts slice-grt sli
                  check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing \
                  check-ir-split
 
+# A step passes only on the verdict SIGNOFF PASS: the run exits 0 on SIGNOFF
+# OPEN too. Its output goes beside the run's folder, which the run empties.
 signoff-slice:
-	signoff run signoff/paint_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/paint_slice
+	mkdir -p $(SIGNOFF_WORK)
+	signoff run signoff/paint_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/paint_slice \
+	  2>&1 | tee $(SIGNOFF_WORK)/paint_slice.log
+	bash scripts/signoff_verdict.sh $(SIGNOFF_WORK)/paint_slice.log
 
 signoff-top:
-	signoff run signoff/paint_gen.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/paint_gen
+	mkdir -p $(SIGNOFF_WORK)
+	signoff run signoff/paint_gen.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/paint_gen \
+	  2>&1 | tee $(SIGNOFF_WORK)/paint_gen.log
+	bash scripts/signoff_verdict.sh $(SIGNOFF_WORK)/paint_gen.log
 
 # The work folders are removed first, since the flow would otherwise keep
 # stages older than the sources. The steps' make is named through a simple

@@ -60,4 +60,8 @@ top_final_6         9a87d0b  top    GDS              -          -         -     
 top_eco_6a          42fa9ea  top    ECO, sign-off    -0.742 ns  -12.8 ns  -0.015 ns  0         0      -                     route_6.rst
 top_eco_6b          f1862ec  top    ECO, sign-off    -0.359 ns  -2.56 ns  -0.018 ns  0         0      -                     route_6.rst
 top_eco_6c          387c0f6  top    ECO, timing      -0.187 ns  -1.06 ns  -0.016 ns  0         -      -                     route_6.rst
+slice_signoff_7     e0a84ee  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_7.rst
+top_eco_7           e0a84ee  top    ECO, sign-off    -0.187 ns  -1.06 ns  -0.016 ns  0         0      975,200 um2           route_7.rst
+top_eco_6d          tree     top    ECO, timing      -0.443 ns  -5.27 ns  -0.054 ns  0         -      -                     route_7.rst
+top_eco_6e          41d4f3c  top    ECO, sign-off    -0.144 ns  -0.14 ns  +0.018 ns  0         0      -                     route_7.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
