@@ -22,12 +22,14 @@ on paint_clk. Paint records and ramps are loaded by software over a 32-bit
 AHB-Lite slave on fabric_clk. The ports, registers and access rules are
 given in the Paint Generator Interface document.
 
-The slice is signed off under its rebudgeted constraint set (SIGNOFF PASS,
-repeated after the span port change, flow runs record "Top Closure on the
-Registered Span Port", section 4). The top is not. Its sign-off run on the
-repaired top of f1862ec (eco_6b) ended SIGNOFF OPEN with slack, electrical,
-clocks and record open (same record, section 6), and section 8 lists every
-item still open.
+The slice is signed off under its rebudgeted constraint set (SIGNOFF PASS
+in one rebuild of both levels from a clean checkout at e0a84ee, flow runs
+record "Clean Make Signoff, Release Runs and Two More Top Repairs", section
+2). The top is not. Its best repaired database, of 41d4f3c (eco_6e), has
+setup -0.144 ns on one endpoint and one net over the antenna ratio left, and
+passes hold, electrical and clock checks at every corner (same record,
+section 6); section 8 lists every item still open. The hand-off sets are
+built from eco_6e.
 
 ============================
 2 Clocks and Timing Margins
@@ -64,15 +66,15 @@ The port budgets count from the mean arrival of each clock at the registers
 of the generator. ``make handoff`` measures that arrival with the committed
 functional constraints and writes it into the hand-off sets
 (clock_arrival.txt). The arrivals after the clock pin, from ``make handoff`` on
-the repaired top of f1862ec (eco_6b) and the slice of 050c198, are given in
+the repaired top of 41d4f3c (eco_6e) and the slice of 050c198, are given in
 the following table in ns.
 
 ======  ==============  ===============  ================
 Corner  paint_clk, top  fabric_clk, top  paint_clk, slice
 ======  ==============  ===============  ================
-slow    5.227           1.230            2.497
-typ     3.393           0.783            1.571
-fast    2.382           0.529            1.052
+slow    5.285           1.238            2.497
+typ     3.436           0.787            1.571
+fast    2.414           0.531            1.052
 ======  ==============  ===============  ================
 
 The slice's figure is its insertion delay. The top's tree drives each slice
@@ -396,15 +398,15 @@ Level  Share                   Counted from                          Result
 =====  ======================  ====================================  ==========================================
 top    1.5% (18 mV at 1.20 V)  its TopMetal2 pins                    sign-off ir passes on the repaired top,
                                                                      and the split check finds a worst drop of
-                                                                     0.492% on VDD and 0.229% on VSS
+                                                                     0.535% on VDD and 0.233% on VSS
 slice  1.5%                    the crossings of the top's TopMetal1  the slice's sign-off passes, and the top's
                                straps with its Metal5 pins           drop at the slice feeds and the slice's
                                                                      own sum to 0.235% on VDD and 0.193% on VSS
 =====  ======================  ====================================  ==========================================
 
 The top's figures come from ``make check-ir-split`` on the repaired top of
-f1862ec (flow runs record "Top Closure on the Registered Span Port", section
-6), at the typical corner's power. That check fed each rail at all
+41d4f3c (eco_6e; flow runs record "Clean Make Signoff, Release Runs and Two
+More Top Repairs", section 6), at the typical corner's power. That check fed each rail at all
 1,530 crossings of its 34 TopMetal2 and 45 TopMetal1 straps, held at the
 supply, and sign-off feeds the top at its TopMetal2 pins. The chip grid must
 therefore hold VDD and VSS at every TopMetal2 strap along its length, and the
@@ -695,28 +697,25 @@ or after it. The rules for software are the following:
 
 The items still open at sign-off are the rows of the sign-off pending list,
 given in the following table by key. The figures of the top are those of
-the repaired top of f1862ec (eco_6b), on the registered span port.
+the repaired top of 41d4f3c (eco_6e), on the registered span port.
 
 ====================  ==========================================================================
 Row                   Open item
 ====================  ==========================================================================
-paint_gen:slack       setup -0.359 ns at slow_1p08V_125C on 21 endpoints, on u_ahb_target's read
-                      data path through placement buffers with 1.5 ns of slew, and hold -0.018
-                      ns at slow_1p08V_125C on 1 endpoint (an SRAM data input) and -0.003 ns at
-                      fast_1p32V_m40C on 2 scan inputs, with recovery passing
-paint_gen:electrical  capacitance on 5 pins at slow_1p08V_125C and 2 at typical, paint store
-                      data outputs at up to 78.9 fF against 64 fF and one buffer at 311.7 fF
-paint_gen:clocks      clock slew of 206.8 ps on 4 clock pins at typ_1p20V_25C (limit 150 ps);
-                      port-register skew passes
-top_signoff           the repaired top's whole sign-off run ended SIGNOFF OPEN, with DRC, LVS,
-                      routing, antennas, IR and levels passing
+paint_gen:slack       setup -0.144 ns at slow_1p08V_125C on 1 endpoint, a ramp bank's read data
+                      into the ramp access registers through four delay cells of the flow's
+                      hold repair; hold passes at every corner
+paint_gen:antenna     one net over the antenna ratio (391 against 200) on Metal2, into
+                      u_ramp_xbar/u_access/acc_rdata[45]
+top_signoff           the repaired top's whole sign-off run ended SIGNOFF FAIL on antenna, with
+                      DRC, LVS, routing, IR, electrical and clocks passing at every corner
 paint_gen:record      the record of sign-off figures has no row of the top, which only a passing
                       run writes
-flat_timing           the flat timing of the assembled generator fails only inside the top, with
-                      the figures that sign-off reads, and every slice copy and every boundary
-                      path passes
-make_signoff          no rebuild of both levels from a clean checkout has run since the span
-                      port change
+flat_timing           the flat timing of the assembled generator fails only on the top's own
+                      setup, with the figure that sign-off reads; every slice copy and every
+                      boundary path passes
+make_signoff          the rebuild of both levels from a clean checkout (e0a84ee) predates the
+                      repair of 41d4f3c; its top ended SIGNOFF OPEN
 mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
                       are proved equivalent by an equivalence check of the design with and
                       without the mutation
