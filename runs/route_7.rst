@@ -244,3 +244,9 @@ line with single loads of the ramp return logic (hold27923 to hold27926,
 removes an in-line delay cell yet. The antenna miss is one net after four
 antenna rounds (153, 5, 2, 1, 1 nets). Both are the next repair's first
 items; this session ended before another repair and sign-off could run.
+
+7 Continuous Integration
+========================
+
+``env HOME=$(mktemp -d) CI=true bash .ci/run`` in a fresh clone of 8545b42
+passed with 22 passed and 0 failed.

@@ -58,6 +58,8 @@ Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
 release runs repeated on the clean run's databases give SIGNOFF PASS for
 paint_slice (29 checks) and SIGNOFF FAIL for paint_gen (27 checks passed;
 slack, clocks, electrical and record failed), runs/route_7.rst, section 3.
+CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with 22 passed and
+0 failed from a fresh clone of 8545b42.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
