@@ -394,6 +394,44 @@ repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(TOP_ECO_SLEW_MA
 # of the routed nets stopped the incremental global route (GRT-0703).
 report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs_before.txt
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+
+# The flow's hold repair left four dlygate4sd3_1 in line on a ramp bank's
+# read data, 2.5 ns at the slow corner, and the path missed setup by 0.144 ns
+# at sign-off (eco_6e), and no repair sizes such a cell. A delay cell on a path within the setup margin is sized down, one step a
+# round, while the hold slack through it keeps TOP_ECO_HOLD_MARGIN.
+set smaller_delay [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
+                               sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1]
+proc trim_delay_cells {setup_limit} {
+  global smaller_delay
+  set trimmed 0
+  set kept [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $smaller_delay $master] || [dict exists $kept $name]} continue
+      set setup [get_property [get_pins $name/X] slack_max]
+      if {$setup eq "INF" || $setup >= $setup_limit} continue
+      replace_cell $name [dict get $smaller_delay $master]
+      set hold [get_property [get_pins $name/X] slack_min]
+      if {$hold ne "INF" && $hold < $::env(TOP_ECO_HOLD_MARGIN)} {
+        replace_cell $name $master
+        dict set kept $name 1
+      } else {
+        utl::info FLW 996 [format "%s: %s sized down (setup %.3f, hold %.3f ns)" $name $master $setup $hold]
+        incr changed
+      }
+    }
+    incr trimmed $changed
+    if {!$changed} break
+  }
+  return $trimmed
+}
+utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_ECO_SETUP_MARGIN)]"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # The setup repair sizes loads up, and a weak driver ahead of them then runs
 # slow: an a22oi_1 reached 1.23 ns of slew on 94 fF at sign-off (eco_6c). The
 # design repair runs once more on the sized netlist.
@@ -627,8 +665,15 @@ utl::info FLW 980 "nets changed by the repair: $touched; wires taken out for a n
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
                   -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
 detailed_route {*}$route_args
+# One net of eco_6e kept its Metal2 violation through three rounds of the
+# default repair, in the crowded ramp access logic, so rounds after the
+# second may also place jumpers in congested gcells.
 for {set round 0} {$round < $::env(TOP_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas
+  if {$round < 2} {
+    repair_antennas
+  } else {
+    repair_antennas -allow_congestion
+  }
   detailed_route {*}$route_args
 }
 check_antennas
