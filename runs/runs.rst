@@ -64,4 +64,7 @@ slice_signoff_7     e0a84ee  slice  GDS, sign-off    +0.009 ns  0         +0.039
 top_eco_7           e0a84ee  top    ECO, sign-off    -0.187 ns  -1.06 ns  -0.016 ns  0         0      975,200 um2           route_7.rst
 top_eco_6d          tree     top    ECO, timing      -0.443 ns  -5.27 ns  -0.054 ns  0         -      -                     route_7.rst
 top_eco_6e          41d4f3c  top    ECO, sign-off    -0.144 ns  -0.14 ns  +0.018 ns  0         0      -                     route_7.rst
+slice_signoff_8     0a66740  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_8.rst
+top_eco_8           0a66740  top    ECO, sign-off    -0.144 ns  -0.14 ns  +0.019 ns  0         0      -                     route_8.rst
+top_eco_6f          7e7bee5  top    ECO, sign-off    -0.028 ns  -0.03 ns  +0.024 ns  0         -      -                     route_8.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
