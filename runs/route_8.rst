@@ -250,8 +250,10 @@ signoff/paint_gen.toml --only lock,design,bench,coverage,mutants -j 3`` at
 7 Not Done
 ==========
 
-- eco_6f's DRC, and a ``make signoff`` at 7e7bee5, which would carry eco_6f
-  into the record.
+- eco_6f's DRC. ``signoff run signoff/paint_gen.toml --only drc,goals -j 14
+  -D results=.../eco_6f --out build/signoff/top_6f_drc`` was started at
+  00:14 and stopped unfinished at 00:45, for the end of the session.
+- A ``make signoff`` at 7e7bee5, which would carry eco_6f into the record.
 - The top's release run on the clean run's databases (its bars fail on any
   open item, and the run would not have ended inside the session).
 - ``make handoff`` on eco_6f; the hand-off views were last built on eco_6e on
