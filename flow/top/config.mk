@@ -177,6 +177,15 @@ export SLEW_MARGIN             = 20
 # read -0.054 ns (eco_6d): the margins cover that.
 export TOP_ECO_SETUP_MARGIN   = 0.35
 export TOP_ECO_HOLD_MARGIN    = 0.12
+# Delay cells of the flow's hold repair are sized down on any path within
+# TOP_ECO_TRIM_SETUP of setup while their hold slack keeps TOP_ECO_TRIM_HOLD.
+# On eco_6f the repair's timer kept four such cells in line on a ramp bank's
+# read data outside the 0.35 ns setup margin, where sign-off read -0.028 ns,
+# and the routed timer read 0.56 to 1.24 ns of hold slack through them at
+# fast_1p32V_m40C. The hold floor is the hold margin and twice the repair's
+# largest hold error above (0.134 ns, eco_6d), rounded up.
+export TOP_ECO_TRIM_SETUP     = 1.0
+export TOP_ECO_TRIM_HOLD      = 0.25
 export TOP_ECO_SLEW_MARGIN    = 60
 export TOP_ECO_SINK_REACH     = 100
 export TOP_ECO_SINK_CLUSTER   = 60

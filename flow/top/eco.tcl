@@ -22,22 +22,25 @@ set_propagated_clock [all_clocks]
 # Sign-off times the slow corner with 12% more capacitance than nominal and
 # the fast corner with 12% less, so each corner reads a copy of the SPEF with
 # its capacitance unit scaled that way.
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_before.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set nominal [open $::env(RESULTS_DIR)/6_eco_before.spef]
-  set scaled  [open $::env(RESULTS_DIR)/6_eco_before_$corner.spef w]
-  while {[gets $nominal line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-      set line "*C_UNIT $scale PF"
+proc read_extracted {stem} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set nominal [open $::env(RESULTS_DIR)/$stem.spef]
+    set scaled  [open $::env(RESULTS_DIR)/${stem}_$corner.spef w]
+    while {[gets $nominal line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $scaled $line
     }
-    puts $scaled $line
+    close $nominal
+    close $scaled
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
-  close $nominal
-  close $scaled
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before_$corner.spef
 }
+estimate_parasitics -placement
+read_extracted 6_eco_before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 2
@@ -397,11 +400,14 @@ repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 
 
 # The flow's hold repair left four dlygate4sd3_1 in line on a ramp bank's
 # read data, 2.5 ns at the slow corner, and the path missed setup by 0.144 ns
-# at sign-off (eco_6e), and no repair sizes such a cell. A delay cell on a path within the setup margin is sized down, one step a
-# round, while the hold slack through it keeps TOP_ECO_HOLD_MARGIN.
+# at sign-off (eco_6e), and no repair sizes such a cell. A delay cell on a
+# path within TOP_ECO_TRIM_SETUP of setup is sized down, one step a round,
+# while the hold slack through it keeps TOP_ECO_TRIM_HOLD. Within the setup
+# margin alone (eco_6f) the four cells stayed, since this timer read the
+# path above the margin where sign-off read -0.028 ns.
 set smaller_delay [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
                                sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1]
-proc trim_delay_cells {setup_limit} {
+proc trim_delay_cells {setup_limit hold_limit} {
   global smaller_delay
   set trimmed 0
   set kept [dict create]
@@ -415,7 +421,7 @@ proc trim_delay_cells {setup_limit} {
       if {$setup eq "INF" || $setup >= $setup_limit} continue
       replace_cell $name [dict get $smaller_delay $master]
       set hold [get_property [get_pins $name/X] slack_min]
-      if {$hold ne "INF" && $hold < $::env(TOP_ECO_HOLD_MARGIN)} {
+      if {$hold ne "INF" && $hold < $hold_limit} {
         replace_cell $name $master
         dict set kept $name 1
       } else {
@@ -428,7 +434,7 @@ proc trim_delay_cells {setup_limit} {
   }
   return $trimmed
 }
-utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_ECO_SETUP_MARGIN)]"
+utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_ECO_TRIM_SETUP) $::env(TOP_ECO_TRIM_HOLD)]"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -682,5 +688,15 @@ global_connect
 check_placement -verbose
 
 report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs.txt
+
+# The repaired top timed on its own extracted wires, as the repair's own
+# figure to set beside sign-off's: the repair above read the nets it changed
+# from placement.
+read_extracted 6_eco_after
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 2
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
