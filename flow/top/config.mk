@@ -186,6 +186,11 @@ export TOP_ECO_HOLD_MARGIN    = 0.12
 # largest hold error above (0.134 ns, eco_6d), rounded up.
 export TOP_ECO_TRIM_SETUP     = 1.0
 export TOP_ECO_TRIM_HOLD      = 0.25
+# Margins of the setup repair on the repaired top's extracted wires
+# (eco_post.tcl). The whole top is routed again after it, which moves other
+# paths' slack too: the setup margin covers that.
+export TOP_POST_SETUP_MARGIN  = 0.15
+export TOP_POST_HOLD_MARGIN   = 0.05
 export TOP_ECO_SLEW_MARGIN    = 60
 export TOP_ECO_SINK_REACH     = 100
 export TOP_ECO_SINK_CLUSTER   = 60

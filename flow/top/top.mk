@@ -19,7 +19,7 @@ TOP_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(foreach corner,$(TOP_SRAM_CORNERS),\
                   $(TOP_WORK)/views/$(sram)_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-round top-check top-timing top-picture top-pictures
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-round top-eco-post top-check top-timing top-picture top-pictures
 
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
@@ -87,6 +87,24 @@ top-eco-round: $(TOP_SRAM_LIBS)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+
+# Setup repair on the repaired routed top, timed on its own extracted wires
+# (eco_post.tcl), in place on the flow variant eco by default, or from
+# TOP_POST_FROM into TOP_POST_VARIANT.
+TOP_POST_FROM    ?= eco
+TOP_POST_VARIANT ?= eco
+TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
+TOP_POST_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_VARIANT)
+top-eco-post: $(TOP_SRAM_LIBS)
+	test -f $(TOP_POST_SOURCE)/6_1_fill.odb
+	mkdir -p $(TOP_POST_RESULTS)
+	if [ "$(TOP_POST_FROM)" != "$(TOP_POST_VARIANT)" ]; then \
+	  cp $(TOP_POST_SOURCE)/6_1_fill.odb $(TOP_POST_SOURCE)/6_1_fill.sdc $(TOP_POST_RESULTS)/; \
+	fi
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=6_eco_post
+	cp $(TOP_POST_RESULTS)/6_1_fill.sdc $(TOP_POST_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-gds
 
 # Cells coloured by unit (TOP_STAGE = 3_place, 4_cts, ...)
 top-picture:

@@ -1,0 +1,132 @@
+# ---------------------------------------------------------------------------
+# eco_post.tcl
+# Setup repair on the repaired routed top, timed on its own extracted wires
+# ---------------------------------------------------------------------------
+# The repair stage (eco.tcl) times the nets that it changes from placement,
+# and its timer read paths 0.35 ns and more above their routed figures: in
+# the clean make signoff at 0957107 (eco_7 alike) one endpoint, the paint
+# reset's register into a pair's repeat_acc[1], missed setup by 0.000087 ns
+# at sign-off, through two buf_1 from placement on 106 and 166 fF. This
+# stage starts from that routed database, times every net on its extracted
+# wires, resizes cells on the paths within TOP_POST_SETUP_MARGIN of setup
+# (no buffers: sizes and pin swaps only), repairs hold within
+# TOP_POST_HOLD_MARGIN, and routes the top again from the incremental
+# global route, as the repair stage does. It closes with the top timed on
+# its new extracted wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+
+source $::env(FASTROUTE_TCL)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Sign-off times the slow corner with 12% more capacitance than nominal and
+# the fast corner with 12% less, so each corner reads a copy of the SPEF
+# with its capacitance unit scaled that way.
+proc read_extracted {stem} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set nominal [open $::env(RESULTS_DIR)/$stem.spef]
+    set scaled  [open $::env(RESULTS_DIR)/${stem}_$corner.spef w]
+    while {[gets $nominal line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $scaled $line
+    }
+    close $nominal
+    close $scaled
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+proc report_slack {} {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+}
+# The fillers go before the parasitics are estimated: taken out after it,
+# on this database, they left the estimate inconsistent and the repair
+# stopped with EST-0104 at its first move.
+remove_fillers
+estimate_parasitics -placement
+read_extracted 6_post_before
+report_slack
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Only resized and new cells move in legalization, as in the repair stage.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_POST_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(TOP_POST_HOLD_MARGIN)
+
+set resized 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  set name [$inst getName]
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    utl::info FLW 970 "$name: [dict get $masters $name] to [[$inst getMaster] getName]"
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 971 "cells resized: $resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Every net is routed again in detail from its guide, as in the repair
+# stage: the incremental global route routes the changed nets first, and the
+# detailed router routes every net that has a guide.
+global_route -end_incremental
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wired
+  }
+}
+utl::info FLW 972 "wires taken out for a new detailed route: $wired"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_post_route_drc.rpt \
+                  -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(TOP_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  if {$round < 2} {
+    repair_antennas
+  } else {
+    repair_antennas -allow_congestion
+  }
+  detailed_route {*}$route_args
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The repaired top timed on its new extracted wires
+read_extracted 6_post_after
+report_slack
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
