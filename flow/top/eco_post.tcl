@@ -3,10 +3,11 @@
 # Setup repair on the repaired routed top, timed on its own extracted wires
 # ---------------------------------------------------------------------------
 # The repair stage (eco.tcl) times the nets that it changes from placement,
-# and its timer read paths 0.35 ns and more above their routed figures: in
-# the clean make signoff at 0957107 (eco_7 alike) one endpoint, the paint
-# reset's register into a pair's repeat_acc[1], missed setup by 0.000087 ns
-# at sign-off, through two buf_1 from placement on 106 and 166 fF. This
+# and its timer read paths 0.35 ns and more above their routed figures: on
+# eco_7 (the repair stage of 0957107 on the routed top of the clean make
+# signoff at 0a66740) one endpoint, the paint reset's register into a pair's
+# repeat_acc[1], missed setup by 0.000087 ns at sign-off, through two buf_1
+# from placement on 106 and 166 fF. This
 # stage starts from that routed database, times every net on its extracted
 # wires, resizes cells on the paths within TOP_POST_SETUP_MARGIN of setup
 # (no buffers: sizes and pin swaps only), repairs hold within
