@@ -187,8 +187,8 @@ export TOP_ECO_HOLD_MARGIN    = 0.12
 export TOP_ECO_TRIM_SETUP     = 1.0
 export TOP_ECO_TRIM_HOLD      = 0.25
 # Margins of the setup repair on the repaired top's extracted wires
-# (eco_post.tcl). The whole top is routed again after it, which moves other
-# paths' slack too: the setup margin covers that.
+# (eco_post.tcl). The whole top is routed again after it, which moved other
+# paths' slack by up to 0.24 ns on eco_7p: this margin did not cover that.
 export TOP_POST_SETUP_MARGIN  = 0.15
 export TOP_POST_HOLD_MARGIN   = 0.05
 export TOP_ECO_SLEW_MARGIN    = 60

@@ -14,6 +14,16 @@
 # TOP_POST_HOLD_MARGIN, and routes the top again from the incremental
 # global route, as the repair stage does. It closes with the top timed on
 # its new extracted wires.
+#
+# Result on eco_7 (eco_7p, 00ae06d): 11 cells resized and 6 hold buffers,
+# setup +0.098 ns and hold +0.047 ns on the timer before the route; after
+# the new route of every net, setup -0.233 ns on three endpoints of the
+# lane start (setup_data[323], [443] and [83]). A route of the changed nets
+# alone, keeping the other wires, is what this stage lacks: the detailed
+# router reroutes every net that has a guide, and cannot read back some of
+# its own wires at the block pins and ports (route records, "Routed Top,
+# Its Repair and the First Flat Timing", section 5). The stage is therefore
+# not a step of make signoff.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]

@@ -90,7 +90,10 @@ top-eco-round: $(TOP_SRAM_LIBS)
 
 # Setup repair on the repaired routed top, timed on its own extracted wires
 # (eco_post.tcl), in place on the flow variant eco by default, or from
-# TOP_POST_FROM into TOP_POST_VARIANT.
+# TOP_POST_FROM into TOP_POST_VARIANT. It is not a step of make signoff: run
+# on eco_7 (eco_7p), it met its own margin before routing, but the new route
+# of the whole top moved other paths by up to 0.24 ns and its routed timer
+# read setup -0.233 ns on three endpoints, against -0.000087 ns before.
 TOP_POST_FROM    ?= eco
 TOP_POST_VARIANT ?= eco
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
