@@ -174,8 +174,10 @@ export SLEW_MARGIN             = 20
 # times the nets it changes from placement, and its own timer read +0.101 ns
 # of setup where sign-off read -0.187 ns, and at least +0.05 ns of hold where
 # sign-off read -0.016 ns at fast_1p32V_m40C (eco_6c), and +0.08 ns where it
-# read -0.054 ns (eco_6d): the margins cover that.
-export TOP_ECO_SETUP_MARGIN   = 0.35
+# read -0.054 ns (eco_6d). It then read paths above the 0.35 ns setup margin
+# that sign-off read at -0.028 ns (eco_6f) and -0.000087 ns (eco_7), errors
+# of 0.38 ns and 0.35 ns at least: the setup margin is 0.5 ns.
+export TOP_ECO_SETUP_MARGIN   = 0.5
 export TOP_ECO_HOLD_MARGIN    = 0.12
 # Delay cells of the flow's hold repair are sized down on any path within
 # TOP_ECO_TRIM_SETUP of setup while their hold slack keeps TOP_ECO_TRIM_HOLD.
@@ -191,6 +193,7 @@ export TOP_ECO_TRIM_HOLD      = 0.25
 # paths' slack by up to 0.24 ns on eco_7p: this margin did not cover that.
 export TOP_POST_SETUP_MARGIN  = 0.15
 export TOP_POST_HOLD_MARGIN   = 0.05
+export TOP_POST_ROUTE         = all
 export TOP_ECO_SLEW_MARGIN    = 60
 export TOP_ECO_SINK_REACH     = 100
 export TOP_ECO_SINK_CLUSTER   = 60

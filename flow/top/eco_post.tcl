@@ -22,8 +22,11 @@
 # alone, keeping the other wires, is what this stage lacks: the detailed
 # router reroutes every net that has a guide, and cannot read back some of
 # its own wires at the block pins and ports (route records, "Routed Top,
-# Its Repair and the First Flat Timing", section 5). The stage is therefore
-# not a step of make signoff.
+# Its Repair and the First Flat Timing", section 5). With TOP_POST_ROUTE =
+# changed (eco_7q, 4 cells resized at a 0.10 ns margin), the 5,037 nets at
+# block pins, at ports or changed lost their wires and every other net its
+# guide: the router's first pass stood at 675,419 violations at 90% and the
+# run was stopped. The stage is therefore not a step of make signoff.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -72,6 +75,19 @@ report_slack
 # Repair
 # ---------------------------------------------------------------------------
 # Only resized and new cells move in legalization, as in the repair stage.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y,[[$iterm getInst] getMaster]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -109,16 +125,43 @@ report_worst_slack -min -digits 3
 # stage: the incremental global route routes the changed nets first, and the
 # detailed router routes every net that has a guide.
 global_route -end_incremental
+# TOP_POST_ROUTE = all routes every net again. TOP_POST_ROUTE = changed
+# routes again only the nets whose pins changed or moved, and the nets at
+# block pins and ports, whose wires the router cannot read back (DRT-1010);
+# every other net keeps its wires and loses its guide, since the router
+# routes every net that has one.
 set wired 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set reroute [expr {$::env(TOP_POST_ROUTE) eq "all"}]
+  if {!$reroute} {
+    set name [$net getName]
+    set reroute [expr {!([dict exists $before $name] && [dict get $before $name] eq [net_signature $net])}]
+  }
+  if {!$reroute && [llength [$net getBTerms]]} {
+    set reroute 1
+  }
+  if {!$reroute} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set reroute 1
+        break
+      }
+    }
+  }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wired
+  if {$reroute} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wired
+    }
+  } else {
+    $net clearGuides
+    incr kept
   }
 }
-utl::info FLW 972 "wires taken out for a new detailed route: $wired"
+utl::info FLW 972 "wires taken out for a new detailed route: $wired; nets kept as routed: $kept"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_post_route_drc.rpt \
                   -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
