@@ -1370,9 +1370,9 @@ top         -0.879        +0.048       +1.545        -0.014
 
 Under the revised set the slice closes only with its repair on sign-off
 parasitics, with 9 ps of setup margin on the ramp request outputs, whose
-budget grew most. The latest flat run, on the repaired top with the
-registered span port (flow runs, "Top Closure on the Registered Span Port",
-section 6), gives, in ns:
+budget grew most. The final flat run, in the clean make signoff at 0957107
+on its repaired top (flow runs, "Delay-Cell Trim, Repair on Extracted
+Wires, Clean Make Signoff", section 5), gives, in ns:
 
 ==========  ============  ===========  ============  ===========
 Instance    Setup, slow   Hold, slow   Setup, fast   Hold, fast
@@ -1381,7 +1381,7 @@ u_slice0    +0.009        +0.222       +4.514        +0.056
 u_slice1    +0.009        +0.222       +4.514        +0.056
 u_slice2    +0.009        +0.222       +4.514        +0.056
 u_slice3    +0.009        +0.222       +4.514        +0.056
-top         -0.359        -0.018       +1.694        -0.003
+top         -0.0001       +0.061       +1.688        +0.009
 ==========  ============  ===========  ============  ===========
 
 The top's port budgets count from the mean arrival at its own registers in

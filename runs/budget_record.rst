@@ -90,9 +90,12 @@ repaired  "Routed Top, Its Repair and the First Flat Timing",   repaired (top_ec
 5b        "Repair on Sign-off Parasitics, Slice and Top",       repaired on scaled          slice_eco_5,
           section 6                                             parasitics (top_eco_5b,     rebudgeted set
                                                                 5b4c55c)
-final     "Top Closure on the Registered Span Port", section    registered span port,       slice_eco_5,
+6b        "Top Closure on the Registered Span Port", section    registered span port,       slice_eco_5,
           6 (make check-flat-timing, build/checks/flat_timing)  repaired (top_eco_6b,       rebudgeted set
                                                                 f1862ec)
+final     "Delay-Cell Trim, Repair on Extracted Wires, Clean    clean make signoff at       clean make signoff
+          Make Signoff", section 5 (make check-flat-timing in   0957107 (its eco variant)   at 0957107,
+          the clean make signoff)                                                           rebudgeted set
 ========  ====================================================  ==========================  ====================
 
 The worst functional slack of each instance over both corners is given in
@@ -118,20 +121,28 @@ repaired  top       -0.879      slow    -0.014     fast
 5b        u_slice2  +0.009      slow    +0.056     fast
 5b        u_slice3  +0.009      slow    +0.056     fast
 5b        top       -1.030      slow    -0.107     fast
+6b        u_slice0  +0.009      slow    +0.056     fast
+6b        u_slice1  +0.009      slow    +0.056     fast
+6b        u_slice2  +0.009      slow    +0.056     fast
+6b        u_slice3  +0.009      slow    +0.056     fast
+6b        top       -0.359      slow    -0.018     slow
 final     u_slice0  +0.009      slow    +0.056     fast
 final     u_slice1  +0.009      slow    +0.056     fast
 final     u_slice2  +0.009      slow    +0.056     fast
 final     u_slice3  +0.009      slow    +0.056     fast
-final     top       -0.359      slow    -0.018     slow
+final     top       -0.0001     slow    +0.009     fast
 ========  ========  ==========  ======  =========  ======
 
 In the first run every slice miss was a hold miss on a path out of the slice
 into the color collector, whose gated clock branches arrived late on the
-unrepaired top. In the 5b and final runs every slice copy and every
-boundary path passes (boundary setup at least +0.539 and +0.186 ns), and the
-misses lie inside the top. In the 5b run the top's hold endpoint
+unrepaired top. In the 5b, 6b and final runs every slice copy and every
+boundary path passes (boundary setup at least +0.539 ns in 5b, +0.186 ns in
+6b and +1.122 ns in the final run, boundary hold at least +0.126 ns at fast
+in the final run), and the misses lie inside the top. In the final run the
+top's one miss is setup -0.0001 ns (-0.000087 ns at sign-off) from the
+paint reset's register into a ramp pair. In the 5b run the top's hold endpoint
 span_data[13] to u_span_ctrl/span_y[1] read -0.107 ns where sign-off read
 -0.007 ns, because the flat run took the mean register arrival, from which
-the port budgets count, over the slices' registers too. The final run takes
-it over the top's own registers, as sign-off does, and reads the top's
-figures as sign-off reads them.
+the port budgets count, over the slices' registers too. The 6b and final
+runs take it over the top's own registers, as sign-off does, and read the
+top's figures as sign-off reads them.

@@ -688,15 +688,19 @@ global_connect
 check_placement -verbose
 
 report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs.txt
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # The repaired top timed on its own extracted wires, as the repair's own
 # figure to set beside sign-off's: the repair above read the nets it changed
-# from placement.
+# from placement. The database is written before the extraction: written
+# after it (0957107), its wires broke the minimum-area rules on Metal2 to
+# Metal4 at 9,545 places of sign-off's routing check and 49,113 of its DRC,
+# and eco_6f's database, clean before, broke them the same way once
+# extracted and written again.
 read_extracted 6_eco_after
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 2
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

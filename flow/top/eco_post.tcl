@@ -179,8 +179,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The repaired top timed on its new extracted wires
-read_extracted 6_post_after
-report_slack
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The repaired top timed on its new extracted wires, after the database is
+# written, as in the repair stage
+read_extracted 6_post_after
+report_slack
