@@ -23,13 +23,16 @@ AHB-Lite slave on fabric_clk. The ports, registers and access rules are
 given in the Paint Generator Interface document.
 
 The slice is signed off under its rebudgeted constraint set (SIGNOFF PASS
-in one rebuild of both levels from a clean checkout at e0a84ee, flow runs
-record "Clean Make Signoff, Release Runs and Two More Top Repairs", section
-2). The top is not. Its best repaired database, of 41d4f3c (eco_6e), has
-setup -0.144 ns on one endpoint and one net over the antenna ratio left, and
-passes hold, electrical and clock checks at every corner (same record,
-section 6); section 8 lists every item still open. The hand-off sets are
-built from eco_6e.
+in the rebuilds of both levels from a clean checkout at e0a84ee, 0a66740
+and 0957107; flow runs record "Delay-Cell Trim, Repair on Extracted Wires,
+Clean Make Signoff", section 5). The top is not. In the rebuild at 0957107
+its setup misses by 0.000087 ns on one endpoint, and its routing and DRC
+fail on minimum-area faults that the repair stage made by writing its
+database after a closing extraction (fixed in the flow at cb276f2, not yet
+through a sign-off run); hold, electrical and clock checks, antennas, LVS
+and IR pass at every corner (same record, sections 5 and 6). Section 8
+lists every item still open. The hand-off sets are built from the rebuild
+at 0957107, so the top's GDS carries those faults.
 
 ============================
 2 Clocks and Timing Margins
@@ -66,15 +69,15 @@ The port budgets count from the mean arrival of each clock at the registers
 of the generator. ``make handoff`` measures that arrival with the committed
 functional constraints and writes it into the hand-off sets
 (clock_arrival.txt). The arrivals after the clock pin, from ``make handoff`` on
-the repaired top of 41d4f3c (eco_6e) and the slice of 050c198, are given in
-the following table in ns.
+the repaired top and the slice of the rebuild at 0957107, are given in the
+following table in ns.
 
 ======  ==============  ===============  ================
 Corner  paint_clk, top  fabric_clk, top  paint_clk, slice
 ======  ==============  ===============  ================
-slow    5.285           1.238            2.497
-typ     3.436           0.787            1.571
-fast    2.414           0.531            1.052
+slow    5.278           1.232            2.497
+typ     3.430           0.784            1.571
+fast    2.409           0.530            1.052
 ======  ==============  ===============  ================
 
 The slice's figure is its insertion delay. The top's tree drives each slice
@@ -398,15 +401,15 @@ Level  Share                   Counted from                          Result
 =====  ======================  ====================================  ==========================================
 top    1.5% (18 mV at 1.20 V)  its TopMetal2 pins                    sign-off ir passes on the repaired top,
                                                                      and the split check finds a worst drop of
-                                                                     0.535% on VDD and 0.233% on VSS
+                                                                     0.548% on VDD and 0.232% on VSS
 slice  1.5%                    the crossings of the top's TopMetal1  the slice's sign-off passes, and the top's
                                straps with its Metal5 pins           drop at the slice feeds and the slice's
                                                                      own sum to 0.235% on VDD and 0.193% on VSS
 =====  ======================  ====================================  ==========================================
 
-The top's figures come from ``make check-ir-split`` on the repaired top of
-41d4f3c (eco_6e; flow runs record "Clean Make Signoff, Release Runs and Two
-More Top Repairs", section 6), at the typical corner's power. That check fed each rail at all
+The top's figures come from ``make check-ir-split`` in the rebuild at
+0957107 (flow runs record "Delay-Cell Trim, Repair on Extracted Wires, Clean
+Make Signoff", section 5), at the typical corner's power. That check fed each rail at all
 1,530 crossings of its 34 TopMetal2 and 45 TopMetal1 straps, held at the
 supply, and sign-off feeds the top at its TopMetal2 pins. The chip grid must
 therefore hold VDD and VSS at every TopMetal2 strap along its length, and the
@@ -697,25 +700,27 @@ or after it. The rules for software are the following:
 
 The items still open at sign-off are the rows of the sign-off pending list,
 given in the following table by key. The figures of the top are those of
-the repaired top of 41d4f3c (eco_6e), on the registered span port.
+the rebuild of both levels from a clean checkout at 0957107.
 
 ====================  ==========================================================================
 Row                   Open item
 ====================  ==========================================================================
-paint_gen:slack       setup -0.144 ns at slow_1p08V_125C on 1 endpoint, a ramp bank's read data
-                      into the ramp access registers through four delay cells of the flow's
-                      hold repair; hold passes at every corner
-paint_gen:antenna     one net over the antenna ratio (391 against 200) on Metal2, into
-                      u_ramp_xbar/u_access/acc_rdata[45]
-top_signoff           the repaired top's whole sign-off run ended SIGNOFF FAIL on antenna, with
-                      DRC, LVS, routing, IR, electrical and clocks passing at every corner
+paint_gen:slack       setup -0.000087 ns at slow_1p08V_125C on 1 endpoint, the paint reset's
+                      register into a ramp pair's repeat_acc[1]; hold passes at every corner
+paint_gen:routing     9,545 wire ends under the minimum area on Metal2 to Metal4 and 22 other
+                      routing faults, made by the repair stage's closing extraction
+paint_gen:drc         49,113 minimum-area faults and 35 width and spacing faults, of the same
+                      cause; the flow writes the database first since cb276f2
+top_signoff           the top's whole sign-off run ended SIGNOFF FAIL on routing and DRC, with
+                      slack and record open, and LVS, IR, electrical and clocks passing
 paint_gen:record      the record of sign-off figures has no row of the top, which only a passing
                       run writes
 flat_timing           the flat timing of the assembled generator fails only on the top's own
                       setup, with the figure that sign-off reads; every slice copy and every
                       boundary path passes
-make_signoff          the rebuild of both levels from a clean checkout (e0a84ee) predates the
-                      repair of 41d4f3c; its top ended SIGNOFF OPEN
+make_signoff          the rebuild from a clean checkout at 0957107 ended with the top's sign-off
+                      and the flat timing failing; the fixes of 82414bd and cb276f2 have not
+                      been through one
 mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
                       are proved equivalent by an equivalence check of the design with and
                       without the mutation

@@ -15,7 +15,11 @@ uncertainty). Placement figures use placement parasitics and an ideal clock;
 later figures use propagated clocks. Overflow is the global router's total after two FastRoute iterations on the
 placed (place rows) or clock-tree (clock tree rows) database, and after the flow's 30 iterations in global route rows.
 The top_place_2d and top_cts_3 rows were read with the flow's constraints, which add the planned early clocks of the SRAMs and slices.
-A dash marks a figure that the run did not produce.
+A dash marks a figure that the run did not produce. The top's setup of
+-0.000 ns in the rows of 0957107 is -0.000087 ns, one endpoint; top_eco_9
+is the repair of 0957107 on a copy of the routed top (eco_7), and
+top_signoff_9 the same database rebuilt by the clean make signoff, where
+DRC counts the minimum-area faults of route_9.rst, section 6.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -67,4 +71,10 @@ top_eco_6e          41d4f3c  top    ECO, sign-off    -0.144 ns  -0.14 ns  +0.018
 slice_signoff_8     0a66740  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_8.rst
 top_eco_8           0a66740  top    ECO, sign-off    -0.144 ns  -0.14 ns  +0.019 ns  0         0      -                     route_8.rst
 top_eco_6f          7e7bee5  top    ECO, sign-off    -0.028 ns  -0.03 ns  +0.024 ns  0         -      -                     route_8.rst
+top_eco_9           0957107  top    ECO, timing      -0.000 ns  -0.00 ns  +0.009 ns  0         -      -                     route_9.rst
+top_post_9a         00ae06d  top    ECO, flow timer  -0.233 ns  -0.49 ns  +0.038 ns  0         -      -                     route_9.rst
+top_post_9b         82414bd  top    ECO, stopped     -          -         -          -         -      -                     route_9.rst
+slice_signoff_9     0957107  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_9.rst
+top_signoff_9       0957107  top    ECO, sign-off    -0.000 ns  -0.00 ns  +0.009 ns  0         49113  -                     route_9.rst
+top_eco_9b          cb276f2  top    ECO              -          -         -          -         -      -                     route_9.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -15,7 +15,8 @@ bank SRAMs and 2 paint store SRAMs.
 <img src="runs/top_layout.png" width="400" alt="routed paint_gen, the whole generator">
 
 The picture is the whole routed generator from its GDS, slices included,
-with the straps on Metal5 and above hidden (the best repaired top, eco_6f,
+with the straps on Metal5 and above hidden (the repaired top eco_6f, whose placement and
+route the clean run at 0957107 shares but for its repair,
 built at 7e7bee5 on the routed top of the clean `make signoff` run at
 0a66740, runs/route_8.rst, made by `make top-pictures TOP_ECO_VARIANT=eco_6f`): the four slices west and east, the column of ramp banks and
 paint stores in the middle, span and AHB pins on the north edge and the color
@@ -26,73 +27,70 @@ port on the south.
 The RTL has one change since its freeze at f846b24: the span port registers
 every input before any logic (d32541c; specification, section 19.1). The
 figures below come from one `make signoff` from a clean checkout at commit
-0a66740 on a new machine with an empty build folder (runs/route_8.rst,
-section 2), unless a row names eco_6f, the best repaired top, built by the
-step targets at 7e7bee5 on a copy of that run's routed top (runs/route_8.rst,
-sections 4 and 5).
+0957107 with an empty build folder (runs/route_9.rst, section 5), unless a
+row names another run.
 
 Signed off: **paint_slice**, SIGNOFF PASS with 29 checks passed in the clean
-run and in its release run, setup +0.009 ns and hold +0.039 ns under its
-rebudgeted constraint set, the same figures as the clean run at e0a84ee on
-the earlier machine; recorded in runs/signoff.csv.
+run at 0957107 and in its release run, setup +0.009 ns and hold +0.039 ns
+under its rebudgeted constraint set, the same figures as the clean runs at
+e0a84ee and 0a66740; recorded in runs/signoff.csv.
 
-Not signed off: **paint_gen**. In the clean run its sign-off ends SIGNOFF
-OPEN with 28 checks passed: setup -0.144 ns on one of 13,742 endpoints and
-one net over the antenna ratio (391 against 200) are open, with the record,
-while hold, electrical and clocks pass at every corner and DRC and LVS pass.
-These are the figures of eco_6e on the earlier machine, to the picosecond.
-The best repaired top, eco_6f, adds two repair steps (7e7bee5) and passes
-the antenna rule. Its whole sign-off run was stopped by the machine's
-out-of-memory killer once 26 of its checks had reported, 24 of them
-passing; LVS and levels, run again on their own, pass, and its DRC,
-mutants, goals and record did not run to an end (runs/route_8.rst, section
-5). Its one miss is setup -0.028 ns at the slow corner on one of 13,742
-endpoints, a ramp bank's read data register into the ramp access registers,
-through four of the flow's hold delay cells. Hold, slew, capacitance,
-fanout, clock slew, port-register skew and the antenna rule pass at every
-corner. The miss stands in signoff/pending with its cause.
+Not signed off: **paint_gen**. In the clean run at 0957107 its sign-off
+ends SIGNOFF FAIL with 27 checks passed. Setup misses by 0.000087 ns on one
+of 13,742 endpoints at the slow corner (the paint reset's register into a
+ramp pair's repeat_acc[1]), and the record is open. Routing and DRC fail on
+minimum-area faults (49,113 in DRC) that the repair stage of 0957107 made
+by writing its database after a closing extraction, which rewrites the
+wires; cb276f2 writes the database first, and no sign-off run has read a
+database of it yet. Hold (+0.009 ns), electrical, clocks, antenna, LVS, IR
+and the other checks pass at every corner. The last DRC-clean top is the
+clean run at 0a66740 (setup -0.144 ns on one endpoint, one net over the
+antenna ratio; runs/route_8.rst). Three further repairs were tried on the
+clean run's routed top (runs/route_9.rst, sections 4 and 7); a repair with a
+0.5 ns setup margin (eco_8, cb276f2) was running when this status was
+written. Every miss stands in signoff/pending with its cause.
 
 Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
 release runs of the clean run at e0a84ee gave SIGNOFF PASS for paint_slice
 (29 checks) and SIGNOFF FAIL for paint_gen (runs/route_7.rst, section 3).
-On the clean run at 0a66740 the slice's release run gave SIGNOFF PASS again
+On the clean run at 0957107 the slice's release run gave SIGNOFF PASS again
 (29 checks); the top's release run was not repeated, since its bars fail on
 any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
 22 passed and 0 failed from a fresh clone of 52b0207.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_8.rst, section 2 (0a66740) |
+| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | clean run: setup -0.144 ns on 1 endpoint, hold +0.019 ns at fast, recovery met. eco_6f: setup -0.028 ns on the same endpoint, hold +0.024 ns | runs/route_8.rst, sections 2 (0a66740) and 5 (7e7bee5) |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | setup -0.000087 ns on 1 of 13,742 endpoints, hold +0.009 ns at fast, recovery met | clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
-| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench, workload run (bench figure bench_pixels_per_cycle), clean run (0a66740) |
-| Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0a66740) |
-| Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0a66740) and CI |
-| Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0a66740) |
-| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | clean run: all pass but one net over the antenna ratio (391 against 200). eco_6f: antennas, routing, grid, IR and LVS pass, DRC not run to its end | runs/route_8.rst, sections 2 and 5 |
-| Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.535% (VDD) and 0.233% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS (eco_6f: top 0.544% and 0.233%, same sums) | `make check-ir-split`, clean run (0a66740) |
-| Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit, the same on eco_6f | `make check-idle-power`, clean run (0a66740); runs/route_8.rst, section 5 |
-| Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass, in the clean run and on eco_6f | `make check-scan-shift`, clean run (0a66740) |
-| Flat timing, one slice constraint set in all four placements | every instance and boundary path, func and shift, slow and fast | FAIL on the top's own setup only: every slice copy setup +0.009 ns and hold +0.056 ns, every boundary path passes; the top -0.144 ns in the clean run and -0.028 ns on eco_6f, as sign-off reads them, with hold met | `make check-flat-timing`, clean run (0a66740); runs/route_8.rst, section 5 |
-| Die areas | slice at most 1,165,000 um2, top at most 9,047,000 um2 | 1,164,817 um2 and 9,046,843 um2, the outlines at RTL freeze | sign-off goals check, clean run (0a66740) |
-| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, clean run (0a66740) and CI |
+| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench, workload run (bench figure bench_pixels_per_cycle), clean run (0957107) |
+| Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107) |
+| Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
+| Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
+| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | antennas, LVS, grid and IR pass; routing and DRC fail on 49,113 minimum-area faults of the repair stage's closing extraction (fixed at cb276f2, not yet signed off). The clean run at 0a66740 passed DRC with one net over the antenna ratio | runs/route_9.rst, sections 5 and 6; runs/route_8.rst |
+| Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.548% (VDD) and 0.232% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, clean run (0957107) |
+| Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit | `make check-idle-power`, clean run (0957107) |
+| Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass | `make check-scan-shift`, clean run (0957107) |
+| Flat timing, one slice constraint set in all four placements | every instance and boundary path, func and shift, slow and fast | FAIL on the top's own setup only: every slice copy setup +0.009 ns and hold +0.056 ns, every boundary path passes (setup at least +1.122 ns, hold at least +0.126 ns); the top -0.0001 ns, as sign-off reads it, with hold met (+0.009 ns) | `make check-flat-timing`, clean run (0957107) |
+| Die areas | slice at most 1,165,000 um2, top at most 9,047,000 um2 | 1,164,817 um2 and 9,046,843 um2, the outlines at RTL freeze | sign-off goals check, clean run (0957107) |
+| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, clean run (0957107) and CI |
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
 - RTL of both levels (frozen at f846b24, with the span port change of d32541c) and the bit-exact reference model; the self-checking bench, coverage and mutants at both levels, in CI.
-- The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee and 0a66740 and in their release runs, recorded in runs/signoff.csv.
-- The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0a66740 DRC, LVS, routing, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner.
-- `make signoff` from a clean checkout on a new machine (0a66740), which rebuilt both levels from committed files to the same figures as the earlier machine (runs/route_8.rst).
+- The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740 and 0957107 and in their release runs, recorded in runs/signoff.csv.
+- The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
+- `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
-- Hand-off views of both levels (`make handoff`, last built on eco_6e on the earlier machine; not rebuilt on eco_6f) and the integration notes.
+- Hand-off views of both levels (`make handoff`, built on the clean run at 0957107, whose top carries the minimum-area faults) and the integration notes.
 
 Open (each in signoff/pending):
-- The top's setup: -0.144 ns on one endpoint in the clean run, -0.028 ns on the same endpoint on eco_6f; its record row, which only a passing run writes.
-- One net over the antenna ratio in the clean run; eco_6f passes the rule, but no `make signoff` has run at its commit.
-- eco_6f's whole sign-off run, stopped by the out-of-memory killer before DRC, mutants, goals and record had reported.
+- The top's setup: -0.000087 ns on one endpoint in the clean run at 0957107; its record row, which only a passing run writes.
+- The top's routing and DRC in the clean run at 0957107: minimum-area faults from the repair stage's closing extraction, fixed at cb276f2 and not yet through a sign-off run.
+- A repair with a 0.5 ns setup margin (eco_8, cb276f2), running when this was written; no `make signoff` has run at cb276f2.
 - Flat timing, which fails on the top's own setup only.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
@@ -136,6 +134,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make slice-views SLICE_VIEW_SOURCE=6_final` | slice abstract, Liberty per corner and GDS for the top |
 | `make top-place`, `make top-grt`, `make top-final` | top through placement, global route or GDS, in build/paint_gen |
 | `make top-eco` | timing repair on the routed top as the flow variant eco, with its report, its fanout-one buffer report and GDS (the top's final database) |
+| `make top-eco-post` | setup repair on the repaired top's extracted wires, then the whole top routed again; not a step of `make signoff`, since it made the top worse (runs/route_9.rst, section 4) |
 | `make top-views` | top abstract, Liberty per corner and GDS from the eco variant's 6_final database, in build/paint_gen/handoff |
 | `make handoff` | hand-off sets of both levels (GDS, abstract, Liberty per corner, netlists, scaled SPEF per corner, SDC by mode), in build/handoff |
 | `make top-pictures` | pictures of the repaired routed top into runs/ |
