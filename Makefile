@@ -258,21 +258,51 @@ signoff-top:
 # The work folders are removed first, since the flow would otherwise keep
 # stages older than the sources. The steps' make is named through a simple
 # variable so that 'make -n signoff' prints them instead of running them.
-SIGNOFF_MAKE := $(MAKE) --no-print-directory
+#
+# A run that was cut off, by the end of a session say, goes on with
+# 'make signoff SIGNOFF_RESUME=1' on the same build folder: the steps that
+# passed are kept (KEPT, with their first time) and every other step runs
+# again. It refuses unless the checkout's content hashes as it did when the
+# run began (scripts/sources_hash.sh, kept in build/signoff/steps/sources),
+# so that a resumed run is still one run on one set of sources. A flow step
+# that runs again in a checkout laid anew starts its level's flow from
+# synthesis, since the flow judges its stages by the files' dates.
+SIGNOFF_MAKE   := $(MAKE) --no-print-directory
+SIGNOFF_RESUME ?= 0
 signoff:
-	rm -rf $(SLICE_WORK) $(TOP_WORK) $(SIGNOFF_WORK)/steps
-	mkdir -p $(SIGNOFF_WORK)/steps
+	@if [ "$(SIGNOFF_RESUME)" = 1 ]; then \
+	  if [ ! -f $(SIGNOFF_WORK)/steps/sources ]; then \
+	    echo "signoff: no run to resume in $(SIGNOFF_WORK)/steps"; exit 1; \
+	  fi; \
+	  now=$$(bash scripts/sources_hash.sh) || exit 1; \
+	  if [ "$$now" != "$$(cat $(SIGNOFF_WORK)/steps/sources)" ]; then \
+	    echo "signoff: the sources changed since the run began ($$now, not $$(cat $(SIGNOFF_WORK)/steps/sources)): start it anew"; \
+	    exit 1; \
+	  fi; \
+	  echo "signoff: resuming the run on sources $$now"; \
+	else \
+	  echo "rm -rf $(SLICE_WORK) $(TOP_WORK) $(SIGNOFF_WORK)/steps"; \
+	  rm -rf $(SLICE_WORK) $(TOP_WORK) $(SIGNOFF_WORK)/steps; \
+	  mkdir -p $(SIGNOFF_WORK)/steps; \
+	  bash scripts/sources_hash.sh >$(SIGNOFF_WORK)/steps/sources || exit 1; \
+	fi
 	@passed=0; failed=0; table=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(SIGNOFF_MAKE) $$step SLICE_VIEW_SOURCE=6_final TOP_VIEW_SOURCE=6_final \
-	       TOP_CORES=$(SIGNOFF_CORES) SLICE_ARGS=NUM_CORES=$(SIGNOFF_CORES) \
-	       >$(SIGNOFF_WORK)/steps/$$step.log 2>&1; then \
-	    result=PASS; passed=$$((passed + 1)); \
+	  if [ -f $(SIGNOFF_WORK)/steps/$$step.pass ]; then \
+	    result=KEPT; passed=$$((passed + 1)); took=$$(cat $(SIGNOFF_WORK)/steps/$$step.pass); \
 	  else \
-	    result=FAIL; failed=$$((failed + 1)); \
+	    start=$$(date +%s); \
+	    if $(SIGNOFF_MAKE) $$step SLICE_VIEW_SOURCE=6_final TOP_VIEW_SOURCE=6_final \
+	         TOP_CORES=$(SIGNOFF_CORES) SLICE_ARGS=NUM_CORES=$(SIGNOFF_CORES) \
+	         >$(SIGNOFF_WORK)/steps/$$step.log 2>&1; then \
+	      result=PASS; passed=$$((passed + 1)); \
+	    else \
+	      result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    took=$$(( $$(date +%s) - start )); \
+	    if [ $$result = PASS ]; then echo $$took >$(SIGNOFF_WORK)/steps/$$step.pass; fi; \
 	  fi; \
-	  line=$$(printf '%-5s %-20s %6d s' $$result $$step $$(( $$(date +%s) - start ))); \
+	  line=$$(printf '%-5s %-20s %6d s' $$result $$step $$took); \
 	  echo "$$line"; \
 	  table="$$table$$line\n"; \
 	done; \
