@@ -719,8 +719,10 @@ flat_timing           the flat timing of the assembled generator fails only on t
                       setup, with the figure that sign-off reads; every slice copy and every
                       boundary path passes
 make_signoff          the rebuild from a clean checkout at 0957107 ended with the top's sign-off
-                      and the flat timing failing; the fixes of 82414bd and cb276f2 have not
-                      been through one
+                      and the flat timing failing; a rebuild at 5885729, with the fixes of
+                      82414bd and cb276f2, on a machine with 1.4 to 2.9 times the step times,
+                      signed off the slice again and was cut off in the top's repair by the
+                      end of its session; a cut-off rebuild resumes since 43255f5
 mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
                       are proved equivalent by an equivalence check of the design with and
                       without the mutation

@@ -76,5 +76,8 @@ top_post_9a         00ae06d  top    ECO, flow timer  -0.233 ns  -0.49 ns  +0.038
 top_post_9b         82414bd  top    ECO, stopped     -          -         -          -         -      -                     route_9.rst
 slice_signoff_9     0957107  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_9.rst
 top_signoff_9       0957107  top    ECO, sign-off    -0.000 ns  -0.00 ns  +0.009 ns  0         49113  -                     route_9.rst
-top_eco_9b          cb276f2  top    ECO              -          -         -          -         -      -                     route_9.rst
+top_eco_9b          cb276f2  top    ECO, lost        -          -         -          -         -      -                     route_9.rst, route_10.rst
+slice_signoff_10    5885729  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_10.rst
+top_final_10        5885729  top    GDS              -          -         -          -         -      -                     route_10.rst
+top_eco_10          5885729  top    ECO, running     -          -         -          -         -      -                     route_10.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -46,9 +46,18 @@ database of it yet. Hold (+0.009 ns), electrical, clocks, antenna, LVS, IR
 and the other checks pass at every corner. The last DRC-clean top is the
 clean run at 0a66740 (setup -0.144 ns on one endpoint, one net over the
 antenna ratio; runs/route_8.rst). Three further repairs were tried on the
-clean run's routed top (runs/route_9.rst, sections 4 and 7); a repair with a
-0.5 ns setup margin (eco_8, cb276f2) was running when this status was
-written. Every miss stands in signoff/pending with its cause.
+clean run's routed top (runs/route_9.rst, sections 4 and 7). A repair with
+a 0.5 ns setup margin that writes its database before the extraction
+(eco_8, cb276f2) was lost with its machine before it ended. Every miss
+stands in signoff/pending with its cause.
+
+On a new machine, whose flow steps take 1.4 to 2.9 times as long, a clean
+`make signoff` at 5885729 (runs/route_10.rst) rebuilt the slice, whose
+release run gave SIGNOFF PASS (29 checks) with the recorded figures, and
+the top's flow; the top's repair of cb276f2 was running when this status
+was written, and the session ends before the run can. One run now takes
+longer than a session, so `make signoff` resumes a cut-off run on the
+same sources since 43255f5 (`SIGNOFF_RESUME=1`).
 
 Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
 release runs of the clean run at e0a84ee gave SIGNOFF PASS for paint_slice
@@ -56,7 +65,8 @@ release runs of the clean run at e0a84ee gave SIGNOFF PASS for paint_slice
 On the clean run at 0957107 the slice's release run gave SIGNOFF PASS again
 (29 checks); the top's release run was not repeated, since its bars fail on
 any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
-22 passed and 0 failed from a fresh clone of 52b0207.
+24 passed and 0 failed from a fresh clone of 43255f5 (and 22 of 22 at
+5885729).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -85,12 +95,14 @@ Closed:
 - The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
+- `make signoff` resumes a run that was cut off, on the same sources only (43255f5), with its keep and its refusal on a changed checkout in CI.
 - Hand-off views of both levels (`make handoff`, built on the clean run at 0957107, whose top carries the minimum-area faults) and the integration notes.
 
 Open (each in signoff/pending):
 - The top's setup: -0.000087 ns on one endpoint in the clean run at 0957107; its record row, which only a passing run writes.
 - The top's routing and DRC in the clean run at 0957107: minimum-area faults from the repair stage's closing extraction, fixed at cb276f2 and not yet through a sign-off run.
-- A repair with a 0.5 ns setup margin (eco_8, cb276f2), running when this was written; no `make signoff` has run at cb276f2.
+- The repair with a 0.5 ns setup margin of cb276f2: the step of the clean `make signoff` at 5885729 that runs it was running when this was written (runs/route_10.rst); no sign-off run has read its top.
+- One `make signoff` that ends at both levels: on this machine a run takes longer than a session; the resumable run of 43255f5 has not been made.
 - Flat timing, which fails on the top's own setup only.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
