@@ -120,20 +120,53 @@ route_9.rst found this database byte for byte the same in the clean runs at
 with the old machine, so this run could not be compared with them.
 
 top-eco, the repair with the 0.5 ns setup margin of 82414bd that writes its
-database before its closing extraction (cb276f2), began at 09:41 UTC. At
-5,017 s for the repair at 0957107 and the ratios of section 2, it ends
-between about 12:30 and 13:00 UTC; top-views, the make's own slice
-sign-off and the top's sign-off follow, and the project checks after them.
-The session ends before the run can, so this record was written with the
-repair running; no sign-off run has yet read a top built at cb276f2.
+database before its closing extraction (cb276f2), ran from 09:41 to 12:56
+UTC (11,645 s, 2.3 times 0957107's). Its closing timer read setup -0.066 ns
+and hold -0.119 ns on its extracted wires. The session was not ended at
+its eighth hour, so the run went on to its end at about 14:30 UTC: 20 steps
+passed and 2 failed (signoff-top, check-flat-timing).
 
-If the build folder is still there in a later session, the clone of
-5885729 can be laid again with its build/ a link to the old folder and the
-remaining steps run by hand (``make top-eco`` if the repair did not end,
-then ``make top-views``, ``make signoff-slice``, ``make signoff-top`` and
-the project checks of the Makefile's SIGNOFF_STEPS): the repair stage reads
-its source database and is not judged by dates. Such a finish is not one
-``make signoff``; a run at a commit with 43255f5 can be resumed instead.
+A second whole sign-off run of the top, from the development checkout on
+the clean clone's databases (-j 7, started 12:50 UTC), ran beside the
+make's own slice and top sign-off runs; together they ran out of memory
+and the kernel stopped three of their processes (two klayout, one
+python3). The make's own top run (1,495 s) lost its DRC, LVS and routing
+checks that way and ended FAIL; the figures below are the same in both
+runs where both have them:
+
+.. code-block:: text
+
+   FAIL  antenna      acc_wdata[50] on Metal2 at place26032/A (ratio 270.58, at most 200)
+   OPEN  slack        31 of 36 items passed
+         setup/func/slow_1p08V_125C: -0.065935 ns, u_ramp_xbar/g_side[1].u_queue_ctrl/head_slot
+           to u_ramp_xbar/g_pair[2].u_pair/repeat_address[2]; 2 of 13742 endpoints, 0.1241 ns in all
+         hold/func/slow: -0.015854 ns, span_data[26] to u_span_ctrl/peek[26]
+         hold/func/fast: -0.013784 ns, same path, 2 endpoints
+         hold/shift/slow: -0.017836 ns; hold/shift/fast: -0.013784 ns, same path
+   PASS  electrical, clocks, corners, parasitics, grid, power, macros, gatesim, rtl, ir, mutants
+   FAIL  routing      6 of 7 items passed: every rule check passes; the one fail is the
+                      pending row paint_gen:routing, which has nothing left to cover
+   ERROR lvs          12 of 13 items passed (second run only): inside/paint_slice, "nothing
+                      shows that this macro is clean", since the slice run under
+                      build/signoff of that checkout was a release run
+
+So the write before the closing extraction cured the minimum-area faults
+(routing rules clean), but the 0.5 ns margin did not close setup: it moved
+more cells (990 resized cells free to move, 5,892 nets changed, 52,960
+wires routed again) and the new route left two endpoints at -0.066 ns,
+worse than eco_7's -0.000087 ns; hold at the span port's peek[26]
+register, which passed in eco_7 (+0.009 ns), misses by 0.018 ns. The DRC
+of the second run had not ended when this was written.
+
+Project checks of the run: four-state PASS, ramp latency PASS, scan shift
+PASS (all chains), idle power PASS (14.80%), IR split PASS (summed 0.193%
+on VSS), flat timing FAIL on 5 items, all inside the top with sign-off's
+figures (setup -0.0659 ns; hold -0.0149 to -0.0188 ns at span_data[26]).
+
+The best top by setup stays eco_7 of the clean run at 0957107 (-0.000087 ns,
+with the minimum-area faults that cb276f2 cures). The next repair should
+keep eco_7's 0.35 ns margin with cb276f2's write order, and hold the span
+port's peek registers in its hold pass.
 
 6 CI
 ====
@@ -145,11 +178,9 @@ CI=true bash .ci/run``, 05:53 to 06:14 UTC) passed with 22 passed and
 7 Not Done
 ==========
 
-- The top's repair, sign-off, release run, record, pictures and hand-off
-  sets on a top built at cb276f2: the repair was running when this record
-  was written.
-- The project checks (four-state, ramp latency, scan shift, idle power,
-  flat timing, IR split) of this run: they follow the top's sign-off.
+- A whole top sign-off run of this run's top that was not cut by memory:
+  two top runs side by side ran out of 48 GiB.
+- The top's release run, record, pictures and hand-off sets of this run.
 - A ``make signoff`` of 43255f5 (resumable) has not run; the resume was
   tried on one short step only (section 3).
 - The slice's hand-off set was not built again from this run.

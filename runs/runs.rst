@@ -79,5 +79,5 @@ top_signoff_9       0957107  top    ECO, sign-off    -0.000 ns  -0.00 ns  +0.009
 top_eco_9b          cb276f2  top    ECO, lost        -          -         -          -         -      -                     route_9.rst, route_10.rst
 slice_signoff_10    5885729  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_10.rst
 top_final_10        5885729  top    GDS              -          -         -          -         -      -                     route_10.rst
-top_eco_10          5885729  top    ECO, running     -          -         -          -         -      -                     route_10.rst
+top_eco_10          5885729  top    ECO, sign-off    -0.066 ns  -0.12 ns  -0.014 ns -         -      -                     route_10.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -54,8 +54,13 @@ stands in signoff/pending with its cause.
 On a new machine, whose flow steps take 1.4 to 2.9 times as long, a clean
 `make signoff` at 5885729 (runs/route_10.rst) rebuilt the slice, whose
 release run gave SIGNOFF PASS (29 checks) with the recorded figures, and
-the top's flow; the top's repair of cb276f2 was running when this status
-was written, and the session ends before the run can. One run now takes
+the top's flow. Its top (repair of cb276f2, 0.5 ns margin) has clean
+routing rules, but misses setup by 0.066 ns on 2 endpoints and hold by
+0.018 ns at the span port (span_data[26]), with one net over the antenna
+ratio: worse than 0957107's top, which stays the best by slack. Its own
+top sign-off run was cut by memory (two top runs side by side); idle
+power, IR split, scan shift, four-state and ramp latency pass, flat timing
+fails inside the top only. One run now takes
 longer than a session, so `make signoff` resumes a cut-off run on the
 same sources since 43255f5 (`SIGNOFF_RESUME=1`).
 
@@ -101,7 +106,7 @@ Closed:
 Open (each in signoff/pending):
 - The top's setup: -0.000087 ns on one endpoint in the clean run at 0957107; its record row, which only a passing run writes.
 - The top's routing and DRC in the clean run at 0957107: minimum-area faults from the repair stage's closing extraction, fixed at cb276f2 and not yet through a sign-off run.
-- The repair with a 0.5 ns setup margin of cb276f2: the step of the clean `make signoff` at 5885729 that runs it was running when this was written (runs/route_10.rst); no sign-off run has read its top.
+- The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
 - One `make signoff` that ends at both levels: on this machine a run takes longer than a session; the resumable run of 43255f5 has not been made.
 - Flat timing, which fails on the top's own setup only.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
