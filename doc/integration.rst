@@ -707,8 +707,6 @@ Row                   Open item
 ====================  ==========================================================================
 paint_gen:slack       setup -0.000087 ns at slow_1p08V_125C on 1 endpoint, the paint reset's
                       register into a ramp pair's repeat_acc[1]; hold passes at every corner
-paint_gen:routing     9,545 wire ends under the minimum area on Metal2 to Metal4 and 22 other
-                      routing faults, made by the repair stage's closing extraction
 paint_gen:drc         49,113 minimum-area faults and 35 width and spacing faults, of the same
                       cause; the flow writes the database first since cb276f2
 top_signoff           the top's whole sign-off run ended SIGNOFF FAIL on routing and DRC, with
@@ -721,8 +719,8 @@ flat_timing           the flat timing of the assembled generator fails only on t
 make_signoff          the rebuild from a clean checkout at 0957107 ended with the top's sign-off
                       and the flat timing failing; a rebuild at 5885729, with the fixes of
                       82414bd and cb276f2, on a machine with 1.4 to 2.9 times the step times,
-                      signed off the slice again and was cut off in the top's repair by the
-                      end of its session; a cut-off rebuild resumes since 43255f5
+                      signed off the slice again; its top had clean routing rules but setup
+                      -0.066 ns and hold -0.018 ns; a cut-off rebuild resumes since 43255f5
 mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
                       are proved equivalent by an equivalence check of the design with and
                       without the mutation
