@@ -19,7 +19,11 @@ A dash marks a figure that the run did not produce. The top's setup of
 -0.000 ns in the rows of 0957107 is -0.000087 ns, one endpoint; top_eco_9
 is the repair of 0957107 on a copy of the routed top (eco_7), and
 top_signoff_9 the same database rebuilt by the clean make signoff, where
-DRC counts the minimum-area faults of route_9.rst, section 6.
+DRC counts the minimum-area faults of route_9.rst, section 6. The
+top_post_11 rows are eco_post_1 to eco_post_7 of route_11.rst, section 3,
+the last repair on the top of top_eco_10; the flow timer of top_post_11g
+counts the port budgets from another register than sign-off, so its hold
+figure is left out.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -80,4 +84,11 @@ top_eco_9b          cb276f2  top    ECO, lost        -          -         -     
 slice_signoff_10    5885729  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_10.rst
 top_final_10        5885729  top    GDS              -          -         -          -         -      -                     route_10.rst
 top_eco_10          5885729  top    ECO, sign-off    -0.066 ns  -0.12 ns  -0.014 ns -         -      -                     route_10.rst
+top_post_11a        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_11b        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_11c        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_11d        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_11e        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_11f        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_11g        tree     top    ECO, flow timer  +0.006 ns  0         -          -         -      -                     route_11.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -18,27 +18,8 @@ set_propagated_clock [all_clocks]
 # Parasitics of the routed wires
 # ---------------------------------------------------------------------------
 # Nets that the repair changes are estimated from placement; every other net
-# keeps the extracted parasitics, which reach the timer only through a SPEF.
-# Sign-off times the slow corner with 12% more capacitance than nominal and
-# the fast corner with 12% less, so each corner reads a copy of the SPEF with
-# its capacitance unit scaled that way.
-proc read_extracted {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set nominal [open $::env(RESULTS_DIR)/$stem.spef]
-    set scaled  [open $::env(RESULTS_DIR)/${stem}_$corner.spef w]
-    while {[gets $nominal line] >= 0} {
-      if {[string match {\*C_UNIT *} $line]} {
-        set line "*C_UNIT $scale PF"
-      }
-      puts $scaled $line
-    }
-    close $nominal
-    close $scaled
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
-}
+# keeps the extracted parasitics (read_extracted, eco_common.tcl).
+source [file join [file dirname [info script]] eco_common.tcl]
 estimate_parasitics -placement
 read_extracted 6_eco_before
 report_worst_slack -max -digits 3
@@ -50,15 +31,6 @@ report_tns -digits 2
 # ---------------------------------------------------------------------------
 # A net whose pins change or whose cells move loses its wires, and the
 # router routes it again. Every other net keeps its wires.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y,[[$iterm getInst] getMaster]"
-  }
-  return [lsort $pins]
-}
-
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -332,23 +304,6 @@ utl::info FLW 963 "SRAM outputs buffered at the pin: $sram_buffers"
 # 1.43 ns on its setup paths for a scan hold that kept 0.46 ns to spare. A
 # load behind a run of hold cells that is no scan input and misses setup
 # moves in front of the run where its hold slack keeps TOP_ECO_HOLD_MARGIN.
-proc hold_cell {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 proc move_ahead_of_hold_cells {setup_limit} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -398,42 +353,10 @@ repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(TOP_ECO_SLEW_MA
 report_buffer_runs $::env(REPORTS_DIR)/eco_buffer_runs_before.txt
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 
-# The flow's hold repair left four dlygate4sd3_1 in line on a ramp bank's
-# read data, 2.5 ns at the slow corner, and the path missed setup by 0.144 ns
-# at sign-off (eco_6e), and no repair sizes such a cell. A delay cell on a
-# path within TOP_ECO_TRIM_SETUP of setup is sized down, one step a round,
-# while the hold slack through it keeps TOP_ECO_TRIM_HOLD. Within the setup
-# margin alone (eco_6f) the four cells stayed, since this timer read the
-# path above the margin where sign-off read -0.028 ns.
-set smaller_delay [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
-                               sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1]
-proc trim_delay_cells {setup_limit hold_limit} {
-  global smaller_delay
-  set trimmed 0
-  set kept [dict create]
-  for {set round 0} {$round < 4} {incr round} {
-    set changed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      set master [[$inst getMaster] getName]
-      if {![dict exists $smaller_delay $master] || [dict exists $kept $name]} continue
-      set setup [get_property [get_pins $name/X] slack_max]
-      if {$setup eq "INF" || $setup >= $setup_limit} continue
-      replace_cell $name [dict get $smaller_delay $master]
-      set hold [get_property [get_pins $name/X] slack_min]
-      if {$hold ne "INF" && $hold < $hold_limit} {
-        replace_cell $name $master
-        dict set kept $name 1
-      } else {
-        utl::info FLW 996 [format "%s: %s sized down (setup %.3f, hold %.3f ns)" $name $master $setup $hold]
-        incr changed
-      }
-    }
-    incr trimmed $changed
-    if {!$changed} break
-  }
-  return $trimmed
-}
+# Delay cells on setup paths are sized down (trim_delay_cells, eco_common.tcl).
+# Within the setup margin alone (eco_6f) four such cells stayed on a ramp
+# bank's read data, since this timer read the path above the margin where
+# sign-off read -0.028 ns.
 utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_ECO_TRIM_SETUP) $::env(TOP_ECO_TRIM_HOLD)]"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -454,29 +377,7 @@ utl::info FLW 995 "loads moved ahead of the hold repair's cells: [move_ahead_of_
 # gated clock branch arrives about 1.2 ns after the lane queues that feed its
 # scan inputs. Each such endpoint gets a delay cell at its own pin, one a
 # round, while its setup slack keeps a nanosecond for the cell.
-set hold_cell  sg13g2_dlygate4sd3_1
-set hold_added 0
-for {set round 0} {$round < 8} {incr round} {
-  set pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max $::env(TOP_ECO_HOLD_MARGIN) \
-                 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_full_name [$end pin]]
-    if {[llength [get_ports -quiet $pin]] || [lsearch -exact $pins $pin] >= 0} continue
-    set setup [get_property [get_pins $pin] slack_max]
-    if {$setup eq "INF" || $setup > 1.0} {
-      lappend pins $pin
-    } else {
-      utl::warn FLW 982 "hold at $pin left for setup slack $setup ns"
-    }
-  }
-  if {![llength $pins]} break
-  foreach pin $pins {
-    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
-      -buffer_name eco_hold_$hold_added -net_name eco_hold_net_$hold_added
-    incr hold_added
-  }
-  utl::info FLW 981 "hold round $round: delay cells at [llength $pins] endpoints"
-}
+set hold_added [endpoint_hold_cells sg13g2_dlygate4sd3_1 1.0 $::env(TOP_ECO_HOLD_MARGIN) eco_hold]
 utl::info FLW 983 "delay cells added for hold: $hold_added"
 
 # ---------------------------------------------------------------------------

@@ -1,61 +1,55 @@
 # ---------------------------------------------------------------------------
 # eco_post.tcl
-# Setup repair on the repaired routed top, timed on its own extracted wires
+# Last repair on the repaired routed top, timed on its own extracted wires,
+# with a route of the changed nets alone
 # ---------------------------------------------------------------------------
-# The repair stage (eco.tcl) times the nets that it changes from placement,
-# and its timer read paths 0.35 ns and more above their routed figures: on
-# eco_7 (the repair stage of 0957107 on the routed top of the clean make
-# signoff at 0a66740) one endpoint, the paint reset's register into a pair's
-# repeat_acc[1], missed setup by 0.000087 ns at sign-off, through two buf_1
-# from placement on 106 and 166 fF. This
-# stage starts from that routed database, times every net on its extracted
-# wires, resizes cells on the paths within TOP_POST_SETUP_MARGIN of setup
-# (no buffers: sizes and pin swaps only), repairs hold within
-# TOP_POST_HOLD_MARGIN, and routes the top again from the incremental
-# global route, as the repair stage does. It closes with the top timed on
-# its new extracted wires.
+# The repair stage (eco.tcl) times the nets that it changes from placement
+# and routes every net again, and the new route moves paths that it did not
+# touch: on the clean make signoff at 5885729 its top missed setup by
+# 0.066 ns on two endpoints, hold by 0.018 ns at a span port register
+# (u_span_ctrl/peek[26]) and kept one antenna fault (acc_wdata[50]) that four
+# rounds of its antenna repair had not cleared (runs/route_10.rst).
 #
-# Result on eco_7 (eco_7p, 00ae06d): 11 cells resized and 6 hold buffers,
-# setup +0.098 ns and hold +0.047 ns on the timer before the route; after
-# the new route of every net, setup -0.233 ns on three endpoints of the
-# lane start (setup_data[323], [443] and [83]). A route of the changed nets
-# alone, keeping the other wires, is what this stage lacks: the detailed
-# router reroutes every net that has a guide, and cannot read back some of
-# its own wires at the block pins and ports (route records, "Routed Top,
-# Its Repair and the First Flat Timing", section 5). With TOP_POST_ROUTE =
-# changed (eco_7q, 4 cells resized at a 0.10 ns margin), the 5,037 nets at
-# block pins, at ports or changed lost their wires and every other net its
-# guide: the router's first pass stood at 675,419 violations at 90% and the
-# run was stopped. The stage is therefore not a step of make signoff.
+# This stage starts from that routed database and times every net on its
+# extracted wires. It
+#   - resizes and swaps cells on the paths within TOP_POST_SETUP_MARGIN of
+#     setup (no buffers), and sizes down delay cells on them while their hold
+#     slack keeps TOP_ECO_TRIM_HOLD;
+#   - repairs hold within TOP_POST_HOLD_MARGIN, then gives each endpoint still
+#     under it a small delay cell at its own pin (port registers included);
+#   - places the new and resized cells, with every other cell fixed;
+#   - takes the wires out of the nets whose pins changed or moved and the
+#     guides off every other net, so that the detailed router routes the
+#     changed nets alone around the kept wires (TOP_POST_ROUTE = changed);
+#   - repairs antennas, routes the changed nets again, fills, and writes the
+#     database before it is extracted again and timed.
+#
+# History. A route of every net after such a repair (TOP_POST_ROUTE = all,
+# eco_7p on eco_7, 00ae06d) moved other paths by up to 0.24 ns: setup
+# -0.233 ns on three endpoints against -0.000087 ns before. A first route of
+# the changed nets (eco_7q) also took the wires out of the 5,037 nets at block
+# pins and ports, on which an earlier router had stopped with DRT-1010
+# ("unsupported non-orthogonal wire"); its first pass stood at 675,419
+# violations at 90% and it was stopped. The cause of DRT-1010 is the
+# extraction in the same session, which rewrites the wires in memory
+# (read_extracted_apart, eco_common.tcl): without it, the router took one
+# net's new route among 58,852 kept wires with 27 violations in its first
+# pass and 5 um more wire (runs/route_11.rst, section 2), and with it the
+# routes of this stage stopped at 20% of the first pass (eco_post_1 and
+# eco_post_2). With the extraction apart, few changed cells (hold timed as
+# sign-off times it) and the kept nets beside them routed again, the route
+# of eco_post_7 ended at 0 faults; one changed net (acc_wdata[58]) broke the
+# antenna rule and jumpers did not clear it (runs/route_11.rst, section 3).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Sign-off times the slow corner with 12% more capacitance than nominal and
-# the fast corner with 12% less, so each corner reads a copy of the SPEF
-# with its capacitance unit scaled that way.
-proc read_extracted {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set nominal [open $::env(RESULTS_DIR)/$stem.spef]
-    set scaled  [open $::env(RESULTS_DIR)/${stem}_$corner.spef w]
-    while {[gets $nominal line] >= 0} {
-      if {[string match {\*C_UNIT *} $line]} {
-        set line "*C_UNIT $scale PF"
-      }
-      puts $scaled $line
-    }
-    close $nominal
-    close $scaled
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
-}
 proc report_slack {} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -68,49 +62,82 @@ proc report_slack {} {
 # stopped with EST-0104 at its first move.
 remove_fillers
 estimate_parasitics -placement
-read_extracted 6_post_before
+read_extracted_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before
 report_slack
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Only resized and new cells move in legalization, as in the repair stage.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y,[[$iterm getInst] getMaster]"
-  }
-  return [lsort $pins]
-}
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before [$net getName] [net_signature $net]
 }
+# Only resized and new cells move in legalization, as in the repair stage.
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
   }
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(TOP_POST_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(TOP_POST_HOLD_MARGIN)
+utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD)]"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Hold is timed one corner at a time in processes of their own, on the
+# wires as they stand (hold_ends_apart, eco_common.tcl), and each endpoint
+# under TOP_POST_HOLD_MARGIN at either corner that is no port gets a small
+# delay cell at its own pin while its setup slack stays over
+# TOP_POST_HOLD_SETUP. The span port register peek[26] sat 0.014 to 0.018 ns
+# under hold at sign-off on the repair stage's top: its clock comes through
+# the port delay buffers (port_registers.tcl) and its data straight from an
+# input buffer.
+set hold_pins [dict create]
+foreach corner {slow fast} {
+  foreach {pin slack} [hold_ends_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before $corner \
+                         $::env(TOP_POST_HOLD_MARGIN)] {
+    utl::info FLW 976 [format "%s: hold slack %.4f ns at %s" $corner [expr {$slack * 1e9}] $pin]
+    if {[llength [get_ports -quiet $pin]]} continue
+    dict set hold_pins $pin 1
+  }
+}
+set hold_added 0
+foreach pin [dict keys $hold_pins] {
+  set setup [get_property [get_pins $pin] slack_max]
+  if {$setup ne "INF" && $setup <= $::env(TOP_POST_HOLD_SETUP)} {
+    utl::warn FLW 982 "hold at $pin left for setup slack $setup ns"
+    continue
+  }
+  insert_buffer -buffer_cell $::env(TOP_POST_HOLD_CELL) -load_pins [get_pins $pin] \
+    -buffer_name post_hold_$hold_added -net_name post_hold_net_$hold_added
+  incr hold_added
+}
+utl::info FLW 983 "delay cells added for hold: $hold_added"
 
 set resized 0
+set added 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED"} continue
   set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      incr added
+    }
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     utl::info FLW 970 "$name: [dict get $masters $name] to [[$inst getMaster] getName]"
     $inst setPlacementStatus PLACED
     incr resized
   }
 }
-utl::info FLW 971 "cells resized: $resized"
+utl::info FLW 971 "cells resized: $resized; cells added: $added"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -121,58 +148,209 @@ check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Every net is routed again in detail from its guide, as in the repair
-# stage: the incremental global route routes the changed nets first, and the
-# detailed router routes every net that has a guide.
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
+# The incremental global route gives the changed nets their guides. The
+# detailed router routes every net that has a guide, so TOP_POST_ROUTE =
+# changed takes the guides off every net that keeps its wires, and the
+# wires out of every changed net; TOP_POST_ROUTE = all takes every wire out
+# and routes the whole top again from its guides.
 global_route -end_incremental
-# TOP_POST_ROUTE = all routes every net again. TOP_POST_ROUTE = changed
-# routes again only the nets whose pins changed or moved, and the nets at
-# block pins and ports, whose wires the router cannot read back (DRT-1010);
-# every other net keeps its wires and loses its guide, since the router
-# routes every net that has one.
-set wired 0
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set reroute [expr {$::env(TOP_POST_ROUTE) eq "all"}]
-  if {!$reroute} {
-    set name [$net getName]
-    set reroute [expr {!([dict exists $before $name] && [dict get $before $name] eq [net_signature $net])}]
+
+# Antenna faults on the wires as they stand (acc_wdata[50] on the repair
+# stage's top) get their diodes before the route, so that the wires beside
+# the new diodes are routed again with the changed nets below. Diodes placed
+# after the route stood under kept wires that the router could not move:
+# one round of them in eco_post_3 took its route from 6 faults to 44.
+if {[check_antennas]} {
+  repair_antennas
+}
+
+# A new, resized or moved cell can stand under a kept wire: the first route
+# of eco_post_3 ended with 6 Metal2 faults beside such cells, which the
+# router could not clear, since it routes only the nets that have a guide.
+# Kept nets whose Metal1 or Metal2 wires or Via1 cuts come within
+# TOP_POST_CLEAR um of such a cell keep their guides and are routed again.
+set dbu [$block getDbUnitsPerMicron]
+set clear [expr {round($::env(TOP_POST_CLEAR) * $dbu)}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [dict get $places $name] eq [$inst getLocation]} continue
+  if {[[$inst getMaster] isFiller] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+                      [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+}
+proc wire_near {net boxes layers} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
   }
-  if {!$reroute && [llength [$net getBTerms]]} {
-    set reroute 1
-  }
-  if {!$reroute} {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set reroute 1
-        break
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$dec next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$dec getLayer] getName]
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$dec getPoint] 0 1]
+      if {$layer in $layers} {
+        set from [expr {$last eq "" ? $point : $last}]
+        set x1 [expr {min([lindex $from 0], [lindex $point 0])}]
+        set x2 [expr {max([lindex $from 0], [lindex $point 0])}]
+        set y1 [expr {min([lindex $from 1], [lindex $point 1])}]
+        set y2 [expr {max([lindex $from 1], [lindex $point 1])}]
+        foreach area $boxes {
+          lassign $area a1 b1 a2 b2
+          if {$x2 >= $a1 && $x1 <= $a2 && $y2 >= $b1 && $y1 <= $b2} {
+            return 1
+          }
+        }
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$dec getVia] : [$dec getTechVia]}]
+      if {[$via getBottomLayer] ne "NULL" && [[$via getBottomLayer] getName] in $layers} {
+        set layer [[$via getTopLayer] getName]
+        if {$last ne ""} {
+          lassign $last x y
+          foreach area $boxes {
+            lassign $area a1 b1 a2 b2
+            if {$x >= $a1 && $x <= $a2 && $y >= $b1 && $y <= $b2} {
+              return 1
+            }
+          }
+        }
       }
     }
   }
-  set wire [$net getWire]
-  if {$reroute} {
+  return 0
+}
+
+set wired 0
+set kept 0
+set beside 0
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {!([dict exists $before $name] && [dict get $before $name] eq [net_signature $net])}]
+  if {!$changed && $::env(TOP_POST_ROUTE) ne "all" && [wire_near $net $boxes {Metal1 Metal2}]} {
+    set changed 1
+    incr beside
+  }
+  if {$::env(TOP_POST_ROUTE) eq "all" || $changed} {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr wired
     }
+    incr wired
   } else {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                           [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set saved_guides $name $guides
     $net clearGuides
     incr kept
   }
 }
-utl::info FLW 972 "wires taken out for a new detailed route: $wired; nets kept as routed: $kept"
+utl::info FLW 972 "nets routed again: $wired, $beside of them for their wires beside [llength $boxes] new, resized or moved cells; nets kept as routed: $kept"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_post_route_drc.rpt \
-                  -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < $::env(TOP_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  if {$round < 2} {
-    repair_antennas
-  } else {
-    repair_antennas -allow_congestion
-  }
+set route_report $::env(REPORTS_DIR)/eco_post_route_drc.rpt
+set route_args [list -output_drc $route_report -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
+# Each route writes its faults anew; the file goes first, so that a route
+# with none leaves no faults of an earlier one behind.
+set route_count 0
+proc route_again {} {
+  global route_args route_report route_count
+  file delete -force $route_report
   detailed_route {*}$route_args
+  if {[file exists $route_report]} {
+    file copy -force $route_report [file rootname $route_report]_$route_count.rpt
+  }
+  incr route_count
+}
+route_again
+
+# Faults that the router leaves between a new route and a kept wire stay,
+# since it moves only the nets that have a guide (eco_post_4: 682 faults in
+# the first pass, 37 left after 24). After each route, the kept nets named
+# in a fault or with wires within TOP_POST_CLEAR um of one lose their wires,
+# get their guides back and are routed again, for TOP_POST_RIPUP_ROUNDS.
+proc route_faults {report} {
+  set faults {}
+  if {![file exists $report]} {
+    return $faults
+  }
+  set in [open $report]
+  set nets {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend faults [list $nets $x1 $y1 $x2 $y2]
+    }
+  }
+  close $in
+  return $faults
+}
+for {set round 0} {$round < $::env(TOP_POST_RIPUP_ROUNDS)} {incr round} {
+  set faults [route_faults $route_report]
+  if {![llength $faults]} break
+  set names [dict create]
+  set fault_boxes {}
+  foreach fault $faults {
+    lassign $fault nets x1 y1 x2 y2
+    foreach name $nets {
+      dict set names $name 1
+    }
+    lappend fault_boxes [list [expr {round($x1 * $dbu) - $clear}] [expr {round($y1 * $dbu) - $clear}] \
+                              [expr {round($x2 * $dbu) + $clear}] [expr {round($y2 * $dbu) + $clear}]]
+  }
+  set ripped 0
+  dict for {name guides} $saved_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {!([dict exists $names $name] ||
+          [wire_near $net $fault_boxes {Metal1 Metal2 Metal3 Metal4 Metal5}])} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+    dict unset saved_guides $name
+    incr ripped
+  }
+  utl::info FLW 975 "route round [expr {$round + 1}]: [llength $faults] faults; kept nets routed again: $ripped"
+  if {!$ripped} break
+  route_again
+}
+
+# Antenna faults of the new routes are repaired with jumpers alone, which
+# change only the faulty net's own wires, for TOP_POST_ANTENNA_ROUNDS.
+for {set round 0} {$round < $::env(TOP_POST_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas -jumper_only
+  route_again
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)

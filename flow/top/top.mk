@@ -88,12 +88,13 @@ top-eco-round: $(TOP_SRAM_LIBS)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
 
-# Setup repair on the repaired routed top, timed on its own extracted wires
-# (eco_post.tcl), in place on the flow variant eco by default, or from
-# TOP_POST_FROM into TOP_POST_VARIANT. It is not a step of make signoff: run
-# on eco_7 (eco_7p), it met its own margin before routing, but the new route
-# of the whole top moved other paths by up to 0.24 ns and its routed timer
-# read setup -0.233 ns on three endpoints, against -0.000087 ns before.
+# Last repair on the repaired routed top, timed on its own extracted wires,
+# with a route of the changed nets alone (eco_post.tcl), in place on the flow
+# variant eco by default, or from TOP_POST_FROM into TOP_POST_VARIANT. It is
+# not yet a step of make signoff: on the top of the clean run at 5885729 its
+# route of the changed nets ended clean, with one new antenna fault that a
+# second run of the stage on its own output takes before its route
+# (runs/route_11.rst, section 3).
 TOP_POST_FROM    ?= eco
 TOP_POST_VARIANT ?= eco
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)

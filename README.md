@@ -64,6 +64,21 @@ fails inside the top only. One run now takes
 longer than a session, so `make signoff` resumes a cut-off run on the
 same sources since 43255f5 (`SIGNOFF_RESUME=1`).
 
+A last repair stage on the routed top (`make top-eco-post`,
+flow/top/eco_post.tcl; runs/route_11.rst) now routes only the nets that it
+changes, around every kept wire. Two causes stood in its way and are
+fixed in it: the parasitic extraction rewrites the wires in memory (the
+cause of the router's DRT-1010 stops and of 0957107's minimum-area
+faults), so the stage extracts in a process of its own; and a timer that
+reads the constraints before the parasitics counts the port budgets from
+another register than sign-off does (peek[26]: -0.468 ns against -0.014 ns),
+so the stage times hold one corner at a time as sign-off does. On the top
+of the clean run at 5885729 it sized 5 cells up, put 4 small delay cells
+and 1 diode in, and its route of 81 nets ended with no fault; one changed
+net broke the antenna rule. The repair stage (eco.tcl) still reads the
+constraints before the parasitics. The stage is not yet a step of `make
+signoff`, and no sign-off run had judged its result when this was written.
+
 Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
 release runs of the clean run at e0a84ee gave SIGNOFF PASS for paint_slice
 (29 checks) and SIGNOFF FAIL for paint_gen (runs/route_7.rst, section 3).
@@ -107,6 +122,7 @@ Open (each in signoff/pending):
 - The top's setup: -0.000087 ns on one endpoint in the clean run at 0957107; its record row, which only a passing run writes.
 - The top's routing and DRC in the clean run at 0957107: minimum-area faults from the repair stage's closing extraction, fixed at cb276f2 and not yet through a sign-off run.
 - The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
+- The last repair stage on the routed top (runs/route_11.rst): its route is clean, one net it changed breaks the antenna rule, it has not been through sign-off, and it is not a step of `make signoff`; the repair stage before it times the port budgets from another register than sign-off.
 - One `make signoff` that ends at both levels: on this machine a run takes longer than a session; the resumable run of 43255f5 has not been made.
 - Flat timing, which fails on the top's own setup only.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
