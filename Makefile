@@ -237,7 +237,8 @@ SIGNOFF_WORK  ?= $(BUILD)/signoff
 # cores of each flow step and sign-off run, pinned so that a run repeats
 SIGNOFF_CORES ?= 8
 SIGNOFF_STEPS ?= slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
-                 slice-eco slice-views slice-check top-final top-check top-eco top-views signoff-slice signoff-top \
+                 slice-eco slice-views slice-check top-final top-check top-eco top-eco-post top-views signoff-slice \
+                 signoff-top \
                  check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing \
                  check-ir-split
 

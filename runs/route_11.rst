@@ -134,3 +134,50 @@ did not clear it. Total wire length went from 5,716,636 um to 5,716,813 um.
 The stage's own closing timer read setup +0.006 ns (paint_clk) and, with
 the port budgets counted from the other register, hold -0.146 ns at
 peek[26].
+
+4 Sign-off of eco_post_7
+========================
+
+``signoff run signoff/paint_gen.toml -j 12 --out
+build/signoff/paint_gen_post7 -D
+results=build/paint_gen/results/ihp-sg13g2/paint_gen/post`` from the
+clean clone (its build/signoff/paint_slice holds the slice's passing run of
+5885729), started 20:02 UTC, one top run alone on the machine:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, crossings, bench, equiv, parasitics,
+         electrical (19), corners, coverage, gatesim, clocks (16), exceptions, constrained,
+         sdc, power, grid, macros, mutants, rtl, ir
+   FAIL  slack        36 of 37 items passed: every timing item passes; the one fail is the
+                      pending row paint_gen:slack, which has nothing left to cover
+   FAIL  antenna      acc_wdata[58] on Metal4 at place26024/A (ratio 267.99, at most 200)
+   PASS  lvs          12 of 12 items passed (the slice's inside check on its passing run)
+   PASS  routing      6 of 6 items passed
+
+Worst slack of the top at sign-off, from its timing reports:
+
+======  ===============  ==========  =========
+Mode    Corner           Setup       Hold
+======  ===============  ==========  =========
+func    slow_1p08V_125C  +0.0065 ns  +0.1217 ns
+func    fast_1p32V_m40C  +1.6869 ns  +0.0563 ns
+shift   slow_1p08V_125C  +25.571 ns  +0.2138 ns
+shift   fast_1p32V_m40C  +27.526 ns  +0.0563 ns
+======  ===============  ==========  =========
+
+The worst setup path is u_span_ctrl/touched to u_span_ctrl/peek_ok_q. This
+is the first routed top whose timing passes at sign-off in every mode and
+at every corner: before, setup -0.065935 ns on 2 endpoints and hold
+-0.017836 ns at peek[26] (route_10.rst, section 5); the best before that,
+-0.000087 ns (eco_7 of 0957107).
+
+Flat timing of the assembled generator on this top (``bash
+scripts/run_flat_timing.sh --out .../checks/flat_timing_post7
+--top-netlist .../post/6_final.odb --top-spef
+.../signoff/paint_gen_post7/parasitics/{corner}.spef --slice-netlist
+.../paint_slice/eco/6_final.odb --slice-spef
+.../signoff/paint_slice/parasitics/{corner}.spef --jobs 2``, 438 s):
+**PASS**. Every slice copy setup +0.0091 ns and hold +0.0557 ns at fast
+(func), the top setup +0.0065 ns and hold +0.0567 ns, shift passes with
+more; the boundary paths pass (hold at least +0.103 ns).

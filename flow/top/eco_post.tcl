@@ -311,52 +311,70 @@ proc route_faults {report} {
   close $in
   return $faults
 }
-for {set round 0} {$round < $::env(TOP_POST_RIPUP_ROUNDS)} {incr round} {
-  set faults [route_faults $route_report]
-  if {![llength $faults]} break
-  set names [dict create]
-  set fault_boxes {}
-  foreach fault $faults {
-    lassign $fault nets x1 y1 x2 y2
-    foreach name $nets {
-      dict set names $name 1
+proc clear_faults {} {
+  global saved_guides route_report dbu clear block
+  for {set round 0} {$round < $::env(TOP_POST_RIPUP_ROUNDS)} {incr round} {
+    set faults [route_faults $route_report]
+    if {![llength $faults]} break
+    set names [dict create]
+    set fault_boxes {}
+    foreach fault $faults {
+      lassign $fault nets x1 y1 x2 y2
+      foreach name $nets {
+        dict set names $name 1
+      }
+      lappend fault_boxes [list [expr {round($x1 * $dbu) - $clear}] [expr {round($y1 * $dbu) - $clear}] \
+                                [expr {round($x2 * $dbu) + $clear}] [expr {round($y2 * $dbu) + $clear}]]
     }
-    lappend fault_boxes [list [expr {round($x1 * $dbu) - $clear}] [expr {round($y1 * $dbu) - $clear}] \
-                              [expr {round($x2 * $dbu) + $clear}] [expr {round($y2 * $dbu) + $clear}]]
+    set ripped 0
+    dict for {name guides} $saved_guides {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      if {!([dict exists $names $name] ||
+            [wire_near $net $fault_boxes {Metal1 Metal2 Metal3 Metal4 Metal5}])} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+      }
+      dict unset saved_guides $name
+      incr ripped
+    }
+    utl::info FLW 975 "route round [expr {$round + 1}]: [llength $faults] faults; kept nets routed again: $ripped"
+    if {!$ripped} break
+    route_again
   }
-  set ripped 0
-  dict for {name guides} $saved_guides {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {!([dict exists $names $name] ||
-          [wire_near $net $fault_boxes {Metal1 Metal2 Metal3 Metal4 Metal5}])} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-    }
-    dict unset saved_guides $name
-    incr ripped
-  }
-  utl::info FLW 975 "route round [expr {$round + 1}]: [llength $faults] faults; kept nets routed again: $ripped"
-  if {!$ripped} break
-  route_again
 }
+clear_faults
 
-# Antenna faults of the new routes are repaired with jumpers alone, which
-# change only the faulty net's own wires, for TOP_POST_ANTENNA_ROUNDS.
+# Antenna faults of the new routes get diodes, and the kept nets at the
+# faults that the diodes make are routed again as above, for
+# TOP_POST_ANTENNA_ROUNDS. Jumpers alone did not clear the one fault of
+# eco_post_7 (acc_wdata[58]) in three rounds.
 for {set round 0} {$round < $::env(TOP_POST_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas -jumper_only
+  repair_antennas
   route_again
+  clear_faults
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The kept nets get their guides back, so that the database can start a
+# later run of this stage: without them its incremental global route
+# stopped at once (eco_post_8, on eco_post_7's database).
+dict for {name guides} $saved_guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 

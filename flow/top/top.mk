@@ -91,10 +91,9 @@ top-eco-round: $(TOP_SRAM_LIBS)
 # Last repair on the repaired routed top, timed on its own extracted wires,
 # with a route of the changed nets alone (eco_post.tcl), in place on the flow
 # variant eco by default, or from TOP_POST_FROM into TOP_POST_VARIANT. It is
-# not yet a step of make signoff: on the top of the clean run at 5885729 its
-# route of the changed nets ended clean, with one new antenna fault that a
-# second run of the stage on its own output takes before its route
-# (runs/route_11.rst, section 3).
+# the step after top-eco in make signoff. On the top of the clean run at
+# 5885729 its route of the changed nets ended clean and its timing passed at
+# sign-off, with one new antenna fault (runs/route_11.rst, sections 3 and 4).
 TOP_POST_FROM    ?= eco
 TOP_POST_VARIANT ?= eco
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)

@@ -65,19 +65,25 @@ longer than a session, so `make signoff` resumes a cut-off run on the
 same sources since 43255f5 (`SIGNOFF_RESUME=1`).
 
 A last repair stage on the routed top (`make top-eco-post`,
-flow/top/eco_post.tcl; runs/route_11.rst) now routes only the nets that it
+flow/top/eco_post.tcl; runs/route_11.rst) routes only the nets that it
 changes, around every kept wire. Two causes stood in its way and are
 fixed in it: the parasitic extraction rewrites the wires in memory (the
 cause of the router's DRT-1010 stops and of 0957107's minimum-area
 faults), so the stage extracts in a process of its own; and a timer that
 reads the constraints before the parasitics counts the port budgets from
 another register than sign-off does (peek[26]: -0.468 ns against -0.014 ns),
-so the stage times hold one corner at a time as sign-off does. On the top
-of the clean run at 5885729 it sized 5 cells up, put 4 small delay cells
-and 1 diode in, and its route of 81 nets ended with no fault; one changed
-net broke the antenna rule. The repair stage (eco.tcl) still reads the
-constraints before the parasitics. The stage is not yet a step of `make
-signoff`, and no sign-off run had judged its result when this was written.
+so the stage times hold one corner at a time as sign-off does. Run by hand
+on the top of the clean run at 5885729 (eco_post_7), it sized 5 cells up
+and put 4 small delay cells and 1 diode in; its route of 81 nets ended
+with no fault. **Its timing passes at sign-off in both modes and at every
+corner** (setup +0.0065 ns, hold +0.0563 ns), as do LVS, routing,
+electrical, clocks, IR and the rest, and the flat timing of the assembled
+generator passes; antenna fails on one net that its route changed
+(acc_wdata[58]), and its DRC had not ended when this was written. The
+stage is now a step of `make signoff`, with diodes and a new route of the
+kept nets at their faults for such antenna faults; no `make signoff` has
+run with it. The repair stage before it (eco.tcl) still reads the
+constraints before the parasitics.
 
 Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
 release runs of the clean run at e0a84ee gave SIGNOFF PASS for paint_slice
@@ -92,17 +98,17 @@ any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | setup -0.000087 ns on 1 of 13,742 endpoints, hold +0.009 ns at fast, recovery met | clean make signoff, runs/route_9.rst, section 5 (0957107) |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | setup +0.0065 ns, hold +0.0563 ns at fast, func and shift: every timing item passes | sign-off run of eco_post_7, the last repair by hand on the clean run at 5885729, runs/route_11.rst, section 4 (the stage of 9a8b449) |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench, workload run (bench figure bench_pixels_per_cycle), clean run (0957107) |
 | Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107) |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
-| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | antennas, LVS, grid and IR pass; routing and DRC fail on 49,113 minimum-area faults of the repair stage's closing extraction (fixed at cb276f2, not yet signed off). The clean run at 0a66740 passed DRC with one net over the antenna ratio | runs/route_9.rst, sections 5 and 6; runs/route_8.rst |
+| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_7: LVS, routing, grid and IR pass; antenna fails on one net (acc_wdata[58], ratio 267.99 against 200); DRC not yet judged. The clean run at 0a66740 passed DRC with one net over the antenna ratio | sign-off run of eco_post_7, runs/route_11.rst, section 4; runs/route_8.rst |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.548% (VDD) and 0.232% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, clean run (0957107) |
 | Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit | `make check-idle-power`, clean run (0957107) |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass | `make check-scan-shift`, clean run (0957107) |
-| Flat timing, one slice constraint set in all four placements | every instance and boundary path, func and shift, slow and fast | FAIL on the top's own setup only: every slice copy setup +0.009 ns and hold +0.056 ns, every boundary path passes (setup at least +1.122 ns, hold at least +0.126 ns); the top -0.0001 ns, as sign-off reads it, with hold met (+0.009 ns) | `make check-flat-timing`, clean run (0957107) |
+| Flat timing, one slice constraint set in all four placements | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0065 ns and hold +0.0567 ns, every boundary path passes (hold at least +0.103 ns) | scripts/run_flat_timing.sh on eco_post_7, runs/route_11.rst, section 4 |
 | Die areas | slice at most 1,165,000 um2, top at most 9,047,000 um2 | 1,164,817 um2 and 9,046,843 um2, the outlines at RTL freeze | sign-off goals check, clean run (0957107) |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, clean run (0957107) and CI |
 
@@ -119,12 +125,11 @@ Closed:
 - Hand-off views of both levels (`make handoff`, built on the clean run at 0957107, whose top carries the minimum-area faults) and the integration notes.
 
 Open (each in signoff/pending):
-- The top's setup: -0.000087 ns on one endpoint in the clean run at 0957107; its record row, which only a passing run writes.
+- The top's record row, which only a passing run writes.
 - The top's routing and DRC in the clean run at 0957107: minimum-area faults from the repair stage's closing extraction, fixed at cb276f2 and not yet through a sign-off run.
 - The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
-- The last repair stage on the routed top (runs/route_11.rst): its route is clean, one net it changed breaks the antenna rule, it has not been through sign-off, and it is not a step of `make signoff`; the repair stage before it times the port budgets from another register than sign-off.
+- The top after the last repair (eco_post_7, runs/route_11.rst, section 4): one net over the antenna ratio, DRC not yet judged; no `make signoff` has run with the stage. The repair stage before it times the port budgets from another register than sign-off.
 - One `make signoff` that ends at both levels: on this machine a run takes longer than a session; the resumable run of 43255f5 has not been made.
-- Flat timing, which fails on the top's own setup only.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
 ## Layout of the repository
