@@ -700,31 +700,34 @@ or after it. The rules for software are the following:
 
 The items still open at sign-off are the rows of the sign-off pending list,
 given in the following table by key. The figures of the top are those of
-the rebuild of both levels from a clean checkout at 0957107.
+its last repair (eco_post_7), made by hand on the rebuild of both levels
+from a clean checkout at 5885729 (route records, "Last Repair of the
+Routed Top with a Route of the Changed Nets Alone", section 4).
 
 ====================  ==========================================================================
 Row                   Open item
 ====================  ==========================================================================
-paint_gen:slack       setup -0.000087 ns at slow_1p08V_125C on 1 endpoint, the paint reset's
-                      register into a ramp pair's repeat_acc[1]; hold passes at every corner
-paint_gen:drc         49,113 minimum-area faults and 35 width and spacing faults, of the same
-                      cause; the flow writes the database first since cb276f2
-top_signoff           the top's whole sign-off run ended SIGNOFF FAIL on routing and DRC, with
-                      slack and record open, and LVS, IR, electrical and clocks passing
+paint_gen:antenna     one net that the last repair routed again, acc_wdata[58], is over the
+                      antenna ratio on Metal4 (267.99 against 200)
+paint_gen:drc         no DRC of a top built since 0957107 has ended; 0957107's top had 49,113
+                      minimum-area faults from the extraction's rewrite of the wires, which the
+                      flow now keeps out of the written database
+top_signoff           the top's timing passes at sign-off in both modes at every corner (setup
+                      +0.0065 ns, hold +0.0563 ns), with LVS, routing, IR, electrical and
+                      clocks; antenna fails and DRC was not yet judged
 paint_gen:record      the record of sign-off figures has no row of the top, which only a passing
                       run writes
-flat_timing           the flat timing of the assembled generator fails only on the top's own
-                      setup, with the figure that sign-off reads; every slice copy and every
-                      boundary path passes
-make_signoff          the rebuild from a clean checkout at 0957107 ended with the top's sign-off
-                      and the flat timing failing; a rebuild at 5885729, with the fixes of
-                      82414bd and cb276f2, on a machine with 1.4 to 2.9 times the step times,
-                      signed off the slice again; its top had clean routing rules but setup
-                      -0.066 ns and hold -0.018 ns; a cut-off rebuild resumes since 43255f5
+make_signoff          no rebuild from a clean checkout has run with the last repair as its step;
+                      the rebuild at 5885729 ended with the top's sign-off and the flat timing
+                      failing before that repair; a cut-off rebuild resumes since 43255f5
 mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
                       are proved equivalent by an equivalence check of the design with and
                       without the mutation
 ====================  ==========================================================================
+
+The flat timing of the assembled generator passes on the top of the last
+repair: every slice copy, every boundary path and the top, in both modes at
+slow and fast.
 
 Beyond those rows, the following has not been run here. No LVS through a slice at the top,
 no timing of the top's Liberty views in a chip context and no analysis of
