@@ -181,3 +181,25 @@ scripts/run_flat_timing.sh --out .../checks/flat_timing_post7
 **PASS**. Every slice copy setup +0.0091 ns and hold +0.0557 ns at fast
 (func), the top setup +0.0065 ns and hold +0.0567 ns, shift passes with
 more; the boundary paths pass (hold at least +0.103 ns).
+
+5 Not Done
+==========
+
+- The DRC of eco_post_7's sign-off run had not ended when this record was
+  committed; its whole verdict is therefore not given here.
+- The stage as committed now (diodes and a new route of the kept nets at
+  their faults for the antenna faults of its own routes, and the kept nets'
+  guides restored before it writes) was running on the same top
+  (eco_post_9) when this record was committed; a run of the stage on
+  eco_post_7's database (eco_post_8) stopped at once in the incremental
+  global route, since that database had lost the kept nets' guides.
+- No ``make signoff`` has run with top-eco-post as a step; the next one
+  rebuilds both levels and repeats this repair on the repair stage's new
+  top, whose paths may differ.
+- The repair stage (eco.tcl) still reads the constraints before the
+  parasitics, so it times the port budgets from another register than
+  sign-off does; its hold view at the span port was 0.1 to 0.45 ns off.
+- The top's release run and record row, the pictures in runs/ and the
+  hand-off sets were not made from eco_post_7.
+- CI was not run on the commits of this record while the sign-off run
+  and eco_post_9 had the cores.
