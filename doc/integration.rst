@@ -709,12 +709,9 @@ Row                   Open item
 ====================  ==========================================================================
 paint_gen:antenna     one net that the last repair routed again, acc_wdata[58], is over the
                       antenna ratio on Metal4 (267.99 against 200)
-paint_gen:drc         no DRC of a top built since 0957107 has ended; 0957107's top had 49,113
-                      minimum-area faults from the extraction's rewrite of the wires, which the
-                      flow now keeps out of the written database
-top_signoff           the top's timing passes at sign-off in both modes at every corner (setup
-                      +0.0065 ns, hold +0.0563 ns), with LVS, routing, IR, electrical and
-                      clocks; antenna fails and DRC was not yet judged
+top_signoff           every sign-off check of the top passes but antenna: timing in both modes
+                      at every corner (setup +0.0065 ns, hold +0.0563 ns), DRC, LVS, routing,
+                      IR, electrical and clocks
 paint_gen:record      the record of sign-off figures has no row of the top, which only a passing
                       run writes
 make_signoff          no rebuild from a clean checkout has run with the last repair as its step;

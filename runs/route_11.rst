@@ -154,6 +154,10 @@ clean clone (its build/signoff/paint_slice holds the slice's passing run of
    FAIL  antenna      acc_wdata[58] on Metal4 at place26024/A (ratio 267.99, at most 200)
    PASS  lvs          12 of 12 items passed (the slice's inside check on its passing run)
    PASS  routing      6 of 6 items passed
+   FAIL  drc          3 of 4 items passed, 5,861 s: every rule passes; the one fail is the
+                      pending row paint_gen:drc, which has nothing left to cover
+   SIGNOFF FAIL paint_gen (not signed off): 27 passed; failed: antenna, drc, slack;
+                open: record; not applicable: frozen, rebuilt, faults
 
 Worst slack of the top at sign-off, from its timing reports:
 
@@ -185,8 +189,9 @@ more; the boundary paths pass (hold at least +0.103 ns).
 5 Not Done
 ==========
 
-- The DRC of eco_post_7's sign-off run had not ended when this record was
-  committed; its whole verdict is therefore not given here.
+- The sign-off run of eco_post_7 read the pending list of 3e12189, with the
+  rows of slack and DRC that it then asked to remove; no run has read the
+  list without them.
 - The stage as committed now (diodes and a new route of the kept nets at
   their faults for the antenna faults of its own routes, and the kept nets'
   guides restored before it writes) was running on the same top
@@ -201,5 +206,10 @@ more; the boundary paths pass (hold at least +0.103 ns).
   sign-off does; its hold view at the span port was 0.1 to 0.45 ns off.
 - The top's release run and record row, the pictures in runs/ and the
   hand-off sets were not made from eco_post_7.
-- CI was not run on the commits of this record while the sign-off run
-  and eco_post_9 had the cores.
+
+6 CI
+====
+
+CI from a fresh clone of e8622b4 (``env -i PATH=$PATH HOME=$(mktemp -d)
+CI=true bash .ci/run``, 21:11 to about 21:40 UTC, beside the sign-off run
+and eco_post_9): 24 passed, 0 failed.

@@ -76,10 +76,12 @@ so the stage times hold one corner at a time as sign-off does. Run by hand
 on the top of the clean run at 5885729 (eco_post_7), it sized 5 cells up
 and put 4 small delay cells and 1 diode in; its route of 81 nets ended
 with no fault. **Its timing passes at sign-off in both modes and at every
-corner** (setup +0.0065 ns, hold +0.0563 ns), as do LVS, routing,
-electrical, clocks, IR and the rest, and the flat timing of the assembled
-generator passes; antenna fails on one net that its route changed
-(acc_wdata[58]), and its DRC had not ended when this was written. The
+corner** (setup +0.0065 ns, hold +0.0563 ns), as do DRC, LVS, routing,
+electrical, clocks, IR and every other check but one, and the flat timing
+of the assembled generator passes. Its sign-off ends SIGNOFF FAIL on one
+net over the antenna ratio that its route changed (acc_wdata[58], 267.99
+against 200); the other fails of that run were the pending rows of slack
+and DRC, which had nothing left to cover and are removed. The
 stage is now a step of `make signoff`, with diodes and a new route of the
 kept nets at their faults for such antenna faults; no `make signoff` has
 run with it. The repair stage before it (eco.tcl) still reads the
@@ -104,7 +106,7 @@ any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
 | Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107) |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
-| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_7: LVS, routing, grid and IR pass; antenna fails on one net (acc_wdata[58], ratio 267.99 against 200); DRC not yet judged. The clean run at 0a66740 passed DRC with one net over the antenna ratio | sign-off run of eco_post_7, runs/route_11.rst, section 4; runs/route_8.rst |
+| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_7: DRC, LVS, routing, grid and IR pass; antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off run of eco_post_7, runs/route_11.rst, section 4; runs/route_8.rst |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.548% (VDD) and 0.232% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, clean run (0957107) |
 | Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit | `make check-idle-power`, clean run (0957107) |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass | `make check-scan-shift`, clean run (0957107) |
@@ -126,9 +128,8 @@ Closed:
 
 Open (each in signoff/pending):
 - The top's record row, which only a passing run writes.
-- The top's routing and DRC in the clean run at 0957107: minimum-area faults from the repair stage's closing extraction, fixed at cb276f2 and not yet through a sign-off run.
 - The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
-- The top after the last repair (eco_post_7, runs/route_11.rst, section 4): one net over the antenna ratio, DRC not yet judged; no `make signoff` has run with the stage. The repair stage before it times the port budgets from another register than sign-off.
+- The top after the last repair (eco_post_7, runs/route_11.rst, section 4): one net over the antenna ratio, every other check passes; no `make signoff` has run with the stage. The repair stage before it times the port budgets from another register than sign-off.
 - One `make signoff` that ends at both levels: on this machine a run takes longer than a session; the resumable run of 43255f5 has not been made.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
