@@ -21,9 +21,8 @@ is the repair of 0957107 on a copy of the routed top (eco_7), and
 top_signoff_9 the same database rebuilt by the clean make signoff, where
 DRC counts the minimum-area faults of route_9.rst, section 6. The
 top_post_11 rows are eco_post_1 to eco_post_7 of route_11.rst, section 3,
-the last repair on the top of top_eco_10; the flow timer of top_post_11g
-counts the port budgets from another register than sign-off, so its hold
-figure is left out.
+the last repair on the top of top_eco_10; top_post_11g's figures are its
+sign-off run's (setup +0.0065 ns).
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -90,5 +89,5 @@ top_post_11c        tree     top    ECO, stopped     -          -         -     
 top_post_11d        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 top_post_11e        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 top_post_11f        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
-top_post_11g        tree     top    ECO, flow timer  +0.006 ns  0         -          -         -      -                     route_11.rst
+top_post_11g        9a8b449  top    ECO, sign-off    +0.007 ns  0         +0.056 ns  -         0      -                     route_11.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
