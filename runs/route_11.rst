@@ -97,6 +97,9 @@ eco_post_5  + rounds that route again the kept nets at each       round 1 routed
 eco_post_6  hold timed one corner at a time in a child process    the child read peek[26] at -0.538 ns at slow: the
                                                                   constraints were read before the SPEF. Stopped
 eco_post_7  the child reads the SPEF first                        see below
+eco_post_8  the stage on eco_post_7's database                    stopped at once: the kept nets' guides were lost
+eco_post_9  diodes after the route, new routes at their faults    route faults 4 to 6 left, a second antenna net.
+                                                                  Stopped (section 5)
 ==========  ====================================================  =====================================================
 
 Two causes showed on the way:
@@ -192,12 +195,17 @@ more; the boundary paths pass (hold at least +0.103 ns).
 - The sign-off run of eco_post_7 read the pending list of 3e12189, with the
   rows of slack and DRC that it then asked to remove; no run has read the
   list without them.
-- The stage as committed now (diodes and a new route of the kept nets at
-  their faults for the antenna faults of its own routes, and the kept nets'
-  guides restored before it writes) was running on the same top
-  (eco_post_9) when this record was committed; a run of the stage on
-  eco_post_7's database (eco_post_8) stopped at once in the incremental
-  global route, since that database had lost the kept nets' guides.
+- The antenna fault of acc_wdata[58] stays. A run of the stage on
+  eco_post_7's database (eco_post_8), which would have put its diode in
+  before the route, stopped at once in the incremental global route, since
+  that database had lost the kept nets' guides; the stage now gives them
+  back before it writes, and no run has tried it since. A run with diodes
+  after the route and a new route of the kept nets at their faults
+  (eco_post_9, from the same top at 4 cores, 20:17 to 22:07 UTC) had the
+  same clean first route, then 63 faults after 6 diodes, 4 left that two
+  rounds of new routes of the kept nets (22 nets, then none left to move)
+  did not clear, a second antenna net, 3 more diodes and 6 faults; it was
+  stopped. The stage keeps the jumper rounds of eco_post_7.
 - No ``make signoff`` has run with top-eco-post as a step; the next one
   rebuilds both levels and repeats this repair on the repair stage's new
   top, whose paths may differ.

@@ -20,7 +20,7 @@ A dash marks a figure that the run did not produce. The top's setup of
 is the repair of 0957107 on a copy of the routed top (eco_7), and
 top_signoff_9 the same database rebuilt by the clean make signoff, where
 DRC counts the minimum-area faults of route_9.rst, section 6. The
-top_post_11 rows are eco_post_1 to eco_post_7 of route_11.rst, section 3,
+top_post_11 rows are eco_post_1 to eco_post_9 of route_11.rst, section 3,
 the last repair on the top of top_eco_10; top_post_11g's figures are its
 sign-off run's (setup +0.0065 ns).
 
@@ -90,4 +90,6 @@ top_post_11d        tree     top    ECO, stopped     -          -         -     
 top_post_11e        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 top_post_11f        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 top_post_11g        9a8b449  top    ECO, sign-off    +0.007 ns  0         +0.056 ns  -         0      -                     route_11.rst
+top_post_11h        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_11i        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

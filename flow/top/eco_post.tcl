@@ -350,14 +350,15 @@ proc clear_faults {} {
 }
 clear_faults
 
-# Antenna faults of the new routes get diodes, and the kept nets at the
-# faults that the diodes make are routed again as above, for
-# TOP_POST_ANTENNA_ROUNDS. Jumpers alone did not clear the one fault of
-# eco_post_7 (acc_wdata[58]) in three rounds.
+# Antenna faults of the new routes are repaired with jumpers alone, which
+# change only the faulty net's own wires, for TOP_POST_ANTENNA_ROUNDS. They
+# did not clear the one fault of eco_post_7 (acc_wdata[58]), but its route
+# stayed clean. Diodes with a new route of the kept nets at their faults
+# (eco_post_9) left 4 to 6 route faults that no round cleared and a second
+# antenna net, and the run was stopped (runs/route_11.rst, section 3).
 for {set round 0} {$round < $::env(TOP_POST_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -jumper_only
   route_again
-  clear_faults
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)

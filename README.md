@@ -82,9 +82,7 @@ of the assembled generator passes. Its sign-off ends SIGNOFF FAIL on one
 net over the antenna ratio that its route changed (acc_wdata[58], 267.99
 against 200); the other fails of that run were the pending rows of slack
 and DRC, which had nothing left to cover and are removed. The
-stage is now a step of `make signoff`, with diodes and a new route of the
-kept nets at their faults for such antenna faults; no `make signoff` has
-run with it. The repair stage before it (eco.tcl) still reads the
+stage is now a step of `make signoff`; no `make signoff` has run with it. The repair stage before it (eco.tcl) still reads the
 constraints before the parasitics.
 
 Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
