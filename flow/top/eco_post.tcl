@@ -40,10 +40,28 @@
 # sign-off times it) and the kept nets beside them routed again, the route
 # of eco_post_7 ended at 0 faults; one changed net (acc_wdata[58]) broke the
 # antenna rule and jumpers did not clear it (runs/route_11.rst, section 3).
+#
+# The stage runs in two passes (TOP_POST_PASS). The repair pass does all of
+# the above. Its jumper rounds did not clear the one antenna fault of its new
+# routes on eco_post_7, and diodes put in after its route under kept wires
+# left route faults (eco_post_9). The antenna pass then starts from the
+# repair pass's database in a session of its own: it changes no cell for
+# timing, puts the diodes of the remaining antenna faults in before its
+# route, as the repair pass did for acc_wdata[50], and routes the faulty
+# nets and the kept nets beside the new diodes again. With no antenna fault
+# left it writes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
+set pass $::env(TOP_POST_PASS)
+if {$pass ni {repair antenna}} {
+  utl::error FLW 968 "TOP_POST_PASS is $pass, not repair or antenna"
+}
+if {$pass eq "antenna" && ![check_antennas]} {
+  utl::info FLW 967 "antenna pass: no antenna fault, the database is kept as it is"
+  exit
+}
 
 source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
@@ -62,8 +80,10 @@ proc report_slack {} {
 # stopped with EST-0104 at its first move.
 remove_fillers
 estimate_parasitics -placement
-read_extracted_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before
-report_slack
+if {$pass eq "repair"} {
+  read_extracted_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before
+  report_slack
+}
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -84,41 +104,43 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(TOP_POST_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD)]"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+if {$pass eq "repair"} {
+  repair_timing -setup -setup_margin $::env(TOP_POST_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD)]"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 
-# Hold is timed one corner at a time in processes of their own, on the
-# wires as they stand (hold_ends_apart, eco_common.tcl), and each endpoint
-# under TOP_POST_HOLD_MARGIN at either corner that is no port gets a small
-# delay cell at its own pin while its setup slack stays over
-# TOP_POST_HOLD_SETUP. The span port register peek[26] sat 0.014 to 0.018 ns
-# under hold at sign-off on the repair stage's top: its clock comes through
-# the port delay buffers (port_registers.tcl) and its data straight from an
-# input buffer.
-set hold_pins [dict create]
-foreach corner {slow fast} {
-  foreach {pin slack} [hold_ends_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before $corner \
-                         $::env(TOP_POST_HOLD_MARGIN)] {
-    utl::info FLW 976 [format "%s: hold slack %.4f ns at %s" $corner [expr {$slack * 1e9}] $pin]
-    if {[llength [get_ports -quiet $pin]]} continue
-    dict set hold_pins $pin 1
+  # Hold is timed one corner at a time in processes of their own, on the
+  # wires as they stand (hold_ends_apart, eco_common.tcl), and each endpoint
+  # under TOP_POST_HOLD_MARGIN at either corner that is no port gets a small
+  # delay cell at its own pin while its setup slack stays over
+  # TOP_POST_HOLD_SETUP. The span port register peek[26] sat 0.014 to 0.018 ns
+  # under hold at sign-off on the repair stage's top: its clock comes through
+  # the port delay buffers (port_registers.tcl) and its data straight from an
+  # input buffer.
+  set hold_pins [dict create]
+  foreach corner {slow fast} {
+    foreach {pin slack} [hold_ends_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before $corner \
+                           $::env(TOP_POST_HOLD_MARGIN)] {
+      utl::info FLW 976 [format "%s: hold slack %.4f ns at %s" $corner [expr {$slack * 1e9}] $pin]
+      if {[llength [get_ports -quiet $pin]]} continue
+      dict set hold_pins $pin 1
+    }
   }
-}
-set hold_added 0
-foreach pin [dict keys $hold_pins] {
-  set setup [get_property [get_pins $pin] slack_max]
-  if {$setup ne "INF" && $setup <= $::env(TOP_POST_HOLD_SETUP)} {
-    utl::warn FLW 982 "hold at $pin left for setup slack $setup ns"
-    continue
+  set hold_added 0
+  foreach pin [dict keys $hold_pins] {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup ne "INF" && $setup <= $::env(TOP_POST_HOLD_SETUP)} {
+      utl::warn FLW 982 "hold at $pin left for setup slack $setup ns"
+      continue
+    }
+    insert_buffer -buffer_cell $::env(TOP_POST_HOLD_CELL) -load_pins [get_pins $pin] \
+      -buffer_name post_hold_$hold_added -net_name post_hold_net_$hold_added
+    incr hold_added
   }
-  insert_buffer -buffer_cell $::env(TOP_POST_HOLD_CELL) -load_pins [get_pins $pin] \
-    -buffer_name post_hold_$hold_added -net_name post_hold_net_$hold_added
-  incr hold_added
+  utl::info FLW 983 "delay cells added for hold: $hold_added"
 }
-utl::info FLW 983 "delay cells added for hold: $hold_added"
 
 set resized 0
 set added 0

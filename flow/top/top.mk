@@ -94,8 +94,11 @@ top-eco-round: $(TOP_SRAM_LIBS)
 # the step after top-eco in make signoff. On the top of the clean run at
 # 5885729 its route of the changed nets ended clean and its timing passed at
 # sign-off, with one new antenna fault (runs/route_11.rst, sections 3 and 4).
+# It runs the repair pass, then the antenna pass on its database in a session
+# of its own (TOP_POST_PASSES; eco_post.tcl says why).
 TOP_POST_FROM    ?= eco
 TOP_POST_VARIANT ?= eco
+TOP_POST_PASSES  ?= repair antenna
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
 TOP_POST_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_VARIANT)
 top-eco-post: $(TOP_SRAM_LIBS)
@@ -104,7 +107,10 @@ top-eco-post: $(TOP_SRAM_LIBS)
 	if [ "$(TOP_POST_FROM)" != "$(TOP_POST_VARIANT)" ]; then \
 	  cp $(TOP_POST_SOURCE)/6_1_fill.odb $(TOP_POST_SOURCE)/6_1_fill.sdc $(TOP_POST_RESULTS)/; \
 	fi
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=6_eco_post
+	for pass in $(TOP_POST_PASSES); do \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl \
+	    TOP_POST_PASS=$$pass RUN_LOG_NAME_STEM=6_eco_post_$$pass || exit 1; \
+	done
 	cp $(TOP_POST_RESULTS)/6_1_fill.sdc $(TOP_POST_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-gds
