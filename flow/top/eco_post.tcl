@@ -333,6 +333,19 @@ proc route_faults {report} {
   close $in
   return $faults
 }
+# A kept net's saved guides, given back when its wires are taken out
+proc restore_guides {name} {
+  global saved_guides block
+  if {![dict exists $saved_guides $name]} {
+    return
+  }
+  set net [$block findNet $name]
+  foreach guide [dict get $saved_guides $name] {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+  dict unset saved_guides $name
+}
 proc clear_faults {} {
   global saved_guides route_report dbu clear block
   for {set round 0} {$round < $::env(TOP_POST_RIPUP_ROUNDS)} {incr round} {
@@ -358,11 +371,7 @@ proc clear_faults {} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      foreach guide $guides {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-      }
-      dict unset saved_guides $name
+      restore_guides $name
       incr ripped
     }
     utl::info FLW 975 "route round [expr {$round + 1}]: [llength $faults] faults; kept nets routed again: $ripped"
@@ -372,15 +381,62 @@ proc clear_faults {} {
 }
 clear_faults
 
-# Antenna faults of the new routes are repaired with jumpers alone, which
-# change only the faulty net's own wires, for TOP_POST_ANTENNA_ROUNDS. They
-# did not clear the one fault of eco_post_7 (acc_wdata[58]), but its route
-# stayed clean. Diodes with a new route of the kept nets at their faults
-# (eco_post_9) left 4 to 6 route faults that no round cleared and a second
-# antenna net, and the run was stopped (runs/route_11.rst, section 3).
+# Antenna faults of the new routes get diodes, for TOP_POST_ANTENNA_ROUNDS
+# rounds. Jumpers alone (repair_antennas -jumper_only) changed nothing in
+# three rounds on the one fault of eco_post_7 (acc_wdata[58]). Diodes with a
+# new route of the kept nets at their route faults alone (eco_post_9) left 4
+# to 6 route faults that no round cleared (runs/route_11.rst, section 3). A
+# diode put in before the route, with the kept nets beside it routed again,
+# routed clean each time (acc_wdata[50] in eco_post_7, acc_wdata[58] in the
+# antenna pass of post5), but a kept net routed again lost the jumpers of the
+# flow's antenna repair: u_ramp_xbar/bank_data[486] then broke the rule in
+# post5, and one more net in post6 (runs/route_12.rst). So each round puts
+# the diodes in and routes again the faulty nets and the kept nets beside
+# the new diodes, as before the route, and the next round repairs what that
+# route broke.
+proc diode_round {} {
+  global block saved_guides clear
+  set old [dict create]
+  foreach inst [$block getInsts] {
+    dict set old [$inst getName] 1
+  }
+  repair_antennas
+  set boxes {}
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $old [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+                        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set beside 0
+  dict for {name guides} $saved_guides {
+    if {[wire_near [$block findNet $name] $boxes {Metal1 Metal2}]} {
+      dict set nets $name 1
+      incr beside
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    restore_guides $name
+  }
+  utl::info FLW 966 "diodes added: [llength $boxes]; nets routed again: [dict size $nets], $beside of them kept nets beside the diodes"
+  return [llength $boxes]
+}
 for {set round 0} {$round < $::env(TOP_POST_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas -jumper_only
+  if {![diode_round]} break
   route_again
+  clear_faults
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)
