@@ -258,6 +258,20 @@ proc wire_near {net boxes layers} {
   return 0
 }
 
+# A kept net's guides are saved and taken off, so that the router leaves its
+# wires as they are.
+proc hold_guides {net} {
+  global saved_guides
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                         [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set saved_guides [$net getName] $guides
+  $net clearGuides
+}
+
 set wired 0
 set kept 0
 set beside 0
@@ -277,14 +291,7 @@ foreach net [$block getNets] {
     }
     incr wired
   } else {
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                           [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    dict set saved_guides $name $guides
-    $net clearGuides
+    hold_guides $net
     incr kept
   }
 }
@@ -295,14 +302,29 @@ set route_args [list -output_drc $route_report -droute_end_iter $::env(TOP_ECO_R
 # Each route writes its faults anew; the file goes first, so that a route
 # with none leaves no faults of an earlier one behind.
 set route_count 0
+#
+# After each route the nets that it routed become kept nets too, and only
+# the nets that a later round takes the wires out of get their guides back.
+# A route with the guides of the nets routed before still on (the diode
+# round of eco_post_13 and the second of eco_post_14) left 5 and 7 of them
+# with no wire at all, though it ended with no fault: their total wire
+# length fell by 1,200 um in eco_post_13, and sign-off's parasitics check
+# found the 7 nets of eco_post_14 unrouted (runs/route_12.rst).
 proc route_again {} {
-  global route_args route_report route_count
+  global route_args route_report route_count block
   file delete -force $route_report
   detailed_route {*}$route_args
   if {[file exists $route_report]} {
     file copy -force $route_report [file rootname $route_report]_$route_count.rpt
   }
   incr route_count
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || ![llength [$net getGuides]]} continue
+    hold_guides $net
+    incr routed
+  }
+  utl::info FLW 965 "route [expr {$route_count}]: its $routed nets are kept from here on"
 }
 route_again
 
@@ -388,12 +410,12 @@ clear_faults
 # to 6 route faults that no round cleared (runs/route_11.rst, section 3). A
 # diode put in before the route, with the kept nets beside it routed again,
 # routed clean each time (acc_wdata[50] in eco_post_7, acc_wdata[58] in the
-# antenna pass of post5), but a kept net routed again lost the jumpers of the
-# flow's antenna repair: u_ramp_xbar/bank_data[486] then broke the rule in
-# post5, and one more net in post6 (runs/route_12.rst). So each round puts
-# the diodes in and routes again the faulty nets and the kept nets beside
-# the new diodes, as before the route, and the next round repairs what that
-# route broke.
+# antenna pass eco_post_11), but a kept net routed again beside the diodes
+# can break the rule on its new route: u_ramp_xbar/bank_data[486] did in
+# eco_post_11, and one more net in eco_post_12 (runs/route_12.rst). So each
+# round puts the diodes in and routes again the faulty nets and the kept
+# nets beside the new diodes, as before the route, and the next round
+# repairs what that route broke (two rounds in eco_post_14).
 proc diode_round {} {
   global block saved_guides clear
   set old [dict create]
@@ -438,6 +460,36 @@ for {set round 0} {$round < $::env(TOP_POST_ANTENNA_ROUNDS) && [check_antennas]}
   route_again
   clear_faults
 }
+
+# Every net with two or more pins must have wires: the router counts no open
+# as a fault. Nets left without are routed again once, and the stage stops
+# if any is still without.
+proc unwired_nets {} {
+  global block
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+  utl::warn FLW 964 "nets without wires after the route: [llength $unwired] ([lrange $unwired 0 9]); routed again"
+  foreach name $unwired {
+    restore_guides $name
+  }
+  route_again
+  clear_faults
+  set unwired [unwired_nets]
+  if {[llength $unwired]} {
+    utl::error FLW 963 "nets still without wires: [llength $unwired] ([lrange $unwired 0 9])"
+  }
+}
+utl::info FLW 962 "every net with two or more pins has wires"
 check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
