@@ -194,13 +194,12 @@ export TOP_ECO_TRIM_HOLD      = 0.25
 # the repair stage's worst setup path at sign-off's figure (-0.066 ns on both,
 # runs/route_10.rst). Setup is repaired to 0.10 ns, hold to 0.05 ns, the
 # remaining hold endpoints get a dlygate4sd1_1 at their pin while their setup
-# slack stays over 0.5 ns, and the new routes' antenna faults get up to
-# six rounds of diodes, each with a new route of the nets beside them.
+# slack stays over 0.5 ns; the new routes' antenna faults are left to the
+# antenna passes (flow/top/top.mk).
 export TOP_POST_SETUP_MARGIN  = 0.10
 export TOP_POST_HOLD_MARGIN   = 0.05
 export TOP_POST_HOLD_CELL     = sg13g2_dlygate4sd1_1
 export TOP_POST_HOLD_SETUP    = 0.5
-export TOP_POST_ANTENNA_ROUNDS = 6
 export TOP_POST_ROUTE         = changed
 # Kept nets with Metal1 or Metal2 wires within this distance (um) of a new,
 # resized or moved cell are routed again too (eco_post.tcl).

@@ -403,64 +403,22 @@ proc clear_faults {} {
 }
 clear_faults
 
-# Antenna faults of the new routes get diodes, for TOP_POST_ANTENNA_ROUNDS
-# rounds. Jumpers alone (repair_antennas -jumper_only) changed nothing in
-# three rounds on the one fault of eco_post_7 (acc_wdata[58]). Diodes with a
-# new route of the kept nets at their route faults alone (eco_post_9) left 4
-# to 6 route faults that no round cleared (runs/route_11.rst, section 3). A
-# diode put in before the route, with the kept nets beside it routed again,
-# routed clean each time (acc_wdata[50] in eco_post_7, acc_wdata[58] in the
-# antenna pass eco_post_11), but a kept net routed again beside the diodes
-# can break the rule on its new route: u_ramp_xbar/bank_data[486] did in
-# eco_post_11, and one more net in eco_post_12 (runs/route_12.rst). So each
-# round puts the diodes in and routes again the faulty nets and the kept
-# nets beside the new diodes, as before the route, and the next round
-# repairs what that route broke (two rounds in eco_post_14).
-proc diode_round {} {
-  global block saved_guides clear
-  set old [dict create]
-  foreach inst [$block getInsts] {
-    dict set old [$inst getName] 1
-  }
-  repair_antennas
-  set boxes {}
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $old [$inst getName]]} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
-                        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  set beside 0
-  dict for {name guides} $saved_guides {
-    if {[wire_near [$block findNet $name] $boxes {Metal1 Metal2}]} {
-      dict set nets $name 1
-      incr beside
-    }
-  }
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    restore_guides $name
-  }
-  utl::info FLW 966 "diodes added: [llength $boxes]; nets routed again: [dict size $nets], $beside of them kept nets beside the diodes"
-  return [llength $boxes]
-}
-for {set round 0} {$round < $::env(TOP_POST_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  if {![diode_round]} break
-  route_again
-  clear_faults
-}
-
+# Antenna faults of the new routes are left to the antenna pass, which
+# starts in a session of its own and puts their diodes in before its route;
+# make top-eco-post runs it up to four times after the repair pass, and a
+# pass with no fault writes nothing. Jumpers alone (repair_antennas
+# -jumper_only) changed nothing in three rounds on the one fault of
+# eco_post_7 (acc_wdata[58]). Diodes with a new route of the kept nets at
+# their route faults alone (eco_post_9) left 4 to 6 route faults that no
+# round cleared (runs/route_11.rst, section 3). A diode put in before the
+# first route of a session, with the kept nets beside it routed again,
+# routed clean and lost no wire each time (acc_wdata[50] in eco_post_7,
+# acc_wdata[58] in eco_post_11, bank_data[486] in eco_post_13), but a kept
+# net routed again beside the diodes can break the rule on its new route,
+# so the passes go on until none does. The same diode rounds within one
+# session, after a route (eco_post_13 to eco_post_15), left 5 to 12 nets
+# with no wire at all near the new diodes, though each route ended with no
+# fault (runs/route_12.rst).
 # Every net with two or more pins must have wires: the router counts no open
 # as a fault. Nets left without are routed again once, and the stage stops
 # if any is still without.

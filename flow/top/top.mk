@@ -94,11 +94,12 @@ top-eco-round: $(TOP_SRAM_LIBS)
 # the step after top-eco in make signoff. On the top of the clean run at
 # 5885729 its route of the changed nets ended clean and its timing passed at
 # sign-off, with one new antenna fault (runs/route_11.rst, sections 3 and 4).
-# It runs the repair pass, then the antenna pass on its database in a session
-# of its own (TOP_POST_PASSES; eco_post.tcl says why).
+# It runs the repair pass, then up to four antenna passes, each on the last
+# one's database in a session of its own; a pass with no antenna fault
+# writes nothing (TOP_POST_PASSES; eco_post.tcl says why).
 TOP_POST_FROM    ?= eco
 TOP_POST_VARIANT ?= eco
-TOP_POST_PASSES  ?= repair antenna
+TOP_POST_PASSES  ?= repair antenna antenna antenna antenna
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
 TOP_POST_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_VARIANT)
 top-eco-post: $(TOP_SRAM_LIBS)
