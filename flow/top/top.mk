@@ -108,9 +108,10 @@ top-eco-post: $(TOP_SRAM_LIBS)
 	if [ "$(TOP_POST_FROM)" != "$(TOP_POST_VARIANT)" ]; then \
 	  cp $(TOP_POST_SOURCE)/6_1_fill.odb $(TOP_POST_SOURCE)/6_1_fill.sdc $(TOP_POST_RESULTS)/; \
 	fi
-	for pass in $(TOP_POST_PASSES); do \
+	n=0; for pass in $(TOP_POST_PASSES); do \
+	  n=$$((n + 1)); \
 	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl \
-	    TOP_POST_PASS=$$pass RUN_LOG_NAME_STEM=6_eco_post_$$pass || exit 1; \
+	    TOP_POST_PASS=$$pass RUN_LOG_NAME_STEM=6_eco_post_$${n}_$$pass || exit 1; \
 	done
 	cp $(TOP_POST_RESULTS)/6_1_fill.sdc $(TOP_POST_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-6_report
