@@ -700,31 +700,32 @@ or after it. The rules for software are the following:
 
 The items still open at sign-off are the rows of the sign-off pending list,
 given in the following table by key. The figures of the top are those of
-its last repair (eco_post_7), made by hand on the rebuild of both levels
-from a clean checkout at 5885729 (route records, "Last Repair of the
-Routed Top with a Route of the Changed Nets Alone", section 4).
+its last repair with its antenna passes (eco_post_17), made by hand on the
+rebuild of both levels from a clean checkout at 5885729 (route records,
+"Antenna Faults of the Last Repair's New Routes", sections 4 and 5).
 
 ====================  ==========================================================================
 Row                   Open item
 ====================  ==========================================================================
-paint_gen:antenna     one net that the last repair routed again, acc_wdata[58], is over the
-                      antenna ratio on Metal4 (267.99 against 200)
-top_signoff           every sign-off check of the top passes but antenna: timing in both modes
-                      at every corner (setup +0.0065 ns, hold +0.0563 ns), DRC, LVS, routing,
-                      IR, electrical and clocks
+top_signoff           the whole sign-off run of eco_post_17 had not ended when this was written;
+                      every check that had ended passed (antenna, parasitics, timing in both
+                      modes at every corner, electrical, clocks, grid)
+paint_gen:antenna     cleared on eco_post_17 by sign-off's antenna check; the row stays until
+                      the whole run ends
 paint_gen:record      the record of sign-off figures has no row of the top, which only a passing
                       run writes
-make_signoff          no rebuild from a clean checkout has run with the last repair as its step;
-                      the rebuild at 5885729 ended with the top's sign-off and the flat timing
-                      failing before that repair; a cut-off rebuild resumes since 43255f5
+make_signoff          no rebuild from a clean checkout has ended with the last repair and its
+                      antenna passes as its step; one started at 5cecf2b outlasts a session and
+                      resumes since 43255f5
 mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
                       are proved equivalent by an equivalence check of the design with and
                       without the mutation
 ====================  ==========================================================================
 
-The flat timing of the assembled generator passes on the top of the last
-repair: every slice copy, every boundary path and the top, in both modes at
-slow and fast.
+The flat timing of the assembled generator passes on eco_post_17: every
+slice copy, every boundary path and the top, in both modes at slow and
+fast (every slice copy setup +0.0091 ns and hold +0.0557 ns, the top
++0.0065 ns and +0.0572 ns, boundary hold at least +0.1034 ns).
 
 Beyond those rows, the following has not been run here. No LVS through a slice at the top,
 no timing of the top's Liberty views in a chip context and no analysis of

@@ -22,7 +22,10 @@ top_signoff_9 the same database rebuilt by the clean make signoff, where
 DRC counts the minimum-area faults of route_9.rst, section 6. The
 top_post_11 rows are eco_post_1 to eco_post_9 of route_11.rst, section 3,
 the last repair on the top of top_eco_10; top_post_11g's figures are its
-sign-off run's (setup +0.0065 ns).
+sign-off run's (setup +0.0065 ns). The top_post_12 rows are eco_post_10 to
+eco_post_16 of route_12.rst, the antenna repair of the last repair's new
+routes; top_post_12e's sign-off run was stopped after its parasitics check
+failed.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -92,4 +95,11 @@ top_post_11f        tree     top    ECO, stopped     -          -         -     
 top_post_11g        9a8b449  top    ECO, sign-off    +0.007 ns  0         +0.056 ns  -         0      -                     route_11.rst
 top_post_11h        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 top_post_11i        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
+top_post_12a        51b15da  top    ECO, GDS         -          -         -          -         -      -                     route_12.rst
+top_post_12b        fe21195  top    ECO, GDS         -          -         -          -         -      -                     route_12.rst
+top_post_12c        fe21195  top    ECO, stopped     -          -         -          -         -      -                     route_12.rst
+top_post_12d        014e317  top    ECO, GDS         -          -         -          -         -      -                     route_12.rst
+top_post_12e        014e317  top    ECO, sign-off    -          -         -          -         -      -                     route_12.rst
+top_post_12f        134ea02  top    ECO, GDS         -          -         -          -         -      -                     route_12.rst
+top_post_12g        134ea02  top    ECO, stopped     -          -         -          -         -      -                     route_12.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -65,24 +65,38 @@ longer than a session, so `make signoff` resumes a cut-off run on the
 same sources since 43255f5 (`SIGNOFF_RESUME=1`).
 
 A last repair stage on the routed top (`make top-eco-post`,
-flow/top/eco_post.tcl; runs/route_11.rst) routes only the nets that it
-changes, around every kept wire. Two causes stood in its way and are
-fixed in it: the parasitic extraction rewrites the wires in memory (the
-cause of the router's DRT-1010 stops and of 0957107's minimum-area
-faults), so the stage extracts in a process of its own; and a timer that
-reads the constraints before the parasitics counts the port budgets from
-another register than sign-off does (peek[26]: -0.468 ns against -0.014 ns),
-so the stage times hold one corner at a time as sign-off does. Run by hand
-on the top of the clean run at 5885729 (eco_post_7), it sized 5 cells up
-and put 4 small delay cells and 1 diode in; its route of 81 nets ended
-with no fault. **Its timing passes at sign-off in both modes and at every
-corner** (setup +0.0065 ns, hold +0.0563 ns), as do DRC, LVS, routing,
-electrical, clocks, IR and every other check but one, and the flat timing
-of the assembled generator passes. Its sign-off ends SIGNOFF FAIL on one
-net over the antenna ratio that its route changed (acc_wdata[58], 267.99
-against 200); the other fails of that run were the pending rows of slack
-and DRC, which had nothing left to cover and are removed. The
-stage is now a step of `make signoff`; no `make signoff` has run with it. The repair stage before it (eco.tcl) still reads the
+flow/top/eco_post.tcl; runs/route_11.rst and runs/route_12.rst) routes
+only the nets that it changes, around every kept wire. Three causes stood
+in its way and are fixed in it: the parasitic extraction rewrites the
+wires in memory (the cause of the router's DRT-1010 stops and of
+0957107's minimum-area faults), so the stage extracts in a process of its
+own; a timer that reads the constraints before the parasitics counts the
+port budgets from another register than sign-off does (peek[26]:
+-0.468 ns against -0.014 ns), so the stage times hold one corner at a time
+as sign-off does; and a second route in one session left nets near new
+diodes with no wire at all while it counted no fault, so antenna faults of
+the new routes go to antenna passes, each in a session of its own with its
+diodes put in before its route, and the stage stops if any net is left
+without wires. Run by hand on the top of the clean run at 5885729, its
+repair pass (eco_post_7, and eco_post_10 alike) sized 5 cells up and put 4
+small delay cells and 1 diode in, and its timing passed at sign-off in
+both modes and at every corner, with one net over the antenna ratio
+(acc_wdata[58]). Antenna passes on that database (eco_post_11, eco_post_15
+and eco_post_17, 14 diodes in all) cleared it and the faults that their
+own new routes brought.
+
+**eco_post_17 at sign-off** (runs/route_12.rst, section 5; from 03:15 UTC):
+every check that had ended when this was written passes: antenna,
+parasitics, timing in both modes at every corner (slack 36 of 36),
+electrical (19 of 19), clocks, grid, macros and the rest; LVS, routing and
+DRC were still running. The flat timing of the assembled generator on it
+passes (every slice copy setup +0.0091 ns and hold +0.0557 ns, the top
++0.0065 ns and +0.0572 ns, every boundary path). The top is not signed off
+until that run ends with SIGNOFF PASS.
+
+The stage with its antenna passes is a step of `make signoff`; no `make
+signoff` has run through it yet (one started at 5cecf2b is running as this
+is written). The repair stage before it (eco.tcl) still reads the
 constraints before the parasitics.
 
 Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
@@ -98,17 +112,17 @@ any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | setup +0.0065 ns, hold +0.0563 ns at fast, func and shift: every timing item passes | sign-off run of eco_post_7, the last repair by hand on the clean run at 5885729, runs/route_11.rst, section 4 (the stage of 9a8b449) |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17, the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); eco_post_7 alike (runs/route_11.rst, section 4) |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench, workload run (bench figure bench_pixels_per_cycle), clean run (0957107) |
 | Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107) |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
-| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_7: DRC, LVS, routing, grid and IR pass; antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off run of eco_post_7, runs/route_11.rst, section 4; runs/route_8.rst |
+| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_17: antenna, grid and parasitics pass, the rest running when this was written; eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.548% (VDD) and 0.232% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, clean run (0957107) |
 | Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit | `make check-idle-power`, clean run (0957107) |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass | `make check-scan-shift`, clean run (0957107) |
-| Flat timing, one slice constraint set in all four placements | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0065 ns and hold +0.0567 ns, every boundary path passes (hold at least +0.103 ns) | scripts/run_flat_timing.sh on eco_post_7, runs/route_11.rst, section 4 |
+| Flat timing, one slice constraint set in all four placements | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0065 ns and hold +0.0572 ns, every boundary path passes (hold at least +0.1034 ns) | scripts/run_flat_timing.sh on eco_post_17, runs/route_12.rst, section 5 |
 | Die areas | slice at most 1,165,000 um2, top at most 9,047,000 um2 | 1,164,817 um2 and 9,046,843 um2, the outlines at RTL freeze | sign-off goals check, clean run (0957107) |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, clean run (0957107) and CI |
 
@@ -127,8 +141,8 @@ Closed:
 Open (each in signoff/pending):
 - The top's record row, which only a passing run writes.
 - The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
-- The top after the last repair (eco_post_7, runs/route_11.rst, section 4): one net over the antenna ratio, every other check passes; no `make signoff` has run with the stage. The repair stage before it times the port budgets from another register than sign-off.
-- One `make signoff` that ends at both levels: on this machine a run takes longer than a session; the resumable run of 43255f5 has not been made.
+- The top after the last repair with its antenna passes (eco_post_17, runs/route_12.rst): its whole sign-off run had not ended when this was written; every check that had ended passed. It was built by hand, not by a `make signoff`. The repair stage before the last repair times the port budgets from another register than sign-off.
+- One `make signoff` that ends at both levels: on this machine a run takes longer than a session; one started at 5cecf2b is running and resumes with `SIGNOFF_RESUME=1` after a cut-off.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
 ## Layout of the repository
@@ -171,7 +185,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make slice-views SLICE_VIEW_SOURCE=6_final` | slice abstract, Liberty per corner and GDS for the top |
 | `make top-place`, `make top-grt`, `make top-final` | top through placement, global route or GDS, in build/paint_gen |
 | `make top-eco` | timing repair on the routed top as the flow variant eco, with its report, its fanout-one buffer report and GDS (the top's final database) |
-| `make top-eco-post` | setup repair on the repaired top's extracted wires, then the whole top routed again; not a step of `make signoff`, since it made the top worse (runs/route_9.rst, section 4) |
+| `make top-eco-post` | last repair on the repaired top's extracted wires, a step of `make signoff` after top-eco: sizing for setup, delay cells for hold timed one corner at a time as sign-off times it, then a route of the changed nets alone around every kept wire, with diode rounds for the new routes' antenna faults (repair pass), and an antenna pass in a session of its own (runs/route_11.rst, runs/route_12.rst) |
 | `make top-views` | top abstract, Liberty per corner and GDS from the eco variant's 6_final database, in build/paint_gen/handoff |
 | `make handoff` | hand-off sets of both levels (GDS, abstract, Liberty per corner, netlists, scaled SPEF per corner, SDC by mode), in build/handoff |
 | `make top-pictures` | pictures of the repaired routed top into runs/ |
