@@ -708,8 +708,8 @@ rebuild of both levels from a clean checkout at 5885729 (route records,
 Row                   Open item
 ====================  ==========================================================================
 top_signoff           the whole sign-off run of eco_post_17 had not ended when this was written;
-                      every check that had ended passed (antenna, parasitics, timing in both
-                      modes at every corner, electrical, clocks, grid)
+                      every check but DRC had ended and passed (antenna, parasitics, timing in
+                      both modes at every corner, electrical, clocks, grid, IR, LVS, routing)
 paint_gen:antenna     cleared on eco_post_17 by sign-off's antenna check; the row stays until
                       the whole run ends
 paint_gen:record      the record of sign-off figures has no row of the top, which only a passing

@@ -202,9 +202,9 @@ started 03:15 UTC. Checks as they ended:
    PASS  lock, design, size, bench (15), structure, antenna (1 of 1, 113 s), crossings,
          placement, equiv, parasitics (3 of 3), electrical (19 of 19), slack (36 of 36),
          coverage, corners, gatesim, clocks (16 of 16), exceptions, constrained, sdc,
-         power, grid
-   (mutants, rtl, ir, lvs, routing, drc, levels, goals and record still running
-    when this was written)
+         power, grid, macros, rtl, mutants, ir, lvs (12 of 12, 1,756 s),
+         routing (6 of 6, 2,383 s)
+   (drc, levels, goals and record still running when this was written)
 
 Flat timing of the assembled generator on eco_post_17 (``bash
 scripts/run_flat_timing.sh --out .../checks/flat_timing_post11

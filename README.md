@@ -88,8 +88,8 @@ own new routes brought.
 **eco_post_17 at sign-off** (runs/route_12.rst, section 5; from 03:15 UTC):
 every check that had ended when this was written passes: antenna,
 parasitics, timing in both modes at every corner (slack 36 of 36),
-electrical (19 of 19), clocks, grid, macros and the rest; LVS, routing and
-DRC were still running. The flat timing of the assembled generator on it
+electrical (19 of 19), clocks, grid, macros, IR, mutants, LVS (12 of 12),
+routing (6 of 6) and the rest; DRC was still running. The flat timing of the assembled generator on it
 passes (every slice copy setup +0.0091 ns and hold +0.0557 ns, the top
 +0.0065 ns and +0.0572 ns, every boundary path). The top is not signed off
 until that run ends with SIGNOFF PASS.
@@ -118,7 +118,7 @@ any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
 | Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107) |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
-| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_17: antenna, grid and parasitics pass, the rest running when this was written; eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
+| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_17: antenna, LVS, routing, grid, IR and parasitics pass, DRC running when this was written; eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.548% (VDD) and 0.232% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, clean run (0957107) |
 | Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit | `make check-idle-power`, clean run (0957107) |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass | `make check-scan-shift`, clean run (0957107) |
