@@ -1384,6 +1384,22 @@ u_slice3    +0.009        +0.222       +4.514        +0.056
 top         -0.0001       +0.061       +1.688        +0.009
 ==========  ============  ===========  ============  ===========
 
+The latest flat run, on the last repair with its antenna passes built by
+hand on the top of the clean make signoff at 5885729 (flow runs, "Antenna
+Faults of the Last Repair's New Routes", section 5), is the first in which
+every instance and boundary path passes; no make signoff has repeated it
+yet. In ns:
+
+==========  ============  ===========  ============  ===========
+Instance    Setup, slow   Hold, slow   Setup, fast   Hold, fast
+==========  ============  ===========  ============  ===========
+u_slice0    +0.0091       +0.2215      +4.5141       +0.0557
+u_slice1    +0.0091       +0.2215      +4.5141       +0.0557
+u_slice2    +0.0091       +0.2215      +4.5141       +0.0557
+u_slice3    +0.0091       +0.2215      +4.5141       +0.0557
+top         +0.0065       +0.1248      +1.6869       +0.0572
+==========  ============  ===========  ============  ===========
+
 The top's port budgets count from the mean arrival at its own registers in
 this run, as at sign-off. The earlier run took that mean over the slices'
 registers too, and read the top's input hold 0.1 ns worse than sign-off.

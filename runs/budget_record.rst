@@ -96,6 +96,10 @@ repaired  "Routed Top, Its Repair and the First Flat Timing",   repaired (top_ec
 final     "Delay-Cell Trim, Repair on Extracted Wires, Clean    clean make signoff at       clean make signoff
           Make Signoff", section 5 (make check-flat-timing in   0957107 (its eco variant)   at 0957107,
           the clean make signoff)                                                           rebudgeted set
+post_17   "Antenna Faults of the Last Repair's New Routes",     last repair with antenna    clean make signoff
+          section 5 (scripts/run_flat_timing.sh on sign-off's   passes, by hand on the      at 5885729,
+          parasitics)                                           clean run at 5885729        rebudgeted set
+                                                                (eco_post_17, 62d94c6)
 ========  ====================================================  ==========================  ====================
 
 The worst functional slack of each instance over both corners is given in
@@ -131,6 +135,11 @@ final     u_slice1  +0.009      slow    +0.056     fast
 final     u_slice2  +0.009      slow    +0.056     fast
 final     u_slice3  +0.009      slow    +0.056     fast
 final     top       -0.0001     slow    +0.009     fast
+post_17   u_slice0  +0.009      slow    +0.056     fast
+post_17   u_slice1  +0.009      slow    +0.056     fast
+post_17   u_slice2  +0.009      slow    +0.056     fast
+post_17   u_slice3  +0.009      slow    +0.056     fast
+post_17   top       +0.0065     slow    +0.057     fast
 ========  ========  ==========  ======  =========  ======
 
 In the first run every slice miss was a hold miss on a path out of the slice
@@ -145,4 +154,8 @@ span_data[13] to u_span_ctrl/span_y[1] read -0.107 ns where sign-off read
 -0.007 ns, because the flat run took the mean register arrival, from which
 the port budgets count, over the slices' registers too. The 6b and final
 runs take it over the top's own registers, as sign-off does, and read the
-top's figures as sign-off reads them.
+top's figures as sign-off reads them. The post_17 run, on the last repair
+with its antenna passes (built by hand, not by a make signoff), is the
+first in which every instance and every boundary path passes in both modes
+at both corners (boundary setup at least +1.230 ns, boundary hold at least
++0.103 ns); it stays a run by hand until a make signoff repeats it.
