@@ -270,4 +270,5 @@ signoff SIGNOFF_RESUME=1`` in the same clone.
   constraints before the parasitics (route_11.rst, section 3).
 - No release run was made on eco_post_17, and the hand-off sets were not
   rebuilt from it.
-- CI was not run at the commits of this record.
+- CI was run at b87e370 only (24 passed, 0 failed, from a fresh clone with
+  an empty HOME, beside the sign-off run of section 5).
