@@ -698,22 +698,15 @@ or after it. The rules for software are the following:
 8 Open Items
 ===============
 
-The items still open at sign-off are the rows of the sign-off pending list,
-given in the following table by key. The figures of the top are those of
-its last repair with its antenna passes (eco_post_17), made by hand on the
-rebuild of both levels from a clean checkout at 5885729 (route records,
-"Antenna Faults of the Last Repair's New Routes", sections 4 and 5).
+The top signs off (SIGNOFF PASS, 30 checks) on its last repair with its
+antenna passes (eco_post_17), made by hand on the rebuild of both levels
+from a clean checkout at 5885729 (route records, "Antenna Faults of the
+Last Repair's New Routes", sections 4 and 5). The items still open are the
+rows of the sign-off pending list, given in the following table by key.
 
 ====================  ==========================================================================
 Row                   Open item
 ====================  ==========================================================================
-top_signoff           the whole sign-off run of eco_post_17 had not ended when this was written;
-                      every check but DRC had ended and passed (antenna, parasitics, timing in
-                      both modes at every corner, electrical, clocks, grid, IR, LVS, routing)
-paint_gen:antenna     cleared on eco_post_17 by sign-off's antenna check; the row stays until
-                      the whole run ends
-paint_gen:record      the record of sign-off figures has no row of the top, which only a passing
-                      run writes
 make_signoff          no rebuild from a clean checkout has ended with the last repair and its
                       antenna passes as its step; one started at 5cecf2b outlasts a session and
                       resumes since 43255f5

@@ -203,8 +203,23 @@ started 03:15 UTC. Checks as they ended:
          placement, equiv, parasitics (3 of 3), electrical (19 of 19), slack (36 of 36),
          coverage, corners, gatesim, clocks (16 of 16), exceptions, constrained, sdc,
          power, grid, macros, rtl, mutants, ir, lvs (12 of 12, 1,756 s),
-         routing (6 of 6, 2,383 s)
-   (drc, levels, goals and record still running when this was written)
+         routing (6 of 6, 2,383 s), drc (3 of 3, 5,050 s), levels, goals
+   N/A   frozen, rebuilt, faults; record (19 figures written to runs/signoff.csv, not
+         compared)
+   SIGNOFF PASS paint_gen: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The run wrote the top's row of runs/signoff.csv (--record):
+
+.. code-block:: text
+
+   setup_slack_ns=0.006529 hold_slack_ns=0.056422 power_mw=161.417 wire_length_um=5.71694e+06 timed_endpoints=27623
+
+This is the first top that signs off; the run ended at 04:39 UTC (1 h 24 min). The
+rows top_signoff, paint_gen:antenna and paint_gen:record leave the pending
+list, since nothing is left under them; make_signoff stays, since this
+database was built by hand (section 4) and no make signoff has ended with
+the stage. The top's sign-off hold figure (+0.0564 ns) and the flat run's
+(+0.0572 ns) differ by 0.8 ps; setup is the same +0.0065 ns.
 
 Flat timing of the assembled generator on eco_post_17 (``bash
 scripts/run_flat_timing.sh --out .../checks/flat_timing_post11

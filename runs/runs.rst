@@ -25,7 +25,8 @@ the last repair on the top of top_eco_10; top_post_11g's figures are its
 sign-off run's (setup +0.0065 ns). The top_post_12 rows are eco_post_10 to
 eco_post_16 of route_12.rst, the antenna repair of the last repair's new
 routes; top_post_12e's sign-off run was stopped after its parasitics check
-failed.
+failed, and top_post_12h (eco_post_17) is the first top with SIGNOFF PASS
+(setup +0.0065 ns, hold +0.0564 ns).
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -102,4 +103,5 @@ top_post_12d        014e317  top    ECO, GDS         -          -         -     
 top_post_12e        014e317  top    ECO, sign-off    -          -         -          -         -      -                     route_12.rst
 top_post_12f        134ea02  top    ECO, GDS         -          -         -          -         -      -                     route_12.rst
 top_post_12g        134ea02  top    ECO, stopped     -          -         -          -         -      -                     route_12.rst
+top_post_12h        62d94c6  top    ECO, sign-off    +0.007 ns  0         +0.056 ns  -         0      -                     route_12.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -35,7 +35,18 @@ run at 0957107 and in its release run, setup +0.009 ns and hold +0.039 ns
 under its rebudgeted constraint set, the same figures as the clean runs at
 e0a84ee and 0a66740; recorded in runs/signoff.csv.
 
-Not signed off: **paint_gen**. In the clean run at 0957107 its sign-off
+Signed off by hand: **paint_gen**, SIGNOFF PASS with 30 checks passed on
+the last repair with its antenna passes (eco_post_17), built by hand with
+`make top-eco-post` on the routed top of the clean run at 5885729: setup
++0.0065 ns at slow_1p08V_125C and hold +0.0564 ns at fast_1p32V_m40C, in
+both modes, with DRC, LVS, routing, antenna, IR and every other check
+passing; recorded in runs/signoff.csv (runs/route_12.rst, section 5). The
+flat timing of the assembled generator passes on it. What stays open: no
+`make signoff` from a clean checkout has yet ended with that stage (one
+started at 5cecf2b outlasts this session), and no release run was made on
+it.
+
+History of the top's earlier runs: in the clean run at 0957107 its sign-off
 ends SIGNOFF FAIL with 27 checks passed. Setup misses by 0.000087 ns on one
 of 13,742 endpoints at the slow corner (the paint reset's register into a
 ramp pair's repeat_acc[1]), and the record is open. Routing and DRC fail on
@@ -85,18 +96,17 @@ both modes and at every corner, with one net over the antenna ratio
 and eco_post_17, 14 diodes in all) cleared it and the faults that their
 own new routes brought.
 
-**eco_post_17 at sign-off** (runs/route_12.rst, section 5; from 03:15 UTC):
-every check that had ended when this was written passes: antenna,
-parasitics, timing in both modes at every corner (slack 36 of 36),
-electrical (19 of 19), clocks, grid, macros, IR, mutants, LVS (12 of 12),
-routing (6 of 6) and the rest; DRC was still running. The flat timing of the assembled generator on it
-passes (every slice copy setup +0.0091 ns and hold +0.0557 ns, the top
-+0.0065 ns and +0.0572 ns, every boundary path). The top is not signed off
-until that run ends with SIGNOFF PASS.
+**eco_post_17 at sign-off** (runs/route_12.rst, section 5): **SIGNOFF
+PASS** with 30 checks passed (timing 36 of 36 items in both modes at every
+corner, electrical 19 of 19, clocks 16 of 16, LVS 12 of 12, routing 6 of 6,
+DRC 3 of 3, antenna, parasitics, IR and the rest), written to
+runs/signoff.csv with --record. The flat timing of the assembled generator
+on it passes (every slice copy setup +0.0091 ns and hold +0.0557 ns, the
+top +0.0065 ns and +0.0572 ns, every boundary path).
 
 The stage with its antenna passes is a step of `make signoff`; no `make
-signoff` has run through it yet (one started at 5cecf2b is running as this
-is written). The repair stage before it (eco.tcl) still reads the
+signoff` has ended with it yet (one started at 5cecf2b was at the slice's
+repair step when this was written). The repair stage before it (eco.tcl) still reads the
 constraints before the parasitics.
 
 Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
@@ -112,13 +122,13 @@ top's sign-off run; also 24 of 24 at e8622b4 and 43255f5).
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17, the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); eco_post_7 alike (runs/route_11.rst, section 4) |
+| Paint clock, top, routed | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench, workload run (bench figure bench_pixels_per_cycle), clean run (0957107) |
 | Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107) |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
-| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_17: antenna, LVS, routing, grid, IR and parasitics pass, DRC running when this was written; eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
+| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_17: DRC, LVS, routing, antenna, grid, IR and parasitics pass (SIGNOFF PASS); eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.548% (VDD) and 0.232% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, clean run (0957107) |
 | Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit | `make check-idle-power`, clean run (0957107) |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass | `make check-scan-shift`, clean run (0957107) |
@@ -132,6 +142,7 @@ Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
 - RTL of both levels (frozen at f846b24, with the span port change of d32541c) and the bit-exact reference model; the self-checking bench, coverage and mutants at both levels, in CI.
 - The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740 and 0957107 and in their release runs, recorded in runs/signoff.csv.
+- The top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst).
 - The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
@@ -139,9 +150,8 @@ Closed:
 - Hand-off views of both levels (`make handoff`, built on the clean run at 0957107, whose top carries the minimum-area faults) and the integration notes.
 
 Open (each in signoff/pending):
-- The top's record row, which only a passing run writes.
 - The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
-- The top after the last repair with its antenna passes (eco_post_17, runs/route_12.rst): its whole sign-off run had not ended when this was written; every check that had ended passed. It was built by hand, not by a `make signoff`. The repair stage before the last repair times the port budgets from another register than sign-off.
+- The signed-off top (eco_post_17, runs/route_12.rst) was built by hand, not by a `make signoff`, and no release run was made on it; the hand-off sets were not rebuilt from it. The repair stage before the last repair times the port budgets from another register than sign-off.
 - One `make signoff` that ends at both levels: on this machine a run takes longer than a session; one started at 5cecf2b is running and resumes with `SIGNOFF_RESUME=1` after a cut-off.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
