@@ -15,12 +15,12 @@ bank SRAMs and 2 paint store SRAMs.
 <img src="runs/top_layout.png" width="400" alt="routed paint_gen, the whole generator">
 
 The picture is the whole routed generator from its GDS, slices included,
-with the straps on Metal5 and above hidden (the repaired top eco_6f, whose placement and
-route the clean run at 0957107 shares but for its repair,
-built at 7e7bee5 on the routed top of the clean `make signoff` run at
-0a66740, runs/route_8.rst, made by `make top-pictures TOP_ECO_VARIANT=eco_6f`): the four slices west and east, the column of ramp banks and
-paint stores in the middle, span and AHB pins on the north edge and the color
-port on the south.
+with the straps on Metal5 and above hidden: the signed-off top eco_post_17
+(runs/route_12.rst), the last repair with its antenna passes by hand on the
+routed top of the clean `make signoff` at 5885729, made by `make
+top-pictures TOP_ECO_VARIANT=post11` at 1cd1b7f: the four slices west and
+east, the column of ramp banks and paint stores in the middle, span and AHB
+pins on the north edge and the color port on the south.
 
 ## Status
 
