@@ -266,7 +266,9 @@ empty build folder, started at 02:46 UTC at nice 10 beside the runs above
 (earlier starts at fe21195, 014e317 and 62d94c6 were stopped as each of
 those commits was found wanting). Its slice steps so far: slice-synth
 101 s, slice-floorplan 43 s, slice-place 592 s, slice-cts 138 s,
-slice-grt 371 s, each PASS. At the step times of route_10.rst it takes 9
+slice-grt 371 s, slice-route 2,510 s, slice-final 298 s, slice-eco
+1,970 s, slice-views 85 s, slice-check 3 s, each PASS; at 04:49 UTC it was
+in top-final. At the step times of route_10.rst it takes 9
 to 12 hours, longer than this session; a cut-off run goes on with ``make
 signoff SIGNOFF_RESUME=1`` in the same clone.
 
@@ -285,5 +287,5 @@ signoff SIGNOFF_RESUME=1`` in the same clone.
   constraints before the parasitics (route_11.rst, section 3).
 - No release run was made on eco_post_17, and the hand-off sets were not
   rebuilt from it.
-- CI was run at b87e370 only (24 passed, 0 failed, from a fresh clone with
-  an empty HOME, beside the sign-off run of section 5).
+- CI was run at b87e370 and 1cd1b7f only (24 passed, 0 failed, each from a
+  fresh clone with an empty HOME).

@@ -115,8 +115,8 @@ release runs of the clean run at e0a84ee gave SIGNOFF PASS for paint_slice
 On the clean run at 0957107 the slice's release run gave SIGNOFF PASS again
 (29 checks); the top's release run was not repeated, since its bars fail on
 any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
-24 passed and 0 failed from a fresh clone of b87e370 (about 22 minutes beside the
-top's sign-off run; also 24 of 24 at e8622b4 and 43255f5).
+24 passed and 0 failed from a fresh clone of 1cd1b7f, the commit that
+records the top's sign-off (and from b87e370, e8622b4 and 43255f5).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
