@@ -25,14 +25,13 @@ given in the Paint Generator Interface document.
 The slice is signed off under its rebudgeted constraint set (SIGNOFF PASS
 in the rebuilds of both levels from a clean checkout at e0a84ee, 0a66740
 and 0957107; flow runs record "Delay-Cell Trim, Repair on Extracted Wires,
-Clean Make Signoff", section 5). The top is not. In the rebuild at 0957107
-its setup misses by 0.000087 ns on one endpoint, and its routing and DRC
-fail on minimum-area faults that the repair stage made by writing its
-database after a closing extraction (fixed in the flow at cb276f2, not yet
-through a sign-off run); hold, electrical and clock checks, antennas, LVS
-and IR pass at every corner (same record, sections 5 and 6). Section 8
-lists every item still open. The hand-off sets are built from the rebuild
-at 0957107, so the top's GDS carries those faults.
+Clean Make Signoff", section 5). The top signs off (SIGNOFF PASS, 30
+checks) on its last repair with its antenna passes (eco_post_17), made by
+hand with the committed stage on the rebuild at 5885729 (route records,
+"Antenna Faults of the Last Repair's New Routes", section 5); no rebuild
+from a clean checkout has yet ended with that stage. The hand-off sets are
+built from eco_post_17 and the slice it was built on. Section 8 lists every
+item still open.
 
 ============================
 2 Clocks and Timing Margins
@@ -69,15 +68,14 @@ The port budgets count from the mean arrival of each clock at the registers
 of the generator. ``make handoff`` measures that arrival with the committed
 functional constraints and writes it into the hand-off sets
 (clock_arrival.txt). The arrivals after the clock pin, from ``make handoff`` on
-the repaired top and the slice of the rebuild at 0957107, are given in the
-following table in ns.
+eco_post_17 and its slice, are given in the following table in ns.
 
 ======  ==============  ===============  ================
 Corner  paint_clk, top  fabric_clk, top  paint_clk, slice
 ======  ==============  ===============  ================
-slow    5.278           1.232            2.497
-typ     3.430           0.784            1.571
-fast    2.409           0.530            1.052
+slow    5.296           1.235            2.497
+typ     3.443           0.785            1.571
+fast    2.421           0.530            1.052
 ======  ==============  ===============  ================
 
 The slice's figure is its insertion delay. The top's tree drives each slice
@@ -341,8 +339,8 @@ never sends one.
 
 All 473 signal pins of the top lie on Metal4, 0.20 by 0.72 um at a pitch of
 0.96 um, on the north and south edges between the slice columns. The pin
-groups of the abstract from ``make handoff`` on the repaired top of f1862ec
-are given in the following table, with x from the die's lower left corner.
+groups of the abstract from ``make handoff`` on eco_post_17 (the same as on
+the repaired top of f1862ec) are given in the following table, with x from the die's lower left corner.
 
 ================================================  =====  ==================  ====
 Group                                             Edge   x, um               Pins
@@ -371,7 +369,8 @@ all four (Paint Generator Interface, section 8.1).
 ===================================
 
 The supply pins of the top are its grid's straps, as given in the following
-table from the abstract of ``make handoff`` on the repaired top of f1862ec.
+table from the abstract of ``make handoff`` on eco_post_17 (the same as on
+the repaired top of f1862ec).
 
 =====  =========  ===========  ======  ===========  ===============  ==========================
 Net    Layer      Direction    Straps  Width, um    Pitch, um        Extent, um

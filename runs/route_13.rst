@@ -1,0 +1,131 @@
+..
+   ---------------------------------------------------------------------------
+   route_13.rst
+   Clean make signoff with the last repair's antenna passes; release runs
+   and hand-off sets on the signed-off top
+   ---------------------------------------------------------------------------
+
+##########################################################
+Clean Make Signoff with Antenna Passes, Release, Hand-Off
+##########################################################
+
+1 Why
+=====
+
+The top signs off on eco_post_17 (route_12.rst, section 5), a database
+built by hand with the committed last repair stage. This record follows the
+``make signoff`` from a clean clone of 5cecf2b that runs that stage as a
+step (route_12.rst, section 6), and gives the release runs and the hand-off
+sets made on the signed-off databases while it runs.
+
+The runs of this record ran side by side on the 15 cores: the ``make
+signoff`` at 8 threads (SIGNOFF_CORES, nice 10), the release runs at 6
+(``-j 6``) and ``make handoff`` at 3 (HANDOFF_CORES), each at nice 5.
+
+2 The Slice of the Clean Make Signoff
+=====================================
+
+The run's slice steps passed in the previous session (route_12.rst,
+section 6). Its slice databases are byte for byte those of the clean run at
+5885729 (route_10.rst, section 4), whose slice every later top was built
+on:
+
+=================================================  ================================  =============
+File                                               md5                               Same as 5885729
+=================================================  ================================  =============
+paint_slice/base/1_2_yosys.v                       df623219893baad45e8d45de897338a5  yes
+paint_slice/base/6_1_fill.odb                      9c4c695f4ff1527e51eaba7daf9e6c97  yes
+paint_slice/eco/6_final.odb                        f2d2b2f7d9c8ae01a2e2dc553f9ee6e1  yes
+views/paint_slice.lef                              77eea37e00a33684d79c225a39e96675  yes
+views/paint_slice_slow.lib                         bf8ef399986fb416e156fea202056f96  yes
+views/paint_slice_typ.lib                          321740972cf3ce7685d0d2a4fc875807  yes
+views/paint_slice_fast.lib                         1a05afef098bfe359d2fdf512e1a7194  yes
+=================================================  ================================  =============
+
+The slice's GDS differs in its bytes from the earlier run's (66dd49e9…
+against 27fe2f07…); the stream holds the time it was written.
+
+3 The Slice's Release Run
+=========================
+
+``signoff run signoff/paint_slice.toml -D slice=<clean clone>/build/paint_slice
+--release -j 6 --out build/signoff/paint_slice_release_ms``, from the
+development checkout at 425f847 on the clean clone's slice, 05:38 to 06:07
+UTC (1,749 s). Its verdict, from its log:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  placement    3 of 3 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  antenna      1 of 1 items passed, 88 s
+   PASS  equiv        5 of 5 items passed, 113 s
+   PASS  crossings    2 of 2 items passed, 137 s
+   PASS  grid         7 of 7 items passed, 273 s
+   PASS  electrical   19 of 19 items passed, 367 s
+   PASS  parasitics   3 of 3 items passed, 368 s
+   PASS  slack        36 of 36 items passed, 369 s
+   PASS  corners      12 of 12 items passed, 369 s
+   PASS  lvs          9 of 9 items passed, 818 s
+   PASS  bench        14 of 14 items passed, 842 s
+   PASS  exceptions   3 of 3 items passed, 884 s
+   PASS  clocks       10 of 10 items passed, 884 s
+   PASS  constrained  19 of 19 items passed, 884 s
+   PASS  sdc          20 of 20 items passed, 885 s
+   PASS  routing      6 of 6 items passed, 1165 s
+   PASS  coverage     3 of 3 items passed, 1196 s
+   PASS  power        3 of 3 items passed, 1235 s
+   PASS  gatesim      22 of 22 items passed, 1299 s
+   PASS  rtl          6 of 6 items passed, 1344 s
+   PASS  mutants      2 of 2 items passed, 1408 s
+   PASS  drc          3 of 3 items passed, 1618 s
+   PASS  ir           2 of 2 items passed, 1749 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS paint_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The figures are those of runs/signoff.csv: setup +0.009101 ns, hold
++0.038679 ns, 44,874 synthesized cells, 742,700 um2 of cells. The mutants
+check lists two control survivors (u_stepper.deal_valid_q stuck at 1,
+u_ramp_port.req_valid never reset) and passes with them.
+
+4 Hand-Off Sets from the Signed-Off Top
+=======================================
+
+``make handoff HANDOFF_SLICE_RESULTS=<5885729 clone>/.../paint_slice/eco
+HANDOFF_SLICE_VIEWS=<5885729 clone>/build/paint_slice/views
+HANDOFF_TOP_RESULTS=<5885729 clone>/.../paint_gen/post11``, at 425f847,
+05:38 to 05:49 UTC, built both sets from eco_post_17 and the slice it was
+built on. The closing checks passed 17 of 17 for the slice and 18 of 18
+for the top, slice views in the top's set equal to the slice's set
+included. From the top's manifest:
+
+====================  =========  ================================
+File                  Bytes      md5
+====================  =========  ================================
+paint_gen.gds         134089672  5b82752edd7d8e74319944cf9862cc62
+paint_gen.lef         84416      9471589376a5dc4026225a1349097ba3
+paint_gen.v           10454498   633b27fc778164e4512979b2ff89a0d1
+paint_gen_supply.v    25533659   953bc859e9948cc4ae80bdab5e12275d
+paint_gen_slow.lib    406431     6134149974c32fecad27356ac43cfeb2
+paint_gen_typ.lib     406425     e56b503139a10a3e93b49e8309dc3fea
+paint_gen_fast.lib    406417     ee9350598b3bdcdfc7e8d888d8eb2e5e
+====================  =========  ================================
+
+The GDS is eco_post_17's as signed off. The clock arrivals that the port
+budgets count from (clock_arrival.txt), in ns after the clock pin:
+
+======  ==============  ===============  ================
+Corner  paint_clk, top  fabric_clk, top  paint_clk, slice
+======  ==============  ===============  ================
+slow    5.296           1.235            2.497
+typ     3.443           0.785            1.571
+fast    2.421           0.530            1.052
+======  ==============  ===============  ================
+
+The top's pin groups and its TopMetal1 and TopMetal2 supply straps, read
+from the new abstract, are those of the integration notes (sections 4.5
+and 4.6): 473 signal pins in the same six groups at the same x ranges, 34
+TopMetal2 and 45 TopMetal1 straps per net.

@@ -147,11 +147,11 @@ Closed:
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
 - `make signoff` resumes a run that was cut off, on the same sources only (43255f5), with its keep and its refusal on a changed checkout in CI.
-- Hand-off views of both levels (`make handoff`, built on the clean run at 0957107, whose top carries the minimum-area faults) and the integration notes.
+- Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (each in signoff/pending):
 - The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
-- The signed-off top (eco_post_17, runs/route_12.rst) was built by hand, not by a `make signoff`, and no release run was made on it; the hand-off sets were not rebuilt from it. The repair stage before the last repair times the port budgets from another register than sign-off.
+- The signed-off top (eco_post_17, runs/route_12.rst) was built by hand, not by a `make signoff`. The repair stage before the last repair times the port budgets from another register than sign-off.
 - One `make signoff` that ends at both levels: on this machine a run takes longer than a session; one started at 5cecf2b is running and resumes with `SIGNOFF_RESUME=1` after a cut-off.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
