@@ -85,13 +85,13 @@ Run         What changed                                          Result
 ==========  ====================================================  =====================================================
 eco_post_1  the stage as first written: extraction in session,    stopped with DRT-1010 at 20% of the first pass
             hold repaired by repair_timing, 85 nets routed        (section 2)
-eco_post_2  + 27 kept nets guessed as misread, routed again       stopped the same way on 10 other nets
+eco_post_2  and 27 kept nets guessed as misread, routed again     stopped the same way on 10 other nets
 eco_post_3  extraction in a process of its own                    first route 186 faults, 6 left after 24 passes;
                                                                   one round of diodes after the route: 44. Stopped
 eco_post_4  diodes before the route; kept nets with Metal1 or     first pass 682, 37 left after 24 passes; jumper
             Metal2 wires within 1 um of the 40 new, resized or    round: 91. Stopped
             moved cells routed again (144 nets)
-eco_post_5  + rounds that route again the kept nets at each       round 1 routed 200 more nets again: 2,272 faults
+eco_post_5  and rounds that route again the kept nets at each     round 1 routed 200 more nets again: 2,272 faults
             fault (200 nets in round 1)                           in its first pass, 37 left; round 2 found none
                                                                   kept to move. Antenna faults grew to 7. Stopped
 eco_post_6  hold timed one corner at a time in a child process    the child read peek[26] at -0.538 ns at slow: the

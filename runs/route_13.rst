@@ -129,3 +129,88 @@ The top's pin groups and its TopMetal1 and TopMetal2 supply straps, read
 from the new abstract, are those of the integration notes (sections 4.5
 and 4.6): 473 signal pins in the same six groups at the same x ranges, 34
 TopMetal2 and 45 TopMetal1 straps per net.
+
+5 The Last Repair of 5cecf2b in One Go (eco_post_18)
+====================================================
+
+The clean run's top-final step gave the routed top byte for byte the same
+as the clean run at 5885729 (``paint_gen/base/6_1_fill.odb``, md5
+970e6a4ed03ccc314a7397de23b876dd, route_10.rst, section 5), though its
+synthesized netlist differs in its bytes: the source paths in the netlist's
+attributes name the clone's folder, and 11 pairs of ``assign`` lines stand
+in another order. Since the repair stage gave one database from that top
+before (``paint_gen/eco/6_1_fill.odb``, md5 6f34ecfbe249cc02a42be003cc16e103),
+the stage of 5cecf2b was run at once on that repaired top, to learn what
+the clean run's top-eco-post step will do before it gets there: ``make
+top-eco-post TOP_WORK=<5885729 clone>/build/paint_gen SLICE_VIEWS=<5885729
+clone>/build/paint_slice/views TOP_POST_FROM=eco TOP_POST_VARIANT=pre13
+TOP_CORES=8`` from a clone of 5cecf2b, 07:05 to 08:38 UTC, beside the other
+runs. Its passes, from their logs (6_eco_post_N_PASS.log):
+
+====  =======  ==============================================  =========  =================  ==================
+Pass  Kind     Cells                                           Nets       Antenna faults     Faulty net after
+                                                               routed     after, nets/pins   the route
+====  =======  ==============================================  =========  =================  ==================
+1     repair   5 sized up, 4 delay cells, 1 diode              81         1 / 2              not read
+2     antenna  6 diodes                                        17         1 / 1              not read
+3     antenna  4 diodes                                        18         1 / 1              acc_wdata[38] at
+                                                                                             u_ahb_target/
+                                                                                             acc_wdata[44]/SCD
+4     antenna  2 diodes                                        4          1 / 1              acc_wdata[38] at
+                                                                                             u_store_port/
+                                                                                             write_data[38]/D
+5     antenna  1 diode                                         7          0 / 0              -
+====  =======  ==============================================  =========  =================  ==================
+
+Its repair pass sized and added the same cells as the repair pass run by
+hand (eco_post_10, route_12.rst). Each route ended with no route fault and
+no net without wires. The stage ended with no antenna fault at its last
+allowed pass, after one net (acc_wdata[38], about 1,000 um from its driver
+to four loads) broke the rule at a new pin after each of two passes: the
+diodes of repair_antennas go where the net's global route shows a fault,
+and the detailed route of the net then differs. The final database is
+``pre13/6_final.odb``, md5 1a73b635b8fa38002c6f8c3b32a1a163.
+
+If the clean run's steps repeat these bytes, as every step so far has, its
+top-eco-post step ends here too. That the stage needed its fifth and last
+pass is a weakness: a database one pass worse would keep an antenna fault,
+which sign-off's antenna check would then fail.
+
+6 A Trial: Diodes at Every Pin of a Faulty Net (eco_post_19)
+============================================================
+
+On the database after the fourth pass of section 5, one antenna pass with
+a diode beside every gate pin of each faulty net that has no diode within
+5 um of it (branch antenna-pin-diodes, 39486b3, not on the main line; ``make
+top-eco-post ... TOP_POST_FROM=pre13p4 TOP_POST_VARIANT=ant5
+TOP_POST_PASSES=antenna TOP_CORES=4``) put 2 diodes in (at the scan input of
+acc_wdata[44] and at write_data[38]), routed 10 nets and cleared
+acc_wdata[38]. A kept net routed again beside the new diodes (net23433,
+into u_ramp_xbar/g_lane[0].u_return/rsp_data1[41]) then broke the rule on
+Metal3 (cumulative ratio 947.74 against 200). The trial cures the faulty
+net, not the churn of the kept nets beside new diodes, so it stays off the
+main line.
+
+7 Sign-Off Checks on eco_post_18
+================================
+
+``signoff run signoff/paint_gen.toml --only
+antenna,parasitics,slack,electrical,clocks,routing -j 2 --out
+build/signoff/paint_gen_pre13`` on eco_post_18 (with the 5885729 clone's
+base netlist and slice views), 08:41 to 10:07 UTC beside the other runs:
+
+::
+
+   PASS  antenna      1 of 1 items passed, 123 s
+   PASS  routing      6 of 6 items passed, 4453 s
+   PASS  electrical   19 of 19 items passed, 4722 s
+   PASS  parasitics   3 of 3 items passed, 4725 s
+   PASS  slack        36 of 36 items passed, 4726 s
+   PASS  clocks       16 of 16 items passed, 5155 s
+   figures: wire_length_um=5.7169e+06 period_ns=7.407 setup_slack_ns=0.006529 hold_slack_ns=0.05511
+   SIGNOFF PARTIAL paint_gen (not signed off): 6 passed; not run: ...
+
+Setup is eco_post_17's figure (+0.006529 ns) and hold +0.0551 ns against
++0.0564 ns. DRC, LVS and the other checks were not run on it: this is a
+forecast of the clean run's top, not its sign-off, which the clean run's
+signoff-top step makes on its own database.

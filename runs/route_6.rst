@@ -303,8 +303,9 @@ antennas, IR and the rest were not:
 ======================  ===========================================  ==================================
 Check                   eco_6c                                       eco_6b
 ======================  ===========================================  ==================================
-setup, slow             -0.187 ns, 14 endpoints, 1.06 ns in all       -0.359 ns, 21, 2.56 ns
-                        (front_enable[0] to u_lane_start/setup_data)
+setup, slow             -0.187 ns, 14 endpoints, 1.06 ns in all      -0.359 ns, 21, 2.56 ns
+                        (front_enable[0] to u_lane_start/
+                        setup_data)
 hold, slow              passes                                       -0.018 ns, 1
 hold, fast              -0.016 ns, 1 (a scan input)                  -0.003 ns, 2
 capacitance             3 pins at slow (A_DOUT[44] 80.6 fF), 1 at    5 at slow, 2 at typ

@@ -209,7 +209,8 @@ Check                   eco_6e (41d4f3c)                    eco_6d              
 ======================  ==================================  ==================================  ==========================
 setup, slow             -0.144 ns, 1 endpoint (bank_data    -0.443 ns, 32 endpoints, 5.27 ns    -0.187 ns, 14, 1.06 ns
                         [31] to acc_rdata[31])              (hold cells on phase[1])
-hold, every corner      passes (worst +0.018 ns, fast)      -0.054 ns at fast, 5 scan inputs   -0.016 ns at fast, 1
+hold, every corner      passes (worst +0.018 ns, fast)      -0.054 ns at fast, 5 scan           -0.016 ns at fast, 1
+                                                            inputs
 capacitance             passes at every corner              passes                              3 pins at slow (80.6 fF)
                         (A_DOUT[59] 41.6 fF at slow)
 fanout                  passes (worst 8)                    passes                              1 net, 9 loads

@@ -87,7 +87,7 @@ estimates, and the paths that it leaves near its margin come out up to
 where every net is extracted, removes that error.
 
 4 Setup Repair on Extracted Wires, Whole Top Routed Again (eco_7p)
-=================================================================
+==================================================================
 
 00ae06d adds a stage that starts from the repaired routed top, times every
 net on its own extracted wires (with the repair stage's corner scaling),

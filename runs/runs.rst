@@ -26,7 +26,11 @@ sign-off run's (setup +0.0065 ns). The top_post_12 rows are eco_post_10 to
 eco_post_16 of route_12.rst, the antenna repair of the last repair's new
 routes; top_post_12e's sign-off run was stopped after its parasitics check
 failed, and top_post_12h (eco_post_17) is the first top with SIGNOFF PASS
-(setup +0.0065 ns, hold +0.0564 ns).
+(setup +0.0065 ns, hold +0.0564 ns). top_post_13a (eco_post_18) is the last
+repair of 5cecf2b in one go on the same repaired top, timed by sign-off's
+antenna, routing, slack, electrical, clocks and parasitics checks alone;
+top_post_13b (eco_post_19) is a trial antenna pass on its fourth pass's
+database from a branch (route_13.rst).
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -86,7 +90,7 @@ top_signoff_9       0957107  top    ECO, sign-off    -0.000 ns  -0.00 ns  +0.009
 top_eco_9b          cb276f2  top    ECO, lost        -          -         -          -         -      -                     route_9.rst, route_10.rst
 slice_signoff_10    5885729  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_10.rst
 top_final_10        5885729  top    GDS              -          -         -          -         -      -                     route_10.rst
-top_eco_10          5885729  top    ECO, sign-off    -0.066 ns  -0.12 ns  -0.014 ns -         -      -                     route_10.rst
+top_eco_10          5885729  top    ECO, sign-off    -0.066 ns  -0.12 ns  -0.014 ns  -         -      -                     route_10.rst
 top_post_11a        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 top_post_11b        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
 top_post_11c        tree     top    ECO, stopped     -          -         -          -         -      -                     route_11.rst
@@ -104,4 +108,6 @@ top_post_12e        014e317  top    ECO, sign-off    -          -         -     
 top_post_12f        134ea02  top    ECO, GDS         -          -         -          -         -      -                     route_12.rst
 top_post_12g        134ea02  top    ECO, stopped     -          -         -          -         -      -                     route_12.rst
 top_post_12h        62d94c6  top    ECO, sign-off    +0.007 ns  0         +0.056 ns  -         0      -                     route_12.rst
+top_post_13a        5cecf2b  top    ECO, partial     +0.007 ns  0         +0.055 ns  -         -      -                     route_13.rst
+top_post_13b        39486b3  top    ECO, GDS         -          -         -          -         -      -                     route_13.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -195,7 +195,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make slice-views SLICE_VIEW_SOURCE=6_final` | slice abstract, Liberty per corner and GDS for the top |
 | `make top-place`, `make top-grt`, `make top-final` | top through placement, global route or GDS, in build/paint_gen |
 | `make top-eco` | timing repair on the routed top as the flow variant eco, with its report, its fanout-one buffer report and GDS (the top's final database) |
-| `make top-eco-post` | last repair on the repaired top's extracted wires, a step of `make signoff` after top-eco: sizing for setup, delay cells for hold timed one corner at a time as sign-off times it, then a route of the changed nets alone around every kept wire, with diode rounds for the new routes' antenna faults (repair pass), and an antenna pass in a session of its own (runs/route_11.rst, runs/route_12.rst) |
+| `make top-eco-post` | last repair on the repaired top's extracted wires, a step of `make signoff` after top-eco: sizing for setup, delay cells for hold timed one corner at a time as sign-off times it, then a route of the changed nets alone around every kept wire (repair pass), and up to four antenna passes for the new routes' antenna faults, each in an OpenROAD session of its own with its diodes put in before its route (runs/route_11.rst to runs/route_13.rst) |
 | `make top-views` | top abstract, Liberty per corner and GDS from the eco variant's 6_final database, in build/paint_gen/handoff |
 | `make handoff` | hand-off sets of both levels (GDS, abstract, Liberty per corner, netlists, scaled SPEF per corner, SDC by mode), in build/handoff |
 | `make top-pictures` | pictures of the repaired routed top into runs/ |
