@@ -86,6 +86,11 @@ UTC (1,749 s). Its verdict, from its log:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS paint_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
+The same release run on the slice of the clean run at 5885729, which
+eco_post_17 was built on (``-D slice=<5885729 clone>/build/paint_slice -j 4
+--out build/signoff/paint_slice_release_cb``, 07:43 to 08:14 UTC), gave
+SIGNOFF PASS with the same 29 checks and record 20 of 20.
+
 The figures are those of runs/signoff.csv: setup +0.009101 ns, hold
 +0.038679 ns, 44,874 synthesized cells, 742,700 um2 of cells. The mutants
 check lists two control survivors (u_stepper.deal_valid_q stuck at 1,
@@ -214,3 +219,50 @@ Setup is eco_post_17's figure (+0.006529 ns) and hold +0.0551 ns against
 +0.0564 ns. DRC, LVS and the other checks were not run on it: this is a
 forecast of the clean run's top, not its sign-off, which the clean run's
 signoff-top step makes on its own database.
+
+8 Release Runs of the Top on eco_post_17
+========================================
+
+The release bars were run on the signed-off top (eco_post_17) while the
+clean run goes on. Three starts, from the development checkout:
+
+- ``signoff run signoff/paint_gen.toml --release -j 6 --out
+  build/signoff/paint_gen_release_post11 -D results=<5885729
+  clone>/.../post11 -D synthesized=<5885729 clone>/.../base -D
+  slice=<5885729 clone>/build/paint_slice/views``, 06:14 to 07:30 UTC:
+  SIGNOFF FAIL, 27 passed; failed rtl, lvs, levels and record.
+
+  - levels: "paint_slice: no run of its own has judged this GDS". The
+    check needs a passing run of the slice's own under build/signoff on
+    the same GDS (sign-off's help, levels), and the development
+    checkout's build/signoff held none that names this GDS (see the
+    second start). The lvs error
+    ("inside/paint_slice: nothing shows that this macro is clean") and the
+    record miss (power_mw 51.839 against 161.42) follow from it: without
+    the slice's run, the slices' power is left out of the top's
+    (macro_power_mw 1.886 against 111.464 mW in the sign-off run).
+  - rtl: 3 of 6 items, "1562 of 5956 registers' next states differ from
+    the RTL", with 90 registers of the RTL without a partner, in 4,212 s,
+    while three KLayout DRC processes, the clean run and the forecast of
+    section 5 shared the machine. The same check alone on the same
+    database (``--only rtl -j 2 --out build/signoff/paint_gen_rtl_post11``,
+    07:25 UTC) passed 7 of 7 in 177 s, as in eco_post_17's sign-off run
+    (5991 of 5992 registers proved, one on random cycles). The check's
+    verdict on one database moved with the load of the machine. This is
+    written down as seen, and no pending row is made for it, since the
+    same check passes in every other run of this database.
+
+- The same with the slice's release run on the 5885729 clone's slice moved
+  to build/signoff/paint_slice (09:51 UTC), stopped at 10:49 after the same
+  lvs error: a run given the slice by an absolute path (``-D
+  slice=/...``) records no GDS among its inputs (its report.json lists only
+  files inside the checkout), so no later top run can match the GDS to it.
+
+- From a clone of 8de535e whose build folder is a link to the 5885729
+  clone's (so that the slice's sign-off run under build/signoff/paint_slice
+  names its GDS by the checkout's own path, as for eco_post_17's sign-off):
+  ``signoff run signoff/paint_gen.toml --release -j 7 --out
+  build/signoff/paint_gen_release_post11 -D
+  results=build/paint_gen/results/ihp-sg13g2/paint_gen/post11``, started
+  10:49 UTC. Its verdict is in section 9 if it ended before this record
+  was last committed.

@@ -24,99 +24,59 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The RTL has one change since its freeze at f846b24: the span port registers
-every input before any logic (d32541c; specification, section 19.1). The
-figures below come from one `make signoff` from a clean checkout at commit
-0957107 with an empty build folder (runs/route_9.rst, section 5), unless a
-row names another run.
+The RTL has one change since its freeze at f846b24: the span port registers every input before any logic
+(d32541c; specification, section 19.1). Unless a row of the table names
+another run, the figures come from one `make signoff` from a clean checkout
+at commit 0957107 with an empty build folder (runs/route_9.rst, section 5).
 
-Signed off: **paint_slice**, SIGNOFF PASS with 29 checks passed in the clean
-run at 0957107 and in its release run, setup +0.009 ns and hold +0.039 ns
-under its rebudgeted constraint set, the same figures as the clean runs at
-e0a84ee and 0a66740; recorded in runs/signoff.csv.
+**paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
++0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
+clean runs at e0a84ee, 0a66740, 0957107 and 5885729, with the same figures
+in each, and in the release run on the slice of the clean run at 5cecf2b,
+whose slice database is byte for byte 5885729's (runs/route_13.rst, section 3); recorded in
+runs/signoff.csv.
 
-Signed off by hand: **paint_gen**, SIGNOFF PASS with 30 checks passed on
-the last repair with its antenna passes (eco_post_17), built by hand with
-`make top-eco-post` on the routed top of the clean run at 5885729: setup
-+0.0065 ns at slow_1p08V_125C and hold +0.0564 ns at fast_1p32V_m40C, in
-both modes, with DRC, LVS, routing, antenna, IR and every other check
-passing; recorded in runs/signoff.csv (runs/route_12.rst, section 5). The
-flat timing of the assembled generator passes on it. What stays open: no
-`make signoff` from a clean checkout has yet ended with that stage (one
-started at 5cecf2b outlasts this session), and no release run was made on
-it.
+**paint_gen: signed off on a database built by hand.** SIGNOFF PASS with 30
+checks passed on eco_post_17 (runs/route_12.rst, section 5): the committed
+last repair stage (`make top-eco-post`) run by hand, in four runs under
+three commits, on the repaired routed top of the clean run at 5885729.
+Setup +0.0065 ns at slow_1p08V_125C and hold +0.0564 ns at fast_1p32V_m40C
+in both modes; DRC, LVS, routing, antenna, IR and every other check pass;
+recorded in runs/signoff.csv. The flat timing of the assembled generator
+passes on it.
 
-History of the top's earlier runs: in the clean run at 0957107 its sign-off
-ends SIGNOFF FAIL with 27 checks passed. Setup misses by 0.000087 ns on one
-of 13,742 endpoints at the slow corner (the paint reset's register into a
-ramp pair's repeat_acc[1]), and the record is open. Routing and DRC fail on
-minimum-area faults (49,113 in DRC) that the repair stage of 0957107 made
-by writing its database after a closing extraction, which rewrites the
-wires; cb276f2 writes the database first, and no sign-off run has read a
-database of it yet. Hold (+0.009 ns), electrical, clocks, antenna, LVS, IR
-and the other checks pass at every corner. The last DRC-clean top is the
-clean run at 0a66740 (setup -0.144 ns on one endpoint, one net over the
-antenna ratio; runs/route_8.rst). Three further repairs were tried on the
-clean run's routed top (runs/route_9.rst, sections 4 and 7). A repair with
-a 0.5 ns setup margin that writes its database before the extraction
-(eco_8, cb276f2) was lost with its machine before it ended. Every miss
-stands in signoff/pending with its cause.
+**Release runs on the signed-off databases.** The slice's release run gave
+SIGNOFF PASS (29 checks, record 20 of 20) on the slice of the clean run at
+5cecf2b and again on the slice that eco_post_17 was built on
+(runs/route_13.rst, section 3; both ran from the development checkout,
+with the slice named by an absolute path). The top's release run on eco_post_17 has
+not yet ended in a verdict: a first start failed on its slice-level checks
+(levels, the LVS item inside the slice, and the power record, since it
+found no run of the slice that names the slice's GDS) and on the rtl
+check, which failed under the machine's load and passed 7 of 7 alone on
+the same database; a start from a clone whose build folder holds the
+slice's own run is under way (runs/route_13.rst, section 8). The hand-off
+sets are built from eco_post_17 (runs/route_13.rst, section 4).
 
-On a new machine, whose flow steps take 1.4 to 2.9 times as long, a clean
-`make signoff` at 5885729 (runs/route_10.rst) rebuilt the slice, whose
-release run gave SIGNOFF PASS (29 checks) with the recorded figures, and
-the top's flow. Its top (repair of cb276f2, 0.5 ns margin) has clean
-routing rules, but misses setup by 0.066 ns on 2 endpoints and hold by
-0.018 ns at the span port (span_data[26]), with one net over the antenna
-ratio: worse than 0957107's top, which stays the best by slack. Its own
-top sign-off run was cut by memory (two top runs side by side); idle
-power, IR split, scan shift, four-state and ramp latency pass, flat timing
-fails inside the top only. One run now takes
-longer than a session, so `make signoff` resumes a cut-off run on the
-same sources since 43255f5 (`SIGNOFF_RESUME=1`).
+**Open: one clean `make signoff` that ends with the last repair stage.** One
+runs from a clean clone of 5cecf2b (runs/route_12.rst, section 6, and
+runs/route_13.rst): its slice steps, top-final and top-check passed, and
+its slice and routed top are byte for byte those of the clean run at
+5885729. It takes 9 to 12 hours on this machine, longer than a session, and
+goes on with `make signoff SIGNOFF_RESUME=1` on the same sources. The stage
+of 5cecf2b, run at once on the same repaired top (eco_post_18,
+runs/route_13.rst, sections 5 and 7), cleared its last antenna fault only
+in its fifth and last pass, and sign-off's antenna, routing, timing,
+electrical, clock and parasitics checks pass on it (setup +0.0065 ns, hold
++0.0551 ns); that is a forecast of the clean run's top, not its sign-off.
 
-A last repair stage on the routed top (`make top-eco-post`,
-flow/top/eco_post.tcl; runs/route_11.rst and runs/route_12.rst) routes
-only the nets that it changes, around every kept wire. Three causes stood
-in its way and are fixed in it: the parasitic extraction rewrites the
-wires in memory (the cause of the router's DRT-1010 stops and of
-0957107's minimum-area faults), so the stage extracts in a process of its
-own; a timer that reads the constraints before the parasitics counts the
-port budgets from another register than sign-off does (peek[26]:
--0.468 ns against -0.014 ns), so the stage times hold one corner at a time
-as sign-off does; and a second route in one session left nets near new
-diodes with no wire at all while it counted no fault, so antenna faults of
-the new routes go to antenna passes, each in a session of its own with its
-diodes put in before its route, and the stage stops if any net is left
-without wires. Run by hand on the top of the clean run at 5885729, its
-repair pass (eco_post_7, and eco_post_10 alike) sized 5 cells up and put 4
-small delay cells and 1 diode in, and its timing passed at sign-off in
-both modes and at every corner, with one net over the antenna ratio
-(acc_wdata[58]). Antenna passes on that database (eco_post_11, eco_post_15
-and eco_post_17, 14 diodes in all) cleared it and the faults that their
-own new routes brought.
-
-**eco_post_17 at sign-off** (runs/route_12.rst, section 5): **SIGNOFF
-PASS** with 30 checks passed (timing 36 of 36 items in both modes at every
-corner, electrical 19 of 19, clocks 16 of 16, LVS 12 of 12, routing 6 of 6,
-DRC 3 of 3, antenna, parasitics, IR and the rest), written to
-runs/signoff.csv with --record. The flat timing of the assembled generator
-on it passes (every slice copy setup +0.0091 ns and hold +0.0557 ns, the
-top +0.0065 ns and +0.0572 ns, every boundary path).
-
-The stage with its antenna passes is a step of `make signoff`; no `make
-signoff` has ended with it yet (one started at 5cecf2b was at the slice's
-repair step when this was written). The repair stage before it (eco.tcl) still reads the
-constraints before the parasitics.
-
-Release 1.0 (tag v1.0, 904553c) was made with the top not signed off. The
-release runs of the clean run at e0a84ee gave SIGNOFF PASS for paint_slice
-(29 checks) and SIGNOFF FAIL for paint_gen (runs/route_7.rst, section 3).
-On the clean run at 0957107 the slice's release run gave SIGNOFF PASS again
-(29 checks); the top's release run was not repeated, since its bars fail on
-any open item. CI (`env HOME=$(mktemp -d) CI=true bash .ci/run`) passed with
-24 passed and 0 failed from a fresh clone of 1cd1b7f, the commit that
-records the top's sign-off (and from b87e370, e8622b4 and 43255f5).
+Earlier tops and why they failed are in runs/route_7.rst to
+runs/route_12.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
+v1.0, 904553c) was made with the top not signed off; its release runs gave
+SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
+(runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
+.ci/run`) passed with 24 passed and 0 failed from a fresh clone of 1cd1b7f, the commit that records the top's sign-off (and from b87e370,
+e8622b4 and 43255f5).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -141,7 +101,7 @@ records the top's sign-off (and from b87e370, e8622b4 and 43255f5).
 Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
 - RTL of both levels (frozen at f846b24, with the span port change of d32541c) and the bit-exact reference model; the self-checking bench, coverage and mutants at both levels, in CI.
-- The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740 and 0957107 and in their release runs, recorded in runs/signoff.csv.
+- The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740, 0957107 and 5885729, and in release runs on the slices of the clean runs at e0a84ee, 0957107, 5885729 (the slice of eco_post_17) and 5cecf2b; recorded in runs/signoff.csv.
 - The top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst).
 - The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
@@ -149,10 +109,12 @@ Closed:
 - `make signoff` resumes a run that was cut off, on the same sources only (43255f5), with its keep and its refusal on a changed checkout in CI.
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
-Open (each in signoff/pending):
-- The repair with a 0.5 ns setup margin of cb276f2 (clean `make signoff` at 5885729): setup -0.066 ns, hold -0.018 ns at the span port, one antenna net; routing rules clean (runs/route_10.rst, section 5).
-- The signed-off top (eco_post_17, runs/route_12.rst) was built by hand, not by a `make signoff`. The repair stage before the last repair times the port budgets from another register than sign-off.
-- One `make signoff` that ends at both levels: on this machine a run takes longer than a session; one started at 5cecf2b is running and resumes with `SIGNOFF_RESUME=1` after a cut-off.
+Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
+- One `make signoff` that ends at both levels with the last repair stage: on this machine a run takes longer than a session; the one from a clean clone of 5cecf2b has passed every step up to top-check and resumes with `SIGNOFF_RESUME=1` after a cut-off (runs/route_13.rst). The signed-off top (eco_post_17) was built by hand.
+- The top's release run on eco_post_17 has no verdict yet (runs/route_13.rst, section 8).
+- The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
+- Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
+- The repair stage before the last repair (eco.tcl) reads the constraints before the parasitics, so it times the port budgets from another register than sign-off; the last repair corrects for it.
 - Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
 
 ## Layout of the repository
