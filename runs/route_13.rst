@@ -264,5 +264,36 @@ clean run goes on. Three starts, from the development checkout:
   ``signoff run signoff/paint_gen.toml --release -j 7 --out
   build/signoff/paint_gen_release_post11 -D
   results=build/paint_gen/results/ihp-sg13g2/paint_gen/post11``, started
-  10:49 UTC. Its verdict is in section 9 if it ended before this record
+  10:49 UTC. Its verdict is in section 10 if it ended before this record
   was last committed.
+
+9 The Clean Run's Steps So Far
+==============================
+
+``make signoff SIGNOFF_RESUME=1`` in the clean clone of 5cecf2b, from 05:38
+UTC (it kept the ten slice steps of the previous session and ran top-final
+again from its saved stages, since that step had been cut off):
+
+=================  ===========  =========================================================
+Step               Time, s      Result
+=================  ===========  =========================================================
+slice-synth        101          PASS (previous session; KEPT)
+slice-floorplan    43           PASS (KEPT)
+slice-place        592          PASS (KEPT)
+slice-cts          138          PASS (KEPT)
+slice-grt          371          PASS (KEPT)
+slice-route        2,510        PASS (KEPT)
+slice-final        298          PASS (KEPT)
+slice-eco          1,970        PASS (KEPT)
+slice-views        85           PASS (KEPT)
+slice-check        3            PASS (KEPT)
+top-final          6,298        PASS; routed top 6_1_fill.odb md5 970e6a4e..., as 5885729
+top-check          8            PASS
+top-eco            12,985       PASS; repaired top 6_1_fill.odb md5 6f34ecfb..., as 5885729
+top-eco-post       -            running at 11:15 UTC
+=================  ===========  =========================================================
+
+top-final's time counts only its run in this session, from detailed route
+on. The repaired top is the database that eco_post_17 (by hand) and
+eco_post_18 (section 5) started from, so the clean run's top-eco-post step
+starts where the forecast started.
