@@ -264,8 +264,7 @@ clean run goes on. Three starts, from the development checkout:
   ``signoff run signoff/paint_gen.toml --release -j 7 --out
   build/signoff/paint_gen_release_post11 -D
   results=build/paint_gen/results/ihp-sg13g2/paint_gen/post11``, started
-  10:49 UTC. Its verdict is in section 10 if it ended before this record
-  was last committed.
+  10:49 to 11:55 UTC: SIGNOFF PASS (section 10).
 
 9 The Clean Run's Steps So Far
 ==============================
@@ -297,3 +296,60 @@ top-final's time counts only its run in this session, from detailed route
 on. The repaired top is the database that eco_post_17 (by hand) and
 eco_post_18 (section 5) started from, so the clean run's top-eco-post step
 starts where the forecast started.
+
+10 The Top's Release Run on eco_post_17
+=======================================
+
+The third start of section 8 (clone of 8de535e, build linked to the 5885729
+clone's folder, ``--release -j 7``, 10:49 to 11:55 UTC) ended SIGNOFF PASS.
+From its log:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  placement    3 of 3 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 119 s
+   PASS  crossings    7 of 7 items passed, 142 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  antenna      1 of 1 items passed, 242 s
+   PASS  parasitics   3 of 3 items passed, 375 s
+   PASS  electrical   19 of 19 items passed, 376 s
+   PASS  slack        36 of 36 items passed, 380 s
+   PASS  corners      12 of 12 items passed, 386 s
+   PASS  bench        15 of 15 items passed, 441 s
+   PASS  coverage     3 of 3 items passed, 518 s
+   PASS  grid         7 of 7 items passed, 718 s
+   PASS  exceptions   3 of 3 items passed, 727 s
+   PASS  clocks       16 of 16 items passed, 728 s
+   PASS  constrained  19 of 19 items passed, 736 s
+   PASS  sdc          21 of 21 items passed, 745 s
+   PASS  power        4 of 4 items passed, 908 s
+   PASS  gatesim      22 of 22 items passed, 2252 s
+   PASS  macros       15 of 15 items passed, 2253 s
+   PASS  lvs          12 of 12 items passed, 2284 s
+   PASS  drc          3 of 3 items passed, 2520 s
+   PASS  ir           2 of 2 items passed, 2641 s
+   PASS  rtl          7 of 7 items passed, 2693 s
+   PASS  routing      6 of 6 items passed, 3024 s
+   PASS  mutants      2 of 2 items passed, 3173 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=161.42 period_ns=7.407 setup_slack_ns=0.006529 hold_slack_ns=0.056422 ...
+   SIGNOFF PASS paint_gen: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check had nothing to compare in a clone outside the development
+folder; ``signoff lock`` in the development checkout at 59d1a99 gave LOCK
+PASS (0 of 2 locked files missing or changed), and the limits files are the
+same in the clone. The record check passed 21 of 21 against
+runs/signoff.csv, power 161.42 mW with the slices' own runs counted. The
+rtl check passed under this run's load (7 of 7), where the first start's
+failed (section 8).
+
+No release tag was made on it: the release is meant to stand on the
+databases of one clean ``make signoff``, which has not ended yet.

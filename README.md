@@ -49,13 +49,16 @@ passes on it.
 SIGNOFF PASS (29 checks, record 20 of 20) on the slice of the clean run at
 5cecf2b and again on the slice that eco_post_17 was built on
 (runs/route_13.rst, section 3; both ran from the development checkout,
-with the slice named by an absolute path). The top's release run on eco_post_17 has
-not yet ended in a verdict: a first start failed on its slice-level checks
-(levels, the LVS item inside the slice, and the power record, since it
-found no run of the slice that names the slice's GDS) and on the rtl
-check, which failed under the machine's load and passed 7 of 7 alone on
-the same database; a start from a clone whose build folder holds the
-slice's own run is under way (runs/route_13.rst, section 8). The hand-off
+with the slice named by an absolute path). The top's release run on eco_post_17 gave
+**SIGNOFF PASS** (30 checks passed, record 21 of 21; lock not applicable in
+the clone it ran from, and LOCK PASS from `signoff lock` in the development
+checkout) from a clone of 8de535e whose build folder holds the slice's own
+sign-off run (runs/route_13.rst, section 10). A first start from the
+development checkout had failed on its slice-level checks (no run of the
+slice there named the slice's GDS) and on the rtl check, which failed under
+the machine's load and passed alone and in the later run (section 8). No
+release tag was made on these databases, which no clean `make signoff` has
+built yet. The hand-off
 sets are built from eco_post_17 (runs/route_13.rst, section 4).
 
 **Open: one clean `make signoff` that ends with the last repair stage.** One
@@ -102,7 +105,7 @@ Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
 - RTL of both levels (frozen at f846b24, with the span port change of d32541c) and the bit-exact reference model; the self-checking bench, coverage and mutants at both levels, in CI.
 - The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740, 0957107 and 5885729, and in release runs on the slices of the clean runs at e0a84ee, 0957107, 5885729 (the slice of eco_post_17) and 5cecf2b; recorded in runs/signoff.csv.
-- The top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst).
+- The top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst); its release run passes too (runs/route_13.rst, section 10).
 - The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
@@ -111,7 +114,7 @@ Closed:
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
 - One `make signoff` that ends at both levels with the last repair stage: on this machine a run takes longer than a session; the one from a clean clone of 5cecf2b has passed every step up to top-eco and resumes with `SIGNOFF_RESUME=1` after a cut-off (runs/route_13.rst). The signed-off top (eco_post_17) was built by hand.
-- The top's release run on eco_post_17 has no verdict yet (runs/route_13.rst, section 8).
+- No release tag after v1.0: the release runs pass on the signed-off databases, but the release waits for the clean `make signoff`'s databases.
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
 - The repair stage before the last repair (eco.tcl) reads the constraints before the parasitics, so it times the port budgets from another register than sign-off; the last repair corrects for it.
