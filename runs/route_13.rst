@@ -353,3 +353,9 @@ failed (section 8).
 
 No release tag was made on it: the release is meant to stand on the
 databases of one clean ``make signoff``, which has not ended yet.
+
+11 CI
+=====
+
+``env HOME=$(mktemp -d) CI=true bash .ci/run`` from a fresh clone of
+2082750, 11:56 to 12:21 UTC beside the clean run: 24 passed, 0 failed.

@@ -78,8 +78,8 @@ runs/route_12.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
 v1.0, 904553c) was made with the top not signed off; its release runs gave
 SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
 (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
-.ci/run`) passed with 24 passed and 0 failed from a fresh clone of 1cd1b7f, the commit that records the top's sign-off (and from b87e370,
-e8622b4 and 43255f5).
+.ci/run`) passed with 24 passed and 0 failed from a fresh clone of 2082750, the commit that records the top's release run (and from 1cd1b7f,
+b87e370, e8622b4 and 43255f5).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
