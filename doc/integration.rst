@@ -708,7 +708,7 @@ Row                   Open item
 ====================  ==========================================================================
 make_signoff          no rebuild from a clean checkout has ended with the last repair and its
                       antenna passes as its step; one started at 5cecf2b outlasts a session,
-                      resumes since 43255f5, and has passed every step up to the repaired top
+                      resumes since 43255f5, and has passed both levels' flow steps to the last repair
 mutant_survivors      3 mutants survive the top's bench that no port shows, each argued; 3 more
                       are proved equivalent by an equivalence check of the design with and
                       without the mutation

@@ -289,13 +289,18 @@ slice-check        3            PASS (KEPT)
 top-final          6,298        PASS; routed top 6_1_fill.odb md5 970e6a4e..., as 5885729
 top-check          8            PASS
 top-eco            12,985       PASS; repaired top 6_1_fill.odb md5 6f34ecfb..., as 5885729
-top-eco-post       -            running at 11:15 UTC
+top-eco-post       5,791        PASS; last pass with no antenna fault; 6_final.odb md5
+                                1a73b635..., byte for byte eco_post_18 (section 5)
+top-views          -            running at 12:37 UTC
 =================  ===========  =========================================================
 
 top-final's time counts only its run in this session, from detailed route
 on. The repaired top is the database that eco_post_17 (by hand) and
 eco_post_18 (section 5) started from, so the clean run's top-eco-post step
-starts where the forecast started.
+starts where the forecast started. It ended with the forecast's database
+itself (6_final.odb md5 1a73b635b8fa38002c6f8c3b32a1a163), so the checks
+of section 7 hold for the clean run's top; its own whole sign-off run
+(signoff-top) follows top-views and signoff-slice.
 
 10 The Top's Release Run on eco_post_17
 =======================================

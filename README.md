@@ -63,9 +63,10 @@ sets are built from eco_post_17 (runs/route_13.rst, section 4).
 
 **Open: one clean `make signoff` that ends with the last repair stage.** One
 runs from a clean clone of 5cecf2b (runs/route_12.rst, section 6, and
-runs/route_13.rst): its slice steps, top-final, top-check and top-eco passed, and
+runs/route_13.rst): its slice steps, top-final, top-check, top-eco and top-eco-post passed;
 its slice, routed top and repaired top are byte for byte those of the
-clean run at 5885729. It takes 9 to 12 hours on this machine, longer than a session, and
+clean run at 5885729, and its final top is byte for byte eco_post_18
+(below). Its sign-off steps follow. It takes 9 to 12 hours on this machine, longer than a session, and
 goes on with `make signoff SIGNOFF_RESUME=1` on the same sources. The stage
 of 5cecf2b, run at once on the same repaired top (eco_post_18,
 runs/route_13.rst, sections 5 and 7), cleared its last antenna fault only
@@ -113,7 +114,7 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- One `make signoff` that ends at both levels with the last repair stage: on this machine a run takes longer than a session; the one from a clean clone of 5cecf2b has passed every step up to top-eco and resumes with `SIGNOFF_RESUME=1` after a cut-off (runs/route_13.rst). The signed-off top (eco_post_17) was built by hand.
+- One `make signoff` that ends at both levels with the last repair stage: on this machine a run takes longer than a session; the one from a clean clone of 5cecf2b has passed every step up to top-eco-post (its final top byte for byte eco_post_18) and resumes with `SIGNOFF_RESUME=1` after a cut-off (runs/route_13.rst). The signed-off top (eco_post_17) was built by hand.
 - No release tag after v1.0: the release runs pass on the signed-off databases, but the release waits for the clean `make signoff`'s databases.
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
