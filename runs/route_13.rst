@@ -291,7 +291,10 @@ top-check          8            PASS
 top-eco            12,985       PASS; repaired top 6_1_fill.odb md5 6f34ecfb..., as 5885729
 top-eco-post       5,791        PASS; last pass with no antenna fault; 6_final.odb md5
                                 1a73b635..., byte for byte eco_post_18 (section 5)
-top-views          -            running at 12:37 UTC
+top-views          146          PASS
+signoff-slice      2,490        PASS; SIGNOFF PASS paint_slice, 28 passed (lock not applicable
+                                in the clone)
+signoff-top        -            running at 13:19 UTC
 =================  ===========  =========================================================
 
 top-final's time counts only its run in this session, from detailed route

@@ -66,7 +66,9 @@ runs from a clean clone of 5cecf2b (runs/route_12.rst, section 6, and
 runs/route_13.rst): its slice steps, top-final, top-check, top-eco and top-eco-post passed;
 its slice, routed top and repaired top are byte for byte those of the
 clean run at 5885729, and its final top is byte for byte eco_post_18
-(below). Its sign-off steps follow. It takes 9 to 12 hours on this machine, longer than a session, and
+(below). Its slice sign-off step passed (SIGNOFF PASS, 28 checks, lock
+not applicable in the clone); the top's sign-off step and the project
+checks follow. It takes 9 to 12 hours on this machine, longer than a session, and
 goes on with `make signoff SIGNOFF_RESUME=1` on the same sources. The stage
 of 5cecf2b, run at once on the same repaired top (eco_post_18,
 runs/route_13.rst, sections 5 and 7), cleared its last antenna fault only
