@@ -24,7 +24,8 @@ module gen_flow_ctrl #(
   output logic               back_now,
   output logic               back_next,
   output logic               back_plan,
-  output logic               xbar_idle
+  output logic               xbar_idle,
+  output logic [4:0]         front_gaps
 );
 
   localparam int FRAC_W = $clog2(FRAC_DEPTH + 1);
@@ -33,6 +34,7 @@ module gen_flow_ctrl #(
   logic [BACK_DEPTH-1:0]  back_occupancy;
   logic [FRAC_W-1:0]      frac_count;
   logic                   front_busy;
+  logic [1:0]             arriving;
   logic                   queue_room;
   logic                   frac_room;
   logic                   front_plan;
@@ -41,14 +43,19 @@ module gen_flow_ctrl #(
   // ---------------------------------------------------------------------------
   // Front section
   // ---------------------------------------------------------------------------
-  // Planned for the edge after next. Up to three more beats can still enter
-  // the queue and the fraction FIFOs: the one in flight now and one from each
-  // of the next two edges.
+  // Planned for the edge after next. A beat leaves the last stage at an
+  // enabled edge and enters the queue and the fraction FIFOs in the next
+  // cycle, so the beats still to arrive are the one in flight now and those
+  // that the next two edges take from the last stage. The section stops only
+  // when one of those would not fit, because a stop also holds every beat
+  // behind it.
   assign front_busy = |front_occupancy[FRONT_DEPTH-2:0]
                     | (front_occupancy[FRONT_DEPTH-1] & ~front_now)
                     | deal_valid;
-  assign queue_room = (32'(beat_count) + 32'(beat_push) + 2) <= QUEUE_BEATS;
-  assign frac_room  = (32'(frac_count) + 32'(beat_push) + 2) <= FRAC_DEPTH;
+  assign arriving   = 2'(front_now & front_occupancy[FRONT_DEPTH-1])
+                    + 2'(front_now ? front_occupancy[FRONT_DEPTH-2] : front_occupancy[FRONT_DEPTH-1]);
+  assign queue_room = (32'(beat_count) + 32'(beat_push) + 32'(arriving)) <= QUEUE_BEATS;
+  assign frac_room  = (32'(frac_count) + 32'(beat_push) + 32'(arriving)) <= FRAC_DEPTH;
   assign front_plan = front_busy & queue_room & frac_room;
 
   // ---------------------------------------------------------------------------
@@ -57,6 +64,26 @@ module gen_flow_ctrl #(
   // Planned two edges ahead so that the return credit knows every enable up
   // to the edge where the data of a new read reaches the port register.
   assign back_plan = ~out_stop & (|back_occupancy | rsp_pending);
+
+  // ---------------------------------------------------------------------------
+  // Empty places behind the oldest beat in flight
+  // ---------------------------------------------------------------------------
+  // Empty stages below the oldest beat in the front section, the deal
+  // register included, for the span admission
+  logic [FRONT_DEPTH-1:0] beat_above;
+  logic [4:0]             gaps_now;
+
+  assign beat_above[FRONT_DEPTH-1] = 1'b0;
+  for (genvar i = FRONT_DEPTH - 2; i >= 0; i--) begin : g_above
+    assign beat_above[i] = beat_above[i+1] | front_occupancy[i+1];
+  end
+
+  always_comb begin
+    gaps_now = 5'(~deal_valid & |front_occupancy);
+    for (int i = 0; i < FRONT_DEPTH; i++) begin
+      gaps_now = gaps_now + 5'(beat_above[i] & ~front_occupancy[i]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Enable registers and occupancy copies
@@ -79,6 +106,7 @@ module gen_flow_ctrl #(
       back_enable     <= '0;
       back_occupancy  <= '0;
       xbar_idle       <= 1'b0;
+      front_gaps      <= '0;
     end else begin
       front_now    <= front_plan;
       front_enable <= {4{front_plan}};
@@ -94,6 +122,7 @@ module gen_flow_ctrl #(
         back_occupancy <= BACK_DEPTH'({back_occupancy, beat_capture});
       end
       xbar_idle <= idle_now;
+      front_gaps <= gaps_now;
     end
   end
 

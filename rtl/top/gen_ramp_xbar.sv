@@ -26,7 +26,8 @@ module gen_ramp_xbar #(
   output logic [3:0]       front_enable,
   output logic [3:0]       back_enable,
   output logic             beat_served,
-  output logic             xbar_idle
+  output logic             xbar_idle,
+  output logic [4:0]       front_gaps
 );
 
   // ---------------------------------------------------------------------------
@@ -270,7 +271,8 @@ module gen_ramp_xbar #(
     .back_now     (back_now),
     .back_next    (back_next),
     .back_plan    (back_plan),
-    .xbar_idle    (xbar_idle)
+    .xbar_idle    (xbar_idle),
+    .front_gaps   (front_gaps)
   );
 
 endmodule

@@ -48,6 +48,7 @@ module gen_span_ctrl #(
   // crossbar progress
   input  logic        req_any,
   input  logic        beat_served,
+  input  logic [4:0]  front_gaps,
   output logic        beats_owed,
   output logic        ctrl_idle
 );
@@ -86,6 +87,15 @@ module gen_span_ctrl #(
   // Room for D and the late excess: the first beat's own c - 1 = 3 and the
   // bus accesses come off the budget.
   localparam int LATE_ROOM = ADMIT_BUDGET - 3 - BUS_ALLOWANCE;
+
+  // A beat held at the front's last stage enters the queue 4 cycles after the
+  // crossbar pops the beat eight places ahead of it, so the first GAP_FREE
+  // empty places behind a held beat cost nothing. A beat that is still held
+  // once the first beat is in the deal register is at least the HOLD_*th beat
+  // owed, since every beat takes at most 4 cycles.
+  localparam int GAP_FREE  = 4;
+  localparam int HOLD_HIT  = 9;
+  localparam int HOLD_MISS = 10;
 
   localparam logic [1:0] ENGINE_IDLE = 2'd0;
   localparam logic [1:0] ENGINE_RUN  = 2'd1;
@@ -557,7 +567,13 @@ module gen_span_ctrl #(
   // reads (READ_LIMIT). Those still to come arrive one per cycle ahead of
   // it and delay it by their excess (late), less the cycles by which its own
   // capture trails the last of them when none is left to deal (LEAD_*).
-  // A span is committed while both bounds hold. An idle generator takes any
+  //
+  // A front stop holds every beat behind the one that does not fit, while
+  // the crossbar works on. With HOLD_* or more beats owed a stop can hold a
+  // beat ahead of the first beat, which then trails it by the empty places
+  // between them. The lead is not credited then, and the owed cycles with
+  // the empty places beyond GAP_FREE must meet the first bound as well.
+  // A span is committed while the bounds hold. An idle generator takes any
   // span, so that the port never locks up.
   //
   // The sum is registered and used a cycle later, so each term is taken for
@@ -575,6 +591,12 @@ module gen_span_ctrl #(
   logic [MARGIN_W-1:0] queued_margin;
   logic                late_peek;
   logic                queued_peek;
+  logic                held_ahead;
+  logic [UNDEAL_W-1:0] gap_reach;
+  logic [3:0]          gap_first;
+  logic [MARGIN_W-1:0] gap_bound;
+  logic [MARGIN_W-1:0] gap_margin;
+  logic                gap_peek;
   logic                room;
   logic                idle_all;
   logic                peek_ok;
@@ -592,9 +614,10 @@ module gen_span_ctrl #(
   // as late + D - (LATE_ROOM + lead + 1) < 0, with D's wake cycle as the
   // carry in
   assign dealt_all  = (undealt == '0) & ~deal_valid;
-  assign peek_bound = ~dealt_all ? MARGIN_W'(-(LATE_ROOM + 1))
-                    : peek_hit   ? MARGIN_W'(-(LATE_ROOM + LEAD_HIT + 1))
-                                 : MARGIN_W'(-(LATE_ROOM + LEAD_MISS + 1));
+  assign held_ahead = (owed >= (peek_hit ? OWED_W'(HOLD_HIT) : OWED_W'(HOLD_MISS)));
+  assign peek_bound = (~dealt_all | held_ahead) ? MARGIN_W'(-(LATE_ROOM + 1))
+                    : peek_hit                  ? MARGIN_W'(-(LATE_ROOM + LEAD_HIT + 1))
+                                                : MARGIN_W'(-(LATE_ROOM + LEAD_MISS + 1));
 
   pg_add3 #(.WIDTH (MARGIN_W)) u_peek_margin (
     .a (MARGIN_W'(late)), .b (MARGIN_W'(deal_pick)), .c (peek_bound),
@@ -614,12 +637,29 @@ module gen_span_ctrl #(
 
   assign queued_peek = queued_margin[MARGIN_W-1] | (queued_margin == '0);
 
+  // The same bound once a held beat can delay the first beat: the empty
+  // places between the oldest beat in flight and the first beat are those
+  // in the front section and the deal register (front_gaps, from the state
+  // at the start of this cycle), and those that the next 3 + D edges deal
+  // ahead of the first beat, less the beats still to be dealt.
+  assign gap_reach  = UNDEAL_W'(3) + deal_base + UNDEAL_W'(front_wake);
+  assign gap_first  = (undealt < gap_reach) ? 4'(gap_reach - undealt) : 4'd0;
+  assign gap_bound  = MARGIN_W'(front_gaps) + MARGIN_W'(gap_first)
+                    + MARGIN_W'(-(READ_LIMIT + 3 - 4 - BUS_ALLOWANCE + GAP_FREE));
+
+  pg_add3 #(.WIDTH (MARGIN_W)) u_gap_margin (
+    .a (MARGIN_W'(owed)), .b (MARGIN_W'(excess)), .c (gap_bound),
+    .carry_in (1'b0), .sum (gap_margin)
+  );
+
+  assign gap_peek = ~held_ahead | gap_margin[MARGIN_W-1] | (gap_margin == '0);
+
   assign room     = ~sram_block
                   & (start_count_next <= 2'd1)
                   & ((undealt <= UNDEAL_W'(AHEAD_LIMIT))
                      | ((undealt == UNDEAL_W'(AHEAD_LIMIT + 1)) & next_beat));
   assign idle_all = (engine == ENGINE_IDLE) & ~commit_q & (owed == '0) & (undealt == '0);
-  assign peek_ok  = idle_all | (queued_peek & late_peek);
+  assign peek_ok  = idle_all | (queued_peek & gap_peek & late_peek);
 
   always_ff @(posedge paint_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -192,6 +192,7 @@ module paint_gen #(
   logic [3:0]  back_enable;
   logic [3:0]  ramp_req_valid;
   logic        beat_served;
+  logic [4:0]  front_gaps;
   logic        ctrl_idle;
 
   gen_span_ctrl #(
@@ -228,6 +229,7 @@ module paint_gen #(
     .lanes_room     (lanes_room),
     .req_any        (|ramp_req_valid),
     .beat_served    (beat_served),
+    .front_gaps     (front_gaps),
     .beats_owed     (beats_owed),
     .ctrl_idle      (ctrl_idle)
   );
@@ -502,7 +504,8 @@ module paint_gen #(
     .front_enable     (front_enable),
     .back_enable      (back_enable),
     .beat_served      (beat_served),
-    .xbar_idle        (xbar_idle)
+    .xbar_idle        (xbar_idle),
+    .front_gaps       (front_gaps)
   );
 
   // ---------------------------------------------------------------------------
