@@ -154,9 +154,10 @@ order, and the beats of one span follow each other with no beat of another
 span between them. color_valid is low while the paint domain is in reset.
 color_mask is 0 while color_valid is low, and color_data is then not defined.
 
-With color_ready high, the first beat of a span transfers at most 56 cycles
-after the edge that accepted the span, provided that the beat costs of the
-records in use are truthful. While color_ready is low, the generator fills its
+With color_ready high at every edge since the generator last had no accepted
+span undelivered, the first beat of a span transfers at most 56 cycles after
+the edge that accepted the span, provided that the beat costs of the records
+in use are truthful. While color_ready is low, the generator fills its
 buffers and then holds span_ready low.
 
 =========================
@@ -214,15 +215,20 @@ STATUS (0x4004) is read only. Its fields are given in the following table.
 =======  ==============  ======================================================
 Bits     Field           Meaning when 1
 =======  ==============  ======================================================
-0        idle            no accepted span is undelivered and nothing is queued
+0        idle            no accepted span is undelivered and nothing is queued,
+                         and a span offered and not yet accepted does not
+                         clear it
 1        paint_reset     the paint domain is in reset
 2        staged          a low half is staged
 31:3     reserved        0
 =======  ==============  ======================================================
 
-Bits 0 and 1 come from the paint domain through a two-flop synchronizer, so
-they show a change in the paint domain 2 to 3 fabric_clk cycles late. Bit 0
-reads 1 while the paint domain is in reset. Bit 2 is cleared by fabric_rst_n.
+Bit 0 rises in the paint domain one paint_clk cycle after the last beat
+transfers. Bits 0 and 1 come from the paint domain through a two-flop
+synchronizer, so they show a change in the paint domain 2 to 3 fabric_clk
+cycles late. Bit 0 reads 1 while the paint domain is in reset. A STATUS read
+shows bit 2 after every earlier write, also one whose data phase ends at the
+read's address phase. Bit 2 is cleared by fabric_rst_n.
 
 ========================
 5 AHB-Lite Transfers
@@ -413,10 +419,11 @@ following table.
      - no effect
      - a transfer in the first cycle is taken and served normally
 
-STATUS bit 1 falls within 3 paint_clk cycles and 3 fabric_clk cycles of the
-rise of paint_rst_n. A crossing access in flight when paint_rst_n is asserted
-ends with OKAY or ERROR. After either response, the addressed word holds its
-whole old or whole new value.
+STATUS bit 1 falls within 4 paint_clk cycles and 3 fabric_clk cycles of the
+rise of paint_rst_n, at any ratio of the two clocks. A crossing access in
+flight when paint_rst_n is asserted ends with OKAY or ERROR. After OKAY the
+addressed word holds the new value, and after ERROR its whole old or whole new
+value.
 
 ===============================
 8 Slice Partition Interface

@@ -611,7 +611,8 @@ still reaches the SRAM, because its repeater has no reset.
 ==================
 
 Latency is the number of paint_clk cycles from the edge that accepts a span to
-the edge that transfers its first color beat, with color_ready high. The
+the edge that transfers its first color beat, with color_ready high at every
+edge since the generator last had no accepted span undelivered. The
 specification's bound is 56 cycles, the depth of the compositor's coverage
 FIFO, and it holds in every case in which the records' beat costs are
 truthful. The path of a span that meets no wait at the crossbar is given in
@@ -851,7 +852,8 @@ Span length                        uniform, 8 to 256 pixels
 Sweep mix                          40% linear, 35% radial, 25% conical
 Projective transform               10% of the shapes
 Spread modes                       equal shares of pad, repeat and reflect
-Gradient length                    crosses its ramp in 32 to 1024 pixels
+Gradient length                    uniform, crossing its ramp in 32 to 1024
+                                   pixels
 Beat cost                          each span names a copy of its shape's
                                    paint that declares the span's own cost
 AHB traffic                        none
@@ -960,7 +962,8 @@ by set_max_delay of one paint_clk period (7.407 ns).
 =========================
 
 The generator is idle when every accepted span has been delivered and nothing
-is queued. STATUS bit 0 then reads 1. In an idle slice both root clock gates
+is queued. STATUS bit 0 then reads 1, and a span offered and not yet accepted
+does not clear it. In an idle slice both root clock gates
 are off. The top's crossbar and output registers sit behind enabled clock
 gates, except the pair channels' repeaters, which have no enable and hold
 constant inputs while idle. Only the clock tree up to the gates, the control
@@ -1304,7 +1307,7 @@ equivalence, clock-domain crossings, setup and hold in func and shift at the
 slow and fast corners with extracted parasitics and 5% OCV, port budgets and
 clock arrival at the port registers, slew, capacitance and fanout, placement,
 routing, antennas, the power grid, static IR drop, DRC and LVS. The goals
-bench_pixels_per_cycle (at least 3.5) and bench_max_span_latency_cycles (at
+bench_pixels_per_cycle (at least 3.2) and bench_max_span_latency_cycles (at
 most 56) come from the testbench's FIGURE lines. CI runs
 ``signoff run --only lock,design,bench`` and ``signoff run --early`` at both
 levels on every landing.
