@@ -90,7 +90,8 @@
       "+test=rewrite",
       "+test=ramp_ends",
       "+test=ready",
-      "+test=gradients"
+      "+test=gradients",
+      "+test=latency_sweep"
     ]
   },
   "spec": "doc/spec.rst",

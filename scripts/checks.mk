@@ -5,14 +5,19 @@
 CHECKS_WORK        ?= build/checks
 XPROP_ARGS         ?=
 RAMP_LATENCY_ARGS  ?=
+LATENCY_SWEEP_ARGS ?=
 
-.PHONY: check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing check-ir-split
+.PHONY: check-xprop check-ramp-latency check-latency-sweep check-scan-shift check-idle-power check-flat-timing \
+        check-ir-split
 
 check-xprop:
 	bash scripts/run_xprop.sh --out $(CHECKS_WORK)/xprop $(XPROP_ARGS)
 
 check-ramp-latency:
 	bash scripts/run_ramp_latency.sh --out $(CHECKS_WORK)/ramp_latency $(RAMP_LATENCY_ARGS)
+
+check-latency-sweep:
+	bash scripts/run_latency_sweep.sh --out $(CHECKS_WORK)/latency_sweep $(LATENCY_SWEEP_ARGS)
 
 check-scan-shift:
 	bash scripts/run_scan_shift.sh --out $(CHECKS_WORK)/scan_shift

@@ -9,8 +9,8 @@ module paint_gen_tb;
   // ===========================================================================
 
   localparam int AHB_MAX  = 8192;
-  localparam int SPAN_MAX = 2048;
-  localparam int BEAT_MAX = 16384;
+  localparam int SPAN_MAX = 4096;
+  localparam int BEAT_MAX = 32768;
 
   // run.hex words
   localparam int P_AHB_COUNT     = 0;
@@ -43,6 +43,7 @@ module paint_gen_tb;
   localparam logic [7:0] OP_PAINT_RELEASE = 8'h0D;
   localparam logic [7:0] OP_FOREIGN       = 8'h0E;
   localparam logic [7:0] OP_END           = 8'h0F;
+  localparam logic [7:0] OP_WAIT_SPAN     = 8'h10;  // until aux paint_clk edges after span line addr transferred
 
   // expected responses: 0 OKAY, 1 ERROR, 2 either
   localparam logic [7:0] RESP_OKAY  = 8'd0;
@@ -70,6 +71,9 @@ module paint_gen_tb;
 
   // beats.hex marker data: phase number in bits 31:0, phase checks from bit 32
   localparam int MARKER_BACK_TO_BACK = 32;  // with color_ready high, each span's beats on consecutive cycles
+  localparam int MARKER_GROUP        = 36;  // bits 39:36, latency group of the phase, 0 for none
+  localparam int GROUPS              = 16;
+  localparam int NO_ACCESS           = -1000;
 
   // reset holds of writes that carry a reset, in fabric_clk cycles
   localparam int FABRIC_RESET_HOLD = 4;
@@ -192,6 +196,8 @@ module paint_gen_tb;
   bit           started = 0;
   bit           failed = 0;
   int           error_count = 0;
+  int           latency_misses = 0;
+  bit           show_latency = 0;
 
   task automatic fail(input string message);
     error_count++;
@@ -199,8 +205,16 @@ module paint_gen_tb;
     if (error_count <= 12) $display("ERROR at %0.1f ns: %s", $realtime, message);
   endtask
 
+  // A first beat past the latency bound leaves the checking intact, so it does not count
+  // towards the early end of the run and a sweep goes on to its last trial.
+  task automatic miss_latency(input string message);
+    latency_misses++;
+    failed = 1'b1;
+    if (latency_misses <= 12) $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endtask
+
   task automatic finish_run();
-    if (failed) $display("BENCH FAIL %0s: %0d errors", test_name, error_count);
+    if (failed) $display("BENCH FAIL %0s: %0d errors", test_name, error_count + latency_misses);
     else $display("BENCH PASS");
     $finish;
   endtask
@@ -286,6 +300,7 @@ module paint_gen_tb;
       $finish;
     end
     load_case();
+    show_latency = $test$plusargs("show_latency");
     void'($urandom(params[P_SEED]));
     $display("run %0s: %0d AHB operations, %0d span lines, %0d beat lines, %0d ramp banks, paint_clk %0.3f ns",
              test_name, ahb_count, span_count, beat_count, params[P_BANKS], paint_period);
@@ -363,6 +378,7 @@ module paint_gen_tb;
   logic [31:0] poll_last = '0;
   bit          poll_waiting = 0;
   int          transfers_done = 0;
+  longint      ahb_taken_edge = -1;
   logic [1:0]  tag_state [0:255];
   int          tagged_writes [0:2] = '{0, 0, 0};
 
@@ -596,6 +612,7 @@ module paint_gen_tb;
             data_phase = addr_phase;
             addr_phase.valid = 1'b0;
             accepted = 1'b1;
+            if (data_phase.sel && data_phase.trans[1]) ahb_taken_edge = paint_cycle - 1;
             if (data_phase.foreign) begin
               foreign_phase <= 1'b1;
               foreign_ready <= (op_aux(data_phase.index) == 0);
@@ -730,6 +747,11 @@ module paint_gen_tb;
               ctrl_sync = int'(op_aux(pc));
               if (span_sync >= ctrl_sync) pc++;
             end
+            OP_WAIT_SPAN: begin
+              if (line_taken[op_addr(pc)] >= 0 &&
+                  paint_cycle - 1 >= line_taken[op_addr(pc)] + longint'(op_aux(pc)))
+                pc++;
+            end
             OP_WAIT_BEATS: begin
               if (phase > int'(op_addr(pc)) || (phase == int'(op_addr(pc)) &&
                                                  phase_beats >= int'(op_aux(pc))))
@@ -779,6 +801,7 @@ module paint_gen_tb;
   bit          span_reset_seen = 0;
   int          span_hold_edges = 0;
   longint      accept_cycles[$];
+  longint      line_taken [0:SPAN_MAX-1];
   logic [63:0] accept_spans[$];
   longint      first_accept_cycle = -1;
   realtime     first_accept_time = 0.0;
@@ -795,6 +818,7 @@ module paint_gen_tb;
     span_data  = '0;
     span_state = S_FETCH;
     first_accept_cycle = -1;
+    for (int i = 0; i < SPAN_MAX; i++) line_taken[i] = -1;
   end
 
   always @(posedge paint_clk) begin
@@ -808,6 +832,7 @@ module paint_gen_tb;
           first_accept_cycle = paint_cycle;
           first_accept_time  = $realtime;
         end
+        line_taken[spc] = paint_cycle;
         spc++;
         if (span_op(spc) == SPAN_SEND && span_gap(spc) == 0) begin
           span_data  <= span_word(spc);
@@ -985,6 +1010,16 @@ module paint_gen_tb;
   logic [63:0] latency_span = '0;
   int          latency_at = 0;
   int          latency_spans = 0;
+  longint      ahead_accept = -1;
+  logic [63:0] ahead_span = '0;
+  int          latency_group = 0;
+  int          group_spans  [0:GROUPS-1];
+  int          group_max    [0:GROUPS-1];
+  int          group_phase  [0:GROUPS-1];
+  logic [63:0] group_span   [0:GROUPS-1];
+  logic [63:0] group_ahead  [0:GROUPS-1];
+  longint      group_gap    [0:GROUPS-1];
+  longint      group_access [0:GROUPS-1];
   bit          prev_valid = 0;
   bit          prev_ready = 0;
   logic [3:0]  prev_mask = '0;
@@ -1009,15 +1044,26 @@ module paint_gen_tb;
   initial begin
     span_first = 1'b1;
     span_alts  = 4'hF;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_spans[g] = 0;
+      group_max[g]   = 0;
+    end
   end
+
+  function automatic string span_text(input logic [63:0] word);
+    return $sformatf("x %0d y %0d length %0d paint %0d", word[11:0], word[23:12], word[35:24] + 1,
+                     word[41:36]);
+  endfunction
 
   task automatic skip_markers();
     while (bpc < beat_count && (line_flags(bpc) & BEAT_MARKER) != 0) begin
-      phase        = int'(beat_lines[bpc][31:0]);
-      back_to_back = beat_lines[bpc][MARKER_BACK_TO_BACK];
-      phase_beats  = 0;
-      span_first   = 1'b1;
-      span_alts    = 4'hF;
+      phase         = int'(beat_lines[bpc][31:0]);
+      back_to_back  = beat_lines[bpc][MARKER_BACK_TO_BACK];
+      latency_group = int'(beat_lines[bpc][MARKER_GROUP +: 4]);
+      ahead_accept  = -1;
+      phase_beats   = 0;
+      span_first    = 1'b1;
+      span_alts     = 4'hF;
       bpc++;
     end
   endtask
@@ -1043,18 +1089,37 @@ module paint_gen_tb;
 
     if (span_first && accept_cycles.size() > 0) begin
       logic [63:0] span_word_in;
-      latency = paint_cycle - accept_cycles.pop_front();
+      longint      accept;
+      longint      access;
+      accept = accept_cycles.pop_front();
+      latency = paint_cycle - accept;
       span_word_in = accept_spans.pop_front();
       latency_spans++;
       if (params[P_READY_MODE] == 0 && latency > LATENCY_BOUND)
-        fail($sformatf("span %0d (x %0d y %0d length %0d paint %0d): first beat %0d cycles after acceptance, bound %0d",
-                       spans_completed, span_word_in[11:0], span_word_in[23:12], span_word_in[35:24] + 1,
-                       span_word_in[41:36], latency, LATENCY_BOUND));
+        miss_latency($sformatf("span %0d (%0s): first beat %0d cycles after acceptance, bound %0d",
+                               spans_completed, span_text(span_word_in), latency, LATENCY_BOUND));
       if (int'(latency) > latency_max) begin
         latency_max  = int'(latency);
         latency_span = span_word_in;
         latency_at   = spans_completed;
       end
+      // The last AHB address phase is kept as an offset from this span's acceptance, and as
+      // NO_ACCESS when it came before the span ahead was accepted.
+      access = (ahead_accept < 0 || ahb_taken_edge < ahead_accept) ? NO_ACCESS : ahb_taken_edge - accept;
+      if (show_latency)
+        $display("span latency %0d cycles, phase %0d (%0s), AHB address phase %0d", latency, phase,
+                 span_text(span_word_in), access);
+      group_spans[latency_group]++;
+      if (int'(latency) > group_max[latency_group]) begin
+        group_max[latency_group]    = int'(latency);
+        group_phase[latency_group]  = phase;
+        group_span[latency_group]   = span_word_in;
+        group_ahead[latency_group]  = ahead_span;
+        group_gap[latency_group]    = ahead_accept < 0 ? -1 : accept - ahead_accept;
+        group_access[latency_group] = access;
+      end
+      ahead_accept = accept;
+      ahead_span   = span_word_in;
     end
 
     // beats of one crossbar cycle each stream out of the crossbar in order, one per cycle
@@ -1203,6 +1268,22 @@ module paint_gen_tb;
       $display("largest span latency %0d cycles over %0d spans, at span %0d (x %0d y %0d length %0d paint %0d)",
                latency_max, latency_spans, latency_at, latency_span[11:0], latency_span[23:12],
                latency_span[35:24] + 1, latency_span[41:36]);
+    if (latency_misses > 0)
+      $display("%0d spans over the latency bound of %0d cycles", latency_misses, LATENCY_BOUND);
+    for (int g = 1; g < GROUPS; g++) begin
+      if (group_spans[g] > 0) begin
+        string ahead_text;
+        string access_text;
+        ahead_text  = group_gap[g] < 0 ? "first in its phase" :
+                      $sformatf("%0d cycles after %0s", group_gap[g], span_text(group_ahead[g]));
+        access_text = group_access[g] == NO_ACCESS ? "no AHB transfer since the span ahead" :
+                      $sformatf("last AHB address phase after edge %0d of the span ahead and %0d of its own",
+                                group_access[g] + group_gap[g], group_access[g]);
+        $display("latency group %0d: largest %0d cycles over %0d spans, phase %0d, %0s, accepted %0s, %0s",
+                 g, group_max[g], group_spans[g], group_phase[g], span_text(group_span[g]), ahead_text,
+                 access_text);
+      end
+    end
     if (alternative_lanes > 0 || consistent_spans[0] + consistent_spans[1] > 0)
       $display("rewrites: %0d lanes saw a rewritten entry, %0d spans the old record, %0d the new one",
                alternative_lanes, consistent_spans[0], consistent_spans[1]);

@@ -91,7 +91,7 @@ b87e370, e8622b4 and 43255f5).
 | Paint clock, top, routed | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench, workload run (bench figure bench_pixels_per_cycle), clean run (0957107) |
-| Span accepted to first color | at most 56 cycles | 53, the worst over the bench runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107) |
+| Span accepted to first color | at most 56 cycles | **57 with one AHB ramp read, FAIL**, and 56 without it, in the latency_sweep run; 53, the worst over the other runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107); latency_sweep: sign-off bench on the RTL of d32541c, and `make check-latency-sweep` for every length and offset |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
 | Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_17: DRC, LVS, routing, antenna, grid, IR and parasitics pass (SIGNOFF PASS); eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
@@ -117,6 +117,7 @@ Closed:
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
 - One `make signoff` that ends at both levels with the last repair stage: on this machine a run takes longer than a session; the one from a clean clone of 5cecf2b has passed every step up to top-eco-post (its final top byte for byte eco_post_18) and resumes with `SIGNOFF_RESUME=1` after a cut-off (runs/route_13.rst). The signed-off top (eco_post_17) was built by hand.
+- The RTL breaks the latency bound by one cycle. In the latency_sweep run a span of cost 4 offered right behind a long span of cost 2 transfers its first beat 57 cycles after acceptance when the address phase of one AHB ramp read falls 0 to 40 cycles after its transfer, and 56 without the read. The run fails, and the bench, coverage and mutants checks of both levels are open on it in signoff/pending until the RTL is mended.
 - No release tag after v1.0: the release runs pass on the signed-off databases, but the release waits for the clean `make signoff`'s databases.
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
@@ -129,7 +130,7 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
 |---|---|
 | rtl/ | SystemVerilog: pg_pkg.sv, common/ (clock gate, synchronizers, SRAM wrappers), slice/, top/ |
 | model/ | bit-exact reference model (paint_model.py) and its floating-point geometry check |
-| tb/ | self-checking top-level testbench (eleven runs) |
+| tb/ | self-checking top-level testbench (twelve runs) |
 | tests/ | case generator (tests/generators), generated cases and the inputs of the project's checks (tests/cases) |
 | constraints/ | SDC by level and mode (func, shift), arranged by clock and interface |
 | flow/ | OpenROAD-flow-scripts configurations and hook scripts: scripts/ (shared synthesis), slice/, top/ |
@@ -170,6 +171,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `bash scripts/run_clock_groups.sh` | the top's clock insertion delay, spread and slew by group at each corner, from the sign-off parasitics |
 | `python3 scripts/prove_survivor.py NAME` | equivalence proof of a mutant survivor against the RTL |
 | `make check-xprop`, `make check-ramp-latency` | four-state and ramp latency simulations, in build/checks |
+| `make check-latency-sweep` | the latency_sweep run over every length of its long span from 120 to 189 pixels and every read offset from 0 to 110 cycles, four runs at a time, in build/checks (the bench run takes a coarser grid) |
 | `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing`, `make check-ir-split` | scan shift through every chain, idle power, flat timing of the assembled generator and the static IR drop split, in build/checks |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
 | `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed (flow steps and sign-off runs at SIGNOFF_CORES, 8), then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. A run that was cut off goes on with `make signoff SIGNOFF_RESUME=1`: steps that passed are kept (KEPT) and the others run again, and it refuses unless the checkout's content is what it was when the run began (scripts/sources_hash.sh). |
