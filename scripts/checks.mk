@@ -7,7 +7,7 @@ XPROP_ARGS         ?=
 RAMP_LATENCY_ARGS  ?=
 LATENCY_SWEEP_ARGS ?=
 
-.PHONY: check-xprop check-ramp-latency check-latency-sweep check-scan-shift check-idle-power check-flat-timing \
+.PHONY: check-xprop check-ramp-latency check-latency-sweep check-latency-stress check-scan-shift check-idle-power check-flat-timing \
         check-ir-split
 
 check-xprop:
@@ -18,6 +18,9 @@ check-ramp-latency:
 
 check-latency-sweep:
 	bash scripts/run_latency_sweep.sh --out $(CHECKS_WORK)/latency_sweep $(LATENCY_SWEEP_ARGS)
+
+check-latency-stress:
+	bash scripts/run_latency_stress.sh --out $(CHECKS_WORK)/latency_stress $(LATENCY_STRESS_ARGS)
 
 check-scan-shift:
 	bash scripts/run_scan_shift.sh --out $(CHECKS_WORK)/scan_shift

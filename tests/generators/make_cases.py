@@ -1540,6 +1540,51 @@ def run_latency_sweep(banks):
     return case
 
 
+# ---------------------------------------------------------------------------
+# Latency stress (outside the bench)
+# ---------------------------------------------------------------------------
+# Linear repeat paints whose declared cost is the true cost of every beat at
+# any position: entries a pixel, m00 and cost with 8 banks.
+STRESS_KINDS = ((1 / 32.0, 0x00000800, 1), (2, 0x00020000, 1), (4, 0x00040000, 2),
+                (8, 0x00080000, 4), (12, 0x000C0000, 2), (16, 0x00100000, 4))
+STRESS_PHASES = 250
+
+
+def run_latency_stress(banks, seed):
+    """Random mixes of steep and cost-1 spans, hits and misses, with paced ramp reads."""
+    if banks != 8:
+        raise SystemExit("latency_stress: the paints' costs hold for 8 banks only")
+    case = Case("latency_stress_%d" % seed, banks, seed)
+    rng = case.rng
+    load_small(case)
+    paints = list(range(24))
+    for paint in paints:
+        _, m00, cost = STRESS_KINDS[paint % len(STRESS_KINDS)]
+        case.records[paint] = sweep_paint(m00, rng.getrandbits(24), cost)
+        case.records[paint].fields[15] = pm.make_control(pm.SWEEP_LINEAR, pm.SPREAD_REPEAT,
+                                                         rng.randint(0, 1), cost=cost)
+        case.load_record(paint, case.records[paint])
+
+    for phase in range(STRESS_PHASES):
+        case.sync()
+        short = rng.random() < 0.5
+        for _ in range(rng.randint(2, 7)):
+            if short:
+                length = rng.choice([rng.randint(1, 12), rng.randint(20, 80), rng.randint(100, 256)])
+            else:
+                length = rng.randint(1, 256)
+            case.span(rng.randint(0, 600), 10 + phase % 500, length, rng.choice(paints))
+        for _ in range(rng.randint(0, 3)):
+            case.wait(rng.randint(0, 90))
+            entry = rng.randint(0, 255)
+            case.read32(pm.ramp_address(0, entry), case.ramps[0][entry] & 0xFFFFFFFF)
+        case.finish_phase()
+        if rng.random() < 0.3:
+            case.poll_idle()
+    case.poll_idle()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1588,6 +1633,8 @@ def main(argv):
                        ("quiet", "P lengths without the read, pixels")):
         parser.add_argument("--" + name, type=sweep_bounds, metavar="FIRST:LAST[:STEP]",
                             help="latency_sweep: %s (default %d:%d:%d)" % ((text,) + SWEEP[name]))
+    parser.add_argument("--stress-seed", type=int, action="append", default=[], metavar="SEED",
+                        help="write the latency_stress case of this seed instead of the runs")
     parser.add_argument("runs", nargs="*", choices=sorted(RUNS) + [[]], default=[])
     args = parser.parse_args(argv)
     MASKED_LANES = args.masked_lanes
@@ -1596,6 +1643,12 @@ def main(argv):
             SWEEP[name] = getattr(args, name)
     if args.banks is None:
         args.banks = design_banks()
+    if args.stress_seed:
+        for seed in args.stress_seed:
+            case = run_latency_stress(args.banks, seed)
+            ahb, spans, beats, pixels = case.write(args.out)
+            print("%-20s ahb %5d spans %4d beats %6d pixels %6d" % (case.name, ahb, spans, beats, pixels))
+        return 0
     for name in args.runs or sorted(RUNS):
         case = RUNS[name](args.banks)
         ahb, spans, beats, pixels = case.write(args.out)
