@@ -17,19 +17,11 @@ set_clock_uncertainty -hold  0.050 [get_clocks fabric_clk]
 # ---------------------------------------------------------------------------
 # Test controls
 # ---------------------------------------------------------------------------
-# Scan shift and the reset bypass are off in functional use.
+# Scan shift and the reset bypass are off in functional use. The flow
+# (TOP_SCAN_FREE) leaves scan_en free, see the end of this file.
 set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(TOP_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # The flow (TOP_SCAN_FREE) leaves scan_en free so that hold repair also
-  # sees the shift paths. Shift runs at 40 ns, so the enable's own setup gets
-  # five paint_clk cycles, with its hold check left on the launch edge.
-  set_multicycle_path 5 -setup -from [get_ports scan_en]
-  set_multicycle_path 4 -hold  -from [get_ports scan_en]
-  # The crossing bound below would hold scan_en to one paint_clk period at
-  # the fabric_clk registers; shift.sdc times that path at 40 ns instead.
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks fabric_clk]
 }
 
 # ---------------------------------------------------------------------------
@@ -134,3 +126,28 @@ set_max_delay 7.407 -ignore_clock_latency -from [get_clocks paint_clk] -to [get_
 # hold between asynchronous clocks has no meaning, the handshake orders the data
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks paint_clk]
 set_false_path -hold -from [get_clocks paint_clk] -to [get_clocks fabric_clk]
+
+# ---------------------------------------------------------------------------
+# Scan enable in the flow
+# ---------------------------------------------------------------------------
+# The flow leaves scan_en free so that hold repair also sees its tree to the
+# SCE pins. It feeds registers and clock gates of both clocks, so it has an
+# input delay against each, as in sign-off's shift mode.
+if {[info exists ::env(TOP_SCAN_FREE)]} {
+  set_input_delay {*}$fabric_edge -max 5.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports scan_en]
+
+  # scan_en is 0 in functional use and switches only against the 40 ns shift
+  # clocks, so its setup gets five periods of the capturing clock and its hold
+  # check stays at the launch edge. The multicycle is the flow's alone:
+  # sign-off's shift mode times the same paths without it, at 40 ns and with
+  # the same -min of 0.
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold  -from [get_ports scan_en]
+
+  # Launched on one clock and captured on the other, scan_en would fall under
+  # the crossing bound above, one paint_clk period. Those paths are cut for
+  # setup because the capturing clock's own launch of scan_en times them.
+  set_false_path -setup -from [get_clocks paint_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+  set_false_path -setup -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks paint_clk]
+}

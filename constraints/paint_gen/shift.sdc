@@ -15,9 +15,10 @@ set_clock_uncertainty -hold  0.050 [get_clocks {paint_clk fabric_clk}]
 # ---------------------------------------------------------------------------
 # Test controls
 # ---------------------------------------------------------------------------
-# Shift holds scan_en and scan_mode high, which also bypasses the reset
-# synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_mode high, which bypasses the reset synchronizers.
+# scan_en is left free, so that its tree to the SCE pin of every scan flop
+# and clock gate, and to the SRAM blocking, is timed against the shift clocks
+# for the edge into capture and the edge back into shift.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Both resets are held inactive while the chains shift.
@@ -75,6 +76,13 @@ set_input_delay  {*}$fabric_edge -max 10.0 [get_ports $fabric_inputs]
 set_input_delay  {*}$fabric_edge -min 0.0  [get_ports $fabric_inputs]
 set_output_delay {*}$fabric_edge -max 10.0 [get_ports $fabric_outputs]
 set_output_delay {*}$fabric_edge -min 0.0  [get_ports $fabric_outputs]
+
+# scan_en also feeds the fabric_clk registers and clock gates, so it has a
+# second input delay against that clock. Its launch on each clock is a
+# crossing at the other clock's registers, bounded below, and the launch on
+# the capturing clock gives the setup and hold check.
+set_input_delay  {*}$fabric_edge -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric_edge -min 0.0  -add_delay [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Bus crossing between fabric_clk and paint_clk

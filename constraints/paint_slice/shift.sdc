@@ -18,9 +18,9 @@ set_timing_derate -late  1.05
 # ---------------------------------------------------------------------------
 # Test controls
 # ---------------------------------------------------------------------------
-# Shift mode holds scan_en and scan_mode high: every flop takes its scan
-# input and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_mode high. scan_en is left free, so that its tree to
+# the SCE pin of every scan flop and clock gate is timed against the shift
+# clock, for the edge into capture and the edge back into shift.
 set_case_analysis 1 [get_ports scan_mode]
 
 # The reset is held inactive while the chains shift, so that no recovery or
@@ -39,6 +39,10 @@ set_load 0.010 [all_outputs]
 # Every port has a quarter of the shift period on the outside, counted from
 # the mean clock arrival at the slice registers as in functional mode.
 set outside [at_mean_arrival paint_clk]
+
+# scan enable
+set_input_delay  {*}$outside -max 10.0 [get_ports scan_en]
+set_input_delay  {*}$outside -min  0.0 [get_ports scan_en]
 
 # scan chain ends
 set_input_delay  {*}$outside -max 10.0 [get_ports scan_in*]
