@@ -664,10 +664,11 @@ every slice input goes to a register or a clock gate.
 
 Each slice section is stopped by its own clock gate near the slice's clock
 root. The gate enables (front_enable and back_enable) are registered in the
-top, one copy per slice with equal values. The front section stops when the
-top's request queue for that slice (about eight beats) is nearly full, or when
-the fraction FIFO could overflow. The back section stops when the output FIFO
-is nearly full. A stopped section keeps every register. The top counts an
+top, one copy per slice with equal values. The front section stops only when
+a beat that the next two edges take from its last stage would not fit in the
+top's request queue for that slice (eight beats) or in the fraction FIFO, so a
+stop holds a beat at the exit of a full queue, together with every beat behind
+it. The back section stops when the output FIFO is nearly full. A stopped section keeps every register. The top counts an
 output of a section once, in the cycle after an edge at which that section's
 enable was 1, and holds each input until an edge with the enable at 1.
 
@@ -759,6 +760,15 @@ LEAD           7, 10   lead of the first beat's capture over every earlier beat 
                        u = 0, one less than the deal lag of 8 (cached) or 11 (record
                        read) edges from the start of the decision cycle
 a              2       AHB ramp accesses allowed for in the window
+HOLD           9, 10   beats owed from which a held beat can delay the first beat
+                       after it has been dealt, 9 when the paint is cached and 10
+                       when its record must be read
+G              0 to    empty places between the oldest beat in the front section
+               35      and the first beat (the front section's empty stages below
+                       that beat and the deal register at t0, and max(0, 3 +
+                       DEAL + w - beats still to be dealt), where DEAL is 4 or 7
+                       and w the wake cycle of D)
+GAP_FREE       4       empty places behind a held beat that cost nothing
 =============  ======  ==============================================================
 
 A span is committed only when all of the following hold:
@@ -768,7 +778,10 @@ A span is committed only when all of the following hold:
    room, and its paint is cached or a paint context is free;
 3. N + X + 4 + a <= READ_LIMIT + 3, that is N + X <= 45;
 4. late' + D <= ADMIT_BUDGET - 3 - a, that is late' + D <= 17, where late' is
-   late less LEAD (never below 0) when u = 0, and late otherwise.
+   late less LEAD (never below 0) when u = 0 and fewer than HOLD beats are
+   owed, and late otherwise;
+5. with HOLD or more beats owed, N + X + G - GAP_FREE <= 45, that is
+   N + X + G <= 49.
 
 The decision is made on the state one edge ahead and registered, so it starts
 three edges before the transfer. At the port, span_valid and span_data land in
@@ -796,31 +809,55 @@ holds when I <= E0 + READ_LIMIT.
 
 The crossbar reads beats in order, and at most one new beat reaches its
 request queues per cycle. With color_ready high it is busy whenever a beat is
-queued, except for one cycle per paced AHB access. A front section stops only
-while six or more beats are queued, so a stop never idles the crossbar. The
-beats ahead of x are either in the queues at t0 or still to arrive. The queued
-ones are read within N + X cycles of t0 (a beat is counted as served a cycle
-after the SRAM edge of its last reads, so the count is high by two beats at
-most). x then needs its
-own 4 cycles and a bus accesses, which gives condition 3. A beat still to
-arrive reaches the head of the queues at least as many cycles before x as
-there are beats between them, so these beats delay x by no more than their
-excess, late. When u = 0 every earlier beat was captured by t0 and x is
-captured 8 or 11 edges after t0, and the fixed front depth keeps that lead up
-to the crossbar, which takes LEAD off late. x reaches the head at most
-D + 25 edges after E0 (25 = 1 + SLICE_FRONT_DEPTH + 1), and
+queued, except for one cycle per paced AHB access, and the fraction FIFO never
+stops the front section, because it holds the queue's eight beats and at most
+five beats past the crossbar. The beats ahead of x are either in the queues at
+t0 or still to arrive. The queued ones are read within N + X cycles of t0 (a
+beat is counted as served a cycle after the SRAM edge of its last reads, so
+the count is high by two beats at most). x then needs its own 4 cycles and a
+bus accesses, which gives condition 3. A beat still to arrive reaches the head
+of the queues at least as many cycles before x as there are beats between
+them, so these beats delay x by no more than their excess, late. When u = 0
+every earlier beat was captured by t0 and x is captured 8 or 11 edges after
+t0, and without a stop the fixed front depth keeps that lead up to the
+crossbar, which takes LEAD off late. x reaches the head at most D + 25 edges
+after E0 (25 = 1 + SLICE_FRONT_DEPTH + 1), and
 late' + D + 25 + 4 + a <= READ_LIMIT gives condition 4.
+
+A front stop holds a beat b at the last stage while the queue holds the eight
+beats ahead of it, and with b every beat behind it, the deal register and the
+beats still to be dealt included. b enters the queue 4 edges after the
+crossbar pops the beat eight places ahead of it: the count falls at the pop,
+the next cycle plans the enable for the edge after, and b is pushed in the
+cycle after that edge. A beat that trails b by g stages reaches the head at
+least g edges after b. Meanwhile the crossbar has at least one cycle of work
+for each of the seven beats between the popped beat and b and for each beat
+between b and x, so x reaches the head at most E - GAP_FREE cycles after the
+crossbar has finished the beats ahead of it, where E is the number of empty
+places between b and x. E is at most G, which counts the empty places below
+the oldest beat in the front section at t0 and those that the 3 + DEAL + w
+edges up to the deal of x add, less the beats still to be dealt. On the path
+of condition 3 this gives N + X + G - GAP_FREE <= 45, which is condition 5.
+On the path of condition 4, the beats that arrive after t0 delay the pop that
+releases b by no more than their excess, so x reaches the head at most
+late - GAP_FREE cycles after the time it would have without stops. Condition 4
+covers that without the lead, but not with it, because a stop can remove the
+empty places that the lead counts on.
+
+A hold can delay x only while x or a beat still to be dealt ahead of it waits
+behind the held beat. A held beat found the queue full, so the crossbar was
+busy from t0 until it popped the beat eight places ahead, and every beat takes
+at most 4 cycles. The i-th beat owed at t0 is therefore released at most
+4(i - 8) + a + 2 edges after t0, and a beat still held once x has been dealt,
+at t0 + 3 + DEAL or later, is at least the (9 + floor((DEAL - 1) / 4))-th, that
+is HOLD. A beat still to be dealt ahead of x makes at least ten beats owed,
+which is at least HOLD too. With fewer than HOLD beats owed no hold reaches x,
+and conditions 3 and 4 with the lead hold as derived above.
 
 The window from t0 to I is at most 51 cycles. Two paced ramp accesses taken
 while beats are owed are at least 48 cycles apart, so at most two fall within
 it, and a = 2. An idle generator has nothing ahead, so a span accepted there
 transfers its first color after at most 7 + T + 3 = 44 cycles.
-
-Steep linear paints whose beats take close to their declared cost of 2 to 4,
-mixed with paints of cost 1 and with AHB ramp traffic, reached 55 cycles in
-stress cases run outside the testbench on an earlier RTL, and 57 when both
-bounds were made three cycles more generous, so the bound is nearly reached.
-These cases have not been repeated on the current RTL.
 
 A limit on the owed cycles alone cannot hold the bound without losing
 throughput. For example, a span P of 20 beats of cost 2 accepted into an idle
@@ -878,7 +915,9 @@ The loss sources and their estimates are the following:
   the declared cost for every owed beat, while most beats of such a span take
   one crossbar cycle. The next span is then taken later than the true work
   allows, and the crossbar idles for the difference before its first beat
-  arrives.
+  arrives. Where a costly span fills the queues, conditions 4 and 5 of
+  section 10.1 also allow for beats held at the front section's exit, which
+  holds the next span back further.
 
 The workload run gives 3.577 pixels per cycle at RAMP_BANKS = 8 in the
 sign-off bench run of the RTL at commit d32541c with the bench of commit
