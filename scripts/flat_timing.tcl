@@ -212,6 +212,58 @@ foreach slice $slices {
 }
 
 # ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# The SCE pin of every scan flop and clock gate, grouped by owner, by the
+# clock at the cell's clock pin and by kind. A pin with no setup or no hold
+# slack is untimed, as every one is where scan_en is held by case analysis.
+array unset scan
+foreach instance [sta::network_leaf_instances] {
+  set enable [$instance find_pin SCE]
+  set clock_pin [$instance find_pin CLK]
+  if {$enable eq "NULL" || $clock_pin eq "NULL"} continue
+  set clocks [get_property $clock_pin clocks]
+  set clock none
+  if {[llength $clocks]} { set clock [join [lsort [lmap item $clocks { get_full_name $item }]] +] }
+  set kind [expr {[string match sg13g2_slgcp_* [[$instance cell] name]] ? "gate" : "flop"}]
+  set key [owner [get_full_name $instance]],$clock,$kind
+  if {![info exists scan($key)]} { set scan($key) [list 0 0 0 INF INF {} {}] }
+  lassign $scan($key) enables no_setup no_hold worst_setup worst_hold setup_pin hold_pin
+  incr enables
+  set setup [get_property $enable slack_max]
+  set hold  [get_property $enable slack_min]
+  if {$setup eq "INF"} {
+    incr no_setup
+  } elseif {$worst_setup eq "INF" || $setup < $worst_setup} {
+    set worst_setup $setup
+    set setup_pin $enable
+  }
+  if {$hold eq "INF"} {
+    incr no_hold
+  } elseif {$worst_hold eq "INF" || $hold < $worst_hold} {
+    set worst_hold $hold
+    set hold_pin $enable
+  }
+  set scan($key) [list $enables $no_setup $no_hold $worst_setup $worst_hold $setup_pin $hold_pin]
+}
+
+set report [open scan_enable.rpt w]
+foreach key [lsort [array names scan]] {
+  lassign $scan($key) enables no_setup no_hold worst_setup worst_hold setup_pin hold_pin
+  emit scan {*}[split $key ,] $enables $no_setup $no_hold \
+    [expr {$worst_setup eq "INF" ? "none" : [format %.4f $worst_setup]}] \
+    [expr {$worst_hold eq "INF" ? "none" : [format %.4f $worst_hold]}]
+  foreach {side pin} [list max $setup_pin min $hold_pin] {
+    if {$pin eq ""} continue
+    sta::redirect_string_begin
+    report_checks -to $pin -path_delay $side -format full_clock_expanded
+    puts $report "# $key $side"
+    puts $report [sta::redirect_string_end]
+  }
+}
+close $report
+
+# ---------------------------------------------------------------------------
 # Slack at each slice pin, and clock arrivals
 # ---------------------------------------------------------------------------
 # For the rebudget of the slice constraint set (scripts/rebudget.py): the

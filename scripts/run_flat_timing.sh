@@ -49,7 +49,7 @@ done
 
 mkdir -p "$out" || exit 1
 summary=$out/flat_timing.txt
-rm -f "$summary" "$out/flat_timing.csv" "$out/flat_paths.csv"
+rm -f "$summary" "$out/flat_timing.csv" "$out/flat_paths.csv" "$out/flat_scan_enable.csv"
 
 fail() {
   echo "flat-timing: FAIL: $*" | tee "$summary"
@@ -196,11 +196,15 @@ corners = corners.split()
 development = no_top_spef == "1"
 instances = ["u_slice0", "u_slice1", "u_slice2", "u_slice3", "top"]
 classes = {"within": "within", "in": "into", "out": "out of"}
+# scan_en is free in shift mode, where every SCE pin of these groups is timed
+scan_groups = [(instance, "paint_clk", kind) for instance in instances for kind in ("flop", "gate")]
+scan_groups += [("top", "fabric_clk", "flop"), ("top", "fabric_clk", "gate")]
 
 failures = []
 notes = []
 summary = []
 paths = []
+scan_rows = []
 
 for mode in modes:
     for corner in corners:
@@ -244,6 +248,7 @@ for mode in modes:
         # results
         rows = {}
         counts = {}
+        scan = {}
         ended = False
         try:
             lines = open(os.path.join(folder, "results.tsv")).read().splitlines()
@@ -276,6 +281,13 @@ for mode in modes:
                 notes.append(f"{label}: port budgets of {fields[1]} count from {fields[2]}")
             elif kind == "setup" and len(fields) == 2:
                 notes.append(f"{label}: check_setup: {fields[1]} ({folder}/check_setup.rpt)")
+            elif kind == "scan" and len(fields) == 9:
+                try:
+                    figures = [int(value) for value in fields[4:7]]
+                except ValueError:
+                    failures.append(f"{label}: unparsed line: {line}")
+                    continue
+                scan[tuple(fields[1:4])] = figures + fields[7:9]
             elif kind == "path" and len(fields) == 5 and fields[4] == "none":
                 failures.append(f"{label}: no {fields[1]} path {classes.get(fields[3], fields[3])} {fields[2]}")
             elif kind == "path" and len(fields) == 7 and fields[1] in ("setup", "hold") \
@@ -288,8 +300,8 @@ for mode in modes:
                 rows[(fields[1], fields[2], fields[3])] = (slack, fields[5], fields[6])
             else:
                 failures.append(f"{label}: unparsed line: {line}")
-        if lines and not ended:
-            failures.append(f"{label}: results.tsv ends early")
+        if not ended:
+            failures.append(f"{label}: results.tsv is empty or ends early")
         if lines and counts.get("mean") != "top":
             failures.append(f"{label}: the port budgets' mean was not taken over the top's own registers")
 
@@ -299,8 +311,29 @@ for mode in modes:
         except OSError:
             pins = []
             failures.append(f"{label}: no pins.tsv")
-        if pins and pins[-1] != "end":
-            failures.append(f"{label}: pins.tsv ends early")
+        if not pins or pins[-1] != "end":
+            failures.append(f"{label}: pins.tsv is empty or ends early")
+
+        # scan enable: timed at every SCE pin in shift mode
+        for group, (count, setup_untimed, hold_untimed, setup, hold) in sorted(scan.items()):
+            scan_rows.append([mode, corner, *group, str(count), str(setup_untimed), str(hold_untimed), setup, hold])
+            name = " ".join(group)
+            if mode != "shift":
+                continue
+            if group not in scan_groups:
+                failures.append(f"{label}: scan_en reaches {count} SCE pins of an unexpected group {name}")
+            if setup_untimed or hold_untimed:
+                failures.append(f"{label}: scan_en {name}: {setup_untimed} of {count} SCE pins without setup "
+                                f"and {hold_untimed} without hold check")
+            for check, slack in (("setup", setup), ("hold", hold)):
+                if slack == "none":
+                    failures.append(f"{label}: scan_en {name}: no {check} slack")
+                elif float(slack) < 0:
+                    failures.append(f"{label}: scan_en {name} {check} {slack} ns ({folder}/scan_enable.rpt)")
+        if mode == "shift" and ended:
+            for group in scan_groups:
+                if group not in scan:
+                    failures.append(f"{label}: no SCE pin of {' '.join(group)} found")
         if ended:
             notes.append(f"{label}: {counts.get('cells', '?')} leaf cells, {counts.get('setup', '?')} setup "
                          f"and {counts.get('hold', '?')} hold endpoints timed")
@@ -326,6 +359,11 @@ with open(os.path.join(out, "flat_paths.csv"), "w", newline="") as handle:
     writer = csv.writer(handle)
     writer.writerow(["mode", "corner", "instance", "paths", "check", "slack_ns", "startpoint", "endpoint"])
     writer.writerows(paths)
+with open(os.path.join(out, "flat_scan_enable.csv"), "w", newline="") as handle:
+    writer = csv.writer(handle)
+    writer.writerow(["mode", "corner", "instance", "clock", "kind", "pins", "no_setup", "no_hold",
+                     "setup_ns", "hold_ns"])
+    writer.writerows(scan_rows)
 
 if development:
     print("DEVELOPMENT RUN: the top is timed without parasitics, so no figure below is valid")
@@ -344,6 +382,13 @@ for row in paths:
     if row[3] == "within":
         continue
     print(f"{row[0]:6} {row[1]:16} {row[2]:9} {classes[row[3]]:7} {row[4]:6} {row[5]:>9}  {row[6]} -> {row[7]}")
+print()
+print("SCE pins of scan flops and clock gates, timed from scan_en (held in functional mode)")
+print(f"{'mode':6} {'corner':16} {'instance':9} {'clock':10} {'kind':5} {'pins':>6} "
+      f"{'no setup':>8} {'no hold':>8} {'setup_ns':>9} {'hold_ns':>9}")
+for row in scan_rows:
+    print(f"{row[0]:6} {row[1]:16} {row[2]:9} {row[3]:10} {row[4]:5} {row[5]:>6} "
+          f"{row[6]:>8} {row[7]:>8} {row[8]:>9} {row[9]:>9}")
 print()
 for note in notes:
     print(f"note: {note}")
