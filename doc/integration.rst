@@ -465,6 +465,16 @@ clock gate, and scan_mode bypasses the reset synchronizers. In functional
 mode scan_en and scan_mode are 0. No chain crosses a clock domain (Paint
 Generator Specification, section 17).
 
+Capture runs at the shift rate. scan_en must change within 0 to 10 ns after
+an edge of the shift clock, and the next edge at either clock pin must come
+a full 40 ns period after the last one. In the shift mode of both levels'
+sign-off and of the flat timing, scan_en has these delays against each clock
+that it reaches and no case analysis, so its tree to every scan flip-flop and
+clock gate (the SCE pins) and to the top's SRAM blocking is checked for setup
+and hold as it changes into capture and back into shift. The flows of both
+levels time the same tree against the functional clocks, with five periods
+for setup and the hold check at the launch edge.
+
 =========================
 5 Building Paint Records
 =========================

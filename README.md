@@ -76,6 +76,16 @@ in its fifth and last pass, and sign-off's antenna, routing, timing,
 electrical, clock and parasitics checks pass on it (setup +0.0065 ns, hold
 +0.0551 ns); that is a forecast of the clean run's top, not its sign-off.
 
+**Scan enable timed in shift mode (5285059).** The shift mode of both
+levels' sign-off and of the flat timing leaves scan_en free, so its tree to
+the SCE pin of every scan flip-flop and clock gate is checked for setup and
+hold against each shift clock, and the top's flow now repairs hold on its
+fabric_clk branch too (runs/scan_enable_1.rst). The rebuilt slice passes
+sign-off's timing checks with it (scan_en setup +20.394 ns at slow, hold
++0.377 ns at fast). The top databases named above were built and judged
+before this change, so the top's sign-off and flat timing with it wait for
+the rebuilt top.
+
 Earlier tops and why they failed are in runs/route_7.rst to
 runs/route_12.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
 v1.0, 904553c) was made with the top not signed off; its release runs gave
@@ -118,6 +128,7 @@ Closed:
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
 - One `make signoff` that ends at both levels with the last repair stage: on this machine a run takes longer than a session; the one from a clean clone of 5cecf2b has passed every step up to top-eco-post (its final top byte for byte eco_post_18) and resumes with `SIGNOFF_RESUME=1` after a cut-off (runs/route_13.rst). The signed-off top (eco_post_17) was built by hand.
 - No release tag after v1.0: the release runs pass on the signed-off databases, but the release waits for the clean `make signoff`'s databases.
+- The top's sign-off and flat timing with scan_en free in shift mode, on a top rebuilt with the flow constraints of 5285059 (runs/scan_enable_1.rst, section 3).
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
 - The repair stage before the last repair (eco.tcl) reads the constraints before the parasitics, so it times the port budgets from another register than sign-off; the last repair corrects for it.
