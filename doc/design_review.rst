@@ -60,9 +60,10 @@ The findings are listed in the following table.
      - Span admission on beat costs, and the latency budget recounted from
        the measured depths to 41 cycles without wait, with a front section
        of 23 cycles and a ramp read of 6 (specification 8.4, 10).
-     - test=latency (FIGURE span_latency_cycles, 51). Every run with
-       color_ready high fails on a first beat later than 56 cycles, and the
-       largest is 53 (test=reset_paint). test=workload fails below the
+     - test=latency and test=latency_sweep (a cost-4 span behind a cost-2
+       span with a ramp read swept over their transfers), and the latency
+       stress check outside the bench. Every run with color_ready high fails
+       on a first beat later than 56 cycles, and the largest is 45. test=workload fails below the
        specification's throughput, which catches an admission that holds
        spans back.
    * - R3
@@ -223,7 +224,7 @@ The first pass also worked through the following and found no fault: the
 pair channel repeaters, against the bound of 7), the bank data register at
 the SRAM outputs (about 1.2 ns of slack at the slow corner with OCV), the bank
 mapping for 16 and 8 banks, the throughput estimate of about 3.9 pixels per
-cycle with 16 banks (the workload run gives 3.577 with 8 banks on the current
+cycle with 16 banks (the workload run gives 3.498 with 8 banks on the current
 RTL, and gave 3.863 with 16 banks on an earlier one), the boundary paths of
 the single slice constraint set in all four placements, the IR drop split of 1.5% and 1.5%, the idle power estimate of 3
 to 5% of full load, the span of length 1, and the resets held inactive in

@@ -665,7 +665,7 @@ the slope is taken over those pixels too.
   compositor's coverage FIFO. The hardware does not check it.
 - A cost above the truth keeps the bound but lets the crossbar idle before
   the next span, for the declared cycles beyond the true ones of the beats
-  still owed. The generator sustains 3.577 pixels per cycle on the workload
+  still owed. The generator sustains 3.498 pixels per cycle on the workload
   run against the 3.2 required with 8 banks (Paint Generator Specification,
   section 11).
 - Where a paint is steep only in a small region, such as the centre of a
@@ -675,7 +675,7 @@ the slope is taken over those pixels too.
 
 With truthful costs the first color of a span follows its acceptance within
 41 cycles when nothing waits at the crossbar and its record must be read. The
-largest latency seen over the testbench runs is 53 cycles (Paint Generator
+largest latency seen over the testbench runs is 45 cycles (Paint Generator
 Specification, section 8.4).
 
 ====================================

@@ -649,10 +649,13 @@ each stage that timing closure adds lowers it by one.
 
 The testbench fails a run in which a first beat transfers more than 56 cycles
 after its span, with color_ready high. In the sign-off bench run of the RTL at
-commit d32541c with the bench of commit 4f4600e (design and bench groups)
-every run passes, and the largest latency is 53 cycles (the reset_paint run,
-bench figure bench_max_span_latency_cycles). The latency run, built to stress
-the bound, gives 50, and the workload run 44.
+commit 897b611 with the bench of commit ddbfb9e (bench group) every run
+passes, and the largest latency is 45 cycles (bench figure
+bench_max_span_latency_cycles), in the latency, latency_sweep, ahb and
+reset_fabric runs. The latency_sweep run gives 45 with its ramp read and 45
+without it, and the workload run 42. The project's latency stress check
+(random mixes of steep and cost-1 spans with paced ramp reads, seeds 1 to 4,
+outside the bench) gives 54 on the same RTL.
 
 =======================================
 9 Flow Control and Section Enables
@@ -919,10 +922,9 @@ The loss sources and their estimates are the following:
   section 10.1 also allow for beats held at the front section's exit, which
   holds the next span back further.
 
-The workload run gives 3.577 pixels per cycle at RAMP_BANKS = 8 in the
-sign-off bench run of the RTL at commit d32541c with the bench of commit
-4f4600e (design and bench groups),
-against the requirement of 3.2 with 8 banks. The run fails below the
+The workload run gives 3.498 pixels per cycle at RAMP_BANKS = 8 in the
+sign-off bench run of the RTL at commit 897b611 with the bench of commit
+ddbfb9e (bench group), against the requirement of 3.2 with 8 banks. The run fails below the
 specification's throughput for the bank count of its case (3.2 pixels per
 cycle with 8 banks, 3.5 with 16), and fails if color_ready is not held high.
 The figures of that run are given in the following table.
@@ -933,8 +935,8 @@ Workload run                                        Count
 Spans accepted and completed                        326
 Beats                                               10,798
 Pixels                                              42,711
-Busy window, cycles of 7.408 ns                     11,900
-Window cycles beyond one per beat                   1,102
+Busy window, cycles of 7.408 ns                     12,211
+Window cycles beyond one per beat                   1,413
 ==================================================  ========
 
 The cycles beyond one per beat are the extra cycles of conflicting beats,
@@ -1493,7 +1495,7 @@ Whole slice                              42,622       4,263
 
 RAMP_BANKS was planned at 16 and is set to 8, since that count brings the top
 nearer its planned 13,000 cells. Two ramps are then resident, and the
-throughput requirement is 3.2 pixels per cycle. The design gives 3.577
+throughput requirement is 3.2 pixels per cycle. The design gives 3.498
 (section 11).
 
 The planned sizes are corrected to about 43,000 cells for the slice and about
