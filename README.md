@@ -24,91 +24,73 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The RTL has one change since its freeze at f846b24: the span port registers every input before any logic
-(d32541c; specification, section 19.1). Unless a row of the table names
-another run, the figures come from one `make signoff` from a clean checkout
-at commit 0957107 with an empty build folder (runs/route_9.rst, section 5).
+The RTL changed at 897b611, after its freeze at f846b24 and the span port
+change of d32541c: the span admission was mended so that the 56-cycle
+latency bound holds with beats held at the front section's exit
+(runs/admission_1.rst). The slice's RTL is unchanged. Sign-off's shift mode
+now times scan_en at both levels (5285059, runs/scan_enable_1.rst). No top
+has been laid out from the current RTL yet: a clean `make signoff` from a
+clone of 6907c47 started at 23:03 UTC on 2026-12-25, and its figures will
+replace the rows below that name an older run.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
 clean runs at e0a84ee, 0a66740, 0957107 and 5885729, with the same figures
-in each, and in the release run on the slice of the clean run at 5cecf2b,
-whose slice database is byte for byte 5885729's (runs/route_13.rst, section 3); recorded in
-runs/signoff.csv.
+in each, and in the release run on the slice of the clean run at 5cecf2b
+(runs/route_13.rst, section 3); recorded in runs/signoff.csv. The slice
+rebuilt from 6ef84c0 on this machine is byte for byte 5885729's, and with
+scan_en free in shift mode sign-off's timing checks pass on it (scan_en
+setup +20.394 ns at slow, hold +0.377 ns at fast, runs/scan_enable_1.rst);
+its whole sign-off run with the new constraints is a step of the clean run.
 
-**paint_gen: signed off on a database built by hand.** SIGNOFF PASS with 30
-checks passed on eco_post_17 (runs/route_12.rst, section 5): the committed
-last repair stage (`make top-eco-post`) run by hand, in four runs under
-three commits, on the repaired routed top of the clean run at 5885729.
-Setup +0.0065 ns at slow_1p08V_125C and hold +0.0564 ns at fast_1p32V_m40C
-in both modes; DRC, LVS, routing, antenna, IR and every other check pass;
-recorded in runs/signoff.csv. The flat timing of the assembled generator
-passes on it.
+**paint_gen: not signed off on the current RTL.** The top signed off before
+(SIGNOFF PASS, 30 checks, on eco_post_17, runs/route_12.rst, section 5, and
+its release run, runs/route_13.rst, section 10) has the admission that broke
+the latency bound and the shift constraints that left scan_en untimed. Its
+figures stay in the table as the last laid-out top, marked as such.
 
-**Release runs on the signed-off databases.** The slice's release run gave
-SIGNOFF PASS (29 checks, record 20 of 20) on the slice of the clean run at
-5cecf2b and again on the slice that eco_post_17 was built on
-(runs/route_13.rst, section 3; both ran from the development checkout,
-with the slice named by an absolute path). The top's release run on eco_post_17 gave
-**SIGNOFF PASS** (30 checks passed, record 21 of 21; lock not applicable in
-the clone it ran from, and LOCK PASS from `signoff lock` in the development
-checkout) from a clone of 8de535e whose build folder holds the slice's own
-sign-off run (runs/route_13.rst, section 10). A first start from the
-development checkout had failed on its slice-level checks (no run of the
-slice there named the slice's GDS) and on the rtl check, which failed under
-the machine's load and passed alone and in the later run (section 8). No
-release tag was made on these databases, which no clean `make signoff` has
-built yet. The hand-off
-sets are built from eco_post_17 (runs/route_13.rst, section 4).
-
-**Open: one clean `make signoff` that ends with the last repair stage.** One
-runs from a clean clone of 5cecf2b (runs/route_12.rst, section 6, and
-runs/route_13.rst): its slice steps, top-final, top-check, top-eco and top-eco-post passed;
-its slice, routed top and repaired top are byte for byte those of the
-clean run at 5885729, and its final top is byte for byte eco_post_18
-(below). Its slice sign-off step passed (SIGNOFF PASS, 28 checks, lock
-not applicable in the clone); the top's sign-off step and the project
-checks follow. It takes 9 to 12 hours on this machine, longer than a session, and
-goes on with `make signoff SIGNOFF_RESUME=1` on the same sources. The stage
-of 5cecf2b, run at once on the same repaired top (eco_post_18,
-runs/route_13.rst, sections 5 and 7), cleared its last antenna fault only
-in its fifth and last pass, and sign-off's antenna, routing, timing,
-electrical, clock and parasitics checks pass on it (setup +0.0065 ns, hold
-+0.0551 ns); that is a forecast of the clean run's top, not its sign-off.
+**Span admission mended (897b611).** The front section now stops only for a
+beat that would not fit in the request queue, and the admission rule allows
+for a beat held at the front's exit ahead of a new span's first beat
+(Paint Generator Specification, sections 9 and 10). The bench run
+latency_sweep, which gave 57 cycles with one ramp read and 56 without it,
+gives 45 in both; the latency stress check (`make -f scripts/checks.mk
+check-latency-stress`, random mixes with paced ramp reads) gives 54 where it
+gave 57. The sustained workload falls from 3.577 to 3.498 pixels per cycle,
+against the 3.2 required with 8 banks, because the rule holds some spans
+back behind costly ones; a stream of cost-1 spans keeps the peak rate.
 
 **Scan enable timed in shift mode (5285059).** The shift mode of both
 levels' sign-off and of the flat timing leaves scan_en free, so its tree to
 the SCE pin of every scan flip-flop and clock gate is checked for setup and
 hold against each shift clock, and the top's flow now repairs hold on its
-fabric_clk branch too (runs/scan_enable_1.rst). The rebuilt slice passes
-sign-off's timing checks with it (scan_en setup +20.394 ns at slow, hold
-+0.377 ns at fast). The top databases named above were built and judged
-before this change, so the top's sign-off and flat timing with it wait for
+fabric_clk branch too. The top's sign-off and flat timing with it wait for
 the rebuilt top.
 
 Earlier tops and why they failed are in runs/route_7.rst to
-runs/route_12.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
+runs/route_13.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
 v1.0, 904553c) was made with the top not signed off; its release runs gave
 SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
 (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
-.ci/run`) passed with 24 passed and 0 failed from a fresh clone of 2082750, the commit that records the top's release run (and from 1cd1b7f,
-b87e370, e8622b4 and 43255f5).
+.ci/run`) passed with 24 passed and 0 failed from a fresh clone of 2082750
+(and from 1cd1b7f, b87e370, e8622b4 and 43255f5); it has not been run on
+the current RTL.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
-| Paint clock, top, routed | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
+| Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
-| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.577 | sign-off bench, workload run (bench figure bench_pixels_per_cycle), clean run (0957107) |
-| Span accepted to first color | at most 56 cycles | **57 with one AHB ramp read, FAIL**, and 56 without it, in the latency_sweep run; 53, the worst over the other runs (bench figure bench_max_span_latency_cycles, reset_paint run); 44 in the workload run | sign-off bench, clean run (0957107); latency_sweep: sign-off bench on the RTL of d32541c, and `make check-latency-sweep` for every length and offset |
+| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.498 (3.577 before the admission mend) | sign-off bench, workload run (bench figure bench_pixels_per_cycle), on the RTL of 897b611 with the bench of ddbfb9e |
+| Span accepted to first color | at most 56 cycles | 45, the worst over the bench runs (bench figure bench_max_span_latency_cycles), 45 in latency_sweep with and without its ramp read, 42 in the workload run; 54 in the latency stress check, seeds 1 to 4 | sign-off bench on the RTL of 897b611 with the bench of ddbfb9e; `make -f scripts/checks.mk check-latency-stress` at c71f230 |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
-| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks) | clean | eco_post_17: DRC, LVS, routing, antenna, grid, IR and parasitics pass (SIGNOFF PASS); eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
+| Top DRC, LVS, routing, antennas, grid, IR (sign-off checks, RTL before 897b611) | clean | eco_post_17: DRC, LVS, routing, antenna, grid, IR and parasitics pass (SIGNOFF PASS); eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
 | Static IR drop split | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.548% (VDD) and 0.232% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.235% and 0.193%: PASS | `make check-ir-split`, clean run (0957107) |
 | Idle power | at most 15% of full load | 14.80% of the busy floor (9.04% of busy): PASS, 0.2 points under the limit | `make check-idle-power`, clean run (0957107) |
 | Scan shift through every chain | every chain shifts a pattern | all 4 slice chains and all 21 chains at the top's ports pass | `make check-scan-shift`, clean run (0957107) |
-| Flat timing, one slice constraint set in all four placements | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0065 ns and hold +0.0572 ns, every boundary path passes (hold at least +0.1034 ns) | scripts/run_flat_timing.sh on eco_post_17, runs/route_12.rst, section 5 |
+| Flat timing, one slice constraint set in all four placements (RTL and shift constraints before 897b611) | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0065 ns and hold +0.0572 ns, every boundary path passes (hold at least +0.1034 ns) | scripts/run_flat_timing.sh on eco_post_17, runs/route_12.rst, section 5 |
 | Die areas | slice at most 1,165,000 um2, top at most 9,047,000 um2 | 1,164,817 um2 and 9,046,843 um2, the outlines at RTL freeze | sign-off goals check, clean run (0957107) |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, clean run (0957107) and CI |
 
@@ -126,14 +108,15 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- One `make signoff` that ends at both levels with the last repair stage: on this machine a run takes longer than a session; the one from a clean clone of 5cecf2b has passed every step up to top-eco-post (its final top byte for byte eco_post_18) and resumes with `SIGNOFF_RESUME=1` after a cut-off (runs/route_13.rst). The signed-off top (eco_post_17) was built by hand.
-- The RTL breaks the latency bound by one cycle. In the latency_sweep run a span of cost 4 offered right behind a long span of cost 2 transfers its first beat 57 cycles after acceptance when the address phase of one AHB ramp read falls 0 to 40 cycles after its transfer, and 56 without the read. The run fails, and the bench, coverage and mutants checks of both levels are open on it in signoff/pending until the RTL is mended.
-- No release tag after v1.0: the release runs pass on the signed-off databases, but the release waits for the clean `make signoff`'s databases.
-- The top's sign-off and flat timing with scan_en free in shift mode, on a top rebuilt with the flow constraints of 5285059 (runs/scan_enable_1.rst, section 3).
+- The top on the current RTL: the clean `make signoff` from a clone of 6907c47 rebuilds both levels and runs both sign-off runs and the project's checks; until it ends, no top of the current RTL is laid out or signed off. Its repair stages were written for the earlier netlist.
+- The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
+- No release tag after v1.0: the release waits for the clean run's databases.
+- The workload's throughput fell by 2.2% with the admission mend (3.498 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
+- STATUS bit 1 falls within 4 paint_clk and 3 fabric_clk cycles of the release of paint_rst_n at any clock ratio (Paint Generator Interface, section 7), but at the 4-cycle minimum reset the paint-side reset flag is high for about 5 paint_clk cycles, so a fabric_clk period longer than that (below about 27 MHz with paint_clk at 135 MHz) can miss the reset, and an access cut off by it then gets no response. The documents do not limit the clock ratio.
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
 - The repair stage before the last repair (eco.tcl) reads the constraints before the parasitics, so it times the port budgets from another register than sign-off; the last repair corrects for it.
-- Three mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py.
+- Mutant survivors that no port-level test can show, with their arguments; three more are proved equivalent by scripts/prove_survivor.py. A mutants run on the RTL of 897b611 adds one in the empty-place count of the admission (runs/admission_1.rst, section 5).
 
 ## Layout of the repository
 
@@ -182,6 +165,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `bash scripts/run_clock_groups.sh` | the top's clock insertion delay, spread and slew by group at each corner, from the sign-off parasitics |
 | `python3 scripts/prove_survivor.py NAME` | equivalence proof of a mutant survivor against the RTL |
 | `make check-xprop`, `make check-ramp-latency` | four-state and ramp latency simulations, in build/checks |
+| `make check-latency-stress` | random mixes of steep and cost-1 spans with paced ramp reads, one run per seed (seeds 1 to 12 by default), four at a time, in build/checks; fails on a first beat more than 56 cycles after its span |
 | `make check-latency-sweep` | the latency_sweep run over every length of its long span from 120 to 189 pixels and every read offset from 0 to 110 cycles, four runs at a time, in build/checks (the bench run takes a coarser grid) |
 | `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing`, `make check-ir-split` | scan shift through every chain, idle power, flat timing of the assembled generator and the static IR drop split, in build/checks |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
