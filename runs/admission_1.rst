@@ -103,8 +103,14 @@ below the first beat that can be held gave 3.508 for more logic than the
 5 Not Checked
 =============
 
-- The 16-bank build: the bench cannot override RAMP_BANKS, so neither the
-  sweep nor the stress ran with 16 banks.
+- The 16-bank build: the bench cannot override RAMP_BANKS. On a copy of the
+  RTL with its default set to 16 (not committed), with cases from
+  ``make_cases.py --banks 16``, the workload, latency, latency_sweep,
+  conflict and ahb runs pass on both RTLs: the workload gives 3.789 pixels
+  per cycle against 3.840 before (specification: 3.5 with 16 banks) and the
+  largest latency is 50 against 53. The sweep's paints are not steep enough
+  to conflict with 16 banks, so it does not reach the bound there, and the
+  stress check's paints are costed for 8 banks only.
 - The derivation's constants are read from the RTL, and no formal proof
   covers the rule.
 - The mutants check on the RTL of 897b611, with the bench before
