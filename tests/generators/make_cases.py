@@ -1199,6 +1199,9 @@ def run_ramp_ends(banks):
     return case
 
 
+READY_RAMP_READS = 60
+
+
 def run_ready(banks):
     """Random color_ready, long stalls among them, every beat delivered once."""
     case = Case("ready", banks, 4545)
@@ -1217,6 +1220,12 @@ def run_ready(banks):
     case.sync()
     for x, y, length, paint in plan:
         case.span(x, y, length, paint, gap=rng.choice([0, 0, 1, 7]))
+    # Ramp reads while the color port stalls, so that some are taken while a
+    # beat's command waits for return credit and needs the same bank.
+    for _ in range(READY_RAMP_READS):
+        case.wait(rng.randint(0, 40))
+        ramp, entry = rng.randrange(case.ramp_count()), rng.randrange(256)
+        case.read32(pm.ramp_address(ramp, entry), case.ramps[ramp][entry] & 0xFFFFFFFF)
     case.finish_phase()
     case.poll_idle()
     case.params[PARAM_READY_MODE] = 3
