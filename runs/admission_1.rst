@@ -78,6 +78,7 @@ Run                                        Before            After
 latency_sweep, with the read               57 cycles, FAIL   45 cycles
 latency_sweep, without the read            56 cycles         45 cycles
 latency stress, seeds 1 to 4               57 cycles, FAIL   54 cycles
+latency stress, seeds 1 to 12              not run           54 cycles
 bench_max_span_latency_cycles              53                45
 workload, pixels per cycle                 3.577             3.498
 bench runs passing                         11 of 12          12 of 12
@@ -94,7 +95,8 @@ While the mend was chosen, variants of the RTL that are not in the tree were
 run on the same bench and stress cases (the cases then came from a script
 outside the repository, which check-latency-stress replaces). Reserving room
 only for arriving beats, without conditions 4 and 5 changed, gave 54 cycles
-in the sweep, 55 over twelve stress seeds and 3.579 pixels per cycle, but the
+in the sweep, 54 over seeds 1 to 12 of check-latency-stress (run with that
+variant's files in a scratch worktree) and 3.579 pixels per cycle, but the
 derivation gives no bound for it, since a held beat can still delay a first
 beat by the empty places behind it less four. Counting the empty places only
 below the first beat that can be held gave 3.508 for more logic than the
