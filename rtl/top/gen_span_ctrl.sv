@@ -641,18 +641,20 @@ module gen_span_ctrl #(
   // places between the oldest beat in flight and the first beat are those
   // in the front section and the deal register (front_gaps, from the state
   // at the start of this cycle), and those that the next 3 + D edges deal
-  // ahead of the first beat, less the beats still to be dealt.
-  assign gap_reach  = UNDEAL_W'(3) + deal_base + UNDEAL_W'(front_wake);
+  // ahead of the first beat, less the beats still to be dealt. D's wake
+  // cycle is always counted, which keeps the served beat off this sum, and
+  // the bound is taken one lower so that the sign alone decides.
+  assign gap_reach  = UNDEAL_W'(4) + deal_base;
   assign gap_first  = (undealt < gap_reach) ? 4'(gap_reach - undealt) : 4'd0;
   assign gap_bound  = MARGIN_W'(front_gaps) + MARGIN_W'(gap_first)
-                    + MARGIN_W'(-(READ_LIMIT + 3 - 4 - BUS_ALLOWANCE + GAP_FREE));
+                    + MARGIN_W'(-(READ_LIMIT + 3 - 4 - BUS_ALLOWANCE + GAP_FREE + 1));
 
   pg_add3 #(.WIDTH (MARGIN_W)) u_gap_margin (
     .a (MARGIN_W'(owed)), .b (MARGIN_W'(excess)), .c (gap_bound),
     .carry_in (1'b0), .sum (gap_margin)
   );
 
-  assign gap_peek = ~held_ahead | gap_margin[MARGIN_W-1] | (gap_margin == '0);
+  assign gap_peek = ~held_ahead | gap_margin[MARGIN_W-1];
 
   assign room     = ~sram_block
                   & (start_count_next <= 2'd1)
