@@ -224,7 +224,7 @@ The first pass also worked through the following and found no fault: the
 pair channel repeaters, against the bound of 7), the bank data register at
 the SRAM outputs (about 1.2 ns of slack at the slow corner with OCV), the bank
 mapping for 16 and 8 banks, the throughput estimate of about 3.9 pixels per
-cycle with 16 banks (the workload run gives 3.498 with 8 banks on the current
+cycle with 16 banks (the workload run gives 3.495 with 8 banks on the current
 RTL, and gave 3.863 with 16 banks on an earlier one), the boundary paths of
 the single slice constraint set in all four placements, the IR drop split of 1.5% and 1.5%, the idle power estimate of 3
 to 5% of full load, the span of length 1, and the resets held inactive in

@@ -665,7 +665,7 @@ the slope is taken over those pixels too.
   compositor's coverage FIFO. The hardware does not check it.
 - A cost above the truth keeps the bound but lets the crossbar idle before
   the next span, for the declared cycles beyond the true ones of the beats
-  still owed. The generator sustains 3.498 pixels per cycle on the workload
+  still owed. The generator sustains 3.495 pixels per cycle on the workload
   run against the 3.2 required with 8 banks (Paint Generator Specification,
   section 11).
 - Where a paint is steep only in a small region, such as the centre of a

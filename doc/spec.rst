@@ -649,13 +649,13 @@ each stage that timing closure adds lowers it by one.
 
 The testbench fails a run in which a first beat transfers more than 56 cycles
 after its span, with color_ready high. In the sign-off bench run of the RTL at
-commit 897b611 with the bench of commit ddbfb9e (bench group) every run
+commit e8f908a (bench group) every run
 passes, and the largest latency is 45 cycles (bench figure
 bench_max_span_latency_cycles), in the latency, latency_sweep, ahb and
 reset_fabric runs. The latency_sweep run gives 45 with its ramp read and 45
 without it, and the workload run 42. The project's latency stress check
 (random mixes of steep and cost-1 spans with paced ramp reads, seeds 1 to 4,
-outside the bench) gives 54 on the same RTL.
+outside the bench) gives 54 on the same RTL (seeds 1 to 8).
 
 =======================================
 9 Flow Control and Section Enables
@@ -768,9 +768,9 @@ HOLD           9, 10   beats owed from which a held beat can delay the first bea
                        when its record must be read
 G              0 to    empty places between the oldest beat in the front section
                35      and the first beat (the front section's empty stages below
-                       that beat and the deal register at t0, and max(0, 3 +
-                       DEAL + w - beats still to be dealt), where DEAL is 4 or 7
-                       and w the wake cycle of D)
+                       that beat and the deal register at t0, and max(0, 4 +
+                       DEAL - beats still to be dealt), where DEAL is 4 or 7
+                       and the 4 counts D's wake cycle always)
 GAP_FREE       4       empty places behind a held beat that cost nothing
 =============  ======  ==============================================================
 
@@ -838,8 +838,9 @@ for each of the seven beats between the popped beat and b and for each beat
 between b and x, so x reaches the head at most E - GAP_FREE cycles after the
 crossbar has finished the beats ahead of it, where E is the number of empty
 places between b and x. E is at most G, which counts the empty places below
-the oldest beat in the front section at t0 and those that the 3 + DEAL + w
-edges up to the deal of x add, less the beats still to be dealt. On the path
+the oldest beat in the front section at t0 and those that the 3 + DEAL
+edges up to the deal of x add, and one more for the wake cycle, less the
+beats still to be dealt. On the path
 of condition 3 this gives N + X + G - GAP_FREE <= 45, which is condition 5.
 On the path of condition 4, the beats that arrive after t0 delay the pop that
 releases b by no more than their excess, so x reaches the head at most
@@ -922,9 +923,8 @@ The loss sources and their estimates are the following:
   section 10.1 also allow for beats held at the front section's exit, which
   holds the next span back further.
 
-The workload run gives 3.498 pixels per cycle at RAMP_BANKS = 8 in the
-sign-off bench run of the RTL at commit 897b611 with the bench of commit
-ddbfb9e (bench group), against the requirement of 3.2 with 8 banks. The run fails below the
+The workload run gives 3.495 pixels per cycle at RAMP_BANKS = 8 in the
+sign-off bench run of the RTL at commit e8f908a (bench group), against the requirement of 3.2 with 8 banks. The run fails below the
 specification's throughput for the bank count of its case (3.2 pixels per
 cycle with 8 banks, 3.5 with 16), and fails if color_ready is not held high.
 The figures of that run are given in the following table.
@@ -935,8 +935,8 @@ Workload run                                        Count
 Spans accepted and completed                        326
 Beats                                               10,798
 Pixels                                              42,711
-Busy window, cycles of 7.408 ns                     12,211
-Window cycles beyond one per beat                   1,413
+Busy window, cycles of 7.408 ns                     12,220
+Window cycles beyond one per beat                   1,422
 ==================================================  ========
 
 The cycles beyond one per beat are the extra cycles of conflicting beats,
@@ -1495,7 +1495,7 @@ Whole slice                              42,622       4,263
 
 RAMP_BANKS was planned at 16 and is set to 8, since that count brings the top
 nearer its planned 13,000 cells. Two ramps are then resident, and the
-throughput requirement is 3.2 pixels per cycle. The design gives 3.498
+throughput requirement is 3.2 pixels per cycle. The design gives 3.495
 (section 11).
 
 The planned sizes are corrected to about 43,000 cells for the slice and about

@@ -80,13 +80,14 @@ latency_sweep, without the read            56 cycles         45 cycles
 latency stress, seeds 1 to 4               57 cycles, FAIL   54 cycles
 latency stress, seeds 1 to 12              not run           54 cycles
 bench_max_span_latency_cycles              53                45
-workload, pixels per cycle                 3.577             3.498
+workload, pixels per cycle                 3.577             3.498, 3.495
 bench runs passing                         11 of 12          12 of 12
 =========================================  ================  ==================
 
 A stream of 300 cost-1 spans of 64 pixels, with and without paint changes,
 takes the same number of cycles on both RTLs, so the peak rate of one beat a
-cycle holds. The workload loses 2.2%, still above the specification's 3.2
+cycle holds. The workload loses 2.2% (2.3% after the change of section 5),
+still above the specification's 3.2
 pixels per cycle with 8 banks. The loss comes from condition 5 where a
 costly span leaves few beats in flight far up the front section with empty
 places below them, and the next span is a record read.
@@ -102,7 +103,29 @@ beat by the empty places behind it less four. Counting the empty places only
 below the first beat that can be held gave 3.508 for more logic than the
 0.3% was worth.
 
-5 Not Checked
+5 The Path to peek_ok_q
+=======================
+
+The first placed top of this RTL (route_14.rst, section 2) missed setup by
+5.58 ns after its clock tree and 5.08 ns after the global route's repair at
+u_span_ctrl/peek_ok_q:
+
+::
+
+   u_ramp_xbar/u_arbiter/beat_served$_DFF_PN0_/Q         5.85
+   ... in_flight_next, front_wake, gap_reach, gap_first ...
+   u_span_ctrl/u_gap_margin/...                         12.76 .. 15.15
+   u_span_ctrl/peek_ok_q$_DFF_PN0_/D                    17.62   slack -5.58
+
+The wake cycle of D came from the served beat through the in-flight count,
+and the margin then went through a second 18-bit adder and a zero compare.
+At e8f908a the wake cycle is always counted (one empty place more, never
+less) and the bound is taken one lower, so that the margin's sign alone
+decides. The bench passes 16 of 16 with the same latencies (45), the
+workload gives 3.495 pixels per cycle, and the latency stress check gives 54
+over seeds 1 to 8.
+
+6 Not Checked
 =============
 
 - The 16-bank build: the bench cannot override RAMP_BANKS. On a copy of the
@@ -120,5 +143,5 @@ below the first beat that can be held gave 3.508 for more logic than the
   count (front_occupancy[11] inverted in beat_above). It changes only when a
   span is admitted, and no bench run has a case in which condition 5 is
   needed to keep the bound, so no run can catch it.
-- The laid-out top: the clean make signoff at 6907c47 was started at 23:03
-  UTC on 2026-12-25 and is recorded separately.
+- The laid-out top: the clean make signoff of e8f908a is recorded in
+  route_14.rst.

@@ -24,13 +24,16 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The RTL changed at 897b611, after its freeze at f846b24 and the span port
+The RTL changed at 897b611 and e8f908a, after its freeze at f846b24 and the span port
 change of d32541c: the span admission was mended so that the 56-cycle
-latency bound holds with beats held at the front section's exit
-(runs/admission_1.rst). The slice's RTL is unchanged. Sign-off's shift mode
+latency bound holds with beats held at the front section's exit, and
+its added path was shortened once the first top of it was placed
+(runs/admission_1.rst, runs/route_14.rst). The slice's RTL is unchanged. Sign-off's shift mode
 now times scan_en at both levels (5285059, runs/scan_enable_1.rst). No top
-has been laid out from the current RTL yet: a clean `make signoff` from a
-clone of 6907c47 started at 23:03 UTC on 2026-12-25, and its figures will
+has been routed from the current RTL yet. A clean `make signoff` from a
+clone of 6907c47 was stopped at the top's global route on a setup miss of
+-5.08 ns in the new admission path; the one from a clone of e8f908a started
+at 00:16 UTC on 2026-12-26 (runs/route_14.rst), and its figures will
 replace the rows below that name an older run.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
@@ -49,14 +52,14 @@ its release run, runs/route_13.rst, section 10) has the admission that broke
 the latency bound and the shift constraints that left scan_en untimed. Its
 figures stay in the table as the last laid-out top, marked as such.
 
-**Span admission mended (897b611).** The front section now stops only for a
+**Span admission mended (897b611, e8f908a).** The front section now stops only for a
 beat that would not fit in the request queue, and the admission rule allows
 for a beat held at the front's exit ahead of a new span's first beat
 (Paint Generator Specification, sections 9 and 10). The bench run
 latency_sweep, which gave 57 cycles with one ramp read and 56 without it,
 gives 45 in both; the latency stress check (`make -f scripts/checks.mk
 check-latency-stress`, random mixes with paced ramp reads) gives 54 where it
-gave 57. The sustained workload falls from 3.577 to 3.498 pixels per cycle,
+gave 57. The sustained workload falls from 3.577 to 3.495 pixels per cycle,
 against the 3.2 required with 8 banks, because the rule holds some spans
 back behind costly ones; a stream of cost-1 spans keeps the peak rate.
 
@@ -82,8 +85,8 @@ e8622b4 and 43255f5).
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
-| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.498 (3.577 before the admission mend) | sign-off bench, workload run (bench figure bench_pixels_per_cycle), on the RTL of 897b611 with the bench of ddbfb9e |
-| Span accepted to first color | at most 56 cycles | 45, the worst over the bench runs (bench figure bench_max_span_latency_cycles), 45 in latency_sweep with and without its ramp read, 42 in the workload run; 54 in the latency stress check, seeds 1 to 4 | sign-off bench on the RTL of 897b611 with the bench of ddbfb9e; `make -f scripts/checks.mk check-latency-stress` at c71f230 |
+| Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.495 (3.577 before the admission mend) | sign-off bench, workload run (bench figure bench_pixels_per_cycle), on the RTL of e8f908a |
+| Span accepted to first color | at most 56 cycles | 45, the worst over the bench runs (bench figure bench_max_span_latency_cycles), 45 in latency_sweep with and without its ramp read, 42 in the workload run; 54 in the latency stress check, seeds 1 to 4 | sign-off bench on the RTL of e8f908a; `make -f scripts/checks.mk check-latency-stress` at e8f908a (seeds 1 to 8) |
 | Ramp read, request to data at the slice | at most 7 cycles, equal for all slices | 6 on every slice | `make check-ramp-latency`, clean run (0957107) and CI |
 | Slice routing, DRC, LVS, antennas, IR | clean, 1.5% drop | clean | slice sign-off, clean run (0957107) |
 | Top DRC, LVS, routing, antennas, grid, IR (sign-off checks, RTL before 897b611) | clean | eco_post_17: DRC, LVS, routing, antenna, grid, IR and parasitics pass (SIGNOFF PASS); eco_post_7: DRC, LVS, routing, grid and IR pass, antenna fails on one net (acc_wdata[58], ratio 267.99 against 200) | sign-off runs of eco_post_17 (runs/route_12.rst, section 5) and eco_post_7 (runs/route_11.rst, section 4) |
@@ -108,10 +111,10 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top on the current RTL: the clean `make signoff` from a clone of 6907c47 rebuilds both levels and runs both sign-off runs and the project's checks; until it ends, no top of the current RTL is laid out or signed off. Its repair stages were written for the earlier netlist.
+- The top on the current RTL: the clean `make signoff` from a clone of e8f908a rebuilds both levels and runs both sign-off runs and the project's checks; until it ends, no top of the current RTL is laid out or signed off. Its repair stages were written for the earlier netlist.
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
-- The workload's throughput fell by 2.2% with the admission mend (3.498 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
+- The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
 - STATUS bit 1 falls within 4 paint_clk and 3 fabric_clk cycles of the release of paint_rst_n at any clock ratio (Paint Generator Interface, section 7), but at the 4-cycle minimum reset the paint-side reset flag is high for about 5 paint_clk cycles, so a fabric_clk period longer than that (below about 27 MHz with paint_clk at 135 MHz) can miss the reset, and an access cut off by it then gets no response. The documents do not limit the clock ratio.
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
