@@ -81,7 +81,7 @@ paint_clk     clock                                   7.407 ns (135 MHz)        
 fabric_clk    clock, AHB-Lite HCLK, asynchronous      10.0 ns (100 MHz)         40 ns
 paint_rst_n   reset, active low, asynchronous input   both edges synchronized   held inactive
 fabric_rst_n  reset, active low, AHB-Lite HRESETn     timed, 50% of the period  held inactive
-scan_en       shift enable                            0                         1
+scan_en       shift enable                            0                         1, 0 to capture
 scan_mode     test mode                               0                         1
 ============  ======================================  ========================  ==============
 
@@ -90,7 +90,10 @@ asynchronous to paint_clk. Setup uncertainty is 3% of each period (0.223 ns on
 paint_clk, 0.300 ns on fabric_clk, 1.2 ns in shift) and hold uncertainty is
 50 ps. Setup is met at slow_1p08V_125C and hold at slow_1p08V_125C and
 fast_1p32V_m40C, both with 5% OCV. Port delays count from the real clocks at
-their mean register arrival, so no virtual clock is used.
+their mean register arrival, so no virtual clock is used. In shift mode
+scan_en is left free in the constraints, so that its tree to every scan
+flip-flop and clock gate is timed against the 40 ns clocks for the change
+into capture and back.
 
 ==============
 3 Span Command
