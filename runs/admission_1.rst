@@ -138,9 +138,9 @@ over seeds 1 to 8.
   stress check's paints are costed for 8 banks only.
 - The derivation's constants are read from the RTL, and no formal proof
   covers the rule.
-- The mutants check on the RTL of 897b611, with the bench before
-  latency_sweep, passes (2 of 2 items) with a new survivor in the empty-place
-  count (front_occupancy[11] inverted in beat_above). It changes only when a
+- The mutants check at f4ca95f passes (general draw 27 of 30 caught,
+  control draw 17 of 20) with a new survivor in the empty-place count
+  (front_occupancy[11] inverted in beat_above). It changes only when a
   span is admitted, and no bench run has a case in which condition 5 is
   needed to keep the bound, so no run can catch it.
 - The laid-out top: the clean make signoff of e8f908a is recorded in
