@@ -65,3 +65,59 @@ at 00:14 UTC, since no later repair closes 5 ns.
 
 The path was shortened at e8f908a, and a new run from a clean clone of
 e8f908a started at 00:16 UTC on 2026-12-26.
+Its table so far:
+
+::
+
+   PASS  slice-synth               46 s
+   PASS  slice-floorplan           23 s
+   PASS  slice-place              279 s
+   PASS  slice-cts                 69 s
+   PASS  slice-grt                207 s
+   PASS  slice-route              931 s
+   PASS  slice-final              188 s
+   PASS  slice-eco                907 s
+   PASS  slice-views               56 s
+   PASS  slice-check                3 s
+   FAIL  top-final               3164 s
+   PASS  top-check                  7 s
+   FAIL  top-eco                    0 s
+   FAIL  top-eco-post               0 s
+   FAIL  top-views                  2 s
+
+The slice is again byte for byte 5885729's. A top placed and clock-tree
+built from the same commit in a work folder of its own (``make top-cts``
+with TOP_WORK outside the build and the slice's views of the first run)
+had setup -0.65 ns at u_lane_start/_22665_/GATE and hold -1.02 ns at the
+arbiter's served_bank after its tree, with peek_ok_q no longer among the
+worst paths.
+
+top-final failed in the global route. The first route, with congestion
+allowed, ended with an overflow of 10 (2 on Metal3 and 8 on Metal5), all
+horizontal and one track over in gcells beside pair channel 0, at x = 1354
+to 1361 um and 2110 to 2117 um, y = 792 to 871 um:
+
+::
+
+   Metal3          810068        283688           35.02%             1 /  0 /  2
+   Metal5          995757        167029           16.77%             2 /  0 /  8
+   Total          3325904        845469           25.42%             3 /  0 / 10
+
+The design repair then added 298 buffers, and the incremental route after
+it stopped:
+
+::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The nets in those gcells are pair 0's bank data to the four lanes' return
+selects, its write data repeaters and their channel buffers, scan
+connections between the bank data registers (one with a hold delay cell,
+hold28144) and clock leaves. The clean runs at 0957107 and 5885729 passed
+the same global route (route_9.rst, route_10.rst). The same failure came in
+the separate work folder. The two changes since then are
+the admission logic in the span control and the crossbar (a few hundred
+cells) and the flow's timing of scan_en to the fabric_clk registers, which
+adds hold repair on that branch; which of them tips the column over is
+being separated by two placements, one with the earlier functional
+constraints and one with the earlier RTL (section 4).

@@ -110,4 +110,9 @@ top_post_12g        134ea02  top    ECO, stopped     -          -         -     
 top_post_12h        62d94c6  top    ECO, sign-off    +0.007 ns  0         +0.056 ns  -         0      -                     route_12.rst
 top_post_13a        5cecf2b  top    ECO, partial     +0.007 ns  0         +0.055 ns  -         -      -                     route_13.rst
 top_post_13b        39486b3  top    ECO, GDS         -          -         -          -         -      -                     route_13.rst
+slice_final_14a     6907c47  slice  GDS, views       -          -         -          -         -      -                     route_14.rst
+top_final_14a       6907c47  top    global route     -5.080 ns  -415 ns   -          -         -      -                     route_14.rst
+slice_final_14b     e8f908a  slice  GDS, views       -          -         -          -         -      -                     route_14.rst
+top_cts_14b         e8f908a  top    clock tree       -0.650 ns  -7.53 ns  -1.020 ns  -         -      -                     route_14.rst
+top_final_14b       e8f908a  top    global route     -          -         -          10        -      -                     route_14.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
