@@ -121,3 +121,27 @@ cells) and the flow's timing of scan_en to the fabric_clk registers, which
 adds hold repair on that branch; which of them tips the column over is
 being separated by two placements, one with the earlier functional
 constraints and one with the earlier RTL (section 4).
+
+4 Which Change Tips the Column
+==============================
+
+Two tops were built to global route in work folders of their own (``make
+top-grt`` with the slice views of the first run, 7 threads), each with one of
+the two changes taken back:
+
+===================================================  ==========  ==============
+Top                                                  Demand      First route
+                                                                 overflow
+===================================================  ==========  ==============
+RTL of e8f908a, functional constraints of 6ef84c0    813,700     0
+RTL of 6ef84c0, functional constraints of e8f908a    793,064     0
+both of e8f908a (the clean run)                      845,469     10
+===================================================  ==========  ==============
+
+Neither change alone overflows the first route. Together they add about
+32,000 units of demand over the first and 52,000 over the second, and the
+column's edges beside pair channel 0, already at 23 or 24 of 23 or 24
+tracks, go one over. The margin there was thin before these changes, and
+the next step is to give those edges room at the cause (the pair channel's
+horizontal wires leaving the column on Metal3 and Metal5) rather than to
+take back either mend.

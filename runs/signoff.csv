@@ -18,12 +18,12 @@ paint_gen,setup_slack_ns,0.006529
 paint_gen,synth_cells,38114
 paint_gen,timed_endpoints,27623
 paint_gen,wire_length_um,5.71694e+06
-paint_slice,bench_busy_end_ns,144823
+paint_slice,bench_busy_end_ns,146890
 paint_slice,bench_busy_start_ns,56364
-paint_slice,bench_idle_end_ns,169017
-paint_slice,bench_idle_start_ns,146793
-paint_slice,bench_pixels_per_cycle,3.577
-paint_slice,bench_span_latency_cycles,44
+paint_slice,bench_idle_end_ns,171091
+paint_slice,bench_idle_start_ns,148867
+paint_slice,bench_pixels_per_cycle,3.495
+paint_slice,bench_span_latency_cycles,42
 paint_slice,cell_area_um2,742701
 paint_slice,core_area_um2,1.14575e+06
 paint_slice,die_area_um2,1.16482e+06
