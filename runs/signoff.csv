@@ -1,10 +1,10 @@
 name,figure,value
-paint_gen,bench_busy_end_ns,144823
+paint_gen,bench_busy_end_ns,146890
 paint_gen,bench_busy_start_ns,56364
-paint_gen,bench_idle_end_ns,169017
-paint_gen,bench_idle_start_ns,146793
-paint_gen,bench_pixels_per_cycle,3.577
-paint_gen,bench_span_latency_cycles,44
+paint_gen,bench_idle_end_ns,171091
+paint_gen,bench_idle_start_ns,148867
+paint_gen,bench_pixels_per_cycle,3.495
+paint_gen,bench_span_latency_cycles,42
 paint_gen,cell_area_um2,994703
 paint_gen,core_area_um2,8.7864e+06
 paint_gen,die_area_um2,9.04684e+06
