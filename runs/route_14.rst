@@ -138,7 +138,10 @@ RTL of 6ef84c0, functional constraints of e8f908a    793,064     0
 both of e8f908a (the clean run)                      845,469     10
 ===================================================  ==========  ==============
 
-Neither change alone overflows the first route. Together they add about
+Neither change alone overflows the first route, and both of those tops pass
+the whole stage, the design repair's incremental route and the flow's
+congestion check included (nothing over capacity in the column, the side
+channels or elsewhere). Together they add about
 32,000 units of demand over the first and 52,000 over the second, and the
 column's edges beside pair channel 0, already at 23 or 24 of 23 or 24
 tracks, go one over. The margin there was thin before these changes, and
