@@ -148,3 +148,29 @@ tracks, go one over. The margin there was thin before these changes, and
 the next step is to give those edges room at the cause (the pair channel's
 horizontal wires leaving the column on Metal3 and Metal5) rather than to
 take back either mend.
+
+5 The Slice's Sign-Off with scan_en Free
+========================================
+
+The clean run's own signoff-slice step (e8f908a) failed only on record, since
+the bench figures moved with the admission (3.495 pixels per cycle against
+3.577 recorded, workload latency 42 against 44); every other check passed.
+After the bench figures of both levels were recorded (1f7a84b), ``signoff
+run signoff/paint_slice.toml -D slice=<clean clone>/build/paint_slice -j 4``
+from the development checkout gave, 02:24 to 02:50 UTC:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  lvs          9 of 9 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS paint_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Setup +0.009101 ns and hold +0.038679 ns, 21,840 timed endpoints, with
+scan_en timed in shift mode. The slice is signed off with the current
+constraints.

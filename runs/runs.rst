@@ -115,4 +115,5 @@ top_final_14a       6907c47  top    global route     -5.080 ns  -415 ns   -     
 slice_final_14b     e8f908a  slice  GDS, views       -          -         -          -         -      -                     route_14.rst
 top_cts_14b         e8f908a  top    clock tree       -0.650 ns  -7.53 ns  -1.020 ns  -         -      -                     route_14.rst
 top_final_14b       e8f908a  top    global route     -          -         -          10        -      -                     route_14.rst
+slice_signoff_14b   e8f908a  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_14.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -47,7 +47,9 @@ in each, and in the release run on the slice of the clean run at 5cecf2b
 rebuilt from 6ef84c0 on this machine is byte for byte 5885729's, and with
 scan_en free in shift mode sign-off's timing checks pass on it (scan_en
 setup +20.394 ns at slow, hold +0.377 ns at fast, runs/scan_enable_1.rst);
-its whole sign-off run with the new constraints is a step of the clean run.
+and its whole sign-off run with them on the slice of the clean run at
+e8f908a gives SIGNOFF PASS, 29 checks, record 20 of 20 (runs/route_14.rst,
+section 5).
 
 **paint_gen: not signed off on the current RTL.** The top signed off before
 (SIGNOFF PASS, 30 checks, on eco_post_17, runs/route_12.rst, section 5, and
