@@ -24,8 +24,8 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The RTL changed at 897b611 and e8f908a, after its freeze at f846b24 and the span port
-change of d32541c: the span admission was mended so that the 56-cycle
+The RTL changed at 897b611 and e8f908a, after its freeze at f846b24 and
+the span port change of d32541c: the span admission was mended so that the 56-cycle
 latency bound holds with beats held at the front section's exit, and
 its added path was shortened once the first top of it was placed
 (runs/admission_1.rst, runs/route_14.rst). The slice's RTL is unchanged. Sign-off's shift mode
@@ -44,12 +44,11 @@ routed, and the rows below that name an older run stay until it is.
 clean runs at e0a84ee, 0a66740, 0957107 and 5885729, with the same figures
 in each, and in the release run on the slice of the clean run at 5cecf2b
 (runs/route_13.rst, section 3); recorded in runs/signoff.csv. The slice
-rebuilt from 6ef84c0 on this machine is byte for byte 5885729's, and with
-scan_en free in shift mode sign-off's timing checks pass on it (scan_en
-setup +20.394 ns at slow, hold +0.377 ns at fast, runs/scan_enable_1.rst);
-and its whole sign-off run with them on the slice of the clean run at
-e8f908a gives SIGNOFF PASS, 29 checks, record 20 of 20 (runs/route_14.rst,
-section 5).
+rebuilt on this machine, at 6ef84c0 and in the clean run at e8f908a, is
+byte for byte 5885729's. With scan_en free in shift mode, its whole sign-off
+run on the slice of the clean run at e8f908a gives SIGNOFF PASS, 29 checks,
+record 20 of 20 (runs/route_14.rst, section 5), and scan_en has setup
++20.394 ns at slow and hold +0.377 ns at fast (runs/scan_enable_1.rst).
 
 **paint_gen: not signed off on the current RTL.** The top signed off before
 (SIGNOFF PASS, 30 checks, on eco_post_17, runs/route_12.rst, section 5, and
