@@ -174,3 +174,28 @@ from the development checkout gave, 02:24 to 02:50 UTC:
 Setup +0.009101 ns and hold +0.038679 ns, 21,840 timed endpoints, with
 scan_en timed in shift mode. The slice is signed off with the current
 constraints.
+
+6 More Horizontal Room at the Column's Edges
+============================================
+
+The top of the clean run, its clock tree built (the copy in its own work
+folder), was routed again with Metal3 adjusted by 0.25 and Metal5 by 0.10
+instead of 0.3 and 0.15, set in the global route's session (layer
+adjustments are stored at the floorplan, so a change of fastroute.tcl alone
+reaches only a new floorplan). The stage passed in 738 s:
+
+::
+
+   Total          3470656        816966           23.54%             0 /  0 /  0
+   over capacity, column         0
+   over capacity, side channels  0
+   over capacity, elsewhere      0
+
+After its repairs setup was -0.074 ns at one endpoint
+(u_lane_start/setup_data[343]) and hold -0.501 ns at the arbiter's
+served_bank scan input, which the later repair stages address. Metal5 is
+used to 17% and Metal3 to 35% over the die, so the extra capacity is taken
+where the column needs it. fastroute.tcl now sets these values, so that the
+floorplan, the routes and the repair stages agree, and a new clean run
+starts from it. Its placement sees the new capacity too, so this section
+forecasts it rather than repeating it.
