@@ -199,3 +199,10 @@ where the column needs it. fastroute.tcl now sets these values, so that the
 floorplan, the routes and the repair stages agree, and a new clean run
 starts from it. Its placement sees the new capacity too, so this section
 forecasts it rather than repeating it.
+
+7 Third Run, 619d013
+====================
+
+A clean ``make signoff`` from a clone of 619d013 started at 03:04 UTC on
+2026-12-26, in /var/cache/hythe-pg/ms4 on the development machine; it goes
+on after a cut-off with ``make signoff SIGNOFF_RESUME=1`` there.

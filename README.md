@@ -36,8 +36,11 @@ clone of 6907c47 was stopped at the top's global route on a setup miss of
 started at 00:16 UTC on 2026-12-26, rebuilt the slice (byte for byte as
 before) and failed the top's global route: an overflow of 10 tracks beside
 pair channel 0 after the first route, then GRT-0232 after the design
-repair (runs/route_14.rst). The top of the current RTL is therefore not
-routed, and the rows below that name an older run stay until it is.
+repair (runs/route_14.rst). With Metal3 and Metal5 giving up less capacity
+(619d013) that top passes the whole global route stage, and a clean `make
+signoff` from a clone of 619d013 started at 03:04 UTC on 2026-12-26. Until
+it ends the top of the current RTL is not routed, and the rows below that
+name an older run stay.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
@@ -115,7 +118,7 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top on the current RTL does not route: in the clean `make signoff` from a clone of e8f908a the top's global route overflows by 10 tracks beside pair channel 0 and stops with GRT-0232 after the design repair (runs/route_14.rst). Until that is mended and a clean run ends, no top of the current RTL is routed or signed off, and the latency and scan enable mends are closed in RTL, bench and constraints only.
+- The top on the current RTL is not routed yet: in the clean `make signoff` from a clone of e8f908a the top's global route overflowed by 10 tracks beside pair channel 0 and stopped with GRT-0232 after the design repair. With more Metal3 and Metal5 capacity (619d013) that top's clock-tree database passes the global route stage, and a clean run from a clone of 619d013 is under way; it takes 4 to 5 hours on this machine (runs/route_14.rst). Until it ends, the latency and scan enable mends are closed in RTL, bench, constraints and the slice only, and the top's repair stages, written for the earlier netlist, are untried on it.
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
