@@ -206,3 +206,22 @@ forecasts it rather than repeating it.
 A clean ``make signoff`` from a clone of 619d013 started at 03:04 UTC on
 2026-12-26, in /var/cache/hythe-pg/ms4 on the development machine; it goes
 on after a cut-off with ``make signoff SIGNOFF_RESUME=1`` there.
+
+Its slice steps passed, with the slice byte for byte as before. In
+top-final the global route stage passed in 1,061 s with nothing over
+capacity:
+
+::
+
+   Total          3470656        828168           23.86%             0 /  0 /  0
+   over capacity, column         0
+   over capacity, side channels  0
+   over capacity, elsewhere      0
+
+After the stage's repairs setup was -0.198 ns at 5 endpoints, the worst at
+u_ramp_xbar/u_flow_ctrl/front_gaps[0] (the empty-place count of the
+admission, from the occupancy copy through its prefix and sum), and hold
+-0.700 ns at the arbiter's cmd_lanes[1]. The detailed route had started at
+04:43 UTC; the repair stages follow. Should the repair not close the
+empty-place count, its sum can take one more register stage, which the
+bound allows for with one more empty place.
