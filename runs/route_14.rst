@@ -225,3 +225,110 @@ admission, from the occupancy copy through its prefix and sum), and hold
 04:43 UTC; the repair stages follow. Should the repair not close the
 empty-place count, its sum can take one more register stage, which the
 bound allows for with one more empty place.
+
+8 Third Run Resumed: the Routed Top and Its Repair
+===================================================
+
+The session that started the run ended in its detailed route. ``make
+signoff SIGNOFF_RESUME=1`` in the same folder went on at 04:59 UTC on
+2026-12-26. It kept the ten slice steps. top-final ran again from the
+global-route database that was already there, so the global route was not
+repeated.
+
+Routed top
+----------
+
+top-final passed in 4,083 s:
+
+- The detailed route took 1,965 s and ended with no violations.
+- The flow's antenna rounds then found 97, 8, 1, 1 and 0 faulty nets.
+- top-check passed.
+
+The routed top before repair is ``paint_gen/base/6_final.odb``. Sign-off's
+slack check was run on it from the clone: ``signoff run
+signoff/paint_gen.toml -D results=build/paint_gen/results/ihp-sg13g2/paint_gen/base
+--only slack -j 3``, in a folder of its own under /var/cache (SIGNOFF
+PARTIAL; slack fails):
+
+========================  ===============  ================================================
+Item                      Slack            Worst path, endpoints missing
+========================  ===============  ================================================
+setup, func, slow         -2.1431 ns       bank_data[25] of pair 3, bank 1, to
+                                           u_access/acc_rdata[25]; 274 of 13,752 miss,
+                                           88.39 ns in all
+hold, func, typ           -0.58832 ns      g_side[0].u_queue_ctrl/head_slot to
+                                           u_arbiter/cmd_lanes[1]; 33 miss
+hold, func, fast          -0.51913 ns      the same; 65 miss
+output hold, func, fast   -0.043117 ns     u_color_out/port_beat[0][90] to
+                                           color_data[90]; 31 of 317 miss
+setup, shift, slow        +11.242 ns       scan_en to u_ahb_slave/cmd_wdata[12]/SCE
+hold, shift               as in func       the same cmd_lanes[1] paths
+========================  ===============  ================================================
+
+This is the first top whose sign-off times scan_en. Its setup in shift
+mode passes at every corner; this report gives no figure for scan_en's
+hold. The earlier routed top before repair read -2.486 ns setup and
+-1.396 ns hold (top_route_4.rst, section 7), so the repair stages start
+from about where they did before.
+
+The worst setup path was read in the repair's own timer (flow constraints,
+the extraction of the repair stage, both corners loaded). Three things add
+up on it:
+
+- place24942, a buf_1 from placement, drives six loads spread over about
+  400 by 460 um, at 0.63 pF and 3.9 ns of slew. At global route it
+  already drove 0.50 pF at 3.09 ns.
+- The launching bank register's clock, behind its bank's clock gate,
+  arrives at 7.38 ns. The capturing acc_rdata register's clock arrives at
+  4.93 ns.
+- The next path, into a clock gate of u_lane_start, ends in a nand3_1
+  that drives 0.29 pF over 1,030 um.
+
+The empty-place count front_gaps no longer leads the list.
+
+The hold misses at cmd_lanes[1] come from the arbiter's gated branch:
+
+- It arrives 1.2 ns after the lane queue control that drives the
+  register, at the fast corner alone.
+- The flow's hold repair left the miss (RSZ-0064).
+- The repair stage's endpoint_hold_cells is there for such endpoints.
+
+Repair (top-eco)
+----------------
+
+top-eco began at about 06:05 UTC. In order:
+
+- Its timer read the same -2.143 ns and -88.41 ns TNS as sign-off.
+- It buffered 4 far clock gates and one enable net of 1,030 um, and
+  buffered 50 clock sinks.
+- Its port-register balance found 615 paint_clk port registers, the
+  earliest 0.746 ns early, and put in 941 port delay buffers.
+- 86 loads moved ahead of hold cells.
+- repair_design found 1,096 slew, 38 fanout and 4 capacitance misses. It
+  resized 738 cells and put in 444 buffers.
+- The setup repair resized 974 cells and swapped pins on 257.
+
+After the trim of delay cells, the stage printed ``worst slack max
+-9.751``. In the same session, report_checks showed nothing near that:
+the worst paint_clk endpoint was -0.56 ns (u_ahb_target/cmd_rdata[23]),
+and front_gaps[3] was at -0.36 ns. This was seen in a copy of the stage's
+first half, run by hand on the same database, which repeated the stage's
+figures.
+
+A new session read the saved database with the same parasitics and gave
+-1.718 ns. That session puts the old extraction on the changed nets too,
+so its figure is pessimistic.
+
+So the -9.751 ns comes from the stage's own incremental timer and is not a
+path that report_checks shows. Where it comes from is not found.
+
+The stage then continued:
+
+- The hold repair put in 22 buffers and 2 endpoint delay cells.
+- Its own hold read +0.120 ns and setup -8.482 ns.
+- 98 cells moved out of the SRAM strips.
+- 9,058 nets changed. The wires of 54,313 nets were taken out for a new
+  detailed route.
+- That route ran its 24 passes and ended with 6 violations.
+- The first antenna round found 204 faulty nets, and the route after it
+  began at about 08:25 UTC.

@@ -29,18 +29,24 @@ the span port change of d32541c: the span admission was mended so that the 56-cy
 latency bound holds with beats held at the front section's exit, and
 its added path was shortened once the first top of it was placed
 (runs/admission_1.rst, runs/route_14.rst). The slice's RTL is unchanged. Sign-off's shift mode
-now times scan_en at both levels (5285059, runs/scan_enable_1.rst). No top
-has been routed from the current RTL yet. A clean `make signoff` from a
-clone of 6907c47 was stopped at the top's global route on a setup miss of
--5.08 ns in the new admission path. The one from a clone of e8f908a,
-started at 00:16 UTC on 2026-12-26, rebuilt the slice (byte for byte as
-before) and failed the top's global route: an overflow of 10 tracks beside
-pair channel 0 after the first route, then GRT-0232 after the design
-repair (runs/route_14.rst). With Metal3 and Metal5 giving up less capacity
-(619d013) that top passes the whole global route stage, and a clean `make
-signoff` from a clone of 619d013 started at 03:04 UTC on 2026-12-26. Until
-it ends the top of the current RTL is not routed, and the rows below that
-name an older run stay.
+now times scan_en at both levels (5285059, runs/scan_enable_1.rst).
+
+The clean `make signoff` from a clone of 619d013 (started at 03:04 UTC on
+2026-12-26) has routed the top of the current RTL. The earlier clean runs,
+from clones of 6907c47 and e8f908a, stopped at the top's global route
+(runs/route_14.rst). This run gave:
+
+- the slice, byte for byte as before;
+- a global route with nothing over capacity;
+- a detailed route with no violations, and antenna rounds down to none
+  (top-final passed).
+
+Sign-off's slack check on that routed top before repair read setup
+-2.143 ns, hold -0.588 ns, and scan_en's setup in shift mode +11.242 ns.
+The top's repair stages were still running at the commit of this
+paragraph (runs/route_14.rst, section 8). So the top of the current RTL is
+not signed off yet. The rows below that name an older run stay until it
+is.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
@@ -118,7 +124,15 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top on the current RTL is not routed yet: in the clean `make signoff` from a clone of e8f908a the top's global route overflowed by 10 tracks beside pair channel 0 and stopped with GRT-0232 after the design repair. With more Metal3 and Metal5 capacity (619d013) that top's clock-tree database passes the global route stage, and a clean run from a clone of 619d013 is under way; it takes 4 to 5 hours on this machine (runs/route_14.rst). Until it ends, the latency and scan enable mends are closed in RTL, bench, constraints and the slice only, and the top's repair stages, written for the earlier netlist, are untried on it.
+- The top of the current RTL is routed but not yet repaired or signed off.
+  The clean `make signoff` from a clone of 619d013 passed top-final. Its
+  routed top read setup -2.143 ns and hold -0.588 ns at sign-off before
+  repair. Its top-eco step was still routing at the commit of this line.
+  The repair stage's timer printed a worst setup of -9.751 ns that
+  report_checks in the same session does not show; its cause is not found
+  (runs/route_14.rst, section 8). The run takes 5 hours or more on this
+  machine. Until the run ends, the latency and scan enable mends are
+  closed in RTL, bench, constraints and the slice only.
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
