@@ -200,6 +200,10 @@ export TOP_POST_SETUP_MARGIN  = 0.10
 export TOP_POST_HOLD_MARGIN   = 0.05
 export TOP_POST_HOLD_CELL     = sg13g2_dlygate4sd1_1
 export TOP_POST_HOLD_SETUP    = 0.5
+# Registers that the setup sizing leaves short, whose own outputs and hold
+# have room, get their clock later by TOP_PORT_CELL buffers until their setup
+# slack reaches this margin (eco_post.tcl, skew_short_captures).
+export TOP_POST_SKEW_MARGIN   = 0.05
 export TOP_POST_ROUTE         = changed
 # Kept nets with Metal1 or Metal2 wires within this distance (um) of a new,
 # resized or moved cell are routed again too (eco_post.tcl).

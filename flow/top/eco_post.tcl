@@ -15,6 +15,8 @@
 #   - resizes and swaps cells on the paths within TOP_POST_SETUP_MARGIN of
 #     setup (no buffers), and sizes down delay cells on them while their hold
 #     slack keeps TOP_ECO_TRIM_HOLD;
+#   - clocks the registers still short of setup later, where their outputs
+#     and hold have room (skew_short_captures);
 #   - repairs hold within TOP_POST_HOLD_MARGIN, then gives each endpoint still
 #     under it a small delay cell at its own pin (port registers included);
 #   - places the new and resized cells, with every other cell fixed;
@@ -54,6 +56,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 set pass $::env(TOP_POST_PASS)
 if {$pass ni {repair antenna}} {
   utl::error FLW 968 "TOP_POST_PASS is $pass, not repair or antenna"
@@ -85,6 +88,67 @@ if {$pass eq "repair"} {
   report_slack
 }
 
+# Useful skew for the registers that the setup sizing leaves short. A
+# register whose data input misses setup, while its own outputs keep the
+# setup slack and its input the hold slack that a later clock costs, gets
+# a chain of TOP_PORT_CELL buffers on its clock pin, one for each
+# TOP_PORT_STAGE of the shortfall plus TOP_POST_SKEW_MARGIN, placed at the
+# register. Port registers are left out: sign-off holds them near the mean
+# register arrival (port_registers.tcl). On the repaired top of the clean run
+# at 619d013 the empty-place count front_gaps missed by up to 0.445 ns at
+# sign-off: its clock arrived 2.3 ns before that of the occupancy registers
+# it sums, and its outputs kept 0.6 ns or more (runs/route_14.rst,
+# section 8).
+proc skew_short_captures {prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ports [port_register_names]
+  set inserted 0
+  set registers 0
+  # The ends are listed by name first: a path object does not outlive a
+  # netlist change.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                  -endpoint_path_count 1 -path_group paint_clk] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach end $ends {
+    set pin [get_pins $end]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= 0} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[get_property $pin lib_pin_name] ne "D" || [dict exists $ports $name]} continue
+    set clock_pin [get_pins -quiet $name/CLK]
+    set out_pin [get_pins -quiet $name/Q]
+    if {$clock_pin eq "" || $out_pin eq ""} continue
+    set need [expr {$::env(TOP_POST_SKEW_MARGIN) - $slack}]
+    set out_slack [get_property $out_pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$out_slack eq "INF" || $out_slack - $need < $::env(TOP_POST_SETUP_MARGIN)} {
+      utl::info FLW 958 [format "%s: setup %.3f ns, outputs %s ns: no skew" $name $slack $out_slack]
+      continue
+    }
+    set stages [expr {int(ceil($need / $::env(TOP_PORT_STAGE)))}]
+    if {$hold eq "INF" || $hold - $stages * $::env(TOP_PORT_STAGE) < $::env(TOP_POST_HOLD_MARGIN)} {
+      utl::info FLW 958 [format "%s: setup %.3f ns, hold %s ns: no skew" $name $slack $hold]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $::env(TOP_PORT_CELL) -load_pins [list $clock_pin] -location $location \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+      incr inserted
+    }
+    incr registers
+    utl::info FLW 957 [format "%s: setup %.3f ns, outputs %.3f ns, hold %.3f ns: clock %d buffers later, now setup %.3f, outputs %.3f ns" \
+      $name $slack $out_slack $hold $stages [get_property $pin slack_max] [get_property $out_pin slack_max]]
+  }
+  utl::info FLW 956 "registers clocked later for setup: $registers, with $inserted buffers"
+  return $inserted
+}
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
@@ -108,6 +172,9 @@ if {$pass eq "repair"} {
   repair_timing -setup -setup_margin $::env(TOP_POST_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD)]"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  skew_short_captures post_skew
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 
