@@ -330,5 +330,118 @@ The stage then continued:
 - 9,058 nets changed. The wires of 54,313 nets were taken out for a new
   detailed route.
 - That route ran its 24 passes and ended with 6 violations.
-- The first antenna round found 204 faulty nets, and the route after it
-  began at about 08:25 UTC.
+- The first antenna round found 204 faulty nets. The route after it also
+  ended with 6 violations, and no antenna fault was left.
+
+The step passed in 11,174 s, at about 09:13 UTC.
+
+The 6 route faults left in the database are on Metal2, in lane 3's return
+logic, at x 1,290 to 1,319 um and y 998 to 1,006 um (eco_route_drc.rpt):
+
+- three spacing faults;
+- three shorts, one of them between net26210 and VSS.
+
+The last repair routes again the kept nets that its own routes name in a
+fault (clear_faults). Whether its first route names these 6 is not known
+yet.
+
+The stage's own timer on the new extracted wires read setup -0.487 ns,
+hold -0.032 ns and a setup TNS of -5.31 ns. Sign-off's slack check on
+``eco/6_final.odb`` (``--only slack -j 3``, a folder of its own) read:
+
+========================  ===============  ================================================
+Item                      Slack            Worst path, endpoints missing
+========================  ===============  ================================================
+setup, func, slow         -0.48692 ns      u_paint_store1 A_DOUT[23] to
+                                           u_ahb_target/cmd_rdata[23]; 29 of 13,752 miss,
+                                           5.306 ns in all
+hold, func, fast          -0.032391 ns     u_slice2 ramp_req_entry0[2] to lane 2's
+                                           store_entry0[0][2]; 14 miss
+output hold, func, fast   -0.039692 ns     u_scan_stage1/port_scan_out[1] to scan_out[5];
+                                           16 of 317 miss
+output hold, func, typ    -0.020972 ns     port_scan_out[3] to scan_out[7]; 15 miss
+shift                     as in func       the same hold and output-hold paths
+========================  ===============  ================================================
+
+The three worst setup structures in sign-off's report:
+
+- cmd_rdata[23], -0.487 ns: an a22oi_1 drives 79 fF at 1.05 ns of slew
+  into the register.
+- front_gaps[3], -0.445 ns; front_gaps[2], -0.389 ns:
+  - The sum has 28 levels of logic, about 4.6 ns.
+  - The launching occupancy registers, behind their clock gate, are
+    clocked at 7.10 ns. front_gaps is clocked at 4.81 ns: 2.3 ns of
+    negative skew.
+  - The last nand2_2 drives 85 fF into the register.
+- address_held[42] of the arbiter, -0.346 ns: 1.0 ns of slew at its
+  input.
+
+The make signoff's own top-eco-post step (the last repair at 619d013)
+started at about 09:13 UTC.
+
+9 Useful Skew in the Last Repair (e54b6da)
+==========================================
+
+The last repair sizes cells for setup and adds no buffers on data paths.
+front_gaps has 2.3 ns of negative skew and 0.6 ns or more of slack at its
+outputs, so a later clock at front_gaps is the direct remedy.
+
+e54b6da adds skew_short_captures to the repair pass, after the setup
+sizing. Every register that still misses setup at its data input and is no
+port register is a candidate. It gets a chain of TOP_PORT_CELL (buf_2)
+buffers on its clock pin, placed at the register, only if both hold after
+the chain:
+
+- its outputs keep TOP_POST_SETUP_MARGIN of setup;
+- its input keeps TOP_POST_HOLD_MARGIN of hold.
+
+The chain has one buffer per TOP_PORT_STAGE (0.10 ns) of the shortfall plus
+TOP_POST_SKEW_MARGIN (0.05 ns).
+
+Trial session
+-------------
+
+A trial session ran the procedure on ``eco/6_final.odb`` with the stage's
+extracted wires, before any sizing, at both corners. It clocked 25
+registers later with 65 buffers, and reported each register's slack as it
+went:
+
+==================================  ===============  ==============  =======
+Register                            Setup before     Setup after     Buffers
+==================================  ===============  ==============  =======
+front_gaps[3]                       -0.445 ns        +0.001 ns       5
+front_gaps[2]                       -0.389 ns        +0.059 ns       5
+address_held[42]                    -0.346 ns        +0.010 ns       4
+front_gaps[0]                       -0.275 ns        +0.084 ns       4
+slot_count[0] of queue side 0       -0.232 ns        +0.038 ns       3
+==================================  ===============  ==============  =======
+
+The outputs of front_gaps[1] kept +0.585 ns. Four registers were left as
+they were:
+
+- cmd_rdata[23], repeat_address[11], slot_count[1] and address_held[47]
+  did not have the hold to give.
+- cmd_rdata[23] is left to the sizing.
+
+In that session the procedure moved neither the session's worst setup
+(-0.924 ns at the colour port's slot_enable, a port register that it
+leaves out) nor its worst hold (-1.037 ns at scan_out). Both are port
+paths. This session times port paths with the flow constraints and reads
+the parasitics after them, so those two figures are not sign-off's: the
+same database read -0.487 ns and -0.040 ns there.
+
+A first version walked the path objects of find_timing_paths while it
+added buffers. It crashed (signal 11) after the first change, so the
+procedure now lists the ends by name first.
+
+Run
+---
+
+``make top-eco-post TOP_WORK=<619d013 clone>/build/paint_gen
+SLICE_VIEWS=<619d013 clone>/build/paint_slice/views TOP_POST_FROM=eco
+TOP_POST_VARIANT=post15 TOP_CORES=6``, from a clone of e54b6da.
+
+- It started at 09:20 UTC on a copy of the eco database (09:08) and runs
+  beside the make signoff's own last repair.
+- Its database goes to the flow variant post15. The make signoff works in
+  place on eco and is not touched.

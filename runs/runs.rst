@@ -33,6 +33,9 @@ top_post_13b (eco_post_19) is a trial antenna pass on its fourth pass's
 database from a branch (route_13.rst). top_final_14c is the routed top of
 the clean run at 619d013 before repair, read by sign-off's slack check alone
 (route_14.rst, section 8); its hold at typ_1p20V_25C is -0.588 ns.
+top_eco_14c is its repair stage's database, read by the same check alone;
+its router left 6 Metal2 faults, and its output hold at the scan ports is
+-0.040 ns.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -119,4 +122,5 @@ top_cts_14b         e8f908a  top    clock tree       -0.650 ns  -7.53 ns  -1.020
 top_final_14b       e8f908a  top    global route     -          -         -          10        -      -                     route_14.rst
 slice_signoff_14b   e8f908a  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_14.rst
 top_final_14c       619d013  top    GDS              -2.143 ns  -88.4 ns  -0.519 ns  0         -      -                     route_14.rst
+top_eco_14c         619d013  top    ECO, GDS         -0.487 ns  -5.31 ns  -0.032 ns  -         -      -                     route_14.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

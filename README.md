@@ -41,12 +41,23 @@ from clones of 6907c47 and e8f908a, stopped at the top's global route
 - a detailed route with no violations, and antenna rounds down to none
   (top-final passed).
 
-Sign-off's slack check on that routed top before repair read setup
--2.143 ns, hold -0.588 ns, and scan_en's setup in shift mode +11.242 ns.
-The top's repair stages were still running at the commit of this
-paragraph (runs/route_14.rst, section 8). So the top of the current RTL is
-not signed off yet. The rows below that name an older run stay until it
-is.
+Sign-off's slack check read on that routed top:
+
+- before repair: setup -2.143 ns, hold -0.588 ns, and scan_en's setup in
+  shift mode +11.242 ns;
+- after the repair stage (top-eco passed): setup -0.487 ns at the paint
+  store's read data into cmd_rdata, hold -0.032 ns, and output hold
+  -0.040 ns at the scan ports.
+
+The empty-place count front_gaps misses by 0.445 ns, behind 2.3 ns of
+negative clock skew. The last repair now clocks such registers later
+where their outputs have room (e54b6da).
+
+Two runs of the last repair were going at the commit of this paragraph:
+the make signoff's own step at 619d013, and one with that change in a flow
+variant of its own (runs/route_14.rst, sections 8 and 9). So the top of
+the current RTL is not signed off yet. The rows below that name an older
+run stay until it is.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
@@ -88,8 +99,8 @@ runs/route_13.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
 v1.0, 904553c) was made with the top not signed off; its release runs gave
 SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
 (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
-.ci/run`) passed with 25 passed and 0 failed from fresh clones of 2dbe09a
-and d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
+.ci/run`) passed with 25 passed and 0 failed from fresh clones of d906dba,
+2dbe09a and d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
 b87e370, e8622b4 and 43255f5).
 
 | Target | Requirement | Measured | Run |
@@ -124,15 +135,21 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top of the current RTL is routed but not yet repaired or signed off.
-  The clean `make signoff` from a clone of 619d013 passed top-final. Its
-  routed top read setup -2.143 ns and hold -0.588 ns at sign-off before
-  repair. Its top-eco step was still routing at the commit of this line.
-  The repair stage's timer printed a worst setup of -9.751 ns that
-  report_checks in the same session does not show; its cause is not found
-  (runs/route_14.rst, section 8). The run takes 5 hours or more on this
-  machine. Until the run ends, the latency and scan enable mends are
-  closed in RTL, bench, constraints and the slice only.
+- The top of the current RTL is routed and repaired once, but not signed off.
+  - The clean `make signoff` from a clone of 619d013 passed top-final and
+    top-eco.
+  - At sign-off, the repaired top reads setup -0.487 ns, hold -0.032 ns
+    and output hold -0.040 ns.
+  - Its router left 6 Metal2 faults in lane 3's return logic.
+  - Its last repair was running at the commit of this line, as was a
+    second one with useful skew for front_gaps and other short registers
+    (e54b6da; runs/route_14.rst, sections 8 and 9).
+  - The repair stage's timer printed a worst setup of -9.751 ns that
+    report_checks in the same session does not show; its cause is not
+    found.
+  - The run takes 6 hours or more on this machine.
+  - Until it ends, the latency and scan enable mends are closed in RTL,
+    bench, constraints and the slice only.
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
