@@ -202,8 +202,13 @@ export TOP_POST_HOLD_CELL     = sg13g2_dlygate4sd1_1
 export TOP_POST_HOLD_SETUP    = 0.5
 # Registers that the setup sizing leaves short, whose own outputs and hold
 # have room, get their clock later by TOP_PORT_CELL buffers until their setup
-# slack reaches this margin (eco_post.tcl, skew_short_captures).
+# slack reaches TOP_POST_SKEW_MARGIN (eco_post.tcl, skew_short_captures).
+# One buffer of the chain moved a register's setup by 0.089 ns at the slow
+# corner and its hold by 0.042 ns at the fast corner, on the repaired top of
+# 619d013 (runs/route_14.rst, section 9).
 export TOP_POST_SKEW_MARGIN   = 0.05
+export TOP_POST_SKEW_STAGE    = 0.089
+export TOP_POST_SKEW_HOLD     = 0.042
 export TOP_POST_ROUTE         = changed
 # Kept nets with Metal1 or Metal2 wires within this distance (um) of a new,
 # resized or moved cell are routed again too (eco_post.tcl).

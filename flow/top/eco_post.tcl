@@ -91,14 +91,16 @@ if {$pass eq "repair"} {
 # Useful skew for the registers that the setup sizing leaves short. A
 # register whose data input misses setup, while its own outputs keep the
 # setup slack and its input the hold slack that a later clock costs, gets
-# a chain of TOP_PORT_CELL buffers on its clock pin, one for each
-# TOP_PORT_STAGE of the shortfall plus TOP_POST_SKEW_MARGIN, placed at the
-# register. Port registers are left out: sign-off holds them near the mean
-# register arrival (port_registers.tcl). On the repaired top of the clean run
-# at 619d013 the empty-place count front_gaps missed by up to 0.445 ns at
-# sign-off: its clock arrived 2.3 ns before that of the occupancy registers
-# it sums, and its outputs kept 0.6 ns or more (runs/route_14.rst,
-# section 8).
+# a chain of TOP_PORT_CELL buffers on its clock pin, placed at the register:
+# one for each TOP_POST_SKEW_STAGE (the setup that one buffer gives at the
+# slow corner) of the shortfall plus TOP_POST_SKEW_MARGIN, while its input
+# keeps TOP_POST_HOLD_MARGIN of hold after TOP_POST_SKEW_HOLD (the hold that
+# one buffer takes at the fast corner) for each buffer. Port registers are
+# left out: sign-off holds them near the mean register arrival
+# (port_registers.tcl). On the repaired top of the clean run at 619d013 the
+# empty-place count front_gaps missed by up to 0.445 ns at sign-off: its
+# clock arrived 2.3 ns before that of the occupancy registers it sums, and
+# its outputs kept 0.6 ns or more (runs/route_14.rst, section 8).
 proc skew_short_captures {prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ports [port_register_names]
@@ -128,8 +130,8 @@ proc skew_short_captures {prefix} {
       utl::info FLW 958 [format "%s: setup %.3f ns, outputs %s ns: no skew" $name $slack $out_slack]
       continue
     }
-    set stages [expr {int(ceil($need / $::env(TOP_PORT_STAGE)))}]
-    if {$hold eq "INF" || $hold - $stages * $::env(TOP_PORT_STAGE) < $::env(TOP_POST_HOLD_MARGIN)} {
+    set stages [expr {int(ceil($need / $::env(TOP_POST_SKEW_STAGE)))}]
+    if {$hold eq "INF" || $hold - $stages * $::env(TOP_POST_SKEW_HOLD) < $::env(TOP_POST_HOLD_MARGIN)} {
       utl::info FLW 958 [format "%s: setup %.3f ns, hold %s ns: no skew" $name $slack $hold]
       continue
     }
