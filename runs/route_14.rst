@@ -434,14 +434,61 @@ A first version walked the path objects of find_timing_paths while it
 added buffers. It crashed (signal 11) after the first change, so the
 procedure now lists the ends by name first.
 
-Run
----
+Runs
+----
 
 ``make top-eco-post TOP_WORK=<619d013 clone>/build/paint_gen
 SLICE_VIEWS=<619d013 clone>/build/paint_slice/views TOP_POST_FROM=eco
 TOP_POST_VARIANT=post15 TOP_CORES=6``, from a clone of e54b6da.
 
-- It started at 09:20 UTC on a copy of the eco database (09:08) and runs
-  beside the make signoff's own last repair.
-- Its database goes to the flow variant post15. The make signoff works in
-  place on eco and is not touched.
+- It started at 09:20 UTC on a copy of the eco database (09:08), beside
+  the make signoff's own last repair.
+- Its database went to the flow variant post15. The make signoff works in
+  place on eco and was not touched.
+
+Its repair pass, in order:
+
+- The sizing read setup -0.873 ns and hold -1.037 ns in its timer (port
+  paths, as above).
+- After the sizing, front_gaps[3] stood at -0.348 ns and cmd_rdata[23] at
+  -0.481 ns.
+- skew_short_captures then clocked 15 registers later with 31 buffers:
+  front_gaps[0], [1], [2], [3] and [4], and ten bits of cmd_rdata, each
+  to between +0.024 and +0.143 ns in the stage's own reading.
+- cmd_rdata[23] was left: 6 buffers at 0.10 ns of hold each would have
+  left it 0.027 ns of its 0.627 ns.
+
+The 0.10 ns per buffer was too coarse, so both constants were measured on
+``eco/6_final.odb`` with the stage's extracted wires. Buffers were added
+one at a time on the clock pins of front_gaps[3] and cmd_rdata[23]. Each
+buf_2 gave 0.089 ns of setup at the slow corner and took 0.042 ns of hold
+at the fast corner:
+
+=====  ===============================  ===============================
+Chain  front_gaps[3] setup / hold (ns)  cmd_rdata[23] setup / hold (ns)
+=====  ===============================  ===============================
+0      -0.4449 / 1.3079                 -0.4869 / 0.6299
+1      -0.3550 / 1.2648                 -0.3983 / 0.5876
+3      -0.1768 / 1.1800                 -0.2201 / 0.5028
+5      +0.0013 / 1.0952                 -0.0420 / 0.4180
+6      +0.0904 / 1.0528                 +0.0471 / 0.3756
+=====  ===============================  ===============================
+
+ccbf350 counts with these two figures (TOP_POST_SKEW_STAGE and
+TOP_POST_SKEW_HOLD). With them, cmd_rdata[23] at -0.481 ns gets a chain
+of 6 and keeps about 0.37 ns of hold.
+
+Neither last repair at hand could close the top:
+
+- The make signoff's own step has no useful skew, and front_gaps[3]
+  stands at -0.348 ns after the sizing, which that step shares with
+  post15.
+- post15 would leave cmd_rdata[23] at -0.481 ns.
+
+So both were stopped at 09:29 UTC, the make signoff with them; its table
+ends at top-eco (PASS, 11,174 s).
+
+``make top-eco-post ... TOP_POST_FROM=eco14 TOP_POST_VARIANT=post16
+TOP_CORES=8`` from a clone of ccbf350 started at 09:30 UTC. eco14 holds a
+copy of the eco database, with the same md5 as eco/6_1_fill.odb
+(821fcb00…).

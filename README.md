@@ -51,13 +51,13 @@ Sign-off's slack check read on that routed top:
 
 The empty-place count front_gaps misses by 0.445 ns, behind 2.3 ns of
 negative clock skew. The last repair now clocks such registers later
-where their outputs have room (e54b6da).
+where their outputs and hold have room (e54b6da, ccbf350).
 
-Two runs of the last repair were going at the commit of this paragraph:
-the make signoff's own step at 619d013, and one with that change in a flow
-variant of its own (runs/route_14.rst, sections 8 and 9). So the top of
-the current RTL is not signed off yet. The rows below that name an older
-run stay until it is.
+The make signoff was stopped in its last repair, whose stage at 619d013
+has no useful skew. The last repair of ccbf350 runs on a copy of the
+repaired top, in a flow variant of its own (post16, runs/route_14.rst,
+sections 8 and 9). So the top of the current RTL is not signed off yet.
+The rows below that name an older run stay until it is.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
@@ -141,13 +141,15 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
   - At sign-off, the repaired top reads setup -0.487 ns, hold -0.032 ns
     and output hold -0.040 ns.
   - Its router left 6 Metal2 faults in lane 3's return logic.
-  - Its last repair was running at the commit of this line, as was a
-    second one with useful skew for front_gaps and other short registers
-    (e54b6da; runs/route_14.rst, sections 8 and 9).
+  - Its last repair, which has no useful skew, was stopped. The last
+    repair of ccbf350, with useful skew for front_gaps and other short
+    registers, was running on a copy of the repaired top at the commit of
+    this line (runs/route_14.rst, sections 8 and 9).
   - The repair stage's timer printed a worst setup of -9.751 ns that
     report_checks in the same session does not show; its cause is not
     found.
-  - The run takes 6 hours or more on this machine.
+  - A clean run takes 6 hours or more on this machine; no clean run has
+    the useful skew yet.
   - Until it ends, the latency and scan enable mends are closed in RTL,
     bench, constraints and the slice only.
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
