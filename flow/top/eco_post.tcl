@@ -18,7 +18,8 @@
 #   - clocks the registers still short of setup later, where their outputs
 #     and hold have room (skew_short_captures);
 #   - repairs hold within TOP_POST_HOLD_MARGIN, then gives each endpoint still
-#     under it a small delay cell at its own pin (port registers included);
+#     under it a small delay cell at its own pin (port registers included),
+#     and each output port under it one between its driver and the port;
 #   - places the new and resized cells, with every other cell fixed;
 #   - takes the wires out of the nets whose pins changed or moved and the
 #     guides off every other net, so that the detailed router routes the
@@ -189,11 +190,15 @@ if {$pass eq "repair"} {
   # the port delay buffers (port_registers.tcl) and its data straight from an
   # input buffer.
   set hold_pins [dict create]
+  set hold_ports [dict create]
   foreach corner {slow fast} {
     foreach {pin slack} [hold_ends_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before $corner \
                            $::env(TOP_POST_HOLD_MARGIN)] {
       utl::info FLW 976 [format "%s: hold slack %.4f ns at %s" $corner [expr {$slack * 1e9}] $pin]
-      if {[llength [get_ports -quiet $pin]]} continue
+      if {[llength [get_ports -quiet $pin]]} {
+        dict set hold_ports $pin 1
+        continue
+      }
       dict set hold_pins $pin 1
     }
   }
@@ -209,6 +214,34 @@ if {$pass eq "repair"} {
     incr hold_added
   }
   utl::info FLW 983 "delay cells added for hold: $hold_added"
+
+  # An output port under the margin gets the delay cell between its driver
+  # and the port, when the port is its net's only load. The repaired top of
+  # 619d013 missed output hold at sign-off by up to 0.040 ns at 16 scan_out
+  # ports (runs/route_14.rst, section 8); one dlygate4sd1_1 on scan_out[5]
+  # gave 0.083 ns in a trial session.
+  set port_added 0
+  foreach name [dict keys $hold_ports] {
+    set port [get_ports $name]
+    if {[get_property $port direction] ne "output"} {
+      utl::warn FLW 955 "hold at input port $name is left"
+      continue
+    }
+    set setup [get_property $port slack_max]
+    if {$setup ne "INF" && $setup <= $::env(TOP_POST_HOLD_SETUP)} {
+      utl::warn FLW 982 "hold at $name left for setup slack $setup ns"
+      continue
+    }
+    set net [get_nets $name]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      utl::warn FLW 954 "hold at $name left: its net has other loads"
+      continue
+    }
+    insert_buffer -buffer_cell $::env(TOP_POST_HOLD_CELL) -net $net \
+      -buffer_name post_port_hold_$port_added -net_name post_port_hold_net_$port_added
+    incr port_added
+  }
+  utl::info FLW 953 "delay cells added for output hold: $port_added"
 }
 
 set resized 0
