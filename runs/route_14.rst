@@ -492,3 +492,42 @@ ends at top-eco (PASS, 11,174 s).
 TOP_CORES=8`` from a clone of ccbf350 started at 09:30 UTC. eco14 holds a
 copy of the eco database, with the same md5 as eco/6_1_fill.odb
 (821fcb00…).
+
+10 Output Hold at the Scan Ports (9691fe1) and the Runs at the Stop
+====================================================================
+
+post16's repair pass did what ccbf350 counts. In its own reading:
+
+- The sizing took front_gaps[3] to -0.348 ns and cmd_rdata[23] to
+  -0.481 ns.
+- skew_short_captures clocked 16 registers later with 41 buffers.
+  cmd_rdata[23] got a chain of 6, to +0.115 ns. front_gaps[3] got a chain
+  of 5, to +0.117 ns. The others got 1 to 4 buffers, to between +0.064
+  and +0.168 ns.
+
+Its hold lists, timed one corner at a time as sign-off does, named 16
+scan_out ports at the fast corner, from -0.0397 ns (scan_out[5]) to
+-0.0250 ns. Sign-off's slack check had read the same misses on the eco
+database (section 8). The stage gave delay cells to endpoints only and
+skipped every port, so post16 keeps these misses.
+
+9691fe1 gives each output port under the hold margin a TOP_POST_HOLD_CELL
+between its driver, when the port is its net's only load. In a trial
+session on the eco database, one dlygate4sd1_1 on scan_out[5] took its
+hold up by 0.083 ns and its setup down by 0.2 ns, of 3.9 ns.
+
+``make top-eco-post ... TOP_POST_FROM=eco14 TOP_POST_VARIANT=post17
+TOP_CORES=6``, from a clone of 9691fe1, started at 09:42 UTC beside
+post16.
+
+Left for the next session:
+
+- Read post16 and post17 when they end:
+  - the route faults, including whether the eco route's 6 Metal2 faults
+    were cleared;
+  - the antenna passes;
+  - sign-off's slack check.
+- Run sign-off in full on the better one.
+- If post16 is the one, its output hold at the scan ports needs one more
+  repair pass (``TOP_POST_FROM=post16``).
+- A clean make signoff from a commit with both changes is still owed.

@@ -54,9 +54,13 @@ negative clock skew. The last repair now clocks such registers later
 where their outputs and hold have room (e54b6da, ccbf350).
 
 The make signoff was stopped in its last repair, whose stage at 619d013
-has no useful skew. The last repair of ccbf350 runs on a copy of the
-repaired top, in a flow variant of its own (post16, runs/route_14.rst,
-sections 8 and 9). So the top of the current RTL is not signed off yet.
+has no useful skew. Two last repairs were running on copies of the
+repaired top, each in a flow variant of its own, at the commit of this
+paragraph (runs/route_14.rst, sections 8 to 10):
+
+- post16, the stage of ccbf350;
+- post17, the stage of 9691fe1, which also gives the scan_out ports
+  their output hold. So the top of the current RTL is not signed off yet.
 The rows below that name an older run stay until it is.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
@@ -99,8 +103,8 @@ runs/route_13.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
 v1.0, 904553c) was made with the top not signed off; its release runs gave
 SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
 (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
-.ci/run`) passed with 25 passed and 0 failed from fresh clones of d906dba,
-2dbe09a and d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
+.ci/run`) passed with 25 passed and 0 failed from fresh clones of ccbf350,
+d906dba, 2dbe09a and d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
 b87e370, e8622b4 and 43255f5).
 
 | Target | Requirement | Measured | Run |
@@ -141,10 +145,11 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
   - At sign-off, the repaired top reads setup -0.487 ns, hold -0.032 ns
     and output hold -0.040 ns.
   - Its router left 6 Metal2 faults in lane 3's return logic.
-  - Its last repair, which has no useful skew, was stopped. The last
-    repair of ccbf350, with useful skew for front_gaps and other short
-    registers, was running on a copy of the repaired top at the commit of
-    this line (runs/route_14.rst, sections 8 and 9).
+  - Its last repair, which has no useful skew, was stopped.
+  - The last repairs of ccbf350 (useful skew for front_gaps and other
+    short registers) and 9691fe1 (also output hold at the scan_out ports)
+    were running on copies of the repaired top at the commit of this line
+    (runs/route_14.rst, sections 8 to 10).
   - The repair stage's timer printed a worst setup of -9.751 ns that
     report_checks in the same session does not show; its cause is not
     found.
