@@ -512,7 +512,7 @@ database (section 8). The stage gave delay cells to endpoints only and
 skipped every port, so post16 keeps these misses.
 
 9691fe1 gives each output port under the hold margin a TOP_POST_HOLD_CELL
-between its driver, when the port is its net's only load. In a trial
+between its driver and the port, when the port is its net's only load. In a trial
 session on the eco database, one dlygate4sd1_1 on scan_out[5] took its
 hold up by 0.083 ns and its setup down by 0.2 ns, of 3.9 ns.
 

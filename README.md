@@ -155,8 +155,11 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
     found.
   - A clean run takes 6 hours or more on this machine; no clean run has
     the useful skew yet.
-  - Until it ends, the latency and scan enable mends are closed in RTL,
-    bench, constraints and the slice only.
+  - The useful skew puts buf_2 chains on leaf clock nets. Sign-off's
+    clocks and electrical checks have not been run on a top with them.
+  - Until a top of the current RTL passes sign-off, the latency and scan
+    enable mends are closed in RTL, bench, constraints and the slice
+    only.
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
