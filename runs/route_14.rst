@@ -531,3 +531,28 @@ Left for the next session:
 - If post16 is the one, its output hold at the scan ports needs one more
   repair pass (``TOP_POST_FROM=post16``).
 - A clean make signoff from a commit with both changes is still owed.
+
+State at the stop
+-----------------
+
+At 10:34 UTC both runs were in the second route of their repair pass:
+
+- Their first route ended with no violations (post16 kept 752 routed
+  nets, post17 793).
+- The stage's own check then found 47 nets without wires in each. Among
+  them were acc_entry[8] and several acc_wdata bits, the same kind of loss
+  as in eco_post_13 and eco_post_14 (route_12.rst).
+- The stage routed those 47 nets again. Its router stood at 46 violations
+  in post16 and 32 in post17.
+
+The stop will cut both runs; their antenna passes have not started.
+
+A sign-off routing check on the eco database was started at 09:57 UTC to
+learn whether its 6 Metal2 faults stand:
+
+``signoff run ... -D results=.../eco -D final=6_final --only routing
+-j 2``, in a folder of its own.
+
+It had finished one tile by 10:23 UTC and was stopped so that both repairs
+would keep their cores. Its partial files are not read as a verdict, so
+whether those faults stand is not known.
