@@ -374,9 +374,66 @@ proc hold_guides {net} {
   $net clearGuides
 }
 
+# A fault that the source database's last route left between two nets
+# stays, since the router moves only the nets that have a guide: the
+# repair stage's route of 619d013 ended with 6 Metal2 faults in lane 3's
+# return logic (runs/route_14.rst, section 7). The nets named in the faults
+# of the route before this pass (TOP_POST_SOURCE_FAULTS: the repair stage's
+# for the repair pass, the last pass's for an antenna pass), and the nets
+# with wires within TOP_POST_CLEAR um of one, are routed again with the
+# changed nets. The report must be there: the router writes it, empty when
+# its route ended clean.
+proc route_faults {report} {
+  set faults {}
+  if {![file exists $report]} {
+    return $faults
+  }
+  set in [open $report]
+  set nets {}
+  while {[gets $in line] >= 0} {
+    if {[string match {violation type:*} $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend faults [list $nets $x1 $y1 $x2 $y2]
+    }
+  }
+  close $in
+  return $faults
+}
+set source_report $::env(TOP_POST_SOURCE_FAULTS)
+if {![file exists $source_report]} {
+  utl::error FLW 973 "no route fault report of the source database: $source_report"
+}
+set source_faults [route_faults $source_report]
+set in [open $source_report]
+set listed [regexp -all -line {^violation type:} [read $in]]
+close $in
+if {$listed != [llength $source_faults]} {
+  utl::error FLW 973 "$source_report lists $listed faults, of which [llength $source_faults] were read"
+}
+set source_names [dict create]
+set source_boxes {}
+foreach fault $source_faults {
+  lassign $fault nets x1 y1 x2 y2
+  foreach name $nets {
+    dict set source_names $name 1
+  }
+  lappend source_boxes [list [expr {round($x1 * $dbu) - $clear}] [expr {round($y1 * $dbu) - $clear}] \
+                             [expr {round($x2 * $dbu) + $clear}] [expr {round($y2 * $dbu) + $clear}]]
+}
+utl::info FLW 974 "faults of the source route: [llength $source_boxes] ($source_report)"
+
 set wired 0
 set kept 0
 set beside 0
+set at_faults 0
 set saved_guides [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -385,6 +442,12 @@ foreach net [$block getNets] {
   if {!$changed && $::env(TOP_POST_ROUTE) ne "all" && [wire_near $net $boxes {Metal1 Metal2}]} {
     set changed 1
     incr beside
+  }
+  if {!$changed && $::env(TOP_POST_ROUTE) ne "all" && [llength $source_boxes] &&
+      ([dict exists $source_names $name] ||
+       [wire_near $net $source_boxes {Metal1 Metal2 Metal3 Metal4 Metal5}])} {
+    set changed 1
+    incr at_faults
   }
   if {$::env(TOP_POST_ROUTE) eq "all" || $changed} {
     set wire [$net getWire]
@@ -397,7 +460,7 @@ foreach net [$block getNets] {
     incr kept
   }
 }
-utl::info FLW 972 "nets routed again: $wired, $beside of them for their wires beside [llength $boxes] new, resized or moved cells; nets kept as routed: $kept"
+utl::info FLW 972 "nets routed again: $wired, $beside of them for their wires beside [llength $boxes] new, resized or moved cells and $at_faults at the source route's faults; nets kept as routed: $kept"
 
 set route_report $::env(REPORTS_DIR)/eco_post_route_drc.rpt
 set route_args [list -output_drc $route_report -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
@@ -435,28 +498,6 @@ route_again
 # the first pass, 37 left after 24). After each route, the kept nets named
 # in a fault or with wires within TOP_POST_CLEAR um of one lose their wires,
 # get their guides back and are routed again, for TOP_POST_RIPUP_ROUNDS.
-proc route_faults {report} {
-  set faults {}
-  if {![file exists $report]} {
-    return $faults
-  }
-  set in [open $report]
-  set nets {}
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set nets {}
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          lappend nets [string range $source 4 end]
-        }
-      }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend faults [list $nets $x1 $y1 $x2 $y2]
-    }
-  }
-  close $in
-  return $faults
-}
 # A kept net's saved guides, given back when its wires are taken out
 proc restore_guides {name} {
   global saved_guides block

@@ -102,6 +102,10 @@ TOP_POST_VARIANT ?= eco
 TOP_POST_PASSES  ?= repair antenna antenna antenna antenna
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
 TOP_POST_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_VARIANT)
+# The route faults that the database of each pass starts with: the repair
+# stage's last route for the first pass, the last pass's route after it
+TOP_POST_FROM_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
+TOP_POST_REPORTS      = $(TOP_WORK)/reports/ihp-sg13g2/paint_gen/$(TOP_POST_VARIANT)
 top-eco-post: $(TOP_SRAM_LIBS)
 	test -f $(TOP_POST_SOURCE)/6_1_fill.odb
 	mkdir -p $(TOP_POST_RESULTS)
@@ -110,8 +114,10 @@ top-eco-post: $(TOP_SRAM_LIBS)
 	fi
 	n=0; for pass in $(TOP_POST_PASSES); do \
 	  n=$$((n + 1)); \
+	  if [ $$n = 1 ]; then faults=$(TOP_POST_FROM_REPORTS)/eco_route_drc.rpt; \
+	  else faults=$(TOP_POST_REPORTS)/eco_post_route_drc.rpt; fi; \
 	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl \
-	    TOP_POST_PASS=$$pass RUN_LOG_NAME_STEM=6_eco_post_$${n}_$$pass || exit 1; \
+	    TOP_POST_PASS=$$pass TOP_POST_SOURCE_FAULTS=$$faults RUN_LOG_NAME_STEM=6_eco_post_$${n}_$$pass || exit 1; \
 	done
 	cp $(TOP_POST_RESULTS)/6_1_fill.sdc $(TOP_POST_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-6_report
