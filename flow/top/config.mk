@@ -188,33 +188,8 @@ export TOP_ECO_HOLD_MARGIN    = 0.12
 # largest hold error above (0.134 ns, eco_6d), rounded up.
 export TOP_ECO_TRIM_SETUP     = 1.0
 export TOP_ECO_TRIM_HOLD      = 0.25
-# Margins of the last repair on the repaired top's extracted wires
-# (eco_post.tcl). It routes the changed nets alone, so the paths that it does
-# not touch keep their extracted delays, and the timer that it repairs on read
-# the repair stage's worst setup path at sign-off's figure (-0.066 ns on both,
-# runs/route_10.rst). Setup is repaired to 0.10 ns, hold to 0.05 ns, the
-# remaining hold endpoints get a dlygate4sd1_1 at their pin while their setup
-# slack stays over 0.5 ns; the new routes' antenna faults are left to the
-# antenna passes (flow/top/top.mk).
-export TOP_POST_SETUP_MARGIN  = 0.10
-export TOP_POST_HOLD_MARGIN   = 0.05
-export TOP_POST_HOLD_CELL     = sg13g2_dlygate4sd1_1
-export TOP_POST_HOLD_SETUP    = 0.5
-# Registers that the setup sizing leaves short, whose own outputs and hold
-# have room, get their clock later by TOP_PORT_CELL buffers until their setup
-# slack reaches TOP_POST_SKEW_MARGIN (eco_post.tcl, skew_short_captures).
-# One buffer of the chain moved a register's setup by 0.089 ns at the slow
-# corner and its hold by 0.042 ns at the fast corner, on the repaired top of
-# 619d013 (runs/route_14.rst, section 9).
-export TOP_POST_SKEW_MARGIN   = 0.05
-export TOP_POST_SKEW_STAGE    = 0.089
-export TOP_POST_SKEW_HOLD     = 0.042
-export TOP_POST_ROUTE         = changed
-# Kept nets with Metal1 or Metal2 wires within this distance (um) of a new,
-# resized or moved cell are routed again too (eco_post.tcl).
-export TOP_POST_CLEAR         = 1.0
-# Rounds in which the kept nets at the new routes' faults are routed again
-export TOP_POST_RIPUP_ROUNDS  = 4
+# Settings of the last repair (eco_post.tcl)
+include $(TOP_FLOW_DIR)/post.mk
 export TOP_ECO_SLEW_MARGIN    = 60
 export TOP_ECO_SINK_REACH     = 100
 export TOP_ECO_SINK_CLUSTER   = 60

@@ -220,7 +220,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make check-latency-sweep` | the latency_sweep run over every length of its long span from 120 to 189 pixels and every read offset from 0 to 110 cycles, four runs at a time, in build/checks (the bench run takes a coarser grid) |
 | `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing`, `make check-ir-split` | scan shift through every chain, idle power, flat timing of the assembled generator and the static IR drop split, in build/checks |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
-| `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed (flow steps and sign-off runs at SIGNOFF_CORES, 8), then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. A run that was cut off goes on with `make signoff SIGNOFF_RESUME=1`: steps that passed are kept (KEPT) and the others run again, and it refuses unless the checkout's content is what it was when the run began (scripts/sources_hash.sh). |
+| `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed (flow steps and sign-off runs at SIGNOFF_CORES, 8), then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. A run that was cut off goes on with `make signoff SIGNOFF_RESUME=1`: steps that passed are kept (KEPT) and the others run again. It refuses unless the checkout's content, less the last repair's own files (flow/top/eco_post.tcl, post.mk, post_rules.mk) and the run records, is what it was when the run began (scripts/sources_hash.sh); if those files changed, the steps from top-eco-post on run again on them and the steps before are kept. |
 
 build/ is a link to a folder under /var/cache on the development machine and
 is never committed; a fresh checkout builds into a plain folder.
