@@ -92,16 +92,37 @@ if {$pass eq "repair"} {
 # Useful skew for the registers that the setup sizing leaves short. A
 # register whose data input misses setup, while its own outputs keep the
 # setup slack and its input the hold slack that a later clock costs, gets
-# a chain of TOP_PORT_CELL buffers on its clock pin, placed at the register:
-# one for each TOP_POST_SKEW_STAGE (the setup that one buffer gives at the
-# slow corner) of the shortfall plus TOP_POST_SKEW_MARGIN, while its input
-# keeps TOP_POST_HOLD_MARGIN of hold after TOP_POST_SKEW_HOLD (the hold that
-# one buffer takes at the fast corner) for each buffer. Port registers are
-# left out: sign-off holds them near the mean register arrival
+# delay cells on its clock pin, placed at the register, until its setup
+# slack reaches TOP_POST_SKEW_MARGIN. TOP_POST_SKEW_CELLS lists each cell
+# with the setup that it gives at the slow corner and the hold that it takes
+# at the fast corner; the smallest cell that covers the shortfall is taken,
+# or else the largest, and the register is timed again after each. Port
+# registers are left out: sign-off holds them near the mean register arrival
 # (port_registers.tcl). On the repaired top of the clean run at 619d013 the
 # empty-place count front_gaps missed by up to 0.445 ns at sign-off: its
 # clock arrived 2.3 ns before that of the occupancy registers it sums, and
-# its outputs kept 0.6 ns or more (runs/route_14.rst, section 8).
+# its outputs kept 0.6 ns or more (runs/route_14.rst, section 8). Chains of
+# buf_2 alone (post16 to post19) put 41 cells at 16 registers, 6 of them at
+# cmd_rdata[23], and the same 47 nets that ran past those registers were
+# left without wires by the first route in each run (runs/route_14.rst,
+# section 11).
+proc skew_cell {need} {
+  set cells $::env(TOP_POST_SKEW_CELLS)
+  set pick ""
+  foreach {cell setup hold} $cells {
+    if {$setup >= $need && ($pick eq "" || $setup < [lindex $pick 1])} {
+      set pick [list $cell $setup $hold]
+    }
+  }
+  if {$pick eq ""} {
+    foreach {cell setup hold} $cells {
+      if {$pick eq "" || $setup > [lindex $pick 1]} {
+        set pick [list $cell $setup $hold]
+      }
+    }
+  }
+  return $pick
+}
 proc skew_short_captures {prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ports [port_register_names]
@@ -124,31 +145,43 @@ proc skew_short_captures {prefix} {
     set clock_pin [get_pins -quiet $name/CLK]
     set out_pin [get_pins -quiet $name/Q]
     if {$clock_pin eq "" || $out_pin eq ""} continue
-    set need [expr {$::env(TOP_POST_SKEW_MARGIN) - $slack}]
-    set out_slack [get_property $out_pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {$out_slack eq "INF" || $out_slack - $need < $::env(TOP_POST_SETUP_MARGIN)} {
-      utl::info FLW 958 [format "%s: setup %.3f ns, outputs %s ns: no skew" $name $slack $out_slack]
-      continue
-    }
-    set stages [expr {int(ceil($need / $::env(TOP_POST_SKEW_STAGE)))}]
-    if {$hold eq "INF" || $hold - $stages * $::env(TOP_POST_SKEW_HOLD) < $::env(TOP_POST_HOLD_MARGIN)} {
-      utl::info FLW 958 [format "%s: setup %.3f ns, hold %s ns: no skew" $name $slack $hold]
-      continue
-    }
+    set start_slack $slack
+    set start_out [get_property $out_pin slack_max]
+    set start_hold [get_property $pin slack_min]
     lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell $::env(TOP_PORT_CELL) -load_pins [list $clock_pin] -location $location \
+    set cells {}
+    set hold_cost 0.0
+    # At most four cells for one register
+    while {[llength $cells] < 4} {
+      set slack [get_property $pin slack_max]
+      set need [expr {$::env(TOP_POST_SKEW_MARGIN) - $slack}]
+      if {$need <= 0} break
+      lassign [skew_cell $need] type gain cost
+      set out_slack [get_property $out_pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {$out_slack eq "INF" || $out_slack - $gain < $::env(TOP_POST_SETUP_MARGIN)} {
+        utl::info FLW 958 [format "%s: setup %.3f ns, outputs %s ns: no %s" $name $slack $out_slack $type]
+        break
+      }
+      if {$hold eq "INF" || $start_hold - $hold_cost - $cost < $::env(TOP_POST_HOLD_MARGIN)} {
+        utl::info FLW 958 [format "%s: setup %.3f ns, hold %s ns less %.3f: no %s" $name $slack $start_hold $hold_cost $type]
+        break
+      }
+      insert_buffer -buffer_cell $type -load_pins [list $clock_pin] -location $location \
         -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
       [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+      set hold_cost [expr {$hold_cost + $cost}]
+      lappend cells $type
       incr inserted
     }
+    if {![llength $cells]} continue
     incr registers
-    utl::info FLW 957 [format "%s: setup %.3f ns, outputs %.3f ns, hold %.3f ns: clock %d buffers later, now setup %.3f, outputs %.3f ns" \
-      $name $slack $out_slack $hold $stages [get_property $pin slack_max] [get_property $out_pin slack_max]]
+    utl::info FLW 957 [format "%s: setup %.3f ns, outputs %.3f ns, hold %.3f ns: clock later by %s, now setup %.3f, outputs %.3f ns" \
+      $name $start_slack $start_out $start_hold [join $cells " + "] [get_property $pin slack_max] \
+      [get_property $out_pin slack_max]]
   }
-  utl::info FLW 956 "registers clocked later for setup: $registers, with $inserted buffers"
+  utl::info FLW 956 "registers clocked later for setup: $registers, with $inserted cells"
   return $inserted
 }
 
@@ -380,9 +413,14 @@ proc hold_guides {net} {
 # return logic (runs/route_14.rst, section 7). The nets named in the faults
 # of the route before this pass (TOP_POST_SOURCE_FAULTS: the repair stage's
 # for the repair pass, the last pass's for an antenna pass), and the nets
-# with wires within TOP_POST_CLEAR um of one, are routed again with the
-# changed nets. The report must be there: the router writes it, empty when
-# its route ended clean.
+# with wires within TOP_POST_CLEAR um of one on its layer or the routing
+# layers right below and above it, are routed again with the changed nets.
+# With every layer from Metal1 to Metal5 (post18), 45 nets were taken at
+# those 6 faults, 16 of them only for Metal4 or Metal5 wires passing over,
+# and the first route left Metal5 shorts over the SRAM of pair 1 between such
+# nets; the rounds after it went from 5 faults to 10, then 34 violations in
+# their third route. The report must be there: the router writes it, empty
+# when its route ended clean.
 proc route_faults {report} {
   set faults {}
   if {![file exists $report]} {
@@ -400,12 +438,59 @@ proc route_faults {report} {
           lappend nets [string range $source 4 end]
         }
       }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend faults [list $nets $x1 $y1 $x2 $y2]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend faults [list $nets $x1 $y1 $x2 $y2 $layer]
     }
   }
   close $in
   return $faults
+}
+# The routing layers at a fault: its own and the ones right below and above
+# for a fault on a routing layer, the two it joins for one on a cut layer
+proc fault_layers {name} {
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    utl::error FLW 973 "route fault on layer $name, which the technology does not have"
+  }
+  if {[$layer getType] eq "ROUTING"} {
+    set levels [list [expr {[$layer getRoutingLevel] - 1}] [$layer getRoutingLevel] \
+                     [expr {[$layer getRoutingLevel] + 1}]]
+  } else {
+    set levels [list [[$layer getLowerLayer] getRoutingLevel] [[$layer getUpperLayer] getRoutingLevel]]
+  }
+  set names {}
+  foreach other [$tech getLayers] {
+    if {[$other getType] eq "ROUTING" && [$other getRoutingLevel] in $levels} {
+      lappend names [$other getName]
+    }
+  }
+  return $names
+}
+# Fault boxes, widened by TOP_POST_CLEAR, by the set of layers at them
+# (a dict of layer list to boxes), and the nets that the faults name
+proc fault_areas {faults clear} {
+  global dbu
+  set areas [dict create]
+  set names [dict create]
+  foreach fault $faults {
+    lassign $fault nets x1 y1 x2 y2 layer
+    foreach name $nets {
+      dict set names $name 1
+    }
+    dict lappend areas [fault_layers $layer] \
+      [list [expr {round($x1 * $dbu) - $clear}] [expr {round($y1 * $dbu) - $clear}] \
+            [expr {round($x2 * $dbu) + $clear}] [expr {round($y2 * $dbu) + $clear}]]
+  }
+  return [list $areas $names]
+}
+proc wire_near_faults {net areas} {
+  dict for {layers boxes} $areas {
+    if {[wire_near $net $boxes $layers]} {
+      return 1
+    }
+  }
+  return 0
 }
 set source_report $::env(TOP_POST_SOURCE_FAULTS)
 if {![file exists $source_report]} {
@@ -418,17 +503,8 @@ close $in
 if {$listed != [llength $source_faults]} {
   utl::error FLW 973 "$source_report lists $listed faults, of which [llength $source_faults] were read"
 }
-set source_names [dict create]
-set source_boxes {}
-foreach fault $source_faults {
-  lassign $fault nets x1 y1 x2 y2
-  foreach name $nets {
-    dict set source_names $name 1
-  }
-  lappend source_boxes [list [expr {round($x1 * $dbu) - $clear}] [expr {round($y1 * $dbu) - $clear}] \
-                             [expr {round($x2 * $dbu) + $clear}] [expr {round($y2 * $dbu) + $clear}]]
-}
-utl::info FLW 974 "faults of the source route: [llength $source_boxes] ($source_report)"
+lassign [fault_areas $source_faults $clear] source_areas source_names
+utl::info FLW 974 "faults of the source route: [llength $source_faults] ($source_report)"
 
 set wired 0
 set kept 0
@@ -443,9 +519,8 @@ foreach net [$block getNets] {
     set changed 1
     incr beside
   }
-  if {!$changed && $::env(TOP_POST_ROUTE) ne "all" && [llength $source_boxes] &&
-      ([dict exists $source_names $name] ||
-       [wire_near $net $source_boxes {Metal1 Metal2 Metal3 Metal4 Metal5}])} {
+  if {!$changed && $::env(TOP_POST_ROUTE) ne "all" && [llength $source_faults] &&
+      ([dict exists $source_names $name] || [wire_near_faults $net $source_areas])} {
     set changed 1
     incr at_faults
   }
@@ -497,7 +572,13 @@ route_again
 # since it moves only the nets that have a guide (eco_post_4: 682 faults in
 # the first pass, 37 left after 24). After each route, the kept nets named
 # in a fault or with wires within TOP_POST_CLEAR um of one lose their wires,
-# get their guides back and are routed again, for TOP_POST_RIPUP_ROUNDS.
+# get their guides back and are routed again, for TOP_POST_RIPUP_ROUNDS,
+# with the layers of each fault as for the source route's faults above.
+# The distance grows by TOP_POST_CLEAR_GROWTH in each round: in post20 one
+# Metal3 short at the west edge of pair 1's SRAM (1333.8, 1000.3), between
+# two nets in the channel beside the SRAM column, stood through the route
+# of round 1, which took 10 nets within 1 um of it, and round 2 took the
+# same 10 nets again.
 # A kept net's saved guides, given back when its wires are taken out
 proc restore_guides {name} {
   global saved_guides block
@@ -512,26 +593,17 @@ proc restore_guides {name} {
   dict unset saved_guides $name
 }
 proc clear_faults {} {
-  global saved_guides route_report dbu clear block
+  global saved_guides route_report block dbu
   for {set round 0} {$round < $::env(TOP_POST_RIPUP_ROUNDS)} {incr round} {
     set faults [route_faults $route_report]
     if {![llength $faults]} break
-    set names [dict create]
-    set fault_boxes {}
-    foreach fault $faults {
-      lassign $fault nets x1 y1 x2 y2
-      foreach name $nets {
-        dict set names $name 1
-      }
-      lappend fault_boxes [list [expr {round($x1 * $dbu) - $clear}] [expr {round($y1 * $dbu) - $clear}] \
-                                [expr {round($x2 * $dbu) + $clear}] [expr {round($y2 * $dbu) + $clear}]]
-    }
+    set round_clear [expr {round($::env(TOP_POST_CLEAR) * pow($::env(TOP_POST_CLEAR_GROWTH), $round) * $dbu)}]
+    lassign [fault_areas $faults $round_clear] areas names
     set ripped 0
     dict for {name guides} $saved_guides {
       set net [$block findNet $name]
       if {$net eq "NULL"} continue
-      if {!([dict exists $names $name] ||
-            [wire_near $net $fault_boxes {Metal1 Metal2 Metal3 Metal4 Metal5}])} continue
+      if {!([dict exists $names $name] || [wire_near_faults $net $areas])} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -539,7 +611,8 @@ proc clear_faults {} {
       restore_guides $name
       incr ripped
     }
-    utl::info FLW 975 "route round [expr {$round + 1}]: [llength $faults] faults; kept nets routed again: $ripped"
+    utl::info FLW 975 [format "route round %d: %d faults; kept nets within %.1f um routed again: %d" \
+      [expr {$round + 1}] [llength $faults] [expr {$round_clear / double($dbu)}] $ripped]
     if {!$ripped} break
     route_again
   }

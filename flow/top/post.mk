@@ -18,17 +18,23 @@ export TOP_POST_HOLD_MARGIN   = 0.05
 export TOP_POST_HOLD_CELL     = sg13g2_dlygate4sd1_1
 export TOP_POST_HOLD_SETUP    = 0.5
 # Registers that the setup sizing leaves short, whose own outputs and hold
-# have room, get their clock later by TOP_PORT_CELL buffers until their setup
-# slack reaches TOP_POST_SKEW_MARGIN (eco_post.tcl, skew_short_captures).
-# One buffer of the chain moved a register's setup by 0.089 ns at the slow
-# corner and its hold by 0.042 ns at the fast corner, on the repaired top of
-# 619d013 (runs/route_14.rst, section 9).
+# have room, get their clock later by delay cells until their setup slack
+# reaches TOP_POST_SKEW_MARGIN (eco_post.tcl, skew_short_captures). Each
+# cell is listed with the setup it gives at the slow corner and the hold it
+# takes at the fast corner, in ns: the delay cells' figures are their rise
+# delays in the kit's Liberty at the smallest input slew and a 1 fF load; one
+# buf_2 on a register's clock pin moved its setup by 0.089 ns at the slow
+# corner and its hold by 0.042 ns at the fast corner on the repaired top of
+# 619d013 (runs/route_14.rst, section 9), where Liberty gives 0.084 and
+# 0.041 ns.
 export TOP_POST_SKEW_MARGIN   = 0.05
-export TOP_POST_SKEW_STAGE    = 0.089
-export TOP_POST_SKEW_HOLD     = 0.042
+export TOP_POST_SKEW_CELLS    = sg13g2_dlygate4sd3_1 0.538 0.240 sg13g2_dlygate4sd2_1 0.257 0.116 \
+                                sg13g2_dlygate4sd1_1 0.180 0.079 sg13g2_buf_2 0.089 0.042
 export TOP_POST_ROUTE         = changed
 # Kept nets with Metal1 or Metal2 wires within this distance (um) of a new,
 # resized or moved cell are routed again too (eco_post.tcl).
 export TOP_POST_CLEAR         = 1.0
-# Rounds in which the kept nets at the new routes' faults are routed again
+# Rounds in which the kept nets at the new routes' faults are routed again,
+# the distance from a fault growing by this factor in each round
 export TOP_POST_RIPUP_ROUNDS  = 4
+export TOP_POST_CLEAR_GROWTH  = 3
