@@ -556,3 +556,158 @@ learn whether its 6 Metal2 faults stand:
 It had finished one tile by 10:23 UTC and was stopped so that both repairs
 would keep their cores. Its partial files are not read as a verdict, so
 whether those faults stand is not known.
+
+11 The Last Repair's Route on the Repaired Top (eb8fc66 and After)
+==================================================================
+
+Session of 2026-12-26 from 11:12 UTC. The runs post16 and post17 of
+section 10 were cut by the stop; /var/cache kept their logs and the
+copy eco14 of the repaired top.
+
+The source route's faults (eb8fc66)
+-----------------------------------
+
+The repair stage's route left 6 Metal2 faults in lane 3's return logic
+(section 7). The last repair routes only the nets that have a guide, and
+none of the 793 nets that post17 routed again was named in them, so those
+faults would have stood. From eb8fc66 each pass of the last repair reads the
+route fault report of the database it starts from
+(TOP_POST_SOURCE_FAULTS: the repair stage's report for the repair pass, the
+last pass's for an antenna pass). It stops if the report is missing or lists
+a fault it cannot read. The check was run on a scratch copy of the repair
+stage's report with one bbox line removed: it stopped with FLW-0973 ("lists
+6 faults, of which 5 were read"). A missing file also stopped it. Nets named in a fault, and nets with wires
+within TOP_POST_CLEAR (1 um) of one, are routed again with the changed
+nets.
+
+post18 (``make top-eco-post ... TOP_POST_FROM=eco14
+TOP_POST_VARIANT=post18 TOP_CORES=8`` from a clone of the tree of eb8fc66,
+started 11:16 UTC) took every layer from Metal1 to Metal5 at the faults:
+
+- 838 nets routed again, 45 of them at the source route's faults;
+- route 1 ended with 5 faults after its 24 passes: three Metal2 shorts at
+  (1325.2, 1033.5 to 1034.6) between two nets of lane 1's return logic,
+  and two Metal5 shorts over the SRAM of pair 1, bank 0, at x 2087 and
+  2094 um;
+- round 1 routed 25 kept nets again and ended with 10 faults, the first 5
+  among them; round 2 routed 66 again, and its route stood at 34
+  violations after 22 passes.
+
+It was stopped at 12:31 UTC. Of the 45 nets, 16 were taken only for Metal4
+or Metal5 wires passing over the faults (a scratch session on eco14 with
+the stage's own procedures). The faults now take the nets on their own
+routing layer and the ones right below and above (a fault on a cut layer:
+the two it joins), in the first route and in every round.
+
+The corner of lane 3's return logic at the SRAM column is the densest place
+of the top: in the 40 um square at (1290, 1000) um, cells cover 81% of the
+area and fillers 4%, with 29 delay cells, against 28% to 59% in the squares
+west and south of it. The routed top of top-final (variant base) has the
+same square at 82%, with the same 29 delay cells, and its route ended with
+no fault.
+
+post19 (the same, layers per fault, TOP_CORES=6, from 12:31 UTC) routed 822
+nets, 29 of them at the faults, and its route 1 ended with no fault. Then
+the stage's own check found 47 nets without wires, the same 10 names that
+it prints as in post16 and post17; their second route stood at 33
+violations from its 9th to its 15th pass, and post19 was stopped at 13:44
+UTC.
+
+The 47 nets without wires
+-------------------------
+
+The 10 nets that the stage names (acc_entry[8], acc_wdata[50], [51], [55],
+[57], [63], net8049, cmd_wdata[11], u_ahb_slave/_178_, u_ahb_target/_148_)
+all run through x 2120 to 2180 um, y 1900 um, where the registers
+cmd_rdata[23], [25], [26], [28], [29] and [31] stand, and those registers got
+the clock chains of the useful skew: 6 buffers at cmd_rdata[23] and 2 to 3
+at the others, 41 buffers in all at 16 registers.
+
+A scratch session on eco14 took the wires out of those 10 nets alone, kept
+every other net's wires without guides and ran the detailed router (3
+threads, 8 passes at most): the route ended with no fault and all 10 nets
+had wires. So the loss depends on what the last repair adds there, not on
+the nets; the router's own cause is not found.
+
+Delay cells for the useful skew
+-------------------------------
+
+The useful skew now puts delay cells on a register's clock pin instead of
+buf_2 chains (TOP_POST_SKEW_CELLS in flow/top/post.mk). Each cell is
+listed with the setup it gives at the slow corner and the hold it takes at
+the fast corner. For the delay cells these are the kit's Liberty rise delays
+at the smallest input slew and a 1 fF load: dlygate4sd3_1 0.538 and
+0.240 ns, dlygate4sd2_1 0.257 and 0.116 ns, dlygate4sd1_1 0.180 and
+0.079 ns. For buf_2 they are the measured 0.089 and 0.042 ns; Liberty gives
+0.084 and 0.041 ns. The smallest cell that covers the shortfall is taken,
+or else the largest, and the register is timed again after each cell, up to
+four cells.
+
+post20 (``make top-eco-post ... TOP_POST_FROM=eco14 TOP_POST_VARIANT=post20
+TOP_CORES=6`` from a clone of abf8086 with the stage's files of 4af8995
+but for the widening rounds, started 13:44 UTC) read, in its own timer:
+
+- the same 16 registers clocked later, each by one cell: dlygate4sd3_1 at
+  cmd_rdata[23] (-0.481 to +0.063 ns), front_gaps[3] (-0.348 to +0.199 ns)
+  and front_gaps[2]; dlygate4sd2_1 at three, dlygate4sd1_1 at seven and
+  buf_2 at three registers;
+- 43 delay cells for hold and 16 for output hold, as before; 75 cells
+  added in all, against 100;
+- 765 nets routed again, 463 of them beside 105 new, resized or moved
+  cells and 29 at the source route's faults.
+
+Its route 1 ended with one fault after its 24 passes: a Metal3 short at
+(1333.82, 1000.34) to (1334.02, 1000.54) um between two nets of lane 3's
+return logic, net33138 and net35769, in the channel between that logic and
+the SRAM column (pair 1, bank 0, from x 1334.56 um). net33138 comes from a
+buf_8 at (2095, 609) um along Metal5 and runs north on Metal4 at x 1331 to
+1332 um beside the SRAM. Rounds 1 to 4 each took the same 10 nets within
+1 um of it, and it stood after each. Then the stage's check found 22 nets
+without wires, again beside the new cells: u_ahb_target/_220_, _221_,
+_236_, _237_, _248_, _249_, u_color_out/beat_count_next[1] and
+u_ramp_xbar/u_flow_ctrl/_102_, _216_, _217_ among them. post20 was stopped
+at 14:59 UTC in their second route.
+
+From 4af8995 each round takes the nets within TOP_POST_CLEAR times 3 to the
+round's power (1, 3, 9 and 27 um). The stage now also says, after each
+route, how many of the nets given to it have no wires, and of the nets
+without wires at its check, how many no route of the pass was given. post21
+(the same on eco14, from a clone of the tree of this commit, TOP_CORES=6)
+started at 14:59 UTC.
+
+The clean make signoff (abf8086)
+--------------------------------
+
+A clean make signoff from a clone of 461d6a5 (11:13 UTC) was stopped in
+its slice steps for eb8fc66, and one from a clone of eb8fc66 (about 11:21
+UTC) in top-final at 12:30 UTC for the change below. The run from a clone
+of abf8086 (``make signoff``, SIGNOFF_CORES 8) started at 12:30 UTC:
+
+::
+
+   PASS  slice-synth              47 s
+   PASS  slice-floorplan          22 s
+   PASS  slice-place             308 s
+   PASS  slice-cts                91 s
+   PASS  slice-grt               270 s
+   PASS  slice-route            1007 s
+   PASS  slice-final             196 s
+   PASS  slice-eco               919 s
+   PASS  slice-views              44 s
+   PASS  slice-check               1 s
+   PASS  top-final              4982 s
+   PASS  top-check                 6 s
+
+Its slice and its routed top before repair are byte for byte those of the
+run at 619d013 (md5 of paint_slice eco/6_final.odb f2d2b2f7…, of
+paint_slice.lef 77eea37e…, of paint_gen base/6_final.odb b568751a…; the
+GDS files differ). top-eco was running at the commit of this section.
+
+From abf8086 a resumed run keeps the steps before the last repair when only
+the last repair's files changed (flow/top/eco_post.tcl, post.mk and
+post_rules.mk, where the stage's settings and rule now stand): the run
+keeps two hashes of the checkout, and the steps outside
+SIGNOFF_BEFORE_POST lose their passes when only the first changed. So this
+run can go on with a later last repair without its five hours of flow
+before it. CI passed from a fresh clone of abf8086 with an empty HOME: 27
+passed, 0 failed, with the two new resume cases.

@@ -35,7 +35,11 @@ the clean run at 619d013 before repair, read by sign-off's slack check alone
 (route_14.rst, section 8); its hold at typ_1p20V_25C is -0.588 ns.
 top_eco_14c is its repair stage's database, read by the same check alone;
 its router left 6 Metal2 faults, and its output hold at the scan ports is
--0.040 ns.
+-0.040 ns. The top_post_14 rows are last repairs on a copy of that
+database (eco14), each stopped in its routes (route_14.rst, section 11):
+post18 (14a), post19 (14b) and post20 (14c); their DRC column is the
+router's count when stopped. top_final_14d is the routed top of the clean
+run at abf8086, byte for byte top_final_14c's database.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -123,4 +127,9 @@ top_final_14b       e8f908a  top    global route     -          -         -     
 slice_signoff_14b   e8f908a  slice  GDS, sign-off    +0.009 ns  0         +0.039 ns  0         0      742,700 um2, 64.8%    route_14.rst
 top_final_14c       619d013  top    GDS              -2.143 ns  -88.4 ns  -0.519 ns  0         -      -                     route_14.rst
 top_eco_14c         619d013  top    ECO, GDS         -0.487 ns  -5.31 ns  -0.032 ns  -         -      -                     route_14.rst
+top_post_14a        eb8fc66  top    ECO, stopped     -          -         -          -         34     -                     route_14.rst
+top_post_14b        tree     top    ECO, stopped     -          -         -          -         33     -                     route_14.rst
+top_post_14c        tree     top    ECO, stopped     -          -         -          -         -      -                     route_14.rst
+slice_final_14d     abf8086  slice  GDS, views       -          -         -          -         -      -                     route_14.rst
+top_final_14d       abf8086  top    GDS              -          -         -          -         -      -                     route_14.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

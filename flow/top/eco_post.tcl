@@ -550,8 +550,11 @@ set route_count 0
 # with no wire at all, though it ended with no fault: their total wire
 # length fell by 1,200 um in eco_post_13, and sign-off's parasitics check
 # found the 7 nets of eco_post_14 unrouted (runs/route_12.rst).
+# Every net that a route of this pass was given, to tell of a net left
+# without wires whether it was routed or kept
+set routed_names [dict create]
 proc route_again {} {
-  global route_args route_report route_count block
+  global route_args route_report route_count block routed_names
   file delete -force $route_report
   detailed_route {*}$route_args
   if {[file exists $route_report]} {
@@ -559,12 +562,17 @@ proc route_again {} {
   }
   incr route_count
   set routed 0
+  set open 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || ![llength [$net getGuides]]} continue
     hold_guides $net
     incr routed
+    dict set routed_names [$net getName] 1
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr open
+    }
   }
-  utl::info FLW 965 "route [expr {$route_count}]: its $routed nets are kept from here on"
+  utl::info FLW 965 "route [expr {$route_count}]: its $routed nets are kept from here on; $open of them have no wires"
 }
 route_again
 
@@ -652,7 +660,13 @@ proc unwired_nets {} {
 }
 set unwired [unwired_nets]
 if {[llength $unwired]} {
-  utl::warn FLW 964 "nets without wires after the route: [llength $unwired] ([lrange $unwired 0 9]); routed again"
+  set kept_open 0
+  foreach name $unwired {
+    if {![dict exists $routed_names $name]} {
+      incr kept_open
+    }
+  }
+  utl::warn FLW 964 "nets without wires after the route: [llength $unwired], $kept_open of them never given to a route of this pass ([lrange $unwired 0 9]); routed again"
   foreach name $unwired {
     restore_guides $name
   }

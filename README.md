@@ -32,7 +32,7 @@ its added path was shortened once the first top of it was placed
 now times scan_en at both levels (5285059, runs/scan_enable_1.rst).
 
 The clean `make signoff` from a clone of 619d013 (started at 03:04 UTC on
-2026-12-26) has routed the top of the current RTL. The earlier clean runs,
+2026-12-26) routed the top of the current RTL. The earlier clean runs,
 from clones of 6907c47 and e8f908a, stopped at the top's global route
 (runs/route_14.rst). This run gave:
 
@@ -47,21 +47,30 @@ Sign-off's slack check read on that routed top:
   shift mode +11.242 ns;
 - after the repair stage (top-eco passed): setup -0.487 ns at the paint
   store's read data into cmd_rdata, hold -0.032 ns, and output hold
-  -0.040 ns at the scan ports.
+  -0.040 ns at the scan ports. Its router left 6 Metal2 faults.
 
 The empty-place count front_gaps misses by 0.445 ns, behind 2.3 ns of
-negative clock skew. The last repair now clocks such registers later
-where their outputs and hold have room (e54b6da, ccbf350).
+negative clock skew. The last repair now clocks such registers later by
+delay cells where their outputs and hold have room, gives the scan ports
+their output hold, and routes again the nets at the faults that the repair
+stage's route left (runs/route_14.rst, sections 8 to 11).
 
-The make signoff was stopped in its last repair, whose stage at 619d013
-has no useful skew. Two last repairs were running on copies of the
-repaired top, each in a flow variant of its own, at the commit of this
-paragraph (runs/route_14.rst, sections 8 to 10):
+The last repair has not yet ended clean on a copy of that repaired top
+(eco14). Its trials post18 to post20 were each stopped in their routes:
 
-- post16, the stage of ccbf350;
-- post17, the stage of 9691fe1, which also gives the scan_out ports
-  their output hold. So the top of the current RTL is not signed off yet.
-The rows below that name an older run stay until it is.
+- the timing repair itself closes every register in the stage's own timer;
+- one Metal3 short in the channel beside the SRAM column stood through
+  four rounds at 1 um (post20); the rounds now widen (4af8995);
+- each first route leaves nets beside the new cells without wires (47 with
+  buf_2 skew chains, 22 with delay cells), and the stage routes them again.
+
+A clean `make signoff` from a clone of abf8086 started at 12:30 UTC on
+2026-12-26. Its slice and its routed top before repair are byte for byte
+those of the run at 619d013, and it was in top-eco at the commit of this
+paragraph. From abf8086 such a run, once resumed, keeps the steps before
+the last repair when only the last repair's own files changed, so it can go
+on with a later last repair. So the top of the current RTL is not signed
+off yet. The rows below that name an older run stay until it is.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
@@ -103,8 +112,9 @@ runs/route_13.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
 v1.0, 904553c) was made with the top not signed off; its release runs gave
 SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
 (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
-.ci/run`) passed with 25 passed and 0 failed from fresh clones of ccbf350,
-d906dba, 2dbe09a and d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
+.ci/run`) passed with 27 passed and 0 failed from a fresh clone of abf8086, and with
+25 passed and 0 failed from fresh clones of ccbf350, d906dba, 2dbe09a and
+d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
 b87e370, e8622b4 and 43255f5).
 
 | Target | Requirement | Measured | Run |
@@ -135,28 +145,29 @@ Closed:
 - The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
-- `make signoff` resumes a run that was cut off, on the same sources only (43255f5), with its keep and its refusal on a changed checkout in CI.
+- `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086); its keep, its refusal on a changed checkout and both cases of a changed last repair are in CI.
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
 - The top of the current RTL is routed and repaired once, but not signed off.
   - The clean `make signoff` from a clone of 619d013 passed top-final and
-    top-eco.
-  - At sign-off, the repaired top reads setup -0.487 ns, hold -0.032 ns
-    and output hold -0.040 ns.
-  - Its router left 6 Metal2 faults in lane 3's return logic.
-  - Its last repair, which has no useful skew, was stopped.
-  - The last repairs of ccbf350 (useful skew for front_gaps and other
-    short registers) and 9691fe1 (also output hold at the scan_out ports)
-    were running on copies of the repaired top at the commit of this line
-    (runs/route_14.rst, sections 8 to 10).
+    top-eco. At sign-off, the repaired top reads setup -0.487 ns, hold
+    -0.032 ns and output hold -0.040 ns, and its router left 6 Metal2
+    faults.
+  - The last repair's trials on a copy of it (post18 to post20) were each
+    stopped in their routes. One Metal3 short beside the SRAM column stood
+    through four rounds at 1 um, and each first route leaves nets beside
+    the new cells without wires, for a cause in the router that is not
+    found (runs/route_14.rst, section 11).
+  - The widening rounds of 4af8995 had not yet run at the commit of this
+    line.
+  - The clean `make signoff` from a clone of abf8086 was in top-eco at the
+    commit of this line; it can be resumed with a later last repair.
   - The repair stage's timer printed a worst setup of -9.751 ns that
     report_checks in the same session does not show; its cause is not
     found.
-  - A clean run takes 6 hours or more on this machine; no clean run has
-    the useful skew yet.
-  - The useful skew puts buf_2 chains on leaf clock nets. Sign-off's
-    clocks and electrical checks have not been run on a top with them.
+  - The useful skew puts delay cells on leaf clock nets. Sign-off's clocks
+    and electrical checks have not been run on a top with them.
   - Until a top of the current RTL passes sign-off, the latency and scan
     enable mends are closed in RTL, bench, constraints and the slice
     only.
