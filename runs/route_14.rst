@@ -711,3 +711,54 @@ SIGNOFF_BEFORE_POST lose their passes when only the first changed. So this
 run can go on with a later last repair without its five hours of flow
 before it. CI passed from a fresh clone of abf8086 with an empty HOME: 27
 passed, 0 failed, with the two new resume cases.
+
+post21 and what it shows
+------------------------
+
+post21 (started 14:59 UTC, the stage's files of dd9becb) repaired timing as
+post20 did (16 cells at 16 registers) and routed the same 765 nets. Its new
+counts:
+
+- route 1: "its 765 nets are kept from here on; 0 of them have no wires".
+  Every net given to the route got wires, so the nets that post19 and
+  post20 found without wires after their first route were nets that the
+  route was not given: kept nets, whose wires were there before the route
+  and gone after it.
+- Round 1 took 10 nets within 1 um of the Metal3 short beside the SRAM
+  column, round 2 took 26 within 3 um, and the short stood after both, at
+  the same place between the same two nets. net35769 runs east on Metal3
+  at y 1004.6 to 1006.7 um, over the top edge of the SRAM of pair 1, to a
+  cell at x 2222 um, and net33138 runs north on Metal4 at x 1331 to 1332 um
+  beside its west edge: both pass the SRAM's corner.
+- Round 3 took 83 nets within 9 um; its route began at 3,347 violations
+  and stood at 362 after 5 passes at 16:10 UTC.
+
+So the widening rounds do not clear that short: both nets are long, and
+their guides, which the rounds give back as they were, send them through
+the same corner. Nets of the repair stage's route that lose their wires in
+a later route (kept nets), and guides that follow the congestion around the
+SRAM's corner, are left for the next session.
+
+The last repair works on a copy from here on
+--------------------------------------------
+
+make top-eco-post used to work in place on the variant eco, so a run cut
+off after a pass had written its database would leave the next run of the
+step to start from that database. From this commit it copies the repair
+stage's database into the variant post (emptied first), runs its passes
+there and copies its final files (6_final.*) back into eco, where sign-off,
+the views and the checks read them (flow/top/post_rules.mk). It refuses a
+variant equal to its source or its target; a trial with a stand-in flow
+command (TOP_ORFS=true) on dummy files copied, kept eco/6_1_fill.odb as it
+was and refused TOP_POST_VARIANT=eco. The trials on eco14 give
+TOP_POST_INTO= so that nothing is copied back.
+
+The clean run at abf8086 still has abf8086's last repair, which works in
+place. A watcher (a shell loop outside the tree) stops that run within
+20 s of top-eco passing, before that repair's first pass can write, and
+copies the repair stage's database aside. The next session resumes it at a
+later commit (``git pull`` in its clone, then ``make signoff
+SIGNOFF_RESUME=1``), which keeps the steps up to top-eco. For that the
+files outside the last repair must stay as they were at abf8086:
+signoff/pending is one of them, so its make_signoff row keeps its text of
+abf8086 until the run ends; it was changed in dd9becb and set back here.

@@ -67,10 +67,16 @@ The last repair has not yet ended clean on a copy of that repaired top
 A clean `make signoff` from a clone of abf8086 started at 12:30 UTC on
 2026-12-26. Its slice and its routed top before repair are byte for byte
 those of the run at 619d013, and it was in top-eco at the commit of this
-paragraph. From abf8086 such a run, once resumed, keeps the steps before
-the last repair when only the last repair's own files changed, so it can go
-on with a later last repair. So the top of the current RTL is not signed
-off yet. The rows below that name an older run stay until it is.
+paragraph; it is stopped once top-eco has passed, before its own last
+repair (abf8086's, which still worked in place on the variant eco) can
+write. From abf8086 such a run, once resumed, keeps the steps before the
+last repair when only the last repair's own files changed, so it can go on
+with the last repair of a later commit. For that the files that the steps
+before it read must stay as they were at abf8086: signoff/pending is one,
+so its make_signoff row keeps its text of abf8086 until that run has ended,
+and this README and runs/route_14.rst, section 11, give the state since.
+So the top of the current RTL is not signed off yet. The rows below that
+name an older run stay until it is.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
@@ -220,7 +226,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make slice-views SLICE_VIEW_SOURCE=6_final` | slice abstract, Liberty per corner and GDS for the top |
 | `make top-place`, `make top-grt`, `make top-final` | top through placement, global route or GDS, in build/paint_gen |
 | `make top-eco` | timing repair on the routed top as the flow variant eco, with its report, its fanout-one buffer report and GDS (the top's final database) |
-| `make top-eco-post` | last repair on the repaired top's extracted wires, a step of `make signoff` after top-eco: sizing for setup, delay cells for hold timed one corner at a time as sign-off times it, then a route of the changed nets alone around every kept wire (repair pass), and up to four antenna passes for the new routes' antenna faults, each in an OpenROAD session of its own with its diodes put in before its route (runs/route_11.rst to runs/route_13.rst) |
+| `make top-eco-post` | last repair on the repaired top's extracted wires, a step of `make signoff` after top-eco: sizing for setup, useful skew by delay cells on the clock pins of registers still short, delay cells for hold timed one corner at a time as sign-off times it and for output hold at the ports, then a route of the changed nets and of the nets at the repair stage's route faults around every kept wire (repair pass), and up to four antenna passes for the new routes' antenna faults, each in an OpenROAD session of its own with its diodes put in before its route (runs/route_11.rst to runs/route_14.rst). It works on a copy of the repair stage's database in the flow variant post and copies its final files (6_final.*) into the variant eco, so it can run again from the same database (TOP_POST_FROM, TOP_POST_VARIANT, TOP_POST_INTO) |
 | `make top-views` | top abstract, Liberty per corner and GDS from the eco variant's 6_final database, in build/paint_gen/handoff |
 | `make handoff` | hand-off sets of both levels (GDS, abstract, Liberty per corner, netlists, scaled SPEF per corner, SDC by mode), in build/handoff |
 | `make top-pictures` | pictures of the repaired routed top into runs/ |
