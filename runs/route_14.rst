@@ -731,7 +731,7 @@ counts:
   cell at x 2222 um, and net33138 runs north on Metal4 at x 1331 to 1332 um
   beside its west edge: both pass the SRAM's corner.
 - Round 3 took 83 nets within 9 um; its route began at 3,347 violations
-  and stood at 362 after 5 passes at 16:10 UTC.
+  and stood at 188 when post21 was stopped at 16:12 UTC for post22.
 
 So the widening rounds do not clear that short: both nets are long, and
 their guides, which the rounds give back as they were, send them through
@@ -762,3 +762,27 @@ SIGNOFF_RESUME=1``), which keeps the steps up to top-eco. For that the
 files outside the last repair must stay as they were at abf8086:
 signoff/pending is one of them, so its make_signoff row keeps its text of
 abf8086 until the run ends; it was changed in dd9becb and set back here.
+
+The nets without wires: a cause in the stage
+--------------------------------------------
+
+post22 (from 16:12 UTC) set every kept net's wire type to FIXED while the
+stage routed, to learn whether the router took their wires: its route 1
+ended as post21's did, with one fault and 22 nets of the block without
+wires, so the type changed nothing, and it was taken out again.
+
+post23 (from 16:38 UTC) counts the nets with pins and no wires around the
+incremental global route: 295 before it and 295 after it, so the global
+route takes no wires. In the same run 22 nets whose pins are as they were
+when the database was read have no wires before the route. So the wires
+go in the timing repair before it, not in the route: the lost nets include
+pairs at the B1 and B2 inputs of one a22oi_1 (u_ahb_target/_220_ and _221_
+at _540_, _236_ and _237_ at _561_, _248_ and _249_ at _576_), which is what
+a pin swap of the setup repair that is taken back leaves: the nets end on
+the same pins, but their wires are gone. That the swap is the cause is
+read from these pairs, not traced in the repair. The stage kept such nets,
+since their pins had not changed, and no route was given them.
+
+The stage now routes every net with pins and no wires, like a changed net
+(FLW-0972 counts them). In post23 the route was given 787 nets, 22 of them
+for this.

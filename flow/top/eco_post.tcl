@@ -313,7 +313,21 @@ report_worst_slack -min -digits 3
 # changed takes the guides off every net that keeps its wires, and the
 # wires out of every changed net; TOP_POST_ROUTE = all takes every wire out
 # and routes the whole top again from its guides.
+# Nets with pins and no wires, counted around the incremental global route
+proc open_nets {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+set open_before_grt [open_nets]
 global_route -end_incremental
+utl::info FLW 939 "nets with pins and no wires: $open_before_grt before the incremental global route, [open_nets] after it"
 
 # Antenna faults on the wires as they stand (acc_wdata[50] on the repair
 # stage's top) get their diodes before the route, so that the wires beside
@@ -510,11 +524,23 @@ set wired 0
 set kept 0
 set beside 0
 set at_faults 0
+set open_before 0
 set saved_guides [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   set changed [expr {!([dict exists $before $name] && [dict get $before $name] eq [net_signature $net])}]
+  # A net with pins and no wires at this point has lost them since the
+  # database was read, and is routed again like a changed net. In post22,
+  # 22 nets whose pins were as before had no wires here and were kept, so
+  # no route was given them; among them pairs at the B1 and B2 inputs of
+  # one a22oi_1 (u_ahb_target/_220_ and _221_), as a pin swap of the setup
+  # repair that is taken back leaves them (runs/route_14.rst, section 11).
+  if {!$changed && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    set changed 1
+    incr open_before
+  }
   if {!$changed && $::env(TOP_POST_ROUTE) ne "all" && [wire_near $net $boxes {Metal1 Metal2}]} {
     set changed 1
     incr beside
@@ -535,7 +561,7 @@ foreach net [$block getNets] {
     incr kept
   }
 }
-utl::info FLW 972 "nets routed again: $wired, $beside of them for their wires beside [llength $boxes] new, resized or moved cells and $at_faults at the source route's faults; nets kept as routed: $kept"
+utl::info FLW 972 "nets routed again: $wired, $open_before of them without wires before the route, $beside for their wires beside [llength $boxes] new, resized or moved cells and $at_faults at the source route's faults; nets kept as routed: $kept"
 
 set route_report $::env(REPORTS_DIR)/eco_post_route_drc.rpt
 set route_args [list -output_drc $route_report -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
@@ -572,7 +598,14 @@ proc route_again {} {
       incr open
     }
   }
-  utl::info FLW 965 "route [expr {$route_count}]: its $routed nets are kept from here on; $open of them have no wires"
+  set block_open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr block_open
+    }
+  }
+  utl::info FLW 965 "route [expr {$route_count}]: its $routed nets are kept from here on; $open of them have no wires, $block_open nets of the block have none"
 }
 route_again
 
