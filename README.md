@@ -56,13 +56,16 @@ their output hold, and routes again the nets at the faults that the repair
 stage's route left (runs/route_14.rst, sections 8 to 11).
 
 The last repair has not yet ended clean on a copy of that repaired top
-(eco14). Its trials post18 to post20 were each stopped in their routes:
+(eco14). Its trials post18 to post23 were each stopped in their routes:
 
 - the timing repair itself closes every register in the stage's own timer;
-- one Metal3 short in the channel beside the SRAM column stood through
-  four rounds at 1 um (post20); the rounds now widen (4af8995);
-- each first route leaves nets beside the new cells without wires (47 with
-  buf_2 skew chains, 22 with delay cells), and the stage routes them again.
+- one Metal3 short at the corner of an SRAM, between two long nets, stood
+  through rounds that took the nets within 1, 3 and 9 um of it
+  (post20, post21);
+- nets whose wires the timing repair had taken while leaving their pins as
+  they were (47, then 22) were kept and given to no route; from b15bd81
+  the stage routes them (post23 was running at the commit of this
+  paragraph).
 
 A clean `make signoff` from a clone of abf8086 started at 12:30 UTC on
 2026-12-26. Its slice and its routed top before repair are byte for byte
@@ -160,13 +163,11 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
     top-eco. At sign-off, the repaired top reads setup -0.487 ns, hold
     -0.032 ns and output hold -0.040 ns, and its router left 6 Metal2
     faults.
-  - The last repair's trials on a copy of it (post18 to post20) were each
-    stopped in their routes. One Metal3 short beside the SRAM column stood
-    through four rounds at 1 um, and each first route leaves nets beside
-    the new cells without wires, for a cause in the router that is not
-    found (runs/route_14.rst, section 11).
-  - The widening rounds of 4af8995 had not yet run at the commit of this
-    line.
+  - The last repair's trials on a copy of it (post18 to post23) were each
+    stopped in their routes. One Metal3 short at an SRAM corner stood
+    through rounds at 1, 3 and 9 um. Nets that the timing repair had left
+    without wires were given to no route until b15bd81
+    (runs/route_14.rst, section 11).
   - The clean `make signoff` from a clone of abf8086 was in top-eco at the
     commit of this line; it can be resumed with a later last repair.
   - The repair stage's timer printed a worst setup of -9.751 ns that
