@@ -722,8 +722,8 @@ counts:
 - route 1: "its 765 nets are kept from here on; 0 of them have no wires".
   Every net given to the route got wires, so the nets that post19 and
   post20 found without wires after their first route were nets that the
-  route was not given: kept nets, whose wires were there before the route
-  and gone after it.
+  route was not given: kept nets (where their wires went is found below,
+  with post23).
 - Round 1 took 10 nets within 1 um of the Metal3 short beside the SRAM
   column, round 2 took 26 within 3 um, and the short stood after both, at
   the same place between the same two nets. net35769 runs east on Metal3
@@ -733,11 +733,10 @@ counts:
 - Round 3 took 83 nets within 9 um; its route began at 3,347 violations
   and stood at 188 when post21 was stopped at 16:12 UTC for post22.
 
-So the widening rounds do not clear that short: both nets are long, and
-their guides, which the rounds give back as they were, send them through
-the same corner. Nets of the repair stage's route that lose their wires in
-a later route (kept nets), and guides that follow the congestion around the
-SRAM's corner, are left for the next session.
+So the widening rounds up to 9 um did not clear that short: both nets are
+long, and their guides, which the rounds give back as they were, send them
+through the same corner. Guides that follow the congestion around the
+SRAM's corner are left for the next session.
 
 The last repair works on a copy from here on
 --------------------------------------------
