@@ -123,6 +123,23 @@ proc skew_cell {need} {
   }
   return $pick
 }
+# The least hold slack over a register's inputs other than its clock: a
+# later clock takes hold from each of them. Sign-off on post23's repair pass
+# found the scan input of cmd_rdata[23] under hold by 0.058 ns at the typical
+# corner after a dlygate4sd3_1 on its clock, where the stage had read the
+# data input's hold alone (runs/route_14.rst, section 11).
+proc register_hold {cell clock_pin} {
+  set least INF
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $input] eq [get_full_name $clock_pin]} continue
+    set slack [get_property $input slack_min]
+    if {$slack eq "INF"} continue
+    if {$least eq "INF" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
 proc skew_short_captures {prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ports [port_register_names]
@@ -147,7 +164,7 @@ proc skew_short_captures {prefix} {
     if {$clock_pin eq "" || $out_pin eq ""} continue
     set start_slack $slack
     set start_out [get_property $out_pin slack_max]
-    set start_hold [get_property $pin slack_min]
+    set start_hold [register_hold $cell $clock_pin]
     lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set cells {}
@@ -159,7 +176,7 @@ proc skew_short_captures {prefix} {
       if {$need <= 0} break
       lassign [skew_cell $need] type gain cost
       set out_slack [get_property $out_pin slack_max]
-      set hold [get_property $pin slack_min]
+      set hold $start_hold
       if {$out_slack eq "INF" || $out_slack - $gain < $::env(TOP_POST_SETUP_MARGIN)} {
         utl::info FLW 958 [format "%s: setup %.3f ns, outputs %s ns: no %s" $name $slack $out_slack $type]
         break
