@@ -785,3 +785,75 @@ since their pins had not changed, and no route was given them.
 The stage now routes every net with pins and no wires, like a changed net
 (FLW-0972 counts them). In post23 the route was given 787 nets, 22 of them
 for this.
+
+post23: a clean repair pass, and sign-off's timing checks on it
+-----------------------------------------------------------------
+
+post23's repair pass (the stage of b15bd81 on eco14, TOP_CORES=6) ended
+clean in its own checks:
+
+- FLW-0939: 295 nets without wires before and after the incremental
+  global route; FLW-0972: 787 nets routed again, 22 of them without wires
+  before the route, 463 beside 105 new, resized or moved cells, 29 at the
+  source route's faults;
+- route 1: no fault after 18 passes, and "0 nets of the block have none"
+  (no net without wires); FLW-0962: every net with two or more pins has
+  wires;
+- 6 antenna faults on the new routes, left to the antenna passes.
+
+Its first antenna pass put in diodes for those 6 nets and routed 56 nets
+again (50 beside 14 new cells). Its route 1 left one Metal3 short at
+(1308.8, 1000.8) um in lane 1's return logic, again at the corner by the
+SRAM of pair 1. Round 1 took 11 nets within 1 um, and its route left 3
+faults. Round 2 took 67 nets within 3 um; its route stood at 25
+violations at 17:56 UTC.
+
+The repair pass's database (copied to post23r, md5 b227461e…) was read by
+sign-off's timing checks alone (``signoff run signoff/paint_gen.toml
+--only slack,clocks,electrical -j 2 -D results=.../post23r -D
+final=6_1_fill ...``, in a folder of its own, 17:38 UTC):
+
+.. code-block:: text
+
+   FAIL  slack       31 of 36: setup -0.114 ns (u_span_ctrl/cache_record[5] to
+                     peek_ok_q, 3 endpoints); hold -0.121 ns at fast
+                     (g_side[0] head_slot to g_lane[1] slot_entry0[0][8]/SCD,
+                     4 endpoints); hold -0.058 ns at typical in both modes
+                     (acc_rdata[43] to cmd_rdata[23]/SCD)
+   FAIL  clocks      12 of 16: port skew 0.641 ns (at most 0.5) at
+                     u_lane_start/setup_data[114], func, slow; port skew
+                     1.361 ns (at most 1.2), 32 registers, shift, slow;
+                     clock slew 254 ps (at most 150) at 8 port_beat clock
+                     pins, typical, both modes
+   FAIL  electrical  13 of 19: fanout 16 (at most 8) at
+                     clkbuf_0_u_ramp_xbar/g_lane[1].u_return/_1939_, every
+                     corner and mode
+
+The same clocks and electrical checks on eco14, the repair stage's
+database (``--only clocks,electrical -j 4``, 17:49 UTC), fail on the same
+items with nearly the same figures: port skew 0.642 and 1.361 ns, clock
+slew 250.8 ps, and the same fanout of 16. So these misses come from the
+stages before the last repair, not from its delay cells; the sign-off
+runs of eco14 before this session had been its slack check alone
+(section 8). The last repair can mend them on the database it is given
+(a later clock for the port register, a stronger or split clock buffer),
+without a new run of the stages before it; that is left for the next
+session.
+
+The hold miss at cmd_rdata[23]'s scan input follows from the
+dlygate4sd3_1 on its clock: the stage weighed the data input's hold alone.
+From 22f6f36 it weighs the least hold slack over the register's inputs
+other than its clock (not yet run). The setup miss at peek_ok_q and the
+hold miss at lane 1's slot_entry0[0][8] are not in the stage's own
+readings, which time port paths apart from sign-off (section 8); their
+cause was not read this session.
+
+The clean run at abf8086 after top-eco
+--------------------------------------
+
+top-eco passed in 11,033 s, and the watcher stopped the run at 17:46:05
+UTC. Its eco/6_1_fill.odb has md5 821fcb00…, the same as the repair stage's
+database of the run at 619d013 and as eco14, on which every trial above
+ran. A copy is in eco_kept. The run's table so far: slice-synth to
+slice-check, top-final (4,982 s), top-check (6 s) and top-eco (11,033 s)
+passed; top-eco-post and the steps after it have not run.
