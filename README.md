@@ -64,15 +64,23 @@ The last repair has not yet ended clean on a copy of that repaired top
   (post20, post21);
 - nets whose wires the timing repair had taken while leaving their pins as
   they were (47, then 22) were kept and given to no route; from b15bd81
-  the stage routes them (post23 was running at the commit of this
-  paragraph).
+  the stage routes them, and post23's repair pass ended with no route
+  fault and no net without wires; its first antenna pass was in its
+  rounds at the commit of this paragraph;
+- sign-off's timing checks on post23's repair pass fail: setup -0.114 ns
+  (3 endpoints), hold -0.121 ns (4 endpoints) and -0.058 ns at the scan
+  input of a skewed register (weighed by the stage from 22f6f36); clock
+  port skew, clock slew at 8 pins and one clock buffer's fanout of 16 fail
+  too, and fail the same way on the repair stage's database (eco14), so
+  they come from the stages before the last repair (runs/route_14.rst,
+  section 11).
 
 A clean `make signoff` from a clone of abf8086 started at 12:30 UTC on
-2026-12-26. Its slice and its routed top before repair are byte for byte
-those of the run at 619d013, and it was in top-eco at the commit of this
-paragraph; it is stopped once top-eco has passed, before its own last
-repair (abf8086's, which still worked in place on the variant eco) can
-write. From abf8086 such a run, once resumed, keeps the steps before the
+2026-12-26. Its slice, its routed top before repair and its repaired top
+(top-eco passed, 11,033 s) are byte for byte those of the run at 619d013,
+and it was stopped at 17:46 UTC once top-eco had passed, before its own
+last repair (abf8086's, which still worked in place on the variant eco)
+could write. From abf8086 such a run, once resumed, keeps the steps before the
 last repair when only the last repair's own files changed, so it can go on
 with the last repair of a later commit. For that the files that the steps
 before it read must stay as they were at abf8086: signoff/pending is one,
@@ -168,13 +176,18 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
     through rounds at 1, 3 and 9 um. Nets that the timing repair had left
     without wires were given to no route until b15bd81
     (runs/route_14.rst, section 11).
-  - The clean `make signoff` from a clone of abf8086 was in top-eco at the
-    commit of this line; it can be resumed with a later last repair.
+  - The clean `make signoff` from a clone of abf8086 passed every step up
+    to top-eco and was stopped there; it can be resumed with a later last
+    repair.
+  - Sign-off's clocks and electrical checks fail on the repaired top
+    (port skew, clock slew, one clock buffer's fanout), from the stages
+    before the last repair.
   - The repair stage's timer printed a worst setup of -9.751 ns that
     report_checks in the same session does not show; its cause is not
     found.
   - The useful skew puts delay cells on leaf clock nets. Sign-off's clocks
-    and electrical checks have not been run on a top with them.
+    and electrical checks on a top with them (post23's repair pass) fail
+    only on the items that fail without them.
   - Until a top of the current RTL passes sign-off, the latency and scan
     enable mends are closed in RTL, bench, constraints and the slice
     only.
