@@ -857,3 +857,10 @@ database of the run at 619d013 and as eco14, on which every trial above
 ran. A copy is in eco_kept. The run's table so far: slice-synth to
 slice-check, top-final (4,982 s), top-check (6 s) and top-eco (11,033 s)
 passed; top-eco-post and the steps after it have not run.
+
+At 18:09 UTC post23's first antenna pass stood at 16 faults after the
+route of round 2 (67 nets within 3 um), and its round 3 took 380 nets
+within 9 um. So rounds that widen by 3 added faults at the SRAM corner
+instead of clearing them, and TOP_POST_CLEAR_GROWTH is back at 1 from the
+commit of this paragraph; at 1 (post20) the one short stood through four
+rounds and no round added a fault.

@@ -632,11 +632,8 @@ route_again
 # in a fault or with wires within TOP_POST_CLEAR um of one lose their wires,
 # get their guides back and are routed again, for TOP_POST_RIPUP_ROUNDS,
 # with the layers of each fault as for the source route's faults above.
-# The distance grows by TOP_POST_CLEAR_GROWTH in each round: in post20 one
-# Metal3 short at the west edge of pair 1's SRAM (1333.8, 1000.3), between
-# two nets in the channel beside the SRAM column, stood through the route
-# of round 1, which took 10 nets within 1 um of it, and round 2 took the
-# same 10 nets again.
+# The distance can grow by TOP_POST_CLEAR_GROWTH in each round (post.mk
+# says what a growth of 3 did).
 # A kept net's saved guides, given back when its wires are taken out
 proc restore_guides {name} {
   global saved_guides block

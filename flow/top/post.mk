@@ -35,6 +35,10 @@ export TOP_POST_ROUTE         = changed
 # resized or moved cell are routed again too (eco_post.tcl).
 export TOP_POST_CLEAR         = 1.0
 # Rounds in which the kept nets at the new routes' faults are routed again,
-# the distance from a fault growing by this factor in each round
+# the distance from a fault growing by this factor in each round. With 3,
+# the first antenna pass of post23 went from 1 fault to 3 and then 16 after
+# rounds at 1, 3 and 9 um, and post21's short stood through 1 and 3 um;
+# at 1 (post20) one short stood through four rounds at 1 um but no round
+# added faults (runs/route_14.rst, section 11).
 export TOP_POST_RIPUP_ROUNDS  = 4
-export TOP_POST_CLEAR_GROWTH  = 3
+export TOP_POST_CLEAR_GROWTH  = 1
