@@ -864,3 +864,6 @@ within 9 um. So rounds that widen by 3 added faults at the SRAM corner
 instead of clearing them, and TOP_POST_CLEAR_GROWTH is back at 1 from the
 commit of this paragraph; at 1 (post20) the one short stood through four
 rounds and no round added a fault.
+
+CI (``env HOME=$(mktemp -d) CI=true bash .ci/run``) passed from a fresh
+clone of ac57c86: 27 passed, 0 failed.
