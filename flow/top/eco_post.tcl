@@ -59,8 +59,8 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
 set pass $::env(TOP_POST_PASS)
-if {$pass ni {repair antenna}} {
-  utl::error FLW 968 "TOP_POST_PASS is $pass, not repair or antenna"
+if {$pass ni {clock repair antenna}} {
+  utl::error FLW 968 "TOP_POST_PASS is $pass, not clock, repair or antenna"
 }
 if {$pass eq "antenna" && ![check_antennas]} {
   utl::info FLW 967 "antenna pass: no antenna fault, the database is kept as it is"
@@ -84,7 +84,7 @@ proc report_slack {} {
 # stopped with EST-0104 at its first move.
 remove_fillers
 estimate_parasitics -placement
-if {$pass eq "repair"} {
+if {$pass in {clock repair}} {
   read_extracted_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before
   report_slack
 }
@@ -143,6 +143,7 @@ proc register_hold {cell clock_pin} {
 proc skew_short_captures {prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ports [port_register_names]
+  set mean [port_mean_arrival]
   set inserted 0
   set registers 0
   # The ends are listed by name first: a path object does not outlive a
@@ -181,6 +182,14 @@ proc skew_short_captures {prefix} {
         utl::info FLW 958 [format "%s: setup %.3f ns, outputs %s ns: no %s" $name $slack $out_slack $type]
         break
       }
+      # In shift mode every scan register is a port register, which
+      # sign-off holds within 1.2 ns of the mean arrival.
+      set arrival [port_rise_arrival [get_full_name $clock_pin]]
+      if {$arrival + $gain - $mean > $::env(TOP_POST_SKEW_LATE)} {
+        utl::info FLW 958 [format "%s: setup %.3f ns, clock %.3f ns after the mean: no %s" $name $slack \
+          [expr {$arrival - $mean}] $type]
+        break
+      }
       if {$hold eq "INF" || $start_hold - $hold_cost - $cost < $::env(TOP_POST_HOLD_MARGIN)} {
         utl::info FLW 958 [format "%s: setup %.3f ns, hold %s ns less %.3f: no %s" $name $slack $start_hold $hold_cost $type]
         break
@@ -203,6 +212,256 @@ proc skew_short_captures {prefix} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock pass
+# ---------------------------------------------------------------------------
+# Sign-off's clocks and electrical checks failed on the repaired top of the
+# clean run at 619d013 (eco14) and on post23's repair pass alike, so the
+# cause lies in the tree as the stages before this one left it
+# (runs/route_14.rst, section 12):
+#   - a clock buffer with 16 loads (clkbuf_0 of lane 1's return gate), where
+#     Liberty allows 8;
+#   - 251 ps of clock slew at 8 colour port registers (150 allowed at the
+#     typical corner): a buf_2 of a port delay chain drives, besides its
+#     register, two sink buffers 500 um apart;
+#   - the scan output register setup_data[114] 0.642 ns after the mean
+#     register arrival at the slow corner (0.5 allowed for port registers);
+#   - in shift mode, where every scan register is on a port path (scan_en),
+#     32 registers of pair 3's bank 1 1.361 ns after the mean (1.2 allowed):
+#     the first branching buffer of that bank's gated tree stood 430 um from
+#     its driver and 835 um from one of its two loads.
+# The clock pass mends these on the tree as it stands, in a session and
+# route of its own, before the repair pass times and repairs the result on
+# its extracted wires. All figures are read at the slow corner of this
+# stage's timer.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# A net's loads, antenna diodes aside, as sign-off counts fanout
+proc load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isOutputSignal] &&
+        ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc iterm_x {iterm} {
+  return [lindex [$iterm getAvgXY] 1]
+}
+
+# Buffers on clock nets sized up, one step a round, where a register's clock
+# pin has more slew than TOP_POST_CLOCK_SLEW. The buffer sized is the first
+# one up the tree whose own input is within the limit, so that a buffer
+# behind a slow edge is not sized for its input's fault.
+set larger_buffer [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 \
+                               sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+proc size_slow_clock_drivers {} {
+  global larger_buffer
+  set limit $::env(TOP_POST_CLOCK_SLEW)
+  set sized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set causes [dict create]
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "INF" || $slew <= $limit} continue
+      incr over
+      set iterm [sta::sta_to_db_pin $pin]
+      for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_iterm [$iterm getNet]]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {[is_buffer $inst] && $input ne "NULL" &&
+            [get_property [sta_pin $input] slew_max] > $limit} {
+          set iterm $input
+          continue
+        }
+        dict set causes [$inst getName] [[$inst getMaster] getName]
+        break
+      }
+    }
+    utl::info FLW 903 [format "clock slew round %d: %d register clock pins over %.3f ns, %d drivers" \
+      $round $over $limit [dict size $causes]]
+    set changed 0
+    dict for {name master} $causes {
+      if {![dict exists $larger_buffer $master]} {
+        utl::warn FLW 904 "$name ($master) drives a clock edge over [format %.3f $limit] ns and is not sized"
+        continue
+      }
+      replace_cell $name [dict get $larger_buffer $master]
+      utl::info FLW 905 "$name: $master to [dict get $larger_buffer $master] for clock slew"
+      incr changed
+    }
+    incr sized $changed
+    if {!$changed} break
+  }
+  return $sized
+}
+
+# A buffer with more loads than TOP_POST_FANOUT gets copies of itself, beside
+# it and on the same input net, and its loads are shared out among them in
+# order of x, so that each load's distance from its driver stays as it was.
+proc split_clock_fanout {} {
+  global block
+  set limit $::env(TOP_POST_FANOUT)
+  set made 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set loads [load_iterms $net]
+    if {[llength $loads] <= $limit} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      utl::warn FLW 906 "[$net getName]: [llength $loads] loads on [$inst getName], which is no buffer; left"
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}}}} $loads]
+    set groups [expr {int(ceil([llength $sorted] / double($limit)))}]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    lassign [$inst getLocation] x y
+    for {set group 1} {$group < $groups} {incr group} {
+      set copy [odb::dbInst_create $block [$inst getMaster] post_clock_copy_$made]
+      $copy setOrient [$inst getOrient]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set out [odb::dbNet_create $block post_clock_copy_net_$made]
+      $out setSigType [$net getSigType]
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $out
+      foreach iterm [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr made
+    }
+    utl::info FLW 907 "[$net getName]: [llength $loads] loads on [$inst getName] ([[$inst getMaster] getName]) shared with $made copies"
+  }
+  return $made
+}
+
+# The clock buffers on the way to registers more than TOP_POST_LATE_SKEW
+# after the mean arrival are taken from the gate (or root) down, and a buffer
+# with two or more loads whose farthest pin (its driver or a load) would come
+# TOP_POST_CENTER_GAIN um nearer at the centre of those pins is moved there.
+proc center_late_branches {} {
+  set mean [port_mean_arrival]
+  set depths [dict create]
+  set late 0
+  foreach clock_pin [all_registers -clock paint_clk -clock_pins] {
+    if {[port_rise_arrival [get_full_name $clock_pin]] - $mean <= $::env(TOP_POST_LATE_SKEW)} continue
+    incr late
+    set path {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [driver_iterm $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+      set path [linsert $path 0 [$driver getInst]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    for {set index 0} {$index < [llength $path]} {incr index} {
+      dict set depths [[lindex $path $index] getName] $index
+    }
+  }
+  set order [lsort -integer -stride 2 -index 1 $depths]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  foreach {name depth} $order {
+    set inst [[ord::get_db_block] findInst $name]
+    set out [[$inst findITerm X] getNet]
+    set loads [load_iterms $out]
+    if {[llength $loads] < 2} continue
+    set driver [driver_iterm [[$inst findITerm A] getNet]]
+    set points {}
+    foreach iterm [concat $loads [list $driver]] {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set now 0
+    set centred 0
+    foreach point $points {
+      lassign $point x y
+      set now [expr {max($now, abs($x - $bx) + abs($y - $by))}]
+      set centred [expr {max($centred, abs($x - $cx) + abs($y - $cy))}]
+    }
+    set gain [expr {($now - $centred) / double($dbu)}]
+    if {$gain <= $::env(TOP_POST_CENTER_GAIN)} continue
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $cx - $bx}] [expr {$y + $cy - $by}]
+    utl::info FLW 908 [format "%s: moved %.0f um, its farthest pin from %.0f to %.0f um" $name \
+      [expr {(abs($cx - $bx) + abs($cy - $by)) / double($dbu)}] [expr {$now / double($dbu)}] \
+      [expr {$centred / double($dbu)}]]
+    incr moved
+  }
+  utl::info FLW 909 [format "registers over %.2f ns after the mean arrival %.3f ns: %d; clock buffers moved: %d" \
+    $::env(TOP_POST_LATE_SKEW) $mean $late $moved]
+  return $moved
+}
+
+# A port register more than TOP_POST_PORT_LATE after the mean arrival takes
+# its clock from further up its own branch: from the lowest net on the way
+# up, through buffers alone, whose driver's output arrives within
+# TOP_POST_PORT_TARGET of the mean and which has room for one more load.
+proc pull_late_port_registers {} {
+  set mean [port_mean_arrival]
+  set names [port_register_names]
+  set pulled 0
+  foreach clock_pin [all_registers -clock paint_clk -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $clock_pin]]
+    if {![dict exists $names $name]} continue
+    set arrival [port_rise_arrival [get_full_name $clock_pin]]
+    if {$arrival - $mean <= $::env(TOP_POST_PORT_LATE)} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set net [$iterm getNet]
+    set pick ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [driver_iterm $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      set upper [driver_iterm $net]
+      if {$upper eq ""} break
+      if {[get_property [sta_pin $upper] arrival_max_rise] - $mean <= $::env(TOP_POST_PORT_TARGET) &&
+          [llength [load_iterms $net]] < $::env(TOP_POST_FANOUT)} {
+        set pick $net
+        break
+      }
+    }
+    if {$pick eq ""} {
+      utl::warn FLW 914 [format "%s: %.3f ns after the mean arrival, no net up its branch to take" \
+        $name [expr {$arrival - $mean}]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $pick
+    utl::info FLW 915 [format "%s: %.3f ns after the mean arrival, clock now from %s (%.3f ns)" \
+      $name [expr {$arrival - $mean}] [$pick getName] \
+      [expr {[port_rise_arrival [get_full_name $clock_pin]] - $mean}]]
+    incr pulled
+  }
+  return $pulled
+}
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 set before [dict create]
@@ -221,6 +480,16 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+if {$pass eq "clock"} {
+  set sized [size_slow_clock_drivers]
+  set copies [split_clock_fanout]
+  set moved [center_late_branches]
+  set pulled [pull_late_port_registers]
+  utl::info FLW 916 "clock pass: buffers sized for slew $sized, buffer copies for fanout $copies,\
+    buffers moved $moved, port registers clocked from further up $pulled"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 if {$pass eq "repair"} {
   repair_timing -setup -setup_margin $::env(TOP_POST_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -232,17 +501,23 @@ if {$pass eq "repair"} {
   report_worst_slack -min -digits 3
 
   # Hold is timed one corner at a time in processes of their own, on the
-  # wires as they stand (hold_ends_apart, eco_common.tcl), and each endpoint
+  # netlist as the setup repair and the skew left it and the wires as they
+  # stand (hold_ends_apart, eco_common.tcl), and each endpoint
   # under TOP_POST_HOLD_MARGIN at either corner that is no port gets a small
   # delay cell at its own pin while its setup slack stays over
   # TOP_POST_HOLD_SETUP. The span port register peek[26] sat 0.014 to 0.018 ns
   # under hold at sign-off on the repair stage's top: its clock comes through
   # the port delay buffers (port_registers.tcl) and its data straight from an
-  # input buffer.
+  # input buffer. Timed on the database as it was read, as in post23, the
+  # hold list missed what the setup repair changed: sign-off found lane 1's
+  # slot_entry0[0][8] under hold by 0.121 ns at the fast corner on its
+  # repair pass (runs/route_14.rst, section 11), an endpoint with more than
+  # TOP_POST_HOLD_MARGIN on the repair stage's top.
+  write_db $::env(RESULTS_DIR)/6_post_mid.odb
   set hold_pins [dict create]
   set hold_ports [dict create]
   foreach corner {slow fast} {
-    foreach {pin slack} [hold_ends_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before $corner \
+    foreach {pin slack} [hold_ends_apart $::env(RESULTS_DIR)/6_post_mid.odb 6_post_before $corner \
                            $::env(TOP_POST_HOLD_MARGIN)] {
       utl::info FLW 976 [format "%s: hold slack %.4f ns at %s" $corner [expr {$slack * 1e9}] $pin]
       if {[llength [get_ports -quiet $pin]]} {

@@ -42,3 +42,34 @@ export TOP_POST_CLEAR         = 1.0
 # added faults (runs/route_14.rst, section 11).
 export TOP_POST_RIPUP_ROUNDS  = 4
 export TOP_POST_CLEAR_GROWTH  = 1
+# The clock pass (eco_post.tcl) mends the tree before the repair pass, on
+# figures read at the slow corner of the stage's timer, which read the clock
+# arrivals of eco14 about 0.04 to 0.07 ns later than sign-off did
+# (runs/route_14.rst, section 12):
+#   TOP_POST_CLOCK_SLEW   register clock pins with more slew (ns) get their
+#                         driver sized up; sign-off allows 150 ps at the
+#                         typical corner, where eco14's worst pin read
+#                         0.251 ns against 0.418 ns at the slow corner
+#   TOP_POST_FANOUT       Liberty's fanout limit; a buffer over it is copied
+#   TOP_POST_LATE_SKEW    registers later than this after the mean arrival
+#                         (ns) have the branching buffers on their way
+#                         looked at; sign-off allows 1.2 ns in shift mode.
+#                         At 1.15, the arbiter's gated branch (1.21 ns,
+#                         1.15 at sign-off) had three of its buffers moved by
+#                         about 370 to 430 um in a trial session; 1.25 takes
+#                         pair 3's bank 1 alone (1.37 to 1.43 ns)
+#   TOP_POST_SKEW_LATE    the useful skew gives no register a clock later
+#                         than this after the mean (ns)
+#   TOP_POST_CENTER_GAIN  such a buffer moves to the centre of its pins when
+#                         that brings its farthest pin this much nearer (um)
+#   TOP_POST_PORT_LATE    port registers later than this after the mean
+#                         (ns) take their clock from further up their branch,
+#                         from a net that arrives within TOP_POST_PORT_TARGET
+#                         of the mean; sign-off allows 0.5 ns
+export TOP_POST_CLOCK_SLEW    = 0.20
+export TOP_POST_FANOUT        = 8
+export TOP_POST_LATE_SKEW     = 1.25
+export TOP_POST_SKEW_LATE     = 1.0
+export TOP_POST_CENTER_GAIN   = 200
+export TOP_POST_PORT_LATE     = 0.40
+export TOP_POST_PORT_TARGET   = 0.25

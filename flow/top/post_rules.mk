@@ -27,7 +27,7 @@
 TOP_POST_FROM    ?= eco
 TOP_POST_VARIANT ?= post
 TOP_POST_INTO    ?= $(TOP_POST_FROM)
-TOP_POST_PASSES  ?= repair antenna antenna antenna antenna
+TOP_POST_PASSES  ?= clock repair repair antenna antenna antenna antenna
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
 TOP_POST_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_VARIANT)
 TOP_POST_INTO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_INTO)
