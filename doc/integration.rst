@@ -121,8 +121,9 @@ following table.
 Reset         Domain      Assertion                      Release                        Timing at the pin
 ============  ==========  =============================  =============================  ===========================
 paint_rst_n   paint_clk   any time, low for at least 4   any time, through a two-flop   asynchronous, bounded by
-                          paint_clk cycles with          synchronizer, which scan_mode  one paint_clk period from
-                          paint_clk running              bypasses                       the pin, no hold check
+                          paint_clk cycles and 2         synchronizer, which scan_mode  one paint_clk period from
+                          fabric_clk cycles with both    bypasses                       the pin, no hold check
+                          clocks running
 fabric_rst_n  fabric_clk  any time (AHB-Lite HRESETn)    synchronous to fabric_clk      5.0 ns input budget (50%
                                                                                         of the period)
 ============  ==========  =============================  =============================  ===========================
@@ -149,8 +150,8 @@ power-up. In scan shift both resets are held inactive.
 
 A start-up sequence is the following:
 
-1. Start both clocks, hold both resets low for at least 4 paint_clk cycles,
-   and release them.
+1. Start both clocks, hold both resets low for at least 4 paint_clk cycles
+   and 2 fabric_clk cycles, and release them.
 2. Poll STATUS until bit 1 (paint domain in reset) reads 0.
 3. Load every record and ramp that the first spans use, each 64-bit word as a
    low half followed by its high half.

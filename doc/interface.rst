@@ -92,9 +92,9 @@ fabric_rst_n     in     1      50% of period  AHB-Lite HRESETn, active low
 ===============  =====  =====  =============  ====================================
 
 paint_rst_n may change at any time. Both its edges pass a two-flop
-synchronizer. It must be held low for at least 4 paint_clk cycles, with
-paint_clk running. fabric_rst_n is released synchronously to fabric_clk by
-the system.
+synchronizer. It must be held low for at least 4 paint_clk cycles and 2
+fabric_clk cycles, with both clocks running. fabric_rst_n is released
+synchronously to fabric_clk by the system.
 
 2.5 Test
 ========

@@ -970,8 +970,11 @@ request is asserted, it first holds every SRAM enable inactive for one cycle,
 and then the synchronized reset clears the paint-domain control registers.
 The registers that drive SRAM pins, hold crossing payload or hold read data
 have no reset, so an SRAM access never starts or changes while the reset is
-arriving, and the SRAM contents are kept. paint_clk must run during the reset,
-which is asserted for at least 4 cycles.
+arriving, and the SRAM contents are kept. paint_rst_n must be held low for at
+least 4 paint_clk cycles and 2 fabric_clk cycles, with both clocks running.
+The paint side's reset indication then stays high for more than one
+fabric_clk period, which the AHB-Lite slave's synchronizer needs to end a
+crossing access that the reset cuts off.
 
 While the paint domain is in reset, span_ready and color_valid are low, spans
 and beats in flight are dropped, STATUS bit 1 reads 1, and AHB accesses that

@@ -194,7 +194,6 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
-- STATUS bit 1 falls within 4 paint_clk and 3 fabric_clk cycles of the release of paint_rst_n at any clock ratio (Paint Generator Interface, section 7), but at the 4-cycle minimum reset the paint-side reset flag is high for about 5 paint_clk cycles, so a fabric_clk period longer than that (below about 27 MHz with paint_clk at 135 MHz) can miss the reset, and an access cut off by it then gets no response. The documents do not limit the clock ratio.
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
 - The repair stage before the last repair (eco.tcl) reads the constraints before the parasitics, so it times the port budgets from another register than sign-off; the last repair corrects for it.
