@@ -867,3 +867,88 @@ rounds and no round added a fault.
 
 CI (``env HOME=$(mktemp -d) CI=true bash .ci/run``) passed from a fresh
 clone of ac57c86: 27 passed, 0 failed.
+
+12 A Clock Pass in the Last Repair (3eb5f71), and a Run Lost with the Machine
+=============================================================================
+
+The clocks and electrical misses of section 11 were read on eco14 in
+trial sessions of the stage's own timer (which reads about 0.04 to
+0.07 ns later than sign-off on these paths):
+
+- Clock slew of 251 ps at typical: port_delay_3127855, a buf_2 of a port
+  delay chain, drives port_beat[0][177]/CLK and two sinks of the repair
+  stage (eco_sink_234482 and eco_sink_134481) about 500 um apart; its slew
+  at slow is 0.418 ns.
+- Fanout 16: clkbuf_0_u_ramp_xbar/g_lane[1].u_return/_1939_, a buf_16,
+  drives 16 buffers of the next level.
+- Port skew in func mode: u_slice0 setup_data[114] is the last register of
+  scan chain 19 (its Q drives scan_out[19]); its clock comes through the
+  gated branch of lane_start, about 0.68 ns after the mean.
+- Port skew in shift mode: the 32 bank_data[0..31] registers of pair 3,
+  bank 1 at +1.43 ns in the stage's timer (+1.361 ns at sign-off, limit
+  1.2). That bank's clkbuf_0 stood at x 2141 um, with its driver at x 1711
+  and its loads at x 2129 and 1306 um (835 um apart).
+
+From 3eb5f71 the last repair runs a clock pass before its repair pass
+(TOP_POST_PASSES: clock repair repair antenna antenna antenna antenna),
+on the extracted wires, with its figures in flow/top/post.mk:
+
+- size_slow_clock_drivers: for every register clock pin whose slew is over
+  TOP_POST_CLOCK_SLEW (0.20 ns), the first buffer up the tree whose input
+  is within the limit is sized up, buf_1 to buf_16, in up to 4 rounds
+  (FLW-0903 to FLW-0905);
+- split_clock_fanout: a clock net with more than TOP_POST_FANOUT (8) loads,
+  driven by a buffer, gets copies of that buffer on the same input, and the
+  loads are split by x (FLW-0906, FLW-0907);
+- center_late_branches: for registers more than TOP_POST_LATE_SKEW
+  (1.25 ns) after the mean clock arrival, the branching buffers on their
+  clock path move to the centre of the box of their driver and loads, where
+  that brings the farthest pin more than TOP_POST_CENTER_GAIN (200 um)
+  nearer (FLW-0908, FLW-0909);
+- pull_late_port_registers: a port register more than TOP_POST_PORT_LATE
+  (0.40 ns) after the mean takes its clock from the lowest net up its tree
+  whose driver arrives within TOP_POST_PORT_TARGET (0.25 ns) of the mean
+  and which has room under the fanout limit (FLW-0914, FLW-0915).
+
+The repair pass now writes 6_post_mid.odb after its setup repair and skew,
+and times hold (slow, then fast) on that database instead of the one it was
+given, so hold is read after the setup repair's changes. skew_short_captures
+refuses a cell that would put a clock more than TOP_POST_SKEW_LATE (1.0 ns)
+after the mean, which keeps the shift-mode port skew.
+
+In a trial session of the clock pass on eco14 (stage's timer, not
+sign-off), the sizing took port_delay_3127855 to buf_8, with 5 other
+buffers (port_delay_3527859, eco_port_delay_51235043, 76935300 and
+78735318, early_clkbuf_111 from buf_8 to buf_16), and no clock pin was
+left over 0.20 ns; the fanout split made one copy of _1939_'s buffer; the
+centring moved that bank's clkbuf_0 by 422 um and clkbuf_4_4__f and
+clkbuf_4_5__f by 212 and 215 um; setup_data[114] took its clock from
+clknet_3_3_0_u_lane_start/_10346_ (estimated +0.195 ns after the mean).
+The arbiter's gated registers, at +1.21 ns in the stage's timer (about
+1.15 ns at sign-off, limit 1.2), were left alone: a 1.15 ns threshold
+would move 3 arbiter buffers by 370 to 430 um beside a setup path at
+-0.35 ns in the same timer.
+
+The run at abf8086 resumed with it
+----------------------------------
+
+The clean run from a clone of abf8086 (stopped after top-eco, section 11)
+was resumed at 18:59 UTC with ``git pull`` to 3eb5f71 and ``make signoff
+SIGNOFF_RESUME=1``; it kept slice-synth to top-eco and began top-eco-post.
+In the clock pass's log, FLW-0939 counted 1 net without wires before the
+incremental global route and 22 after it (the changed nets), and FLW-0972
+routed 115 nets again (64 beside the 10 changed cells, 29 at the 6 source
+faults). Its route stood at 46 violations at 80% of its first pass at
+19:09 UTC. The machine was then replaced, the run ended with it, and its
+build folder (eco14 with it) was lost, so the clock pass has no measured
+result: no sign-off check has read a database of it.
+
+The clean run at 1a6ef4c
+------------------------
+
+A clean ``make signoff`` (SIGNOFF_CORES 8) from a clone of 1a6ef4c
+started at 19:23 UTC on 2026-12-26, on sources b6a2e90a… (62034d5a…
+without the last repair's files). Its steps before the last repair have
+the files of abf8086 but for the documents of the paint reset's minimum and
+signoff/pending, which no flow step reads, so its repaired top is expected
+to be eco14 again; that is checked by md5 when top-eco passes.

@@ -31,63 +31,37 @@ its added path was shortened once the first top of it was placed
 (runs/admission_1.rst, runs/route_14.rst). The slice's RTL is unchanged. Sign-off's shift mode
 now times scan_en at both levels (5285059, runs/scan_enable_1.rst).
 
-The clean `make signoff` from a clone of 619d013 (started at 03:04 UTC on
-2026-12-26) routed the top of the current RTL. The earlier clean runs,
-from clones of 6907c47 and e8f908a, stopped at the top's global route
-(runs/route_14.rst). This run gave:
+The top of the current RTL is routed and repaired once, but not signed
+off. The clean `make signoff` runs from clones of 619d013 and abf8086 built
+the same slice and the same routed and repaired top, byte for byte
+(top-final and top-eco passed in both). Sign-off's checks read on that
+repaired top:
 
-- the slice, byte for byte as before;
-- a global route with nothing over capacity;
-- a detailed route with no violations, and antenna rounds down to none
-  (top-final passed).
+- setup -0.487 ns at the paint store's read data into cmd_rdata, hold
+  -0.032 ns, and output hold -0.040 ns at the scan ports; scan_en's setup
+  in shift mode passes;
+- 6 Metal2 faults left by the repair stage's router;
+- clocks and electrical misses: port-register skew, clock slew at 8 pins
+  and one clock buffer's fanout of 16.
 
-Sign-off's slack check read on that routed top:
+The last repair (flow/top/eco_post.tcl) is meant to close these on that
+database. Its trials on a copy of it (post18 to post23) closed every
+register in the stage's own timer but never ended clean; sign-off read
+setup -0.114 ns and hold -0.121 ns on post23's repair pass, with the
+clocks and electrical misses unchanged (runs/route_14.rst, section 11).
+From 3eb5f71 the last repair begins with a clock pass that sizes the slow
+clock drivers, splits the fanout and moves the late clock branches, and it
+times hold after the setup repair. The resumed clean run with it was cut
+off in that clock pass's route when its machine was replaced, and its
+build folder was lost, so the clock pass has no measured result yet
+(runs/route_14.rst, section 12).
 
-- before repair: setup -2.143 ns, hold -0.588 ns, and scan_en's setup in
-  shift mode +11.242 ns;
-- after the repair stage (top-eco passed): setup -0.487 ns at the paint
-  store's read data into cmd_rdata, hold -0.032 ns, and output hold
-  -0.040 ns at the scan ports. Its router left 6 Metal2 faults.
-
-The empty-place count front_gaps misses by 0.445 ns, behind 2.3 ns of
-negative clock skew. The last repair now clocks such registers later by
-delay cells where their outputs and hold have room, gives the scan ports
-their output hold, and routes again the nets at the faults that the repair
-stage's route left (runs/route_14.rst, sections 8 to 11).
-
-The last repair has not yet ended clean on a copy of that repaired top
-(eco14). Its trials post18 to post23 were each stopped in their routes:
-
-- the timing repair itself closes every register in the stage's own timer;
-- one Metal3 short at the corner of an SRAM, between two long nets, stood
-  through rounds that took the nets within 1, 3 and 9 um of it
-  (post20, post21);
-- nets whose wires the timing repair had taken while leaving their pins as
-  they were (47, then 22) were kept and given to no route; from b15bd81
-  the stage routes them, and post23's repair pass ended with no route
-  fault and no net without wires; its first antenna pass was in its
-  rounds at the commit of this paragraph;
-- sign-off's timing checks on post23's repair pass fail: setup -0.114 ns
-  (3 endpoints), hold -0.121 ns (4 endpoints) and -0.058 ns at the scan
-  input of a skewed register (weighed by the stage from 22f6f36); clock
-  port skew, clock slew at 8 pins and one clock buffer's fanout of 16 fail
-  too, and fail the same way on the repair stage's database (eco14), so
-  they come from the stages before the last repair (runs/route_14.rst,
-  section 11).
-
-A clean `make signoff` from a clone of abf8086 started at 12:30 UTC on
-2026-12-26. Its slice, its routed top before repair and its repaired top
-(top-eco passed, 11,033 s) are byte for byte those of the run at 619d013,
-and it was stopped at 17:46 UTC once top-eco had passed, before its own
-last repair (abf8086's, which still worked in place on the variant eco)
-could write. From abf8086 such a run, once resumed, keeps the steps before the
-last repair when only the last repair's own files changed, so it can go on
-with the last repair of a later commit. For that the files that the steps
-before it read must stay as they were at abf8086: signoff/pending is one,
-so its make_signoff row keeps its text of abf8086 until that run has ended,
-and this README and runs/route_14.rst, section 11, give the state since.
-So the top of the current RTL is not signed off yet. The rows below that
-name an older run stay until it is.
+A clean `make signoff` from a clone of 1a6ef4c (SIGNOFF_CORES 8) started
+at 19:23 UTC on 2026-12-26. Its table and results go in
+runs/route_14.rst, section 12. Until a top of the current RTL passes
+sign-off, the latency and scan enable mends are closed in RTL, bench,
+constraints and the slice only. The rows below that name an older run
+stay until then.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
@@ -166,34 +140,13 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top of the current RTL is routed and repaired once, but not signed off.
-  - The clean `make signoff` from a clone of 619d013 passed top-final and
-    top-eco. At sign-off, the repaired top reads setup -0.487 ns, hold
-    -0.032 ns and output hold -0.040 ns, and its router left 6 Metal2
-    faults.
-  - The last repair's trials on a copy of it (post18 to post23) were each
-    stopped in their routes. One Metal3 short at an SRAM corner stood
-    through rounds at 1, 3 and 9 um. Nets that the timing repair had left
-    without wires were given to no route until b15bd81
-    (runs/route_14.rst, section 11).
-  - The clean `make signoff` from a clone of abf8086 passed every step up
-    to top-eco and was stopped there; it can be resumed with a later last
-    repair.
-  - Sign-off's clocks and electrical checks fail on the repaired top
-    (port skew, clock slew, one clock buffer's fanout), from the stages
-    before the last repair.
-  - The repair stage's timer printed a worst setup of -9.751 ns that
-    report_checks in the same session does not show; its cause is not
-    found.
-  - The useful skew puts delay cells on leaf clock nets. Sign-off's clocks
-    and electrical checks on a top with them (post23's repair pass) fail
-    only on the items that fail without them.
-  - Until a top of the current RTL passes sign-off, the latency and scan
-    enable mends are closed in RTL, bench, constraints and the slice
-    only.
+- The top of the current RTL is routed and repaired once, but not signed off (see Status): the repaired top misses setup, hold, output hold, clock port skew, clock slew and one fanout at sign-off, and its router left 6 Metal2 faults; the last repair with its clock pass (3eb5f71) has not completed a run; the clean run from 1a6ef4c is under way.
+  - In the last repair's trials one Metal3 short at an SRAM corner stood through rounds at 1, 3 and 9 um (runs/route_14.rst, section 11).
+  - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found.
+  - The last repair's useful skew puts delay cells on leaf clock nets.
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
-- The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was not run (runs/admission_1.rst, section 5).
+- The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was run only on an uncommitted copy of the RTL with its default set to 16, where the latency sweep's paints do not conflict and so do not reach the bound (runs/admission_1.rst, section 6).
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
 - The repair stage before the last repair (eco.tcl) reads the constraints before the parasitics, so it times the port budgets from another register than sign-off; the last repair corrects for it.
