@@ -38,7 +38,7 @@ its router left 6 Metal2 faults, and its output hold at the scan ports is
 -0.040 ns. The top_post_14 rows are last repairs on a copy of that
 database (eco14), each stopped in its routes (route_14.rst, section 11):
 post18 (14a), post19 (14b), post20 (14c), post21 (14d), post22 (14e) and
-post23 (14f, running at the last commit); their DRC column is the router's
+post23 (14f); their DRC column is the router's
 count when stopped. top_final_14d is the routed top of the clean
 run at abf8086, byte for byte top_final_14c's database.
 
@@ -133,7 +133,7 @@ top_post_14b        tree     top    ECO, stopped     -          -         -     
 top_post_14c        tree     top    ECO, stopped     -          -         -          -         -      -                     route_14.rst
 top_post_14d        dd9becb  top    ECO, stopped     -          -         -          -         188    -                     route_14.rst
 top_post_14e        tree     top    ECO, stopped     -          -         -          -         1      -                     route_14.rst
-top_post_14f        b15bd81  top    ECO, running     -          -         -          -         -      -                     route_14.rst
+top_post_14f        b15bd81  top    ECO, stopped     -          -         -          -         -      -                     route_14.rst
 slice_final_14d     abf8086  slice  GDS, views       -          -         -          -         -      -                     route_14.rst
 top_final_14d       abf8086  top    GDS              -          -         -          -         -      -                     route_14.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -503,7 +503,7 @@ if {$pass eq "repair"} {
   # Hold is timed one corner at a time in processes of their own, on the
   # netlist as the setup repair and the skew left it and the wires as they
   # stand (hold_ends_apart, eco_common.tcl), and each endpoint
-  # under TOP_POST_HOLD_MARGIN at either corner that is no port gets a small
+  # under TOP_POST_HOLD_MARGIN at any corner that is no port gets a small
   # delay cell at its own pin while its setup slack stays over
   # TOP_POST_HOLD_SETUP. The span port register peek[26] sat 0.014 to 0.018 ns
   # under hold at sign-off on the repair stage's top: its clock comes through
@@ -513,10 +513,19 @@ if {$pass eq "repair"} {
   # slot_entry0[0][8] under hold by 0.121 ns at the fast corner on its
   # repair pass (runs/route_14.rst, section 11), an endpoint with more than
   # TOP_POST_HOLD_MARGIN on the repair stage's top.
+  # Sign-off times hold at the typical corner too, on the nominal
+  # capacitance, and there a clock that the useful skew made later by delay
+  # cells is later by more than at the fast corner: the routed top of 619d013
+  # read hold -0.588 ns at typ_1p20V_25C against -0.519 ns at
+  # fast_1p32V_m40C, and post23's repair pass missed hold at the typical
+  # corner alone at cmd_rdata[23]'s scan input (runs/route_14.rst,
+  # sections 8 and 11). So the list takes the typical corner too, from an
+  # unscaled copy of the extracted SPEF.
+  file copy -force $::env(RESULTS_DIR)/6_post_before.spef $::env(RESULTS_DIR)/6_post_before_typ.spef
   write_db $::env(RESULTS_DIR)/6_post_mid.odb
   set hold_pins [dict create]
   set hold_ports [dict create]
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     foreach {pin slack} [hold_ends_apart $::env(RESULTS_DIR)/6_post_mid.odb 6_post_before $corner \
                            $::env(TOP_POST_HOLD_MARGIN)] {
       utl::info FLW 976 [format "%s: hold slack %.4f ns at %s" $corner [expr {$slack * 1e9}] $pin]
