@@ -469,12 +469,16 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before [$net getName] [net_signature $net]
 }
-# Only resized and new cells move in legalization, as in the repair stage.
+# Only new, resized and moved cells move in legalization, as in the repair
+# stage: every other placed cell is locked after the repairs, just before
+# it. Locked during the repairs, a cell that the setup repair sized and had
+# to move stopped the stage (ODB-0359, "Attempt to change the origin of
+# LOCKED instance wire33271", in a trial of the repair pass on the routed top
+# before repair, runs/route_14.rst, section 12).
 set masters [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set places [$inst getName] [$inst getLocation]
   }
@@ -580,6 +584,7 @@ if {$pass eq "repair"} {
 
 set resized 0
 set added 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -588,14 +593,18 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     utl::info FLW 970 "$name: [dict get $masters $name] to [[$inst getMaster] getName]"
-    $inst setPlacementStatus PLACED
     incr resized
+  } elseif {[dict get $places $name] ne [$inst getLocation]} {
+    utl::info FLW 969 "$name: moved from [dict get $places $name] to [$inst getLocation]"
+    incr moved
+  } else {
+    $inst setPlacementStatus LOCKED
   }
 }
-utl::info FLW 971 "cells resized: $resized; cells added: $added"
+utl::info FLW 971 "cells resized: $resized; cells moved: $moved; cells added: $added"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
