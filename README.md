@@ -57,7 +57,15 @@ build folder was lost, so the clock pass has no measured result yet
 (runs/route_14.rst, section 12).
 
 A clean `make signoff` from a clone of 1a6ef4c (SIGNOFF_CORES 8) started
-at 19:23 UTC on 2026-12-26. Its table and results go in
+at 19:23 UTC on 2026-12-26. It rebuilt the slice and the routed top
+before repair byte for byte as the earlier runs did. Its repair stage
+(top-eco) stopped once with signal 11 in the timer, which did not happen
+again when the run was resumed at 22:13 UTC, keeping the steps before it.
+Trials of the last repair's code on the routed top before repair led to
+two changes to the last repair: its hold list now takes the typical
+corner, where that top's hold is worst (34a7a25), and cells are locked
+after its repairs instead of during them (f540edb). The run takes these
+when it is resumed after top-eco. Its table and results go in
 runs/route_14.rst, section 12. Until a top of the current RTL passes
 sign-off, the latency and scan enable mends are closed in RTL, bench,
 constraints and the slice only. The rows below that name an older run
@@ -144,6 +152,7 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
   - In the last repair's trials one Metal3 short at an SRAM corner stood through rounds at 1, 3 and 9 um (runs/route_14.rst, section 11).
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found.
   - The last repair's useful skew puts delay cells on leaf clock nets.
+  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. The fix changes a file that the steps before the last repair read, so it waits until the clean run has ended (runs/route_14.rst, section 12).
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was run only on an uncommitted copy of the RTL with its default set to 16, where the latency sweep's paints do not conflict and so do not reach the bound (runs/admission_1.rst, section 6).
