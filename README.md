@@ -65,8 +65,9 @@ Trials of the last repair's code on the routed top before repair led to
 two changes to the last repair: its hold list now takes the typical
 corner, where that top's hold is worst (34a7a25), and cells are locked
 after its repairs instead of during them (f540edb). The run takes these
-when it is resumed after top-eco. Its table and results go in
-runs/route_14.rst, section 12. Until a top of the current RTL passes
+when it is resumed after top-eco. At 01:00 UTC on 2026-12-27 top-eco was
+still in its detailed routes, so this run has no result past top-check
+yet. Its table and results go in runs/route_14.rst, section 12. Until a top of the current RTL passes
 sign-off, the latency and scan enable mends are closed in RTL, bench,
 constraints and the slice only. The rows below that name an older run
 stay until then.
