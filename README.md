@@ -65,8 +65,11 @@ Trials of the last repair's code on the routed top before repair led to
 two changes to the last repair: its hold list now takes the typical
 corner, where that top's hold is worst (34a7a25), and cells are locked
 after its repairs instead of during them (f540edb). The run takes these
-when it is resumed after top-eco. At 01:00 UTC on 2026-12-27 top-eco was
-still in its detailed routes, so this run has no result past top-check
+when it is resumed after top-eco. top-eco passed at 02:13 UTC on
+2026-12-27 (14,354 s), and its repaired top is byte for byte the one of
+the earlier runs (eco/6_1_fill.odb md5 821fcb00…, eco14). The run was
+then resumed at a63ac8e, with the last repair above, and was in its
+last repair when this was written, so the top has no sign-off result
 yet. Its table and results go in runs/route_14.rst, section 12. Until a top of the current RTL passes
 sign-off, the latency and scan enable mends are closed in RTL, bench,
 constraints and the slice only. The rows below that name an older run
