@@ -156,7 +156,7 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
   - In the last repair's trials one Metal3 short at an SRAM corner stood through rounds at 1, 3 and 9 um (runs/route_14.rst, section 11).
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found.
   - The last repair's useful skew puts delay cells on leaf clock nets.
-  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. The fix changes a file that the steps before the last repair read, so it waits until the clean run has ended (runs/route_14.rst, section 12).
+  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. From 3b50896 the procedure lists the ends by name first; that change alters the order of the timer's queries and not which pins get delay cells (read from the code). It changes a file that the steps before the last repair read, so the clean run at 1a6ef4c does not have it, and a second clean run from a clone of 3b50896 started at 04:11 UTC on 2026-12-27 to build the same tops with it (runs/route_14.rst, section 12).
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was run only on an uncommitted copy of the RTL with its default set to 16, where the latency sweep's paints do not conflict and so do not reach the bound (runs/admission_1.rst, section 6).
