@@ -12,9 +12,11 @@
 #
 # This stage starts from that routed database and times every net on its
 # extracted wires. It
-#   - resizes and swaps cells on the paths within TOP_POST_SETUP_MARGIN of
-#     setup (no buffers), and sizes down delay cells on them while their hold
-#     slack keeps TOP_ECO_TRIM_HOLD;
+#   - puts a buffer at each cell output on those paths whose slew is over
+#     TOP_POST_BUFFER_SLEW (buffer_slow_stages), then resizes and swaps cells
+#     on the paths within TOP_POST_SETUP_MARGIN of setup (no more buffers),
+#     and sizes down delay cells on them while their hold slack keeps
+#     TOP_ECO_TRIM_HOLD;
 #   - clocks the registers still short of setup later, where their outputs
 #     and hold have room (skew_short_captures);
 #   - repairs hold within TOP_POST_HOLD_MARGIN, then gives each endpoint still
@@ -259,6 +261,52 @@ proc iterm_x {iterm} {
   return [lindex [$iterm getAvgXY] 1]
 }
 
+# Slow stages on the setup paths get a buffer at their driver. The setup
+# repair of this stage sizes and swaps cells and adds no buffer, and it
+# cannot size a cell that has no stronger variant: after the clock pass of
+# the clean run at 1a6ef4c, sign-off read setup -0.483 ns at
+# u_ahb_target/cmd_rdata[23], whose D net is driven by an a22oi_1 (_561_)
+# 237 um away on the same row, at 79 fF, 1.05 ns of slew and 0.857 ns of
+# delay, which also took the register's setup time to 0.572 ns
+# (runs/route_14.rst, section 12). Every cell output on a path within
+# margin of setup whose slew at the slow corner is over slew_limit, and
+# that is not a buffer (a buffer is sized by the setup repair), gets a
+# buffer of cell placed at its own pin, which then drives all the net's
+# loads. Returns the number of buffers added.
+proc buffer_slow_stages {margin slew_limit cell prefix} {
+  global block
+  set names [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $margin \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      dict set names [get_full_name [get_property $point pin]] 1
+    }
+  }
+  set added 0
+  foreach name [dict keys $names] {
+    if {[llength [get_ports -quiet $name]]} continue
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "INF" || $slew <= $slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    lassign [$iterm getAvgXY] ok x y
+    set dbu [$block getDbUnitsPerMicron]
+    set loads [llength [load_iterms $net]]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+    utl::info FLW 924 [format "%s (%s): slew %.3f ns, %d loads: %s at its pin" \
+      $name [[$inst getMaster] getName] $slew $loads $cell]
+    incr added
+  }
+  return $added
+}
+
 # Buffers on clock nets sized up, one step a round, where a register's clock
 # pin has more slew than TOP_POST_CLOCK_SLEW. The buffer sized is the first
 # one up the tree whose own input is within the limit, so that a buffer
@@ -495,6 +543,9 @@ if {$pass eq "clock"} {
   report_worst_slack -min -digits 3
 }
 if {$pass eq "repair"} {
+  utl::info FLW 925 "buffers at slow stages on setup paths: [buffer_slow_stages \
+    $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_POST_BUFFER_SLEW) $::env(TOP_POST_BUFFER_CELL) post_stage]"
+  report_worst_slack -max -digits 3
   repair_timing -setup -setup_margin $::env(TOP_POST_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   utl::info FLW 997 "delay cells sized down on setup paths: [trim_delay_cells $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD)]"

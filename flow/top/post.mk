@@ -17,6 +17,12 @@ export TOP_POST_SETUP_MARGIN  = 0.10
 export TOP_POST_HOLD_MARGIN   = 0.05
 export TOP_POST_HOLD_CELL     = sg13g2_dlygate4sd1_1
 export TOP_POST_HOLD_SETUP    = 0.5
+# A cell output on a path within TOP_POST_SETUP_MARGIN of setup with more
+# slew than TOP_POST_BUFFER_SLEW (ns) at the slow corner gets a
+# TOP_POST_BUFFER_CELL at its pin (eco_post.tcl, buffer_slow_stages):
+# u_ahb_target's a22oi_1 _561_ drove cmd_rdata[23] at 1.05 ns of slew.
+export TOP_POST_BUFFER_SLEW   = 0.5
+export TOP_POST_BUFFER_CELL   = sg13g2_buf_4
 # Registers that the setup sizing leaves short, whose own outputs and hold
 # have room, get their clock later by delay cells until their setup slack
 # reaches TOP_POST_SKEW_MARGIN (eco_post.tcl, skew_short_captures). Each

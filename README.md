@@ -56,21 +56,25 @@ off in that clock pass's route when its machine was replaced, and its
 build folder was lost, so the clock pass has no measured result yet
 (runs/route_14.rst, section 12).
 
-A clean `make signoff` from a clone of 1a6ef4c (SIGNOFF_CORES 8) started
-at 19:23 UTC on 2026-12-26. It rebuilt the slice and the routed top
-before repair byte for byte as the earlier runs did. Its repair stage
-(top-eco) stopped once with signal 11 in the timer, which did not happen
-again when the run was resumed at 22:13 UTC, keeping the steps before it.
-Trials of the last repair's code on the routed top before repair led to
-two changes to the last repair: its hold list now takes the typical
-corner, where that top's hold is worst (34a7a25), and cells are locked
-after its repairs instead of during them (f540edb). The run takes these
-when it is resumed after top-eco. top-eco passed at 02:13 UTC on
-2026-12-27 (14,354 s), and its repaired top is byte for byte the one of
-the earlier runs (eco/6_1_fill.odb md5 821fcb00…, eco14). The run was
-then resumed at a63ac8e, with the last repair above, and was in its
-last repair when this was written, so the top has no sign-off result
-yet. Its table and results go in runs/route_14.rst, section 12. Until a top of the current RTL passes
+A clean `make signoff` from a clone of 1a6ef4c (SIGNOFF_CORES 8) rebuilt
+the slice, the routed top before repair and the repaired top (eco14) byte
+for byte as the earlier runs did; its repair stage (top-eco) stopped once
+with signal 11 in the timer and passed when resumed. Resumed again on
+2026-12-27 into the last repair of a63ac8e, its clock pass passed
+sign-off's clocks (16 of 16) and electrical (19 of 19) checks, read on
+its database; setup (-0.483 ns at cmd_rdata[23]), hold (-0.021 ns) and
+output hold (-0.037 ns) were left to the repair pass. Every route of the
+last repair leaves faults at one corner, where the west side channel meets
+the top edge of pair 1's SRAM: the clock pass ended with 11, and each of
+its rounds added faults. The nets there are long nets of the lanes' return
+logic that cross the SRAM column through the pair channel, so the fix lies
+in the placement before the last repair and needs a new run; spreading the
+cells at the faults made the route worse in a trial. The setup miss at
+cmd_rdata[23] comes from an a22oi_1 that drives 237 um of wire at 1.05 ns
+of slew; from the commit of this paragraph the repair pass buffers such
+stages (buffer_slow_stages), tried on the clock pass's database. The run
+was still in its repair pass when this was written, so the top has no
+sign-off result. Its table and results are in runs/route_14.rst, section 12. Until a top of the current RTL passes
 sign-off, the latency and scan enable mends are closed in RTL, bench,
 constraints and the slice only. The rows below that name an older run
 stay until then.
@@ -152,11 +156,12 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top of the current RTL is routed and repaired once, but not signed off (see Status): the repaired top misses setup, hold, output hold, clock port skew, clock slew and one fanout at sign-off, and its router left 6 Metal2 faults; the last repair with its clock pass (3eb5f71) has not completed a run; the clean run from 1a6ef4c is under way.
+- The top of the current RTL is routed and repaired once, but not signed off (see Status): the repaired top misses setup, hold, output hold, clock port skew, clock slew and one fanout at sign-off, and its router left 6 Metal2 faults; the clean run from 1a6ef4c was in its last repair when this was written; its clock pass (3eb5f71) passed sign-off's clocks and electrical checks on the real input, and its repair pass had not ended.
   - In the last repair's trials one Metal3 short at an SRAM corner stood through rounds at 1, 3 and 9 um (runs/route_14.rst, section 11).
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found.
   - The last repair's useful skew puts delay cells on leaf clock nets.
-  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. From 3b50896 the procedure lists the ends by name first; that change alters the order of the timer's queries and not which pins get delay cells (read from the code). It changes a file that the steps before the last repair read, so the clean run at 1a6ef4c does not have it, and a second clean run from a clone of 3b50896 started at 04:11 UTC on 2026-12-27 to build the same tops with it (runs/route_14.rst, section 12).
+  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. The fix (3b50896, listing the ends by name first) was taken back at a68a21b, since it changes a file that the steps before the last repair read and would stop the clean run at 1a6ef4c from being resumed into a changed last repair; it comes back after that run (runs/route_14.rst, section 12).
+  - Every route of the last repair leaves faults at the corner of pair 1's SRAM and the west side channel (11 after the clock pass of the clean run at 1a6ef4c), on long return-logic nets that cross the SRAM column; mending it needs a change to the placement and a new run (runs/route_14.rst, section 12).
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was run only on an uncommitted copy of the RTL with its default set to 16, where the latency sweep's paints do not conflict and so do not reach the bound (runs/admission_1.rst, section 6).
