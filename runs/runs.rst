@@ -40,7 +40,16 @@ database (eco14), each stopped in its routes (route_14.rst, section 11):
 post18 (14a), post19 (14b), post20 (14c), post21 (14d), post22 (14e) and
 post23 (14f); their DRC column is the router's
 count when stopped. top_final_14d is the routed top of the clean
-run at abf8086, byte for byte top_final_14c's database.
+run at abf8086, byte for byte top_final_14c's database. The 14e rows are
+the clean run at 1a6ef4c (route_14.rst, section 12): its slice, routed top
+and repaired top are byte for byte those of 619d013 and abf8086.
+top_post_14g is its last repair's clock pass (a63ac8e), read by sign-off's
+slack, clocks and electrical checks alone (clocks and electrical pass);
+its hold figure is the output hold at the scan ports, and its DRC the
+router's 11 faults at pair 1's SRAM corner. top_post_14h (spread cells at
+the faults), top_post_14i (buffers at slow stages, repair pass on
+top_post_14g's database) and top_post_14j (cells kept out of the corner)
+are trials of the last repair from a worktree or the working tree.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -136,4 +145,11 @@ top_post_14e        tree     top    ECO, stopped     -          -         -     
 top_post_14f        b15bd81  top    ECO, stopped     -          -         -          -         -      -                     route_14.rst
 slice_final_14d     abf8086  slice  GDS, views       -          -         -          -         -      -                     route_14.rst
 top_final_14d       abf8086  top    GDS              -          -         -          -         -      -                     route_14.rst
+slice_final_14e     1a6ef4c  slice  GDS, views       -          -         -          -         -      -                     route_14.rst
+top_final_14e       1a6ef4c  top    GDS              -          -         -          -         -      -                     route_14.rst
+top_eco_14e         1a6ef4c  top    ECO, GDS         -          -         -          -         6      -                     route_14.rst
+top_post_14g        a63ac8e  top    ECO, partial     -0.483 ns  -5.24 ns  -0.037 ns  -         11     -                     route_14.rst
+top_post_14h        tree     top    ECO, stopped     -          -         -          -         29     -                     route_14.rst
+top_post_14i        a5292df  top    ECO, stopped     -          -         -          -         4      -                     route_14.rst
+top_post_14j        tree     top    ECO, stopped     -          -         -          -         8      -                     route_14.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -72,9 +72,12 @@ in the placement before the last repair and needs a new run; spreading the
 cells at the faults made the route worse in a trial. The setup miss at
 cmd_rdata[23] comes from an a22oi_1 that drives 237 um of wire at 1.05 ns
 of slew; from the commit of this paragraph the repair pass buffers such
-stages (buffer_slow_stages), tried on the clock pass's database. The run
-was still in its repair pass when this was written, so the top has no
-sign-off result. Its table and results are in runs/route_14.rst, section 12. Until a top of the current RTL passes
+stages (buffer_slow_stages), tried on the clock pass's database, where
+its first route ended with 4 faults, none at that corner; sign-off has
+not read it yet. Moving the cells out of the corner in the last repair
+made its first route worse in a second trial too (8 faults against 1).
+The run was still in its repair pass when this was written, so the top
+has no sign-off result. Its table and results are in runs/route_14.rst, section 12. Until a top of the current RTL passes
 sign-off, the latency and scan enable mends are closed in RTL, bench,
 constraints and the slice only. The rows below that name an older run
 stay until then.
