@@ -24,6 +24,10 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
+Each figure below names the run and commit it comes from; the newest, from
+the clean run at 1a6ef4c resumed at a63ac8e and the last repair's trials at
+a5292df, are as read at 08:00 UTC on 2026-12-27.
+
 The RTL changed at 897b611 and e8f908a, after its freeze at f846b24 and
 the span port change of d32541c: the span admission was mended so that the 56-cycle
 latency bound holds with beats held at the front section's exit, and
