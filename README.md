@@ -167,7 +167,7 @@ Open (the first and last in signoff/pending as make_signoff and mutant_survivors
   - In the last repair's trials one Metal3 short at an SRAM corner stood through rounds at 1, 3 and 9 um (runs/route_14.rst, section 11).
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found.
   - The last repair's useful skew puts delay cells on leaf clock nets.
-  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. The fix (3b50896, listing the ends by name first) was taken back at a68a21b, since it changes a file that the steps before the last repair read and would stop the clean run at 1a6ef4c from being resumed into a changed last repair; it comes back after that run (runs/route_14.rst, section 12).
+  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. The fix (3b50896, listing the ends by name first) was taken back at b86759b, since it changes a file that the steps before the last repair read and would stop the clean run at 1a6ef4c from being resumed into a changed last repair; it comes back when a clean run starts anew (runs/route_14.rst, section 12).
   - Every route of the last repair leaves faults at the corner of pair 1's SRAM and the west side channel (11 after the clock pass of the clean run at 1a6ef4c), on long return-logic nets that cross the SRAM column; mending it needs a change to the placement and a new run (runs/route_14.rst, section 12).
 - The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
 - No release tag after v1.0: the release waits for the clean run's databases.
