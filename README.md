@@ -55,9 +55,9 @@ setup -0.114 ns and hold -0.121 ns on post23's repair pass, with the
 clocks and electrical misses unchanged (runs/route_14.rst, section 11).
 From 3eb5f71 the last repair begins with a clock pass that sizes the slow
 clock drivers, splits the fanout and moves the late clock branches, and it
-times hold after the setup repair. The resumed clean run with it was cut
-off in that clock pass's route when its machine was replaced, and its
-build folder was lost, so the clock pass has no measured result yet
+times hold after the setup repair. The resumed clean run at abf8086 with
+it was cut off in that clock pass's route when its machine was replaced;
+the clock pass was measured in the run at 1a6ef4c below
 (runs/route_14.rst, section 12).
 
 A clean `make signoff` from a clone of 1a6ef4c (SIGNOFF_CORES 8) rebuilt
@@ -71,14 +71,16 @@ output hold (-0.037 ns) were left to the repair pass. Every route of the
 last repair leaves faults at one corner, where the west side channel meets
 the top edge of pair 1's SRAM: the clock pass ended with 11, and each of
 its rounds added faults. The nets there are long nets of the lanes' return
-logic that cross the SRAM column through the pair channel, so the fix lies
-in the placement before the last repair and needs a new run; spreading the
-cells at the faults made the route worse in a trial. The setup miss at
-cmd_rdata[23] comes from an a22oi_1 that drives 237 um of wire at 1.05 ns
-of slew; from the commit of this paragraph the repair pass buffers such
-stages (buffer_slow_stages), tried on the clock pass's database, where
-its first route ended with 4 faults, none at that corner; sign-off has
-not read it yet. Moving the cells out of the corner in the last repair
+logic that cross the SRAM column through the pair channel, and the
+corner's logic density is about 70% against a target of 0.45; a fix is
+expected before the last repair (the placement there, or the TopMetal1
+strap 14.5 um from the SRAM's edge), is untried and needs a new run.
+Spreading the cells at the faults made the route worse in a trial. The
+setup miss at cmd_rdata[23] comes from an a22oi_1 that drives 237 um of
+wire at 1.05 ns of slew; from a5292df the repair pass buffers such stages
+(buffer_slow_stages). Tried on the clock pass's database, its first route
+ended with 4 faults, none at that corner but all within 15 um of the same
+SRAM column's west edge further north; sign-off has not read it yet. Moving the cells out of the corner in the last repair
 made its first route worse in a second trial too (8 faults against 1).
 The run was still in its repair pass when this was written, so the top
 has no sign-off result. Its table and results are in runs/route_14.rst, section 12. Until a top of the current RTL passes
