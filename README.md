@@ -79,8 +79,9 @@ Spreading the cells at the faults made the route worse in a trial. The
 setup miss at cmd_rdata[23] comes from an a22oi_1 that drives 237 um of
 wire at 1.05 ns of slew; from a5292df the repair pass buffers such stages
 (buffer_slow_stages). Tried on the clock pass's database, its first route
-ended with 4 faults, none at that corner but all within 15 um of the same
-SRAM column's west edge further north; sign-off has not read it yet. Moving the cells out of the corner in the last repair
+ended with 4 faults, none at that corner but all at the west mouths of
+the channels of pairs 1 and 2 (x 1318 to 1323 um); sign-off has not read
+it yet. Moving the cells out of the corner in the last repair
 made its first route worse in a second trial too (8 faults against 1).
 The run was still in its repair pass when this was written, so the top
 has no sign-off result. Its table and results are in runs/route_14.rst, section 12. Until a top of the current RTL passes
