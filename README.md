@@ -129,7 +129,7 @@ runs/route_13.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
 v1.0, 904553c) was made with the top not signed off; its release runs gave
 SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
 (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
-.ci/run`) passed with 27 passed and 0 failed from fresh clones of abf8086, ac57c86 and 1a6ef4c, and with
+.ci/run`) passed with 27 passed and 0 failed from fresh clones of abf8086, ac57c86, 1a6ef4c, 527c8bf and 1fc989d, and with
 25 passed and 0 failed from fresh clones of ccbf350, d906dba, 2dbe09a and
 d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
 b87e370, e8622b4 and 43255f5).
