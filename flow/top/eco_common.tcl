@@ -122,10 +122,15 @@ proc trim_delay_cells {setup_limit hold_limit} {
 proc endpoint_hold_cells {cell setup_floor margin prefix} {
   set added 0
   for {set round 0} {$round < 8} {incr round} {
-    set pins {}
+    # The ends are listed by name before any setup slack is asked for: that
+    # query can time the design again, which may free the path objects.
+    set names {}
     foreach end [find_timing_paths -path_delay min -slack_max $margin \
                    -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_full_name [$end pin]]
+      lappend names [get_full_name [$end pin]]
+    }
+    set pins {}
+    foreach pin $names {
       if {[llength [get_ports -quiet $pin]] || [lsearch -exact $pins $pin] >= 0} continue
       set setup [get_property [get_pins $pin] slack_max]
       if {$setup eq "INF" || $setup > $setup_floor} {
