@@ -28,7 +28,7 @@ if {$logic eq "NULL"} {
   utl::error FLW 965 "no pair channel property: fences.tcl has not run"
 }
 set channels [split [$logic getValue] "\n"]
-set step [expr {round(($::env(TOP_MACRO_HALO) + 2) * $dbu)}]
+set step [expr {round(($::env(TOP_COLUMN_CORRIDOR) + 2) * $dbu)}]
 detailed_placement
 
 set column_x0 ""

@@ -77,6 +77,16 @@ export TOP_BAND_MIN     = 150
 export TOP_MACRO_HALO   = 2
 export TOP_SLICE_HALO   = 10
 export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
+# No cell stands within TOP_COLUMN_CORRIDOR (um) of the column's west and
+# east edges, for its whole height (rows.tcl): the pair channels' wires turn
+# there into the side channels, and the nets that pass the column run along
+# it. With the halo alone the corner of pair 1's channel mouth held cells at
+# about 70% of its area (the placement's target is 0.45), and every repair
+# route of the top left its faults there (runs/route_14.rst, section 12).
+# The corridor also covers the 2.6 um beside each SRAM's side edges that
+# rule NW.b1 wants free of cells, which the repair stage otherwise clears
+# after the route.
+export TOP_COLUMN_CORRIDOR = 10
 
 # Ramp bank pairs in the column, from the RTL's RAMP_BANKS default
 TOP_RAMP_BANKS := $(shell sed -n 's/^ *parameter int RAMP_BANKS *= *\([0-9]*\).*/\1/p' \

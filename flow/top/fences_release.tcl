@@ -29,6 +29,8 @@ set column_x0 [lindex [lindex $boxes_list 0] 0]
 set column_x1 [lindex [lindex $boxes_list 0] 2]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+# the buffers stand 4 um beyond the column's corridor (rows.tcl)
+set beside [expr {round(($::env(TOP_COLUMN_CORRIDOR) + 4) * $dbu)}]
 set buffers 0
 set nets_split 0
 foreach net [$block getNets] {
@@ -61,7 +63,7 @@ foreach net [$block getNets] {
   dict for {index members} $loads {
     lassign [lindex $boxes_list $index] x0 y0 x1 y1
     set buffer [odb::dbInst_create $block $buffer_master "channel_buffer_$buffers"]
-    set x [expr {$west ? $x0 - 6 * $dbu - [$buffer_master getWidth] : $x1 + 6 * $dbu}]
+    set x [expr {$west ? $x0 - $beside - [$buffer_master getWidth] : $x1 + $beside}]
     $buffer setLocation $x [expr {($y0 + $y1) / 2}]
     $buffer setPlacementStatus PLACED
     set part [odb::dbNet_create $block "channel_net_$buffers"]
@@ -155,7 +157,7 @@ foreach net [$block getNets] {
   set west [expr {$far_x / [llength $far] < ($column_x0 + $column_x1) / 2}]
 
   set buffer [odb::dbInst_create $block $buffer_master "channel_end_buffer_$ends"]
-  set x [expr {$west ? $x0 - 6 * $dbu - [$buffer_master getWidth] : $x1 + 6 * $dbu}]
+  set x [expr {$west ? $x0 - $beside - [$buffer_master getWidth] : $x1 + $beside}]
   $buffer setLocation $x [expr {($y0 + $y1) / 2}]
   $buffer setPlacementStatus PLACED
   set part [odb::dbNet_create $block "channel_end_net_$ends"]

@@ -19,10 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ---------------------------------------------------------------------------
 # TopMetal1 (vertical) and TopMetal2 (horizontal) straps are the supply pins.
-# The cell rails join TopMetal1 directly.
+# The cell rails join TopMetal1 directly, by a via stack through Metal2 to
+# Metal5 at every rail that a strap crosses. The TopMetal1 offset puts the
+# straps nearest the column's west and east edges about 22 um outside them
+# (with 13.6 um, a VSS strap stood 14.5 um west of the column, beside the
+# corner of pair 1's channel mouth where the repair routes left their faults,
+# and several faults lay within 3.5 um of its via stacks; runs/route_14.rst,
+# section 12). The straps of VDD and VSS alternate every 37.8 um, and the
+# column is 20 such steps and 28.48 um wide, so 22 um on both sides is the
+# most that one offset gives.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 5.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
