@@ -24,115 +24,64 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-Each figure below names the run and commit it comes from; the newest, from
-the clean run at 1a6ef4c resumed at a63ac8e and the last repair's trials at
-a5292df, are as read at 08:00 UTC on 2026-12-27.
-
-The RTL changed at 897b611 and e8f908a, after its freeze at f846b24 and
-the span port change of d32541c: the span admission was mended so that the 56-cycle
-latency bound holds with beats held at the front section's exit, and
-its added path was shortened once the first top of it was placed
-(runs/admission_1.rst, runs/route_14.rst). The slice's RTL is unchanged. Sign-off's shift mode
-now times scan_en at both levels (5285059, runs/scan_enable_1.rst).
-
-The top of the current RTL is routed and repaired once, but not signed
-off. The clean `make signoff` runs from clones of 619d013 and abf8086 built
-the same slice and the same routed and repaired top, byte for byte
-(top-final and top-eco passed in both). Sign-off's checks read on that
-repaired top:
-
-- setup -0.487 ns at the paint store's read data into cmd_rdata, hold
-  -0.032 ns, and output hold -0.040 ns at the scan ports; scan_en's setup
-  in shift mode passes;
-- 6 Metal2 faults left by the repair stage's router;
-- clocks and electrical misses: port-register skew, clock slew at 8 pins
-  and one clock buffer's fanout of 16.
-
-The last repair (flow/top/eco_post.tcl) is meant to close these on that
-database. Its trials on a copy of it (post18 to post23) closed every
-register in the stage's own timer but never ended clean; sign-off read
-setup -0.114 ns and hold -0.121 ns on post23's repair pass, with the
-clocks and electrical misses unchanged (runs/route_14.rst, section 11).
-From 3eb5f71 the last repair begins with a clock pass that sizes the slow
-clock drivers, splits the fanout and moves the late clock branches, and it
-times hold after the setup repair. The resumed clean run at abf8086 with
-it was cut off in that clock pass's route when its machine was replaced;
-the clock pass was measured in the run at 1a6ef4c below
-(runs/route_14.rst, section 12).
-
-A clean `make signoff` from a clone of 1a6ef4c (SIGNOFF_CORES 8) rebuilt
-the slice, the routed top before repair and the repaired top (eco14) byte
-for byte as the earlier runs did; its repair stage (top-eco) stopped once
-with signal 11 in the timer and passed when resumed. Resumed again on
-2026-12-27 into the last repair of a63ac8e, its clock pass passed
-sign-off's clocks (16 of 16) and electrical (19 of 19) checks, read on
-its database; setup (-0.483 ns at cmd_rdata[23]), hold (-0.021 ns) and
-output hold (-0.037 ns) were left to the repair pass. Every route of the
-last repair leaves faults at one corner, where the west side channel meets
-the top edge of pair 1's SRAM: the clock pass ended with 11, and each of
-its rounds added faults. The nets there are long nets of the lanes' return
-logic that cross the SRAM column through the pair channel, and the
-corner's logic density is about 70% against a target of 0.45; a fix is
-expected before the last repair (the placement there, or the TopMetal1
-strap 14.5 um from the SRAM's edge), is untried and needs a new run.
-Spreading the cells at the faults made the route worse in a trial. The
-setup miss at cmd_rdata[23] comes from an a22oi_1 that drives 237 um of
-wire at 1.05 ns of slew; from a5292df the repair pass buffers such stages
-(buffer_slow_stages). Tried on the clock pass's database, its first route
-ended with 4 faults, none at that corner but all at the west mouths of
-the channels of pairs 1 and 2 (x 1318 to 1323 um); sign-off has not read
-it yet. Moving the cells out of the corner in the last repair
-made its first route worse in a second trial too (8 faults against 1).
-The run was still in its repair pass when this was written, so the top
-has no sign-off result. Its table and results are in runs/route_14.rst, section 12. Until a top of the current RTL passes
-sign-off, the latency and scan enable mends are closed in RTL, bench,
-constraints and the slice only. The rows below that name an older run
-stay until then.
+The figures below come from runs up to a3a4d61, read at 15:30 UTC on 2026-12-27; each names the run that made it.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
-+0.009 ns and hold +0.039 ns under its rebudgeted constraint set, in the
-clean runs at e0a84ee, 0a66740, 0957107 and 5885729, with the same figures
-in each, and in the release run on the slice of the clean run at 5cecf2b
-(runs/route_13.rst, section 3); recorded in runs/signoff.csv. The slice
-rebuilt on this machine, at 6ef84c0 and in the clean run at e8f908a, is
-byte for byte 5885729's. With scan_en free in shift mode, its whole sign-off
-run on the slice of the clean run at e8f908a gives SIGNOFF PASS, 29 checks,
-record 20 of 20 (runs/route_14.rst, section 5), and scan_en has setup
-+20.394 ns at slow and hold +0.377 ns at fast (runs/scan_enable_1.rst).
++0.009 ns and hold +0.039 ns, in the clean runs at e0a84ee, 0a66740,
+0957107 and 5885729 and in the release run on the slice of the clean run at
+5cecf2b (runs/route_13.rst, section 3), recorded in runs/signoff.csv. The
+slice's RTL has not changed since. With scan_en free in shift mode, its
+whole sign-off run on the slice of the clean run at e8f908a gives SIGNOFF
+PASS, 29 checks, and scan_en has setup +20.394 ns at slow and hold
++0.377 ns at fast (runs/route_14.rst, section 5; runs/scan_enable_1.rst).
 
-**paint_gen: not signed off on the current RTL.** The top signed off before
-(SIGNOFF PASS, 30 checks, on eco_post_17, runs/route_12.rst, section 5, and
-its release run, runs/route_13.rst, section 10) has the admission that broke
-the latency bound and the shift constraints that left scan_en untimed. Its
-figures stay in the table as the last laid-out top, marked as such.
+**paint_gen: the top of the current RTL is not signed off.** The current
+RTL has the span admission mended at 897b611 and e8f908a, and sign-off's
+shift mode times scan_en at both levels (5285059). No top of it has finished
+the flow:
 
-**Span admission mended (897b611, e8f908a).** The front section now stops only for a
+- The last top that passed sign-off, eco_post_17 (SIGNOFF PASS, 30 checks,
+  runs/route_12.rst, section 5, on the clean run at 5885729), has the RTL
+  before 897b611 (frozen at f846b24, with the span port change of d32541c)
+  and the shift constraints that left scan_en untimed. The hand-off views
+  and release 1.0 are built on it or before it.
+- The last layout of the current RTL that finished a flow step is the
+  repaired top eco14, which the clean runs from clones of 619d013, abf8086
+  and 1a6ef4c built byte for byte the same (top-eco). Sign-off read setup
+  -0.487 ns, hold -0.032 ns and output hold -0.040 ns on it, with misses of
+  port-register skew, clock slew and one clock buffer's fanout, and its
+  router left 6 Metal2 faults (runs/route_14.rst, sections 8 and 11).
+  The last repair's clock pass mended the clocks and electrical misses on
+  it at sign-off, but every route of the last repair left faults at the
+  corner of pair 1's SRAM and the west side channel, and none ended clean
+  (runs/route_14.rst, section 12). That run's build folder was lost with
+  its machine.
+- From a3a4d61 the floorplan keeps a 10 um corridor beside the column free
+  of cells and puts the TopMetal1 straps 22 um from the column's edges
+  (runs/route_15.rst). A clean `make signoff` from a clone of a3a4d61 began
+  at 14:48 UTC on 2026-12-27 (runs/route_15.rst, section 3).
+
+Until a top of the current RTL passes sign-off, the latency and scan enable
+mends are closed in RTL, bench, constraints and the slice only, and the
+rows of the table below that name an older run stay.
+
+**Span admission (897b611, e8f908a).** The front section stops only for a
 beat that would not fit in the request queue, and the admission rule allows
 for a beat held at the front's exit ahead of a new span's first beat
 (Paint Generator Specification, sections 9 and 10). The bench run
-latency_sweep, which gave 57 cycles with one ramp read and 56 without it,
-gives 45 in both; the latency stress check (`make -f scripts/checks.mk
-check-latency-stress`, random mixes with paced ramp reads) gives 54 where it
-gave 57. The sustained workload falls from 3.577 to 3.495 pixels per cycle,
-against the 3.2 required with 8 banks, because the rule holds some spans
-back behind costly ones; a stream of cost-1 spans keeps the peak rate.
+latency_sweep gives 45 cycles (57 on the RTL before 897b611), and the
+latency stress check (`make -f scripts/checks.mk check-latency-stress`)
+gives 54 (57 before). The sustained workload gives 3.495 pixels per cycle
+against the 3.2 required with 8 banks (3.577 before), because the rule
+holds some spans back behind costly ones.
 
-**Scan enable timed in shift mode (5285059).** The shift mode of both
-levels' sign-off and of the flat timing leaves scan_en free, so its tree to
-the SCE pin of every scan flip-flop and clock gate is checked for setup and
-hold against each shift clock, and the top's flow now repairs hold on its
-fabric_clk branch too. The top's sign-off and flat timing with it wait for
-the rebuilt top.
+Release 1.0 (tag v1.0, 904553c) was made with the top not signed off; its
+release runs gave SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL
+for paint_gen (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d)
+CI=true bash .ci/run`) passed with 27 passed and 0 failed from a fresh
+clone of a3a4d61.
 
-Earlier tops and why they failed are in runs/route_7.rst to
-runs/route_13.rst and in the runs table (runs/runs.rst). Release 1.0 (tag
-v1.0, 904553c) was made with the top not signed off; its release runs gave
-SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL for paint_gen
-(runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d) CI=true bash
-.ci/run`) passed with 27 passed and 0 failed from fresh clones of abf8086, ac57c86, 1a6ef4c, 527c8bf and 1fc989d, and with
-25 passed and 0 failed from fresh clones of ccbf350, d906dba, 2dbe09a and
-d4a39c0, on the mended RTL (before it 24 of 24 from 2082750, 1cd1b7f,
-b87e370, e8622b4 and 43255f5).
+The targets, with the figure and the run that measured each:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -156,23 +105,21 @@ b87e370, e8622b4 and 43255f5).
 
 Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
-- RTL of both levels (frozen at f846b24, with the span port change of d32541c) and the bit-exact reference model; the self-checking bench, coverage and mutants at both levels, in CI.
+- RTL of both levels (frozen at f846b24, with the span port change of d32541c and the span admission mend of 897b611 and e8f908a) and the bit-exact reference model; the self-checking bench, coverage and mutants at both levels, in CI.
 - The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740, 0957107 and 5885729, and in release runs on the slices of the clean runs at e0a84ee, 0957107, 5885729 (the slice of eco_post_17) and 5cecf2b; recorded in runs/signoff.csv.
-- The top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst); its release run passes too (runs/route_13.rst, section 10).
-- The top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
+- On the RTL before 897b611, the top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst); its release run passes too (runs/route_13.rst, section 10).
+- On the RTL before 897b611, the top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
 - `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086); its keep, its refusal on a changed checkout and both cases of a changed last repair are in CI.
-- Hand-off views of both levels (`make handoff`), built on the signed-off top eco_post_17 and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
+- Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top of the current RTL is routed and repaired once, but not signed off (see Status): the repaired top misses setup, hold, output hold, clock port skew, clock slew and one fanout at sign-off, and its router left 6 Metal2 faults; the clean run from 1a6ef4c was in its last repair when this was written; its clock pass (3eb5f71) passed sign-off's clocks and electrical checks on the real input, and its repair pass had not ended.
-  - In the last repair's trials one Metal3 short at an SRAM corner stood through rounds at 1, 3 and 9 um (runs/route_14.rst, section 11).
-  - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found.
+- The top of the current RTL is not signed off (see Status). Its last finished layout, the repaired top eco14, misses setup, hold, output hold, port-register skew, clock slew and one fanout at sign-off and has 6 Metal2 faults. Every route of the last repair on it left faults at the corner of pair 1's SRAM and the west side channel. The floorplan change of a3a4d61 (a corridor beside the column and the straps moved) is meant to mend that corner and has not yet been judged at a repair route (runs/route_15.rst).
+  - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
   - The last repair's useful skew puts delay cells on leaf clock nets.
-  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) uses path objects while it asks for setup slacks that can time the design again. The fix (3b50896, listing the ends by name first) was taken back at b86759b, since it changes a file that the steps before the last repair read and would stop the clean run at 1a6ef4c from being resumed into a changed last repair; it comes back when a clean run starts anew (runs/route_14.rst, section 12).
-  - Every route of the last repair leaves faults at the corner of pair 1's SRAM and the west side channel (11 after the clock pass of the clean run at 1a6ef4c), on long return-logic nets that cross the SRAM column; mending it needs a change to the placement and a new run (runs/route_14.rst, section 12).
-- The top's sign-off and flat timing with scan_en free in shift mode, on the rebuilt top (runs/scan_enable_1.rst, section 3); the flat timing change (3dac2b6) came after the clone and runs on its databases afterwards.
+  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) used path objects while it asked for setup slacks that can time the design again; from 886cf3e it lists the ends by name first.
+- The top's sign-off and flat timing with scan_en free in shift mode wait for a rebuilt top (runs/scan_enable_1.rst, section 3).
 - No release tag after v1.0: the release waits for the clean run's databases.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was run only on an uncommitted copy of the RTL with its default set to 16, where the latency sweep's paints do not conflict and so do not reach the bound (runs/admission_1.rst, section 6).
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
