@@ -14,7 +14,12 @@
 # channels' own hierarchies (fences.tcl stored each channel's box with its
 # prefixes) is moved just beyond the nearer side of the column, at its own
 # height. Buffers that repair puts on a pair's own nets carry the pair's
-# prefix and stay.
+# prefix and stay, and so does any other cell whose nets reach only pins in
+# its channel, such as a hold delay cell between two bank registers.
+# Moved out, such cells stood at the channel's mouth with wires back into
+# it: 37 hold cells between pair 1's write data repeaters and its bank data
+# registers took the corner of its west mouth from 59% to 90% of cell area
+# after the tree (runs/route_15.rst).
 #
 # A first legalization puts every cell on a legal site, and cells that sat
 # over an SRAM then show up in a channel. After the move the channels are
@@ -29,6 +34,7 @@ if {$logic eq "NULL"} {
 }
 set channels [split [$logic getValue] "\n"]
 set step [expr {round(($::env(TOP_COLUMN_CORRIDOR) + 2) * $dbu)}]
+set edge [expr {round(($::env(TOP_MACRO_HALO) + 1) * $dbu)}]
 detailed_placement
 
 set column_x0 ""
@@ -65,6 +71,28 @@ proc clock_leaf_in {inst x0 y0 x1 y1} {
     }
   }
   return 1
+}
+
+# whether every other pin on the cell's signal nets lies in the channel,
+# the pins on the SRAMs' facing edges included
+proc channel_local {inst x0 y0 x1 y1 edge} {
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] ok x y
+      if {!$ok || $x < $x0 || $x > $x1 || $y < $y0 - $edge || $y > $y1 + $edge} {
+        return 0
+      }
+      incr pins
+    }
+  }
+  return [expr {$pins > 0}]
 }
 
 # centre of the other pins on the cell's nets
@@ -109,6 +137,9 @@ foreach inst [$block getInsts] {
       }
     }
     if {!$own && [clock_leaf_in $inst $x0 $y0 $x1 $y1]} {
+      set own 1
+    }
+    if {!$own && [channel_local $inst $x0 $y0 $x1 $y1 $edge]} {
       set own 1
     }
   }
