@@ -29,8 +29,27 @@ set column_x0 [lindex [lindex $boxes_list 0] 0]
 set column_x1 [lindex [lindex $boxes_list 0] 2]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-# the buffers stand 4 um beyond the column's corridor (rows.tcl)
+# The buffers stand 4 um beyond the column's corridor (rows.tcl), on every
+# second row of their channel's height in columns 8 um apart. Set at one
+# point each, 24 of them made a pile at the east mouth of pair 1's channel
+# that covered its lower corner with cells to 89% after the tree
+# (runs/route_15.rst).
 set beside [expr {round(($::env(TOP_COLUMN_CORRIDOR) + 4) * $dbu)}]
+set ::top_mouth_count [dict create]
+proc place_at_mouth {buffer box beside west} {
+  lassign $box x0 y0 x1 y1
+  set key [list $box $west]
+  set count [expr {[dict exists $::top_mouth_count $key] ? [dict get $::top_mouth_count $key] : 0}]
+  dict set ::top_mouth_count $key [expr {$count + 1}]
+  set master [$buffer getMaster]
+  set pitch [expr {2 * [$master getHeight]}]
+  set rows [expr {max(1, ($y1 - $y0 - [$master getHeight]) / $pitch + 1)}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {round(8 * $dbu) * ($count / $rows)}]
+  set x [expr {$west ? $x0 - $beside - [$master getWidth] - $step : $x1 + $beside + $step}]
+  $buffer setLocation $x [expr {$y0 + ($count % $rows) * $pitch}]
+  $buffer setPlacementStatus PLACED
+}
 set buffers 0
 set nets_split 0
 foreach net [$block getNets] {
@@ -61,11 +80,8 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] ok driver_x driver_y
   set west [expr {$driver_x < ($column_x0 + $column_x1) / 2}]
   dict for {index members} $loads {
-    lassign [lindex $boxes_list $index] x0 y0 x1 y1
     set buffer [odb::dbInst_create $block $buffer_master "channel_buffer_$buffers"]
-    set x [expr {$west ? $x0 - $beside - [$buffer_master getWidth] : $x1 + $beside}]
-    $buffer setLocation $x [expr {($y0 + $y1) / 2}]
-    $buffer setPlacementStatus PLACED
+    place_at_mouth $buffer [lindex $boxes_list $index] $beside $west
     set part [odb::dbNet_create $block "channel_net_$buffers"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $part
@@ -157,9 +173,7 @@ foreach net [$block getNets] {
   set west [expr {$far_x / [llength $far] < ($column_x0 + $column_x1) / 2}]
 
   set buffer [odb::dbInst_create $block $buffer_master "channel_end_buffer_$ends"]
-  set x [expr {$west ? $x0 - $beside - [$buffer_master getWidth] : $x1 + $beside}]
-  $buffer setLocation $x [expr {($y0 + $y1) / 2}]
-  $buffer setPlacementStatus PLACED
+  place_at_mouth $buffer [lindex $boxes_list $channel] $beside $west
   set part [odb::dbNet_create $block "channel_end_net_$ends"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $part
