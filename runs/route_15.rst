@@ -55,10 +55,89 @@ of the column stand.
 CI (``env HOME=$(mktemp -d) CI=true bash .ci/run``) passed from a fresh
 clone of a3a4d61: 27 passed, 0 failed.
 
-3 The Clean Run, a3a4d61
+3 Hold Cells at the Channel Mouth (b3578af)
+==========================================
+
+A clean ``make signoff`` from a clone of a3a4d61 started at 14:48 UTC. Its
+slice came out byte for byte as in the earlier clean runs (md5 of
+paint_slice base/6_1_fill.odb 9c4c695f…, eco/6_final.odb f2d2b2f7…,
+paint_slice.lef 77eea37e…), and so did the trial slice built beside it with
+7 threads instead of 8.
+
+A trial top of a3a4d61 from that trial slice's views (6 threads) passed
+global route with nothing over capacity (demand 811,991, against 828,168 in
+the clean run at 619d013):
+
+::
+
+   Total          3467523        811991           23.42%             0 /  0 /  0
+   over capacity, column         0
+   over capacity, side channels  0
+   over capacity, elsewhere      0
+
+The cells at pair 1's lower west mouth were counted at each stage in a
+window of 54.5 by 40 um beside the corridor (x 1270 to 1324.5 um, y 1000 to
+1040 um, 2,180 um2):
+
+==========  =====  ============  =====================================
+Stage       Cells  Area (um2)    Largest groups
+==========  =====  ============  =====================================
+3_place     132    1,279 (59%)   lane 3's return logic 75, channel
+                                 buffers 17
+4_cts       145    1,963 (90%)   hold cells 37 (dlygate4sd3_1),
+                                 lane 3's return logic 52, clock
+                                 buffers 7 (buf_16)
+5_1_grt     143    1,954 (90%)   hold cells 39
+==========  =====  ============  =====================================
+
+The hold cells come from the tree step's hold repair, and each of the six
+read in the trial's timer lies on a path from pair 1's write data repeaters
+(repeat_wdata) to its bank 0 data registers (bank_data), both inside the
+pair channel. Their names carry no pair prefix, so channels_clear.tcl moved
+them out of the column, to the channel's mouth at their own height, with
+their wires back into the channel. From b3578af a cell in a channel whose
+signal nets reach no port and whose other pins all lie in the channel (the
+SRAM pins on its edges included) stays there as the channel's own.
+
+The run at a3a4d61 was stopped in top-final's global route at 15:43 UTC,
+and the trial top with it.
+
+4 Channel Buffers Spread at the Mouths (19dec80)
+================================================
+
+A trial top of b3578af (6 threads, the trial slice's views) was built to the
+tree. The hold cells stayed in pair 1's channel, and the west window above
+held 137 cells and 1,609 um2 (74%) after the tree, against 1,963 um2.
+The same window at the east mouth held 1,945 um2 (89%): 24 channel
+buffers, 10 clock buffers (buf_16) and 43 cells of the return logic of
+lanes 1 and 3. fences_release.tcl had set every channel buffer of a mouth
+at one point, the middle of its channel's height, and legalization spread
+each pile around it. From 19dec80 they stand on every second row of the
+channel's height, in columns 8 um apart going outward. The trial top of
+19dec80, after the tree:
+
+====================================  ===============  ===============
+Window (54.5 by 40 um, 2,180 um2)     b3578af (um2)    19dec80 (um2)
+====================================  ===============  ===============
+pair 1, west, y 1000 to 1040 um       1,609            1,551
+pair 1, east, y 1000 to 1040 um       1,945            1,865
+paint stores, west, y 1690 to 1730    1,568            1,814
+paint stores, east, y 1690 to 1730    1,312            1,631
+====================================  ===============  ===============
+
+In 20 um squares within 120 um of the column, 26 are over 90% of cell area,
+against 33 before. The lower halves of the paint stores' mouths took more,
+since the buffers there now reach the channel's lower edge. Cells of the
+return logic, which global placement puts beside the pair channels, and
+clock buffers are most of what stays.
+
+The run at b3578af was stopped in its slice steps at 16:00 UTC.
+
+5 The Clean Run, 19dec80
 ========================
 
-A clean ``make signoff`` (SIGNOFF_CORES 8, nice 5) from a clone of a3a4d61
-started at 14:48 UTC on 2026-12-27, on sources 53529b59… (22ba5643…
+A clean ``make signoff`` (SIGNOFF_CORES 8, nice 5) from a clone of 19dec80
+started at 16:00 UTC on 2026-12-27, on sources a8580d65… (4fe80ebd…
 without the last repair's files), in a build folder under /var/cache on the
-development machine.
+development machine. The trial top of 19dec80 goes on ahead of it (``make
+top-final`` and ``make top-eco`` in a work folder of its own, 6 threads).
