@@ -61,8 +61,8 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
 set pass $::env(TOP_POST_PASS)
-if {$pass ni {clock repair antenna}} {
-  utl::error FLW 968 "TOP_POST_PASS is $pass, not clock, repair or antenna"
+if {$pass ni {clock repair clock_repair antenna}} {
+  utl::error FLW 968 "TOP_POST_PASS is $pass, not clock, repair, clock_repair or antenna"
 }
 if {$pass eq "antenna" && ![check_antennas]} {
   utl::info FLW 967 "antenna pass: no antenna fault, the database is kept as it is"
@@ -86,7 +86,7 @@ proc report_slack {} {
 # stopped with EST-0104 at its first move.
 remove_fillers
 estimate_parasitics -placement
-if {$pass in {clock repair}} {
+if {$pass in {clock repair clock_repair}} {
   read_extracted_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before
   report_slack
 }
@@ -231,10 +231,12 @@ proc skew_short_captures {prefix} {
 #     32 registers of pair 3's bank 1 1.361 ns after the mean (1.2 allowed):
 #     the first branching buffer of that bank's gated tree stood 430 um from
 #     its driver and 835 um from one of its two loads.
-# The clock pass mends these on the tree as it stands, in a session and
-# route of its own, before the repair pass times and repairs the result on
-# its extracted wires. All figures are read at the slow corner of this
-# stage's timer.
+# The clock pass mends these on the tree as it stands, before the repair
+# pass. All figures are read at the slow corner of this stage's timer. Run
+# on its own (clock), its route of 115 nets on eco14 took 43 minutes for 10
+# changed cells, so make signoff runs it in the first repair pass's session
+# and route (clock_repair), and the second repair pass times the result on
+# its extracted wires.
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -532,7 +534,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-if {$pass eq "clock"} {
+# A clock_repair pass makes the clock pass's changes and then the repair
+# pass's in one session, with one route after both.
+if {$pass in {clock clock_repair}} {
   set sized [size_slow_clock_drivers]
   set copies [split_clock_fanout]
   set moved [center_late_branches]
@@ -542,7 +546,7 @@ if {$pass eq "clock"} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
-if {$pass eq "repair"} {
+if {$pass in {repair clock_repair}} {
   utl::info FLW 925 "buffers at slow stages on setup paths: [buffer_slow_stages \
     $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_POST_BUFFER_SLEW) $::env(TOP_POST_BUFFER_CELL) post_stage]"
   report_worst_slack -max -digits 3

@@ -11,9 +11,10 @@
 # after top-eco in make signoff. On the top of the clean run at 5885729 its
 # route of the changed nets ended clean and its timing passed at sign-off,
 # with one new antenna fault (runs/route_11.rst, sections 3 and 4). It runs
-# the repair pass, then up to four antenna passes, each on the last one's
-# database in a session of its own; a pass with no antenna fault writes
-# nothing (TOP_POST_PASSES; eco_post.tcl says why).
+# the clock and repair passes in one session, a second repair pass, then up
+# to four antenna passes, each on the last one's database in a session of
+# its own; a pass with no antenna fault writes nothing (TOP_POST_PASSES;
+# eco_post.tcl says why).
 #
 # It works on a copy: the repair stage's database (TOP_POST_FROM, flow
 # variant eco) is copied into a flow variant of its own (TOP_POST_VARIANT,
@@ -27,7 +28,7 @@
 TOP_POST_FROM    ?= eco
 TOP_POST_VARIANT ?= post
 TOP_POST_INTO    ?= $(TOP_POST_FROM)
-TOP_POST_PASSES  ?= clock repair repair antenna antenna antenna antenna
+TOP_POST_PASSES  ?= clock_repair repair antenna antenna antenna antenna
 TOP_POST_SOURCE   = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_FROM)
 TOP_POST_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_VARIANT)
 TOP_POST_INTO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/paint_gen/$(TOP_POST_INTO)
