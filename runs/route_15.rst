@@ -141,3 +141,66 @@ started at 16:00 UTC on 2026-12-27, on sources a8580d65… (4fe80ebd…
 without the last repair's files), in a build folder under /var/cache on the
 development machine. The trial top of 19dec80 goes on ahead of it (``make
 top-final`` and ``make top-eco`` in a work folder of its own, 6 threads).
+
+Its steps up to top-check:
+
+::
+
+   PASS  slice-synth              38 s
+   PASS  slice-floorplan          18 s
+   PASS  slice-place             276 s
+   PASS  slice-cts                68 s
+   PASS  slice-grt               207 s
+   PASS  slice-route             766 s
+   PASS  slice-final             146 s
+   PASS  slice-eco               703 s
+   PASS  slice-views              41 s
+   PASS  slice-check               2 s
+   PASS  top-final              3155 s
+   PASS  top-check                 3 s
+
+The slice is byte for byte that of the earlier clean runs (md5 of
+eco/6_final.odb f2d2b2f7…, of paint_slice.lef 77eea37e…). The routed top
+before repair is byte for byte the trial top's, built with 6 threads
+instead of 8 (md5 of base/6_1_fill.odb 0ddd0c12…, of base/6_final.odb
+b4254c06…), so the trial's later steps forecast the run's.
+
+Routed top before repair
+------------------------
+
+Global route ended with nothing over capacity at a demand of 791,152
+(811,991 on the trial top of a3a4d61, 828,168 at 619d013):
+
+::
+
+   Total          3467523        791152           22.82%             0 /  0 /  0
+
+The detailed route of the whole top ended with no violation, and the
+flow's antenna rounds cleared their faults. In the window of section 1
+(x 1270 to 1345 um, y 980 to 1020 um, the corridor included) the routed
+top has 125 cells and 1,370 um2 of them, against 189 cells and 1,943 um2
+on the routed top of 619d013.
+
+Sign-off's slack, clocks and electrical checks on the trial's copy of it
+(``signoff run signoff/paint_gen.toml --only slack,clocks,electrical -j 2
+-D results=<trial>/base -D final=6_final ...``, a folder of its own):
+
+========================  ===============  ================================================
+Item                      Slack            Worst path, endpoints missing
+========================  ===============  ================================================
+setup, func, slow         -2.8272 ns       bank_data[29] of pair 1, bank 1, to
+                                           u_access/acc_rdata[29]; 123 of 13,752 miss,
+                                           31.11 ns in all
+hold, func, slow          -0.35415 ns      repeat_address[4] of pair 2 to its bank 0's
+                                           bank_data[33]/SCD; 58 miss
+hold, func, typ           -0.16549 ns      the same; 41 miss
+hold, func, fast          -0.062045 ns     the same; 27 miss
+output hold, func, fast   -0.012663 ns     port_scan_out[1] to scan_out[1]; 15 of 317 miss
+========================  ===============  ================================================
+
+The clocks check failed on port-register skew (1.05 ns in func mode,
+1.75 ns in shift mode) and clock slew (566 ps at the arbiter's
+address_held[13]), and the electrical check on slew, capacitance and the
+fanout of 16 at lane 1's return gate clkbuf_0, as on the routed top of
+619d013. The repair stage (top-eco) and the last repair are there for
+these.
