@@ -546,6 +546,16 @@ if {$pass in {clock clock_repair}} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
+# The clock changes move cells and pins in the database, which leaves the
+# estimate inconsistent (EST-0104 at the repair's first move), so the
+# parasitics are read again before the repair. The nets of moved buffers
+# keep their extracted wires until the next pass.
+if {$pass eq "clock_repair"} {
+  estimate_parasitics -placement
+  read_scaled_spef 6_post_before
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 if {$pass in {repair clock_repair}} {
   utl::info FLW 925 "buffers at slow stages on setup paths: [buffer_slow_stages \
     $::env(TOP_POST_SETUP_MARGIN) $::env(TOP_POST_BUFFER_SLEW) $::env(TOP_POST_BUFFER_CELL) post_stage]"
