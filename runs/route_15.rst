@@ -204,3 +204,59 @@ address_held[13]), and the electrical check on slew, capacitance and the
 fanout of 16 at lane 1's return gate clkbuf_0, as on the routed top of
 619d013. The repair stage (top-eco) and the last repair are there for
 these.
+
+Repair stage (top-eco), on the trial top
+----------------------------------------
+
+The trial's ``make top-eco`` (6 threads) began at 16:58 UTC and passed at
+18:23 UTC, in 1 h 25 min; the repair stages of 619d013 and 1a6ef4c took
+11,174 and 14,354 s. In order, from its log:
+
+- 13 clock gates, 154 clock sinks and 81 SRAM outputs buffered, 10 port
+  delay buffers, 7 loads moved ahead of hold cells, 20 delay cells sized
+  down, 8 buffers for fanout;
+- no cell in the strips beside the SRAMs (FLW-0986: 0, against 98 at
+  619d013), since the corridor holds none;
+- 6,576 nets changed, and the wires of 52,215 nets taken out for a new
+  detailed route.
+
+That route ended with no violation, and so did the route after its antenna
+round:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   ...
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its eco_route_drc.rpt lists no fault, where the repaired top of the runs
+at 619d013 to 1a6ef4c had 6 at the corner of pair 1's channel. The stage's
+own timer read setup -0.144 ns, hold +0.006 ns and a setup TNS of
+-1.15 ns.
+
+Sign-off's slack, clocks and electrical checks on it (``--only
+slack,clocks,electrical -j 4``, a folder of its own; md5 of
+eco/6_final.odb bf872c89…):
+
+========================  ===============  ================================================
+Item                      Slack            Worst path, endpoints missing
+========================  ===============  ================================================
+setup, func, slow         -0.14376 ns      u_span_ctrl/left[0] to undealt[10];
+                                           9 of 13,752 miss, 0.827 ns in all
+output setup, func, slow  -0.05492 ns      u_color_out/port_select to color_data[118];
+                                           2 of 317 miss
+hold, func, fast          -0.033582 ns     span_data[37] to u_span_ctrl/peek[37];
+                                           6 miss
+hold, shift, fast         as in func       the same
+========================  ===============  ================================================
+
+The clocks check failed on port-register skew (bank_data[3] of pair 0,
+bank 0, 1.151 ns after the mean in func mode at slow, 0.654 ns at typical;
+27 registers over 1.2 ns in shift mode, worst 1.378 ns) and the electrical
+check on the fanout of 16 at lane 1's return gate clkbuf_0, at every
+corner and mode. Output hold at the scan ports, a miss of eco14, passes.
+The eco14 misses of the same kind (setup -0.487 ns, hold -0.032 ns, output
+hold -0.040 ns, the same clock misses) were what the last repair's clock
+and repair passes were written for.
