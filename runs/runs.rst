@@ -50,6 +50,11 @@ router's 11 faults at pair 1's SRAM corner. top_post_14h (spread cells at
 the faults), top_post_14i (buffers at slow stages, repair pass on
 top_post_14g's database) and top_post_14j (cells kept out of the corner)
 are trials of the last repair from a worktree or the working tree.
+The 15 rows are the clean run at 19dec80 (route_15.rst): its slice is byte
+for byte that of the earlier clean runs, and its routed top before repair
+is byte for byte the trial top built beside it with 6 threads. top_eco_15
+is that trial top's repair stage, read by sign-off's slack, clocks and
+electrical checks alone; its DRC column is the router's faults.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -152,4 +157,7 @@ top_post_14g        a63ac8e  top    ECO, partial     -0.483 ns  -5.24 ns  -0.037
 top_post_14h        tree     top    ECO, stopped     -          -         -          -         29     -                     route_14.rst
 top_post_14i        a5292df  top    ECO, stopped     -          -         -          -         4      -                     route_14.rst
 top_post_14j        tree     top    ECO, stopped     -          -         -          -         8      -                     route_14.rst
+slice_final_15      19dec80  slice  GDS, views       -          -         -          -         -      -                     route_15.rst
+top_final_15        19dec80  top    GDS              -2.827 ns  -31.1 ns  -0.062 ns  0         0      -                     route_15.rst
+top_eco_15          19dec80  top    ECO, GDS         -0.144 ns  -0.83 ns  -0.034 ns  -         0      -                     route_15.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -24,7 +24,7 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The figures below come from runs up to 19dec80, read at 16:10 UTC on 2026-12-27; each names the run that made it.
+The figures below come from runs up to 19dec80 and the last repair of 1e1180b, read at 18:35 UTC on 2026-12-27; each names the run that made it.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns, in the clean runs at e0a84ee, 0a66740,
@@ -61,9 +61,17 @@ the flow:
   b3578af a cell whose nets stay inside a pair channel (hold cells between
   bank registers, say) is kept in it instead of moved to the channel's
   mouth, and from 19dec80 the channel buffers are spread over their
-  channel's height at the mouth (runs/route_15.rst). A clean `make signoff`
-  from a clone of 19dec80 began at 16:00 UTC on 2026-12-27
-  (runs/route_15.rst, section 5).
+  channel's height at the mouth (runs/route_15.rst).
+- A clean `make signoff` from a clone of 19dec80 began at 16:00 UTC on
+  2026-12-27. Its slice is byte for byte that of the earlier clean runs,
+  and its routed top before repair byte for byte that of a trial top built
+  beside it. The trial's repair stage (top-eco) passed in 1 h 25 min, and
+  its route of 52,215 nets ended with no fault, where eco14's left 6.
+  Sign-off's timing checks on that repaired top read setup -0.144 ns
+  (9 endpoints), output setup -0.055 ns at color_data[118], hold -0.034 ns
+  at span_data[37], one clock buffer's fanout of 16 and port-register skew
+  (1.151 ns in func mode, 1.378 ns in shift mode), which the last repair
+  is there to mend (runs/route_15.rst, section 5).
 
 Until a top of the current RTL passes sign-off, the latency and scan enable
 mends are closed in RTL, bench, constraints and the slice only, and the
@@ -119,7 +127,7 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top of the current RTL is not signed off (see Status). Its last finished layout, the repaired top eco14, misses setup, hold, output hold, port-register skew, clock slew and one fanout at sign-off and has 6 Metal2 faults. Every route of the last repair on it left faults at the corner of pair 1's SRAM and the west side channel. The floorplan and placement changes of a3a4d61, b3578af and 19dec80 are meant to mend that corner and have not yet been judged at a repair route (runs/route_15.rst).
+- The top of the current RTL is not signed off (see Status). Its last finished layout, the repaired top eco14, misses setup, hold, output hold, port-register skew, clock slew and one fanout at sign-off and has 6 Metal2 faults. Every route of the last repair on it left faults at the corner of pair 1's SRAM and the west side channel. With the floorplan and placement changes of a3a4d61, b3578af and 19dec80, the repair stage's route of a trial top ended clean; the last repair's routes on it have not yet been judged (runs/route_15.rst).
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
   - The last repair's useful skew puts delay cells on leaf clock nets.
   - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) used path objects while it asked for setup slacks that can time the design again; from 886cf3e it lists the ends by name first.
