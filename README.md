@@ -24,7 +24,7 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The figures below come from runs up to 19dec80, read at 18:35 UTC on 2026-12-27; each names the run that made it.
+The figures below come from runs up to 19dec80, read at 18:30 UTC on 2026-12-27; each names the run that made it.
 
 **paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
 +0.009 ns and hold +0.039 ns, in the clean runs at e0a84ee, 0a66740,
