@@ -260,3 +260,54 @@ corner and mode. Output hold at the scan ports, a miss of eco14, passes.
 The eco14 misses of the same kind (setup -0.487 ns, hold -0.032 ns, output
 hold -0.040 ns, the same clock misses) were what the last repair's clock
 and repair passes were written for.
+
+Last repair (top-eco-post of 1e1180b), on the trial top
+-------------------------------------------------------
+
+``make top-eco-post TOP_POST_FROM=eco TOP_POST_VARIANT=post TOP_POST_INTO=
+TOP_CORES=6`` on the trial's repaired top began at 18:30 UTC and ended at
+18:58 UTC with its report and GDS. Its passes:
+
+- clock_repair: 1 clock buffer sized for slew, 1 copy of lane 1's return
+  gate clkbuf_0 for its fanout of 16, no buffer moved, and bank_data[3] of
+  pair 0's bank 0 clocked from its bank's gate output; 29 buffers at slow
+  stages; 21 delay cells for hold; 454 nets routed, with no fault;
+- repair: 3 cells resized, 39 nets routed, with no fault;
+- four antenna passes: no antenna fault, so each kept the database.
+
+Sign-off's slack, clocks and electrical checks on its 6_final.odb (a folder
+of its own):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        35 of 36 items passed
+         setup/func/slow_1p08V_125C: -0.090759 ns, u_span_ctrl/left[0] to
+           u_span_ctrl/undealt[10]; 1 of 13752 endpoints miss
+   FAIL  clocks       13 of 16 items passed
+         slew/func and shift/typ_1p20V_25C: 857.47 ps (at most 150),
+           pair 0 bank 0 bank_data[3]/CLK; 1 of 5966 pins over
+         port_skew/shift/slow_1p08V_125C/paint_clk: 1.3491 ns (at most 1.2),
+           pair 0 bank 0 bank_data[32]/CLK; 27 of 5780 port registers over
+
+Hold passes at every corner (+0.051 ns), and so do output setup and
+output hold. The three misses, read in sessions of the flow's timer on the
+trial's databases:
+
+- undealt[10]: the stage read it at +0.115 ns after the sizing of its
+  first repair pass, on estimated wires for the changed nets, and at
+  -0.054 ns after the route; the setup margin of 0.10 ns did not cover
+  that error.
+- bank_data[3]: its new clock net is the output of the bank's clock gate,
+  an sg13g2_slgcp_1, which then drove 0.208 pF at 1.065 ns of slew.
+- bank_data[32] and the rest of that bank: on the repaired top the gate
+  already drove 0.213 pF of wire to its tree's first buffer
+  (clkbuf_0_..._u_bank/_0_) at 1.092 ns of slew, which took 1.001 ns
+  through the gate and 0.477 ns through that buffer. The clock pass sizes
+  buffers from the register pins up and never looked at the gate, since
+  the pins' own slew was 0.040 ns.
+
+The last repair now buffers every clock gate whose output slew is over
+TOP_POST_CLOCK_SLEW (buffer_slow_clock_gates, a buf_16 beside the gate
+that takes all its loads), takes a port register's clock only from a
+buffer's net, and repairs setup to 0.25 ns.

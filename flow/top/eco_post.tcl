@@ -359,6 +359,44 @@ proc size_slow_clock_drivers {} {
   return $sized
 }
 
+# A clock gate whose output slew is over TOP_POST_CLOCK_SLEW gets a
+# TOP_POST_GATE_BUFFER beside it, which takes all its loads. The slew at the
+# registers does not show it: on the repaired top of 19dec80 the
+# sg13g2_slgcp_1 gate of pair 0's bank 0 drove 0.213 pF of wire to its
+# tree's first buffer at 1.09 ns of slew, which took 1.48 ns through the two
+# and left that bank's 27 scan registers 1.38 ns after the mean arrival in
+# shift mode (runs/route_15.rst).
+proc buffer_slow_clock_gates {} {
+  global block
+  set limit $::env(TOP_POST_CLOCK_SLEW)
+  set master [[ord::get_db] findMaster $::env(TOP_POST_GATE_BUFFER)]
+  set added 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set slew [get_property [sta_pin $output] slew_max]
+    if {$slew eq "INF" || $slew <= $limit} continue
+    set net [$output getNet]
+    set loads [load_iterms $net]
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block $master post_gate_buffer_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block post_gate_net_$added]
+    $out setSigType [$net getSigType]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    utl::info FLW 926 [format "%s (%s): output slew %.3f ns, %d loads moved to %s" [$inst getName] \
+      [[$inst getMaster] getName] $slew [llength $loads] [$buffer getName]]
+    incr added
+  }
+  return $added
+}
+
 # A buffer with more loads than TOP_POST_FANOUT gets copies of itself, beside
 # it and on the same input net, and its loads are shared out among them in
 # order of x, so that each load's distance from its driver stays as it was.
@@ -471,7 +509,9 @@ proc center_late_branches {} {
 # A port register more than TOP_POST_PORT_LATE after the mean arrival takes
 # its clock from further up its own branch: from the lowest net on the way
 # up, through buffers alone, whose driver's output arrives within
-# TOP_POST_PORT_TARGET of the mean and which has room for one more load.
+# TOP_POST_PORT_TARGET of the mean and which has room for one more load. The
+# net must be a buffer's: taken from its clock gate's output in a trial,
+# bank_data[3] of pair 0's bank 0 had 857 ps of clock slew at sign-off.
 proc pull_late_port_registers {} {
   set mean [port_mean_arrival]
   set names [port_register_names]
@@ -489,7 +529,7 @@ proc pull_late_port_registers {} {
       if {$driver eq "" || ![is_buffer [$driver getInst]]} break
       set net [[[$driver getInst] findITerm A] getNet]
       set upper [driver_iterm $net]
-      if {$upper eq ""} break
+      if {$upper eq "" || ![is_buffer [$upper getInst]]} break
       if {[get_property [sta_pin $upper] arrival_max_rise] - $mean <= $::env(TOP_POST_PORT_TARGET) &&
           [llength [load_iterms $net]] < $::env(TOP_POST_FANOUT)} {
         set pick $net
@@ -537,12 +577,13 @@ global_route -start_incremental
 # A clock_repair pass makes the clock pass's changes and then the repair
 # pass's in one session, with one route after both.
 if {$pass in {clock clock_repair}} {
+  set gates [buffer_slow_clock_gates]
   set sized [size_slow_clock_drivers]
   set copies [split_clock_fanout]
   set moved [center_late_branches]
   set pulled [pull_late_port_registers]
-  utl::info FLW 916 "clock pass: buffers sized for slew $sized, buffer copies for fanout $copies,\
-    buffers moved $moved, port registers clocked from further up $pulled"
+  utl::info FLW 916 "clock pass: clock gates buffered $gates, buffers sized for slew $sized,\
+    buffer copies for fanout $copies, buffers moved $moved, port registers clocked from further up $pulled"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }

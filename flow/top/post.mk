@@ -9,11 +9,14 @@
 # (eco_post.tcl). It routes the changed nets alone, so the paths that it does
 # not touch keep their extracted delays, and the timer that it repairs on read
 # the repair stage's worst setup path at sign-off's figure (-0.066 ns on both,
-# runs/route_10.rst). Setup is repaired to 0.10 ns, hold to 0.05 ns, the
+# runs/route_10.rst). Setup is repaired to 0.25 ns, hold to 0.05 ns, the
 # remaining hold endpoints get a dlygate4sd1_1 at their pin while their setup
 # slack stays over 0.5 ns; the new routes' antenna faults are left to the
-# antenna passes (flow/top/top.mk).
-export TOP_POST_SETUP_MARGIN  = 0.10
+# antenna passes (flow/top/top.mk). The setup margin covers the estimate of
+# the changed nets: on the top of 19dec80 the stage read
+# u_span_ctrl/undealt[10] at +0.115 ns after its sizing and at -0.054 ns once
+# those nets were routed (-0.091 ns at sign-off), with a margin of 0.10 ns.
+export TOP_POST_SETUP_MARGIN  = 0.25
 export TOP_POST_HOLD_MARGIN   = 0.05
 export TOP_POST_HOLD_CELL     = sg13g2_dlygate4sd1_1
 export TOP_POST_HOLD_SETUP    = 0.5
@@ -79,3 +82,6 @@ export TOP_POST_SKEW_LATE     = 1.0
 export TOP_POST_CENTER_GAIN   = 200
 export TOP_POST_PORT_LATE     = 0.40
 export TOP_POST_PORT_TARGET   = 0.25
+# The clock pass buffers every clock gate whose output slew is over
+# TOP_POST_CLOCK_SLEW with this cell (eco_post.tcl, buffer_slow_clock_gates).
+export TOP_POST_GATE_BUFFER   = sg13g2_buf_16
