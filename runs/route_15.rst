@@ -311,3 +311,36 @@ The last repair now buffers every clock gate whose output slew is over
 TOP_POST_CLOCK_SLEW (buffer_slow_clock_gates, a buf_16 beside the gate
 that takes all its loads), takes a port register's clock only from a
 buffer's net, and repairs setup to 0.25 ns.
+
+Last repair of 205ceea, on the trial top
+----------------------------------------
+
+``make top-eco-post ... TOP_POST_VARIANT=post2 TOP_CORES=6`` on the same
+repaired top, 19:09 to 19:44 UTC:
+
+- clock_repair: buffer_slow_clock_gates buffered pair 0 bank 0's gate
+  (1.49 ns of output slew at slow in the stage's timer) and the arbiter's
+  gate _3640_ (0.29 ns); 1 buffer sized for slew, 1 copy for the fanout
+  of 16; bank_data[3] was left (FLW-0914, no buffer net up its branch
+  within the target, read before the route); 63 buffers at slow stages,
+  21 delay cells for hold; 812 nets routed, with no fault;
+- repair: 4 cells resized, 106 nets routed, with no fault;
+- antenna: one pass routed 4 nets; the next three found no antenna fault.
+
+Sign-off's slack, clocks and electrical checks on its 6_1_fill.odb (a
+folder of its own):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=7.407 setup_slack_ns=0.020663 hold_slack_ns=0.056034
+
+The clean run at 19dec80, whose repaired top is the trial's (md5 of
+eco/6_1_fill.odb bf872c89… in both), had resumed at 18:48 UTC into the
+last repair of 1e1180b (``git pull`` in its clone, then ``make signoff
+SIGNOFF_RESUME=1``); that last repair passed in 1,565 s, and signoff-slice
+passed in 1,007 s. It was stopped at 19:44 UTC in signoff-top and resumed
+with 205ceea, which keeps slice-synth to top-eco and signoff-slice and runs
+the last repair and the steps after it again.

@@ -24,16 +24,16 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The figures below come from runs up to 19dec80, read at 18:30 UTC on 2026-12-27; each names the run that made it.
+The figures below come from runs up to 205ceea, read at 19:50 UTC on 2026-12-27; each names the run that made it.
 
-**paint_slice: signed off.** SIGNOFF PASS with 29 checks passed, setup
-+0.009 ns and hold +0.039 ns, in the clean runs at e0a84ee, 0a66740,
-0957107 and 5885729 and in the release run on the slice of the clean run at
-5cecf2b (runs/route_13.rst, section 3), recorded in runs/signoff.csv. The
-slice's RTL has not changed since. With scan_en free in shift mode, its
-whole sign-off run on the slice of the clean run at e8f908a gives SIGNOFF
-PASS, 29 checks, and scan_en has setup +20.394 ns at slow and hold
-+0.377 ns at fast (runs/route_14.rst, section 5; runs/scan_enable_1.rst).
+**paint_slice: signed off.** SIGNOFF PASS, setup +0.009 ns and hold
++0.039 ns, in the clean runs at e0a84ee, 0a66740, 0957107 and 5885729 and
+in the release run on the slice of the clean run at 5cecf2b
+(runs/route_13.rst, section 3), recorded in runs/signoff.csv. The clean run
+at 19dec80 rebuilt it byte for byte and its signoff-slice step gave SIGNOFF
+PASS with 28 checks passed, scan_en free in shift mode (lock is not
+applicable in that clone, which has no lock folder beside it;
+runs/route_15.rst, section 5).
 
 **paint_gen: the top of the current RTL is not signed off.** The current
 RTL has the span admission mended at 897b611 and e8f908a, and sign-off's
@@ -63,15 +63,15 @@ the flow:
   mouth, and from 19dec80 the channel buffers are spread over their
   channel's height at the mouth (runs/route_15.rst).
 - A clean `make signoff` from a clone of 19dec80 began at 16:00 UTC on
-  2026-12-27. Its slice is byte for byte that of the earlier clean runs,
-  and its routed top before repair byte for byte that of a trial top built
-  beside it. The trial's repair stage (top-eco) passed in 1 h 25 min, and
-  its route of 52,215 nets ended with no fault, where eco14's left 6.
-  Sign-off's timing checks on that repaired top read setup -0.144 ns
-  (9 endpoints), output setup -0.055 ns at color_data[118], hold -0.034 ns
-  at span_data[37], one clock buffer's fanout of 16 and port-register skew
-  (1.151 ns in func mode, 1.378 ns in shift mode), which the last repair
-  is there to mend (runs/route_15.rst, section 5).
+  2026-12-27. Its routed top before repair and its repaired top are byte
+  for byte those of a trial top built beside it with 6 threads. The
+  repair stage's route of 52,215 nets ended with no fault, where eco14's
+  left 6. On the trial's copy, the last repair of 205ceea ended every route
+  with no fault and no antenna fault, and sign-off's slack (36 of 36,
+  setup +0.0207 ns, hold +0.0560 ns), clocks (16 of 16) and electrical (19
+  of 19) checks pass on its database. The clean run was resumed with
+  205ceea at 19:44 UTC (its last repair and the steps after it run again)
+  and had not ended when this was written (runs/route_15.rst, section 5).
 
 Until a top of the current RTL passes sign-off, the latency and scan enable
 mends are closed in RTL, bench, constraints and the slice only, and the
@@ -127,9 +127,10 @@ Closed:
 - Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top of the current RTL is not signed off (see Status). Its last finished layout, the repaired top eco14, misses setup, hold, output hold, port-register skew, clock slew and one fanout at sign-off and has 6 Metal2 faults. Every route of the last repair on it left faults at the corner of pair 1's SRAM and the west side channel. With the floorplan and placement changes of a3a4d61, b3578af and 19dec80, the repair stage's route of a trial top ended clean; the last repair's routes on it have not yet been judged (runs/route_15.rst).
+- The top of the current RTL is not signed off (see Status). The last repair of 205ceea on the trial copy of the clean run's repaired top (19dec80) passes sign-off's slack, clocks and electrical checks; the other checks of the top (DRC, LVS, routing, antennas, power, IR, bench, mutants and the rest) and the flat timing have not yet been read on it. With the floorplan and placement changes of a3a4d61, b3578af and 19dec80 and that last repair, every route of the trial top ended clean (runs/route_15.rst).
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
   - The last repair's useful skew puts delay cells on leaf clock nets.
+  - In the clock_repair pass the nets that the clock changes touch keep their old extracted wires until the next pass: after buffer_slow_clock_gates the gate's own net, now a few microns long, is still timed with the 0.213 pF wire that the new buffer drives, so the stage read bank_data[3] 1.133 ns late and left it (FLW-0914), while sign-off found every port register within its skew limit after the route.
   - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) used path objects while it asked for setup slacks that can time the design again; from 886cf3e it lists the ends by name first.
 - The top's sign-off and flat timing with scan_en free in shift mode wait for a rebuilt top (runs/scan_enable_1.rst, section 3).
 - No release tag after v1.0: the release waits for the clean run's databases.
