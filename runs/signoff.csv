@@ -8,15 +8,15 @@ paint_gen,bench_span_latency_cycles,42
 paint_gen,cell_area_um2,994703
 paint_gen,core_area_um2,8.7864e+06
 paint_gen,die_area_um2,9.04684e+06
-paint_gen,excepted_endpoints,494
-paint_gen,exceptions,16
+paint_gen,excepted_endpoints,12608
+paint_gen,exceptions,15
 paint_gen,hold_slack_ns,0.056422
 paint_gen,max_delays_ns,47.407
 paint_gen,period_ns,7.407
 paint_gen,power_mw,161.417
 paint_gen,setup_slack_ns,0.006529
-paint_gen,synth_cells,38114
-paint_gen,timed_endpoints,27623
+paint_gen,synth_cells,38906
+paint_gen,timed_endpoints,34541
 paint_gen,wire_length_um,5.71694e+06
 paint_slice,bench_busy_end_ns,146890
 paint_slice,bench_busy_start_ns,56364
