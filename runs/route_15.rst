@@ -344,3 +344,81 @@ SIGNOFF_RESUME=1``); that last repair passed in 1,565 s, and signoff-slice
 passed in 1,007 s. It was stopped at 19:44 UTC in signoff-top and resumed
 with 205ceea, which keeps slice-synth to top-eco and signoff-slice and runs
 the last repair and the steps after it again.
+
+6 The Clean Run's Sign-Off (19dec80, last repair of 205ceea)
+============================================================
+
+The resumed run kept slice-synth to top-eco and signoff-slice and ran the
+rest again:
+
+::
+
+   KEPT  slice-synth ... top-eco, as in section 5
+   PASS  top-eco-post           2080 s
+   PASS  top-views                57 s
+   KEPT  signoff-slice          1007 s
+   FAIL  signoff-top            (record alone)
+   PASS  check-xprop               4 s
+   PASS  check-ramp-latency       10 s
+   PASS  check-scan-shift         75 s
+   FAIL  check-idle-power        254 s
+   PASS  check-flat-timing       304 s
+
+Its last repair made the same changes as post2 on the trial copy, and its
+database is post2's byte for byte (md5 of 6_1_fill.odb 638f9af4…).
+signoff-slice passed in the run's first pass into the last repair
+(SIGNOFF PASS, 28 checks; lock is not applicable in the clone, which has
+no lock folder beside it).
+
+signoff-top gave SIGNOFF FAIL on record alone; every other check passed,
+DRC (0 violations), LVS, routing (0 router violations), antennas, grid,
+IR (0.319%), power, bench, coverage, mutants and gatesim among them:
+
+.. code-block:: text
+
+   FAIL  record       17 of 21 items passed, 0 s
+         fail excepted_endpoints: 12608, recorded as 494 (within 0.02)
+         fail exceptions: 15, recorded as 16 (within 0.02)
+         fail synth_cells: 38906, recorded as 38114 (within 762)
+         fail timed_endpoints: 34541, recorded as 27623 (within 552)
+   figures: ... setup_slack_ns=0.020663 hold_slack_ns=0.056034 timed_endpoints=34541
+   SIGNOFF FAIL paint_gen (not signed off): 29 passed; failed: record;
+   not applicable: lock, frozen, rebuilt, faults
+
+The recorded figures were those of eco_post_17, the top of the RTL before
+897b611 and the shift constraints before 5285059. scan_en is timed in
+shift mode since 5285059, which adds its tree to the 6,003 SCE pins to the
+timed endpoints, and its launch on each shift clock reaches the other
+clock's SCE pins under the crossing bounds, which adds them to the
+excepted endpoints. The admission mend adds 2.1% of cells. The constraint
+files hold 14 exception commands against 13 at eco_post_17, and why
+sign-off counts 15 against 16 was not found; its exceptions check passes.
+These four figures were written to runs/signoff.csv by ``signoff run
+signoff/paint_gen.toml --record --only size,constrained,exceptions`` on the
+run's own databases (6f96f2a). No sign-off run of the top has read them
+yet, and a clean run from that commit is owed.
+
+The flat timing of the assembled generator passes in both modes at both
+corners, with scan_en free in shift mode:
+
+================  ======  ==============  ==============
+Mode, corner      Level   Setup (ns)      Hold (ns)
+================  ======  ==============  ==============
+func, slow        slices  +0.0091         +0.2215
+func, slow        top     +0.0207         +0.1137
+func, fast        slices  +4.5141         +0.0557
+func, fast        top     +1.6444         +0.0556
+shift, slow       top     +14.6935        +0.1137
+shift, fast       top     +24.1693        +0.0556
+================  ======  ==============  ==============
+
+Every boundary path passes, the worst at +2.4976 ns of setup and
++0.0886 ns of hold.
+
+check-idle-power fails. The idle power is 15.95% of the busy floor (the
+busy sequential and clock-tree power with the idle combinational power),
+against 15%, and 9.76% of the busy power; the clean run at 0957107 read
+14.80%. The top's idle power is 30.438 mW, of which its clock tree takes
+23.727 mW. The cause of the 1.15 points has not been read: the current
+RTL, the repair stage's and the last repair's clock buffers (two buf_16
+at clock gates among them) and the new placement all changed since.

@@ -57,7 +57,9 @@ is that trial top's repair stage, read by sign-off's slack, clocks and
 electrical checks alone; its DRC column is the router's faults.
 top_post_15a and top_post_15b are the last repairs of 1e1180b and 205ceea
 on a copy of that repaired top, read by the same three checks alone (hold
-at fast_1p32V_m40C).
+at fast_1p32V_m40C). top_signoff_15 is the clean run's own last repair
+(byte for byte top_post_15b) and its whole sign-off run, SIGNOFF FAIL on
+record alone.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -165,4 +167,5 @@ top_final_15        19dec80  top    GDS              -2.827 ns  -31.1 ns  -0.062
 top_eco_15          19dec80  top    ECO, GDS         -0.144 ns  -0.83 ns  -0.034 ns  -         0      -                     route_15.rst
 top_post_15a        1e1180b  top    ECO, partial     -0.091 ns  -0.09 ns  +0.051 ns  -         0      -                     route_15.rst
 top_post_15b        205ceea  top    ECO, partial     +0.021 ns  0         +0.056 ns  -         0      -                     route_15.rst
+top_signoff_15      205ceea  top    ECO, sign-off    +0.021 ns  0         +0.056 ns  -         0      989,750 um2 cells     route_15.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

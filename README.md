@@ -24,7 +24,7 @@ pins on the north edge and the color port on the south.
 
 ## Status
 
-The figures below come from runs up to 205ceea, read at 19:50 UTC on 2026-12-27; each names the run that made it.
+The figures below come from runs up to 6f96f2a, read at 21:30 UTC on 2026-12-27; each names the run that made it.
 
 **paint_slice: signed off.** SIGNOFF PASS, setup +0.009 ns and hold
 +0.039 ns, in the clean runs at e0a84ee, 0a66740, 0957107 and 5885729 and
@@ -37,45 +37,37 @@ runs/route_15.rst, section 5).
 
 **paint_gen: the top of the current RTL is not signed off.** The current
 RTL has the span admission mended at 897b611 and e8f908a, and sign-off's
-shift mode times scan_en at both levels (5285059). No top of it has finished
-the flow:
+shift mode times scan_en at both levels (5285059). A clean `make signoff`
+from a clone of 19dec80, resumed into the last repair of 205ceea, built
+both levels and ran every step (runs/route_15.rst, sections 5 and 6):
 
-- The last top that passed sign-off, eco_post_17 (SIGNOFF PASS, 30 checks,
-  runs/route_12.rst, section 5, on the clean run at 5885729), has the RTL
-  before 897b611 (frozen at f846b24, with the span port change of d32541c)
-  and the shift constraints that left scan_en untimed. The hand-off views
-  and release 1.0 are built on it or before it.
-- The last layout of the current RTL that finished a flow step is the
-  repaired top eco14, which the clean runs from clones of 619d013, abf8086
-  and 1a6ef4c built byte for byte the same (top-eco). Sign-off read setup
-  -0.487 ns, hold -0.032 ns and output hold -0.040 ns on it, with misses of
-  port-register skew, clock slew and one clock buffer's fanout, and its
-  router left 6 Metal2 faults (runs/route_14.rst, sections 8 and 11).
-  The last repair's clock pass mended the clocks and electrical misses on
-  it at sign-off, but every route of the last repair left faults at the
-  corner of pair 1's SRAM and the west side channel, and none ended clean
-  (runs/route_14.rst, section 12). That run's build folder was lost with
-  its machine.
-- From a3a4d61 the floorplan keeps a 10 um corridor beside the column free
-  of cells and puts the TopMetal1 straps 22 um from the column's edges. From
-  b3578af a cell whose nets stay inside a pair channel (hold cells between
-  bank registers, say) is kept in it instead of moved to the channel's
-  mouth, and from 19dec80 the channel buffers are spread over their
-  channel's height at the mouth (runs/route_15.rst).
-- A clean `make signoff` from a clone of 19dec80 began at 16:00 UTC on
-  2026-12-27. Its routed top before repair and its repaired top are byte
-  for byte those of a trial top built beside it with 6 threads. The
-  repair stage's route of 52,215 nets ended with no fault, where eco14's
-  left 6. On the trial's copy, the last repair of 205ceea ended every route
-  with no fault and no antenna fault, and sign-off's slack (36 of 36,
-  setup +0.0207 ns, hold +0.0560 ns), clocks (16 of 16) and electrical (19
-  of 19) checks pass on its database. The clean run was resumed with
-  205ceea at 19:44 UTC (its last repair and the steps after it run again)
-  and had not ended when this was written (runs/route_15.rst, section 5).
+- The slice came out byte for byte as in the earlier clean runs, and
+  signoff-slice gave SIGNOFF PASS (28 checks).
+- Every route of the top ended with no fault: its global route with nothing
+  over capacity, its repair stage's route of 52,215 nets and every route of
+  its last repair. The floorplan keeps a 10 um corridor beside the column
+  free of cells (a3a4d61), a cell whose nets stay in a pair channel is kept
+  there (b3578af), and the channel buffers are spread at the mouths
+  (19dec80).
+- signoff-top gave SIGNOFF FAIL on record alone, with 29 checks passed:
+  setup +0.0207 ns and hold +0.0560 ns, DRC 0, LVS, routing, antennas,
+  grid, IR, power, bench and mutants passing. Four recorded figures, last
+  recorded from eco_post_17 (the RTL and shift constraints before those
+  changes), moved by more than 2%; they were recorded from the run's own
+  databases at 6f96f2a, and no sign-off run has read them yet.
+- The flat timing of the assembled generator passes in both modes, with
+  scan_en free in shift mode. The idle power check fails: 15.95% of the
+  busy floor against 15%.
+
+The last top that passed sign-off, eco_post_17 (SIGNOFF PASS, 30 checks,
+runs/route_12.rst, section 5), has the RTL before 897b611 (frozen at
+f846b24, with the span port change of d32541c). The hand-off views and
+release 1.0 are built on it or before it.
 
 Until a top of the current RTL passes sign-off, the latency and scan enable
-mends are closed in RTL, bench, constraints and the slice only, and the
-rows of the table below that name an older run stay.
+mends are closed in RTL, bench, constraints and the slice, and the top that
+carries them passes every sign-off check but record; the rows of the table
+below that name an older run stay beside the new ones.
 
 **Span admission (897b611, e8f908a).** The front section stops only for a
 beat that would not fit in the request queue, and the admission rule allows
@@ -100,6 +92,9 @@ The targets, with the figure and the run that measured each:
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
+| Paint clock, top, routed (current RTL) | 7.407 ns at every corner and mode | setup +0.0207 ns at slow and hold +0.0560 ns at fast, slack 36 of 36 (SIGNOFF FAIL on record alone, 29 checks passed) | signoff-top of the clean run at 19dec80 with the last repair of 205ceea, runs/route_15.rst, section 6 |
+| Flat timing (current RTL and constraints) | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0207 ns and hold +0.0556 ns, every boundary path passes (hold at least +0.0886 ns) | check-flat-timing of the clean run at 19dec80, runs/route_15.rst, section 6 |
+| Idle power (current RTL) | at most 15% of full load | 15.95% of the busy floor (9.76% of busy): FAIL | check-idle-power of the clean run at 19dec80, runs/route_15.rst, section 6 |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.495 (3.577 before the admission mend) | sign-off bench, workload run (bench figure bench_pixels_per_cycle), on the RTL of e8f908a |
 | Span accepted to first color | at most 56 cycles | 45, the worst over the bench runs (bench figure bench_max_span_latency_cycles), 45 in latency_sweep with and without its ramp read, 42 in the workload run; 54 in the latency stress check, seeds 1 to 4 | sign-off bench on the RTL of e8f908a; `make -f scripts/checks.mk check-latency-stress` at e8f908a (seeds 1 to 8) |
@@ -122,18 +117,19 @@ Closed:
 - On the RTL before 897b611, the top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst); its release run passes too (runs/route_13.rst, section 10).
 - On the RTL before 897b611, the top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
-- Scan shift, four-state simulation, ramp read latency, idle power and the static IR drop split.
+- On the current RTL, the top from RTL to GDS in a clean `make signoff` (19dec80, last repair of 205ceea) with every route clean, and every sign-off check of the top but record passing on it; the flat timing of the assembled generator passes on it (runs/route_15.rst, section 6).
+- Scan shift, four-state simulation and ramp read latency (also on the clean run at 19dec80), idle power and the static IR drop split (on the RTL before 897b611).
 - `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086); its keep, its refusal on a changed checkout and both cases of a changed last repair are in CI.
 - Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
-Open (the first and last in signoff/pending as make_signoff and mutant_survivors):
-- The top of the current RTL is not signed off (see Status). The last repair of 205ceea on the trial copy of the clean run's repaired top (19dec80) passes sign-off's slack, clocks and electrical checks; the other checks of the top (DRC, LVS, routing, antennas, power, IR, bench, mutants and the rest) and the flat timing have not yet been read on it. With the floorplan and placement changes of a3a4d61, b3578af and 19dec80 and that last repair, every route of the trial top ended clean (runs/route_15.rst).
+Open (in signoff/pending as make_signoff, idle_power and mutant_survivors):
+- The top of the current RTL is not signed off (see Status). The clean run at 19dec80, resumed into the last repair of 205ceea, failed signoff-top on record alone; the four moved figures were recorded from its databases at 6f96f2a, and a clean make signoff from a commit with them is owed. Why sign-off counts 15 exceptions where eco_post_17 had 16, while the constraint files gained one exception command, was not found.
+- The idle power check fails on that run: 15.95% of the busy floor against 15% (idle_power in signoff/pending); its cause has not been read.
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
   - The last repair's useful skew puts delay cells on leaf clock nets.
   - In the clock_repair pass the nets that the clock changes touch keep their old extracted wires until the next pass: after buffer_slow_clock_gates the gate's own net, now a few microns long, is still timed with the 0.213 pF wire that the new buffer drives, so the stage read bank_data[3] 1.133 ns late and left it (FLW-0914), while sign-off found every port register within its skew limit after the route.
   - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) used path objects while it asked for setup slacks that can time the design again; from 886cf3e it lists the ends by name first.
-- The top's sign-off and flat timing with scan_en free in shift mode wait for a rebuilt top (runs/scan_enable_1.rst, section 3).
-- No release tag after v1.0: the release waits for the clean run's databases.
+- No release tag after v1.0, and no hand-off views of the current RTL: both wait for a top that passes sign-off.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was run only on an uncommitted copy of the RTL with its default set to 16, where the latency sweep's paints do not conflict and so do not reach the bound (runs/admission_1.rst, section 6).
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
 - Sign-off's rtl check gave a failing verdict on eco_post_17 under a heavily loaded machine and a passing one alone on the same database (runs/route_13.rst, section 8).
