@@ -15,12 +15,13 @@ bank SRAMs and 2 paint store SRAMs.
 <img src="runs/top_layout.png" width="400" alt="routed paint_gen, the whole generator">
 
 The picture is the whole routed generator from its GDS, slices included,
-with the straps on Metal5 and above hidden: the signed-off top eco_post_17
-(runs/route_12.rst), the last repair with its antenna passes by hand on the
-routed top of the clean `make signoff` at 5885729, made by `make
-top-pictures TOP_ECO_VARIANT=post11` at 1cd1b7f: the four slices west and
-east, the column of ramp banks and paint stores in the middle, span and AHB
-pins on the north edge and the color port on the south.
+with the straps on Metal5 and above hidden: the top of the current RTL
+from the clean `make signoff` at 19dec80 with the last repair of 205ceea
+(runs/route_15.rst; not signed off, see Status), made by `make
+top-pictures TOP_WORK=<that run's build>/paint_gen TOP_ECO_VARIANT=post` at
+76dd2b6: the four slices west and east, the column of ramp banks and paint
+stores in the middle, span and AHB pins on the north edge and the color
+port on the south.
 
 ## Status
 
