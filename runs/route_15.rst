@@ -363,6 +363,9 @@ rest again:
    PASS  check-scan-shift         75 s
    FAIL  check-idle-power        254 s
    PASS  check-flat-timing       304 s
+   PASS  check-ir-split          614 s
+
+   21 passed, 2 failed
 
 Its last repair made the same changes as post2 on the trial copy, and its
 database is post2's byte for byte (md5 of 6_1_fill.odb 638f9af4…).
@@ -414,6 +417,11 @@ shift, fast       top     +24.1693        +0.0556
 
 Every boundary path passes, the worst at +2.4976 ns of setup and
 +0.0886 ns of hold.
+
+The static IR drop split passes: the top 0.628% (VDD) and 0.441% (VSS)
+worst, the slice 0.163% and 0.112%, summed at the feeds 0.234% and
+0.187% (0.548%, 0.232%, 0.235% and 0.193% in the clean run at 0957107,
+with the straps 8 um further east).
 
 check-idle-power fails. The idle power is 15.95% of the busy floor (the
 busy sequential and clock-tree power with the idle combinational power),

@@ -95,6 +95,7 @@ The targets, with the figure and the run that measured each:
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Paint clock, top, routed (current RTL) | 7.407 ns at every corner and mode | setup +0.0207 ns at slow and hold +0.0560 ns at fast, slack 36 of 36 (SIGNOFF FAIL on record alone, 29 checks passed) | signoff-top of the clean run at 19dec80 with the last repair of 205ceea, runs/route_15.rst, section 6 |
 | Flat timing (current RTL and constraints) | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0207 ns and hold +0.0556 ns, every boundary path passes (hold at least +0.0886 ns) | check-flat-timing of the clean run at 19dec80, runs/route_15.rst, section 6 |
+| Static IR drop split (current RTL) | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.628% (VDD) and 0.441% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.234% and 0.187%: PASS | check-ir-split of the clean run at 19dec80, runs/route_15.rst, section 6 |
 | Idle power (current RTL) | at most 15% of full load | 15.95% of the busy floor (9.76% of busy): FAIL | check-idle-power of the clean run at 19dec80, runs/route_15.rst, section 6 |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.495 (3.577 before the admission mend) | sign-off bench, workload run (bench figure bench_pixels_per_cycle), on the RTL of e8f908a |
@@ -119,7 +120,7 @@ Closed:
 - On the RTL before 897b611, the top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - On the current RTL, the top from RTL to GDS in a clean `make signoff` (19dec80, last repair of 205ceea) with every route clean, and every sign-off check of the top but record passing on it; the flat timing of the assembled generator passes on it (runs/route_15.rst, section 6).
-- Scan shift, four-state simulation and ramp read latency (also on the clean run at 19dec80), idle power and the static IR drop split (on the RTL before 897b611).
+- Scan shift, four-state simulation, ramp read latency and the static IR drop split (also on the clean run at 19dec80), and idle power (on the RTL before 897b611).
 - `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086); its keep, its refusal on a changed checkout and both cases of a changed last repair are in CI.
 - Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
