@@ -430,3 +430,15 @@ against 15%, and 9.76% of the busy power; the clean run at 0957107 read
 23.727 mW. The cause of the 1.15 points has not been read: the current
 RTL, the repair stage's and the last repair's clock buffers (two buf_16
 at clock gates among them) and the new placement all changed since.
+
+A whole sign-off run of the same databases from the development checkout
+at 8f93c23, with the recorded figures of 6f96f2a (``signoff run
+signoff/paint_gen.toml -j 12 -D results=<run>/eco ...``, a folder of its
+own), started at 21:27 UTC. At 22:15 UTC every check that had ended had
+passed (lock, design, size, placement, bench, structure, antenna, equiv,
+parasitics, electrical, slack, corners, crossings, coverage, gatesim,
+clocks, constrained, exceptions, sdc, power, grid, macros, rtl, ir,
+mutants and routing), and DRC, LVS and record were still running; the
+session's end stops it, so it has no verdict. A CI run from a fresh clone
+of 8f93c23 was stopped at 21:55 UTC, with the machine's memory nearly
+full beside that run's DRC, and is no result.
