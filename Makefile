@@ -240,7 +240,7 @@ SIGNOFF_STEPS ?= slice-synth slice-floorplan slice-place slice-cts slice-grt sli
                  slice-eco slice-views slice-check top-final top-check top-eco top-eco-post top-views signoff-slice \
                  signoff-top \
                  check-xprop check-ramp-latency check-scan-shift check-idle-power check-flat-timing \
-                 check-ir-split
+                 check-ir-split check-antenna-gds
 
 # A step passes only on the verdict SIGNOFF PASS: the run exits 0 on SIGNOFF
 # OPEN too. Its output goes beside the run's folder, which the run empties.
