@@ -67,7 +67,7 @@ export MAX_ROUTING_LAYER = Metal4
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.65
 export GPL_TIMING_DRIVEN  = 1
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
 
 # ---------------------------------------------------------------------------

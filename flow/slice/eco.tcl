@@ -13,7 +13,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
-# The routing layers and capacity adjustments of the flow's global route
+# The routing layers and capacity adjustments of the flow's global route,
+# and the input nets' antenna diodes (port_diodes.tcl)
+set ::slice_eco 1
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -58,7 +60,11 @@ report_tns -digits 3
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100
+# Buffer removal is left out: on this slice its estimate of the net behind
+# a hold delay cell, whose driver and a load share a gcell, stops the repair
+# (RSZ-0074).
+repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffer_removal
 repair_timing -hold -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) \
   -hold_margin $::env(SLICE_ECO_HOLD_MARGIN)
 
@@ -93,6 +99,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# The repair's buffers can give an input net loads without a diode beside
+# them; they get theirs before legalization.
+slice_port_diodes
+global_connect
 detailed_placement
 check_placement -verbose
 
