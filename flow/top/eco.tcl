@@ -383,7 +383,7 @@ utl::info FLW 983 "delay cells added for hold: $hold_added"
 # ---------------------------------------------------------------------------
 # Antenna diodes of the slice inputs
 # ---------------------------------------------------------------------------
-# Each slice input has a diode just outside its pin (antennas.tcl). The
+# Each slice input has a diode just outside its pin (diodes.tcl). The
 # design repair, buffering such a net, moved nine of them onto the new
 # buffer's output, away from the pin (eco_6c). A diode whose net no longer
 # reaches a slice pin goes back to the net of the nearest slice input within
@@ -480,6 +480,15 @@ foreach net [$block getNets] {
 utl::info FLW 966 "buffers for fanout: $fanout_buffers"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
+
+# ---------------------------------------------------------------------------
+# Antenna diodes at the macro pins
+# ---------------------------------------------------------------------------
+# The repair's buffers give slice and SRAM pins new nets and slice outputs
+# new loads; each gets the diode that it lacks (diodes.tcl).
+source [file join [file dirname [info script]] diodes.tcl]
+boundary_diodes
+global_connect
 
 # ---------------------------------------------------------------------------
 # Cells beside the SRAMs' side edges

@@ -688,6 +688,13 @@ if {$pass in {repair clock_repair}} {
   utl::info FLW 953 "delay cells added for output hold: $port_added"
 }
 
+# The pass's buffers give slice and SRAM pins new nets and slice outputs new
+# loads; each gets the antenna diode that it lacks (diodes.tcl), and it is
+# legalized with the new cells below.
+source [file join [file dirname [info script]] diodes.tcl]
+boundary_diodes
+global_connect
+
 set resized 0
 set added 0
 set moved 0
