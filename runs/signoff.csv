@@ -24,15 +24,15 @@ paint_slice,bench_idle_end_ns,171091
 paint_slice,bench_idle_start_ns,148867
 paint_slice,bench_pixels_per_cycle,3.495
 paint_slice,bench_span_latency_cycles,42
-paint_slice,cell_area_um2,742701
+paint_slice,cell_area_um2,745484
 paint_slice,core_area_um2,1.14575e+06
 paint_slice,die_area_um2,1.16482e+06
 paint_slice,excepted_endpoints,0
 paint_slice,exceptions,4
-paint_slice,hold_slack_ns,0.038679
+paint_slice,hold_slack_ns,0.06964
 paint_slice,period_ns,7.407
-paint_slice,power_mw,27.3945
-paint_slice,setup_slack_ns,0.009101
+paint_slice,power_mw,27.0189
+paint_slice,setup_slack_ns,0.254924
 paint_slice,synth_cells,44874
 paint_slice,timed_endpoints,21840
-paint_slice,wire_length_um,1.65064e+06
+paint_slice,wire_length_um,1.67884e+06
