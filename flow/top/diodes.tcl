@@ -12,7 +12,9 @@
 # beside the pin or the gate is joined by the lowest metals. So:
 #   - each slice signal input gets a diode just outside its pin (the slice
 #     has one inside too, and one beside each gate behind the pin);
-#   - each top cell input on a slice output's net gets one beside the cell;
+#   - each top cell input on the net of a slice or SRAM output gets one
+#     beside the cell: the macro's driver is joined to the net by the
+#     macro's own metal, and counts only from the layer that joins it;
 #   - each SRAM signal input gets one just outside its pin, unless a tie
 #     cell drives its net: the flow puts a tie cell beside each pin that it
 #     drives, and the tie's own diffusion is then joined as low.
@@ -83,6 +85,7 @@ proc boundary_diodes {} {
   set slice_pins 0
   set slice_loads 0
   set sram_pins 0
+  set sram_loads 0
   set sram_ties 0
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -92,7 +95,6 @@ proc boundary_diodes {} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       set input [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
-      if {!$slice && !$input} continue
       set diodes [boundary_net_diodes $net]
       if {$input} {
         if {!$slice && [boundary_tie_driven $net]} {
@@ -114,7 +116,8 @@ proc boundary_diodes {} {
         }
         continue
       }
-      # a slice output: a diode beside each top cell input on its net
+      # a macro output: a diode beside each top cell input on its net
+      set prefix [expr {$slice ? "slice_antenna" : "sram_antenna"}]
       foreach load [$net getITerms] {
         set inst [$load getInst]
         if {$inst eq $macro || [$load isOutputSignal]} continue
@@ -122,12 +125,16 @@ proc boundary_diodes {} {
         if {[[$inst getMaster] getName] eq $::boundary_diode_master} continue
         lassign [$inst getLocation] x y
         if {[boundary_diode_near $diodes $x $y $load_reach]} continue
-        boundary_add $block $master $net [expr {$x - 2 * $dbu}] $y slice_antenna
+        boundary_add $block $master $net [expr {$x - 2 * $dbu}] $y $prefix
         lappend diodes [list [expr {$x - 2 * $dbu}] $y]
-        incr slice_loads
+        if {$slice} {
+          incr slice_loads
+        } else {
+          incr sram_loads
+        }
       }
     }
   }
-  utl::info FLW 935 "boundary diodes added: $slice_pins at slice inputs, $slice_loads beside top cells on slice outputs, $sram_pins at SRAM inputs ($sram_ties SRAM inputs driven by tie cells have none)"
-  return [expr {$slice_pins + $slice_loads + $sram_pins}]
+  utl::info FLW 935 "boundary diodes added: $slice_pins at slice inputs, $slice_loads beside top cells on slice outputs, $sram_pins at SRAM inputs ($sram_ties SRAM inputs driven by tie cells have none), $sram_loads beside top cells on SRAM outputs"
+  return [expr {$slice_pins + $slice_loads + $sram_pins + $sram_loads}]
 }
