@@ -60,6 +60,11 @@ on a copy of that repaired top, read by the same three checks alone (hold
 at fast_1p32V_m40C). top_signoff_15 is the clean run's own last repair
 (byte for byte top_post_15b) and its whole sign-off run, SIGNOFF FAIL on
 record alone.
+The 16 rows are development builds (route_16.rst): slice_final_16 is the
+slice with its input nets' diodes, read by its whole sign-off run with
+--record (SIGNOFF PASS); top_final_16 and top_eco_16 are the top of
+12a962c on it, before and after its repair stage, with the router's
+figures.
 
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================
 Run                 Commit   Level  Stage reached    Setup WNS  TNS       Hold WNS   Overflow  DRC    Area                  Record
@@ -168,4 +173,7 @@ top_eco_15          19dec80  top    ECO, GDS         -0.144 ns  -0.83 ns  -0.034
 top_post_15a        1e1180b  top    ECO, partial     -0.091 ns  -0.09 ns  +0.051 ns  -         0      -                     route_15.rst
 top_post_15b        205ceea  top    ECO, partial     +0.021 ns  0         +0.056 ns  -         0      -                     route_15.rst
 top_signoff_15      205ceea  top    ECO, sign-off    +0.021 ns  0         +0.056 ns  -         0      989,750 um2 cells     route_15.rst
+slice_final_16      8e4c5fd  slice  ECO, sign-off    +0.255 ns  0         +0.070 ns  0         0      745,484 um2 cells     route_16.rst
+top_final_16        12a962c  top    GDS              -          -         -          0         0      -                     route_16.rst
+top_eco_16          12a962c  top    ECO, GDS         -          -         -          -         0      -                     route_16.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

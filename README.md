@@ -25,16 +25,43 @@ port on the south.
 
 ## Status
 
-The figures below come from runs up to 6f96f2a, read at 21:30 UTC on 2026-12-27; each names the run that made it.
+The figures below come from runs up to e135623 and the run of section 4 of
+runs/route_16.rst, read on 2026-12-28; each names the run that made it.
 
-**paint_slice: signed off.** SIGNOFF PASS, setup +0.009 ns and hold
-+0.039 ns, in the clean runs at e0a84ee, 0a66740, 0957107 and 5885729 and
-in the release run on the slice of the clean run at 5cecf2b
-(runs/route_13.rst, section 3), recorded in runs/signoff.csv. The clean run
-at 19dec80 rebuilt it byte for byte and its signoff-slice step gave SIGNOFF
-PASS with 28 checks passed, scan_en free in shift mode (lock is not
-applicable in that clone, which has no lock folder beside it;
-runs/route_15.rst, section 5).
+**Antenna faults in the GDS.** The router's antenna check sees the slices
+and the SRAMs through their abstracts alone, and the kit's antenna deck
+passes a net on its "with diode" ratio once any diffusion is joined to its
+gates, even one that only a higher metal joins. So the top GDS of a clean
+checkout of 4e8d384 held u_slice0/ramp_rsp_data0[63] at ratio 237 on
+Metal3 against 200, which sign-off's antenna check passed.
+`make check-antenna-gds` (61b1fde, a step of `make signoff`) runs the
+kit's rules on each level's GDS with a diffusion counting only from the
+layer that joins it, and fails on any item. The slice puts a diode beside
+each gate that a signal input drives (8e4c5fd); the top puts one outside
+each slice and SRAM signal input and beside each top gate that a slice
+output drives (12a962c). On the top built from 12a962c on that slice, in a development build,
+the check on the routed top before its repair (base/6_final.gds) found 6
+gates on 3 nets over the ratio (runs/route_16.rst, section 4):
+cmd_rdata[58] at 293.7 on Metal2, a top net that the router's own check
+also reports and the repair stage repairs; a gate of a flop in pair 2's
+channel at 200.7, on Metal3, whose scan input is an SRAM data output's net
+(the SRAM's driver counts only from the SRAM's own metal); and a hold cell
+behind setup_data[69] in u_slice1 at 203.9, on Metal3, whose diode in the
+slice stands far from it. Since d5006fa the top puts a diode beside each
+top gate on an SRAM output's net too. Whether the repaired top passes the
+check, and its sign-off run, are in section 4 of runs/route_16.rst and in
+the open items below; until a run shows it, the antenna fault is open.
+
+**paint_slice: signed off on the sources of 8e4c5fd, in a development
+build.** `signoff run signoff/paint_slice.toml --record` gave SIGNOFF PASS
+with 28 checks: setup +0.2549 ns, hold +0.0696 ns, recorded in
+runs/signoff.csv (e135623); the antenna check on its GDS passes
+(runs/route_16.rst, section 3). Of the 265 gates that its signal inputs
+drive, only 16 have a diode within 10 um, since the clock tree stage's hold
+cells stand at the crowded east edge; the farthest nearest diode is 127 um
+away. No clean `make signoff` has built this slice yet. The slice before
+the diodes passed sign-off in the clean runs at e0a84ee, 0a66740, 0957107,
+5885729 and 19dec80 (runs/route_15.rst, section 5).
 
 **paint_gen: the top of the current RTL is not signed off.** The current
 RTL has the span admission mended at 897b611 and e8f908a, and sign-off's
@@ -90,7 +117,8 @@ The targets, with the figure and the run that measured each:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | clean make signoff, runs/route_9.rst, section 5 (0957107) |
+| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.2549 ns, hold +0.0696 ns (SIGNOFF PASS, 28 checks); before the input nets' diodes setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | sign-off run with --record of the development build at 8e4c5fd, runs/route_16.rst, section 3; clean make signoff, runs/route_9.rst, section 5 (0957107) |
+| Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS); top before its repair: 6 gates on 3 nets, worst 293.7 (FAIL); the repaired top: see runs/route_16.rst, section 4 | `make check-antenna-gds` parts on the development build of 8e4c5fd and 12a962c, runs/route_16.rst, sections 3 and 4 |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Paint clock, top, routed (current RTL) | 7.407 ns at every corner and mode | setup +0.0207 ns at slow and hold +0.0560 ns at fast, slack 36 of 36 (SIGNOFF FAIL on record alone, 29 checks passed) | signoff-top of the clean run at 19dec80 with the last repair of 205ceea, runs/route_15.rst, section 6 |
@@ -115,7 +143,9 @@ The targets, with the figure and the run that measured each:
 Closed:
 - Specification, interface, integration notes and the design review table; RAMP_BANKS = 8 after the first synthesis.
 - RTL of both levels (frozen at f846b24, with the span port change of d32541c and the span admission mend of 897b611 and e8f908a) and the bit-exact reference model; the self-checking bench, coverage and mutants at both levels, in CI.
-- The slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740, 0957107 and 5885729, and in release runs on the slices of the clean runs at e0a84ee, 0957107, 5885729 (the slice of eco_post_17) and 5cecf2b; recorded in runs/signoff.csv.
+- The antenna check on the GDS of each level (`make check-antenna-gds`, 61b1fde), seen to fail on a small layout that the kit's own deck passes (`make check-antenna-cases`, in CI).
+- The slice with a diode on each signal input's gates, from placement to GDS on the sources of 8e4c5fd in a development build: SIGNOFF PASS (28 checks, recorded in runs/signoff.csv at e135623) and no item in the antenna check on its GDS (runs/route_16.rst, section 3).
+- Before the input nets' diodes, the slice from RTL to GDS with the committed flow and its repair stage, and its whole sign-off run: SIGNOFF PASS in the clean `make signoff` runs at e0a84ee, 0a66740, 0957107 and 5885729, and in release runs on the slices of the clean runs at e0a84ee, 0957107, 5885729 (the slice of eco_post_17) and 5cecf2b; recorded in runs/signoff.csv.
 - On the RTL before 897b611, the top's whole sign-off run: SIGNOFF PASS (30 checks) on eco_post_17, the committed last repair stage run by hand on the clean run at 5885729, recorded in runs/signoff.csv; the flat timing of the assembled generator passes on it (runs/route_12.rst); its release run passes too (runs/route_13.rst, section 10).
 - On the RTL before 897b611, the top from RTL to GDS with the committed flow and its repair stage; in the clean run at 0957107 LVS, antennas, grid, IR, hold, slew, capacitance, fanout, clock slew and port-register skew pass at every corner (DRC and routing passed in the clean run at 0a66740).
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
@@ -124,7 +154,11 @@ Closed:
 - `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086); its keep, its refusal on a changed checkout and both cases of a changed last repair are in CI.
 - Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
-Open (in signoff/pending as make_signoff, idle_power and mutant_survivors):
+Open (in signoff/pending as make_signoff, antenna_gds, idle_power and mutant_survivors):
+- Antenna faults in the GDS that sign-off's antenna check does not show (antenna_gds in signoff/pending; see Status and runs/route_16.rst). No top built from the committed flow has passed `make check-antenna-gds` yet, and no clean `make signoff` has run the flow with the diodes.
+  - In the slice, the clock tree stage's hold cells stand between most inputs and their buffers at the crowded east core edge, and their diodes were legalized far from them: 16 of the 265 gates that the signal inputs drive have a diode within 10 um, the farthest nearest diode is 127 um away, and u_slice1's hold cell on setup_data[69] reached 203.9 in the top's GDS. Diodes that a later hold cell leaves behind stay on the inputs' nets (712 diodes on 265 inputs).
+  - The repair on the routed slice leaves buffer removal out, since on this slice it stopped the repair (RSZ-0074, net4631).
+  - The top run of runs/route_16.rst, section 4, ran its global route and repair stage with the diodes of 12a962c; the SRAM outputs' diodes of d5006fa entered only in its last repair (flow variant post2), where a clean run puts them in before the global route.
 - The top of the current RTL is not signed off (see Status). The clean run at 19dec80, resumed into the last repair of 205ceea, failed signoff-top on record alone; the four moved figures were recorded from its databases at 6f96f2a, and a clean make signoff from a commit with them is owed. Why sign-off counts 15 exceptions where eco_post_17 had 16, while the constraint files gained one exception command, was not found.
 - The idle power check fails on that run: 15.95% of the busy floor against 15% (idle_power in signoff/pending); its cause has not been read.
   - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
@@ -188,6 +222,8 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make check-latency-stress` | random mixes of steep and cost-1 spans with paced ramp reads, one run per seed (seeds 1 to 12 by default), four at a time, in build/checks; fails on a first beat more than 56 cycles after its span |
 | `make check-latency-sweep` | the latency_sweep run over every length of its long span from 120 to 189 pixels and every read offset from 0 to 110 cycles, four runs at a time, in build/checks (the bench run takes a coarser grid) |
 | `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing`, `make check-ir-split` | scan shift through every chain, idle power, flat timing of the assembled generator and the static IR drop split, in build/checks |
+| `make check-antenna-gds` | the kit's antenna rules on the repaired slice's and top's GDS, with the metal and gates inside the macros, a diode or driver counting only from the layer that joins it and every gate held to the ratio without a diode (200); fails on any item. A copy of the kit's deck is made at run time in build/checks/antenna_gds; the top takes over half an hour. A step of `make signoff` |
+| `make check-antenna-cases` | the antenna check on two small layouts: it must fail the one whose diode only Metal3 joins, which the kit's own deck passes, and pass the one whose diode Metal1 joins (in CI) |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
 | `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed (flow steps and sign-off runs at SIGNOFF_CORES, 8), then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. A run that was cut off goes on with `make signoff SIGNOFF_RESUME=1`: steps that passed are kept (KEPT) and the others run again. It refuses unless the checkout's content, less the last repair's own files (flow/top/eco_post.tcl, post.mk, post_rules.mk) and the run records, is what it was when the run began (scripts/sources_hash.sh); if those files changed, the steps from top-eco-post on run again on them and the steps before are kept. |
 
