@@ -125,16 +125,59 @@ development build folder (six threads): ``make top-final``, ``top-check``,
 - The last repair ran twice on copies of the repair stage's database, side
   by side: ``post`` with the diodes of 12a962c, and ``post2`` from a
   worktree of d5006fa, which added 642 diodes beside top gates on SRAM
-  outputs in its first pass (FLW-0935). Both were under way when this
-  was written (20:20 UTC): after the first pass's four route rounds,
-  ``post`` had 8 route faults (5 shorts and 3 spacing faults on Metal2, at
-  the color port by the south edge, y 28 to 80 um) and ``post2`` 12; the
-  passes after it route the nets at those faults again.
+  outputs in its first pass (FLW-0935). After the first pass's four route
+  rounds ``post`` had 8 route faults (5 shorts and 3 spacing faults on
+  Metal2, at the color port by the south edge, y 28 to 80 um) and
+  ``post2`` 12. ``post2``'s repair pass then routed with 0 faults; its
+  own timer read setup +0.100 ns and hold +0.043 ns on the extracted
+  wires, and the router's antenna check 3 nets. ``post`` was stopped in
+  its repair pass (37 faults after its first route round there) to free
+  the cores.
+- ``post2``'s first antenna pass aborted in the timer at its first
+  report_worst_slack (ORD-2018, 'Pin is not ITerm or BTerm or modITerm',
+  in enqueueRefPinInputDelays), after it had added 6 diodes through
+  boundary_diodes. Run again from ``post2``'s repair pass database (flow
+  variant post3) with boundary_diodes taken out of the antenna passes (a
+  trial change, not kept), it stopped at the same place (signal 11),
+  and so did a run with the SDC of the repair stage in place of the
+  one that the repair pass wrote (whose input delays name another
+  reference register). The cause is not found; the database loads, and
+  only the timer's update stops.
+- So the last repair has no antenna pass here. Its repair pass database
+  was written to DEF (``write_def`` alone) and to GDS by the flow's
+  ``do-gds`` (flow variant post2), without the final report, for the
+  antenna check.
+- The antenna check on both (scripts/run_antenna_gds.sh):
+
+  ::
+
+     eco/6_final.gds (repair stage, diodes of 12a962c), 4 threads, 2,377 s:
+       FAIL, 44 items, 8 gates on 4 nets
+       ratio 212.3 (m2 211.3), 201.2 (m4 197.5), 200.2 (m2 199.1), 200.2 (m2 197.8)
+     post2/6_final.gds (its repair pass, with d5006fa), 10 threads, 2,323 s:
+       FAIL, 66 items, 12 gates on 6 nets
+       ratio 929.2 (m3 923.6), 336.6 (m2 336.1), 204.2 (m2 201.7),
+       201.2 (m4 197.5), 200.2 (m2 199.1), 200.2 (m2 197.8)
+
+  On the repaired top every fault of the routed top before repair is
+  gone, the slice hold cell's and the SRAM output's among them, and the
+  8 gates left lie from 200.2 to 212.3, almost all on one layer's wire
+  (Metal2 on three nets, Metal4 on one).
+  The two highest of post2 are new: the gate at (2429.0, 1758.9 um) is a
+  scan input of u_ramp_xbar/g_lane[2].u_return/rsp_data1[23]'s flop
+  (ramp_rsp_data1[143]), whose Metal3 wire reaches the rest of its net
+  only through a higher layer, and the one at (1493.9, 617.0 um) an
+  input of u_color_out/_5010_; the router's check after that pass
+  reported 3 nets, which the antenna passes that stop here would have
+  repaired. Which nets these are was read from the databases at the
+  gates' places, not traced in the GDS.
 
 5 Misses and weaknesses
 =======================
 
-- The antenna check on the repaired top: see section 4.
+- The antenna check fails on the repaired top of section 4 (eco/6_final.gds)
+  with 8 gates on 4 nets from 200.2 to 212.3, and on its last repair's
+  repair pass (post2) with 12 gates on 6 nets, worst 929.2.
 - The slice's diodes beside the hold cells behind its inputs stand far from
   them (section 3), and u_slice1's hold cell on setup_data[69] reached
   203.9 in the top's GDS before its repair.
@@ -142,6 +185,10 @@ development build folder (six threads): ``make top-final``, ``top-check``,
   the slice's input nets (712 diodes on 265 inputs), and 49 at the top on
   nets that no longer reach a slice.
 - The repair on the routed slice runs without buffer removal.
+- The last repair's antenna pass stops in the timer on the database of
+  its repair pass with the SRAM outputs' diodes (ORD-2018 and signal 11),
+  so no top of the committed flow has finished its last repair, and no
+  sign-off run has read one.
 - The top of section 4 is not a run of one commit: its global route and
   repair stage had the diodes of 12a962c, and the SRAM outputs' diodes of
   d5006fa entered in its last repair. A clean ``make signoff`` at d5006fa

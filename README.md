@@ -48,9 +48,16 @@ channel at 200.7, on Metal3, whose scan input is an SRAM data output's net
 (the SRAM's driver counts only from the SRAM's own metal); and a hold cell
 behind setup_data[69] in u_slice1 at 203.9, on Metal3, whose diode in the
 slice stands far from it. Since d5006fa the top puts a diode beside each
-top gate on an SRAM output's net too. Whether the repaired top passes the
-check, and its sign-off run, are in section 4 of runs/route_16.rst and in
-the open items below; until a run shows it, the antenna fault is open.
+top gate on an SRAM output's net too. The last repair of that top with
+these diodes routed its repair pass with no fault, but its antenna pass
+stops in the timer (ORD-2018, then signal 11; cause not found), so no top
+of the committed flow has finished its last repair or a sign-off run.
+The antenna check on its repaired top (eco/6_final.gds) found 8 gates on
+4 nets from 200.2 to 212.3, almost all on one layer's wire (Metal2 on three, Metal4 on one), with every
+fault of the top before repair gone; on the last repair's repair pass, 12
+gates on 6 nets, worst 929.2 on a net that the router also reported and
+the antenna pass would have repaired (runs/route_16.rst, section 4). The antenna fault stays open (antenna_gds in
+signoff/pending).
 
 **paint_slice: signed off on the sources of 8e4c5fd, in a development
 build.** `signoff run signoff/paint_slice.toml --record` gave SIGNOFF PASS
@@ -118,7 +125,7 @@ The targets, with the figure and the run that measured each:
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.2549 ns, hold +0.0696 ns (SIGNOFF PASS, 28 checks); before the input nets' diodes setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | sign-off run with --record of the development build at 8e4c5fd, runs/route_16.rst, section 3; clean make signoff, runs/route_9.rst, section 5 (0957107) |
-| Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS); top before its repair: 6 gates on 3 nets, worst 293.7 (FAIL); the repaired top: see runs/route_16.rst, section 4 | `make check-antenna-gds` parts on the development build of 8e4c5fd and 12a962c, runs/route_16.rst, sections 3 and 4 |
+| Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS); top before its repair: 6 gates on 3 nets, worst 293.7; repaired top: 8 gates on 4 nets, worst 212.3; its last repair's repair pass: 12 gates on 6 nets, worst 929.2 (FAIL) | `make check-antenna-gds` parts on the development build of 8e4c5fd and 12a962c, runs/route_16.rst, sections 3 and 4 |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Paint clock, top, routed (current RTL) | 7.407 ns at every corner and mode | setup +0.0207 ns at slow and hold +0.0560 ns at fast, slack 36 of 36 (SIGNOFF FAIL on record alone, 29 checks passed) | signoff-top of the clean run at 19dec80 with the last repair of 205ceea, runs/route_15.rst, section 6 |
@@ -158,6 +165,7 @@ Open (in signoff/pending as make_signoff, antenna_gds, idle_power and mutant_sur
 - Antenna faults in the GDS that sign-off's antenna check does not show (antenna_gds in signoff/pending; see Status and runs/route_16.rst). No top built from the committed flow has passed `make check-antenna-gds` yet, and no clean `make signoff` has run the flow with the diodes.
   - In the slice, the clock tree stage's hold cells stand between most inputs and their buffers at the crowded east core edge, and their diodes were legalized far from them: 16 of the 265 gates that the signal inputs drive have a diode within 10 um, the farthest nearest diode is 127 um away, and u_slice1's hold cell on setup_data[69] reached 203.9 in the top's GDS. Diodes that a later hold cell leaves behind stay on the inputs' nets (712 diodes on 265 inputs).
   - The repair on the routed slice leaves buffer removal out, since on this slice it stopped the repair (RSZ-0074, net4631).
+  - The last repair's antenna pass stops in the timer on the top of runs/route_16.rst, section 4 (ORD-2018 with boundary_diodes, signal 11 without them and with another SDC), at its first report_worst_slack; the cause is not found.
   - The top run of runs/route_16.rst, section 4, ran its global route and repair stage with the diodes of 12a962c; the SRAM outputs' diodes of d5006fa entered only in its last repair (flow variant post2), where a clean run puts them in before the global route.
 - The top of the current RTL is not signed off (see Status). The clean run at 19dec80, resumed into the last repair of 205ceea, failed signoff-top on record alone; the four moved figures were recorded from its databases at 6f96f2a, and a clean make signoff from a commit with them is owed. Why sign-off counts 15 exceptions where eco_post_17 had 16, while the constraint files gained one exception command, was not found.
 - The idle power check fails on that run: 15.95% of the busy floor against 15% (idle_power in signoff/pending); its cause has not been read.
@@ -222,7 +230,7 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make check-latency-stress` | random mixes of steep and cost-1 spans with paced ramp reads, one run per seed (seeds 1 to 12 by default), four at a time, in build/checks; fails on a first beat more than 56 cycles after its span |
 | `make check-latency-sweep` | the latency_sweep run over every length of its long span from 120 to 189 pixels and every read offset from 0 to 110 cycles, four runs at a time, in build/checks (the bench run takes a coarser grid) |
 | `make check-scan-shift`, `make check-idle-power`, `make check-flat-timing`, `make check-ir-split` | scan shift through every chain, idle power, flat timing of the assembled generator and the static IR drop split, in build/checks |
-| `make check-antenna-gds` | the kit's antenna rules on the repaired slice's and top's GDS, with the metal and gates inside the macros, a diode or driver counting only from the layer that joins it and every gate held to the ratio without a diode (200); fails on any item. A copy of the kit's deck is made at run time in build/checks/antenna_gds; the top takes over half an hour. A step of `make signoff` |
+| `make check-antenna-gds` | the kit's antenna rules on the repaired slice's and top's GDS, with the metal and gates inside the macros, a diode or driver counting only from the layer that joins it and every gate held to the ratio without a diode (200); fails on any item. A copy of the kit's deck is made at run time in build/checks/antenna_gds; on the top it took 47 minutes with 4 threads and on the slice 10 (runs/route_16.rst). A step of `make signoff` |
 | `make check-antenna-cases` | the antenna check on two small layouts: it must fail the one whose diode only Metal3 joins, which the kit's own deck passes, and pass the one whose diode Metal1 joins (in CI) |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
 | `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed (flow steps and sign-off runs at SIGNOFF_CORES, 8), then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. A run that was cut off goes on with `make signoff SIGNOFF_RESUME=1`: steps that passed are kept (KEPT) and the others run again. It refuses unless the checkout's content, less the last repair's own files (flow/top/eco_post.tcl, post.mk, post_rules.mk) and the run records, is what it was when the run began (scripts/sources_hash.sh); if those files changed, the steps from top-eco-post on run again on them and the steps before are kept. |
