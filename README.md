@@ -118,7 +118,8 @@ Release 1.0 (tag v1.0, 904553c) was made with the top not signed off; its
 release runs gave SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL
 for paint_gen (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d)
 CI=true bash .ci/run`) passed with 27 passed and 0 failed from fresh
-clones of a3a4d61, 19dec80 and 51a1b79.
+clones of a3a4d61, 19dec80 and 51a1b79, and with 28 passed and 0 failed,
+the antenna check's cases among them, from a fresh clone of 888b42b.
 
 The targets, with the figure and the run that measured each:
 
