@@ -167,9 +167,9 @@ development build folder (six threads): ``make top-final``, ``top-check``,
   scan input of u_ramp_xbar/g_lane[2].u_return/rsp_data1[23]'s flop
   (ramp_rsp_data1[143]), whose Metal3 wire reaches the rest of its net
   only through a higher layer, and the one at (1493.9, 617.0 um) an
-  input of u_color_out/_5010_; the router's check after that pass
-  reported 3 nets, which the antenna passes that stop here would have
-  repaired. Which nets these are was read from the databases at the
+  input of u_color_out/_5010_. The router's check after that pass
+  reported 3 nets, for the antenna passes to repair; which nets it
+  reported was not compared with these. Which nets these are was read from the databases at the
   gates' places, not traced in the GDS.
 
 5 Misses and weaknesses

@@ -55,8 +55,10 @@ of the committed flow has finished its last repair or a sign-off run.
 The antenna check on its repaired top (eco/6_final.gds) found 8 gates on
 4 nets from 200.2 to 212.3, almost all on one layer's wire (Metal2 on three, Metal4 on one), with every
 fault of the top before repair gone; on the last repair's repair pass, 12
-gates on 6 nets, worst 929.2 on a net that the router also reported and
-the antenna pass would have repaired (runs/route_16.rst, section 4). The antenna fault stays open (antenna_gds in
+gates on 6 nets, worst 929.2; the router's check on that database
+reported 3 nets, for the antenna passes to repair, which were not run
+through (runs/route_16.rst, section 4); which nets it reported was not
+compared. The antenna fault stays open (antenna_gds in
 signoff/pending).
 
 **paint_slice: signed off on the sources of 8e4c5fd, in a development
