@@ -208,3 +208,11 @@ export TOP_ECO_SINK_SLEW      = 0.12
 export TOP_ECO_ENABLE_SLEW    = 2.2
 export TOP_ECO_ROUTE_PASSES   = 24
 export TOP_ECO_ANTENNA_ROUNDS = 4
+# The antenna repairs of the repair stage and the last repair hold each net
+# to this many percent under the kit's ratio. The router reads a net from
+# its own wires and the cells' views, and the kit's deck on the GDS reads
+# more: cmd_rdata[58] at 293.7 where the router read 291.30, and the
+# repaired top of 12a962c held 4 nets from 200.2 to 212.3 where the router's
+# check reported one (runs/route_16.rst, section 4). repair_antennas
+# -ratio_margin 10 holds a net to 180 where the ratio is 200.
+export TOP_ANTENNA_MARGIN     = 10

@@ -583,13 +583,16 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 detailed_route {*}$route_args
 # One net of eco_6e kept its Metal2 violation through three rounds of the
 # default repair, in the crowded ramp access logic, so rounds after the
-# second may also place jumpers in congested gcells.
-for {set round 0} {$round < $::env(TOP_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+# second may also place jumpers in congested gcells. Each round repairs the
+# nets within TOP_ANTENNA_MARGIN percent of the ratio (config.mk says why),
+# and the rounds end when a round finds none.
+for {set round 0} {$round < $::env(TOP_ECO_ANTENNA_ROUNDS)} {incr round} {
   if {$round < 2} {
-    repair_antennas
+    set repaired [repair_antennas -ratio_margin $::env(TOP_ANTENNA_MARGIN)]
   } else {
-    repair_antennas -allow_congestion
+    set repaired [repair_antennas -ratio_margin $::env(TOP_ANTENNA_MARGIN) -allow_congestion]
   }
+  if {!$repaired} break
   detailed_route {*}$route_args
 }
 check_antennas
