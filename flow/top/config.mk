@@ -142,6 +142,9 @@ export TOP_PORT_STAGE         = 0.10
 export TOP_PORT_CELL          = sg13g2_buf_2
 export CTS_BUF_DISTANCE       = 100
 export CTS_CLUSTER_SIZE       = 8
+# Leaf buffers of one cluster and delay buffers that drive one buffer get
+# this cell in place of the builder's buf_16 (cts_post.tcl says why).
+export TOP_CLOCK_SMALL_CELL   = sg13g2_buf_8
 
 # The slice's clock pin is tapped earlier than the mean register arrival by
 # the slice's own insertion delay, read from the max_clock_tree_path of its

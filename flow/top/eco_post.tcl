@@ -51,12 +51,19 @@
 # routes on eco_post_7, and diodes put in after its route under kept wires
 # left route faults (eco_post_9). The antenna pass then starts from the
 # repair pass's database in a session of its own: it changes no cell for
-# timing, puts the diodes of the remaining antenna faults in before its
-# route, as the repair pass did for acc_wdata[50], and routes the faulty
-# nets and the kept nets beside the new diodes again. With no antenna fault
-# left it writes nothing.
+# timing, puts the diodes of the nets within TOP_ANTENNA_MARGIN of the
+# ratio in before its route, as the repair pass did for acc_wdata[50], and
+# routes those nets and the kept nets beside the new diodes again. With no
+# such net, no changed cell and no route fault left it writes nothing.
+# The constraints are read once, from the project's SDC below, and not also
+# from the database's own SDC (6_1_fill.sdc, written by the pass before),
+# which set the port budgets against the reference register of that pass.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+set none $::env(RESULTS_DIR)/6_post_none.sdc
+set out [open $none w]
+puts $out "# empty: eco_post.tcl reads the project's SDC"
+close $out
+load_design 6_1_fill.odb [file tail $none]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
@@ -64,8 +71,11 @@ set pass $::env(TOP_POST_PASS)
 if {$pass ni {clock repair clock_repair antenna}} {
   utl::error FLW 968 "TOP_POST_PASS is $pass, not clock, repair, clock_repair or antenna"
 }
-if {$pass eq "antenna" && ![check_antennas]} {
-  utl::info FLW 967 "antenna pass: no antenna fault, the database is kept as it is"
+# An antenna pass after one that found nothing to repair has nothing to do
+# either: the database is the same.
+set antenna_clean $::env(RESULTS_DIR)/6_post_antenna_clean
+if {$pass eq "antenna" && [file exists $antenna_clean]} {
+  utl::info FLW 967 "antenna pass: the pass before found no net within the margin, the database is kept as it is"
   exit
 }
 
@@ -89,6 +99,14 @@ estimate_parasitics -placement
 if {$pass in {clock repair clock_repair}} {
   read_extracted_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before
   report_slack
+}
+# An antenna pass times the top before its edits too. The first antenna
+# pass of the run at 19dec80, whose first timing came after them, stopped in
+# the timer there (ORD-2018, in enqueueRefPinInputDelays), for a cause that
+# was not found (runs/route_17.rst).
+if {$pass eq "antenna"} {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
 
 # Useful skew for the registers that the setup sizing leaves short. A
@@ -757,9 +775,14 @@ utl::info FLW 939 "nets with pins and no wires: $open_before_grt before the incr
 # the new diodes are routed again with the changed nets below. Diodes placed
 # after the route stood under kept wires that the router could not move:
 # one round of them in eco_post_3 took its route from 6 faults to 44.
-if {[check_antennas]} {
-  repair_antennas
-}
+# As in the repair stage, a net within TOP_ANTENNA_MARGIN percent of the
+# ratio gets its diode (config.mk says why). An antenna pass in which no net
+# is within the margin, no cell changed and the route before it ended with
+# no fault writes nothing, and marks the database clean for the passes
+# after it.
+set antenna_repaired [repair_antennas -ratio_margin $::env(TOP_ANTENNA_MARGIN)]
+utl::info FLW 929 "antenna repair within $::env(TOP_ANTENNA_MARGIN)% of the ratio: [expr {$antenna_repaired ? {diodes added} : {no net}}]"
+# (the pass ends below, once the route faults before it are read).
 
 # A new, resized or moved cell can stand under a kept wire: the first route
 # of eco_post_3 ended with 6 Metal2 faults beside such cells, which the
@@ -942,6 +965,14 @@ if {$listed != [llength $source_faults]} {
 }
 lassign [fault_areas $source_faults $clear] source_areas source_names
 utl::info FLW 974 "faults of the source route: [llength $source_faults] ($source_report)"
+if {$pass eq "antenna" && !$antenna_repaired && !$resized && !$added && !$moved &&
+    [llength $source_faults] == 0} {
+  set marker [open $antenna_clean w]
+  puts $marker "no net within $::env(TOP_ANTENNA_MARGIN)% of the antenna ratio"
+  close $marker
+  utl::info FLW 967 "antenna pass: no net within the margin, no cell changed and no route fault, the database is kept as it is"
+  exit
+}
 
 set wired 0
 set kept 0
