@@ -263,19 +263,25 @@ signoff-top:
 # A run that was cut off, by the end of a session say, goes on with
 # 'make signoff SIGNOFF_RESUME=1' on the same build folder: the steps that
 # passed are kept (KEPT, with their first time) and every other step runs
-# again. The run keeps two hashes of the checkout's content from its start
-# (scripts/sources_hash.sh, in build/signoff/steps): one of every file, and
-# one without the last repair's own files (flow/top/eco_post.tcl, post.mk and
-# post_rules.mk), which no step in SIGNOFF_BEFORE_POST reads. It refuses
-# unless the second is unchanged. If the first changed too, only the last
-# repair's files did: the steps outside SIGNOFF_BEFORE_POST lose their passes
-# and run again on the new files, and the run keeps the new hash. So a
-# resumed run is one run on one set of sources for every step it keeps. The
-# run records (README.md, runs/*.rst and runs/*.png) are in neither hash.
+# again. The run keeps hashes of the checkout's content from its start
+# (scripts/sources_hash.sh, in build/signoff/steps): one of the flow's files,
+# every file but the recorded figures (runs/signoff.csv); one of the same
+# without the last repair's own files (flow/top/eco_post.tcl, post.mk and
+# post_rules.mk), which no step in SIGNOFF_BEFORE_POST reads; and one of
+# runs/signoff.csv. It refuses unless the second is unchanged. If the first
+# changed, only the last repair's files did: the steps outside
+# SIGNOFF_BEFORE_POST lose their passes and run again on the new files. If
+# runs/signoff.csv changed (signoff run --record writes it, after a change
+# that moves the figures, as 'signoff help project' asks), the sign-off
+# steps (SIGNOFF_RECORD_STEPS), which alone read it, lose theirs. The run
+# keeps the new hashes. So a resumed run is one run on one set of sources
+# for every step it keeps. The run records (README.md, runs/*.rst and
+# runs/*.png) are in no hash.
 # A flow step that runs again in a checkout laid anew starts its level's
 # flow from synthesis, since the flow judges its stages by the files' dates.
 SIGNOFF_MAKE   := $(MAKE) --no-print-directory
 SIGNOFF_RESUME ?= 0
+SIGNOFF_RECORD_STEPS ?= signoff-slice signoff-top
 SIGNOFF_BEFORE_POST ?= slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route \
                        slice-final slice-eco slice-views slice-check top-final top-check top-eco \
                        signoff-slice
@@ -285,25 +291,38 @@ signoff:
 	    echo "signoff: no run to resume in $(SIGNOFF_WORK)/steps"; exit 1; \
 	  fi; \
 	  now=$$(bash scripts/sources_hash.sh all) || exit 1; \
+	  now_flow=$$(bash scripts/sources_hash.sh flow) || exit 1; \
 	  now_before=$$(bash scripts/sources_hash.sh before-post) || exit 1; \
+	  if [ ! -f $(SIGNOFF_WORK)/steps/sources_flow ] || [ ! -f $(SIGNOFF_WORK)/steps/record ]; then \
+	    echo "signoff: the run in $(SIGNOFF_WORK)/steps has no flow or record hash: start it anew"; exit 1; \
+	  fi; \
 	  if [ "$$now_before" != "$$(cat $(SIGNOFF_WORK)/steps/sources_before_post)" ]; then \
 	    echo "signoff: the sources changed since the run began ($$now_before, not $$(cat $(SIGNOFF_WORK)/steps/sources_before_post), without the last repair's files): start it anew"; \
 	    exit 1; \
 	  fi; \
-	  if [ "$$now" != "$$(cat $(SIGNOFF_WORK)/steps/sources)" ]; then \
-	    echo "signoff: only the last repair's files changed ($$now, not $$(cat $(SIGNOFF_WORK)/steps/sources)): the steps outside SIGNOFF_BEFORE_POST run again"; \
+	  if [ "$$now_flow" != "$$(cat $(SIGNOFF_WORK)/steps/sources_flow)" ]; then \
+	    echo "signoff: only the last repair's files changed ($$now_flow, not $$(cat $(SIGNOFF_WORK)/steps/sources_flow)): the steps outside SIGNOFF_BEFORE_POST run again"; \
 	    for step in $(SIGNOFF_STEPS); do \
 	      case " $(SIGNOFF_BEFORE_POST) " in *" $$step "*) ;; *) rm -f $(SIGNOFF_WORK)/steps/$$step.pass ;; esac; \
 	    done; \
-	    echo $$now >$(SIGNOFF_WORK)/steps/sources; \
+	    echo $$now_flow >$(SIGNOFF_WORK)/steps/sources_flow; \
 	  fi; \
+	  record=$$(git hash-object runs/signoff.csv 2>/dev/null || echo none); \
+	  if [ "$$record" != "$$(cat $(SIGNOFF_WORK)/steps/record)" ]; then \
+	    echo "signoff: runs/signoff.csv changed ($$record, not $$(cat $(SIGNOFF_WORK)/steps/record)): $(SIGNOFF_RECORD_STEPS) run again"; \
+	    for step in $(SIGNOFF_RECORD_STEPS); do rm -f $(SIGNOFF_WORK)/steps/$$step.pass; done; \
+	    echo $$record >$(SIGNOFF_WORK)/steps/record; \
+	  fi; \
+	  echo $$now >$(SIGNOFF_WORK)/steps/sources; \
 	  echo "signoff: resuming the run on sources $$now ($$now_before without the last repair's files)"; \
 	else \
 	  echo "rm -rf $(SLICE_WORK) $(TOP_WORK) $(SIGNOFF_WORK)/steps"; \
 	  rm -rf $(SLICE_WORK) $(TOP_WORK) $(SIGNOFF_WORK)/steps; \
 	  mkdir -p $(SIGNOFF_WORK)/steps; \
 	  bash scripts/sources_hash.sh all >$(SIGNOFF_WORK)/steps/sources || exit 1; \
+	  bash scripts/sources_hash.sh flow >$(SIGNOFF_WORK)/steps/sources_flow || exit 1; \
 	  bash scripts/sources_hash.sh before-post >$(SIGNOFF_WORK)/steps/sources_before_post || exit 1; \
+	  { git hash-object runs/signoff.csv 2>/dev/null || echo none; } >$(SIGNOFF_WORK)/steps/record; \
 	  echo "signoff: run on sources $$(cat $(SIGNOFF_WORK)/steps/sources) ($$(cat $(SIGNOFF_WORK)/steps/sources_before_post) without the last repair's files)"; \
 	fi
 	@passed=0; failed=0; table=""; \

@@ -10,7 +10,19 @@
 # fast_1p32V_m40C. This stage repairs on the extracted parasitics of the
 # routed wires, then routes again in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+# The constraints are read once, from the project's SDC below, and not also
+# from the database's own SDC (6_1_fill.sdc, written by the stage before).
+# That one sets the port budgets with a reference pin, and the project's SDC
+# sets them again: OpenSTA replaces such an input delay but keeps its
+# reference, and crashes some time after, as sign-off's constraint helper
+# (at_mean_arrival) warns. The top's last repair's first antenna pass of the
+# run at 19dec80 stopped so, in enqueueRefPinInputDelays (ORD-2018, and
+# signal 11 in its trials), runs/route_17.rst.
+set none $::env(RESULTS_DIR)/6_eco_none.sdc
+set out [open $none w]
+puts $out "# empty: [info script] reads the project's SDC"
+close $out
+load_design 6_1_fill.odb [file tail $none]
 set block [ord::get_db_block]
 
 # The routing layers and capacity adjustments of the flow's global route,

@@ -56,8 +56,8 @@
 # routes those nets and the kept nets beside the new diodes again. With no
 # such net, no changed cell and no route fault left it writes nothing.
 # The constraints are read once, from the project's SDC below, and not also
-# from the database's own SDC (6_1_fill.sdc, written by the pass before),
-# which set the port budgets against the reference register of that pass.
+# from the database's own SDC (6_1_fill.sdc, written by the pass before), as
+# in the repair stage (eco.tcl says why).
 source $::env(SCRIPTS_DIR)/load.tcl
 set none $::env(RESULTS_DIR)/6_post_none.sdc
 set out [open $none w]
@@ -100,10 +100,6 @@ if {$pass in {clock repair clock_repair}} {
   read_extracted_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_post_before
   report_slack
 }
-# An antenna pass times the top before its edits too. The first antenna
-# pass of the run at 19dec80, whose first timing came after them, stopped in
-# the timer there (ORD-2018, in enqueueRefPinInputDelays), for a cause that
-# was not found (runs/route_17.rst).
 if {$pass eq "antenna"} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
