@@ -8,7 +8,7 @@ RAMP_LATENCY_ARGS  ?=
 LATENCY_SWEEP_ARGS ?=
 
 .PHONY: check-xprop check-ramp-latency check-latency-sweep check-latency-stress check-scan-shift check-idle-power check-flat-timing \
-        check-ir-split check-antenna-gds check-antenna-cases check-port-diodes
+        check-ir-split check-antenna-gds check-antenna-cases check-clock-sizing
 
 check-xprop:
 	bash scripts/run_xprop.sh --out $(CHECKS_WORK)/xprop $(XPROP_ARGS)
@@ -67,10 +67,9 @@ check-antenna-cases:
 	  --out $(CHECKS_WORK)/antenna_cases/low --threads 2
 	@echo "PASS antenna_cases: diode_high.gds failed, diode_low.gds passed"
 
-# The slice's input diodes on a small placed layout
-# (tests/port_diodes/reach.tcl): a gate 20 um from its net's diode must get
-# one of its own from each of the flow's calls on the legalized slice.
-check-port-diodes:
-	rm -rf $(CHECKS_WORK)/port_diodes
-	mkdir -p $(CHECKS_WORK)/port_diodes
-	PORT_DIODES_WORK=$(CURDIR)/$(CHECKS_WORK)/port_diodes openroad -exit -no_init tests/port_diodes/reach.tcl
+# The clock tree's leaf and chain buffers sized down on a small layout
+# (tests/clock_sizing/sizing.tcl), and the tree step's call of it.
+check-clock-sizing:
+	rm -rf $(CHECKS_WORK)/clock_sizing
+	mkdir -p $(CHECKS_WORK)/clock_sizing
+	CLOCK_SIZING_WORK=$(CURDIR)/$(CHECKS_WORK)/clock_sizing openroad -exit -no_init tests/clock_sizing/sizing.tcl

@@ -94,4 +94,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_ECO_SETUP_MARGIN   = 0.05
 export SLICE_ECO_HOLD_MARGIN    = 0.05
 export SLICE_ECO_ROUTE_PASSES   = 24
-export SLICE_ECO_ANTENNA_ROUNDS = 2
+# Antenna rounds of the repair on the routed slice, each a repair_antennas
+# and a detailed route, until check_antennas finds no net: in the run at
+# c1f1215 two rounds took the slice from 6 nets to 4 and 3, and the slice
+# would have failed sign-off's antenna check (runs/route_17.rst).
+export SLICE_ECO_ANTENNA_ROUNDS = 6

@@ -113,7 +113,7 @@ report_tns -digits 3
 
 # The repair's buffers can give an input net loads without a diode beside
 # them; they get theirs before legalization.
-slice_port_diodes 10.0
+slice_port_diodes
 global_connect
 detailed_placement
 check_placement -verbose

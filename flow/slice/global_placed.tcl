@@ -12,4 +12,4 @@
 # placement's repair gives it a buffer tree first, as it does scan_en.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] port_diodes.tcl]
-slice_port_diodes 30.0 16
+slice_port_diodes 16

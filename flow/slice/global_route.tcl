@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 # the layer settings above, adds its own after its repair (eco.tcl).
 source [file join [file dirname [info script]] port_diodes.tcl]
 if {![info exists ::slice_eco]} {
-  slice_port_diodes 10.0
+  slice_port_diodes
   global_connect
   detailed_placement
   check_placement -verbose

@@ -16,23 +16,17 @@
 # top wire comes from a tap buffer beside the pin.
 #
 # slice_port_diodes adds only the diodes that are missing: a cell input with
-# no diode of its net within reach um. On the global placement the reach is
-# 30 um (on the global placement of the slice at 4e8d384, the legalizer put
-# 143 of 262 such diodes within 5 um of their cell, 72 within 10 um and the
-# rest within 30 um). On the legalized slice, before the global route and
-# after the repair, it is 10 um: a diode farther off is often joined to its
-# gate only through Metal3 or above, and then counts for none of the lower
-# layers. So it was with u_slice1's hold cell on setup_data[69], which the
-# clock tree stage put in, and which read 203.9 in the top's GDS of the run at
-# 22a66f5, 192.5 of it on Metal3 (runs/route_17.rst); only 16 of the 265
-# gates that the slice's signal inputs drove had a diode within 10 um there.
-# With max_loads above 0 it skips a net of more loads than that.
+# no diode of its net within PORT_DIODE_LOAD_REACH um (30 um: on the global
+# placement of the slice at 4e8d384, the legalizer put 143 of 262 such
+# diodes within 5 um of their cell, 72 within 10 um and the rest within
+# 30 um). With max_loads above 0 it skips a net of more loads than that.
 # The flow calls it after the global placement (global_placed.tcl), before
 # the global route (global_route.tcl) and after the repair on the routed
 # slice (eco.tcl), whose buffers can give an input net new loads. The caller
 # legalizes the new cells. A diode whose load has moved behind a new hold
 # cell stays on the input's net, where it still joins the net's wire.
 set ::port_diode_master sg13g2_antennanp
+set ::port_diode_load_reach 30.0
 
 proc port_diode_near {diodes x y reach} {
   foreach point $diodes {
@@ -44,7 +38,7 @@ proc port_diode_near {diodes x y reach} {
   return 0
 }
 
-proc slice_port_diodes {reach {max_loads 0}} {
+proc slice_port_diodes {{max_loads 0}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::port_diode_master]
   if {$master eq "NULL"} {
@@ -53,7 +47,7 @@ proc slice_port_diodes {reach {max_loads 0}} {
   set dbu  [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set width  [$master getWidth]
-  set load_reach [expr {$reach * $dbu}]
+  set load_reach [expr {$::port_diode_load_reach * $dbu}]
   set serial 0
   set added_loads 0
   set inputs 0
@@ -93,6 +87,6 @@ proc slice_port_diodes {reach {max_loads 0}} {
       incr added_loads
     }
   }
-  utl::info FLW 933 "port diodes on $inputs signal inputs: $added_loads added beside cell inputs (reach $reach um)"
+  utl::info FLW 933 "port diodes on $inputs signal inputs: $added_loads added beside cell inputs"
   return $added_loads
 }

@@ -13,45 +13,12 @@ proc rise_arrival {pin} {
 }
 
 # ---------------------------------------------------------------------------
-# Leaf and chain buffers of the tree sized down
+# Leaf and chain buffers of the tree sized down (clock_sizing.tcl)
 # ---------------------------------------------------------------------------
-# The tree builder puts an sg13g2_buf_16 at every level. In idle, with the
-# gated branches stopped, the top's tree still drew 23.1 mW of the top's
-# 29.8 mW, 20.4 mW of it in 613 toggling buf_16 (the run's base database at
-# 22a66f5, runs/route_17.rst): 219 leaf buffers, each driving one cluster of
-# at most CTS_CLUSTER_SIZE sinks, and about 145 delay buffers, most of them
-# inside the builder's latency chains, each driving one buffer. The idle
-# power check then read 15.45% of the busy floor against its limit of 15%.
-# Such a buffer needs no buf_16: leaf buffers with no more than
-# CTS_CLUSTER_SIZE loads and delay buffers with one load become
-# TOP_CLOCK_SMALL_CELL here, before the tree's arrivals are measured, so the
-# latency steps below and the timing repair after them work on the smaller
-# cells. Swapping only the 102 chain-interior delay buffers of that database
-# to buf_8 saved 1.14 mW of idle power and moved register clock arrivals by
-# -15 to +55 ps at the typical corner.
-set small_clock [$db findMaster $::env(TOP_CLOCK_SMALL_CELL)]
-if {$small_clock eq "NULL"} {
-  utl::error FLW 927 "no cell $::env(TOP_CLOCK_SMALL_CELL)"
-}
-set sized_leaves 0
-set sized_chains 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
-  set name [$inst getName]
-  set leaf [string match clkbuf_leaf_* $name]
-  set chain [string match *delaybuf* $name]
-  if {!$leaf && !$chain} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  if {$leaf && $loads <= $::env(CTS_CLUSTER_SIZE)} {
-    $inst swapMaster $small_clock
-    incr sized_leaves
-  } elseif {$chain && $loads == 1} {
-    $inst swapMaster $small_clock
-    incr sized_chains
-  }
-}
+# Before the tree's arrivals are measured, so that the latency steps below
+# and the timing repair after them work on the smaller cells.
+source [file join $::top_flow_dir clock_sizing.tcl]
+lassign [size_clock_buffers $::env(TOP_CLOCK_SMALL_CELL) $::env(CTS_CLUSTER_SIZE)] sized_leaves sized_chains
 utl::info FLW 928 "clock buffers to $::env(TOP_CLOCK_SMALL_CELL): $sized_leaves leaf buffers,\
   $sized_chains delay buffers with one load"
 
