@@ -176,10 +176,10 @@ which the slice's floorplan does not keep: that mend is not made.
 A clean clone of c8d7ca6 ran ``make signoff SIGNOFF_CORES=14`` from
 07:21 UTC on 2027-01-01, in a build folder of its own under /var/cache
 (sources 4150fbbb, 12db382f without the last repair's files). Its step
-times so far: slice-synth, slice-floorplan, slice-place 231 s, slice-cts
+times so far: slice-synth 35 s, slice-floorplan 17 s, slice-place 231 s, slice-cts
 53 s, slice-grt 137 s, slice-route 609 s, slice-final 142 s, slice-eco
 1176 s, slice-views 39 s, slice-check 2 s, top-final 3028 s, top-check
-5 s.
+5 s, top-eco 6258 s.
 
 - The slice: its three input diode calls added 262, 233 and 211 diodes
   (FLW-0933), as at 22a66f5. The repair on the routed slice ended its
@@ -197,3 +197,49 @@ times so far: slice-synth, slice-floorplan, slice-place 231 s, slice-cts
   repair, setup -1.551 ns (TNS -26.51 ns) and hold -0.294 ns; the clean run
   at 19dec80 read -2.827 ns and -0.062 ns at the same point
   (runs/route_15.rst).
+- The slice's GDS: the project's antenna check (scripts/run_antenna_gds.sh,
+  run by hand with 4 threads on the run's build) passes it, with no item in
+  any of its 31 rules, in 450 s.
+- A partial sign-off run of the slice (``signoff run
+  signoff/paint_slice.toml --only size,routing,power,constrained,exceptions,slack,record
+  --record``, in a scratch clone of c8d7ca6 on the run's build; its
+  runs/signoff.csv was not kept) gave synth_cells 44,874, wire_length
+  1.6788e+06 um, power 27.019 mW, setup +0.25492 ns, hold +0.06964 ns,
+  timed_endpoints 21,840, exceptions 4 and excepted_endpoints 0, each the
+  figure recorded at e135623; ``--only placement,goals,macros,record``
+  gave the areas, also as recorded. ``--only record`` alone gives no
+  figure and fails.
+- The repair stage's top: the project's idle power script
+  (scripts/run_idle_power.sh --top-db on eco/6_final.odb, by hand, 156 s)
+  gave idle 32.884 mW against a busy floor of 233.409 mW, 14.09% (PASS,
+  limit 15%), and 8.54% of busy (385.238 mW); the top's idle clock tree
+  19.233 mW, where the base database at 22a66f5 gave 23.106 mW.
+- The repair stage's route ended with no fault; its first antenna round
+  within the 10% margin put in 325 diodes, its second found no net, and
+  check_antennas then found none. It took 6258 s, about half of it in
+  detailed routes, one of which spent 30 minutes in a single worker of its
+  guide-tiles iteration. It left setup -0.330 ns
+  (u_lane_start/setup_data[332]), TNS -2.52 ns and hold -0.079 ns (scan_out
+  ports) on its new extracted wires.
+- The last repair: the clock_repair pass routed 780 nets with no fault,
+  and left setup -0.023 ns and hold -0.075 ns, with 7 antenna nets for the
+  passes after it; within the margin its own antenna repair found no net
+  before its route. The repair pass timed its estimate at setup +0.079 ns
+  and hold +0.036 ns, added diodes within the margin, and routed 196 nets:
+  49 faults (37 shorts and 12 Metal spacing, all in u_lane_start between
+  x 1580 and 1680 um and y 1900 and 1970 um), then 49 again after each of
+  its first two rounds of rerouting the kept nets within 1 um of them.
+
+7 The exceptions count
+======================
+
+The top's constraint files, as sign-off reads them (without
+TOP_SCAN_FREE), hold in func mode two case analyses (scan_mode, scan_en)
+and six exception commands (a set_max_delay and a hold false path from
+paint_rst_n, and a set_max_delay and a hold false path each way between
+the clocks), and in shift mode three case analyses (scan_mode,
+paint_rst_n, fabric_rst_n) and four exception commands (the clock pairs).
+Counted together that is 15, sign-off's figure for the run at 19dec80;
+before 5285059 shift mode also held scan_en by case analysis, 16, the
+figure of eco_post_17. This is a count of the files that matches both
+figures; which items sign-off counts was not read from its report.

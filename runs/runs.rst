@@ -176,4 +176,11 @@ top_signoff_15      205ceea  top    ECO, sign-off    +0.021 ns  0         +0.056
 slice_final_16      8e4c5fd  slice  ECO, sign-off    +0.255 ns  0         +0.070 ns  0         0      745,484 um2 cells     route_16.rst
 top_final_16        12a962c  top    GDS              -          -         -          0         0      -                     route_16.rst
 top_eco_16          12a962c  top    ECO, GDS         -          -         -          -         0      -                     route_16.rst
+slice_final_17a     22a66f5  slice  GDS, views       -          -         -          -         -      -                     route_17.rst
+top_final_17a       22a66f5  top    GDS              -          -         -          -         0      -                     route_17.rst
+slice_final_17b     1e940a7  slice  ECO, GDS         -          -         -          -         0      -                     route_17.rst
+slice_final_17c     c8d7ca6  slice  ECO, GDS         +0.255 ns  0         +0.070 ns  -         0      745,484 um2 cells     route_17.rst
+top_final_17c       c8d7ca6  top    GDS              -          -         -          0         0      -                     route_17.rst
+top_eco_17c         c8d7ca6  top    ECO, GDS         -0.330 ns  -2.52 ns  -0.079 ns  -         0      -                     route_17.rst
+top_post_17c        c8d7ca6  top    ECO, running     -          -         -          -         49     -                     route_17.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

@@ -25,86 +25,96 @@ port on the south.
 
 ## Status
 
-The figures below come from runs up to e135623 and the run of section 4 of
-runs/route_16.rst, read on 2026-12-28; each names the run that made it.
-
-**Antenna faults in the GDS.** The router's antenna check sees the slices
-and the SRAMs through their abstracts alone, and the kit's antenna deck
-passes a net on its "with diode" ratio once any diffusion is joined to its
-gates, even one that only a higher metal joins. So the top GDS of a clean
-checkout of 4e8d384 held u_slice0/ramp_rsp_data0[63] at ratio 237 on
-Metal3 against 200, which sign-off's antenna check passed.
-`make check-antenna-gds` (61b1fde, a step of `make signoff`) runs the
-kit's rules on each level's GDS with a diffusion counting only from the
-layer that joins it, and fails on any item. The slice puts a diode beside
-each gate that a signal input drives (8e4c5fd); the top puts one outside
-each slice and SRAM signal input and beside each top gate that a slice
-output drives (12a962c). On the top built from 12a962c on that slice, in a development build,
-the check on the routed top before its repair (base/6_final.gds) found 6
-gates on 3 nets over the ratio (runs/route_16.rst, section 4):
-cmd_rdata[58] at 293.7 on Metal2, a top net that the router's own check
-also reports and the repair stage repairs; a gate of a flop in pair 2's
-channel at 200.7, on Metal3, whose scan input is an SRAM data output's net
-(the SRAM's driver counts only from the SRAM's own metal); and a hold cell
-behind setup_data[69] in u_slice1 at 203.9, on Metal3, whose diode in the
-slice stands far from it. Since d5006fa the top puts a diode beside each
-top gate on an SRAM output's net too. The last repair of that top with
-these diodes routed its repair pass with no fault, but its antenna pass
-stops in the timer (ORD-2018, then signal 11; cause not found), so no top
-of the committed flow has finished its last repair or a sign-off run.
-The antenna check on its repaired top (eco/6_final.gds) found 8 gates on
-4 nets from 200.2 to 212.3, almost all on one layer's wire (Metal2 on three, Metal4 on one), with every
-fault of the top before repair gone; on the last repair's repair pass, 12
-gates on 6 nets, worst 929.2; the router's check on that database
-reported 3 nets, for the antenna passes to repair, which were not run
-through (runs/route_16.rst, section 4); which nets it reported was not
-compared. The antenna fault stays open (antenna_gds in
-signoff/pending).
-
-**paint_slice: signed off on the sources of 8e4c5fd, in a development
-build.** `signoff run signoff/paint_slice.toml --record` gave SIGNOFF PASS
-with 28 checks: setup +0.2549 ns, hold +0.0696 ns, recorded in
-runs/signoff.csv (e135623); the antenna check on its GDS passes
-(runs/route_16.rst, section 3). Of the 265 gates that its signal inputs
-drive, only 16 have a diode within 10 um, since the clock tree stage's hold
-cells stand at the crowded east edge; the farthest nearest diode is 127 um
-away. No clean `make signoff` has built this slice yet. The slice before
-the diodes passed sign-off in the clean runs at e0a84ee, 0a66740, 0957107,
-5885729 and 19dec80 (runs/route_15.rst, section 5).
+The figures below come from the runs that each names; the newest are from
+the clean `make signoff` at c8d7ca6 of 2027-01-01 (runs/route_17.rst),
+read on that day.
 
 **paint_gen: the top of the current RTL is not signed off.** The current
 RTL has the span admission mended at 897b611 and e8f908a, and sign-off's
-shift mode times scan_en at both levels (5285059). A clean `make signoff`
-from a clone of 19dec80, resumed into the last repair of 205ceea, built
-both levels and ran every step (runs/route_15.rst, sections 5 and 6):
+shift mode times scan_en at both levels (5285059). No layout of it has
+given SIGNOFF PASS yet:
 
-- The slice came out byte for byte as in the earlier clean runs, and
-  signoff-slice gave SIGNOFF PASS (28 checks).
-- Every route of the top ended with no fault: its global route with nothing
-  over capacity, its repair stage's route of 52,215 nets and every route of
-  its last repair. The floorplan keeps a 10 um corridor beside the column
-  free of cells (a3a4d61), a cell whose nets stay in a pair channel is kept
-  there (b3578af), and the channel buffers are spread at the mouths
-  (19dec80).
-- signoff-top gave SIGNOFF FAIL on record alone, with 29 checks passed:
-  setup +0.0207 ns and hold +0.0560 ns, DRC 0, LVS, routing, antennas,
-  grid, IR, power, bench and mutants passing. Four recorded figures, last
-  recorded from eco_post_17 (the RTL and shift constraints before those
-  changes), moved by more than 2%; they were recorded from the run's own
-  databases at 6f96f2a, and no sign-off run has read them yet.
-- The flat timing of the assembled generator passes in both modes, with
-  scan_en free in shift mode. The idle power check fails: 15.95% of the
-  busy floor against 15%.
+- The last top of the current RTL that finished its whole flow is the
+  clean `make signoff` from a clone of 19dec80, resumed into the last
+  repair of 205ceea (runs/route_15.rst, sections 5 and 6). Its
+  signoff-top gave SIGNOFF FAIL on record alone (29 checks passed, setup
+  +0.0207 ns, hold +0.0560 ns), its idle power check failed (15.95% of
+  the busy floor against 15%), and it has none of the antenna diodes.
+- The last top that passed sign-off is eco_post_17 (SIGNOFF PASS, 30
+  checks, runs/route_12.rst, section 5), on the RTL before 897b611 (frozen
+  at f846b24, with the span port change of d32541c). The hand-off views
+  and release 1.0 are built on it or before it.
+- A clean `make signoff` from a clone of c8d7ca6 (SIGNOFF_CORES=14) is the
+  layout of this status (runs/route_17.rst, section 6); where it stands is
+  given below.
 
-The last top that passed sign-off, eco_post_17 (SIGNOFF PASS, 30 checks,
-runs/route_12.rst, section 5), has the RTL before 897b611 (frozen at
-f846b24, with the span port change of d32541c). The hand-off views and
-release 1.0 are built on it or before it.
+**The clean run at c8d7ca6.** It carries every mend made so far:
 
-Until a top of the current RTL passes sign-off, the latency and scan enable
-mends are closed in RTL, bench, constraints and the slice, and the top that
-carries them passes every sign-off check but record; the rows of the table
-below that name an older run stay beside the new ones.
+- The repair stages of both levels load their databases with an empty SDC
+  and read the project's SDC once (1e940a7). Read over the written SDC,
+  the project's SDC replaced input delays that had a reference pin, and
+  sign-off's constraint helper (at_mean_arrival) states that OpenSTA
+  crashes some time after such an input delay is deleted. That is the
+  cause found for the last repair's stop in the timer (ORD-2018 in
+  enqueueRefPinInputDelays, or signal 11), which was not reproduced in
+  trials (runs/route_17.rst, section 3).
+- Every antenna repair of the repair stage (22a66f5) and of the last
+  repair (c1f1215) holds each net 10% under the kit's ratio
+  (TOP_ANTENNA_MARGIN); the last repair's antenna passes run also when no
+  net is over the ratio itself.
+- The top's clock tree sizes each leaf buffer of one cluster and each
+  delay buffer that drives one buffer to sg13g2_buf_8 (c1f1215,
+  flow/top/clock_sizing.tcl), for the idle power miss: the tree builder's
+  buf_16 cells in the ungated register tree took 20.4 mW of the top's
+  29.8 mW idle power (runs/route_17.rst, section 4).
+- The slice's repair runs up to 6 antenna rounds (c8d7ca6).
+
+What it gave, step by step (runs/route_17.rst, section 6):
+
+- The slice: every flow step passed; its repair ended with no antenna net
+  (6, 1, then 0). Its sign-off figures, read by a partial sign-off run on
+  its databases, equal those recorded at e135623 (wire length, power,
+  setup +0.2549 ns, hold +0.0696 ns, endpoints and exceptions).
+- The top's tree step sized 685 leaf and 116 delay buffers; top-final and
+  the repair stage (top-eco) ended their routes with no fault and their
+  antenna rounds with no net. The repair stage left setup at -0.330 ns
+  (TNS -2.52 ns) and hold at -0.079 ns (scan_out ports) for the last
+  repair.
+- The project's idle power script on the repair stage's top gave 14.09% of
+  the busy floor (idle 32.884 mW, the top's clock tree 19.233 mW):
+  PASS, where the run at 22a66f5 gave 15.45% before its repair.
+- The slice's GDS passes the project's antenna check (no item, 450 s with
+  4 threads), run by hand on the run's slice.
+- The last repair (top-eco-post): its clock_repair pass routed with no
+  fault and left setup -0.023 ns and hold -0.075 ns on its new wires, with
+  7 antenna nets for the passes after it. Its repair pass added diodes
+  within the margin and sized and buffered for setup +0.079 ns and hold
+  +0.036 ns on its estimate, but its route left 49 faults (37 shorts and
+  12 Metal spacing, in u_lane_start around x 1580 to 1680 um, y 1900 to
+  1970 um), which its rounds of rerouting the kept nets around them had
+  not cleared at the time of this status. Its antenna passes, which
+  stopped in the timer before the SDC mend, had not run yet.
+
+So the timer stop's mend, the antenna check on the top's GDS, sign-off of
+either level in this run and every project check of make signoff are not
+shown yet. The run goes on; `make signoff SIGNOFF_RESUME=1` in its checkout
+continues it if it is cut off.
+
+**Antenna faults in the GDS.** The router's antenna check and sign-off's
+antenna check see the slices and the SRAMs through their abstracts alone,
+so the top's wire into a slice or SRAM input and the macro's wire behind
+the pin add up on the gates behind it only in the GDS. `make
+check-antenna-gds` (a step of `make signoff`) runs the kit's rules on each
+level's GDS with a diffusion counting only from the layer that joins it
+and every gate held to 200, and fails on any item; `make
+check-antenna-cases` (in CI) shows it failing a small layout that the
+kit's own deck passes. The slice's GDS passes it (above). No top built
+from the committed flow has passed it: the top of the run at 22a66f5
+before its repair failed on 4 gates of 2 nets, worst 203.9 on u_slice1's
+hold cell on setup_data[69], whose diode the slice's legalizer put far
+from it (runs/route_17.rst, section 2). Giving such gates a diode within
+10 um (c1f1215) did not work, since the legalizer found no room beside
+them, and was withdrawn (runs/route_17.rst, section 5).
 
 **Span admission (897b611, e8f908a).** The front section stops only for a
 beat that would not fit in the request queue, and the admission rule allows
@@ -120,21 +130,23 @@ Release 1.0 (tag v1.0, 904553c) was made with the top not signed off; its
 release runs gave SIGNOFF PASS for paint_slice (29 checks) and SIGNOFF FAIL
 for paint_gen (runs/route_7.rst, section 3). CI (`env HOME=$(mktemp -d)
 CI=true bash .ci/run`) passed with 27 passed and 0 failed from fresh
-clones of a3a4d61, 19dec80 and 51a1b79, and with 28 passed and 0 failed,
-the antenna check's cases among them, from a fresh clone of 888b42b.
+clones of a3a4d61, 19dec80 and 51a1b79, with 28 passed and 0 failed,
+the antenna check's cases among them, from a fresh clone of 888b42b, and
+with 30 passed and 0 failed, the clock sizing test and the resumed run's
+record case among them, from a fresh clone of c8d7ca6 (2027-01-01).
 
 The targets, with the figure and the run that measured each:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.2549 ns, hold +0.0696 ns (SIGNOFF PASS, 28 checks); before the input nets' diodes setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | sign-off run with --record of the development build at 8e4c5fd, runs/route_16.rst, section 3; clean make signoff, runs/route_9.rst, section 5 (0957107) |
-| Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS); top before its repair: 6 gates on 3 nets, worst 293.7; repaired top: 8 gates on 4 nets, worst 212.3; its last repair's repair pass: 12 gates on 6 nets, worst 929.2 (FAIL) | `make check-antenna-gds` parts on the development build of 8e4c5fd and 12a962c, runs/route_16.rst, sections 3 and 4 |
+| Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS) at c8d7ca6; top before its repair: 4 gates on 2 nets, worst 203.9 (FAIL) at 22a66f5; earlier, at 12a962c, the repaired top 8 gates on 4 nets, worst 212.3, and its last repair's repair pass 12 gates on 6 nets, worst 929.2 | the project's script (scripts/run_antenna_gds.sh) by hand on the slice of the clean run at c8d7ca6 and the top of the clean run at 22a66f5, runs/route_17.rst, sections 2 and 6; `make check-antenna-gds` parts on the development build of 12a962c, runs/route_16.rst, section 4 |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Paint clock, top, routed (current RTL) | 7.407 ns at every corner and mode | setup +0.0207 ns at slow and hold +0.0560 ns at fast, slack 36 of 36 (SIGNOFF FAIL on record alone, 29 checks passed) | signoff-top of the clean run at 19dec80 with the last repair of 205ceea, runs/route_15.rst, section 6 |
 | Flat timing (current RTL and constraints) | every instance and boundary path, func and shift, slow and fast | PASS: every slice copy setup +0.0091 ns and hold +0.0557 ns, the top setup +0.0207 ns and hold +0.0556 ns, every boundary path passes (hold at least +0.0886 ns) | check-flat-timing of the clean run at 19dec80, runs/route_15.rst, section 6 |
 | Static IR drop split (current RTL) | 1.5% in the top and 1.5% in the slice, 3% summed | top 0.628% (VDD) and 0.441% (VSS) worst, slice 0.163% and 0.112%, summed at the feeds 0.234% and 0.187%: PASS | check-ir-split of the clean run at 19dec80, runs/route_15.rst, section 6 |
-| Idle power (current RTL) | at most 15% of full load | 15.95% of the busy floor (9.76% of busy): FAIL | check-idle-power of the clean run at 19dec80, runs/route_15.rst, section 6 |
+| Idle power (current RTL) | at most 15% of full load | 14.09% of the busy floor (8.54% of busy) on the repair stage's top, with the clock sizing: PASS; 15.95% (FAIL) on the last repair of the run at 19dec80, before it | the project's script (scripts/run_idle_power.sh) by hand on the repair stage's top of the clean run at c8d7ca6, runs/route_17.rst, section 6; check-idle-power of the clean run at 19dec80, runs/route_15.rst, section 6 |
 | Global route of the top column (review finding R4) | no overflow | 0 in the column, the side channels and elsewhere (173,877 gcells) | runs/route_6.rst, section 3 |
 | Throughput, sustained workload | 3.2 pixels per cycle with 8 banks | 3.495 (3.577 before the admission mend) | sign-off bench, workload run (bench figure bench_pixels_per_cycle), on the RTL of e8f908a |
 | Span accepted to first color | at most 56 cycles | 45, the worst over the bench runs (bench figure bench_max_span_latency_cycles), 45 in latency_sweep with and without its ramp read, 42 in the workload run; 54 in the latency stress check, seeds 1 to 4 | sign-off bench on the RTL of e8f908a; `make -f scripts/checks.mk check-latency-stress` at e8f908a (seeds 1 to 8) |
@@ -161,21 +173,22 @@ Closed:
 - `make signoff` from a clean checkout (0a66740 and 0957107), which rebuilt both levels from committed files; the slice and the top's routed database before repair came out byte for byte the same in both (runs/route_9.rst, section 5).
 - On the current RTL, the top from RTL to GDS in a clean `make signoff` (19dec80, last repair of 205ceea) with every route clean, and every sign-off check of the top but record passing on it; the flat timing of the assembled generator passes on it (runs/route_15.rst, section 6).
 - Scan shift, four-state simulation, ramp read latency and the static IR drop split (also on the clean run at 19dec80), and idle power (on the RTL before 897b611).
-- `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086); its keep, its refusal on a changed checkout and both cases of a changed last repair are in CI.
+- `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086), or with only the recorded figures (runs/signoff.csv) changed, running the sign-off steps again (1e940a7); its keep, its refusal on a changed checkout and the cases of a changed last repair and record are in CI.
+- The slice of the current flow (c8d7ca6) from RTL to GDS in a clean `make signoff`, with no antenna net at the end of its repair and no item in the antenna check on its GDS; its sign-off figures, read by a partial sign-off run, equal those recorded at e135623 (runs/route_17.rst, section 6). Its own signoff-slice step had not run at the time of this status.
+- The repair stages of both levels read the constraints once (1e940a7), the cause that sign-off's constraint helper names for the last repair's stop in the timer; the clock tree's leaf and chain buffers sized down for idle power (c1f1215), with its test (`make -f scripts/checks.mk check-clock-sizing`, in CI, seen to fail at 22a66f5 and on a copy with the cluster limit one too high).
 - Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (in signoff/pending as make_signoff, antenna_gds, idle_power and mutant_survivors):
-- Antenna faults in the GDS that sign-off's antenna check does not show (antenna_gds in signoff/pending; see Status and runs/route_16.rst). No top built from the committed flow has passed `make check-antenna-gds` yet, and no clean `make signoff` has run the flow with the diodes.
-  - In the slice, the clock tree stage's hold cells stand between most inputs and their buffers at the crowded east core edge, and their diodes were legalized far from them: 16 of the 265 gates that the signal inputs drive have a diode within 10 um, the farthest nearest diode is 127 um away, and u_slice1's hold cell on setup_data[69] reached 203.9 in the top's GDS. Diodes that a later hold cell leaves behind stay on the inputs' nets (712 diodes on 265 inputs).
-  - The repair on the routed slice leaves buffer removal out, since on this slice it stopped the repair (RSZ-0074, net4631).
-  - The last repair's antenna pass stops in the timer on the top of runs/route_16.rst, section 4 (ORD-2018 with boundary_diodes, signal 11 without them and with another SDC), at its first report_worst_slack; the cause is not found.
-  - The top run of runs/route_16.rst, section 4, ran its global route and repair stage with the diodes of 12a962c; the SRAM outputs' diodes of d5006fa entered only in its last repair (flow variant post2), where a clean run puts them in before the global route.
-- The top of the current RTL is not signed off (see Status). The clean run at 19dec80, resumed into the last repair of 205ceea, failed signoff-top on record alone; the four moved figures were recorded from its databases at 6f96f2a, and a clean make signoff from a commit with them is owed. Why sign-off counts 15 exceptions where eco_post_17 had 16, while the constraint files gained one exception command, was not found.
-- The idle power check fails on that run: 15.95% of the busy floor against 15% (idle_power in signoff/pending); its cause has not been read.
-  - The repair stage's timer printed a worst setup of -9.751 ns that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
+- The top of the current RTL is not signed off (see Status). The clean run at c8d7ca6 had not finished at the time of this status: its last repair's repair pass was rerouting around 49 route faults in u_lane_start, and its antenna passes, the top's sign-off, every project check and the antenna check on the top's GDS were still to run.
+- Whether reading the constraints once ends the last repair's stop in the timer (ORD-2018) shows only when that run's antenna passes have run; the stop was never reproduced in trials, so the cause is the one that sign-off's constraint helper names, not one traced here.
+- Antenna faults in the GDS that sign-off's antenna check does not show (antenna_gds in signoff/pending). No top built from the committed flow has passed `make check-antenna-gds`. In the slice, the clock tree stage's hold cells stand between most inputs and their loads at the crowded east core edge, and the legalizer puts their diodes where there is room: on the slice of the run at c8d7ca6's first clone (1e940a7), 19 of 768 input diodes stood within 10 um of a load of their net (runs/route_17.rst, section 5). A diode beside such a gate needs a site kept free there; that mend is not made.
+- The repair on the routed slice leaves buffer removal out, since on this slice it stopped the repair (RSZ-0074, net4631).
+- The idle power check of `make signoff` has not run on a top with the clock sizing; the project's script gave 14.09% by hand on the run's repair stage top, 0.9 points under the limit.
+- Four record figures of the top moved at the run at 19dec80 and were recorded from it at 6f96f2a, and no sign-off run has read them yet. The top of the run at c8d7ca6 differs from that run by 3971 antenna cells and 801 clock buffers sized down; whether its cell area, power or wire length lie more than 2% from the record has not been read. A count of the constraint files gives the 15 exceptions that sign-off counts if it counts each case analysis as one, and 16 for eco_post_17, whose shift mode also held scan_en by case analysis (runs/route_17.rst, section 7); which items sign-off counts was not read from its report.
+  - The repair stage's timer printed a worst setup of -6.605 ns in the run at c8d7ca6 (-9.751 ns at 619d013) that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
   - The last repair's useful skew puts delay cells on leaf clock nets.
   - In the clock_repair pass the nets that the clock changes touch keep their old extracted wires until the next pass: after buffer_slow_clock_gates the gate's own net, now a few microns long, is still timed with the 0.213 pF wire that the new buffer drives, so the stage read bank_data[3] 1.133 ns late and left it (FLW-0914), while sign-off found every port register within its skew limit after the route.
-  - The repair stage (eco.tcl) crashed once in the timer (signal 11), which did not happen on the same inputs when run again. The likely cause, read from the code and not traced, is that endpoint_hold_cells (eco_common.tcl) used path objects while it asked for setup slacks that can time the design again; from 886cf3e it lists the ends by name first.
+  - The repair stage (eco.tcl) crashed once in the timer (signal 11) before 1e940a7, which did not happen on the same inputs when run again; it read the project's SDC over the written one then too, the cause named above.
 - No release tag after v1.0, and no hand-off views of the current RTL: both wait for a top that passes sign-off.
 - The workload's throughput fell by 2.3% with the admission mend (3.495 against 3.577), still above the 3.2 required; the derivation of the mend is read from the RTL and not proved formally, and the 16-bank build was run only on an uncommitted copy of the RTL with its default set to 16, where the latency sweep's paints do not conflict and so do not reach the bound (runs/admission_1.rst, section 6).
 - The last repair's antenna passes cleared the forecast top's last fault only in their fourth and last antenna pass (eco_post_18); a per-pin diode trial did not end the churn (runs/route_13.rst, sections 5 and 6).
@@ -236,7 +249,8 @@ netlist, and the seen-to-fail cases of the project's checks. It prints
 | `make check-antenna-gds` | the kit's antenna rules on the repaired slice's and top's GDS, with the metal and gates inside the macros, a diode or driver counting only from the layer that joins it and every gate held to the ratio without a diode (200); fails on any item. A copy of the kit's deck is made at run time in build/checks/antenna_gds; on the top it took 47 minutes with 4 threads and on the slice 10 (runs/route_16.rst). A step of `make signoff` |
 | `make check-antenna-cases` | the antenna check on two small layouts: it must fail the one whose diode only Metal3 joins, which the kit's own deck passes, and pass the one whose diode Metal1 joins (in CI) |
 | `signoff run signoff/paint_slice.toml` | the slice's whole sign-off run |
-| `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed (flow steps and sign-off runs at SIGNOFF_CORES, 8), then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. A run that was cut off goes on with `make signoff SIGNOFF_RESUME=1`: steps that passed are kept (KEPT) and the others run again. It refuses unless the checkout's content, less the last repair's own files (flow/top/eco_post.tcl, post.mk, post_rules.mk) and the run records, is what it was when the run began (scripts/sources_hash.sh); if those files changed, the steps from top-eco-post on run again on them and the steps before are kept. |
+| `make signoff` | both levels rebuilt to GDS after build/paint_slice and build/paint_gen are removed (flow steps and sign-off runs at SIGNOFF_CORES, 8), then both sign-off runs (in build/signoff) and every project check. Every step runs even after a failure, and the closing table lists each result, with logs in build/signoff/steps. It takes hours and is not run in CI. A run that was cut off goes on with `make signoff SIGNOFF_RESUME=1`: steps that passed are kept (KEPT) and the others run again. It refuses unless the checkout's content, less the last repair's own files (flow/top/eco_post.tcl, post.mk, post_rules.mk) and the run records, is what it was when the run began (scripts/sources_hash.sh); if those files changed, the steps from top-eco-post on run again on them and the steps before are kept; if only runs/signoff.csv changed (after `signoff run --record`), signoff-slice and signoff-top run again and the other steps are kept. |
+| `make -f scripts/checks.mk check-clock-sizing` | the clock tree's leaf and chain buffer sizing (flow/top/clock_sizing.tcl) on a small netlist, and the tree step's call of it (in CI) |
 
 build/ is a link to a folder under /var/cache on the development machine and
 is never committed; a fresh checkout builds into a plain folder.
