@@ -243,3 +243,20 @@ Counted together that is 15, sign-off's figure for the run at 19dec80;
 before 5285059 shift mode also held scan_en by case analysis, 16, the
 figure of eco_post_17. This is a count of the files that matches both
 figures; which items sign-off counts was not read from its report.
+
+8 The last repair's route faults
+================================
+
+The 49 faults of the repair pass's route in the run at c8d7ca6 (its
+eco_post_route_drc_2.rpt, after its second round, the same 49 as after its
+first route) lie on four vertical lines, x = 1541.1 to 1541.2, 1591.1 to
+1592.8, 1641.5 to 1643.0 and 1690.8 um, between y 1897 and 1981 um: 37
+shorts between two signal nets (27 on Metal3, 9 on Metal5, 2 on Metal4)
+and 12 Metal spacing faults. A script of this session (not kept) read the
+global-route cell grid of the clock_repair pass's database there: its
+lines stand every 7.2 um, at 1540.8, 1591.2, 1641.6 and 1692.0 um among
+them, so the faults sit on every seventh line, 50.4 um apart, which is
+where the detailed router's work regions meet when they span 7 cells. No
+power or ground wire and no cell edge shared by the faults stands on those
+lines. The rounds that route the kept nets within 1 um of each fault again
+left the count at 49 each time. The cause inside the router was not read.

@@ -180,6 +180,7 @@ Closed:
 
 Open (in signoff/pending as make_signoff, antenna_gds, idle_power and mutant_survivors):
 - The top of the current RTL is not signed off (see Status). The clean run at c8d7ca6 had not finished at the time of this status: its last repair's repair pass was rerouting around 49 route faults in u_lane_start, and its antenna passes, the top's sign-off, every project check and the antenna check on the top's GDS were still to run.
+- The last repair's repair pass in that run left 49 route faults that its rounds of rerouting the kept nets did not move; all lie on four lines 50.4 um apart, where the detailed router's work regions of 7 global-route cells meet (runs/route_17.rst, section 8). Their cause inside the router was not read, and no mend is made.
 - Whether reading the constraints once ends the last repair's stop in the timer (ORD-2018) shows only when that run's antenna passes have run; the stop was never reproduced in trials, so the cause is the one that sign-off's constraint helper names, not one traced here.
 - Antenna faults in the GDS that sign-off's antenna check does not show (antenna_gds in signoff/pending). No top built from the committed flow has passed `make check-antenna-gds`. In the slice, the clock tree stage's hold cells stand between most inputs and their loads at the crowded east core edge, and the legalizer puts their diodes where there is room: on the slice of the run at c8d7ca6's first clone (1e940a7), 19 of 768 input diodes stood within 10 um of a load of their net (runs/route_17.rst, section 5). A diode beside such a gate needs a site kept free there; that mend is not made.
 - The repair on the routed slice leaves buffer removal out, since on this slice it stopped the repair (RSZ-0074, net4631).
