@@ -176,7 +176,7 @@ which the slice's floorplan does not keep: that mend is not made.
 A clean clone of c8d7ca6 ran ``make signoff SIGNOFF_CORES=14`` from
 07:21 UTC on 2027-01-01, in a build folder of its own under /var/cache
 (sources 4150fbbb, 12db382f without the last repair's files). Its step
-times so far: slice-synth 35 s, slice-floorplan 17 s, slice-place 231 s, slice-cts
+times: slice-synth 35 s, slice-floorplan 17 s, slice-place 231 s, slice-cts
 53 s, slice-grt 137 s, slice-route 609 s, slice-final 142 s, slice-eco
 1176 s, slice-views 39 s, slice-check 2 s, top-final 3028 s, top-check
 5 s, top-eco 6258 s.
@@ -228,7 +228,21 @@ times so far: slice-synth 35 s, slice-floorplan 17 s, slice-place 231 s, slice-c
   and hold +0.036 ns, added diodes within the margin, and routed 196 nets:
   49 faults (37 shorts and 12 Metal spacing, all in u_lane_start between
   x 1580 and 1680 um and y 1900 and 1970 um), then 49 again after each of
-  its first two rounds of rerouting the kept nets within 1 um of them.
+  its first two rounds of rerouting the kept nets within 1 um of them,
+  49 after the third and 51 after the fourth and last. It then wrote its
+  database (13:04) and stopped at its final timing: the extraction warned
+  that the wires of u_ahb_target/_260_ (from _590_/Y to _593_/B1) and
+  u_ahb_target/_262_ start at no pin (RCX-0114), their SPEF entries have an
+  empty connection section, and the timer's SPEF reader refused the scaled
+  copy at the first of them (STA-1670, 6_post_after_slow.spef line
+  520242). top-eco-post failed after 8896 s; its antenna passes, where the
+  timer stop used to come, never ran, and its final files were not copied
+  into the repair stage's variant.
+- top-views passed (50 s) on the repair stage's top, and signoff-slice
+  gave SIGNOFF PASS in 740 s: 28 checks passed, 6 not applicable (lock,
+  frozen, macros, rebuilt, levels, faults), record 20 of 20 within 2%, with
+  the figures of the partial run above. signoff-top then ran on the repair
+  stage's top, which has no last repair.
 
 7 The exceptions count
 ======================

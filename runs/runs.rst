@@ -182,5 +182,5 @@ slice_final_17b     1e940a7  slice  ECO, GDS         -          -         -     
 slice_final_17c     c8d7ca6  slice  ECO, GDS         +0.255 ns  0         +0.070 ns  -         0      745,484 um2 cells     route_17.rst
 top_final_17c       c8d7ca6  top    GDS              -          -         -          0         0      -                     route_17.rst
 top_eco_17c         c8d7ca6  top    ECO, GDS         -0.330 ns  -2.52 ns  -0.079 ns  -         0      -                     route_17.rst
-top_post_17c        c8d7ca6  top    ECO, running     -          -         -          -         49     -                     route_17.rst
+top_post_17c        c8d7ca6  top    ECO, stopped     -          -         -          -         51     -                     route_17.rst
 ==================  =======  =====  ===============  =========  ========  =========  ========  =====  ====================  =======================

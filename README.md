@@ -85,20 +85,29 @@ What it gave, step by step (runs/route_17.rst, section 6):
   PASS, where the run at 22a66f5 gave 15.45% before its repair.
 - The slice's GDS passes the project's antenna check (no item, 450 s with
   4 threads), run by hand on the run's slice.
-- The last repair (top-eco-post): its clock_repair pass routed with no
-  fault and left setup -0.023 ns and hold -0.075 ns on its new wires, with
-  7 antenna nets for the passes after it. Its repair pass added diodes
-  within the margin and sized and buffered for setup +0.079 ns and hold
-  +0.036 ns on its estimate, but its route left 49 faults (37 shorts and
-  12 Metal spacing, in u_lane_start around x 1580 to 1680 um, y 1900 to
-  1970 um), which its rounds of rerouting the kept nets around them had
-  not cleared at the time of this status. Its antenna passes, which
-  stopped in the timer before the SDC mend, had not run yet.
+- The last repair (top-eco-post) failed. Its clock_repair pass routed with
+  no fault and left setup -0.023 ns and hold -0.075 ns on its new wires,
+  with 7 antenna nets for the passes after it. Its repair pass sized and
+  buffered for setup +0.079 ns and hold +0.036 ns on its estimate and
+  added diodes within the margin, but its route left 49 faults (37 shorts
+  and 12 Metal spacing in u_lane_start), 51 after its fourth and last
+  round of rerouting the kept nets beside them, all on four lines 50.4 um
+  apart where the detailed router's work regions meet. It wrote its
+  database, and then stopped: the extraction found two nets
+  (u_ahb_target/_260_ and _262_) whose wires start at no pin (RCX-0114),
+  and the timer's SPEF reader refused the scaled copy of that extraction
+  (STA-1670, syntax error at the first such net). So its antenna passes,
+  where the timer stop used to come, never ran, and the last repair's
+  final files were not copied into the repair stage's variant.
+- top-views then passed on the repair stage's top, and signoff-slice gave
+  SIGNOFF PASS (28 checks, record 20 of 20 within 2%, 740 s): the slice of
+  the current flow is signed off in this clean run. signoff-top was
+  running on the repair stage's top (setup -0.330 ns before the last
+  repair) at the time of this status, which cannot pass.
 
-So the timer stop's mend, the antenna check on the top's GDS, sign-off of
-either level in this run and every project check of make signoff are not
-shown yet. The run goes on; `make signoff SIGNOFF_RESUME=1` in its checkout
-continues it if it is cut off.
+So the timer stop's mend, the antenna check on the top's GDS, the top's
+sign-off and the project checks of make signoff on a top of the current
+RTL are not shown yet.
 
 **Antenna faults in the GDS.** The router's antenna check and sign-off's
 antenna check see the slices and the SRAMs through their abstracts alone,
@@ -139,7 +148,7 @@ The targets, with the figure and the run that measured each:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.2549 ns, hold +0.0696 ns (SIGNOFF PASS, 28 checks); before the input nets' diodes setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | sign-off run with --record of the development build at 8e4c5fd, runs/route_16.rst, section 3; clean make signoff, runs/route_9.rst, section 5 (0957107) |
+| Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.2549 ns, hold +0.0696 ns (SIGNOFF PASS, 28 checks); before the input nets' diodes setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | signoff-slice of the clean make signoff at c8d7ca6, runs/route_17.rst, section 6 (the same figures as the sign-off run with --record of the development build at 8e4c5fd, runs/route_16.rst, section 3); clean make signoff, runs/route_9.rst, section 5 (0957107) |
 | Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS) at c8d7ca6; top before its repair: 4 gates on 2 nets, worst 203.9 (FAIL) at 22a66f5; earlier, at 12a962c, the repaired top 8 gates on 4 nets, worst 212.3, and its last repair's repair pass 12 gates on 6 nets, worst 929.2 | the project's script (scripts/run_antenna_gds.sh) by hand on the slice of the clean run at c8d7ca6 and the top of the clean run at 22a66f5, runs/route_17.rst, sections 2 and 6; `make check-antenna-gds` parts on the development build of 12a962c, runs/route_16.rst, section 4 |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
@@ -174,13 +183,13 @@ Closed:
 - On the current RTL, the top from RTL to GDS in a clean `make signoff` (19dec80, last repair of 205ceea) with every route clean, and every sign-off check of the top but record passing on it; the flat timing of the assembled generator passes on it (runs/route_15.rst, section 6).
 - Scan shift, four-state simulation, ramp read latency and the static IR drop split (also on the clean run at 19dec80), and idle power (on the RTL before 897b611).
 - `make signoff` resumes a run that was cut off, on the same sources only (43255f5), or with only the last repair's own files changed, keeping the steps before it (abf8086), or with only the recorded figures (runs/signoff.csv) changed, running the sign-off steps again (1e940a7); its keep, its refusal on a changed checkout and the cases of a changed last repair and record are in CI.
-- The slice of the current flow (c8d7ca6) from RTL to GDS in a clean `make signoff`, with no antenna net at the end of its repair and no item in the antenna check on its GDS; its sign-off figures, read by a partial sign-off run, equal those recorded at e135623 (runs/route_17.rst, section 6). Its own signoff-slice step had not run at the time of this status.
+- The slice of the current flow (c8d7ca6) from RTL to GDS in a clean `make signoff`, with no antenna net at the end of its repair, SIGNOFF PASS in that run's signoff-slice step (28 checks, its figures within 2% of those recorded at e135623) and no item in the antenna check on its GDS, run by hand (runs/route_17.rst, section 6).
 - The repair stages of both levels read the constraints once (1e940a7), the cause that sign-off's constraint helper names for the last repair's stop in the timer; the clock tree's leaf and chain buffers sized down for idle power (c1f1215), with its test (`make -f scripts/checks.mk check-clock-sizing`, in CI, seen to fail at 22a66f5 and on a copy with the cluster limit one too high).
 - Hand-off views of both levels (`make handoff`), built on the top eco_post_17 (RTL before 897b611) and the slice it was built on, and the integration notes (runs/route_13.rst, section 4).
 
 Open (in signoff/pending as make_signoff, antenna_gds, idle_power and mutant_survivors):
-- The top of the current RTL is not signed off (see Status). The clean run at c8d7ca6 had not finished at the time of this status: its last repair's repair pass was rerouting around 49 route faults in u_lane_start, and its antenna passes, the top's sign-off, every project check and the antenna check on the top's GDS were still to run.
-- The last repair's repair pass in that run left 49 route faults that its rounds of rerouting the kept nets did not move; all lie on four lines 50.4 um apart, where the detailed router's work regions of 7 global-route cells meet (runs/route_17.rst, section 8). Their cause inside the router was not read, and no mend is made.
+- The top of the current RTL is not signed off (see Status). In the clean run at c8d7ca6 the last repair failed (route faults, and wires that start at no pin on two nets, whose extraction the timer could not read), so no top of that run has the last repair, and the top's sign-off, the project checks and the antenna check on the top's GDS have no top of the current flow to judge.
+- The last repair's repair pass in that run left 49 route faults (51 after its last round) that its rounds of rerouting the kept nets did not move; all lie on four lines 50.4 um apart, where the detailed router's work regions of 7 global-route cells meet (runs/route_17.rst, section 8). Two nets there, u_ahb_target/_260_ and _262_, were left with wires that start at no pin. The causes inside the router were not read, and no mend is made.
 - Whether reading the constraints once ends the last repair's stop in the timer (ORD-2018) shows only when that run's antenna passes have run; the stop was never reproduced in trials, so the cause is the one that sign-off's constraint helper names, not one traced here.
 - Antenna faults in the GDS that sign-off's antenna check does not show (antenna_gds in signoff/pending). No top built from the committed flow has passed `make check-antenna-gds`. In the slice, the clock tree stage's hold cells stand between most inputs and their loads at the crowded east core edge, and the legalizer puts their diodes where there is room: on the slice of the run at c8d7ca6's first clone (1e940a7), 19 of 768 input diodes stood within 10 um of a load of their net (runs/route_17.rst, section 5). A diode beside such a gate needs a site kept free there; that mend is not made.
 - The repair on the routed slice leaves buffer removal out, since on this slice it stopped the repair (RSZ-0074, net4631).
