@@ -242,7 +242,19 @@ times: slice-synth 35 s, slice-floorplan 17 s, slice-place 231 s, slice-cts
   gave SIGNOFF PASS in 740 s: 28 checks passed, 6 not applicable (lock,
   frozen, macros, rebuilt, levels, faults), record 20 of 20 within 2%, with
   the figures of the partial run above. signoff-top then ran on the repair
-  stage's top, which has no last repair.
+  stage's top, which has no last repair. By 13:50 its checks had given:
+  slack FAIL (35 of 36 items; setup -0.33002 ns at slow_1p08V_125C, from
+  u_span_ctrl/deal_valid to u_lane_start/setup_data[332], 23 of 13,752
+  endpoints missing by 2.521 ns in all), clocks FAIL (12 of 16: port skew
+  0.967 ns at slow and 0.548 ns at typical, against 0.5, at
+  u_ramp_xbar/g_pair[0].u_pair/g_bank[0].u_bank/bank_data[3], the port
+  register that the last repair's clock pass moves to an earlier tap; clock
+  slew 190.87 ps against 150 at u_color_out/port_beat[1][167] at the
+  typical corner in both modes), and PASS in design, size, placement,
+  bench, structure, antenna (the router's check), parasitics, electrical,
+  corners, equiv, crossings, coverage, constrained, exceptions, sdc,
+  gatesim, grid, macros, power, rtl, mutants, ir, lvs and routing; drc and
+  record had not ended.
 
 7 The exceptions count
 ======================
