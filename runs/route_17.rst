@@ -253,8 +253,24 @@ times: slice-synth 35 s, slice-floorplan 17 s, slice-place 231 s, slice-cts
   typical corner in both modes), and PASS in design, size, placement,
   bench, structure, antenna (the router's check), parasitics, electrical,
   corners, equiv, crossings, coverage, constrained, exceptions, sdc,
-  gatesim, grid, macros, power, rtl, mutants, ir, lvs and routing; drc and
-  record had not ended.
+  gatesim, grid, macros, power, rtl, mutants, ir, lvs and routing; then
+  drc PASS (2208 s) and record FAIL (19 of 21): power 156.13 mW against
+  the recorded 161.42 mW (-3.3%, the clock sizing), and setup -0.330 ns.
+  The four figures recorded at 6f96f2a passed: synth_cells 38,906,
+  timed_endpoints 34,541, excepted_endpoints 12,608 and exceptions 15; so
+  did cell area (977,140 um2, -1.8%), wire length (5.8185e+06 um, +1.8%)
+  and hold (+0.0028 ns). Verdict: SIGNOFF FAIL, 27 passed, failed slack,
+  clocks and record.
+- The project's antenna check, run by hand (4 threads, 1820 s) on the
+  repair stage's GDS (eco/6_final.gds, 10:36), failed on 8 gates of 4
+  nets, each gate listed at every layer from its worst up (42 items): ratio
+  203.0 at (893.9, 1185.7) and (893.9, 1183.7), 191.7 of it on Metal3, the
+  hold cell of u_slice1 on setup_data[69] as at 22a66f5; 202.2 at (2426.3,
+  1556.0) and (2427.1, 1554.3), 199.8 on Metal2; 201.5 at (2379.5, 1563.9)
+  and (2379.5, 1561.9), 197.6 on Metal2; 200.3 at (2420.7, 1703.2) and
+  (2420.7, 1701.6), 196.8 on Metal4. The repaired top of 12a962c, without
+  the margin, failed on 8 gates of 4 nets up to 212.3. The nets behind the
+  three top gates were not looked up.
 
 7 The exceptions count
 ======================

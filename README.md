@@ -101,9 +101,18 @@ What it gave, step by step (runs/route_17.rst, section 6):
   final files were not copied into the repair stage's variant.
 - top-views then passed on the repair stage's top, and signoff-slice gave
   SIGNOFF PASS (28 checks, record 20 of 20 within 2%, 740 s): the slice of
-  the current flow is signed off in this clean run. signoff-top was
-  running on the repair stage's top (setup -0.330 ns before the last
-  repair) at the time of this status, which cannot pass.
+  the current flow is signed off in this clean run. signoff-top then ran
+  on the repair stage's top, without the last repair: SIGNOFF FAIL with 27
+  checks passed (DRC, LVS, routing and the router's antenna check among
+  them) and slack (setup -0.330 ns), clocks (one port register's skew,
+  one clock pin's slew, both of which the last repair's clock pass
+  mends) and record failing. In record, the four figures recorded at
+  6f96f2a now pass; power (156.13 mW against 161.42, -3.3%, from the
+  clock sizing) and setup fail.
+- The project's antenna check on that top's GDS, run by hand, fails on 8
+  gates of 4 nets from 200.3 to 203.0 (the repaired top of 12a962c,
+  without the margin: up to 212.3), among them u_slice1's hold cell on
+  setup_data[69] at 203.0.
 
 So the timer stop's mend, the antenna check on the top's GDS, the top's
 sign-off and the project checks of make signoff on a top of the current
@@ -149,7 +158,7 @@ The targets, with the figure and the run that measured each:
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Paint clock, slice | 7.407 ns (135 MHz), setup at slow_1p08V_125C, hold at every corner, 5% OCV, func and shift | setup +0.2549 ns, hold +0.0696 ns (SIGNOFF PASS, 28 checks); before the input nets' diodes setup +0.009 ns, hold +0.039 ns (SIGNOFF PASS, 29 checks) | signoff-slice of the clean make signoff at c8d7ca6, runs/route_17.rst, section 6 (the same figures as the sign-off run with --record of the development build at 8e4c5fd, runs/route_16.rst, section 3); clean make signoff, runs/route_9.rst, section 5 (0957107) |
-| Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS) at c8d7ca6; top before its repair: 4 gates on 2 nets, worst 203.9 (FAIL) at 22a66f5; earlier, at 12a962c, the repaired top 8 gates on 4 nets, worst 212.3, and its last repair's repair pass 12 gates on 6 nets, worst 929.2 | the project's script (scripts/run_antenna_gds.sh) by hand on the slice of the clean run at c8d7ca6 and the top of the clean run at 22a66f5, runs/route_17.rst, sections 2 and 6; `make check-antenna-gds` parts on the development build of 12a962c, runs/route_16.rst, section 4 |
+| Antenna ratio in the GDS, macros included, a diffusion counting only from the layer that joins it | 200 on every gate | slice: no item (PASS) at c8d7ca6; repaired top: 8 gates on 4 nets, worst 203.0 (FAIL) at c8d7ca6; top before its repair: 4 gates on 2 nets, worst 203.9 (FAIL) at 22a66f5; earlier, at 12a962c, the repaired top 8 gates on 4 nets, worst 212.3, and its last repair's repair pass 12 gates on 6 nets, worst 929.2 | the project's script (scripts/run_antenna_gds.sh) by hand on the slice and the repaired top of the clean run at c8d7ca6 and the top of the clean run at 22a66f5, runs/route_17.rst, sections 2 and 6; `make check-antenna-gds` parts on the development build of 12a962c, runs/route_16.rst, section 4 |
 | Paint clock, top, placed | WNS no worse than -0.37 ns (5% of the period) | -0.363 ns with the planned early SRAM and slice clocks (G8) | runs/top_place_2.rst, row top_place_2d (f846b24) |
 | Paint clock, top, routed (RTL before 897b611) | 7.407 ns at every corner and mode | every timing item passes (slack 36 of 36), setup +0.0065 ns at slow and hold +0.0572 ns at fast (flat timing's figures of the top) | sign-off run of eco_post_17 (SIGNOFF PASS), the last repair with its antenna passes by hand on the clean run at 5885729, runs/route_12.rst, section 5 (stage of 62d94c6); sign-off's own figures setup +0.0065 ns, hold +0.0564 ns |
 | Paint clock, top, routed (current RTL) | 7.407 ns at every corner and mode | setup +0.0207 ns at slow and hold +0.0560 ns at fast, slack 36 of 36 (SIGNOFF FAIL on record alone, 29 checks passed) | signoff-top of the clean run at 19dec80 with the last repair of 205ceea, runs/route_15.rst, section 6 |
@@ -194,7 +203,7 @@ Open (in signoff/pending as make_signoff, antenna_gds, idle_power and mutant_sur
 - Antenna faults in the GDS that sign-off's antenna check does not show (antenna_gds in signoff/pending). No top built from the committed flow has passed `make check-antenna-gds`. In the slice, the clock tree stage's hold cells stand between most inputs and their loads at the crowded east core edge, and the legalizer puts their diodes where there is room: on the slice of the run at c8d7ca6's first clone (1e940a7), 19 of 768 input diodes stood within 10 um of a load of their net (runs/route_17.rst, section 5). A diode beside such a gate needs a site kept free there; that mend is not made.
 - The repair on the routed slice leaves buffer removal out, since on this slice it stopped the repair (RSZ-0074, net4631).
 - The idle power check of `make signoff` has not run on a top with the clock sizing; the project's script gave 14.09% by hand on the run's repair stage top, 0.9 points under the limit.
-- Four record figures of the top moved at the run at 19dec80 and were recorded from it at 6f96f2a, and no sign-off run has read them yet. The top of the run at c8d7ca6 differs from that run by 3971 antenna cells and 801 clock buffers sized down; whether its cell area, power or wire length lie more than 2% from the record has not been read. A count of the constraint files gives the 15 exceptions that sign-off counts if it counts each case analysis as one, and 16 for eco_post_17, whose shift mode also held scan_en by case analysis (runs/route_17.rst, section 7); which items sign-off counts was not read from its report.
+- The top's record: the four figures recorded at 6f96f2a pass on the repair stage's top of the run at c8d7ca6, and its power (156.13 mW) lies 3.3% under the recorded 161.42 mW, from the clock sizing; the record is to be renewed with `signoff run --record` once a top with the last repair passes every other check. A count of the constraint files gives the 15 exceptions that sign-off counts if it counts each case analysis as one, and 16 for eco_post_17, whose shift mode also held scan_en by case analysis (runs/route_17.rst, section 7); which items sign-off counts was not read from its report.
   - The repair stage's timer printed a worst setup of -6.605 ns in the run at c8d7ca6 (-9.751 ns at 619d013) that report_checks in the same session does not show; its cause is not found (runs/route_14.rst, section 8).
   - The last repair's useful skew puts delay cells on leaf clock nets.
   - In the clock_repair pass the nets that the clock changes touch keep their old extracted wires until the next pass: after buffer_slow_clock_gates the gate's own net, now a few microns long, is still timed with the 0.213 pF wire that the new buffer drives, so the stage read bank_data[3] 1.133 ns late and left it (FLW-0914), while sign-off found every port register within its skew limit after the route.
